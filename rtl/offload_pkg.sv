@@ -11,6 +11,8 @@ package offload_pkg;
   localparam int TX_PAGES = 64;
   localparam int TX_PAGE_BITS = 6;
   localparam int TX_BANKS = 4;
+  localparam int TX_FRAME_SLOTS = 8;
+  localparam int TX_WRITE_QUEUE = 5;
   localparam int COUNTERS = 128;
   localparam int EVENTS = 32;
 
@@ -114,6 +116,19 @@ package offload_pkg;
     logic [7:0]   user;
   } stream_beat_t;
 
+  // tx_ingest to tx_fragmenter, one staged frame; fragment_size is a multiple of 8
+  typedef struct packed {
+    logic [TX_PAGE_BITS-1:0] first_page;
+    logic [15:0]             frame_id;
+    logic [3:0]              ring;
+    logic [13:0]             frame_length;
+    logic [6:0]              count;
+    logic [8:0]              fragment_size;
+    logic                    checksum_valid;
+    logic [13:0]             checksum_position;
+    logic [15:0]             checksum;
+  } tx_frame_t;
+
   // statistics event numbers, one pulse a cycle each
   localparam int EV_RX0_FRAGMENTS = 0;
   localparam int EV_RX1_FRAGMENTS = 1;
@@ -147,5 +162,24 @@ package offload_pkg;
     logic [6:0]  tx_stage_share1;
     logic [7:0]  tx_ring_timeout;
   } core_config_t;
+
+  // one unit of rx_timeout and tx_ring_timeout, in core cycles (0.8 us)
+  localparam int TIMEOUT_TICK_CYCLES = 1024;
+
+  // configuration after reset, in the ring and core copies alike
+  localparam core_config_t CONFIG_RESET = '{
+    rx_enable: 1'b1,
+    tx_enable: 1'b1,
+    rx_page_cap0: 8'd96,
+    rx_page_cap1: 8'd96,
+    rx_timeout: 8'd32,
+    tx_fragment_size: 9'd256,
+    tx_stage_share0: 7'd32,
+    tx_stage_share1: 7'd32,
+    tx_ring_timeout: 8'd64
+  };
+
+  // host-domain count of dropped transmit frames, Gray-coded toward the ring
+  localparam int HOST_DROP_BITS = 16;
 
 endpackage
