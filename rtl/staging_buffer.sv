@@ -1,0 +1,242 @@
+// Transmit staging buffer: 64 pages of 256 bytes over four single-port banks.
+// Word w of page p lies in bank (p + w) mod 4, row 4p + w/4, so consecutive
+// words change bank. The two fragmenters read first, with alternating priority
+// when they meet in one bank, and the ingest write queue of five words issues
+// its oldest word whose bank is left free. Read data returns two cycles after
+// the grant. The page links are flops with one write and two read ports.
+module staging_buffer
+  import offload_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // ingest write queue
+  input  logic                               write_valid,
+  input  logic [TX_PAGE_BITS-1:0]            write_page,
+  input  logic [3:0]                         write_word,
+  input  logic [127:0]                       write_data,
+  output logic                               write_ready,
+  output logic [TX_WRITE_QUEUE-1:0]          write_pending,
+  output logic [TX_WRITE_QUEUE-1:0]          write_issue,
+
+  // page links
+  input  logic                               link_write_valid,
+  input  logic [TX_PAGE_BITS-1:0]            link_write_page,
+  input  logic [TX_PAGE_BITS-1:0]            link_write_next,
+  input  logic [1:0][TX_PAGE_BITS-1:0]       link_read_page,
+  output logic [1:0][TX_PAGE_BITS-1:0]       link_read_next,
+
+  // fragmenter reads, index = port
+  input  logic [1:0]                         read_valid,
+  input  logic [1:0][TX_PAGE_BITS-1:0]       read_page,
+  input  logic [1:0][3:0]                    read_word,
+  output logic [1:0]                         read_grant,
+  output logic [1:0]                         data_valid,
+  output logic [1:0][127:0]                  data
+);
+
+  localparam int QUEUE = TX_WRITE_QUEUE;
+
+  // ---------------------------------------------------------------------------
+  // fragmenter reads
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][1:0] read_bank;
+  logic            read_conflict;
+  logic            priority_port;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      read_bank[p] = read_page[p][1:0] + read_word[p][1:0];
+    end
+  end
+
+  assign read_conflict = read_valid[0] && read_valid[1] && read_bank[0] == read_bank[1];
+  assign read_grant[0] = read_valid[0] && (!read_conflict || !priority_port);
+  assign read_grant[1] = read_valid[1] && (!read_conflict || priority_port);
+
+  // the port that lost a conflict wins the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_port <= 1'b0;
+    end else if (read_conflict) begin
+      priority_port <= !priority_port;
+    end
+  end
+
+  logic [TX_BANKS-1:0] bank_read;
+
+  always_comb begin
+    bank_read = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (read_grant[p]) begin
+        bank_read[read_bank[p]] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // write queue
+  // ---------------------------------------------------------------------------
+
+  logic [QUEUE-1:0]        entry_valid;
+  logic [TX_PAGE_BITS-1:0] entry_page [QUEUE];
+  logic [3:0]              entry_word [QUEUE];
+  logic [127:0]            entry_data [QUEUE];
+  logic [QUEUE-1:0]        older [QUEUE];
+  logic [QUEUE-1:0]        issuable;
+  logic [QUEUE-1:0]        free_slot;
+  logic [1:0]              entry_bank [QUEUE];
+
+  // older[i][j]: entry i came before entry j
+  always_comb begin
+    for (int e = 0; e < QUEUE; e++) begin
+      entry_bank[e] = entry_page[e][1:0] + entry_word[e][1:0];
+      issuable[e] = entry_valid[e] && !bank_read[entry_bank[e]];
+    end
+  end
+
+  // oldest issuable entry
+  always_comb begin
+    for (int e = 0; e < QUEUE; e++) begin
+      write_issue[e] = issuable[e];
+      for (int o = 0; o < QUEUE; o++) begin
+        if (o != e && issuable[o] && older[o][e]) begin
+          write_issue[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // lowest free slot takes the next word
+  always_comb begin
+    free_slot = '0;
+    for (int e = QUEUE - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        free_slot = QUEUE'(1) << e;
+      end
+    end
+  end
+
+  assign write_ready = !(&entry_valid);
+  assign write_pending = entry_valid;
+
+  logic [QUEUE-1:0] write_take;
+
+  assign write_take = (write_valid && write_ready) ? free_slot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~write_issue) | write_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      if (write_take[e]) begin
+        entry_page[e] <= write_page;
+        entry_word[e] <= write_word;
+        entry_data[e] <= write_data;
+        for (int o = 0; o < QUEUE; o++) begin
+          older[e][o] <= 1'b0;
+          older[o][e] <= (o != e);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // banks
+  // ---------------------------------------------------------------------------
+
+  logic [TX_BANKS-1:0] bank_write;
+  logic [7:0]          write_address;
+  logic [127:0]        write_word_data;
+  logic [1:0]          write_bank;
+
+  always_comb begin
+    write_address = '0;
+    write_word_data = '0;
+    write_bank = '0;
+    for (int e = 0; e < QUEUE; e++) begin
+      if (write_issue[e]) begin
+        write_address = {entry_page[e], entry_word[e][3:2]};
+        write_word_data = entry_data[e];
+        write_bank = entry_bank[e];
+      end
+    end
+    bank_write = '0;
+    if (|write_issue) begin
+      bank_write[write_bank] = 1'b1;
+    end
+  end
+
+  logic [127:0] bank_data [TX_BANKS];
+
+  for (genvar b = 0; b < TX_BANKS; b++) begin : g_bank
+    logic [7:0] address;
+
+    always_comb begin
+      if (read_grant[0] && read_bank[0] == 2'(b)) begin
+        address = {read_page[0], read_word[0][3:2]};
+      end else if (read_grant[1] && read_bank[1] == 2'(b)) begin
+        address = {read_page[1], read_word[1][3:2]};
+      end else begin
+        address = write_address;
+      end
+    end
+
+    sram_256x128 memory (
+      .clk        (clk),
+      .enable     (bank_read[b] || bank_write[b]),
+      .write      (!bank_read[b]),
+      .address    (address),
+      .write_data (write_word_data),
+      .read_data  (bank_data[b])
+    );
+  end
+
+  // read return
+  logic [1:0]      read_in_flight;
+  logic [1:0][1:0] flight_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_in_flight <= '0;
+      data_valid <= '0;
+    end else begin
+      read_in_flight <= read_grant;
+      data_valid <= read_in_flight;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      flight_bank[p] <= read_bank[p];
+      if (read_in_flight[p]) begin
+        data[p] <= bank_data[flight_bank[p]];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // page links
+  // ---------------------------------------------------------------------------
+
+  logic [TX_PAGE_BITS-1:0] link [TX_PAGES];
+
+  always_ff @(posedge clk) begin
+    if (link_write_valid) begin
+      link[link_write_page] <= link_write_next;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      link_read_next[p] = link[link_read_page[p]];
+    end
+  end
+
+endmodule

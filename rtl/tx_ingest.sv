@@ -1,0 +1,782 @@
+// Transmit ingest: takes host frames from host_tx_crossing into staging pages.
+// A frame is admitted on its first beat when its port has a frame slot and a
+// page within its share, gets the next frame ID of its ring, and is written one
+// beat a word through the staging write queue, with its pages linked in order.
+// Beside the write, a pipeline parses Ethernet II with IPv4 or IPv6 and sums the
+// TCP or UDP segment with its pseudo-header; once the checksum is folded and the
+// frame's words have left the write queue, the frame goes to its port's
+// fragmenter. Frames of a ring that timed out on their port are dropped whole.
+module tx_ingest
+  import offload_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */ // receive fields of the configuration
+  input  core_config_t                        core_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // host_tx_crossing
+  input  logic                                beat_valid,
+  input  stream_beat_t                        beat,
+  output logic                                beat_ready,
+  input  logic                                host_in_reset,
+
+  // staging_buffer
+  output logic                                stage_write_valid,
+  output logic [TX_PAGE_BITS-1:0]             stage_write_page,
+  output logic [3:0]                          stage_write_word,
+  output logic [127:0]                        stage_write_data,
+  input  logic                                stage_write_ready,
+  input  logic [TX_WRITE_QUEUE-1:0]           stage_write_pending,
+  input  logic [TX_WRITE_QUEUE-1:0]           stage_write_issue,
+  output logic                                link_write_valid,
+  output logic [TX_PAGE_BITS-1:0]             link_write_page,
+  output logic [TX_PAGE_BITS-1:0]             link_write_next,
+
+  // tx_fragmenter, index = port
+  output logic [1:0]                          frame_valid,
+  output tx_frame_t                           frame,
+  input  logic [1:0]                          page_free_valid,
+  input  logic [1:0][TX_PAGE_BITS-1:0]        page_free_page,
+  input  logic [1:0]                          frame_retired,
+  input  logic [1:0]                          frame_discarded,
+  input  logic [1:0][15:0]                    ring_timed_out,
+
+  // events
+  output logic                                event_tx_frames,
+  output logic                                event_tx_bad_requests,
+  output logic                                event_tx_ring_timeouts
+);
+
+  localparam int FINALIZE = 4;
+  localparam logic [5:0] EVENT_BACKLOG_LIMIT = 6'd32;
+
+  // ---------------------------------------------------------------------------
+  // admission
+  // ---------------------------------------------------------------------------
+
+  /* verilator lint_off UNUSEDSIGNAL */ // reserved bits
+  tx_request_t request;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        abort_beat;
+
+  assign request = tx_request_t'(beat.user);
+  assign abort_beat = beat.last && beat.bytes == 5'd0;
+
+  // fragment size, a multiple of 8 from 128 to 256
+  logic [8:0] size_setting;
+
+  always_comb begin
+    if (core_config.tx_fragment_size < 9'd128) begin
+      size_setting = 9'd128;
+    end else if (core_config.tx_fragment_size > 9'd256) begin
+      size_setting = 9'd256;
+    end else begin
+      size_setting = {core_config.tx_fragment_size[8:3], 3'b000};
+    end
+  end
+
+  // frame state
+  logic                    in_frame;
+  logic                    dropping;
+  logic                    frame_port;
+  logic [3:0]              frame_ring;
+  logic [15:0]             frame_id;
+  logic                    frame_checksum_request;
+  logic [8:0]              beat_index;
+  logic [13:0]             frame_length;
+  logic [6:0]              fragment_count;
+  logic [14:0]             next_cut;
+  logic [8:0]              frame_size;
+  logic [TX_PAGE_BITS-1:0] current_page;
+  logic [TX_PAGE_BITS-1:0] first_page;
+  logic [TX_PAGES-1:0]     frame_pages;
+  logic [5:0]              frame_page_count;
+
+  // shared state
+  logic [1:0][6:0]         pages_held;
+  logic [1:0][3:0]         frames_held;
+  logic [TX_PAGES-1:0]     free_pages;
+  logic [TX_PAGE_BITS-1:0] next_free;
+  logic                    next_free_valid;
+  logic [15:0]             ring_frame_id [16];
+  logic [5:0]              event_backlog;
+  logic [2:0]              finalize_count;
+  logic                    s1_valid;
+
+  logic       starting;
+  logic       port;
+  logic [6:0] share;
+  logic       page_ok;
+  logic       slot_ok;
+  logic       need_page;
+  logic       s1_free;
+  logic       finalize_ok;
+  logic       event_room;
+  logic       timed_out_now;
+
+  assign starting = !in_frame && !dropping;
+  assign port = starting ? request.port : frame_port;
+  assign share = port ? core_config.tx_stage_share1 : core_config.tx_stage_share0;
+  assign page_ok = next_free_valid && pages_held[port] < share;
+  assign slot_ok = frames_held[port] < 4'(TX_FRAME_SLOTS);
+  assign need_page = beat_index[3:0] == 4'd0;
+  assign s1_free = !s1_valid || stage_write_ready;
+  assign finalize_ok = finalize_count < 3'(FINALIZE);
+  assign event_room = event_backlog < EVENT_BACKLOG_LIMIT;
+  assign timed_out_now = ring_timed_out[request.port][request.ring];
+
+  logic accept;
+  logic take_frame;
+  logic drop_frame;
+  logic abort_frame;
+  logic stage_beat;
+
+  always_comb begin
+    accept = 1'b0;
+    take_frame = 1'b0;
+    drop_frame = 1'b0;
+    abort_frame = 1'b0;
+    stage_beat = 1'b0;
+    if (beat_valid && !host_in_reset) begin
+      if (dropping) begin
+        accept = 1'b1;
+      end else if (starting) begin
+        if (abort_beat) begin
+          accept = 1'b1;
+        end else if (!event_room) begin
+          accept = 1'b0;
+        end else if (timed_out_now) begin
+          accept = 1'b1;
+          drop_frame = 1'b1;
+        end else if (slot_ok && page_ok && s1_free && (!beat.last || finalize_ok)) begin
+          accept = 1'b1;
+          take_frame = 1'b1;
+          stage_beat = 1'b1;
+        end
+      end else if (abort_beat) begin
+        accept = 1'b1;
+        abort_frame = 1'b1;
+      end else if (s1_free && (!need_page || page_ok) && (!beat.last || finalize_ok)) begin
+        accept = 1'b1;
+        stage_beat = 1'b1;
+      end
+    end
+  end
+
+  assign beat_ready = accept;
+
+  // A host reset cuts the open frame, and we free its pages at once.
+  logic abort_all;
+  logic allocate;
+
+  assign abort_all = abort_frame || (host_in_reset && in_frame);
+  assign allocate = stage_beat && need_page;
+
+  // ---------------------------------------------------------------------------
+  // frame bookkeeping
+  // ---------------------------------------------------------------------------
+
+  logic [13:0]             length_next;
+  logic [14:0]             cut;
+  logic                    crosses;
+  logic [6:0]              count_next;
+  logic [8:0]              size_now;
+  logic [TX_PAGE_BITS-1:0] beat_page;
+  logic [15:0]             id_now;
+
+  assign length_next = (starting ? 14'd0 : frame_length) + {9'd0, beat.bytes};
+  assign cut = starting ? 15'd0 : next_cut;
+  assign crosses = {1'b0, length_next} > cut;
+  assign count_next = (starting ? 7'd0 : fragment_count) + {6'd0, crosses};
+  assign size_now = starting ? size_setting : frame_size;
+  assign beat_page = need_page ? next_free : current_page;
+  assign id_now = starting ? ring_frame_id[request.ring] : frame_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      dropping <= 1'b0;
+      beat_index <= '0;
+    end else if (host_in_reset) begin
+      in_frame <= 1'b0;
+      dropping <= 1'b0;
+      beat_index <= '0;
+    end else if (accept) begin
+      if (drop_frame) begin
+        dropping <= !beat.last;
+      end else if (dropping) begin
+        dropping <= !beat.last;
+      end else if (abort_frame) begin
+        in_frame <= 1'b0;
+        beat_index <= '0;
+      end else if (stage_beat) begin
+        in_frame <= !beat.last;
+        beat_index <= beat.last ? 9'd0 : beat_index + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_beat) begin
+      frame_length <= length_next;
+      fragment_count <= count_next;
+      next_cut <= cut + (crosses ? {6'd0, size_now} : 15'd0);
+      current_page <= beat_page;
+      if (starting) begin
+        frame_port <= request.port;
+        frame_ring <= request.ring;
+        frame_id <= id_now;
+        frame_checksum_request <= request.checksum_request;
+        frame_size <= size_setting;
+        first_page <= next_free;
+      end
+    end
+  end
+
+  // pages of the open frame, freed together on an abort
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      if (starting) begin
+        frame_pages <= TX_PAGES'(1) << next_free;
+        frame_page_count <= 6'd1;
+      end else begin
+        frame_pages[next_free] <= 1'b1;
+        frame_page_count <= frame_page_count + 6'd1;
+      end
+    end
+  end
+
+  // page links
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_write_valid <= 1'b0;
+    end else begin
+      link_write_valid <= allocate && !starting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_write_page <= current_page;
+    link_write_next <= next_free;
+  end
+
+  // frame IDs, one counter a ring across both ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 16; r++) begin
+        ring_frame_id[r] <= '0;
+      end
+    end else if (take_frame) begin
+      ring_frame_id[request.ring] <= ring_frame_id[request.ring] + 16'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // page allocation
+  // ---------------------------------------------------------------------------
+
+  logic [TX_PAGES-1:0] free_after;
+  logic [TX_PAGES-1:0] returned;
+  logic [TX_PAGE_BITS-1:0] first_free;
+  logic                    any_free;
+
+  always_comb begin
+    free_after = free_pages;
+    if (allocate) begin
+      free_after[next_free] = 1'b0;
+    end
+    returned = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (page_free_valid[p]) begin
+        returned[page_free_page[p]] = 1'b1;
+      end
+    end
+    if (abort_all) begin
+      returned = returned | frame_pages;
+    end
+  end
+
+  always_comb begin
+    first_free = '0;
+    any_free = 1'b0;
+    for (int i = TX_PAGES - 1; i >= 0; i--) begin
+      if (free_after[i]) begin
+        first_free = TX_PAGE_BITS'(i);
+        any_free = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_pages <= '1;
+      next_free_valid <= 1'b0;
+      next_free <= '0;
+    end else begin
+      free_pages <= free_after | returned;
+      next_free_valid <= any_free;
+      next_free <= first_free;
+    end
+  end
+
+  // pages and frames held by each port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages_held <= '0;
+      frames_held <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pages_held[p] <= pages_held[p]
+                         + {6'd0, allocate && port == p[0]}
+                         - {6'd0, page_free_valid[p]}
+                         - ((abort_all && frame_port == p[0]) ? {1'b0, frame_page_count} : 7'd0);
+        frames_held[p] <= frames_held[p]
+                          + {3'd0, take_frame && request.port == p[0]}
+                          - {3'd0, frame_retired[p]}
+                          - {3'd0, abort_all && frame_port == p[0]};
+      end
+    end
+  end
+
+  // ring timeout events
+  // Drops here and discards in both fragmenters can come in one cycle, so they
+  // wait in a backlog. New frames wait while it holds 32, which bounds it below 64.
+  logic [6:0] event_total;
+
+  assign event_total = {1'b0, event_backlog} + {6'd0, drop_frame}
+                       + {6'd0, frame_discarded[0]} + {6'd0, frame_discarded[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_backlog <= '0;
+      event_tx_ring_timeouts <= 1'b0;
+    end else begin
+      event_tx_ring_timeouts <= event_total != 7'd0;
+      event_backlog <= (event_total != 7'd0) ? 6'(event_total - 7'd1) : 6'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // finalize queue
+  // ---------------------------------------------------------------------------
+
+  // Written in frame order at the last beat (frame fields), two cycles later
+  // (parse results and the write queue entries still ahead of the frame's last
+  // word), and when the checksum is folded; read when all three are in.
+  logic [1:0] finalize_tail;
+  logic [1:0] finalize_head;
+
+  logic                    entry_port [FINALIZE];
+  logic [TX_PAGE_BITS-1:0] entry_first_page [FINALIZE];
+  logic [15:0]             entry_frame_id [FINALIZE];
+  logic [3:0]              entry_ring [FINALIZE];
+  logic [13:0]             entry_length [FINALIZE];
+  logic [6:0]              entry_count [FINALIZE];
+  logic [8:0]              entry_size [FINALIZE];
+  logic                    entry_request [FINALIZE];
+  logic                    entry_header_ok [FINALIZE];
+  logic [16:0]             entry_ip_end [FINALIZE];
+  logic [6:0]              entry_position [FINALIZE];
+  logic [7:0]              entry_protocol [FINALIZE];
+  logic [15:0]             entry_l4_length [FINALIZE];
+  logic [TX_WRITE_QUEUE-1:0] entry_writes [FINALIZE];
+  logic                    entry_summed [FINALIZE];
+  logic [15:0]             entry_checksum [FINALIZE];
+
+  logic finalize_push;
+  logic finalize_pop;
+
+  assign finalize_push = stage_beat && beat.last;
+
+  always_ff @(posedge clk) begin
+    if (finalize_push) begin
+      entry_port[finalize_tail] <= port;
+      entry_first_page[finalize_tail] <= starting ? next_free : first_page;
+      entry_frame_id[finalize_tail] <= id_now;
+      entry_ring[finalize_tail] <= starting ? request.ring : frame_ring;
+      entry_length[finalize_tail] <= length_next;
+      entry_count[finalize_tail] <= count_next;
+      entry_size[finalize_tail] <= size_now;
+      entry_request[finalize_tail] <= starting ? request.checksum_request : frame_checksum_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finalize_tail <= '0;
+      finalize_head <= '0;
+      finalize_count <= '0;
+    end else begin
+      if (finalize_push) begin
+        finalize_tail <= finalize_tail + 2'd1;
+      end
+      if (finalize_pop) begin
+        finalize_head <= finalize_head + 2'd1;
+      end
+      finalize_count <= finalize_count + {2'd0, finalize_push} - {2'd0, finalize_pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage 1: staging write
+  // ---------------------------------------------------------------------------
+
+  logic [127:0]            s1_data;
+  logic                    s1_last;
+  logic                    s1_first;
+  logic [8:0]              s1_index;
+  logic [TX_PAGE_BITS-1:0] s1_page;
+  logic [1:0]              s1_entry;
+  logic                    s1_move;
+  logic [127:0]            beat_kept;
+
+  // bytes past the frame end go out as zero
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      beat_kept[8*i +: 8] = (5'(i) < beat.bytes) ? beat.data[8*i +: 8] : 8'd0;
+    end
+  end
+
+  assign s1_move = s1_valid && stage_write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (stage_beat) begin
+      s1_valid <= 1'b1;
+    end else if (s1_move) begin
+      s1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_beat) begin
+      s1_data <= beat_kept;
+      s1_last <= beat.last;
+      s1_first <= starting;
+      s1_index <= beat_index;
+      s1_page <= beat_page;
+      s1_entry <= finalize_tail;
+    end
+  end
+
+  assign stage_write_valid = s1_valid;
+  assign stage_write_page = s1_page;
+  assign stage_write_word = s1_index[3:0];
+  assign stage_write_data = s1_data;
+
+  // ---------------------------------------------------------------------------
+  // header parse
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] ethertype;
+  logic [7:0]  version_ihl;
+  logic [15:0] ipv4_total;
+  logic [15:0] ipv6_payload;
+  logic [15:0] fragment_field;
+  logic [7:0]  ipv4_protocol;
+
+  always_ff @(posedge clk) begin
+    if (s1_move && s1_index == 9'd0) begin
+      ethertype <= {s1_data[12*8 +: 8], s1_data[13*8 +: 8]};
+      version_ihl <= s1_data[14*8 +: 8];
+    end
+    if (s1_move && s1_index == 9'd1) begin
+      ipv4_total <= {s1_data[0*8 +: 8], s1_data[1*8 +: 8]};
+      ipv6_payload <= {s1_data[2*8 +: 8], s1_data[3*8 +: 8]};
+      fragment_field <= {s1_data[4*8 +: 8], s1_data[5*8 +: 8]};
+      ipv4_protocol <= s1_data[7*8 +: 8];
+    end
+  end
+
+  // parse results
+  logic        is_ipv4;
+  logic        is_ipv6;
+  logic [7:0]  protocol;
+  logic        is_tcp;
+  logic        is_udp;
+  logic [5:0]  ip_header_bytes;
+  logic [4:0]  l4_minimum;
+
+  assign is_ipv4 = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5;
+  assign is_ipv6 = ethertype == 16'h86dd && version_ihl[7:4] == 4'd6;
+  assign protocol = is_ipv4 ? ipv4_protocol : fragment_field[15:8];
+  assign is_tcp = protocol == 8'd6;
+  assign is_udp = protocol == 8'd17;
+  assign ip_header_bytes = {version_ihl[3:0], 2'b00};
+  assign l4_minimum = is_udp ? 5'd8 : 5'd20;
+
+  logic        header_ok;
+  logic [16:0] ip_end;
+  logic [6:0]  l4_start;
+  logic [6:0]  checksum_position;
+  logic [15:0] l4_length;
+  logic [5:0]  address_low;
+  logic [5:0]  address_high;
+  logic        udp_frame;
+  logic [7:0]  protocol_value;
+
+  always_ff @(posedge clk) begin
+    header_ok <= (is_tcp || is_udp)
+                 && ((is_ipv4 && fragment_field[13:0] == 14'd0
+                      && ipv4_total >= {10'd0, ip_header_bytes} + {11'd0, l4_minimum})
+                     || (is_ipv6 && ipv6_payload >= {11'd0, l4_minimum}));
+    ip_end <= is_ipv4 ? 17'd14 + {1'b0, ipv4_total} : 17'd54 + {1'b0, ipv6_payload};
+    l4_start <= is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54;
+    checksum_position <= (is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54) + (is_udp ? 7'd6 : 7'd16);
+    l4_length <= is_ipv4 ? ipv4_total - {10'd0, ip_header_bytes} : ipv6_payload;
+    address_low <= is_ipv4 ? 6'd26 : 6'd22;
+    address_high <= is_ipv4 ? 6'd34 : (is_ipv6 ? 6'd54 : 6'd0);
+    udp_frame <= is_udp;
+    protocol_value <= protocol;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage 2: byte selection for the sum
+  // ---------------------------------------------------------------------------
+
+  // The sum takes the addresses and the segment from l4_start to ip_end, less
+  // the checksum field itself, so whatever the host left there has no effect.
+  // Beat 1 never holds segment bytes, and its parse results may still be those
+  // of the previous frame, so the segment starts counting at beat 2.
+  logic         s2_valid;
+  logic [127:0] s2_data;
+  logic         s2_last;
+  logic         s2_first;
+  logic [8:0]   s2_index;
+  logic [1:0]   s2_entry;
+  logic [127:0] s2_selected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_move) begin
+      s2_data <= s1_data;
+      s2_last <= s1_last;
+      s2_first <= s1_first;
+      s2_index <= s1_index;
+      s2_entry <= s1_entry;
+    end
+  end
+
+  always_comb begin
+    logic [12:0] offset;
+    logic        in_address;
+    logic        in_segment;
+    for (int i = 0; i < 16; i++) begin
+      offset = {s2_index, 4'(i)};
+      in_address = offset >= {7'd0, address_low} && offset < {7'd0, address_high};
+      in_segment = s2_index >= 9'd2
+                   && offset >= {6'd0, l4_start}
+                   && {4'd0, offset} < ip_end
+                   && offset[12:1] != {6'd0, checksum_position[6:1]};
+      s2_selected[8*i +: 8] = (in_address || in_segment) ? s2_data[8*i +: 8] : 8'd0;
+    end
+  end
+
+  // parse results go into the finalize queue with the last beat
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FINALIZE; e++) begin
+      entry_writes[e] <= entry_writes[e] & ~stage_write_issue;
+    end
+    if (s2_valid && s2_last) begin
+      entry_header_ok[s2_entry] <= header_ok;
+      entry_ip_end[s2_entry] <= ip_end;
+      entry_position[s2_entry] <= checksum_position;
+      entry_protocol[s2_entry] <= protocol_value;
+      entry_l4_length[s2_entry] <= l4_length;
+      entry_writes[s2_entry] <= stage_write_pending & ~stage_write_issue;
+    end
+  end
+
+  logic udp_entry [FINALIZE];
+
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_last) begin
+      udp_entry[s2_entry] <= udp_frame;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // stages 3 and 4: beat sum and frame sum
+  // ---------------------------------------------------------------------------
+
+  logic         s3_valid;
+  logic [127:0] s3_data;
+  logic         s3_last;
+  logic         s3_first;
+  logic [1:0]   s3_entry;
+  logic [18:0]  s3_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_data <= s2_selected;
+    s3_last <= s2_last;
+    s3_first <= s2_first;
+    s3_entry <= s2_entry;
+  end
+
+  // network order, so the lower byte address is the upper half of each word
+  always_comb begin
+    s3_sum = '0;
+    for (int j = 0; j < 8; j++) begin
+      s3_sum = s3_sum + {3'd0, s3_data[16*j +: 8], s3_data[16*j+8 +: 8]};
+    end
+  end
+
+  logic        s4_valid;
+  logic [18:0] s4_sum;
+  logic        s4_last;
+  logic        s4_first;
+  logic [1:0]  s4_entry;
+  logic [27:0] frame_sum;
+  logic [27:0] frame_sum_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_sum <= s3_sum;
+    s4_last <= s3_last;
+    s4_first <= s3_first;
+    s4_entry <= s3_entry;
+  end
+
+  assign frame_sum_next = (s4_first ? 28'd0 : frame_sum) + {9'd0, s4_sum};
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      frame_sum <= frame_sum_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // fold
+  // ---------------------------------------------------------------------------
+
+  logic        f1_valid;
+  logic [27:0] f1_sum;
+  logic [1:0]  f1_entry;
+  logic        f2_valid;
+  logic [27:0] f2_total;
+  logic [1:0]  f2_entry;
+  logic        f3_valid;
+  logic [16:0] f3_fold;
+  logic [1:0]  f3_entry;
+  logic [15:0] folded;
+  logic [15:0] checksum_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+      f3_valid <= 1'b0;
+    end else begin
+      f1_valid <= s4_valid && s4_last;
+      f2_valid <= f1_valid;
+      f3_valid <= f2_valid;
+    end
+  end
+
+  // pseudo-header: the addresses are in the sum already
+  always_ff @(posedge clk) begin
+    f1_sum <= frame_sum_next;
+    f1_entry <= s4_entry;
+    f2_total <= f1_sum + {20'd0, entry_protocol[f1_entry]} + {12'd0, entry_l4_length[f1_entry]};
+    f2_entry <= f1_entry;
+    f3_fold <= {1'b0, f2_total[15:0]} + {5'd0, f2_total[27:16]};
+    f3_entry <= f2_entry;
+  end
+
+  assign folded = f3_fold[15:0] + {15'd0, f3_fold[16]};
+
+  // UDP sends a zero result as all ones
+  always_comb begin
+    checksum_value = ~folded;
+    if (udp_entry[f3_entry] && checksum_value == 16'd0) begin
+      checksum_value = 16'hffff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < FINALIZE; e++) begin
+        entry_summed[e] <= 1'b0;
+      end
+    end else begin
+      if (finalize_push) begin
+        entry_summed[finalize_tail] <= 1'b0;
+      end
+      if (f3_valid) begin
+        entry_summed[f3_entry] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f3_valid) begin
+      entry_checksum[f3_entry] <= checksum_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // frame out
+  // ---------------------------------------------------------------------------
+
+  // A frame leaves only once the write queue holds none of its words, so that
+  // the fragmenter never reads a word before it is written.
+  logic checksum_ok;
+
+  assign finalize_pop = finalize_count != 3'd0
+                        && entry_summed[finalize_head]
+                        && entry_writes[finalize_head] == '0;
+  assign checksum_ok = entry_header_ok[finalize_head]
+                       && entry_ip_end[finalize_head] <= {3'd0, entry_length[finalize_head]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_valid <= '0;
+      event_tx_frames <= 1'b0;
+      event_tx_bad_requests <= 1'b0;
+    end else begin
+      frame_valid[0] <= finalize_pop && !entry_port[finalize_head];
+      frame_valid[1] <= finalize_pop && entry_port[finalize_head];
+      event_tx_frames <= finalize_pop;
+      event_tx_bad_requests <= finalize_pop && entry_request[finalize_head] && !checksum_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finalize_pop) begin
+      frame.first_page <= entry_first_page[finalize_head];
+      frame.frame_id <= entry_frame_id[finalize_head];
+      frame.ring <= entry_ring[finalize_head];
+      frame.frame_length <= entry_length[finalize_head];
+      frame.count <= entry_count[finalize_head];
+      frame.fragment_size <= entry_size[finalize_head];
+      frame.checksum_valid <= entry_request[finalize_head] && checksum_ok;
+      frame.checksum_position <= {7'd0, entry_position[finalize_head]};
+      frame.checksum <= entry_checksum[finalize_head];
+    end
+  end
+
+endmodule
