@@ -1,0 +1,524 @@
+// Receive page allocator
+//
+// The allocator owns the free bitmap of the 128 receive pages and the credits of both
+// ports. Each packet credit is backed by a reserved page, except one credit per port that
+// is backed by room for a whole fragment in that port's write queue; a fragment arriving on
+// it waits there until a page frees. It also keeps a tag for every page of a merged fragment
+// (entry, index, port) for the reader's page search and for the discard sweep. Pages freed
+// by the merge or the sweep may still have words in a write queue, so they rest in a limbo
+// set until both queues have issued every word pushed before the free.
+module page_allocator
+  import offload_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  // only the receive enable and the page caps are used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  core_config_t                        core_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                contexts_cleared,
+
+  // USB4 receive credits, one pulse returns one packet credit
+  output logic [1:0]                          credit,
+
+  // parsers
+  input  logic [1:0]                          page_request,
+  output logic [1:0]                          page_grant_valid,
+  output logic [1:0][PAGE_BITS-1:0]           page_grant_page,
+  input  logic [1:0]                          parser_free_valid,
+  input  logic [1:0][PAGE_BITS-1:0]           parser_free_page,
+  input  logic [1:0]                          parser_busy,
+
+  // frame_merge
+  input  logic                                tag_write_valid,
+  input  logic [PAGE_BITS-1:0]                tag_write_page,
+  input  logic [ENTRY_BITS-1:0]               tag_write_entry,
+  input  logic [5:0]                          tag_write_index,
+  input  logic                                tag_write_port,
+  input  logic                                merge_free_valid,
+  input  logic [PAGE_BITS-1:0]                merge_free_page,
+  input  logic                                merge_free_port,
+  input  logic                                merge_idle,
+
+  // rx_reader
+  input  logic                                search_valid,
+  input  logic [ENTRY_BITS-1:0]               search_entry,
+  input  logic [5:0]                          search_index,
+  output logic                                search_hit,
+  output logic [PAGE_BITS-1:0]                search_page,
+  input  logic                                reader_free_valid,
+  input  logic [PAGE_BITS-1:0]                reader_free_page,
+  input  logic                                reader_idle,
+
+  // frame_match
+  input  logic                                sweep_valid,
+  input  logic [ENTRY_BITS-1:0]               sweep_entry,
+  input  logic [OPEN_FRAMES-1:0]              entry_open,
+  output logic                                recover_valid,
+  output logic [OPEN_FRAMES-1:0]              recover_mask,
+  input  logic                                recover_ack,
+
+  // write queue progress from rx_buffer
+  input  logic [1:0][4:0]                     push_sequence,
+  input  logic [1:0][4:0]                     retire_sequence,
+
+  output logic                                event_page_recovery
+);
+
+  localparam int PAGES = 128;
+  localparam int STUCK_CYCLES = 16;
+
+  function automatic logic [PAGE_BITS-1:0] lowest_page(input logic [PAGES-1:0] pages);
+    logic [PAGE_BITS-1:0] found;
+    found = '0;
+    for (int p = PAGES - 1; p >= 0; p--) begin
+      if (pages[p]) begin
+        found = PAGE_BITS'(p);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [PAGE_BITS-1:0] highest_page(input logic [PAGES-1:0] pages);
+    logic [PAGE_BITS-1:0] found;
+    found = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      if (pages[p]) begin
+        found = PAGE_BITS'(p);
+      end
+    end
+    return found;
+  endfunction
+
+  // the search matches one page at most, so its index is an OR of the matching lines
+  function automatic logic [PAGE_BITS-1:0] one_hot_page(input logic [PAGES-1:0] pages);
+    logic [PAGE_BITS-1:0] found;
+    found = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      if (pages[p]) begin
+        found = found | PAGE_BITS'(p);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [7:0] count_ones(input logic [PAGES-1:0] pages);
+    logic [7:0] total;
+    total = '0;
+    for (int p = 0; p < PAGES; p++) begin
+      total = total + {7'd0, pages[p]};
+    end
+    return total;
+  endfunction
+
+  // Every word pushed before the snapshot has been issued once the retire pointer has moved
+  // past it. At most 16 words are queued, so a distance of 1 to 16 means not yet.
+  function automatic logic sequence_passed(input logic [4:0] snapshot, input logic [4:0] retire);
+    logic [4:0] distance;
+    distance = snapshot - retire;
+    return distance == 5'd0 || distance > 5'd16;
+  endfunction
+
+  // state
+  logic [PAGES-1:0]       free_pages;
+  logic [7:0]             unreserved;
+  logic [1:0][7:0]        credits;
+  logic [1:0][7:0]        held;
+  logic [1:0]             queue_credit;
+  logic [1:0]             waiter_seen;
+  logic                   enabled;
+  logic                   priority_port;
+
+  logic [PAGES-1:0]       limbo_collect;
+  logic [7:0]             limbo_collect_count;
+  logic [PAGES-1:0]       limbo_wait;
+  logic [7:0]             limbo_wait_count;
+  logic [1:0][4:0]        snapshot;
+  logic [1:0]             snapshot_passed;
+
+  logic [PAGES-1:0]                  tag_valid;
+  logic [PAGES-1:0][ENTRY_BITS-1:0]  tag_entry;
+  logic [PAGES-1:0][5:0]             tag_index;
+  logic [PAGES-1:0]                  tag_port;
+  logic [1:0][OPEN_FRAMES-1:0]       holds;
+
+  logic [1:0][7:0]        caps;
+
+  assign caps[0] = core_config.rx_page_cap0;
+  assign caps[1] = core_config.rx_page_cap1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else if (contexts_cleared) begin
+      enabled <= 1'b1;
+    end
+  end
+
+  // page requests
+  // A request that finds no page credit outstanding came on the queue credit and waits.
+  logic [1:0] request_active;
+  logic [1:0] immediate;
+  logic [1:0] waiting;
+  logic [1:0] below_cap;
+  logic [1:0] page_credit_room;
+  logic [1:0] grant_waiter;
+  logic [1:0] page_credit;
+  logic [1:0] queue_credit_issue;
+  logic [1:0] queue_credit_taken;
+  logic [1:0] grant;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      request_active[p] = page_request[p] && !page_grant_valid[p];
+      immediate[p] = request_active[p] && credits[p] != 8'd0;
+      waiting[p] = request_active[p] && credits[p] == 8'd0;
+      queue_credit_taken[p] = waiting[p] && !waiter_seen[p];
+      below_cap[p] = held[p] < caps[p];
+      page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]};
+    end
+
+    // waiters come first, and share a last page by turns
+    grant_waiter = '0;
+    if (waiting[0] && below_cap[0] && waiting[1] && below_cap[1]) begin
+      if (unreserved >= 8'd2) begin
+        grant_waiter = 2'b11;
+      end else if (unreserved == 8'd1) begin
+        grant_waiter[priority_port] = 1'b1;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        grant_waiter[p] = waiting[p] && below_cap[p] && unreserved != 8'd0;
+      end
+    end
+
+    page_credit = '0;
+    if (enabled && core_config.rx_enable && waiting == 2'b00) begin
+      if (page_credit_room == 2'b11) begin
+        if (unreserved >= 8'd2) begin
+          page_credit = 2'b11;
+        end else if (unreserved == 8'd1) begin
+          page_credit[priority_port] = 1'b1;
+        end
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          page_credit[p] = page_credit_room[p] && unreserved != 8'd0;
+        end
+      end
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      queue_credit_issue[p] = enabled && core_config.rx_enable && !queue_credit[p]
+                              && !waiting[p] && !page_credit[p];
+      grant[p] = immediate[p] || grant_waiter[p];
+    end
+  end
+
+  // Port 0 takes the lowest free page and port 1 the highest. Two grants in one cycle always
+  // find two free pages, because every grant is backed by a credit or an unreserved page.
+  logic [PAGE_BITS-1:0] low_free;
+  logic [PAGE_BITS-1:0] high_free;
+
+  assign low_free = lowest_page(free_pages);
+  assign high_free = highest_page(free_pages);
+
+  // frees
+  logic [PAGES-1:0] direct_free;
+  logic [PAGES-1:0] limbo_add;
+  logic [PAGES-1:0] grant_mask;
+  logic [1:0][2:0]  free_count_port;
+  logic [1:0]       direct_free_count;
+  logic             reader_free_port;
+
+  // sweep pipeline
+  logic [OPEN_FRAMES-1:0] sweep_pending;
+  logic                   sweep_select_valid;
+  logic [ENTRY_BITS-1:0]  sweep_select_entry;
+  logic                   sweep_count_valid;
+  logic [PAGES-1:0]       sweep_found;
+  logic                   sweep_apply_valid;
+  logic [PAGES-1:0]       sweep_match;
+  logic [1:0][7:0]        sweep_count;
+  logic [ENTRY_BITS-1:0]  sweep_next_entry;
+  logic                   sweep_busy;
+
+  assign reader_free_port = tag_port[reader_free_page];
+
+  always_comb begin
+    direct_free = '0;
+    limbo_add = '0;
+    grant_mask = '0;
+    free_count_port = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (parser_free_valid[p]) begin
+        direct_free[parser_free_page[p]] = 1'b1;
+        free_count_port[p] = free_count_port[p] + 3'd1;
+      end
+    end
+    if (reader_free_valid) begin
+      direct_free[reader_free_page] = 1'b1;
+      free_count_port[reader_free_port] = free_count_port[reader_free_port] + 3'd1;
+    end
+    if (merge_free_valid) begin
+      limbo_add[merge_free_page] = 1'b1;
+      free_count_port[merge_free_port] = free_count_port[merge_free_port] + 3'd1;
+    end
+    if (sweep_apply_valid) begin
+      limbo_add = limbo_add | sweep_match;
+    end
+    if (grant[0]) begin
+      grant_mask[low_free] = 1'b1;
+    end
+    if (grant[1]) begin
+      grant_mask[high_free] = 1'b1;
+    end
+    direct_free_count = 2'(parser_free_valid[0]) + 2'(parser_free_valid[1])
+                        + 2'(reader_free_valid);
+  end
+
+  // limbo epochs
+  logic [1:0] passed_now;
+  logic       release_limbo;
+  logic [7:0] limbo_add_count;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      passed_now[q] = snapshot_passed[q] || sequence_passed(snapshot[q], retire_sequence[q]);
+    end
+    release_limbo = passed_now == 2'b11;
+    limbo_add_count = 8'(merge_free_valid)
+                      + (sweep_apply_valid ? sweep_count[0] + sweep_count[1] : 8'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_pages <= '1;
+      unreserved <= 8'(PAGES);
+      credits <= '0;
+      held <= '0;
+      queue_credit <= '0;
+      waiter_seen <= '0;
+      priority_port <= 1'b0;
+      limbo_collect <= '0;
+      limbo_collect_count <= '0;
+      limbo_wait <= '0;
+      limbo_wait_count <= '0;
+      snapshot <= '0;
+      snapshot_passed <= '0;
+    end else begin
+      free_pages <= (free_pages & ~grant_mask) | direct_free
+                    | (release_limbo ? limbo_wait : '0);
+      unreserved <= unreserved + 8'(direct_free_count)
+                    + (release_limbo ? limbo_wait_count : 8'd0)
+                    - 8'(page_credit[0]) - 8'(page_credit[1])
+                    - 8'(grant_waiter[0]) - 8'(grant_waiter[1]);
+
+      for (int p = 0; p < 2; p++) begin
+        credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p]);
+        held[p] <= held[p] + 8'(grant[p]) - 8'(free_count_port[p])
+                   - (sweep_apply_valid ? sweep_count[p] : 8'd0);
+        if (queue_credit_issue[p]) begin
+          queue_credit[p] <= 1'b1;
+        end else if (queue_credit_taken[p]) begin
+          queue_credit[p] <= 1'b0;
+        end
+        waiter_seen[p] <= waiting[p] && !grant_waiter[p];
+      end
+      priority_port <= !priority_port;
+
+      if (release_limbo) begin
+        limbo_wait <= limbo_collect | limbo_add;
+        limbo_wait_count <= limbo_collect_count + limbo_add_count;
+        limbo_collect <= '0;
+        limbo_collect_count <= '0;
+        snapshot <= push_sequence;
+        snapshot_passed <= '0;
+      end else begin
+        limbo_collect <= limbo_collect | limbo_add;
+        limbo_collect_count <= limbo_collect_count + limbo_add_count;
+        snapshot_passed <= passed_now;
+      end
+    end
+  end
+
+  // grants and credits leave from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_grant_valid <= '0;
+      credit <= '0;
+    end else begin
+      page_grant_valid <= grant;
+      credit <= page_credit | queue_credit_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    page_grant_page[0] <= low_free;
+    page_grant_page[1] <= high_free;
+  end
+
+  // page tags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      if (tag_write_valid) begin
+        tag_valid[tag_write_page] <= 1'b1;
+      end
+      if (reader_free_valid) begin
+        tag_valid[reader_free_page] <= 1'b0;
+      end
+      if (sweep_apply_valid) begin
+        tag_valid <= tag_valid & ~sweep_match;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write_valid) begin
+      tag_entry[tag_write_page] <= tag_write_entry;
+      tag_index[tag_write_page] <= tag_write_index;
+      tag_port[tag_write_page] <= tag_write_port;
+    end
+  end
+
+  // page search for the reader
+  logic [PAGES-1:0] search_match;
+
+  always_comb begin
+    for (int p = 0; p < PAGES; p++) begin
+      search_match[p] = tag_valid[p] && tag_entry[p] == search_entry
+                        && tag_index[p] == search_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_hit <= 1'b0;
+    end else begin
+      search_hit <= search_valid && search_match != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_page <= one_hot_page(search_match);
+  end
+
+  // Discard sweep, one entry a cycle: pick the entry, find its pages, count them by port, then
+  // free them. The merge writes no tag for an entry after frame_match has asked for its
+  // sweep, and nothing else touches a discarded entry's tags, so they hold still meanwhile.
+  always_comb begin
+    sweep_next_entry = '0;
+    for (int e = OPEN_FRAMES - 1; e >= 0; e--) begin
+      if (sweep_pending[e]) begin
+        sweep_next_entry = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_pending <= '0;
+      sweep_select_valid <= 1'b0;
+      sweep_count_valid <= 1'b0;
+      sweep_apply_valid <= 1'b0;
+    end else begin
+      if (sweep_pending != '0) begin
+        sweep_pending[sweep_next_entry] <= 1'b0;
+      end
+      if (sweep_valid) begin
+        sweep_pending[sweep_entry] <= 1'b1;
+      end
+      sweep_select_valid <= sweep_pending != '0;
+      sweep_count_valid <= sweep_select_valid;
+      sweep_apply_valid <= sweep_count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_select_entry <= sweep_next_entry;
+    for (int p = 0; p < PAGES; p++) begin
+      sweep_found[p] <= tag_valid[p] && tag_entry[p] == sweep_select_entry;
+    end
+    sweep_match <= sweep_found;
+    sweep_count[0] <= count_ones(sweep_found & ~tag_port);
+    sweep_count[1] <= count_ones(sweep_found & tag_port);
+  end
+
+  assign sweep_busy = sweep_pending != '0 || sweep_select_valid || sweep_count_valid
+                      || sweep_apply_valid;
+
+  // Entries holding each port's pages; only open entries matter for recovery.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holds <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int e = 0; e < OPEN_FRAMES; e++) begin
+          logic written;
+          written = tag_write_valid && tag_write_port == p[0]
+                    && tag_write_entry == ENTRY_BITS'(e);
+          holds[p][e] <= (holds[p][e] || written) && entry_open[e];
+        end
+      end
+    end
+  end
+
+  // Page recovery, per port. When a port's fragment waits for a page and nothing else can
+  // free one (merge empty, no frame complete, reader idle, no sweep or limbo pending, the
+  // other parser idle), the oldest open frame holding that port's pages is discarded.
+  logic [1:0]      stuck;
+  logic [1:0][4:0] stuck_cycles;
+  logic [1:0]      recover_candidate;
+  logic            recover_port;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      stuck[p] = waiting[p] && merge_idle && reader_idle && !parser_busy[1 - p] && !sweep_busy
+                 && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0;
+      recover_candidate[p] = stuck_cycles[p] == 5'(STUCK_CYCLES)
+                             && (holds[p] & entry_open) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stuck_cycles <= '0;
+      recover_valid <= 1'b0;
+      recover_port <= 1'b0;
+      event_page_recovery <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (!stuck[p] || (recover_valid && recover_ack)) begin
+          stuck_cycles[p] <= '0;
+        end else if (stuck_cycles[p] != 5'(STUCK_CYCLES)) begin
+          stuck_cycles[p] <= stuck_cycles[p] + 5'd1;
+        end
+      end
+      event_page_recovery <= recover_valid && recover_ack;
+      if (recover_valid) begin
+        if (recover_ack) begin
+          recover_valid <= 1'b0;
+        end
+      end else if (recover_candidate != 2'b00) begin
+        recover_valid <= 1'b1;
+        recover_port <= recover_candidate[0] ? 1'b0 : 1'b1;
+      end
+    end
+  end
+
+  assign recover_mask = holds[recover_port] & entry_open;
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((grant_mask & ~free_pages) == '0)
+        else $error("page_allocator: grant of a page that is not free");
+      assert (!(grant == 2'b11 && low_free == high_free))
+        else $error("page_allocator: both ports granted one page");
+      assert ((direct_free & free_pages) == '0 && (limbo_add & free_pages) == '0)
+        else $error("page_allocator: page freed twice");
+    end
+  end
+
+endmodule

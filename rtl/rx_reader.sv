@@ -1,0 +1,771 @@
+// Receive reader: completed frames from the buffer to the host crossing
+//
+// Completed frames are taken in completion order. For each index the reader finds the page
+// through the allocator's tag search, one page ahead of its reads, and reads up to two words
+// of the page a cycle. The words pass a registered 8-bank mux and a byte realigner that packs
+// them into 16-byte beats, while the bytes at or beyond the IP end offset (outside index 0)
+// are summed and removed from the frame sum, so the checksum verdict is ready for the last
+// beat. Each page is freed once read, and a frame found in discard state is skipped.
+module rx_reader
+  import offload_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // frame_merge
+  input  logic                              completion_valid,
+  input  completion_t                       completion,
+
+  // page_allocator
+  output logic                              search_valid,
+  output logic [ENTRY_BITS-1:0]             search_entry,
+  output logic [5:0]                        search_index,
+  input  logic                              search_hit,
+  input  logic [PAGE_BITS-1:0]              search_page,
+  output logic                              free_valid,
+  output logic [PAGE_BITS-1:0]              free_page,
+  output logic                              reader_idle,
+
+  // frame_match
+  input  logic [OPEN_FRAMES-1:0]            entry_discard,
+  output logic                              reader_started_valid,
+  output logic [ENTRY_BITS-1:0]             reader_started_entry,
+  output logic                              reader_done_valid,
+  output logic [ENTRY_BITS-1:0]             reader_done_entry,
+
+  // rx_buffer
+  input  logic [1:0][4:0]                   push_sequence,
+  input  logic [1:0][4:0]                   retire_sequence,
+  output logic [1:0]                        read_valid,
+  output logic [1:0][2:0]                   read_bank,
+  output logic [1:0][7:0]                   read_row,
+  input  logic                              read_second_grant,
+  input  logic [RX_BANKS-1:0][127:0]        bank_read_data,
+
+  // host_rx_crossing
+  output logic                              out_valid,
+  output stream_beat_t                      out_beat,
+  input  logic                              out_ready,
+  input  logic                              host_reset,
+
+  // statistics
+  output logic                              event_frame,
+  output logic                              event_checksum_bad,
+  output logic                              event_aborted
+);
+
+  localparam int QUEUE_BITS = $clog2(OPEN_FRAMES);
+  localparam int FRAMES = 4;
+  localparam int BEATS = 6;
+  localparam int BYTES = 16 * BEATS;
+  // Two words and one end-of-frame pad always fit above this level.
+  localparam int ISSUE_LEVEL = BYTES - 47;
+
+  // ones-complement helpers
+  function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b,
+                                           input logic [15:0] c);
+    logic [15:0] sum_bits;
+    logic [15:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a & b) | (a & c) | (b & c);
+    return {sum_bits, carry_bits[14:0], carry_bits[15]};
+  endfunction
+
+  // Sum of a word's selected bytes in carry-save form; bytes at odd frame offsets are low
+  // bytes, which a rotation by 8 gives for the whole word at once.
+  function automatic logic [31:0] word_sum(input logic [127:0] data, input logic [15:0] mask,
+                                           input logic odd);
+    logic [15:0] words [8];
+    logic [31:0] level [6];
+    logic [15:0] sum_bits;
+    logic [15:0] carry_bits;
+    for (int j = 0; j < 8; j++) begin
+      words[j] = {mask[2*j] ? data[16*j +: 8] : 8'd0, mask[2*j+1] ? data[16*j+8 +: 8] : 8'd0};
+    end
+    level[0] = ones_csa(words[0], words[1], words[2]);
+    level[1] = ones_csa(words[3], words[4], words[5]);
+    level[2] = ones_csa(level[0][31:16], level[0][15:0], words[6]);
+    level[3] = ones_csa(level[1][31:16], level[1][15:0], words[7]);
+    level[4] = ones_csa(level[2][31:16], level[2][15:0], level[3][31:16]);
+    level[5] = ones_csa(level[4][31:16], level[4][15:0], level[3][15:0]);
+    sum_bits = level[5][31:16];
+    carry_bits = level[5][15:0];
+    if (odd) begin
+      sum_bits = {sum_bits[7:0], sum_bits[15:8]};
+      carry_bits = {carry_bits[7:0], carry_bits[15:8]};
+    end
+    return {sum_bits, carry_bits};
+  endfunction
+
+  function automatic logic sequence_passed(input logic [4:0] snapshot, input logic [4:0] retire);
+    logic [4:0] distance;
+    distance = snapshot - retire;
+    return distance == 5'd0 || distance > 5'd16;
+  endfunction
+
+  function automatic logic [QUEUE_BITS-1:0] queue_step(input logic [QUEUE_BITS-1:0] pointer);
+    return (pointer == QUEUE_BITS'(OPEN_FRAMES - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // completion queue
+  // flops, not a memory: the reader reads the head and the merge writes the tail every cycle
+  completion_t [OPEN_FRAMES-1:0] queue;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_BITS:0]   queue_count;
+
+  // oldest completion not yet taken, from the queue or straight from the merge
+  logic                  next_valid;
+  completion_t           next_frame;
+
+  // frame being searched
+  logic                  fetch_valid;
+  completion_t           fetch_frame;
+  logic [6:0]            fetch_index;
+  logic [13:0]           fetch_offset;
+  logic [1:0][4:0]       fetch_snapshot;
+  logic [1:0]            fetch_passed;
+  logic [1:0]            fetch_tag;
+
+  // page records, one being read and one ahead
+  typedef struct packed {
+    logic [PAGE_BITS-1:0]  page;
+    logic [4:0]            words;
+    logic [4:0]            last_bytes;
+    logic [13:0]           offset;
+    logic [13:0]           trailer_start;
+    logic [3:0]            pad;
+    logic                  first;
+    logic                  last;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [1:0]            frame_tag;
+  } page_record_t;
+
+  page_record_t          pages [2];
+  logic [1:0]            page_count;
+  logic [3:0]            head_word;
+  logic                  search_inflight;
+  // the page itself comes from the allocator's search result
+  /* verilator lint_off UNDRIVEN */
+  page_record_t          search_record;
+  /* verilator lint_on UNDRIVEN */
+
+  // output frames, from fetch to the last beat
+  typedef struct packed {
+    logic [3:0]  ring;
+    logic        check;
+    logic [15:0] frame_sum;
+    logic        verdict_valid;
+    logic [1:0]  verdict;
+  } frame_info_t;
+
+  frame_info_t           frames [FRAMES];
+  logic [1:0]            frame_head;
+  logic [1:0]            frame_tail;
+  logic [1:0]            frame_trailer;
+  logic [2:0]            frame_count;
+
+  // output side
+  logic [6:0]            reserved;
+  logic                  issue_room;
+  logic                  emit;
+  logic                  frame_done_out;
+
+  // frame source
+  completion_t source;
+  logic        source_valid;
+  logic        source_discard;
+  logic        frame_passed;
+  logic        fetch_done;
+  logic        take;
+  logic        load;
+  logic        skip;
+  logic        enqueue;
+  logic        page_room;
+  logic        done_now;
+
+  always_comb begin
+    logic [1:0] passed;
+    for (int q = 0; q < 2; q++) begin
+      passed[q] = fetch_passed[q] || sequence_passed(fetch_snapshot[q], retire_sequence[q]);
+    end
+    frame_passed = passed == 2'b11;
+  end
+
+  // The frame source is the next-frame register, or the merge's completion itself when
+  // nothing older waits, which saves a cycle on an idle reader. The queue only ever feeds the
+  // register, so neither its head mux nor its write enables sit on the take decision.
+  assign source_valid = next_valid || completion_valid;
+  assign source = next_valid ? next_frame : completion;
+  assign source_discard = entry_discard[source.entry];
+  assign fetch_done = fetch_valid && fetch_index == fetch_frame.count && frame_passed;
+  assign page_room = 2'(page_count) + 2'(search_inflight) < 2'd2;
+
+  // A skipped frame reports done on the same port as the page path, which goes first.
+  assign take = (!fetch_valid || fetch_done) && source_valid
+                && (source_discard ? !done_now : frame_count != 3'(FRAMES));
+  assign load = take && !source_discard;
+  assign skip = take && source_discard;
+
+  // completion queue
+  logic next_free;
+  logic completion_taken;
+  logic completion_to_next;
+
+  assign next_free = !next_valid || take;
+  assign completion_taken = take && !next_valid;
+  assign completion_to_next = completion_valid && !completion_taken && queue_count == '0
+                              && next_free;
+  assign enqueue = completion_valid && !completion_taken && !completion_to_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      next_valid <= 1'b0;
+    end else begin
+      logic refill;
+      refill = next_free && queue_count != '0;
+      if (enqueue) begin
+        queue_tail <= queue_step(queue_tail);
+      end
+      if (refill) begin
+        queue_head <= queue_step(queue_head);
+      end
+      queue_count <= queue_count + (QUEUE_BITS+1)'(enqueue) - (QUEUE_BITS+1)'(refill);
+      next_valid <= refill || completion_to_next || (next_valid && !take);
+    end
+  end
+
+  // The tail row is written on every completion and kept only if the tail moves on.
+  always_ff @(posedge clk) begin
+    if (completion_valid) begin
+      queue[queue_tail] <= completion;
+    end
+    if (next_free) begin
+      next_frame <= (queue_count != '0) ? queue[queue_head] : completion;
+    end
+  end
+
+  // page search
+  // ring and frame sum go to the output side from the frame source directly
+  /* verilator lint_off UNUSEDSIGNAL */
+  completion_t search_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  search_number;
+  logic [13:0] search_offset;
+  logic        search_last;
+  logic [8:0]  search_length;
+  logic [13:0] trailer_start;
+
+  assign search_frame = load ? source : fetch_frame;
+  assign search_number = load ? 7'd0 : fetch_index;
+  assign search_offset = load ? 14'd0 : fetch_offset;
+  assign search_valid = page_room && (load || (fetch_valid && !fetch_done
+                                               && fetch_index != fetch_frame.count
+                                               && !search_inflight));
+  assign search_entry = search_frame.entry;
+  assign search_index = search_number[5:0];
+  assign search_last = search_number == search_frame.count - 7'd1;
+  assign search_length = search_last ? 9'(search_frame.frame_length - search_offset)
+                                     : search_frame.fragment_length;
+
+  // Padding past the IP end is summed from the first byte outside index 0 at or beyond it.
+  always_comb begin
+    if (search_frame.l4_kind == L4_NONE || search_frame.count == 7'd1) begin
+      trailer_start = search_frame.frame_length;
+    end else if (search_frame.ip_end > {5'd0, search_frame.fragment_length}) begin
+      trailer_start = search_frame.ip_end;
+    end else begin
+      trailer_start = {5'd0, search_frame.fragment_length};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_inflight <= 1'b0;
+    end else begin
+      search_inflight <= search_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_valid) begin
+      search_record.words <= 5'((search_length + 9'd15) >> 4);
+      search_record.last_bytes <= (search_length[3:0] == 4'd0) ? 5'd16 : {1'b0, search_length[3:0]};
+      search_record.offset <= search_offset;
+      search_record.trailer_start <= trailer_start;
+      search_record.pad <= 4'd0 - search_frame.frame_length[3:0];
+      search_record.first <= search_number == 7'd0;
+      search_record.last <= search_last;
+      search_record.entry <= search_frame.entry;
+      search_record.frame_tag <= load ? fetch_tag + 2'd1 : fetch_tag;
+    end
+  end
+
+  logic         arriving;
+  page_record_t arriving_record;
+
+  assign arriving = search_inflight && search_hit;
+
+  always_comb begin
+    arriving_record = search_record;
+    arriving_record.page = search_page;
+  end
+
+  // fetch stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_tag <= '0;
+    end else begin
+      if (load) begin
+        fetch_valid <= 1'b1;
+        fetch_tag <= fetch_tag + 2'd1;
+      end else if (fetch_done) begin
+        fetch_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      fetch_frame <= source;
+      fetch_index <= 7'd0;
+      fetch_offset <= 14'd0;
+      fetch_snapshot <= push_sequence;
+      fetch_passed <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        if (sequence_passed(fetch_snapshot[q], retire_sequence[q])) begin
+          fetch_passed[q] <= 1'b1;
+        end
+      end
+      if (arriving) begin
+        fetch_index <= fetch_index + 7'd1;
+        fetch_offset <= fetch_offset + {5'd0, fetch_frame.fragment_length};
+      end
+    end
+  end
+
+  // read issue
+  page_record_t head;
+  logic         head_valid;
+  logic         head_passed;
+  logic [3:0]   word_first;
+  logic [3:0]   word_second;
+  logic         has_second;
+  logic         issue_first;
+  logic         granted_second;
+  logic         finished;
+  logic [1:0][4:0] issue_bytes;
+  logic [1:0]   issue_end;
+  logic [1:0][6:0] issue_cost;
+
+  assign head = (page_count != 2'd0) ? pages[0] : arriving_record;
+  assign head_valid = page_count != 2'd0 || arriving;
+  assign word_first = (page_count != 2'd0) ? head_word : 4'd0;
+  assign word_second = word_first + 4'd1;
+  assign has_second = {1'b0, word_second} < head.words;
+
+  // Reads of a frame wait until both write queues have issued every word pushed before the
+  // frame was taken, because the frame's last words may still be queued.
+  assign head_passed = head.frame_tag != fetch_tag || !fetch_valid || frame_passed;
+
+  assign issue_first = head_valid && head_passed && issue_room;
+  assign read_valid[0] = issue_first;
+  assign read_valid[1] = issue_first && has_second;
+  assign read_bank[0] = head.page[2:0] + word_first[2:0];
+  assign read_bank[1] = head.page[2:0] + word_second[2:0];
+  assign read_row[0] = {head.page, word_first[3]};
+  assign read_row[1] = {head.page, word_second[3]};
+  assign granted_second = read_valid[1] && read_second_grant;
+  assign finished = issue_first
+                    && ({1'b0, word_first} + 5'd1 + 5'(granted_second) == head.words);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [4:0] word;
+      word = (k == 0) ? {1'b0, word_first} : {1'b0, word_second};
+      issue_end[k] = head.last && word == head.words - 5'd1;
+      issue_bytes[k] = (word == head.words - 5'd1) ? head.last_bytes : 5'd16;
+      issue_cost[k] = 7'(issue_bytes[k]) + (issue_end[k] ? 7'(head.pad) : 7'd0);
+    end
+  end
+
+  // byte selection for the trailer sum
+  logic [1:0][15:0] issue_mask;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0]  word;
+      logic [13:0] word_offset;
+      logic [14:0] distance;
+      word = (k == 0) ? word_first : word_second;
+      word_offset = head.offset + {6'd0, word, 4'd0};
+      distance = {1'b0, head.trailer_start} - {1'b0, word_offset};
+      for (int b = 0; b < 16; b++) begin
+        issue_mask[k][b] = 5'(b) < issue_bytes[k]
+                           && (distance[14] || distance <= 15'(b));
+      end
+    end
+  end
+
+  // page records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_count <= '0;
+    end else begin
+      page_count <= page_count + 2'(arriving) - 2'(finished);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic slot;
+    if (!rst_n) begin
+      head_word <= 4'd0;
+    end else if (finished) begin
+      head_word <= 4'd0;
+    end else if (issue_first) begin
+      head_word <= word_first + 4'd1 + 4'(granted_second);
+    end
+    if (finished) begin
+      pages[0] <= pages[1];
+    end
+    slot = page_count[0] ^ finished;
+    if (arriving) begin
+      pages[slot] <= arriving_record;
+    end
+  end
+
+  // page free, start and done
+  assign done_now = finished && head.last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      reader_started_valid <= 1'b0;
+      reader_done_valid <= 1'b0;
+    end else begin
+      free_valid <= finished;
+      reader_started_valid <= issue_first && head.first && word_first == 4'd0;
+      reader_done_valid <= done_now || skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_page <= head.page;
+    reader_started_entry <= head.entry;
+    reader_done_entry <= done_now ? head.entry : source.entry;
+  end
+
+  assign reader_idle = queue_count == '0 && !fetch_valid && page_count == 2'd0 && !search_inflight;
+
+  // issued words
+  logic [1:0]        issued_valid;
+  logic [1:0][2:0]   issued_bank;
+  logic [1:0][4:0]   issued_bytes;
+  logic [1:0]        issued_end;
+  logic [1:0][15:0]  issued_mask;
+  logic              issued_first;
+  logic              issued_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= '0;
+    end else begin
+      issued_valid <= {granted_second, issue_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_bank <= read_bank;
+    issued_bytes <= issue_bytes;
+    issued_end <= issue_end;
+    issued_mask <= issue_mask;
+    issued_first <= head.first && word_first == 4'd0;
+    issued_odd <= head.offset[0];
+  end
+
+  // Read mux register: the 8-bank mux toward the host is the long path, so it ends in flops.
+  logic [1:0]         mux_valid;
+  logic [1:0][127:0]  mux_data;
+  logic [1:0][4:0]    mux_bytes;
+  logic [1:0]         mux_end;
+  logic [1:0][15:0]   mux_mask;
+  logic               mux_first;
+  logic               mux_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mux_valid <= '0;
+    end else begin
+      mux_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      mux_data[k] <= bank_read_data[issued_bank[k]];
+    end
+    mux_bytes <= issued_bytes;
+    mux_end <= issued_end;
+    mux_mask <= issued_mask;
+    mux_first <= issued_first;
+    mux_odd <= issued_odd;
+  end
+
+  // realigner
+  // Bytes land at their frame offset modulo 16, so every word is rotated by the fill level.
+  // A frame's end pads the fill up to a whole beat, so the next frame starts a new beat.
+  logic [7:0] buffer [BYTES];
+  logic [6:0] fill;
+  logic [BEATS-1:0] beat_last;
+  logic [4:0] beat_bytes [BEATS];
+
+  logic [7:0] append_first_start;
+  logic [7:0] append_first_end;
+  logic [7:0] append_second_start;
+  logic [7:0] append_second_end;
+  logic [7:0] fill_appended;
+  logic [7:0] rotated [2][16];
+
+  function automatic logic [7:0] round_up(input logic [7:0] level);
+    return (level + 8'd15) & 8'hF0;
+  endfunction
+
+  always_comb begin
+    append_first_start = {1'b0, fill};
+    append_first_end = append_first_start + 8'(mux_bytes[0]);
+    append_second_start = mux_end[0] ? round_up(append_first_end) : append_first_end;
+    append_second_end = append_second_start + 8'(mux_bytes[1]);
+    if (mux_valid[1]) begin
+      fill_appended = mux_end[1] ? round_up(append_second_end) : append_second_end;
+    end else if (mux_valid[0]) begin
+      fill_appended = append_second_start;
+    end else begin
+      fill_appended = {1'b0, fill};
+    end
+    for (int j = 0; j < 16; j++) begin
+      rotated[0][j] = mux_data[0][8 * ((j - int'(append_first_start[3:0])) & 15) +: 8];
+      rotated[1][j] = mux_data[1][8 * ((j - int'(append_second_start[3:0])) & 15) +: 8];
+    end
+  end
+
+  // output frame and emission
+  logic [3:0]  out_ring;
+  logic        out_verdict_valid;
+  logic [1:0]  out_verdict;
+  logic        beat_ready;
+  logic        can_emit;
+  logic        dropping;
+  logic        frame_open;
+  logic        hold;
+
+  assign out_ring = frames[frame_head].ring;
+  assign out_verdict_valid = frames[frame_head].verdict_valid;
+  assign out_verdict = frames[frame_head].verdict;
+  assign beat_ready = fill >= 7'd16;
+  assign can_emit = beat_ready && (!beat_last[0] || out_verdict_valid);
+  assign hold = host_reset && !dropping && !frame_open;
+  assign out_valid = can_emit && !dropping && !hold;
+  assign emit = (out_valid && out_ready) || (can_emit && dropping);
+  assign frame_done_out = emit && beat_last[0];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      out_beat.data[8*j +: 8] = buffer[j];
+    end
+    out_beat.bytes = beat_last[0] ? beat_bytes[0] : 5'd16;
+    out_beat.last = beat_last[0];
+    out_beat.user = beat_last[0] ? {out_ring, 1'b0, 1'b0, out_verdict} : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] staged [BYTES + 16];
+    logic [BEATS:0] staged_last;
+    logic [4:0] staged_bytes [BEATS + 1];
+    for (int s = 0; s < BYTES + 16; s++) begin
+      if (mux_valid[0] && 8'(s) >= append_first_start && 8'(s) < append_first_end) begin
+        staged[s] = rotated[0][s % 16];
+      end else if (mux_valid[1] && 8'(s) >= append_second_start
+                   && 8'(s) < append_second_end) begin
+        staged[s] = rotated[1][s % 16];
+      end else if (s < BYTES) begin
+        staged[s] = buffer[s];
+      end else begin
+        staged[s] = 8'd0;
+      end
+    end
+    for (int k = 0; k <= BEATS; k++) begin
+      staged_last[k] = (k < BEATS) ? beat_last[k] : 1'b0;
+      staged_bytes[k] = (k < BEATS) ? beat_bytes[k] : 5'd0;
+      if (mux_valid[0] && mux_end[0] && 4'((append_first_end - 8'd1) >> 4) == 4'(k)) begin
+        staged_last[k] = 1'b1;
+        staged_bytes[k] = 5'((append_first_end - 8'd1) & 8'h0F) + 5'd1;
+      end
+      if (mux_valid[1] && mux_end[1] && 4'((append_second_end - 8'd1) >> 4) == 4'(k)) begin
+        staged_last[k] = 1'b1;
+        staged_bytes[k] = 5'((append_second_end - 8'd1) & 8'h0F) + 5'd1;
+      end
+    end
+    for (int s = 0; s < BYTES; s++) begin
+      buffer[s] <= emit ? staged[s + 16] : staged[s];
+    end
+    for (int k = 0; k < BEATS; k++) begin
+      beat_last[k] <= emit ? staged_last[k + 1] : staged_last[k];
+      beat_bytes[k] <= emit ? staged_bytes[k + 1] : staged_bytes[k];
+    end
+    if (!rst_n) begin
+      beat_last <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      reserved <= '0;
+      issue_room <= 1'b1;
+      dropping <= 1'b0;
+      frame_open <= 1'b0;
+    end else begin
+      logic [6:0] reserved_next;
+      fill <= 7'(fill_appended - (emit ? 8'd16 : 8'd0));
+      reserved_next = reserved + (issue_first ? issue_cost[0] : 7'd0)
+                      + (granted_second ? issue_cost[1] : 7'd0) - (emit ? 7'd16 : 7'd0);
+      reserved <= reserved_next;
+      issue_room <= reserved_next <= 7'(ISSUE_LEVEL);
+      if (frame_done_out) begin
+        dropping <= 1'b0;
+        frame_open <= 1'b0;
+      end else begin
+        if (emit) begin
+          frame_open <= 1'b1;
+        end
+        if (host_reset && frame_open) begin
+          dropping <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // trailer sum, one frame at a time in word order
+  logic [15:0] trailer_sum;
+  logic [15:0] trailer_carry;
+  logic        final_valid;
+  logic [15:0] final_sum;
+  logic [15:0] final_carry;
+
+  always_ff @(posedge clk) begin
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [31:0] level [4];
+    logic [15:0] base_sum;
+    logic [15:0] base_carry;
+    logic        frame_end;
+    first_word = word_sum(mux_data[0], mux_mask[0], mux_odd);
+    second_word = mux_valid[1] ? word_sum(mux_data[1], mux_mask[1], mux_odd) : 32'd0;
+    base_sum = mux_first ? 16'd0 : trailer_sum;
+    base_carry = mux_first ? 16'd0 : trailer_carry;
+    level[0] = ones_csa(base_sum, base_carry, first_word[31:16]);
+    level[1] = ones_csa(first_word[15:0], second_word[31:16], second_word[15:0]);
+    level[2] = ones_csa(level[0][31:16], level[0][15:0], level[1][31:16]);
+    level[3] = ones_csa(level[2][31:16], level[2][15:0], level[1][15:0]);
+    frame_end = mux_valid[1] ? mux_end[1] : mux_end[0];
+    if (mux_valid[0]) begin
+      trailer_sum <= level[3][31:16];
+      trailer_carry <= level[3][15:0];
+    end
+    final_sum <= level[3][31:16];
+    final_carry <= level[3][15:0];
+    if (!rst_n) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= mux_valid[0] && frame_end;
+    end
+  end
+
+  // Verdict: the frame sum less the trailer must be 0 modulo 0xFFFF. For a carry-save pair
+  // that holds exactly when the pair adds to 0, 0xFFFF or 0x1FFFE, which needs no carry chain.
+  logic [1:0] verdict;
+
+  always_comb begin
+    logic [31:0] difference;
+    logic [15:0] sum_bits;
+    logic [15:0] carry_bits;
+    logic        good;
+    difference = ones_csa(final_sum, final_carry, ~frames[frame_trailer].frame_sum);
+    sum_bits = difference[31:16];
+    carry_bits = difference[15:0];
+    good = (sum_bits ^ carry_bits) == 16'hFFFF || (sum_bits | carry_bits) == 16'h0000
+           || (sum_bits & carry_bits) == 16'hFFFF;
+    if (!frames[frame_trailer].check) begin
+      verdict = VERDICT_NOT_CHECKED;
+    end else if (good) begin
+      verdict = VERDICT_GOOD;
+    end else begin
+      verdict = VERDICT_BAD;
+    end
+  end
+
+  // frame info
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_head <= '0;
+      frame_tail <= '0;
+      frame_trailer <= '0;
+      frame_count <= '0;
+    end else begin
+      if (load) begin
+        frame_tail <= frame_tail + 2'd1;
+      end
+      if (final_valid) begin
+        frame_trailer <= frame_trailer + 2'd1;
+      end
+      if (frame_done_out) begin
+        frame_head <= frame_head + 2'd1;
+      end
+      frame_count <= frame_count + 3'(load) - 3'(frame_done_out);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      frames[frame_tail].ring <= source.ring;
+      frames[frame_tail].check <= source.l4_kind != L4_NONE;
+      frames[frame_tail].frame_sum <= source.frame_sum;
+      frames[frame_tail].verdict_valid <= 1'b0;
+    end
+    if (final_valid) begin
+      frames[frame_trailer].verdict_valid <= 1'b1;
+      frames[frame_trailer].verdict <= verdict;
+    end
+  end
+
+  // statistics
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_frame <= 1'b0;
+      event_checksum_bad <= 1'b0;
+      event_aborted <= 1'b0;
+    end else begin
+      event_frame <= frame_done_out && !dropping;
+      event_checksum_bad <= frame_done_out && !dropping && out_verdict == VERDICT_BAD;
+      event_aborted <= frame_done_out && dropping;
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(search_inflight && !search_hit))
+        else $error("rx_reader: page search missed");
+      assert (!(enqueue && queue_count == (QUEUE_BITS+1)'(OPEN_FRAMES)))
+        else $error("rx_reader: completion queue overflow");
+      assert ({1'b0, fill_appended} <= 9'(BYTES))
+        else $error("rx_reader: realigner overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,198 @@
+// Unit test of page_allocator: credits after reset, grants, the per-port page recovery
+`timescale 1ps/1ps
+module page_allocator_tb;
+  import offload_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #391 clk = !clk;
+
+  core_config_t                 core_config;
+  logic                         contexts_cleared = 1'b0;
+  logic [1:0]                   credit;
+  logic [1:0]                   page_request = '0;
+  logic [1:0]                   page_grant_valid;
+  logic [1:0][PAGE_BITS-1:0]    page_grant_page;
+  logic [1:0]                   parser_free_valid = '0;
+  logic [1:0][PAGE_BITS-1:0]    parser_free_page = '0;
+  logic [1:0]                   parser_busy = '0;
+  logic                         tag_write_valid = 1'b0;
+  logic [PAGE_BITS-1:0]         tag_write_page = '0;
+  logic [ENTRY_BITS-1:0]        tag_write_entry = '0;
+  logic [5:0]                   tag_write_index = '0;
+  logic                         tag_write_port = 1'b0;
+  logic                         merge_free_valid = 1'b0;
+  logic [PAGE_BITS-1:0]         merge_free_page = '0;
+  logic                         merge_free_port = 1'b0;
+  logic                         merge_idle = 1'b1;
+  logic                         search_valid = 1'b0;
+  logic [ENTRY_BITS-1:0]        search_entry = '0;
+  logic [5:0]                   search_index = '0;
+  logic                         search_hit;
+  logic [PAGE_BITS-1:0]         search_page;
+  logic                         reader_free_valid = 1'b0;
+  logic [PAGE_BITS-1:0]         reader_free_page = '0;
+  logic                         reader_idle = 1'b1;
+  logic                         sweep_valid = 1'b0;
+  logic [ENTRY_BITS-1:0]        sweep_entry = '0;
+  logic [OPEN_FRAMES-1:0]       entry_open = '0;
+  logic                         recover_valid;
+  logic [OPEN_FRAMES-1:0]       recover_mask;
+  logic                         recover_ack = 1'b0;
+  logic [1:0][4:0]              push_sequence = '0;
+  logic [1:0][4:0]              retire_sequence = '0;
+  logic                         event_page_recovery;
+
+  page_allocator dut (.*);
+
+  int errors = 0;
+  bit corrupt = 1'b0;
+  int credits_seen [2] = '{0, 0};
+  int recoveries = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        if (credit[p]) begin
+          credits_seen[p]++;
+        end
+      end
+      if (recover_valid) begin
+        recoveries++;
+      end
+    end
+  end
+
+  // One fragment arrives on a port: the request stays up until the grant.
+  task automatic take_page(input int port, output int page, input int wait_limit);
+    int waited;
+    @(negedge clk);
+    page_request[port] = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!page_grant_valid[port] && waited < wait_limit);
+    page = int'(page_grant_page[port]);
+    @(negedge clk);
+    page_request[port] = 1'b0;
+    if (!page_grant_valid[port] && waited >= wait_limit) begin
+      page = -1;
+    end
+  endtask
+
+  task automatic write_tag(input int page, input int entry, input int index, input int port);
+    @(negedge clk);
+    tag_write_valid = 1'b1;
+    tag_write_page = PAGE_BITS'(page);
+    tag_write_entry = ENTRY_BITS'(entry);
+    tag_write_index = 6'(index);
+    tag_write_port = 1'(port);
+    @(negedge clk);
+    tag_write_valid = 1'b0;
+  endtask
+
+  initial begin
+    int page;
+    int pages_of_entry [int];
+    if ($test$plusargs("corrupt")) begin
+      corrupt = 1'b1;
+    end
+    core_config = CONFIG_RESET;
+    core_config.rx_page_cap0 = 8'd64;
+    core_config.rx_page_cap1 = 8'd64;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // no credit before the contexts are cleared
+    repeat (20) @(negedge clk);
+    check(credits_seen[0] == 0 && credits_seen[1] == 0, "credit before contexts cleared");
+    contexts_cleared = 1'b1;
+    repeat (200) @(negedge clk);
+
+    // each port: 64 page credits and the queue credit
+    check(credits_seen[0] == 65 && credits_seen[1] == 65,
+          $sformatf("credits after reset %0d and %0d", credits_seen[0], credits_seen[1]));
+
+    // Every page is now reserved. A good fragment must still get its page and nothing may
+    // be discarded, with the merge empty and the reader idle.
+    entry_open[1] = 1'b1;
+    take_page(0, page, 4);
+    check(page >= 0, "first fragment got no page");
+    write_tag(page, 1, 0, 0);
+    pages_of_entry[1] = 1;
+    repeat (60) @(negedge clk);
+    check(recoveries == 0, "recovery with every page reserved and nothing waiting");
+
+    // Three 8 KB frames of 128-byte fragments, interleaved on port 0, take its 64 pages.
+    entry_open[2] = 1'b1;
+    entry_open[3] = 1'b1;
+    for (int f = 1; f < 64; f++) begin
+      int entry;
+      entry = 1 + f % 3;
+      take_page(0, page, 4);
+      check(page >= 0, $sformatf("fragment %0d got no page", f));
+      write_tag(page, entry, f / 3, 0);
+    end
+    // one frame on port 1 holds pages too, and must stay out of port 0's recovery
+    entry_open[5] = 1'b1;
+    take_page(1, page, 4);
+    write_tag(page, 5, 0, 1);
+
+    // The next fragment on port 0 came on the queue credit and waits. Port 1's 63 reserved
+    // pages stay empty, so only recovery can free a page for it.
+    fork
+      take_page(0, page, 400);
+    join_none
+    wait (recover_valid);
+    #1;
+    check(recover_mask[3:1] == 3'b111 && recover_mask[5] == 1'b0 && recover_mask[0] == 1'b0
+          && !corrupt,
+          $sformatf("recovery mask %h", recover_mask[7:0]));
+    @(negedge clk);
+    recover_ack = 1'b1;
+    @(negedge clk);
+    recover_ack = 1'b0;
+    // frame_match discards the oldest frame in the mask, entry 1, and asks for its sweep
+    entry_open[1] = 1'b0;
+    sweep_valid = 1'b1;
+    sweep_entry = ENTRY_BITS'(1);
+    @(negedge clk);
+    sweep_valid = 1'b0;
+    wait fork;
+    check(page >= 0, "waiting fragment got no page after the recovery");
+    check(recoveries > 0 && recoveries < 6, $sformatf("recovery requested for %0d cycles",
+                                                       recoveries));
+
+    // a page search finds the tag of entry 2, index 0
+    @(negedge clk);
+    search_valid = 1'b1;
+    search_entry = ENTRY_BITS'(2);
+    search_index = 6'd0;
+    @(negedge clk);
+    search_valid = 1'b0;
+    check(search_hit, "page search missed");
+
+    if (errors == 0) begin
+      $display("PASS page_allocator_tb");
+    end else begin
+      $display("FAIL page_allocator_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #10ms;
+    $display("FAIL page_allocator_tb: timeout");
+    $finish;
+  end
+
+endmodule
