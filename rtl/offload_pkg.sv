@@ -134,13 +134,13 @@ package offload_pkg;
   localparam int EV_RX1_FRAGMENTS = 1;
   localparam int EV_RX_FRAMES = 2;
   localparam int EV_RX_CHECKSUM_BAD = 3;
-  localparam int EV_RX_DUPLICATES = 4;
+  localparam int EV_RX0_DUPLICATES = 4;
   localparam int EV_RX_LENGTH_ERRORS = 5;
-  localparam int EV_RX_HEADER_ERRORS = 6;
-  localparam int EV_RX_NO_ENTRY = 7;
+  localparam int EV_RX0_HEADER_ERRORS = 6;
+  localparam int EV_RX0_NO_ENTRY = 7;
   localparam int EV_RX_TIMEOUTS = 8;
   localparam int EV_RX_PAGE_RECOVERIES = 9;
-  localparam int EV_RX_DISCARD_DROPS = 10;
+  localparam int EV_RX0_DISCARD_DROPS = 10;
   localparam int EV_RX_ABORTED = 11;
   localparam int EV_TX_FRAMES = 12;
   localparam int EV_TX0_FRAMES = 13;
@@ -149,6 +149,11 @@ package offload_pkg;
   localparam int EV_TX1_FRAGMENTS = 16;
   localparam int EV_TX_RING_TIMEOUTS = 17;
   localparam int EV_TX_BAD_REQUESTS = 18;
+  localparam int EV_RX1_DUPLICATES = 19;
+  localparam int EV_RX1_HEADER_ERRORS = 20;
+  localparam int EV_RX1_NO_ENTRY = 21;
+  localparam int EV_RX1_DISCARD_DROPS = 22;
+  localparam int EV_RX_HOST_RESET_DROPS = 23;
 
   // configuration, held stable in the core domain by control_crossing
   typedef struct packed {

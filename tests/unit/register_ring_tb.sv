@@ -303,9 +303,9 @@ module register_ring_tb;
     check(word == 32'h55, "lone command beat wrote");
 
     // counter read
-    pulse_event(EV_RX_DUPLICATES, 5);
+    pulse_event(EV_RX0_DUPLICATES, 5);
     repeat (10) @(negedge core_clk);
-    read_counter(7'(EV_RX_DUPLICATES), value, status);
+    read_counter(7'(EV_RX0_DUPLICATES), value, status);
     check(status[1:0] == 2'b01 && value == 64'd5, $sformatf("counter read %0d status %b", value, status[1:0]));
 
     // a counter read across a carry into the high half
@@ -336,10 +336,10 @@ module register_ring_tb;
     // counter read: the read either fails or returns the value before reset,
     // and the configuration is sent again.
     for (int offset = 0; offset < 12; offset++) begin
-      pulse_event(EV_RX_DUPLICATES, 3);
+      pulse_event(EV_RX0_DUPLICATES, 3);
       repeat (10) @(negedge core_clk);
       fork
-        write_register(16'h0020, 32'(EV_RX_DUPLICATES));
+        write_register(16'h0020, 32'(EV_RX0_DUPLICATES));
         begin
           wait (counter_request);
           repeat (offset + reset_offset) @(negedge core_clk);
@@ -357,7 +357,7 @@ module register_ring_tb;
       check(word[0] == 1'b0, "STATUS still shows the core in reset");
       check(core_config.tx_fragment_size == 9'd200, "configuration not sent again after core reset");
       repeat (200) @(negedge core_clk);
-      read_counter(7'(EV_RX_DUPLICATES), value, status);
+      read_counter(7'(EV_RX0_DUPLICATES), value, status);
       check(status[1:0] == 2'b01 && value == 64'd0, $sformatf("counter after core reset %0d status %b", value, status[1:0]));
     end
 
