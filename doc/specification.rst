@@ -1,0 +1,882 @@
+Offload engine specification
+============================
+
+The offload engine is the inter-domain networking block of the USB4 host-to-host
+controller. It takes fragments from both USB4 ports, reassembles them into Ethernet
+frames and hands each frame to the host on one 128-bit AXI4-Stream, with the TCP or UDP
+checksum verdict in its status. In the other direction it takes Ethernet frames from the
+host, inserts the TCP or UDP checksum where the host asks for it, and cuts each frame
+into fragments for one of the two ports. A frame leaves only when each of its fragments
+arrived exactly once and their lengths agree.
+
+The engine is one flat hardened level, ``offload_engine``, on ASAP7. It holds 19 SRAM
+macros, and we expect about 80,000 placed cells once the first synthesis has set its size.
+Ports, registers, statistics and the outcome wherever two requests meet on one resource
+are given in the interface document (Offload engine interface).
+
+
+Data flow
+---------
+
+A received fragment is one transport packet: a 64-bit header beat (frame ID, ring, index,
+count, payload length and frame length) and up to 256 payload bytes. A frame is keyed by
+its ring and frame ID, and its fragments can arrive on either port in any order.
+
+Each port has its own ``rx_parser``. It checks the header, counts the payload beats
+against the length, forms the 16-bit ones-complement partial sum of the payload and, on
+index 0, parses the Ethernet, IP and TCP or UDP headers. ``frame_match`` looks the key up
+among the open frames and allocates an entry on a miss. The payload is written into a
+256-byte page that ``page_allocator`` reserved when it granted the credit for the packet.
+After the last beat the parser passes a descriptor to ``frame_merge``, which reads the
+frame's 128-bit context, adds the fragment and writes the context back. When the last
+missing fragment has been merged, the frame is complete and ``rx_reader`` reads its pages
+in index order, packs the bytes into 16-byte beats and writes them into
+``host_rx_crossing``. ``host_rx_stream`` puts them on the AXI4-Stream in ``host_clk``.
+
+On transmit, ``host_tx_stream`` registers the host's AXI4-Stream and counts each frame's
+bytes. The beats cross to ``core_clk`` in ``host_tx_crossing``, where a flop column beside
+the data carries each beat's last flag and byte count. ``tx_ingest`` gives the frame the
+next frame ID of its ring, writes it into linked pages of the staging buffer and sums the
+TCP or UDP segment with its pseudo-header on the way. Once the frame's last word is
+written, it goes to the ``tx_fragmenter`` of its port, which cuts fragments of the
+programmed size, puts the header beat in front, patches the checksum into the first
+fragment and sends each fragment when its ring holds a credit.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 52 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``rx_parser`` (two)
+     - core
+     - header checks, beat count, partial sum, L2 to L4 parse and header and
+       pseudo-header sums on index 0, offset parity
+     - 2 x 4,000
+   * - ``frame_match``
+     - core
+     - open-frame array in flops (key, arrival bitmap, count, state, generation,
+       in-flight count, age), two searches and up to two allocations a cycle
+     - 30,000 at 64 entries
+   * - ``frame_merge``
+     - core
+     - context read, forwarding, byte swap, end-around-carry add, write-back,
+       completion and error decision
+     - 4,000
+   * - ``page_allocator``
+     - core
+     - free-page bitmap, per-port credits, page tags (entry, index, port, length)
+     - 8,000
+   * - ``rx_buffer``
+     - core
+     - per-port write queues of 16 words, bank arbiter, 8 banks
+     - 8,000
+   * - ``rx_reader``
+     - core
+     - completion queue, page search one page ahead, two 8-bank read muxes,
+       realigner, trailer sum and verdict
+     - 7,000
+   * - ``host_rx_crossing``, ``host_tx_crossing``
+     - core, host
+     - dual-clock FIFOs on the register files, Gray pointers, per-beat flop column,
+       per-frame descriptors
+     - 2 x 2,500
+   * - ``host_rx_stream``, ``host_tx_stream``
+     - host
+     - AXI4-Stream registers, ``tkeep`` and ``tlast``, frame cuts at resets
+     - 1,000
+   * - ``tx_ingest``
+     - core
+     - frame parse, L4 sum, frame ID per ring, staging page allocation and write
+     - 5,000
+   * - ``staging_buffer``
+     - core
+     - write queue, bank arbiter, 4 banks, page links
+     - 2,000
+   * - ``tx_fragmenter`` (two)
+     - core
+     - frame choice by ring credit, cutting, header beat, checksum patch, ring
+       timeouts
+     - 2 x 3,000
+   * - ``statistics``
+     - core
+     - event accumulators flushed into the counter RAM
+     - 3,000
+   * - ``register_ring``, ``control_registers``
+     - ring
+     - ring node, configuration and status
+     - 3,000
+   * - ``control_crossing``
+     - ring, core
+     - toggle handshakes for configuration and counter reads
+     - 1,000
+   * - ``clock_reset``
+     - all
+     - clock muxes at the roots, reset synchronizers
+     - small
+
+SRAMs, register files, clock gates, clock muxes and synchronizers are used only through
+their wrappers (``sram_256x128``, ``sram_128x64``, ``regfile_64x64``, ``clock_gate``,
+``clock_mux``, ``synchronizer``, ``reset_synchronizer``).
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 781.25 ps (1.28 GHz)
+     - both USB4 ports and every unit between them and the host crossings. It is the
+       PHY's 25.6 GBd symbol clock divided by 20 and is shared with the transport layer.
+   * - ``host_clk``
+     - 769.2 ps (1.3 GHz)
+     - the host streams and the host side of the crossings, asynchronous to the others
+   * - ``ring_clk``
+     - 5 ns (200 MHz)
+     - register ring node and control registers, asynchronous
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - every flop in scan shift
+
+There are two modes. In ``func`` the ports ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, a clock mux at each functional root (``clock_reset``) replaces the
+clock by ``scan_clk``, the reset synchronizers pass their port straight through so that
+reset stays controllable, and clock gates are held open by ``scan_en``. Each domain has
+its own active-low reset, asserted asynchronously at its synchronizer and released after
+two edges of its clock. Everything else uses synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset.
+
+
+Receive rules
+-------------
+
+Header checks
+~~~~~~~~~~~~~
+
+The parser takes the first beat after a ``last`` (or the first beat of a packet after
+reset) as the header. A header passes when the reserved bits are 0, the count is 1 to 64,
+the index is below the count, the payload length is 1 to 256, the frame length is 1 to
+8,192 and the payload length is not above the frame length. A failing header drops the
+fragment, frees its page and counts a header error for its port. A fragment whose payload beats
+disagree with its payload length (``last`` early or late) is malformed. The parser writes
+at most ``ceil(payload length / 8)`` beats into the page, and the frame of a malformed
+fragment is discarded as a length error.
+
+Reassembly
+~~~~~~~~~~
+
+``frame_match`` holds ``OPEN_FRAMES`` entries, each free, open, complete or discarding.
+Its search runs in two stages (compare, then update), and the response to a header comes
+two cycles after it. The compare stage checks the other port's header of the same cycle
+and the allocation still in the update stage, so one key never gets two entries. In one
+cycle, port 0's header goes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Statement
+   * - Allocation
+     - A header that misses takes a free entry, opens a frame and advances the entry's
+       4-bit generation. A miss with no free entry drops the fragment, frees its page and
+       counts a no-entry drop for its port.
+   * - Exactly once
+     - Every index from 0 to count minus 1 must arrive once. A second arrival of an index
+       of an open frame moves the frame to discard and counts a duplicate for the port it came
+       on.
+   * - Lengths agree
+     - Every fragment carries the frame's count and frame length as first seen. Every
+       fragment but the last carries the same payload length L, L x (count - 1) is below
+       the frame length, and the last fragment carries the frame length minus
+       L x (count - 1). A fragment that contradicts what its frame has merged so far is a
+       length error, found at that fragment. The frame goes to discard, and
+       ``rx_length_errors`` counts it.
+   * - Offsets
+     - A fragment that is not last starts at index x L, and the last one at the frame
+       length minus its own length. The parser alone knows the start's parity (index and
+       L both odd, or frame length and last length of different parity).
+   * - Completion
+     - A frame is complete when its merged count equals its count with no error. Its entry
+       stays complete until the reader has finished it, so page tags stay unique.
+   * - Generation
+     - A context whose stored generation differs from the descriptor's is empty, which
+       opens a new frame without a clearing write. A context of all zeros is empty too.
+       The merge writes a context back for every descriptor it takes, whatever the
+       frame's state, so every allocation writes its generation before the entry can be
+       allocated again and an old context never aliases a new frame.
+   * - Discard
+     - A discarded frame never leaves. ``page_allocator`` frees every page tagged with
+       its entry, and later fragments of the frame are dropped without a page and counted
+       as discard drops for their port.
+   * - Age timeout
+     - An entry's age counts ticks of 1,024 core cycles (0.8 us) from its allocation,
+       and again from zero when it enters discard. An open frame whose age reaches T
+       moves to discard and counts ``rx_timeouts``. A discarding entry retires when every
+       index has been seen or its age reaches T. T is ``rx_timeout`` held to 1 to 128.
+   * - Retirement
+     - A complete entry retires when the reader reports it done, and a discarding one as
+       above. No entry retires while its in-flight count is above zero or while a header
+       for it is in the compare or update stage.
+   * - Late duplicate
+     - A fragment of a complete frame whose reading has begun is dropped alone and
+       counted as a duplicate for its port. If the frame is still queued for the reader,
+       it moves to discard instead, its pages are freed and the reader skips it. A reader
+       start in the same cycle as the duplicate's update stage counts as begun.
+   * - Page recovery
+     - When a port's queued fragment waits for a page, the merge is empty, no frame is
+       complete, the reader is idle, the other port's parser is between packets and no
+       freed page is still on its way back, all for 16 cycles in a row, the oldest open
+       frame holding pages filled by that port moves to discard and counts
+       ``rx_page_recoveries``. Oldest means the greatest age in ticks, and the choice among
+       equal ages is free. The next recovery waits until the pages of the previous one
+       are free.
+
+The timeout must retire every entry before its frame ID can come back. Frame IDs are 16
+bits for each ring, and the sender takes them from one counter per ring for both ports,
+as ``tx_ingest`` does. The shortest reuse has every frame on one ring as a single 64-byte
+fragment, which takes 9 beats, on both ports at once, so two frames leave every 9 core
+cycles and an ID returns after 65,536 x 4.5 x 0.78125 ns = 230.4 us. An entry lives at
+most T ticks open and T ticks discarding, plus the drain of its fragments in flight (well
+under 1 us). With T held to 128 that is 2 x 128 x 0.8 us = 204.8 us, 25.6 us below the
+reuse time, and with the reset value of 32 it is 51.2 us. Note that transmit frame IDs
+restart at 0 after a core reset, so a far end that still holds a partial frame with an
+early ID will discard the first frame of that ring, until its own timeout clears it.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+The merge takes one descriptor a cycle from the two ports, alternating when both wait.
+The context of 128 bits lies in two ``regfile_64x64`` side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - read
+     - arbitration, context read address, forwarding selects for the next stage
+   * - add
+     - context data, forwarding, byte swap for an odd start, end-around-carry add of the
+       partial sum, merged count and length checks
+   * - write
+     - context write-back, completion or error decision, page tag write, completion
+       record to the reader
+
+Fragments of one entry can reach the merge on consecutive cycles. At a distance of one
+cycle the second fragment's read returns the context before the first one's add, so the
+add stage forwards its own result. At two cycles the read and the write fall on the same
+edge and the register file returns the old data, so the write stage's data is forwarded.
+At three cycles and more the read sees the written context. Forwarding applies only when
+entry and generation both match.
+
+At completion, the header sum is removed and the pseudo-header sum added, and the
+completion record carries the frame sum, the L4 kind and the IP end to the reader.
+
+Pages and credits
+~~~~~~~~~~~~~~~~~
+
+The receive buffer holds 128 pages of 256 bytes (8 banks x 256 rows x 16 bytes = 32 KB),
+and every fragment takes one page whatever its length. The pages form one pool. A credit
+pulse on ``usbN_rx_credit`` reserves a page for the port's next packet, and each port also
+holds one extra credit for its write queue, which can keep a whole fragment (16 words)
+while it waits for a page. The allocator hands out pages by these rules, in this order:
+
+#. A freed page goes first to a fragment waiting in a write queue, alternating between
+   the ports when both wait. The queue credit is granted again once its fragment has a
+   page.
+#. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
+   the reader) are below its cap (``rx_page_cap0``, ``rx_page_cap1``) and whose unused
+   credits are below 64, alternating between the ports when both qualify.
+#. Otherwise it stays free.
+
+A page freed by the merge or a discard sweep is reused only once both write queues have
+issued every word pushed before the free, because such a word may belong to it. At most
+one credit pulse leaves each port per cycle, and after reset each port gets 64 page
+credits and then its queue credit, 65 pulses in the first 65 cycles of granting. The
+limit of 64 unused credits keeps an idle port from holding more than half the pool, and
+the cap keeps a busy port from holding more than its cap, so with the reset caps of 96 the
+other port keeps at least 32 pages. A cap below 64 leaves a port unable to complete an
+8 KB frame of 128-byte fragments on its own, and such frames then end by page recovery.
+
+Reader
+~~~~~~
+
+``rx_reader`` takes completed frames in completion order. For each index it finds the
+page whose tag holds the entry and index, one page ahead of the reads, so neither a
+fragment nor a frame change costs a cycle. It issues up to two reads a cycle, the next two
+words of the page, which lie in different banks, and the realigner packs the bytes into
+16-byte beats. A fragment's last words can still sit in a write queue when its frame
+completes, so the reads of a frame wait until both write queues have issued every word
+pushed before the reader took the frame, and a word is never read before it is written.
+The reader frees each page once read and reports the frame done, or skipped if the frame
+went to discard before its first read.
+
+Checksums
+~~~~~~~~~
+
+A frame is checked when it is Ethernet II with at most one 802.1Q tag, carrying IPv4
+(version 4, header length at least 20 bytes, not an IP fragment, total length at least
+the header length) or IPv6 (next header directly TCP or UDP), with a TCP segment of at
+least 20 bytes or a UDP datagram of at least 8 bytes, and the IP end (L2 header length
+plus IP total length, or plus 40 plus the IPv6 payload length) not beyond the frame. Any
+other frame is delivered as not checked. So is a UDP datagram over IPv4 whose checksum
+field is 0, and a frame whose L2 and L3 headers and first 8 bytes of the L4 header do not
+all lie within index 0, because index 0 may arrive after the others. The IPv4 header
+checksum is not checked.
+
+The verdict is good when the ones-complement sum of the pseudo-header and the bytes from
+the L4 start to the IP end, checksum field included, is 0xFFFF, and bad otherwise. The
+merge adds every byte of the frame. The parser of index 0 removes the sum of the bytes
+before the L4 start and adds the pseudo-header sum (``header_adjust``). Bytes beyond the IP
+end, such as Ethernet padding, are left out by the parser for index 0 and by the reader
+for later fragments, since the IP end is only known once index 0 has arrived. The reader
+therefore gives the verdict with ``tlast``. For example, a 60-byte TCP ACK over IPv4 has its
+IP end at 54, and the 6 padding bytes must not enter the sum.
+
+On transmit, ``tx_ingest`` applies the same parse. The checksum field (at L4 offset 16
+for TCP, 6 for UDP) is left out of the sum by its position, so whatever the host put
+there has no effect, and the value written is the complement of the sum, with a UDP
+result of 0 sent as 0xFFFF. The field lies at byte 94 at most (18-byte tagged Ethernet
+header, 60-byte IPv4 header, offset 16), so it is always inside the first fragment. A
+request on a frame that does not parse sends the frame unchanged and counts
+``tx_bad_requests``.
+
+
+Transmit rules
+--------------
+
+A frame is admitted on its first beat when its port has one of its four frame slots free
+and a staging page within its share. It takes the next ID of its ring (IDs start at 0
+after a core reset) and keeps the fragment size in force at that moment, held to 128 to
+256 and rounded down to a multiple of 8. Fragments of 128 bytes or more keep the count
+within 64 for frames of up to 8,192 bytes.
+
+At each fragment boundary the fragmenter sends the next fragment of the oldest frame whose
+ring holds a credit. Frames of one ring leave in order, but a frame whose ring runs out of
+credits mid-frame waits while others pass, so the fragments of frames on different rings
+can interleave. A ring that has had a frame waiting and no credit for between T - 1 and T
+ticks, with T the ``tx_ring_timeout``, is timed out until its next credit. Its waiting
+frames are discarded, new frames for it are dropped at admission, and each such frame
+counts ``tx_ring_timeouts``. A value of 0 turns the timeout off, and a ring without credits
+then keeps its frames in staging. A frame discarded after some of its fragments were sent
+is left for the far end's timeout.
+
+Each port may hold at most its share of the 64 staging pages (``tx_stage_share0``,
+``tx_stage_share1``), so a port that has stopped holds at most its share. The host stream
+is one queue, though, and a frame for a full port waits at admission with every frame
+behind it. The ring timeout bounds that wait.
+
+
+Statistics and control
+----------------------
+
+Every unit pulses its events in ``core_clk``, and ``statistics`` adds each pulse to a
+small accumulator that a scan flushes into the event's 64-bit counter in the RAM by a
+read, an add and a write. A counter read from the ring runs as one more such slot, so
+its value includes every event taken up to the cycle before the slot. After a core reset
+the RAM is cleared in 128 cycles while the accumulators keep counting.
+
+``control_registers`` holds the configuration in ``ring_clk``. ``control_crossing`` copies
+the whole configuration to the core in one toggle handshake, so every field of a write
+takes effect in one core cycle, and a write made during a copy is sent after it. After a
+reset of either side the ring copy is sent again, so both copies agree. Each unit applies
+a field at its own point: credits and page caps at the next grant, timeouts at the next
+tick, the fragment size at the next admitted frame, ``tx_enable`` at the next fragment
+boundary and ``rx_enable`` at the next credit (credits already granted stay valid).
+
+
+Resets
+------
+
+A reset of one domain alone leaves the other domains consistent, and every side resumes
+at a frame boundary. Each crossing carries the peer's reset level through a synchronizer,
+and a crossing FIFO is held empty on both sides while either domain is in reset. The
+resets may overlap and be released in any order.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - In its own domain
+     - Seen from the other domains
+   * - ``core_rst_n``
+     - Every core unit returns to idle. All pages and staging pages are free, frame IDs
+       restart at 0, transmit credits are 0 and the configuration is at its reset values
+       until the ring copy arrives. After release, every context entry is written to
+       zero (``OPEN_FRAMES`` writes) before the first receive credit, so no frame
+       inherits an old context, and the counter RAM is cleared. ``core_rst_n`` is the
+       core-domain reset of the chip, so it also clears the transport layer's credit
+       counters and packet state. A parser drops every beat that arrives before its
+       port's first credit pulse, and a packet that began before that pulse up to its
+       ``last``. The first beat after the pulse, or after that ``last``, is a header.
+     - ``host_rx_stream`` ends a frame that it has begun with one beat that has
+       ``tlast``, no byte kept and the aborted flag, counted as ``rx_aborted`` once the
+       core is back. ``host_tx_tready`` falls within four ``host_clk`` edges, and the
+       frame that the reset cut is dropped up to its ``tlast`` and counted in
+       ``TX_HOST_DROPS``. On the ring side ``STATUS.core_in_reset`` is set, a counter read
+       in progress ends with ``COUNTER_STATUS.failed`` and configuration writes are kept
+       and sent after release.
+   * - ``host_rst_n``
+     - ``host_rx_stream`` and ``host_tx_stream`` return to idle with ``tvalid`` and
+       ``tready`` low, and both crossings are emptied.
+     - ``rx_reader`` drops the rest of the frame it was writing, frees its pages, counts
+       it as ``rx_host_reset_drops`` and goes on with the next frame. Frames already whole
+       in the crossing are lost uncounted. ``tx_ingest`` frees the staging pages of a
+       partial frame.
+   * - ``ring_rst_n``
+     - The ring node drops a packet in progress, and the registers take their reset
+       values.
+     - The core keeps running. The reset configuration is sent to the core after release,
+       so the core's configuration returns to reset values too. A counter read that the
+       reset cut is drained in the core. The toggle handshakes reload their tracking
+       flops from the synchronized peer toggle while the peer is in reset, so no false
+       request appears at release.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Inside its own domain a reset of any length works, because the synchronizer holds the
+domain's reset for at least two edges after the port rises and every flop resets at each
+of them. The peers set the minimum. A peer must sample the level (one period for the
+asynchronous arrival and two synchronizer stages) and then reload its handshake tracking
+flops at least once (one more period), so a reset must stay asserted for four periods of
+the slowest clock that it must reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset
+     - Clocks it must reach
+     - Minimum assertion
+   * - ``core_rst_n``
+     - ``host_clk``, ``ring_clk``
+     - 4 x 5 ns = 20 ns (26 ``core_clk`` cycles)
+   * - ``host_rst_n``
+     - ``core_clk`` (the ring sees it only as a status bit)
+     - 4 x 781.25 ps = 3.125 ns, so 5 ``host_clk`` cycles (3.85 ns)
+   * - ``ring_rst_n``
+     - ``core_clk``
+     - 4 x 781.25 ps = 3.125 ns, so one ``ring_clk`` cycle (5 ns)
+
+First transfer after release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count edges E1, E2, E3 of the domain's clock from the release of its reset port, with
+recovery met at E1 (one edge later if it is not). The synchronizer's output rises after E2,
+and the domain's logic leaves reset at E3. No port takes a transfer while the logic behind
+it is in reset. The only beats taken during a reset are up to three on ``host_tx`` in the
+host cycles before ``tready`` falls after a core reset, and they belong to the frame that
+the reset cuts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Interface
+     - First transfer taken
+   * - core
+     - ``usbN_tx_credit_valid``
+     - a pulse sampled at E3 or later is counted. Earlier pulses can be lost.
+   * - core
+     - ``usbN_rx_*``
+     - the first credit pulse comes after the context clear, no later than E3 plus
+       ``OPEN_FRAMES`` plus 16 cycles, and a packet may start in the cycle after it.
+   * - core
+     - ``host_tx_*``
+     - ``tready`` rises at most four ``host_clk`` edges after the core's E2, and the beat
+       in that cycle is taken (dropped if it continues the cut frame).
+   * - host
+     - ``host_tx_*``
+     - ``tready`` is set at E3, so the first beat is taken at E4.
+   * - host
+     - ``host_rx_*``
+     - ``tready`` is sampled from E3. The first frame is a whole frame.
+   * - ring
+     - ``ring_in_*``
+     - a command beat sampled at E3, after an idle beat at E2, is taken.
+
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Path
+     - Load
+     - Capacity
+   * - each USB4 port
+     - at most 80 Gb/s from the link
+     - 64 bits x 1.28 GHz = 81.92 Gb/s, one beat every cycle (2.4% above the link)
+   * - both ports
+     - 2 x 80 = 160 Gb/s
+     - 163.84 Gb/s
+   * - host streams
+     - at most 163.84 Gb/s, one 16-byte beat per core cycle
+     - 128 bits x 1.3 GHz = 166.4 Gb/s (1.6% above the core side)
+   * - merge
+     - one fragment every 2 cycles per port (a header and at least one beat)
+     - one fragment a cycle
+   * - receive reader
+     - at most one word a cycle (below)
+     - two reads a cycle, one beat a cycle into the crossing
+   * - receive banks
+     - one write a cycle (each queue one word per two beats), two reads
+     - 8 banks
+   * - staging banks
+     - one write a cycle, one read a cycle (each fragmenter one word every two cycles)
+     - 4 banks
+
+A fragment of L bytes takes 1 + ceil(L/8) cycles on its port and fills ceil(L/16) words,
+and 1 + ceil(L/8) is never below 2 x ceil(L/16). The two ports together therefore bring at
+most one word a cycle, and the reader never needs more than one read a cycle on average.
+For L = 16k + 1 to 16k + 8 (129 to 136 bytes, for example) the two are equal and the reader
+has no spare cycle at one read a cycle. The second read a cycle gives back what frame and
+page changes cost. The realigner packs a frame into ceil(N/16) beats, never more than its
+words, so the crossing also needs at most one beat a cycle, and the host side drains it
+1.6% faster.
+
+On transmit, a port needs one word every two cycles while it sends payload and none during
+the header beat. The ingest brings up to 16 bytes a cycle, more than the
+2 x 8 x F / (F + 8) bytes a cycle that two ports send at fragment size F.
+
+Page pool and staging
+~~~~~~~~~~~~~~~~~~~~~
+
+An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
+on the two ports, each port has used its 64 unused credits and sends its next fragment on
+its queue credit, which takes 17 cycles. The reader reads the first frame at one word a
+cycle from cycle 6, so it frees a page about every 8 cycles from about cycle 14. The first
+freed page goes to one port's waiting fragment, whose queue credit returns in time for its
+next packet, and the second, about 8 cycles later, to the other port, which therefore waits
+about 6 cycles once. From then on each port gets a page every 16 cycles and uses one every
+17, so both run at full rate. Had freed pages gone back only to the port that filled them,
+the second port would wait until the reader reached its frame, about 500 cycles, and
+without the queue credit each port would wait about 15 cycles after every such frame
+(1,088 / 1,103 = 98.6%).
+
+The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
+frame takes 32 of them. A frame is sent only once its last word is staged, because its
+checksum lies in its first fragment. With a share of S pages, a frame of P pages behind a
+frame of P pages on the same port gets S - P pages at once and the rest as the first frame
+frees them, one every 33 or 34 cycles. Its last page is free when the first frame has
+freed 2P - S pages and then takes 16 cycles to write. With S = 32, frames of up to 31 pages
+(7,936 bytes) go back to back without a gap, but an 8,192-byte frame waits for the first
+frame's last page, which leaves the port idle for about 20 cycles per frame (about 98%). A
+share of 33 removes the gap, at the price of the strict split of the 64 pages. The reset
+shares are 32 and 32, and the workload run shows whether its frame mix meets the
+transmit figure with them.
+
+Bank conflicts and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word w of receive page p lies in bank (p + w) mod 8 at row 2p + w/8, and word w of staging
+page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore
+change bank. In the receive buffer the reader's first read goes first, then the two write
+queues in alternating order, then the reader's second read. In the staging buffer the two
+fragmenters go first, alternating when they meet, then the ingest write queue. A queue
+issues any queued word whose bank is free.
+
+A write queue is blocked by at most two other accesses, so it issues whenever the words it
+considers span three banks. Four words are not enough at a page change. For example, a
+receive fragment of eight words on page 0 ends in banks 6 and 7, and when the next page is
+page 6 its first two words go to banks 6 and 7 again. Five consecutive words span three
+banks whenever every page holds at least three words, so both buffers' queues consider
+five words. Fragments of 32 bytes or less fill one or two words a page, and such pages can
+line up in one bank, which the reader's first read could then take every cycle. A receive
+write queue that holds 8 or more words whose page is known therefore goes ahead of the
+reader. It then issues at least every other cycle, which is at least its own input rate of
+one word every two cycles, so a queue never overflows. With fragments of 128 bytes or more
+a queue issues every cycle from five words on and stays below 8 words, except while a
+fragment that waited for a page drains.
+
+Latency
+~~~~~~~
+
+The target is 11 core cycles from the last beat of the completing fragment at the port to
+the frame's first beat written into ``host_rx_crossing``, without contention. The design
+spends 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - the parser folds its last partial sum. The write queue forms the last word.
+   * - 2
+     - merge arbitration and context read. The last word is written at the end of this
+       cycle, so the reader does not wait for it.
+   * - 3
+     - forwarding, swap and add
+   * - 4
+     - write-back and completion
+   * - 5
+     - page search for index 0
+   * - 6
+     - bank read
+   * - 7
+     - read mux register
+   * - 8
+     - realigner
+   * - 9
+     - crossing write
+
+That leaves 2 cycles of margin. From the crossing write to ``host_rx_tvalid`` the write
+pointer passes two synchronizer stages, one read cycle and the output register, which adds
+3 to 4 ``host_clk`` cycles (5 when a synchronizer stage resolves late) that the figure does
+not count.
+
+Context read and add
+~~~~~~~~~~~~~~~~~~~~
+
+The add stage starts at the register files' output, so the whole of the context read, the
+forwarding and the add must fit one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 781.25
+   * - setup uncertainty
+     - -23
+   * - register file clock to output, 218 ps with the 10% derate
+     - -240
+   * - capture setup, clock variation under OCV and the wire from the files (estimate)
+     - about -70
+   * - left for the logic
+     - about 450
+
+The forwarding mux has its selects registered in the read stage (2 levels), the byte swap
+takes 1 level and a 16-bit prefix adder with end-around carry about 8, so the path is
+about 11 gate levels, roughly 330 ps at the 20 to 25 levels that a cycle holds. That leaves
+about 120 ps before any scheduled skew. The merged count and the length checks run beside
+the add. These figures rest on the register file's typical-only timing view and are
+estimates until synthesis has run.
+
+
+Sizing
+------
+
+The sizing parameter is ``OPEN_FRAMES``, planned at 64 and accepted from 16 to 80. The
+match array, the generation and in-flight state and the context depth follow it. Up to 64
+entries use two ``regfile_64x64``, and above 64 two ``regfile_128x64``.
+
+The unit table adds to about 91,000 synthesized cells at 64 entries. Scan, the clock tree,
+repair and hold buffers typically add 8 to 24% on ASAP7, which gives 98,000 to 113,000
+placed cells. The match array costs about 470 cells an entry, so 16 entries fewer save
+about 7,500 cells. Reaching 80,000 placed cells needs 65,000 to 74,000 synthesized, about
+17,000 to 26,000 fewer, which points to ``OPEN_FRAMES`` between 16 and 28. The first
+synthesis counts the cells and sets the parameter. Note that with fewer than 32 entries a
+far end that interleaves frames on all 16 rings of both ports can exhaust the entries, and
+the extra fragments are dropped as no-entry drops.
+
+
+Floorplan
+---------
+
+Utilization counts standard-cell area (taps included, fill excluded) and macro area over
+the core.
+
+.. list-table:: Macros (sizes from the kit's LEF)
+   :header-rows: 1
+   :widths: 26 22 18 10 24
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.48
+     - 12
+     - 16,853.76
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.08
+     - 6
+     - 1,404.48
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361.15
+     - 1
+     - 361.15
+   * - all
+     -
+     -
+     - 19
+     - 18,619.39
+
+We estimate 14,000 um2 of cells after the tree and repair (80,000 cells at about
+0.175 um2 each). At 63%, the core needs (14,000 + 18,619) / 0.63 = 51,776 um2, which at
+1.4:1 is 269.2 x 192.3 um. The core is set to 270.00 x 192.24 um (5,000 sites of 0.054 um
+and 712 rows of 0.27 um), 51,905 um2 for 62.8% and 1.40:1, with 1.08 um to the die edge on
+every side (die 272.16 x 194.40 um). The outline is set again from the first placed cell
+area, and grows if the cell count does. Macros and their 8 um pin channels take about
+28,200 um2, so the cells fill about 59% of what is left.
+
+The data flow sets the plan. The receive path runs west to east along the north half and
+the transmit path east to west along the south half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Region
+     - Contents
+   * - west edge, upper half
+     - ``usb*_rx_*`` pins, both parsers
+   * - west strip, x 0 to 72 um, y 84 to 192 um
+     - ``frame_match``, beside the parsers that search it
+   * - north edge, x 72.24 to 270 um, y 108 to 192 um
+     - the 8 receive banks in one row, pins facing west, an 8 um channel at each pin
+       edge, 8 x (16.72 + 8) = 197.76 um in all
+   * - below the middle of the receive row
+     - the two context register files (x 154 to 179 um, y 76 to 104 um),
+       ``frame_merge``, ``page_allocator``, write queues
+   * - below the east end of the receive row
+     - read muxes and realigner
+   * - east edge, lower half
+     - ``host_*`` pins, the four crossing register files in two columns (x 245 to
+       270 um, y 12 to 74 um), host-side logic, ``tx_ingest``
+   * - south edge, x 40 to 138.88 um, y 0 to 84 um
+     - the 4 staging banks in one row, pins facing west, 4 x 24.72 = 98.88 um in all
+   * - south-west corner
+     - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
+   * - between the rows, x 72 to 140 um, y 84 to 108 um
+     - routing only (24 um)
+   * - south edge, east of staging
+     - ring, clock, reset and scan pins (from x 150 um), ``statistics`` and its RAM
+       (x 158.88 um), control registers
+
+The receive row ends exactly at the east edge of the core. At 64 entries the match array
+and the parsers would need about 6,650 um2 in the 7,776 um2 of the west strip (86%), so
+they would spill south. At the expected 16 to 28 entries they need about 43%.
+
+Every macro keeps orientation N (or FN), because its pins lie on M4 along its west edge.
+Rows are cut 8 um from each macro's sides, which keeps cells out of the pin channel. A
+receive bank's channel carries 267 signals (128 read data, 128 write data, 8 address,
+enable, write and clock), about what the M5 and M7 tracks of 8 um hold (166 and 125 less
+the straps). The first placement's congestion map decides whether the channels need to
+widen.
+
+The west edge carries 284 USB4 pins, 134 in the upper half and 150 in the lower half, and
+the east edge 310 host pins in the lower half (about 88 um, 0.28 um a pin on M4 at a
+0.048 um pitch). The south edge carries 107 pins (ring, clocks, resets, ``test_mode``,
+``scan_en`` and the scan data). Signals route on M1 to M7.
+
+
+Clock tree
+----------
+
+Every flop and macro clock pin on ``core_clk`` and ``host_clk`` must see at most 380 ps of
+insertion delay at the slow corner, because the transport layer and the host DMA balance
+to that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - insertion delay cap at every pin
+     - 380
+   * - aim for the mean
+     - 300
+   * - skew among unscheduled flops and among port registers
+     - 60, so 270 to 330
+   * - room left for later offsets
+     - 50
+   * - estimate of a plain tree from the south edge to the north-west corner
+     - 340 to 360
+
+The clock muxes sit at the south edge, and a buffered trunk on M6 and M7 carries each clock
+to a central point and from there to the regions, with local trees below. Clock gates sit
+directly above the register groups that they gate. Scheduled skew closes the SRAM read
+paths and the merge read. The context register files and the receive banks get an earlier
+clock than the registers that capture their data. An early macro clock moves away from the
+cap, but each picosecond borrowed there is checked for hold at the fast corner. Every offset
+group is listed with its reason, and none takes a pin over 380 ps. No tree has been built
+yet.
+
+
+Power grid and scan
+-------------------
+
+M4, M6 and M8 run horizontally and M5, M7 and M9 vertically. The cell rails run on M1 and
+M2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Layer
+     - Width and pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018, on the rows
+     - cell rails
+   * - M5
+     - 0.12, pitch 5.4
+     - vertical straps over rows and macros, crossing the macros' M4 supply pins
+   * - M6
+     - 0.288, pitch 5.4
+     - horizontal straps joining M5
+   * - M7
+     - 0.544, pitch 21.6
+     - vertical straps joining M6 to M8. A pair takes 1.184 um, 5.5% of the M7 tracks
+       that signals and the clock trunk also use
+   * - M8
+     - 1.6, pitch 21.6
+     - horizontal mesh carrying the block's supply pins
+
+The M6 to M7 and M7 to M8 vias are placed at a cut pitch of 0.078 um, because the DRC deck
+asks for 45 nm between cuts. The platform gives M8 no resistance, so the flow sets it from
+the extraction rules. Static drop is held to 3% on each rail (18.9 mV at 0.63 V), counting
+3 mW for each 256x128 macro and 1.5 mW for each smaller one, 46.5 mW in all. No drop
+figure exists yet.
+
+Sixteen scan chains, each inside one clock domain and balanced within it, are stitched by
+location after global placement. No chain ends on a synchronizer's first stage, and reset
+synchronizers stay out of the chains. ``scan_out`` is tied low until the chains are
+stitched.
+
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from this
+specification. The testbench runs are ``workload``, ``latency``, ``errors``, ``limits``,
+``resets`` and ``ring``, and the tests in them are listed with the findings they cover in
+the design review (Offload engine design review). The workload run
+prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats per port per core
+cycle in a steady-state window, the lower port, as a percentage), and the latency run
+prints ``FIGURE rx_latency_cycles``, counted to the crossing write as above. The
+specification's limits hold them at 100, 100 and 11.
+
+Nothing has run yet. There is no testbench result, no synthesis, no floorplan or grid
+run and no clock tree, so this document gives no measured figure. The match and merge
+pipeline model is not yet written. Every macro timing figure rests on a typical-only view
+and is an estimate.
