@@ -12,6 +12,7 @@ module page_allocator
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_enable,
   // only the receive enable and the page caps are used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  core_config_t                        core_config,
@@ -68,26 +69,24 @@ module page_allocator
   localparam int PAGES = 128;
   localparam int STUCK_CYCLES = 16;
 
-  function automatic logic [PAGE_BITS-1:0] lowest_page(input logic [PAGES-1:0] pages);
-    logic [PAGE_BITS-1:0] found;
-    found = '0;
-    for (int p = PAGES - 1; p >= 0; p--) begin
-      if (pages[p]) begin
-        found = PAGE_BITS'(p);
-      end
-    end
-    return found;
-  endfunction
-
-  function automatic logic [PAGE_BITS-1:0] highest_page(input logic [PAGES-1:0] pages);
-    logic [PAGE_BITS-1:0] found;
-    found = '0;
+  // Priority encoders as trees of pairs, lowest or highest set page first.
+  function automatic logic [PAGE_BITS-1:0] first_page(input logic [PAGES-1:0] pages,
+                                                      input logic highest);
+    logic [PAGES-1:0]                 found;
+    logic [PAGES-1:0][PAGE_BITS-1:0] index;
     for (int p = 0; p < PAGES; p++) begin
-      if (pages[p]) begin
-        found = PAGE_BITS'(p);
+      found[p] = pages[p];
+      index[p] = PAGE_BITS'(p);
+    end
+    for (int level = 1; level <= PAGE_BITS; level++) begin
+      for (int k = 0; k < (PAGES >> level); k++) begin
+        logic take_upper;
+        take_upper = highest ? found[2*k+1] : !found[2*k];
+        index[k] = take_upper ? index[2*k+1] : index[2*k];
+        found[k] = found[2*k] || found[2*k+1];
       end
     end
-    return found;
+    return index[0];
   endfunction
 
   // the search matches one page at most, so its index is an OR of the matching lines
@@ -100,15 +99,6 @@ module page_allocator
       end
     end
     return found;
-  endfunction
-
-  function automatic logic [7:0] count_ones(input logic [PAGES-1:0] pages);
-    logic [7:0] total;
-    total = '0;
-    for (int p = 0; p < PAGES; p++) begin
-      total = total + {7'd0, pages[p]};
-    end
-    return total;
   endfunction
 
   // Every word pushed before the snapshot has been issued once the retire pointer has moved
@@ -219,8 +209,8 @@ module page_allocator
   logic [PAGE_BITS-1:0] low_free;
   logic [PAGE_BITS-1:0] high_free;
 
-  assign low_free = lowest_page(free_pages);
-  assign high_free = highest_page(free_pages);
+  assign low_free = first_page(free_pages, 1'b0);
+  assign high_free = first_page(free_pages, 1'b1);
 
   // frees
   logic [PAGES-1:0] direct_free;
@@ -230,15 +220,15 @@ module page_allocator
   logic [1:0]       direct_free_count;
   logic             reader_free_port;
 
-  // sweep pipeline
+  // sweep
   logic [OPEN_FRAMES-1:0] sweep_pending;
   logic                   sweep_select_valid;
   logic [ENTRY_BITS-1:0]  sweep_select_entry;
-  logic                   sweep_count_valid;
+  logic                   sweep_draining;
   logic [PAGES-1:0]       sweep_found;
-  logic                   sweep_apply_valid;
-  logic [PAGES-1:0]       sweep_match;
-  logic [1:0][7:0]        sweep_count;
+  logic [PAGES-1:0]       sweep_page;
+  logic                   sweep_free_valid;
+  logic                   sweep_free_port;
   logic [ENTRY_BITS-1:0]  sweep_next_entry;
   logic                   sweep_busy;
 
@@ -263,8 +253,9 @@ module page_allocator
       limbo_add[merge_free_page] = 1'b1;
       free_count_port[merge_free_port] = free_count_port[merge_free_port] + 3'd1;
     end
-    if (sweep_apply_valid) begin
-      limbo_add = limbo_add | sweep_match;
+    if (sweep_free_valid) begin
+      limbo_add = limbo_add | sweep_page;
+      free_count_port[sweep_free_port] = free_count_port[sweep_free_port] + 3'd1;
     end
     if (grant[0]) begin
       grant_mask[low_free] = 1'b1;
@@ -286,8 +277,7 @@ module page_allocator
       passed_now[q] = snapshot_passed[q] || sequence_passed(snapshot[q], retire_sequence[q]);
     end
     release_limbo = passed_now == 2'b11;
-    limbo_add_count = 8'(merge_free_valid)
-                      + (sweep_apply_valid ? sweep_count[0] + sweep_count[1] : 8'd0);
+    limbo_add_count = 8'(merge_free_valid) + 8'(sweep_free_valid);
   end
 
   always_ff @(posedge clk) begin
@@ -315,8 +305,7 @@ module page_allocator
 
       for (int p = 0; p < 2; p++) begin
         credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p]);
-        held[p] <= held[p] + 8'(grant[p]) - 8'(free_count_port[p])
-                   - (sweep_apply_valid ? sweep_count[p] : 8'd0);
+        held[p] <= held[p] + 8'(grant[p]) - 8'(free_count_port[p]);
         if (queue_credit_issue[p]) begin
           queue_credit[p] <= 1'b1;
         end else if (queue_credit_taken[p]) begin
@@ -368,18 +357,35 @@ module page_allocator
       if (reader_free_valid) begin
         tag_valid[reader_free_page] <= 1'b0;
       end
-      if (sweep_apply_valid) begin
-        tag_valid <= tag_valid & ~sweep_match;
+      if (sweep_free_valid) begin
+        tag_valid <= tag_valid & ~sweep_page;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_write_valid) begin
-      tag_entry[tag_write_page] <= tag_write_entry;
-      tag_index[tag_write_page] <= tag_write_index;
-      tag_port[tag_write_page] <= tag_write_port;
+  // Each tag has its own clock gate, opened only by a write to that page.
+  for (genvar p = 0; p < PAGES; p++) begin : tag
+    logic                  row_clk;
+    logic [ENTRY_BITS-1:0] stored_entry;
+    logic [5:0]            stored_index;
+    logic                  stored_port;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (tag_write_valid && tag_write_page == PAGE_BITS'(p)),
+      .test_enable (scan_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored_entry <= tag_write_entry;
+      stored_index <= tag_write_index;
+      stored_port <= tag_write_port;
     end
+
+    assign tag_entry[p] = stored_entry;
+    assign tag_index[p] = stored_index;
+    assign tag_port[p] = stored_port;
   end
 
   // page search for the reader
@@ -404,9 +410,9 @@ module page_allocator
     search_page <= one_hot_page(search_match);
   end
 
-  // Discard sweep, one entry a cycle: pick the entry, find its pages, count them by port, then
-  // free them. The merge writes no tag for an entry after frame_match has asked for its
-  // sweep, and nothing else touches a discarded entry's tags, so they hold still meanwhile.
+  // Discard sweep: pick an entry, find its pages, then free them one a cycle into limbo. The
+  // merge writes no tag for an entry after frame_match has asked for its sweep, and nothing
+  // else touches a discarded entry's tags, so they hold still meanwhile.
   always_comb begin
     sweep_next_entry = '0;
     for (int e = OPEN_FRAMES - 1; e >= 0; e--) begin
@@ -416,37 +422,48 @@ module page_allocator
     end
   end
 
+  // lowest page still to free
+  always_comb begin
+    sweep_page = PAGES'(1) << first_page(sweep_found, 1'b0);
+    sweep_free_valid = sweep_draining && sweep_found != '0;
+    sweep_free_port = (sweep_page & tag_port) != '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_pending <= '0;
       sweep_select_valid <= 1'b0;
-      sweep_count_valid <= 1'b0;
-      sweep_apply_valid <= 1'b0;
+      sweep_draining <= 1'b0;
     end else begin
-      if (sweep_pending != '0) begin
+      logic start;
+      start = sweep_pending != '0 && !sweep_select_valid && !sweep_draining;
+      if (start) begin
         sweep_pending[sweep_next_entry] <= 1'b0;
       end
       if (sweep_valid) begin
         sweep_pending[sweep_entry] <= 1'b1;
       end
-      sweep_select_valid <= sweep_pending != '0;
-      sweep_count_valid <= sweep_select_valid;
-      sweep_apply_valid <= sweep_count_valid;
+      sweep_select_valid <= start;
+      if (sweep_select_valid) begin
+        sweep_draining <= 1'b1;
+      end else if (sweep_draining && (sweep_found & ~sweep_page) == '0) begin
+        sweep_draining <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     sweep_select_entry <= sweep_next_entry;
-    for (int p = 0; p < PAGES; p++) begin
-      sweep_found[p] <= tag_valid[p] && tag_entry[p] == sweep_select_entry;
+    if (sweep_select_valid) begin
+      for (int p = 0; p < PAGES; p++) begin
+        sweep_found[p] <= tag_valid[p] && tag_entry[p] == sweep_select_entry;
+      end
+    end else if (sweep_free_valid) begin
+      sweep_found <= sweep_found & ~sweep_page;
     end
-    sweep_match <= sweep_found;
-    sweep_count[0] <= count_ones(sweep_found & ~tag_port);
-    sweep_count[1] <= count_ones(sweep_found & tag_port);
   end
 
-  assign sweep_busy = sweep_pending != '0 || sweep_select_valid || sweep_count_valid
-                      || sweep_apply_valid;
+  assign sweep_busy = sweep_pending != '0 || sweep_select_valid || sweep_draining;
 
   // Entries holding each port's pages; only open entries matter for recovery.
   always_ff @(posedge clk) begin

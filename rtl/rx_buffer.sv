@@ -1,17 +1,17 @@
 // Receive buffer: two write queues, the bank arbiter and eight banks
 //
-// Word w of page p lies in bank (p + w) mod 8, row 2p + w/8, so the words of a page rotate
-// through the banks. Each port's write queue holds 16 words: a 12-word FIFO feeding a 4-slot
-// window, from which the oldest word whose bank is free is issued. Every cycle the reader's
-// first read takes its bank, the two queues follow in alternating order and the reader's
-// second read gets its bank only if it is still free. Window slots never move, and a slot is
-// refilled only if it was empty at the start of the cycle, so the arbitration steers only
-// valid bits and the bank inputs.
+// Word w of page p lies in bank (p + w) mod 8, row 2p + w/8. Each port's write queue is a
+// 16-word ring in push order, and its four oldest positions form the window from which the
+// oldest word whose bank is free is issued. The reader's first read takes its bank, the two
+// queues follow in alternating order and the reader's second read gets its bank only if it is
+// still free. The arbiter registers its bank commands, so the banks see them one cycle after
+// the requests and read data appears two cycles after a read request.
 module rx_buffer
   import offload_pkg::*;
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_enable,
 
   // write queues, one per port
   input  logic [1:0]                     push_valid,
@@ -34,235 +34,279 @@ module rx_buffer
   output logic [1:0][4:0]                retire_sequence
 );
 
-  localparam int FIFO_WORDS = 12;
+  localparam int DEPTH = 16;
   localparam int WINDOW = 4;
 
-  typedef struct packed {
-    logic [127:0]         data;
-    logic [3:0]           word;
-    logic [PAGE_BITS-1:0] page;
-    logic                 paged;
-    logic [4:0]           sequence_number;
-  } queued_word_t;
+  // queue rings
+  logic [127:0]                      word_data [2][DEPTH];
+  logic [1:0][DEPTH-1:0][PAGE_BITS-1:0] word_page;
+  logic [1:0][DEPTH-1:0][3:0]        word_index;
+  logic [1:0][DEPTH-1:0][2:0]        word_bank;
+  logic [1:0][DEPTH-1:0]             word_paged;
+  logic [1:0][DEPTH-1:0]             word_issued;
+  logic [1:0][4:0]                   head;
+  logic [1:0][DEPTH-1:0]             head_select;
+  logic [1:0][4:0]                   tail;
+  logic [1:0][4:0]                   count;
+  logic                              first_queue;
 
-  function automatic logic [RX_BANKS-1:0] bank_of(input logic [2:0] page, input logic [2:0] word);
-    logic [2:0] bank;
-    bank = page + word;
-    return RX_BANKS'(1) << bank;
-  endfunction
+  assign push_sequence = tail;
 
-  function automatic logic [3:0] fifo_step(input logic [3:0] pointer);
-    return (pointer == 4'(FIFO_WORDS - 1)) ? 4'd0 : pointer + 4'd1;
-  endfunction
+  // window, oldest first
+  // The head is also kept one-hot, so each window slot is an AND-OR of the ring rows.
+  logic [1:0][WINDOW-1:0][3:0] window_position;
+  logic [1:0][WINDOW-1:0]      window_present;
+  logic [1:0][WINDOW-1:0]      window_ready;
+  logic [1:0][WINDOW-1:0]      window_issued;
+  logic [1:0][WINDOW-1:0][2:0] window_bank;
+  logic [1:0][WINDOW-1:0][7:0] window_row;
 
-  // window slots
-  queued_word_t                      slot [2][WINDOW];
-  logic [1:0][WINDOW-1:0]            slot_valid;
-  logic [1:0][WINDOW-1:0][RX_BANKS-1:0] slot_bank;
-  logic [1:0][WINDOW-1:0][7:0]       slot_row;
-  // older[q][i][j]: slot i holds an older word than slot j
-  logic [1:0][WINDOW-1:0][WINDOW-1:0] older;
-
-  queued_word_t        fifo [2][FIFO_WORDS];
-  logic [1:0][3:0]     fifo_head;
-  logic [1:0][3:0]     fifo_tail;
-  logic [1:0][3:0]     fifo_count;
-  logic                first_queue;
-
-  // arbitration
-  logic [RX_BANKS-1:0]        read0_bank;
-  logic [RX_BANKS-1:0]        read1_bank;
-  logic [1:0][WINDOW-1:0]     pick;
-  logic [1:0][RX_BANKS-1:0]   issue_bank;
-
-  assign read0_bank = read_valid[0] ? RX_BANKS'(1) << read_bank[0] : '0;
-  assign read1_bank = read_valid[1] ? RX_BANKS'(1) << read_bank[1] : '0;
-
-  // Each queue's pick is worked out both as the first and as the second queue, so that the
-  // alternating priority only selects between finished results.
-  function automatic logic [WINDOW-1:0] oldest_free(
-      input logic [WINDOW-1:0]                valid,
-      input logic [WINDOW-1:0]                paged,
-      input logic [WINDOW-1:0][RX_BANKS-1:0]  banks,
-      input logic [WINDOW-1:0][WINDOW-1:0]    age,
-      input logic [RX_BANKS-1:0]              taken);
-    logic [WINDOW-1:0] eligible;
-    logic [WINDOW-1:0] chosen;
-    for (int i = 0; i < WINDOW; i++) begin
-      eligible[i] = valid[i] && paged[i] && (banks[i] & taken) == '0;
-    end
-    for (int i = 0; i < WINDOW; i++) begin
-      chosen[i] = eligible[i];
-      for (int j = 0; j < WINDOW; j++) begin
-        if (j != i && eligible[j] && age[j][i]) begin
-          chosen[i] = 1'b0;
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      for (int w = 0; w < WINDOW; w++) begin
+        logic [DEPTH-1:0] select;
+        logic             paged;
+        select = (head_select[q] << w) | (head_select[q] >> (DEPTH - w));
+        window_position[q][w] = head[q][3:0] + 4'(w);
+        window_present[q][w] = count[q] > 5'(w);
+        paged = 1'b0;
+        window_issued[q][w] = 1'b0;
+        window_bank[q][w] = '0;
+        window_row[q][w] = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (select[i]) begin
+            paged = paged | word_paged[q][i];
+            window_issued[q][w] = window_issued[q][w] | word_issued[q][i];
+            window_bank[q][w] = window_bank[q][w] | word_bank[q][i];
+            window_row[q][w] = window_row[q][w] | {word_page[q][i], word_index[q][i][3]};
+          end
         end
+        window_ready[q][w] = window_present[q][w] && paged && !window_issued[q][w];
+      end
+    end
+  end
+
+  // Bank equality between the two windows does not depend on the requests, so the queue that
+  // picks second only has to mask the slots that share the first pick's bank.
+  logic [1:0][WINDOW-1:0][WINDOW-1:0] shared_bank;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      for (int w = 0; w < WINDOW; w++) begin
+        for (int v = 0; v < WINDOW; v++) begin
+          shared_bank[q][w][v] = window_bank[q][w] == window_bank[1 - q][v];
+        end
+      end
+    end
+  end
+
+  function automatic logic [WINDOW-1:0] oldest(input logic [WINDOW-1:0] eligible);
+    logic [WINDOW-1:0] chosen;
+    chosen = '0;
+    for (int w = WINDOW - 1; w >= 0; w--) begin
+      if (eligible[w]) begin
+        chosen = WINDOW'(1) << w;
       end
     end
     return chosen;
   endfunction
 
-  function automatic logic [RX_BANKS-1:0] chosen_bank(
-      input logic [WINDOW-1:0]                chosen,
-      input logic [WINDOW-1:0][RX_BANKS-1:0]  banks);
-    logic [RX_BANKS-1:0] bank;
-    bank = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      if (chosen[i]) begin
-        bank = bank | banks[i];
+  // arbitration
+  logic [1:0][WINDOW-1:0] read0_hit;
+  logic [1:0][WINDOW-1:0] read1_hit;
+  logic [1:0][WINDOW-1:0] eligible;
+  logic [1:0][WINDOW-1:0] pick_first;
+  logic [1:0][WINDOW-1:0] pick_second;
+  logic [1:0][WINDOW-1:0] pick;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      for (int w = 0; w < WINDOW; w++) begin
+        read0_hit[q][w] = read_valid[0] && window_bank[q][w] == read_bank[0];
+        read1_hit[q][w] = window_bank[q][w] == read_bank[1];
+        eligible[q][w] = window_ready[q][w] && !read0_hit[q][w];
+      end
+      pick_first[q] = oldest(eligible[q]);
+    end
+    for (int q = 0; q < 2; q++) begin
+      logic [WINDOW-1:0] left;
+      for (int w = 0; w < WINDOW; w++) begin
+        left[w] = eligible[q][w] && (shared_bank[q][w] & pick_first[1 - q]) == '0;
+      end
+      pick_second[q] = oldest(left);
+    end
+    pick[0] = first_queue ? pick_second[0] : pick_first[0];
+    pick[1] = first_queue ? pick_first[1] : pick_second[1];
+    read_second_grant = read_valid[1] && (pick[0] & read1_hit[0]) == '0
+                        && (pick[1] & read1_hit[1]) == '0;
+  end
+
+  // bank commands, registered
+  logic [RX_BANKS-1:0]        command_enable;
+  logic [RX_BANKS-1:0]        command_write;
+  logic [RX_BANKS-1:0][7:0]   command_address;
+  logic [RX_BANKS-1:0]        command_source;
+  logic [1:0][3:0]            command_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_enable <= '0;
+      command_write <= '0;
+    end else begin
+      for (int b = 0; b < RX_BANKS; b++) begin
+        logic read0_here;
+        logic read1_here;
+        logic [1:0] write_here;
+        read0_here = read_valid[0] && read_bank[0] == 3'(b);
+        read1_here = read_second_grant && read_bank[1] == 3'(b);
+        for (int q = 0; q < 2; q++) begin
+          write_here[q] = (pick[q] & bank_match(window_bank[q], 3'(b))) != '0;
+        end
+        command_enable[b] <= read0_here || read1_here || write_here != 2'b00;
+        command_write[b] <= write_here != 2'b00;
       end
     end
-    return bank;
+  end
+
+  function automatic logic [WINDOW-1:0] bank_match(input logic [WINDOW-1:0][2:0] banks,
+                                                   input logic [2:0] bank);
+    logic [WINDOW-1:0] match;
+    for (int w = 0; w < WINDOW; w++) begin
+      match[w] = banks[w] == bank;
+    end
+    return match;
   endfunction
 
-  logic [1:0][WINDOW-1:0] slot_paged;
-
-  always_comb begin
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < RX_BANKS; b++) begin
+      logic [1:0] write_here;
+      for (int q = 0; q < 2; q++) begin
+        write_here[q] = (pick[q] & bank_match(window_bank[q], 3'(b))) != '0;
+      end
+      if (read_valid[0] && read_bank[0] == 3'(b)) begin
+        command_address[b] <= read_row[0];
+      end else if (write_here[0]) begin
+        command_address[b] <= issue_row_of(pick[0], window_row[0]);
+      end else if (write_here[1]) begin
+        command_address[b] <= issue_row_of(pick[1], window_row[1]);
+      end else begin
+        command_address[b] <= read_row[1];
+      end
+      command_source[b] <= write_here[1];
+    end
     for (int q = 0; q < 2; q++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        slot_paged[q][i] = slot[q][i].paged;
+      command_position[q] <= position_of(pick[q], window_position[q]);
+    end
+  end
+
+  function automatic logic [7:0] issue_row_of(input logic [WINDOW-1:0] chosen,
+                                              input logic [WINDOW-1:0][7:0] rows);
+    logic [7:0] row;
+    row = '0;
+    for (int w = 0; w < WINDOW; w++) begin
+      if (chosen[w]) begin
+        row = row | rows[w];
       end
     end
-  end
+    return row;
+  endfunction
 
-  always_comb begin
-    logic [1:0][WINDOW-1:0]   pick_first;
-    logic [1:0][WINDOW-1:0]   pick_second;
-    logic [1:0][RX_BANKS-1:0] bank_first;
-    logic [1:0][RX_BANKS-1:0] bank_second;
-    logic [RX_BANKS-1:0]      taken;
-    for (int q = 0; q < 2; q++) begin
-      pick_first[q] = oldest_free(slot_valid[q], slot_paged[q], slot_bank[q], older[q],
-                                  read0_bank);
-      bank_first[q] = chosen_bank(pick_first[q], slot_bank[q]);
+  function automatic logic [3:0] position_of(input logic [WINDOW-1:0] chosen,
+                                             input logic [WINDOW-1:0][3:0] positions);
+    logic [3:0] position;
+    position = '0;
+    for (int w = 0; w < WINDOW; w++) begin
+      if (chosen[w]) begin
+        position = position | positions[w];
+      end
     end
-    for (int q = 0; q < 2; q++) begin
-      pick_second[q] = oldest_free(slot_valid[q], slot_paged[q], slot_bank[q], older[q],
-                                   read0_bank | bank_first[1 - q]);
-      bank_second[q] = chosen_bank(pick_second[q], slot_bank[q]);
-    end
-    if (first_queue) begin
-      pick[1] = pick_first[1];
-      pick[0] = pick_second[0];
-      issue_bank[1] = bank_first[1];
-      issue_bank[0] = bank_second[0];
-    end else begin
-      pick[0] = pick_first[0];
-      pick[1] = pick_second[1];
-      issue_bank[0] = bank_first[0];
-      issue_bank[1] = bank_second[1];
-    end
-    taken = read0_bank | issue_bank[0] | issue_bank[1];
-    read_second_grant = read_valid[1] && (read1_bank & taken) == '0;
-  end
+    return position;
+  endfunction
 
-  // bank commands
-  logic [RX_BANKS-1:0]        bank_enable;
-  logic [RX_BANKS-1:0]        bank_write;
-  logic [RX_BANKS-1:0][7:0]   bank_address;
-  logic [RX_BANKS-1:0][127:0] bank_write_data;
+  // banks
+  // A picked word keeps its ring row through the next cycle: the row is reused only after the
+  // head has passed it and a push has come round to it, which a full ring never allows.
   logic [1:0][127:0]          issue_data;
-  logic [1:0][7:0]            issue_row;
+  logic [RX_BANKS-1:0][127:0] bank_write_data;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      issue_data[q] = '0;
-      issue_row[q] = '0;
-      for (int i = 0; i < WINDOW; i++) begin
-        if (pick[q][i]) begin
-          issue_data[q] = issue_data[q] | slot[q][i].data;
-          issue_row[q] = issue_row[q] | slot_row[q][i];
-        end
-      end
+      issue_data[q] = word_data[q][command_position[q]];
     end
     for (int b = 0; b < RX_BANKS; b++) begin
-      logic hit_read1;
-      hit_read1 = read_second_grant && read1_bank[b];
-      bank_enable[b] = read0_bank[b] || issue_bank[0][b] || issue_bank[1][b] || hit_read1;
-      bank_write[b] = issue_bank[0][b] || issue_bank[1][b];
-      if (read0_bank[b]) begin
-        bank_address[b] = read_row[0];
-      end else if (issue_bank[0][b]) begin
-        bank_address[b] = issue_row[0];
-      end else if (issue_bank[1][b]) begin
-        bank_address[b] = issue_row[1];
-      end else begin
-        bank_address[b] = read_row[1];
-      end
-      bank_write_data[b] = issue_bank[0][b] ? issue_data[0] : issue_data[1];
+      bank_write_data[b] = command_source[b] ? issue_data[1] : issue_data[0];
     end
   end
 
   for (genvar b = 0; b < RX_BANKS; b++) begin : bank
     sram_256x128 memory (
       .clk        (clk),
-      .enable     (bank_enable[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
+      .enable     (command_enable[b]),
+      .write      (command_write[b]),
+      .address    (command_address[b]),
       .write_data (bank_write_data[b]),
       .read_data  (bank_read_data[b])
     );
   end
 
-  // queue update
-  // The FIFO head (or the port, when the FIFO is empty) refills the lowest slot that was
-  // empty at the start of the cycle. A waiting fragment's words take their page when it is
-  // granted, in the FIFO and in the window alike.
-  queued_word_t           incoming [2];
-  queued_word_t           fifo_out [2];
-  logic [1:0]             fill_from_fifo;
-  logic [1:0]             fill_from_port;
-  logic [1:0]             push_to_fifo;
-  logic [1:0][WINDOW-1:0] fill_slot;
+  // ring rows
+  // Each 128-bit row has its own clock gate, opened only by a push into that row.
+  for (genvar q = 0; q < 2; q++) begin : queue
+    for (genvar i = 0; i < DEPTH; i++) begin : row
+      logic         row_clk;
+      logic [127:0] stored;
 
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      logic room;
-      incoming[q].data = push_data[q];
-      incoming[q].word = push_word[q];
-      incoming[q].page = push_page_valid[q] ? push_page[q] : page_grant_page[q];
-      incoming[q].paged = push_page_valid[q] || page_grant_valid[q];
-      incoming[q].sequence_number = push_sequence[q];
-      fifo_out[q] = fifo[q][fifo_head[q]];
-      if (page_grant_valid[q] && !fifo_out[q].paged) begin
-        fifo_out[q].page = page_grant_page[q];
-        fifo_out[q].paged = 1'b1;
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (push_valid[q] && tail[q][3:0] == 4'(i)),
+        .test_enable (scan_enable),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        stored <= push_data[q];
       end
-      fill_slot[q] = '0;
-      for (int i = WINDOW - 1; i >= 0; i--) begin
-        if (!slot_valid[q][i]) begin
-          fill_slot[q] = WINDOW'(1) << i;
-        end
-      end
-      room = slot_valid[q] != '1;
-      fill_from_fifo[q] = room && fifo_count[q] != 4'd0;
-      fill_from_port[q] = room && fifo_count[q] == 4'd0 && push_valid[q];
-      push_to_fifo[q] = push_valid[q] && !fill_from_port[q];
+
+      assign word_data[q][i] = stored;
     end
   end
 
+  // A word pushed without a page takes the page granted to its port, as does every word
+  // already queued without one.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
-      for (int i = 0; i < WINDOW; i++) begin
-        if (fill_slot[q][i] && (fill_from_fifo[q] || fill_from_port[q])) begin
-          queued_word_t word;
-          word = fill_from_fifo[q] ? fifo_out[q] : incoming[q];
-          slot[q][i] <= word;
-          slot_bank[q][i] <= bank_of(word.page[2:0], word.word[2:0]);
-          slot_row[q][i] <= {word.page, word.word[3]};
-        end else if (page_grant_valid[q] && !slot[q][i].paged) begin
-          slot[q][i].page <= page_grant_page[q];
-          slot[q][i].paged <= 1'b1;
-          slot_bank[q][i] <= bank_of(page_grant_page[q][2:0], slot[q][i].word[2:0]);
-          slot_row[q][i] <= {page_grant_page[q], slot[q][i].word[3]};
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_valid[q] && tail[q][3:0] == 4'(i)) begin
+          word_index[q][i] <= push_word[q];
+          word_page[q][i] <= push_page_valid[q] ? push_page[q] : page_grant_page[q];
+          word_bank[q][i] <= (push_page_valid[q] ? push_page[q][2:0] : page_grant_page[q][2:0])
+                             + push_word[q][2:0];
+          word_paged[q][i] <= push_page_valid[q] || page_grant_valid[q];
+        end else if (page_grant_valid[q] && !word_paged[q][i]) begin
+          word_page[q][i] <= page_grant_page[q];
+          word_bank[q][i] <= page_grant_page[q][2:0] + word_index[q][i][2:0];
+          word_paged[q][i] <= 1'b1;
         end
       end
-      for (int i = 0; i < FIFO_WORDS; i++) begin
-        if (push_to_fifo[q] && fifo_tail[q] == 4'(i)) begin
-          fifo[q][i] <= incoming[q];
-        end else if (page_grant_valid[q] && !fifo[q][i].paged) begin
-          fifo[q][i].page <= page_grant_page[q];
-          fifo[q][i].paged <= 1'b1;
+    end
+  end
+
+  // The head moves over every leading word that is issued, so it always names the oldest
+  // word still queued.
+  logic [1:0][2:0] advance;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      logic [WINDOW-1:0] gone;
+      for (int w = 0; w < WINDOW; w++) begin
+        gone[w] = window_present[q][w] && (window_issued[q][w] || pick[q][w]);
+      end
+      advance[q] = 3'd0;
+      for (int w = WINDOW - 1; w >= 0; w--) begin
+        if (gone[w]) begin
+          advance[q] = advance[q] + 3'd1;
+        end else begin
+          advance[q] = 3'd0;
         end
       end
     end
@@ -275,59 +319,39 @@ module rx_buffer
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      retire_now[q] = push_sequence[q];
-      if (fifo_count[q] != 4'd0 && fifo[q][fifo_head[q]].paged) begin
-        retire_now[q] = fifo[q][fifo_head[q]].sequence_number;
-      end
-      for (int i = 0; i < WINDOW; i++) begin
-        logic oldest;
-        oldest = slot_valid[q][i];
-        for (int j = 0; j < WINDOW; j++) begin
-          if (j != i && slot_valid[q][j] && older[q][j][i]) begin
-            oldest = 1'b0;
-          end
-        end
-        if (oldest) begin
-          retire_now[q] = slot[q][i].paged ? slot[q][i].sequence_number : push_sequence[q];
-        end
+      if (window_present[q][0] && !word_paged[q][head[q][3:0]]) begin
+        retire_now[q] = tail[q];
+      end else begin
+        retire_now[q] = head[q];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      older <= '0;
-      fifo_head <= '0;
-      fifo_tail <= '0;
-      fifo_count <= '0;
+      head <= '0;
+      head_select <= {2{DEPTH'(1)}};
+      tail <= '0;
+      count <= '0;
+      word_issued <= '0;
       first_queue <= 1'b0;
-      push_sequence <= '0;
       retire_sequence <= '0;
     end else begin
       first_queue <= !first_queue;
       for (int q = 0; q < 2; q++) begin
-        logic filling;
-        filling = fill_from_fifo[q] || fill_from_port[q];
-        slot_valid[q] <= (slot_valid[q] & ~pick[q]) | (filling ? fill_slot[q] : '0);
-        // a new word is younger than every word already in the window
-        for (int i = 0; i < WINDOW; i++) begin
-          if (filling && fill_slot[q][i]) begin
-            for (int j = 0; j < WINDOW; j++) begin
-              older[q][j][i] <= slot_valid[q][j];
-              older[q][i][j] <= 1'b0;
-            end
+        head[q] <= head[q] + 5'(advance[q]);
+        head_select[q] <= (head_select[q] << advance[q]) | (head_select[q] >> (DEPTH - int'(advance[q])));
+        tail[q] <= tail[q] + 5'(push_valid[q]);
+        count[q] <= count[q] + 5'(push_valid[q]) - 5'(advance[q]);
+        retire_sequence[q] <= retire_now[q];
+        for (int w = 0; w < WINDOW; w++) begin
+          if (pick[q][w]) begin
+            word_issued[q][window_position[q][w]] <= 1'b1;
           end
         end
-        fifo_count[q] <= fifo_count[q] + 4'(push_to_fifo[q]) - 4'(fill_from_fifo[q]);
-        if (fill_from_fifo[q]) begin
-          fifo_head[q] <= fifo_step(fifo_head[q]);
+        if (push_valid[q]) begin
+          word_issued[q][tail[q][3:0]] <= 1'b0;
         end
-        if (push_to_fifo[q]) begin
-          fifo_tail[q] <= fifo_step(fifo_tail[q]);
-        end
-        push_sequence[q] <= push_sequence[q] + 5'(push_valid[q]);
-        retire_sequence[q] <= retire_now[q];
       end
     end
   end
@@ -336,7 +360,7 @@ module rx_buffer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int q = 0; q < 2; q++) begin
-        assert (!(push_to_fifo[q] && fifo_count[q] == 4'(FIFO_WORDS) && !fill_from_fifo[q]))
+        assert (!(push_valid[q] && count[q] == 5'(DEPTH)))
           else $error("rx_buffer: write queue %0d overflow", q);
       end
       assert (!(read_valid[0] && read_valid[1] && read_bank[0] == read_bank[1]))

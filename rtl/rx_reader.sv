@@ -11,6 +11,7 @@ module rx_reader
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_enable,
 
   // frame_merge
   input  logic                              completion_valid,
@@ -56,7 +57,7 @@ module rx_reader
 
   localparam int QUEUE_BITS = $clog2(OPEN_FRAMES);
   localparam int FRAMES = 4;
-  localparam int BEATS = 6;
+  localparam int BEATS = 8;
   localparam int BYTES = 16 * BEATS;
   // Two words and one end-of-frame pad always fit above this level.
   localparam int ISSUE_LEVEL = BYTES - 47;
@@ -103,25 +104,57 @@ module rx_reader
     return distance == 5'd0 || distance > 5'd16;
   endfunction
 
+  // what the reader keeps of a completion
+  typedef struct packed {
+    logic [ENTRY_BITS-1:0] entry;
+    logic [3:0]            ring;
+    logic [8:0]            fragment_length;
+    logic [13:0]           frame_length;
+    logic                  check;
+    logic [15:0]           frame_sum;
+    logic [13:0]           trailer_start;
+  } frame_record_t;
+
   function automatic logic [QUEUE_BITS-1:0] queue_step(input logic [QUEUE_BITS-1:0] pointer);
     return (pointer == QUEUE_BITS'(OPEN_FRAMES - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Padding past the IP end is summed from the first byte outside index 0 at or beyond it,
+  // so we work out that offset once, as the completion arrives.
+  frame_record_t arrived;
+
+  always_comb begin
+    arrived.entry = completion.entry;
+    arrived.ring = completion.ring;
+    arrived.fragment_length = completion.fragment_length;
+    arrived.frame_length = completion.frame_length;
+    arrived.check = completion.l4_kind != L4_NONE;
+    arrived.frame_sum = completion.frame_sum;
+    if (!arrived.check || completion.count == 7'd1) begin
+      arrived.trailer_start = completion.frame_length;
+    end else if (completion.ip_end > {5'd0, completion.fragment_length}) begin
+      arrived.trailer_start = completion.ip_end;
+    end else begin
+      arrived.trailer_start = {5'd0, completion.fragment_length};
+    end
+  end
+
   // completion queue
   // flops, not a memory: the reader reads the head and the merge writes the tail every cycle
-  completion_t [OPEN_FRAMES-1:0] queue;
+  frame_record_t         queue [OPEN_FRAMES];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
 
   // oldest completion not yet taken, from the queue or straight from the merge
   logic                  next_valid;
-  completion_t           next_frame;
+  frame_record_t         next_frame;
 
   // frame being searched
   logic                  fetch_valid;
-  completion_t           fetch_frame;
+  frame_record_t         fetch_frame;
   logic [6:0]            fetch_index;
+  logic                  fetch_searched;
   logic [13:0]           fetch_offset;
   logic [1:0][4:0]       fetch_snapshot;
   logic [1:0]            fetch_passed;
@@ -172,7 +205,7 @@ module rx_reader
   logic                  frame_done_out;
 
   // frame source
-  completion_t source;
+  frame_record_t source;
   logic        source_valid;
   logic        source_discard;
   logic        frame_passed;
@@ -196,9 +229,9 @@ module rx_reader
   // nothing older waits, which saves a cycle on an idle reader. The queue only ever feeds the
   // register, so neither its head mux nor its write enables sit on the take decision.
   assign source_valid = next_valid || completion_valid;
-  assign source = next_valid ? next_frame : completion;
+  assign source = next_valid ? next_frame : arrived;
   assign source_discard = entry_discard[source.entry];
-  assign fetch_done = fetch_valid && fetch_index == fetch_frame.count && frame_passed;
+  assign fetch_done = fetch_valid && fetch_searched && frame_passed;
   assign page_room = 2'(page_count) + 2'(search_inflight) < 2'd2;
 
   // A skipped frame reports done on the same port as the page path, which goes first.
@@ -238,49 +271,60 @@ module rx_reader
     end
   end
 
-  // The tail row is written on every completion and kept only if the tail moves on.
-  always_ff @(posedge clk) begin
-    if (completion_valid) begin
-      queue[queue_tail] <= completion;
+  // The tail row is written on every completion and kept only if the tail moves on. Each row
+  // has its own clock gate.
+  for (genvar i = 0; i < OPEN_FRAMES; i++) begin : row
+    logic          row_clk;
+    frame_record_t stored;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (completion_valid && queue_tail == QUEUE_BITS'(i)),
+      .test_enable (scan_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored <= arrived;
     end
+
+    assign queue[i] = stored;
+  end
+
+  always_ff @(posedge clk) begin
     if (next_free) begin
-      next_frame <= (queue_count != '0) ? queue[queue_head] : completion;
+      next_frame <= (queue_count != '0) ? queue[queue_head] : arrived;
     end
   end
 
   // page search
-  // ring and frame sum go to the output side from the frame source directly
+  // The search key comes from registers alone: it names the frame source whenever the current
+  // frame has no index left to search, and only search_valid waits for the take decision.
   /* verilator lint_off UNUSEDSIGNAL */
-  completion_t search_frame;
+  frame_record_t search_frame;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        search_next;
   logic [6:0]  search_number;
   logic [13:0] search_offset;
   logic        search_last;
   logic [8:0]  search_length;
   logic [13:0] trailer_start;
 
-  assign search_frame = load ? source : fetch_frame;
-  assign search_number = load ? 7'd0 : fetch_index;
-  assign search_offset = load ? 14'd0 : fetch_offset;
-  assign search_valid = page_room && (load || (fetch_valid && !fetch_done
-                                               && fetch_index != fetch_frame.count
-                                               && !search_inflight));
+  assign search_next = !fetch_valid || fetch_searched;
+  assign search_frame = search_next ? source : fetch_frame;
+  assign search_number = search_next ? 7'd0 : fetch_index;
+  assign search_offset = search_next ? 14'd0 : fetch_offset;
+  assign search_valid = page_room && (search_next ? load : !search_inflight);
   assign search_entry = search_frame.entry;
   assign search_index = search_number[5:0];
-  assign search_last = search_number == search_frame.count - 7'd1;
+  // Every fragment but the last carries the fragment length, so the last is the one that
+  // reaches the frame length.
+  assign search_last = {1'b0, search_offset} + {6'd0, search_frame.fragment_length}
+                       >= {1'b0, search_frame.frame_length};
   assign search_length = search_last ? 9'(search_frame.frame_length - search_offset)
                                      : search_frame.fragment_length;
 
-  // Padding past the IP end is summed from the first byte outside index 0 at or beyond it.
-  always_comb begin
-    if (search_frame.l4_kind == L4_NONE || search_frame.count == 7'd1) begin
-      trailer_start = search_frame.frame_length;
-    end else if (search_frame.ip_end > {5'd0, search_frame.fragment_length}) begin
-      trailer_start = search_frame.ip_end;
-    end else begin
-      trailer_start = {5'd0, search_frame.fragment_length};
-    end
-  end
+  assign trailer_start = search_frame.trailer_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,7 +344,7 @@ module rx_reader
       search_record.first <= search_number == 7'd0;
       search_record.last <= search_last;
       search_record.entry <= search_frame.entry;
-      search_record.frame_tag <= load ? fetch_tag + 2'd1 : fetch_tag;
+      search_record.frame_tag <= search_next ? fetch_tag + 2'd1 : fetch_tag;
     end
   end
 
@@ -333,6 +377,7 @@ module rx_reader
     if (load) begin
       fetch_frame <= source;
       fetch_index <= 7'd0;
+      fetch_searched <= 1'b0;
       fetch_offset <= 14'd0;
       fetch_snapshot <= push_sequence;
       fetch_passed <= '0;
@@ -343,6 +388,7 @@ module rx_reader
         end
       end
       if (arriving) begin
+        fetch_searched <= search_record.last;
         fetch_index <= fetch_index + 7'd1;
         fetch_offset <= fetch_offset + {5'd0, fetch_frame.fragment_length};
       end
@@ -460,7 +506,8 @@ module rx_reader
     reader_done_entry <= done_now ? head.entry : source.entry;
   end
 
-  assign reader_idle = queue_count == '0 && !fetch_valid && page_count == 2'd0 && !search_inflight;
+  assign reader_idle = queue_count == '0 && !next_valid && !fetch_valid && page_count == 2'd0
+                       && !search_inflight;
 
   // issued words
   logic [1:0]        issued_valid;
@@ -488,6 +535,32 @@ module rx_reader
     issued_odd <= head.offset[0];
   end
 
+  // The buffer registers its bank commands, so the data is read a cycle after the request.
+  logic [1:0]        accessed_valid;
+  logic [1:0][2:0]   accessed_bank;
+  logic [1:0][4:0]   accessed_bytes;
+  logic [1:0]        accessed_end;
+  logic [1:0][15:0]  accessed_mask;
+  logic              accessed_first;
+  logic              accessed_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accessed_valid <= '0;
+    end else begin
+      accessed_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accessed_bank <= issued_bank;
+    accessed_bytes <= issued_bytes;
+    accessed_end <= issued_end;
+    accessed_mask <= issued_mask;
+    accessed_first <= issued_first;
+    accessed_odd <= issued_odd;
+  end
+
   // Read mux register: the 8-bank mux toward the host is the long path, so it ends in flops.
   logic [1:0]         mux_valid;
   logic [1:0][127:0]  mux_data;
@@ -501,19 +574,19 @@ module rx_reader
     if (!rst_n) begin
       mux_valid <= '0;
     end else begin
-      mux_valid <= issued_valid;
+      mux_valid <= accessed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      mux_data[k] <= bank_read_data[issued_bank[k]];
+      mux_data[k] <= bank_read_data[accessed_bank[k]];
     end
-    mux_bytes <= issued_bytes;
-    mux_end <= issued_end;
-    mux_mask <= issued_mask;
-    mux_first <= issued_first;
-    mux_odd <= issued_odd;
+    mux_bytes <= accessed_bytes;
+    mux_end <= accessed_end;
+    mux_mask <= accessed_mask;
+    mux_first <= accessed_first;
+    mux_odd <= accessed_odd;
   end
 
   // realigner
@@ -733,7 +806,7 @@ module rx_reader
   always_ff @(posedge clk) begin
     if (load) begin
       frames[frame_tail].ring <= source.ring;
-      frames[frame_tail].check <= source.l4_kind != L4_NONE;
+      frames[frame_tail].check <= source.check;
       frames[frame_tail].frame_sum <= source.frame_sum;
       frames[frame_tail].verdict_valid <= 1'b0;
     end

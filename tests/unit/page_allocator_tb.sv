@@ -42,6 +42,7 @@ module page_allocator_tb;
   logic [1:0][4:0]              push_sequence = '0;
   logic [1:0][4:0]              retire_sequence = '0;
   logic                         event_page_recovery;
+  logic                         scan_enable = 1'b0;
 
   page_allocator dut (.*);
 
