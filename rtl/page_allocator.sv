@@ -55,6 +55,7 @@ module page_allocator
   input  logic                                sweep_valid,
   input  logic [ENTRY_BITS-1:0]               sweep_entry,
   input  logic [OPEN_FRAMES-1:0]              entry_open,
+  output logic                                sweep_busy,
   output logic                                recover_valid,
   output logic [OPEN_FRAMES-1:0]              recover_mask,
   input  logic                                recover_ack,
@@ -230,7 +231,6 @@ module page_allocator
   logic                   sweep_free_valid;
   logic                   sweep_free_port;
   logic [ENTRY_BITS-1:0]  sweep_next_entry;
-  logic                   sweep_busy;
 
   assign reader_free_port = tag_port[reader_free_page];
 

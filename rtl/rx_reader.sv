@@ -488,21 +488,23 @@ module rx_reader
   // page free, start and done
   assign done_now = finished && head.last;
 
+  // The start is reported in the cycle the frame is taken, not at its first read, so that
+  // a late duplicate arriving in between cannot discard a frame whose pages we will read.
+  assign reader_started_valid = load;
+  assign reader_started_entry = source.entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
-      reader_started_valid <= 1'b0;
       reader_done_valid <= 1'b0;
     end else begin
       free_valid <= finished;
-      reader_started_valid <= issue_first && head.first && word_first == 4'd0;
       reader_done_valid <= done_now || skip;
     end
   end
 
   always_ff @(posedge clk) begin
     free_page <= head.page;
-    reader_started_entry <= head.entry;
     reader_done_entry <= done_now ? head.entry : source.entry;
   end
 
