@@ -36,6 +36,7 @@ module page_allocator_tb;
   logic                         sweep_valid = 1'b0;
   logic [ENTRY_BITS-1:0]        sweep_entry = '0;
   logic [OPEN_FRAMES-1:0]       entry_open = '0;
+  logic                         sweep_busy;
   logic                         recover_valid;
   logic [OPEN_FRAMES-1:0]       recover_mask;
   logic                         recover_ack = 1'b0;
