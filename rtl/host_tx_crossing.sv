@@ -1,10 +1,11 @@
 // Transmit crossing from host_clk to core_clk.
-// Beats go into two register files side by side under Gray-coded pointers, and
-// a flop column beside them holds each beat's last flag and byte count, so the
-// core side streams a frame of any length without waiting for its end. Each
-// frame's request goes into a descriptor FIFO in flops with the first beat, and
-// the core side takes it with that beat. Both sides hold their pointers at
-// zero while either domain is in reset.
+// Beats go into two register files side by side under Gray-coded pointers, and a
+// flop column beside them holds each beat's last flag, so the core side streams a
+// frame of any length without waiting for its end. Each frame has a descriptor in
+// flops with its request, written with the first beat, and the byte count of its
+// last beat, written with that beat; the core side frees it after the last beat.
+// The register file output is the core side's output stage. Both sides hold their
+// pointers at zero while either domain is in reset.
 module host_tx_crossing
   import offload_pkg::*;
 (
@@ -31,7 +32,6 @@ module host_tx_crossing
 );
 
   localparam int DESCRIPTORS = 16;
-  localparam int QUEUE = 3;
 
   // Pointers pass through three stages and the peer's reset through two, so
   // that a side sees the peer in reset no later than the jump of the peer's
@@ -86,16 +86,25 @@ module host_tx_crossing
   end
 
   // flop column and descriptors
+  // Every beat but a frame's last carries 16 bytes, so only the last beat's count is kept,
+  // in the frame's descriptor.
   logic       column_last [64];
-  logic [4:0] column_bytes [64];
   logic [5:0] descriptor [DESCRIPTORS];
+  logic [4:0] descriptor_bytes [DESCRIPTORS];
+  logic [3:0] frame_descriptor;
+  logic [3:0] last_descriptor;
+
+  assign last_descriptor = write_first ? descriptor_write_pointer[3:0] : frame_descriptor;
 
   always_ff @(posedge host_clk) begin
     if (write_enable) begin
       column_last[write_pointer[5:0]] <= write_last;
-      column_bytes[write_pointer[5:0]] <= write_bytes;
       if (write_first) begin
         descriptor[descriptor_write_pointer[3:0]] <= write_request;
+        frame_descriptor <= descriptor_write_pointer[3:0];
+      end
+      if (write_last) begin
+        descriptor_bytes[last_descriptor] <= write_bytes;
       end
     end
   end
@@ -150,12 +159,14 @@ module host_tx_crossing
     .q   (descriptor_read_gray_host)
   );
 
-  always_comb begin
+  // We register the read pointers in binary ahead of the room check. A pointer seen a
+  // cycle late only makes the room smaller.
+  always_ff @(posedge host_clk) begin
     for (int i = 0; i < 7; i++) begin
-      read_binary_host[i] = ^(read_gray_host >> i);
+      read_binary_host[i] <= ^(read_gray_host >> i);
     end
     for (int i = 0; i < 5; i++) begin
-      descriptor_read_binary_host[i] = ^(descriptor_read_gray_host >> i);
+      descriptor_read_binary_host[i] <= ^(descriptor_read_gray_host >> i);
     end
   end
 
@@ -199,24 +210,27 @@ module host_tx_crossing
   );
 
   // read issue
+  // The register file holds its output until the next read, so a beat stays on offer
+  // until it is taken, and the next read goes in the cycle it is taken.
   logic [4:0] descriptor_read_pointer;
   logic [6:0] read_pointer_next;
   logic [4:0] descriptor_read_next;
   logic       beats_waiting;
   logic       descriptor_waiting;
   logic       frame_start;
+  logic       read_last;
   logic [5:0] current_request;
   logic [5:0] issue_request;
-  logic [1:0] queue_count;
-  logic       in_flight;
-  logic       room_ahead;
+  logic       out_valid;
+  logic       out_free;
 
   assign read_pointer_next = read_pointer + 7'd1;
   assign descriptor_read_next = descriptor_read_pointer + 5'd1;
   assign beats_waiting = write_gray_core != read_pointer_gray;
   assign descriptor_waiting = descriptor_write_gray_core != descriptor_read_gray;
-  assign room_ahead = ({1'b0, queue_count} + {2'd0, in_flight}) < 3'(QUEUE);
-  assign read_enable = !core_hold && beats_waiting && room_ahead && (!frame_start || descriptor_waiting);
+  assign out_free = !out_valid || beat_ready;
+  assign read_enable = !core_hold && beats_waiting && out_free && (!frame_start || descriptor_waiting);
+  assign read_last = column_last[read_pointer[5:0]];
   assign issue_request = frame_start ? descriptor[descriptor_read_pointer[3:0]] : current_request;
 
   always_ff @(posedge core_clk) begin
@@ -229,8 +243,8 @@ module host_tx_crossing
     end else if (read_enable) begin
       read_pointer <= read_pointer_next;
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-      frame_start <= column_last[read_pointer[5:0]];
-      if (frame_start) begin
+      frame_start <= read_last;
+      if (read_last) begin
         descriptor_read_pointer <= descriptor_read_next;
         descriptor_read_gray <= descriptor_read_next ^ (descriptor_read_next >> 1);
       end
@@ -243,60 +257,33 @@ module host_tx_crossing
     end
   end
 
-  // read in flight
-  logic [4:0] flight_bytes;
-  logic       flight_last;
-  logic [5:0] flight_request;
+  // output stage
+  logic [4:0] out_bytes;
+  logic       out_last;
+  logic [5:0] out_request;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
-      in_flight <= 1'b0;
-    end else begin
-      in_flight <= read_enable;
+      out_valid <= 1'b0;
+    end else if (read_enable) begin
+      out_valid <= 1'b1;
+    end else if (beat_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (read_enable) begin
-      flight_bytes <= column_bytes[read_pointer[5:0]];
-      flight_last <= column_last[read_pointer[5:0]];
-      flight_request <= issue_request;
+      out_bytes <= read_last ? descriptor_bytes[descriptor_read_pointer[3:0]] : 5'd16;
+      out_last <= read_last;
+      out_request <= issue_request;
     end
   end
 
-  // output queue
-  stream_beat_t queue [QUEUE];
-  logic [1:0]   queue_head;
-  logic [1:0]   queue_tail;
-  logic         queue_pop;
-
-  assign beat_valid = queue_count != 2'd0;
-  assign beat = queue[queue_head];
-  assign queue_pop = beat_valid && beat_ready;
-
-  always_ff @(posedge core_clk) begin
-    if (core_hold) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      if (in_flight) begin
-        queue_tail <= (queue_tail == 2'(QUEUE - 1)) ? 2'd0 : queue_tail + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= (queue_head == 2'(QUEUE - 1)) ? 2'd0 : queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {1'b0, in_flight} - {1'b0, queue_pop};
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (in_flight) begin
-      queue[queue_tail].data <= {read_high, read_low};
-      queue[queue_tail].bytes <= flight_bytes;
-      queue[queue_tail].last <= flight_last;
-      queue[queue_tail].user <= {2'b00, flight_request};
-    end
-  end
+  assign beat_valid = out_valid;
+  assign beat.data = {read_high, read_low};
+  assign beat.bytes = out_bytes;
+  assign beat.last = out_last;
+  assign beat.user = {2'b00, out_request};
 
 endmodule

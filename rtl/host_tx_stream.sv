@@ -52,18 +52,18 @@ module host_tx_stream
     end
   end
 
+  // in_valid qualifies the beat, so the port registers load in every cycle and tvalid
+  // drives no enable
   always_ff @(posedge clk) begin
-    if (host_tx_tvalid && host_tx_tready) begin
-      in_data <= host_tx_tdata;
-      in_keep <= host_tx_tkeep;
-      in_last <= host_tx_tlast;
-      in_user <= host_tx_tuser[5:0];
-    end
+    in_data <= host_tx_tdata;
+    in_keep <= host_tx_tkeep;
+    in_last <= host_tx_tlast;
+    in_user <= host_tx_tuser[5:0];
   end
 
   // tready
-  // We need room for four beats: the output register, the input register, the
-  // beat taken now and the one taken in the cycle before tready can fall.
+  // We need room for three beats: the input register, the beat taken now and the
+  // one taken in the cycle before tready can fall. The crossing leaves four.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_tx_tready <= 1'b0;
@@ -76,25 +76,25 @@ module host_tx_stream
   logic        in_frame;
   logic        dropping;
   logic [13:0] byte_count;
-  logic [4:0]  kept_bytes;
   logic [4:0]  beat_bytes;
-  logic [14:0] frame_bytes;
   logic        too_long;
   logic        empty_end;
   logic        beat_aborts;
   logic        newly_cut;
+  logic [4:0]  in_kept;
 
   always_comb begin
-    kept_bytes = '0;
+    in_kept = '0;
     for (int i = 0; i < 16; i++) begin
-      kept_bytes = kept_bytes + {4'd0, in_keep[i]};
+      in_kept = in_kept + {4'd0, in_keep[i]};
     end
   end
 
-  assign beat_bytes = in_last ? kept_bytes : 5'd16;
-  assign frame_bytes = (in_frame ? {1'b0, byte_count} : 15'd0) + {10'd0, beat_bytes};
-  assign too_long = frame_bytes > {1'b0, MAX_FRAME_BYTES};
-  assign empty_end = in_last && kept_bytes == 5'd0;
+  assign beat_bytes = in_last ? in_kept : 5'd16;
+  // Every beat before the current one carried 16 bytes, so the count only adds 16, and
+  // the frame runs over 8192 bytes exactly when 8192 are in already.
+  assign too_long = in_frame && byte_count >= MAX_FRAME_BYTES;
+  assign empty_end = in_last && in_kept == 5'd0;
   assign beat_aborts = in_valid && !dropping && !core_in_reset && (too_long || empty_end);
 
   // A frame is cut by an abort, by a core reset at one of its beats, or by a
@@ -110,43 +110,37 @@ module host_tx_stream
     end else if (in_valid) begin
       in_frame <= !in_last;
       dropping <= (dropping || newly_cut) && !in_last;
-      byte_count <= frame_bytes[13:0];
+      byte_count <= (in_frame ? byte_count : 14'd0) + 14'd16;
     end else begin
       dropping <= dropping || newly_cut;
     end
   end
 
   // crossing write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= in_valid && !dropping && !core_in_reset;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      write_data <= in_data;
-      write_bytes <= beat_aborts ? 5'd0 : beat_bytes;
-      write_last <= in_last || beat_aborts;
-      write_first <= !in_frame;
-      write_request <= in_user[5:0];
-    end
-  end
+  // The input register drives the crossing directly, and the crossing's own write is
+  // the second register stage.
+  assign write_valid = in_valid && !dropping && !core_in_reset;
+  assign write_data = in_data;
+  assign write_bytes = beat_aborts ? 5'd0 : beat_bytes;
+  assign write_last = in_last || beat_aborts;
+  assign write_first = !in_frame;
+  assign write_request = in_user[5:0];
 
   // dropped frames
   // The count leaves in Gray code so that the ring side can sample it through a synchronizer.
   logic [HOST_DROP_BITS-1:0] dropped_count;
   logic [HOST_DROP_BITS-1:0] dropped_next;
+  logic                      cut_seen;
 
-  assign dropped_next = dropped_count + {{(HOST_DROP_BITS-1){1'b0}}, newly_cut};
+  assign dropped_next = dropped_count + {{(HOST_DROP_BITS-1){1'b0}}, cut_seen};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cut_seen <= 1'b0;
       dropped_count <= '0;
       dropped_gray <= '0;
     end else begin
+      cut_seen <= newly_cut;
       dropped_count <= dropped_next;
       dropped_gray <= dropped_next ^ (dropped_next >> 1);
     end

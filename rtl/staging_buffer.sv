@@ -2,8 +2,9 @@
 // Word w of page p lies in bank (p + w) mod 4, row 4p + w/4, so consecutive
 // words change bank. The two fragmenters read first, with alternating priority
 // when they meet in one bank, and the ingest write queue of five words issues
-// its oldest word whose bank is left free. Read data returns two cycles after
-// the grant. The page links are flops with one write and two read ports.
+// its oldest word whose bank is left free. Read data comes out of the bank in
+// the cycle after the grant. The page links are flops with one write and two
+// read ports.
 module staging_buffer
   import offload_pkg::*;
 (
@@ -199,25 +200,25 @@ module staging_buffer
   end
 
   // read return
-  logic [1:0]      read_in_flight;
+  // The fragmenters take the bank outputs through the mux without a register here, so a
+  // word granted in cycle t is in a fragmenter's FIFO from t + 2.
   logic [1:0][1:0] flight_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_in_flight <= '0;
       data_valid <= '0;
     end else begin
-      read_in_flight <= read_grant;
-      data_valid <= read_in_flight;
+      data_valid <= read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
+    flight_bank <= read_bank;
+  end
+
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      flight_bank[p] <= read_bank[p];
-      if (read_in_flight[p]) begin
-        data[p] <= bank_data[flight_bank[p]];
-      end
+      data[p] = bank_data[flight_bank[p]];
     end
   end
 

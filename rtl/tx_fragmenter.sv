@@ -1,13 +1,11 @@
 // Transmit fragmenter for one USB4 port.
-// Staged frames wait in eight slots ordered by age. At each fragment boundary
-// the scheduler takes the oldest slot whose ring holds a credit, so a frame
-// whose ring runs dry mid-frame waits while others pass, and its fragments
-// later interleave with theirs (the receiver keys frames by ring and frame ID).
-// A fetcher reads each scheduled fragment's words from the staging buffer and
-// frees pages behind it, and the sender puts out the header beat and the
-// payload with the checksum patched in. A ring with frames waiting and no
-// credit for tx_ring_timeout ticks is timed out: its slots are discarded and
-// tx_ingest drops its new frames until a credit comes.
+// Staged frames wait in four slots ordered by age, and at each fragment boundary we take
+// the oldest slot whose ring holds a credit, so a ring that runs dry stops only its own
+// frames. A fetcher reads the chosen fragment's words from the staging buffer into a
+// three-word FIFO and frees pages behind it, and the sender puts out the header beat and
+// then the payload with the checksum patched in. A ring with frames waiting and no credit
+// for tx_ring_timeout ticks is timed out: its slots are discarded and tx_ingest drops its
+// new frames until a credit comes.
 module tx_fragmenter
   import offload_pkg::*;
 (
@@ -19,7 +17,9 @@ module tx_fragmenter
 
   // tx_ingest
   input  logic                    frame_valid,
+  /* verilator lint_off UNUSEDSIGNAL */ // the position is below 128 and the size a multiple of 8
   input  tx_frame_t               frame,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    frame_retired,
   output logic                    frame_discarded,
   output logic                    page_free_valid,
@@ -51,24 +51,40 @@ module tx_fragmenter
 
   localparam int SLOTS = TX_FRAME_SLOTS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int COMMANDS = 4;
-  localparam int WORDS = 4;
+
+  // Two words cover the staging read. A word granted in cycle t is in the FIFO from
+  // t + 2 and sent in t + 2 and t + 3, and a read may be granted in the cycle that frees
+  // its place, so the next word can lose one cycle to the other fragmenter and still come
+  // in time.
+  localparam int WORDS = 2;
 
   // ---------------------------------------------------------------------------
   // slots
   // ---------------------------------------------------------------------------
 
+  // Offsets are kept in 8-byte units, since every fragment but the last is a multiple of 8.
+  typedef struct packed {
+    logic [15:0] frame_id;
+    logic [3:0]  ring;
+    logic [13:0] frame_length;
+    logic [6:0]  count;
+    logic [5:0]  size;
+    logic        checksum_valid;
+    logic [6:0]  checksum_position;
+    logic [15:0] checksum;
+  } slot_t;
+
   logic [SLOTS-1:0]        slot_valid;
-  tx_frame_t               slot_frame [SLOTS];
+  slot_t                   slot [SLOTS];
   logic [SLOTS-1:0]        slot_issued;
-  logic [6:0]              slot_index [SLOTS];
-  logic [13:0]             slot_offset [SLOTS];
+  logic [5:0]              slot_index [SLOTS];
+  logic [9:0]              slot_offset [SLOTS];
   logic [TX_PAGE_BITS-1:0] slot_page [SLOTS];
   logic [SLOTS-1:0]        older [SLOTS];
   logic [SLOTS-1:0]        new_slot;
   logic [SLOTS-1:0]        retire;
 
-  // older[i][j]: slot i holds an older frame than slot j
+  // lowest free slot takes the frame
   always_comb begin
     new_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
@@ -89,10 +105,18 @@ module tx_fragmenter
     end
   end
 
+  // older[i][j]: slot i holds an older frame than slot j
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (new_slot[s]) begin
-        slot_frame[s] <= frame;
+        slot[s].frame_id <= frame.frame_id;
+        slot[s].ring <= frame.ring;
+        slot[s].frame_length <= frame.frame_length;
+        slot[s].count <= frame.count;
+        slot[s].size <= frame.fragment_size[8:3];
+        slot[s].checksum_valid <= frame.checksum_valid;
+        slot[s].checksum_position <= frame.checksum_position[6:0];
+        slot[s].checksum <= frame.checksum;
         for (int o = 0; o < SLOTS; o++) begin
           older[s][o] <= 1'b0;
           older[o][s] <= (o != s);
@@ -102,7 +126,7 @@ module tx_fragmenter
   end
 
   // ---------------------------------------------------------------------------
-  // credits and ring timeouts
+  // credits
   // ---------------------------------------------------------------------------
 
   logic       credit_in_valid;
@@ -120,30 +144,47 @@ module tx_fragmenter
     credit_in_ring <= usb_tx_credit_ring;
   end
 
-  logic [7:0]       credit [16];
-  logic [15:0]      has_credit;
-  logic [15:0]      credit_arrival;
-  logic [15:0]      credit_taken;
-  logic [SLOTS-1:0] waiting;
-  logic [15:0]      ring_waiting;
+  // A taken credit is counted off in the next cycle, with the ring's count read through
+  // the same mux as the arrival's, so the scheduler's late pick drives no adder. Until then
+  // has_credit leaves the taken credit out.
+  logic [7:0]  credit [16];
+  logic [15:0] has_credit;
+  logic [15:0] credit_arrival;
+  logic [15:0] credit_taken;
+  logic        taken_valid;
+  logic [3:0]  taken_ring;
+  logic [15:0] taken_pending;
+  logic [7:0]  arrival_count;
+  logic [7:0]  taken_count;
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      has_credit[r] = credit[r] != 8'd0;
       credit_arrival[r] = credit_in_valid && credit_in_ring == 4'(r);
+      taken_pending[r] = taken_valid && taken_ring == 4'(r);
+      has_credit[r] = credit[r] != 8'd0 && !(taken_pending[r] && credit[r] == 8'd1);
     end
-    for (int s = 0; s < SLOTS; s++) begin
-      waiting[s] = slot_valid[s] && !slot_issued[s];
+  end
+
+  assign arrival_count = credit[credit_in_ring];
+  assign taken_count = credit[taken_ring];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= |credit_taken;
     end
-    ring_waiting = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (waiting[s]) begin
-        ring_waiting[slot_frame[s].ring] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 16; r++) begin
+      if (credit_taken[r]) begin
+        taken_ring <= 4'(r);
       end
     end
   end
 
-  // credit counts saturate at 255
+  // counts saturate at 255
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < 16; r++) begin
@@ -151,19 +192,41 @@ module tx_fragmenter
       end
     end else begin
       for (int r = 0; r < 16; r++) begin
-        credit[r] <= credit[r]
-                     + {7'd0, credit_arrival[r] && credit[r] != 8'hff}
-                     - {7'd0, credit_taken[r]};
+        if (taken_pending[r] && !credit_arrival[r]) begin
+          credit[r] <= taken_count - 8'd1;
+        end else if (!taken_pending[r] && credit_arrival[r] && arrival_count != 8'hff) begin
+          credit[r] <= arrival_count + 8'd1;
+        end
       end
     end
   end
 
-  // timeout ticks of 1024 cycles
-  logic [9:0] tick_count;
-  logic       tick;
-  logic [7:0] ring_timer [16];
+  // ---------------------------------------------------------------------------
+  // ring timeouts
+  // ---------------------------------------------------------------------------
 
-  assign tick = &tick_count;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] slot_credit;
+  logic [SLOTS-1:0] slot_arrival;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting[s] = slot_valid[s] && !slot_issued[s];
+      slot_credit[s] = has_credit[slot[s].ring];
+      slot_arrival[s] = credit_arrival[slot[s].ring];
+    end
+  end
+
+  // We time frames, not rings. A ring's frames only join while it has no credit, so its
+  // oldest waiting frame has waited as long as the ring. One incrementer and comparator
+  // serve every slot: slot s counts its tick in cycle 1024 - SLOTS + s of each tick.
+  logic [9:0]           tick_count;
+  logic                 visit;
+  logic [SLOT_BITS-1:0] visit_slot;
+  logic [7:0]           slot_timer [SLOTS];
+  logic [7:0]           visit_timer;
+  logic [7:0]           visit_next;
+  logic                 visit_expired;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,29 +236,50 @@ module tx_fragmenter
     end
   end
 
-  // A ring times out after between tx_ring_timeout - 1 and tx_ring_timeout
-  // ticks with a frame waiting and no credit, and stays so until a credit
-  // arrives. Zero turns the timeout off.
+  assign visit = &tick_count[9:SLOT_BITS];
+  assign visit_slot = tick_count[SLOT_BITS-1:0];
+  assign visit_timer = slot_timer[visit_slot];
+  assign visit_next = (visit_timer == 8'hff) ? 8'hff : visit_timer + 8'd1;
+  assign visit_expired = core_config.tx_ring_timeout != 8'd0 && visit_next >= core_config.tx_ring_timeout;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!waiting[s] || slot_credit[s] || slot_arrival[s]) begin
+        slot_timer[s] <= '0;
+      end else if (visit && visit_slot == SLOT_BITS'(s)) begin
+        slot_timer[s] <= visit_next;
+      end
+    end
+  end
+
+  // A ring times out after between tx_ring_timeout - 1 and tx_ring_timeout ticks with a
+  // frame waiting and no credit, and stays so until a credit arrives. Zero turns it off.
+  // The expiry takes effect in the cycle after the visit, and a credit in that cycle wins.
+  logic       expired;
+  logic [3:0] expired_ring;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired <= 1'b0;
+    end else begin
+      expired <= visit && visit_expired && waiting[visit_slot] && !slot_credit[visit_slot]
+                 && !slot_arrival[visit_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expired_ring <= slot[visit_slot].ring;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_timed_out <= '0;
-      for (int r = 0; r < 16; r++) begin
-        ring_timer[r] <= '0;
-      end
     end else begin
       for (int r = 0; r < 16; r++) begin
         if (credit_arrival[r]) begin
-          ring_timer[r] <= '0;
           ring_timed_out[r] <= 1'b0;
-        end else if (has_credit[r] || !ring_waiting[r]) begin
-          ring_timer[r] <= '0;
-        end else begin
-          if (tick && ring_timer[r] != 8'hff) begin
-            ring_timer[r] <= ring_timer[r] + 8'd1;
-          end
-          if (core_config.tx_ring_timeout != 8'd0 && ring_timer[r] >= core_config.tx_ring_timeout) begin
-            ring_timed_out[r] <= 1'b1;
-          end
+        end else if (expired && expired_ring == 4'(r)) begin
+          ring_timed_out[r] <= 1'b1;
         end
       end
     end
@@ -209,14 +293,16 @@ module tx_fragmenter
   logic [SLOTS-1:0] discard_ok;
   logic [SLOTS-1:0] candidates;
   logic [SLOTS-1:0] pick;
+  logic [SLOTS-1:0] slot_last;
   logic             any_discard;
   logic             schedule;
   logic             command_room;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      send_ok[s] = waiting[s] && has_credit[slot_frame[s].ring] && core_config.tx_enable;
-      discard_ok[s] = waiting[s] && ring_timed_out[slot_frame[s].ring];
+      send_ok[s] = waiting[s] && slot_credit[s] && core_config.tx_enable;
+      discard_ok[s] = waiting[s] && ring_timed_out[slot[s].ring];
+      slot_last[s] = {1'b0, slot_index[s]} + 7'd1 == slot[s].count;
     end
     any_discard = |discard_ok;
     candidates = any_discard ? discard_ok : send_ok;
@@ -232,41 +318,14 @@ module tx_fragmenter
 
   assign schedule = command_room && |candidates;
 
-  // selected slot
-  logic [SLOT_BITS-1:0] pick_slot;
-  logic [3:0]           pick_ring;
-  logic [5:0]           pick_index;
-  logic [13:0]          pick_offset;
-  logic [13:0]          pick_length;
-  logic [8:0]           pick_size;
-  logic                 pick_last;
-  logic [SLOTS-1:0]     slot_last;
-
-  always_comb begin
-    pick_slot = '0;
-    pick_ring = '0;
-    pick_index = '0;
-    pick_offset = '0;
-    pick_length = '0;
-    pick_size = '0;
-    pick_last = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_last[s] = slot_index[s] + 7'd1 == slot_frame[s].count;
-      if (pick[s]) begin
-        pick_slot = SLOT_BITS'(s);
-        pick_ring = slot_frame[s].ring;
-        pick_index = slot_index[s][5:0];
-        pick_offset = slot_offset[s];
-        pick_length = slot_frame[s].frame_length;
-        pick_size = slot_frame[s].fragment_size;
-        pick_last = slot_last[s];
-      end
-    end
-  end
-
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      credit_taken[r] = schedule && !any_discard && pick_ring == 4'(r);
+      credit_taken[r] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (pick[s] && slot[s].ring == 4'(r)) begin
+          credit_taken[r] = schedule && !any_discard;
+        end
+      end
     end
   end
 
@@ -282,8 +341,8 @@ module tx_fragmenter
           slot_issued[s] <= 1'b1;
         end else begin
           slot_issued[s] <= slot_last[s];
-          slot_index[s] <= slot_index[s] + 7'd1;
-          slot_offset[s] <= slot_offset[s] + {5'd0, slot_frame[s].fragment_size};
+          slot_index[s] <= slot_index[s] + 6'd1;
+          slot_offset[s] <= slot_offset[s] + {4'd0, slot[s].size};
         end
       end
     end
@@ -293,11 +352,9 @@ module tx_fragmenter
   logic                 build_valid;
   logic [SLOT_BITS-1:0] build_slot;
   logic                 build_discard;
-  logic [5:0]           build_index;
-  logic [13:0]          build_offset;
-  logic [13:0]          build_length;
-  logic [8:0]           build_size;
   logic                 build_last;
+  logic [5:0]           build_index;
+  logic [9:0]           build_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,48 +366,58 @@ module tx_fragmenter
 
   always_ff @(posedge clk) begin
     if (schedule) begin
-      build_slot <= pick_slot;
       build_discard <= any_discard;
-      build_index <= pick_index;
-      build_offset <= pick_offset;
-      build_length <= pick_length;
-      build_size <= pick_size;
-      build_last <= pick_last;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (pick[s]) begin
+          build_slot <= SLOT_BITS'(s);
+          build_last <= slot_last[s];
+          build_index <= slot_index[s];
+          build_offset <= slot_offset[s];
+        end
+      end
     end
   end
+
+  // fragment end, in bytes from the frame start
+  /* verilator lint_off UNUSEDSIGNAL */ // each view of a slot takes some of its fields
+  slot_t       build_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] build_end;
+
+  assign build_frame = slot[build_slot];
+  assign build_end = (build_discard || build_last) ? build_frame.frame_length
+                                                    : {1'b0, build_offset, 3'b000} + {5'd0, build_frame.size, 3'b000};
 
   // ---------------------------------------------------------------------------
   // command FIFO, read by the fetcher and then by the sender
   // ---------------------------------------------------------------------------
 
-  logic [SLOT_BITS-1:0] command_slot [COMMANDS];
-  logic                 command_discard [COMMANDS];
-  logic                 command_last [COMMANDS];
-  logic [5:0]           command_index [COMMANDS];
-  logic [13:0]          command_offset [COMMANDS];
-  logic [13:0]          command_length [COMMANDS];
-  logic [2:0]           command_write;
-  logic [2:0]           command_fetch;
-  logic [2:0]           command_send;
+  // Two commands are enough: the fetcher works one fragment ahead of the sender, and a
+  // third fragment is scheduled once the sender's fragment ends, well before it is needed.
+  logic [SLOT_BITS-1:0] command_slot [2];
+  logic                 command_discard [2];
+  logic                 command_last [2];
+  logic [5:0]           command_index [2];
+  logic [9:0]           command_offset [2];
+  logic [13:0]          command_end [2];
+  logic [1:0]           command_write;
+  logic [1:0]           command_fetch;
+  logic [1:0]           command_send;
   logic                 fetch_done;
   logic                 send_done;
-  logic [2:0]           commands_held;
+  logic [1:0]           commands_held;
 
   assign commands_held = command_write - command_send;
-  assign command_room = {1'b0, commands_held} + {3'd0, build_valid} < 4'(COMMANDS);
+  assign command_room = {1'b0, commands_held} + {2'd0, build_valid} < 3'd2;
 
   always_ff @(posedge clk) begin
     if (build_valid) begin
-      command_slot[command_write[1:0]] <= build_slot;
-      command_discard[command_write[1:0]] <= build_discard;
-      command_last[command_write[1:0]] <= build_last;
-      command_index[command_write[1:0]] <= build_index;
-      command_offset[command_write[1:0]] <= build_offset;
-      if (build_discard || build_last) begin
-        command_length[command_write[1:0]] <= build_length - build_offset;
-      end else begin
-        command_length[command_write[1:0]] <= {5'd0, build_size};
-      end
+      command_slot[command_write[0]] <= build_slot;
+      command_discard[command_write[0]] <= build_discard;
+      command_last[command_write[0]] <= build_last;
+      command_index[command_write[0]] <= build_index;
+      command_offset[command_write[0]] <= build_offset;
+      command_end[command_write[0]] <= build_end;
     end
   end
 
@@ -361,13 +428,13 @@ module tx_fragmenter
       command_send <= '0;
     end else begin
       if (build_valid) begin
-        command_write <= command_write + 3'd1;
+        command_write <= command_write + 2'd1;
       end
       if (fetch_done) begin
-        command_fetch <= command_fetch + 3'd1;
+        command_fetch <= command_fetch + 2'd1;
       end
       if (send_done) begin
-        command_send <= command_send + 3'd1;
+        command_send <= command_send + 2'd1;
       end
     end
   end
@@ -378,29 +445,30 @@ module tx_fragmenter
 
   logic                    fetch_active;
   logic                    fetch_load;
-  logic [SLOT_BITS-1:0]    fetch_slot;
   logic                    fetch_discard;
   logic                    fetch_last;
+  logic [SLOT_BITS-1:0]    fetch_slot;
   logic [TX_PAGE_BITS-1:0] fetch_page;
   logic [9:0]              fetch_word;
   logic [9:0]              fetch_end_word;
   logic [5:0]              fetch_page_index;
   logic [5:0]              fetch_end_page;
-  logic [7:0]              fetch_next_offset;
+  logic                    fetch_page_ends;
   logic [13:0]             load_end;
   logic [13:4]             load_final;
-  logic [2:0]              words_held;
-  logic                    grant_delay1;
-  logic                    grant_delay2;
+  logic [1:0]              words_held;
+  logic                    read_in_flight;
+  logic [1:0]              words_counted;
+  logic                    word_pop;
   logic                    fetch_step_end;
 
   assign fetch_load = !fetch_active && command_fetch != command_write;
-  assign load_end = command_offset[command_fetch[1:0]] + command_length[command_fetch[1:0]];
+  assign load_end = command_end[command_fetch[0]];
   assign load_final = load_end[13:4] - {9'd0, load_end[3:0] == 4'd0};
 
-  // reads are counted from grant until the word leaves the FIFO
-  assign read_valid = fetch_active && !fetch_discard
-                      && {1'b0, words_held} + {3'd0, grant_delay1} + {3'd0, grant_delay2} < 4'(WORDS);
+  // a word counts from its grant until it leaves the FIFO
+  assign words_counted = words_held + {1'b0, read_in_flight};
+  assign read_valid = fetch_active && !fetch_discard && (words_counted < 2'(WORDS) || word_pop);
   assign read_page = fetch_page;
   assign read_word = fetch_word[3:0];
   assign link_read_page = fetch_page;
@@ -420,15 +488,15 @@ module tx_fragmenter
 
   always_ff @(posedge clk) begin
     if (fetch_load) begin
-      fetch_slot <= command_slot[command_fetch[1:0]];
-      fetch_discard <= command_discard[command_fetch[1:0]];
-      fetch_last <= command_last[command_fetch[1:0]];
-      fetch_page <= slot_page[command_slot[command_fetch[1:0]]];
-      fetch_word <= command_offset[command_fetch[1:0]][13:4];
-      fetch_page_index <= command_offset[command_fetch[1:0]][13:8];
+      fetch_slot <= command_slot[command_fetch[0]];
+      fetch_discard <= command_discard[command_fetch[0]];
+      fetch_last <= command_last[command_fetch[0]];
+      fetch_page <= slot_page[command_slot[command_fetch[0]]];
+      fetch_word <= {1'b0, command_offset[command_fetch[0]][9:1]};
+      fetch_page_index <= {1'b0, command_offset[command_fetch[0]][9:5]};
       fetch_end_word <= load_final[13:4];
       fetch_end_page <= load_final[13:8];
-      fetch_next_offset <= load_end[7:0];
+      fetch_page_ends <= load_end[7:0] == 8'd0;
     end else if (fetch_active && fetch_discard) begin
       fetch_page <= link_read_next;
       fetch_page_index <= fetch_page_index + 6'd1;
@@ -440,9 +508,9 @@ module tx_fragmenter
     end
   end
 
-  // Pages are freed once their last word is read: at a page end, at the end
-  // of the frame, and along the remaining pages of a discarded frame. A page
-  // whose end is shared with the next fragment stays until that one reads it.
+  // Pages are freed once their last word is read: at a page end, at the end of the frame,
+  // and along the remaining pages of a discarded frame. A page whose end is shared with
+  // the next fragment stays until that one reads it.
   logic page_done;
 
   always_comb begin
@@ -451,7 +519,7 @@ module tx_fragmenter
       page_done = 1'b1;
     end else if (read_grant) begin
       if (fetch_step_end) begin
-        page_done = fetch_last || fetch_next_offset[7:0] == 8'd0;
+        page_done = fetch_last || fetch_page_ends;
       end else begin
         page_done = fetch_word[3:0] == 4'd15;
       end
@@ -476,7 +544,7 @@ module tx_fragmenter
       if (new_slot[s]) begin
         slot_page[s] <= frame.first_page;
       end else if (fetch_done && !fetch_discard && fetch_slot == SLOT_BITS'(s)) begin
-        slot_page[s] <= (fetch_next_offset[7:0] == 8'd0) ? link_read_next : fetch_page;
+        slot_page[s] <= fetch_page_ends ? link_read_next : fetch_page;
       end
     end
   end
@@ -486,27 +554,24 @@ module tx_fragmenter
   // ---------------------------------------------------------------------------
 
   logic [127:0] word_data [WORDS];
-  logic [1:0]   word_head;
-  logic [1:0]   word_tail;
-  logic         word_pop;
+  logic         word_head;
+  logic         word_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_delay1 <= 1'b0;
-      grant_delay2 <= 1'b0;
+      read_in_flight <= 1'b0;
       word_head <= '0;
       word_tail <= '0;
       words_held <= '0;
     end else begin
-      grant_delay1 <= read_grant;
-      grant_delay2 <= grant_delay1;
+      read_in_flight <= read_grant;
       if (data_valid) begin
-        word_tail <= word_tail + 2'd1;
+        word_tail <= !word_tail;
       end
       if (word_pop) begin
-        word_head <= word_head + 2'd1;
+        word_head <= !word_head;
       end
-      words_held <= words_held + {2'd0, data_valid} - {2'd0, word_pop};
+      words_held <= words_held + {1'b0, data_valid} - {1'b0, word_pop};
     end
   end
 
@@ -525,27 +590,27 @@ module tx_fragmenter
   logic                 send_last;
   logic [5:0]           send_beat;
   logic [5:0]           send_final_beat;
+  logic                 send_at_final;
   logic                 send_half;
-  logic [13:0]          send_offset;
-  logic [2:0]           send_pointer;
+  logic [10:0]          send_offset;
+  logic                 send_command;
   logic                 command_ready;
   logic                 start_discard;
   logic                 start_fragment;
   logic                 payload_beat;
   logic                 final_beat;
   logic [8:0]           start_length;
-  logic [5:0]           start_final;
 
-  assign send_pointer = command_send;
-  assign command_ready = !sending && send_pointer != command_write;
-  assign start_discard = command_ready && command_discard[send_pointer[1:0]] && send_pointer != command_fetch;
-  assign start_fragment = command_ready && !command_discard[send_pointer[1:0]] && words_held != 3'd0;
-  assign payload_beat = sending && words_held != 3'd0;
-  assign final_beat = payload_beat && send_beat == send_final_beat;
+  assign send_command = command_send[0];
+  assign command_ready = !sending && command_send != command_write;
+  assign start_discard = command_ready && command_discard[send_command] && command_send != command_fetch;
+  assign start_fragment = command_ready && !command_discard[send_command] && words_held != 2'd0;
+  assign payload_beat = sending && words_held != 2'd0;
+  assign final_beat = payload_beat && send_at_final;
   assign word_pop = payload_beat && (send_half || final_beat);
   assign send_done = start_discard || final_beat;
-  assign start_length = command_length[send_pointer[1:0]][8:0];
-  assign start_final = 6'((start_length - 9'd1) >> 3);
+  // a fragment holds at most 256 bytes, so nine bits of the difference are enough
+  assign start_length = command_end[send_command][8:0] - {command_offset[send_command][5:0], 3'b000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,18 +622,26 @@ module tx_fragmenter
     end
   end
 
+  // send_at_final is kept as a flop, since word_pop reaches the staging arbiter through
+  // read_valid
+  logic [5:0] start_final;
+
+  assign start_final = 6'((start_length - 9'd1) >> 3);
+
   always_ff @(posedge clk) begin
     if (start_fragment) begin
-      send_slot <= command_slot[send_pointer[1:0]];
-      send_last <= command_last[send_pointer[1:0]];
+      send_slot <= command_slot[send_command];
+      send_last <= command_last[send_command];
       send_beat <= '0;
       send_final_beat <= start_final;
-      send_half <= command_offset[send_pointer[1:0]][3];
-      send_offset <= command_offset[send_pointer[1:0]];
+      send_at_final <= start_final == 6'd0;
+      send_half <= command_offset[send_command][0];
+      send_offset <= {1'b0, command_offset[send_command]};
     end else if (payload_beat) begin
       send_beat <= send_beat + 6'd1;
+      send_at_final <= send_beat + 6'd1 == send_final_beat;
       send_half <= !send_half;
-      send_offset <= send_offset + 14'd8;
+      send_offset <= send_offset + 11'd1;
     end
   end
 
@@ -576,7 +649,7 @@ module tx_fragmenter
   always_comb begin
     retire = '0;
     if (start_discard) begin
-      retire[command_slot[send_pointer[1:0]]] = 1'b1;
+      retire[command_slot[send_command]] = 1'b1;
     end
     if (final_beat && send_last) begin
       retire[send_slot] = 1'b1;
@@ -585,30 +658,32 @@ module tx_fragmenter
 
   // header beat
   fragment_header_t header;
-  /* verilator lint_off UNUSEDSIGNAL */ // the header takes some fields, the patch others
-  tx_frame_t        header_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t            header_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign header_frame = slot_frame[command_slot[send_pointer[1:0]]];
+  assign header_frame = slot[command_slot[send_command]];
 
   always_comb begin
     header.reserved = '0;
     header.frame_length = header_frame.frame_length;
     header.payload_length = start_length;
     header.count = header_frame.count;
-    header.index = command_index[send_pointer[1:0]];
+    header.index = command_index[send_command];
     header.ring = header_frame.ring;
     header.frame_id = header_frame.frame_id;
   end
 
   // payload beat with the checksum patched in
-  tx_frame_t   payload_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t       payload_frame;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] payload;
   logic        patch;
 
-  assign payload_frame = slot_frame[send_slot];
-  assign patch = payload_frame.checksum_valid
-                 && payload_frame.checksum_position[13:3] == send_offset[13:3];
+  assign payload_frame = slot[send_slot];
+  assign patch = payload_frame.checksum_valid && payload_frame.checksum_position[6:3] == send_offset[3:0]
+                 && send_offset[10:4] == 7'd0;
 
   always_comb begin
     payload = send_half ? word_data[word_head][127:64] : word_data[word_head][63:0];
@@ -641,12 +716,11 @@ module tx_fragmenter
     end
   end
 
+  // The data register loads in every cycle, and it is read only with usb_tx_valid.
   always_ff @(posedge clk) begin
+    usb_tx_data <= start_fragment ? header : payload;
     if (start_fragment) begin
-      usb_tx_data <= header;
       usb_tx_ring <= header_frame.ring;
-    end else if (payload_beat) begin
-      usb_tx_data <= payload;
     end
   end
 

@@ -48,7 +48,11 @@ module tx_ingest
   output logic                                event_tx_ring_timeouts
 );
 
-  localparam int FINALIZE = 4;
+  // Two frames in the finalize queue cover the six cycles from a last beat to its checksum,
+  // for frames of two beats or more.
+  localparam int FINALIZE = 2;
+  localparam int FINALIZE_BITS = $clog2(FINALIZE);
+  localparam int MIN_SHARE = 8192 / 256;
   localparam logic [5:0] EVENT_BACKLOG_LIMIT = 6'd32;
 
   // ---------------------------------------------------------------------------
@@ -86,7 +90,7 @@ module tx_ingest
   logic [8:0]              beat_index;
   logic [13:0]             frame_length;
   logic [6:0]              fragment_count;
-  logic [14:0]             next_cut;
+  logic [8:0]              fragment_room;
   logic [8:0]              frame_size;
   logic [TX_PAGE_BITS-1:0] current_page;
   logic [TX_PAGE_BITS-1:0] first_page;
@@ -101,7 +105,7 @@ module tx_ingest
   logic                    next_free_valid;
   logic [15:0]             ring_frame_id [16];
   logic [5:0]              event_backlog;
-  logic [2:0]              finalize_count;
+  logic [FINALIZE_BITS:0]  finalize_count;
   logic                    s1_valid;
 
   logic       starting;
@@ -117,12 +121,22 @@ module tx_ingest
 
   assign starting = !in_frame && !dropping;
   assign port = starting ? request.port : frame_port;
-  assign share = port ? core_config.tx_stage_share1 : core_config.tx_stage_share0;
+  // A share below 32 pages acts as 32. An 8 KB frame takes 32 pages and leaves only
+  // once all of them are staged, so a smaller share would stop the stream for good.
+  // The limits are registered, since the configuration is static between frames.
+  logic [1:0][6:0] share_limit;
+
+  always_ff @(posedge clk) begin
+    share_limit[0] <= (core_config.tx_stage_share0 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share0;
+    share_limit[1] <= (core_config.tx_stage_share1 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share1;
+  end
+
+  assign share = share_limit[port];
   assign page_ok = next_free_valid && pages_held[port] < share;
   assign slot_ok = frames_held[port] < 4'(TX_FRAME_SLOTS);
   assign need_page = beat_index[3:0] == 4'd0;
   assign s1_free = !s1_valid || stage_write_ready;
-  assign finalize_ok = finalize_count < 3'(FINALIZE);
+  assign finalize_ok = finalize_count < (FINALIZE_BITS + 1)'(FINALIZE);
   assign event_room = event_backlog < EVENT_BACKLOG_LIMIT;
   assign timed_out_now = ring_timed_out[request.port][request.ring];
 
@@ -166,11 +180,22 @@ module tx_ingest
 
   assign beat_ready = accept;
 
-  // A host reset cuts the open frame, and we free its pages at once.
+  // A host reset cuts the open frame too. We free the cut frame's pages in the next
+  // cycle, to keep the beat out of the free-page search, and the frame's records hold
+  // until then because a new frame changes them only at its first beat's edge.
   logic abort_all;
+  logic abort_pending;
   logic allocate;
 
   assign abort_all = abort_frame || (host_in_reset && in_frame);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+    end else begin
+      abort_pending <= abort_all;
+    end
+  end
   assign allocate = stage_beat && need_page;
 
   // ---------------------------------------------------------------------------
@@ -178,7 +203,9 @@ module tx_ingest
   // ---------------------------------------------------------------------------
 
   logic [13:0]             length_next;
-  logic [14:0]             cut;
+  logic [8:0]              room;
+  logic [8:0]              room_left;
+  logic [8:0]              room_after_cut;
   logic                    crosses;
   logic [6:0]              count_next;
   logic [8:0]              size_now;
@@ -186,8 +213,12 @@ module tx_ingest
   logic [15:0]             id_now;
 
   assign length_next = (starting ? 14'd0 : frame_length) + {9'd0, beat.bytes};
-  assign cut = starting ? 15'd0 : next_cut;
-  assign crosses = {1'b0, length_next} > cut;
+  // fragment_room is the room left in the frame's last fragment, so a beat that brings
+  // more bytes starts a new one. Both outcomes are worked out beside the compare.
+  assign room = starting ? 9'd0 : fragment_room;
+  assign crosses = {4'd0, beat.bytes} > room;
+  assign room_left = room - {4'd0, beat.bytes};
+  assign room_after_cut = room + size_now - {4'd0, beat.bytes};
   assign count_next = (starting ? 7'd0 : fragment_count) + {6'd0, crosses};
   assign size_now = starting ? size_setting : frame_size;
   assign beat_page = need_page ? next_free : current_page;
@@ -221,7 +252,7 @@ module tx_ingest
     if (stage_beat) begin
       frame_length <= length_next;
       fragment_count <= count_next;
-      next_cut <= cut + (crosses ? {6'd0, size_now} : 15'd0);
+      fragment_room <= crosses ? room_after_cut : room_left;
       current_page <= beat_page;
       if (starting) begin
         frame_port <= request.port;
@@ -276,32 +307,32 @@ module tx_ingest
   // page allocation
   // ---------------------------------------------------------------------------
 
-  logic [TX_PAGES-1:0] free_after;
-  logic [TX_PAGES-1:0] returned;
+  // The search runs over the free pages less the one on offer, so that the allocation,
+  // which is decided late in the cycle, only picks between its result and the page on offer.
+  logic [TX_PAGES-1:0]     returned;
+  logic [TX_PAGES-1:0]     candidates;
   logic [TX_PAGE_BITS-1:0] first_free;
   logic                    any_free;
 
   always_comb begin
-    free_after = free_pages;
-    if (allocate) begin
-      free_after[next_free] = 1'b0;
-    end
     returned = '0;
     for (int p = 0; p < 2; p++) begin
       if (page_free_valid[p]) begin
         returned[page_free_page[p]] = 1'b1;
       end
     end
-    if (abort_all) begin
+    if (abort_pending) begin
       returned = returned | frame_pages;
     end
+    candidates = free_pages | returned;
+    candidates[next_free] = returned[next_free];
   end
 
   always_comb begin
     first_free = '0;
     any_free = 1'b0;
     for (int i = TX_PAGES - 1; i >= 0; i--) begin
-      if (free_after[i]) begin
+      if (candidates[i]) begin
         first_free = TX_PAGE_BITS'(i);
         any_free = 1'b1;
       end
@@ -314,9 +345,14 @@ module tx_ingest
       next_free_valid <= 1'b0;
       next_free <= '0;
     end else begin
-      free_pages <= free_after | returned;
-      next_free_valid <= any_free;
-      next_free <= first_free;
+      free_pages <= free_pages | returned;
+      if (allocate) begin
+        free_pages[next_free] <= returned[next_free];
+      end
+      if (allocate || !next_free_valid) begin
+        next_free_valid <= any_free;
+        next_free <= first_free;
+      end
     end
   end
 
@@ -330,11 +366,11 @@ module tx_ingest
         pages_held[p] <= pages_held[p]
                          + {6'd0, allocate && port == p[0]}
                          - {6'd0, page_free_valid[p]}
-                         - ((abort_all && frame_port == p[0]) ? {1'b0, frame_page_count} : 7'd0);
+                         - ((abort_pending && frame_port == p[0]) ? {1'b0, frame_page_count} : 7'd0);
         frames_held[p] <= frames_held[p]
                           + {3'd0, take_frame && request.port == p[0]}
                           - {3'd0, frame_retired[p]}
-                          - {3'd0, abort_all && frame_port == p[0]};
+                          - {3'd0, abort_pending && frame_port == p[0]};
       end
     end
   end
@@ -361,28 +397,26 @@ module tx_ingest
   // finalize queue
   // ---------------------------------------------------------------------------
 
-  // Written in frame order at the last beat (frame fields), two cycles later
-  // (parse results and the write queue entries still ahead of the frame's last
-  // word), and when the checksum is folded; read when all three are in.
-  logic [1:0] finalize_tail;
-  logic [1:0] finalize_head;
+  // Written in frame order at the last beat (frame fields), two cycles later (parse
+  // results and the write queue entries still ahead of the frame's last word), and when
+  // the checksum is folded; read when all three are in.
+  logic [FINALIZE_BITS-1:0] finalize_tail;
+  logic [FINALIZE_BITS-1:0] finalize_head;
 
-  logic                    entry_port [FINALIZE];
-  logic [TX_PAGE_BITS-1:0] entry_first_page [FINALIZE];
-  logic [15:0]             entry_frame_id [FINALIZE];
-  logic [3:0]              entry_ring [FINALIZE];
-  logic [13:0]             entry_length [FINALIZE];
-  logic [6:0]              entry_count [FINALIZE];
-  logic [8:0]              entry_size [FINALIZE];
-  logic                    entry_request [FINALIZE];
-  logic                    entry_header_ok [FINALIZE];
-  logic [16:0]             entry_ip_end [FINALIZE];
-  logic [6:0]              entry_position [FINALIZE];
-  logic [7:0]              entry_protocol [FINALIZE];
-  logic [15:0]             entry_l4_length [FINALIZE];
+  logic                      entry_port [FINALIZE];
+  logic [TX_PAGE_BITS-1:0]   entry_first_page [FINALIZE];
+  logic [15:0]               entry_frame_id [FINALIZE];
+  logic [3:0]                entry_ring [FINALIZE];
+  logic [13:0]               entry_length [FINALIZE];
+  logic [6:0]                entry_count [FINALIZE];
+  logic [5:0]                entry_size [FINALIZE];
+  logic                      entry_request [FINALIZE];
+  logic                      entry_checksum_ok [FINALIZE];
+  logic                      entry_udp [FINALIZE];
+  logic [6:0]                entry_position [FINALIZE];
   logic [TX_WRITE_QUEUE-1:0] entry_writes [FINALIZE];
-  logic                    entry_summed [FINALIZE];
-  logic [15:0]             entry_checksum [FINALIZE];
+  logic                      entry_summed [FINALIZE];
+  logic [15:0]               entry_checksum [FINALIZE];
 
   logic finalize_push;
   logic finalize_pop;
@@ -397,7 +431,7 @@ module tx_ingest
       entry_ring[finalize_tail] <= starting ? request.ring : frame_ring;
       entry_length[finalize_tail] <= length_next;
       entry_count[finalize_tail] <= count_next;
-      entry_size[finalize_tail] <= size_now;
+      entry_size[finalize_tail] <= size_now[8:3];
       entry_request[finalize_tail] <= starting ? request.checksum_request : frame_checksum_request;
     end
   end
@@ -409,12 +443,12 @@ module tx_ingest
       finalize_count <= '0;
     end else begin
       if (finalize_push) begin
-        finalize_tail <= finalize_tail + 2'd1;
+        finalize_tail <= finalize_tail + 1'b1;
       end
       if (finalize_pop) begin
-        finalize_head <= finalize_head + 2'd1;
+        finalize_head <= finalize_head + 1'b1;
       end
-      finalize_count <= finalize_count + {2'd0, finalize_push} - {2'd0, finalize_pop};
+      finalize_count <= finalize_count + (FINALIZE_BITS + 1)'(finalize_push) - (FINALIZE_BITS + 1)'(finalize_pop);
     end
   end
 
@@ -427,7 +461,7 @@ module tx_ingest
   logic                    s1_first;
   logic [8:0]              s1_index;
   logic [TX_PAGE_BITS-1:0] s1_page;
-  logic [1:0]              s1_entry;
+  logic [FINALIZE_BITS-1:0]              s1_entry;
   logic                    s1_move;
   logic [127:0]            beat_kept;
 
@@ -470,83 +504,117 @@ module tx_ingest
   // header parse
   // ---------------------------------------------------------------------------
 
+  // Beat 0 gives the ethertype and version, and beat 1 the IP fields. We work out the
+  // segment bounds as beat 1 leaves stage 1, so they hold for beat 2 in the next cycle.
   logic [15:0] ethertype;
   logic [7:0]  version_ihl;
-  logic [15:0] ipv4_total;
-  logic [15:0] ipv6_payload;
-  logic [15:0] fragment_field;
-  logic [7:0]  ipv4_protocol;
+  logic        is_ipv4;
+  logic        is_ipv6;
 
   always_ff @(posedge clk) begin
     if (s1_move && s1_index == 9'd0) begin
       ethertype <= {s1_data[12*8 +: 8], s1_data[13*8 +: 8]};
       version_ihl <= s1_data[14*8 +: 8];
     end
-    if (s1_move && s1_index == 9'd1) begin
-      ipv4_total <= {s1_data[0*8 +: 8], s1_data[1*8 +: 8]};
-      ipv6_payload <= {s1_data[2*8 +: 8], s1_data[3*8 +: 8]};
-      fragment_field <= {s1_data[4*8 +: 8], s1_data[5*8 +: 8]};
-      ipv4_protocol <= s1_data[7*8 +: 8];
-    end
   end
 
-  // parse results
-  logic        is_ipv4;
-  logic        is_ipv6;
+  assign is_ipv4 = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5;
+  assign is_ipv6 = ethertype == 16'h86dd && version_ihl[7:4] == 4'd6;
+
+  // fields of beat 1
+  logic [15:0] ipv4_total;
+  logic [15:0] ipv6_payload;
+  logic [13:0] fragment_offset;
   logic [7:0]  protocol;
   logic        is_tcp;
   logic        is_udp;
   logic [5:0]  ip_header_bytes;
   logic [4:0]  l4_minimum;
+  logic [6:0]  l4_offset;
 
-  assign is_ipv4 = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5;
-  assign is_ipv6 = ethertype == 16'h86dd && version_ihl[7:4] == 4'd6;
-  assign protocol = is_ipv4 ? ipv4_protocol : fragment_field[15:8];
+  assign ipv4_total = {s1_data[0*8 +: 8], s1_data[1*8 +: 8]};
+  assign ipv6_payload = {s1_data[2*8 +: 8], s1_data[3*8 +: 8]};
+  assign fragment_offset = {s1_data[4*8 +: 6], s1_data[5*8 +: 8]};
+  assign protocol = is_ipv4 ? s1_data[7*8 +: 8] : s1_data[4*8 +: 8];
   assign is_tcp = protocol == 8'd6;
   assign is_udp = protocol == 8'd17;
   assign ip_header_bytes = {version_ihl[3:0], 2'b00};
   assign l4_minimum = is_udp ? 5'd8 : 5'd20;
+  assign l4_offset = is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54;
 
   logic        header_ok;
   logic [16:0] ip_end;
   logic [6:0]  l4_start;
   logic [6:0]  checksum_position;
-  logic [15:0] l4_length;
-  logic [5:0]  address_low;
-  logic [5:0]  address_high;
+  logic [16:0] pseudo_header;
   logic        udp_frame;
-  logic [7:0]  protocol_value;
 
   always_ff @(posedge clk) begin
-    header_ok <= (is_tcp || is_udp)
-                 && ((is_ipv4 && fragment_field[13:0] == 14'd0
-                      && ipv4_total >= {10'd0, ip_header_bytes} + {11'd0, l4_minimum})
-                     || (is_ipv6 && ipv6_payload >= {11'd0, l4_minimum}));
-    ip_end <= is_ipv4 ? 17'd14 + {1'b0, ipv4_total} : 17'd54 + {1'b0, ipv6_payload};
-    l4_start <= is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54;
-    checksum_position <= (is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54) + (is_udp ? 7'd6 : 7'd16);
-    l4_length <= is_ipv4 ? ipv4_total - {10'd0, ip_header_bytes} : ipv6_payload;
-    address_low <= is_ipv4 ? 6'd26 : 6'd22;
-    address_high <= is_ipv4 ? 6'd34 : (is_ipv6 ? 6'd54 : 6'd0);
-    udp_frame <= is_udp;
-    protocol_value <= protocol;
+    if (s1_move && s1_index == 9'd1) begin
+      header_ok <= (is_tcp || is_udp)
+                   && ((is_ipv4 && fragment_offset == 14'd0
+                        && ipv4_total >= {10'd0, ip_header_bytes} + {11'd0, l4_minimum})
+                       || (is_ipv6 && ipv6_payload >= {11'd0, l4_minimum}));
+      ip_end <= is_ipv4 ? 17'd14 + {1'b0, ipv4_total} : 17'd54 + {1'b0, ipv6_payload};
+      l4_start <= l4_offset;
+      checksum_position <= l4_offset + (is_udp ? 7'd6 : 7'd16);
+      pseudo_header <= {9'd0, protocol} + {1'b0, is_ipv4 ? ipv4_total - {10'd0, ip_header_bytes} : ipv6_payload};
+      udp_frame <= is_udp;
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // stage 2: byte selection for the sum
+  // byte selection for the sum
   // ---------------------------------------------------------------------------
 
-  // The sum takes the addresses and the segment from l4_start to ip_end, less
-  // the checksum field itself, so whatever the host left there has no effect.
-  // Beat 1 never holds segment bytes, and its parse results may still be those
-  // of the previous frame, so the segment starts counting at beat 2.
+  // The sum takes the addresses and the segment from l4_start to ip_end, less the
+  // checksum field itself, so whatever the host left there has no effect. Each bound is
+  // one compare on the beat number and a lane mask, not a compare for every byte. Beat 1
+  // never holds segment bytes, and its bounds are not known yet.
+  logic [15:0] address_lanes;
+  logic [15:0] segment_lanes;
+  logic [15:0] lanes_selected;
+
+  function automatic logic [15:0] from_offset(logic [8:0] beat_number, logic [12:0] bound_beat,
+                                              logic [3:0] bound_lane);
+    logic [15:0] lanes;
+    for (int i = 0; i < 16; i++) begin
+      lanes[i] = {4'd0, beat_number} > bound_beat || ({4'd0, beat_number} == bound_beat && 4'(i) >= bound_lane);
+    end
+    return lanes;
+  endfunction
+
+  always_comb begin
+    logic [5:0] address_low;
+    logic [5:0] address_high;
+    address_low = is_ipv4 ? 6'd26 : 6'd22;
+    address_high = is_ipv4 ? 6'd34 : (is_ipv6 ? 6'd54 : 6'd0);
+    address_lanes = from_offset(s1_index, {11'd0, address_low[5:4]}, address_low[3:0])
+                    & ~from_offset(s1_index, {11'd0, address_high[5:4]}, address_high[3:0]);
+    segment_lanes = from_offset(s1_index, {10'd0, l4_start[6:4]}, l4_start[3:0])
+                    & ~from_offset(s1_index, ip_end[16:4], ip_end[3:0]);
+    if (s1_index < 9'd2) begin
+      segment_lanes = '0;
+    end
+    if (s1_index == {6'd0, checksum_position[6:4]}) begin
+      for (int i = 0; i < 16; i++) begin
+        if (3'(i >> 1) == checksum_position[3:1]) begin
+          segment_lanes[i] = 1'b0;
+        end
+      end
+    end
+    lanes_selected = address_lanes | segment_lanes;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage 2: selected bytes
+  // ---------------------------------------------------------------------------
+
   logic         s2_valid;
   logic [127:0] s2_data;
   logic         s2_last;
   logic         s2_first;
-  logic [8:0]   s2_index;
-  logic [1:0]   s2_entry;
-  logic [127:0] s2_selected;
+  logic [FINALIZE_BITS-1:0]   s2_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -556,29 +624,14 @@ module tx_ingest
     end
   end
 
+  // s2_valid qualifies stage 2, so its data loads in every cycle
   always_ff @(posedge clk) begin
-    if (s1_move) begin
-      s2_data <= s1_data;
-      s2_last <= s1_last;
-      s2_first <= s1_first;
-      s2_index <= s1_index;
-      s2_entry <= s1_entry;
-    end
-  end
-
-  always_comb begin
-    logic [12:0] offset;
-    logic        in_address;
-    logic        in_segment;
     for (int i = 0; i < 16; i++) begin
-      offset = {s2_index, 4'(i)};
-      in_address = offset >= {7'd0, address_low} && offset < {7'd0, address_high};
-      in_segment = s2_index >= 9'd2
-                   && offset >= {6'd0, l4_start}
-                   && {4'd0, offset} < ip_end
-                   && offset[12:1] != {6'd0, checksum_position[6:1]};
-      s2_selected[8*i +: 8] = (in_address || in_segment) ? s2_data[8*i +: 8] : 8'd0;
+      s2_data[8*i +: 8] <= lanes_selected[i] ? s1_data[8*i +: 8] : 8'd0;
     end
+    s2_last <= s1_last;
+    s2_first <= s1_first;
+    s2_entry <= s1_entry;
   end
 
   // parse results go into the finalize queue with the last beat
@@ -587,33 +640,35 @@ module tx_ingest
       entry_writes[e] <= entry_writes[e] & ~stage_write_issue;
     end
     if (s2_valid && s2_last) begin
-      entry_header_ok[s2_entry] <= header_ok;
-      entry_ip_end[s2_entry] <= ip_end;
+      entry_checksum_ok[s2_entry] <= header_ok && ip_end <= {3'd0, entry_length[s2_entry]};
+      entry_udp[s2_entry] <= udp_frame;
       entry_position[s2_entry] <= checksum_position;
-      entry_protocol[s2_entry] <= protocol_value;
-      entry_l4_length[s2_entry] <= l4_length;
       entry_writes[s2_entry] <= stage_write_pending & ~stage_write_issue;
     end
   end
 
-  logic udp_entry [FINALIZE];
+  // beat sum, network order, so the lower byte address is the upper half of each word;
+  // the pseudo-header's protocol and length ride on the last beat
+  logic [19:0] beat_sum;
 
-  always_ff @(posedge clk) begin
-    if (s2_valid && s2_last) begin
-      udp_entry[s2_entry] <= udp_frame;
+  always_comb begin
+    beat_sum = s2_last ? {3'd0, pseudo_header} : 20'd0;
+    for (int j = 0; j < 8; j++) begin
+      beat_sum = beat_sum + {4'd0, s2_data[16*j +: 8], s2_data[16*j+8 +: 8]};
     end
   end
 
   // ---------------------------------------------------------------------------
-  // stages 3 and 4: beat sum and frame sum
+  // stage 3: frame sum
   // ---------------------------------------------------------------------------
 
-  logic         s3_valid;
-  logic [127:0] s3_data;
-  logic         s3_last;
-  logic         s3_first;
-  logic [1:0]   s3_entry;
-  logic [18:0]  s3_sum;
+  logic        s3_valid;
+  logic [19:0] s3_sum;
+  logic        s3_last;
+  logic        s3_first;
+  logic [FINALIZE_BITS-1:0]  s3_entry;
+  logic [27:0] frame_sum;
+  logic [27:0] frame_sum_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -624,47 +679,16 @@ module tx_ingest
   end
 
   always_ff @(posedge clk) begin
-    s3_data <= s2_selected;
+    s3_sum <= beat_sum;
     s3_last <= s2_last;
     s3_first <= s2_first;
     s3_entry <= s2_entry;
   end
 
-  // network order, so the lower byte address is the upper half of each word
-  always_comb begin
-    s3_sum = '0;
-    for (int j = 0; j < 8; j++) begin
-      s3_sum = s3_sum + {3'd0, s3_data[16*j +: 8], s3_data[16*j+8 +: 8]};
-    end
-  end
-
-  logic        s4_valid;
-  logic [18:0] s4_sum;
-  logic        s4_last;
-  logic        s4_first;
-  logic [1:0]  s4_entry;
-  logic [27:0] frame_sum;
-  logic [27:0] frame_sum_next;
+  assign frame_sum_next = s3_first ? {8'd0, s3_sum} : frame_sum + {8'd0, s3_sum};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_sum <= s3_sum;
-    s4_last <= s3_last;
-    s4_first <= s3_first;
-    s4_entry <= s3_entry;
-  end
-
-  assign frame_sum_next = (s4_first ? 28'd0 : frame_sum) + {9'd0, s4_sum};
-
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
+    if (s3_valid) begin
       frame_sum <= frame_sum_next;
     end
   end
@@ -675,13 +699,10 @@ module tx_ingest
 
   logic        f1_valid;
   logic [27:0] f1_sum;
-  logic [1:0]  f1_entry;
+  logic [FINALIZE_BITS-1:0]  f1_entry;
   logic        f2_valid;
-  logic [27:0] f2_total;
-  logic [1:0]  f2_entry;
-  logic        f3_valid;
-  logic [16:0] f3_fold;
-  logic [1:0]  f3_entry;
+  logic [16:0] f2_fold;
+  logic [FINALIZE_BITS-1:0]  f2_entry;
   logic [15:0] folded;
   logic [15:0] checksum_value;
 
@@ -689,30 +710,25 @@ module tx_ingest
     if (!rst_n) begin
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
-      f3_valid <= 1'b0;
     end else begin
-      f1_valid <= s4_valid && s4_last;
+      f1_valid <= s3_valid && s3_last;
       f2_valid <= f1_valid;
-      f3_valid <= f2_valid;
     end
   end
 
-  // pseudo-header: the addresses are in the sum already
   always_ff @(posedge clk) begin
     f1_sum <= frame_sum_next;
-    f1_entry <= s4_entry;
-    f2_total <= f1_sum + {20'd0, entry_protocol[f1_entry]} + {12'd0, entry_l4_length[f1_entry]};
+    f1_entry <= s3_entry;
+    f2_fold <= {1'b0, f1_sum[15:0]} + {5'd0, f1_sum[27:16]};
     f2_entry <= f1_entry;
-    f3_fold <= {1'b0, f2_total[15:0]} + {5'd0, f2_total[27:16]};
-    f3_entry <= f2_entry;
   end
 
-  assign folded = f3_fold[15:0] + {15'd0, f3_fold[16]};
+  assign folded = f2_fold[15:0] + {15'd0, f2_fold[16]};
 
   // UDP sends a zero result as all ones
   always_comb begin
     checksum_value = ~folded;
-    if (udp_entry[f3_entry] && checksum_value == 16'd0) begin
+    if (entry_udp[f2_entry] && checksum_value == 16'd0) begin
       checksum_value = 16'hffff;
     end
   end
@@ -726,15 +742,15 @@ module tx_ingest
       if (finalize_push) begin
         entry_summed[finalize_tail] <= 1'b0;
       end
-      if (f3_valid) begin
-        entry_summed[f3_entry] <= 1'b1;
+      if (f2_valid) begin
+        entry_summed[f2_entry] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f3_valid) begin
-      entry_checksum[f3_entry] <= checksum_value;
+    if (f2_valid) begin
+      entry_checksum[f2_entry] <= checksum_value;
     end
   end
 
@@ -742,15 +758,11 @@ module tx_ingest
   // frame out
   // ---------------------------------------------------------------------------
 
-  // A frame leaves only once the write queue holds none of its words, so that
-  // the fragmenter never reads a word before it is written.
-  logic checksum_ok;
-
-  assign finalize_pop = finalize_count != 3'd0
+  // A frame leaves only once the write queue holds none of its words, so that the
+  // fragmenter never reads a word before it is written.
+  assign finalize_pop = finalize_count != '0
                         && entry_summed[finalize_head]
                         && entry_writes[finalize_head] == '0;
-  assign checksum_ok = entry_header_ok[finalize_head]
-                       && entry_ip_end[finalize_head] <= {3'd0, entry_length[finalize_head]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -761,22 +773,21 @@ module tx_ingest
       frame_valid[0] <= finalize_pop && !entry_port[finalize_head];
       frame_valid[1] <= finalize_pop && entry_port[finalize_head];
       event_tx_frames <= finalize_pop;
-      event_tx_bad_requests <= finalize_pop && entry_request[finalize_head] && !checksum_ok;
+      event_tx_bad_requests <= finalize_pop && entry_request[finalize_head] && !entry_checksum_ok[finalize_head];
     end
   end
 
+  // frame_valid qualifies the record, so it loads in every cycle
   always_ff @(posedge clk) begin
-    if (finalize_pop) begin
-      frame.first_page <= entry_first_page[finalize_head];
-      frame.frame_id <= entry_frame_id[finalize_head];
-      frame.ring <= entry_ring[finalize_head];
-      frame.frame_length <= entry_length[finalize_head];
-      frame.count <= entry_count[finalize_head];
-      frame.fragment_size <= entry_size[finalize_head];
-      frame.checksum_valid <= entry_request[finalize_head] && checksum_ok;
-      frame.checksum_position <= {7'd0, entry_position[finalize_head]};
-      frame.checksum <= entry_checksum[finalize_head];
-    end
+    frame.first_page <= entry_first_page[finalize_head];
+    frame.frame_id <= entry_frame_id[finalize_head];
+    frame.ring <= entry_ring[finalize_head];
+    frame.frame_length <= entry_length[finalize_head];
+    frame.count <= entry_count[finalize_head];
+    frame.fragment_size <= {entry_size[finalize_head], 3'b000};
+    frame.checksum_valid <= entry_request[finalize_head] && entry_checksum_ok[finalize_head];
+    frame.checksum_position <= {7'd0, entry_position[finalize_head]};
+    frame.checksum <= entry_checksum[finalize_head];
   end
 
 endmodule

@@ -637,6 +637,76 @@ module tx_path_tb;
     $display("ring timeout: %0d frames done, %0d timeouts, %0d left", frames_done, ring_timeouts - timeouts_before,
              expected_left(1'b1));
 
+    // A core reset cuts traffic at every few cycles of a transfer. The frames that it cut
+    // are lost, and frames sent in the first cycle after release go out whole.
+    core_config.tx_fragment_size = 9'd136;
+    for (int offset = 0; offset < 90; offset += 3) begin
+      fork
+        begin
+          send_plain(0, 1, 700, 1'b0, 1'b1);
+          send_ip(1, 2, 0, 1, 5, 400, PREFILL_ZERO);
+        end
+        repeat (offset) @(posedge clk);
+      join_any
+      disable fork;
+      @(negedge clk);
+      beat_valid = 1'b0;
+      rst_n = 1'b0;
+      repeat (26) @(posedge clk);
+      expected.delete();
+      assembly.delete();
+      in_fragment = '{0, 0};
+      foreach (ring_next_id[r]) ring_next_id[r] = 0;
+      @(negedge clk);
+      rst_n = 1'b1;
+      done_before = frames_done;
+      send_ip(0, 3, 0, 0, 5, 300, PREFILL_ZERO);
+      send_plain(1, 4, 500, 1'b0);
+      wait_idle();
+      if (frames_done - done_before != 2 || expected_left(1'b1) != 0) begin
+        $display("ERROR: after a reset %0d cycles into a transfer, %0d of 2 frames done", offset,
+                 frames_done - done_before);
+        errors++;
+      end
+      if (ingest.free_pages != '1 || g_port[0].fragmenter.slot_valid != '0 || g_port[1].fragmenter.slot_valid != '0) begin
+        $display("ERROR: pages or slots still held after the frames that followed a reset");
+        errors++;
+      end
+    end
+    $display("core reset in mid-traffic: %0d frames done", frames_done);
+
+    // A host reset cuts the frame in ingest at every few cycles, and its pages come back.
+    for (int offset = 0; offset < 60; offset += 4) begin
+      fork
+        begin
+          send_plain(0, 7, 600, 1'b0, 1'b1);
+          send_plain(1, 8, 600, 1'b0, 1'b1);
+        end
+        repeat (offset) @(posedge clk);
+      join_any
+      disable fork;
+      @(negedge clk);
+      beat_valid = 1'b0;
+      host_in_reset = 1'b1;
+      repeat (5) @(posedge clk);
+      @(negedge clk);
+      host_in_reset = 1'b0;
+      done_before = frames_done;
+      send_plain(0, 9, 300, 1'b0);
+      send_plain(1, 10, 300, 1'b0);
+      wait_idle();
+      if (expected_left(1'b0) != 0) begin
+        $display("ERROR: after a host reset %0d cycles into a transfer, %0d frames missing", offset, expected_left(1'b0));
+        errors++;
+      end
+      foreach (expected[k]) expected.delete(k);
+      if (ingest.free_pages != '1 || ingest.pages_held != '0 || ingest.frames_held != '0) begin
+        $display("ERROR: pages or frames still held after a host reset %0d cycles into a transfer", offset);
+        errors++;
+      end
+    end
+    $display("host reset in mid-frame: %0d frames done", frames_done);
+
     // sustained rate with 128-byte fragments, frames alternating between ports
     core_config.tx_fragment_size = 9'd128;
     core_config.tx_ring_timeout = 8'd0;
@@ -655,6 +725,42 @@ module tx_path_tb;
       $display("ERROR: a port was idle more than 1%% of the window");
       errors++;
     end
+
+    // One port alone with 128-byte frames keeps its four frame slots busy enough to send
+    // in every cycle. We also print the rate of 64-byte frames, which no figure covers.
+    for (int length = 64; length <= 128; length += 64) begin
+      busy_cycles = '{0, 0};
+      measured_cycles = 0;
+      fork
+        for (int n = 0; n < 60; n++) begin
+          send_plain(0, n % 16, length, 1'b0);
+          if (n == 10) measuring = 1'b1;
+          if (n == 50) measuring = 1'b0;
+        end
+      join
+      wait_idle();
+      $display("one port, %0d-byte frames: busy %0d of %0d cycles (%0d%%)", length, busy_cycles[0], measured_cycles,
+               100 * busy_cycles[0] / measured_cycles);
+      if (length >= 128 && busy_cycles[0] * 100 < measured_cycles * 99) begin
+        $display("ERROR: port 0 was idle more than 1%% of the window");
+        errors++;
+      end
+    end
+
+    // A share below 32 pages acts as 32, so an 8 KB frame still goes out.
+    core_config.tx_stage_share0 = 7'd8;
+    core_config.tx_stage_share1 = 7'd0;
+    done_before = frames_done;
+    send_plain(0, 4, 8192, 1'b0);
+    send_plain(1, 5, 8192, 1'b0);
+    send_plain(0, 6, 8000, 1'b0);
+    wait_idle();
+    if (frames_done - done_before != 3) begin
+      $display("ERROR: %0d of 3 frames of 8 KB done with shares of 8 and 0 pages", frames_done - done_before);
+      errors++;
+    end
+    core_config.tx_stage_share0 = 7'd32;
+    core_config.tx_stage_share1 = 7'd32;
 
     if (expected_left(1'b1) != 0) begin
       $display("ERROR: %0d frames never left", expected_left(1'b1));
