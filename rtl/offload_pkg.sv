@@ -2,7 +2,7 @@
 package offload_pkg;
 
   // sizing
-  parameter int OPEN_FRAMES = 64;
+  parameter int OPEN_FRAMES = 16;
   localparam int ENTRY_BITS = $clog2(OPEN_FRAMES);
   localparam int GEN_BITS = 4;
   localparam int RX_PAGES = 128;
