@@ -1,0 +1,96 @@
+# Macro placement from the data flow: receive row north, staging row south, register files beside their logic
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# Every macro has its pins on M4 along its west edge, so each keeps N and gets a free channel there.
+# The taps step cuts the rows over the channels.
+set channel 8.0
+set row_height 0.27
+set site_width 0.054
+
+proc macros_under {unit master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[string first "$unit." [$inst getName]] != 0} continue
+    lappend found [$inst getName]
+  }
+  set found [lsort -dictionary $found]
+  if {![llength $found]} { utl::error FLW 801 "no $master under $unit" }
+  return $found
+}
+
+proc put_macro {name x y} {
+  upvar core_x core_x core_y core_y row_height row_height site_width site_width
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {round($y / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] -orientation R0 -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# Receive banks, one row along the north edge, ending at the east edge
+set receive [macros_under u_rx_buffer fakeram_256x128]
+set bank_width 16.72
+set bank_height 84.0
+set pitch [expr {$bank_width + $channel}]
+set receive_x [expr {$core_width - [llength $receive] * $pitch}]
+set receive_y [expr {floor(($core_height - $bank_height) / $row_height) * $row_height}]
+set index 0
+foreach name $receive {
+  put_macro $name [expr {$receive_x + $index * $pitch + $channel}] $receive_y
+  incr index
+}
+
+# Staging banks, one row along the south edge from x 40 um
+set staging [macros_under u_staging_buffer fakeram_256x128]
+set staging_x 40.0
+set index 0
+foreach name $staging {
+  put_macro $name [expr {$staging_x + $index * $pitch + $channel}] 0
+  incr index
+}
+set staging_end [expr {$staging_x + [llength $staging] * $pitch}]
+
+# Context register files, side by side below the middle of the receive row
+set file_width 8.36
+set file_height 28.0
+set context [macros_under u_frame_merge fakeregfile_64x64]
+set context_x [expr {$receive_x + 3 * $pitch}]
+set context_y [expr {$receive_y - 4.0 - $file_height}]
+set index 0
+foreach name $context {
+  put_macro $name [expr {$context_x + $index * ($file_width + $channel) + $channel}] $context_y
+  incr index
+}
+
+# Host crossing register files, two columns at the east edge in the lower half, receive side on top
+set crossing [concat [macros_under u_host_tx_crossing fakeregfile_64x64] [macros_under u_host_rx_crossing fakeregfile_64x64]]
+set index 0
+foreach name $crossing {
+  set column [expr {$index % 2}]
+  set level [expr {$index / 2}]
+  set x [expr {$core_width - $file_width - $column * ($file_width + $channel)}]
+  set y [expr {12.0 + $level * ($file_height + 6.0)}]
+  put_macro $name $x $y
+  incr index
+}
+
+# Counter RAM, south edge east of the staging row
+set counters [macros_under u_statistics fakeram7_128x64]
+put_macro [lindex $counters 0] [expr {$staging_end + 12.0 + $channel}] 0
+
+
+# Routing only between the two rows, where they overlap. The blockage is soft, since the rows
+# under it carry taps, so repair may still put buffers there.
+set gap [odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round(($core_x + $receive_x) * $dbu)}] [expr {round(($core_y + $bank_height) * $dbu)}] \
+  [expr {round(($core_x + $staging_end) * $dbu)}] [expr {round(($core_y + $receive_y) * $dbu)}]]
+$gap setSoft
+
+utl::info FLW 802 "placed [expr {[llength $receive] + [llength $staging] + [llength $context] + [llength $crossing] + 1}] macros"

@@ -1,0 +1,12 @@
+# Placement
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Setup repair before the tree, so placed timing shows what the logic can reach
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
