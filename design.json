@@ -80,7 +80,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=timeout",
+      "+test=pages",
+      "+test=backlog",
+      "+test=credits",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_ring",
+      "+test=reset_all"
     ]
   },
   "spec": "doc/specification.rst",
