@@ -261,6 +261,20 @@ module frame_match
     seen[1] = seen[1] || (update_cross_same && resolved[0]);
   end
 
+  // A length error that the merge finds in this cycle discards the frame before a header in
+  // this update stage can join it. In order on one port, the next fragment's update falls in
+  // the cycle that the previous fragment's merge decides.
+  logic [1:0]                         hit_erring;
+  entry_mask_t                        merge_mask;
+
+  assign merge_mask = decode(merge_entry);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      hit_erring[p] = merge_error && ((update_hit[p] | forward_entry[p]) & merge_mask) != '0;
+    end
+  end
+
   // update stage: action
   logic [1:0][1:0]                    action;
   logic [1:0]                         accept;
@@ -272,13 +286,16 @@ module frame_match
       logic is_open;
       logic is_complete;
       logic has_started;
+      logic erring;
       logic [GEN_BITS-1:0] generation;
       if (p == 1 && update_cross) begin
+        erring = hit_erring[0];
         is_open = hit_open[0];
         is_complete = hit_complete[0];
         has_started = hit_started[0];
         generation = found[0] ? hit_generation[0] : spare_generation[0];
       end else begin
+        erring = hit_erring[p];
         is_open = hit_open[p];
         is_complete = hit_complete[p];
         has_started = hit_started[p];
@@ -292,6 +309,8 @@ module frame_match
       drop_frame[p] = 1'b0;
       if (!resolved[p]) begin
         action[p] = MATCH_NO_ENTRY;
+      end else if (is_open && erring) begin
+        action[p] = MATCH_DISCARDED;
       end else if (new_frame[p] || is_open) begin
         if (seen[p]) begin
           action[p] = MATCH_DUPLICATE;
@@ -467,7 +486,6 @@ module frame_match
   end
 
   // discard causes and retirement, per entry
-  entry_mask_t                        merge_mask;
   entry_mask_t                        reader_done_mask;
   entry_mask_t                        timeout_now;
   entry_mask_t                        to_discard;
@@ -480,7 +498,6 @@ module frame_match
   entry_mask_t                        sweep_pick;
   entry_mask_t                        sweep_out;
 
-  assign merge_mask = decode(merge_entry);
   assign reader_done_mask = reader_done_valid ? decode(reader_done_entry) : '0;
   assign timeout_now = (visit_expired ? visit_mask : '0) & open_q;
   assign allocated = (allocate[0] ? select[0] : '0) | (allocate[1] ? select[1] : '0);

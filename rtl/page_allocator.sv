@@ -69,6 +69,8 @@ module page_allocator
 
   localparam int PAGES = 128;
   localparam int STUCK_CYCLES = 16;
+  // An idle port holds at most half the pool, so the other can still take a whole 8 KB frame.
+  localparam int UNUSED_CREDITS = 64;
 
   // Priority encoders as trees of pairs, lowest or highest set page first.
   function automatic logic [PAGE_BITS-1:0] first_page(input logic [PAGES-1:0] pages,
@@ -118,7 +120,8 @@ module page_allocator
   logic [1:0]             queue_credit;
   logic [1:0]             waiter_seen;
   logic                   enabled;
-  logic                   priority_port;
+  logic                   waiter_turn;
+  logic                   credit_turn;
 
   logic [PAGES-1:0]       limbo_collect;
   logic [7:0]             limbo_collect_count;
@@ -158,6 +161,8 @@ module page_allocator
   logic [1:0] queue_credit_issue;
   logic [1:0] queue_credit_taken;
   logic [1:0] grant;
+  logic       waiter_contest;
+  logic       credit_contest;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -166,16 +171,21 @@ module page_allocator
       waiting[p] = request_active[p] && credits[p] == 8'd0;
       queue_credit_taken[p] = waiting[p] && !waiter_seen[p];
       below_cap[p] = held[p] < caps[p];
-      page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]};
+      page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
+                            && credits[p] < 8'(UNUSED_CREDITS);
     end
 
-    // waiters come first, and share a last page by turns
+    // Waiters come first, and share a last page by turns. The turn moves only when one port
+    // lost a page to the other: pages often free at a fixed even period, which a turn that
+    // moved every cycle would hand to the same port each time.
     grant_waiter = '0;
+    waiter_contest = 1'b0;
     if (waiting[0] && below_cap[0] && waiting[1] && below_cap[1]) begin
       if (unreserved >= 8'd2) begin
         grant_waiter = 2'b11;
       end else if (unreserved == 8'd1) begin
-        grant_waiter[priority_port] = 1'b1;
+        grant_waiter[waiter_turn] = 1'b1;
+        waiter_contest = 1'b1;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -184,12 +194,14 @@ module page_allocator
     end
 
     page_credit = '0;
+    credit_contest = 1'b0;
     if (enabled && core_config.rx_enable && waiting == 2'b00) begin
       if (page_credit_room == 2'b11) begin
         if (unreserved >= 8'd2) begin
           page_credit = 2'b11;
         end else if (unreserved == 8'd1) begin
-          page_credit[priority_port] = 1'b1;
+          page_credit[credit_turn] = 1'b1;
+          credit_contest = 1'b1;
         end
       end else begin
         for (int p = 0; p < 2; p++) begin
@@ -288,7 +300,8 @@ module page_allocator
       held <= '0;
       queue_credit <= '0;
       waiter_seen <= '0;
-      priority_port <= 1'b0;
+      waiter_turn <= 1'b0;
+      credit_turn <= 1'b0;
       limbo_collect <= '0;
       limbo_collect_count <= '0;
       limbo_wait <= '0;
@@ -313,7 +326,12 @@ module page_allocator
         end
         waiter_seen[p] <= waiting[p] && !grant_waiter[p];
       end
-      priority_port <= !priority_port;
+      if (waiter_contest) begin
+        waiter_turn <= !waiter_turn;
+      end
+      if (credit_contest) begin
+        credit_turn <= !credit_turn;
+      end
 
       if (release_limbo) begin
         limbo_wait <= limbo_collect | limbo_add;
@@ -389,25 +407,30 @@ module page_allocator
   end
 
   // page search for the reader
+  // A frame completes in the cycle its last tag is written, and the reader can search for
+  // that tag in the same cycle, so the tag being written is compared too.
   logic [PAGES-1:0] search_match;
+  logic             search_written;
 
   always_comb begin
     for (int p = 0; p < PAGES; p++) begin
       search_match[p] = tag_valid[p] && tag_entry[p] == search_entry
                         && tag_index[p] == search_index;
     end
+    search_written = tag_write_valid && tag_write_entry == search_entry
+                     && tag_write_index == search_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_hit <= 1'b0;
     end else begin
-      search_hit <= search_valid && search_match != '0;
+      search_hit <= search_valid && (search_match != '0 || search_written);
     end
   end
 
   always_ff @(posedge clk) begin
-    search_page <= one_hot_page(search_match);
+    search_page <= search_written ? tag_write_page : one_hot_page(search_match);
   end
 
   // Discard sweep: pick an entry, find its pages, then free them one a cycle into limbo. The

@@ -1,7 +1,7 @@
 // Receive buffer: two write queues, the bank arbiter and eight banks
 //
 // Word w of page p lies in bank (p + w) mod 8, row 2p + w/8. Each port's write queue is a
-// 16-word ring in push order, and its four oldest positions form the window from which the
+// 16-word ring in push order, and its five oldest positions form the window from which the
 // oldest word whose bank is free is issued. The reader's first read takes its bank, the two
 // queues follow in alternating order and the reader's second read gets its bank only if it is
 // still free. The arbiter registers its bank commands, so the banks see them one cycle after
@@ -35,7 +35,9 @@ module rx_buffer
 );
 
   localparam int DEPTH = 16;
-  localparam int WINDOW = 4;
+  // Four words span only two banks where a page ends in the bank that the next page begins
+  // in, and a queue can be blocked by two other accesses, so it looks at five.
+  localparam int WINDOW = 5;
 
   // queue rings
   logic [127:0]                      word_data [2][DEPTH];

@@ -19,6 +19,7 @@ module rx_parser
   input  logic                 rx_valid,
   input  logic [63:0]          rx_data,
   input  logic                 rx_last,
+  input  logic                 credit,
 
   // frame_match
   output match_request_t       match_request,
@@ -97,12 +98,18 @@ module rx_parser
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_last;
+  logic        beat_credited;
+  logic        credit_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_credited <= 1'b0;
+      credit_seen <= 1'b0;
     end else begin
       beat_valid <= rx_valid;
+      beat_credited <= credit_seen;
+      credit_seen <= credit_seen || credit;
     end
   end
 
@@ -111,22 +118,31 @@ module rx_parser
     beat_last <= rx_last;
   end
 
-  // The link may be mid-packet when reset ends, so beats count only after the first last.
+  // After reset the link may still be sending a packet that it began before. Beats that
+  // arrive before the first credit pulse are dropped, and so is the rest of such a packet up
+  // to its last. A beat in the cycle of the pulse was sent without it, so it counts as before.
   logic synced;
+  logic link_in_packet;
+  logic beat_taken;
   logic in_payload;
   logic header_beat;
   logic payload_beat;
 
-  assign header_beat = beat_valid && synced && !in_payload;
-  assign payload_beat = beat_valid && synced && in_payload;
+  assign beat_taken = beat_valid && (synced || (beat_credited && !link_in_packet));
+  assign header_beat = beat_taken && !in_payload;
+  assign payload_beat = beat_taken && in_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced <= 1'b0;
+      link_in_packet <= 1'b0;
       in_payload <= 1'b0;
     end else begin
-      if (beat_valid && beat_last) begin
+      if (beat_taken) begin
         synced <= 1'b1;
+      end
+      if (beat_valid) begin
+        link_in_packet <= !beat_last;
       end
       if (header_beat && !beat_last) begin
         in_payload <= 1'b1;

@@ -61,6 +61,7 @@ module rx_reader
   localparam int BYTES = 16 * BEATS;
   // Two words and one end-of-frame pad always fit above this level.
   localparam int ISSUE_LEVEL = BYTES - 47;
+  localparam int QUEUE_PRIORITY_WORDS = 8;
 
   // ones-complement helpers
   function automatic logic [31:0] ones_csa(input logic [15:0] a, input logic [15:0] b,
@@ -413,13 +414,27 @@ module rx_reader
   assign head_valid = page_count != 2'd0 || arriving;
   assign word_first = (page_count != 2'd0) ? head_word : 4'd0;
   assign word_second = word_first + 4'd1;
-  assign has_second = {1'b0, word_second} < head.words;
+  // widened, because word 15 has no second word and word_second wraps to 0 there
+  assign has_second = {1'b0, word_first} + 5'd1 < head.words;
 
   // Reads of a frame wait until both write queues have issued every word pushed before the
   // frame was taken, because the frame's last words may still be queued.
   assign head_passed = head.frame_tag != fetch_tag || !fetch_valid || frame_passed;
 
-  assign issue_first = head_valid && head_passed && issue_room;
+  // A write queue that has fallen 8 words behind goes ahead of us. Small pages can line up in
+  // one bank, and our first read would then take that bank every cycle.
+  logic queue_behind;
+
+  always_comb begin
+    queue_behind = 1'b0;
+    for (int q = 0; q < 2; q++) begin
+      if (5'(push_sequence[q] - retire_sequence[q]) >= 5'(QUEUE_PRIORITY_WORDS)) begin
+        queue_behind = 1'b1;
+      end
+    end
+  end
+
+  assign issue_first = head_valid && head_passed && issue_room && !queue_behind;
   assign read_valid[0] = issue_first;
   assign read_valid[1] = issue_first && has_second;
   assign read_bank[0] = head.page[2:0] + word_first[2:0];

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 cells="$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-build=build/unit
+build=${UNIT_BUILD:-build/unit}
 status=0
 
 run() {

@@ -10,6 +10,7 @@ module rx_parser_tb;
   logic                 rx_valid = 1'b0;
   logic [63:0]          rx_data = '0;
   logic                 rx_last = 1'b0;
+  logic                 credit = 1'b0;
   match_request_t       match_request;
   match_response_t      match_response;
   logic                 page_request;
@@ -345,11 +346,22 @@ module rx_parser_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // beats descriptors_before the first last are ignored, and so is the beat with that last
-    send_beat(64'hFFFF_FFFF_FFFF_FFFF, 1'b0);
+    // beats before the first credit are dropped, and so is a packet begun before it, up to
+    // its last, even when the last comes after the credit
+    send_beat(64'hFFFF_FFFF_FFFF_FFFF, 1'b1);
+    send_beat(64'h0, 1'b0);
+    @(negedge clk);
+    rx_valid = 1'b1;
+    rx_data = 64'h5555;
+    rx_last = 1'b0;
+    credit = 1'b1;
+    @(negedge clk);
+    credit = 1'b0;
+    rx_data = 64'h6666;
     send_beat(64'h1234, 1'b1);
     idle(6);
-    check(descriptors.size() == 0 && !busy, "beats descriptors_before the first last were taken");
+    check(descriptors.size() == 0 && !busy && !match_request.valid,
+          "beats before the first credit were taken");
 
     build_ipv4(frame, 5, 6, 146, 0, 1'b0);
     frame_case("TCP over IPv4, one fragment", frame, 256, L4_TCP, 1'b1);
