@@ -80,7 +80,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=latency",
       "+test=errors",
       "+test=timeout",
@@ -91,7 +91,7 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_ring",
-      "+test=reset_all"
+      "+test=reset_all +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

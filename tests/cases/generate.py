@@ -1,0 +1,795 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files (tests/cases/*.hex) from the reference model."""
+
+import os
+import random
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.join(HERE, "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import offload_model as m  # noqa: E402
+
+# record kinds
+FRAME = 1
+RX_FRAGMENT = 2
+RX_EXPECT = 3
+TX_FRAME = 4
+TX_EXPECT = 5
+COUNTER = 6
+SIZES = 7
+END = 15
+
+# expectation modes
+MUST = 0
+MAY = 1
+NEVER = 2
+
+# fragment flags
+WINDOW = 1
+MARK = 4
+
+# host frame flag: an extra tlast beat that keeps no byte
+EMPTY_LAST = 2
+
+# counter number that stands for the TX_HOST_DROPS register
+HOST_DROPS = 200
+
+# transmit expectation flag
+ANY_ID = 4
+
+KINDS = ["tcp4", "udp4", "tcp6", "udp6"]
+MINIMUM = {"tcp4": 54, "udp4": 42, "tcp6": 74, "udp6": 62}
+RECEIVE_COUNTERS = ["rx0_fragments", "rx1_fragments", "rx_frames", "rx_checksum_bad", "rx0_duplicates",
+                    "rx1_duplicates", "rx_length_errors", "rx0_header_errors", "rx1_header_errors",
+                    "rx0_no_entry", "rx1_no_entry", "rx_timeouts", "rx_page_recoveries",
+                    "rx0_discard_drops", "rx1_discard_drops"]
+DROPS = ["rx0_duplicates", "rx1_duplicates", "rx_length_errors", "rx0_no_entry", "rx1_no_entry"]
+
+
+def open_frames():
+    """The sizing parameter as the RTL package sets it, since the entry tests depend on it."""
+    with open(os.path.join(ROOT, "rtl", "offload_pkg.sv")) as handle:
+        found = re.search(r"parameter\s+int\s+OPEN_FRAMES\s*=\s*(\d+)", handle.read())
+    return int(found.group(1))
+
+
+ENTRIES = open_frames()
+
+
+def receiver(**options):
+    return m.ReceiveModel(open_frames=ENTRIES, **options)
+
+
+def word(kind, group=0, port=0, flags=0, a=0, b=0, c=0):
+    return (kind << 120) | (group << 112) | (port << 104) | (flags << 96) | (a << 80) | (b << 64) | c
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.words = [word(SIZES, a=ENTRIES)]
+        self.frames = {}
+        self.next_number = 1
+        self.transmit = m.TransmitModel()
+
+    # frame library
+
+    def frame(self, data):
+        number = self.next_number
+        self.next_number += 1
+        self.frames[number] = bytes(data)
+        self.words.append(word(FRAME, a=number, b=len(data)))
+        for start in range(0, len(data), 16):
+            self.words.append(int.from_bytes(data[start:start + 16], "little"))
+        return number
+
+    def tagged(self, length, kind="tcp4", edit=None, **options):
+        """A new frame whose destination address carries its own number."""
+        number = self.next_number
+        extra = len(options.get("pad", b"")) + 4 * ("vlan" in options)
+        if kind != "raw" and length < MINIMUM[kind] + extra:
+            kind = "raw"
+        data = m.build_frame(number, length, kind, payload_seed=number, **options)
+        if edit is not None:
+            data = bytearray(data)
+            edit(data)
+        return self.frame(data)
+
+    def number_of(self, data):
+        if len(data) >= 6:
+            number = int.from_bytes(data[2:6], "big")
+            if self.frames.get(number) == data:
+                return number
+        return max(number for number, frame in self.frames.items() if frame == data)
+
+    # receive records
+
+    def fragment(self, group, port, number, header, offset, flags=0, gap=0, sent=None, barrier=0):
+        if sent is None:
+            sent = header.payload_length
+        self.words.append(word(RX_FRAGMENT, group, port, flags, number, offset, header.pack()))
+        self.words.append(gap | (sent << 16) | (barrier << 32))
+
+    def expect(self, group, number, status, mode=MUST):
+        self.words.append(word(RX_EXPECT, group, 0, mode, number, status, number))
+
+    def counter(self, group, event, value, at_least=False):
+        self.words.append(word(COUNTER, group, 0, int(at_least), m.EVENTS[event], 0, value))
+
+    def counters(self, group, model, names=RECEIVE_COUNTERS):
+        for name in names:
+            self.counter(group, name, model.counters[name])
+
+    # transmit records
+
+    def host_frame(self, group, number, port, ring, checksum, fragment_size, gap=0, mode=MUST, any_id=False,
+                   flags=0):
+        user = m.tx_user(port, ring, checksum)
+        if checksum:
+            self.spoil_checksum(number)
+        self.words.append(word(TX_FRAME, group, port, flags, number, user, gap))
+        if flags & EMPTY_LAST:
+            return self.transmit.cut(user)
+        self.transmit.fragment_size = fragment_size
+        fragments = self.transmit.frame(self.frames[number], user)
+        if not fragments:
+            return None
+        sent = b"".join(fragment.payload for fragment in fragments)
+        patch = 0
+        result = m.l4_checksum(self.frames[number]) if checksum else None
+        if result is not None:
+            offset = result[0]
+            patch = (1 << 32) | offset | (((sent[offset] << 8) | sent[offset + 1]) << 16)
+        assert sent == self.frames[number] or patch
+        flags = mode | (ANY_ID if any_id else 0)
+        size = fragments[0].header.payload_length if len(fragments) > 1 else self.transmit.fragment_size & ~7
+        self.words.append(word(TX_EXPECT, group, port, flags, number, size, fragments[0].header.pack()))
+        self.words.append(patch)
+        return fragments
+
+    def spoil_checksum(self, number):
+        """A field that already holds the right checksum would hide a missing insertion."""
+        data = bytearray(self.frames[number])
+        result = m.l4_checksum(bytes(data))
+        if result is None:
+            return
+        offset, value = result
+        if (data[offset] << 8) | data[offset + 1] != value:
+            return
+        data[offset:offset + 2] = (value ^ 0x5AA5).to_bytes(2, "big")
+        self.frames[number] = bytes(data)
+        position = next(i for i, w in enumerate(self.words) if w >> 120 == FRAME and (w >> 80) & 0xFFFF == number)
+        for index, start in enumerate(range(0, len(data), 16)):
+            self.words[position + 1 + index] = int.from_bytes(data[start:start + 16], "little")
+
+    def write(self):
+        path = os.path.join(HERE, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by tests/cases/generate.py from model/offload_model.py; do not edit\n")
+            for value in self.words + [word(END)]:
+                handle.write("%032x\n" % value)
+        return path
+
+
+def send_frame(case, receive, group, port, number, frame_id, ring, fragment_length, order=None,
+               flags=0, ports=None, gap=0, barrier=0, last_flags=0):
+    """Cut a library frame into receive fragments, queue them and run them through the model."""
+    data = case.frames[number]
+    pieces = m.cut_frame(data, frame_id, ring, fragment_length)
+    indices = list(range(len(pieces))) if order is None else order
+    for position, index in enumerate(indices):
+        header, payload = pieces[index]
+        fragment_port = port if ports is None else ports[position]
+        fragment_flags = flags | (last_flags if position == len(indices) - 1 else 0)
+        case.fragment(group, fragment_port, number, header, m.frame_offset(header), fragment_flags,
+                      gap if position == 0 else 0, barrier=barrier if position == 0 else 0)
+        if receive is not None:
+            receive.fragment(fragment_port, header.pack(), payload)
+    return pieces
+
+
+def expect_delivered(case, receive, group, start=0, mode=MUST):
+    """Expectations for every frame the model delivered since index start."""
+    for delivery in receive.delivered[start:]:
+        case.expect(group, case.number_of(delivery.data), delivery.status, mode)
+    return len(receive.delivered)
+
+
+def status_of(case, number, ring, fragment_length):
+    data = case.frames[number]
+    return m.rx_status(ring, m.rx_verdict(data, min(fragment_length, len(data))))
+
+
+def corrupt_last(data):
+    data[-1] ^= 0x5A
+
+
+def random_kind(rng):
+    return "raw" if rng.random() < 0.08 else rng.choice(KINDS)
+
+
+# workload: both directions at full rate
+
+def workload():
+    rng = random.Random(1)
+    case = Case("workload")
+    receive = receiver()
+    lengths = [128, 136, 137, 160, 200, 255, 256]
+    port_beats = [0, 0]
+    frame_ids = [0] * 16
+
+    def next_id(ring):
+        frame_ids[ring] = (frame_ids[ring] + 1) & 0xFFFF
+        return frame_ids[ring]
+
+    def queue(number, port, fragment_length, ring, flags=0, split=False, shuffle=False):
+        data = case.frames[number]
+        count = (len(data) + fragment_length - 1) // fragment_length
+        order = list(range(count))
+        if shuffle:
+            rng.shuffle(order)
+        ports = [rng.randrange(2) if split else port for _ in order]
+        send_frame(case, receive, 0, port, number, next_id(ring), ring, fragment_length, order, flags, ports)
+        for index, fragment_port in zip(order, ports):
+            size = min(fragment_length, len(data) - index * fragment_length)
+            port_beats[fragment_port] += 1 + m.payload_beats(size)
+
+    # small frames ahead of the window
+    for position in range(12):
+        number = case.tagged(rng.randrange(64, 128), random_kind(rng))
+        queue(number, position & 1, 256, rng.randrange(16))
+
+    # steady traffic, in the window
+    for position in range(40):
+        size = max(128, min(8192, int(2 ** rng.uniform(7, 13))))
+        kind = random_kind(rng)
+        options = {}
+        if rng.random() < 0.1 and kind == "tcp4":
+            options["vlan"] = rng.randrange(1, 4095)
+        if rng.random() < 0.1:
+            options["edit"] = corrupt_last
+        number = case.tagged(size, kind, **options)
+        port = 0 if port_beats[0] <= port_beats[1] else 1
+        queue(number, port, rng.choice(lengths), rng.randrange(16), WINDOW,
+              split=rng.random() < 0.3, shuffle=rng.random() < 0.2)
+
+    # even out the ports, then two 8 KB frames of 128-byte fragments that complete together
+    while abs(port_beats[0] - port_beats[1]) > 16:
+        port = 0 if port_beats[0] < port_beats[1] else 1
+        size = max(128, min(256, 8 * (abs(port_beats[0] - port_beats[1]) - 1)))
+        number = case.tagged(size, "udp4")
+        queue(number, port, 256, 5, WINDOW)
+    pair = []
+    for port, kind in ((0, "tcp4"), (1, "tcp6")):
+        number = case.tagged(8192, kind)
+        pair.append((number, port, m.cut_frame(case.frames[number], next_id(9), 9, 128)))
+    for index in range(64):
+        for number, port, pieces in pair:
+            header, payload = pieces[index]
+            case.fragment(0, port, number, header, m.frame_offset(header), WINDOW)
+            receive.fragment(port, header.pack(), payload)
+
+    # steady traffic after the pair, so that the window covers its completion
+    for position in range(12):
+        number = case.tagged(rng.choice([1500, 3000, 4500]), rng.choice(KINDS))
+        queue(number, position & 1, rng.choice(lengths), rng.randrange(16), WINDOW)
+
+    # small frames after the window
+    for position in range(8):
+        number = case.tagged(rng.randrange(64, 128), random_kind(rng))
+        queue(number, position & 1, 256, rng.randrange(16))
+    expect_delivered(case, receive, 0)
+    case.counters(0, receive)
+
+    # transmit groups, one per fragment size, frames in equal pairs on the two ports;
+    # half the pairs share one ring on both ports
+    for group, fragment_size in ((1, 128), (2, 136), (3, 256)):
+        sizes = [8192, 8192] + [max(64, min(8192, int(2 ** rng.uniform(6, 13)))) for _ in range(6)]
+        for size in sizes:
+            ring = rng.randrange(16)
+            same_ring = rng.random() < 0.5
+            for port in (0, 1):
+                number = case.tagged(size, random_kind(rng))
+                case.host_frame(group, number, port, ring if same_ring else rng.randrange(16),
+                                rng.random() < 0.7, fragment_size)
+        for name in ("tx_frames", "tx0_frames", "tx1_frames", "tx0_fragments", "tx1_fragments",
+                     "tx_bad_requests", "tx_ring_timeouts"):
+            case.counter(group, name, case.transmit.counters[name])
+    return case
+
+
+# latency and merge distances
+
+def latency():
+    case = Case("latency")
+    receive = receiver()
+    group = 1
+    shapes = [(64, 256, 0), (64, 256, 1), (128, 128, 0), (1500, 256, 1), (1412, 128, 0),
+              (1000, 137, 1), (8192, 128, 0), (8192, 256, 1), (600, 200, 0)]
+    for size, fragment_length, port in shapes:
+        start = len(receive.delivered)
+        number = case.tagged(size, "tcp4")
+        send_frame(case, receive, group, port, number, group, 1, fragment_length, last_flags=MARK)
+        expect_delivered(case, receive, group, start)
+        group += 1
+
+    # one entry at merge distances 0 to 3: even indices on port 0, odd on port 1
+    for distance in range(4):
+        start = len(receive.delivered)
+        number = case.tagged(8 * 16, "raw")
+        pieces = m.cut_frame(case.frames[number], 0x100 + distance, 2, 16)
+        for index, (header, payload) in enumerate(pieces):
+            port = index & 1
+            case.fragment(group, port, number, header, m.frame_offset(header), 0,
+                          distance if index == 1 else 0, barrier=1 if index < 2 else 0)
+            receive.fragment(port, header.pack(), payload)
+        expect_delivered(case, receive, group, start)
+        group += 1
+
+    # one port, fragments two and three beats apart, and the 1,412-byte frame of the review
+    for fragment_length in (8, 16, 4):
+        start = len(receive.delivered)
+        number = case.tagged(96, "raw")
+        send_frame(case, receive, group, 0, number, 0x200 + fragment_length, 3, fragment_length)
+        expect_delivered(case, receive, group, start)
+        group += 1
+    case.counters(30, receive)
+    return case
+
+
+# errors and limits
+
+def errors():
+    case = Case("errors")
+    receive = receiver()
+    gap = 64
+
+    def pieces_of(number, frame_id, ring, length):
+        return m.cut_frame(case.frames[number], frame_id, ring, length)
+
+    def put(group, number, header, payload, sent=None, offset=None, port=0, flags=0, wait=0):
+        """One fragment; error cases keep to port 0 so that their order is fixed."""
+        if offset is None:
+            offset = m.frame_offset(header) if header.valid() else 0
+        case.fragment(group, port, number, header, offset, flags, wait, sent)
+        malformed = sent is not None and m.payload_beats(sent) != m.payload_beats(header.payload_length)
+        receive.fragment(port, header.pack(), payload, malformed)
+
+    # group 1: duplicate in an open frame, then a new frame on the same key
+    start = len(receive.delivered)
+    a = case.tagged(512, "tcp4")
+    pieces = pieces_of(a, 0x31, 4, 128)
+    for index in (0, 1, 1, 2, 3):
+        put(1, a, *pieces[index])
+    case.expect(1, a, 0, NEVER)
+    b = case.tagged(512, "udp4")
+    for position, (header, payload) in enumerate(pieces_of(b, 0x31, 4, 128)):
+        put(1, b, header, payload, wait=gap if position == 0 else 0)
+    expect_delivered(case, receive, 1, start)
+    case.counters(1, receive)
+
+    # group 2: count, frame length, fragment length and last length disagreements, malformed beats
+    start = len(receive.delivered)
+    ring = 5
+    for variant in range(6):
+        number = case.tagged(600, "tcp4")
+        pieces = pieces_of(number, 0x40 + variant, ring, 200)
+        headers = [piece[0] for piece in pieces]
+        payloads = [piece[1] for piece in pieces]
+        frame_id = headers[0].frame_id
+        if variant == 0:
+            headers[1] = m.FragmentHeader(frame_id, ring, 1, 4, 200, 600)
+        elif variant == 1:
+            headers[2] = m.FragmentHeader(frame_id, ring, 2, 3, 200, 592)
+        elif variant == 2:
+            headers[1] = m.FragmentHeader(frame_id, ring, 1, 3, 192, 600)
+            payloads[1] = payloads[1][:192]
+        elif variant == 3:
+            headers[2] = m.FragmentHeader(frame_id, ring, 2, 3, 192, 600)
+            payloads[2] = payloads[2][:192]
+        for index in range(3):
+            sent = None
+            if variant == 4 and index == 1:
+                sent = 208
+            if variant == 5 and index == 2:
+                sent = 192
+            offset = m.frame_offset(pieces[index][0])
+            put(2, number, headers[index], payloads[index], sent, offset, wait=gap if index == 0 else 0)
+        case.expect(2, number, 0, NEVER)
+    good = case.tagged(700, "udp6")
+    for position, (header, payload) in enumerate(pieces_of(good, 0x4F, ring, 256)):
+        put(2, good, header, payload, wait=gap if position == 0 else 0)
+    expect_delivered(case, receive, 2, start)
+    case.counters(2, receive)
+
+    # group 3: header checks, each in a fragment of its own
+    start = len(receive.delivered)
+    number = case.tagged(300, "raw")
+    bad = [
+        m.FragmentHeader(0x50, 6, 0, 1, 128, 128, reserved=1),
+        m.FragmentHeader(0x51, 6, 0, 0, 128, 128),
+        m.FragmentHeader(0x52, 6, 0, 65, 128, 8192),
+        m.FragmentHeader(0x53, 6, 3, 3, 128, 300),
+        m.FragmentHeader(0x54, 6, 0, 1, 0, 128),
+        m.FragmentHeader(0x55, 6, 0, 1, 257, 257),
+        m.FragmentHeader(0x56, 6, 0, 1, 64, 0),
+        m.FragmentHeader(0x57, 6, 0, 1, 128, 8193),
+        m.FragmentHeader(0x58, 6, 0, 2, 200, 128),
+    ]
+    for position, header in enumerate(bad):
+        sent = max(8, min(256, header.payload_length))
+        put(3, number, header, case.frames[number][:sent], sent, 0, port=position & 1)
+    case.expect(3, number, 0, NEVER)
+    good = case.tagged(300, "tcp6")
+    send_frame(case, receive, 3, 1, good, 0x59, 6, 256, gap=gap)
+    tiny = case.frame(bytes([0xA5]))
+    send_frame(case, receive, 3, 0, tiny, 0x5A, 6, 256, gap=gap)
+    expect_delivered(case, receive, 3, start)
+    case.counters(3, receive)
+
+    # group 4: verdicts, the padded TCP ACK first
+    start = len(receive.delivered)
+    ack = case.tagged(60, "tcp4", pad=bytes.fromhex("123400000000"))
+    send_frame(case, receive, 4, 0, ack, 0x60, 7, 256)
+    for variant, kind in enumerate(KINDS):
+        number = case.tagged(333 + variant, kind, edit=lambda data: data.__setitem__(200, data[200] ^ 1))
+        send_frame(case, receive, 4, variant & 1, number, 0x61 + variant, 7, 137)
+
+    def zero_udp(data):
+        data[14 + 20 + 6:14 + 20 + 8] = b"\x00\x00"
+    number = case.tagged(200, "udp4", edit=zero_udp)
+    send_frame(case, receive, 4, 1, number, 0x66, 7, 256)
+
+    def ip_fragment(data):
+        data[14 + 6] |= 0x20
+    number = case.tagged(400, "tcp4", edit=ip_fragment)
+    send_frame(case, receive, 4, 0, number, 0x67, 7, 128)
+    number = case.tagged(1000, "udp6", pad=bytes(7))
+    send_frame(case, receive, 4, 1, number, 0x68, 7, 129)
+    number = case.tagged(777, "tcp4", vlan=100)
+    send_frame(case, receive, 4, 0, number, 0x69, 7, 255)
+    number = case.tagged(1400, "tcp6", pad=bytes.fromhex("ffff"))
+    send_frame(case, receive, 4, 1, number, 0x6A, 7, 255)
+    # headers reach past index 0 (a 48-byte fragment 0 holds no L4 header), so not checked
+    number = case.tagged(300, "tcp6")
+    send_frame(case, receive, 4, 0, number, 0x6B, 7, 48)
+    expect_delivered(case, receive, 4, start)
+    case.counters(4, receive)
+
+    # group 5: every entry busy, then a miss
+    start = len(receive.delivered)
+    numbers = []
+    for position in range(ENTRIES):
+        number = case.tagged(160, "raw")
+        numbers.append(number)
+        header, payload = pieces_of(number, 0x100 + position, 8, 128)[0]
+        put(5, number, header, payload)
+    extra = case.tagged(160, "tcp4")
+    header, payload = pieces_of(extra, 0x200, 8, 128)[0]
+    put(5, extra, header, payload)
+    for position, number in enumerate(numbers):
+        header, payload = pieces_of(number, 0x100 + position, 8, 128)[1]
+        put(5, number, header, payload)
+    for position, (header, payload) in enumerate(pieces_of(extra, 0x200, 8, 128)):
+        put(5, extra, header, payload, wait=gap if position == 0 else 0)
+    expect_delivered(case, receive, 5, start)
+    case.counters(5, receive)
+
+    # group 6: late duplicates with the reader held: of the frame being read (dropped alone)
+    # and of a complete frame still queued behind it (discarded and skipped)
+    start = len(receive.delivered)
+    receive.reader_holds = True
+    reading = case.tagged(2048, "tcp4")
+    reading_pieces = pieces_of(reading, 0x301, 9, 256)
+    for header, payload in reading_pieces:
+        put(6, reading, header, payload)
+    queued = case.tagged(700, "udp4")
+    queued_pieces = pieces_of(queued, 0x302, 9, 256)
+    for position, (header, payload) in enumerate(queued_pieces):
+        put(6, queued, header, payload, wait=200 if position == 0 else 0)
+    put(6, reading, *reading_pieces[3], flags=MARK, wait=200)
+    put(6, queued, *queued_pieces[1], wait=20)
+    receive.reader_holds = False
+    receive.reader_finish()
+    expect_delivered(case, receive, 6, start)
+    case.expect(6, queued, 0, NEVER)
+    case.counters(6, receive)
+
+    # group 7: transmit checksum requests
+    transmit_requests(case, 7)
+    return case
+
+
+def transmit_requests(case, group):
+    for kind in KINDS:
+        # The host may leave its pseudo-header sum in the field, which must not count.
+        def pseudo_in_field(data):
+            info = m.parse_l4(bytes(data))
+            data[info.checksum_offset:info.checksum_offset + 2] = info.pseudo_sum.to_bytes(2, "big")
+        number = case.tagged(300, kind, edit=pseudo_in_field)
+        case.host_frame(group, number, 0, 2, True, 256)
+
+        if kind.startswith("udp"):
+            # a datagram whose checksum comes out 0, which is sent as 0xFFFF
+            def zero_sum(data):
+                _, value = m.l4_checksum(bytes(data))
+                current = (data[-2] << 8) | data[-1]
+                data[-2:] = m.fold(current + value).to_bytes(2, "big")
+            number = case.tagged(300, kind, edit=zero_sum)
+            assert m.l4_checksum(case.frames[number])[1] == 0xFFFF
+            case.host_frame(group, number, 1, 3, True, 256)
+
+    def garbage_field(data):
+        data[14 + 20 + 16:14 + 20 + 18] = b"\xde\xad"
+    number = case.tagged(500, "tcp4", edit=garbage_field)
+    case.host_frame(group, number, 1, 4, False, 256)
+    number = case.tagged(200, "raw")
+    case.host_frame(group, number, 0, 4, True, 256)
+    number = case.tagged(8192, "udp6")
+    case.host_frame(group, number, 1, 5, True, 256)
+    number = case.tagged(1000, "tcp4", vlan=7)
+    case.host_frame(group, number, 0, 5, True, 256)
+    oversize = case.frame(bytes(8200))
+    case.host_frame(group, oversize, 0, 5, False, 256)
+    number = case.tagged(333, "udp4")
+    case.host_frame(group, number, 1, 5, True, 256, flags=EMPTY_LAST)
+    number = case.tagged(777, "tcp6")
+    case.host_frame(group, number, 0, 5, True, 256)
+    for name in ("tx_frames", "tx_bad_requests"):
+        case.counter(group, name, case.transmit.counters[name])
+    case.words.append(word(COUNTER, group, 0, 0, HOST_DROPS, 0, case.transmit.host_drops))
+
+
+# timeouts
+
+def timeout():
+    case = Case("timeout")
+    receive = receiver()
+
+    # groups 1 to 4: 64 frames that lost a fragment, a batch of ENTRIES at a time, each
+    # batch expiring before the next
+    lost = 0
+    group = 1
+    while lost < 64:
+        for position in range(min(ENTRIES, 64 - lost)):
+            number = case.tagged(400, "tcp4")
+            pieces = m.cut_frame(case.frames[number], 0x400 + lost, 10, 128)
+            for index, (header, payload) in enumerate(pieces):
+                if index != lost % len(pieces):
+                    case.fragment(group, lost & 1, number, header, m.frame_offset(header))
+                    receive.fragment(lost & 1, header.pack(), payload)
+            case.expect(group, number, 0, NEVER)
+            lost += 1
+        receive.expire()
+        receive.expire()
+        case.counters(group, receive)
+        group += 1
+
+    # group 8: the last keys again, all delivered
+    start = len(receive.delivered)
+    for position in range(ENTRIES):
+        number = case.tagged(400, "udp6")
+        send_frame(case, receive, 8, (position + 1) & 1, number, 0x400 + 64 - ENTRIES + position, 10, 128)
+    expect_delivered(case, receive, 8, start)
+    case.counters(8, receive)
+
+    # group 9: a frame in discard that never sees its last fragment retires by age, uncounted
+    number = case.tagged(512, "tcp4")
+    pieces = m.cut_frame(case.frames[number], 0x480, 10, 128)
+    for index in (0, 0, 1):
+        header, payload = pieces[index]
+        case.fragment(9, 0, number, header, m.frame_offset(header))
+        receive.fragment(0, header.pack(), payload)
+    case.expect(9, number, 0, NEVER)
+    receive.expire()
+    case.counters(9, receive)
+
+    # groups 10 to 17: in four rounds, the last fragments of ENTRIES - 2 open frames arrive four
+    # cycles apart around the expiry, one cycle later in each round; each frame is delivered
+    # whole or expires
+    for group in (10, 12, 14, 16):
+        for position in range(ENTRIES - 2):
+            number = case.tagged(24, "raw")
+            pieces = m.cut_frame(case.frames[number], 0x500 + group * 64 + position, 11, 8)
+            for index in (0, 1):
+                header, payload = pieces[index]
+                case.fragment(group, position & 1, number, header, m.frame_offset(header))
+            header, payload = pieces[2]
+            case.fragment(group + 1, position & 1, number, header, m.frame_offset(header), 0,
+                          [0, 4][position] if position < 2 else 6)
+            case.expect(group, number, m.rx_status(11, m.VERDICT_NOT_CHECKED), MAY)
+
+    # group 40: both ports at once with 8 KB frames, which needs every page back
+    start = len(receive.delivered)
+    for port in (0, 1):
+        number = case.tagged(8192, "tcp4")
+        send_frame(case, receive, 40, port, number, 0x600 + port, 12, 128, barrier=1)
+    expect_delivered(case, receive, 40, start)
+    return case
+
+
+# page pressure
+
+def pages():
+    rng = random.Random(5)
+    case = Case("pages")
+    receive = receiver(page_caps=(64, 64))
+
+    # group 1: three 8 KB frames of 128-byte fragments interleaved on port 0, opened more
+    # than a tick apart so that their ages differ
+    numbers = [case.tagged(8192, kind) for kind in ("tcp4", "udp4", "tcp6")]
+    pieces = [m.cut_frame(case.frames[number], 0x700 + position, 13, 128)
+              for position, number in enumerate(numbers)]
+    start = len(receive.delivered)
+    for index in range(64):
+        for position, number in enumerate(numbers):
+            header, payload = pieces[position][index]
+            gap = 1100 if index == 0 and position > 0 else 0
+            case.fragment(1, 0, number, header, m.frame_offset(header), 0, gap)
+            receive.fragment(0, header.pack(), payload)
+    delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+    for number in numbers:
+        if number not in delivered:
+            case.expect(1, number, 0, NEVER)
+    expect_delivered(case, receive, 1, start)
+    case.counters(1, receive, ["rx_frames", "rx_page_recoveries", "rx_timeouts"] + DROPS)
+
+    # group 2: ordinary multi-fragment traffic on both ports after recovery
+    start = len(receive.delivered)
+    for position in range(24):
+        size = rng.choice([512, 1500, 3000, 4096, 8192])
+        number = case.tagged(size, rng.choice(KINDS))
+        send_frame(case, receive, 2, position & 1, number, 0x800 + position, 14, rng.choice([128, 136, 256]))
+    expect_delivered(case, receive, 2, start)
+    case.counters(2, receive, ["rx_frames", "rx_page_recoveries", "rx_timeouts"] + DROPS)
+
+    # group 3: 8 KB frames back to back on one port, then on the other
+    start = len(receive.delivered)
+    for position in range(4):
+        number = case.tagged(8192, "udp4")
+        send_frame(case, receive, 3, position // 2, number, 0x900 + position, 15, 128)
+    expect_delivered(case, receive, 3, start)
+    case.counters(3, receive, ["rx_frames", "rx_page_recoveries"])
+    return case
+
+
+# reader backlog and long transmit frames
+
+def backlog():
+    rng = random.Random(7)
+    case = Case("backlog")
+    receive = receiver()
+    for group in (1, 2):
+        start = len(receive.delivered)
+        for position in range(40):
+            size = rng.choice([64, 200, 700, 1500, 2500])
+            number = case.tagged(size, random_kind(rng))
+            ring = rng.randrange(16)
+            send_frame(case, receive, group, position & 1, number, (group << 8) + position, ring,
+                       rng.choice([128, 136, 256]))
+        expect_delivered(case, receive, group, start)
+        case.counters(group, receive, ["rx_frames", "rx_timeouts", "rx_page_recoveries", "rx0_discard_drops",
+                                       "rx1_discard_drops"] + DROPS)
+
+    # group 3: transmit frames longer than the crossing, back to back, with host gaps
+    for position in range(10):
+        number = case.tagged(rng.choice([1500, 2048, 4000, 8192]), rng.choice(KINDS))
+        case.host_frame(3, number, position & 1, rng.randrange(16), True, 256, gap=rng.randrange(3))
+    return case
+
+
+# transmit credits withheld on one ring
+
+def credits():
+    rng = random.Random(9)
+    case = Case("credits")
+
+    # group 1: ring 3 of port 0 never gets a credit; its few small frames stay well inside
+    # the port's frame slots and staging share
+    stuck = 0
+    for position in range(48):
+        port = position & 1
+        if port == 0 and position % 8 == 0:
+            number = case.tagged(256, "udp4")
+            case.host_frame(1, number, 0, 3, True, 256, mode=NEVER)
+            stuck += 1
+        else:
+            ring = rng.choice([0, 1, 2, 4, 5, 6, 7])
+            number = case.tagged(rng.choice([300, 1000, 2000, 4000]), rng.choice(KINDS))
+            case.host_frame(1, number, port, ring, True, 256)
+    case.counter(1, "tx_bad_requests", 0)
+    case.counter(2, "tx_ring_timeouts", stuck)
+
+    # group 3: ring 3 of port 0 gets credits again and runs; how many of the stuck frames
+    # took a frame ID before the timeout depends on timing
+    for position in range(4):
+        number = case.tagged(1200, "tcp4")
+        case.host_frame(3, number, 0, 3, True, 256, any_id=True)
+    return case
+
+
+# registers and statistics
+
+def registers():
+    rng = random.Random(15)
+    case = Case("registers")
+    receive = receiver()
+    for position in range(16):
+        number = case.tagged(rng.choice([100, 600, 1500]), rng.choice(KINDS))
+        send_frame(case, receive, 1, position & 1, number, 0xE00 + position, 4, rng.choice([128, 256]))
+        case.host_frame(1, case.tagged(rng.choice([100, 1000]), rng.choice(KINDS)), position & 1, 8, True, 256)
+    expect_delivered(case, receive, 1)
+    for name in ("rx0_fragments", "rx1_fragments", "rx_frames", "rx_checksum_bad", "rx0_duplicates",
+                 "rx1_duplicates"):
+        case.counter(1, name, receive.counters[name])
+    for name in ("tx_frames", "tx0_frames", "tx1_frames", "tx0_fragments", "tx1_fragments"):
+        case.counter(1, name, case.transmit.counters[name])
+    return case
+
+
+# resets
+
+def resets(name, seed):
+    rng = random.Random(seed)
+    case = Case(name)
+    receive = receiver()
+
+    # group 1: traffic in flight when a reset hits; each frame may be lost
+    for position in range(24):
+        ring = rng.randrange(16)
+        number = case.tagged(rng.choice([300, 900, 2000]), rng.choice(KINDS))
+        send_frame(case, None, 1, position & 1, number, 0xA00 + position, ring, 256)
+        case.expect(1, number, status_of(case, number, ring, 256), MAY)
+        case.host_frame(1, case.tagged(rng.choice([300, 1500, 3000]), rng.choice(KINDS)), position & 1,
+                        rng.randrange(16), True, 256, mode=MAY, any_id=True)
+
+    # group 2: traffic after the resets, all of it delivered
+    start = len(receive.delivered)
+    for position in range(8):
+        number = case.tagged(rng.choice([128, 600, 1500]), rng.choice(KINDS))
+        send_frame(case, receive, 2, position & 1, number, 0xB00 + position, 1, 256)
+        case.host_frame(2, case.tagged(rng.choice([128, 700]), rng.choice(KINDS)), position & 1, 6, True,
+                        256, any_id=True)
+    expect_delivered(case, receive, 2, start)
+
+    # group 3: entry 0 holds one of two fragments when the core reset comes
+    number = case.tagged(400, "tcp4")
+    header, payload = m.cut_frame(case.frames[number], 0xC00, 2, 256)[0]
+    case.fragment(3, 0, number, header, m.frame_offset(header))
+    case.expect(3, number, 0, NEVER)
+
+    # groups 4 and 5: a new two-fragment frame after the reset, its second fragment held back
+    number = case.tagged(400, "udp4")
+    pieces = m.cut_frame(case.frames[number], 0xC01, 2, 256)
+    case.fragment(4, 1, number, pieces[0][0], 0)
+    case.expect(4, number, 0, NEVER)
+    case.fragment(5, 0, number, pieces[1][0], m.frame_offset(pieces[1][0]))
+    case.expect(5, number, status_of(case, number, 2, 256), MUST)
+
+    # group 70: transmit frames cut at 128 bytes, written while the core was in reset
+    for position in range(4):
+        case.host_frame(70, case.tagged(1000, "tcp4"), position & 1, 9, True, 128, any_id=True)
+
+    # groups 6 and up: one small frame each way, sent after every swept reset
+    for group in range(6, 70):
+        number = case.tagged(200, "tcp4")
+        send_frame(case, None, group, group & 1, number, 0xD00 + group, 3, 128)
+        case.expect(group, number, status_of(case, number, 3, 128), MUST)
+        case.host_frame(group, case.tagged(300, "udp4"), group & 1, 7, True, 256, any_id=True)
+    return case
+
+
+def main():
+    cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers()]
+    for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
+        cases.append(resets(name, seed))
+    for case in cases:
+        path = case.write()
+        print("%s: %d words" % (os.path.relpath(path, ROOT), len(case.words) + 1))
+
+
+if __name__ == "__main__":
+    main()
