@@ -122,7 +122,7 @@ module host_rx_stream
       host_rx_tkeep <= '0;
       host_rx_tlast <= 1'b0;
       host_rx_tuser <= '0;
-    end else if (output_free) begin
+    end else if (output_free && (skid_valid || load_valid)) begin
       if (skid_valid) begin
         host_rx_tkeep <= skid_keep;
         host_rx_tlast <= skid_last;
