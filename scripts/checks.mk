@@ -1,0 +1,110 @@
+# Project checks on the layout and the final netlist, included by the Makefile
+
+# Database under check; CHECK_DEF=.../4_cts.def runs them on an earlier stage
+CHECK_DEF ?= $(BUILD)/def/final.def
+CHECK_OUT ?= $(BUILD)/checks
+CHECK_OFFSETS ?= flow/offsets.tcl
+CHECKS_DIR := scripts/checks
+
+# Limits from the specification's targets
+INSERTION_LIMIT_PS := 380
+SKEW_LIMIT_PS := 60
+SLVT_LIMIT_PCT := 28
+HOLD_BUFFER_LIMIT_PCT := 7
+# Utilization 63% and aspect 1.4:1, each with the tolerance of the floorplan check
+UTILIZATION_PCT := 60 66
+ASPECT := 1.3 1.5
+
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeram7_128x64,$(CHECK_PLATFORM)/lef/$(memory).lef)
+check_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeram7_128x64,$(LIB_DIR)/$(memory).lib)
+CHECK_CORNERS := slow fast
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
+
+check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_LEFS="$(CHECK_LEFS)"
+STA_RUN := openroad -exit -no_init
+
+SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner)))
+CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers outline scan_shift xprop
+
+.PHONY: checks $(addprefix check_,$(CHECK_NAMES))
+
+# Every check runs, and any failure fails the whole.
+checks:
+	@failed=""; \
+	for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check_$$name || failed="$$failed $$name"; done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
+
+# Insertion delay, skew and offset table at the slow corner
+check_clock_tree:
+	@mkdir -p $(CHECK_OUT)
+	$(check_env) CHECK_LIBS="$(call check_libs,SS)" CHECK_SDC=constraints/func.sdc \
+	  INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_OFFSETS=$(CHECK_OFFSETS) \
+	  CHECK_REPORT=$(CHECK_OUT)/offsets.rst $(STA_RUN) $(CHECKS_DIR)/clock_tree.tcl > $(CHECK_OUT)/clock_tree.log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_OUT)/clock_tree.log | tail -40; exit 1; }
+	@grep -v '^\[' $(CHECK_OUT)/clock_tree.log | grep -v '^ *unlisted' | sed -n '/^insertion_delay/,$$p'
+
+# Clock-path slew in each mode at each corner
+$(addprefix check_,$(SLEW_CHECKS)): check_clock_slew_%:
+	@mkdir -p $(CHECK_OUT)
+	$(check_env) CHECK_LIBS="$(call check_libs,$(call corner_tag,$(lastword $(subst _, ,$*))))" \
+	  CHECK_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CHECK_MODE=$(firstword $(subst _, ,$*)) \
+	  CHECK_CORNER=$(lastword $(subst _, ,$*)) $(STA_RUN) $(CHECKS_DIR)/clock_slew.tcl \
+	  > $(CHECK_OUT)/clock_slew_$*.log 2>&1 || { grep -v '^\[' $(CHECK_OUT)/clock_slew_$*.log | tail -20; exit 1; }
+	@grep -E '^(clock_path_slew|parasitics)' $(CHECK_OUT)/clock_slew_$*.log
+
+LEF_ARGUMENTS = $(addprefix --lef ,$(CHECK_LEFS))
+
+check_slvt_share:
+	python3 $(CHECKS_DIR)/slvt_share.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(SLVT_LIMIT_PCT)
+
+check_hold_buffers:
+	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT)
+
+check_outline:
+	python3 $(CHECKS_DIR)/outline.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --utilization-pct $(UTILIZATION_PCT) \
+	  --aspect $(ASPECT)
+
+# Netlist for simulation
+# The kit ships cell models for RVT alone, so the simulation copy of the netlist names every
+# cell by its RVT twin, which has the same function.
+CHECK_NETLIST := $(CHECK_OUT)/netlist.v
+SIM_NETLIST := $(CHECK_OUT)/netlist_sim.v
+CELL_MODELS := $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS := $(wildcard models/*.sv)
+
+$(CHECK_NETLIST): $(CHECK_DEF) $(CHECKS_DIR)/write_netlist.tcl
+	@mkdir -p $(CHECK_OUT)
+	$(check_env) CHECK_NETLIST=$@ $(STA_RUN) $(CHECKS_DIR)/write_netlist.tcl > $(CHECK_OUT)/netlist.log 2>&1 \
+	  || { tail -20 $(CHECK_OUT)/netlist.log; exit 1; }
+
+$(SIM_NETLIST): $(CHECK_NETLIST)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+
+# SIMULATED=FILE puts another netlist under the benches, such as a doctored copy.
+SIMULATED ?= $(SIM_NETLIST)
+
+$(CHECK_OUT)/%.f: $(SIMULATED) FORCE
+	@mkdir -p $(CHECK_OUT)
+	@printf '%s\n' $(CELL_MODELS) $(abspath $(MACRO_MODELS)) $(SIMULATED) $(abspath $(wildcard tests/*/$*_tb.sv)) > $@
+
+include tools/xprop.mk
+
+# Scan shift through the sixteen chains
+check_scan_shift: $(CHECK_OUT)/scan_shift.f
+	$(call simulate,$(CHECK_OUT)/scan_shift.f,scan_shift_tb,+scan_flops=$$(grep -cE '^ *SDFH' $(SIMULATED))) \
+	  > $(CHECK_OUT)/scan_shift.log 2>&1 || { tail -30 $(CHECK_OUT)/scan_shift.log; exit 1; }
+	@grep -E '^(chain|scan_)' $(CHECK_OUT)/scan_shift.log
+	@grep -qx 'SCAN PASS' $(CHECK_OUT)/scan_shift.log
+
+# Control outputs after reset from unknown state
+check_xprop: $(CHECK_OUT)/xprop.f
+	$(call simulate,$(CHECK_OUT)/xprop.f,xprop_tb,) > $(CHECK_OUT)/xprop.log 2>&1 \
+	  || { tail -30 $(CHECK_OUT)/xprop.log; exit 1; }
+	@grep -E '(pass|FAIL)$$' $(CHECK_OUT)/xprop.log
+	@grep -qx 'XPROP PASS' $(CHECK_OUT)/xprop.log

@@ -1,0 +1,268 @@
+# Insertion delay, skew and clock offsets of core_clk and host_clk at the slow corner
+
+source [file join [file dirname [info script]] load.tcl]
+
+set insertion_limit [require_env INSERTION_LIMIT_PS]
+set skew_limit [require_env SKEW_LIMIT_PS]
+set offsets_file [require_file [require_env CHECK_OFFSETS]]
+set report_file [require_env CHECK_REPORT]
+set checked_clocks {core_clk host_clk}
+set failures 0
+
+# Offset groups
+# The offsets file calls clock_offset once for each group. We record the calls here, and the
+# flow's own hook can give the same command another body.
+set offset_groups {}
+proc clock_offset {name args} {
+  set group [dict create name $name clock "" instances {} offset "" reason ""]
+  foreach {option value} $args {
+    switch -- $option {
+      -clock { dict set group clock $value }
+      -instances { dict set group instances $value }
+      -offset { dict set group offset $value }
+      -reason { dict set group reason $value }
+      default {
+        puts "check error: clock_offset $name: unknown option $option"
+        exit 2
+      }
+    }
+  }
+  foreach key {clock instances reason} {
+    if {[dict get $group $key] eq ""} {
+      puts "check error: clock_offset $name has no -$key"
+      exit 2
+    }
+  }
+  lappend ::offset_groups $group
+}
+source $offsets_file
+
+proc group_of {clock instance} {
+  foreach group $::offset_groups {
+    if {[dict get $group clock] ne $clock} continue
+    foreach pattern [dict get $group instances] {
+      if {[string match $pattern $instance]} { return [dict get $group name] }
+    }
+  }
+  return ""
+}
+
+# Sinks of each clock
+# Register files have a second clock pin (wclk) that all_registers leaves out, so macro
+# pins are taken from the clocks that reach them.
+proc latency {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+set macros {}
+set macro_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros [plain_name [$inst getName]]
+  lappend macro_cells [$inst getName]
+}
+
+set registers [dict create]
+foreach inst [get_cells [all_registers -cells]] {
+  dict set registers [get_full_name $inst] 1
+}
+foreach name $macros {
+  dict set registers $name 1
+}
+
+foreach clock $checked_clocks {
+  set sinks($clock) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {$instance in $macros} continue
+    lappend sinks($clock) [list $instance [get_full_name $pin] [latency $pin] flop]
+  }
+  foreach name $macros cell $macro_cells {
+    foreach pin [get_pins -of_objects [get_cells $cell]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set clocks [lmap c [get_property $pin clocks] {get_name $c}]
+      if {$clock ni $clocks} continue
+      lappend sinks($clock) [list $name [get_full_name $pin] [latency $pin] macro]
+    }
+  }
+  if {[llength $sinks($clock)] == 0} {
+    puts "check error: no sink found on $clock"
+    exit 2
+  }
+}
+
+# Port registers
+# A register is a port register when its D input or its output reaches a data port through
+# logic alone. Scan, test, reset and clock ports reach every register and are left out, and
+# so are clock pins and clock gates, through which an enable would reach whole groups.
+set excluded_ports {*_clk *_rst_n test_mode scan_en scan_in* scan_out*}
+
+proc excluded {port} {
+  foreach pattern $::excluded_ports {
+    if {[string match $pattern $port]} { return 1 }
+  }
+  return 0
+}
+
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+foreach clock $checked_clocks {
+  foreach sink $sinks($clock) {
+    dict set clock_pins [lindex $sink 1] 1
+  }
+}
+
+set port_registers [dict create]
+set visited [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [excluded [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  lappend frontier [list [$bterm getIoType] $net]
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach item $frontier {
+    lassign $item direction net
+    set key "$direction [$net getName]"
+    if {[dict exists $visited $key]} continue
+    dict set visited $key 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [plain_name [$inst getName]]
+      if {$direction eq "INPUT" && ![$iterm isInputSignal]} continue
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+      if {[dict exists $clock_pins "$name/[[$iterm getMTerm] getName]"]} continue
+      if {[dict exists $registers $name]} {
+        dict set port_registers $name 1
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] ni {SIGNAL CLOCK}} continue
+        if {$direction eq "INPUT" && [$other isOutputSignal]} { lappend next [list INPUT $other_net] }
+        if {$direction eq "OUTPUT" && [$other isInputSignal]} { lappend next [list OUTPUT $other_net] }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Figures by clock
+proc verdict {value limit} {
+  if {$value > $limit} {
+    incr ::failures
+    return FAIL
+  }
+  return pass
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+set table {}
+foreach clock $checked_clocks {
+  set worst [lindex [lsort -real -decreasing -index 2 $sinks($clock)] 0]
+  lassign $worst worst_instance worst_pin worst_latency
+  puts [format "insertion_delay_%s_ps %.1f limit %s %s (%d sinks, worst %s)" $clock $worst_latency \
+    $insertion_limit [verdict $worst_latency $insertion_limit] [llength $sinks($clock)] $worst_pin]
+
+  set unscheduled {}
+  set ports {}
+  foreach sink $sinks($clock) {
+    lassign $sink instance pin value kind
+    if {$kind eq "flop" && [group_of $clock $instance] eq ""} { lappend unscheduled $value }
+    if {[dict exists $port_registers $instance]} { lappend ports $value }
+  }
+  if {[llength $unscheduled] == 0 || [llength $ports] == 0} {
+    puts "check error: $clock has [llength $unscheduled] unscheduled flops and [llength $ports] port registers"
+    exit 2
+  }
+  lassign [spread $unscheduled] low high
+  set skew [expr {$high - $low}]
+  puts [format "skew_unscheduled_%s_ps %.1f limit %s %s (%d flops, %.1f to %.1f)" $clock $skew $skew_limit \
+    [verdict $skew $skew_limit] [llength $unscheduled] $low $high]
+  lassign [spread $ports] low high
+  set skew [expr {$high - $low}]
+  puts [format "skew_port_registers_%s_ps %.1f limit %s %s (%d registers, %.1f to %.1f)" $clock $skew \
+    $skew_limit [verdict $skew $skew_limit] [llength $ports] $low $high]
+
+  # Sinks off the unscheduled flops
+  # A sink further than the skew limit from the unscheduled flops' median is scheduled, and
+  # must then belong to a listed group.
+  set median [lindex [lsort -real $unscheduled] [expr {[llength $unscheduled] / 2}]]
+  set unlisted {}
+  foreach sink $sinks($clock) {
+    lassign $sink instance pin value kind
+    if {[group_of $clock $instance] ne ""} continue
+    if {abs($value - $median) > $skew_limit} { lappend unlisted [format "%s %.1f" $pin $value] }
+  }
+  puts [format "offset_unlisted_%s %d limit 0 %s (median of unscheduled flops %.1f ps)" $clock \
+    [llength $unlisted] [verdict [llength $unlisted] 0] $median]
+  foreach line [lrange $unlisted 0 9] { puts "  unlisted $line" }
+
+  # Offset table
+  foreach group $offset_groups {
+    if {[dict get $group clock] ne $clock} continue
+    set name [dict get $group name]
+    set values {}
+    foreach sink $sinks($clock) {
+      if {[group_of $clock [lindex $sink 0]] eq $name} { lappend values [lindex $sink 2] }
+    }
+    if {[llength $values] == 0} {
+      incr failures
+      puts "offset_group_$name 0 sinks FAIL (matches no sink of $clock)"
+      lappend table [list $name $clock 0 - - - [dict get $group offset] [dict get $group reason]]
+      continue
+    }
+    lassign [spread $values] low high
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    set offset [expr {$sum / [llength $values] - $median}]
+    puts [format "offset_group_%s_ps %.1f limit %s %s (%s, %d sinks, %.1f to %.1f, offset %+.1f)" $name $high \
+      $insertion_limit [verdict $high $insertion_limit] $clock [llength $values] $low $high $offset]
+    lappend table [list $name $clock [llength $values] [format %.1f $low] [format %.1f $high] \
+      [format %+.1f $offset] [dict get $group offset] [dict get $group reason]]
+  }
+}
+
+# Offset table for the documents
+# Generated by scripts/checks/clock_tree.tcl from the offsets file and the database.
+set out [open $report_file w]
+puts $out "Clock offsets"
+puts $out "============="
+puts $out ""
+puts $out "Generated by scripts/checks/clock_tree.tcl from [file tail $offsets_file] and [file tail $database]"
+puts $out "at the slow corner, parasitics $parasitics. Latencies in ps, offsets against the median of"
+puts $out "the unscheduled flops of the same clock."
+puts $out ""
+puts $out ".. list-table::"
+puts $out "   :header-rows: 1"
+puts $out ""
+foreach row [concat [list {Group Clock Sinks "Least latency" "Most latency" "Offset measured" "Offset planned" Reason}] $table] {
+  set first 1
+  foreach cell $row {
+    puts $out [expr {$first ? "   * - $cell" : "     - $cell"}]
+    set first 0
+  }
+}
+close $out
+puts "offset table ([llength $table] groups) in $report_file"
+puts "parasitics $parasitics"
+
+if {$failures > 0} {
+  puts "clock tree: $failures figures over their limits"
+  exit 1
+}
+puts "clock tree: pass"
