@@ -3,15 +3,21 @@ Offload engine design review
 
 The plan was reviewed before design work by readers who had no part in it and who had
 only the requirements and the plan. Findings R1 to R19 come from that review. R20 to R25
-come from a second reading of the plan, and R26 to R29 were found while deriving the
-specification's margins. Every fix below is in the specification (Offload engine
-specification) or the interface document (Offload engine interface).
+come from a second reading of the plan, R26 to R29 were found while deriving the
+specification's margins, and R30 comes from the protocol models. Every fix below is in the
+specification (Offload engine specification) or the interface document (Offload engine
+interface).
 
-Testbench runs are named ``workload``, ``latency``, ``errors``, ``limits``, ``resets`` and
-``ring``, with the test in each given after the colon. Nothing has run yet. The tests of
-the ``workload``, ``latency`` and ``errors`` runs are written, and the cases of the others
-are generated but their tests are not yet written in the testbench. No flow run and no
-synthesis has been made, and the match and merge pipeline model is not yet written.
+The last column names what covers each finding and its state as of the last bench run.
+Testbench runs are given by name. In that run ``latency``, ``registers``, ``reset_core``,
+``reset_host`` and ``reset_ring`` pass, and ``workload`` (receive 95.2%, transmit 79.1%),
+``errors``, ``timeout``, ``pages``, ``backlog``, ``credits`` and ``reset_all`` fail. The
+protocol models are the message model and the pipeline model of the reassembly protocol
+(specification, section Verification). They pass, except that the drain of the message
+model with two partial frames is not proved, because that pass runs past five minutes.
+Flow findings are covered by the records "First
+synthesis of the complete RTL" and "First placement of the complete RTL". No layout has
+been routed.
 
 .. list-table::
    :header-rows: 1
@@ -28,62 +34,62 @@ synthesis has been made, and the match and merge pipeline model is not yet writt
      - serious
      - A complete frame keeps its entry until the reader has finished it, and pages are
        freed as read.
-     - ``limits``: backlog, ``errors``: late duplicate group (not yet run)
+     - ``backlog`` (fails), ``errors`` late duplicates (fails), protocol models (pass)
    * - R2
      - Fragments of one entry two cycles apart. The second reads the context during the
        first one's write and loses it.
      - serious
      - Forward from the add stage (1 cycle) and the write stage (2 cycles).
-     - ``latency``: merge distances 0 to 3 (not yet run), pipeline model (not yet
-       written)
+     - ``latency`` merge distances 0 to 3 (passes), pipeline model (passes)
    * - R3
      - Frames on one ring on both ports get the same ID and collide at the receiver.
      - serious
      - One ID counter per ring in ``tx_ingest``.
-     - ``workload``: transmit groups with one ring on both ports (not yet run)
+     - ``workload`` one ring on both ports, frame IDs checked (fails)
    * - R4
      - A 1,500-byte frame is 94 beats and the transmit crossing holds 64, so waiting for
        the frame's end deadlocks.
      - serious
      - A flop column carries each beat's last flag and byte count under the same
        pointers.
-     - ``limits``: backlog, transmit group (not yet run)
+     - ``backlog`` transmit frames longer than the crossing (fails)
    * - R5
      - With 136-byte fragments on both ports the reader must read every cycle, and each
        lost cycle grows the backlog.
      - serious
      - Page search one page ahead and up to two reads a cycle.
-     - ``workload`` with 136-byte fragments and its throughput figure (not yet run)
+     - ``workload`` 136-byte fragments and the receive figure (fails, 95.2%)
    * - R6
      - A carry into the high half between two 32-bit reads is off by 2^32.
      - minor
      - One 64-bit snapshot per counter select, read in two halves.
-     - no test yet, since it needs a counter preset near 2^32
+     - not covered, since a carry into bit 32 needs 2^32 events
    * - R7
      - The host leaves the pseudo-header sum in the field, or a UDP sum comes out 0.
      - minor
      - The field is left out by position, and 0 is sent as 0xFFFF.
-     - ``errors``: transmit requests, IPv4 and IPv6 (not yet run)
+     - ``errors`` transmit requests, IPv4 and IPv6 (fails)
    * - R8
      - After a core reset alone the transport layer still holds credits that the
        allocator does not know, and a cut packet has no ``last``.
      - serious
      - The core reset also clears the transport layer, credits start after the release
-       and the context clear, and early beats are dropped up to ``last``.
-     - ``resets``: reset_core (not yet written)
+       and the context clear, and beats before a port's first credit are dropped, with a
+       packet begun before it up to its ``last``.
+     - ``reset_core`` (passes), ``reset_all`` (fails)
    * - R9
      - A host or core reset alone in mid-frame delivers a tail as a good frame or joins
        two frames.
      - serious
      - Every side resumes at a frame boundary: an aborted closing beat, a drop to the next
        ``tlast``, a freed partial frame. ``tready`` falls within four host edges.
-     - ``resets``: reset_host, reset_core (not yet written)
+     - ``reset_core``, ``reset_host`` (pass), ``reset_all`` (fails)
    * - R10
      - After a ring reset alone the toggles disagree and the core makes a false write.
      - serious
      - Tracking flops reload from the synchronized peer toggle during the peer's reset,
        a cut read reports failed, and the first accepting cycle is specified.
-     - ``resets``: reset_ring, ``ring``: registers (not yet written)
+     - ``reset_ring``, ``registers`` (pass), ``reset_all`` (fails)
    * - R11
      - Three interleaved 8 KB frames of 128-byte fragments hold every page and nothing
        completes, and a miss with every entry busy has no defined action.
@@ -91,26 +97,28 @@ synthesis has been made, and the match and merge pipeline model is not yet writt
      - Page recovery discards the oldest open frame, discarded frames drop later
        fragments without a page, and a miss with no entry drops the fragment. Admitting a
        frame only with all its pages free was not taken, since it refuses normal traffic.
-     - ``limits``: pages, ``errors``: all entries busy (not yet run)
+     - ``pages`` (fails), ``errors`` every entry busy (fails), message model with one
+       entry (passes)
    * - R12
      - The sweep retires an entry in the cycle a late header hits it, and the fragment
        updates a free entry and leaks its page.
      - serious
      - A header in the compare stage counts as in flight.
-     - ``limits``: timeout, last fragments around the expiry (not yet written), pipeline
-       model (not yet written)
+     - ``timeout`` last fragments around the expiry (fails), pipeline model (passes)
    * - R13
      - One ring without credits blocks the port's other rings, then fills staging and
        stops the other port.
      - serious
      - The oldest frame whose ring holds a credit goes next, and each port has a staging
        share.
-     - ``limits``: credits (not yet written)
+     - ``credits`` (fails)
    * - R14
      - Eight banks with their pin channels need 198 um, more than the 160 um given.
      - serious
-     - The row runs from x 72 to 270 um, and the merge moves below its middle.
-     - first floorplan and placement with the congestion map (not yet run)
+     - The row runs from the east edge of the core 198 um westward (x 77 to 275 um on the
+       present core), and the merge moves below its middle.
+     - first placement: the floorplan check passes (62.6% utilization, no cell in a pin
+       channel). Channel congestion is not yet known, because nothing is routed.
    * - R15
      - 8 KB frames of 128-byte fragments hold 64 pages, so a fixed pool idles a port after
        each frame, and a shared one needs 130 pages for two at once.
@@ -118,67 +126,71 @@ synthesis has been made, and the match and merge pipeline model is not yet writt
      - One pool with a cap per port, and a 16-word write queue whose room counts as a
        credit. Storing payload at its frame offset was not taken, since the macros have
        no byte mask.
-     - ``workload``: two 8 KB frames together, ``limits``: pages, back to back (not yet
-       run)
+     - ``workload`` two 8 KB frames together (fails), ``pages`` back to back (fails)
    * - R16
      - M6 straps never cross the macros' M4 pins and nothing joins M6 to M8.
      - serious
      - M5 straps over macros and rows, M6, M7 to an M8 mesh, with the deck's cut pitch and
        a resistance for M8.
-     - first grid and drop check (not yet run)
+     - grid and drop checks (not yet run, no routed layout). The first placement
+       connected both supplies.
    * - R17
      - The units add to about 91,000 synthesized cells at 64 entries, above 80,000 placed.
      - minor
-     - The first synthesis sets ``OPEN_FRAMES`` (16 to 28 expected), and the outline
-       follows the placed area.
-     - first synthesis count (not yet run)
+     - ``OPEN_FRAMES`` is set to 16, the bottom of its range, and the outline follows the
+       synthesized area. No setting reaches 80,000 placed cells.
+     - first synthesis: 125,911 cells at 64 frames, 87,693 at 16, so 95,000 to 109,000
+       placed. The 80,000 estimate is missed.
    * - R18
      - Consecutive words can share a bank where one page ends and the next begins.
      - minor
      - The write queues consider more words. R26 corrects the count.
-     - bank-conflict assertion on queue depth (not yet written)
+     - not covered by the bench, which needs a queue-depth assertion inside the buffers.
+       The buffers' unit tests exercise bank conflicts at page boundaries.
    * - R19
      - A plain tree from the south edge reaches the far corner in about 340 to 360 ps.
      - minor
      - A trunk to a central point, aimed at 300 ps.
-     - insertion-delay check after the first tree (not yet run)
+     - clock-tree trial on the first placement: 419.5 to 486.6 ps with a plain tree
+       (fails the 380 ps cap). No tree within the cap has been built yet.
    * - R20
      - An open frame that lost a fragment never expires and holds its entry for good.
      - serious
      - The age timeout moves open frames to discard too, and an entry retires within
        2 x 128 ticks (204.8 us), below the 230.4 us ID reuse time.
-     - ``limits``: timeout (not yet written)
+     - ``timeout`` (fails), pipeline model (passes)
    * - R21
      - A late duplicate of a complete frame that is being read frees its pages.
      - serious
      - Once reading has begun only the duplicate is dropped. A frame still queued is
        discarded, and the reader skips it.
-     - ``errors``: late duplicate group (not yet run)
+     - ``errors`` late duplicates (fails), protocol models (pass)
    * - R22
      - One transmit ring without credits stops the other rings and the other port.
      - serious
      - The fragmenter changes rings between fragments, and frames of a ring without
        credit for the programmed time are discarded and counted.
-     - ``limits``: credits (not yet written)
+     - ``credits`` (fails)
    * - R23
      - Recovery waits for the whole pool to be empty, but a port can be stuck at its cap
        with pages still free, and the oldest frame overall may hold only the other port's
        pages.
      - serious
      - Recovery is per port, and the oldest open frame holding that port's pages goes.
-     - ``limits``: pages (not yet written)
+     - ``pages`` (fails)
    * - R24
      - After a core reset a new frame can inherit an old context whose generation
        matches.
      - serious
      - Every context entry is written to zero before the first receive credit.
-     - ``resets``: reset_core, new frame after the reset (not yet written)
+     - ``reset_core`` (passes), ``reset_all`` (fails), pipeline model with a core reset
+       (passes)
    * - R25
      - Ethernet padding enters the receive sum, so every padded TCP ACK is marked bad.
      - serious
      - The IP end from index 0 bounds the sum, in the parser for index 0 and in the
        reader for later fragments, and the verdict comes with ``tlast``.
-     - ``errors``: verdicts with the padded ACK (not yet run)
+     - ``errors`` padded TCP ACK (fails)
    * - R26
      - Four queued words can span only two banks (page 0 ends in banks 6 and 7, page 6
        starts there), and fragments of 32 bytes or less can line up in one bank that the
@@ -186,26 +198,37 @@ synthesis has been made, and the match and merge pipeline model is not yet writt
      - serious
      - Both buffers' queues consider five words, and a receive queue with 8 or more words
        goes ahead of the reader.
-     - queue-depth assertion in the buffers (not yet written)
+     - ``workload`` (fails). No queue-depth assertion exists in the bench, so the queue
+       bound itself is not covered.
    * - R27
      - 8,192-byte transmit frames back to back on one port with a share of 32 pages wait
        about 20 cycles each for the last staging page (about 98%).
      - serious
      - None yet. The strict 32 and 32 split stays at reset, and a share of 33 removes the
-       gap. The workload's figure decides.
-     - ``workload``: transmit groups with 8 KB frames (not yet run)
+       gap. A share below 32 acts as 32, so one 8 KB frame always fits.
+     - ``workload`` transmit groups with 8 KB frames (fails, 79.1%, more than this gap
+       explains)
    * - R28
      - With pages returned only to the port that filled them, two 8 KB frames completing
        together leave the second port idle for about 500 cycles while the first frame is
        read.
      - serious
-     - A freed page goes first to a waiting fragment of either port, and credits go to any
-       port below its cap with fewer than 64 unused.
-     - ``workload``: two 8 KB frames together (not yet run)
+     - A freed page goes first to a waiting fragment of either port, by turns when both
+       wait, and credits go to any port below its cap with fewer than 64 unused.
+     - ``workload`` two 8 KB frames together (fails)
    * - R29
      - A context that is never written after an allocation could match a later generation
        of the same entry after 16 allocations.
      - minor
      - The merge writes a context back for every descriptor it takes, whatever the
        frame's state.
-     - pipeline model (not yet written)
+     - pipeline model (passes). Not covered by the bench, since the ports cannot force 16
+       allocations of one entry without a context write.
+   * - R30
+     - A copy of a one-fragment frame arrives after that frame was delivered and its
+       entry retired. It opens a new frame and is delivered again.
+     - minor
+     - None. The engine cannot tell the copy from a frame that reuses the frame ID, and
+       the case is stated in the specification and the interface document.
+     - message model (found there, and the model then sends no copy after delivery).
+       No bench test.

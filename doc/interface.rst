@@ -250,11 +250,20 @@ Receive credits
 Each ``usbN_rx_credit`` pulse allows the transport layer one packet on that port, and the
 transport layer must not send a packet without a credit. A pulse lasts one cycle, and
 pulses can come in consecutive cycles. After a core reset each port receives 64 page
-credits and one queue credit, 65 pulses, once the context clear is done. From then on the
-engine returns credits as pages are freed, so a port's unused credits never exceed 65 and
+credits and one queue credit, 65 pulses, once the context clear of 16 entries is done.
+From then on the engine returns credits as pages are freed. A port collects page credits
+only while it holds fewer than 64 unused ones and while its pages and unused credits
+together are below its ``RX_PAGE_CAP`` field, so its unused credits never exceed 65, and
 every packet sent within its credits is taken, whatever the cycle in which it starts.
+
 After a core reset, beats that arrive before the port's first credit pulse are dropped,
-and a packet that began before it is dropped up to its ``last``.
+and a packet that began before it is dropped up to its ``last``. A beat in the cycle of the
+pulse counts as before it. The first beat after the pulse, or after that ``last``, is
+taken as a header.
+
+At most 16 frames can be open or waiting for the host at one time, over both ports and all
+rings. A fragment that would open a 17th frame is dropped and counted as a no-entry drop,
+so a far end should not interleave frames on more than 16 keys.
 
 
 USB4 transmit
@@ -349,7 +358,8 @@ dropped, and so is a frame that a core reset cuts. Each such frame counts once i
 ``TX_HOST_DROPS``. A checksum request on a frame that carries no TCP or UDP segment as the
 specification defines it (section Checksums) is sent unchanged and counts
 ``tx_bad_requests``. ``host_tx_tready`` can stay low for as long as the frame at the head
-waits for a frame slot or a staging page of its port, and frames behind it wait too.
+waits for a frame slot (four a port) or a staging page of its port, and frames behind it
+wait too.
 
 
 Register ring
@@ -445,7 +455,8 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RW
      - 6:0 port 0, 14:8 port 1
      - 32, 32
-     - staging pages a port may hold
+     - staging pages a port may hold (values below 32 act as 32, so one 8 KB frame always
+       fits)
    * - 0x18
      - ``TX_RING_TIMEOUT``
      - RW
@@ -501,7 +512,8 @@ single core cycle, so a carry between the two reads cannot mix halves. When ``fa
 Statistics counters
 -------------------
 
-Counter n counts event n, 64 bits wide, and counters 24 to 127 read 0. A core reset clears
+Counter n counts event n, 64 bits wide, and counters 24 to 127 read 0. The numbers are
+those of the event constants in the RTL package (``offload_pkg``). A core reset clears
 every counter, and events during the clear are kept. Events that both parsers can report
 have a counter for each port.
 
@@ -512,59 +524,80 @@ have a counter for each port.
    * - Event
      - Name
      - Counts once for each
-   * - 0, 1
-     - ``rx0_fragments``, ``rx1_fragments``
-     - packet received on port 0 or 1, whatever its fate
+   * - 0
+     - ``rx0_fragments``
+     - packet received on port 0, whatever its fate
+   * - 1
+     - ``rx1_fragments``
+     - packet received on port 1, whatever its fate
    * - 2
      - ``rx_frames``
      - frame written whole into the host crossing
    * - 3
      - ``rx_checksum_bad``
      - frame written whole into the host crossing with verdict bad
-   * - 4, 19
-     - ``rx0_duplicates``, ``rx1_duplicates``
-     - fragment on port 0 or 1 whose index had already arrived in its frame (open or
+   * - 4
+     - ``rx0_duplicates``
+     - fragment on port 0 whose index had already arrived in its frame (open or
        complete)
    * - 5
      - ``rx_length_errors``
      - fragment whose lengths disagree with its frame, or malformed
-   * - 6, 20
-     - ``rx0_header_errors``, ``rx1_header_errors``
-     - fragment on port 0 or 1 failing the header checks
-   * - 7, 21
-     - ``rx0_no_entry``, ``rx1_no_entry``
-     - fragment on port 0 or 1 dropped on a miss with no free entry
+   * - 6
+     - ``rx0_header_errors``
+     - fragment on port 0 failing the header checks
+   * - 7
+     - ``rx0_no_entry``
+     - fragment on port 0 dropped on a miss with no free entry
    * - 8
      - ``rx_timeouts``
      - open frame moved to discard by its age
    * - 9
      - ``rx_page_recoveries``
      - open frame discarded by page recovery
-   * - 10, 22
-     - ``rx0_discard_drops``, ``rx1_discard_drops``
-     - fragment on port 0 or 1 dropped because its frame is discarding
+   * - 10
+     - ``rx0_discard_drops``
+     - fragment on port 0 dropped because its frame is discarding
    * - 11
      - ``rx_aborted``
      - frame closed with the aborted flag after a core reset, counted once the core is
        back
-   * - 23
-     - ``rx_host_reset_drops``
-     - frame whose rest the reader dropped at a host reset
    * - 12
      - ``tx_frames``
      - frame staged and passed to its port
-   * - 13, 14
-     - ``tx0_frames``, ``tx1_frames``
-     - frame whose last fragment was sent on port 0 or 1
-   * - 15, 16
-     - ``tx0_fragments``, ``tx1_fragments``
-     - fragment sent on port 0 or 1
+   * - 13
+     - ``tx0_frames``
+     - frame whose last fragment was sent on port 0
+   * - 14
+     - ``tx1_frames``
+     - frame whose last fragment was sent on port 1
+   * - 15
+     - ``tx0_fragments``
+     - fragment sent on port 0
+   * - 16
+     - ``tx1_fragments``
+     - fragment sent on port 1
    * - 17
      - ``tx_ring_timeouts``
      - frame discarded or dropped because its ring timed out
    * - 18
      - ``tx_bad_requests``
      - checksum request on a frame without a TCP or UDP segment
+   * - 19
+     - ``rx1_duplicates``
+     - as event 4, on port 1
+   * - 20
+     - ``rx1_header_errors``
+     - as event 6, on port 1
+   * - 21
+     - ``rx1_no_entry``
+     - as event 7, on port 1
+   * - 22
+     - ``rx1_discard_drops``
+     - as event 10, on port 1
+   * - 23
+     - ``rx_host_reset_drops``
+     - frame whose rest the reader dropped at a host reset
 
 A frame lost in the receive path is counted once, by its cause. A discarding entry that
 later retires by age is not counted again.
@@ -607,11 +640,21 @@ Where requests meet
    * - Page recovery in the cycle a frame completes
      - Order free. Only open frames are chosen, so at most one open frame is discarded.
    * - One freed page, both ports' queued fragments waiting
-     - The ports alternate.
+     - The ports take such pages by turns. The turn passes only when one port has lost a
+       page to the other.
+   * - One free page, both ports qualifying for a page credit
+     - The ports take such pages by turns in the same way. A port holding 64 unused
+       credits does not qualify.
+   * - Header for a new key with all 16 entries in use
+     - The fragment is dropped, its page freed, and ``rx0_no_entry`` or ``rx1_no_entry``
+       counts it. The entries in use are unchanged.
+   * - Copy of a one-fragment frame after that frame was delivered and its entry retired
+     - The copy opens a new frame, which completes and is delivered again. The engine
+       cannot tell it from a frame that reuses the frame ID.
    * - Reader and write queues on one bank
      - Priority: the reader's first read, the two write queues in alternating order, the
-       reader's second read. A write queue holding 8 or more words with a known page goes
-       ahead of the reader. The loser waits a cycle, and a word is never read before it is
+       reader's second read. While a write queue holds 8 or more words not yet written,
+       the reader issues no read. The loser waits a cycle, and a word is never read before it is
        written.
    * - Two fragmenters and the ingest on one staging bank
      - The fragmenters go first, alternating, and the ingest write waits.
@@ -638,7 +681,10 @@ Where requests meet
    * - Core reset alone
      - The host sees an open receive frame closed with ``aborted``, ``host_tx_tready``
        low within four ``host_clk`` edges and the cut transmit frame dropped. The USB4
-       ports restart from no credits. Details are in the specification, section Resets.
+       ports restart from no credits, and beats before each port's first credit pulse are
+       dropped as above. Minimum lengths (26 ``core_clk``, 5 ``host_clk`` and 1
+       ``ring_clk`` cycles) and the first transfer after release are in the
+       specification, section Resets.
    * - Host reset alone
      - Frames in the receive crossing and the frame being written into it are lost (only
        the latter counts, as ``rx_host_reset_drops``), and the next frame delivered is

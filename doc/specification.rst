@@ -10,7 +10,8 @@ into fragments for one of the two ports. A frame leaves only when each of its fr
 arrived exactly once and their lengths agree.
 
 The engine is one flat hardened level, ``offload_engine``, on ASAP7. It holds 19 SRAM
-macros, and we expect about 80,000 placed cells once the first synthesis has set its size.
+macros and is built with 16 open frames (``OPEN_FRAMES``), which gives 87,693 synthesized
+cells in the first synthesis (section Sizing).
 Ports, registers, statistics and the outcome wherever two requests meet on one resource
 are given in the interface document (Offload engine interface).
 
@@ -49,7 +50,7 @@ fragment and sends each fragment when its ring holds a credit.
    * - Unit
      - Clock
      - Function
-     - Cells (estimate)
+     - Cells (plan estimate)
    * - ``rx_parser`` (two)
      - core
      - header checks, beat count, partial sum, L2 to L4 parse and header and
@@ -97,8 +98,8 @@ fragment and sends each fragment when its ring holds a credit.
      - 2,000
    * - ``tx_fragmenter`` (two)
      - core
-     - frame choice by ring credit, cutting, header beat, checksum patch, ring
-       timeouts
+     - four frame slots, frame choice by ring credit, cutting, header beat, checksum
+       patch, ring timeouts
      - 2 x 3,000
    * - ``statistics``
      - core
@@ -116,6 +117,10 @@ fragment and sends each fragment when its ring holds a credit.
      - all
      - clock muxes at the roots, reset synchronizers
      - small
+
+The cell column gives the plan's estimates. The first synthesis found the receive buffer,
+the reader, the page allocator and the fragmenters two to four times larger than these
+(section Sizing).
 
 SRAMs, register files, clock gates, clock muxes and synchronizers are used only through
 their wrappers (``sram_256x128``, ``sram_128x64``, ``regfile_64x64``, ``clock_gate``,
@@ -161,8 +166,8 @@ Receive rules
 Header checks
 ~~~~~~~~~~~~~
 
-The parser takes the first beat after a ``last`` (or the first beat of a packet after
-reset) as the header. A header passes when the reserved bits are 0, the count is 1 to 64,
+The parser takes the first beat after a ``last`` as the header. After a core reset it
+starts with the port's first credit pulse (section Resets). A header passes when the reserved bits are 0, the count is 1 to 64,
 the index is below the count, the payload length is 1 to 256, the frame length is 1 to
 8,192 and the payload length is not above the frame length. A failing header drops the
 fragment, frees its page and counts a header error for its port. A fragment whose payload beats
@@ -173,7 +178,7 @@ fragment is discarded as a length error.
 Reassembly
 ~~~~~~~~~~
 
-``frame_match`` holds ``OPEN_FRAMES`` entries, each free, open, complete or discarding.
+``frame_match`` holds ``OPEN_FRAMES`` entries (16), each free, open, complete or discarding.
 Its search runs in two stages (compare, then update), and the response to a header comes
 two cycles after it. The compare stage checks the other port's header of the same cycle
 and the allocation still in the update stage, so one key never gets two entries. In one
@@ -251,6 +256,20 @@ reuse time, and with the reset value of 32 it is 51.2 us. Note that transmit fra
 restart at 0 after a core reset, so a far end that still holds a partial frame with an
 early ID will discard the first frame of that ring, until its own timeout clears it.
 
+A complete entry is retired once the reader has finished it, so the same key can open a new
+frame at once. A late copy of a one-fragment frame that arrives after its frame has been
+delivered and retired therefore opens a new frame, which completes with that one fragment
+and is delivered a second time. The engine cannot tell such a copy from a frame that reuses
+the ID, so the case stays a known limit of the design. The message
+model of the reassembly protocol found this case (section Verification). Copies of
+fragments of larger frames open a frame that never completes and ends by its timeout.
+
+With 16 entries, at most 16 frames can be open or waiting for the reader at one time, on
+both ports and all rings together. A far end that interleaves frames on more than 16 keys
+(one frame on each of the 16 rings of both ports is 32) gets no-entry drops for the
+fragments that find no free entry. Their frames can no longer complete and end by the age
+timeout.
+
 Merge pipeline
 ~~~~~~~~~~~~~~
 
@@ -291,19 +310,23 @@ pulse on ``usbN_rx_credit`` reserves a page for the port's next packet, and each
 holds one extra credit for its write queue, which can keep a whole fragment (16 words)
 while it waits for a page. The allocator hands out pages by these rules, in this order:
 
-#. A freed page goes first to a fragment waiting in a write queue, alternating between
-   the ports when both wait. The queue credit is granted again once its fragment has a
-   page.
+#. A freed page goes first to a fragment waiting in a write queue. When both ports wait
+   and only one page is free, the ports take it by turns. The turn passes only when one
+   port has lost a page to the other, because pages often free at a fixed even period, and
+   a turn that changed every cycle would hand each page to the same port. The queue credit
+   is granted again once its fragment has a page.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
-   the reader) are below its cap (``rx_page_cap0``, ``rx_page_cap1``) and whose unused
-   credits are below 64, alternating between the ports when both qualify.
+   the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
+   and which holds fewer than 64 unused credits. When both ports qualify for one page, they
+   take it by turns in the same way.
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
 issued every word pushed before the free, because such a word may belong to it. At most
 one credit pulse leaves each port per cycle, and after reset each port gets 64 page
-credits and then its queue credit, 65 pulses in the first 65 cycles of granting. The
-limit of 64 unused credits keeps an idle port from holding more than half the pool, and
+credits and then its queue credit, 65 pulses in the first 65 cycles of granting. A port
+collects page credits only while it holds fewer than 64 unused ones. That limit keeps an
+idle port from holding more than half the pool, and
 the cap keeps a busy port from holding more than its cap, so with the reset caps of 96 the
 other port keeps at least 32 pages. A cap below 64 leaves a port unable to complete an
 8 KB frame of 128-byte fragments on its own, and such frames then end by page recovery.
@@ -311,7 +334,8 @@ other port keeps at least 32 pages. A cap below 64 leaves a port unable to compl
 Reader
 ~~~~~~
 
-``rx_reader`` takes completed frames in completion order. For each index it finds the
+``rx_reader`` takes completed frames in completion order from a queue of completion
+records, one for each open frame (16). For each index it finds the
 page whose tag holds the entry and index, one page ahead of the reads, so neither a
 fragment nor a frame change costs a cycle. It issues up to two reads a cycle, the next two
 words of the page, which lie in different banks, and the realigner packs the bytes into
@@ -355,9 +379,9 @@ request on a frame that does not parse sends the frame unchanged and counts
 Transmit rules
 --------------
 
-A frame is admitted on its first beat when its port has one of its four frame slots free
-and a staging page within its share. It takes the next ID of its ring (IDs start at 0
-after a core reset) and keeps the fragment size in force at that moment, held to 128 to
+A frame is admitted on its first beat when its port has one of its four frame slots
+(``TX_FRAME_SLOTS``) free and a staging page within its share. It takes the next ID of its
+ring (IDs start at 0 after a core reset) and keeps the fragment size in force at that moment, held to 128 to
 256 and rounded down to a multiple of 8. Fragments of 128 bytes or more keep the count
 within 64 for frames of up to 8,192 bytes.
 
@@ -372,7 +396,11 @@ then keeps its frames in staging. A frame discarded after some of its fragments 
 is left for the far end's timeout.
 
 Each port may hold at most its share of the 64 staging pages (``tx_stage_share0``,
-``tx_stage_share1``), so a port that has stopped holds at most its share. The host stream
+``tx_stage_share1``), so a port that has stopped holds at most its share. A share below 32
+pages acts as 32. An 8 KB frame takes 32 pages and leaves only once all of them are staged,
+so a smaller share would stop the port for good. The four slots bound a port to four
+staged frames, whatever their size, so a port with small frames can also stall at
+admission while its share still has pages. The host stream
 is one queue, though, and a frame for a full port waits at admission with every frame
 behind it. The ring timeout bounds that wait.
 
@@ -419,7 +447,8 @@ resets may overlap and be released in any order.
        core-domain reset of the chip, so it also clears the transport layer's credit
        counters and packet state. A parser drops every beat that arrives before its
        port's first credit pulse, and a packet that began before that pulse up to its
-       ``last``. The first beat after the pulse, or after that ``last``, is a header.
+       ``last``. A beat in the cycle of the pulse was sent without it and counts as
+       before. The first beat after the pulse, or after that ``last``, is a header.
      - ``host_rx_stream`` ends a frame that it has begun with one beat that has
        ``tlast``, no byte kept and the aborted flag, counted as ``rx_aborted`` once the
        core is back. ``host_tx_tready`` falls within four ``host_clk`` edges, and the
@@ -447,28 +476,37 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 Inside its own domain a reset of any length works, because the synchronizer holds the
-domain's reset for at least two edges after the port rises and every flop resets at each
-of them. The peers set the minimum. A peer must sample the level (one period for the
-asynchronous arrival and two synchronizer stages) and then reload its handshake tracking
-flops at least once (one more period), so a reset must stay asserted for four periods of
-the slowest clock that it must reach.
+domain's reset for at least two edges after the port rises, every flop resets at each of
+them, and no pipeline of the domain needs more than one edge to clear. The peers set the
+minimum. A peer that must act on the reset (empty a crossing, reload its handshake tracking
+flops, close or drop a frame) samples the level in one period for the asynchronous arrival
+and two synchronizer stages, and then acts at least once in one more period.
+
+The rule is therefore that a reset stays asserted for four periods of the slowest clock
+that must act on it, rounded up to whole cycles of the reset's own clock. The testbench
+applies exactly these lengths in its reset runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 34 50
 
    * - Reset
-     - Clocks it must reach
+     - Clocks that must act on it
      - Minimum assertion
    * - ``core_rst_n``
      - ``host_clk``, ``ring_clk``
-     - 4 x 5 ns = 20 ns (26 ``core_clk`` cycles)
+     - 4 x 5 ns = 20 ns, so 26 ``core_clk`` cycles (20.3 ns)
    * - ``host_rst_n``
-     - ``core_clk`` (the ring sees it only as a status bit)
+     - ``core_clk``
      - 4 x 781.25 ps = 3.125 ns, so 5 ``host_clk`` cycles (3.85 ns)
    * - ``ring_rst_n``
      - ``core_clk``
-     - 4 x 781.25 ps = 3.125 ns, so one ``ring_clk`` cycle (5 ns)
+     - 4 x 781.25 ps = 3.125 ns, so 1 ``ring_clk`` cycle (5 ns)
+
+The ring domain takes no action on a host reset and only shows it in
+``STATUS.host_in_reset``. A host reset of the minimum length is shorter than one
+``ring_clk`` period, so that bit can miss it. Software must not rely on the bit to see a
+short host reset.
 
 First transfer after release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +531,8 @@ the reset cuts.
    * - core
      - ``usbN_rx_*``
      - the first credit pulse comes after the context clear, no later than E3 plus
-       ``OPEN_FRAMES`` plus 16 cycles, and a packet may start in the cycle after it.
+       ``OPEN_FRAMES`` plus 16 cycles (32 at 16 entries), and a packet may start in the
+       cycle after it.
    * - core
      - ``host_tx_*``
      - ``tready`` rises at most four ``host_clk`` edges after the core's E2, and the beat
@@ -563,10 +602,10 @@ Page pool and staging
 An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
 on the two ports, each port has used its 64 unused credits and sends its next fragment on
 its queue credit, which takes 17 cycles. The reader reads the first frame at one word a
-cycle from cycle 6, so it frees a page about every 8 cycles from about cycle 14. The first
-freed page goes to one port's waiting fragment, whose queue credit returns in time for its
-next packet, and the second, about 8 cycles later, to the other port, which therefore waits
-about 6 cycles once. From then on each port gets a page every 16 cycles and uses one every
+cycle from cycle 10, so it frees a page about every 8 cycles from about cycle 18. The
+first freed page goes to one port's waiting fragment, whose queue credit returns in time
+for its next packet, and the second, about 8 cycles later, to the other port, which
+therefore waits about 9 cycles once. From then on each port gets a page every 16 cycles and uses one every
 17, so both run at full rate. Had freed pages gone back only to the port that filled them,
 the second port would wait until the reader reached its frame, about 500 cycles, and
 without the queue credit each port would wait about 15 cycles after every such frame
@@ -581,8 +620,9 @@ freed 2P - S pages and then takes 16 cycles to write. With S = 32, frames of up 
 (7,936 bytes) go back to back without a gap, but an 8,192-byte frame waits for the first
 frame's last page, which leaves the port idle for about 20 cycles per frame (about 98%). A
 share of 33 removes the gap, at the price of the strict split of the 64 pages. The reset
-shares are 32 and 32, and the workload run shows whether its frame mix meets the
-transmit figure with them.
+shares are 32 and 32. With them the ``workload`` run gives a transmit figure of 79.1%, well
+below what this gap explains, so the shortfall lies elsewhere in the transmit path and is
+not yet understood.
 
 Bank conflicts and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,29 +630,32 @@ Bank conflicts and queue depth
 Word w of receive page p lies in bank (p + w) mod 8 at row 2p + w/8, and word w of staging
 page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore
 change bank. In the receive buffer the reader's first read goes first, then the two write
-queues in alternating order, then the reader's second read. In the staging buffer the two
+queues in alternating order, then the reader's second read, except that a write queue 8 or
+more words behind goes ahead of the reader (below). In the staging buffer the two
 fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
-A write queue is blocked by at most two other accesses, so it issues whenever the words it
-considers span three banks. Four words are not enough at a page change. For example, a
-receive fragment of eight words on page 0 ends in banks 6 and 7, and when the next page is
-page 6 its first two words go to banks 6 and 7 again. Five consecutive words span three
-banks whenever every page holds at least three words, so both buffers' queues consider
-five words. Fragments of 32 bytes or less fill one or two words a page, and such pages can
-line up in one bank, which the reader's first read could then take every cycle. A receive
-write queue that holds 8 or more words whose page is known therefore goes ahead of the
-reader. It then issues at least every other cycle, which is at least its own input rate of
-one word every two cycles, so a queue never overflows. With fragments of 128 bytes or more
-a queue issues every cycle from five words on and stays below 8 words, except while a
-fragment that waited for a page drains.
+Each write queue is a ring of 16 words in push order, and its five oldest words form the
+window from which it issues. A write queue is blocked by at most two other accesses, so it
+issues whenever the words in its window span three banks. Four words are not enough at a
+page change. For example, a receive fragment of eight words on page 0 ends in banks 6 and
+7, and when the next page is page 6 its first two words go to banks 6 and 7 again. Five
+consecutive words span three banks whenever every page holds at least three words, so both
+buffers' queues consider five words. Fragments of 32 bytes or less fill one or two words a
+page, and such pages can line up in one bank, which the reader's first read could then take
+every cycle. While either receive write queue holds 8 or more words not yet written, the
+reader therefore issues no read, and the queues have the banks. A queue then issues at
+least every other cycle, which is at least its own input rate of one word every two
+cycles, so a queue never overflows. With fragments of 128 bytes or more a queue issues
+every cycle from five words on and stays below 8 words, except while a fragment that
+waited for a page drains.
 
 Latency
 ~~~~~~~
 
 The target is 11 core cycles from the last beat of the completing fragment at the port to
 the frame's first beat written into ``host_rx_crossing``, without contention. The design
-spends 9.
+spends 10.
 
 .. list-table::
    :header-rows: 1
@@ -621,29 +664,33 @@ spends 9.
    * - Cycle
      - Step
    * - 1
-     - the parser folds its last partial sum. The write queue forms the last word.
+     - the port register takes the last beat
    * - 2
-     - merge arbitration and context read. The last word is written at the end of this
-       cycle, so the reader does not wait for it.
+     - the parser folds its last partial sum. The write queue forms the last word.
    * - 3
-     - forwarding, swap and add
+     - merge arbitration and context read
    * - 4
-     - write-back and completion
+     - forwarding, swap and add
    * - 5
-     - page search for index 0
-   * - 6
-     - bank read
-   * - 7
-     - read mux register
-   * - 8
-     - realigner
-   * - 9
-     - crossing write
+     - write-back and completion. The completion record reaches the reader.
+   * - 6 to 10
+     - the reader, five cycles from the completion to the first beat: page search for
+       index 0, read request, registered bank command, bank read and read mux register,
+       and the realigner writing the beat into the crossing
 
-That leaves 2 cycles of margin. From the crossing write to ``host_rx_tvalid`` the write
-pointer passes two synchronizer stages, one read cycle and the output register, which adds
-3 to 4 ``host_clk`` cycles (5 when a synchronizer stage resolves late) that the figure does
-not count.
+An idle reader takes the completion record straight from the merge rather than from its
+queue, which saves a cycle. The reader's unit test holds it to 5 cycles from completion to
+the first beat. That leaves one cycle of margin.
+
+The ``latency`` run measures the figure from the ports and gives 11. It cannot see the
+crossing write, so it counts core edges from the one that takes the completing fragment's
+last beat to the last core edge before the ``host_clk`` edge that first samples the write
+pointer, which it finds three host edges before ``host_rx_tvalid`` rises (two synchronizer
+stages, the read and the output register). Because the two clocks are asynchronous, that
+sampling edge can fall up to a cycle after the write, so the run's count can exceed the
+design's by one. The run's figure is the one held to 11. From the crossing write to
+``host_rx_tvalid`` the pointer takes 3 to 4 ``host_clk`` cycles (5 when a synchronizer
+stage resolves late), which neither figure counts.
 
 Context read and add
 ~~~~~~~~~~~~~~~~~~~~
@@ -673,24 +720,52 @@ takes 1 level and a 16-bit prefix adder with end-around carry about 8, so the pa
 about 11 gate levels, roughly 330 ps at the 20 to 25 levels that a cycle holds. That leaves
 about 120 ps before any scheduled skew. The merged count and the length checks run beside
 the add. These figures rest on the register file's typical-only timing view and are
-estimates until synthesis has run.
+estimates. The first placement misses this path by 92 ps (``frame_merge``, context read
+data to ``write_context``), before any scheduled skew and without a clock tree.
 
 
 Sizing
 ------
 
-The sizing parameter is ``OPEN_FRAMES``, planned at 64 and accepted from 16 to 80. The
-match array, the generation and in-flight state and the context depth follow it. Up to 64
-entries use two ``regfile_64x64``, and above 64 two ``regfile_128x64``.
+The sizing parameter is ``OPEN_FRAMES``, accepted from 16 to 80 and set to 16. The match
+array, the generation and in-flight state, the reader's completion records and the page
+tags follow it, and so does the context depth. Up to 64 entries use two ``regfile_64x64``,
+and above 64 two ``regfile_128x64``.
 
-The unit table adds to about 91,000 synthesized cells at 64 entries. Scan, the clock tree,
-repair and hold buffers typically add 8 to 24% on ASAP7, which gives 98,000 to 113,000
-placed cells. The match array costs about 470 cells an entry, so 16 entries fewer save
-about 7,500 cells. Reaching 80,000 placed cells needs 65,000 to 74,000 synthesized, about
-17,000 to 26,000 fewer, which points to ``OPEN_FRAMES`` between 16 and 28. The first
-synthesis counts the cells and sets the parameter. Note that with fewer than 32 entries a
-far end that interleaves frames on all 16 rings of both ports can exhaust the entries, and
-the extra fragments are dropped as no-entry drops.
+The plan put the units at about 91,000 synthesized cells at 64 entries. The first synthesis
+of the complete RTL (record "First synthesis of the complete RTL") gave far more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 64 frames
+     - 16 frames
+   * - Cells
+     - 125,911
+     - 87,693
+   * - Registers
+     - 31,072
+     - 21,276
+   * - Cell area (um2)
+     - 18,871
+     - 12,910
+
+Each open frame costs about 800 cells, in the match array, the completion records and the
+page tags. Scan, the clock tree, repair and hold buffers typically add 8 to 24% on ASAP7,
+so 16 frames gives 95,000 to 109,000 placed cells, and every other value in the range lands
+further from the planned 80,000. We therefore set ``OPEN_FRAMES`` to 16, the bottom of the
+range. Reaching 80,000 placed cells would take about 69,000 synthesized, which no value of
+the parameter gives, because the receive buffer, the reader, the page allocator and the
+fragmenters synthesize at two to four times their plan estimates. The count stays within
+what sign-off handles in one level.
+
+The open-frame count has consequences at the ports. Sixteen frames can be open or waiting
+for the reader at one time, so the reader keeps 16 completion records, and a far end that
+interleaves frames on more than 16 keys gets no-entry drops (section Reassembly). A
+backlog at the reader holds entries too, since a complete frame keeps its entry until it
+has been read.
 
 
 Floorplan
@@ -729,13 +804,12 @@ the core.
      - 19
      - 18,619.39
 
-We estimate 14,000 um2 of cells after the tree and repair (80,000 cells at about
-0.175 um2 each). At 63%, the core needs (14,000 + 18,619) / 0.63 = 51,776 um2, which at
-1.4:1 is 269.2 x 192.3 um. The core is set to 270.00 x 192.24 um (5,000 sites of 0.054 um
-and 712 rows of 0.27 um), 51,905 um2 for 62.8% and 1.40:1, with 1.08 um to the die edge on
-every side (die 272.16 x 194.40 um). The outline is set again from the first placed cell
-area, and grows if the cell count does. Macros and their 8 um pin channels take about
-28,200 um2, so the cells fill about 59% of what is left.
+The outline comes from the first synthesis at 16 open frames. Its 12,840 um2 of cells, 16%
+more after scan, the tree and repair, the taps and 18,620 um2 of macros at 63% give a core
+of 275.0 x 196.6 um at 1.4:1 (275.022 x 196.56 um on the site and row grid), with 1.08 um
+to the die edge on every side (die 277.18 x 198.72 um). The first placement (record "First
+placement of the complete RTL") reached 62.6% (15,224 um2 of cells and taps, 18,619 um2 of
+macros), and its floorplan check passed utilization, keep-outs and pins.
 
 The data flow sets the plan. The receive path runs west to east along the north half and
 the transmit path east to west along the south half.
@@ -748,39 +822,39 @@ the transmit path east to west along the south half.
      - Contents
    * - west edge, upper half
      - ``usb*_rx_*`` pins, both parsers
-   * - west strip, x 0 to 72 um, y 84 to 192 um
+   * - west strip, x 0 to 72 um, y 84 to 196.6 um
      - ``frame_match``, beside the parsers that search it
-   * - north edge, x 72.24 to 270 um, y 108 to 192 um
+   * - north edge, x 77.26 to 275.02 um, y 112.32 to 196.32 um
      - the 8 receive banks in one row, pins facing west, an 8 um channel at each pin
        edge, 8 x (16.72 + 8) = 197.76 um in all
    * - below the middle of the receive row
-     - the two context register files (x 154 to 179 um, y 76 to 104 um),
+     - the two context register files (x 159 to 184 um, y 80 to 108 um),
        ``frame_merge``, ``page_allocator``, write queues
    * - below the east end of the receive row
      - read muxes and realigner
    * - east edge, lower half
-     - ``host_*`` pins, the four crossing register files in two columns (x 245 to
-       270 um, y 12 to 74 um), host-side logic, ``tx_ingest``
+     - ``host_*`` pins, the four crossing register files in two columns (x 250 to
+       275 um, y 12 to 74 um), host-side logic, ``tx_ingest``
    * - south edge, x 40 to 138.88 um, y 0 to 84 um
      - the 4 staging banks in one row, pins facing west, 4 x 24.72 = 98.88 um in all
    * - south-west corner
      - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
-   * - between the rows, x 72 to 140 um, y 84 to 108 um
-     - routing only (24 um)
+   * - between the rows, x 72 to 140 um, y 84 to 112 um
+     - routing only (28 um)
    * - south edge, east of staging
      - ring, clock, reset and scan pins (from x 150 um), ``statistics`` and its RAM
        (x 158.88 um), control registers
 
 The receive row ends exactly at the east edge of the core. At 64 entries the match array
-and the parsers would need about 6,650 um2 in the 7,776 um2 of the west strip (86%), so
-they would spill south. At the expected 16 to 28 entries they need about 43%.
+and the parsers would have needed about 6,650 um2 of the west strip, which holds about
+8,100 um2, and they would have spilled south. At 16 entries they need about 43% of it.
 
 Every macro keeps orientation N (or FN), because its pins lie on M4 along its west edge.
 Rows are cut 8 um from each macro's sides, which keeps cells out of the pin channel. A
 receive bank's channel carries 267 signals (128 read data, 128 write data, 8 address,
 enable, write and clock), about what the M5 and M7 tracks of 8 um hold (166 and 125 less
-the straps). The first placement's congestion map decides whether the channels need to
-widen.
+the straps). No layout has been routed yet, so whether the channels need to widen is not
+yet known.
 
 The west edge carries 284 USB4 pins, 134 in the upper half and 150 in the lower half, and
 the east edge 310 host pins in the lower half (about 88 um, 0.28 um a pin on M4 at a
@@ -818,8 +892,10 @@ directly above the register groups that they gate. Scheduled skew closes the SRA
 paths and the merge read. The context register files and the receive banks get an earlier
 clock than the registers that capture their data. An early macro clock moves away from the
 cap, but each picosecond borrowed there is checked for hold at the fast corner. Every offset
-group is listed with its reason, and none takes a pin over 380 ps. No tree has been built
-yet.
+group is listed with its reason, and none takes a pin over 380 ps. Only a trial tree has
+been built so far. On the first placement's database a tree with the flow's plain settings
+gave ``core_clk`` an insertion delay of 419.5 to 486.6 ps over 20,069 sinks (record "First
+placement of the complete RTL"), above the cap, so the trunk described here is needed.
 
 
 Power grid and scan
@@ -867,16 +943,38 @@ stitched.
 Verification
 ------------
 
-The reference model and the self-checking testbench are written from this
-specification. The testbench runs are ``workload``, ``latency``, ``errors``, ``limits``,
-``resets`` and ``ring``, and the tests in them are listed with the findings they cover in
-the design review (Offload engine design review). The workload run
-prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats per port per core
-cycle in a steady-state window, the lower port, as a percentage), and the latency run
-prints ``FIGURE rx_latency_cycles``, counted to the crossing write as above. The
+The reference model and the self-checking testbench are written from this specification.
+The testbench drives the engine at its ports only and compares every delivered frame and
+every transmit fragment with what the model expects. It has twelve runs: ``workload``,
+``latency``, ``errors``, ``timeout``, ``pages``, ``backlog``, ``credits``, ``registers``,
+``reset_core``, ``reset_host``, ``reset_ring`` and ``reset_all``. The design review
+(Offload engine design review) lists the findings that each run covers. The ``workload``
+run prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats per port
+per core cycle in a steady-state window, the lower port, as a percentage), and the
+``latency`` run prints ``FIGURE rx_latency_cycles``, counted as in section Latency. The
 specification's limits hold them at 100, 100 and 11.
 
-Nothing has run yet. There is no testbench result, no synthesis, no floorplan or grid
-run and no clock tree, so this document gives no measured figure. The match and merge
-pipeline model is not yet written. Every macro timing figure rests on a typical-only view
-and is an estimate.
+In the last bench run, ``latency`` (11 cycles), ``registers``, ``reset_core``,
+``reset_host`` and ``reset_ring`` pass. The other seven fail: ``workload`` (receive 95.2%,
+transmit 79.1%), ``errors``, ``timeout``, ``pages``, ``backlog``, ``credits`` and
+``reset_all``.
+
+Two Murphi models checked the reassembly protocol before the match and merge RTL was
+written. The message model covers the match array, the merge, the page allocator and the
+reader with two frames, two entries and three pages, and the pipeline model follows the
+compare and update stages of ``frame_match`` and the read, add and write stages of
+``frame_merge`` cycle by cycle. They check one entry per key, one frame and index per page,
+no page freed twice, that a completed frame carries exactly its own fragments, that no
+entry is reused before the reader has finished, and that the engine can always drain. Each
+rule the design depends on (cross-port compare, update-stage compare, both forwarding
+paths, no retirement under a header, the context clear, the late-duplicate rule, the open
+timeout, retirement after the sweep, the context write for every descriptor) was removed
+once, and its check failed. The models found the redelivered one-fragment copy (section
+Reassembly). They leave out payload bytes, checksums and length fields, wrap of the 4-bit
+generation, frame ID reuse and malformed fragments in the pipeline model, and the drain of
+the message model with two partial frames is not proved, because that pass runs past five
+minutes.
+
+Synthesis and placement have run at 16 entries, and their figures are in the records named
+above. No layout has been routed, so there is no grid, drop, routed timing or sign-off
+result yet. Every macro timing figure rests on a typical-only view and is an estimate.

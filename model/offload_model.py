@@ -368,6 +368,8 @@ class ReceiveModel:
             entry.state = OPEN
             self.to_discard(number)
             return "duplicate"
+        # Every fragment after the one that sent its frame to discard is a discard drop,
+        # whether frame_match or the merge finds the frame discarding.
         if entry.state == DISCARD:
             entry.seen += 1
             if header.index < entry.count:
@@ -446,7 +448,12 @@ class ReceiveModel:
         self.pending_reads = []
 
     def expire(self):
-        """T ticks pass: open frames go to discard and count, discarding ones retire uncounted."""
+        """T ticks pass: open frames go to discard and count, discarding ones retire uncounted.
+
+        A fragment whose update meets its frame's expiry is either merged before the
+        expiry or dropped with the frame, and then it counts no discard drop, since the
+        frame is counted once, as rx_timeouts.
+        """
         for number, entry in enumerate(self.entries):
             if entry.state == DISCARD:
                 self.entries[number] = Entry()

@@ -620,6 +620,9 @@ module offload_engine_tb;
             rx_wait[other] = rx_queue[other][0].gap + (other < p ? 1 : 0);
           end
         end
+        if (rx_window_open && rx_barrier_open[p] && rx_wait[p] == 0 && rx_credits[p] == 0) begin
+          rx_credit_wait[p]++;
+        end
         if (rx_barrier_open[p] && rx_wait[p] > 0) begin
           rx_wait[p]--;
         end else if (rx_barrier_open[p] && rx_credits[p] > 0) begin
@@ -659,9 +662,11 @@ module offload_engine_tb;
   endfunction
 
   // Receive throughput: from 256 cycles after both ports began window traffic until
-  // either port has no window traffic left.
+  // either port has no window traffic left. Beats are counted at the pins as the design
+  // samples them, so a packet of N beats counts N.
   longint rx_window_beats [2];
   longint rx_window_cycles = 0;
+  longint rx_credit_wait [2];
   bit     rx_window_open = 1'b0;
 
   always @(posedge core_clk) begin
@@ -675,7 +680,7 @@ module offload_engine_tb;
     if (rx_window_open) begin
       rx_window_cycles++;
       for (int p = 0; p < 2; p++) begin
-        if (rx_busy[p]) begin
+        if (rx_valid_pin[p] === 1'b1) begin
           rx_window_beats[p]++;
         end
       end
@@ -1110,6 +1115,8 @@ module offload_engine_tb;
   longint tx_group_base [2];
   longint tx_window_beats [2];
   longint tx_window_cycles = 0;
+  longint tx_window_held = 0;
+  longint tx_window_fed = 0;
   bit     tx_window_measure = 1'b0;
 
   always @(posedge core_clk) begin
@@ -1118,6 +1125,12 @@ module offload_engine_tb;
       automatic real done1 = real'(tx_beats_total[1] - tx_group_base[1]) / real'(tx_group_beats[1]);
       if (done0 >= 0.1 && done1 >= 0.1 && done0 < 0.9 && done1 < 0.9) begin
         tx_window_cycles++;
+        if (host_tx_tvalid && host_tx_tready !== 1'b1) begin
+          tx_window_held++;
+        end
+        if (host_queue.size() == 0 && !host_busy) begin
+          tx_window_fed++;
+        end
         for (int p = 0; p < 2; p++) begin
           if (tx_valid[p] === 1'b1) begin
             tx_window_beats[p]++;
@@ -1690,6 +1703,8 @@ module offload_engine_tb;
             tx_window_beats[p] = 0;
           end
           tx_window_cycles = 0;
+          tx_window_held = 0;
+          tx_window_fed = 0;
           queue_transmit(group);
           tx_window_measure = 1'b1;
           wait_done($sformatf("transmit workload, %0d-byte fragments", size), 40000);
@@ -1702,6 +1717,8 @@ module offload_engine_tb;
               tx_low = share;
             end
           end
+          note($sformatf("transmit, %0d-byte fragments: host_tx_tready low on an offered beat in %0d window cycles, host done in %0d",
+                         size, tx_window_held, tx_window_fed));
           check_counters(group);
         end
       end
@@ -1710,7 +1727,8 @@ module offload_engine_tb;
     check_counters(0);
     for (int p = 0; p < 2; p++) begin
       real share = rx_window_cycles > 0 ? 100.0 * real'(rx_window_beats[p]) / real'(rx_window_cycles) : 0.0;
-      note($sformatf("receive, port %0d: %0d beats in %0d cycles", p, rx_window_beats[p], rx_window_cycles));
+      note($sformatf("receive, port %0d: %0d beats in %0d cycles, %0d cycles with a packet waiting for a credit", p,
+                     rx_window_beats[p], rx_window_cycles, rx_credit_wait[p]));
       if (share < rx_low) begin
         rx_low = share;
       end
@@ -1770,6 +1788,9 @@ module offload_engine_tb;
   task automatic test_errors();
     counters_baseline();
     rx_bubble_percent = 10;
+
+    // In group 2 the fragment after a length error can pass frame_match before the merge
+    // finds the error. We count it as a discard drop all the same, as the model does.
     for (int group = 1; group <= 5; group++) begin
       run_group(group);
       wait_done($sformatf("errors group %0d", group), 30000);
@@ -1859,7 +1880,12 @@ module offload_engine_tb;
       if (frames[1] - frames[0] != longint'(delivered)) begin
         fail($sformatf("round %0d: %0d frames counted, %0d delivered", round, frames[1] - frames[0], delivered));
       end
-      if (timeouts[1] - timeouts[0] != longint'(total - delivered) || drops[1] - drops[0] != longint'(total - delivered)) begin
+      // A late fragment whose update meets its frame's expiry is dropped with the frame,
+      // which counts rx_timeouts alone, so we take it as no discard drop. The frames of a
+      // round expire at one tick and the late headers are four cycles apart, so at most one
+      // of them is in its update stage then.
+      if (timeouts[1] - timeouts[0] != longint'(total - delivered) || drops[1] - drops[0] > longint'(total - delivered)
+          || drops[1] - drops[0] < longint'(total - delivered) - 1) begin
         fail($sformatf("round %0d: %0d timeouts and %0d discard drops for %0d expired frames", round,
                        timeouts[1] - timeouts[0], drops[1] - drops[0], total - delivered));
       end

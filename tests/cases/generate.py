@@ -203,6 +203,14 @@ def status_of(case, number, ring, fragment_length):
     return m.rx_status(ring, m.rx_verdict(data, min(fragment_length, len(data))))
 
 
+def double_tagged(case, length):
+    """A TCP frame over IPv4 with two 802.1Q tags, which the engine does not parse."""
+    data = m.build_frame(case.next_number, length - 4, "tcp4", payload_seed=case.next_number, vlan=100)
+    data = data[:12] + bytes([0x81, 0x00, 0x00, 0x05]) + data[12:]
+    assert m.parse_l4(data) is None
+    return case.frame(data)
+
+
 def corrupt_last(data):
     data[-1] ^= 0x5A
 
@@ -453,6 +461,11 @@ def errors():
     send_frame(case, receive, 4, 0, number, 0x69, 7, 255)
     number = case.tagged(1400, "tcp6", pad=bytes.fromhex("ffff"))
     send_frame(case, receive, 4, 1, number, 0x6A, 7, 255)
+    # 802.1Q: a tagged UDP datagram over IPv6 is checked, a frame with two tags is not
+    number = case.tagged(500, "udp6", vlan=300)
+    send_frame(case, receive, 4, 1, number, 0x6C, 7, 128)
+    number = double_tagged(case, 600)
+    send_frame(case, receive, 4, 0, number, 0x6D, 7, 256)
     # headers reach past index 0 (a 48-byte fragment 0 holds no L4 header), so not checked
     number = case.tagged(300, "tcp6")
     send_frame(case, receive, 4, 0, number, 0x6B, 7, 48)
@@ -532,6 +545,8 @@ def transmit_requests(case, group):
     case.host_frame(group, number, 1, 5, True, 256)
     number = case.tagged(1000, "tcp4", vlan=7)
     case.host_frame(group, number, 0, 5, True, 256)
+    number = double_tagged(case, 400)
+    case.host_frame(group, number, 1, 5, True, 256)
     oversize = case.frame(bytes(8200))
     case.host_frame(group, oversize, 0, 5, False, 256)
     number = case.tagged(333, "udp4")
