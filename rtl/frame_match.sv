@@ -488,6 +488,7 @@ module frame_match
   // discard causes and retirement, per entry
   entry_mask_t                        reader_done_mask;
   entry_mask_t                        timeout_now;
+  entry_mask_t                        timeout_hold;
   entry_mask_t                        to_discard;
   entry_mask_t                        enter_discard;
   entry_mask_t                        complete_now;
@@ -499,7 +500,16 @@ module frame_match
   entry_mask_t                        sweep_out;
 
   assign reader_done_mask = reader_done_valid ? decode(reader_done_entry) : '0;
-  assign timeout_now = (visit_expired ? visit_mask : '0) & open_q;
+  // An open frame does not time out while a fragment of it is in flight or its header is in
+  // the update stage. An accepted fragment then always merges into an open frame, so a frame
+  // that expires has every late fragment dropped and counted as a discard drop.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      timeout_hold[e] = inflight_q[e] != '0 || update_busy[e];
+    end
+  end
+
+  assign timeout_now = (visit_expired ? visit_mask : '0) & open_q & ~timeout_hold;
   assign allocated = (allocate[0] ? select[0] : '0) | (allocate[1] ? select[1] : '0);
   assign complete_now = merge_complete ? merge_mask & open_q : '0;
 

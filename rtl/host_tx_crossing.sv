@@ -209,29 +209,89 @@ module host_tx_crossing
     .q   (descriptor_write_gray_core)
   );
 
+  // descriptor prefetch
+  // Up to three frames' requests wait in core flops, read from the descriptor flops once
+  // the synchronized write pointer shows them. The head is the request of the frame in the
+  // output stage and drives the beat's user field, and it leaves when that frame's last
+  // beat is taken. A descriptor slot is freed only after its frame's last beat is read,
+  // since that read takes the byte count from the slot.
+  localparam int REQUESTS = 3;
+
+  logic [4:0] fetch_pointer;
+  logic [4:0] fetch_gray;
+  logic [4:0] fetch_next;
+  logic       fetch;
+  logic [1:0] requests_held;
+  logic [5:0] request_queue [REQUESTS];
+  logic [5:0] fetched_request;
+  logic       request_pop;
+  logic       out_valid;
+  logic       out_last;
+
+  assign fetch_next = fetch_pointer + 5'd1;
+  assign fetch = !core_hold && descriptor_write_gray_core != fetch_gray && requests_held != 2'(REQUESTS);
+  assign fetched_request = descriptor[fetch_pointer[3:0]];
+  assign request_pop = out_valid && out_last && beat_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      fetch_pointer <= '0;
+      fetch_gray <= '0;
+      requests_held <= '0;
+    end else begin
+      if (fetch) begin
+        fetch_pointer <= fetch_next;
+        fetch_gray <= fetch_next ^ (fetch_next >> 1);
+      end
+      requests_held <= requests_held - 2'(request_pop) + 2'(fetch);
+    end
+  end
+
+  // The queue shifts on a pop, and a fetched request goes to the first free place after it.
+  // Both outcomes come from flops, and the pop, which waits for tx_ingest, only picks one.
+  logic [5:0] request_stay [REQUESTS];
+  logic [5:0] request_shift [REQUESTS];
+
+  always_comb begin
+    for (int k = 0; k < REQUESTS; k++) begin
+      request_stay[k] = (fetch && 2'(k) == requests_held) ? fetched_request : request_queue[k];
+      request_shift[k] = request_queue[k];
+      if (k + 1 < REQUESTS && 2'(k + 1) < requests_held) begin
+        request_shift[k] = request_queue[(k + 1) % REQUESTS];
+      end else if (fetch && 2'(k + 1) == requests_held) begin
+        request_shift[k] = fetched_request;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < REQUESTS; k++) begin
+      request_queue[k] <= request_pop ? request_shift[k] : request_stay[k];
+    end
+  end
+
   // read issue
   // The register file holds its output until the next read, so a beat stays on offer
-  // until it is taken, and the next read goes in the cycle it is taken.
+  // until it is taken, and the next read goes in the cycle it is taken. A frame's first
+  // beat is read only when its request is in the queue, behind the head that leaves with
+  // a last beat still on offer.
   logic [4:0] descriptor_read_pointer;
   logic [6:0] read_pointer_next;
   logic [4:0] descriptor_read_next;
   logic       beats_waiting;
-  logic       descriptor_waiting;
+  logic       request_ready;
   logic       frame_start;
   logic       read_last;
-  logic [5:0] current_request;
-  logic [5:0] issue_request;
-  logic       out_valid;
   logic       out_free;
+  logic [4:0] out_bytes;
 
   assign read_pointer_next = read_pointer + 7'd1;
   assign descriptor_read_next = descriptor_read_pointer + 5'd1;
   assign beats_waiting = write_gray_core != read_pointer_gray;
-  assign descriptor_waiting = descriptor_write_gray_core != descriptor_read_gray;
+  assign request_ready = (out_valid && out_last) ? requests_held >= 2'd2 : requests_held != 2'd0;
   assign out_free = !out_valid || beat_ready;
-  assign read_enable = !core_hold && beats_waiting && out_free && (!frame_start || descriptor_waiting);
+  assign read_enable = !core_hold && beats_waiting && out_free && (!frame_start || request_ready);
   assign read_last = column_last[read_pointer[5:0]];
-  assign issue_request = frame_start ? descriptor[descriptor_read_pointer[3:0]] : current_request;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
@@ -251,17 +311,7 @@ module host_tx_crossing
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_enable) begin
-      current_request <= issue_request;
-    end
-  end
-
   // output stage
-  logic [4:0] out_bytes;
-  logic       out_last;
-  logic [5:0] out_request;
-
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
       out_valid <= 1'b0;
@@ -276,7 +326,6 @@ module host_tx_crossing
     if (read_enable) begin
       out_bytes <= read_last ? descriptor_bytes[descriptor_read_pointer[3:0]] : 5'd16;
       out_last <= read_last;
-      out_request <= issue_request;
     end
   end
 
@@ -284,6 +333,6 @@ module host_tx_crossing
   assign beat.data = {read_high, read_low};
   assign beat.bytes = out_bytes;
   assign beat.last = out_last;
-  assign beat.user = {2'b00, out_request};
+  assign beat.user = {2'b00, request_queue[0]};
 
 endmodule

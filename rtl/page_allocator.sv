@@ -369,15 +369,19 @@ module page_allocator
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      if (tag_write_valid) begin
-        tag_valid[tag_write_page] <= 1'b1;
+      // A tag write and a sweep free of another page can fall in one cycle.
+      logic [PAGES-1:0] next_valid;
+      next_valid = tag_valid;
+      if (sweep_free_valid) begin
+        next_valid = next_valid & ~sweep_page;
       end
       if (reader_free_valid) begin
-        tag_valid[reader_free_page] <= 1'b0;
+        next_valid[reader_free_page] = 1'b0;
       end
-      if (sweep_free_valid) begin
-        tag_valid <= tag_valid & ~sweep_page;
+      if (tag_write_valid) begin
+        next_valid[tag_write_page] = 1'b1;
       end
+      tag_valid <= next_valid;
     end
   end
 

@@ -132,6 +132,11 @@ module rx_parser
   assign header_beat = beat_taken && !in_payload;
   assign payload_beat = beat_taken && in_payload;
 
+  // A packet sent without a credit finds the previous fragment still waiting for its page, or
+  // the record queue full. We drop it without a record and count it as a header error.
+  logic header_overrun;
+  logic header_tracked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced <= 1'b0;
@@ -201,6 +206,11 @@ module rx_parser
   logic [RECORDS-1:0]     record_valid;
   logic [RECORD_BITS-1:0] record_head;
   logic [RECORD_BITS-1:0] record_tail;
+  logic                   current_tracked;
+
+  assign header_overrun = header_beat
+                          && (record_valid[record_tail] || (page_request && !page_grant_valid));
+  assign header_tracked = header_beat && !header_overrun;
 
   // current fragment
   logic [RECORD_BITS-1:0] current_record;
@@ -224,6 +234,8 @@ module rx_parser
   logic        index0_beat;
 
   // index 0 headers
+  logic        vlan_tagged;
+  logic        next_vlan_tagged;
   logic        family_ipv4;
   logic        family_ipv6;
   logic [6:0]  l4_start;
@@ -369,7 +381,8 @@ module rx_parser
   logic end_malformed;
   logic [15:0] end_sum;
 
-  assign fragment_end = (header_beat && beat_last) || (payload_beat && beat_last);
+  assign fragment_end = (header_tracked && beat_last)
+                        || (payload_beat && current_tracked && beat_last);
   assign end_malformed = header_beat ? 1'b1 : (beat_count + 6'd1 != expected_beats);
   assign end_sum = header_beat ? 16'd0 : sum_next;
 
@@ -380,7 +393,7 @@ module rx_parser
       record_head <= '0;
       record_tail <= '0;
     end else begin
-      if (header_beat) begin
+      if (header_tracked) begin
         record_valid[record_tail] <= 1'b1;
         record_tail <= record_tail + 1'b1;
       end
@@ -393,7 +406,7 @@ module rx_parser
 
   always_ff @(posedge clk) begin
     // new fragment
-    if (header_beat) begin
+    if (header_tracked) begin
       records[record_tail].fate_known <= !header_ok;
       records[record_tail].accept <= 1'b0;
       records[record_tail].page_valid <= 1'b0;
@@ -464,7 +477,8 @@ module rx_parser
     length_left <= next_length_left;
     if (header_beat) begin
       current_record <= record_tail;
-      current_ok <= header_ok;
+      current_tracked <= !header_overrun;
+      current_ok <= header_ok && !header_overrun;
       current_index0 <= header.index == 6'd0;
       current_payload_length <= header.payload_length;
       current_frame_length <= header.frame_length;
@@ -486,6 +500,12 @@ module rx_parser
     logic [15:0] total_length;
     logic [15:0] ipv6_length;
     logic        fragmented;
+    logic [15:0] tagged_ethertype;
+    logic [3:0]  tagged_version;
+    logic [3:0]  tagged_ihl;
+    logic [15:0] tagged_total_length;
+    logic [15:0] tagged_ipv6_length;
+    next_vlan_tagged = vlan_tagged;
     next_family_ipv4 = family_ipv4;
     next_family_ipv6 = family_ipv6;
     next_l4_start = l4_start;
@@ -497,14 +517,37 @@ module rx_parser
     total_length = {beat_data[7:0], beat_data[15:8]};
     ipv6_length = {beat_data[23:16], beat_data[31:24]};
     fragmented = beat_data[37] || (beat_data[36:32] != 5'd0) || (beat_data[47:40] != 8'd0);
+    tagged_ethertype = {beat_data[7:0], beat_data[15:8]};
+    tagged_version = beat_data[23:20];
+    tagged_ihl = beat_data[19:16];
+    tagged_total_length = {beat_data[39:32], beat_data[47:40]};
+    tagged_ipv6_length = {beat_data[55:48], beat_data[63:56]};
     if (header_beat) begin
+      next_vlan_tagged = 1'b0;
       next_family_ipv4 = 1'b0;
       next_family_ipv6 = 1'b0;
       next_ip_mask_on = 1'b0;
     end else if (index0_beat && beat_count == 6'd1) begin
+      next_vlan_tagged = ethertype == 16'h8100;
       next_family_ipv4 = ethertype == 16'h0800 && version == 4'd4 && ihl >= 4'd5;
       next_family_ipv6 = ethertype == 16'h86DD && version == 4'd6;
       next_l4_start = next_family_ipv4 ? 7'd14 + {1'b0, ihl, 2'b00} : 7'd54;
+      if (next_vlan_tagged) begin
+        next_l4_start = 7'd58;
+      end
+
+    // A tagged frame's IP header starts 4 bytes later, so its family and lengths come one
+    // beat later. The fragment fields and the protocol follow in beat 3 and only set ip_ok.
+    end else if (index0_beat && beat_count == 6'd2 && vlan_tagged) begin
+      next_family_ipv4 = tagged_ethertype == 16'h0800 && tagged_version == 4'd4
+                         && tagged_ihl >= 4'd5;
+      next_family_ipv6 = tagged_ethertype == 16'h86DD && tagged_version == 4'd6;
+      next_l4_start = next_family_ipv4 ? 7'd18 + {1'b0, tagged_ihl, 2'b00} : 7'd58;
+      next_ip_mask_on = (next_family_ipv4
+                         && tagged_total_length >= {10'd0, tagged_ihl, 2'b00})
+                        || next_family_ipv6;
+      next_ip_left = next_family_ipv4 ? {1'b0, tagged_total_length} - 17'd6
+                                      : {1'b0, tagged_ipv6_length} + 17'd34;
     end else if (index0_beat && beat_count == 6'd2) begin
       next_ip_mask_on = (family_ipv4 && !fragmented && total_length >= {10'd0, ihl_bytes})
                         || family_ipv6;
@@ -545,9 +588,14 @@ module rx_parser
       logic [9:0] word_offset;
       logic       in_address;
       word_offset = {2'b00, next_beat_count[4:0], 3'b000} + 10'(2 * j);
-      in_address = next_family_ipv4 ? (word_offset >= 10'd26 && word_offset < 10'd34)
-                                    : (word_offset >= 10'd22 && word_offset < 10'd54);
-      if (next_beat_count < 6'd2) begin
+      if (next_vlan_tagged) begin
+        in_address = next_family_ipv4 ? (word_offset >= 10'd30 && word_offset < 10'd38)
+                                      : (word_offset >= 10'd26 && word_offset < 10'd58);
+      end else begin
+        in_address = next_family_ipv4 ? (word_offset >= 10'd26 && word_offset < 10'd34)
+                                      : (word_offset >= 10'd22 && word_offset < 10'd54);
+      end
+      if (next_beat_count < 6'd2 || (next_vlan_tagged && next_beat_count == 6'd2)) begin
         header_word_mask[j] <= 1'b1;
       end else begin
         header_word_mask[j] <= (next_family_ipv4 || next_family_ipv6) && !in_address
@@ -557,6 +605,7 @@ module rx_parser
   end
 
   always_ff @(posedge clk) begin
+    vlan_tagged <= next_vlan_tagged;
     family_ipv4 <= next_family_ipv4;
     family_ipv6 <= next_family_ipv6;
     l4_start <= next_l4_start;
@@ -575,7 +624,20 @@ module rx_parser
       end
 
       // lengths and protocol
-      if (beat_count == 6'd2) begin
+      if (beat_count == 6'd2 && vlan_tagged) begin
+        logic [15:0] total_length;
+        logic [15:0] ipv6_length;
+        total_length = {beat_data[39:32], beat_data[47:40]};
+        ipv6_length = {beat_data[55:48], beat_data[63:56]};
+        ip_ok <= next_ip_mask_on;
+        if (next_family_ipv4) begin
+          ip_end <= 17'd18 + {1'b0, total_length};
+          l4_length <= total_length - {10'd0, beat_data[19:16], 2'b00};
+        end else begin
+          ip_end <= 17'd58 + {1'b0, ipv6_length};
+          l4_length <= ipv6_length;
+        end
+      end else if (beat_count == 6'd2) begin
         logic [15:0] total_length;
         logic [15:0] ipv6_length;
         total_length = {beat_data[7:0], beat_data[15:8]};
@@ -591,6 +653,15 @@ module rx_parser
         end
       end
 
+      if (beat_count == 6'd3 && vlan_tagged) begin
+        logic tagged_fragmented;
+        tagged_fragmented = beat_data[5] || (beat_data[4:0] != 5'd0) || (beat_data[15:8] != 8'd0);
+        if (family_ipv4 && tagged_fragmented) begin
+          ip_ok <= 1'b0;
+        end
+        protocol <= family_ipv4 ? beat_data[31:24] : beat_data[7:0];
+      end
+
       // UDP checksum field
       for (int j = 0; j < 4; j++) begin
         if (beat_count >= 6'd2 && beat_offset + 10'(2 * j) == {3'd0, l4_start} + 10'd6) begin
@@ -599,7 +670,7 @@ module rx_parser
         end
       end
 
-      if (beat_count >= 6'd2
+      if (beat_count >= (vlan_tagged ? 6'd3 : 6'd2)
           && (!(family_ipv4 || family_ipv6) || beat_offset >= {3'd0, l4_start})) begin
         parse_final <= 1'b1;
       end
@@ -619,7 +690,7 @@ module rx_parser
     if (!rst_n) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= header_beat && header_ok;
+      request_valid <= header_tracked && header_ok;
     end
   end
 
@@ -656,7 +727,7 @@ module rx_parser
   end
 
   always_ff @(posedge clk) begin
-    if (header_beat) begin
+    if (header_tracked) begin
       request_slot <= record_tail;
     end
     response_slot1 <= request_slot;
@@ -667,7 +738,7 @@ module rx_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_request <= 1'b0;
-    end else if (header_beat) begin
+    end else if (header_tracked) begin
       page_request <= 1'b1;
     end else if (page_grant_valid) begin
       page_request <= 1'b0;
@@ -675,7 +746,7 @@ module rx_parser
   end
 
   always_ff @(posedge clk) begin
-    if (header_beat) begin
+    if (header_tracked) begin
       request_record <= record_tail;
     end
   end
@@ -734,7 +805,7 @@ module rx_parser
       event_discard_drop <= 1'b0;
     end else begin
       event_fragment <= header_beat;
-      event_header_error <= header_beat && !header_ok;
+      event_header_error <= header_beat && (!header_ok || header_overrun);
       event_duplicate <= response_now && match_response.action == MATCH_DUPLICATE;
       event_no_entry <= response_now && match_response.action == MATCH_NO_ENTRY;
       event_discard_drop <= response_now && match_response.action == MATCH_DISCARDED;
@@ -744,10 +815,6 @@ module rx_parser
   // protocol invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(header_beat && record_valid[record_tail]))
-        else $error("rx_parser %0d: record queue overflow", PORT);
-      assert (!(header_beat && page_request && !page_grant_valid))
-        else $error("rx_parser %0d: fragment arrived while the last one waits for a page", PORT);
       assert (!(response_slot2_valid && !match_response.valid))
         else $error("rx_parser %0d: match response missing", PORT);
       assert (!(gather_ready && !gather_fate_known && payload_beat && current_ok && beat_in_length

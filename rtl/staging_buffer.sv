@@ -1,8 +1,8 @@
 // Transmit staging buffer: 64 pages of 256 bytes over four single-port banks.
 // Word w of page p lies in bank (p + w) mod 4, row 4p + w/4, so consecutive
 // words change bank. The two fragmenters read first, with alternating priority
-// when they meet in one bank, and the ingest write queue of five words issues
-// its oldest word whose bank is left free. Read data comes out of the bank in
+// when they meet in one bank, and the ingest write queue of five words writes
+// the oldest word of each bank left free. Read data comes out of the bank in
 // the cycle after the grant. The page links are flops with one write and two
 // read ports.
 module staging_buffer
@@ -84,27 +84,38 @@ module staging_buffer
   logic [TX_PAGE_BITS-1:0] entry_page [QUEUE];
   logic [3:0]              entry_word [QUEUE];
   logic [127:0]            entry_data [QUEUE];
+  logic [TX_BANKS-1:0]     entry_bank [QUEUE];
   logic [QUEUE-1:0]        older [QUEUE];
-  logic [QUEUE-1:0]        issuable;
   logic [QUEUE-1:0]        free_slot;
-  logic [1:0]              entry_bank [QUEUE];
 
-  // older[i][j]: entry i came before entry j
+  // The oldest word of each bank is chosen from the queue alone, so each bank's write
+  // data and address are ready early, and the reads only decide which of those banks
+  // write in this cycle. Every bank that no read takes writes its oldest word.
+  logic [QUEUE-1:0]    bank_candidate [TX_BANKS];
+  logic [TX_BANKS-1:0] bank_pending;
+  logic [TX_BANKS-1:0] bank_write;
+
   always_comb begin
-    for (int e = 0; e < QUEUE; e++) begin
-      entry_bank[e] = entry_page[e][1:0] + entry_word[e][1:0];
-      issuable[e] = entry_valid[e] && !bank_read[entry_bank[e]];
+    for (int b = 0; b < TX_BANKS; b++) begin
+      for (int e = 0; e < QUEUE; e++) begin
+        bank_candidate[b][e] = entry_valid[e] && entry_bank[e][b];
+        for (int o = 0; o < QUEUE; o++) begin
+          if (o != e && entry_valid[o] && entry_bank[o][b] && older[o][e]) begin
+            bank_candidate[b][e] = 1'b0;
+          end
+        end
+      end
+      bank_pending[b] = |bank_candidate[b];
     end
   end
 
-  // oldest issuable entry
+  assign bank_write = bank_pending & ~bank_read;
+
   always_comb begin
-    for (int e = 0; e < QUEUE; e++) begin
-      write_issue[e] = issuable[e];
-      for (int o = 0; o < QUEUE; o++) begin
-        if (o != e && issuable[o] && older[o][e]) begin
-          write_issue[e] = 1'b0;
-        end
+    write_issue = '0;
+    for (int b = 0; b < TX_BANKS; b++) begin
+      if (bank_write[b]) begin
+        write_issue = write_issue | bank_candidate[b];
       end
     end
   end
@@ -123,8 +134,10 @@ module staging_buffer
   assign write_pending = entry_valid;
 
   logic [QUEUE-1:0] write_take;
+  logic [1:0]       take_bank;
 
   assign write_take = (write_valid && write_ready) ? free_slot : '0;
+  assign take_bank = write_page[1:0] + write_word[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,12 +147,14 @@ module staging_buffer
     end
   end
 
+  // older[i][j]: entry i came before entry j
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE; e++) begin
       if (write_take[e]) begin
         entry_page[e] <= write_page;
         entry_word[e] <= write_word;
         entry_data[e] <= write_data;
+        entry_bank[e] <= TX_BANKS'(1) << take_bank;
         for (int o = 0; o < QUEUE; o++) begin
           older[e][o] <= 1'b0;
           older[o][e] <= (o != e);
@@ -152,32 +167,23 @@ module staging_buffer
   // banks
   // ---------------------------------------------------------------------------
 
-  logic [TX_BANKS-1:0] bank_write;
-  logic [7:0]          write_address;
-  logic [127:0]        write_word_data;
-  logic [1:0]          write_bank;
-
-  always_comb begin
-    write_address = '0;
-    write_word_data = '0;
-    write_bank = '0;
-    for (int e = 0; e < QUEUE; e++) begin
-      if (write_issue[e]) begin
-        write_address = {entry_page[e], entry_word[e][3:2]};
-        write_word_data = entry_data[e];
-        write_bank = entry_bank[e];
-      end
-    end
-    bank_write = '0;
-    if (|write_issue) begin
-      bank_write[write_bank] = 1'b1;
-    end
-  end
-
   logic [127:0] bank_data [TX_BANKS];
 
   for (genvar b = 0; b < TX_BANKS; b++) begin : g_bank
-    logic [7:0] address;
+    logic [7:0]   write_address;
+    logic [127:0] write_word_data;
+    logic [7:0]   address;
+
+    always_comb begin
+      write_address = '0;
+      write_word_data = '0;
+      for (int e = 0; e < QUEUE; e++) begin
+        if (bank_candidate[b][e]) begin
+          write_address = write_address | {entry_page[e], entry_word[e][3:2]};
+          write_word_data = write_word_data | entry_data[e];
+        end
+      end
+    end
 
     always_comb begin
       if (read_grant[0] && read_bank[0] == 2'(b)) begin
@@ -191,7 +197,7 @@ module staging_buffer
 
     sram_256x128 memory (
       .clk        (clk),
-      .enable     (bank_read[b] || bank_write[b]),
+      .enable     (bank_read[b] || bank_pending[b]),
       .write      (!bank_read[b]),
       .address    (address),
       .write_data (write_word_data),
@@ -202,7 +208,7 @@ module staging_buffer
   // read return
   // The fragmenters take the bank outputs through the mux without a register here, so a
   // word granted in cycle t is in a fragmenter's FIFO from t + 2.
-  logic [1:0][1:0] flight_bank;
+  logic [1:0][TX_BANKS-1:0] flight_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,12 +219,19 @@ module staging_buffer
   end
 
   always_ff @(posedge clk) begin
-    flight_bank <= read_bank;
+    for (int p = 0; p < 2; p++) begin
+      flight_bank[p] <= TX_BANKS'(1) << read_bank[p];
+    end
   end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      data[p] = bank_data[flight_bank[p]];
+      data[p] = '0;
+      for (int b = 0; b < TX_BANKS; b++) begin
+        if (flight_bank[p][b]) begin
+          data[p] = data[p] | bank_data[b];
+        end
+      end
     end
   end
 

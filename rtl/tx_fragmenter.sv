@@ -78,6 +78,7 @@ module tx_fragmenter
   slot_t                   slot [SLOTS];
   logic [SLOTS-1:0]        slot_issued;
   logic [5:0]              slot_index [SLOTS];
+  logic [5:0]              slot_left [SLOTS];
   logic [9:0]              slot_offset [SLOTS];
   logic [TX_PAGE_BITS-1:0] slot_page [SLOTS];
   logic [SLOTS-1:0]        older [SLOTS];
@@ -156,6 +157,7 @@ module tx_fragmenter
   logic [15:0] taken_pending;
   logic [7:0]  arrival_count;
   logic [7:0]  taken_count;
+  logic [3:0]  pick_ring;
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
@@ -176,12 +178,9 @@ module tx_fragmenter
     end
   end
 
+  // taken_valid qualifies the ring, so it loads in every cycle
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 16; r++) begin
-      if (credit_taken[r]) begin
-        taken_ring <= 4'(r);
-      end
-    end
+    taken_ring <= pick_ring;
   end
 
   // counts saturate at 255
@@ -217,6 +216,16 @@ module tx_fragmenter
     end
   end
 
+  // The configuration comes from the far side of the block, so the fields used in the
+  // scheduler and the timeout compare are registered here. Both are static between frames.
+  logic [7:0]           timeout_limit;
+  logic                 send_enable;
+
+  always_ff @(posedge clk) begin
+    timeout_limit <= core_config.tx_ring_timeout;
+    send_enable <= core_config.tx_enable;
+  end
+
   // We time frames, not rings. A ring's frames only join while it has no credit, so its
   // oldest waiting frame has waited as long as the ring. One incrementer and comparator
   // serve every slot: slot s counts its tick in cycle 1024 - SLOTS + s of each tick.
@@ -240,7 +249,7 @@ module tx_fragmenter
   assign visit_slot = tick_count[SLOT_BITS-1:0];
   assign visit_timer = slot_timer[visit_slot];
   assign visit_next = (visit_timer == 8'hff) ? 8'hff : visit_timer + 8'd1;
-  assign visit_expired = core_config.tx_ring_timeout != 8'd0 && visit_next >= core_config.tx_ring_timeout;
+  assign visit_expired = timeout_limit != 8'd0 && visit_next >= timeout_limit;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -271,16 +280,37 @@ module tx_fragmenter
     expired_ring <= slot[visit_slot].ring;
   end
 
+  logic [15:0] timed_out_next;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      timed_out_next[r] = ring_timed_out[r];
+      if (credit_arrival[r]) begin
+        timed_out_next[r] = 1'b0;
+      end else if (expired && expired_ring == 4'(r)) begin
+        timed_out_next[r] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_timed_out <= '0;
     end else begin
-      for (int r = 0; r < 16; r++) begin
-        if (credit_arrival[r]) begin
-          ring_timed_out[r] <= 1'b0;
-        end else if (expired && expired_ring == 4'(r)) begin
-          ring_timed_out[r] <= 1'b1;
-        end
+      ring_timed_out <= timed_out_next;
+    end
+  end
+
+  // Each slot keeps its ring's timeout in a flop of its own, loaded from the next state
+  // above, so the scheduler sees the same value without the ring lookup.
+  logic [SLOTS-1:0] slot_timed_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_timed_out <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_timed_out[s] <= timed_out_next[new_slot[s] ? frame.ring : slot[s].ring];
       end
     end
   end
@@ -300,9 +330,9 @@ module tx_fragmenter
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      send_ok[s] = waiting[s] && slot_credit[s] && core_config.tx_enable;
-      discard_ok[s] = waiting[s] && ring_timed_out[slot[s].ring];
-      slot_last[s] = {1'b0, slot_index[s]} + 7'd1 == slot[s].count;
+      send_ok[s] = waiting[s] && slot_credit[s] && send_enable;
+      discard_ok[s] = waiting[s] && slot_timed_out[s];
+      slot_last[s] = slot_left[s] == 6'd0;
     end
     any_discard = |discard_ok;
     candidates = any_discard ? discard_ok : send_ok;
@@ -317,6 +347,13 @@ module tx_fragmenter
   end
 
   assign schedule = command_room && |candidates;
+
+  always_comb begin
+    pick_ring = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_ring = pick_ring | (pick[s] ? slot[s].ring : 4'd0);
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
@@ -335,6 +372,7 @@ module tx_fragmenter
       if (new_slot[s]) begin
         slot_issued[s] <= 1'b0;
         slot_index[s] <= '0;
+        slot_left[s] <= 6'(frame.count - 7'd1);
         slot_offset[s] <= '0;
       end else if (schedule && pick[s]) begin
         if (any_discard) begin
@@ -342,6 +380,7 @@ module tx_fragmenter
         end else begin
           slot_issued[s] <= slot_last[s];
           slot_index[s] <= slot_index[s] + 6'd1;
+          slot_left[s] <= slot_left[s] - 6'd1;
           slot_offset[s] <= slot_offset[s] + {4'd0, slot[s].size};
         end
       end
@@ -539,13 +578,29 @@ module tx_fragmenter
   end
 
   // page of each slot's next fragment
+  // The link of the fetch page is registered for this. A fragment that ends at a page end
+  // and is not its frame's last holds 128 bytes or more on that page, so the page has been
+  // in fetch_page for several cycles by its last read.
+  logic [TX_PAGE_BITS-1:0] fetch_link;
+
+  always_ff @(posedge clk) begin
+    fetch_link <= link_read_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (new_slot[s]) begin
         slot_page[s] <= frame.first_page;
       end else if (fetch_done && !fetch_discard && fetch_slot == SLOT_BITS'(s)) begin
-        slot_page[s] <= fetch_page_ends ? link_read_next : fetch_page;
+        slot_page[s] <= fetch_page_ends ? fetch_link : fetch_page;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && fetch_done && !fetch_discard && fetch_page_ends && !fetch_last) begin
+      assert (fetch_link == link_read_next)
+        else $error("tx_fragmenter: next page taken from a link read for another page");
     end
   end
 

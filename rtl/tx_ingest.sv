@@ -88,9 +88,6 @@ module tx_ingest
   logic [15:0]             frame_id;
   logic                    frame_checksum_request;
   logic [8:0]              beat_index;
-  logic [13:0]             frame_length;
-  logic [6:0]              fragment_count;
-  logic [8:0]              fragment_room;
   logic [8:0]              frame_size;
   logic [TX_PAGE_BITS-1:0] current_page;
   logic [TX_PAGE_BITS-1:0] first_page;
@@ -100,51 +97,66 @@ module tx_ingest
   // shared state
   logic [1:0][6:0]         pages_held;
   logic [1:0][3:0]         frames_held;
-  logic [TX_PAGES-1:0]     free_pages;
-  logic [TX_PAGE_BITS-1:0] next_free;
-  logic                    next_free_valid;
-  logic [15:0]             ring_frame_id [16];
+  logic [1:0]              page_room;
+  logic [1:0]              slot_room;
+  logic [1:0]              offer_count;
+  logic [TX_PAGE_BITS-1:0] offer_page [2];
+  logic [1:0][15:0]        timed_out;
   logic [5:0]              event_backlog;
   logic [FINALIZE_BITS:0]  finalize_count;
+  logic [FINALIZE_BITS-1:0] finalize_tail;
+  logic [FINALIZE_BITS-1:0] finalize_head;
   logic                    s1_valid;
 
-  logic       starting;
-  logic       port;
-  logic [6:0] share;
-  logic       page_ok;
-  logic       slot_ok;
-  logic       need_page;
-  logic       s1_free;
-  logic       finalize_ok;
-  logic       event_room;
-  logic       timed_out_now;
+  logic                    starting;
+  logic                    port;
+  logic                    page_ok;
+  logic                    need_page;
+  logic                    s1_free;
+  logic                    finalize_ok;
+  logic                    event_room;
+  logic [TX_PAGE_BITS-1:0] next_free;
 
   assign starting = !in_frame && !dropping;
   assign port = starting ? request.port : frame_port;
-  // A share below 32 pages acts as 32. An 8 KB frame takes 32 pages and leaves only
-  // once all of them are staged, so a smaller share would stop the stream for good.
-  // The limits are registered, since the configuration is static between frames.
-  logic [1:0][6:0] share_limit;
-
-  always_ff @(posedge clk) begin
-    share_limit[0] <= (core_config.tx_stage_share0 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share0;
-    share_limit[1] <= (core_config.tx_stage_share1 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share1;
-  end
-
-  assign share = share_limit[port];
-  assign page_ok = next_free_valid && pages_held[port] < share;
-  assign slot_ok = frames_held[port] < 4'(TX_FRAME_SLOTS);
+  assign next_free = offer_page[0];
+  assign page_ok = offer_count != 2'd0 && page_room[port];
   assign need_page = beat_index[3:0] == 4'd0;
   assign s1_free = !s1_valid || stage_write_ready;
   assign finalize_ok = finalize_count < (FINALIZE_BITS + 1)'(FINALIZE);
   assign event_room = event_backlog < EVENT_BACKLOG_LIMIT;
-  assign timed_out_now = ring_timed_out[request.port][request.ring];
+
+  // The fragmenters sit at the far side of the staging row, so we take their ring
+  // timeouts into local flops before the admission decision. A ring therefore starts and
+  // stops dropping new frames one cycle after its fragmenter changes state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timed_out <= '0;
+    end else begin
+      timed_out <= ring_timed_out;
+    end
+  end
 
   logic accept;
   logic take_frame;
   logic drop_frame;
   logic abort_frame;
   logic stage_beat;
+
+  // The request fields arrive with the beat, so the first-beat decision is worked out
+  // for each port and the request's port picks one at the end.
+  logic       room_for_beat;
+  logic [1:0] port_admits;
+  logic [1:0] port_drops;
+
+  assign room_for_beat = offer_count != 2'd0 && s1_free && (!beat.last || finalize_ok);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      port_drops[p] = timed_out[p][request.ring];
+      port_admits[p] = !port_drops[p] && slot_room[p] && page_room[p] && room_for_beat;
+    end
+  end
 
   always_comb begin
     accept = 1'b0;
@@ -158,15 +170,11 @@ module tx_ingest
       end else if (starting) begin
         if (abort_beat) begin
           accept = 1'b1;
-        end else if (!event_room) begin
-          accept = 1'b0;
-        end else if (timed_out_now) begin
-          accept = 1'b1;
-          drop_frame = 1'b1;
-        end else if (slot_ok && page_ok && s1_free && (!beat.last || finalize_ok)) begin
-          accept = 1'b1;
-          take_frame = 1'b1;
-          stage_beat = 1'b1;
+        end else if (event_room) begin
+          drop_frame = port_drops[request.port];
+          take_frame = port_admits[request.port];
+          accept = drop_frame || take_frame;
+          stage_beat = take_frame;
         end
       end else if (abort_beat) begin
         accept = 1'b1;
@@ -181,8 +189,8 @@ module tx_ingest
   assign beat_ready = accept;
 
   // A host reset cuts the open frame too. We free the cut frame's pages in the next
-  // cycle, to keep the beat out of the free-page search, and the frame's records hold
-  // until then because a new frame changes them only at its first beat's edge.
+  // cycle, and the frame's records hold until then because a new frame changes them only
+  // at the edge that ends that cycle.
   logic abort_all;
   logic abort_pending;
   logic allocate;
@@ -202,27 +210,14 @@ module tx_ingest
   // frame bookkeeping
   // ---------------------------------------------------------------------------
 
-  logic [13:0]             length_next;
-  logic [8:0]              room;
-  logic [8:0]              room_left;
-  logic [8:0]              room_after_cut;
-  logic                    crosses;
-  logic [6:0]              count_next;
   logic [8:0]              size_now;
   logic [TX_PAGE_BITS-1:0] beat_page;
   logic [15:0]             id_now;
+  logic [15:0]             id_start;
 
-  assign length_next = (starting ? 14'd0 : frame_length) + {9'd0, beat.bytes};
-  // fragment_room is the room left in the frame's last fragment, so a beat that brings
-  // more bytes starts a new one. Both outcomes are worked out beside the compare.
-  assign room = starting ? 9'd0 : fragment_room;
-  assign crosses = {4'd0, beat.bytes} > room;
-  assign room_left = room - {4'd0, beat.bytes};
-  assign room_after_cut = room + size_now - {4'd0, beat.bytes};
-  assign count_next = (starting ? 7'd0 : fragment_count) + {6'd0, crosses};
   assign size_now = starting ? size_setting : frame_size;
   assign beat_page = need_page ? next_free : current_page;
-  assign id_now = starting ? ring_frame_id[request.ring] : frame_id;
+  assign id_now = starting ? id_start : frame_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,20 +243,22 @@ module tx_ingest
     end
   end
 
+  // The frame's records load in every cycle between frames, so that only the page and
+  // the beat state wait for the admission decision.
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      frame_port <= request.port;
+      frame_ring <= request.ring;
+      frame_id <= id_start;
+      frame_checksum_request <= request.checksum_request;
+      frame_size <= size_setting;
+      first_page <= next_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_beat) begin
-      frame_length <= length_next;
-      fragment_count <= count_next;
-      fragment_room <= crosses ? room_after_cut : room_left;
       current_page <= beat_page;
-      if (starting) begin
-        frame_port <= request.port;
-        frame_ring <= request.ring;
-        frame_id <= id_now;
-        frame_checksum_request <= request.checksum_request;
-        frame_size <= size_setting;
-        first_page <= next_free;
-      end
     end
   end
 
@@ -293,13 +290,89 @@ module tx_ingest
   end
 
   // frame IDs, one counter a ring across both ports
+  // A taken ID is written back one cycle later, and a frame of the same ring in that
+  // cycle takes the new value from the write-back register.
+  logic [15:0] ring_frame_id [16];
+  logic        id_write_valid;
+  logic [3:0]  id_write_ring;
+  logic [15:0] id_write_value;
+
+  assign id_start = (id_write_valid && id_write_ring == request.ring) ? id_write_value : ring_frame_id[request.ring];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      id_write_valid <= 1'b0;
+    end else begin
+      id_write_valid <= take_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    id_write_ring <= request.ring;
+    id_write_value <= id_start + 16'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < 16; r++) begin
         ring_frame_id[r] <= '0;
       end
-    end else if (take_frame) begin
-      ring_frame_id[request.ring] <= ring_frame_id[request.ring] + 16'd1;
+    end else if (id_write_valid) begin
+      ring_frame_id[id_write_ring] <= id_write_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // length and fragment count, one cycle behind the beat
+  // ---------------------------------------------------------------------------
+
+  logic                     count_valid;
+  logic [4:0]               count_bytes;
+  logic                     count_first;
+  logic                     count_last;
+  logic [8:0]               count_size;
+  logic [FINALIZE_BITS-1:0] count_entry;
+  logic [13:0]              frame_length;
+  logic [6:0]               fragment_count;
+  logic [8:0]               fragment_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= stage_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_bytes <= beat.bytes;
+    count_first <= starting;
+    count_last <= beat.last;
+    count_size <= size_now;
+    count_entry <= finalize_tail;
+  end
+
+  // fragment_room is the room left in the frame's last fragment, so a beat that brings
+  // more bytes starts a new one. Both outcomes are worked out beside the compare.
+  logic [13:0] length_next;
+  logic [8:0]  room;
+  logic [8:0]  room_left;
+  logic [8:0]  room_after_cut;
+  logic        crosses;
+  logic [6:0]  count_next;
+
+  assign length_next = (count_first ? 14'd0 : frame_length) + {9'd0, count_bytes};
+  assign room = count_first ? 9'd0 : fragment_room;
+  assign crosses = {4'd0, count_bytes} > room;
+  assign room_left = room - {4'd0, count_bytes};
+  assign room_after_cut = room + count_size - {4'd0, count_bytes};
+  assign count_next = (count_first ? 7'd0 : fragment_count) + {6'd0, crosses};
+
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      frame_length <= length_next;
+      fragment_count <= count_next;
+      fragment_room <= crosses ? room_after_cut : room_left;
     end
   end
 
@@ -307,87 +380,176 @@ module tx_ingest
   // page allocation
   // ---------------------------------------------------------------------------
 
-  // The search runs over the free pages less the one on offer, so that the allocation,
-  // which is decided late in the cycle, only picks between its result and the page on offer.
-  logic [TX_PAGES-1:0]     returned;
-  logic [TX_PAGES-1:0]     candidates;
-  logic [TX_PAGE_BITS-1:0] first_free;
-  logic                    any_free;
+  // Two free pages wait on offer, so the admission only takes the first one and the
+  // search has a cycle of its own. Returned pages reach the search one cycle late.
+  logic [TX_PAGES-1:0] free_pages;
+  logic [TX_PAGES-1:0] returns;
+  logic [TX_PAGES-1:0] returned;
 
   always_comb begin
-    returned = '0;
+    returns = abort_pending ? frame_pages : '0;
     for (int p = 0; p < 2; p++) begin
       if (page_free_valid[p]) begin
-        returned[page_free_page[p]] = 1'b1;
+        returns[page_free_page[p]] = 1'b1;
       end
     end
-    if (abort_pending) begin
-      returned = returned | frame_pages;
-    end
-    candidates = free_pages | returned;
-    candidates[next_free] = returned[next_free];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      returned <= returns;
+    end
+  end
+
+  // search in two levels: the lowest free page of each group of 8, and the lowest group
+  logic [7:0]              group_any;
+  logic [7:0]              group_lower;
+  logic [7:0]              group_first;
+  logic [2:0]              group_offset [8];
+  logic [TX_PAGE_BITS-1:0] found_page;
+  logic                    found;
+  logic [TX_PAGES-1:0]     found_mask;
+  logic                    refill;
+
   always_comb begin
-    first_free = '0;
-    any_free = 1'b0;
-    for (int i = TX_PAGES - 1; i >= 0; i--) begin
-      if (candidates[i]) begin
-        first_free = TX_PAGE_BITS'(i);
-        any_free = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |free_pages[8*g +: 8];
+      group_offset[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (free_pages[8*g + i]) begin
+          group_offset[g] = 3'(i);
+        end
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_lower[g] = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        group_lower[g] = group_lower[g] | group_any[h];
+      end
+      group_first[g] = group_any[g] && !group_lower[g];
+    end
+    found = |group_any;
+    found_page = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_first[g]) begin
+        found_page = found_page | {3'(g), group_offset[g]};
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        found_mask[8*g + i] = group_first[g] && group_offset[g] == 3'(i);
       end
     end
   end
+
+  assign refill = found && offer_count != 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pages <= '1;
-      next_free_valid <= 1'b0;
-      next_free <= '0;
+      offer_count <= '0;
     end else begin
-      free_pages <= free_pages | returned;
-      if (allocate) begin
-        free_pages[next_free] <= returned[next_free];
-      end
-      if (allocate || !next_free_valid) begin
-        next_free_valid <= any_free;
-        next_free <= first_free;
-      end
+      free_pages <= (free_pages & ~(refill ? found_mask : '0)) | returned;
+      offer_count <= offer_count - 2'(allocate) + 2'(refill);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      offer_page[0] <= (offer_count == 2'd2) ? offer_page[1] : found_page;
+    end else if (offer_count == 2'd0) begin
+      offer_page[0] <= found_page;
+    end
+    if (offer_count != 2'd2) begin
+      offer_page[1] <= found_page;
     end
   end
 
   // pages and frames held by each port
+  // Allocations and frees reach pages_held one cycle late, and the page room flag counts
+  // the allocations at once but leaves out the frees of the cycle it is worked out in,
+  // which only makes the share check stricter for that cycle. The room flags for the next
+  // cycle are worked out for both outcomes of this cycle's admission.
+  logic [1:0]      pages_taken;
+  logic [1:0][6:0] pages_freed;
+  logic [1:0][6:0] pages_now;
+  logic [1:0][3:0] frames_freed;
+  logic [1:0][3:0] frames_kept;
+  logic [1:0][6:0] share_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages_taken <= '0;
+      pages_freed <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pages_taken[p] <= allocate && port == p[0];
+        pages_freed[p] <= {6'd0, page_free_valid[p]}
+                          + ((abort_pending && frame_port == p[0]) ? {1'b0, frame_page_count} : 7'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      frames_freed[p] = {3'd0, frame_retired[p]} + {3'd0, abort_pending && frame_port == p[0]};
+      pages_now[p] = pages_held[p] + {6'd0, pages_taken[p]};
+      frames_kept[p] = frames_held[p] - frames_freed[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pages_held <= '0;
       frames_held <= '0;
+      page_room <= '0;
+      slot_room <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        pages_held[p] <= pages_held[p]
-                         + {6'd0, allocate && port == p[0]}
-                         - {6'd0, page_free_valid[p]}
-                         - ((abort_pending && frame_port == p[0]) ? {1'b0, frame_page_count} : 7'd0);
-        frames_held[p] <= frames_held[p]
-                          + {3'd0, take_frame && request.port == p[0]}
-                          - {3'd0, frame_retired[p]}
-                          - {3'd0, abort_pending && frame_port == p[0]};
+        pages_held[p] <= pages_now[p] - pages_freed[p];
+        if (allocate && port == p[0]) begin
+          page_room[p] <= pages_now[p] + 7'd1 < share_limit[p];
+        end else begin
+          page_room[p] <= pages_now[p] < share_limit[p];
+        end
+        if (take_frame && request.port == p[0]) begin
+          frames_held[p] <= frames_kept[p] + 4'd1;
+          slot_room[p] <= frames_kept[p] + 4'd1 < 4'(TX_FRAME_SLOTS);
+        end else begin
+          frames_held[p] <= frames_kept[p];
+          slot_room[p] <= frames_kept[p] < 4'(TX_FRAME_SLOTS);
+        end
       end
     end
+  end
+
+  // A share below 32 pages acts as 32. An 8 KB frame takes 32 pages and leaves only
+  // once all of them are staged, so a smaller share would stop the stream for good.
+  // The limits are registered, since the configuration is static between frames.
+  always_ff @(posedge clk) begin
+    share_limit[0] <= (core_config.tx_stage_share0 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share0;
+    share_limit[1] <= (core_config.tx_stage_share1 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share1;
   end
 
   // ring timeout events
   // Drops here and discards in both fragmenters can come in one cycle, so they
   // wait in a backlog. New frames wait while it holds 32, which bounds it below 64.
+  // A drop enters the backlog one cycle after its admission decision.
   logic [6:0] event_total;
+  logic       drop_event;
 
-  assign event_total = {1'b0, event_backlog} + {6'd0, drop_frame}
+  assign event_total = {1'b0, event_backlog} + {6'd0, drop_event}
                        + {6'd0, frame_discarded[0]} + {6'd0, frame_discarded[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_event <= 1'b0;
       event_backlog <= '0;
       event_tx_ring_timeouts <= 1'b0;
     end else begin
+      drop_event <= drop_frame;
       event_tx_ring_timeouts <= event_total != 7'd0;
       event_backlog <= (event_total != 7'd0) ? 6'(event_total - 7'd1) : 6'd0;
     end
@@ -397,12 +559,9 @@ module tx_ingest
   // finalize queue
   // ---------------------------------------------------------------------------
 
-  // Written in frame order at the last beat (frame fields), two cycles later (parse
-  // results and the write queue entries still ahead of the frame's last word), and when
-  // the checksum is folded; read when all three are in.
-  logic [FINALIZE_BITS-1:0] finalize_tail;
-  logic [FINALIZE_BITS-1:0] finalize_head;
-
+  // Written in frame order at the last beat (frame fields), a cycle later (length and
+  // count), two cycles later (parse results and the write queue entries still ahead of the
+  // frame's last word), and when the checksum is folded; read when all are in.
   logic                      entry_port [FINALIZE];
   logic [TX_PAGE_BITS-1:0]   entry_first_page [FINALIZE];
   logic [15:0]               entry_frame_id [FINALIZE];
@@ -423,16 +582,23 @@ module tx_ingest
 
   assign finalize_push = stage_beat && beat.last;
 
+  // The free tail entry takes the current beat's fields in every cycle, and the push
+  // only moves the tail past it.
   always_ff @(posedge clk) begin
-    if (finalize_push) begin
+    if (finalize_ok) begin
       entry_port[finalize_tail] <= port;
       entry_first_page[finalize_tail] <= starting ? next_free : first_page;
       entry_frame_id[finalize_tail] <= id_now;
       entry_ring[finalize_tail] <= starting ? request.ring : frame_ring;
-      entry_length[finalize_tail] <= length_next;
-      entry_count[finalize_tail] <= count_next;
       entry_size[finalize_tail] <= size_now[8:3];
       entry_request[finalize_tail] <= starting ? request.checksum_request : frame_checksum_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid && count_last) begin
+      entry_length[count_entry] <= length_next;
+      entry_count[count_entry] <= count_next;
     end
   end
 
@@ -456,14 +622,14 @@ module tx_ingest
   // stage 1: staging write
   // ---------------------------------------------------------------------------
 
-  logic [127:0]            s1_data;
-  logic                    s1_last;
-  logic                    s1_first;
-  logic [8:0]              s1_index;
-  logic [TX_PAGE_BITS-1:0] s1_page;
-  logic [FINALIZE_BITS-1:0]              s1_entry;
-  logic                    s1_move;
-  logic [127:0]            beat_kept;
+  logic [127:0]             s1_data;
+  logic                     s1_last;
+  logic                     s1_first;
+  logic [8:0]               s1_index;
+  logic [TX_PAGE_BITS-1:0]  s1_page;
+  logic [FINALIZE_BITS-1:0] s1_entry;
+  logic                     s1_move;
+  logic [127:0]             beat_kept;
 
   // bytes past the frame end go out as zero
   always_comb begin
@@ -477,15 +643,14 @@ module tx_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-    end else if (stage_beat) begin
-      s1_valid <= 1'b1;
-    end else if (s1_move) begin
-      s1_valid <= 1'b0;
+    end else if (s1_free) begin
+      s1_valid <= stage_beat;
     end
   end
 
+  // stage 1 loads whenever it is free, and s1_valid says whether a beat came in
   always_ff @(posedge clk) begin
-    if (stage_beat) begin
+    if (s1_free) begin
       s1_data <= beat_kept;
       s1_last <= beat.last;
       s1_first <= starting;
@@ -647,14 +812,17 @@ module tx_ingest
     end
   end
 
-  // beat sum, network order, so the lower byte address is the upper half of each word;
-  // the pseudo-header's protocol and length ride on the last beat
-  logic [19:0] beat_sum;
+  // beat sum in two halves, network order, so the lower byte address is the upper half of
+  // each word; the pseudo-header's protocol and length ride on the last beat
+  logic [18:0] beat_sum_low;
+  logic [18:0] beat_sum_high;
 
   always_comb begin
-    beat_sum = s2_last ? {3'd0, pseudo_header} : 20'd0;
-    for (int j = 0; j < 8; j++) begin
-      beat_sum = beat_sum + {4'd0, s2_data[16*j +: 8], s2_data[16*j+8 +: 8]};
+    beat_sum_low = s2_last ? {2'd0, pseudo_header} : 19'd0;
+    beat_sum_high = '0;
+    for (int j = 0; j < 4; j++) begin
+      beat_sum_low = beat_sum_low + {3'd0, s2_data[16*j +: 8], s2_data[16*j+8 +: 8]};
+      beat_sum_high = beat_sum_high + {3'd0, s2_data[16*j+64 +: 8], s2_data[16*j+72 +: 8]};
     end
   end
 
@@ -663,7 +831,8 @@ module tx_ingest
   // ---------------------------------------------------------------------------
 
   logic        s3_valid;
-  logic [19:0] s3_sum;
+  logic [18:0] s3_sum_low;
+  logic [18:0] s3_sum_high;
   logic        s3_last;
   logic        s3_first;
   logic [FINALIZE_BITS-1:0]  s3_entry;
@@ -679,13 +848,14 @@ module tx_ingest
   end
 
   always_ff @(posedge clk) begin
-    s3_sum <= beat_sum;
+    s3_sum_low <= beat_sum_low;
+    s3_sum_high <= beat_sum_high;
     s3_last <= s2_last;
     s3_first <= s2_first;
     s3_entry <= s2_entry;
   end
 
-  assign frame_sum_next = s3_first ? {8'd0, s3_sum} : frame_sum + {8'd0, s3_sum};
+  assign frame_sum_next = (s3_first ? 28'd0 : frame_sum) + {9'd0, s3_sum_low} + {9'd0, s3_sum_high};
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin

@@ -187,9 +187,22 @@ module host_tx_crossing_tb;
     frames_checked++;
   endtask
 
+  // core cycles of the drain measurement, from the first beat taken to the last
+  bit measuring = 1'b0;
+  int drain_beats = 0;
+  int drain_cycles = 0;
+  int drain_clock = 0;
+
   // ready changes on the falling edge, where a transfer at the next rising edge is already known
   always @(negedge core_clk) begin
     beat_ready = $urandom_range(99) >= core_stall_percent;
+    if (measuring && (drain_beats > 0 || (beat_valid && beat_ready))) begin
+      drain_clock++;
+      if (beat_valid && beat_ready) begin
+        drain_beats++;
+        drain_cycles = drain_clock;
+      end
+    end
     if (host_in_reset || !core_rst_n) begin
       in_frame = 1'b0;
       got.delete();
@@ -290,6 +303,24 @@ module host_tx_crossing_tb;
     end
     drain();
     $display("random: %0d frames checked", frames_checked);
+
+    // Short frames queued while the core side stalls leave at one beat a cycle, with no
+    // gap at a frame boundary.
+    host_idle_percent = 0;
+    core_stall_percent = 100;
+    for (int n = 0; n < 12; n++) begin
+      send_frame(n % 3 == 0 ? 20 : 16, 8'(n));
+    end
+    repeat (20) @(posedge core_clk);
+    measuring = 1'b1;
+    core_stall_percent = 0;
+    drain();
+    measuring = 1'b0;
+    $display("drain of short frames: %0d beats in %0d cycles", drain_beats, drain_cycles);
+    if (drain_beats != 16 || drain_cycles != drain_beats) begin
+      $display("ERROR: short frames drained at %0d beats in %0d cycles, expected 16 in 16", drain_beats, drain_cycles);
+      errors++;
+    end
 
     // oversize frame and a frame whose last beat keeps no byte, both aborted and counted
     drops_before = dropped_count();

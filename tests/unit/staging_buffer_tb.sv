@@ -112,6 +112,7 @@ module staging_buffer_tb;
   int longest_wait = 0;
   int two_bank_windows = 0;
   int boundary_blocks = 0;
+  int double_blocks = 0;
   int issued = 0;
 
   // reads granted one cycle ago, checked when their data comes out
@@ -199,11 +200,43 @@ module staging_buffer_tb;
           if (blocked[banks[0]] && blocked[banks[1]]) boundary_blocks++;
         end
       end
+      // both reads on banks that hold queued words
+      foreach (seen[b]) seen[b] = 1'b0;
+      for (int k = 0; k < count; k++) seen[banks[k]] = 1'b1;
+      distinct = 0;
+      for (int b = 0; b < TX_BANKS; b++) begin
+        if (seen[b] && blocked[b]) distinct++;
+      end
+      if (distinct == 2) double_blocks++;
 
-      // the issued word is the oldest whose bank is free, and goes to the reference
-      if ($countones(write_issue) > 1) begin
-        $display("ERROR: %0d words issued in one cycle", $countones(write_issue));
-        errors++;
+      // each bank that no read takes writes its oldest queued word, and the words go to
+      // the reference
+      for (int b = 0; b < TX_BANKS; b++) begin
+        int oldest;
+        int in_bank;
+        oldest = -1;
+        in_bank = 0;
+        for (int k = 0; k < count; k++) begin
+          if (banks[k] == b && oldest < 0) oldest = k;
+        end
+        for (int e = 0; e < TX_WRITE_QUEUE; e++) begin
+          if (write_issue[e] && bank_of(staging.entry_page[e], staging.entry_word[e]) == b) begin
+            in_bank++;
+            if (oldest >= 0 && position_of[staging.entry_page[e]][staging.entry_word[e]] != positions[oldest]) begin
+              $display("ERROR: a younger word went to bank %0d before the oldest, banks %p", b, banks);
+              errors++;
+            end
+          end
+        end
+        if (in_bank > 1) begin
+          $display("ERROR: %0d words issued to bank %0d in one cycle", in_bank, b);
+          errors++;
+        end
+        if (oldest >= 0 && !blocked[b] && in_bank == 0) begin
+          $display("ERROR: bank %0d was free and held a queued word, but nothing issued, banks %p, reads %b",
+                   b, banks, blocked);
+          errors++;
+        end
       end
       for (int e = 0; e < TX_WRITE_QUEUE; e++) begin
         if (write_issue[e]) begin
@@ -211,11 +244,6 @@ module staging_buffer_tb;
           word = staging.entry_word[e];
           if (blocked[bank_of(page, word)]) begin
             $display("ERROR: write issued to bank %0d, which a read holds", bank_of(page, word));
-            errors++;
-          end
-          if (count > 0 && bank_of(page, word) != banks[0] && !blocked[banks[0]]) begin
-            $display("ERROR: the oldest word (bank %0d) was free to issue but one in bank %0d went, banks %p, reads %b",
-                     banks[0], bank_of(page, word), banks, blocked);
             errors++;
           end
           memory[page][word] = staging.entry_data[e];
@@ -423,12 +451,14 @@ module staging_buffer_tb;
       $display("ERROR: %0d words accepted, %0d issued", accepted, issued);
       errors++;
     end
-    if (boundary_blocks == 0) begin
-      $display("ERROR: no page change with four words in two banks met two reads on them");
+    // Every free bank takes its oldest word, so the queue rarely holds four words, and we
+    // require instead that both reads held banks with queued words.
+    if (double_blocks == 0) begin
+      $display("ERROR: the two reads never held two banks with queued words at once");
       errors++;
     end
-    $display("staging_buffer_tb: %0d words, %0d cycles with a full queue (longest wait %0d), %0d two-bank windows, %0d of them blocked, %0d errors",
-             issued, full_cycles, longest_wait, two_bank_windows, boundary_blocks, errors);
+    $display("staging_buffer_tb: %0d words, %0d cycles with a full queue (longest wait %0d), %0d two-bank windows, %0d of them blocked, %0d cycles with both reads on queued banks, %0d errors",
+             issued, full_cycles, longest_wait, two_bank_windows, boundary_blocks, double_blocks, errors);
     if (errors != 0) begin
       $error("FAIL staging_buffer_tb");
     end else begin

@@ -283,7 +283,9 @@ module tx_path_tb;
   // host side driver
   // ---------------------------------------------------------------------------
 
-  task automatic send(bytes_t f, bit port, int ring, bit request, bytes_t out, bit may_drop = 1'b0);
+  // hold_valid leaves the last beat's valid up, so that the next frame follows in the next cycle
+  task automatic send(bytes_t f, bit port, int ring, bit request, bytes_t out, bit may_drop = 1'b0,
+                      bit hold_valid = 1'b0);
     int beats = (f.size() + 15) / 16;
     for (int b = 0; b < beats; b++) begin
       @(negedge clk);
@@ -321,8 +323,10 @@ module tx_path_tb;
       end
       @(posedge clk);
     end
-    @(negedge clk);
-    beat_valid = 1'b0;
+    if (!hold_valid) begin
+      @(negedge clk);
+      beat_valid = 1'b0;
+    end
   endtask
 
   // a TCP or UDP frame whose checksum is requested and inserted
@@ -334,13 +338,14 @@ module tx_path_tb;
   endtask
 
   // a frame that leaves unchanged
-  task automatic send_plain(bit port, int ring, int length, bit request, bit may_drop = 1'b0);
+  task automatic send_plain(bit port, int ring, int length, bit request, bit may_drop = 1'b0,
+                            bit hold_valid = 1'b0);
     bytes_t f;
     for (int i = 0; i < length; i++) f.push_back(byte'($urandom()));
     if (length > 13) begin
       f[12] = 8'h88; f[13] = 8'hb5;
     end
-    send(f, port, ring, request, f, may_drop);
+    send(f, port, ring, request, f, may_drop, hold_valid);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -495,6 +500,18 @@ module tx_path_tb;
   // tests
   // ---------------------------------------------------------------------------
 
+  // free pages in the search pool and on offer, or -1 when one is counted twice
+  function automatic int pages_free();
+    logic [TX_PAGES-1:0] pages = ingest.free_pages | ingest.returned;
+    int total = $countones(pages);
+    for (int k = 0; k < int'(ingest.offer_count); k++) begin
+      if (pages[ingest.offer_page[k]]) return -1;
+      pages[ingest.offer_page[k]] = 1'b1;
+      total++;
+    end
+    return total;
+  endfunction
+
   task automatic wait_idle(int limit = 200000);
     int quiet = 0;
     int cycles = 0;
@@ -564,6 +581,13 @@ module tx_path_tb;
     end
     wait_idle();
     $display("one ring on both ports: %0d frames done, %0d left", frames_done, expected_left(1'b1));
+
+    // single-beat frames of one ring in consecutive cycles take consecutive IDs
+    for (int n = 0; n < 8; n++) begin
+      send_plain(n[0], 5, 16, 1'b0, 1'b0, n != 7);
+    end
+    wait_idle();
+    $display("one ring, back to back: %0d frames done, %0d left", frames_done, expected_left(1'b1));
 
     // Ring 3 of port 0 gets one credit after a reset. Its 3000-byte frame sends
     // one fragment and waits, while ring 5 and port 1 go on around it.
@@ -668,7 +692,7 @@ module tx_path_tb;
                  frames_done - done_before);
         errors++;
       end
-      if (ingest.free_pages != '1 || g_port[0].fragmenter.slot_valid != '0 || g_port[1].fragmenter.slot_valid != '0) begin
+      if (pages_free() != TX_PAGES || g_port[0].fragmenter.slot_valid != '0 || g_port[1].fragmenter.slot_valid != '0) begin
         $display("ERROR: pages or slots still held after the frames that followed a reset");
         errors++;
       end
@@ -700,7 +724,7 @@ module tx_path_tb;
         errors++;
       end
       foreach (expected[k]) expected.delete(k);
-      if (ingest.free_pages != '1 || ingest.pages_held != '0 || ingest.frames_held != '0) begin
+      if (pages_free() != TX_PAGES || ingest.pages_held != '0 || ingest.frames_held != '0) begin
         $display("ERROR: pages or frames still held after a host reset %0d cycles into a transfer", offset);
         errors++;
       end
