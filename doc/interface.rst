@@ -255,6 +255,10 @@ From then on the engine returns credits as pages are freed. A port collects page
 only while it holds fewer than 64 unused ones and while its pages and unused credits
 together are below its ``RX_PAGE_CAP`` field, so its unused credits never exceed 65, and
 every packet sent within its credits is taken, whatever the cycle in which it starts.
+While complete frames wait for the host, a port also gets a credit only while it holds
+fewer than 2 unused ones and while the unused credits of both ports, plus 2, do not exceed
+the free entries (specification, section Pages and credits). A host that holds
+``host_rx_tready`` low therefore stops both ports through their credits.
 
 After a core reset, beats that arrive before the port's first credit pulse are dropped,
 and a packet that began before it is dropped up to its ``last``. A beat in the cycle of the
@@ -263,7 +267,10 @@ taken as a header.
 
 At most 16 frames can be open or waiting for the host at one time, over both ports and all
 rings. A fragment that would open a 17th frame is dropped and counted as a no-entry drop,
-so a far end should not interleave frames on more than 16 keys.
+so a far end should not interleave frames on more than 16 keys. Frames waiting for the
+host do not cause such drops on their own, because credits are held back while they wait.
+Credits that a port held before they began to wait are kept, though, and a far end that
+spends them on more new frames than there are free entries still meets no-entry drops.
 
 
 USB4 transmit
@@ -630,9 +637,10 @@ Where requests meet
        update stage or a fragment of it is in flight. The late fragment is dropped as a
        discard drop, and the entry retires afterwards.
    * - Open frame reaching its timeout in the cycle of a header's update
-     - Order free. Either the fragment is accepted and the frame may still complete and
-       be delivered, or the frame goes to discard, the fragment is dropped and
-       ``rx_timeouts`` counts. A frame is never delivered in part, and no page is lost.
+     - The fragment is accepted. The sweep passes over an open frame while a header for
+       it is in the update stage or a fragment of it is in flight, and times the frame out
+       at a later visit if it is still open. A frame is never delivered in part, and no
+       page is lost.
    * - Late duplicate against the reader's first read of that frame
      - A first read in the same cycle as the duplicate's update counts as begun, so the
        frame is delivered whole and only the duplicate is dropped. Otherwise the frame is

@@ -68,7 +68,8 @@ fragment and sends each fragment when its ring holds a credit.
      - 4,000
    * - ``page_allocator``
      - core
-     - free-page bitmap, per-port credits, page tags (entry, index, port, length)
+     - free-page bitmap, per-port credits, page tags (entry, index, port, length),
+       pages per entry
      - 8,000
    * - ``rx_buffer``
      - core
@@ -227,6 +228,10 @@ cycle, port 0's header goes first.
        and again from zero when it enters discard. An open frame whose age reaches T
        moves to discard and counts ``rx_timeouts``. A discarding entry retires when every
        index has been seen or its age reaches T. T is ``rx_timeout`` held to 1 to 128.
+       The sweep passes over an open frame that has a fragment in flight or a header in
+       the update stage, and times it out at a later visit. An accepted fragment
+       therefore always merges into an open frame, and the delay is bounded because a
+       frame accepts at most 64 fragments.
    * - Retirement
      - A complete entry retires when the reader reports it done, and a discarding one as
        above. No entry retires while its in-flight count is above zero or while a header
@@ -330,6 +335,21 @@ idle port from holding more than half the pool, and
 the cap keeps a busy port from holding more than its cap, so with the reset caps of 96 the
 other port keeps at least 32 pages. A cap below 64 leaves a port unable to complete an
 8 KB frame of 128-byte fragments on its own, and such frames then end by page recovery.
+
+Credits also need free entries while the reader holds some. The allocator counts the
+tagged pages of every entry, and an entry is in use while it is open or still holds a
+page. An entry that holds pages without being open belongs to a complete frame waiting for
+the reader, or to a discarded one whose sweep has not begun. While such an entry exists,
+a port gets a page credit (rule 2) or its queue credit back (rule 1) only if it holds
+fewer than 2 unused credits and if the unused credits of both ports, plus 2 for the grants
+of one cycle, plus the headers whose credit is spent but whose entry ``frame_match`` does
+not show yet, do not exceed the free entries. Every credit can open a new frame, so a host
+that stops reading stops the link through its credits rather than through no-entry
+drops. For example, with 10 complete frames waiting, 2 open and no header in transit, 4
+entries are free, and each port may hold up to 2 unused credits. Credits that a
+port held before the frames began to wait are not taken back, so a far end that spends
+them on more new frames than there are free entries still meets no-entry drops. A
+discarding entry counts as free once its sweep has begun, although it retires later.
 
 Reader
 ~~~~~~
@@ -765,7 +785,7 @@ The open-frame count has consequences at the ports. Sixteen frames can be open o
 for the reader at one time, so the reader keeps 16 completion records, and a far end that
 interleaves frames on more than 16 keys gets no-entry drops (section Reassembly). A
 backlog at the reader holds entries too, since a complete frame keeps its entry until it
-has been read.
+has been read, and credits are then held back (section Pages and credits).
 
 
 Floorplan

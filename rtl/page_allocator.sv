@@ -6,7 +6,9 @@
 // it waits there until a page frees. It also keeps a tag for every page of a merged fragment
 // (entry, index, port) for the reader's page search and for the discard sweep. Pages freed
 // by the merge or the sweep may still have words in a write queue, so they rest in a limbo
-// set until both queues have issued every word pushed before the free.
+// set until both queues have issued every word pushed before the free. While the reader
+// holds entries of complete frames, a new credit also needs a free entry behind it, so a
+// host that stops reading holds the link back instead of costing no-entry drops.
 module page_allocator
   import offload_pkg::*;
 (
@@ -71,6 +73,8 @@ module page_allocator
   localparam int STUCK_CYCLES = 16;
   // An idle port holds at most half the pool, so the other can still take a whole 8 KB frame.
   localparam int UNUSED_CREDITS = 64;
+  // unused credits a port may hold while the reader holds entries
+  localparam int HELD_BACK_CREDITS = 2;
 
   // Priority encoders as trees of pairs, lowest or highest set page first.
   function automatic logic [PAGE_BITS-1:0] first_page(input logic [PAGES-1:0] pages,
@@ -149,6 +153,57 @@ module page_allocator
     end
   end
 
+  // entries in use
+  // An entry is in use while it is open or still holds tagged pages, which covers a complete
+  // frame until the reader has freed its last page. A discarded entry counts as free once its
+  // sweep has begun, although frame_match may keep it a while longer.
+  logic [OPEN_FRAMES-1:0][6:0]  entry_pages;
+  logic [OPEN_FRAMES-1:0]       entry_has_pages;
+  logic                         reader_freed;
+  logic [ENTRY_BITS-1:0]        reader_freed_entry;
+  logic                         reader_holds;
+  logic [1:0][1:0]              credit_taken;
+  logic [ENTRY_BITS:0]          entry_budget;
+  logic                         entry_budget_valid;
+  logic [5:0]                   unused_low;
+  logic [1:0]                   entry_room;
+
+  always_comb begin
+    for (int e = 0; e < OPEN_FRAMES; e++) begin
+      entry_has_pages[e] = entry_pages[e] != 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reader_freed <= 1'b0;
+      reader_holds <= 1'b0;
+    end else begin
+      reader_freed <= reader_free_valid;
+      reader_holds <= (entry_has_pages & ~entry_open) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reader_freed_entry <= tag_entry[reader_free_page];
+  end
+
+  // Every unused credit can open a new frame. While the reader holds entries, a port gets a
+  // credit only if the unused credits of both ports, after two more grants, still fit in
+  // entry_budget, and if it holds fewer than HELD_BACK_CREDITS itself, so that the ports
+  // share the few credits left. The budget is formed a cycle ahead, to keep the sum off the
+  // credit loop.
+  always_comb begin
+    unused_low = 6'(credits[0][3:0]) + 6'(credits[1][3:0]) + 6'(queue_credit[0])
+                 + 6'(queue_credit[1]);
+    for (int p = 0; p < 2; p++) begin
+      entry_room[p] = !reader_holds
+                      || (9'(credits[p]) + 9'(queue_credit[p]) < 9'(HELD_BACK_CREDITS)
+                          && credits[0][7:4] == 4'd0 && credits[1][7:4] == 4'd0
+                          && entry_budget_valid && unused_low <= 6'(entry_budget));
+    end
+  end
+
   // page requests
   // A request that finds no page credit outstanding came on the queue credit and waits.
   logic [1:0] request_active;
@@ -172,7 +227,7 @@ module page_allocator
       queue_credit_taken[p] = waiting[p] && !waiter_seen[p];
       below_cap[p] = held[p] < caps[p];
       page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
-                            && credits[p] < 8'(UNUSED_CREDITS);
+                            && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
     end
 
     // Waiters come first, and share a last page by turns. The turn moves only when one port
@@ -211,9 +266,31 @@ module page_allocator
     end
 
     for (int p = 0; p < 2; p++) begin
-      queue_credit_issue[p] = enabled && core_config.rx_enable && !queue_credit[p]
-                              && !waiting[p] && !page_credit[p];
+      queue_credit_issue[p] = enabled && core_config.rx_enable && entry_room[p]
+                              && !queue_credit[p] && !waiting[p] && !page_credit[p];
       grant[p] = immediate[p] || grant_waiter[p];
+    end
+  end
+
+  // Free entries less two grants and the headers whose credit is spent but whose allocation
+  // entry_open does not show yet, as they stand in the next cycle.
+  always_ff @(posedge clk) begin
+    logic [1:0][1:0]     taken_next;
+    logic [ENTRY_BITS:0] free_next;
+    logic [ENTRY_BITS:0] claimed_next;
+    for (int p = 0; p < 2; p++) begin
+      taken_next[p] = {credit_taken[p][0], immediate[p] || queue_credit_taken[p]};
+    end
+    free_next = (ENTRY_BITS+1)'($countones(~(entry_open | entry_has_pages)));
+    claimed_next = (ENTRY_BITS+1)'($countones(taken_next)) + (ENTRY_BITS+1)'(2);
+    if (!rst_n) begin
+      credit_taken <= '0;
+      entry_budget <= '0;
+      entry_budget_valid <= 1'b0;
+    end else begin
+      credit_taken <= taken_next;
+      entry_budget <= free_next - claimed_next;
+      entry_budget_valid <= free_next >= claimed_next;
     end
   end
 
@@ -382,6 +459,27 @@ module page_allocator
         next_valid[tag_write_page] = 1'b1;
       end
       tag_valid <= next_valid;
+    end
+  end
+
+  // Pages per entry: a tag write adds one, a page freed by the reader takes one off a cycle
+  // later, and the start of the entry's sweep clears the count, since the sweep frees every
+  // page that is left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_pages <= '0;
+    end else begin
+      for (int e = 0; e < OPEN_FRAMES; e++) begin
+        logic added;
+        logic removed;
+        added = tag_write_valid && tag_write_entry == ENTRY_BITS'(e);
+        removed = reader_freed && reader_freed_entry == ENTRY_BITS'(e) && entry_has_pages[e];
+        if (sweep_select_valid && sweep_select_entry == ENTRY_BITS'(e)) begin
+          entry_pages[e] <= '0;
+        end else begin
+          entry_pages[e] <= entry_pages[e] + 7'(added) - 7'(removed);
+        end
+      end
     end
   end
 
@@ -562,6 +660,9 @@ module page_allocator
         else $error("page_allocator: both ports granted one page");
       assert ((direct_free & free_pages) == '0 && (limbo_add & free_pages) == '0)
         else $error("page_allocator: page freed twice");
+      assert (!(reader_freed && !entry_has_pages[reader_freed_entry]))
+        else $error("page_allocator: reader freed a page of entry %0d, which holds none",
+                    reader_freed_entry);
     end
   end
 

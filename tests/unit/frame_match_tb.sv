@@ -214,6 +214,8 @@ module frame_match_tb;
     if ($countones(entry_open) != 1) begin
       fail("same-cycle headers opened more than one entry");
     end
+    pulse_merge(e0, 1'b0);
+    pulse_merge(e0, 1'b0);
 
     // both ports, one new key, one cycle, same index: the second is a duplicate
     set_header(0, 16'h0200, 2, 4);
@@ -239,6 +241,8 @@ module frame_match_tb;
     if (e0 != e1) begin
       fail("consecutive headers of one key in two entries");
     end
+    pulse_merge(e0, 1'b0);
+    pulse_merge(e0, 1'b0);
 
     // two cycles apart, and a duplicate one cycle behind its original
     header(0, 16'h0400, 0, 4);
@@ -254,6 +258,8 @@ module frame_match_tb;
     if (e0 != e1) begin
       fail("forwarded duplicate resolved to another entry");
     end
+    pulse_merge(e0, 1'b0);
+    pulse_merge(e0, 1'b0);
 
     // late duplicate while the completed frame is still queued: frame to discard
     complete_frame(16'h0500, e0);
@@ -337,7 +343,7 @@ module frame_match_tb;
       tick();
       waited++;
     end
-    if (!entry_discard[e0] || timeouts == 0) begin
+    if (!entry_discard[e0] || !event_timeout) begin
       fail("open frame with a lost fragment did not time out");
     end
     // headers on alternate ports every cycle hold the entry
@@ -366,8 +372,32 @@ module frame_match_tb;
     for (int i = 2; i < 6; i++) begin
       expect_response(0, MATCH_DISCARDED, e0, g0);
     end
+    pulse_merge(e1, 1'b0);
 
+    // an open frame with a fragment in flight outlives its age until the merge is done
+    header(1, 16'h0A00, 0, 2);
+    expect_response(1, MATCH_ACCEPT, e0, g0);
+    repeat (3 * TIMEOUT_TICK_CYCLES) tick();
+    if (!entry_open[e0]) begin
+      fail("open frame timed out with a fragment in flight");
+    end
+    pulse_merge(e0, 1'b0);
+    waited = 0;
+    while (!entry_discard[e0] && waited < 2 * OPEN_FRAMES + 4) begin
+      tick();
+      waited++;
+    end
+    if (!entry_discard[e0] || !event_timeout) begin
+      fail("expired frame did not time out once its fragment was merged");
+    end
+
+    // every accepted fragment was merged, so nothing may remain in flight
     repeat (4) tick();
+    for (int e = 0; e < OPEN_FRAMES; e++) begin
+      if (dut.inflight_q[e] != '0) begin
+        fail($sformatf("entry %0d still counts %0d fragments in flight", e, dut.inflight_q[e]));
+      end
+    end
     if (errors == 0) begin
       $display("PASS frame_match_tb");
     end else begin

@@ -1,4 +1,5 @@
-// Unit test of page_allocator: credits after reset, grants, the per-port page recovery
+// Unit test of page_allocator: credits after reset, grants, the per-port page recovery,
+// credits held back while the reader holds entries
 `timescale 1ps/1ps
 module page_allocator_tb;
   import offload_pkg::*;
@@ -89,6 +90,14 @@ module page_allocator_tb;
     if (!page_grant_valid[port] && waited >= wait_limit) begin
       page = -1;
     end
+  endtask
+
+  task automatic free_read_page(input int page);
+    @(negedge clk);
+    reader_free_valid = 1'b1;
+    reader_free_page = PAGE_BITS'(page);
+    @(negedge clk);
+    reader_free_valid = 1'b0;
   endtask
 
   task automatic write_tag(input int page, input int entry, input int index, input int port);
@@ -182,6 +191,63 @@ module page_allocator_tb;
     @(negedge clk);
     search_valid = 1'b0;
     check(search_hit, "page search missed");
+
+    // Reader backlog. Port 0 may hold 20 pages and port 1 none, so port 1 has only its
+    // queue credit. Ten one-page frames complete and wait for the reader, which leaves six
+    // entries free against port 0's eleven unused credits.
+    begin
+      int first_pages [10];
+      int credits_before;
+      @(negedge clk);
+      rst_n = 1'b0;
+      entry_open = '0;
+      core_config.rx_page_cap0 = 8'd20;
+      core_config.rx_page_cap1 = 8'd0;
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (60) @(negedge clk);
+      credits_before = credits_seen[0];
+      for (int e = 0; e < 10; e++) begin
+        entry_open[e] = 1'b1;
+        take_page(0, first_pages[e], 4);
+        write_tag(first_pages[e], e, 0, 0);
+      end
+      repeat (4) @(negedge clk);
+      entry_open = '0;
+      repeat (4) @(negedge clk);
+      credits_before = credits_seen[0];
+
+      // The first frame is read. Its page is back under the cap, but a new credit could open
+      // a frame that finds no entry, so none is granted.
+      free_read_page(first_pages[0]);
+      repeat (20) @(negedge clk);
+      check(credits_seen[0] == credits_before,
+            $sformatf("%0d credits granted while the reader holds entries",
+                      credits_seen[0] - credits_before));
+
+      // Once the port has spent its credits, one credit at a time comes back.
+      credits_before = credits_seen[0];
+      for (int k = 0; k < 10; k++) begin
+        take_page(0, page, 4);
+        @(negedge clk);
+        parser_free_valid[0] = 1'b1;
+        parser_free_page[0] = PAGE_BITS'(page);
+        @(negedge clk);
+        parser_free_valid[0] = 1'b0;
+      end
+      repeat (20) @(negedge clk);
+      check(credits_seen[0] > credits_before && dut.credits[0] < 8'd2,
+            $sformatf("with the link's credits spent, %0d credits came back and %0d are unused",
+                      credits_seen[0] - credits_before, dut.credits[0]));
+
+      // When every waiting frame has been read, the port collects credits up to its cap.
+      for (int e = 1; e < 10; e++) begin
+        free_read_page(first_pages[e]);
+      end
+      repeat (40) @(negedge clk);
+      check(dut.credits[0] == 8'd20,
+            $sformatf("%0d unused credits after the reader has caught up", dut.credits[0]));
+    end
 
     if (errors == 0) begin
       $display("PASS page_allocator_tb");
