@@ -2270,6 +2270,8 @@ module offload_engine_tb;
       register_write(REG_RX_TIMEOUT, 32'(40 + k));
       repeat (k) @(posedge core_clk);
       pulse_ring_reset(ring_reset_cycles);
+      // the first command after a ring reset goes at E3, after an idle beat at E2
+      @(posedge ring_clk);
       wait_config_applied();
       register_read(REG_RX_TIMEOUT, value);
       if (value !== 32'd32) begin
