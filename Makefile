@@ -1,9 +1,9 @@
-# Offload engine: synthesis, floorplan and placement in the stock flow, checks
+# Offload engine: synthesis, layout in the stock flow with own hooks, checks
 
 PROJECT_DIR := $(abspath .)
 DESIGN := offload_engine
 BUILD ?= $(PROJECT_DIR)/build/$(DESIGN)
-THREADS ?= 4
+THREADS ?= 6
 
 export PROJECT_DIR THREADS
 .DEFAULT_GOAL := all
@@ -51,6 +51,8 @@ export SYNTH_SDC_DIR := /opt/signoff
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 DEF_DIR := $(BUILD)/def
+FINAL_DEF := $(DEF_DIR)/final.def
+FINAL_GDS := $(BUILD)/final.gds
 STAMPS := $(BUILD)/stamps
 # The platform sets its own DONT_USE_CELLS, which only the command line overrides.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
@@ -67,13 +69,19 @@ define write_key
 endef
 
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc
-FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc tools/tools.mk flow/config.mk flow/floorplan.mk \
-  flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.key flow/place.mk flow/pins.tcl flow/post_place.tcl
-CTS_INPUTS = $(STAMPS)/place.key flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc constraints/layout.sdc tools/tools.mk flow/config.mk \
+  flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.key flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/clock_domain.tcl \
+  flow/post_place.tcl
+CTS_INPUTS = $(STAMPS)/place.key flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl tools/trunk_layers.tcl
+GRT_INPUTS = $(STAMPS)/cts.key flow/route.mk
+ROUTE_INPUTS = $(STAMPS)/grt.key
+ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
+FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts timing ci check_floorplan early clean FORCE
-all: place timing
+.PHONY: all synth floorplan place cts grt route eco final timing cts_timing routed_timing ci signoff check_floorplan early \
+  eqcheck image clean FORCE
+all: final
 
 $(STAMPS)/synth.key: FORCE
 	$(call write_key,$(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(UNITS) $(THREADS))
@@ -86,6 +94,18 @@ $(STAMPS)/place.key: $(STAMPS)/floorplan.key FORCE
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	$(call write_key,$(CTS_INPUTS),)
+
+$(STAMPS)/grt.key: $(STAMPS)/cts.key FORCE
+	$(call write_key,$(GRT_INPUTS),)
+
+$(STAMPS)/route.key: $(STAMPS)/grt.key FORCE
+	$(call write_key,$(ROUTE_INPUTS),)
+
+$(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
+	$(call write_key,$(ECO_INPUTS),)
+
+$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
+	$(call write_key,$(FINAL_INPUTS),)
 
 # Synthesis
 synth: $(NETLIST)
@@ -111,18 +131,63 @@ $(DEF_DIR)/3_place.def: $(STAMPS)/place.key | $(DEF_DIR)/2_floorplan.def
 	$(ORFS) do-place
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/3_place.log 2>&1
 
-# Clock tree: tree, constraints on the built tree, repair
+# Clock tree: root muxes, trunks, tree, macro clocks, constraints on the built tree, repair
 cts: $(DEF_DIR)/4_cts.def
 $(DEF_DIR)/4_cts.def: $(STAMPS)/cts.key | $(DEF_DIR)/3_place.def
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/4_cts.log 2>&1
 
-# Placed timing at the slow corner, failing paths by unit
+# Global routing with repair on its parasitics
+grt: $(DEF_DIR)/5_1_grt.def
+$(DEF_DIR)/5_1_grt.def: $(STAMPS)/grt.key | $(DEF_DIR)/4_cts.def
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/5_1_grt.log 2>&1
+
+# Detailed routing and filler cells
+route: $(DEF_DIR)/5_3_fillcell.def
+$(DEF_DIR)/5_3_fillcell.def: $(STAMPS)/route.key | $(DEF_DIR)/5_1_grt.def
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/5_3_fillcell.log 2>&1
+
+# ECO on the routed design, which the final stage takes as the route result
+eco: $(DEF_DIR)/5_route.def
+$(DEF_DIR)/5_route.def: $(STAMPS)/eco.key | $(DEF_DIR)/5_3_fillcell.def
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/5_route.log 2>&1
+
+# Metal fill, final report with extracted parasitics, GDS merge
+final: $(FINAL_DEF) $(FINAL_GDS)
+$(FINAL_DEF): $(STAMPS)/final.key | $(DEF_DIR)/5_route.def
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$@ $(WRITE_DEF) > $(DEF_DIR)/final.log 2>&1
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Timing of a stage's database at both corners: setup and hold by clock, latency, failing units
 timing: $(DEF_DIR)/3_place.def
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD)/placed_timing.log 2>&1 || { tail -20 $(BUILD)/placed_timing.log; exit 1; }
-	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/placed_timing.rpt $(BUILD)/placed_timing.rpt
-	cat $(BUILD)/placed_timing.rpt
+	$(call stage_timing,3_place)
+cts_timing: $(DEF_DIR)/4_cts.def
+	$(call stage_timing,4_cts)
+routed_timing: $(DEF_DIR)/5_route.def
+	$(call stage_timing,5_route)
+
+define stage_timing
+	STAGE=$(1) $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing \
+	  > $(BUILD)/$(1)_timing.log 2>&1 || { tail -20 $(BUILD)/$(1)_timing.log; exit 1; }
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/$(1)_timing.rpt $(BUILD)/$(1)_timing.rpt
+	cat $(BUILD)/$(1)_timing.rpt
+endef
+
+# Equivalence of the flow's last netlist with the RTL
+EQ_NETLIST ?= $(RESULTS)/5_route.v
+eqcheck: $(DEF_DIR)/5_route.def
+	$(call EQUIVALENCE,$(EQ_NETLIST))
 
 # Checks
 check_floorplan: $(DEF_DIR)/3_place.def
@@ -132,14 +197,20 @@ check_floorplan: $(DEF_DIR)/3_place.def
 early: $(DEF_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# Routed layout against the flow's gates, with misses listed in signoff/pending
+check_route: routed_timing
+	python3 scripts/check_route.py --route-log $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log \
+	  --timing $(BUILD)/5_route_timing.rpt --pending signoff/pending
+
 # Every step runs, so one failure does not hide the others, and any failure fails the whole.
 ci: tools
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
-	$(MAKE) place || failed="$$failed place"; \
-	$(MAKE) timing || failed="$$failed timing"; \
+	$(MAKE) eco || failed="$$failed layout"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \
+	$(MAKE) check_route || failed="$$failed check_route"; \
+	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
 clean:

@@ -11,9 +11,9 @@ export PLATFORM = asap7
 # Synthesis runs outside the stock flow, which only copies its netlist in.
 export SYNTH_NETLIST_FILES = $(NETLIST)
 export VERILOG_FILES = $(NETLIST)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/layout.sdc
 # Hooks after the tree source the constraints again, since SDC_FILE is unset by then.
-export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/layout.sdc
 
 # Libraries
 # LVT first, so flops, clock buffers, taps and fill are LVT, with RVT and SLVT beside them.
@@ -35,4 +35,6 @@ export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/final.mk

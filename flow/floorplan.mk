@@ -1,9 +1,10 @@
 # Floorplan
 
-# Outline from the first synthesis at 16 open frames: 12,840 um2 of cells, 16% more after scan,
-# tree and repair, taps and 18,620 um2 of macros at 63% give 275.0 x 196.6 um of core at 1.4:1.
-export DIE_AREA = 0 0 277.182 198.72
-export CORE_AREA = 1.08 1.08 276.102 197.64
+# Outline from the first placement: 15,220 um2 of cells and taps and 18,620 um2 of macros at 60%
+# give 280.8 x 200.9 um of core at 1.4:1. The tree, hold buffers and repair bring the final
+# figure up toward 63%. The first outline, at 63% placed, left the unit regions too little room.
+export DIE_AREA = 0 0 282.96 203.04
+export CORE_AREA = 1.08 1.08 281.88 201.96
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -26,11 +26,18 @@ proc macros_under {unit master} {
   return $found
 }
 
+# Every macro's pins lie on M4 at multiples of 0.048 um from its origin, and M4's tracks are
+# 0.048 um apart from 0.012 um. A macro off that grid has pins that the router cannot reach, so
+# each origin's y goes onto it, down unless that leaves the core.
 proc put_macro {name x y} {
-  upvar core_x core_x core_y core_y row_height row_height site_width site_width
+  upvar core_x core_x core_y core_y site_width site_width
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set track [expr {round(0.048 * $dbu)}]
   set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] -orientation R0 -exact
+  set y [expr {round(($core_y + $y) * $dbu)}]
+  set y [expr {($y / $track) * $track}]
+  if {$y < round($core_y * $dbu)} { incr y $track }
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$y / double($dbu)}]] -orientation R0 -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
@@ -47,27 +54,9 @@ foreach name $receive {
   incr index
 }
 
-# Staging banks, one row along the south edge from x 40 um
-set staging [macros_under u_staging_buffer fakeram_256x128]
-set staging_x 40.0
-set index 0
-foreach name $staging {
-  put_macro $name [expr {$staging_x + $index * $pitch + $channel}] 0
-  incr index
-}
-set staging_end [expr {$staging_x + [llength $staging] * $pitch}]
-
-# Context register files, side by side below the middle of the receive row
+# Register files
 set file_width 8.36
 set file_height 28.0
-set context [macros_under u_frame_merge fakeregfile_64x64]
-set context_x [expr {$receive_x + 3 * $pitch}]
-set context_y [expr {$receive_y - 4.0 - $file_height}]
-set index 0
-foreach name $context {
-  put_macro $name [expr {$context_x + $index * ($file_width + $channel) + $channel}] $context_y
-  incr index
-}
 
 # Host crossing register files, two columns at the east edge in the lower half, receive side on top
 set crossing [concat [macros_under u_host_tx_crossing fakeregfile_64x64] [macros_under u_host_rx_crossing fakeregfile_64x64]]
@@ -81,16 +70,29 @@ foreach name $crossing {
   incr index
 }
 
+# Staging banks, one row along the south edge east of the fragmenters
+set staging [macros_under u_staging_buffer fakeram_256x128]
+set staging_x 56.0
+set index 0
+foreach name $staging {
+  put_macro $name [expr {$staging_x + $index * $pitch + $channel}] 0
+  incr index
+}
+set staging_end [expr {$staging_x + [llength $staging] * $pitch}]
+
+# Context register files, side by side in the band under the receive row, east of the staging row.
+# The merge region sits right below them.
+set context [macros_under u_frame_merge fakeregfile_64x64]
+set context_x 150.0
+set context_y [expr {$receive_y - $row_height - $file_height}]
+set index 0
+foreach name $context {
+  put_macro $name [expr {$context_x + $index * ($file_width + $channel) + $channel}] $context_y
+  incr index
+}
+
 # Counter RAM, south edge east of the staging row
 set counters [macros_under u_statistics fakeram7_128x64]
-put_macro [lindex $counters 0] [expr {$staging_end + 12.0 + $channel}] 0
-
-
-# Routing only between the two rows, where they overlap. The blockage is soft, since the rows
-# under it carry taps, so repair may still put buffers there.
-set gap [odb::dbBlockage_create [ord::get_db_block] \
-  [expr {round(($core_x + $receive_x) * $dbu)}] [expr {round(($core_y + $bank_height) * $dbu)}] \
-  [expr {round(($core_x + $staging_end) * $dbu)}] [expr {round(($core_y + $receive_y) * $dbu)}]]
-$gap setSoft
+put_macro [lindex $counters 0] [expr {$staging_end + $channel + 1.0}] 0
 
 utl::info FLW 802 "placed [expr {[llength $receive] + [llength $staging] + [llength $context] + [llength $crossing] + 1}] macros"

@@ -30,8 +30,8 @@ set_io_pin_constraint -pin_names [ports usb1_tx_*] -region left:4-[expr {$middle
 set_io_pin_constraint -pin_names [ports host_rx_*] -region right:4-[expr {$middle - 4}] -group -order
 set_io_pin_constraint -pin_names [ports host_tx_*] -region right:4-[expr {$middle - 4}] -group -order
 
-# Ring, clocks, resets and test east of the staging row
-set south_start [expr {0.55 * $die_width}]
+# Ring, clocks, resets and test east of the counter RAM
+set south_start [expr {0.70 * $die_width}]
 set south_end [expr {$die_width - 4}]
 set_io_pin_constraint -pin_names [ports ring_in_* ring_out_*] -region bottom:$south_start-$south_end
 set_io_pin_constraint -pin_names [ports *_clk *_rst_n] -region bottom:$south_start-$south_end

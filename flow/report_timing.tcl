@@ -1,11 +1,21 @@
-# Placed timing at the slow corner with derates and uncertainty, worst paths by unit
+# Timing of one stage's database: setup at the slow corner and hold at both, by clock, with
+# the clock latencies once the tree stands and the failing endpoints by unit
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
+set stage $::env(STAGE)
+load_design $stage.odb $stage.sdc
 
-set report $::env(REPORTS_DIR)/placed_timing.rpt
+set routed [string match 5_* $stage]
+set ::clock_tree_built [expr {![string match 3_* $stage]}]
+read_sdc $::env(FLOW_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 set out [open $report w]
 
 # Worst setup slack of each clock
@@ -20,6 +30,27 @@ foreach clock {core_clk host_clk ring_clk} {
   set total 0.0
   foreach end $failing { set total [expr {$total + [get_property $end slack]}] }
   puts $out [format "%-10s wns %8.1f ps  tns %10.1f ps  failing endpoints %d" $clock $worst $total [llength $failing]]
+}
+
+# Worst hold slack of each clock at each corner
+foreach scene {slow fast} {
+  foreach clock {core_clk host_clk ring_clk} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -path_group $clock]
+    if {![llength $ends]} continue
+    set failing [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -path_group $clock -slack_max 0]
+    puts $out [format "%-10s hold %-4s %8.1f ps  failing endpoints %d" $clock $scene [get_property [lindex $ends 0] slack] [llength $failing]]
+  }
+}
+
+# Signal nets with two or more pins and no wire
+if {$routed} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  puts $out "unrouted nets $unrouted"
 }
 
 # Failing endpoints by the units at either end
@@ -46,8 +77,13 @@ foreach {key value} [lsort -stride 2 -index {1 0} -real $pairs] {
   lassign $value worst count from to
   puts $out [format "%-45s %8.1f ps %6d  %s -> %s" $key $worst $count $from $to]
 }
+if {$::clock_tree_built} {
+  report_clock_latency -digits 1 > $::env(REPORTS_DIR)/${stage}_latency.rpt
+  puts $out "\n[exec cat $::env(REPORTS_DIR)/${stage}_latency.rpt]"
+}
+
 close $out
 
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} > $::env(REPORTS_DIR)/placed_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 > $::env(REPORTS_DIR)/placed_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} > $::env(REPORTS_DIR)/${stage}_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_hold.rpt
 puts [exec cat $report]

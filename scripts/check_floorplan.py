@@ -29,6 +29,12 @@ PIN_SIDES = [
 ]
 FILL = re.compile(r"^(FILLER|DECAP)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+SCAN_FLOP = re.compile(r"^SDF")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+CLOCK_ROOT = re.compile(r"^u_clock_reset\.(\w+)_clock_mux\.")
+FIRST_STAGE = re.compile(r"_sync\.stage\[0\]")
+SCAN_PORTS = 16
+SCAN_ENABLE_FANOUT = 64
 
 
 class CheckError(Exception):
@@ -58,7 +64,12 @@ def read_lefs(folder):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": None}
+                    masters[name] = {"class": "", "size": None, "outputs": set()}
+                    pin = None
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[:1] == ["DIRECTION"] and words[1:2] == ["OUTPUT"]:
+                    masters[name]["outputs"].add(pin)
                 elif name and words[:1] == ["CLASS"]:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[:1] == ["SIZE"] and len(words) >= 4:
@@ -69,10 +80,12 @@ def read_lefs(folder):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "routed_layers": set()}
+    design = {"components": [], "pins": [], "routed_layers": set(), "nets": {}}
     section = None
     pending = ""
     pin = None
+    net = None
+    connecting = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
@@ -113,10 +126,13 @@ def read_def(path):
             elif section == "PINS":
                 if words[0] == "-":
                     pin = {"name": words[1].replace("\\", ""), "layer": None, "x": None, "y": None,
-                           "use": "SIGNAL"}
+                           "use": "SIGNAL", "direction": None}
                     design["pins"].append(pin)
                 if pin is None:
                     raise CheckError(f"{path}:{number}: pin data outside a pin")
+                direction = re.search(r"\+\s+DIRECTION\s+(\w+)", text)
+                if direction:
+                    pin["direction"] = direction.group(1)
                 use = re.search(r"\+\s+USE\s+(\w+)", text)
                 if use:
                     pin["use"] = use.group(1)
@@ -127,6 +143,19 @@ def read_def(path):
                 if place:
                     pin["x"], pin["y"] = int(place.group(2)), int(place.group(3))
             elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    design["nets"][net] = []
+                    connecting = True
+                if "+" in words:
+                    head = text.split(" + ")[0] if connecting else ""
+                    connecting = False
+                else:
+                    head = text if connecting else ""
+                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    design["nets"][net].append((instance.replace("\\", ""), pin.replace("\\", "")))
+                if text.endswith(";"):
+                    connecting = False
                 for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", text):
                     design["routed_layers"].add(layer)
     for key in ("dbu", "die"):
@@ -139,6 +168,154 @@ def read_def(path):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def scan_chains(design, masters, settings, check):
+    master_of = {c["name"]: c["master"] for c in design["components"]}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+    input_ports = {p["name"] for p in design["pins"] if p["direction"] == "INPUT"}
+
+    def driver(net):
+        for instance, pin in design["nets"].get(net, []):
+            if instance == "PIN" and pin in input_ports:
+                return instance, pin
+            if instance != "PIN" and pin in masters[master_of[instance]]["outputs"]:
+                return instance, pin
+        return None
+
+    def loads(net):
+        return [c for c in design["nets"].get(net, []) if c != driver(net)]
+
+    def outputs(instance):
+        return [net_of[(instance, pin)] for pin in sorted(masters[master_of[instance]]["outputs"])
+                if (instance, pin) in net_of]
+
+    def reach(net):
+        """Scan inputs and scan outputs that a net reaches through repeaters."""
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads(current):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif SCAN_FLOP.match(master_of[instance]) and pin == "SI":
+                    found.append((instance, pin))
+                elif REPEATER.match(master_of[instance]):
+                    queue.extend(outputs(instance))
+        return found
+
+    domains = {}
+
+    def domain(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in domains:
+                return domains[net]
+            source = driver(net)
+            if source is None or source[0] == "PIN":
+                return None
+            instance = source[0]
+            root = CLOCK_ROOT.match(instance)
+            if root:
+                return root.group(1) + "_clk"
+            if master_of[instance].startswith("ICG"):
+                net = net_of.get((instance, "CLK"))
+            elif REPEATER.match(master_of[instance]):
+                net = net_of.get((instance, "A"))
+            else:
+                return None
+        return None
+
+    plan = []
+    for entry in settings.get("SCAN_CHAINS", "").split():
+        name, count = entry.split(":")
+        plan += [name] * int(count)
+    check("scan plan", len(plan) == SCAN_PORTS, f"SCAN_CHAINS plans {len(plan)} chains for {SCAN_PORTS} scan ports")
+
+    # Chains
+    chains, broken = [], []
+    for index in range(SCAN_PORTS):
+        start = f"scan_in[{index}]"
+        net = net_of.get(("PIN", start))
+        chain, seen, end = [], set(), None
+        while net is not None:
+            found = reach(net)
+            if len(found) != 1:
+                broken.append(f"{start} after {len(chain)} flops reaches {len(found)} scan pins")
+                break
+            instance, pin = found[0]
+            if instance == "PIN":
+                end = pin
+                break
+            if instance in seen:
+                broken.append(f"{start} loops at {instance}")
+                break
+            seen.add(instance)
+            chain.append(instance)
+            net = net_of.get((instance, "QN"), net_of.get((instance, "Q")))
+        if net is None and end is None and not broken:
+            broken.append(f"{start} has no net")
+        if end is not None and end != f"scan_out[{index}]":
+            broken.append(f"{start} ends on {end}")
+        chains.append(chain)
+    check("scan chains", not broken, f"{SCAN_PORTS - len(broken)} of {SCAN_PORTS} chains from scan_in[i] to scan_out[i] "
+          f"{broken[:3]}")
+
+    scan_flops = {c["name"] for c in design["components"] if SCAN_FLOP.match(c["master"])}
+    stitched = [flop for chain in chains for flop in chain]
+    missing = sorted(scan_flops - set(stitched))
+    repeated = len(stitched) - len(set(stitched))
+    check("scan coverage", not missing and not repeated and scan_flops,
+          f"{len(set(stitched))} of {len(scan_flops)} scan flops on a chain, {repeated} twice {missing[:3]}")
+
+    # One domain a chain, the planned one
+    mixed = []
+    by_domain = {}
+    for index, chain in enumerate(chains):
+        found = sorted({str(domain(flop)) for flop in chain})
+        planned = plan[index] if index < len(plan) else None
+        if found != [planned]:
+            mixed.append(f"chain {index} on {found}, planned {planned}")
+        by_domain.setdefault(planned, []).append(len(chain))
+    check("scan domains", not mixed, f"{SCAN_PORTS - len(mixed)} of {SCAN_PORTS} chains on their planned domain {mixed[:3]}")
+
+    # Balance within each domain
+    spread = {name: (min(lengths), max(lengths)) for name, lengths in by_domain.items() if lengths}
+    unbalanced = [f"{name} {low} to {high}" for name, (low, high) in spread.items() if high - low > 1]
+    check("scan balance", not unbalanced, "lengths by domain " + ", ".join(
+        f"{name} {low} to {high}" for name, (low, high) in spread.items()) + f" {unbalanced}")
+
+    # No chain ends on a synchronizer's first stage
+    ends = [chain[-1] for chain in chains if chain and FIRST_STAGE.search(chain[-1])]
+    check("scan chain ends", not ends, f"{len(ends)} chains end on a synchronizer's first stage {ends[:3]}")
+
+    # Scan enable buffer tree
+    fanouts, queue, seen = [], [net_of.get(("PIN", "scan_en"))], set()
+    sinks = 0
+    while queue:
+        current = queue.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        current_loads = loads(current)
+        fanouts.append(len(current_loads))
+        for instance, pin in current_loads:
+            if instance != "PIN" and REPEATER.match(master_of[instance]):
+                queue.extend(outputs(instance))
+            else:
+                sinks += 1
+    largest = max(fanouts, default=0)
+    check("scan enable tree", sinks > 0 and largest <= SCAN_ENABLE_FANOUT,
+          f"{sinks} pins under {len(fanouts)} nets, largest fanout {largest} (limit {SCAN_ENABLE_FANOUT})")
 
 
 def main():
@@ -254,7 +431,8 @@ def main():
     signal_pins = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND")]
     die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
     middle = (die_y0 + die_y1) / 2
-    staging_end = max((box(m)[2] for m in macros if m["name"].startswith("u_staging_buffer.")), default=die_x0)
+    # South pins stay clear of the macros along the south edge and their pin channels
+    south_spans = [(box(m)[0] - CHANNEL_UM, box(m)[2]) for m in macros if box(m)[1] - core[1] < EDGE_UM]
     misplaced = []
     for pin in signal_pins:
         if pin["x"] is None or pin["layer"] is None:
@@ -270,8 +448,8 @@ def main():
             misplaced.append(f"{pin['name']} on the {side} edge, planned {rule[1]}")
         elif rule[2] == "upper" and y < middle or rule[2] == "lower" and y > middle:
             misplaced.append(f"{pin['name']} outside the {rule[2]} half")
-        elif rule[1] == "south" and x < staging_end:
-            misplaced.append(f"{pin['name']} west of the staging row")
+        elif rule[1] == "south" and any(left <= x <= right for left, right in south_spans):
+            misplaced.append(f"{pin['name']} under a macro on the south edge")
         if pin["layer"] not in SIGNAL_LAYERS:
             misplaced.append(f"{pin['name']} on {pin['layer']}")
     check("pins", not misplaced and signal_pins, f"{len(signal_pins)} signal pins, {len(misplaced)} off plan "
@@ -291,6 +469,9 @@ def main():
     scan = sum(1 for c in cells if c["master"].startswith("SDF"))
     check("scan flops", not plain and scan > 0, f"{scan} scan flops, {len(plain)} plain registers outside "
           f"u_clock_reset {plain[:3]}")
+
+    # Scan chains, traced from each scan input through repeaters to the next scan input
+    scan_chains(design, masters, settings, check)
 
     print(f"{'FAIL' if failures else 'PASS'} floorplan: {len(failures)} checks failed")
     return 1 if failures else 0

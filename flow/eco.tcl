@@ -1,0 +1,24 @@
+# Last repairs on the routed design, on extracted parasitics at both corners
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {$::env(ECO_REPAIR)} {
+  # Repair with routing of the changed nets, by the router's own command (a hook of the tool set)
+  source $::env(ECO_REPAIR_TCL)
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
