@@ -3,7 +3,8 @@
 PROJECT_DIR := $(abspath .)
 DESIGN := offload_engine
 BUILD ?= $(PROJECT_DIR)/build/$(DESIGN)
-THREADS ?= 6
+# Every stage runs on a fixed thread count, since results repeat exactly only at one count.
+override THREADS := 8
 
 export PROJECT_DIR THREADS
 .DEFAULT_GOAL := all
