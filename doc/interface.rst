@@ -291,11 +291,15 @@ A cycle with ``usbN_tx_credit_valid`` high returns one packet credit for ring
 counts up to 255 credits per ring, and a credit beyond 255 is lost. Every packet takes one
 credit of its ring, and the engine never sends a packet on a ring that has none. At each
 fragment boundary the oldest frame whose ring holds a credit goes next, so fragments of
-frames on different rings can interleave, while frames of one ring leave in order. A ring
-that has had a frame waiting and no credit for between T - 1 and T ticks of 1,024 core
-cycles (T = ``TX_RING_TIMEOUT``, 0 for never) is timed out until its next credit. Its
-waiting frames are discarded and frames for it arriving meanwhile are dropped, each
-counted as ``tx_ring_timeouts``.
+frames on different rings can interleave, while frames of one ring leave in order. Each
+port holds up to eight staged frames, so frames of a ring without credits do not stop the
+other rings while the port has a free slot and a page within its share. A ring that has
+had a frame waiting and no credit for between T - 1 and T ticks of 1,024 core cycles
+(T = ``TX_RING_TIMEOUT``, 0 for never) is timed out until its next credit. Its waiting
+frames are discarded and frames for it arriving meanwhile are dropped, each counted as
+``tx_ring_timeouts``. Admission sees a ring's timeout one cycle late. A frame admitted in
+the cycle the timeout starts is discarded from its slot, and one that arrives in the cycle
+the timeout ends is still dropped. Either way it counts once.
 
 
 Host receive stream
@@ -364,9 +368,10 @@ A frame longer than 8,192 bytes, or one whose ``tlast`` beat keeps no byte, is c
 dropped, and so is a frame that a core reset cuts. Each such frame counts once in
 ``TX_HOST_DROPS``. A checksum request on a frame that carries no TCP or UDP segment as the
 specification defines it (section Checksums) is sent unchanged and counts
-``tx_bad_requests``. ``host_tx_tready`` can stay low for as long as the frame at the head
-waits for a frame slot (four a port) or a staging page of its port, and frames behind it
-wait too.
+``tx_bad_requests``. The segment may follow one 802.1Q tag (TPID 0x8100), with IPv4 or
+IPv6 behind it. ``host_tx_tready`` can stay low for as long as the frame at the head waits
+for a frame slot (eight a port) or a staging page of its port, and frames behind it wait
+too, whichever port they are for.
 
 
 Register ring
@@ -462,14 +467,15 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RW
      - 6:0 port 0, 14:8 port 1
      - 32, 32
-     - staging pages a port may hold (values below 32 act as 32, so one 8 KB frame always
-       fits)
+     - staging pages a port may hold (values below 33 act as 33, so one 8 KB frame always
+       fits and the next one can be staged behind it)
    * - 0x18
      - ``TX_RING_TIMEOUT``
      - RW
      - 7:0
      - 64
-     - transmit ring timeout in ticks, 0 for never
+     - ticks that a ring may have a frame waiting and no credit before it times out (it
+       times out after T - 1 to T ticks), 0 for never
    * - 0x1C
      - ``STATUS``
      - RO

@@ -36,7 +36,10 @@ in index order, packs the bytes into 16-byte beats and writes them into
 
 On transmit, ``host_tx_stream`` registers the host's AXI4-Stream and counts each frame's
 bytes. The beats cross to ``core_clk`` in ``host_tx_crossing``, where a flop column beside
-the data carries each beat's last flag and byte count. ``tx_ingest`` gives the frame the
+the data carries each beat's last flag and byte count. Its core side backs the register
+file output with one skid entry and carries each frame's request beside its beats, so no
+read and no flop of the crossing waits for the ingest's ready in the same cycle, and that
+handshake is no longer a timing path through both units. ``tx_ingest`` gives the frame the
 next frame ID of its ring, writes it into linked pages of the staging buffer and sums the
 TCP or UDP segment with its pseudo-header on the way. Once the frame's last word is
 written, it goes to the ``tx_fragmenter`` of its port, which cuts fragments of the
@@ -83,7 +86,7 @@ fragment and sends each fragment when its ring holds a credit.
    * - ``host_rx_crossing``, ``host_tx_crossing``
      - core, host
      - dual-clock FIFOs on the register files, Gray pointers, per-beat flop column,
-       per-frame descriptors
+       per-frame descriptors, a skid entry on the transmit core side
      - 2 x 2,500
    * - ``host_rx_stream``, ``host_tx_stream``
      - host
@@ -99,7 +102,7 @@ fragment and sends each fragment when its ring holds a credit.
      - 2,000
    * - ``tx_fragmenter`` (two)
      - core
-     - four frame slots, frame choice by ring credit, cutting, header beat, checksum
+     - eight frame slots, frame choice by ring credit, cutting, header beat, checksum
        patch, ring timeouts
      - 2 x 3,000
    * - ``statistics``
@@ -399,31 +402,40 @@ request on a frame that does not parse sends the frame unchanged and counts
 Transmit rules
 --------------
 
-A frame is admitted on its first beat when its port has one of its four frame slots
+A frame is admitted on its first beat when its port has one of its eight frame slots
 (``TX_FRAME_SLOTS``) free and a staging page within its share. It takes the next ID of its
-ring (IDs start at 0 after a core reset) and keeps the fragment size in force at that moment, held to 128 to
-256 and rounded down to a multiple of 8. Fragments of 128 bytes or more keep the count
-within 64 for frames of up to 8,192 bytes.
+ring (IDs start at 0 after a core reset) and keeps the fragment size in force at that
+moment, held to 128 to 256 and rounded down to a multiple of 8. Fragments of 128 bytes or
+more keep the count within 64 for frames of up to 8,192 bytes.
 
 At each fragment boundary the fragmenter sends the next fragment of the oldest frame whose
 ring holds a credit. Frames of one ring leave in order, but a frame whose ring runs out of
 credits mid-frame waits while others pass, so the fragments of frames on different rings
-can interleave. A ring that has had a frame waiting and no credit for between T - 1 and T
-ticks, with T the ``tx_ring_timeout``, is timed out until its next credit. Its waiting
-frames are discarded, new frames for it are dropped at admission, and each such frame
-counts ``tx_ring_timeouts``. A value of 0 turns the timeout off, and a ring without credits
-then keeps its frames in staging. A frame discarded after some of its fragments were sent
-is left for the far end's timeout.
+can interleave. The fragmenter schedules up to two fragments ahead of the one on the port
+and takes their credits when it schedules them. A ring that has had a frame waiting
+and no credit for between T - 1 and T ticks, with T the ``tx_ring_timeout``, is timed out
+until its next credit. Its waiting frames are discarded, new frames for it are dropped at
+admission, and each such frame counts ``tx_ring_timeouts``. A value of 0 turns the timeout
+off, and a ring without credits then keeps its frames in staging. A frame discarded after
+some of its fragments were sent is left for the far end's timeout.
+
+A ring without credits holds its frames in their slots and pages, and the other rings of
+the port go on around them. The host stream is one queue, though, so this holds only while
+the port has a free slot and a page within its share for the next frame. For example, six
+256-byte frames on a ring without credits take six of the eight slots and six pages, and
+frames on the other rings keep leaving through the remaining two slots. A seventh and an
+eighth such frame stop the stream at admission, with every frame behind them, until the
+ring timeout discards them. The slots, not the pages, set this bound for frames below
+1,024 bytes.
 
 Each port may hold at most its share of the 64 staging pages (``tx_stage_share0``,
-``tx_stage_share1``), so a port that has stopped holds at most its share. A share below 32
-pages acts as 32. An 8 KB frame takes 32 pages and leaves only once all of them are staged,
-so a smaller share would stop the port for good. The four slots bound a port to four
-staged frames, whatever their size, so a port with small frames can also stall at
-admission while its share still has pages. The host stream
-is one queue, though, and a frame for a full port waits at admission with every frame
-behind it. The ring timeout bounds that wait.
-
+``tx_stage_share1``), so a port that has stopped holds at most its share. A share below 33
+pages acts as 33. An 8 KB frame takes 32 pages and leaves only once all of them are staged,
+so a share below 32 would stop the port for good, and the 33rd page lets the next 8 KB frame
+of a port finish staging while the last page of the frame before it is still being sent
+(section Page pool and staging). Two ports at 33 pages can ask for 66 pages, so a port may
+wait for a page that the other holds. This cannot deadlock, because only the frame being
+staged is incomplete and every staged frame leaves once its ring has credits.
 
 Statistics and control
 ----------------------
@@ -614,7 +626,11 @@ words, so the crossing also needs at most one beat a cycle, and the host side dr
 
 On transmit, a port needs one word every two cycles while it sends payload and none during
 the header beat. The ingest brings up to 16 bytes a cycle, more than the
-2 x 8 x F / (F + 8) bytes a cycle that two ports send at fragment size F.
+2 x 8 x F / (F + 8) bytes a cycle that two ports send at fragment size F (15.1 at 128 bytes,
+so the margin is 6%). Each fragmenter reads its words into a three-word buffer and keeps up
+to three fragments scheduled, so a fragment that ends on a half word (136 bytes) or a short
+last fragment costs no port cycle, and the first word of the next fragment can lose a bank
+conflict to the other fragmenter and still arrive in time.
 
 Page pool and staging
 ~~~~~~~~~~~~~~~~~~~~~
@@ -635,14 +651,70 @@ The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and a
 frame takes 32 of them. A frame is sent only once its last word is staged, because its
 checksum lies in its first fragment. With a share of S pages, a frame of P pages behind a
 frame of P pages on the same port gets S - P pages at once and the rest as the first frame
-frees them, one every 33 or 34 cycles. Its last page is free when the first frame has
-freed 2P - S pages and then takes 16 cycles to write. With S = 32, frames of up to 31 pages
-(7,936 bytes) go back to back without a gap, but an 8,192-byte frame waits for the first
-frame's last page, which leaves the port idle for about 20 cycles per frame (about 98%). A
-share of 33 removes the gap, at the price of the strict split of the 64 pages. The reset
-shares are 32 and 32. With them the ``workload`` run gives a transmit figure of 79.1%, well
-below what this gap explains, so the shortfall lies elsewhere in the transmit path and is
-not yet understood.
+frees them, one every 33 or 34 cycles. Its last page is free when the first frame has freed
+2P - S pages, and the frame then needs 16 cycles to write that page and about 12 more to
+reach the port. With S = 32, an 8,192-byte frame behind another waits for the first frame's
+last page, which left the port idle for 26 to 27 cycles. With the floor of 33, its last page
+is free when the first frame starts its last page, which takes 32 or more cycles to send,
+so the port does not wait.
+
+Because the host stream is one queue, a frame that waits at admission for its port also
+holds back the frames of the other port. The ``workload`` run at the first RTL gave a
+transmit figure of 79.1%, and its causes were these, in order of weight:
+
+#. Four frame slots a port. After an 8 KB frame, a few small frames filled a port's slots,
+   the next frame for that port waited at admission, and the other port ran dry behind it.
+   More slots removed most of this.
+#. The share of 32 pages, as above (26 to 27 idle cycles on each port once a group).
+#. The fetcher's two-word buffer. A 136-byte fragment ends on a half word, so the first word
+   of the next fragment had no slack, and each bank conflict with the other fragmenter cost
+   a port cycle. The fetcher now keeps three words.
+#. The command queue of two fragments. After a short last fragment, the first fragment of
+   the next frame was scheduled only when the fragment before ended, one to three cycles
+   late. The queue now holds three fragments.
+
+.. list-table:: Transmit figure of the ``workload`` run (lower port, percent)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - 128 bytes
+     - 136 bytes
+     - 256 bytes
+   * - first RTL
+     - 86.6
+     - 98.1
+     - 79.1
+   * - sixteen slots
+     - 98.7
+     - 98.1
+     - 98.6
+   * - and a share floor of 33, three words
+     - 99.9
+     - 99.7
+     - 99.9
+   * - and three commands
+     - 100.0
+     - 100.0
+     - 100.0
+
+These figures come from the testbench's ``workload`` run with seed 1, built apart from
+sign-off with a temporary probe in the RTL that told the causes apart. The second to fourth
+rows were taken with sixteen slots. With the eight slots of the design, the sign-off bench
+run (``--only design,bench``) prints ``FIGURE tx_throughput_pct 100.0``, and ``credits``
+and ``errors`` pass. The transmit unit test holds both ports busy in every cycle of a
+window with equal frames on the two ports, two 8 KB frames a port among them, at 136 and
+256-byte fragments. A synthesis of the whole engine at the slow corner went from 89,737
+cells before these changes to 96,131 with eight slots, and a trial with sixteen slots gave
+106,068.
+
+Frame mixes exist that no store-and-forward port with one host queue can serve at full
+rate. When a small frame sits between two 8 KB frames of one port, the second 8 KB frame
+cannot finish staging before the port has sent the small frame, and when both ports carry
+such a pattern in step, the second port's frame is staged only after the first port's. A
+trial of the unit test with 8 KB, 700-byte and 8 KB frames in turn on each port found 10
+and 40 idle cycles at 136 and 256-byte fragments. The requirement is therefore met for the
+``workload`` run's mix and not for every mix.
 
 Bank conflicts and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,6 +814,25 @@ about 120 ps before any scheduled skew. The merged count and the length checks r
 the add. These figures rest on the register file's typical-only timing view and are
 estimates. The first placement misses this path by 92 ps (``frame_merge``, context read
 data to ``write_context``), before any scheduled skew and without a clock tree.
+
+
+Transmit handshake and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the skid entry, the ingest's ready drove the register file read of
+``host_tx_crossing`` and its request queue in the same cycle, so one path ran from the
+crossing's output flops through the admission decision and back. The first placement
+with the transmit changes above (``make place`` and ``make timing`` of the checkout, placed
+timing at the slow corner) still failed by 150.0 ps in the request queue. With the request carried
+beside each beat, the second placement has no failing path in the crossing, and the core
+clock's worst slack of -100.5 ps lies in the receive path.
+
+The fragmenter picks among eight slots from a flop for each slot that says whether its
+ring holds a credit. The flop is loaded from both outcomes of the pick, so the pick drives
+one mux and not the credit counts. Two transmit paths still fail in the second placement:
+the staging bank read into a fragmenter's word buffer (-96.4 ps, 11 endpoints), which the
+scheduled skew of the staging banks is meant to close, and the slot credit flag (-10.5 ps,
+18 endpoints over both fragmenters).
 
 
 Sizing

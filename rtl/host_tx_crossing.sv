@@ -4,8 +4,9 @@
 // frame of any length without waiting for its end. Each frame has a descriptor in
 // flops with its request, written with the first beat, and the byte count of its
 // last beat, written with that beat; the core side frees it after the last beat.
-// The register file output is the core side's output stage. Both sides hold their
-// pointers at zero while either domain is in reset.
+// The register file output is the core side's output stage, backed by one skid entry,
+// so that the next read never waits for tx_ingest's ready in the same cycle. Both sides
+// hold their pointers at zero while either domain is in reset.
 module host_tx_crossing
   import offload_pkg::*;
 (
@@ -211,10 +212,11 @@ module host_tx_crossing
 
   // descriptor prefetch
   // Up to three frames' requests wait in core flops, read from the descriptor flops once
-  // the synchronized write pointer shows them. The head is the request of the frame in the
-  // output stage and drives the beat's user field, and it leaves when that frame's last
-  // beat is taken. A descriptor slot is freed only after its frame's last beat is read,
-  // since that read takes the byte count from the slot.
+  // the synchronized write pointer shows them. The head is the request of the frame being
+  // read. Each read copies it beside the beat, and the read of the frame's last beat takes
+  // it off, so tx_ingest's ready reaches no flop of the queue. A descriptor slot is freed
+  // only after its frame's last beat is read, since that read takes the byte count from
+  // the slot.
   localparam int REQUESTS = 3;
 
   logic [4:0] fetch_pointer;
@@ -231,7 +233,6 @@ module host_tx_crossing
   assign fetch_next = fetch_pointer + 5'd1;
   assign fetch = !core_hold && descriptor_write_gray_core != fetch_gray && requests_held != 2'(REQUESTS);
   assign fetched_request = descriptor[fetch_pointer[3:0]];
-  assign request_pop = out_valid && out_last && beat_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
@@ -248,7 +249,7 @@ module host_tx_crossing
   end
 
   // The queue shifts on a pop, and a fetched request goes to the first free place after it.
-  // Both outcomes come from flops, and the pop, which waits for tx_ingest, only picks one.
+  // Both outcomes come from flops, and the pop only picks one.
   logic [5:0] request_stay [REQUESTS];
   logic [5:0] request_shift [REQUESTS];
 
@@ -271,10 +272,11 @@ module host_tx_crossing
   end
 
   // read issue
-  // The register file holds its output until the next read, so a beat stays on offer
-  // until it is taken, and the next read goes in the cycle it is taken. A frame's first
-  // beat is read only when its request is in the queue, behind the head that leaves with
-  // a last beat still on offer.
+  // The register file holds its output until the next read. A read goes in whenever the
+  // skid entry is empty, and a beat still on offer at that edge moves into the skid entry,
+  // so the read decision comes from flops alone and tx_ingest's ready only steers the two
+  // output registers. The skid entry is offered first, since it holds the older beat. A
+  // frame's first beat is read only when its request is in the queue.
   logic [4:0] descriptor_read_pointer;
   logic [6:0] read_pointer_next;
   logic [4:0] descriptor_read_next;
@@ -282,16 +284,24 @@ module host_tx_crossing
   logic       request_ready;
   logic       frame_start;
   logic       read_last;
-  logic       out_free;
   logic [4:0] out_bytes;
+  logic       skid_valid;
+  logic       skid_last;
+  logic [4:0] skid_bytes;
+  logic [127:0] skid_data;
+  logic [5:0] out_user;
+  logic [5:0] skid_user;
+  logic       out_taken;
+  logic       skid_taken;
 
   assign read_pointer_next = read_pointer + 7'd1;
   assign descriptor_read_next = descriptor_read_pointer + 5'd1;
   assign beats_waiting = write_gray_core != read_pointer_gray;
-  assign request_ready = (out_valid && out_last) ? requests_held >= 2'd2 : requests_held != 2'd0;
-  assign out_free = !out_valid || beat_ready;
-  assign read_enable = !core_hold && beats_waiting && out_free && (!frame_start || request_ready);
+  assign request_ready = requests_held != 2'd0;
+  assign read_enable = !core_hold && beats_waiting && !skid_valid && (!frame_start || request_ready);
   assign read_last = column_last[read_pointer[5:0]];
+  assign out_taken = out_valid && !skid_valid && beat_ready;
+  assign skid_taken = skid_valid && beat_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
@@ -317,7 +327,7 @@ module host_tx_crossing
       out_valid <= 1'b0;
     end else if (read_enable) begin
       out_valid <= 1'b1;
-    end else if (beat_ready) begin
+    end else if (out_taken) begin
       out_valid <= 1'b0;
     end
   end
@@ -326,13 +336,38 @@ module host_tx_crossing
     if (read_enable) begin
       out_bytes <= read_last ? descriptor_bytes[descriptor_read_pointer[3:0]] : 5'd16;
       out_last <= read_last;
+      out_user <= request_queue[0];
     end
   end
 
-  assign beat_valid = out_valid;
-  assign beat.data = {read_high, read_low};
-  assign beat.bytes = out_bytes;
-  assign beat.last = out_last;
-  assign beat.user = {2'b00, request_queue[0]};
+  // skid entry
+  // Its data loads in every cycle in which it is empty, and skid_valid says whether a
+  // beat was kept.
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !skid_taken;
+    end else begin
+      skid_valid <= read_enable && out_valid && !out_taken;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!skid_valid) begin
+      skid_data <= {read_high, read_low};
+      skid_bytes <= out_bytes;
+      skid_last <= out_last;
+      skid_user <= out_user;
+    end
+  end
+
+  assign request_pop = read_enable && read_last;
+
+  assign beat_valid = skid_valid || out_valid;
+  assign beat.data = skid_valid ? skid_data : {read_high, read_low};
+  assign beat.bytes = skid_valid ? skid_bytes : out_bytes;
+  assign beat.last = skid_valid ? skid_last : out_last;
+  assign beat.user = {2'b00, skid_valid ? skid_user : out_user};
 
 endmodule

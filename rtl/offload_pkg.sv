@@ -11,7 +11,7 @@ package offload_pkg;
   localparam int TX_PAGES = 64;
   localparam int TX_PAGE_BITS = 6;
   localparam int TX_BANKS = 4;
-  localparam int TX_FRAME_SLOTS = 4;
+  localparam int TX_FRAME_SLOTS = 8;
   localparam int TX_WRITE_QUEUE = 5;
   localparam int COUNTERS = 128;
   localparam int EVENTS = 32;

@@ -1,5 +1,5 @@
 // Transmit fragmenter for one USB4 port.
-// Staged frames wait in four slots ordered by age, and at each fragment boundary we take
+// Staged frames wait in eight slots ordered by age, and at each fragment boundary we take
 // the oldest slot whose ring holds a credit, so a ring that runs dry stops only its own
 // frames. A fetcher reads the chosen fragment's words from the staging buffer into a
 // three-word FIFO and frees pages behind it, and the sender puts out the header beat and
@@ -52,11 +52,11 @@ module tx_fragmenter
   localparam int SLOTS = TX_FRAME_SLOTS;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // Two words cover the staging read. A word granted in cycle t is in the FIFO from
-  // t + 2 and sent in t + 2 and t + 3, and a read may be granted in the cycle that frees
-  // its place, so the next word can lose one cycle to the other fragmenter and still come
-  // in time.
-  localparam int WORDS = 2;
+  // Three words cover the staging read. A word granted in cycle t is in the FIFO from
+  // t + 2 and sent in t + 2 and t + 3. Two words were enough inside a fragment, but a
+  // fragment that ends on a half word (136 bytes, for example) left no slack for the next
+  // fragment's first read, which then lost a port cycle to every bank conflict.
+  localparam int WORDS = 3;
 
   // ---------------------------------------------------------------------------
   // slots
@@ -146,10 +146,13 @@ module tx_fragmenter
   end
 
   // A taken credit is counted off in the next cycle, with the ring's count read through
-  // the same mux as the arrival's, so the scheduler's late pick drives no adder. Until then
-  // has_credit leaves the taken credit out.
+  // the same mux as the arrival's, so the scheduler's late pick drives no adder. Whether a
+  // ring holds a credit in the next cycle is worked out from the counts for both outcomes
+  // of this cycle's pick, and the pick only selects one.
   logic [7:0]  credit [16];
-  logic [15:0] has_credit;
+  logic [15:0] one_next;
+  logic [15:0] two_next;
+  logic [15:0] has_credit_next;
   logic [15:0] credit_arrival;
   logic [15:0] credit_taken;
   logic        taken_valid;
@@ -163,7 +166,22 @@ module tx_fragmenter
     for (int r = 0; r < 16; r++) begin
       credit_arrival[r] = credit_in_valid && credit_in_ring == 4'(r);
       taken_pending[r] = taken_valid && taken_ring == 4'(r);
-      has_credit[r] = credit[r] != 8'd0 && !(taken_pending[r] && credit[r] == 8'd1);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      if (taken_pending[r] && !credit_arrival[r]) begin
+        one_next[r] = credit[r] >= 8'd2;
+        two_next[r] = credit[r] >= 8'd3;
+      end else if (!taken_pending[r] && credit_arrival[r]) begin
+        one_next[r] = 1'b1;
+        two_next[r] = credit[r] != 8'd0;
+      end else begin
+        one_next[r] = credit[r] != 8'd0;
+        two_next[r] = credit[r] >= 8'd2;
+      end
+      has_credit_next[r] = credit_taken[r] ? two_next[r] : one_next[r];
     end
   end
 
@@ -211,8 +229,18 @@ module tx_fragmenter
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       waiting[s] = slot_valid[s] && !slot_issued[s];
-      slot_credit[s] = has_credit[slot[s].ring];
       slot_arrival[s] = credit_arrival[slot[s].ring];
+    end
+  end
+
+  // each slot's copy of its ring's credit flag, so the pick starts from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_credit <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_credit[s] <= new_slot[s] ? has_credit_next[frame.ring] : has_credit_next[slot[s].ring];
+      end
     end
   end
 
@@ -431,32 +459,37 @@ module tx_fragmenter
   // command FIFO, read by the fetcher and then by the sender
   // ---------------------------------------------------------------------------
 
-  // Two commands are enough: the fetcher works one fragment ahead of the sender, and a
-  // third fragment is scheduled once the sender's fragment ends, well before it is needed.
-  logic [SLOT_BITS-1:0] command_slot [2];
-  logic                 command_discard [2];
-  logic                 command_last [2];
-  logic [5:0]           command_index [2];
-  logic [9:0]           command_offset [2];
-  logic [13:0]          command_end [2];
-  logic [1:0]           command_write;
-  logic [1:0]           command_fetch;
-  logic [1:0]           command_send;
+  // Three commands are held, so the fetcher can work up to two fragments ahead of the
+  // sender. With two, the first fragment of a frame that follows a short last fragment was
+  // scheduled only when the fragment before that ended, and its first word came one to
+  // three cycles late.
+  localparam int COMMANDS = 4;
+  localparam int COMMANDS_AHEAD = 3;
+
+  logic [SLOT_BITS-1:0] command_slot [COMMANDS];
+  logic                 command_discard [COMMANDS];
+  logic                 command_last [COMMANDS];
+  logic [5:0]           command_index [COMMANDS];
+  logic [9:0]           command_offset [COMMANDS];
+  logic [13:0]          command_end [COMMANDS];
+  logic [2:0]           command_write;
+  logic [2:0]           command_fetch;
+  logic [2:0]           command_send;
   logic                 fetch_done;
   logic                 send_done;
-  logic [1:0]           commands_held;
+  logic [2:0]           commands_held;
 
   assign commands_held = command_write - command_send;
-  assign command_room = {1'b0, commands_held} + {2'd0, build_valid} < 3'd2;
+  assign command_room = commands_held + {2'd0, build_valid} < 3'(COMMANDS_AHEAD);
 
   always_ff @(posedge clk) begin
     if (build_valid) begin
-      command_slot[command_write[0]] <= build_slot;
-      command_discard[command_write[0]] <= build_discard;
-      command_last[command_write[0]] <= build_last;
-      command_index[command_write[0]] <= build_index;
-      command_offset[command_write[0]] <= build_offset;
-      command_end[command_write[0]] <= build_end;
+      command_slot[command_write[1:0]] <= build_slot;
+      command_discard[command_write[1:0]] <= build_discard;
+      command_last[command_write[1:0]] <= build_last;
+      command_index[command_write[1:0]] <= build_index;
+      command_offset[command_write[1:0]] <= build_offset;
+      command_end[command_write[1:0]] <= build_end;
     end
   end
 
@@ -467,13 +500,13 @@ module tx_fragmenter
       command_send <= '0;
     end else begin
       if (build_valid) begin
-        command_write <= command_write + 2'd1;
+        command_write <= command_write + 3'd1;
       end
       if (fetch_done) begin
-        command_fetch <= command_fetch + 2'd1;
+        command_fetch <= command_fetch + 3'd1;
       end
       if (send_done) begin
-        command_send <= command_send + 2'd1;
+        command_send <= command_send + 3'd1;
       end
     end
   end
@@ -497,17 +530,17 @@ module tx_fragmenter
   logic [13:4]             load_final;
   logic [1:0]              words_held;
   logic                    read_in_flight;
-  logic [1:0]              words_counted;
+  logic [2:0]              words_counted;
   logic                    word_pop;
   logic                    fetch_step_end;
 
   assign fetch_load = !fetch_active && command_fetch != command_write;
-  assign load_end = command_end[command_fetch[0]];
+  assign load_end = command_end[command_fetch[1:0]];
   assign load_final = load_end[13:4] - {9'd0, load_end[3:0] == 4'd0};
 
   // a word counts from its grant until it leaves the FIFO
-  assign words_counted = words_held + {1'b0, read_in_flight};
-  assign read_valid = fetch_active && !fetch_discard && (words_counted < 2'(WORDS) || word_pop);
+  assign words_counted = {1'b0, words_held} + {2'd0, read_in_flight};
+  assign read_valid = fetch_active && !fetch_discard && (words_counted < 3'(WORDS) || word_pop);
   assign read_page = fetch_page;
   assign read_word = fetch_word[3:0];
   assign link_read_page = fetch_page;
@@ -527,12 +560,12 @@ module tx_fragmenter
 
   always_ff @(posedge clk) begin
     if (fetch_load) begin
-      fetch_slot <= command_slot[command_fetch[0]];
-      fetch_discard <= command_discard[command_fetch[0]];
-      fetch_last <= command_last[command_fetch[0]];
-      fetch_page <= slot_page[command_slot[command_fetch[0]]];
-      fetch_word <= {1'b0, command_offset[command_fetch[0]][9:1]};
-      fetch_page_index <= {1'b0, command_offset[command_fetch[0]][9:5]};
+      fetch_slot <= command_slot[command_fetch[1:0]];
+      fetch_discard <= command_discard[command_fetch[1:0]];
+      fetch_last <= command_last[command_fetch[1:0]];
+      fetch_page <= slot_page[command_slot[command_fetch[1:0]]];
+      fetch_word <= {1'b0, command_offset[command_fetch[1:0]][9:1]};
+      fetch_page_index <= {1'b0, command_offset[command_fetch[1:0]][9:5]};
       fetch_end_word <= load_final[13:4];
       fetch_end_page <= load_final[13:8];
       fetch_page_ends <= load_end[7:0] == 8'd0;
@@ -608,23 +641,23 @@ module tx_fragmenter
   // word FIFO
   // ---------------------------------------------------------------------------
 
-  logic [127:0] word_data [WORDS];
-  logic         word_head;
-  logic         word_tail;
+  logic [127:0]     word_data [WORDS];
+  logic [1:0]       word_head;
+  logic [WORDS-1:0] word_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_in_flight <= 1'b0;
       word_head <= '0;
-      word_tail <= '0;
+      word_tail <= WORDS'(1);
       words_held <= '0;
     end else begin
       read_in_flight <= read_grant;
       if (data_valid) begin
-        word_tail <= !word_tail;
+        word_tail <= {word_tail[WORDS-2:0], word_tail[WORDS-1]};
       end
       if (word_pop) begin
-        word_head <= !word_head;
+        word_head <= (word_head == 2'(WORDS - 1)) ? 2'd0 : word_head + 2'd1;
       end
       words_held <= words_held + {1'b0, data_valid} - {1'b0, word_pop};
     end
@@ -632,7 +665,11 @@ module tx_fragmenter
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      word_data[word_tail] <= data;
+      for (int k = 0; k < WORDS; k++) begin
+        if (word_tail[k]) begin
+          word_data[k] <= data;
+        end
+      end
     end
   end
 
@@ -648,7 +685,7 @@ module tx_fragmenter
   logic                 send_at_final;
   logic                 send_half;
   logic [10:0]          send_offset;
-  logic                 send_command;
+  logic [1:0]           send_command;
   logic                 command_ready;
   logic                 start_discard;
   logic                 start_fragment;
@@ -656,7 +693,7 @@ module tx_fragmenter
   logic                 final_beat;
   logic [8:0]           start_length;
 
-  assign send_command = command_send[0];
+  assign send_command = command_send[1:0];
   assign command_ready = !sending && command_send != command_write;
   assign start_discard = command_ready && command_discard[send_command] && command_send != command_fetch;
   assign start_fragment = command_ready && !command_discard[send_command] && words_held != 2'd0;
@@ -733,15 +770,24 @@ module tx_fragmenter
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t       payload_frame;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] payload;
-  logic        patch;
+  logic [63:0]  payload;
+  logic         patch;
+  logic [127:0] head_word;
+
+  always_comb begin
+    case (word_head)
+      2'd1: head_word = word_data[1];
+      2'd2: head_word = word_data[2];
+      default: head_word = word_data[0];
+    endcase
+  end
 
   assign payload_frame = slot[send_slot];
   assign patch = payload_frame.checksum_valid && payload_frame.checksum_position[6:3] == send_offset[3:0]
                  && send_offset[10:4] == 7'd0;
 
   always_comb begin
-    payload = send_half ? word_data[word_head][127:64] : word_data[word_head][63:0];
+    payload = send_half ? head_word[127:64] : head_word[63:0];
     if (patch) begin
       for (int k = 0; k < 8; k += 2) begin
         if (payload_frame.checksum_position[2:0] == 3'(k)) begin

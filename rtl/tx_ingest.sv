@@ -52,8 +52,9 @@ module tx_ingest
   // for frames of two beats or more.
   localparam int FINALIZE = 2;
   localparam int FINALIZE_BITS = $clog2(FINALIZE);
-  localparam int MIN_SHARE = 8192 / 256;
+  localparam int MIN_SHARE = 8192 / 256 + 1;
   localparam logic [5:0] EVENT_BACKLOG_LIMIT = 6'd32;
+  localparam int SLOT_BITS = $clog2(TX_FRAME_SLOTS + 1);
 
   // ---------------------------------------------------------------------------
   // admission
@@ -96,7 +97,7 @@ module tx_ingest
 
   // shared state
   logic [1:0][6:0]         pages_held;
-  logic [1:0][3:0]         frames_held;
+  logic [1:0][SLOT_BITS-1:0] frames_held;
   logic [1:0]              page_room;
   logic [1:0]              slot_room;
   logic [1:0]              offer_count;
@@ -475,8 +476,8 @@ module tx_ingest
   logic [1:0]      pages_taken;
   logic [1:0][6:0] pages_freed;
   logic [1:0][6:0] pages_now;
-  logic [1:0][3:0] frames_freed;
-  logic [1:0][3:0] frames_kept;
+  logic [1:0][SLOT_BITS-1:0] frames_freed;
+  logic [1:0][SLOT_BITS-1:0] frames_kept;
   logic [1:0][6:0] share_limit;
 
   always_ff @(posedge clk) begin
@@ -494,7 +495,7 @@ module tx_ingest
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      frames_freed[p] = {3'd0, frame_retired[p]} + {3'd0, abort_pending && frame_port == p[0]};
+      frames_freed[p] = SLOT_BITS'(frame_retired[p]) + SLOT_BITS'(abort_pending && frame_port == p[0]);
       pages_now[p] = pages_held[p] + {6'd0, pages_taken[p]};
       frames_kept[p] = frames_held[p] - frames_freed[p];
     end
@@ -515,18 +516,20 @@ module tx_ingest
           page_room[p] <= pages_now[p] < share_limit[p];
         end
         if (take_frame && request.port == p[0]) begin
-          frames_held[p] <= frames_kept[p] + 4'd1;
-          slot_room[p] <= frames_kept[p] + 4'd1 < 4'(TX_FRAME_SLOTS);
+          frames_held[p] <= frames_kept[p] + SLOT_BITS'(1);
+          slot_room[p] <= frames_kept[p] + SLOT_BITS'(1) < SLOT_BITS'(TX_FRAME_SLOTS);
         end else begin
           frames_held[p] <= frames_kept[p];
-          slot_room[p] <= frames_kept[p] < 4'(TX_FRAME_SLOTS);
+          slot_room[p] <= frames_kept[p] < SLOT_BITS'(TX_FRAME_SLOTS);
         end
       end
     end
   end
 
-  // A share below 32 pages acts as 32. An 8 KB frame takes 32 pages and leaves only
-  // once all of them are staged, so a smaller share would stop the stream for good.
+  // A share below 33 pages acts as 33. An 8 KB frame takes 32 pages and leaves only once
+  // all of them are staged, so a smaller share would stop the stream for good, and with
+  // exactly 32 the next 8 KB frame of the port could only finish staging after the last
+  // page of the one before was sent, which left the port idle for about 27 cycles.
   // The limits are registered, since the configuration is static between frames.
   always_ff @(posedge clk) begin
     share_limit[0] <= (core_config.tx_stage_share0 < 7'(MIN_SHARE)) ? 7'(MIN_SHARE) : core_config.tx_stage_share0;
@@ -669,22 +672,51 @@ module tx_ingest
   // header parse
   // ---------------------------------------------------------------------------
 
-  // Beat 0 gives the ethertype and version, and beat 1 the IP fields. We work out the
-  // segment bounds as beat 1 leaves stage 1, so they hold for beat 2 in the next cycle.
-  logic [15:0] ethertype;
-  logic [7:0]  version_ihl;
-  logic        is_ipv4;
-  logic        is_ipv6;
+  // Beat 0 gives the ethertype and version, and beat 1 the IP fields. Behind an 802.1Q
+  // tag the inner ethertype and the version sit in beat 1 as well, and every IP field
+  // moves 4 bytes up, which still leaves all of them in beat 1. We work out the segment
+  // bounds as beat 1 leaves stage 1, so they hold for beat 2 in the next cycle.
+  logic [15:0] outer_type;
+  logic [7:0]  outer_version;
+  logic        vlan_tagged;
+  logic        kind_ipv4;
+  logic        kind_ipv6;
 
   always_ff @(posedge clk) begin
     if (s1_move && s1_index == 9'd0) begin
-      ethertype <= {s1_data[12*8 +: 8], s1_data[13*8 +: 8]};
-      version_ihl <= s1_data[14*8 +: 8];
+      outer_type <= {s1_data[12*8 +: 8], s1_data[13*8 +: 8]};
+      outer_version <= s1_data[14*8 +: 8];
+      vlan_tagged <= {s1_data[12*8 +: 8], s1_data[13*8 +: 8]} == 16'h8100;
     end
   end
 
-  assign is_ipv4 = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5;
-  assign is_ipv6 = ethertype == 16'h86dd && version_ihl[7:4] == 4'd6;
+  // IP header bytes 2 to 9 of beat 1, whether tagged or not
+  /* verilator lint_off UNUSEDSIGNAL */ // byte 6 is the IPv4 TTL
+  logic [63:0] ip_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] ethertype;
+  logic [7:0]  version_ihl;
+  logic        beat_is_ipv4;
+  logic        beat_is_ipv6;
+  logic        is_ipv4;
+  logic        is_ipv6;
+
+  assign ip_bytes = vlan_tagged ? s1_data[4*8 +: 64] : s1_data[0 +: 64];
+  assign ethertype = vlan_tagged ? {s1_data[0*8 +: 8], s1_data[1*8 +: 8]} : outer_type;
+  assign version_ihl = vlan_tagged ? s1_data[2*8 +: 8] : outer_version;
+  assign beat_is_ipv4 = ethertype == 16'h0800 && version_ihl[7:4] == 4'd4 && version_ihl[3:0] >= 4'd5;
+  assign beat_is_ipv6 = ethertype == 16'h86dd && version_ihl[7:4] == 4'd6;
+
+  // the kind found on beat 1 holds for the rest of the frame
+  always_ff @(posedge clk) begin
+    if (s1_move && s1_index == 9'd1) begin
+      kind_ipv4 <= beat_is_ipv4;
+      kind_ipv6 <= beat_is_ipv6;
+    end
+  end
+
+  assign is_ipv4 = (s1_index == 9'd1) ? beat_is_ipv4 : kind_ipv4;
+  assign is_ipv6 = (s1_index == 9'd1) ? beat_is_ipv6 : kind_ipv6;
 
   // fields of beat 1
   logic [15:0] ipv4_total;
@@ -695,17 +727,26 @@ module tx_ingest
   logic        is_udp;
   logic [5:0]  ip_header_bytes;
   logic [4:0]  l4_minimum;
+  logic [4:0]  l3_start;
   logic [6:0]  l4_offset;
 
-  assign ipv4_total = {s1_data[0*8 +: 8], s1_data[1*8 +: 8]};
-  assign ipv6_payload = {s1_data[2*8 +: 8], s1_data[3*8 +: 8]};
-  assign fragment_offset = {s1_data[4*8 +: 6], s1_data[5*8 +: 8]};
-  assign protocol = is_ipv4 ? s1_data[7*8 +: 8] : s1_data[4*8 +: 8];
+  assign ipv4_total = {ip_bytes[0*8 +: 8], ip_bytes[1*8 +: 8]};
+  assign ipv6_payload = {ip_bytes[2*8 +: 8], ip_bytes[3*8 +: 8]};
+  assign fragment_offset = {ip_bytes[4*8 +: 6], ip_bytes[5*8 +: 8]};
+  assign protocol = beat_is_ipv4 ? ip_bytes[7*8 +: 8] : ip_bytes[4*8 +: 8];
   assign is_tcp = protocol == 8'd6;
   assign is_udp = protocol == 8'd17;
   assign ip_header_bytes = {version_ihl[3:0], 2'b00};
   assign l4_minimum = is_udp ? 5'd8 : 5'd20;
-  assign l4_offset = is_ipv4 ? 7'd14 + {1'b0, ip_header_bytes} : 7'd54;
+  assign l3_start = vlan_tagged ? 5'd18 : 5'd14;
+  assign l4_offset = {2'd0, l3_start} + (beat_is_ipv4 ? {1'b0, ip_header_bytes} : 7'd40);
+
+  // both pseudo-header sums are formed beside the kind compare, which only picks one
+  logic [16:0] pseudo_ipv4;
+  logic [16:0] pseudo_ipv6;
+
+  assign pseudo_ipv4 = {9'd0, ip_bytes[7*8 +: 8]} + {1'b0, ipv4_total - {10'd0, ip_header_bytes}};
+  assign pseudo_ipv6 = {9'd0, ip_bytes[4*8 +: 8]} + {1'b0, ipv6_payload};
 
   logic        header_ok;
   logic [16:0] ip_end;
@@ -717,13 +758,13 @@ module tx_ingest
   always_ff @(posedge clk) begin
     if (s1_move && s1_index == 9'd1) begin
       header_ok <= (is_tcp || is_udp)
-                   && ((is_ipv4 && fragment_offset == 14'd0
+                   && ((beat_is_ipv4 && fragment_offset == 14'd0
                         && ipv4_total >= {10'd0, ip_header_bytes} + {11'd0, l4_minimum})
-                       || (is_ipv6 && ipv6_payload >= {11'd0, l4_minimum}));
-      ip_end <= is_ipv4 ? 17'd14 + {1'b0, ipv4_total} : 17'd54 + {1'b0, ipv6_payload};
+                       || (beat_is_ipv6 && ipv6_payload >= {11'd0, l4_minimum}));
+      ip_end <= {12'd0, l3_start} + (beat_is_ipv4 ? {1'b0, ipv4_total} : 17'd40 + {1'b0, ipv6_payload});
       l4_start <= l4_offset;
       checksum_position <= l4_offset + (is_udp ? 7'd6 : 7'd16);
-      pseudo_header <= {9'd0, protocol} + {1'b0, is_ipv4 ? ipv4_total - {10'd0, ip_header_bytes} : ipv6_payload};
+      pseudo_header <= beat_is_ipv4 ? pseudo_ipv4 : pseudo_ipv6;
       udp_frame <= is_udp;
     end
   end
@@ -752,8 +793,8 @@ module tx_ingest
   always_comb begin
     logic [5:0] address_low;
     logic [5:0] address_high;
-    address_low = is_ipv4 ? 6'd26 : 6'd22;
-    address_high = is_ipv4 ? 6'd34 : (is_ipv6 ? 6'd54 : 6'd0);
+    address_low = (is_ipv4 ? 6'd12 : 6'd8) + {1'b0, l3_start};
+    address_high = is_ipv4 ? 6'd20 + {1'b0, l3_start} : (is_ipv6 ? 6'd40 + {1'b0, l3_start} : 6'd0);
     address_lanes = from_offset(s1_index, {11'd0, address_low[5:4]}, address_low[3:0])
                     & ~from_offset(s1_index, {11'd0, address_high[5:4]}, address_high[3:0]);
     segment_lanes = from_offset(s1_index, {10'd0, l4_start[6:4]}, l4_start[3:0])

@@ -195,7 +195,26 @@ module host_tx_crossing_tb;
 
   // ready changes on the falling edge, where a transfer at the next rising edge is already known
   always @(negedge core_clk) begin
-    beat_ready = $urandom_range(99) >= core_stall_percent;
+    logic ready_chosen;
+    logic enable_not_ready;
+    logic enable_ready;
+    ready_chosen = $urandom_range(99) >= core_stall_percent;
+
+    // The register file read must not wait for ready in the same cycle, which would close
+    // a timing loop through tx_ingest.
+    beat_ready = 1'b0;
+    #1;
+    enable_not_ready = crossing.read_enable;
+    beat_ready = 1'b1;
+    #1;
+    enable_ready = crossing.read_enable;
+    beat_ready = ready_chosen;
+    #1;
+    if (enable_not_ready !== enable_ready) begin
+      $display("ERROR: register file read depends on beat_ready in the same cycle");
+      errors++;
+    end
+
     if (measuring && (drain_beats > 0 || (beat_valid && beat_ready))) begin
       drain_clock++;
       if (beat_valid && beat_ready) begin

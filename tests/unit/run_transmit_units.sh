@@ -3,7 +3,7 @@
 # random start states. Exits 1 unless every run prints PASS.
 set -u
 cd "$(dirname "$0")/../.."
-build=build/unit
+build=${UNIT_BUILD:-build/unit}
 status=0
 
 run() {

@@ -283,10 +283,16 @@ module tx_path_tb;
   // host side driver
   // ---------------------------------------------------------------------------
 
+  // A send that waits for ready longer than stall_limit cycles (0 for no limit) gives up
+  // and sets stalled.
+  int stall_limit = 0;
+  bit stalled = 1'b0;
+
   // hold_valid leaves the last beat's valid up, so that the next frame follows in the next cycle
   task automatic send(bytes_t f, bit port, int ring, bit request, bytes_t out, bit may_drop = 1'b0,
                       bit hold_valid = 1'b0);
     int beats = (f.size() + 15) / 16;
+    int waited;
     for (int b = 0; b < beats; b++) begin
       @(negedge clk);
       beat_valid = 1'b1;
@@ -297,9 +303,16 @@ module tx_path_tb;
         beat.data[8*i +: 8] = (16*b + i < f.size()) ? f[16*b + i] : 8'h5a;
       end
       #1;
+      waited = 0;
       while (!beat_ready) begin
         @(negedge clk);
         #1;
+        waited++;
+        if (stall_limit > 0 && waited > stall_limit) begin
+          stalled = 1'b1;
+          beat_valid = 1'b0;
+          return;
+        end
       end
       if (b == 0) begin
         if (ingest.take_frame) begin
@@ -347,6 +360,35 @@ module tx_path_tb;
     end
     send(f, port, ring, request, f, may_drop, hold_valid);
   endtask
+
+  // a frame behind one 802.1Q tag, checksum requested; the tag leaves the L4 sum alone
+  task automatic send_tagged(bit port, int ring, bit ipv6, bit udp, int payload, bit inner_ip = 1'b1);
+    bytes_t f;
+    bytes_t out;
+    void'(build_ip(f, ipv6, udp, 5, payload, PREFILL_RANDOM, 1'b0, 1'b0));
+    out = inner_ip ? with_checksum(f, ipv6, udp, 5) : f;
+    if (!inner_ip) begin
+      f[12] = 8'h88;
+      f[13] = 8'hb5;
+      out = f;
+    end
+    foreach (tag_bytes[i]) begin
+      f.insert(12 + i, tag_bytes[i]);
+      out.insert(12 + i, tag_bytes[i]);
+    end
+    send(f, port, ring, 1'b1, out);
+  endtask
+
+  byte unsigned tag_bytes[4] = '{8'h81, 8'h00, 8'h20, 8'h07};
+
+  // beats that a frame of the given length takes on its port
+  function automatic int port_beats(int length, int size);
+    int beats = 0;
+    for (int offset = 0; offset < length; offset += size) begin
+      beats += 1 + ((length - offset < size ? length - offset : size) + 7) / 8;
+    end
+    return beats;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // credits
@@ -459,6 +501,27 @@ module tx_path_tb;
       frames_done++;
     end
   endtask
+
+  // full-rate window: both ports between 10% and 90% of the beats they must send
+  longint window_total [2] = '{0, 0};
+  longint window_sent [2] = '{0, 0};
+  longint window_busy [2] = '{0, 0};
+  longint window_cycles = 0;
+
+  always @(posedge clk) begin
+    if (window_total[0] > 0 && window_total[1] > 0) begin
+      if (window_sent[0] * 10 >= window_total[0] && window_sent[1] * 10 >= window_total[1]
+          && window_sent[0] * 10 < window_total[0] * 9 && window_sent[1] * 10 < window_total[1] * 9) begin
+        window_cycles++;
+        for (int p = 0; p < 2; p++) begin
+          if (usb_tx_valid[p]) window_busy[p]++;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (usb_tx_valid[p]) window_sent[p]++;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (event_tx_bad_requests) bad_requests++;
@@ -573,6 +636,20 @@ module tx_path_tb;
       errors++;
     end
     $display("checksums: %0d frames done, %0d left", frames_done, expected_left(1'b1));
+
+    // checksums behind one 802.1Q tag, and a tagged frame without IP, which is counted
+    bad_before = bad_requests;
+    send_tagged(0, 1, 0, 0, 900);
+    send_tagged(1, 2, 0, 1, 300);
+    send_tagged(0, 3, 1, 0, 1200);
+    send_tagged(1, 4, 1, 1, 40);
+    send_tagged(0, 5, 0, 0, 100, 1'b0);
+    wait_idle();
+    if (bad_requests - bad_before != 1) begin
+      $display("ERROR: %0d bad requests counted on tagged frames, expected 1", bad_requests - bad_before);
+      errors++;
+    end
+    $display("802.1Q: %0d frames done, %0d left", frames_done, expected_left(1'b1));
 
     // frames on one ring from both ports take distinct IDs
     core_config.tx_fragment_size = 9'd200;
@@ -750,7 +827,7 @@ module tx_path_tb;
       errors++;
     end
 
-    // One port alone with 128-byte frames keeps its four frame slots busy enough to send
+    // One port alone with 128-byte frames keeps its frame slots busy enough to send
     // in every cycle. We also print the rate of 64-byte frames, which no figure covers.
     for (int length = 64; length <= 128; length += 64) begin
       busy_cycles = '{0, 0};
@@ -771,7 +848,74 @@ module tx_path_tb;
       end
     end
 
-    // A share below 32 pages acts as 32, so an 8 KB frame still goes out.
+    // Six small frames on ring 3 of port 0, which has no credit, stay staged while
+    // frames on other rings of both ports keep leaving.
+    rst_n <= 1'b0;
+    budget[0][3] = 0;
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    foreach (ring_next_id[r]) ring_next_id[r] = 0;
+    core_config.tx_fragment_size = 9'd256;
+    core_config.tx_ring_timeout = 8'd0;
+    repeat (40) @(posedge clk);
+    done_before = frames_done;
+    stall_limit = 5000;
+    for (int n = 0; n < 24 && !stalled; n++) begin
+      if (n % 4 == 0) begin
+        send_plain(0, 3, 200, 1'b0);
+      end else begin
+        send_ip(n[0], 4 + n % 5, 0, 0, 5, 900, PREFILL_ZERO);
+      end
+    end
+    stall_limit = 0;
+    repeat (2000) @(posedge clk);
+    if (frames_done - done_before != 18) begin
+      $display("ERROR: %0d of the 18 frames on other rings done while ring 3 holds six frames",
+               frames_done - done_before);
+      errors++;
+    end
+    budget[0][3] = -1;
+    wait_idle();
+    if (stalled || expected_left(1'b1) != 0) begin
+      // A stalled host stream leaves a frame cut in ingest, so we start over from a reset.
+      rst_n <= 1'b0;
+      repeat (10) @(posedge clk);
+      rst_n <= 1'b1;
+      expected.delete();
+      assembly.delete();
+      in_fragment = '{0, 0};
+      foreach (ring_next_id[r]) ring_next_id[r] = 0;
+      stalled = 1'b0;
+      repeat (40) @(posedge clk);
+    end
+    $display("six frames on a ring without credit: %0d frames done, %0d left", frames_done, expected_left(1'b1));
+
+    // Equal frames on both ports, 8 KB pairs among them, keep both ports sending in every
+    // cycle of the window, with 136 and 256-byte fragments.
+    for (int size = 136; size <= 256; size += 120) begin
+      int lengths[10] = '{8192, 8192, 300, 64, 2000, 100, 5000, 700, 1500, 256};
+      core_config.tx_fragment_size = 9'(size);
+      repeat (20) @(posedge clk);
+      window_sent = '{0, 0};
+      window_busy = '{0, 0};
+      window_cycles = 0;
+      window_total[0] = 0;
+      foreach (lengths[i]) window_total[0] += port_beats(lengths[i], size);
+      window_total[1] = window_total[0];
+      for (int n = 0; n < 20; n++) begin
+        send_plain(n[0], n % 16, lengths[n / 2], 1'b1, 1'b0, n != 19);
+      end
+      wait_idle();
+      window_total = '{0, 0};
+      $display("full rate, %0d-byte fragments: ports busy %0d and %0d of %0d cycles", size, window_busy[0],
+               window_busy[1], window_cycles);
+      if (window_cycles < 2000 || window_busy[0] != window_cycles || window_busy[1] != window_cycles) begin
+        $display("ERROR: a port was idle in the full-rate window");
+        errors++;
+      end
+    end
+
+    // A share below 33 pages acts as 33, so an 8 KB frame still goes out.
     core_config.tx_stage_share0 = 7'd8;
     core_config.tx_stage_share1 = 7'd0;
     done_before = frames_done;
