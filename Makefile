@@ -201,6 +201,7 @@ early: $(DEF_DIR)/3_place.def
 # Routed layout against the flow's gates, with misses listed in signoff/pending
 check_route: routed_timing
 	python3 scripts/check_route.py --route-log $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_2_route.log \
+	  $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log \
 	  --timing $(BUILD)/5_route_timing.rpt --pending signoff/pending
 
 # Every step runs, so one failure does not hide the others, and any failure fails the whole.

@@ -22,3 +22,12 @@ if {$::env(ECO_REPAIR)} {
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Netlist for equivalence, without the cells that have no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(RESULTS_DIR)/5_route.v

@@ -22,11 +22,14 @@ def pending_keys(path):
     return keys
 
 
-def router_violations(log):
-    # The router prints its count after every pass; the last one is the result.
-    counts = re.findall(r"Number of violations = (\d+)", log.read_text())
+def router_violations(logs):
+    # The router prints its count after every pass, and the ECO routes again after its
+    # changes, so the last count of the last log that has one is the result.
+    counts = []
+    for log in logs:
+        counts += re.findall(r"Number of violations = (\d+)", log.read_text())
     if not counts:
-        fail_to_read(f"no violation count in {log}")
+        fail_to_read(f"no violation count in {', '.join(str(log) for log in logs)}")
     return int(counts[-1])
 
 
@@ -56,11 +59,12 @@ def timing_figures(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route-log", type=Path, required=True)
+    parser.add_argument("--route-log", type=Path, nargs="+", required=True,
+                        help="the detailed route's log, then the ECO's")
     parser.add_argument("--timing", type=Path, required=True)
     parser.add_argument("--pending", type=Path, required=True)
     args = parser.parse_args()
-    for path in (args.route_log, args.timing, args.pending):
+    for path in (*args.route_log, args.timing, args.pending):
         if not path.is_file():
             fail_to_read(f"missing {path}")
 
