@@ -80,7 +80,7 @@ ROUTE_INPUTS = $(STAMPS)/grt.key
 ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final timing cts_timing routed_timing ci signoff check_floorplan early \
+.PHONY: all synth floorplan place cts grt route eco final views timing cts_timing routed_timing ci signoff check_floorplan early \
   eqcheck image clean FORCE
 all: final
 
@@ -170,6 +170,19 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
+# Hand-off views: LEF abstract, Liberty and SPEF at each corner (one session a corner), netlist,
+# GDS, DEF and the constraints of both modes
+VIEWS_DIR := $(BUILD)/views
+export VIEWS_DIR
+views: $(FINAL_DEF) $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
 # Timing of a stage's database at both corners: setup and hold by clock, latency, failing units
 timing: $(DEF_DIR)/3_place.def
 	$(call stage_timing,3_place)
@@ -214,6 +227,16 @@ ci: tools
 	$(MAKE) check_route || failed="$$failed check_route"; \
 	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
+
+# Whole sign-off from the committed files: layout to GDS with its ECO, views, the sign-off
+# command, then the project's own checks. Every part runs, and any failure fails the whole.
+signoff: final views
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
+
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)

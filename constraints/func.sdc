@@ -36,7 +36,11 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views leave the driver out (views_without_drivers), since the timing model
+# would otherwise count it into every arc from a port.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers

@@ -915,15 +915,18 @@ the core.
      - 19
      - 18,619.39
 
-The outline comes from the first synthesis at 16 open frames. Its 12,840 um2 of cells, 16%
-more after scan, the tree and repair, the taps and 18,620 um2 of macros at 63% give a core
-of 275.0 x 196.6 um at 1.4:1 (275.022 x 196.56 um on the site and row grid), with 1.08 um
-to the die edge on every side (die 277.18 x 198.72 um). The first placement (record "First
-placement of the complete RTL") reached 62.6% (15,224 um2 of cells and taps, 18,619 um2 of
-macros), and its floorplan check passed utilization, keep-outs and pins.
+The first outline came from the first synthesis at 16 open frames: 12,840 um2 of cells, 16%
+more after scan, the tree and repair, the taps and 18,620 um2 of macros at 63% gave a core of
+275.0 x 196.6 um. Its first placement reached 62.6%, but with every wide unit in a region of
+its own the free area outside the regions was over-full (record "Unit regions and the first
+global route"). The core is now 280.8 x 200.88 um (1.40:1, on the site and row grid), with
+1.08 um to the die edge on every side (die 282.96 x 203.04 um). The placed design fills 60%
+of it, and the tree, hold buffers and repair bring the routed figure up.
 
 The data flow sets the plan. The receive path runs west to east along the north half and
-the transmit path east to west along the south half.
+the transmit path east to west along the south half. The wide units sit in placement
+regions beside the macros that they serve, so that the placer cannot split one across a
+macro row.
 
 .. list-table::
    :header-rows: 1
@@ -933,39 +936,41 @@ the transmit path east to west along the south half.
      - Contents
    * - west edge, upper half
      - ``usb*_rx_*`` pins, both parsers
-   * - west strip, x 0 to 72 um, y 84 to 196.6 um
+   * - west strip, x 0 to 72 um, from the north edge down (region ``match``)
      - ``frame_match``, beside the parsers that search it
-   * - north edge, x 77.26 to 275.02 um, y 112.32 to 196.32 um
+   * - north edge, x 83.0 to 280.8 um, y 116.6 to 200.6 um
      - the 8 receive banks in one row, pins facing west, an 8 um channel at each pin
        edge, 8 x (16.72 + 8) = 197.76 um in all
-   * - below the middle of the receive row
-     - the two context register files (x 159 to 184 um, y 80 to 108 um),
-       ``frame_merge``, ``page_allocator``, write queues
-   * - below the east end of the receive row
+   * - band under the receive row, x 158 to 184 um
+     - the two context register files, with ``frame_merge`` right below them (region
+       ``merge``, x 156 to 186 um)
+   * - under the east end of the receive row, x 186 to 242 um (region ``reader``)
      - read muxes and realigner
    * - east edge, lower half
-     - ``host_*`` pins, the four crossing register files in two columns (x 250 to
-       275 um, y 12 to 74 um), host-side logic, ``tx_ingest``
-   * - south edge, x 40 to 138.88 um, y 0 to 84 um
-     - the 4 staging banks in one row, pins facing west, 4 x 24.72 = 98.88 um in all
-   * - south-west corner
+     - ``host_*`` pins, the four crossing register files in two columns (x 256 to
+       281 um, y 12 to 74 um), host-side logic
+   * - south edge, x 186 to 242 um (region ``ingest``)
+     - ``tx_ingest``, beside the host crossing
+   * - south edge, x 56 to 154.9 um, y 0 to 84 um
+     - the 4 staging banks in one row, pins facing west, 4 x 24.72 = 98.88 um in all, with
+       the staging logic in the band above them (region ``staging``)
+   * - south-west corner, x 0 to 56 um (region ``fragmenters``)
      - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
-   * - between the rows, x 72 to 140 um, y 84 to 112 um
-     - routing only (28 um)
    * - south edge, east of staging
-     - ring, clock, reset and scan pins (from x 150 um), ``statistics`` and its RAM
-       (x 158.88 um), control registers
+     - ``statistics`` and its RAM (x 164 um), and from x 198 um the ring, clock, reset and
+       scan pins
 
-The receive row ends exactly at the east edge of the core. At 64 entries the match array
-and the parsers would have needed about 6,650 um2 of the west strip, which holds about
-8,100 um2, and they would have spilled south. At 16 entries they need about 43% of it.
+The regions are made after the scan flops replace the plain ones in the floorplan hook,
+because the swap makes new instances that would otherwise belong to no region. Each region
+is cut to its unit's cell area at a fill of 50 to 60%. The receive row ends at the east edge
+of the core. At 16 entries the match array and the parsers need about 45% of the west strip.
 
 Every macro keeps orientation N (or FN), because its pins lie on M4 along its west edge.
 Rows are cut 8 um from each macro's sides, which keeps cells out of the pin channel. A
 receive bank's channel carries 267 signals (128 read data, 128 write data, 8 address,
 enable, write and clock), about what the M5 and M7 tracks of 8 um hold (166 and 125 less
-the straps). No layout has been routed yet, so whether the channels need to widen is not
-yet known.
+the straps). The routed layout has no router DRC violation, so the 8 um channels are wide
+enough.
 
 The west edge carries 284 USB4 pins, 134 in the upper half and 150 in the lower half, and
 the east edge 310 host pins in the lower half (about 88 um, 0.28 um a pin on M4 at a

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the routed layout to the flow's gates: router DRC, unrouted nets, setup and hold."""
+"""Holds the routed layout to the flow's gates: router DRC, unrouted nets, setup and hold.
+
+Setup and hold are the router's own figures at the end of the ECO (worst over both corners,
+after its repair). The stage timing report gives the unrouted-net count."""
 
 import argparse
 import re
@@ -33,28 +36,21 @@ def router_violations(logs):
     return int(counts[-1])
 
 
-def timing_figures(report):
-    text = report.read_text()
-    setup = {}
-    hold = {}
-    unrouted = None
-    for line in text.splitlines():
-        match = re.match(r"^(\w+_clk)\s+wns\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps\s+failing endpoints (\d+)", line)
-        if match:
-            setup[match.group(1)] = (float(match.group(2)), int(match.group(4)))
-            continue
-        match = re.match(r"^(\w+_clk)\s+hold (\w+)\s+(-?[\d.]+) ps\s+failing endpoints (\d+)", line)
-        if match:
-            hold[(match.group(1), match.group(2))] = (float(match.group(3)), int(match.group(4)))
-            continue
-        match = re.match(r"^unrouted nets (\d+)", line)
-        if match:
-            unrouted = int(match.group(1))
-    if not setup or not hold:
-        fail_to_read(f"no setup or hold lines in {report}")
-    if unrouted is None:
+def unrouted_nets(report):
+    counts = re.findall(r"^unrouted nets (\d+)", report.read_text(), re.MULTILINE)
+    if not counts:
         fail_to_read(f"no unrouted-net count in {report}")
-    return setup, hold, unrouted
+    return int(counts[-1])
+
+
+def final_slacks(log):
+    text = log.read_text()
+    setup = re.findall(r"^worst slack max (-?[\d.]+)", text, re.MULTILINE)
+    hold = re.findall(r"^worst slack min (-?[\d.]+)", text, re.MULTILINE)
+    total = re.findall(r"^tns max (-?[\d.]+)", text, re.MULTILINE)
+    if not setup or not hold or not total:
+        fail_to_read(f"no worst slack lines in {log}")
+    return float(setup[-1]), float(hold[-1]), float(total[-1])
 
 
 def main():
@@ -70,19 +66,15 @@ def main():
 
     pending = pending_keys(args.pending)
     violations = router_violations(args.route_log)
-    setup, hold, unrouted = timing_figures(args.timing)
+    unrouted = unrouted_nets(args.timing)
+    worst_setup, worst_hold, total_setup = final_slacks(args.route_log[-1])
 
     results = []
     results.append(("route_drc", violations == 0, f"{violations} router DRC violations"))
     results.append(("route_unrouted", unrouted == 0, f"{unrouted} nets without wires"))
-    worst_setup = min(slack for slack, _ in setup.values())
-    failing_setup = sum(count for _, count in setup.values())
     results.append(("route_setup", worst_setup >= 0.0,
-                    f"worst setup slack {worst_setup:.1f} ps at the slow corner, {failing_setup} failing endpoints"))
-    worst_hold = min(slack for slack, _ in hold.values())
-    failing_hold = sum(count for _, count in hold.values())
-    results.append(("route_hold", worst_hold >= 0.0,
-                    f"worst hold slack {worst_hold:.1f} ps, {failing_hold} failing endpoints"))
+                    f"worst setup slack {worst_setup:.1f} ps, total {total_setup:.1f} ps"))
+    results.append(("route_hold", worst_hold >= 0.0, f"worst hold slack {worst_hold:.1f} ps"))
 
     failed = 0
     for key, passed, figure in results:
