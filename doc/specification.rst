@@ -294,10 +294,11 @@ The context of 128 bits lies in two ``regfile_64x64`` side by side.
      - arbitration, context read address, forwarding selects for the next stage
    * - add
      - context data, forwarding, byte swap for an odd start, end-around-carry add of the
-       partial sum, merged count and length checks
+       partial sum, merged count and length checks, registered as two flags (counted,
+       error)
    * - write
-     - context write-back, completion or error decision, page tag write, completion
-       record to the reader
+     - context write-back, completion or error decision from the two flags and the
+       entry's open state, page tag write, completion record to the reader
 
 Fragments of one entry can reach the merge on consecutive cycles. At a distance of one
 cycle the second fragment's read returns the context before the first one's add, so the
@@ -330,8 +331,11 @@ while it waits for a page. The allocator hands out pages by these rules, in this
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
-issued every word pushed before the free, because such a word may belong to it. At most
-one credit pulse leaves each port per cycle, and after reset each port gets 64 page
+issued every word pushed before the free, because such a word may belong to it. A page
+freed by the reader is free at once, but it leaves the page count of its port and of its
+entry two cycles after the free, because the allocator looks its tag up from a local copy
+of the page number. Until then the port and the entry count the page as held, which can
+delay a credit by up to two cycles. At most one credit pulse leaves each port per cycle, and after reset each port gets 64 page
 credits and then its queue credit, 65 pulses in the first 65 cycles of granting. A port
 collects page credits only while it holds fewer than 64 unused ones. That limit keeps an
 idle port from holding more than half the pool, and
@@ -366,7 +370,20 @@ words of the page, which lie in different banks, and the realigner packs the byt
 completes, so the reads of a frame wait until both write queues have issued every word
 pushed before the reader took the frame, and a word is never read before it is written.
 The reader frees each page once read and reports the frame done, or skipped if the frame
-went to discard before its first read.
+went to discard before its first read. A skip waits while the last page of the frame being
+read may end in that cycle, because both reports share one port. The reader's second read
+is granted late in the cycle by the buffer's arbiter, so everything that it decides (page
+end, next word, reserved room) is formed for both answers first and the grant only picks.
+
+The page search of a complete frame always finds its page, because every tag of the frame
+is written before the frame completes. The allocator therefore answers each search with
+its registered request and the page, and an assertion holds the rule in simulation.
+
+The trailer sum (section Checksums) is formed in two registered halves after the read mux,
+the eight 16-bit words of each read reduced to four and then to two, so the verdict is
+ready three cycles after the frame's last word enters the read mux register. The first beat
+never waits for it. The last beat waits only when the reader is not ahead of the crossing,
+as with a frame of one or two beats.
 
 Checksums
 ~~~~~~~~~
@@ -450,7 +467,8 @@ the RAM is cleared in 128 cycles while the accumulators keep counting.
 the whole configuration to the core in one toggle handshake, so every field of a write
 takes effect in one core cycle, and a write made during a copy is sent after it. After a
 reset of either side the ring copy is sent again, so both copies agree. Each unit applies
-a field at its own point: credits and page caps at the next grant, timeouts at the next
+a field at its own point: credits and page caps at the next grant (the page allocator
+keeps its own copy of the caps and ``rx_enable``, one cycle behind), timeouts at the next
 tick, the fragment size at the next admitted frame, ``tx_enable`` at the next fragment
 boundary and ``rx_enable`` at the next credit (credits already granted stay valid).
 
@@ -736,10 +754,11 @@ consecutive words span three banks whenever every page holds at least three word
 buffers' queues consider five words. Fragments of 32 bytes or less fill one or two words a
 page, and such pages can line up in one bank, which the reader's first read could then take
 every cycle. While either receive write queue holds 8 or more words not yet written, the
-reader therefore issues no read, and the queues have the banks. A queue then issues at
-least every other cycle, which is at least its own input rate of one word every two
-cycles, so a queue never overflows. With fragments of 128 bytes or more a queue issues
-every cycle from five words on and stays below 8 words, except while a fragment that
+reader therefore issues no read, and the queues have the banks. The reader takes this from
+a register, so it stops and resumes a cycle after the queue's count crosses 8, and a queue
+can reach 9 words before the reads stop. A queue then issues at least every other cycle,
+which is at least its own input rate of one word every two cycles, so a queue never
+overflows. With fragments of 128 bytes or more a queue issues every cycle from five words on and stays below 8 words, except while a fragment that
 waited for a page drains.
 
 Latency
@@ -810,10 +829,21 @@ forwarding and the add must fit one core cycle.
 The forwarding mux has its selects registered in the read stage (2 levels), the byte swap
 takes 1 level and a 16-bit prefix adder with end-around carry about 8, so the path is
 about 11 gate levels, roughly 330 ps at the 20 to 25 levels that a cycle holds. That leaves
-about 120 ps before any scheduled skew. The merged count and the length checks run beside
-the add. These figures rest on the register file's typical-only timing view and are
-estimates. The first placement misses this path by 92 ps (``frame_merge``, context read
-data to ``write_context``), before any scheduled skew and without a clock tree.
+about 120 ps before any scheduled skew. The adder is written out as a Kogge-Stone tree
+whose carry out re-enters every bit in one level, because synthesis built the plain form
+as two carry chains. The merged count and the length checks run beside the add, and none
+of them waits for an adder. The count check compares the stored merged count with the
+descriptor's count less one. The new total is the stored total plus the fragment's length,
+kept to 15 bits, so the length checks compare the stored total with the frame length less
+the fragment's length (the room), or with the room plus 2^15 where the sum would wrap. The
+room and the wrap limit come from the descriptor alone, so only the compares (log-depth
+trees) follow the register file. The write stage then decides from two registered flags
+and the entry's open state. ``frame_merge`` sends its error and completion pulses to
+``frame_match`` without the open state, and ``frame_match`` applies its own, so these
+pulses leave from registers. These figures rest on the register file's typical-only timing
+view and are estimates. The first placement misses this path by 92 ps (``frame_merge``,
+context read data to ``write_context``), before any scheduled skew and without a clock
+tree.
 
 
 Transmit handshake and scheduler

@@ -55,8 +55,28 @@ module frame_match
 
   typedef logic [ENTRIES-1:0] entry_mask_t;
 
+  // Lowest set bit through a prefix OR, in log depth rather than through an incrementer
   function automatic entry_mask_t lowest(input entry_mask_t mask);
-    return mask & (~mask + entry_mask_t'(1));
+    entry_mask_t below;
+    below = mask;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return mask & ~(below << 1);
+  endfunction
+
+  function automatic logic several(input entry_mask_t mask);
+    logic [ENTRIES-1:0] any;
+    logic [ENTRIES-1:0] two;
+    any = mask;
+    two = '0;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      for (int e = 0; e + span < ENTRIES; e = e + 2 * span) begin
+        two[e] = two[e] || two[e + span] || (any[e] && any[e + span]);
+        any[e] = any[e] || any[e + span];
+      end
+    end
+    return two[0];
   endfunction
 
   function automatic entry_mask_t highest(input entry_mask_t mask);
@@ -204,6 +224,7 @@ module frame_match
   logic [1:0]                         hit_open;
   logic [1:0]                         hit_complete;
   logic [1:0]                         hit_started;
+  logic [1:0]                         hit_starting;
   logic [1:0][GEN_BITS-1:0]           hit_generation;
   logic [1:0][GEN_BITS-1:0]           spare_generation;
 
@@ -225,7 +246,8 @@ module frame_match
       known = update_hit[p] | forward_entry[p];
       hit_open[p] = (known & open_q) != '0;
       hit_complete[p] = (known & complete_q) != '0;
-      hit_started[p] = (known & (started_q | started_now)) != '0;
+      hit_started[p] = (known & started_q) != '0;
+      hit_starting[p] = (known & started_now) != '0;
       hit_generation[p] = '0;
       spare_generation[p] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -271,7 +293,8 @@ module frame_match
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      hit_erring[p] = merge_error && ((update_hit[p] | forward_entry[p]) & merge_mask) != '0;
+      hit_erring[p] = merge_error
+                      && ((update_hit[p] | forward_entry[p]) & merge_mask & open_q) != '0;
     end
   end
 
@@ -279,6 +302,8 @@ module frame_match
   logic [1:0][1:0]                    action;
   logic [1:0]                         accept;
   logic [1:0]                         drop_frame;
+  logic [1:0]                         drop_unless_starting;
+  logic [1:0]                         starting_now;
   logic [1:0][GEN_BITS-1:0]           response_generation;
 
   always_comb begin
@@ -293,12 +318,14 @@ module frame_match
         is_open = hit_open[0];
         is_complete = hit_complete[0];
         has_started = hit_started[0];
+        starting_now[p] = hit_starting[0];
         generation = found[0] ? hit_generation[0] : spare_generation[0];
       end else begin
         erring = hit_erring[p];
         is_open = hit_open[p];
         is_complete = hit_complete[p];
         has_started = hit_started[p];
+        starting_now[p] = hit_starting[p];
         generation = found[p] ? hit_generation[p]
                                : ((p == 1 && allocate[0]) ? spare_generation[1]
                                                            : spare_generation[0]);
@@ -307,6 +334,7 @@ module frame_match
 
       accept[p] = 1'b0;
       drop_frame[p] = 1'b0;
+      drop_unless_starting[p] = 1'b0;
       if (!resolved[p]) begin
         action[p] = MATCH_NO_ENTRY;
       end else if (is_open && erring) begin
@@ -320,8 +348,9 @@ module frame_match
           accept[p] = 1'b1;
         end
       end else if (is_complete) begin
+        // A reader start comes late from rx_reader, so it is applied after the rest.
         action[p] = MATCH_DUPLICATE;
-        drop_frame[p] = !has_started;
+        drop_unless_starting[p] = !has_started;
       end else begin
         action[p] = MATCH_DISCARDED;
       end
@@ -369,7 +398,7 @@ module frame_match
           spare[0] <= lowest(free_next[n]);
           spare[1] <= highest(free_next[n]);
           spare_valid[0] <= free_next[n] != '0;
-          spare_valid[1] <= (free_next[n] & ~lowest(free_next[n])) != '0;
+          spare_valid[1] <= several(free_next[n]);
         end
       end
     end
@@ -407,6 +436,7 @@ module frame_match
   // stamp off the update stage's path, so a visit is cancelled from entry into discard until
   // the new stamp is in, and a free entry is not visited at all.
   logic [ENTRY_BITS-1:0]              pointer;
+  entry_mask_t                        pointer_mask;
   logic [ENTRY_BITS-1:0]              visit_entry;
   logic [AGE_BITS-1:0]                visit_age;
   logic                               visit_valid;
@@ -417,16 +447,24 @@ module frame_match
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
+      pointer_mask <= entry_mask_t'(1);
       visit_valid <= 1'b0;
     end else begin
       pointer <= (pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
+      pointer_mask <= {pointer_mask[ENTRIES-2:0], pointer_mask[ENTRIES-1]};
       visit_valid <= live[pointer] && !discard_stamp[pointer];
     end
   end
 
+  // The stamp is picked by the one-hot copy of the pointer, an AND-OR in front of the subtract.
   always_ff @(posedge clk) begin
+    logic [AGE_BITS-1:0] stamp;
     logic [AGE_BITS-1:0] age;
-    age = now - stamp_q[pointer];
+    stamp = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      stamp = stamp | (pointer_mask[e] ? stamp_q[e] : '0);
+    end
+    age = now - stamp;
     visit_entry <= pointer;
     visit_age <= age;
     visit_expired <= age >= timeout;
@@ -511,12 +549,13 @@ module frame_match
 
   assign timeout_now = (visit_expired ? visit_mask : '0) & open_q & ~timeout_hold;
   assign allocated = (allocate[0] ? select[0] : '0) | (allocate[1] ? select[1] : '0);
+  // The merge's pulses come without the entry's open state, which is applied here.
   assign complete_now = merge_complete ? merge_mask & open_q : '0;
 
   always_comb begin
     to_discard = timeout_now | recover_now | (merge_error ? merge_mask & open_q : '0);
     for (int p = 0; p < 2; p++) begin
-      if (drop_frame[p]) begin
+      if (drop_frame[p] || (drop_unless_starting[p] && !starting_now[p])) begin
         to_discard = to_discard | select[p];
       end
     end
@@ -603,7 +642,8 @@ module frame_match
     logic [63:0]          bitmap_base;
     logic [6:0]           arrived_base;
     logic [INFLIGHT_BITS-1:0] inflight_base;
-    logic [INFLIGHT_BITS-1:0] inflight_settled;
+    logic [INFLIGHT_BITS-1:0] inflight_kept;
+    logic [INFLIGHT_BITS-1:0] inflight_less;
 
     assign set[0] = resolved[0] && select[0][e];
     assign set[1] = resolved[1] && select[1][e];
@@ -616,7 +656,11 @@ module frame_match
     assign bitmap_base = allocated[e] ? 64'd0 : bitmap_q[e];
     assign arrived_base = allocated[e] ? 7'd0 : arrived_q[e];
     assign inflight_base = allocated[e] ? '0 : inflight_q[e];
-    assign inflight_settled = inflight_base - INFLIGHT_BITS'(done);
+    // Both counts are formed before the merge's done pulse picks one.
+    assign inflight_kept = (accepted == 2'b11) ? inflight_base + INFLIGHT_BITS'(2)
+                           : ((accepted != 2'b00) ? inflight_base + INFLIGHT_BITS'(1)
+                                                  : inflight_base);
+    assign inflight_less = inflight_kept - INFLIGHT_BITS'(1);
 
     // key, count and bitmap change only when a header resolves to the entry
     logic [KEY_BITS-1:0]      key;
@@ -652,9 +696,7 @@ module frame_match
         if (allocated[e]) begin
           generation <= generation + 1'b1;
         end
-        inflight <= (accepted == 2'b11) ? inflight_settled + INFLIGHT_BITS'(2)
-                    : ((accepted != 2'b00) ? inflight_settled + INFLIGHT_BITS'(1)
-                                           : inflight_settled);
+        inflight <= done ? inflight_less : inflight_kept;
       end
     end
 
@@ -679,8 +721,6 @@ module frame_match
           else $error("frame_match: merge done for entry %0d with nothing in flight", e);
         assert (!(reader_done_mask[e] && !queued_q[e]))
           else $error("frame_match: reader done for entry %0d that is not queued", e);
-        assert (!(merge_complete && merge_mask[e] && !open_q[e]))
-          else $error("frame_match: completion of entry %0d that is not open", e);
         assert (!(inflight_q[e] == '1 && accepted != 2'b00))
           else $error("frame_match: in-flight count of entry %0d overflows", e);
       end

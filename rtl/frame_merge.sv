@@ -58,12 +58,53 @@ module frame_merge
     logic [GEN_BITS-1:0] generation;
   } context_t;
 
+  // End-around-carry add as a Kogge-Stone prefix tree. The carry out of bit 15 is the whole
+  // tree's generate, so it re-enters every bit in one level instead of a second carry chain.
   function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] plain;
-    logic [15:0] carried;
-    plain = {1'b0, a} + {1'b0, b};
-    carried = a + b + 16'd1;
-    return plain[16] ? carried : plain[15:0];
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry_in;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      logic [15:0] next_generate;
+      logic [15:0] next_propagate;
+      for (int i = 0; i < 16; i++) begin
+        if (i >= span) begin
+          next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+          next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end else begin
+          next_generate[i] = group_generate[i];
+          next_propagate[i] = group_propagate[i];
+        end
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry_in[0] = group_generate[15];
+    for (int i = 1; i < 16; i++) begin
+      carry_in[i] = group_generate[i - 1] | (group_propagate[i - 1] & group_generate[15]);
+    end
+    return propagate_bits ^ carry_in;
+  endfunction
+
+  // Magnitude compare as a tree of pairs, (greater, equal) from each half, in log depth
+  function automatic logic [1:0] compare16(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = a & ~b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i + span < 16; i = i + 2 * span) begin
+        greater[i] = greater[i + span] || (equal[i + span] && greater[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    return {greater[0], equal[0]};
   endfunction
 
   // context clear after reset
@@ -115,21 +156,25 @@ module frame_merge
   merge_descriptor_t             add_descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]                   add_part;
-  logic                          add_last;
-  logic                          add_first;
   logic                          add_from_add;
   logic                          add_from_write;
 
   // write stage registers
   logic                          write_valid;
   logic [ENTRY_BITS-1:0]         write_entry;
+  // copies of write_entry, one for each unit that takes it, so that no register drives all of
+  // them across the floorplan
+  logic [ENTRY_BITS-1:0]         match_entry;
+  logic [ENTRY_BITS-1:0]         allocator_entry;
+  logic [ENTRY_BITS-1:0]         reader_entry;
   logic [GEN_BITS-1:0]           write_generation;
   logic                          write_port;
   logic [3:0]                    write_ring;
   logic [5:0]                    write_index;
   logic [PAGE_BITS-1:0]          write_page;
   context_t                      write_context;
-  logic                          write_bad;
+  logic                          write_counted;
+  logic                          write_error;
 
   // context as written one cycle ago
   context_t                      written_context;
@@ -149,8 +194,6 @@ module frame_merge
     add_part <= chosen_descriptor.odd_offset
                 ? {chosen_descriptor.partial_sum[7:0], chosen_descriptor.partial_sum[15:8]}
                 : chosen_descriptor.partial_sum;
-    add_last <= {1'b0, chosen_descriptor.index} == chosen_descriptor.count - 7'd1;
-    add_first <= chosen_descriptor.index == 6'd0;
     add_from_add <= add_valid && add_descriptor.entry == chosen_descriptor.entry
                     && add_descriptor.generation == chosen_descriptor.generation;
     add_from_write <= write_valid && write_entry == chosen_descriptor.entry
@@ -194,15 +237,45 @@ module frame_merge
   context_t                      base;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                          base_valid;
+  logic                          add_last;
+  logic                          add_first;
   context_t                      next_context;
-  logic                          next_bad;
+  logic                          next_counted;
+  logic                          next_error;
+
+  assign add_last = {1'b0, add_descriptor.index} == add_descriptor.count - 7'd1;
+  assign add_first = add_descriptor.index == 6'd0;
+
+  // Thresholds for the length checks, from the descriptor alone. The new total is the base's
+  // total plus this fragment, kept to 15 bits, so its compare with the frame length becomes a
+  // compare of the base's total with the room left (frame length less this fragment), and
+  // with the room plus 2^15 where the sum would wrap. Only a negative room can be reached
+  // after a wrap.
+  logic                          room_negative;
+  logic [15:0]                   room;
+  logic [15:0]                   room_wrapped;
+  logic [15:0]                   wrap_limit;
+  logic [6:0]                    count_less_one;
+
+  assign room_negative = {5'd0, add_descriptor.payload_length} > add_descriptor.frame_length;
+  assign room = {2'd0, add_descriptor.frame_length} - {7'd0, add_descriptor.payload_length};
+  assign room_wrapped = room + 16'd32768;
+  assign wrap_limit = 16'd32768 - {7'd0, add_descriptor.payload_length};
+  assign count_less_one = add_descriptor.count - 7'd1;
 
   always_comb begin
-    logic [8:0]  length;
-    logic [15:0] merged_sum;
-    logic        count_bad;
-    logic        frame_length_bad;
-    logic        fragment_length_bad;
+    logic [8:0]         length;
+    logic [15:0]        merged_sum;
+    logic               count_bad;
+    logic               frame_length_bad;
+    logic               fragment_length_bad;
+    logic               next_bad;
+    logic [1:0]         against_limit;
+    logic [1:0]         against_room;
+    logic [1:0]         against_wrapped;
+    logic               wraps;
+    logic               over;
+    logic               reaches;
 
     if (add_from_add) begin
       base = write_context;
@@ -223,6 +296,26 @@ module frame_merge
                        && base.frame_length != add_descriptor.frame_length;
     fragment_length_bad = !add_last && base.fragment_length != 9'd0
                           && base.fragment_length != length;
+
+    // completion and length checks
+    against_limit = compare16({1'b0, base.total}, wrap_limit);
+    against_room = compare16({1'b0, base.total}, room);
+    against_wrapped = compare16({1'b0, base.total}, room_wrapped);
+    wraps = against_limit != 2'b00;
+    if (base_valid) begin
+      if (wraps) begin
+        over = room_negative && against_wrapped[1];
+        reaches = room_negative && against_wrapped[0];
+      end else begin
+        over = room_negative || against_room[1];
+        reaches = !room_negative && against_room[0];
+      end
+      next_counted = base.merged == count_less_one;
+    end else begin
+      over = {5'd0, length} > add_descriptor.frame_length;
+      reaches = {5'd0, length} == add_descriptor.frame_length;
+      next_counted = add_descriptor.count == 7'd1;
+    end
 
     next_context = '0;
     next_context.generation = add_descriptor.generation;
@@ -250,6 +343,7 @@ module frame_merge
       next_context.l4_kind = add_descriptor.l4_kind;
       next_context.ip_end = add_descriptor.ip_end;
     end
+    next_error = next_bad || over || (next_counted && !reaches);
   end
 
   always_ff @(posedge clk) begin
@@ -262,45 +356,46 @@ module frame_merge
 
   always_ff @(posedge clk) begin
     write_entry <= add_descriptor.entry;
+    match_entry <= add_descriptor.entry;
+    allocator_entry <= add_descriptor.entry;
+    reader_entry <= add_descriptor.entry;
     write_generation <= add_descriptor.generation;
     write_port <= add_descriptor.port;
     write_ring <= add_descriptor.ring;
     write_index <= add_descriptor.index;
     write_page <= add_descriptor.page;
     write_context <= next_context;
-    write_bad <= next_bad;
+    write_counted <= next_counted;
+    write_error <= next_error;
     written_context <= write_context;
   end
 
   // write stage: decision against the entry's state in this same cycle
+  // frame_match applies its own open state to merge_error and merge_complete, so that they
+  // leave from registers here and do not make a round trip through the state vector.
   logic                          is_open;
-  logic                          counted;
-  logic                          error;
   logic                          complete;
 
   always_comb begin
     is_open = entry_open[write_entry];
-    counted = write_context.merged == write_context.count;
-    error = write_bad || write_context.total > 15'(write_context.frame_length)
-            || (counted && write_context.total != 15'(write_context.frame_length));
-    complete = is_open && counted && !error;
+    complete = is_open && write_counted && !write_error;
 
     merge_done = write_valid;
-    merge_error = write_valid && is_open && error;
-    merge_complete = write_valid && complete;
-    merge_entry = write_entry;
+    merge_error = write_valid && write_error;
+    merge_complete = write_valid && write_counted && !write_error;
+    merge_entry = match_entry;
 
-    tag_write_valid = write_valid && is_open && !error;
+    tag_write_valid = write_valid && is_open && !write_error;
     tag_write_page = write_page;
-    tag_write_entry = write_entry;
+    tag_write_entry = allocator_entry;
     tag_write_index = write_index;
     tag_write_port = write_port;
-    merge_free_valid = write_valid && !(is_open && !error);
+    merge_free_valid = write_valid && !(is_open && !write_error);
     merge_free_page = write_page;
     merge_free_port = write_port;
 
     completion_valid = write_valid && complete;
-    completion.entry = write_entry;
+    completion.entry = reader_entry;
     completion.ring = write_ring;
     completion.count = write_context.count;
     completion.fragment_length = (write_context.count == 7'd1) ? write_context.total[8:0]
@@ -317,7 +412,7 @@ module frame_merge
     if (!rst_n) begin
       event_length_error <= 1'b0;
     end else begin
-      event_length_error <= merge_error;
+      event_length_error <= merge_error && is_open;
     end
   end
 

@@ -15,7 +15,7 @@ module page_allocator
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_enable,
-  // only the receive enable and the page caps are used here
+  // only the receive enable and the page caps are used here, through a local copy
   /* verilator lint_off UNUSEDSIGNAL */
   input  core_config_t                        core_config,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -140,10 +140,16 @@ module page_allocator
   logic [PAGES-1:0]                  tag_port;
   logic [1:0][OPEN_FRAMES-1:0]       holds;
 
+  // Local copy of the fields used here, so that the wire from the control crossing at the
+  // south edge ends in a register. The unit applies a configuration change a cycle later.
   logic [1:0][7:0]        caps;
+  logic                   receive_enable;
 
-  assign caps[0] = core_config.rx_page_cap0;
-  assign caps[1] = core_config.rx_page_cap1;
+  always_ff @(posedge clk) begin
+    caps[0] <= core_config.rx_page_cap0;
+    caps[1] <= core_config.rx_page_cap1;
+    receive_enable <= core_config.rx_enable;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +166,10 @@ module page_allocator
   logic [OPEN_FRAMES-1:0][6:0]  entry_pages;
   logic [OPEN_FRAMES-1:0]       entry_has_pages;
   logic                         reader_freed;
+  logic [PAGE_BITS-1:0]         reader_freed_page;
+  logic                         reader_looked_up;
   logic [ENTRY_BITS-1:0]        reader_freed_entry;
+  logic                         reader_freed_port;
   logic                         reader_holds;
   logic [1:0][1:0]              credit_taken;
   logic [ENTRY_BITS:0]          entry_budget;
@@ -177,15 +186,23 @@ module page_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reader_freed <= 1'b0;
+      reader_looked_up <= 1'b0;
       reader_holds <= 1'b0;
     end else begin
       reader_freed <= reader_free_valid;
+      reader_looked_up <= reader_freed;
       reader_holds <= (entry_has_pages & ~entry_open) != '0;
     end
   end
 
+  // A page freed by the reader is looked up in the tags a cycle later, from a local copy of
+  // its number, and leaves the counts of its entry and port a cycle after that. Its tag cannot
+  // change meanwhile, because the page is granted again at the earliest in the cycle after the
+  // free and tagged many cycles after that.
   always_ff @(posedge clk) begin
-    reader_freed_entry <= tag_entry[reader_free_page];
+    reader_freed_page <= reader_free_page;
+    reader_freed_entry <= tag_entry[reader_freed_page];
+    reader_freed_port <= tag_port[reader_freed_page];
   end
 
   // Every unused credit can open a new frame. While the reader holds entries, a port gets a
@@ -250,7 +267,7 @@ module page_allocator
 
     page_credit = '0;
     credit_contest = 1'b0;
-    if (enabled && core_config.rx_enable && waiting == 2'b00) begin
+    if (enabled && receive_enable && waiting == 2'b00) begin
       if (page_credit_room == 2'b11) begin
         if (unreserved >= 8'd2) begin
           page_credit = 2'b11;
@@ -266,7 +283,7 @@ module page_allocator
     end
 
     for (int p = 0; p < 2; p++) begin
-      queue_credit_issue[p] = enabled && core_config.rx_enable && entry_room[p]
+      queue_credit_issue[p] = enabled && receive_enable && entry_room[p]
                               && !queue_credit[p] && !waiting[p] && !page_credit[p];
       grant[p] = immediate[p] || grant_waiter[p];
     end
@@ -308,7 +325,6 @@ module page_allocator
   logic [PAGES-1:0] grant_mask;
   logic [1:0][2:0]  free_count_port;
   logic [1:0]       direct_free_count;
-  logic             reader_free_port;
 
   // sweep
   logic [OPEN_FRAMES-1:0] sweep_pending;
@@ -320,8 +336,6 @@ module page_allocator
   logic                   sweep_free_valid;
   logic                   sweep_free_port;
   logic [ENTRY_BITS-1:0]  sweep_next_entry;
-
-  assign reader_free_port = tag_port[reader_free_page];
 
   always_comb begin
     direct_free = '0;
@@ -336,7 +350,9 @@ module page_allocator
     end
     if (reader_free_valid) begin
       direct_free[reader_free_page] = 1'b1;
-      free_count_port[reader_free_port] = free_count_port[reader_free_port] + 3'd1;
+    end
+    if (reader_looked_up) begin
+      free_count_port[reader_freed_port] = free_count_port[reader_freed_port] + 3'd1;
     end
     if (merge_free_valid) begin
       limbo_add[merge_free_page] = 1'b1;
@@ -462,22 +478,28 @@ module page_allocator
     end
   end
 
-  // Pages per entry: a tag write adds one, a page freed by the reader takes one off a cycle
+  // Pages per entry: a tag write adds one, a page freed by the reader takes one off two cycles
   // later, and the start of the entry's sweep clears the count, since the sweep frees every
   // page that is left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_pages <= '0;
     end else begin
+      // The tag write comes late from the merge, so it only picks between two counts formed
+      // from registers.
       for (int e = 0; e < OPEN_FRAMES; e++) begin
-        logic added;
-        logic removed;
-        added = tag_write_valid && tag_write_entry == ENTRY_BITS'(e);
-        removed = reader_freed && reader_freed_entry == ENTRY_BITS'(e) && entry_has_pages[e];
+        logic       removed;
+        logic [6:0] kept;
+        logic [6:0] grown;
+        removed = reader_looked_up && reader_freed_entry == ENTRY_BITS'(e) && entry_has_pages[e];
+        kept = entry_pages[e] - 7'(removed);
+        grown = kept + 7'd1;
         if (sweep_select_valid && sweep_select_entry == ENTRY_BITS'(e)) begin
           entry_pages[e] <= '0;
+        end else if (tag_write_valid && tag_write_entry == ENTRY_BITS'(e)) begin
+          entry_pages[e] <= grown;
         end else begin
-          entry_pages[e] <= entry_pages[e] + 7'(added) - 7'(removed);
+          entry_pages[e] <= kept;
         end
       end
     end
@@ -523,11 +545,14 @@ module page_allocator
                      && tag_write_index == search_index;
   end
 
+  // The reader searches only pages of complete frames, whose tags are all written, so every
+  // search finds its page and search_hit is the registered request. That keeps the match
+  // reduction off the flag, and the assertion below holds the rule.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_hit <= 1'b0;
     end else begin
-      search_hit <= search_valid && (search_match != '0 || search_written);
+      search_hit <= search_valid;
     end
   end
 
@@ -547,12 +572,8 @@ module page_allocator
     end
   end
 
-  // lowest page still to free
-  always_comb begin
-    sweep_page = PAGES'(1) << first_page(sweep_found, 1'b0);
-    sweep_free_valid = sweep_draining && sweep_found != '0;
-    sweep_free_port = (sweep_page & tag_port) != '0;
-  end
+  assign sweep_free_valid = sweep_draining && sweep_found != '0;
+  assign sweep_free_port = (sweep_page & tag_port) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -577,15 +598,26 @@ module page_allocator
     end
   end
 
+  // The lowest page still to free is registered beside the found set, so the free that
+  // follows starts from a register.
   always_ff @(posedge clk) begin
+    logic [PAGES-1:0] found;
+    logic [PAGES-1:0] below;
     sweep_select_entry <= sweep_next_entry;
+    found = sweep_found;
     if (sweep_select_valid) begin
       for (int p = 0; p < PAGES; p++) begin
-        sweep_found[p] <= tag_valid[p] && tag_entry[p] == sweep_select_entry;
+        found[p] = tag_valid[p] && tag_entry[p] == sweep_select_entry;
       end
     end else if (sweep_free_valid) begin
-      sweep_found <= sweep_found & ~sweep_page;
+      found = sweep_found & ~sweep_page;
     end
+    below = found;
+    for (int span = 1; span < PAGES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    sweep_found <= found;
+    sweep_page <= found & ~(below << 1);
   end
 
   assign sweep_busy = sweep_pending != '0 || sweep_select_valid || sweep_draining;
@@ -660,7 +692,10 @@ module page_allocator
         else $error("page_allocator: both ports granted one page");
       assert ((direct_free & free_pages) == '0 && (limbo_add & free_pages) == '0)
         else $error("page_allocator: page freed twice");
-      assert (!(reader_freed && !entry_has_pages[reader_freed_entry]))
+      assert (!(search_valid && search_match == '0 && !search_written))
+        else $error("page_allocator: page search for entry %0d index %0d found no page",
+                    search_entry, search_index);
+      assert (!(reader_looked_up && !entry_has_pages[reader_freed_entry]))
         else $error("page_allocator: reader freed a page of entry %0d, which holds none",
                     reader_freed_entry);
     end

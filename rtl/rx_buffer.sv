@@ -62,6 +62,7 @@ module rx_buffer
   logic [1:0][WINDOW-1:0]      window_issued;
   logic [1:0][WINDOW-1:0][2:0] window_bank;
   logic [1:0][WINDOW-1:0][7:0] window_row;
+  logic [1:0][WINDOW-1:0][DEPTH-1:0] window_select;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -69,6 +70,7 @@ module rx_buffer
         logic [DEPTH-1:0] select;
         logic             paged;
         select = (head_select[q] << w) | (head_select[q] >> (DEPTH - w));
+        window_select[q][w] = select;
         window_position[q][w] = head[q][3:0] + 4'(w);
         window_present[q][w] = count[q] > 5'(w);
         paged = 1'b0;
@@ -148,7 +150,7 @@ module rx_buffer
   logic [RX_BANKS-1:0]        command_write;
   logic [RX_BANKS-1:0][7:0]   command_address;
   logic [RX_BANKS-1:0]        command_source;
-  logic [1:0][3:0]            command_position;
+  logic [1:0][DEPTH-1:0]      command_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,19 +187,21 @@ module rx_buffer
       for (int q = 0; q < 2; q++) begin
         write_here[q] = (pick[q] & bank_match(window_bank[q], 3'(b))) != '0;
       end
-      if (read_valid[0] && read_bank[0] == 3'(b)) begin
-        command_address[b] <= read_row[0];
-      end else if (write_here[0]) begin
+      // A write never takes the first read's bank, so the picks, which settle last, can
+      // come last here.
+      if (write_here[0]) begin
         command_address[b] <= issue_row_of(pick[0], window_row[0]);
       end else if (write_here[1]) begin
         command_address[b] <= issue_row_of(pick[1], window_row[1]);
+      end else if (read_valid[0] && read_bank[0] == 3'(b)) begin
+        command_address[b] <= read_row[0];
       end else begin
         command_address[b] <= read_row[1];
       end
       command_source[b] <= write_here[1];
     end
     for (int q = 0; q < 2; q++) begin
-      command_position[q] <= position_of(pick[q], window_position[q]);
+      command_rows[q] <= rows_of(pick[q], window_select[q]);
     end
   end
 
@@ -213,27 +217,32 @@ module rx_buffer
     return row;
   endfunction
 
-  function automatic logic [3:0] position_of(input logic [WINDOW-1:0] chosen,
-                                             input logic [WINDOW-1:0][3:0] positions);
-    logic [3:0] position;
-    position = '0;
+  function automatic logic [DEPTH-1:0] rows_of(input logic [WINDOW-1:0] chosen,
+                                                input logic [WINDOW-1:0][DEPTH-1:0] selects);
+    logic [DEPTH-1:0] rows;
+    rows = '0;
     for (int w = 0; w < WINDOW; w++) begin
       if (chosen[w]) begin
-        position = position | positions[w];
+        rows = rows | selects[w];
       end
     end
-    return position;
+    return rows;
   endfunction
 
   // banks
   // A picked word keeps its ring row through the next cycle: the row is reused only after the
-  // head has passed it and a push has come round to it, which a full ring never allows.
+  // head has passed it and a push has come round to it, which a full ring never allows. The
+  // picked row is registered one-hot, so the write data is an AND-OR of the rows behind the
+  // command register rather than a mux tree behind a binary select.
   logic [1:0][127:0]          issue_data;
   logic [RX_BANKS-1:0][127:0] bank_write_data;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      issue_data[q] = word_data[q][command_position[q]];
+      issue_data[q] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        issue_data[q] = issue_data[q] | (command_rows[q][i] ? word_data[q][i] : '0);
+      end
     end
     for (int b = 0; b < RX_BANKS; b++) begin
       bank_write_data[b] = command_source[b] ? issue_data[1] : issue_data[0];

@@ -58,10 +58,38 @@ module rx_parser
   localparam int RECORD_BITS = 2;
 
   // ones-complement helpers
+  // End-around-carry add as a Kogge-Stone prefix tree. The carry out of bit 15 is the whole
+  // tree's generate, so it re-enters every bit in one level instead of a second carry chain.
   function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] total;
-    total = {1'b0, a} + {1'b0, b};
-    return total[15:0] + {15'd0, total[16]};
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry_in;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      logic [15:0] next_generate;
+      logic [15:0] next_propagate;
+      for (int i = 0; i < 16; i++) begin
+        if (i >= span) begin
+          next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+          next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end else begin
+          next_generate[i] = group_generate[i];
+          next_propagate[i] = group_propagate[i];
+        end
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry_in[0] = group_generate[15];
+    for (int i = 1; i < 16; i++) begin
+      carry_in[i] = group_generate[i - 1] | (group_propagate[i - 1] & group_generate[15]);
+    end
+    return propagate_bits ^ carry_in;
   endfunction
 
   // Carry-save step modulo 0xFFFF: the carry out of bit 15 wraps into bit 0.
@@ -248,7 +276,9 @@ module rx_parser
   logic [7:0]  protocol;
   logic        udp_seen;
   logic [15:0] udp_field;
+  // header sum in carry-save form, resolved only for the adjustment
   logic [15:0] header_sum;
+  logic [15:0] header_carry;
   logic        parse_final;
   logic        index0_copy_pending;
 
@@ -260,7 +290,7 @@ module rx_parser
   logic [15:0] raw_words [4];
   logic [15:0] header_words [4];
   logic [15:0] sum_next;
-  logic [15:0] header_sum_next;
+  logic [31:0] header_sum_next;
   logic [9:0]  beat_offset;
   logic        beat_in_length;
 
@@ -277,16 +307,29 @@ module rx_parser
   end
 
   assign sum_next = ones_sum5(sum, beat_words[0], beat_words[1], beat_words[2], beat_words[3]);
-  assign header_sum_next = ones_sum5(header_sum, header_words[0], header_words[1],
-                                     header_words[2], header_words[3]);
+  always_comb begin
+    logic [31:0] level [4];
+    level[0] = ones_csa(header_sum, header_carry, header_words[0]);
+    level[1] = ones_csa(header_words[1], header_words[2], header_words[3]);
+    level[2] = ones_csa(level[0][31:16], level[0][15:0], level[1][31:16]);
+    level[3] = ones_csa(level[2][31:16], level[2][15:0], level[1][15:0]);
+    header_sum_next = level[3];
+  end
 
   // index 0 results, from registers only
   logic [1:0]  index0_kind;
   logic [15:0] index0_adjust;
   logic [13:0] index0_ip_end;
 
+  // The adjustment is the complement of the header sum plus protocol and L4 length. The
+  // complement of a carry-save pair is the sum of the complemented halves, so all four terms
+  // go into one carry-save step and one end-around-carry add. That add gives 0 only for four
+  // zero terms, while the resolved form gives 0 whenever the header sum is 0xFFFF and the other
+  // two terms are 0, so that case is set apart to keep the result bit for bit.
   always_comb begin
     logic [31:0] partial;
+    logic [31:0] folded;
+    logic        header_all_ones;
     logic        fits;
     logic        udp_exempt;
     index0_kind = L4_NONE;
@@ -302,8 +345,15 @@ module rx_parser
     if (!fits || udp_exempt) begin
       index0_kind = L4_NONE;
     end
-    partial = ones_csa(~header_sum, {8'd0, protocol}, l4_length);
-    index0_adjust = ones_add(partial[31:16], partial[15:0]);
+    partial = ones_csa(~header_sum, ~header_carry, {8'd0, protocol});
+    folded = ones_csa(partial[31:16], partial[15:0], l4_length);
+    header_all_ones = (header_sum ^ header_carry) == 16'hFFFF
+                      || (header_sum & header_carry) == 16'hFFFF;
+    if (header_all_ones && protocol == 8'd0 && l4_length == 16'd0) begin
+      index0_adjust = 16'd0;
+    end else begin
+      index0_adjust = ones_add(folded[31:16], folded[15:0]);
+    end
     index0_ip_end = (index0_kind == L4_NONE) ? current_frame_length : ip_end[13:0];
   end
 
@@ -615,9 +665,11 @@ module rx_parser
       ip_ok <= 1'b0;
       udp_seen <= 1'b0;
       header_sum <= 16'd0;
+      header_carry <= 16'd0;
       parse_final <= 1'b0;
     end else if (index0_beat) begin
-      header_sum <= header_sum_next;
+      header_sum <= header_sum_next[31:16];
+      header_carry <= header_sum_next[15:0];
 
       if (beat_count == 6'd1) begin
         ihl_bytes <= {beat_data[51:48], 2'b00};

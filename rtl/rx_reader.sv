@@ -73,14 +73,13 @@ module rx_reader
     return {sum_bits, carry_bits[14:0], carry_bits[15]};
   endfunction
 
-  // Sum of a word's selected bytes in carry-save form; bytes at odd frame offsets are low
-  // bytes, which a rotation by 8 gives for the whole word at once.
-  function automatic logic [31:0] word_sum(input logic [127:0] data, input logic [15:0] mask,
-                                           input logic odd);
+  // Sum of a word's selected bytes in carry-save form, in two halves with a register between:
+  // the first reduces the eight masked 16-bit words to four, the second to two. Bytes at odd
+  // frame offsets are low bytes, which a rotation by 8 gives for the whole word at once.
+  function automatic logic [63:0] word_sum_first(input logic [127:0] data,
+                                                 input logic [15:0] mask);
     logic [15:0] words [8];
-    logic [31:0] level [6];
-    logic [15:0] sum_bits;
-    logic [15:0] carry_bits;
+    logic [31:0] level [4];
     for (int j = 0; j < 8; j++) begin
       words[j] = {mask[2*j] ? data[16*j +: 8] : 8'd0, mask[2*j+1] ? data[16*j+8 +: 8] : 8'd0};
     end
@@ -88,10 +87,17 @@ module rx_reader
     level[1] = ones_csa(words[3], words[4], words[5]);
     level[2] = ones_csa(level[0][31:16], level[0][15:0], words[6]);
     level[3] = ones_csa(level[1][31:16], level[1][15:0], words[7]);
-    level[4] = ones_csa(level[2][31:16], level[2][15:0], level[3][31:16]);
-    level[5] = ones_csa(level[4][31:16], level[4][15:0], level[3][15:0]);
-    sum_bits = level[5][31:16];
-    carry_bits = level[5][15:0];
+    return {level[2], level[3]};
+  endfunction
+
+  function automatic logic [31:0] word_sum_second(input logic [63:0] partial, input logic odd);
+    logic [31:0] level [2];
+    logic [15:0] sum_bits;
+    logic [15:0] carry_bits;
+    level[0] = ones_csa(partial[63:48], partial[47:32], partial[31:16]);
+    level[1] = ones_csa(level[0][31:16], level[0][15:0], partial[15:0]);
+    sum_bits = level[1][31:16];
+    carry_bits = level[1][15:0];
     if (odd) begin
       sum_bits = {sum_bits[7:0], sum_bits[15:8]};
       carry_bits = {carry_bits[7:0], carry_bits[15:8]};
@@ -217,6 +223,7 @@ module rx_reader
   logic        enqueue;
   logic        page_room;
   logic        done_now;
+  logic        done_possible;
 
   always_comb begin
     logic [1:0] passed;
@@ -231,13 +238,16 @@ module rx_reader
   // register, so neither its head mux nor its write enables sit on the take decision.
   assign source_valid = next_valid || completion_valid;
   assign source = next_valid ? next_frame : arrived;
-  assign source_discard = entry_discard[source.entry];
+  assign source_discard = next_valid ? entry_discard[next_frame.entry]
+                                     : entry_discard[arrived.entry];
   assign fetch_done = fetch_valid && fetch_searched && frame_passed;
   assign page_room = 2'(page_count) + 2'(search_inflight) < 2'd2;
 
-  // A skipped frame reports done on the same port as the page path, which goes first.
+  // A skipped frame reports done on the same port as the page path, which goes first. The
+  // skip waits whenever the last page may end in this cycle, whatever the second read's grant,
+  // so that the grant stays off the take decision.
   assign take = (!fetch_valid || fetch_done) && source_valid
-                && (source_discard ? !done_now : frame_count != 3'(FRAMES));
+                && (source_discard ? !done_possible : frame_count != 3'(FRAMES));
   assign load = take && !source_discard;
   assign skip = take && source_discard;
 
@@ -308,7 +318,6 @@ module rx_reader
   logic [6:0]  search_number;
   logic [13:0] search_offset;
   logic        search_last;
-  logic [8:0]  search_length;
   logic [13:0] trailer_start;
 
   assign search_next = !fetch_valid || fetch_searched;
@@ -322,8 +331,24 @@ module rx_reader
   // reaches the frame length.
   assign search_last = {1'b0, search_offset} + {6'd0, search_frame.fragment_length}
                        >= {1'b0, search_frame.frame_length};
-  assign search_length = search_last ? 9'(search_frame.frame_length - search_offset)
-                                     : search_frame.fragment_length;
+
+  // Word count and last-word bytes are formed for both lengths, and search_last only picks.
+  logic [4:0] full_words;
+  logic [4:0] full_bytes;
+  logic [4:0] last_words;
+  logic [4:0] last_bytes;
+
+  always_comb begin
+    logic [8:0] remaining;
+    remaining = 9'(search_frame.frame_length - search_offset);
+    full_words = 5'((search_frame.fragment_length + 9'd15) >> 4);
+    full_bytes = {1'b0, search_frame.fragment_length[3:0]};
+    if (search_frame.fragment_length[3:0] == 4'd0) begin
+      full_bytes = 5'd16;
+    end
+    last_words = 5'((remaining + 9'd15) >> 4);
+    last_bytes = (remaining[3:0] == 4'd0) ? 5'd16 : {1'b0, remaining[3:0]};
+  end
 
   assign trailer_start = search_frame.trailer_start;
 
@@ -337,8 +362,8 @@ module rx_reader
 
   always_ff @(posedge clk) begin
     if (search_valid) begin
-      search_record.words <= 5'((search_length + 9'd15) >> 4);
-      search_record.last_bytes <= (search_length[3:0] == 4'd0) ? 5'd16 : {1'b0, search_length[3:0]};
+      search_record.words <= search_last ? last_words : full_words;
+      search_record.last_bytes <= search_last ? last_bytes : full_bytes;
       search_record.offset <= search_offset;
       search_record.trailer_start <= trailer_start;
       search_record.pad <= 4'd0 - search_frame.frame_length[3:0];
@@ -405,6 +430,9 @@ module rx_reader
   logic         has_second;
   logic         issue_first;
   logic         granted_second;
+  logic         finished_one;
+  logic         finished_two;
+  logic         finished_granted;
   logic         finished;
   logic [1:0][4:0] issue_bytes;
   logic [1:0]   issue_end;
@@ -423,13 +451,19 @@ module rx_reader
 
   // A write queue that has fallen 8 words behind goes ahead of us. Small pages can line up in
   // one bank, and our first read would then take that bank every cycle.
+  // The flag is registered and so follows the queues a cycle late. A queue gains at most one
+  // word in that cycle, which its 16 words leave room for.
   logic queue_behind;
 
-  always_comb begin
-    queue_behind = 1'b0;
-    for (int q = 0; q < 2; q++) begin
-      if (5'(push_sequence[q] - retire_sequence[q]) >= 5'(QUEUE_PRIORITY_WORDS)) begin
-        queue_behind = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_behind <= 1'b0;
+    end else begin
+      queue_behind <= 1'b0;
+      for (int q = 0; q < 2; q++) begin
+        if (5'(push_sequence[q] - retire_sequence[q]) >= 5'(QUEUE_PRIORITY_WORDS)) begin
+          queue_behind <= 1'b1;
+        end
       end
     end
   end
@@ -442,8 +476,13 @@ module rx_reader
   assign read_row[0] = {head.page, word_first[3]};
   assign read_row[1] = {head.page, word_second[3]};
   assign granted_second = read_valid[1] && read_second_grant;
-  assign finished = issue_first
-                    && ({1'b0, word_first} + 5'd1 + 5'(granted_second) == head.words);
+
+  // The grant of the second read comes late from the buffer's arbiter, so whatever it decides
+  // is formed for both answers and the grant only picks.
+  assign finished_one = issue_first && {1'b0, word_first} + 5'd1 == head.words;
+  assign finished_two = issue_first && {1'b0, word_first} + 5'd2 == head.words;
+  assign finished_granted = read_valid[1] ? finished_two : finished_one;
+  assign finished = read_second_grant ? finished_granted : finished_one;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -478,7 +517,10 @@ module rx_reader
     if (!rst_n) begin
       page_count <= '0;
     end else begin
-      page_count <= page_count + 2'(arriving) - 2'(finished);
+      logic [1:0] count_arrived;
+      count_arrived = page_count + 2'(arriving);
+      page_count <= read_second_grant ? count_arrived - 2'(finished_granted)
+                                      : count_arrived - 2'(finished_one);
     end
   end
 
@@ -489,7 +531,7 @@ module rx_reader
     end else if (finished) begin
       head_word <= 4'd0;
     end else if (issue_first) begin
-      head_word <= word_first + 4'd1 + 4'(granted_second);
+      head_word <= (read_second_grant && read_valid[1]) ? word_first + 4'd2 : word_first + 4'd1;
     end
     if (finished) begin
       pages[0] <= pages[1];
@@ -502,6 +544,7 @@ module rx_reader
 
   // page free, start and done
   assign done_now = finished && head.last;
+  assign done_possible = head.last && (finished_one || finished_granted);
 
   // The start is reported in the cycle the frame is taken, not at its first read, so that
   // a late duplicate arriving in between cannot discard a frame whose pages we will read.
@@ -720,12 +763,18 @@ module rx_reader
       dropping <= 1'b0;
       frame_open <= 1'b0;
     end else begin
-      logic [6:0] reserved_next;
+      logic [6:0] reserved_first;
+      logic [6:0] reserved_both;
       fill <= 7'(fill_appended - (emit ? 8'd16 : 8'd0));
-      reserved_next = reserved + (issue_first ? issue_cost[0] : 7'd0)
-                      + (granted_second ? issue_cost[1] : 7'd0) - (emit ? 7'd16 : 7'd0);
-      reserved <= reserved_next;
-      issue_room <= reserved_next <= 7'(ISSUE_LEVEL);
+      reserved_first = reserved + (issue_first ? issue_cost[0] : 7'd0) - (emit ? 7'd16 : 7'd0);
+      reserved_both = reserved_first + (read_valid[1] ? issue_cost[1] : 7'd0);
+      if (read_second_grant) begin
+        reserved <= reserved_both;
+        issue_room <= reserved_both <= 7'(ISSUE_LEVEL);
+      end else begin
+        reserved <= reserved_first;
+        issue_room <= reserved_first <= 7'(ISSUE_LEVEL);
+      end
       if (frame_done_out) begin
         dropping <= 1'b0;
         frame_open <= 1'b0;
@@ -741,6 +790,14 @@ module rx_reader
   end
 
   // trailer sum, one frame at a time in word order
+  // The byte sums of the two words are half reduced and registered before they join the
+  // running sum, so the verdict is ready a cycle after the frame's last word.
+  logic        summed_valid;
+  logic [63:0] summed_first;
+  logic [63:0] summed_second;
+  logic        summed_odd;
+  logic        summed_start;
+  logic        summed_end;
   logic [15:0] trailer_sum;
   logic [15:0] trailer_carry;
   logic        final_valid;
@@ -748,22 +805,33 @@ module rx_reader
   logic [15:0] final_carry;
 
   always_ff @(posedge clk) begin
+    summed_first <= word_sum_first(mux_data[0], mux_mask[0]);
+    summed_second <= mux_valid[1] ? word_sum_first(mux_data[1], mux_mask[1]) : 64'd0;
+    summed_odd <= mux_odd;
+    summed_start <= mux_first;
+    summed_end <= mux_valid[1] ? mux_end[1] : mux_end[0];
+    if (!rst_n) begin
+      summed_valid <= 1'b0;
+    end else begin
+      summed_valid <= mux_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [31:0] first_word;
     logic [31:0] second_word;
     logic [31:0] level [4];
     logic [15:0] base_sum;
     logic [15:0] base_carry;
-    logic        frame_end;
-    first_word = word_sum(mux_data[0], mux_mask[0], mux_odd);
-    second_word = mux_valid[1] ? word_sum(mux_data[1], mux_mask[1], mux_odd) : 32'd0;
-    base_sum = mux_first ? 16'd0 : trailer_sum;
-    base_carry = mux_first ? 16'd0 : trailer_carry;
+    first_word = word_sum_second(summed_first, summed_odd);
+    second_word = word_sum_second(summed_second, summed_odd);
+    base_sum = summed_start ? 16'd0 : trailer_sum;
+    base_carry = summed_start ? 16'd0 : trailer_carry;
     level[0] = ones_csa(base_sum, base_carry, first_word[31:16]);
     level[1] = ones_csa(first_word[15:0], second_word[31:16], second_word[15:0]);
     level[2] = ones_csa(level[0][31:16], level[0][15:0], level[1][31:16]);
     level[3] = ones_csa(level[2][31:16], level[2][15:0], level[1][15:0]);
-    frame_end = mux_valid[1] ? mux_end[1] : mux_end[0];
-    if (mux_valid[0]) begin
+    if (summed_valid) begin
       trailer_sum <= level[3][31:16];
       trailer_carry <= level[3][15:0];
     end
@@ -772,7 +840,7 @@ module rx_reader
     if (!rst_n) begin
       final_valid <= 1'b0;
     end else begin
-      final_valid <= mux_valid[0] && frame_end;
+      final_valid <= summed_valid && summed_end;
     end
   end
 
@@ -849,8 +917,6 @@ module rx_reader
   // invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(search_inflight && !search_hit))
-        else $error("rx_reader: page search missed");
       assert (!(enqueue && queue_count == (QUEUE_BITS+1)'(OPEN_FRAMES)))
         else $error("rx_reader: completion queue overflow");
       assert ({1'b0, fill_appended} <= 9'(BYTES))

@@ -113,6 +113,7 @@ module page_allocator_tb;
 
   initial begin
     int page;
+    int searched_page;
     int pages_of_entry [int];
     if ($test$plusargs("corrupt")) begin
       corrupt = 1'b1;
@@ -152,6 +153,9 @@ module page_allocator_tb;
       take_page(0, page, 4);
       check(page >= 0, $sformatf("fragment %0d got no page", f));
       write_tag(page, entry, f / 3, 0);
+      if (entry == 2 && f / 3 == 0) begin
+        searched_page = page;
+      end
     end
     // one frame on port 1 holds pages too, and must stay out of port 0's recovery
     entry_open[5] = 1'b1;
@@ -190,7 +194,9 @@ module page_allocator_tb;
     search_index = 6'd0;
     @(negedge clk);
     search_valid = 1'b0;
-    check(search_hit, "page search missed");
+    check(search_hit, "page search not answered");
+    check(int'(search_page) == searched_page,
+          $sformatf("page search gave page %0d, tag is on page %0d", search_page, searched_page));
 
     // Reader backlog. Port 0 may hold 20 pages and port 1 none, so port 1 has only its
     // queue credit. Ten one-page frames complete and wait for the reader, which leaves six
