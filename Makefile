@@ -228,6 +228,14 @@ ci: tools
 	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
+# Picture of the final layout, committed in runs/ with the run that made it
+IMAGE_FILE ?= runs/layout.png
+# A Python with the layout viewer module
+PYTHON_EXE ?= python3
+image: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(FINAL_GDS) --png $(IMAGE_FILE)
+	@ls -la $(IMAGE_FILE)
+
 # Whole sign-off from the committed files: layout to GDS with its ECO, views, the sign-off
 # command, then the project's own checks. Every part runs, and any failure fails the whole.
 signoff: final views

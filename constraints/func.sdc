@@ -69,23 +69,23 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # Chains 0 to 13 shift on core_clk, chain 14 on host_clk and chain 15 on ring_clk. The ports
-# carry nothing in func, but each gets its chain's clock with no outside budget, so that scan_out
-# keeps a hold check and every port is constrained.
+# carry nothing in func, but each gets its chain's clock and a token budget of 100 ps, so that
+# scan_out keeps a hold check and every port is constrained.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$host_outside -max 0 [get_ports {scan_in[14]}]
+set_input_delay {*}$host_outside -max 100 [get_ports {scan_in[14]}]
 set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$host_outside -max 0 [get_ports {scan_out[14]}]
+set_output_delay {*}$host_outside -max 100 [get_ports {scan_out[14]}]
 set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[14]}]
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets

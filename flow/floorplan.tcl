@@ -56,3 +56,12 @@ region ingest south 0.60 186 0 242 40 u_tx_ingest
 
 # Fragmenters in the south-west corner, beside the USB4 transmit pins
 region fragmenters south 0.50 0 0 56 96 {u_tx_fragmenter0 u_tx_fragmenter1}
+
+# Clock root muxes
+# Repair may otherwise clone a root mux, which leaves its clock port driving several cells with
+# no buffer between (ring_clk had eight muxes on its port in the first routed layout).
+foreach domain {core host ring} {
+  set mux [[ord::get_db_block] findInst "u_clock_reset.${domain}_clock_mux.mux"]
+  if {$mux eq "NULL"} { utl::error FLW 833 "no clock mux for $domain" }
+  $mux setDoNotTouch 1
+}

@@ -21,7 +21,9 @@ foreach domain {core host ring} {
   set pin [[$block findBTerm ${domain}_clk] getBBox]
   $mux setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMin] + $row_height}]
   $mux setPlacementStatus PLACED
+  $mux setDoNotTouch 0
   $mux swapMaster $fast_mux
+  $mux setDoNotTouch 1
 }
 
 # Clock gates

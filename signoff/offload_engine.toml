@@ -50,6 +50,19 @@ name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Scan data ports carry nothing in func, so each has its chain's clock with no outside budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 5
+
 # Functional ports in scan shift carry the scan budget
 [[timing.port]]
 name = "usb*"
@@ -74,3 +87,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Scan chains are stitched by location in the layout; the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the sixteen chains are stitched after global placement, so the RTL's scan outputs are tied low"
