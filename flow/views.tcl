@@ -1,12 +1,15 @@
 # Hand-off views of the final layout: the timing model of one corner per session, and once the
 # abstract, netlist, parasitics and constraints
 
-source $::env(SCRIPTS_DIR)/load.tcl
+# The flow's own copy of the constraints names the slow library in its drivers, so the views
+# read the project's constraints alone.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::views_without_drivers 1
-load_design 6_final.odb 6_final.sdc
-
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
