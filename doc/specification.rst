@@ -1100,10 +1100,9 @@ per core cycle in a steady-state window, the lower port, as a percentage), and t
 ``latency`` run prints ``FIGURE rx_latency_cycles``, counted as in section Latency. The
 specification's limits hold them at 100, 100 and 11.
 
-In the last bench run, ``latency`` (11 cycles), ``registers``, ``reset_core``,
-``reset_host`` and ``reset_ring`` pass. The other seven fail: ``workload`` (receive 95.2%,
-transmit 79.1%), ``errors``, ``timeout``, ``pages``, ``backlog``, ``credits`` and
-``reset_all``.
+In the last bench run every one of the twelve passes, with receive and transmit throughput
+at 100.0% and a receive latency of 11 cycles. The sign-off command's coverage of the RTL's
+lines and branches by these runs passed its 90% bars.
 
 Two Murphi models checked the reassembly protocol before the match and merge RTL was
 written. The message model covers the match array, the merge, the page allocator and the
@@ -1121,6 +1120,7 @@ generation, frame ID reuse and malformed fragments in the pipeline model, and th
 the message model with two partial frames is not proved, because that pass runs past five
 minutes.
 
-Synthesis and placement have run at 16 entries, and their figures are in the records named
-above. No layout has been routed, so there is no grid, drop, routed timing or sign-off
-result yet. Every macro timing figure rests on a typical-only view and is an estimate.
+The layout is routed to GDS, and its routed netlist is proven equal to the RTL with the
+scan enable held at 0. The first whole sign-off run and what it left open are in the
+record "First sign-off run". Every macro timing figure rests on a typical-only view and is an
+estimate.
