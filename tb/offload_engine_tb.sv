@@ -48,6 +48,7 @@ module offload_engine_tb;
   localparam int RX_CREDIT_LIMIT = 65;
   localparam int EVENT_RX_FRAMES = 2;
   localparam int EVENT_RX_TIMEOUTS = 8;
+  localparam int EVENT_RX_ABORTED = 11;
   localparam int EVENT_RX0_DISCARD_DROPS = 10;
   localparam int EVENT_RX1_DISCARD_DROPS = 22;
 
@@ -559,6 +560,7 @@ module offload_engine_tb;
         rx_credits[p]++;
         if (!rx_first_credit_seen[p]) begin
           rx_first_credit_seen[p] = 1'b1;
+          func_first_credit[p] = core_edges;
           if (core_edges > ENTRIES + 20) begin
             fail($sformatf("port %0d first receive credit at E%0d after a core reset, later than E%0d", p,
                            core_edges, ENTRIES + 20));
@@ -1816,6 +1818,14 @@ module offload_engine_tb;
     check_counters(7);
   endtask
 
+  task automatic test_header_only();
+    counters_baseline();
+    run_group(1);
+    wait_done("header-only fragments followed back to back", 20000);
+    settle(500);
+    check_counters(1);
+  endtask
+
   task automatic test_timeout();
     counters_baseline();
     configure(REG_RX_TIMEOUT, 32'd2);
@@ -1911,6 +1921,12 @@ module offload_engine_tb;
     wait_done("8 KB frames back to back on one port", 40000);
     settle(500);
     check_counters(3);
+    run_group(4);
+    wait_done("recovery past an older frame of the other port", 40000);
+    settle(500);
+    check_counters(4);
+    run_group(5);
+    wait_done("the older frame of the other port completed", 20000);
   endtask
 
   task automatic test_backlog();
@@ -2055,6 +2071,11 @@ module offload_engine_tb;
     end
     note($sformatf("core reset in mid-traffic: %0d of 24 receive frames whole, %0d closed as aborted",
                    delivered_in_group(1), rx_aborted_seen));
+    read_counter(EVENT_RX_ABORTED, count);
+    if (count != longint'(rx_aborted_seen)) begin
+      fail($sformatf("rx_aborted counts %0d after a core reset that closed %0d frames as aborted", count,
+                     rx_aborted_seen));
+    end
     forget_transmit();
     rx_aborts_allowed = 1'b0;
     wait_config_applied();
@@ -2106,6 +2127,8 @@ module offload_engine_tb;
 
     // an entry that a core reset cut must start empty
     reset_entry_check();
+
+    test_mode_check();
   endtask
 
   task automatic reset_entry_check();
@@ -2173,6 +2196,32 @@ module offload_engine_tb;
     settle(1500);
     pulse_ring_reset(ring_reset_cycles);
     drain("traffic across a ring reset", 40000);
+
+    early_ring_packet();
+  endtask
+
+  // A read whose command beat is sampled at E1 and data beat at E2 meets the node still in
+  // reset, so it must go unanswered, and the node must answer normally afterwards.
+  task automatic early_ring_packet();
+    logic [31:0] value;
+    pulse_ring_reset(ring_reset_cycles);
+    ring_reply.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 7'b0, NODE_ID, REG_ID};
+    @(posedge ring_clk);
+    #(0.2ns);
+    ring_in_data = 32'($urandom);
+    @(posedge ring_clk);
+    #(0.2ns);
+    ring_in_valid = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    if (ring_reply.size() != 0) begin
+      fail($sformatf("ring packet sampled at E1 and E2 after a ring reset got %0d reply beats", ring_reply.size()));
+    end
+    register_read(REG_ID, value);
+    if (value !== ENGINE_ID) begin
+      fail($sformatf("ID register %08h after a packet sent during the ring reset's last edges", value));
+    end
   endtask
 
   // victims of the swept resets, taken from group 1, whose frames may be lost
@@ -2294,6 +2343,92 @@ module offload_engine_tb;
     end
   endtask
 
+  // Test mode: scan_clk at every root and resets passed straight through. scan_en stays low,
+  // because in the netlist it would switch every flop to its chain.
+  bit      scan_watch = 1'b0;
+  bit      scan_released = 1'b0;
+  realtime scan_rise_time = 0;
+  int      scan_edges = 0;
+  int      scan_credits [2];
+  int      scan_first_credit [2];
+  int      func_first_credit [2];
+
+  always @(posedge scan_clk) begin
+    scan_rise_time = $realtime;
+    if (scan_released) begin
+      scan_edges++;
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (scan_watch) begin
+      for (int p = 0; p < 2; p++) begin
+        if (rx_credit_pin[p] === 1'b1) begin
+          scan_credits[p]++;
+          if (scan_first_credit[p] < 0) begin
+            scan_first_credit[p] = scan_edges;
+          end
+        end
+      end
+    end
+  end
+
+  always @(rx_credit_pin[0] or rx_credit_pin[1] or host_tx_tready_pin) begin
+    if (scan_watch && $realtime != scan_rise_time) begin
+      fail($sformatf("in test mode a core or host output changed %0.3f ns after the scan_clk edge",
+                     $realtime - scan_rise_time));
+    end
+  end
+
+  task automatic test_mode_check();
+    core_up = 1'b0;
+    host_up = 1'b0;
+    ring_up = 1'b0;
+    rx_junk_after_reset = 1'b0;
+    clear_transport();
+    @(posedge core_clk);
+    #(0.05ns);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    test_mode = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      scan_credits[p] = 0;
+      scan_first_credit[p] = -1;
+    end
+    repeat (3) @(posedge scan_clk);
+    scan_watch = 1'b1;
+    @(posedge scan_clk);
+    #(1ns);
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_released = 1'b1;
+    repeat (ENTRIES + 100) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_watch = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      if (scan_credits[p] != RX_CREDIT_LIMIT) begin
+        fail($sformatf("port %0d got %0d receive credits in test mode, expected %0d", p, scan_credits[p],
+                       RX_CREDIT_LIMIT));
+      end
+    end
+    if (host_tx_tready_pin !== 1'b1) begin
+      fail("host_tx_tready not high in test mode after the resets");
+    end
+    note($sformatf("first receive credits at E%0d and E%0d in func mode, E%0d and E%0d in test mode",
+                   func_first_credit[0], func_first_credit[1], scan_first_credit[0], scan_first_credit[1]));
+    // The bypass lets the core leave reset at E1 instead of E3.
+    for (int p = 0; p < 2; p++) begin
+      if (scan_first_credit[p] != func_first_credit[p] - 2) begin
+        fail($sformatf("port %0d first credit at E%0d in test mode, expected two edges before E%0d of func mode",
+                       p, scan_first_credit[p], func_first_credit[p]));
+      end
+    end
+    test_mode = 1'b0;
+  endtask
+
   function automatic int delivered_in_group(int group);
     int count = 0;
     foreach (case_rx_expects[i]) begin
@@ -2341,6 +2476,7 @@ module offload_engine_tb;
       "reset_host": test_reset_host();
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
+      "header_only": test_header_only();
       default: test_unknown();
     endcase
     settle(200);

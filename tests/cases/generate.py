@@ -410,6 +410,15 @@ def errors():
     good = case.tagged(700, "udp6")
     for position, (header, payload) in enumerate(pieces_of(good, 0x4F, ring, 256)):
         put(2, good, header, payload, wait=gap if position == 0 else 0)
+
+    # A header-only fragment of index 0 on port 1 is malformed, and the rest of its frame
+    # follows on the same port after a gap (the header_only case sends it back to back).
+    number = case.tagged(600, "udp4")
+    pieces = pieces_of(number, 0x47, ring, 256)
+    for index, (header, payload) in enumerate(pieces):
+        put(2, number, header, payload, 0 if index == 0 else None, m.frame_offset(header), port=1,
+            wait=gap if index < 2 else 0)
+    case.expect(2, number, 0, NEVER)
     expect_delivered(case, receive, 2, start)
     case.counters(2, receive)
 
@@ -626,6 +635,26 @@ def timeout():
     return case
 
 
+# a header-only fragment with the next packet right behind it
+
+def header_only():
+    case = Case("header_only")
+    receive = receiver()
+    for port in (0, 1):
+        number = case.tagged(600, "udp4")
+        pieces = m.cut_frame(case.frames[number], 0x48 + port, 5, 256)
+        for index, (header, payload) in enumerate(pieces):
+            sent = 0 if index == 0 else None
+            case.fragment(1, port, number, header, m.frame_offset(header), 0, 0, sent)
+            receive.fragment(port, header.pack(), payload, index == 0)
+        case.expect(1, number, 0, NEVER)
+        good = case.tagged(300, "tcp4")
+        send_frame(case, receive, 1, port, good, 0x4A + port, 5, 256)
+    expect_delivered(case, receive, 1)
+    case.counters(1, receive)
+    return case
+
+
 # page pressure
 
 def pages():
@@ -668,6 +697,37 @@ def pages():
         send_frame(case, receive, 3, position // 2, number, 0x900 + position, 15, 128)
     expect_delivered(case, receive, 3, start)
     case.counters(3, receive, ["rx_frames", "rx_page_recoveries"])
+
+    # group 4: an older open frame holds only port 1 pages when port 0 runs out, so recovery
+    # must pass over it and discard the older of two 8 KB frames on port 0
+    held = case.tagged(2048, "tcp4")
+    held_pieces = m.cut_frame(case.frames[held], 0x980, 12, 256)
+    for header, payload in held_pieces[:-1]:
+        case.fragment(4, 1, held, header, m.frame_offset(header))
+        receive.fragment(1, header.pack(), payload)
+    numbers = [case.tagged(8192, kind) for kind in ("udp6", "tcp4")]
+    pieces = [m.cut_frame(case.frames[number], 0x981 + position, 12, 128)
+              for position, number in enumerate(numbers)]
+    start = len(receive.delivered)
+    for index in range(64):
+        for position, number in enumerate(numbers):
+            header, payload = pieces[position][index]
+            gap = 1100 if index == 0 else 0
+            case.fragment(4, 0, number, header, m.frame_offset(header), 0, gap)
+            receive.fragment(0, header.pack(), payload)
+    delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+    assert held not in delivered and numbers[1] in delivered and numbers[0] not in delivered
+    case.expect(4, numbers[0], 0, NEVER)
+    expect_delivered(case, receive, 4, start)
+    case.counters(4, receive, ["rx_frames", "rx_page_recoveries"] + DROPS)
+
+    # group 5: the held frame's last fragment completes it
+    start = len(receive.delivered)
+    header, payload = held_pieces[-1]
+    case.fragment(5, 1, held, header, m.frame_offset(header))
+    receive.fragment(1, header.pack(), payload)
+    expect_delivered(case, receive, 5, start)
+    assert len(receive.delivered) == start + 1
     return case
 
 
@@ -702,19 +762,19 @@ def credits():
     rng = random.Random(9)
     case = Case("credits")
 
-    # group 1: ring 3 of port 0 never gets a credit; its few small frames stay well inside
-    # the port's frame slots and staging share
-    stuck = 0
+    # group 1: ring 3 of port 0 never gets a credit. Its five small frames come first and
+    # hold the port's lowest five slots, so the frames behind them use the upper slots.
+    stuck = 5
+    for position in range(stuck):
+        number = case.tagged(256, "udp4")
+        case.host_frame(1, number, 0, 3, True, 256, mode=NEVER)
     for position in range(48):
         port = position & 1
         if port == 0 and position % 8 == 0:
-            number = case.tagged(256, "udp4")
-            case.host_frame(1, number, 0, 3, True, 256, mode=NEVER)
-            stuck += 1
-        else:
-            ring = rng.choice([0, 1, 2, 4, 5, 6, 7])
-            number = case.tagged(rng.choice([300, 1000, 2000, 4000]), rng.choice(KINDS))
-            case.host_frame(1, number, port, ring, True, 256)
+            continue
+        ring = rng.choice([0, 1, 2, 4, 5, 6, 7])
+        number = case.tagged(rng.choice([300, 1000, 2000, 4000]), rng.choice(KINDS))
+        case.host_frame(1, number, port, ring, True, 256)
     case.counter(1, "tx_bad_requests", 0)
     case.counter(2, "tx_ring_timeouts", stuck)
 
@@ -798,7 +858,8 @@ def resets(name, seed):
 
 
 def main():
-    cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers()]
+    cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
+             header_only()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
