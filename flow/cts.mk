@@ -8,7 +8,21 @@ export CTS_MAX_SKEW = 40
 # Grid of core_clk regions, columns and rows, each at the end of its own trunk branch
 export CLOCK_REGIONS = 3 2
 
+# Buffers after the host and ring root muxes, as domain:stages, so that in shift mode their trees
+# launch about when the core tree does. The first routed layout had median flop latencies of
+# 306 ps (core), 136 ps (host) and about 50 ps (ring). Fifteen stages then moved the host median
+# to 363 ps against the core's 332 ps, about 15 ps a stage, so the host takes 12 and the ring 19.
+export CLOCK_DELAY_BUF = BUFx4f_ASAP7_75t_SL
+export CLOCK_ROOT_DELAY = host:12 ring:19
+
+# Delay buffers ahead of the branches of regions that the tree reaches early, as region:stages
+# (column_row). None: a trial with 2_0:3 0_0:1 0_1:1 2_1:1 raised every region's latency by
+# about 55 ps and widened the spread (record "Clock tree balance trials").
+export CLOCK_REGION_DELAY =
+
 # Macro clock pins clocked ahead of their registers, as pattern:levels above the nearest leaf
+# (offset groups in flow/offsets.tcl). None: the staging banks one level up came out 13 ps later
+# than the median, not earlier, in the same trial.
 export CLOCK_EARLY_PINS =
 
 # Repair runs in the hook, after the constraints are read again on the built tree.

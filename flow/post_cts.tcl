@@ -39,7 +39,8 @@ proc early_levels {name} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffer [lindex $::env(CTS_BUF_LIST) end]
+# The largest tree buffer, since the worst insertion delay sits at macro pins behind this buffer
+set macro_buffer [lindex $::env(CTS_BUF_LIST) 0]
 foreach entry $::macro_clock_pins {
   lassign $entry inst pin domain
   set iterm [$inst findITerm $pin]

@@ -81,7 +81,8 @@ proc buffer_chain {name net start end} {
     lappend chain_nets [$net getName]
     set buffer [odb::dbInst_create $block $master "${name}_$stage"]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_$stage"]
+    # The net takes its own name, since a netlist cannot hold a cell and a wire of one name.
+    set net [odb::dbNet_create $block "${name}_${stage}_clock"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}$point
@@ -109,18 +110,63 @@ proc move_sinks {iterms net} {
   }
 }
 
+# Root delays
+# In shift mode scan_clk reaches every domain through that domain's tree, so a host or ring tree
+# far shorter than the core tree launches early into core registers and onto the outputs. A
+# chain of buffers right after the host and ring muxes (CLOCK_ROOT_DELAY, domain:stages) brings
+# their insertion near the core's. The chain goes between the mux and its loads, and a trunk
+# starts at the chain's end.
+# A chain of delay buffers beside a point, from a net; returns the chain's last net
+proc delay_chain {name net point stages} {
+  upvar row_height row_height
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUF)]
+  lassign $point x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${stage}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + ($stage % 4) * [$master getWidth]}] [expr {$y + ($stage / 4) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${name}_$stage]
+  }
+  return $net
+}
+
+foreach entry $::env(CLOCK_ROOT_DELAY) {
+  lassign [split $entry :] domain stages
+  set mux [$block findInst "u_clock_reset.${domain}_clock_mux.mux"]
+  set root [[$mux findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  set net [delay_chain ${domain}_clock_delay $root [inst_center $mux] $stages]
+  move_sinks $loads $net
+  set root_net($domain) $net
+  set root_point($domain) [inst_center $mux]
+  utl::info FLW 856 "$domain clock: $stages delay buffers after the root mux"
+}
+
 lassign $::env(CLOCK_REGIONS) columns rows
 set core_x [$core xMin]
 set core_y [$core yMin]
 foreach domain {core host} {
   set mux [$block findInst "u_clock_reset.${domain}_clock_mux.mux"]
   set root [[$mux findITerm Y] getNet]
+  set start [inst_center $mux]
+  if {[info exists root_net($domain)]} {
+    set root $root_net($domain)
+    set start $root_point($domain)
+  }
   set sinks {}
   foreach iterm [$root getITerms] {
     if {![$iterm isOutputSignal]} { lappend sinks $iterm }
   }
   set center [middle $sinks]
-  set tap [buffer_chain ${domain}_clock_trunk $root [inst_center $mux] $center]
+  set tap [buffer_chain ${domain}_clock_trunk $root $start $center]
   move_sinks $sinks $tap
   utl::info FLW 853 [format "%s trunk to (%.1f %.1f) um, %d sinks" $domain \
     [expr {[lindex $center 0] / double($dbu)}] [expr {[lindex $center 1] / double($dbu)}] [llength $sinks]]
@@ -134,9 +180,20 @@ foreach domain {core host} {
     set row [expr {min($rows - 1, int(double($y - $core_y) * $rows / [$core dy]))}]
     dict lappend regions "${column}_$row" $iterm
   }
+  # A region whose registers the tree reaches early gets delay buffers ahead of its branch
+  # (CLOCK_REGION_DELAY, region:stages).
+  set region_delay [dict create]
+  foreach entry $::env(CLOCK_REGION_DELAY) {
+    lassign [split $entry :] region stages
+    dict set region_delay $region $stages
+  }
   dict for {region members} $regions {
     set end [middle $members]
-    set branch [buffer_chain core_clock_branch_$region $tap $center $end]
+    set from $tap
+    if {[dict exists $region_delay $region]} {
+      set from [delay_chain core_clock_delay_$region $tap $center [dict get $region_delay $region]]
+    }
+    set branch [buffer_chain core_clock_branch_$region $from $center $end]
     move_sinks $members $branch
     utl::info FLW 855 [format "core_clk region %s: branch to (%.1f %.1f) um, %d sinks" $region \
       [expr {[lindex $end 0] / double($dbu)}] [expr {[lindex $end 1] / double($dbu)}] [llength $members]]
@@ -148,7 +205,7 @@ set ::trunk_nets $chain_nets
 source $::env(TRUNK_LAYERS_TCL)
 
 # The tree builder leaves the clock ports' short nets into the muxes alone.
-set_cts_config -skip_nets [get_nets {core_clk host_clk ring_clk}]
+set_cts_config -skip_nets [get_nets {core_clk host_clk ring_clk core_clk_port host_clk_port ring_clk_port}]
 
 detailed_placement
 

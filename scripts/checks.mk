@@ -78,8 +78,11 @@ SIM_NETLIST := $(CHECK_OUT)/netlist_sim.v
 CELL_MODELS := $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS := $(wildcard models/*.sv)
 
-$(CHECK_NETLIST): $(CHECK_DEF) $(CHECKS_DIR)/write_netlist.tcl
+# The checks read the database that is there and never rebuild it: the final DEF is a target of
+# the flow, and a rebuild from here would run beside any flow already at work in the same folder.
+$(CHECK_NETLIST): $(CHECKS_DIR)/write_netlist.tcl FORCE
 	@mkdir -p $(CHECK_OUT)
+	@test -f $(CHECK_DEF) || { echo "check error: no $(CHECK_DEF)"; exit 2; }
 	$(check_env) CHECK_NETLIST=$@ $(STA_RUN) $(CHECKS_DIR)/write_netlist.tcl > $(CHECK_OUT)/netlist.log 2>&1 \
 	  || { tail -20 $(CHECK_OUT)/netlist.log; exit 1; }
 
