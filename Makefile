@@ -220,7 +220,7 @@ check_route: routed_timing
 # Every step runs, so one failure does not hide the others, and any failure fails the whole.
 ci: tools
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
 	$(MAKE) eco || failed="$$failed layout"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \

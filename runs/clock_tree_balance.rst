@@ -56,3 +56,29 @@ Skew among unscheduled core_clk flops stays near 100 ps against 60 ps. Balancing
 needs the tree builder to see the branches as one tree (or delays measured after the tree
 and added below it), which was not tried. No scheduled offset is in place, so the SRAM read
 paths and the merge read close, where they do, without offsets.
+
+Clock buffers in the unit regions
+---------------------------------
+
+Sign-off read clock slew of up to 143 ps at TT at 2,316 register clock pins, against 60 ps.
+The worst pin (``u_tx_fragmenter0.slot[4][69]``, at y 1 um) hung on a leaf buffer at y 95
+um: the tree builder's buffers belong to no region, so legalization had put the leaves of
+the fenced units outside their regions. A trial added each buffer whose loads lie mostly in
+one region to that region's group, at its loads' centre (392 buffers), and in the same run
+gave the memories M5 straps of their own, 1.8 um apart. The router's slack after the ECO
+stayed at +0.8 ps setup and +10.0 ps hold, but the project's tree check got worse, and the
+static drop did not move:
+
+================================ ============ ============
+Figure                            before       trial
+================================ ============ ============
+core_clk insertion, worst pin     380.7 ps     397.6 ps
+core_clk unscheduled skew         107.2 ps     116.3 ps
+static drop, VDD (sign-off)       8.41%        8.20%
+shift hold, FF (sign-off)         -57.6 ps     -71.9 ps
+================================ ============ ============
+
+Sign-off's clock slew on the trial had not finished when the trial was set aside, so whether
+the leaves in the regions cure the slew is not known. Both changes went back out. The drop
+sits at the east-edge register file ``u_host_tx_crossing.data_high`` and its cause is not
+yet found.

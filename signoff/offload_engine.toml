@@ -94,3 +94,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the sixteen chains are stitched after global placement, so the RTL's scan outputs are tied low"
+
+# Reserved request bits, ignored as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["host_tx_tuser[6]", "host_tx_tuser[7]"]
+reason = "bits 7:6 of the host transmit request are reserved and ignored"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_crossing.config_ack", "u_control_crossing.config_request", "u_control_crossing.counter_ack",
+  "u_control_crossing.counter_toggle", "u_host_rx_crossing.abort_toggle", "u_host_rx_crossing.frame_read_gray",
+  "u_host_rx_crossing.read_gray", "u_host_rx_crossing.write_gray", "u_host_tx_crossing.descriptor_read_gray",
+  "u_host_tx_crossing.descriptor_write_gray", "u_host_tx_crossing.read_pointer_gray",
+  "u_host_tx_crossing.write_pointer_gray", "u_host_tx_stream.dropped_gray"]
+reason = "Gray pointers of the host crossings' FIFOs and toggle handshakes of the control crossing, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.core_reset_sync.stage"]
+reason = "core reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_clock_reset.host_reset_sync.stage"]
+reason = "host reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clock_reset.ring_reset_sync.stage"]
+reason = "ring reset port into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.core_reset_sync.stage[1]", "u_clock_reset.host_reset_sync.stage[1]",
+  "u_clock_reset.ring_reset_sync.stage[1]"]
+reason = "each crossing unit synchronizes the other side's reset again, to hold its FIFO empty on both sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_tx_crossing.descriptor", "u_host_tx_crossing.descriptor_bytes", "u_host_tx_crossing.column_last",
+  "u_host_rx_crossing.descriptor", "u_host_rx_crossing.beat_size", "u_host_rx_crossing.beat_last",
+  "u_control_crossing.counter_value_hold", "u_control_crossing.counter_index_hold", "u_control_crossing.config_hold"]
+reason = "FIFO words and held values, read only once the synchronized pointer or toggle shows them written and stable"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n", "ring_rst_n"]
+reason = "reset assertion passes asynchronously through the synchronizers' clear to registers that are all being reset; release is synchronous"
