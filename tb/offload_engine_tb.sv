@@ -1927,6 +1927,19 @@ module offload_engine_tb;
     check_counters(4);
     run_group(5);
     wait_done("the older frame of the other port completed", 20000);
+    settle(500);
+    counters_baseline();
+    run_group(6);
+    wait_done("8-byte fragments back to back on both ports", 20000);
+    settle(500);
+    check_counters(6);
+    counters_baseline();
+    run_group(7);
+    wait_done("recovery past older port 0 frames in every other entry", 40000);
+    settle(500);
+    check_counters(7);
+    run_group(8);
+    wait_done("the older port 0 frames completed", 20000);
   endtask
 
   task automatic test_backlog();

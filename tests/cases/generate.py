@@ -683,6 +683,7 @@ def pages():
 
     # group 2: ordinary multi-fragment traffic on both ports after recovery
     start = len(receive.delivered)
+    before = dict(receive.counters)
     for position in range(24):
         size = rng.choice([512, 1500, 3000, 4096, 8192])
         number = case.tagged(size, rng.choice(KINDS))
@@ -728,6 +729,55 @@ def pages():
     receive.fragment(1, header.pack(), payload)
     expect_delivered(case, receive, 5, start)
     assert len(receive.delivered) == start + 1
+
+    # group 6: 8-byte fragments back to back on both ports, so that the merge takes each
+    # port every other cycle and several records of a port wait for it at once
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for position in range(24):
+        port = position & 1
+        number = case.tagged(rng.choice([64, 72, 96]), rng.choice(KINDS))
+        send_frame(case, receive, 6, port, number, 0xA00 + position, 6, 8, barrier=int(position < 2))
+    expect_delivered(case, receive, 6, start)
+    for name in RECEIVE_COUNTERS:
+        case.counter(6, name, receive.counters[name] - before[name])
+
+    # group 7: as group 4 with the ports swapped, and older port 0 frames in every entry but
+    # the two of port 1. The first port 1 frame waits long enough for a tick to pass after
+    # the last of them.
+    held = []
+    for position in range(ENTRIES - 2):
+        number = case.tagged(64, "udp4")
+        held_pieces = m.cut_frame(case.frames[number], 0xB00 + position, 12, 32)
+        header, payload = held_pieces[0]
+        case.fragment(7, 0, number, header, m.frame_offset(header))
+        receive.fragment(0, header.pack(), payload)
+        held.append((number, held_pieces[1]))
+    numbers = [case.tagged(8192, kind) for kind in ("tcp6", "udp4")]
+    pieces = [m.cut_frame(case.frames[number], 0xB80 + position, 12, 128)
+              for position, number in enumerate(numbers)]
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for index in range(64):
+        for position, number in enumerate(numbers):
+            header, payload = pieces[position][index]
+            gap = (1300 if position == 0 else 1100) if index == 0 else 0
+            case.fragment(7, 1, number, header, m.frame_offset(header), 0, gap)
+            receive.fragment(1, header.pack(), payload)
+    delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+    assert delivered == {numbers[1]}
+    case.expect(7, numbers[0], 0, NEVER)
+    expect_delivered(case, receive, 7, start)
+    for name in ["rx_frames", "rx_page_recoveries"] + DROPS:
+        case.counter(7, name, receive.counters[name] - before[name])
+
+    # group 8: the last fragments of the older port 0 frames complete every one
+    start = len(receive.delivered)
+    for number, (header, payload) in held:
+        case.fragment(8, 0, number, header, m.frame_offset(header))
+        receive.fragment(0, header.pack(), payload)
+    expect_delivered(case, receive, 8, start)
+    assert len(receive.delivered) == start + len(held)
     return case
 
 
