@@ -63,6 +63,15 @@ proc database_is_routed {} {
 if {[database_is_routed]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [require_file $platform_dir/rcx_patterns.rules]
+  # Extraction alone leaves the timer with pin loads only, so the wires reach it through a SPEF.
+  set spef_channel [file tempfile spef_path check.spef]
+  close $spef_channel
+  write_spef $spef_path
+  if {[catch {read_spef $spef_path} message]} {
+    puts "check error: cannot read the extracted parasitics: $message"
+    exit 2
+  }
+  file delete $spef_path
   set parasitics extracted
 } else {
   source [require_file $platform_dir/setRC.tcl]
