@@ -14,6 +14,7 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # Hooks that use the router's own commands: trunk layers before the tree, routed repair in the ECO
 export TRUNK_LAYERS_TCL := $(TOOLS_DIR)/trunk_layers.tcl
 export ECO_REPAIR_TCL := $(TOOLS_DIR)/eco_repair.tcl
+export CLOCK_REPAIR_TCL := $(TOOLS_DIR)/clock_repair.tcl
 
 # One DEF for each saved database
 WRITE_DEF = $(PNR_EXE) -exit $(TOOLS_DIR)/write_def.tcl
