@@ -72,9 +72,10 @@ endef
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc constraints/layout.sdc tools/tools.mk flow/config.mk \
   flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.key flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/clock_domain.tcl \
-  flow/post_place.tcl
-CTS_INPUTS = $(STAMPS)/place.key flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl tools/trunk_layers.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.key flow/place.mk flow/fanout_trees.tcl flow/unit_regions.tcl flow/pins.tcl \
+  flow/scan_stitch.tcl flow/clock_domain.tcl flow/post_place.tcl
+CTS_INPUTS = $(STAMPS)/place.key flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl tools/trunk_layers.tcl \
+  tools/clock_repair.tcl
 GRT_INPUTS = $(STAMPS)/cts.key flow/route.mk
 ROUTE_INPUTS = $(STAMPS)/grt.key
 ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl

@@ -995,7 +995,10 @@ because the swap makes new instances that would otherwise belong to no region. E
 is cut to its unit's cell area at a fill of 50 to 60%. The receive row ends at the east edge
 of the core. At 16 entries the match array and the parsers need about 45% of the west strip.
 
-Every macro keeps orientation N (or FN), because its pins lie on M4 along its west edge.
+Every macro keeps its pins, which lie on M4 along its west edge, on the west side. The
+receive row is mirrored top to bottom (FS), because a bank's clock pin sits at its top corner,
+which in that row meets the core's edge with no cells near it. Mirrored, the pin faces the rows
+under the banks, where its clock buffer can stand.
 Rows are cut 8 um from each macro's sides, which keeps cells out of the pin channel. A
 receive bank's channel carries 267 signals (128 read data, 128 write data, 8 address,
 enable, write and clock), about what the M5 and M7 tracks of 8 um hold (166 and 125 less

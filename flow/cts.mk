@@ -5,8 +5,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 
-# Grid of core_clk regions, columns and rows, each at the end of its own trunk branch
-export CLOCK_REGIONS = 3 2
+# Grid of core_clk regions, columns and rows, each at the end of its own trunk branch. One region
+# means none: the tree builder balances the whole core tree below the trunk's end. Six regions
+# (3 2) brought the far corners in, but the tree builder then put seven levels of delay on the
+# trunk's end to match the branches, and the flops sat at 450 to 511 ps against 380.
+export CLOCK_REGIONS = 1 1
 
 # Buffers after the host and ring root muxes, as domain:stages, so that in shift mode their trees
 # launch about when the core tree does. The first routed layout had median flop latencies of
@@ -24,6 +27,9 @@ export CLOCK_REGION_DELAY =
 # (offset groups in flow/offsets.tcl). None: the staging banks one level up came out 13 ps later
 # than the median, not earlier, in the same trial.
 export CLOCK_EARLY_PINS =
+
+# Skew bound for evening out the built trees (ps), empty for none
+export CLOCK_REPAIR_SKEW = 40
 
 # Repair runs in the hook, after the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,8 +8,8 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
-# Every macro has its pins on M4 along its west edge, so each keeps N and gets a free channel there.
-# The taps step cuts the rows over the channels.
+# Every macro has its pins on M4 along its west edge, so each keeps its west edge there (N, or FS for
+# the receive row) and gets a free channel beside it. The taps step cuts the rows over the channels.
 set channel 8.0
 set row_height 0.27
 set site_width 0.054
@@ -29,7 +29,7 @@ proc macros_under {unit master} {
 # Every macro's pins lie on M4 at multiples of 0.048 um from its origin, and M4's tracks are
 # 0.048 um apart from 0.012 um. A macro off that grid has pins that the router cannot reach, so
 # each origin's y goes onto it, down unless that leaves the core.
-proc put_macro {name x y} {
+proc put_macro {name x y {orientation R0}} {
   upvar core_x core_x core_y core_y site_width site_width
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set track [expr {round(0.048 * $dbu)}]
@@ -37,11 +37,17 @@ proc put_macro {name x y} {
   set y [expr {round(($core_y + $y) * $dbu)}]
   set y [expr {($y / $track) * $track}]
   if {$y < round($core_y * $dbu)} { incr y $track }
-  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$y / double($dbu)}]] -orientation R0 -exact
+  # Mirrored top to bottom, a pin that stood 0.012 um above a grid line of the origin stands 0.012
+  # um below one (the banks are a whole number of tracks tall), so the origin moves half a track up.
+  if {$orientation eq "MX"} { incr y [expr {$track / 2}] }
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$y / double($dbu)}]] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
 # Receive banks, one row along the north edge, ending at the east edge
+# A bank's clock pin is at its top corner, which in this row meets the core's edge with no row of
+# cells near it, so its clock buffer stood 84 um below it. The row is mirrored (MX), which puts
+# the clock pin at the bottom, next to the rows under the banks.
 set receive [macros_under u_rx_buffer fakeram_256x128]
 set bank_width 16.72
 set bank_height 84.0
@@ -50,7 +56,7 @@ set receive_x [expr {$core_width - [llength $receive] * $pitch}]
 set receive_y [expr {floor(($core_height - $bank_height) / $row_height) * $row_height}]
 set index 0
 foreach name $receive {
-  put_macro $name [expr {$receive_x + $index * $pitch + $channel}] $receive_y
+  put_macro $name [expr {$receive_x + $index * $pitch + $channel}] $receive_y MX
   incr index
 }
 

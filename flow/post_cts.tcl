@@ -83,6 +83,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
+# Gated branches came out up to 40 ps behind the median, so the trees are evened out below
+# CLOCK_REPAIR_SKEW before timing repair (a hook of the tool set; empty skips it).
+if {$::env(CLOCK_REPAIR_SKEW) ne ""} {
+  source $::env(CLOCK_REPAIR_TCL)
+  estimate_parasitics -placement
+  report_clock_latency -digits 1
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -1,6 +1,7 @@
 # Clock roots at the south edge, macro clock pins set aside, trunks to the middle of each domain
 
 source $::env(FLOW_DIR)/clock_domain.tcl
+source $::env(FLOW_DIR)/unit_regions.tcl
 
 # Clock wires on M5, whose resistance is a third of the platform's estimate
 set_wire_rc -clock -layer M5
@@ -55,9 +56,11 @@ utl::info FLW 852 "[llength $::macro_clock_pins] macro clock pins set aside"
 # core_clk and host_clk run from the mux on a chain of large buffers on M6 and M7 to the middle of
 # their registers. From there core_clk branches out on like chains to the middle of the registers
 # in each region of a grid (CLOCK_REGIONS, columns and rows), and the tree builder makes the local
-# trees below the branches. The first buffer stands at the mux, and each stage's wire is near 45 um.
+# trees below the branches. The first buffer stands at the mux, and each stage's wire is near 90 um.
+# At 45 um a stage took 19 to 27 ps, mostly the buffer's own delay, while 90 um of M6 or M7 adds
+# only a few ps of wire, so the longer step saves about 40 ps on the core trunk.
 set chain_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
-set chain_step [expr {round(45.0 * $dbu)}]
+set chain_step [expr {round(90.0 * $dbu)}]
 set chain_nets {}
 
 # A chain of buffers from one point to another, up or down first, then across
@@ -170,7 +173,7 @@ foreach domain {core host} {
   move_sinks $sinks $tap
   utl::info FLW 853 [format "%s trunk to (%.1f %.1f) um, %d sinks" $domain \
     [expr {[lindex $center 0] / double($dbu)}] [expr {[lindex $center 1] / double($dbu)}] [llength $sinks]]
-  if {$domain ne "core"} continue
+  if {$domain ne "core" || $columns * $rows == 1} continue
 
   # Regions of core_clk
   set regions [dict create]

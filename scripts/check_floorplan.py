@@ -394,8 +394,8 @@ def main():
         check(f"macros {unit}", len(found) == count, f"{len(found)} of {count} {pattern}")
     strays = [m["name"] for m in macros if not any(m["name"].startswith(unit + ".") for unit in MACROS)]
     check("macros elsewhere", not strays, f"{len(strays)} macros outside the planned units {strays[:3]}")
-    turned = [f"{m['name']} {m['orient']}" for m in macros if m["orient"] not in ("N", "FN")]
-    check("macro orientation", not turned, f"{len(turned)} macros not N or FN {turned[:3]}")
+    turned = [f"{m['name']} {m['orient']}" for m in macros if m["orient"] not in ("N", "FS")]
+    check("macro orientation", not turned, f"{len(turned)} macros not N or FS (pins west) {turned[:3]}")
     fixed = [m["name"] for m in macros if m["status"] not in ("FIXED", "FIRM")]
     check("macros fixed", not fixed, f"{len(fixed)} macros free to move {fixed[:3]}")
     outside = [m["name"] for m in macros
@@ -413,10 +413,7 @@ def main():
     keepouts = []
     for macro in macros:
         x0, y0, x1, y1 = box(macro)
-        if macro["orient"] == "N":
-            keepouts.append((macro["name"], (x0 - CHANNEL_UM, y0, x1, y1)))
-        else:
-            keepouts.append((macro["name"], (x0, y0, x1 + CHANNEL_UM, y1)))
+        keepouts.append((macro["name"], (x0 - CHANNEL_UM, y0, x1, y1)))
     intruders = []
     for cell in cells:
         cell_box = box(cell)
