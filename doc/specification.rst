@@ -225,7 +225,9 @@ cycle, port 0's header goes first.
    * - Discard
      - A discarded frame never leaves. ``page_allocator`` frees every page tagged with
        its entry, and later fragments of the frame are dropped without a page and counted
-       as discard drops for their port.
+       as discard drops for their port. A fragment that was accepted before its frame went
+       to discard (one right behind a header-only fragment, say) finds the entry closed at
+       the merge's write stage, frees its page there and is counted as a discard drop too.
    * - Age timeout
      - An entry's age counts ticks of 1,024 core cycles (0.8 us) from its allocation,
        and again from zero when it enters discard. An open frame whose age reaches T

@@ -40,7 +40,10 @@ module frame_merge
   output logic                          completion_valid,
   output completion_t                   completion,
 
-  output logic                          event_length_error
+  // statistics
+  input  logic [1:0]                    match_discard_drop,
+  output logic                          event_length_error,
+  output logic [1:0]                    event_discard_drop
 );
 
   // A context of all zeros is an empty frame, so unset fields are held as 0.
@@ -413,6 +416,39 @@ module frame_merge
       event_length_error <= 1'b0;
     end else begin
       event_length_error <= merge_error && is_open;
+    end
+  end
+
+  // discard drops
+  // A fragment accepted before its frame went to discard, such as one right behind a
+  // header-only fragment, finds the entry closed here and counts as a discard drop. When it
+  // meets the parser's drop of the same port in one cycle, it waits in owed_drops.
+  logic [1:0]      found_discarding;
+  logic [1:0][1:0] owed_drops;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_discarding <= '0;
+      owed_drops <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        found_discarding[p] <= write_valid && !is_open && write_port == 1'(p);
+        owed_drops[p] <= owed_drops[p] + 2'(match_discard_drop[p]) + 2'(found_discarding[p])
+                         - 2'(event_discard_drop[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      event_discard_drop[p] = match_discard_drop[p] || found_discarding[p] || owed_drops[p] != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (owed_drops[0] != 2'd3 && owed_drops[1] != 2'd3)
+        else $error("frame_merge: owed discard drops near overflow");
     end
   end
 

@@ -121,7 +121,7 @@ module offload_engine (
   logic [1:0]              event_header_error;
   logic [1:0]              event_duplicate;
   logic [1:0]              event_no_entry;
-  logic [1:0]              event_discard_drop;
+  logic [1:0]              match_discard_drop;
 
   logic [1:0]        usb_rx_valid;
   logic [1:0][63:0]  usb_rx_data;
@@ -161,7 +161,7 @@ module offload_engine (
     .event_header_error (event_header_error[0]),
     .event_duplicate    (event_duplicate[0]),
     .event_no_entry     (event_no_entry[0]),
-    .event_discard_drop (event_discard_drop[0])
+    .event_discard_drop (match_discard_drop[0])
   );
 
   rx_parser #(.PORT(1'b1)) u_rx_parser1 (
@@ -191,7 +191,7 @@ module offload_engine (
     .event_header_error (event_header_error[1]),
     .event_duplicate    (event_duplicate[1]),
     .event_no_entry     (event_no_entry[1]),
-    .event_discard_drop (event_discard_drop[1])
+    .event_discard_drop (match_discard_drop[1])
   );
 
   // receive: match and merge
@@ -254,6 +254,7 @@ module offload_engine (
   logic                   completion_valid;
   completion_t            completion;
   logic                   event_length_error;
+  logic [1:0]             event_discard_drop;
 
   frame_merge u_frame_merge (
     .clk                (core_root_clk),
@@ -278,7 +279,9 @@ module offload_engine (
     .contexts_cleared   (contexts_cleared),
     .completion_valid   (completion_valid),
     .completion         (completion),
-    .event_length_error (event_length_error)
+    .match_discard_drop (match_discard_drop),
+    .event_length_error (event_length_error),
+    .event_discard_drop (event_discard_drop)
   );
 
   // receive: pages

@@ -162,8 +162,11 @@ module rx_parser
 
   // A packet sent without a credit finds the previous fragment still waiting for its page, or
   // the record queue full. We drop it without a record and count it as a header error.
+  // page_allocator decides a request in its first cycle, so a header in that cycle (behind a
+  // header-only fragment) is taken, and its page is requested after the earlier grant.
   logic header_overrun;
   logic header_tracked;
+  logic page_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,7 +240,7 @@ module rx_parser
   logic                   current_tracked;
 
   assign header_overrun = header_beat
-                          && (record_valid[record_tail] || (page_request && !page_grant_valid));
+                          && (record_valid[record_tail] || (page_waiting && !page_grant_valid));
   assign header_tracked = header_beat && !header_overrun;
 
   // current fragment
@@ -787,19 +790,23 @@ module rx_parser
   end
 
   // page request
+  // Pages are granted in record order, so request_record follows record_tail and the request
+  // stays up while a later record still has no page.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_request <= 1'b0;
-    end else if (header_tracked) begin
-      page_request <= 1'b1;
-    end else if (page_grant_valid) begin
-      page_request <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (header_tracked) begin
-      request_record <= record_tail;
+      page_waiting <= 1'b0;
+      request_record <= '0;
+    end else begin
+      if (header_tracked) begin
+        page_request <= 1'b1;
+      end else if (page_grant_valid) begin
+        page_request <= request_record + 1'b1 != record_tail;
+      end
+      page_waiting <= page_request && !page_grant_valid;
+      if (page_grant_valid) begin
+        request_record <= request_record + 1'b1;
+      end
     end
   end
 

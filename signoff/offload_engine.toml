@@ -146,3 +146,9 @@ reason = "FIFO words and held values, read only once the synchronized pointer or
 scheme = "other"
 from = ["core_rst_n", "host_rst_n", "ring_rst_n"]
 reason = "reset assertion passes asynchronously through the synchronizers' clear to registers that are all being reset; release is synchronous"
+
+# The sign-off command takes twelve runs in design.json, so the thirteenth stands here
+[[extra_bench]]
+top = "offload_engine_tb"
+files = ["tb/offload_engine_tb.sv"]
+plusargs = ["+test=header_only"]
