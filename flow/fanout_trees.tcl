@@ -75,4 +75,4 @@ foreach name $wide {
     }
   }
 }
-utl::info FLW 871 "[llength $wide] wide selects, $inserted buffers in their trees"
+utl::info FLW 872 "[llength $wide] wide selects, $inserted buffers in their trees"
