@@ -1,4 +1,4 @@
-# Port buffers, repeaters on long wires, then setup repair on the legal placement, with ideal clocks
+# Port buffers, then setup repair on the legal placement, with ideal clocks
 
 # Port buffers
 # The clock ports meet their root muxes and host_rst_n its synchronizer, all dont_touch, so the
@@ -15,14 +15,6 @@ foreach port {core_clk host_clk ring_clk scan_clk host_rst_n} {
     -buffer_name ${port}_port_buffer -net_name ${port}_port
   set_dont_touch [get_cells ${port}_port_buffer]
 }
-detailed_placement
-
-# Long wires
-# A scan input runs along the south edge from its pin to its chain's first flop at the west
-# end, up to 236 um, and sign-off read 345 ps of slew at the far end, which the routed repair
-# had not seen. Wires over 150 um get repeaters here, before routing.
-estimate_parasitics -placement
-repair_design -max_wire_length 150
 detailed_placement
 
 estimate_parasitics -placement
