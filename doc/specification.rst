@@ -1037,16 +1037,21 @@ to that figure.
    * - estimate of a plain tree from the south edge to the north-west corner
      - 340 to 360
 
-The clock muxes sit at the south edge, and a buffered trunk on M6 and M7 carries each clock
-to a central point and from there to the regions, with local trees below. Clock gates sit
-directly above the register groups that they gate. Scheduled skew closes the SRAM read
-paths and the merge read. The context register files and the receive banks get an earlier
-clock than the registers that capture their data. An early macro clock moves away from the
-cap, but each picosecond borrowed there is checked for hold at the fast corner. Every offset
-group is listed with its reason, and none takes a pin over 380 ps. Only a trial tree has
-been built so far. On the first placement's database a tree with the flow's plain settings
-gave ``core_clk`` an insertion delay of 419.5 to 486.6 ps over 20,069 sinks (record "First
-placement of the complete RTL"), above the cap, so the trunk described here is needed.
+The clock muxes sit at the south edge, and a buffered trunk on M6 and M7, in stages of about
+90 um, carries ``core_clk`` and ``host_clk`` each to the middle of its registers. The tree
+builder balances one tree below each trunk, and the trees are evened out below 40 ps of skew
+before timing repair. Clock gates sit directly above the register groups that they gate.
+The tree's buffers join the unit region of their loads, so the leaves of fenced units stand
+beside their registers. A trunk that branched to six regions was tried first, and the tree
+builder then put seven levels of delay at the trunk's end to match the branches, which took
+the flops to 450 to 511 ps. On the routed layout of 2deef49, ``core_clk`` flops see 323 to
+378 ps and ``host_clk`` flops 352 to 368 ps at the slow corner (``make checks``).
+
+Scheduled skew for the SRAM read paths and the merge read was planned, with the context
+register files and the receive banks clocked earlier than the registers that capture their
+data. No offset is in place, because those paths meet setup without one, so the offset
+table is empty. An early macro clock would move away from the cap, and each picosecond
+borrowed there would have to be checked for hold at the fast corner.
 
 
 Power grid and scan
@@ -1078,12 +1083,18 @@ M2.
    * - M8
      - 1.6, pitch 21.6
      - horizontal mesh carrying the block's supply pins
+   * - M5 to M7 over each register file
+     - as above, pitch 1.08, 2.7 and 4.32
+     - a mesh of the register file's own, from its M4 pins to the M8 straps above it
 
 The M6 to M7 and M7 to M8 vias are placed at a cut pitch of 0.078 um, because the DRC deck
 asks for 45 nm between cuts. The platform gives M8 no resistance, so the flow sets it from
 the extraction rules. Static drop is held to 3% on each rail (18.9 mV at 0.63 V), counting
-3 mW for each 256x128 macro and 1.5 mW for each smaller one, 46.5 mW in all. No drop
-figure exists yet.
+3 mW for each 256x128 macro and 1.5 mW for each smaller one, 46.5 mW in all. A register
+file is 8.4 um wide, so the core's M5 straps cross it once or not at all, and with the core
+grid alone its current entered through one strap: sign-off read 8.4% at the east-edge
+register files. With their own mesh it reads 1.62% on VDD and 2.07% on VSS (third whole
+sign-off run).
 
 Sixteen scan chains, each inside one clock domain and balanced within it, are stitched by
 location after global placement. No chain ends on a synchronizer's first stage, and reset

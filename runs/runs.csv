@@ -10,3 +10,14 @@ first_routed,ECO,+0.8 (router),0.0,+10.0 (router),0,0,,b9a8418 + working tree
 first_signoff,sign-off,-36.0 (sign-off SS),,-180.6 (sign-off shift SS),0,0 (deck),18304 um2 cells,3458cec
 tree_region_delays,ECO,-79.4 (router),-4177,+10.4 (router),0,0,,79a332e + working tree
 second_signoff,sign-off,+0.7 (router); 0 misses in func (sign-off),0.0,-57.6 (sign-off shift FF),0,0 (deck),18259 um2 cells,79a332e
+regions_join_1,ECO,-359.4 (router),-19668 (router),+6.1 (router),not read,not read,,3173203 + working tree
+regions_join_2,ECO,+18.0 (router),0.0,+10.0 (router; shift -59.6 before its round),not read,not read,,3173203 + working tree
+single_tree,ECO,+4.6 (router),0.0,+10.3 (router; shift -19.5 before its round),0 (286 edges over adjusted capacity),0,,3173203 + working tree
+parser_fix_single_tree,final,+2.5 (router),0.0,+10.0 (router; shift -28.5 before its round),0 (309 edges over adjusted capacity),0,18169 um2 cells,3173203 + working tree
+trunk_90um,ECO,+4.4 (router),0.0,+10.0 (router; shift -58.3 before its round),0 (355 edges over adjusted capacity),0,,3173203 + working tree
+trees_evened,final,+1.4 (router),0.0,+10.0 (router; shift -63.1 before its round),0 (338 edges over adjusted capacity),0,,2deef49
+third_signoff,sign-off,-36.1 (sign-off SS; 1 end),-36.1,+9.7 (sign-off FF; shift +9.7),0 (338 edges over adjusted capacity),0 (deck),18191 um2 cells,2deef49
+eco_exact_pricing,final,+6.9 (router); +9.5 (sign-off --only slack),0.0,+10.0 (router); +9.5 (sign-off),0 (338 edges over adjusted capacity),0,,e947a7b
+long_wire_repeaters,final,+1.6 (router),0.0,+10.1 (router; shift -44.8 before its round),0 (344 edges over adjusted capacity),0,,3d03e65
+fourth_signoff_stopped,sign-off (stopped after 16 checks),-45.8 (sign-off SS; 50 ends),-434.9,not read,0 (344 edges over adjusted capacity),not read,,3d03e65
+fifth_signoff,sign-off,+9.5 (sign-off SS),0.0,+9.5 (sign-off FF; shift +9.5),0 (338 edges over adjusted capacity),0 (deck),18192 um2 cells,227fabf
