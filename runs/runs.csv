@@ -21,3 +21,4 @@ eco_exact_pricing,final,+6.9 (router); +9.5 (sign-off --only slack),0.0,+10.0 (r
 long_wire_repeaters,final,+1.6 (router),0.0,+10.1 (router; shift -44.8 before its round),0 (344 edges over adjusted capacity),0,,3d03e65
 fourth_signoff_stopped,sign-off (stopped after 16 checks),-45.8 (sign-off SS; 50 ends),-434.9,not read,0 (344 edges over adjusted capacity),not read,,3d03e65
 fifth_signoff,sign-off,+9.5 (sign-off SS),0.0,+9.5 (sign-off FF; shift +9.5),0 (338 edges over adjusted capacity),0 (deck),18192 um2 cells,227fabf
+eco_long_net_repeaters,final (trial; set aside),+0.5 (router); -3.9 (sign-off --only slack; 1 end),0.0,+11.8 (router); +7.1 (sign-off),0 (338 edges over adjusted capacity),0,,1e2a681 + working tree

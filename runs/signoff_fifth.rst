@@ -25,8 +25,14 @@ worst): the far ends of ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[4]``, which
 the south edge from their pins (x 198 um and up) to their chains' first flops at the west end,
 up to 236 um behind one small buffer. They stand in ``signoff/pending``. Repeaters on long
 wires after placement cured them but broke setup elsewhere (``runs/signoff_fourth.rst``).
-Starting each chain at the flop nearest its scan input, or a repeater on these three nets
-alone, is the next fix to try.
+Starting each chain at the flop nearest its scan input is the next fix to try.
+
+A trial after this run put a repeater at the middle of every two-pin net over 150 um in the
+routed ECO (264 nets, unchanged cells locked, fillers laid again, the repair routing the
+nets that lost their wires). The router read setup +0.5 ps, hold +11.8 ps, no violation and
+no unrouted net, but ``signoff run --only slack,electrical`` read the three pins worse
+(391.2 ps at worst) and setup -3.9 ps at one end into receive bank 3, so it was set aside and
+the flow stays as in this run.
 
 Project checks
 --------------
