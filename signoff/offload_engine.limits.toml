@@ -117,3 +117,9 @@ min = 100
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 11
+
+# Outline at 63% utilization of the frozen design (cells, taps and macros over the core, 1.4:1)
+[[goal]]
+figure = "die_area_um2"
+min = 56000
+max = 59700
