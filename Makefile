@@ -229,12 +229,17 @@ ci: tools
 	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Picture of the final layout, committed in runs/ with the run that made it
+# Floorplan picture of the final layout, drawn from its DEF and committed in runs/ with the run
+# that made it. It reads the DEF that is there and never rebuilds it (IMAGE_DEF=... for another).
+IMAGE_DEF ?= $(FINAL_DEF)
 IMAGE_FILE ?= runs/layout.png
+IMAGE_LEFS := $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64,\
+  $(PLATFORM_DIR)/lef/$(memory).lef)
 # A Python with the layout viewer module
 PYTHON_EXE ?= python3
-image: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(FINAL_GDS) --png $(IMAGE_FILE)
+image:
+	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make final)"; exit 2; }
+	$(PYTHON_EXE) scripts/layout_image.py --def $(IMAGE_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) --png $(IMAGE_FILE)
 	@ls -la $(IMAGE_FILE)
 
 # Whole sign-off from the committed files: layout to GDS with its ECO, views, the sign-off
