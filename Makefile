@@ -82,7 +82,7 @@ ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views timing cts_timing routed_timing ci signoff check_floorplan early \
-  eqcheck image clean FORCE
+  equivalence image clean FORCE
 all: final
 
 $(STAMPS)/synth.key: FORCE
@@ -201,7 +201,7 @@ endef
 
 # Equivalence of the flow's last netlist with the RTL
 EQ_NETLIST ?= $(RESULTS)/5_route.v
-eqcheck: $(DEF_DIR)/5_route.def
+equivalence: $(DEF_DIR)/5_route.def
 	$(call EQUIVALENCE,$(EQ_NETLIST))
 
 # Checks
@@ -226,7 +226,7 @@ ci: tools
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) check_route || failed="$$failed check_route"; \
-	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
+	scripts/pending_gate.sh equivalence $(MAKE) equivalence || failed="$$failed equivalence"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
 # Floorplan picture of the final layout, drawn from its DEF and committed in runs/ with the run
