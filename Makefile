@@ -82,7 +82,7 @@ ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views timing cts_timing routed_timing ci signoff check_floorplan early \
-  eqcheck image clean FORCE
+  equivalence image clean FORCE
 all: final
 
 $(STAMPS)/synth.key: FORCE
@@ -201,7 +201,7 @@ endef
 
 # Equivalence of the flow's last netlist with the RTL
 EQ_NETLIST ?= $(RESULTS)/5_route.v
-eqcheck: $(DEF_DIR)/5_route.def
+equivalence: $(DEF_DIR)/5_route.def
 	$(call EQUIVALENCE,$(EQ_NETLIST))
 
 # Checks
@@ -226,15 +226,20 @@ ci: tools
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) check_route || failed="$$failed check_route"; \
-	scripts/pending_gate.sh eqcheck $(MAKE) eqcheck || failed="$$failed eqcheck"; \
+	scripts/pending_gate.sh equivalence $(MAKE) equivalence || failed="$$failed equivalence"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Picture of the final layout, committed in runs/ with the run that made it
+# Floorplan picture of the final layout, drawn from its DEF and committed in runs/ with the run
+# that made it. It reads the DEF that is there and never rebuilds it (IMAGE_DEF=... for another).
+IMAGE_DEF ?= $(FINAL_DEF)
 IMAGE_FILE ?= runs/layout.png
+IMAGE_LEFS := $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64,\
+  $(PLATFORM_DIR)/lef/$(memory).lef)
 # A Python with the layout viewer module
 PYTHON_EXE ?= python3
-image: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(FINAL_GDS) --png $(IMAGE_FILE)
+image:
+	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make final)"; exit 2; }
+	$(PYTHON_EXE) scripts/layout_image.py --def $(IMAGE_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) --png $(IMAGE_FILE)
 	@ls -la $(IMAGE_FILE)
 
 # Whole sign-off from the committed files: layout to GDS with its ECO, views, the sign-off
