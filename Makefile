@@ -81,7 +81,7 @@ ROUTE_INPUTS = $(STAMPS)/grt.key
 ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final views timing cts_timing routed_timing ci signoff check_floorplan early \
+.PHONY: all synth floorplan place cts grt route eco final views check_views timing cts_timing routed_timing ci signoff check_floorplan early \
   eqcheck image clean FORCE
 all: final
 
@@ -172,17 +172,23 @@ $(FINAL_GDS): $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@
 
 # Hand-off views: LEF abstract, Liberty and SPEF at each corner (one session a corner), netlist,
-# GDS, DEF and the constraints of both modes
+# GDS, DEF and the constraints of both modes, then their checks
 VIEWS_DIR := $(BUILD)/views
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+# The views share the machine with layout runs, so their sessions take half the threads.
+VIEWS_THREADS := 4
 export VIEWS_DIR
+VIEWS_RUN = $(ORFS) THREADS=$(VIEWS_THREADS) run
+
 views: $(FINAL_DEF) $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+	$(MAKE) --no-print-directory check_views
 
 # Timing of a stage's database at both corners: setup and hold by clock, latency, failing units
 timing: $(DEF_DIR)/3_place.def
@@ -246,6 +252,7 @@ signoff: final views
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
 
 include scripts/checks.mk
+include scripts/views.mk
 
 clean:
 	rm -rf $(BUILD)

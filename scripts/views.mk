@@ -1,0 +1,38 @@
+# Checks of the hand-off views, included by the Makefile after scripts/checks.mk
+
+VIEWS_SCRIPTS := scripts/views
+VIEW_CLOCKS := core_clk host_clk ring_clk
+
+.PHONY: check_clock_tree_paths check_clock_tree_paths_doctored
+
+# Every check runs, and any failure fails the whole.
+check_views:
+	@failed=""; \
+	for name in check_clock_tree_paths; do \
+	  $(MAKE) --no-print-directory $$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "VIEWS FAIL:$$failed"; exit 1; fi; echo "VIEWS PASS"
+
+# Insertion delay that the Liberty models carry, against the layout's own figures
+clock_tree_paths = python3 $(VIEWS_SCRIPTS)/check_clock_tree_paths.py --liberty $(1) --latency $(2) \
+  $(addprefix --clock ,$(VIEW_CLOCKS))
+
+check_clock_tree_paths:
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call clock_tree_paths,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(VIEWS_DIR)/$(DESIGN)_$$corner.latency) || status=1; \
+	done; \
+	exit $$status
+
+# Seen to fail
+# Each check must fail on a doctored copy of its input; these targets pass only when it does,
+# by a verdict (exit 1) rather than a check error.
+DOCTORED_DIR := $(VIEWS_CHECK_DIR)/doctored
+expect_failure = status=0; $(1) || status=$$?; echo "exit $$status, 1 expected"; test $$status -eq 1
+
+check_clock_tree_paths_doctored:
+	@mkdir -p $(DOCTORED_DIR)
+	sed 's/max_clock_tree_path/max_clock_tree_path_dropped/' $(VIEWS_DIR)/$(DESIGN)_slow.lib > $(DOCTORED_DIR)/dropped.lib
+	awk '$$1 == "core_clk" { $$4 += 6 } { print }' $(VIEWS_DIR)/$(DESIGN)_slow.latency > $(DOCTORED_DIR)/later.latency
+	$(call expect_failure,$(call clock_tree_paths,$(DOCTORED_DIR)/dropped.lib,$(VIEWS_DIR)/$(DESIGN)_slow.latency))
+	$(call expect_failure,$(call clock_tree_paths,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(DOCTORED_DIR)/later.latency))
