@@ -172,7 +172,8 @@ $(FINAL_GDS): $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@
 
 # Hand-off views: LEF abstract, Liberty and SPEF at each corner (one session a corner), netlist,
-# GDS, DEF and the constraints of both modes, then their checks
+# GDS, DEF and the constraints of both modes as the timer holds them on the final layout, then
+# their checks
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 # The views share the machine with layout runs, so their sessions take half the threads.
@@ -186,7 +187,12 @@ views: $(FINAL_DEF) $(FINAL_GDS)
 	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	for mode in func shift; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl CORNERS=slow VIEWS_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 	$(MAKE) --no-print-directory check_views
 

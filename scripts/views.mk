@@ -2,13 +2,14 @@
 
 VIEWS_SCRIPTS := scripts/views
 VIEW_CLOCKS := core_clk host_clk ring_clk
+VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 
-.PHONY: check_clock_tree_paths check_clock_tree_paths_doctored
+.PHONY: check_clock_tree_paths check_views_sdc check_clock_tree_paths_doctored check_views_sdc_doctored
 
 # Every check runs, and any failure fails the whole.
 check_views:
 	@failed=""; \
-	for name in check_clock_tree_paths; do \
+	for name in check_clock_tree_paths check_views_sdc; do \
 	  $(MAKE) --no-print-directory $$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "VIEWS FAIL:$$failed"; exit 1; fi; echo "VIEWS PASS"
@@ -24,6 +25,15 @@ check_clock_tree_paths:
 	done; \
 	exit $$status
 
+# Hand-off constraints against the project's, both modes at both corners
+views_sdc = python3 $(VIEWS_SCRIPTS)/check_sdc.py --design $(DESIGN) --netlist $(VIEW_NETLIST) --jobs $(VIEWS_THREADS)
+view_corner = --corner $(1) "$(call check_libs,$(call corner_tag,$(1)))" $(VIEWS_DIR)/$(DESIGN)_$(1).spef
+
+check_views_sdc:
+	$(views_sdc) $(call view_corner,slow) $(call view_corner,fast) \
+	  --mode func constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  --mode shift constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc --out $(VIEWS_CHECK_DIR)
+
 # Seen to fail
 # Each check must fail on a doctored copy of its input; these targets pass only when it does,
 # by a verdict (exit 1) rather than a check error.
@@ -36,3 +46,10 @@ check_clock_tree_paths_doctored:
 	awk '$$1 == "core_clk" { $$4 += 6 } { print }' $(VIEWS_DIR)/$(DESIGN)_slow.latency > $(DOCTORED_DIR)/later.latency
 	$(call expect_failure,$(call clock_tree_paths,$(DOCTORED_DIR)/dropped.lib,$(VIEWS_DIR)/$(DESIGN)_slow.latency))
 	$(call expect_failure,$(call clock_tree_paths,$(VIEWS_DIR)/$(DESIGN)_slow.lib,$(DOCTORED_DIR)/later.latency))
+
+check_views_sdc_doctored:
+	@mkdir -p $(DOCTORED_DIR)
+	sed 's/-period 781.2500/-period 800.0000/' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(DOCTORED_DIR)/func.sdc
+	echo "source /opt/signoff/sdc.tcl" >> $(DOCTORED_DIR)/func.sdc
+	$(call expect_failure,$(views_sdc) $(call view_corner,slow) --mode func constraints/func.sdc \
+	  $(DOCTORED_DIR)/func.sdc --out $(DOCTORED_DIR))
