@@ -2,14 +2,22 @@
 
 VIEWS_SCRIPTS := scripts/views
 VIEW_CLOCKS := core_clk host_clk ring_clk
+VIEW_TECH_LEF := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 
-.PHONY: check_clock_tree_paths check_views_sdc check_clock_tree_paths_doctored check_views_sdc_doctored
+# A few ports of each interface for the boundary comparison
+VIEW_INPUTS := usb0_rx_valid usb0_rx_data[0] usb1_rx_last usb1_tx_credit_valid host_tx_tvalid host_tx_tdata[0] \
+  host_rx_tready ring_in_valid ring_in_data[0]
+VIEW_OUTPUTS := usb0_rx_credit usb1_tx_valid usb0_tx_data[0] host_rx_tvalid host_rx_tdata[0] host_tx_tready \
+  ring_out_valid ring_out_data[0]
+
+.PHONY: check_clock_tree_paths check_views_sdc views_boundary check_clock_tree_paths_doctored \
+  check_views_sdc_doctored
 
 # Every check runs, and any failure fails the whole.
 check_views:
 	@failed=""; \
-	for name in check_clock_tree_paths check_views_sdc; do \
+	for name in check_clock_tree_paths check_views_sdc views_boundary; do \
 	  $(MAKE) --no-print-directory $$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "VIEWS FAIL:$$failed"; exit 1; fi; echo "VIEWS PASS"
@@ -33,6 +41,24 @@ check_views_sdc:
 	$(views_sdc) $(call view_corner,slow) $(call view_corner,fast) \
 	  --mode func constraints/func.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc \
 	  --mode shift constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc --out $(VIEWS_CHECK_DIR)
+
+# Boundary arcs at SS: the views in a parent session against the flat block
+views_boundary:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	python3 $(VIEWS_SCRIPTS)/parent_netlist.py --liberty $(VIEWS_DIR)/$(DESIGN)_slow.lib --cell $(DESIGN) \
+	  --parent $(DESIGN)_parent --out $(VIEWS_CHECK_DIR)/parent.v
+	VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	  VIEW_PARENT_NETLIST=$(VIEWS_CHECK_DIR)/parent.v VIEW_PARENT=$(DESIGN)_parent VIEW_DESIGN=$(DESIGN) \
+	  VIEW_INPUTS="$(VIEW_INPUTS)" VIEW_OUTPUTS="$(VIEW_OUTPUTS)" \
+	  openroad -exit -no_init -threads 1 $(VIEWS_SCRIPTS)/parent_ports.tcl > $(VIEWS_CHECK_DIR)/parent.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/parent.log; exit 1; }
+	VIEW_LIBS="$(call check_libs,SS)" VIEW_NETLIST=$(VIEW_NETLIST) VIEW_DESIGN=$(DESIGN) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef VIEW_SDC=constraints/func.sdc \
+	  VIEW_INPUTS="$(VIEW_INPUTS)" VIEW_OUTPUTS="$(VIEW_OUTPUTS)" \
+	  sta -exit -no_init -threads 1 $(VIEWS_SCRIPTS)/flat_ports.tcl > $(VIEWS_CHECK_DIR)/flat.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/flat.log; exit 1; }
+	python3 $(VIEWS_SCRIPTS)/compare_ports.py --flat $(VIEWS_CHECK_DIR)/flat.log --views $(VIEWS_CHECK_DIR)/parent.log \
+	  $(addprefix --port ,$(VIEW_INPUTS) $(VIEW_OUTPUTS))
 
 # Seen to fail
 # Each check must fail on a doctored copy of its input; these targets pass only when it does,
