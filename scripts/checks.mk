@@ -64,7 +64,9 @@ check_slvt_share:
 	python3 $(CHECKS_DIR)/slvt_share.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(SLVT_LIMIT_PCT)
 
 check_hold_buffers:
-	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT)
+	@mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
+	  --table $(CHECK_OUT)/hold_buffers.rst
 
 check_outline:
 	python3 $(CHECKS_DIR)/outline.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --utilization-pct $(UTILIZATION_PCT) \

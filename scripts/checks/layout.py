@@ -1,6 +1,7 @@
 """Placed cells, rows and outline of a DEF, with the sizes and classes of their LEF masters."""
 
 import re
+import sys
 
 
 class CheckError(Exception):
@@ -125,3 +126,12 @@ def report(name, value, limit, passed, detail=""):
     line = f"{name} {value} limit {limit} {verdict}"
     print(f"{line} ({detail})" if detail else line)
     return passed
+
+
+def run(main):
+    """Exits with main's code, or with 2 and a check error where a file or line cannot be read."""
+    try:
+        sys.exit(main())
+    except (CheckError, OSError) as error:
+        print(f"check error: {error}")
+        sys.exit(2)

@@ -2,7 +2,6 @@
 """Utilization and aspect ratio of the core."""
 
 import argparse
-import sys
 
 import layout
 
@@ -40,8 +39,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (layout.CheckError, OSError) as error:
-        print(f"check error: {error}")
-        sys.exit(2)
+    layout.run(main)

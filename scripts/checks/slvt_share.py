@@ -2,7 +2,6 @@
 """Share of standard cells on the SLVT threshold."""
 
 import argparse
-import sys
 
 import layout
 
@@ -35,8 +34,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (layout.CheckError, OSError) as error:
-        print(f"check error: {error}")
-        sys.exit(2)
+    layout.run(main)
