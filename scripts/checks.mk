@@ -27,12 +27,14 @@ CHECK_CORNERS := slow fast
 corner_tag = $(if $(filter slow,$(1)),SS,FF)
 
 check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_LEFS="$(CHECK_LEFS)"
-STA_RUN := openroad -exit -no_init
+STA_RUN := openroad -exit -no_init -threads 1
 
 SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner)))
 CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers outline scan_shift xprop
 
-.PHONY: checks $(addprefix check_,$(CHECK_NAMES))
+CLOCK_TREE_SESSIONS := $(addprefix clock_tree_,$(CHECK_CORNERS))
+
+.PHONY: checks $(addprefix check_,$(CHECK_NAMES)) $(CLOCK_TREE_SESSIONS)
 
 # Every check runs, and any failure fails the whole.
 checks:
@@ -40,14 +42,23 @@ checks:
 	for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check_$$name || failed="$$failed $$name"; done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
-# Insertion delay, skew and offset table at the slow corner
-check_clock_tree:
+# Insertion delay, skew and offset groups, one session a corner, then the offset and insertion tables
+# Each session removes its records first, so that a session that dies never leaves the last run's.
+$(CLOCK_TREE_SESSIONS): clock_tree_%:
 	@mkdir -p $(CHECK_OUT)
-	$(check_env) CHECK_LIBS="$(call check_libs,SS)" CHECK_SDC=constraints/func.sdc \
+	@rm -f $(CHECK_OUT)/clock_tree_$*.tsv
+	$(check_env) CHECK_LIBS="$(call check_libs,$(call corner_tag,$*))" CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
 	  INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_OFFSETS=$(CHECK_OFFSETS) \
-	  CHECK_REPORT=$(CHECK_OUT)/offsets.rst $(STA_RUN) $(CHECKS_DIR)/clock_tree.tcl > $(CHECK_OUT)/clock_tree.log 2>&1 \
-	  || { grep -v '^\[' $(CHECK_OUT)/clock_tree.log | tail -40; exit 1; }
-	@grep -v '^\[' $(CHECK_OUT)/clock_tree.log | grep -v '^ *unlisted' | sed -n '/^insertion_delay/,$$p'
+	  CHECK_DATA=$(CHECK_OUT)/clock_tree_$*.tsv $(STA_RUN) $(CHECKS_DIR)/clock_tree.tcl \
+	  > $(CHECK_OUT)/clock_tree_$*.log 2>&1 || { grep -v '^\[' $(CHECK_OUT)/clock_tree_$*.log | tail -40; exit 1; }
+	@grep -v '^\[' $(CHECK_OUT)/clock_tree_$*.log | grep -v '^ *unlisted' | sed -n '/^insertion_delay/,$$p'
+
+check_clock_tree:
+	@failed=""; \
+	for session in $(CLOCK_TREE_SESSIONS); do $(MAKE) --no-print-directory $$session || failed=1; done; \
+	python3 $(CHECKS_DIR)/clock_tables.py --slow $(CHECK_OUT)/clock_tree_slow.tsv --fast $(CHECK_OUT)/clock_tree_fast.tsv \
+	  --offsets-table $(CHECK_OUT)/offsets.rst --insertion-table $(CHECK_OUT)/insertion.rst || failed=1; \
+	test -z "$$failed"
 
 # Clock-path slew in each mode at each corner
 $(addprefix check_,$(SLEW_CHECKS)): check_clock_slew_%:

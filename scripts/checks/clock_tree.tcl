@@ -1,11 +1,18 @@
-# Insertion delay, skew and clock offsets of core_clk and host_clk at the slow corner
+# Insertion delay, skew and clock offsets of core_clk and host_clk at one corner
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 
 set insertion_limit [require_env INSERTION_LIMIT_PS]
 set skew_limit [require_env SKEW_LIMIT_PS]
 set offsets_file [require_file [require_env CHECK_OFFSETS]]
-set report_file [require_env CHECK_REPORT]
+set data_file [require_env CHECK_DATA]
+set corner [require_env CHECK_CORNER]
+if {$corner ni {slow fast}} {
+  puts "check error: CHECK_CORNER is $corner, not slow or fast"
+  exit 2
+}
+set tag [dict get {slow SS fast FF} $corner]
 set checked_clocks {core_clk host_clk}
 set failures 0
 
@@ -80,14 +87,14 @@ foreach clock $checked_clocks {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set instance [get_full_name [get_cells -of_objects $pin]]
     if {$instance in $macros} continue
-    lappend sinks($clock) [list $instance [get_full_name $pin] [latency $pin] flop]
+    lappend sinks($clock) [list $instance [get_full_name $pin] [latency $pin] flop $pin]
   }
   foreach name $macros cell $macro_cells {
     foreach pin [get_pins -of_objects [get_cells $cell]] {
       if {[get_property $pin direction] ne "input"} continue
       set clocks [lmap c [get_property $pin clocks] {get_name $c}]
       if {$clock ni $clocks} continue
-      lappend sinks($clock) [list $name [get_full_name $pin] [latency $pin] macro]
+      lappend sinks($clock) [list $name [get_full_name $pin] [latency $pin] macro $pin]
     }
   }
   if {[llength $sinks($clock)] == 0} {
@@ -171,12 +178,16 @@ proc spread {values} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-set table {}
+set data [open $data_file w]
+write_record $data session $tag $parasitics [file tail $database] [file tail $offsets_file]
+
 foreach clock $checked_clocks {
   set worst [lindex [lsort -real -decreasing -index 2 $sinks($clock)] 0]
-  lassign $worst worst_instance worst_pin worst_latency
-  puts [format "insertion_delay_%s_ps %.1f limit %s %s (%d sinks, worst %s)" $clock $worst_latency \
-    $insertion_limit [verdict $worst_latency $insertion_limit] [llength $sinks($clock)] $worst_pin]
+  set all_latencies [lmap sink $sinks($clock) {lindex $sink 2}]
+  lassign [spread $all_latencies] low high
+  puts [format "insertion_delay_%s_%s_ps %.1f limit %s %s (%d sinks, least %.1f, worst %s)" $clock $tag $high \
+    $insertion_limit [verdict $high $insertion_limit] [llength $sinks($clock)] $low [lindex $worst 1]]
+  write_record $data insertion $clock all [llength $sinks($clock)] [format %.1f $low] [format %.1f $high]
 
   set unscheduled {}
   set ports {}
@@ -189,14 +200,17 @@ foreach clock $checked_clocks {
     puts "check error: $clock has [llength $unscheduled] unscheduled flops and [llength $ports] port registers"
     exit 2
   }
+  lassign [spread $ports] low high
+  puts [format "insertion_delay_port_registers_%s_%s_ps %.1f limit %s %s (%d registers, least %.1f)" $clock $tag \
+    $high $insertion_limit [verdict $high $insertion_limit] [llength $ports] $low]
+  write_record $data insertion $clock port_registers [llength $ports] [format %.1f $low] [format %.1f $high]
+  set skew [expr {$high - $low}]
+  puts [format "skew_port_registers_%s_%s_ps %.1f limit %s %s (%d registers, %.1f to %.1f)" $clock $tag $skew \
+    $skew_limit [verdict $skew $skew_limit] [llength $ports] $low $high]
   lassign [spread $unscheduled] low high
   set skew [expr {$high - $low}]
-  puts [format "skew_unscheduled_%s_ps %.1f limit %s %s (%d flops, %.1f to %.1f)" $clock $skew $skew_limit \
+  puts [format "skew_unscheduled_%s_%s_ps %.1f limit %s %s (%d flops, %.1f to %.1f)" $clock $tag $skew $skew_limit \
     [verdict $skew $skew_limit] [llength $unscheduled] $low $high]
-  lassign [spread $ports] low high
-  set skew [expr {$high - $low}]
-  puts [format "skew_port_registers_%s_ps %.1f limit %s %s (%d registers, %.1f to %.1f)" $clock $skew \
-    $skew_limit [verdict $skew $skew_limit] [llength $ports] $low $high]
 
   # Sinks off the unscheduled flops
   # A sink further than the skew limit from the unscheduled flops' median is scheduled, and
@@ -208,61 +222,58 @@ foreach clock $checked_clocks {
     if {[group_of $clock $instance] ne ""} continue
     if {abs($value - $median) > $skew_limit} { lappend unlisted [format "%s %.1f" $pin $value] }
   }
-  puts [format "offset_unlisted_%s %d limit 0 %s (median of unscheduled flops %.1f ps)" $clock \
+  puts [format "offset_unlisted_%s_%s %d limit 0 %s (median of unscheduled flops %.1f ps)" $clock $tag \
     [llength $unlisted] [verdict [llength $unlisted] 0] $median]
   foreach line [lrange $unlisted 0 9] { puts "  unlisted $line" }
 
-  # Offset table
+  # Offset groups
+  # The slow session times setup on the paths that the group's clock pins launch and on those
+  # that its cells capture, and the fast session times hold on the captured ones.
   foreach group $offset_groups {
     if {[dict get $group clock] ne $clock} continue
     set name [dict get $group name]
-    set values {}
-    foreach sink $sinks($clock) {
-      if {[group_of $clock [lindex $sink 0]] eq $name} { lappend values [lindex $sink 2] }
-    }
-    if {[llength $values] == 0} {
+    set members [lmap sink $sinks($clock) {
+      if {[group_of $clock [lindex $sink 0]] ne $name} continue
+      set sink
+    }]
+    if {[llength $members] == 0} {
       incr failures
-      puts "offset_group_$name 0 sinks FAIL (matches no sink of $clock)"
-      lappend table [list $name $clock 0 - - - [dict get $group offset] [dict get $group reason]]
+      puts "offset_group_${name}_$tag 0 sinks FAIL (matches no sink of $clock)"
+      write_record $data group $name $clock 0 [join [dict get $group instances] " "] "" none none none none \
+        [dict get $group reason]
       continue
     }
+    set values [lmap sink $members {lindex $sink 2}]
+    set pins [lmap sink $members {lindex $sink 4}]
+    set cells [get_cells -of_objects $pins]
     lassign [spread $values] low high
     set sum 0.0
     foreach value $values { set sum [expr {$sum + $value}] }
     set offset [expr {$sum / [llength $values] - $median}]
-    puts [format "offset_group_%s_ps %.1f limit %s %s (%s, %d sinks, %.1f to %.1f, offset %+.1f)" $name $high \
-      $insertion_limit [verdict $high $insertion_limit] $clock [llength $values] $low $high $offset]
-    lappend table [list $name $clock [llength $values] [format %.1f $low] [format %.1f $high] \
-      [format %+.1f $offset] [dict get $group offset] [dict get $group reason]]
+    if {$corner eq "slow"} {
+      set launched [worst_path max $pins {}]
+      set captured [worst_path max {} $cells $clock]
+      set slack [slack_of [worst_of [list $launched $captured]]]
+      set slack_name setup
+    } else {
+      set slack [slack_of [worst_path min {} $cells $clock]]
+      set slack_name hold
+    }
+    puts [format "offset_group_%s_%s_ps %.1f limit %s %s (%s, %d sinks, %.1f to %.1f, offset %+.1f, worst %s %s)" \
+      $name $tag $high $insertion_limit [verdict $high $insertion_limit] $clock [llength $values] $low $high $offset \
+      $slack_name $slack]
+    set listed [expr {[llength $members] <= 4 ? [join [lmap sink $members {lindex $sink 1}] " "] : ""}]
+    set declared [expr {[dict get $group offset] eq "" ? "none" : [dict get $group offset]}]
+    write_record $data group $name $clock [llength $members] [join [dict get $group instances] " "] $listed \
+      $declared [format %.1f $offset] [format %.1f $high] $slack [dict get $group reason]
   }
 }
-
-# Offset table for the documents
-# Generated by scripts/checks/clock_tree.tcl from the offsets file and the database.
-set out [open $report_file w]
-puts $out "Clock offsets"
-puts $out "============="
-puts $out ""
-puts $out "Generated by scripts/checks/clock_tree.tcl from [file tail $offsets_file] and [file tail $database]"
-puts $out "at the slow corner, parasitics $parasitics. Latencies in ps, offsets against the median of"
-puts $out "the unscheduled flops of the same clock."
-puts $out ""
-puts $out ".. list-table::"
-puts $out "   :header-rows: 1"
-puts $out ""
-foreach row [concat [list {Group Clock Sinks "Least latency" "Most latency" "Offset measured" "Offset planned" Reason}] $table] {
-  set first 1
-  foreach cell $row {
-    puts $out [expr {$first ? "   * - $cell" : "     - $cell"}]
-    set first 0
-  }
-}
-close $out
-puts "offset table ([llength $table] groups) in $report_file"
+write_record $data end
+close $data
 puts "parasitics $parasitics"
 
 if {$failures > 0} {
-  puts "clock tree: $failures figures over their limits"
+  puts "clock tree $tag: $failures figures over their limits"
   exit 1
 }
-puts "clock tree: pass"
+puts "clock tree $tag: pass"
