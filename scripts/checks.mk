@@ -4,6 +4,9 @@
 CHECK_DEF ?= $(BUILD)/def/final.def
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_OFFSETS ?= flow/offsets.tcl
+# Earlier stages for the cell counts
+CHECK_SYNTH ?= $(NETLIST)
+CHECK_PLACED ?= $(dir $(CHECK_DEF))3_place.def
 CHECKS_DIR := scripts/checks
 
 # Limits from the specification's targets
@@ -30,7 +33,7 @@ check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$(abspath $(CHECK_DEF)) CHE
 STA_RUN := openroad -exit -no_init -threads 1
 
 SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner)))
-CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers outline scan_shift xprop
+CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers cell_counts outline scan_shift xprop
 
 CLOCK_TREE_SESSIONS := $(addprefix clock_tree_,$(CHECK_CORNERS))
 
@@ -78,6 +81,11 @@ check_hold_buffers:
 	@mkdir -p $(CHECK_OUT)
 	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
 	  --table $(CHECK_OUT)/hold_buffers.rst
+
+check_cell_counts:
+	@mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS_DIR)/cell_counts.py --netlist $(CHECK_SYNTH) --placed $(CHECK_PLACED) --def $(CHECK_DEF) \
+	  $(LEF_ARGUMENTS) --table $(CHECK_OUT)/cell_counts.rst
 
 check_outline:
 	python3 $(CHECKS_DIR)/outline.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --utilization-pct $(UTILIZATION_PCT) \
