@@ -34,15 +34,20 @@ STA_RUN := openroad -exit -no_init -threads 1
 
 SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner)))
 CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers cell_counts outline scan_shift xprop
+# Figures without a limit, which fail only when they cannot be taken
+CHECK_FIGURES := path_classes
 
 CLOCK_TREE_SESSIONS := $(addprefix clock_tree_,$(CHECK_CORNERS))
+PATH_CLASS_SESSIONS := $(addprefix path_classes_,$(CHECK_CORNERS))
 
-.PHONY: checks $(addprefix check_,$(CHECK_NAMES)) $(CLOCK_TREE_SESSIONS)
+.PHONY: checks $(addprefix check_,$(CHECK_NAMES)) $(CHECK_FIGURES) $(CLOCK_TREE_SESSIONS) $(PATH_CLASS_SESSIONS)
 
 # Every check runs, and any failure fails the whole.
 checks:
 	@failed=""; \
-	for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check_$$name || failed="$$failed $$name"; done; \
+	for name in $(addprefix check_,$(CHECK_NAMES)) $(CHECK_FIGURES); do \
+	  $(MAKE) --no-print-directory $$name || failed="$$failed $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
 # Insertion delay, skew and offset groups, one session a corner, then the offset and insertion tables
@@ -86,6 +91,22 @@ check_cell_counts:
 	@mkdir -p $(CHECK_OUT)
 	python3 $(CHECKS_DIR)/cell_counts.py --netlist $(CHECK_SYNTH) --placed $(CHECK_PLACED) --def $(CHECK_DEF) \
 	  $(LEF_ARGUMENTS) --table $(CHECK_OUT)/cell_counts.rst
+
+# Worst setup path of each class at SS and hold at FF, one session a corner
+$(PATH_CLASS_SESSIONS): path_classes_%:
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/path_classes_$*.tsv
+	$(check_env) CHECK_LIBS="$(call check_libs,$(call corner_tag,$*))" CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
+	  CHECK_DATA=$(CHECK_OUT)/path_classes_$*.tsv $(STA_RUN) $(CHECKS_DIR)/path_classes.tcl \
+	  > $(CHECK_OUT)/path_classes_$*.log 2>&1 || { grep -v '^\[' $(CHECK_OUT)/path_classes_$*.log | tail -20; exit 1; }
+	@grep -E '^path_class' $(CHECK_OUT)/path_classes_$*.log
+
+path_classes:
+	@failed=""; \
+	for session in $(PATH_CLASS_SESSIONS); do $(MAKE) --no-print-directory $$session || failed=1; done; \
+	python3 $(CHECKS_DIR)/path_classes.py --slow $(CHECK_OUT)/path_classes_slow.tsv \
+	  --fast $(CHECK_OUT)/path_classes_fast.tsv --table $(CHECK_OUT)/path_classes.rst || failed=1; \
+	test -z "$$failed"
 
 check_outline:
 	python3 $(CHECKS_DIR)/outline.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --utilization-pct $(UTILIZATION_PCT) \
