@@ -27,8 +27,11 @@ def read_session(path, tag):
 def describe(handle, fields, stages, where):
     name, title, slack, start, end, launch_clock, capture_clock, launch, capture = fields
     handle.write(f"``{name}``: {title}\n\n")
-    handle.write(f"- slack {tables.ps(tables.number(slack, where))} ps, from ``{start}`` ({launch_clock}, "
-                 f"clock at {launch} ps) to ``{end}`` ({capture_clock}, clock at {capture} ps)\n")
+    launch = "a port" if launch == "none" else f"clock at {launch} ps"
+    launch_clock = "no clock" if launch_clock == "-" else launch_clock
+    capture = "a port" if capture == "none" else f"clock at {capture} ps"
+    handle.write(f"- slack {tables.ps(tables.number(slack, where))} ps, from ``{start}`` ({launch_clock}, {launch}) "
+                 f"to ``{end}`` ({capture_clock}, {capture})\n")
     largest = ", ".join(f"{tables.ps(delay)} ps {label}" for delay, label in stages)
     handle.write(f"- largest stages: {largest}\n\n")
 
