@@ -232,6 +232,7 @@ foreach clock $checked_clocks {
   foreach group $offset_groups {
     if {[dict get $group clock] ne $clock} continue
     set name [dict get $group name]
+    set declared [expr {[dict get $group offset] eq "" ? "none" : [dict get $group offset]}]
     set members [lmap sink $sinks($clock) {
       if {[group_of $clock [lindex $sink 0]] ne $name} continue
       set sink
@@ -239,7 +240,7 @@ foreach clock $checked_clocks {
     if {[llength $members] == 0} {
       incr failures
       puts "offset_group_${name}_$tag 0 sinks FAIL (matches no sink of $clock)"
-      write_record $data group $name $clock 0 [join [dict get $group instances] " "] "" none none none none \
+      write_record $data group $name $clock 0 [join [dict get $group instances] " "] "" $declared none none none \
         [dict get $group reason]
       continue
     }
@@ -263,7 +264,6 @@ foreach clock $checked_clocks {
       $name $tag $high $insertion_limit [verdict $high $insertion_limit] $clock [llength $values] $low $high $offset \
       $slack_name $slack]
     set listed [expr {[llength $members] <= 4 ? [join [lmap sink $members {lindex $sink 1}] " "] : ""}]
-    set declared [expr {[dict get $group offset] eq "" ? "none" : [dict get $group offset]}]
     write_record $data group $name $clock [llength $members] [join [dict get $group instances] " "] $listed \
       $declared [format %.1f $offset] [format %.1f $high] $slack [dict get $group reason]
   }
