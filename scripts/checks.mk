@@ -4,6 +4,9 @@
 CHECK_DEF ?= $(BUILD)/def/final.def
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_OFFSETS ?= flow/offsets.tcl
+# Earlier stages for the cell counts
+CHECK_SYNTH ?= $(NETLIST)
+CHECK_PLACED ?= $(dir $(CHECK_DEF))3_place.def
 CHECKS_DIR := scripts/checks
 
 # Limits from the specification's targets
@@ -27,27 +30,43 @@ CHECK_CORNERS := slow fast
 corner_tag = $(if $(filter slow,$(1)),SS,FF)
 
 check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_LEFS="$(CHECK_LEFS)"
-STA_RUN := openroad -exit -no_init
+STA_RUN := openroad -exit -no_init -threads 1
 
 SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner)))
-CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers outline scan_shift xprop
+CHECK_NAMES := clock_tree $(SLEW_CHECKS) slvt_share hold_buffers cell_counts outline scan_shift xprop
+# Figures without a limit, which fail only when they cannot be taken
+CHECK_FIGURES := path_classes
 
-.PHONY: checks $(addprefix check_,$(CHECK_NAMES))
+CLOCK_TREE_SESSIONS := $(addprefix clock_tree_,$(CHECK_CORNERS))
+PATH_CLASS_SESSIONS := $(addprefix path_classes_,$(CHECK_CORNERS))
+
+.PHONY: checks $(addprefix check_,$(CHECK_NAMES)) $(CHECK_FIGURES) $(CLOCK_TREE_SESSIONS) $(PATH_CLASS_SESSIONS)
 
 # Every check runs, and any failure fails the whole.
 checks:
 	@failed=""; \
-	for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check_$$name || failed="$$failed $$name"; done; \
+	for name in $(addprefix check_,$(CHECK_NAMES)) $(CHECK_FIGURES); do \
+	  $(MAKE) --no-print-directory $$name || failed="$$failed $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; echo "CHECKS PASS"
 
-# Insertion delay, skew and offset table at the slow corner
-check_clock_tree:
+# Insertion delay, skew and offset groups, one session a corner, then the offset and insertion tables
+# Each session removes its records first, so that a session that dies never leaves the last run's.
+$(CLOCK_TREE_SESSIONS): clock_tree_%:
 	@mkdir -p $(CHECK_OUT)
-	$(check_env) CHECK_LIBS="$(call check_libs,SS)" CHECK_SDC=constraints/func.sdc \
+	@rm -f $(CHECK_OUT)/clock_tree_$*.tsv
+	$(check_env) CHECK_LIBS="$(call check_libs,$(call corner_tag,$*))" CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
 	  INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) CHECK_OFFSETS=$(CHECK_OFFSETS) \
-	  CHECK_REPORT=$(CHECK_OUT)/offsets.rst $(STA_RUN) $(CHECKS_DIR)/clock_tree.tcl > $(CHECK_OUT)/clock_tree.log 2>&1 \
-	  || { grep -v '^\[' $(CHECK_OUT)/clock_tree.log | tail -40; exit 1; }
-	@grep -v '^\[' $(CHECK_OUT)/clock_tree.log | grep -v '^ *unlisted' | sed -n '/^insertion_delay/,$$p'
+	  CHECK_DATA=$(CHECK_OUT)/clock_tree_$*.tsv $(STA_RUN) $(CHECKS_DIR)/clock_tree.tcl \
+	  > $(CHECK_OUT)/clock_tree_$*.log 2>&1 || { grep -v '^\[' $(CHECK_OUT)/clock_tree_$*.log | tail -40; exit 1; }
+	@grep -v '^\[' $(CHECK_OUT)/clock_tree_$*.log | grep -v '^ *unlisted' | sed -n '/^insertion_delay/,$$p'
+
+check_clock_tree:
+	@failed=""; \
+	for session in $(CLOCK_TREE_SESSIONS); do $(MAKE) --no-print-directory $$session || failed=1; done; \
+	python3 $(CHECKS_DIR)/clock_tables.py --slow $(CHECK_OUT)/clock_tree_slow.tsv --fast $(CHECK_OUT)/clock_tree_fast.tsv \
+	  --offsets-table $(CHECK_OUT)/offsets.rst --insertion-table $(CHECK_OUT)/insertion.rst || failed=1; \
+	test -z "$$failed"
 
 # Clock-path slew in each mode at each corner
 $(addprefix check_,$(SLEW_CHECKS)): check_clock_slew_%:
@@ -64,7 +83,30 @@ check_slvt_share:
 	python3 $(CHECKS_DIR)/slvt_share.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(SLVT_LIMIT_PCT)
 
 check_hold_buffers:
-	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT)
+	@mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS_DIR)/hold_buffers.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
+	  --table $(CHECK_OUT)/hold_buffers.rst
+
+check_cell_counts:
+	@mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS_DIR)/cell_counts.py --netlist $(CHECK_SYNTH) --placed $(CHECK_PLACED) --def $(CHECK_DEF) \
+	  $(LEF_ARGUMENTS) --table $(CHECK_OUT)/cell_counts.rst
+
+# Worst setup path of each class at SS and hold at FF, one session a corner
+$(PATH_CLASS_SESSIONS): path_classes_%:
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/path_classes_$*.tsv
+	$(check_env) CHECK_LIBS="$(call check_libs,$(call corner_tag,$*))" CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
+	  CHECK_DATA=$(CHECK_OUT)/path_classes_$*.tsv $(STA_RUN) $(CHECKS_DIR)/path_classes.tcl \
+	  > $(CHECK_OUT)/path_classes_$*.log 2>&1 || { grep -v '^\[' $(CHECK_OUT)/path_classes_$*.log | tail -20; exit 1; }
+	@grep -E '^path_class' $(CHECK_OUT)/path_classes_$*.log
+
+path_classes:
+	@failed=""; \
+	for session in $(PATH_CLASS_SESSIONS); do $(MAKE) --no-print-directory $$session || failed=1; done; \
+	python3 $(CHECKS_DIR)/path_classes.py --slow $(CHECK_OUT)/path_classes_slow.tsv \
+	  --fast $(CHECK_OUT)/path_classes_fast.tsv --table $(CHECK_OUT)/path_classes.rst || failed=1; \
+	test -z "$$failed"
 
 check_outline:
 	python3 $(CHECKS_DIR)/outline.py --def $(CHECK_DEF) $(LEF_ARGUMENTS) --utilization-pct $(UTILIZATION_PCT) \
