@@ -121,6 +121,83 @@ foreach chain $chains {
     [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
+# Scan pins at their chains' ends
+# Each chain starts and ends at the south end of its stripe, so its two pins go on the south
+# edge below those flops, or beside the macros that line that edge. Kept together east of the counter RAM, the pins of the
+# western chains had 236 um of wire to their first flops, over the slew limit at SS.
+# The hook runs inside a procedure, so the slot list is global.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]]
+set ::scan_track_origin [lindex [$track_grid getGridX] 0]
+set ::scan_track_pitch [expr {[lindex [$track_grid getGridX] 1] - $::scan_track_origin}]
+set ::scan_pin_spacing [expr {4 * $::scan_track_pitch}]
+set ::scan_pin_slots {}
+# Macros on the south edge, with their pin channels, keep pins out.
+set ::scan_pin_keepouts {}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] - [$core yMin] < $dbu} {
+    lappend ::scan_pin_keepouts [list [expr {[$box xMin] - 9 * $dbu}] [expr {[$box xMax] + $dbu}]]
+  }
+}
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} { lappend ::scan_pin_slots [expr {([$box xMin] + [$box xMax]) / 2}] }
+}
+
+proc free_slot {x} {
+  set die [[ord::get_db_block] getDieArea]
+  set low [expr {[$die xMin] + 4 * $::scan_pin_spacing}]
+  set high [expr {[$die xMax] - 4 * $::scan_pin_spacing}]
+  set x [expr {min(max($x, $low), $high)}]
+  set base [expr {$::scan_track_origin + round(($x - $::scan_track_origin) / double($::scan_track_pitch)) * $::scan_track_pitch}]
+  for {set step 0} {$step < 3000} {incr step} {
+    foreach candidate [list [expr {$base + $step * $::scan_track_pitch}] [expr {$base - $step * $::scan_track_pitch}]] {
+      if {$candidate < $low || $candidate > $high} continue
+      set clear 1
+      foreach span $::scan_pin_keepouts {
+        if {$candidate >= [lindex $span 0] && $candidate <= [lindex $span 1]} { set clear 0 }
+      }
+      foreach other $::scan_pin_slots {
+        if {abs($other - $candidate) < $::scan_pin_spacing} { set clear 0; break }
+      }
+      if {$clear} {
+        lappend ::scan_pin_slots $candidate
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 849 "no free pin slot on the south edge near $x"
+}
+
+set pin_layer $::env(IO_PLACER_V)
+set pin_width [expr {[[[ord::get_db_tech] findLayer $pin_layer] getWidth] / double($dbu)}]
+set input_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach chain $chains {
+  lassign $chain port domain order
+  set input_x [free_slot [lindex $order 0 1]]
+  set output_x [free_slot [lindex $order end 1]]
+  foreach {name x} [list "scan_in\[$port\]" $input_x "scan_out\[$port\]" $output_x] {
+    place_pin -pin_name $name -layer $pin_layer -location [list [expr {$x / double($dbu)}] 0] \
+      -pin_size [list $pin_width [expr {4 * $pin_width}]] -force_to_die_boundary
+  }
+
+  # The scan input drives one buffer at its pin, which drives the wire to the chain.
+  set input_net [$block findNet "scan_in\[$port\]"]
+  set first [[lindex $order 0 0] findITerm SI]
+  set buffer [odb::dbInst_create $block $input_buffer_master "scan_in_buffer_$port"]
+  set chain_net [odb::dbNet_create $block "scan_in_chain_$port"]
+  $first disconnect
+  $first connect $chain_net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $chain_net
+  $buffer setLocation $input_x [$core yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # Ties and buffers that drove only the scan outputs
 set removed 0
 foreach inst [$block getInsts] {

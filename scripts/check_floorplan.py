@@ -35,6 +35,11 @@ CLOCK_ROOT = re.compile(r"^u_clock_reset\.(\w+)_clock_mux\.")
 FIRST_STAGE = re.compile(r"_sync\.stage\[0\]")
 SCAN_PORTS = 16
 SCAN_ENABLE_FANOUT = 64
+# A chain starts and ends at the south end of its stripe, above its pins. Over the staging
+# banks and the counter RAM that end lies up to 90 um from the edge, and the pins sit beside
+# that 126 um span of macros, up to 63 um to the side. A wire of 236 um from a buffer at the
+# edge broke the slew limit at SS, so the bound stays under two thirds of that.
+SCAN_PIN_DISTANCE_UM = 155.0
 
 
 class CheckError(Exception):
@@ -269,6 +274,24 @@ def scan_chains(design, masters, settings, check):
         chains.append(chain)
     check("scan chains", not broken, f"{SCAN_PORTS - len(broken)} of {SCAN_PORTS} chains from scan_in[i] to scan_out[i] "
           f"{broken[:3]}")
+
+    # Distance from each scan pin to its chain's end flop
+    place = {c["name"]: (c["x"], c["y"]) for c in design["components"] if c["x"] is not None}
+    place.update({("PIN", p["name"]): (p["x"], p["y"]) for p in design["pins"] if p["x"] is not None})
+    distances, far = [], []
+    for index, chain in enumerate(chains):
+        if not chain:
+            continue
+        for pin, flop in ((f"scan_in[{index}]", chain[0]), (f"scan_out[{index}]", chain[-1])):
+            if ("PIN", pin) not in place or flop not in place:
+                raise CheckError(f"no placement for {pin} or {flop}")
+            (pin_x, pin_y), (flop_x, flop_y) = place[("PIN", pin)], place[flop]
+            distance = (abs(pin_x - flop_x) + abs(pin_y - flop_y)) / design["dbu"]
+            distances.append(distance)
+            if distance > SCAN_PIN_DISTANCE_UM:
+                far.append(f"{pin} {distance:.0f} um")
+    check("scan pin distance", distances and not far, f"largest {max(distances, default=0):.0f} um from a scan pin "
+          f"to its chain's end flop (limit {SCAN_PIN_DISTANCE_UM:.0f}) {far[:4]}")
 
     scan_flops = {c["name"] for c in design["components"] if SCAN_FLOP.match(c["master"])}
     stitched = [flop for chain in chains for flop in chain]
