@@ -23,10 +23,11 @@ export CLOCK_ROOT_DELAY = host:12 ring:19
 # about 55 ps and widened the spread (record "Clock tree balance trials").
 export CLOCK_REGION_DELAY =
 
-# Macro clock pins clocked ahead of their registers, as pattern:levels above the nearest leaf
-# (offset groups in flow/offsets.tcl). None: the staging banks one level up came out 13 ps later
-# than the median, not earlier, in the same trial.
-export CLOCK_EARLY_PINS =
+# Macro clock pins clocked ahead of their registers, as pattern:ps before the median of their
+# domain's registers at SS (offset groups in flow/offsets.tcl). Each pin's buffer is fed from a
+# tap that climbs the tree until the pin arrives that early (flow/post_cts.tcl).
+export CLOCK_EARLY_PINS = u_rx_buffer.bank*:50 u_staging_buffer.g_bank*:50 u_frame_merge.context_*/wclk:50 \
+  u_host_rx_crossing.data_*:50 u_host_tx_crossing.data_*:50 u_statistics.counters.memory*:50
 
 # Skew bound for evening out the built trees (ps), empty for none
 export CLOCK_REPAIR_SKEW = 40

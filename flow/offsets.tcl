@@ -1,8 +1,34 @@
 # Clock offset groups, one clock_offset call each (name, -clock, -instances patterns, -offset in
 # ps against the median of the unscheduled flops, -reason). The clock tree check reads this file
 # and fails on any sink further than the skew limit from that median that no group lists. The
-# tree takes the offsets from CLOCK_EARLY_PINS in flow/cts.mk, as levels above the nearest leaf.
+# tree takes the same offsets from CLOCK_EARLY_PINS in flow/cts.mk.
 
-# None yet: every macro clock pin hangs on a buffer of its own beside the nearest ungated leaf,
-# and is clocked with its registers. A trial that fed the staging banks one level up the tree
-# clocked them 13 ps later than the median, not earlier.
+# Every macro clock pin but the context read clock is clocked 50 ps early. Its read data then has 50 ps more to reach the capturing
+# registers, and the 50 ps hold time of the macros' write, address and enable pins at FF is met
+# by the early capture edge instead of by hold buffers on the pin-channel wires. The writers are
+# registers next to each macro, so the write paths keep several hundred ps of setup.
+clock_offset receive_banks -clock core_clk -instances {u_rx_buffer.bank*} -offset -50 \
+  -reason "read mux toward the host crossing; hold at the write pins without buffers"
+
+clock_offset staging_banks -clock core_clk -instances {u_staging_buffer.g_bank*} -offset -50 \
+  -reason "staging read into the fragmenters; hold at the write pins without buffers"
+
+# The context read clock stays with the registers, because its read address comes from the
+# merge arbitration in the same cycle: 50 ps early left that path 81 ps short at global route.
+clock_offset context_write -clock core_clk -instances {u_frame_merge.context_*/wclk} -offset -50 \
+  -reason "hold at the write-back pins of the context register files without buffers"
+
+clock_offset receive_crossing_write -clock core_clk -instances {u_host_rx_crossing.data_*} -offset -50 \
+  -reason "hold at the write pins of the receive crossing without buffers"
+
+clock_offset receive_crossing_read -clock host_clk -instances {u_host_rx_crossing.data_*} -offset -50 \
+  -reason "crossing read into the host stream registers"
+
+clock_offset transmit_crossing_write -clock host_clk -instances {u_host_tx_crossing.data_*} -offset -50 \
+  -reason "hold at the write pins of the transmit crossing without buffers"
+
+clock_offset transmit_crossing_read -clock core_clk -instances {u_host_tx_crossing.data_*} -offset -50 \
+  -reason "crossing read into the ingest registers"
+
+clock_offset statistics -clock core_clk -instances {u_statistics.counters.memory} -offset -50 \
+  -reason "counter read ahead of the accumulate stage; hold at the write pins"

@@ -35,4 +35,5 @@ set south_start [expr {0.70 * $die_width}]
 set south_end [expr {$die_width - 4}]
 set_io_pin_constraint -pin_names [ports ring_in_* ring_out_*] -region bottom:$south_start-$south_end
 set_io_pin_constraint -pin_names [ports *_clk *_rst_n] -region bottom:$south_start-$south_end
+# The scan data pins start here and move to their chains' ends once the chains are stitched.
 set_io_pin_constraint -pin_names [ports scan_* test_mode] -region bottom:$south_start-$south_end

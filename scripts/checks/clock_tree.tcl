@@ -44,11 +44,12 @@ proc clock_offset {name args} {
 }
 source $offsets_file
 
-proc group_of {clock instance} {
+# A pattern names an instance, or one clock pin of it as instance/pin.
+proc group_of {clock instance pin} {
   foreach group $::offset_groups {
     if {[dict get $group clock] ne $clock} continue
     foreach pattern [dict get $group instances] {
-      if {[string match $pattern $instance]} { return [dict get $group name] }
+      if {[string match $pattern $instance] || [string match $pattern $pin]} { return [dict get $group name] }
     }
   }
   return ""
@@ -193,7 +194,7 @@ foreach clock $checked_clocks {
   set ports {}
   foreach sink $sinks($clock) {
     lassign $sink instance pin value kind
-    if {$kind eq "flop" && [group_of $clock $instance] eq ""} { lappend unscheduled $value }
+    if {$kind eq "flop" && [group_of $clock $instance $pin] eq ""} { lappend unscheduled $value }
     if {[dict exists $port_registers $instance]} { lappend ports $value }
   }
   if {[llength $unscheduled] == 0 || [llength $ports] == 0} {
@@ -219,7 +220,7 @@ foreach clock $checked_clocks {
   set unlisted {}
   foreach sink $sinks($clock) {
     lassign $sink instance pin value kind
-    if {[group_of $clock $instance] ne ""} continue
+    if {[group_of $clock $instance $pin] ne ""} continue
     if {abs($value - $median) > $skew_limit} { lappend unlisted [format "%s %.1f" $pin $value] }
   }
   puts [format "offset_unlisted_%s_%s %d limit 0 %s (median of unscheduled flops %.1f ps)" $clock $tag \
@@ -234,7 +235,7 @@ foreach clock $checked_clocks {
     set name [dict get $group name]
     set declared [expr {[dict get $group offset] eq "" ? "none" : [dict get $group offset]}]
     set members [lmap sink $sinks($clock) {
-      if {[group_of $clock [lindex $sink 0]] ne $name} continue
+      if {[group_of $clock [lindex $sink 0] [lindex $sink 1]] ne $name} continue
       set sink
     }]
     if {[llength $members] == 0} {
