@@ -1753,10 +1753,20 @@ module offload_engine_tb;
   // samples the write pointer, and tvalid rises three host edges after that one (two
   // synchronizer stages, the read and the output register), so the bench finds the write
   // from the edge that raises host_rx_tvalid.
+  function automatic int last_group(int limit);
+    int highest = 0;
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group < limit && case_fragments[i].group > highest) begin
+        highest = case_fragments[i].group;
+      end
+    end
+    return highest;
+  endfunction
+
   task automatic test_latency();
     int worst = 0;
     counters_baseline();
-    for (int group = 1; group <= 16; group++) begin
+    for (int group = 1; group <= last_group(30); group++) begin
       rx_mark_time = 0;
       run_group(group);
       wait_done($sformatf("latency group %0d", group), 20000);

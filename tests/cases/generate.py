@@ -315,8 +315,10 @@ def latency():
     case = Case("latency")
     receive = receiver()
     group = 1
+    # The last two put the slowest shape, a 4-byte last fragment behind 128-byte ones, on port 1.
     shapes = [(64, 256, 0), (64, 256, 1), (128, 128, 0), (1500, 256, 1), (1412, 128, 0),
-              (1000, 137, 1), (8192, 128, 0), (8192, 256, 1), (600, 200, 0)]
+              (1000, 137, 1), (8192, 128, 0), (8192, 256, 1), (600, 200, 0), (1412, 128, 1),
+              (1284, 128, 1)]
     for size, fragment_length, port in shapes:
         start = len(receive.delivered)
         number = case.tagged(size, "tcp4")
