@@ -1834,6 +1834,11 @@ module offload_engine_tb;
     wait_done("header-only fragments followed back to back", 20000);
     settle(500);
     check_counters(1);
+    counters_baseline();
+    run_group(2);
+    wait_done("merge and parser discard drops of one port", 20000);
+    settle(500);
+    check_counters(2);
   endtask
 
   task automatic test_timeout();

@@ -654,6 +654,26 @@ def header_only():
         send_frame(case, receive, 1, port, good, 0x4A + port, 5, 256)
     expect_delivered(case, receive, 1)
     case.counters(1, receive)
+
+    # group 2: a fragment accepted behind a header-only one finds its frame discarding at the
+    # merge, while the next fragment of that port is dropped by frame_match. Payload lengths
+    # and gaps are swept so that the two drops meet in one cycle on each port.
+    before = dict(receive.counters)
+    frame_id = 0x70
+    for port in (0, 1):
+        for length in (8, 16, 24, 32):
+            for wait in (0, 1, 2):
+                number = case.tagged(2 * length + 8, "raw")
+                pieces = m.cut_frame(case.frames[number], frame_id, 7, length)
+                frame_id += 1
+                for index, (header, payload) in enumerate(pieces):
+                    sent = 0 if index == 0 else None
+                    gap = 64 if index == 0 else (wait if index == 2 else 0)
+                    case.fragment(2, port, number, header, m.frame_offset(header), 0, gap, sent)
+                    receive.fragment(port, header.pack(), payload, index == 0)
+                case.expect(2, number, 0, NEVER)
+    for name in RECEIVE_COUNTERS:
+        case.counter(2, name, receive.counters[name] - before[name])
     return case
 
 
