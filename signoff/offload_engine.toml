@@ -147,8 +147,8 @@ scheme = "other"
 from = ["core_rst_n", "host_rst_n", "ring_rst_n"]
 reason = "reset assertion passes asynchronously through the synchronizers' clear to registers that are all being reset; release is synchronous"
 
-# The sign-off command takes twelve runs in design.json, so the thirteenth stands here
+# The sign-off command takes twelve runs in design.json, so the others stand here
 [[extra_bench]]
 top = "offload_engine_tb"
 files = ["tb/offload_engine_tb.sv"]
-plusargs = ["+test=header_only"]
+plusargs = ["+test=header_only", "+test=header_burst"]

@@ -1841,6 +1841,14 @@ module offload_engine_tb;
     check_counters(2);
   endtask
 
+  task automatic test_header_burst();
+    counters_baseline();
+    run_group(1);
+    wait_done("header-only packets back to back", 20000);
+    settle(500);
+    check_counters(1);
+  endtask
+
   task automatic test_timeout();
     counters_baseline();
     configure(REG_RX_TIMEOUT, 32'd2);
@@ -2505,6 +2513,7 @@ module offload_engine_tb;
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
       "header_only": test_header_only();
+      "header_burst": test_header_burst();
       default: test_unknown();
     endcase
     settle(200);

@@ -677,6 +677,32 @@ def header_only():
     return case
 
 
+# header-only packets back to back, each port then a whole frame right behind them
+
+def header_burst():
+    case = Case("header_burst")
+    receive = receiver()
+
+    # four one-fragment frames on port 0, the three fragments of one frame on port 1
+    for position in range(4):
+        number = case.tagged(64 + 8 * position, "raw")
+        header, payload = m.cut_frame(case.frames[number], 0x60 + position, 6, 256)[0]
+        case.fragment(1, 0, number, header, 0, 0, 0, 0)
+        receive.fragment(0, header.pack(), payload, True)
+        case.expect(1, number, 0, NEVER)
+    number = case.tagged(600, "udp4")
+    for header, payload in m.cut_frame(case.frames[number], 0x68, 6, 256):
+        case.fragment(1, 1, number, header, m.frame_offset(header), 0, 0, 0)
+        receive.fragment(1, header.pack(), payload, True)
+    case.expect(1, number, 0, NEVER)
+    for port in (0, 1):
+        good = case.tagged(400, "tcp6")
+        send_frame(case, receive, 1, port, good, 0x6A + port, 6, 256)
+    expect_delivered(case, receive, 1)
+    case.counters(1, receive)
+    return case
+
+
 # page pressure
 
 def pages():
@@ -931,7 +957,7 @@ def resets(name, seed):
 
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
-             header_only()]
+             header_only(), header_burst()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
