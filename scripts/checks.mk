@@ -111,3 +111,15 @@ check_xprop: $(CHECK_OUT)/xprop.f
 	  || { tail -30 $(CHECK_OUT)/xprop.log; exit 1; }
 	@grep -E '(pass|FAIL)$$' $(CHECK_OUT)/xprop.log
 	@grep -qx 'XPROP PASS' $(CHECK_OUT)/xprop.log
+
+# One bench run on the RTL in the four-state simulator, outside sign-off, such as
+# make bench_four_state RUN="+test=errors"
+FOUR_STATE_OUT ?= $(BUILD)/four_state
+.PHONY: bench_four_state
+bench_four_state:
+	@mkdir -p $(FOUR_STATE_OUT)
+	@printf '%s\n' $(CELL_MODELS) $(abspath $(MACRO_MODELS) $(RTL_SOURCES) tb/offload_engine_tb.sv) > $(FOUR_STATE_OUT)/bench.f
+	$(call simulate,$(FOUR_STATE_OUT)/bench.f,offload_engine_tb,$(RUN)) > $(FOUR_STATE_OUT)/bench.log 2>&1 \
+	  || { tail -30 $(FOUR_STATE_OUT)/bench.log; exit 1; }
+	@grep -E '^BENCH FAIL at' $(FOUR_STATE_OUT)/bench.log || true
+	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(FOUR_STATE_OUT)/bench.log | tail -1)" = "BENCH PASS"
