@@ -254,7 +254,10 @@ credits and one queue credit, 65 pulses, once the context clear of 16 entries is
 From then on the engine returns credits as pages are freed. A port collects page credits
 only while it holds fewer than 64 unused ones and while its pages and unused credits
 together are below its ``RX_PAGE_CAP`` field, so its unused credits never exceed 65, and
-every packet sent within its credits is taken, whatever the cycle in which it starts.
+every packet sent within its credits is taken, whatever the cycle in which it starts. The
+exception is a long run of header-only packets, which are malformed. Each port takes at
+least 11 of them in a row, and a longer run while the other port's fragments also wait for
+the merge can drop a header as a header error (specification, section Header checks).
 While complete frames wait for the host, a port also gets a credit only while it holds
 fewer than 2 unused ones and while the unused credits of both ports, plus 2, do not exceed
 the free entries (specification, section Pages and credits). A host that holds

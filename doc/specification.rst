@@ -179,6 +179,24 @@ disagree with its payload length (``last`` early or late) is malformed. The pars
 at most ``ceil(payload length / 8)`` beats into the page, and the frame of a malformed
 fragment is discarded as a length error.
 
+A header-only packet (a header beat with ``last``) is always malformed, or fails the header
+checks, because the payload length is at least 1. It has nothing to write, so it takes no
+page. Its credit gives the page reserved behind it back to the pool, or gives the port its
+queue credit back if it came on that one. The fragment still goes through ``frame_match``
+and the merge like any other, so a header that passes the checks discards its frame.
+
+Each parser keeps up to eight fragments from the header until the merge takes them or they
+are dropped, and a fragment stays there at least five cycles. The request for the match
+goes out a cycle after the header, the response comes two cycles later, it is registered in
+the next cycle and the merge can take the fragment in the one after. A fragment with
+payload takes two cycles or more at the port, so such traffic never fills the eight.
+Header-only packets can come one a cycle. While the merge takes the port's fragments in
+every cycle, the parser keeps up with any number of them. When the other port's fragments
+wait at the merge too, the merge takes the two ports by turns, and each parser then takes
+at least 11 header-only packets in a row. A longer run can fill it, and the next header is
+then dropped and counted as a header error, although it was sent within the credits. These
+bounds follow from the timing above and have not been run on the bench beyond 4 in a row.
+
 Reassembly
 ~~~~~~~~~~
 
@@ -316,7 +334,8 @@ Pages and credits
 ~~~~~~~~~~~~~~~~~
 
 The receive buffer holds 128 pages of 256 bytes (8 banks x 256 rows x 16 bytes = 32 KB),
-and every fragment takes one page whatever its length. The pages form one pool. A credit
+and every fragment with payload takes one page whatever its length (a header-only packet
+takes none, section Header checks). The pages form one pool. A credit
 pulse on ``usbN_rx_credit`` reserves a page for the port's next packet, and each port also
 holds one extra credit for its write queue, which can keep a whole fragment (16 words)
 while it waits for a page. The allocator hands out pages by these rules, in this order:

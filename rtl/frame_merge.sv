@@ -175,6 +175,7 @@ module frame_merge
   logic [3:0]                    write_ring;
   logic [5:0]                    write_index;
   logic [PAGE_BITS-1:0]          write_page;
+  logic                          write_has_page;
   context_t                      write_context;
   logic                          write_counted;
   logic                          write_error;
@@ -367,6 +368,7 @@ module frame_merge
     write_ring <= add_descriptor.ring;
     write_index <= add_descriptor.index;
     write_page <= add_descriptor.page;
+    write_has_page <= add_descriptor.has_page;
     write_context <= next_context;
     write_counted <= next_counted;
     write_error <= next_error;
@@ -393,7 +395,8 @@ module frame_merge
     tag_write_entry = allocator_entry;
     tag_write_index = write_index;
     tag_write_port = write_port;
-    merge_free_valid = write_valid && !(is_open && !write_error);
+    // A header-only fragment is always an error and was given no page.
+    merge_free_valid = write_valid && write_has_page && !(is_open && !write_error);
     merge_free_page = write_page;
     merge_free_port = write_port;
 

@@ -104,6 +104,7 @@ module offload_engine (
   match_request_t [1:0]    match_request;
   match_response_t [1:0]   match_response;
   logic [1:0]              page_request;
+  logic [1:0]              page_skip;
   logic [1:0]              page_grant_valid;
   logic [1:0][PAGE_BITS-1:0] page_grant_page;
   logic [1:0]              parser_free_valid;
@@ -144,6 +145,7 @@ module offload_engine (
     .match_request      (match_request[0]),
     .match_response     (match_response[0]),
     .page_request       (page_request[0]),
+    .page_skip          (page_skip[0]),
     .page_grant_valid   (page_grant_valid[0]),
     .page_grant_page    (page_grant_page[0]),
     .page_free_valid    (parser_free_valid[0]),
@@ -174,6 +176,7 @@ module offload_engine (
     .match_request      (match_request[1]),
     .match_response     (match_response[1]),
     .page_request       (page_request[1]),
+    .page_skip          (page_skip[1]),
     .page_grant_valid   (page_grant_valid[1]),
     .page_grant_page    (page_grant_page[1]),
     .page_free_valid    (parser_free_valid[1]),
@@ -305,6 +308,7 @@ module offload_engine (
     .contexts_cleared    (contexts_cleared),
     .credit              (usb_rx_credit),
     .page_request        (page_request),
+    .page_skip           (page_skip),
     .page_grant_valid    (page_grant_valid),
     .page_grant_page     (page_grant_page),
     .parser_free_valid   (parser_free_valid),

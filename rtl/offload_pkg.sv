@@ -89,6 +89,7 @@ package offload_pkg;
     logic [13:0]           frame_length;
     logic [15:0]           partial_sum;
     logic                  odd_offset;
+    logic                  has_page;
     logic [PAGE_BITS-1:0]  page;
     // index 0 only
     logic [1:0]            l4_kind;

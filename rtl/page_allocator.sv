@@ -3,7 +3,8 @@
 // The allocator owns the free bitmap of the 128 receive pages and the credits of both
 // ports. Each packet credit is backed by a reserved page, except one credit per port that
 // is backed by room for a whole fragment in that port's write queue; a fragment arriving on
-// it waits there until a page frees. It also keeps a tag for every page of a merged fragment
+// it waits there until a page frees. A header-only packet needs no page, so its credit
+// returns its reservation to the pool. It also keeps a tag for every page of a merged fragment
 // (entry, index, port) for the reader's page search and for the discard sweep. Pages freed
 // by the merge or the sweep may still have words in a write queue, so they rest in a limbo
 // set until both queues have issued every word pushed before the free. While the reader
@@ -26,6 +27,7 @@ module page_allocator
 
   // parsers
   input  logic [1:0]                          page_request,
+  input  logic [1:0]                          page_skip,
   output logic [1:0]                          page_grant_valid,
   output logic [1:0][PAGE_BITS-1:0]           page_grant_page,
   input  logic [1:0]                          parser_free_valid,
@@ -171,7 +173,7 @@ module page_allocator
   logic [ENTRY_BITS-1:0]        reader_freed_entry;
   logic                         reader_freed_port;
   logic                         reader_holds;
-  logic [1:0][1:0]              credit_taken;
+  logic [1:0][3:0]              credit_taken;
   logic [ENTRY_BITS:0]          entry_budget;
   logic                         entry_budget_valid;
   logic [5:0]                   unused_low;
@@ -232,6 +234,8 @@ module page_allocator
   logic [1:0] page_credit;
   logic [1:0] queue_credit_issue;
   logic [1:0] queue_credit_taken;
+  logic [1:0] skip_page_credit;
+  logic [1:0] skip_queue_credit;
   logic [1:0] grant;
   logic       waiter_contest;
   logic       credit_contest;
@@ -242,6 +246,10 @@ module page_allocator
       immediate[p] = request_active[p] && credits[p] != 8'd0;
       waiting[p] = request_active[p] && credits[p] == 8'd0;
       queue_credit_taken[p] = waiting[p] && !waiter_seen[p];
+      // Credits are alike to the link, so a skip takes a page credit that no request takes
+      // in this cycle, else the queue credit.
+      skip_page_credit[p] = page_skip[p] && credits[p] > 8'(immediate[p]);
+      skip_queue_credit[p] = page_skip[p] && !skip_page_credit[p];
       below_cap[p] = held[p] < caps[p];
       page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
@@ -290,13 +298,14 @@ module page_allocator
   end
 
   // Free entries less two grants and the headers whose credit is spent but whose allocation
-  // entry_open does not show yet, as they stand in the next cycle.
+  // entry_open does not show yet, as they stand in the next cycle. A header-only packet can
+  // open a frame too, so its skip counts beside the requests.
   always_ff @(posedge clk) begin
-    logic [1:0][1:0]     taken_next;
+    logic [1:0][3:0]     taken_next;
     logic [ENTRY_BITS:0] free_next;
     logic [ENTRY_BITS:0] claimed_next;
     for (int p = 0; p < 2; p++) begin
-      taken_next[p] = {credit_taken[p][0], immediate[p] || queue_credit_taken[p]};
+      taken_next[p] = {credit_taken[p][1:0], page_skip[p], immediate[p] || queue_credit_taken[p]};
     end
     free_next = (ENTRY_BITS+1)'($countones(~(entry_open | entry_has_pages)));
     claimed_next = (ENTRY_BITS+1)'($countones(taken_next)) + (ENTRY_BITS+1)'(2);
@@ -405,16 +414,18 @@ module page_allocator
       free_pages <= (free_pages & ~grant_mask) | direct_free
                     | (release_limbo ? limbo_wait : '0);
       unreserved <= unreserved + 8'(direct_free_count)
+                    + 8'(skip_page_credit[0]) + 8'(skip_page_credit[1])
                     + (release_limbo ? limbo_wait_count : 8'd0)
                     - 8'(page_credit[0]) - 8'(page_credit[1])
                     - 8'(grant_waiter[0]) - 8'(grant_waiter[1]);
 
       for (int p = 0; p < 2; p++) begin
-        credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p]);
+        credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p])
+                      - 8'(skip_page_credit[p]);
         held[p] <= held[p] + 8'(grant[p]) - 8'(free_count_port[p]);
         if (queue_credit_issue[p]) begin
           queue_credit[p] <= 1'b1;
-        end else if (queue_credit_taken[p]) begin
+        end else if (queue_credit_taken[p] || skip_queue_credit[p]) begin
           queue_credit[p] <= 1'b0;
         end
         waiter_seen[p] <= waiting[p] && !grant_waiter[p];

@@ -6,7 +6,8 @@
 // Ethernet, IP and TCP or UDP headers into one header adjustment and the IP end offset, and
 // leaves padding beyond that offset out of the sum. A short record queue keeps each fragment
 // until its match response, page and last beat are in, then hands it to frame_merge or, when
-// the fragment is dropped, frees its page.
+// the fragment is dropped, frees its page. A header-only packet has nothing to write, so its
+// record takes no page and its credit goes back to page_allocator at once.
 module rx_parser
   import offload_pkg::*;
 #(
@@ -27,6 +28,7 @@ module rx_parser
 
   // page_allocator
   output logic                 page_request,
+  output logic                 page_skip,
   input  logic                 page_grant_valid,
   input  logic [PAGE_BITS-1:0] page_grant_page,
   output logic                 page_free_valid,
@@ -54,8 +56,10 @@ module rx_parser
   output logic                 event_discard_drop
 );
 
-  localparam int RECORDS = 4;
-  localparam int RECORD_BITS = 2;
+  // A record lives at least five cycles, from its header to the merge. Header-only packets
+  // can come one a cycle, and the merge serves the two ports by turns, so eight are kept.
+  localparam int RECORDS = 8;
+  localparam int RECORD_BITS = 3;
 
   // ones-complement helpers
   // End-around-carry add as a Kogge-Stone prefix tree. The carry out of bit 15 is the whole
@@ -161,7 +165,8 @@ module rx_parser
   assign payload_beat = beat_taken && in_payload;
 
   // A packet sent without a credit finds the previous fragment still waiting for its page, or
-  // the record queue full. We drop it without a record and count it as a header error.
+  // the record queue full, as does a long run of header-only packets on both ports. We drop
+  // it without a record and count it as a header error.
   // page_allocator decides a request in its first cycle, so a header in that cycle (behind a
   // header-only fragment) is taken, and its page is requested after the earlier grant.
   logic header_overrun;
@@ -217,6 +222,7 @@ module rx_parser
     logic [ENTRY_BITS-1:0] entry;
     logic [GEN_BITS-1:0]   generation;
     logic                  page_valid;
+    logic                  has_page;
     logic [PAGE_BITS-1:0]  page;
     logic                  ended;
     logic                  index0_ready;
@@ -373,6 +379,13 @@ module rx_parser
 
   // page request, one fragment at a time
   logic [RECORD_BITS-1:0] request_record;
+  logic [RECORD_BITS-1:0] page_order [RECORDS];
+  logic [RECORD_BITS:0]   order_head;
+  logic [RECORD_BITS:0]   order_tail;
+  logic                   page_wanted;
+
+  assign page_wanted = header_tracked && !beat_last;
+  assign request_record = page_order[order_head[RECORD_BITS-1:0]];
 
   // gather register
   logic [63:0]            gather_low;
@@ -424,6 +437,7 @@ module rx_parser
     descriptor.partial_sum = head.partial_sum;
     descriptor.odd_offset = head.odd_offset;
     descriptor.page = head.page;
+    descriptor.has_page = head.has_page;
     descriptor.l4_kind = head.l4_kind;
     descriptor.header_adjust = head.header_adjust;
     descriptor.ip_end = head.ip_end;
@@ -462,7 +476,8 @@ module rx_parser
     if (header_tracked) begin
       records[record_tail].fate_known <= !header_ok;
       records[record_tail].accept <= 1'b0;
-      records[record_tail].page_valid <= 1'b0;
+      records[record_tail].page_valid <= beat_last;
+      records[record_tail].has_page <= !beat_last;
       records[record_tail].ended <= 1'b0;
       records[record_tail].index0_ready <= header.index != 6'd0 || !header_ok || beat_last;
       records[record_tail].odd_offset <= header_odd_offset;
@@ -790,23 +805,34 @@ module rx_parser
   end
 
   // page request
-  // Pages are granted in record order, so request_record follows record_tail and the request
-  // stays up while a later record still has no page.
+  // Pages are granted in order to the records that carry payload, which page_order lists. A
+  // header-only record is left out, so the grant of a later fragment never waits behind it
+  // and a word pushed before its page always belongs to the next grant.
+  logic [RECORD_BITS:0] order_head_next;
+
+  assign order_head_next = order_head + (RECORD_BITS+1)'(page_grant_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_request <= 1'b0;
+      page_skip <= 1'b0;
       page_waiting <= 1'b0;
-      request_record <= '0;
+      order_head <= '0;
+      order_tail <= '0;
     end else begin
-      if (header_tracked) begin
-        page_request <= 1'b1;
-      end else if (page_grant_valid) begin
-        page_request <= request_record + 1'b1 != record_tail;
-      end
+      page_request <= page_wanted || order_tail != order_head_next;
+      page_skip <= header_tracked && beat_last;
       page_waiting <= page_request && !page_grant_valid;
-      if (page_grant_valid) begin
-        request_record <= request_record + 1'b1;
+      order_head <= order_head_next;
+      if (page_wanted) begin
+        order_tail <= order_tail + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (page_wanted) begin
+      page_order[order_tail[RECORD_BITS-1:0]] <= record_tail;
     end
   end
 
@@ -844,7 +870,7 @@ module rx_parser
     if (!rst_n) begin
       page_free_valid <= 1'b0;
     end else begin
-      page_free_valid <= head_drop;
+      page_free_valid <= head_drop && head.has_page;
     end
   end
 

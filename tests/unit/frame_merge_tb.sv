@@ -111,6 +111,7 @@ module frame_merge_tb;
     d.partial_sum = sum;
     d.odd_offset = odd;
     d.page = PAGE_BITS'(index + 8 * entry);
+    d.has_page = 1'b1;
     if (index == 0) begin
       d.l4_kind = L4_TCP;
       d.header_adjust = 16'h1234;

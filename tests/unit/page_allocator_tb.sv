@@ -12,6 +12,7 @@ module page_allocator_tb;
   logic                         contexts_cleared = 1'b0;
   logic [1:0]                   credit;
   logic [1:0]                   page_request = '0;
+  logic [1:0]                   page_skip = '0;
   logic [1:0]                   page_grant_valid;
   logic [1:0][PAGE_BITS-1:0]    page_grant_page;
   logic [1:0]                   parser_free_valid = '0;
@@ -143,6 +144,19 @@ module page_allocator_tb;
     pages_of_entry[1] = 1;
     repeat (60) @(negedge clk);
     check(recoveries == 0, "recovery with every page reserved and nothing waiting");
+
+    // A header-only packet takes no page, so its reservation comes back as one more credit.
+    begin
+      int credits_before;
+      credits_before = credits_seen[1];
+      page_skip[1] = 1'b1;
+      @(negedge clk);
+      page_skip[1] = 1'b0;
+      repeat (6) @(negedge clk);
+      check(credits_seen[1] == credits_before + 1,
+            $sformatf("%0d credits after a header-only packet, expected 1",
+                      credits_seen[1] - credits_before));
+    end
 
     // Three 8 KB frames of 128-byte fragments, interleaved on port 0, take its 64 pages.
     entry_open[2] = 1'b1;

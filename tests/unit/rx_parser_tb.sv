@@ -14,6 +14,7 @@ module rx_parser_tb;
   match_request_t       match_request;
   match_response_t      match_response;
   logic                 page_request;
+  logic                 page_skip;
   logic                 page_grant_valid;
   logic [PAGE_BITS-1:0] page_grant_page;
   logic                 page_free_valid;
@@ -85,6 +86,7 @@ module rx_parser_tb;
   // captured outputs
   merge_descriptor_t descriptors [$];
   int frees = 0;
+  int skips = 0;
   typedef struct {
     logic [127:0] data;
     logic [3:0] word;
@@ -102,6 +104,9 @@ module rx_parser_tb;
       end
       if (page_free_valid) begin
         frees++;
+      end
+      if (page_skip) begin
+        skips++;
       end
       if (push_valid) begin
         pushes.push_back('{push_data, push_word, push_page, push_page_valid});
@@ -398,20 +403,23 @@ module rx_parser_tb;
     put16(frame, 12, 16'h0806);
     frame_case("not IP", frame, 256, L4_NONE, 1'b1);
 
-    // header errors: no request, page freed
+    // header errors: no request, page freed, and no page at all for the header-only one
     begin
       int frees_before;
+      int skips_before;
       int errors_before;
       frees_before = frees;
+      skips_before = skips;
       errors_before = header_errors;
       send_fragment(make_header(7, 0, 0, 16, 16), frame, 0, 16, 2);
       send_fragment(make_header(7, 3, 3, 16, 48), frame, 0, 16, 2);
       send_fragment(make_header(7, 0, 1, 0, 16), frame, 0, 0, 1);
       send_fragment(make_header(7, 0, 1, 300, 400), frame, 0, 16, 2);
       send_fragment(make_header(7, 0, 1, 64, 32), frame, 0, 64, 8);
+      send_fragment(make_header(7, 0, 1, 0, 16), frame, 0, 0, 0);
       idle(10);
-      check(header_errors - errors_before == 5, "header errors counted");
-      check(frees - frees_before == 5, "pages of bad headers freed");
+      check(header_errors - errors_before == 6, "header errors counted");
+      check(frees - frees_before == 5 && skips - skips_before == 1, "pages of bad headers freed");
     end
 
     // beat count against the length
