@@ -1753,10 +1753,20 @@ module offload_engine_tb;
   // samples the write pointer, and tvalid rises three host edges after that one (two
   // synchronizer stages, the read and the output register), so the bench finds the write
   // from the edge that raises host_rx_tvalid.
+  function automatic int last_group(int limit);
+    int highest = 0;
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group < limit && case_fragments[i].group > highest) begin
+        highest = case_fragments[i].group;
+      end
+    end
+    return highest;
+  endfunction
+
   task automatic test_latency();
     int worst = 0;
     counters_baseline();
-    for (int group = 1; group <= 16; group++) begin
+    for (int group = 1; group <= last_group(30); group++) begin
       rx_mark_time = 0;
       run_group(group);
       wait_done($sformatf("latency group %0d", group), 20000);
@@ -1822,6 +1832,19 @@ module offload_engine_tb;
     counters_baseline();
     run_group(1);
     wait_done("header-only fragments followed back to back", 20000);
+    settle(500);
+    check_counters(1);
+    counters_baseline();
+    run_group(2);
+    wait_done("merge and parser discard drops of one port", 20000);
+    settle(500);
+    check_counters(2);
+  endtask
+
+  task automatic test_header_burst();
+    counters_baseline();
+    run_group(1);
+    wait_done("header-only packets back to back", 20000);
     settle(500);
     check_counters(1);
   endtask
@@ -2490,6 +2513,7 @@ module offload_engine_tb;
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
       "header_only": test_header_only();
+      "header_burst": test_header_burst();
       default: test_unknown();
     endcase
     settle(200);

@@ -315,8 +315,10 @@ def latency():
     case = Case("latency")
     receive = receiver()
     group = 1
+    # The last two put the slowest shape, a 4-byte last fragment behind 128-byte ones, on port 1.
     shapes = [(64, 256, 0), (64, 256, 1), (128, 128, 0), (1500, 256, 1), (1412, 128, 0),
-              (1000, 137, 1), (8192, 128, 0), (8192, 256, 1), (600, 200, 0)]
+              (1000, 137, 1), (8192, 128, 0), (8192, 256, 1), (600, 200, 0), (1412, 128, 1),
+              (1284, 128, 1)]
     for size, fragment_length, port in shapes:
         start = len(receive.delivered)
         number = case.tagged(size, "tcp4")
@@ -652,6 +654,52 @@ def header_only():
         send_frame(case, receive, 1, port, good, 0x4A + port, 5, 256)
     expect_delivered(case, receive, 1)
     case.counters(1, receive)
+
+    # group 2: a fragment accepted behind a header-only one finds its frame discarding at the
+    # merge, while the next fragment of that port is dropped by frame_match. Payload lengths
+    # and gaps are swept so that the two drops meet in one cycle on each port.
+    before = dict(receive.counters)
+    frame_id = 0x70
+    for port in (0, 1):
+        for length in (8, 16, 24, 32):
+            for wait in (0, 1, 2):
+                number = case.tagged(2 * length + 8, "raw")
+                pieces = m.cut_frame(case.frames[number], frame_id, 7, length)
+                frame_id += 1
+                for index, (header, payload) in enumerate(pieces):
+                    sent = 0 if index == 0 else None
+                    gap = 64 if index == 0 else (wait if index == 2 else 0)
+                    case.fragment(2, port, number, header, m.frame_offset(header), 0, gap, sent)
+                    receive.fragment(port, header.pack(), payload, index == 0)
+                case.expect(2, number, 0, NEVER)
+    for name in RECEIVE_COUNTERS:
+        case.counter(2, name, receive.counters[name] - before[name])
+    return case
+
+
+# header-only packets back to back, each port then a whole frame right behind them
+
+def header_burst():
+    case = Case("header_burst")
+    receive = receiver()
+
+    # four one-fragment frames on port 0, the three fragments of one frame on port 1
+    for position in range(4):
+        number = case.tagged(64 + 8 * position, "raw")
+        header, payload = m.cut_frame(case.frames[number], 0x60 + position, 6, 256)[0]
+        case.fragment(1, 0, number, header, 0, 0, 0, 0)
+        receive.fragment(0, header.pack(), payload, True)
+        case.expect(1, number, 0, NEVER)
+    number = case.tagged(600, "udp4")
+    for header, payload in m.cut_frame(case.frames[number], 0x68, 6, 256):
+        case.fragment(1, 1, number, header, m.frame_offset(header), 0, 0, 0)
+        receive.fragment(1, header.pack(), payload, True)
+    case.expect(1, number, 0, NEVER)
+    for port in (0, 1):
+        good = case.tagged(400, "tcp6")
+        send_frame(case, receive, 1, port, good, 0x6A + port, 6, 256)
+    expect_delivered(case, receive, 1)
+    case.counters(1, receive)
     return case
 
 
@@ -909,7 +957,7 @@ def resets(name, seed):
 
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
-             header_only()]
+             header_only(), header_burst()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
