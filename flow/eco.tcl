@@ -12,9 +12,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Input budgets with a margin for the repair
+# Port budgets count from the clock arrival of a reference register near each clock's mean. The
+# constraints choose that register when they are read, before the timer has any wire, and on
+# the parser-fix layout the router's timer read +0.5 ps at host_rx_tready where sign-off read
+# -49 ps. The repair therefore works to every input budget ECO_PORT_MARGIN later, and the
+# budgets are set back before the constraints are written.
+proc input_budgets {margin} {
+  set budgets [list \
+    {usb*_rx_valid usb*_rx_data* usb*_rx_last usb*_tx_credit_valid usb*_tx_credit_ring*} core_clk 310 \
+    {host_rx_tready host_tx_tdata* host_tx_tkeep* host_tx_tlast host_tx_tuser* host_tx_tvalid} host_clk 385 \
+    {ring_in_valid ring_in_data*} ring_clk 2000]
+  foreach {ports clock budget} $budgets {
+    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$budget + $margin}] [get_ports $ports]
+  }
+}
+
 if {$::env(ECO_REPAIR)} {
+  input_budgets $::env(ECO_PORT_MARGIN)
   # Repair with routing of the changed nets, by the router's own command (a hook of the tool set)
   source $::env(ECO_REPAIR_TCL)
+  input_budgets 0
   report_worst_slack -max
   report_worst_slack -min
   report_tns
