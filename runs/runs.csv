@@ -22,3 +22,12 @@ long_wire_repeaters,final,+1.6 (router),0.0,+10.1 (router; shift -44.8 before it
 fourth_signoff_stopped,sign-off (stopped after 16 checks),-45.8 (sign-off SS; 50 ends),-434.9,not read,0 (344 edges over adjusted capacity),not read,,3d03e65
 fifth_signoff,sign-off,+9.5 (sign-off SS),0.0,+9.5 (sign-off FF; shift +9.5),0 (338 edges over adjusted capacity),0 (deck),18192 um2 cells,227fabf
 eco_long_net_repeaters,final (trial; set aside),+0.5 (router); -3.9 (sign-off --only slack; 1 end),0.0,+11.8 (router); +7.1 (sign-off),0 (338 edges over adjusted capacity),0,,1e2a681 + working tree
+scan_pins_macro_offsets_direct,final (trial),-20.0 (sign-off SS; host_rx_tready),-1324,+9.0 (sign-off),0 (425 edges over adjusted capacity),not read,,6b03070 + working tree
+scan_pins_macro_taps_bufx12f,final (trial),+1.9 (router),0.0,+10.0 (router),0 (463 edges over adjusted capacity),not read,,6b03070 + working tree
+scan_pins_macro_taps_bufx4f,final (trial),+16.5 (sign-off SS --only),0.0,+9.3 (sign-off),not read,not read,,6b03070 + working tree
+late_leaf_sizing,final (trial; set aside),+8.3 (router),0.0,+10.1 (router),not read,not read,,6b03070 + working tree
+scan_pins_no_offsets,final (trial),-0.0 (router),-0.0,+10.0 (router),not read,not read,,6b03070 + working tree
+parser_fix_layout,final,+0.5 (router); -49.1 (sign-off SS --only; 140 ends),-3610,+10.0 (router); +7.9 (sign-off),0 (481 edges over adjusted capacity),0,,91e9796
+eco_port_margin_55,final,-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),0 (481 edges over adjusted capacity),0,,91e9796 + working tree
+eco_port_margin_70,final (trial),-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),not read,not read,,91e9796 + working tree
+eco_port_reference,final (trial; set aside),-47.2 (sign-off SS --only; 140 ends),-3580,+7.9 (sign-off),not read,not read,,91e9796 + working tree
