@@ -192,6 +192,10 @@ views: $(FINAL_DEF) $(FINAL_GDS)
 	    RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
 	done
+	for corner in slow fast; do \
+	  python3 scripts/views/set_clock_tree_paths.py --liberty $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    --latency $(VIEWS_DIR)/$(DESIGN)_$$corner.latency $(addprefix --clock ,$(VIEW_CLOCKS)) || exit 1; \
+	done
 	cp $(FINAL_GDS) $(FINAL_DEF) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 	$(MAKE) --no-print-directory check_views
