@@ -75,19 +75,26 @@ def ideal_edge_value(text, group):
     return value
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def read_inputs(description, extra=None):
+    """Arguments, the layout's figures and the Liberty text, as both view scripts take them."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--latency", required=True, help="clock, sinks, earliest and latest arrival in ps")
     parser.add_argument("--clock", action="append", required=True, help="a clock that the model must carry")
-    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    if extra:
+        extra(parser)
     arguments = parser.parse_args()
-
     figures = read_latency(arguments.latency)
     try:
         text = open(arguments.liberty).read()
     except OSError as error:
         fail(f"cannot read {arguments.liberty}: {error}")
+    return arguments, figures, text
+
+
+def main():
+    arguments, figures, text = read_inputs(
+        __doc__, lambda parser: parser.add_argument("--tolerance-ps", type=float, default=5.0))
 
     failures = 0
     for clock in arguments.clock:

@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """Sets the clock tree paths of the block's Liberty model to the layout's own insertion delay."""
 
-import argparse
 import re
-import sys
 
-from check_clock_tree_paths import GROUPS, clock_groups, fail, ideal_edge_value, read_latency
+from check_clock_tree_paths import GROUPS, clock_groups, fail, ideal_edge_value, read_inputs
 
 
 def shift_values(group, delta):
@@ -17,17 +15,7 @@ def shift_values(group, delta):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--latency", required=True, help="clock, sinks, earliest and latest arrival in ps")
-    parser.add_argument("--clock", action="append", required=True)
-    arguments = parser.parse_args()
-
-    figures = read_latency(arguments.latency)
-    try:
-        text = open(arguments.liberty).read()
-    except OSError as error:
-        fail(f"cannot read {arguments.liberty}: {error}")
+    arguments, figures, text = read_inputs(__doc__)
 
     # The model writer leaves the register files' clock pins out of its clock tree paths, so
     # a clock whose earliest sink is a register file's early clock pin gets the layout's figure.
