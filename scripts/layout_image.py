@@ -38,8 +38,8 @@ PIN_GROUPS = [
     (r"usb1_tx_", "USB4 1 transmit"),
     (r"host_rx_", "host receive"),
     (r"host_tx_", "host transmit"),
-    (r"scan_in", "scan in"),
-    (r"ring_|_clk$|_rst_n$|scan_out|scan_en|test_mode", "ring, clocks, resets, test"),
+    (r"scan_in|scan_out", "scan"),
+    (r"ring_|_clk$|_rst_n$|scan_en|test_mode", "ring, clocks, resets, test"),
 ]
 PIN_COLOUR = "#202020"
 BAR_GAP_UM = 10.0
@@ -290,8 +290,13 @@ def main():
     labels = Labels(layout.dbu, macro_boxes + [bar for _, _, bar in bars], bounds)
     gap = 1.5
 
-    # Pin labels first, in the margin beside their bars
-    for label, edge, bar in sorted(bars, key=lambda item: (item[1], item[2].center().x + item[2].center().y)):
+    # Pin labels first, in the margin beside their bars, one for each group at its longest bar.
+    # The scan pins stand below their chains' ends, spread along the south edge.
+    longest = {}
+    for label, edge, bar in bars:
+        if label not in longest or bar.width() + bar.height() > longest[label][2].width() + longest[label][2].height():
+            longest[label] = (label, edge, bar)
+    for label, edge, bar in sorted(longest.values(), key=lambda item: (item[1], item[2].center().x + item[2].center().y)):
         shape = text_region(label, PIN_TEXT, layout.dbu)
         height = shape.bbox().height() * layout.dbu + 2 * (0.8 + PIN_SPACING * PIN_TEXT)
         if edge in ("west", "east"):
