@@ -1008,8 +1008,11 @@ macro row.
    * - south-west corner, x 0 to 56 um (region ``fragmenters``)
      - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
    * - south edge, east of staging
-     - ``statistics`` and its RAM (x 164 um), and from x 198 um the ring, clock, reset and
-       scan pins
+     - ``statistics`` and its RAM (x 164 um), and from x 198 um the ring, clock and reset
+       pins, ``scan_en`` and ``test_mode``
+   * - south edge, below each scan chain's ends
+     - ``scan_in[n]`` and ``scan_out[n]``, placed once the chains are stitched, below the
+       chain's first and last flops or beside the macros that line the edge
 
 The regions are made after the scan flops replace the plain ones in the floorplan hook,
 because the swap makes new instances that would otherwise belong to no region. Each region
@@ -1063,14 +1066,21 @@ before timing repair. Clock gates sit directly above the register groups that th
 The tree's buffers join the unit region of their loads, so the leaves of fenced units stand
 beside their registers. A trunk that branched to six regions was tried first, and the tree
 builder then put seven levels of delay at the trunk's end to match the branches, which took
-the flops to 450 to 511 ps. On the routed layout of 2deef49, ``core_clk`` flops see 323 to
-378 ps and ``host_clk`` flops 352 to 368 ps at the slow corner (``make checks``).
+the flops to 450 to 511 ps. The insertion delays of the routed layout are given in the
+integration notes (Offload engine integration notes, section Clocks and insertion delay).
 
-Scheduled skew for the SRAM read paths and the merge read was planned, with the context
-register files and the receive banks clocked earlier than the registers that capture their
-data. No offset is in place, because those paths meet setup without one, so the offset
-table is empty. An early macro clock would move away from the cap, and each picosecond
-borrowed there would have to be checked for hold at the fast corner.
+Every macro clock pin but the context read clock is clocked early, by a tap buffer that
+climbs its leaf's branch until the pin arrives 50 ps before the median of its domain's
+registers at the slow corner. The macros ask 50 ps of hold on every input pin at every
+corner, and with the macros clocked with their writers the write, address and enable pins
+at FF were met only by hold buffers on the pin-channel wires, whose slow edges then took
+setup time. Clocked early, the macros meet that hold without buffers, and their read data
+gains the same time on the way to the capturing registers. The context read clock stays
+with the registers, because its read address comes from the merge arbitration in the same
+cycle. The groups, their reasons and their measured offsets, slacks and insertion delays
+stand in the offset table that ``make checks`` writes from the routed layout. A tap never
+stands on a net that also clocks registers, and the taps are the smallest tree buffer, so
+that the tree above them hardly slows.
 
 
 Power grid and scan

@@ -31,3 +31,4 @@ parser_fix_layout,final,+0.5 (router); -49.1 (sign-off SS --only; 140 ends),-361
 eco_port_margin_55,final,-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),0 (481 edges over adjusted capacity),0,,91e9796 + working tree
 eco_port_margin_70,final (trial),-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),not read,not read,,91e9796 + working tree
 eco_port_reference,final (trial; set aside),-47.2 (sign-off SS --only; 140 ends),-3580,+7.9 (sign-off),not read,not read,,91e9796 + working tree
+release_1_0,sign-off (release),-0.6 (sign-off SS; 1 end; open),-0.6,+7.9 (sign-off FF),0 (481 edges over adjusted capacity),0 (router); 0 (deck),18751 um2 cells,9b1e0c4 (clean checkout)
