@@ -9,30 +9,39 @@ its constraints. What the block does at its ports is specified in the interface 
 (Offload engine interface), and the design behind it in the specification (Offload engine
 specification).
 
-The block is not signed off yet. Unless another run is named, every figure below comes from
-the routed layout of commit 227fabf, the database of the fifth whole sign-off run (record
-"Fifth whole sign-off run"), and from ``make checks`` on that layout. The figures of the
-signed-off database will replace them. Timing figures on paths that start or end at a macro
-rest on the macros' typical-only views with a 10% derate, so they are estimates. The same
-holds for the power and static drop figures, which count each macro at a fixed power.
+The block is not signed off. The release run of commit c36b17e (``signoff run --release``)
+ends with ``SIGNOFF FAIL``: 28 checks pass, five have nothing to judge, and the slack check
+fails on one setup miss of -0.6 ps at SS at one endpoint. That miss is listed in
+``signoff/pending`` and stays open, and because the release bars admit no open item the run
+fails instead of ending open. ``make checks`` on the release layout ends with ``CHECKS FAIL``,
+on the routed utilization alone. Both are described in section Open items.
+
+Every figure below comes from the release layout, the routed layout of commit c36b17e, unless
+another run is named. The commits after it change no input of the layout. Sign-off figures
+come from the release run of commit c36b17e, and the clock, cell, scan and simulation figures
+from ``make checks`` on the release layout. Timing figures on paths that start or end at a
+macro rest on the macros' typical-only views with a 10% derate, so they are estimates. The
+same holds for the power and static drop figures, which count each macro at a fixed power.
 
 
 Outline and pins
 ----------------
 
 The die is 282.96 x 203.04 um (57,452 um2), with the core 1.08 um inside it on every side.
-Positions below are given in orientation N, from the south-west corner of the die. Inside, signals route on M2 to M7, the supply grid reaches M8, and the
-abstract obstructs M1 to M8 over the whole outline, so the parent can route over the block on
-M9 only.
+Positions below are given in orientation N, from the south-west corner of the die. Inside,
+signals route on M2 to M7, the supply grid reaches M8, and the abstract obstructs M1 to M8
+over the whole outline, so the parent can route over the block on M9 only.
 
-Every signal pin is a rectangle at the die edge, 0.084 um deep and 0.024 um wide, on M4 at
-the west and east edges and on M5 at the south edge. Pins of one group stand at a pitch of
-0.096 um (two M4 or M5 tracks). Each USB4 and host group runs in name order from south to
-north, ``usb0_rx_credit`` first, then ``usb0_rx_data[0]`` to ``usb0_rx_data[63]``,
-``usb0_rx_last`` and ``usb0_rx_valid``, for example. The south pins keep no particular order
-within their span, so the abstract gives their places.
+Every signal pin is a rectangle at the die edge, 0.024 um wide, on M4 at the west and east
+edges and on M5 at the south edge. The scan pins reach 0.096 um into the die and the others
+0.084 um. Pins of one group stand at a pitch of 0.096 um (two M4 or M5 tracks). Each USB4
+and host group runs in name order from south to north, ``usb0_rx_credit`` first, then
+``usb0_rx_data[0]`` to ``usb0_rx_data[63]``, ``usb0_rx_last`` and ``usb0_rx_valid``, for
+example. The ring pins run from west to east in the character order of their names
+(``ring_in_data[0]``, ``ring_in_data[10]``, ``ring_in_data[11]`` and so on), so the
+abstract is the reference for their places.
 
-.. list-table:: Signal pins of the layout of 227fabf (positions in um from the die's south-west corner)
+.. list-table:: Signal pins of the release layout (positions in um from the die's south-west corner)
    :header-rows: 1
    :widths: 10 32 8 8 20 22
 
@@ -43,34 +52,34 @@ within their span, so the abstract gives their places.
      - Span along the edge
      - Clock
    * - west
-     - ``usb1_rx_*``
-     - 67
-     - M4
-     - y 112.04 to 118.38
-     - ``core_clk``
-   * - west
      - ``usb0_rx_*``
      - 67
      - M4
-     - y 105.61 to 111.95
+     - y 192.68 to 199.02
+     - ``core_clk``
+   * - west
+     - ``usb1_rx_*``
+     - 67
+     - M4
+     - y 112.52 to 118.86
      - ``core_clk``
    * - west
      - ``usb1_tx_*``
      - 75
      - M4
-     - y 76.52 to 83.63
+     - y 79.88 to 86.99
      - ``core_clk``
    * - west
      - ``usb0_tx_*``
      - 75
      - M4
-     - y 5.58 to 12.68
+     - y 15.76 to 22.86
      - ``core_clk``
    * - east
      - ``host_rx_*``
      - 155
      - M4
-     - y 47.05 to 61.84
+     - y 48.49 to 63.28
      - ``host_clk``
    * - east
      - ``host_tx_*``
@@ -85,28 +94,104 @@ within their span, so the abstract gives their places.
      - x 198.16 to 204.40
      - ``ring_clk``
    * - south
-     - ``scan_out[15:0]``
-     - 16
-     - M5
-     - x 204.49 to 205.93
-     - ``scan_clk`` in ``shift``
-   * - south
      - clocks, resets, ``scan_en``, ``test_mode``
      - 9
      - M5
-     - x 208.14 to 209.87
+     - x 207.37 to 208.14
      -
    * - south
-     - ``scan_in[15:0]``
-     - 16
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
      - M5
-     - x 277.07 to 278.89
+     - x 1.74 to 281.20, by chain (below)
      - ``scan_clk`` in ``shift``
 
-That is 701 signal pins and the two supply pins. The clock ports lie side by side at x 209.29
-(``ring_clk``), 209.39 (``core_clk``), 209.48 (``host_clk``) and 209.58 um (``scan_clk``).
+That is 701 signal pins and the two supply pins. The clock ports lie side by side at x 207.37
+(``ring_clk``), 207.66 (``core_clk``), 207.76 (``host_clk``) and 207.85 um (``scan_clk``).
 Each clock port drives one buffer beside its pin, which feeds the root mux of its domain
 (all three muxes for ``scan_clk``).
+
+The scan pins of each chain sit on the south edge below the chain's two end flops, because
+every chain starts and ends at the south end of its stripe. Where the staging banks and the
+counter RAM line the edge (x 56.07 to 182.69 um with their pin channels), the pins move to the
+nearest free place beside them. The pins of chains 5 to 7 and the input of chain 8 therefore
+sit at x 53.96 to 56.03 um, and the output of chain 8 and the pins of chains 9 and 15 at
+x 182.70 to 197.96 um. Each ``scan_in`` drives one buffer at its pin,
+which drives the wire to the chain. The chains take their domains in the order of the flow's
+chain plan (14 chains on ``core_clk``, then one on ``host_clk`` and one on ``ring_clk``).
+
+.. list-table:: Scan pins of the release layout (x in um along the south edge)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chain
+     - ``scan_in`` x
+     - ``scan_out`` x
+     - Domain
+   * - 0
+     - 1.74
+     - 5.39
+     - ``core_clk``
+   * - 1
+     - 11.29
+     - 16.33
+     - ``core_clk``
+   * - 2
+     - 21.28
+     - 26.65
+     - ``core_clk``
+   * - 3
+     - 31.55
+     - 36.92
+     - ``core_clk``
+   * - 4
+     - 42.40
+     - 48.30
+     - ``core_clk``
+   * - 5
+     - 53.96
+     - 56.03
+     - ``core_clk``
+   * - 6
+     - 55.84
+     - 55.64
+     - ``core_clk``
+   * - 7
+     - 55.45
+     - 55.26
+     - ``core_clk``
+   * - 8
+     - 55.07
+     - 182.70
+     - ``core_clk``
+   * - 9
+     - 182.89
+     - 189.47
+     - ``core_clk``
+   * - 10
+     - 194.94
+     - 209.82
+     - ``core_clk``
+   * - 11
+     - 210.54
+     - 219.08
+     - ``core_clk``
+   * - 12
+     - 229.60
+     - 237.66
+     - ``core_clk``
+   * - 13
+     - 247.12
+     - 267.23
+     - ``core_clk``
+   * - 14
+     - 249.56
+     - 281.20
+     - ``host_clk``
+   * - 15
+     - 183.08
+     - 197.96
+     - ``ring_clk``
 
 
 Power
@@ -129,7 +214,9 @@ width of the die and reach both its west and east edges. The straps repeat every
      - 9
      - y = 6.88 + 21.6 k, k = 0 to 8 (6.88 to 179.68)
 
-The parent connects each strap, either by vertical M9 straps with M8 to M9 vias over the
+Each pin also holds one short strap, 0.8 um wide, near the east edge between the transmit
+and receive crossing register files (x 240.41 to 281.88 um, lower edge at y 43.00 um for
+``VDD`` and 44.36 um for ``VSS``). The parent connects each full strap, either by vertical M9 straps with M8 to M9 vias over the
 block or by its own M8 at the west and east edges. The block has no M9. Inside, the grid runs
 as follows.
 
@@ -164,10 +251,53 @@ generator's default via arrays on these layers break the DRC deck's 45 nm spacin
 grid on M8 and M9 will meet the same rule.
 
 The block's static drop, fed at its M8 pins with the sign-off workload's power at the typical
-corner (182.6 mW, estimate) and 3 mW for each 256x128 macro and 1.5 mW for each smaller one,
-is 1.62% on ``VDD`` and 2.07% on ``VSS`` against its own limit of 3% per rail (sign-off
-``ir``, fifth whole run). The parent's drop adds to these, so the parent's grid must deliver
-the supply to the M8 pins within what the chip's budget leaves after the block's share.
+corner (185.4 mW, estimate) and 3 mW for each 256x128 macro and 1.5 mW for each smaller one,
+is 1.81% on ``VDD`` and 1.82% on ``VSS`` against its own limit of 3% per rail (release run of
+commit c36b17e, with ideal supplies at the pins). The parent's drop adds to the block's, so
+the parent's grid must deliver the supply to the M8 pins within what the chip's budget leaves
+after the block's share.
+
+
+Cells
+-----
+
+The standard cells below leave out taps, fill and decaps, which are counted apart (``make
+checks`` on the release layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 14 12 14
+
+   * - Stage
+     - Standard cells
+     - Against synthesis
+     - Macros
+     - Taps
+     - Fill and decaps
+   * - synthesis
+     - 103,916
+     -
+     - 19
+     - 0
+     - 0
+   * - placement
+     - 116,857
+     - +12.5%
+     - 19
+     - 4,137
+     - 0
+   * - routing
+     - 126,290
+     - +21.5%
+     - 19
+     - 4,137
+     - 94,366
+
+The 7,422 hold buffers take 520.9 of the 18,751.2 um2 of standard-cell area (2.78%, against a
+limit of under 7%). SLVT cells are 16,315 of the 126,290 (12.9%, against 28%). Cells, taps and
+macros fill 66.5% of the core (56,407 um2), over the outline check's tolerance of 60 to 66%
+around the 63% target (section Open items). The core is 280.80 x 200.88 um, an aspect ratio
+of 1.398.
 
 
 Clocks and insertion delay
@@ -205,124 +335,211 @@ which the specification caps at 380 ps at every flop and macro clock pin of ``co
 the block's registers, so the parent's clock must reach its own port registers at about that
 time.
 
-Signed-off insertion delay
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Insertion delay at the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**To be filled from the signed-off database.** Every figure is the late arrival in ps from the
-clock pin of the block, under the constraints' port driver and 5% late derate, on the routed
-layout with its extracted wires.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 8 16 20 20 12 12
-
-   * - Clock
-     - Corner
-     - Most at any flop or macro pin
-     - Unscheduled flops, least to most
-     - Port registers, least to most
-     - Median of unscheduled flops
-     - Run
-   * - ``core_clk``
-     - SS
-     -
-     -
-     -
-     -
-     -
-   * - ``core_clk``
-     - FF
-     -
-     -
-     -
-     -
-     -
-   * - ``host_clk``
-     - SS
-     -
-     -
-     -
-     -
-     -
-   * - ``host_clk``
-     - FF
-     -
-     -
-     -
-     -
-     -
-   * - ``ring_clk``
-     - SS
-     -
-     -
-     -
-     -
-     -
-   * - ``ring_clk``
-     - FF
-     -
-     -
-     -
-     -
-     -
-
-Current figures
-~~~~~~~~~~~~~~~
-
-These are the figures of the layout of 227fabf, to be replaced by the table above. The slow
-corner comes from ``make checks`` (the clock tree check). That check reads the slow corner
-only, so the fast corner comes from the same check's script run once by hand at the fast
-corner on the same database, outside ``make checks``. Neither reads ``ring_clk``.
+Every figure is the late rising arrival in ps from the clock pin of the block, under the
+constraints' port driver and 5% late derate, on the release layout with its extracted wires
+(the clock tree check of ``make checks`` on the release layout, one session at SS and one at
+FF). The unscheduled flops are all flops outside the offset groups (section Clock offsets).
+The figure in parentheses counts the sinks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 16 20 20 12 12
+   :widths: 12 8 22 20 22 16
 
    * - Clock
      - Corner
-     - Most at any flop or macro pin
+     - Every flop and macro clock pin, least to most
      - Unscheduled flops, least to most
      - Port registers, least to most
      - Median of unscheduled flops
-     - Run
    * - ``core_clk``
      - SS
-     - 378.1
-     - 323.4 to 378.1
-     - 324.2 to 359.6 (284)
-     - 341.2
-     - ``make checks``
+     - 250.6 to 376.2 (23,414)
+     - 318.7 to 376.2 (23,393)
+     - 324.9 to 363.5 (284)
+     - 346.7
    * - ``core_clk``
      - FF
-     - 245.0 (a context register file's read clock)
-     - 200.5 to 235.7
-     - 206.4 to 229.5 (284)
-     - 216.4
-     - by hand
+     - 160.1 to 235.1
+     - 197.4 to 235.1
+     - 206.5 to 224.5
+     - 217.0
    * - ``host_clk``
      - SS
-     - 368.4
-     - 351.5 to 368.4
-     - 351.6 to 363.4 (461)
-     - 357.4
-     - ``make checks``
+     - 293.0 to 362.7 (889)
+     - 358.5 to 362.7 (885)
+     - 359.1 to 362.7 (461)
+     - 361.1
    * - ``host_clk``
      - FF
-     - 224.8 (a transmit crossing register file's write clock)
-     - 213.3 to 224.5
-     - 214.1 to 222.5 (461)
-     - 217.8
-     - by hand
+     - 174.6 to 221.6
+     - 218.4 to 221.6
+     - 218.8 to 221.5
+     - 220.3
 
-The skew among unscheduled flops is 54.7 ps on ``core_clk`` and 16.9 ps on ``host_clk`` at
-the slow corner, and among port registers 35.4 and 11.8 ps, against 60 ps. No clock offset is
-scheduled, so no register is clocked early or late on purpose.
+The least figures over every pin belong to the macro clocks that are scheduled early. The
+skew among unscheduled flops is 57.4 ps on ``core_clk`` and 4.2 ps on ``host_clk`` at SS
+(37.7 and 3.2 ps at FF), and among port registers 38.6 and 3.6 ps (18.0 and 2.7 ps at FF),
+against 60 ps. The latest ``core_clk`` flops are write-queue registers of the receive buffer
+(``u_rx_buffer.queue[1].row[4]``), 3.8 ps inside the cap. The check does not read
+``ring_clk``, whose figures come from the views below.
 
-Read from the clock pin without the port driver, the same layout gives ``ring_clk`` 386 to
-390 ps at SS and 237 to 241 ps at FF (a reading by hand). The ring's budget of 2.0 ns leaves
-room for a coarser balance there.
+Clock tree paths in the Liberty models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Note that the Liberty models of 227fabf's views give far less (section Open items).
+``make views`` writes each corner's model with the extracted wires read into the timer, and
+then sets its ``min_clock_tree_path`` and ``max_clock_tree_path`` to the earliest and latest
+rising arrival over every register and macro clock pin of the clock, read in the same
+session without derate and without a port driver (the ``.latency`` files beside the models).
+The figures below are the rising entries at an ideal input edge. The tables also rise with
+the input transition (up to about 317 ps, where the latest ``core_clk`` path at SS reaches
+362.6 ps). The view check of ``make views`` on the release layout found every entry equal to
+the layout's reading, against a limit of 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Sinks
+     - SS, min
+     - SS, max
+     - FF, min
+     - FF, max
+   * - ``core_clk``
+     - 23,414
+     - 215.89
+     - 344.65
+     - 146.45
+     - 226.04
+   * - ``host_clk``
+     - 889
+     - 250.29
+     - 327.89
+     - 156.19
+     - 207.46
+   * - ``ring_clk``
+     - 340
+     - 364.06
+     - 382.15
+     - 227.54
+     - 237.79
+
+The models carry no derate, so a parent applies its own 5% to these paths as to any cell,
+and its own driver takes the place of the port driver. That is why the latest ``core_clk``
+path of 344.65 ps at SS lies below the 376.2 ps of the table above. The ring's budget of
+2.0 ns leaves room for the coarser balance of ``ring_clk``.
+
+
+Clock offsets
+-------------
+
+The macros' clocks are scheduled early on purpose. Every macro clock pin except the context
+read clock hangs on a tap buffer that climbs its leaf's branch until the pin arrives about
+50 ps before the median of its domain at SS. The read data then has that much more time to
+reach its registers, and the macros' hold time of 50 ps at their write, address and enable
+pins is met by the early capture edge instead of by hold buffers on the pin-channel wires
+(run record "Scan pins, macro clock offsets and the routed input margin", section Macro
+clocks). The flow lists every group with its reason, and the clock tree check fails on any
+sink further than 60 ps from the median that no group lists.
+
+The figures come from the clock tree check of ``make checks`` on the release layout. The
+measured offset is the group's mean latency at SS less the median of the unscheduled flops
+of its clock (346.7 ps on ``core_clk``, 361.1 ps on ``host_clk``). Setup counts the paths
+that the group's clock pins launch and those that its macros capture, and hold the captured
+ones. Every slack here rests on the macros' typical-only views, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 19 10 9 9 9 21
+
+   * - Group
+     - Clock
+     - Clock pins
+     - Offset measured / declared (ps)
+     - Most insertion at SS (ps)
+     - Worst setup at SS (ps)
+     - Worst hold at FF (ps)
+     - Reason
+   * - ``receive_banks``
+     - ``core_clk``
+     - ``clk`` of the 8 receive banks
+     - -47.3 / -50
+     - 336.2
+     - 20.8
+     - 18.2
+     - read mux toward the host crossing, hold at the write pins without buffers
+   * - ``staging_banks``
+     - ``core_clk``
+     - ``clk`` of the 4 staging banks
+     - -36.9 / -50
+     - 338.2
+     - 114.6
+     - 38.9
+     - staging read into the fragmenters, hold at the write pins without buffers
+   * - ``context_write``
+     - ``core_clk``
+     - ``wclk`` of both context register files
+     - -4.1 / -50
+     - 347.2
+     - 107.9
+     - 16.3
+     - hold at the write-back pins of the context register files without buffers
+   * - ``receive_crossing_write``
+     - ``core_clk``
+     - ``wclk`` of both receive crossing register files
+     - -61.1 / -50
+     - 288.0
+     - 287.4
+     - 21.3
+     - hold at the write pins of the receive crossing without buffers
+   * - ``transmit_crossing_read``
+     - ``core_clk``
+     - ``rclk`` of both transmit crossing register files
+     - -53.3 / -50
+     - 296.5
+     - 171.8
+     - 42.2
+     - crossing read into the ingest registers
+   * - ``statistics``
+     - ``core_clk``
+     - ``clk`` of the counter RAM
+     - -57.3 / -50
+     - 289.4
+     - 94.0
+     - 44.4
+     - counter read ahead of the accumulate stage, hold at the write pins
+   * - ``receive_crossing_read``
+     - ``host_clk``
+     - ``rclk`` of both receive crossing register files
+     - -56.8 / -50
+     - 306.0
+     - 291.9
+     - 40.7
+     - crossing read into the host stream registers
+   * - ``transmit_crossing_write``
+     - ``host_clk``
+     - ``wclk`` of both transmit crossing register files
+     - -65.3 / -50
+     - 298.6
+     - 274.6
+     - 36.9
+     - hold at the write pins of the transmit crossing without buffers
+
+No group takes a pin over the 380 ps cap, and the highest pin of any group is at 347.2 ps.
+Within the receive banks the clock pins spread from 250.6 to 336.2 ps. The context write
+clock came out only 4.1 ps ahead of the median (0.9 ps at FF), so its hold is met by hold
+buffers instead, and 26 of them drive the context register files' write data pins. No hold
+buffer drives a pin of any other macro (counted by the repair's ``holdN`` names in the
+release layout's DEF).
+
+The context read clock is in no group and is not early, because its read address comes from
+the merge arbitration in the same cycle, and 50 ps early left that path 81 ps short at global
+route. On the release layout it arrives at 363.2 ps at SS, 16.5 ps after the median, and the
+merge loop's worst path starts there with 11.3 ps of setup slack (worst paths by class,
+``make checks`` on the release layout).
 
 
 Port budgets
@@ -378,9 +595,35 @@ token budget of 100 ps, so that every port is constrained. The resets are asynch
 each bounded to one period of its own domain from the pin to its synchronizer, with no hold
 check. ``test_mode`` and ``scan_en`` are static in both modes.
 
-At the slow corner the fifth whole sign-off run found setup slack of +9.5 ps and hold slack
-of +27.2 ps (+9.5 ps at FF) over the whole block, port paths included (estimates, since some
-paths end at macros).
+The release run of commit c36b17e found the following worst slack over the whole block, port
+paths included (estimates, since some paths end at macros). The worst setup path in ``func``
+runs from ``host_rx_tready`` into the host receive stream's registers at every corner, and
+misses by 0.6 ps at SS (section Open items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - -0.6
+     - +110.2
+     - +167.9
+   * - hold, ``func``
+     - +21.6
+     - +14.7
+     - +7.9
+   * - setup, ``shift``
+     - +1,090.8
+     - +1,398.2
+     - +1,565.8
+   * - hold, ``shift``
+     - +21.6
+     - +14.7
+     - +7.9
 
 
 Resets
@@ -500,11 +743,12 @@ Scan
 ----
 
 The block holds sixteen scan chains, each inside one clock domain and balanced within it,
-stitched by location after placement. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The flops are ASAP7 scan flops with an inverting output, so a chain of an odd number of flops
-delivers the complement of what was shifted in. Reset synchronizers stay out of the chains.
+stitched by location after placement. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``
+(section Outline and pins gives their places). The flops are ASAP7 scan flops with an
+inverting output, so a chain of an odd number of flops delivers the complement of what was
+shifted in. Reset synchronizers stay out of the chains.
 
-.. list-table:: Chains of the layout of 227fabf (``make checks``, scan shift)
+.. list-table:: Chains of the release layout (``make checks`` on the release layout, scan shift)
    :header-rows: 1
    :widths: 22 18 22 38
 
@@ -512,13 +756,13 @@ delivers the complement of what was shifted in. Reset synchronizers stay out of 
      - Domain
      - Flops each
      - Output
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 4, 9
      - ``core_clk``
-     - 1,600
+     - 1,670
      - as shifted in
-   * - 1, 3, 5, 7, 9, 11, 13
+   * - 1 to 3, 5 to 8, 10 to 13
      - ``core_clk``
-     - 1,601
+     - 1,671
      - inverted
    * - 14
      - ``host_clk``
@@ -529,7 +773,7 @@ delivers the complement of what was shifted in. Reset synchronizers stay out of 
      - 338
      - as shifted in
 
-That is 23,628 scan flops. A full load takes 1,601 ``scan_clk`` cycles, 16.0 us at 100 MHz.
+That is 24,612 scan flops. A full load takes 1,671 ``scan_clk`` cycles, 16.7 us at 100 MHz.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds the three resets
 inactive (high). ``test_mode`` switches every root mux to ``scan_clk`` and passes the reset
@@ -539,21 +783,23 @@ logic muxes, so ``test_mode`` should change only while the resets are asserted o
 are stopped, to avoid a short clock pulse. In ``func`` both ports are 0.
 
 Only shift is a timing mode. No capture mode is constrained, and no test patterns are made
-here. The shift simulation (``make checks``) shifts random bits through all sixteen chains of
-the routed netlist and passes.
+here. The shift simulation of ``make checks`` on the release layout shifts random bits
+through all sixteen chains of the routed netlist and passes, with every scan flop of the
+netlist in a chain.
 
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/offload_engine/views``. It
-needs the routed layout (``make final``, which it runs when the layout is out of date) and
-writes the timing model and parasitics of one corner per session. ``make signoff`` runs it as
-part of the whole sign-off.
+``make views`` writes the views of the final layout into ``build/offload_engine/views`` and
+then checks them (``make check_views``). It needs the routed layout and GDS, and rebuilds them
+first when they are out of date. Each corner's timing model, parasitics and clock arrivals are
+written in a session of their own, with only that corner loaded, and the constraints of each
+mode in another. ``make signoff`` runs it as part of the whole sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 34 32
+   :widths: 34 40 26
 
    * - View
      - File
@@ -561,77 +807,117 @@ part of the whole sign-off.
    * - merged GDS
      - ``final.gds``
      -
+   * - placed and routed DEF
+     - ``final.def``
+     -
    * - LEF abstract
      - ``offload_engine.lef``
      -
-   * - Liberty model, with clock insertion delays
-     - ``offload_engine_slow.lib``
-     - SS, 0.63 V, 100 C
-   * - Liberty model, with clock insertion delays
-     - ``offload_engine_fast.lib``
-     - FF
-   * - netlist, without taps and fill
+   * - netlist, without taps, fill and antenna cells
      - ``offload_engine.v``
      -
+   * - Liberty model, with the clock tree paths
+     - ``offload_engine_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - Liberty model, with the clock tree paths
+     - ``offload_engine_fast.lib``
+     - FF
    * - parasitics (SPEF)
      - ``offload_engine_slow.spef``
      - SS
    * - parasitics (SPEF)
      - ``offload_engine_fast.spef``
      - FF
+   * - clock arrivals that the models carry (sinks, earliest, latest)
+     - ``offload_engine_slow.latency``, ``offload_engine_fast.latency``
+     - SS, FF
    * - constraints (SDC)
-     - ``func.sdc``
+     - ``offload_engine_func.sdc``
      - ``func``
    * - constraints (SDC)
-     - ``shift.sdc``
+     - ``offload_engine_shift.sdc``
      - ``shift``
-   * - placed and routed DEF
-     - ``final.def``
-     -
+
+The folder also keeps the log of each session (``views_slow.log``, ``views_fast.log``,
+``views_func.log``, ``views_shift.log``), and the checks leave theirs in
+``build/offload_engine/views_check``. On the release layout ``make views`` ended with
+``VIEWS PASS``. Its checks hold each model's clock tree paths to the layout's own arrivals
+within 5 ps, make sure that the hand-off constraints stand alone and time the netlist to the
+same worst setup and hold slack as the project's, within 1 ps, in both modes at SS and FF,
+and compare a few ports of every interface in a parent session against the flat block.
+
+The timing models are written with the extracted wires and without port drivers, since the
+parent's own driver takes their place. They carry no on-chip variation derate on their delay
+arcs, while their setup and hold constraints hold the block's derates inside. The hand-off
+constraints count every port delay from a named reference register near the clock's mean
+arrival, and hold their drivers, loads, case analysis, derates and crossing bounds with
+nothing sourced. Times are in ps and capacitances in fF, in the models and in the
+constraints.
 
 The kit ships no layout for its SRAMs and register files, so the merged GDS holds each of the
-19 macros as an empty cell of its name, to be filled where the chip's GDS is assembled. The
-Liberty models leave the port driver out, since the parent's own driver takes its place. Times
-are in ps and capacitances in fF, in the models and in the constraints.
+19 macros (12 ``fakeram_256x128``, 6 ``fakeregfile_64x64`` and 1 ``fakeram7_128x64``) as an
+empty cell of its name, with its placement but no shapes. The memories' own layouts must be
+merged under those cell names where the chip's GDS is assembled.
 
 
 Open items
 ----------
 
-Each item stands with its figure, and those that fail a sign-off check are listed in
+Each item stands with its figure and the run that gave it. The sign-off miss is listed in
 ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - Item
      - State
    * - Sign-off
-     - Not signed off. The fifth whole run passed 27 checks and failed ``electrical``.
-   * - Slew on three scan inputs
-     - The far ends of ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[4]`` reach 344.8 ps at
-       SS against 320 ps, in both modes (TT and FF pass). Each runs up to 236 um along the
-       south edge to its chain's first flop. The parent sees no change at the pins.
-   * - Clock insertion in the Liberty models
-     - The models of 227fabf give ``core_clk`` a maximum clock tree path of 233 to 252 ps at
-       SS and 148 to 151 ps at FF, against 323 to 378 ps measured at SS (section Clocks and
-       insertion delay). A model written from the same layout with its extracted wires read
-       back gives 335 to 349 ps and 223 to 235 ps, so the views' timing models were written
-       without the wires. Until the views are rebuilt with the wires, the parent must balance
-       against the tables above, not against the models.
-   * - Hold buffers at the receive banks
-     - Weak hold buffers drive the long pin-channel wires of the receive banks. The third whole
-       run missed setup by 36.1 ps at one such end before the routed repair priced every net
-       exactly, so a later layout can miss there again.
-   * - Scheduled clock offsets
-     - None in place, so the offset table is empty. The SRAM read paths and the merge loop meet
-       setup without one.
+     - Not signed off. The release run of commit c36b17e ends with ``SIGNOFF FAIL``. It passes
+       28 checks, among them electrical, clocks, static drop, DRC and LVS, and fails only the
+       slack check, on the setup miss below. Every other item of that check passes, hold and
+       ``shift`` included.
+   * - Setup at ``host_rx_tready``
+     - -0.6 ps at SS at one endpoint, ``host_rx_tready`` to
+       ``u_host_rx_stream.host_rx_tdata[98]`` (release run of commit c36b17e). TT and FF pass.
+       The router reads port paths about 55 ps better than sign-off, and the three hold cells
+       (120 ps at SS) that the repair put on ``host_rx_tready`` before routing stay. Input
+       margins of 55 and 70 ps in the routed repair, and a reference register chosen on
+       extracted wires, left it open (run record "Scan pins, macro clock offsets and the
+       routed input margin", section Parser-fix layout and the port reference). The project's
+       own path classes read +3.4 ps on the same path (``make checks`` on the release layout).
+       Until it is closed, ``host_rx_tready`` must reach the pin 0.6 ps earlier than its
+       385 ps budget allows. The next fix to try is to take the three hold cells off in the
+       routed ECO, since the path classes give the host receive inputs at least 43.7 ps of
+       hold slack at FF.
+   * - Routed utilization
+     - 66.5% of the core (``make checks`` on the release layout), over the outline check's
+       tolerance of 60 to 66% around the 63% target, so ``make checks`` ends with ``CHECKS
+       FAIL`` (``check_outline``). The sign-off placement check passes. The parser fix for
+       ``header_burst`` added about 1,000 flops (23,628 to 24,612 scan flops) after the outline
+       of 57,452 um2 was set. The die-area goal allows up to 59,700 um2 (about 64%).
+   * - Context write clock
+     - Declared 50 ps early but measured 4.1 ps early at SS and 0.9 ps at FF (``make checks``
+       on the release layout), so 26 hold buffers drive the context register files' write data
+       pins. Hold into the context register files is met with 16.3 ps at FF. The clock tree
+       check does not hold a group's measured offset to its declared one.
+   * - Clock-path slew
+     - The constraints set no clock-path slew limit, so the project's clock slew check prints
+       the worst slew on the clock trees without judging it: 125.6 ps at SS on ``core_clk``
+       (``scan_clk`` in ``shift``), at the input of a macro's clock buffer, 55.4 ps on
+       ``host_clk`` and 44.3 ps on ``ring_clk`` (``make checks`` on the release layout).
+       Sign-off's clock check passes the slew at the register clock pins, 28.8 ps at TT
+       against 60 ps (release run of commit c36b17e).
    * - Testbench gaps
-     - Three or more header-only packets back to back on one port, and a merge discard drop in
-       the same cycle as the parser's own on that port, are not tested. Under the project's
-       four-state simulator six bench runs fail on transmit data while the two-state runs of
-       sign-off pass, and the cause has not been found.
+     - While both ports send header-only packets one a cycle, the twelfth in a row on a port
+       can find all eight parser records taken. This is found by reasoning and not run, since
+       no run sends more than four in a row. Under the project's four-state simulator seven
+       bench runs fail while sign-off's two-state runs pass: six on the checksum bytes of the
+       first transmit frame, from the simulator's pessimism in ``tx_ingest``, and
+       ``reset_all``, whose random phase starts before any reset. The release run of commit
+       c36b17e leaves 3 of 30 mutants of the ``all`` draw and 5 of 20 control mutants alive,
+       against bars of 85% and 70% caught.
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
-       figures that rest on them are estimates.
+       figures that rest on them are estimates. LVS takes the macros as black boxes at their
+       LEF pins, since the GDS holds them empty.
