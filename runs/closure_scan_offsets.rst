@@ -32,17 +32,50 @@ gain the same time. Every macro clock pin now hangs on a tap buffer that climbs 
 branch until the pin arrives 50 ps before the median of its domain at SS
 (``flow/post_cts.tcl``, groups in ``flow/offsets.tcl``).
 
-================================ =========================== ==========================
-Hold buffers driving macro pins   227fabf (fifth run)          scan pins and taps (trial)
-================================ =========================== ==========================
-receive banks, ``wd_in``          105                          0
-receive crossing, ``wdata_in``    103                          0
-staging banks, ``wd_in``          79                           0
-all hold buffers                  9,414                        8,918
-================================ =========================== ==========================
+.. list-table:: Macro input pins driven by a hold buffer
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-Figures from the final DEFs of the two layouts (hold buffers found by the repair's ``holdN``
-names, counted at the pins that they drive).
+   * - Pins
+     - 227fabf (fifth run)
+     - first trial with taps
+     - release layout
+   * - receive banks (``wd_in``, ``addr_in``, ``ce_in``, ``we_in``)
+     - 143
+     - 10
+     - 0
+   * - staging banks (``wd_in``, ``addr_in``)
+     - 82
+     - 0
+     - 0
+   * - receive crossing (``wdata_in``, ``waddr_in``)
+     - 105
+     - 7
+     - 0
+   * - transmit crossing (``wdata_in``, ``waddr_in``, ``raddr_in``)
+     - 16
+     - 3
+     - 0
+   * - context register files (``wdata_in``, ``waddr_in``, ``ren_in``)
+     - 45
+     - 2
+     - 26
+   * - counter RAM (``wd_in``)
+     - 3
+     - 0
+     - 0
+   * - all macro pins
+     - 394
+     - 22
+     - 26
+
+Counted from the final DEFs: a macro input pin whose net is driven by a buffer with the
+repair's ``holdN`` name. The context register files' write clock came out only 4.1 ps early
+on the release layout (the offset table), so their write-data pins kept 26 hold buffers; hold
+there passes at FF with 16.3 ps. Hold buffers in all: 9,414 on 227fabf, 7,422 on the release
+layout (``make checks``). A first count, quoted in the commit that brought the taps (46cbcff),
+read 287 before and none after: it missed the pins of nets whose connections run over several
+lines of the DEF.
 
 Four things did not work and were changed:
 
