@@ -11,10 +11,12 @@ SYNTHESIZE = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # The stock flow runs every stage on the router's own executable.
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
-# Hooks that use the router's own commands: trunk layers before the tree, routed repair in the ECO
+# Hooks that use the router's own commands: trunk layers before the tree, routed repair and
+# late clock buffers in the ECO
 export TRUNK_LAYERS_TCL := $(TOOLS_DIR)/trunk_layers.tcl
 export ECO_REPAIR_TCL := $(TOOLS_DIR)/eco_repair.tcl
 export CLOCK_REPAIR_TCL := $(TOOLS_DIR)/clock_repair.tcl
+export CLOCK_ECO_TCL := $(TOOLS_DIR)/clock_eco.tcl
 
 # One DEF for each saved database
 WRITE_DEF = $(PNR_EXE) -exit $(TOOLS_DIR)/write_def.tcl
