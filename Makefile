@@ -78,7 +78,7 @@ CTS_INPUTS = $(STAMPS)/place.key flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl 
   tools/clock_repair.tcl
 GRT_INPUTS = $(STAMPS)/cts.key flow/route.mk
 ROUTE_INPUTS = $(STAMPS)/grt.key
-ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl
+ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl tools/clock_eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views check_views timing cts_timing routed_timing ci signoff \

@@ -6,3 +6,9 @@ export ECO_REPAIR = 1
 # Extra input budget (ps) that the routed repair works to, since its timer reads the port
 # paths better than sign-off does (flow/eco.tcl)
 export ECO_PORT_MARGIN = 55
+
+# Clock buffers on the way to registers later than this (ps at SS, the router's reading) are
+# sized up on the routed design, in rounds (flow/eco.tcl); empty for none
+export CLOCK_ECO_LATEST = 378
+export CLOCK_ECO_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_ECO_ROUNDS = 4

@@ -37,6 +37,43 @@ if {$::env(ECO_REPAIR)} {
   report_worst_slack -min
   report_tns
 }
+
+# Late clock branches
+# The receive queue rows each have one clock gate for 128 registers that lie up to 160 um apart,
+# so the gate's own subtree of small buffers runs long wires, and those rows came out core_clk's
+# latest registers at 381 ps at SS in the project's clock check (limit 380). On the routed design,
+# with its extracted wires, every buffer on the way to a register later than CLOCK_ECO_LATEST is
+# sized up to CLOCK_ECO_BUFFER, and the change is placed, routed and timed again (a hook of the
+# tool set), round by round. The router's timer reads these arrivals about 7 ps later than the
+# clock check does.
+proc late_clock_buffers {} {
+  set latest 0.0
+  set buffers [dict create]
+  foreach clock {core_clk host_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      if {$arrival <= $::env(CLOCK_ECO_LATEST)} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUF} $master]} break
+        if {$master ne $::env(CLOCK_ECO_BUFFER)} { dict set buffers [string map {\\ ""} [$inst getName]] 1 }
+        set iterm [$inst findITerm A]
+      }
+    }
+  }
+  if {![dict size $buffers]} { return [list $latest {}] }
+  return [list $latest [get_cells [dict keys $buffers]]]
+}
+
+if {$::env(ECO_REPAIR) && $::env(CLOCK_ECO_LATEST) ne ""} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -exact
+  source $::env(CLOCK_ECO_TCL)
+  report_worst_slack -max
+  report_worst_slack -min
+}
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Hold in shift mode

@@ -45,8 +45,8 @@ region match north 0.55 0 84 72 $height u_frame_match
 # Staging logic in the band above the staging row, at the top of the bank channels
 region staging south 0.55 56 84 150 112 u_staging_buffer
 
-# Merge right below its context register files
-region merge north 0.55 156 40 186 84 u_frame_merge
+# Merge right below its context register files, whose row follows the core's height
+region merge north 0.55 156 40 186 [expr {$height - 116.88}] u_frame_merge
 
 # Read muxes and realigner below the east end of the receive row
 region reader north 0.60 186 40 242 [expr {$height - 84.3}] u_rx_reader
