@@ -32,3 +32,11 @@ eco_port_margin_55,final,-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),0
 eco_port_margin_70,final (trial),-0.6 (sign-off SS --only; 1 end),-0.6,+7.9 (sign-off),not read,not read,,91e9796 + working tree
 eco_port_reference,final (trial; set aside),-47.2 (sign-off SS --only; 140 ends),-3580,+7.9 (sign-off),not read,not read,,91e9796 + working tree
 release_1_0,sign-off (release),-0.6 (sign-off SS; 1 end; open),-0.6,+7.9 (sign-off FF),0 (481 edges over adjusted capacity),0 (router); 0 (deck),18751 um2 cells,9b1e0c4 (clean checkout)
+outline_taller,final,+5.9 (router); +9.3 (sign-off SS --only),0.0,+10.2 (router); +9.9 (sign-off FF),not read,not read,18711 um2 cells; 64.0% utilization; core_clk 381.0 ps (FAIL),9d63468 + working tree
+gate_taps_port_reference,final (trial),+11.5 (router),0.0,+10.0 (router),not read,not read,core_clk 381.1 ps (FAIL); skew 60.0 ps,9d63468 + working tree
+gate_taps_bufx16f,final (trial),+2.6 (router),0.0,+10.0 (router),not read,not read,core_clk 405.1 ps (FAIL); skew 72.1 ps (FAIL),9d63468 + working tree
+gate_middle_port_reference,final (trial),+2.5 (router),0.0,+10.1 (router),not read,not read,core_clk 391.2 ps (FAIL); skew 77.5 ps (FAIL),9d63468 + working tree
+gate_middle,final (trial),+1.9 (router),0.0,+10.1 (router),not read,not read,core_clk 390.5 ps (FAIL); skew 75.3 ps (FAIL),9d63468 + working tree
+gate_copies,cts (stopped; tree as outline_taller),,,,,,,9d63468 + working tree
+port_reference_after_tree,final (trial),-7.4 (router),-7.4,+10.1 (router),not read,not read,core_clk 386.3 ps (FAIL); skew 60.6 ps (FAIL),9d63468 + working tree
+clock_eco,final,+4.3 (router); +10.7 (sign-off SS --only),0.0,+7.0 (router); +9.9 (sign-off FF),not read,0 (router),64.0% utilization; core_clk 372.5 ps; skew 47.3 ps,5b20ebf
