@@ -71,6 +71,9 @@ proc late_clock_buffers {} {
 if {$::env(ECO_REPAIR) && $::env(CLOCK_ECO_LATEST) ne ""} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -exact
   source $::env(CLOCK_ECO_TCL)
+  # The edit session takes every filler out first.
+  filler_placement $::env(FILL_CELLS)
+  check_placement
   report_worst_slack -max
   report_worst_slack -min
 }

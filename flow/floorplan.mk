@@ -3,7 +3,7 @@
 # Outline from the first placement: 15,220 um2 of cells and taps and 18,620 um2 of macros at 60%
 # gave 280.8 x 200.9 um of core at 1.4:1. The parser fix for header_burst then added about 1,000
 # flops, and that core came out 66.5% full once routed, over the 66% tolerance. The core is now
-# 28 rows (7.56 um) taller, 280.8 x 208.44 um (1.35:1): the die of 282.96 x 210.60 um (59,592 um2)
+# 28 rows (7.56 um) taller, 280.8 x 208.44 um (1.35:1): the die of 282.96 x 210.60 um (59,591 um2)
 # stays under the 59,700 um2 goal of the limits, and routed utilization is 64.0%. The extra
 # height goes to the band between the receive and staging rows, where the logic sits.
 export DIE_AREA = 0 0 282.96 210.60
