@@ -2,32 +2,32 @@ Offload engine integration notes
 ================================
 
 The offload engine is delivered as one hard block, ``offload_engine``, on ASAP7. It is a
-rectangle of 282.96 x 203.04 um with 19 SRAM macros inside, four clock inputs, two timing
+rectangle of 282.96 x 210.60 um with 19 SRAM macros inside, four clock inputs, two timing
 modes (``func`` and ``shift``) and signal pins on its west, east and south edges. The
 parent sees it through its LEF abstract, its Liberty models at the slow and fast corners and
 its constraints. What the block does at its ports is specified in the interface document
 (Offload engine interface), and the design behind it in the specification (Offload engine
 specification).
 
-The block is not signed off. The release run of commit c36b17e (``signoff run --release``)
-ends with ``SIGNOFF FAIL``: 28 checks pass, five have nothing to judge, and the slack check
-fails on one setup miss of -0.6 ps at SS at one endpoint. That miss is listed in
-``signoff/pending`` and stays open, and because the release bars admit no open item the run
-fails instead of ending open. ``make checks`` on the release layout ends with ``CHECKS FAIL``,
-on the routed utilization alone. Both are described in section Open items.
-
-Every figure below comes from the release layout, the routed layout of commit c36b17e, unless
-another run is named. The commits after it change no input of the layout. Sign-off figures
-come from the release run of commit c36b17e, and the clock, cell, scan and simulation figures
-from ``make checks`` on the release layout. Timing figures on paths that start or end at a
-macro rest on the macros' typical-only views with a 10% derate, so they are estimates. The
-same holds for the power and static drop figures, which count each macro at a fixed power.
+Every figure below comes from the layout of commit 5b20ebf, the layout of release 1.1,
+built in a clean checkout, unless another run is named. The commits after it change no input
+of the layout. Sign-off figures come from the sign-off run with ``--record`` on 5b20ebf
+(``signoff run --only bench,size,placement,routing,slack,power,exceptions,constrained,goals
+--record``), which passes all nine checks that it runs. The clock, cell, scan and simulation
+figures come from ``make checks`` on the layout of 5b20ebf, which ends with ``CHECKS PASS``,
+and the view figures from ``make views`` on the same layout, which ends with ``VIEWS PASS``.
+The checks that only the whole sign-off runs (among them static drop, electrical, clocks,
+antennas, DRC and LVS) were not part of that run. The release run on this layout decides
+whether the block is signed off, and its result is recorded in the run record of release 1.1,
+not here. Timing figures on paths that start or end at a macro rest on the macros'
+typical-only views with a 10% derate, so they are estimates. The same holds for the power
+figure, since the macros' power comes from the same views.
 
 
 Outline and pins
 ----------------
 
-The die is 282.96 x 203.04 um (57,452 um2), with the core 1.08 um inside it on every side.
+The die is 282.96 x 210.60 um (59,591 um2), with the core 1.08 um inside it on every side.
 Positions below are given in orientation N, from the south-west corner of the die. Inside,
 signals route on M2 to M7, the supply grid reaches M8, and the abstract obstructs M1 to M8
 over the whole outline, so the parent can route over the block on M9 only.
@@ -41,7 +41,12 @@ example. The ring pins run from west to east in the character order of their nam
 (``ring_in_data[0]``, ``ring_in_data[10]``, ``ring_in_data[11]`` and so on), so the
 abstract is the reference for their places.
 
-.. list-table:: Signal pins of the release layout (positions in um from the die's south-west corner)
+The pin placer puts each USB4 and host group within its half of the edge, and the halves are
+taken from the die height, so the west-edge groups and ``host_rx`` moved when the core grew
+28 rows. In this layout ``usb0_tx`` lies north of ``usb1_tx``. The spans below are the pin centres read from
+the final DEF of 5b20ebf, and every group is on the layer given.
+
+.. list-table:: Signal pins of the layout of 5b20ebf (positions in um from the die's south-west corner)
    :header-rows: 1
    :widths: 10 32 8 8 20 22
 
@@ -55,31 +60,31 @@ abstract is the reference for their places.
      - ``usb0_rx_*``
      - 67
      - M4
-     - y 192.68 to 199.02
+     - y 180.88 to 187.21
      - ``core_clk``
    * - west
      - ``usb1_rx_*``
      - 67
      - M4
-     - y 112.52 to 118.86
-     - ``core_clk``
-   * - west
-     - ``usb1_tx_*``
-     - 75
-     - M4
-     - y 79.88 to 86.99
+     - y 125.10 to 131.44
      - ``core_clk``
    * - west
      - ``usb0_tx_*``
      - 75
      - M4
-     - y 15.76 to 22.86
+     - y 78.92 to 86.03
+     - ``core_clk``
+   * - west
+     - ``usb1_tx_*``
+     - 75
+     - M4
+     - y 10.76 to 17.87
      - ``core_clk``
    * - east
      - ``host_rx_*``
      - 155
      - M4
-     - y 48.49 to 63.28
+     - y 46.38 to 61.16
      - ``host_clk``
    * - east
      - ``host_tx_*``
@@ -97,30 +102,33 @@ abstract is the reference for their places.
      - clocks, resets, ``scan_en``, ``test_mode``
      - 9
      - M5
-     - x 207.37 to 208.14
+     - x 208.14 to 219.95
      -
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - M5
-     - x 1.74 to 281.20, by chain (below)
+     - x 1.74 to 267.04, by chain (below)
      - ``scan_clk`` in ``shift``
 
-That is 701 signal pins and the two supply pins. The clock ports lie side by side at x 207.37
-(``ring_clk``), 207.66 (``core_clk``), 207.76 (``host_clk``) and 207.85 um (``scan_clk``).
-Each clock port drives one buffer beside its pin, which feeds the root mux of its domain
-(all three muxes for ``scan_clk``).
+That is 701 signal pins and the two supply pins. The clock ports lie at x 209.87
+(``ring_clk``), 210.83 (``scan_clk``), 210.92 (``host_clk``) and 211.02 um (``core_clk``).
+Each clock port drives one buffer, which feeds the root mux of its domain (all three muxes for
+``scan_clk``). The buffers and the muxes stand together about 30 um north of the pins.
 
 The scan pins of each chain sit on the south edge below the chain's two end flops, because
 every chain starts and ends at the south end of its stripe. Where the staging banks and the
 counter RAM line the edge (x 56.07 to 182.69 um with their pin channels), the pins move to the
-nearest free place beside them. The pins of chains 5 to 7 and the input of chain 8 therefore
-sit at x 53.96 to 56.03 um, and the output of chain 8 and the pins of chains 9 and 15 at
-x 182.70 to 197.96 um. Each ``scan_in`` drives one buffer at its pin,
-which drives the wire to the chain. The chains take their domains in the order of the flow's
-chain plan (14 chains on ``core_clk``, then one on ``host_clk`` and one on ``ring_clk``).
+nearest free place beside them. The pins of chains 5 to 7 therefore sit at x 54.25 to
+56.03 um, and the pins of chain 8 and the inputs of chains 9 and 15 at x 182.70 to 183.28 um.
+The flow gives each ``scan_in`` one buffer at its pin, which drives the wire to the chain.
+Placement and repair may move or replace that cell. In this layout each ``scan_in`` still
+drives one cell, within 5 um of the pin for eleven chains, about 24 um north (above the counter
+RAM) for chains 8, 9 and 15, and about 95 um north for chains 6 and 7, whose pins drive a
+repair inverter there. The chains take their domains in the order of the flow's chain plan
+(14 chains on ``core_clk``, then one on ``host_clk`` and one on ``ring_clk``).
 
-.. list-table:: Scan pins of the release layout (x in um along the south edge)
+.. list-table:: Scan pins of the layout of 5b20ebf (x in um along the south edge)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -130,26 +138,26 @@ chain plan (14 chains on ``core_clk``, then one on ``host_clk`` and one on ``rin
      - Domain
    * - 0
      - 1.74
-     - 5.39
+     - 5.82
      - ``core_clk``
    * - 1
-     - 11.29
-     - 16.33
+     - 11.72
+     - 16.57
      - ``core_clk``
    * - 2
-     - 21.28
-     - 26.65
+     - 22.09
+     - 27.18
      - ``core_clk``
    * - 3
-     - 31.55
-     - 36.92
+     - 32.27
+     - 38.22
      - ``core_clk``
    * - 4
-     - 42.40
-     - 48.30
+     - 43.36
+     - 49.07
      - ``core_clk``
    * - 5
-     - 53.96
+     - 54.25
      - 56.03
      - ``core_clk``
    * - 6
@@ -161,36 +169,36 @@ chain plan (14 chains on ``core_clk``, then one on ``host_clk`` and one on ``rin
      - 55.26
      - ``core_clk``
    * - 8
-     - 55.07
      - 182.70
+     - 182.89
      - ``core_clk``
    * - 9
-     - 182.89
-     - 189.47
+     - 183.08
+     - 187.74
      - ``core_clk``
    * - 10
-     - 194.94
-     - 209.82
+     - 194.70
+     - 204.59
      - ``core_clk``
    * - 11
-     - 210.54
-     - 219.08
+     - 208.43
+     - 217.07
      - ``core_clk``
    * - 12
-     - 229.60
-     - 237.66
+     - 226.86
+     - 236.65
      - ``core_clk``
    * - 13
-     - 247.12
-     - 267.23
+     - 246.59
+     - 267.04
      - ``core_clk``
    * - 14
-     - 249.56
-     - 281.20
+     - 248.51
+     - 264.30
      - ``host_clk``
    * - 15
-     - 183.08
-     - 197.96
+     - 183.28
+     - 189.95
      - ``ring_clk``
 
 
@@ -211,8 +219,8 @@ width of the die and reach both its west and east edges. The straps repeat every
      - 10
      - y = 4.28 + 21.6 k, k = 0 to 9 (4.28 to 198.68)
    * - ``VDD``
-     - 9
-     - y = 6.88 + 21.6 k, k = 0 to 8 (6.88 to 179.68)
+     - 10
+     - y = 6.88 + 21.6 k, k = 0 to 9 (6.88 to 201.28)
 
 Each pin also holds one short strap, 0.8 um wide, near the east edge between the transmit
 and receive crossing register files (x 240.41 to 281.88 um, lower edge at y 43.00 um for
@@ -250,19 +258,20 @@ We placed the M6 to M7 and M7 to M8 vias at a cut pitch of 0.078 um, because the
 generator's default via arrays on these layers break the DRC deck's 45 nm spacing between cuts. A parent
 grid on M8 and M9 will meet the same rule.
 
-The block's static drop, fed at its M8 pins with the sign-off workload's power at the typical
-corner (185.4 mW, estimate) and 3 mW for each 256x128 macro and 1.5 mW for each smaller one,
-is 1.81% on ``VDD`` and 1.82% on ``VSS`` against its own limit of 3% per rail (release run of
-commit c36b17e, with ideal supplies at the pins). The parent's drop adds to the block's, so
-the parent's grid must deliver the supply to the M8 pins within what the chip's budget leaves
-after the block's share.
+The sign-off workload draws 184.8 mW at the typical corner (estimate, sign-off run with
+``--record`` on 5b20ebf). The block's static drop is measured with that power and 3 mW for
+each 256x128 macro and 1.5 mW for each smaller one, fed at its M8 pins with ideal supplies,
+against its own limit of 3% per rail. That run leaves the static drop check out, so this
+document gives no drop figure for the layout of 5b20ebf. The parent's drop adds to the
+block's, so the parent's grid must deliver the supply to the M8 pins within what the chip's
+budget leaves after the block's share.
 
 
 Cells
 -----
 
 The standard cells below leave out taps, fill and decaps, which are counted apart (``make
-checks`` on the release layout).
+checks`` on the layout of 5b20ebf).
 
 .. list-table::
    :header-rows: 1
@@ -281,23 +290,24 @@ checks`` on the release layout).
      - 0
      - 0
    * - placement
-     - 116,857
-     - +12.5%
+     - 114,084
+     - +9.8%
      - 19
-     - 4,137
+     - 4,347
      - 0
    * - routing
-     - 126,290
-     - +21.5%
+     - 125,158
+     - +20.4%
      - 19
-     - 4,137
-     - 94,366
+     - 4,347
+     - 0
 
-The 7,422 hold buffers take 520.9 of the 18,751.2 um2 of standard-cell area (2.78%, against a
-limit of under 7%). SLVT cells are 16,315 of the 126,290 (12.9%, against 28%). Cells, taps and
-macros fill 66.5% of the core (56,407 um2), over the outline check's tolerance of 60 to 66%
-around the 63% target (section Open items). The core is 280.80 x 200.88 um, an aspect ratio
-of 1.398.
+The routed layout holds no fill or decap cells (section Open items). The 8,708 hold buffers
+take 654.3 of the 18,718.4 um2 of standard-cell area (3.50%, against a limit of under 7%).
+SLVT cells are 15,155 of the 125,158 (12.1%, against 28%). Cells, taps and macros fill 64.0%
+of the core (58,530 um2), inside the outline check's tolerance of 60 to 66% around the 63%
+target. The core is 280.80 x 208.44 um, an aspect ratio of 1.347 (tolerance 1.3 to 1.5
+around 1.4).
 
 
 Clocks and insertion delay
@@ -329,6 +339,17 @@ and ``host_clk`` to the middle of their registers, with a balanced tree below. T
 ring roots carry a chain of delay buffers after their muxes (12 and 19 stages), so that in
 ``shift`` their trees launch at about the time the core tree does.
 
+The tree is finished after routing. The routed ECO reads every register clock arrival of
+``core_clk`` and ``host_clk`` on the extracted wires and sizes up to ``BUFx12f`` each buffer on
+the way to a register later than 378 ps, by the router's reading, which runs about 7 ps above
+the clock check's. The change is placed, routed and timed again, and it stays only if the
+latest arrival falls with no router violation and with setup and hold no worse than before or
+at least zero. On the layout of 5b20ebf it sized up 30 buffers on the way to the latest
+``core_clk`` registers in one kept round, and the router's latest arrival fell from 388.1 to
+379.7 ps. The clock check then reads 372.5 ps at SS for ``core_clk`` (table below). These
+registers are the receive buffer's write-queue rows, each behind one clock gate with its
+registers spread up to 160 um apart (run record "Taller outline and the routed clock ECO").
+
 The transport layer and the host DMA balance their clocks to the block's insertion delay,
 which the specification caps at 380 ps at every flop and macro clock pin of ``core_clk`` and
 ``host_clk`` at the slow corner. The port budgets below count from the mean clock arrival at
@@ -339,9 +360,9 @@ Insertion delay at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is the late rising arrival in ps from the clock pin of the block, under the
-constraints' port driver and 5% late derate, on the release layout with its extracted wires
-(the clock tree check of ``make checks`` on the release layout, one session at SS and one at
-FF). The unscheduled flops are all flops outside the offset groups (section Clock offsets).
+constraints' port driver and 5% late derate, on the layout of 5b20ebf with its extracted
+wires (the clock tree check of ``make checks`` on the layout of 5b20ebf, one session at SS and
+one at FF). The unscheduled flops are all flops outside the offset groups (section Clock offsets).
 The figure in parentheses counts the sinks.
 
 .. list-table::
@@ -356,34 +377,34 @@ The figure in parentheses counts the sinks.
      - Median of unscheduled flops
    * - ``core_clk``
      - SS
-     - 250.6 to 376.2 (23,414)
-     - 318.7 to 376.2 (23,393)
-     - 324.9 to 363.5 (284)
-     - 346.7
+     - 216.6 to 372.5 (23,414)
+     - 325.2 to 372.5 (23,393)
+     - 338.5 to 367.2 (284)
+     - 351.1
    * - ``core_clk``
      - FF
-     - 160.1 to 235.1
-     - 197.4 to 235.1
-     - 206.5 to 224.5
-     - 217.0
+     - 138.6 to 243.0
+     - 205.9 to 243.0
+     - 210.4 to 231.0
+     - 219.4
    * - ``host_clk``
      - SS
-     - 293.0 to 362.7 (889)
-     - 358.5 to 362.7 (885)
-     - 359.1 to 362.7 (461)
-     - 361.1
+     - 292.4 to 359.5 (889)
+     - 351.9 to 359.5 (885)
+     - 351.9 to 359.5 (461)
+     - 358.0
    * - ``host_clk``
      - FF
-     - 174.6 to 221.6
-     - 218.4 to 221.6
-     - 218.8 to 221.5
-     - 220.3
+     - 174.1 to 219.0
+     - 212.4 to 219.0
+     - 212.4 to 219.0
+     - 217.5
 
 The least figures over every pin belong to the macro clocks that are scheduled early. The
-skew among unscheduled flops is 57.4 ps on ``core_clk`` and 4.2 ps on ``host_clk`` at SS
-(37.7 and 3.2 ps at FF), and among port registers 38.6 and 3.6 ps (18.0 and 2.7 ps at FF),
+skew among unscheduled flops is 47.3 ps on ``core_clk`` and 7.6 ps on ``host_clk`` at SS
+(37.1 and 6.6 ps at FF), and among port registers 28.7 and 7.6 ps (20.6 and 6.6 ps at FF),
 against 60 ps. The latest ``core_clk`` flops are write-queue registers of the receive buffer
-(``u_rx_buffer.queue[1].row[4]``), 3.8 ps inside the cap. The check does not read
+(``u_rx_buffer.queue[0].row[4]``), 7.5 ps inside the cap. The check does not read
 ``ring_clk``, whose figures come from the views below.
 
 Clock tree paths in the Liberty models
@@ -395,8 +416,8 @@ rising arrival over every register and macro clock pin of the clock, read in the
 session without derate and without a port driver (the ``.latency`` files beside the models).
 The figures below are the rising entries at an ideal input edge. The tables also rise with
 the input transition (up to about 317 ps, where the latest ``core_clk`` path at SS reaches
-362.6 ps). The view check of ``make views`` on the release layout found every entry equal to
-the layout's reading, against a limit of 5 ps.
+357.92 ps). The view check of ``make views`` on the layout of 5b20ebf found every entry equal
+to the layout's reading, against a limit of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -410,26 +431,26 @@ the layout's reading, against a limit of 5 ps.
      - FF, max
    * - ``core_clk``
      - 23,414
-     - 215.89
-     - 344.65
-     - 146.45
-     - 226.04
+     - 181.38
+     - 339.86
+     - 124.67
+     - 235.89
    * - ``host_clk``
      - 889
-     - 250.29
-     - 327.89
-     - 156.19
-     - 207.46
+     - 247.55
+     - 323.18
+     - 154.50
+     - 204.26
    * - ``ring_clk``
      - 340
-     - 364.06
-     - 382.15
-     - 227.54
-     - 237.79
+     - 361.71
+     - 379.47
+     - 226.32
+     - 236.19
 
 The models carry no derate, so a parent applies its own 5% to these paths as to any cell,
 and its own driver takes the place of the port driver. That is why the latest ``core_clk``
-path of 344.65 ps at SS lies below the 376.2 ps of the table above. The ring's budget of
+path of 339.86 ps at SS lies below the 372.5 ps of the table above. The ring's budget of
 2.0 ns leaves room for the coarser balance of ``ring_clk``.
 
 
@@ -438,16 +459,17 @@ Clock offsets
 
 The macros' clocks are scheduled early on purpose. Every macro clock pin except the context
 read clock hangs on a tap buffer that climbs its leaf's branch until the pin arrives about
-50 ps before the median of its domain at SS. The read data then has that much more time to
+50 ps before the median of its domain at SS, by the tree step's estimate from placement. The
+routed offsets differ from that aim (table below). The read data then has that much more time to
 reach its registers, and the macros' hold time of 50 ps at their write, address and enable
 pins is met by the early capture edge instead of by hold buffers on the pin-channel wires
 (run record "Scan pins, macro clock offsets and the routed input margin", section Macro
 clocks). The flow lists every group with its reason, and the clock tree check fails on any
 sink further than 60 ps from the median that no group lists.
 
-The figures come from the clock tree check of ``make checks`` on the release layout. The
+The figures come from the clock tree check of ``make checks`` on the layout of 5b20ebf. The
 measured offset is the group's mean latency at SS less the median of the unscheduled flops
-of its clock (346.7 ps on ``core_clk``, 361.1 ps on ``host_clk``). Setup counts the paths
+of its clock (351.1 ps on ``core_clk``, 358.0 ps on ``host_clk``). Setup counts the paths
 that the group's clock pins launch and those that its macros capture, and hold the captured
 ones. Every slack here rests on the macros' typical-only views, so it is an estimate.
 
@@ -466,80 +488,82 @@ ones. Every slack here rests on the macros' typical-only views, so it is an esti
    * - ``receive_banks``
      - ``core_clk``
      - ``clk`` of the 8 receive banks
-     - -47.3 / -50
-     - 336.2
-     - 20.8
-     - 18.2
+     - -72.3 / -50
+     - 316.9
+     - 30.3
+     - 23.0
      - read mux toward the host crossing, hold at the write pins without buffers
    * - ``staging_banks``
      - ``core_clk``
      - ``clk`` of the 4 staging banks
-     - -36.9 / -50
-     - 338.2
-     - 114.6
-     - 38.9
+     - -51.7 / -50
+     - 311.8
+     - 78.8
+     - 48.2
      - staging read into the fragmenters, hold at the write pins without buffers
    * - ``context_write``
      - ``core_clk``
      - ``wclk`` of both context register files
-     - -4.1 / -50
-     - 347.2
-     - 107.9
-     - 16.3
+     - -80.0 / -50
+     - 311.6
+     - 56.0
+     - 30.8
      - hold at the write-back pins of the context register files without buffers
    * - ``receive_crossing_write``
      - ``core_clk``
      - ``wclk`` of both receive crossing register files
-     - -61.1 / -50
-     - 288.0
-     - 287.4
-     - 21.3
+     - -64.6 / -50
+     - 288.2
+     - 273.0
+     - 24.1
      - hold at the write pins of the receive crossing without buffers
    * - ``transmit_crossing_read``
      - ``core_clk``
      - ``rclk`` of both transmit crossing register files
-     - -53.3 / -50
-     - 296.5
-     - 171.8
-     - 42.2
+     - -59.9 / -50
+     - 294.0
+     - 209.8
+     - 31.0
      - crossing read into the ingest registers
    * - ``statistics``
      - ``core_clk``
      - ``clk`` of the counter RAM
-     - -57.3 / -50
-     - 289.4
-     - 94.0
-     - 44.4
+     - -63.4 / -50
+     - 287.7
+     - 94.2
+     - 47.8
      - counter read ahead of the accumulate stage, hold at the write pins
    * - ``receive_crossing_read``
      - ``host_clk``
      - ``rclk`` of both receive crossing register files
-     - -56.8 / -50
-     - 306.0
-     - 291.9
-     - 40.7
+     - -54.4 / -50
+     - 304.9
+     - 133.0
+     - 62.3
      - crossing read into the host stream registers
    * - ``transmit_crossing_write``
      - ``host_clk``
      - ``wclk`` of both transmit crossing register files
-     - -65.3 / -50
-     - 298.6
-     - 274.6
-     - 36.9
+     - -63.2 / -50
+     - 297.0
+     - 306.2
+     - 36.6
      - hold at the write pins of the transmit crossing without buffers
 
-No group takes a pin over the 380 ps cap, and the highest pin of any group is at 347.2 ps.
-Within the receive banks the clock pins spread from 250.6 to 336.2 ps. The context write
-clock came out only 4.1 ps ahead of the median (0.9 ps at FF), so its hold is met by hold
-buffers instead, and 26 of them drive the context register files' write data pins. No hold
-buffer drives a pin of any other macro (counted by the repair's ``holdN`` names in the
-release layout's DEF).
+No group takes a pin over the 380 ps cap, and the highest pin of any group is at 316.9 ps.
+The measured offsets run from 51.7 to 80.0 ps early, against the 50 ps aimed at. Within the
+receive banks the clock pins spread from 216.6 to 316.9 ps, so the earliest bank is clocked
+134.5 ps before the median, and the two context write clocks arrive at 230.5 and 311.6 ps.
+Hold at FF passes in every group. One macro pin in the whole layout is driven by a hold
+buffer, ``wdata_in[0]`` of the receive crossing's upper register file
+(``u_host_rx_crossing.data_high``). We counted it as a macro input pin whose net is driven by
+a cell with the repair's ``holdN`` name, read from the final DEF of 5b20ebf.
 
 The context read clock is in no group and is not early, because its read address comes from
 the merge arbitration in the same cycle, and 50 ps early left that path 81 ps short at global
-route. On the release layout it arrives at 363.2 ps at SS, 16.5 ps after the median, and the
-merge loop's worst path starts there with 11.3 ps of setup slack (worst paths by class,
-``make checks`` on the release layout).
+route. On the layout of 5b20ebf it arrives at 359.8 ps at SS, 8.7 ps after the median, and
+the merge loop's worst path starts there with 30.0 ps of setup slack (worst paths by class,
+``make checks`` on the layout of 5b20ebf).
 
 
 Port budgets
@@ -595,10 +619,12 @@ token budget of 100 ps, so that every port is constrained. The resets are asynch
 each bounded to one period of its own domain from the pin to its synchronizer, with no hold
 check. ``test_mode`` and ``scan_en`` are static in both modes.
 
-The release run of commit c36b17e found the following worst slack over the whole block, port
-paths included (estimates, since some paths end at macros). The worst setup path in ``func``
-runs from ``host_rx_tready`` into the host receive stream's registers at every corner, and
-misses by 0.6 ps at SS (section Open items).
+The sign-off run with ``--record`` on 5b20ebf found the following worst slack over the whole
+block, port paths included (estimates, since some paths end at macros). The worst setup path
+in ``func`` at SS lies inside the block, from the receive buffer's head select
+(``u_rx_buffer.head_select[2]``) to a page register of the reader
+(``u_rx_reader.pages[0][56]``). At TT and FF it runs from ``host_rx_tready`` into the host
+receive stream's registers. The worst hold paths end at the scan input of a flop.
 
 .. list-table::
    :header-rows: 1
@@ -609,21 +635,71 @@ misses by 0.6 ps at SS (section Open items).
      - TT
      - FF
    * - setup, ``func``
-     - -0.6
-     - +110.2
-     - +167.9
+     - +10.7
+     - +156.1
+     - +197.7
    * - hold, ``func``
-     - +21.6
-     - +14.7
-     - +7.9
+     - +27.9
+     - +16.2
+     - +9.9
    * - setup, ``shift``
-     - +1,090.8
-     - +1,398.2
-     - +1,565.8
+     - +1,005.6
+     - +1,337.0
+     - +1,519.6
    * - hold, ``shift``
-     - +21.6
-     - +14.7
-     - +7.9
+     - +27.9
+     - +16.2
+     - +9.9
+
+The worst path of each interface, from the worst paths by class of ``make checks`` on the
+layout of 5b20ebf (``func``, setup at SS and hold at FF, in ps), shows the room that each
+budget leaves. The ``host_rx`` input (``host_rx_tready``), which missed setup at SS by 0.6 ps
+in the release run of c36b17e, reads +79.5 ps here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Interface
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - ``usb0_rx``
+     - +134.1
+     - +28.9
+     - +201.5
+     - +87.9
+   * - ``usb1_rx``
+     - +171.0
+     - +27.9
+     - +243.7
+     - +70.0
+   * - ``usb0_tx``
+     - +91.8
+     - +34.5
+     - +203.1
+     - +47.9
+   * - ``usb1_tx``
+     - +135.7
+     - +36.8
+     - +188.2
+     - +79.6
+   * - ``host_rx``
+     - +79.5
+     - +25.3
+     - +157.2
+     - +56.2
+   * - ``host_tx``
+     - +56.6
+     - +18.3
+     - +210.0
+     - +54.8
+   * - ``ring_in``, ``ring_out``
+     - +1,909.5
+     - +66.2
+     - +2,588.1
+     - +63.0
 
 
 Resets
@@ -748,7 +824,7 @@ stitched by location after placement. Chain n runs from ``scan_in[n]`` to ``scan
 inverting output, so a chain of an odd number of flops delivers the complement of what was
 shifted in. Reset synchronizers stay out of the chains.
 
-.. list-table:: Chains of the release layout (``make checks`` on the release layout, scan shift)
+.. list-table:: Chains of the layout of 5b20ebf (``make checks`` on the layout of 5b20ebf, scan shift)
    :header-rows: 1
    :widths: 22 18 22 38
 
@@ -783,7 +859,7 @@ logic muxes, so ``test_mode`` should change only while the resets are asserted o
 are stopped, to avoid a short clock pulse. In ``func`` both ports are 0.
 
 Only shift is a timing mode. No capture mode is constrained, and no test patterns are made
-here. The shift simulation of ``make checks`` on the release layout shifts random bits
+here. The shift simulation of ``make checks`` on the layout of 5b20ebf shifts random bits
 through all sixteen chains of the routed netlist and passes, with every scan flop of the
 netlist in a chain.
 
@@ -840,8 +916,8 @@ mode in another. ``make signoff`` runs it as part of the whole sign-off.
 
 The folder also keeps the log of each session (``views_slow.log``, ``views_fast.log``,
 ``views_func.log``, ``views_shift.log``), and the checks leave theirs in
-``build/offload_engine/views_check``. On the release layout ``make views`` ended with
-``VIEWS PASS``. Its checks hold each model's clock tree paths to the layout's own arrivals
+``build/offload_engine/views_check``. On the layout of 5b20ebf ``make views`` wrote every
+file in the table and ended with ``VIEWS PASS``. Its checks hold each model's clock tree paths to the layout's own arrivals
 within 5 ps, make sure that the hand-off constraints stand alone and time the netlist to the
 same worst setup and hold slack as the project's, within 1 ps, in both modes at SS and FF,
 and compare a few ports of every interface in a parent session against the flat block.
@@ -857,14 +933,17 @@ constraints.
 The kit ships no layout for its SRAMs and register files, so the merged GDS holds each of the
 19 macros (12 ``fakeram_256x128``, 6 ``fakeregfile_64x64`` and 1 ``fakeram7_128x64``) as an
 empty cell of its name, with its placement but no shapes. The memories' own layouts must be
-merged under those cell names where the chip's GDS is assembled.
+merged under those cell names where the chip's GDS is assembled. The GDS and the DEF of
+5b20ebf also hold no fill or decap cells (section Open items).
 
 
 Open items
 ----------
 
-Each item stands with its figure and the run that gave it. The sign-off miss is listed in
-``signoff/pending``.
+``signoff/pending`` lists nothing on this layout. The two misses of release 1.0, setup of
+-0.6 ps at ``host_rx_tready`` and a routed utilization of 66.5%, are closed by the taller
+outline and the routed clock ECO (run record "Taller outline and the routed clock ECO"). The
+items below stay open, each with its figure and the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -873,41 +952,33 @@ Each item stands with its figure and the run that gave it. The sign-off miss is 
    * - Item
      - State
    * - Sign-off
-     - Not signed off. The release run of commit c36b17e ends with ``SIGNOFF FAIL``. It passes
-       28 checks, among them electrical, clocks, static drop, DRC and LVS, and fails only the
-       slack check, on the setup miss below. Every other item of that check passes, hold and
-       ``shift`` included.
-   * - Setup at ``host_rx_tready``
-     - -0.6 ps at SS at one endpoint, ``host_rx_tready`` to
-       ``u_host_rx_stream.host_rx_tdata[98]`` (release run of commit c36b17e). TT and FF pass.
-       The router reads port paths about 55 ps better than sign-off, and the three hold cells
-       (120 ps at SS) that the repair put on ``host_rx_tready`` before routing stay. Input
-       margins of 55 and 70 ps in the routed repair, and a reference register chosen on
-       extracted wires, left it open (run record "Scan pins, macro clock offsets and the
-       routed input margin", section Parser-fix layout and the port reference). The project's
-       own path classes read +3.4 ps on the same path (``make checks`` on the release layout).
-       Until it is closed, ``host_rx_tready`` must reach the pin 0.6 ps earlier than its
-       385 ps budget allows. The next fix to try is to take the three hold cells off in the
-       routed ECO, since the path classes give the host receive inputs at least 43.7 ps of
-       hold slack at FF.
-   * - Routed utilization
-     - 66.5% of the core (``make checks`` on the release layout), over the outline check's
-       tolerance of 60 to 66% around the 63% target, so ``make checks`` ends with ``CHECKS
-       FAIL`` (``check_outline``). The sign-off placement check passes. The parser fix for
-       ``header_burst`` added about 1,000 flops (23,628 to 24,612 scan flops) after the outline
-       of 57,452 um2 was set. The die-area goal allows up to 59,700 um2 (about 64%).
+     - Not decided here. The sign-off run with ``--record`` on 5b20ebf passes its nine checks
+       (placement, size, bench, slack, routing, power, exceptions, constrained and goals) and
+       runs no other. Static drop, electrical, clocks, antennas, DRC, LVS, equivalence,
+       crossings, coverage and mutants are left to the release run on this layout, whose
+       result is recorded in the run record of release 1.1.
+   * - Fill and decap cells
+     - The final DEF and the GDS of 5b20ebf hold no fill or decap cell. The cell counts of
+       ``make checks`` on the layout of 5b20ebf give 0 after routing, where the flow's fill
+       step had placed 114,612. The routed ECO's clock round takes them out to route its
+       change, and no later step of the flow places them again (flow log of ``make final
+       views`` on 5b20ebf). What this does to the deck's DRC is not checked here, since the sign-off
+       run with ``--record`` leaves DRC out.
    * - Context write clock
-     - Declared 50 ps early but measured 4.1 ps early at SS and 0.9 ps at FF (``make checks``
-       on the release layout), so 26 hold buffers drive the context register files' write data
-       pins. Hold into the context register files is met with 16.3 ps at FF. The clock tree
-       check does not hold a group's measured offset to its declared one.
+     - Declared 50 ps early but measured 80.0 ps early at SS (50.0 ps at FF), with its two
+       pins at 230.5 and 311.6 ps (``make checks`` on the layout of 5b20ebf). Hold into the
+       context register files passes at FF with 30.8 ps, and no hold buffer drives their
+       pins. The clock tree check does not hold a group's measured offset to its declared
+       one, so it passes a group that lands far from its aim on either side.
    * - Clock-path slew
      - The constraints set no clock-path slew limit, so the project's clock slew check prints
-       the worst slew on the clock trees without judging it: 125.6 ps at SS on ``core_clk``
+       the worst slew on the clock trees without judging it: 105.3 ps at SS on ``core_clk``
        (``scan_clk`` in ``shift``), at the input of a macro's clock buffer, 55.4 ps on
-       ``host_clk`` and 44.3 ps on ``ring_clk`` (``make checks`` on the release layout).
-       Sign-off's clock check passes the slew at the register clock pins, 28.8 ps at TT
-       against 60 ps (release run of commit c36b17e).
+       ``host_clk`` and 44.8 ps on ``ring_clk`` (``make checks`` on the layout of 5b20ebf).
+       The taps that feed the early macro clocks are small buffers on long wires, and the
+       earliest receive bank is clocked 134.5 ps before the median. Sign-off's clock check,
+       which judges the slew at the register clock pins, was not part of the sign-off run
+       with ``--record`` on 5b20ebf.
    * - Testbench gaps
      - While both ports send header-only packets one a cycle, the twelfth in a row on a port
        can find all eight parser records taken. This is found by reasoning and not run, since
@@ -916,7 +987,8 @@ Each item stands with its figure and the run that gave it. The sign-off miss is 
        first transmit frame, from the simulator's pessimism in ``tx_ingest``, and
        ``reset_all``, whose random phase starts before any reset. The release run of commit
        c36b17e leaves 3 of 30 mutants of the ``all`` draw and 5 of 20 control mutants alive,
-       against bars of 85% and 70% caught.
+       against bars of 85% and 70% caught. The RTL and the testbench have not changed since
+       that commit, and the sign-off run with ``--record`` on 5b20ebf runs no mutants.
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
        figures that rest on them are estimates. LVS takes the macros as black boxes at their
