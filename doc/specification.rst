@@ -970,14 +970,25 @@ The first outline came from the first synthesis at 16 open frames: 12,840 um2 of
 more after scan, the tree and repair, the taps and 18,620 um2 of macros at 63% gave a core of
 275.0 x 196.6 um. Its first placement reached 62.6%, but with every wide unit in a region of
 its own the free area outside the regions was over-full (record "Unit regions and the first
-global route"). The core is now 280.8 x 200.88 um (1.40:1, on the site and row grid), with
-1.08 um to the die edge on every side (die 282.96 x 203.04 um). The placed design fills 60%
-of it, and the tree, hold buffers and repair bring the routed figure up.
+global route"). The core was then set at 280.8 x 200.88 um. The parser fix for
+``header_burst`` later added about 1,000 flops, and that core came out 66.5% full once routed
+(``make checks`` on the release 1.0 layout of c36b17e), over the tolerance of 60 to 66%
+around the 63% target. We kept the width and made the core 28 rows (7.56 um) taller. It is now
+280.80 x 208.44 um (58,530 um2, on the site and row grid), with 1.08 um to the die edge on
+every side, so the die is 282.96 x 210.60 um (59,591 um2), just inside the die-area target of
+56,000 to 59,700 um2. The aspect ratio is 1.35:1, inside the tolerance of 1.3 to 1.5 around
+1.4:1. The extra height goes to the band between the receive and staging rows, where the
+logic sits. Cells, taps and macros fill 62.1% of the core after placement and 64.0% once
+routed (the project's outline check, run on the placed DEF of 5b20ebf and in ``make checks``
+on its final DEF).
 
 The data flow sets the plan. The receive path runs west to east along the north half and
 the transmit path east to west along the south half. The wide units sit in placement
 regions beside the macros that they serve, so that the placer cannot split one across a
-macro row.
+macro row. Positions in the table are in um from the core's south-west corner (1.08 um in
+from the die's), as placed in the final DEF of 5b20ebf. The receive row, the context
+register files and the regions ``match``, ``merge`` and ``reader`` are set from the core's
+height, so they moved up with the taller core.
 
 .. list-table::
    :header-rows: 1
@@ -987,15 +998,17 @@ macro row.
      - Contents
    * - west edge, upper half
      - ``usb*_rx_*`` pins, both parsers
-   * - west strip, x 0 to 72 um, from the north edge down (region ``match``)
+   * - west strip, x 0 to 72 um, y 163.0 to 208.4 um, from the north edge down (region
+       ``match``)
      - ``frame_match``, beside the parsers that search it
-   * - north edge, x 83.0 to 280.8 um, y 116.6 to 200.6 um
+   * - north edge, x 83.0 to 280.8 um, y 124.2 to 208.2 um
      - the 8 receive banks in one row, pins facing west, an 8 um channel at each pin
        edge, 8 x (16.72 + 8) = 197.76 um in all
-   * - band under the receive row, x 158 to 184 um
+   * - band under the receive row, x 158.0 to 182.7 um, y 95.9 to 123.9 um
      - the two context register files, with ``frame_merge`` right below them (region
-       ``merge``, x 156 to 186 um)
-   * - under the east end of the receive row, x 186 to 242 um (region ``reader``)
+       ``merge``, x 156 to 186 um, y 74.0 to 91.6 um)
+   * - under the east end of the receive row, x 186 to 242 um, y 53.5 to 124.1 um (region
+       ``reader``)
      - read muxes and realigner
    * - east edge, lower half
      - ``host_*`` pins, the four crossing register files in two columns (x 256 to
@@ -1008,7 +1021,7 @@ macro row.
    * - south-west corner, x 0 to 56 um (region ``fragmenters``)
      - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
    * - south edge, east of staging
-     - ``statistics`` and its RAM (x 164 um), and from x 198 um the ring, clock and reset
+     - ``statistics`` and its RAM (x 164 um), and from x 197 um the ring, clock and reset
        pins, ``scan_en`` and ``test_mode``
    * - south edge, below each scan chain's ends
      - ``scan_in[n]`` and ``scan_out[n]``, placed once the chains are stitched, below the
@@ -1026,8 +1039,8 @@ under the banks, where its clock buffer can stand.
 Rows are cut 8 um from each macro's sides, which keeps cells out of the pin channel. A
 receive bank's channel carries 267 signals (128 read data, 128 write data, 8 address,
 enable, write and clock), about what the M5 and M7 tracks of 8 um hold (166 and 125 less
-the straps). The routed layout has no router DRC violation, so the 8 um channels are wide
-enough.
+the straps). The routed layout of 5b20ebf has no router DRC violation (sign-off run with
+``--record`` on 5b20ebf), so the 8 um channels are wide enough.
 
 The west edge carries 284 USB4 pins, 134 in the upper half and 150 in the lower half, and
 the east edge 310 host pins in the lower half (about 88 um, 0.28 um a pin on M4 at a
