@@ -165,3 +165,18 @@ bench_four_state:
 	  || { tail -30 $(FOUR_STATE_OUT)/bench.log; exit 1; }
 	@grep -E '^BENCH FAIL at' $(FOUR_STATE_OUT)/bench.log || true
 	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(FOUR_STATE_OUT)/bench.log | tail -1)" = "BENCH PASS"
+
+# One bench run on the RTL in the two-state simulator that sign-off uses, for runs that
+# sign-off does not list, such as make bench_two_state RUN="+test=frame_flood"
+TWO_STATE_OUT ?= $(BUILD)/two_state
+TWO_STATE_JOBS ?= 4
+.PHONY: bench_two_state
+bench_two_state:
+	@mkdir -p $(TWO_STATE_OUT)
+	verilator --binary --timing -j $(TWO_STATE_JOBS) -Wno-fatal --top-module offload_engine_tb \
+	  --Mdir $(TWO_STATE_OUT)/obj -o bench $(MACRO_MODELS) $(RTL_SOURCES) tb/offload_engine_tb.sv \
+	  $(addprefix -v ,$(filter %_AO_RVT_TT_201020.v %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))) > $(TWO_STATE_OUT)/build.log 2>&1 \
+	  || { tail -30 $(TWO_STATE_OUT)/build.log; exit 1; }
+	$(TWO_STATE_OUT)/obj/bench $(RUN) +period_ns=0.78125 > $(TWO_STATE_OUT)/bench.log 2>&1 || true
+	@grep -E '^BENCH FAIL at|%Error' $(TWO_STATE_OUT)/bench.log || true
+	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(TWO_STATE_OUT)/bench.log | tail -1)" = "BENCH PASS"

@@ -12,6 +12,7 @@ module offload_engine_tb;
   localparam int KIND_TX_EXPECT = 5;
   localparam int KIND_COUNTER = 6;
   localparam int KIND_SIZES = 7;
+  localparam int KIND_FLOOD = 8;
   localparam int KIND_END = 15;
 
   localparam int MUST = 0;
@@ -47,10 +48,13 @@ module offload_engine_tb;
   localparam int ENTRIES = offload_pkg::OPEN_FRAMES;
   localparam int RX_CREDIT_LIMIT = 65;
   localparam int EVENT_RX_FRAMES = 2;
+  localparam int EVENT_RX_LENGTH_ERRORS = 5;
   localparam int EVENT_RX_TIMEOUTS = 8;
   localparam int EVENT_RX_ABORTED = 11;
   localparam int EVENT_RX0_DISCARD_DROPS = 10;
   localparam int EVENT_RX1_DISCARD_DROPS = 22;
+  // drops counted per port: duplicates, header errors, no entry, discard drops
+  localparam int PORT_DROP_EVENTS [2][4] = '{'{4, 6, 7, 10}, '{19, 20, 21, 22}};
 
   // clocks, resets and ports
   logic core_clk = 1'b0;
@@ -378,6 +382,15 @@ module offload_engine_tb;
     bit     at_least;
   } counter_t;
 
+  // a run of header-only packets back to back on one or both ports
+  typedef struct {
+    int group;
+    int run [2];
+    int taken;
+    int frames [2];
+    int drops;
+  } flood_t;
+
   int frame_start [int];
   int frame_bytes [int];
   rx_fragment_t case_fragments [$];
@@ -385,6 +398,7 @@ module offload_engine_tb;
   tx_frame_t    case_tx_frames [$];
   tx_expect_t   case_tx_expects [$];
   counter_t     case_counters [$];
+  flood_t       case_floods [$];
 
   function automatic logic [7:0] frame_byte(int number, int index);
     logic [127:0] data;
@@ -477,6 +491,18 @@ module offload_engine_tb;
           counter.event_number = int'(head[95:80]);
           counter.value = longint'(head[63:0]);
           case_counters.push_back(counter);
+          position += 1;
+        end
+        KIND_FLOOD: begin
+          flood_t flood;
+          flood.group = int'(head[119:112]);
+          flood.run[0] = int'(head[95:80]);
+          flood.run[1] = int'(head[79:64]);
+          flood.taken = int'(head[15:0]);
+          flood.frames[0] = int'(head[31:16]);
+          flood.frames[1] = int'(head[47:32]);
+          flood.drops = int'(head[63:48]);
+          case_floods.push_back(flood);
           position += 1;
         end
         KIND_SIZES: begin
@@ -662,6 +688,31 @@ module offload_engine_tb;
   function automatic bit rx_idle();
     return rx_queue[0].size() == 0 && rx_queue[1].size() == 0 && !rx_busy[0] && !rx_busy[1];
   endfunction
+
+  // header-only packets in consecutive cycles at the pins, per port and on both at once
+  bit rx_packet_ended [2] = '{1'b1, 1'b1};
+  int header_run [2];
+  int header_run_longest [2];
+  int header_run_both = 0;
+  int header_run_both_longest = 0;
+
+  always @(posedge core_clk) begin
+    bit header_only [2];
+    for (int p = 0; p < 2; p++) begin
+      header_only[p] = rx_valid_pin[p] === 1'b1 && rx_last_pin[p] === 1'b1 && rx_packet_ended[p];
+      if (rx_valid_pin[p] === 1'b1) begin
+        rx_packet_ended[p] = rx_last_pin[p] === 1'b1;
+      end
+      header_run[p] = header_only[p] ? header_run[p] + 1 : 0;
+      if (header_run[p] > header_run_longest[p]) begin
+        header_run_longest[p] = header_run[p];
+      end
+    end
+    header_run_both = header_only[0] && header_only[1] ? header_run_both + 1 : 0;
+    if (header_run_both > header_run_both_longest) begin
+      header_run_both_longest = header_run_both;
+    end
+  end
 
   // Receive throughput: from 256 cycles after both ports began window traffic until
   // either port has no window traffic left. Beats are counted at the pins as the design
@@ -1849,6 +1900,70 @@ module offload_engine_tb;
     check_counters(1);
   endtask
 
+  // The specification bounds a flood only: each parser takes at least the first packets of
+  // a run. A header-only packet is never accepted whole, so every packet of a run ends as
+  // exactly one drop, and its frame's length error is counted by the first one that is not
+  // a header error.
+  task automatic check_flood(input flood_t flood);
+    longint value [int];
+    longint dropped [2];
+    longint length_errors;
+    for (int p = 0; p < 2; p++) begin
+      dropped[p] = 0;
+      for (int i = 0; i < 4; i++) begin
+        read_counter(PORT_DROP_EVENTS[p][i], value[PORT_DROP_EVENTS[p][i]]);
+        value[PORT_DROP_EVENTS[p][i]] -= counter_base[PORT_DROP_EVENTS[p][i]];
+        dropped[p] += value[PORT_DROP_EVENTS[p][i]];
+      end
+    end
+    read_counter(EVENT_RX_LENGTH_ERRORS, length_errors);
+    length_errors -= counter_base[EVENT_RX_LENGTH_ERRORS];
+    for (int p = 0; p < 2; p++) begin
+      longint header_errors = value[PORT_DROP_EVENTS[p][1]];
+      int excess = flood.run[p] > flood.taken ? flood.run[p] - flood.taken : 0;
+      note($sformatf("group %0d port %0d: run of %0d, %0d header errors, %0d discard drops, %0d duplicates, %0d no entry",
+                     flood.group, p, flood.run[p], header_errors, value[PORT_DROP_EVENTS[p][3]],
+                     value[PORT_DROP_EVENTS[p][0]], value[PORT_DROP_EVENTS[p][2]]));
+      if (header_run_longest[p] != flood.run[p]) begin
+        fail($sformatf("group %0d: port %0d sent %0d header-only packets in a row, the case asks for %0d",
+                       flood.group, p, header_run_longest[p], flood.run[p]));
+      end
+      if (header_errors > longint'(excess)) begin
+        fail($sformatf("group %0d: %0d header errors on port %0d in a run of %0d, the parser must take the first %0d",
+                       flood.group, header_errors, p, flood.run[p], flood.taken));
+      end
+      if (dropped[p] < longint'(flood.run[p] - flood.frames[p]) || dropped[p] > longint'(flood.run[p])) begin
+        fail($sformatf("group %0d: %0d fragments of port %0d dropped, expected %0d to %0d", flood.group, dropped[p],
+                       p, flood.run[p] - flood.frames[p], flood.run[p]));
+      end
+    end
+    if (dropped[0] + dropped[1] + length_errors != longint'(flood.drops)) begin
+      fail($sformatf("group %0d: %0d drops and %0d length errors, expected %0d together", flood.group,
+                     dropped[0] + dropped[1], length_errors, flood.drops));
+    end
+    if (flood.run[0] > 0 && flood.run[1] > 0
+        && header_run_both_longest < (flood.run[0] < flood.run[1] ? flood.run[0] : flood.run[1])) begin
+      fail($sformatf("group %0d: header-only packets on both ports at once in only %0d cycles in a row",
+                     flood.group, header_run_both_longest));
+    end
+  endtask
+
+  // A run that loses a header leaves its frame discarding until its age expires, so the
+  // timeout is short and every group waits it out.
+  task automatic test_header_flood();
+    configure(REG_RX_TIMEOUT, 32'd2);
+    foreach (case_floods[i]) begin
+      counters_baseline();
+      header_run_longest = '{0, 0};
+      header_run_both_longest = 0;
+      run_group(case_floods[i].group);
+      wait_done($sformatf("header-only flood, group %0d", case_floods[i].group), 20000);
+      settle(3 * TIMEOUT_TICK);
+      check_counters(case_floods[i].group);
+      check_flood(case_floods[i]);
+    end
+  endtask
+
   task automatic test_timeout();
     counters_baseline();
     configure(REG_RX_TIMEOUT, 32'd2);
@@ -2514,6 +2629,7 @@ module offload_engine_tb;
       "reset_all": test_reset_all();
       "header_only": test_header_only();
       "header_burst": test_header_burst();
+      "header_flood", "frame_flood": test_header_flood();
       default: test_unknown();
     endcase
     settle(200);

@@ -37,6 +37,9 @@ EMPTY_LAST = 2
 # counter number that stands for the TX_HOST_DROPS register
 HOST_DROPS = 200
 
+# header-only run on both ports: runs, the packets each parser must take, the drops of the group
+FLOOD = 8
+
 # transmit expectation flag
 ANY_ID = 4
 
@@ -703,6 +706,70 @@ def header_burst():
     return case
 
 
+# runs of header-only packets on both ports at once, long enough to fill the parser records
+
+def header_flood(name, frame_size):
+    """Runs of header-only fragments, cut into frames of frame_size fragments each. The first
+    fragment of a frame discards it as malformed, and the others end as discard drops."""
+    case = Case(name)
+    receive = receiver()
+    frame_id = 0x800
+    port_drops = [["rx%d_duplicates" % port, "rx%d_header_errors" % port, "rx%d_no_entry" % port,
+                   "rx%d_discard_drops" % port] for port in (0, 1)]
+    fates = port_drops[0] + port_drops[1] + ["rx_length_errors"]
+
+    def flood(group, runs, taken):
+        nonlocal frame_id
+        before = dict(receive.counters)
+        start = len(receive.delivered)
+        frames = [0, 0]
+        for port in (0, 1):
+            for first in range(0, runs[port], frame_size):
+                number = case.tagged(8 * min(frame_size, runs[port] - first), "raw")
+                for header, payload in m.cut_frame(case.frames[number], frame_id, 12, 8):
+                    barrier = 1 if first == 0 and header.index == 0 and runs[1 - port] else 0
+                    case.fragment(group, port, number, header, m.frame_offset(header), 0, 0, 0, barrier)
+                    receive.fragment(port, header.pack(), payload, True)
+                case.expect(group, number, 0, NEVER)
+                frames[port] += 1
+                frame_id += 1
+            # a whole frame once the records have drained
+            good = case.tagged(400, "tcp6")
+            send_frame(case, receive, group, port, good, frame_id, 12, 256, gap=32 if runs[port] else 64)
+            frame_id += 1
+        expect_delivered(case, receive, group, start)
+        for name in RECEIVE_COUNTERS:
+            if name not in fates:
+                case.counter(group, name, receive.counters[name] - before[name])
+        drops = sum(receive.counters[name] - before[name] for name in fates)
+        case.words.append(word(FLOOD, group, a=runs[0], b=runs[1],
+                               c=taken | (frames[0] << 16) | (frames[1] << 32) | (drops << 48)))
+
+    # group 1: port 0 alone, so the merge can take each of its fragments at once
+    flood(1, (40, 0), 40)
+
+    # groups 2 to 5: both ports, the merge taking them by turns. The first 11 of a run are
+    # always taken, and a longer run may lose later headers as header errors.
+    for group, run in ((2, 11), (3, 12), (4, 16), (5, 24)):
+        flood(group, (run, run), 11)
+
+    # group 6: every entry open at once, to show that no flood left an entry behind
+    before = dict(receive.counters)
+    start = len(receive.delivered)
+    numbers = [case.tagged(160, "raw") for _ in range(ENTRIES)]
+    pieces = [m.cut_frame(case.frames[number], 0x900 + position, 13, 128) for position, number in enumerate(numbers)]
+    for index in (0, 1):
+        for position, number in enumerate(numbers):
+            header, payload = pieces[position][index]
+            case.fragment(6, position & 1, number, header, m.frame_offset(header))
+            receive.fragment(position & 1, header.pack(), payload)
+    expect_delivered(case, receive, 6, start)
+    for name in RECEIVE_COUNTERS:
+        case.counter(6, name, receive.counters[name] - before[name])
+    case.words.append(word(FLOOD, 6))
+    return case
+
+
 # page pressure
 
 def pages():
@@ -957,7 +1024,7 @@ def resets(name, seed):
 
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
-             header_only(), header_burst()]
+             header_only(), header_burst(), header_flood("header_flood", 4), header_flood("frame_flood", 64)]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
