@@ -194,8 +194,12 @@ Header-only packets can come one a cycle. While the merge takes the port's fragm
 every cycle, the parser keeps up with any number of them. When the other port's fragments
 wait at the merge too, the merge takes the two ports by turns, and each parser then takes
 at least 11 header-only packets in a row. A longer run can fill it, and the next header is
-then dropped and counted as a header error, although it was sent within the credits. These
-bounds follow from the timing above and have not been run on the bench beyond 4 in a row.
+then dropped and counted as a header error, although it was sent within the credits. The
+bench run ``header_flood`` sends runs of 11, 12, 16 and 24 on both ports at once (and 40 on
+one port alone): the 12th of a run on both ports is the first header dropped, and none is
+dropped on one port alone (Top-level testbench, section Runs). A run sent as one frame of
+seven or more header-only fragments on one port overflows the merge's count of owed discard
+drops (bench run ``frame_flood``, which fails; Top-level testbench, section Known misses).
 
 Reassembly
 ~~~~~~~~~~
