@@ -9,12 +9,13 @@ its constraints. What the block does at its ports is specified in the interface 
 (Offload engine interface), and the design behind it in the specification (Offload engine
 specification).
 
-Every figure below comes from the layout of commit 5b20ebf, the layout of release 1.1,
-built in a clean checkout, unless another run is named. The commits after it change no input
-of the layout. Sign-off figures come from the sign-off run with ``--record`` on 5b20ebf
+Every figure below comes from the layout of commit f6c0cfc, the layout of release 1.1,
+built in a clean checkout, unless another run is named. Its flow is that of 5b20ebf with the
+fillers placed again after the routed clock ECO, and the commits after it change no input of
+the layout. Sign-off figures come from the sign-off run with ``--record`` on f6c0cfc
 (``signoff run --only bench,size,placement,routing,slack,power,exceptions,constrained,goals
 --record``), which passes all nine checks that it runs. The clock, cell, scan and simulation
-figures come from ``make checks`` on the layout of 5b20ebf, which ends with ``CHECKS PASS``,
+figures come from ``make checks`` on the layout of f6c0cfc, which ends with ``CHECKS PASS``,
 and the view figures from ``make views`` on the same layout, which ends with ``VIEWS PASS``.
 The checks that only the whole sign-off runs (among them static drop, electrical, clocks,
 antennas, DRC and LVS) were not part of that run. The release run on this layout decides
@@ -44,9 +45,9 @@ abstract is the reference for their places.
 The pin placer puts each USB4 and host group within its half of the edge, and the halves are
 taken from the die height, so the west-edge groups and ``host_rx`` moved when the core grew
 28 rows. In this layout ``usb0_tx`` lies north of ``usb1_tx``. The spans below are the pin centres read from
-the final DEF of 5b20ebf, and every group is on the layer given.
+the final DEF of f6c0cfc, and every group is on the layer given.
 
-.. list-table:: Signal pins of the layout of 5b20ebf (positions in um from the die's south-west corner)
+.. list-table:: Signal pins of the layout of f6c0cfc (positions in um from the die's south-west corner)
    :header-rows: 1
    :widths: 10 32 8 8 20 22
 
@@ -128,7 +129,7 @@ RAM) for chains 8, 9 and 15, and about 95 um north for chains 6 and 7, whose pin
 repair inverter there. The chains take their domains in the order of the flow's chain plan
 (14 chains on ``core_clk``, then one on ``host_clk`` and one on ``ring_clk``).
 
-.. list-table:: Scan pins of the layout of 5b20ebf (x in um along the south edge)
+.. list-table:: Scan pins of the layout of f6c0cfc (x in um along the south edge)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -259,10 +260,10 @@ generator's default via arrays on these layers break the DRC deck's 45 nm spacin
 grid on M8 and M9 will meet the same rule.
 
 The sign-off workload draws 184.8 mW at the typical corner (estimate, sign-off run with
-``--record`` on 5b20ebf). The block's static drop is measured with that power and 3 mW for
+``--record`` on f6c0cfc). The block's static drop is measured with that power and 3 mW for
 each 256x128 macro and 1.5 mW for each smaller one, fed at its M8 pins with ideal supplies,
 against its own limit of 3% per rail. That run leaves the static drop check out, so this
-document gives no drop figure for the layout of 5b20ebf. The parent's drop adds to the
+document gives no drop figure for the layout of f6c0cfc. The parent's drop adds to the
 block's, so the parent's grid must deliver the supply to the M8 pins within what the chip's
 budget leaves after the block's share.
 
@@ -271,7 +272,7 @@ Cells
 -----
 
 The standard cells below leave out taps, fill and decaps, which are counted apart (``make
-checks`` on the layout of 5b20ebf).
+checks`` on the layout of f6c0cfc).
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +297,16 @@ checks`` on the layout of 5b20ebf).
      - 4,347
      - 0
    * - routing
-     - 125,158
+     - 125,160
      - +20.4%
      - 19
      - 4,347
-     - 0
+     - 114,733
 
-The routed layout holds no fill or decap cells (section Open items). The 8,708 hold buffers
-take 654.3 of the 18,718.4 um2 of standard-cell area (3.50%, against a limit of under 7%).
-SLVT cells are 15,155 of the 125,158 (12.1%, against 28%). Cells, taps and macros fill 64.0%
+The routed clock ECO (section Clocks and insertion delay) takes the fillers out to route its
+change, and the flow places them again after it. The 8,710 hold buffers take 654.4 of the
+18,718.5 um2 of standard-cell area (3.50%, against a limit of under 7%). SLVT cells are
+15,155 of the 125,160 (12.1%, against 28%). Cells, taps and macros fill 64.0%
 of the core (58,530 um2), inside the outline check's tolerance of 60 to 66% around the 63%
 target. The core is 280.80 x 208.44 um, an aspect ratio of 1.347 (tolerance 1.3 to 1.5
 around 1.4).
@@ -344,7 +346,7 @@ The tree is finished after routing. The routed ECO reads every register clock ar
 the way to a register later than 378 ps, by the router's reading, which runs about 7 ps above
 the clock check's. The change is placed, routed and timed again, and it stays only if the
 latest arrival falls with no router violation and with setup and hold no worse than before or
-at least zero. On the layout of 5b20ebf it sized up 30 buffers on the way to the latest
+at least zero. On the layout of f6c0cfc it sized up 30 buffers on the way to the latest
 ``core_clk`` registers in one kept round, and the router's latest arrival fell from 388.1 to
 379.7 ps. The clock check then reads 372.5 ps at SS for ``core_clk`` (table below). These
 registers are the receive buffer's write-queue rows, each behind one clock gate with its
@@ -360,8 +362,8 @@ Insertion delay at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is the late rising arrival in ps from the clock pin of the block, under the
-constraints' port driver and 5% late derate, on the layout of 5b20ebf with its extracted
-wires (the clock tree check of ``make checks`` on the layout of 5b20ebf, one session at SS and
+constraints' port driver and 5% late derate, on the layout of f6c0cfc with its extracted
+wires (the clock tree check of ``make checks`` on the layout of f6c0cfc, one session at SS and
 one at FF). The unscheduled flops are all flops outside the offset groups (section Clock offsets).
 The figure in parentheses counts the sinks.
 
@@ -416,7 +418,7 @@ rising arrival over every register and macro clock pin of the clock, read in the
 session without derate and without a port driver (the ``.latency`` files beside the models).
 The figures below are the rising entries at an ideal input edge. The tables also rise with
 the input transition (up to about 317 ps, where the latest ``core_clk`` path at SS reaches
-357.92 ps). The view check of ``make views`` on the layout of 5b20ebf found every entry equal
+357.93 ps). The view check of ``make views`` on the layout of f6c0cfc found every entry equal
 to the layout's reading, against a limit of 5 ps.
 
 .. list-table::
@@ -434,19 +436,19 @@ to the layout's reading, against a limit of 5 ps.
      - 181.38
      - 339.86
      - 124.67
-     - 235.89
+     - 235.90
    * - ``host_clk``
      - 889
-     - 247.55
-     - 323.18
-     - 154.50
-     - 204.26
+     - 247.58
+     - 323.22
+     - 154.51
+     - 204.29
    * - ``ring_clk``
      - 340
-     - 361.71
-     - 379.47
-     - 226.32
-     - 236.19
+     - 361.73
+     - 379.49
+     - 226.34
+     - 236.20
 
 The models carry no derate, so a parent applies its own 5% to these paths as to any cell,
 and its own driver takes the place of the port driver. That is why the latest ``core_clk``
@@ -467,7 +469,7 @@ pins is met by the early capture edge instead of by hold buffers on the pin-chan
 clocks). The flow lists every group with its reason, and the clock tree check fails on any
 sink further than 60 ps from the median that no group lists.
 
-The figures come from the clock tree check of ``make checks`` on the layout of 5b20ebf. The
+The figures come from the clock tree check of ``make checks`` on the layout of f6c0cfc. The
 measured offset is the group's mean latency at SS less the median of the unscheduled flops
 of its clock (351.1 ps on ``core_clk``, 358.0 ps on ``host_clk``). Setup counts the paths
 that the group's clock pins launch and those that its macros capture, and hold the captured
@@ -531,7 +533,7 @@ ones. Every slack here rests on the macros' typical-only views, so it is an esti
      - -63.4 / -50
      - 287.7
      - 94.2
-     - 47.8
+     - 47.6
      - counter read ahead of the accumulate stage, hold at the write pins
    * - ``receive_crossing_read``
      - ``host_clk``
@@ -557,13 +559,15 @@ receive banks the clock pins spread from 216.6 to 316.9 ps, so the earliest bank
 Hold at FF passes in every group. One macro pin in the whole layout is driven by a hold
 buffer, ``wdata_in[0]`` of the receive crossing's upper register file
 (``u_host_rx_crossing.data_high``). We counted it as a macro input pin whose net is driven by
-a cell with the repair's ``holdN`` name, read from the final DEF of 5b20ebf.
+a cell with the repair's ``holdN`` name, read from the final DEF of f6c0cfc.
 
 The context read clock is in no group and is not early, because its read address comes from
 the merge arbitration in the same cycle, and 50 ps early left that path 81 ps short at global
-route. On the layout of 5b20ebf it arrives at 359.8 ps at SS, 8.7 ps after the median, and
-the merge loop's worst path starts there with 30.0 ps of setup slack (worst paths by class,
-``make checks`` on the layout of 5b20ebf).
+route. On the layout of f6c0cfc it arrives at 359.8 ps at SS at the lower register file
+(``u_frame_merge.context_low``), 8.7 ps after the median, and at 365.6 ps at the upper one.
+We read these two arrivals at their pins in a timing session loaded as for the clock tree
+check. The merge loop's worst path starts at the lower one with 30.0 ps of setup slack (worst
+paths by class, ``make checks`` on the layout of f6c0cfc).
 
 
 Port budgets
@@ -619,7 +623,7 @@ token budget of 100 ps, so that every port is constrained. The resets are asynch
 each bounded to one period of its own domain from the pin to its synchronizer, with no hold
 check. ``test_mode`` and ``scan_en`` are static in both modes.
 
-The sign-off run with ``--record`` on 5b20ebf found the following worst slack over the whole
+The sign-off run with ``--record`` on f6c0cfc found the following worst slack over the whole
 block, port paths included (estimates, since some paths end at macros). The worst setup path
 in ``func`` at SS lies inside the block, from the receive buffer's head select
 (``u_rx_buffer.head_select[2]``) to a page register of the reader
@@ -636,8 +640,8 @@ receive stream's registers. The worst hold paths end at the scan input of a flop
      - FF
    * - setup, ``func``
      - +10.7
-     - +156.1
-     - +197.7
+     - +156.4
+     - +197.5
    * - hold, ``func``
      - +27.9
      - +16.2
@@ -652,7 +656,7 @@ receive stream's registers. The worst hold paths end at the scan input of a flop
      - +9.9
 
 The worst path of each interface, from the worst paths by class of ``make checks`` on the
-layout of 5b20ebf (``func``, setup at SS and hold at FF, in ps), shows the room that each
+layout of f6c0cfc (``func``, setup at SS and hold at FF, in ps), shows the room that each
 budget leaves. The ``host_rx`` input (``host_rx_tready``), which missed setup at SS by 0.6 ps
 in the release run of c36b17e, reads +79.5 ps here.
 
@@ -691,15 +695,15 @@ in the release run of c36b17e, reads +79.5 ps here.
      - +157.2
      - +56.2
    * - ``host_tx``
-     - +56.6
+     - +55.3
      - +18.3
      - +210.0
      - +54.8
    * - ``ring_in``, ``ring_out``
-     - +1,909.5
+     - +1,909.8
      - +66.2
      - +2,588.1
-     - +63.0
+     - +63.3
 
 
 Resets
@@ -824,7 +828,7 @@ stitched by location after placement. Chain n runs from ``scan_in[n]`` to ``scan
 inverting output, so a chain of an odd number of flops delivers the complement of what was
 shifted in. Reset synchronizers stay out of the chains.
 
-.. list-table:: Chains of the layout of 5b20ebf (``make checks`` on the layout of 5b20ebf, scan shift)
+.. list-table:: Chains of the layout of f6c0cfc (``make checks`` on the layout of f6c0cfc, scan shift)
    :header-rows: 1
    :widths: 22 18 22 38
 
@@ -859,7 +863,7 @@ logic muxes, so ``test_mode`` should change only while the resets are asserted o
 are stopped, to avoid a short clock pulse. In ``func`` both ports are 0.
 
 Only shift is a timing mode. No capture mode is constrained, and no test patterns are made
-here. The shift simulation of ``make checks`` on the layout of 5b20ebf shifts random bits
+here. The shift simulation of ``make checks`` on the layout of f6c0cfc shifts random bits
 through all sixteen chains of the routed netlist and passes, with every scan flop of the
 netlist in a chain.
 
@@ -916,7 +920,7 @@ mode in another. ``make signoff`` runs it as part of the whole sign-off.
 
 The folder also keeps the log of each session (``views_slow.log``, ``views_fast.log``,
 ``views_func.log``, ``views_shift.log``), and the checks leave theirs in
-``build/offload_engine/views_check``. On the layout of 5b20ebf ``make views`` wrote every
+``build/offload_engine/views_check``. On the layout of f6c0cfc ``make views`` wrote every
 file in the table and ended with ``VIEWS PASS``. Its checks hold each model's clock tree paths to the layout's own arrivals
 within 5 ps, make sure that the hand-off constraints stand alone and time the netlist to the
 same worst setup and hold slack as the project's, within 1 ps, in both modes at SS and FF,
@@ -933,8 +937,7 @@ constraints.
 The kit ships no layout for its SRAMs and register files, so the merged GDS holds each of the
 19 macros (12 ``fakeram_256x128``, 6 ``fakeregfile_64x64`` and 1 ``fakeram7_128x64``) as an
 empty cell of its name, with its placement but no shapes. The memories' own layouts must be
-merged under those cell names where the chip's GDS is assembled. The GDS and the DEF of
-5b20ebf also hold no fill or decap cells (section Open items).
+merged under those cell names where the chip's GDS is assembled.
 
 
 Open items
@@ -952,21 +955,16 @@ items below stay open, each with its figure and the run that gave it.
    * - Item
      - State
    * - Sign-off
-     - Not decided here. The sign-off run with ``--record`` on 5b20ebf passes its nine checks
+     - Not decided here. The sign-off run with ``--record`` on f6c0cfc passes its nine checks
        (placement, size, bench, slack, routing, power, exceptions, constrained and goals) and
        runs no other. Static drop, electrical, clocks, antennas, DRC, LVS, equivalence,
        crossings, coverage and mutants are left to the release run on this layout, whose
-       result is recorded in the run record of release 1.1.
-   * - Fill and decap cells
-     - The final DEF and the GDS of 5b20ebf hold no fill or decap cell. The cell counts of
-       ``make checks`` on the layout of 5b20ebf give 0 after routing, where the flow's fill
-       step had placed 114,612. The routed ECO's clock round takes them out to route its
-       change, and no later step of the flow places them again (flow log of ``make final
-       views`` on 5b20ebf). What this does to the deck's DRC is not checked here, since the sign-off
-       run with ``--record`` leaves DRC out.
+       result is recorded in the run record of release 1.1. The bench of the record run is
+       the testbench of f6c0cfc, which does not yet hold ``header_flood`` and
+       ``frame_flood``.
    * - Context write clock
      - Declared 50 ps early but measured 80.0 ps early at SS (50.0 ps at FF), with its two
-       pins at 230.5 and 311.6 ps (``make checks`` on the layout of 5b20ebf). Hold into the
+       pins at 230.5 and 311.6 ps (``make checks`` on the layout of f6c0cfc). Hold into the
        context register files passes at FF with 30.8 ps, and no hold buffer drives their
        pins. The clock tree check does not hold a group's measured offset to its declared
        one, so it passes a group that lands far from its aim on either side.
@@ -974,21 +972,26 @@ items below stay open, each with its figure and the run that gave it.
      - The constraints set no clock-path slew limit, so the project's clock slew check prints
        the worst slew on the clock trees without judging it: 105.3 ps at SS on ``core_clk``
        (``scan_clk`` in ``shift``), at the input of a macro's clock buffer, 55.4 ps on
-       ``host_clk`` and 44.8 ps on ``ring_clk`` (``make checks`` on the layout of 5b20ebf).
+       ``host_clk`` and 44.8 ps on ``ring_clk`` (``make checks`` on the layout of f6c0cfc).
        The taps that feed the early macro clocks are small buffers on long wires, and the
        earliest receive bank is clocked 134.5 ps before the median. Sign-off's clock check,
        which judges the slew at the register clock pins, was not part of the sign-off run
-       with ``--record`` on 5b20ebf.
+       with ``--record`` on f6c0cfc.
+   * - Bench miss ``frame_flood``
+     - When a frame of seven or more header-only fragments arrives on one port, the merge's
+       count of discard drops that it still owes (``owed_drops``, two bits) can overflow, so
+       ``rx0_discard_drops`` or ``rx1_discard_drops`` can lose four drops. ``frame_flood``
+       sends such frames and fails on its first one, 40 fragments on port 0, where the
+       merge's assertion on that count fires (Top-level testbench, section Known misses).
+       The RTL is not fixed, and ``frame_flood`` stays out of sign-off as a failing run.
    * - Testbench gaps
-     - While both ports send header-only packets one a cycle, the twelfth in a row on a port
-       can find all eight parser records taken. This is found by reasoning and not run, since
-       no run sends more than four in a row. Under the project's four-state simulator seven
-       bench runs fail while sign-off's two-state runs pass: six on the checksum bytes of the
-       first transmit frame, from the simulator's pessimism in ``tx_ingest``, and
-       ``reset_all``, whose random phase starts before any reset. The release run of commit
-       c36b17e leaves 3 of 30 mutants of the ``all`` draw and 5 of 20 control mutants alive,
-       against bars of 85% and 70% caught. The RTL and the testbench have not changed since
-       that commit, and the sign-off run with ``--record`` on 5b20ebf runs no mutants.
+     - Under the project's four-state simulator seven bench runs fail while sign-off's
+       two-state runs pass: six on the checksum bytes of the first transmit frame, from the
+       simulator's pessimism in ``tx_ingest``, and ``reset_all``, whose random phase starts
+       before any reset. The mutant check of the sign-off command at 9c89f37, with
+       ``header_flood`` among the runs, catches 27 of the 30 mutants of the ``all`` draw and
+       16 of 20 control mutants, against bars of 26 and 14. The RTL of f6c0cfc is the same
+       as at 9c89f37, and the sign-off run with ``--record`` on f6c0cfc runs no mutants.
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
        figures that rest on them are estimates. LVS takes the macros as black boxes at their
