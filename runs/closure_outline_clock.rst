@@ -13,7 +13,7 @@ Outline
 -------
 
 The parser fix for ``header_burst`` had added about 1,000 flops after the first outline was
-set. The core is now 28 rows taller (280.80 x 208.44 um, die 282.96 x 210.60 um = 59,592 um2,
+set. The core is now 28 rows taller (280.80 x 208.44 um, die 282.96 x 210.60 um = 59,591 um2,
 under the 59,700 um2 of the die-area goal), and the merge region's top edge follows the
 context register files, which sit under the receive row. The extra height goes to the band
 between the receive and staging rows.
@@ -160,8 +160,21 @@ follows as before.
      - 64.0%
 
 Sign-off's ``--only slack,electrical`` on this layout failed only on the stale pending row of
-the old setup miss, which is removed with the utilization row. The release layout is the same
-flow from a clean checkout (``runs/release_1_1.rst``).
+the old setup miss, which is removed with the utilization row.
+
+Fillers
+-------
+
+The router's edit session of the clock ECO takes every filler out when it opens (``The
+fillers are out. filler_placement puts them back once the design is routed.`` in the ECO log),
+and nothing placed them again: the final DEF of 5b20ebf held no filler or decap cell, against
+94,366 in release 1.0 (``make checks``, cell counts). Neither the clock check nor sign-off's
+slack and electrical checks look at fillers, so this was found by reading the cell counts of
+that layout. The ECO now runs filler placement after the clock rounds (f6c0cfc): 114,738
+fillers, router DRC 0, the same clock figures (core_clk 372.5 ps, skew 47.3 ps) and the same
+router slacks (+4.3 ps setup, +7.0 ps hold in the functional mode, +10.2 ps hold after the
+shift round). The release layout is built by the
+flow of f6c0cfc from a clean checkout (``runs/release_1_1.rst``).
 
 Not done here: the gated rows stay widely spread, so the next netlist or placement change can
 make other rows late again; the clock ECO then sizes their buffers, but a row whose buffers are
