@@ -41,3 +41,4 @@ gate_copies,cts (stopped; tree as outline_taller),,,,,,,9d63468 + working tree
 port_reference_after_tree,final (trial),-7.4 (router),-7.4,+10.1 (router),not read,not read,core_clk 386.3 ps (FAIL); skew 60.6 ps (FAIL),9d63468 + working tree
 clock_eco,final,+4.3 (router); +10.7 (sign-off SS --only),0.0,+7.0 (router); +9.9 (sign-off FF),not read,0 (router),64.0% utilization; core_clk 372.5 ps; skew 47.3 ps; no fillers left in the layout,5b20ebf
 clock_eco_fillers,final,+4.3 (router),0.0,+7.0 (router; +10.2 after the shift round),not read,0 (router),114738 fillers; core_clk 372.5 ps; skew 47.3 ps,f6c0cfc
+release_1_1,sign-off (release),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18718 um2 cells; SIGNOFF PASS,e8ab2c6 (clean checkout of f6c0cfc's flow)
