@@ -268,6 +268,7 @@ signoff: final views
 
 include scripts/checks.mk
 include scripts/views.mk
+include flow/functional_eco.mk
 
 clean:
 	rm -rf $(BUILD)
