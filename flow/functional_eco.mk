@@ -8,7 +8,7 @@ PATCH_BUILD ?= $(PROJECT_DIR)/build/$(DESIGN)_patch
 PATCH_SRC := $(PATCH_BUILD)/src
 PATCH_STAMPS := $(PATCH_BUILD)/stamps
 PATCH_FILES := $(sort $(wildcard eco/*.patch))
-PATCH_RTL_SOURCES = $(addprefix $(PATCH_SRC)/,$(RTL_SOURCES))
+PATCH_RTL_SOURCES := $(addprefix $(PATCH_SRC)/,$(RTL_SOURCES))
 PATCH_NETLIST := $(PATCH_BUILD)/synth/$(DESIGN).v
 
 # Sources copied into the patched tree: the RTL, the bench and its data
