@@ -81,8 +81,8 @@ ROUTE_INPUTS = $(STAMPS)/grt.key
 ECO_INPUTS = $(STAMPS)/route.key flow/eco.mk flow/eco.tcl tools/eco_repair.tcl tools/clock_eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco.key flow/final.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final views check_views timing cts_timing routed_timing ci signoff \
-  check_floorplan early equivalence image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views write_views check_views timing cts_timing \
+  routed_timing ci signoff check_floorplan early equivalence image clean FORCE
 all: final
 
 $(STAMPS)/synth.key: FORCE
@@ -182,6 +182,14 @@ export VIEWS_DIR
 VIEWS_RUN = $(ORFS) THREADS=$(VIEWS_THREADS) run
 
 views: $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) --no-print-directory write_views
+
+# The views of the layout that is there, which this never rebuilds, so that BUILD can name a
+# layout that another flow made, such as the ECO's.
+write_views:
+	@for file in $(RESULTS)/6_final.odb $(FINAL_DEF) $(FINAL_GDS); do \
+	  test -f $$file || { echo "views error: no $$file"; exit 2; }; \
+	done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
 	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
@@ -269,6 +277,12 @@ signoff: final views
 include scripts/checks.mk
 include scripts/views.mk
 include flow/functional_eco.mk
+
+# Views and checks of the ECO's layout
+# They run the release's targets with BUILD set to the ECO's folder, and only read its database.
+.PHONY: patch_views
+patch_views:
+	$(MAKE) --no-print-directory write_views BUILD=$(PATCH_BUILD)
 
 clean:
 	rm -rf $(BUILD)
