@@ -280,9 +280,15 @@ include flow/functional_eco.mk
 
 # Views and checks of the ECO's layout
 # They run the release's targets with BUILD set to the ECO's folder, and only read its database.
-.PHONY: patch_views
+# The ECO starts from the routed release, so the release's placed design stands for its
+# placement in the cell counts.
+.PHONY: patch_views patch_checks
 patch_views:
 	$(MAKE) --no-print-directory write_views BUILD=$(PATCH_BUILD)
+
+patch_checks:
+	$(MAKE) --no-print-directory checks BUILD=$(PATCH_BUILD) RTL_SOURCES="$(PATCH_RTL_SOURCES)" \
+	  CHECK_PLACED=$(DEF_DIR)/3_place.def
 
 clean:
 	rm -rf $(BUILD)

@@ -141,8 +141,11 @@ $(CHECK_OUT)/%.f: $(SIMULATED) FORCE
 include tools/xprop.mk
 
 # Scan shift through the sixteen chains
+# Every flop must stand in a chain but the reset synchronizers' (the only ones with an
+# asynchronous reset), so a plain flop that an ECO adds outside the chains is counted as missing.
+CHAIN_FLOPS := ^ *(SDF|DFFH|DFFL)
 check_scan_shift: $(CHECK_OUT)/scan_shift.f
-	$(call simulate,$(CHECK_OUT)/scan_shift.f,scan_shift_tb,+scan_flops=$$(grep -cE '^ *SDFH' $(SIMULATED))) \
+	$(call simulate,$(CHECK_OUT)/scan_shift.f,scan_shift_tb,+scan_flops=$$(grep -cE '$(CHAIN_FLOPS)' $(SIMULATED))) \
 	  > $(CHECK_OUT)/scan_shift.log 2>&1 || { tail -30 $(CHECK_OUT)/scan_shift.log; exit 1; }
 	@grep -E '^(chain|scan_)' $(CHECK_OUT)/scan_shift.log
 	@grep -qx 'SCAN PASS' $(CHECK_OUT)/scan_shift.log
