@@ -242,7 +242,8 @@ check_route: routed_timing
 	  $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log \
 	  --timing $(BUILD)/5_route_timing.rpt --pending signoff/pending
 
-# Every step runs, so one failure does not hide the others, and any failure fails the whole.
+# Every step runs, so one failure does not hide the others, and any failure fails the whole. The
+# functional ECO goes through its detailed routing and the equivalence of its routed netlist.
 ci: tools
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
@@ -251,6 +252,10 @@ ci: tools
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) check_route || failed="$$failed check_route"; \
 	scripts/pending_gate.sh equivalence $(MAKE) equivalence || failed="$$failed equivalence"; \
+	{ $(MAKE) patch_rtl && signoff run signoff/$(DESIGN)_patch.toml --only lock,design,bench \
+	  --out $(PATCH_BUILD)/signoff_only; } || failed="$$failed signoff_patch"; \
+	$(MAKE) patch_route || failed="$$failed patch_route"; \
+	scripts/pending_gate.sh patch_equivalence $(MAKE) patch_equivalence || failed="$$failed patch_equivalence"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
 # Floorplan picture of the final layout, drawn from its DEF and committed in runs/ with the run
@@ -266,12 +271,20 @@ image:
 	$(PYTHON_EXE) scripts/layout_image.py --def $(IMAGE_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) --png $(IMAGE_FILE)
 	@ls -la $(IMAGE_FILE)
 
-# Whole sign-off from the committed files: layout to GDS with its ECO, views, the sign-off
-# command, then the project's own checks. Every part runs, and any failure fails the whole.
-signoff: final views
+# Whole sign-off from the committed files: the release layout to GDS with its views, the
+# functional ECO on it with the views of its layout, the sign-off command on each, then the
+# project's own checks on each. Every part runs, and any failure fails the whole. The views are
+# written from the layout that is there, so a layout that failed is not built a second time.
+signoff:
 	@failed=""; \
+	$(MAKE) final || failed="$$failed final"; \
+	$(MAKE) write_views || failed="$$failed views"; \
+	$(MAKE) patch_final || failed="$$failed patch_final"; \
+	$(MAKE) patch_views || failed="$$failed patch_views"; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN)_patch.toml || failed="$$failed signoff_patch"; \
 	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) patch_checks || failed="$$failed patch_checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
 
 include scripts/checks.mk
@@ -282,13 +295,17 @@ include flow/functional_eco.mk
 # They run the release's targets with BUILD set to the ECO's folder, and only read its database.
 # The ECO starts from the routed release, so the release's placed design stands for its
 # placement in the cell counts.
-.PHONY: patch_views patch_checks
+.PHONY: patch_views patch_checks release_digest
 patch_views:
 	$(MAKE) --no-print-directory write_views BUILD=$(PATCH_BUILD)
 
 patch_checks:
 	$(MAKE) --no-print-directory checks BUILD=$(PATCH_BUILD) RTL_SOURCES="$(PATCH_RTL_SOURCES)" \
 	  CHECK_PLACED=$(DEF_DIR)/3_place.def
+
+# Digests of the release's routed netlist and DEF, which a rebuild of release 1.1 must repeat
+release_digest:
+	cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(RESULTS)/6_final.v $(FINAL_DEF))
 
 clean:
 	rm -rf $(BUILD)
