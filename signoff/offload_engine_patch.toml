@@ -169,11 +169,14 @@ except = [
   "u_frame_merge.owed_drops*",
   # Fill and decaps, removed for the new cells and placed again after them
   "FILLER_*",
+  # Placeholder: the gates of the two-bit cone that the ECO sweeps as dead, by the names that
+  # the placement check prints on the first ECO layout, are not listed yet
 ]
 reason = """The owed discard-drop count grows from two to three bits a port, so two new flops become \
-sinks of the core clock leaf that clocks the old ones, and the flattened bits of port 1 take new \
-indices. The fill is removed before the new cells are placed and is placed again after them, so \
-fill cells in the gaps that the new cells take are removed or renamed."""
+sinks of the core clock tree, and the flattened bits of port 1 take new indices. The gates of the \
+two-bit count that the new cone replaces are removed as dead. The fill is removed before the new \
+cells are placed and is placed again after them, so fill cells in the gaps that the new cells \
+take are removed or renamed."""
 
 # Size of the change
 # The patch changes one cone in frame_merge: the two-bit count had about 20 gates besides its
