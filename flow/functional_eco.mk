@@ -14,7 +14,27 @@ PATCH_NETLIST := $(PATCH_BUILD)/synth/$(DESIGN).v
 # Sources copied into the patched tree: the RTL, the bench and its data
 PATCH_COPIED = $(RTL_SOURCES) tb/offload_engine_tb.sv $(sort $(wildcard tests/cases/*))
 
-.PHONY: patch_rtl patch_synth
+# Layout stages of the ECO, in a stock-flow work folder of their own that starts from the
+# release's routed database
+PATCH_ORFS_WORK := $(PATCH_BUILD)/orfs
+PATCH_RESULTS := $(PATCH_ORFS_WORK)/results/asap7/$(DESIGN)/base
+PATCH_LOGS := $(PATCH_ORFS_WORK)/logs/asap7/$(DESIGN)/base
+PATCH_DEF_DIR := $(PATCH_BUILD)/def
+PATCH_CONES := $(PATCH_BUILD)/cones
+PATCH_FINAL_DEF := $(PATCH_DEF_DIR)/final.def
+PATCH_FINAL_GDS := $(PATCH_BUILD)/final.gds
+PATCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(PATCH_ORFS_WORK) FLOW_DIR=$(PROJECT_DIR)/flow NETLIST=$(PATCH_NETLIST) THREADS=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE) ICG*" $(ORFS_TOOL_VARS)
+
+# Called again with BUILD set to the ECO's folder (views, checks), the release's rules already
+# name these files, so the ECO's own rules stand only in the release's call.
+ifneq ($(abspath $(BUILD)),$(abspath $(PATCH_BUILD)))
+
+.PHONY: patch_rtl patch_synth patch_clean
+clean: patch_clean
+patch_clean:
+	rm -rf $(PATCH_BUILD)
 
 $(PATCH_STAMPS)/patch_rtl.key: FORCE
 	@mkdir -p $(PATCH_STAMPS)
@@ -38,19 +58,6 @@ $(PATCH_NETLIST): $(PATCH_STAMPS)/patch_synth.key | $(PATCH_SRC)/.applied
 	SYNTH_OUT=$(dir $@) SYNTH_SOURCES="$(PATCH_RTL_SOURCES)" $(SYNTHESIZE) > $(dir $@)synth.log 2>&1 \
 	  || { tail -20 $(dir $@)synth.log; exit 1; }
 	@grep -E "FLOW-040" $(dir $@)synth.log
-
-# Layout stages of the ECO, in a stock-flow work folder of their own that starts from the
-# release's routed database
-PATCH_ORFS_WORK := $(PATCH_BUILD)/orfs
-PATCH_RESULTS := $(PATCH_ORFS_WORK)/results/asap7/$(DESIGN)/base
-PATCH_LOGS := $(PATCH_ORFS_WORK)/logs/asap7/$(DESIGN)/base
-PATCH_DEF_DIR := $(PATCH_BUILD)/def
-PATCH_CONES := $(PATCH_BUILD)/cones
-PATCH_FINAL_DEF := $(PATCH_DEF_DIR)/final.def
-PATCH_FINAL_GDS := $(PATCH_BUILD)/final.gds
-PATCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-  WORK_HOME=$(PATCH_ORFS_WORK) FLOW_DIR=$(PROJECT_DIR)/flow NETLIST=$(PATCH_NETLIST) THREADS=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE) ICG*" $(ORFS_TOOL_VARS)
 
 PATCH_CONES_INPUTS = $(PATCH_STAMPS)/patch_synth.key $(STAMPS)/final.key flow/functional_eco/compare_netlists.py
 PATCH_CELLS_INPUTS = $(PATCH_STAMPS)/patch_cones.key flow/functional_eco/patch_cells.tcl
@@ -135,3 +142,5 @@ patch_equivalence_job: RTL_SOURCES = $(PATCH_RTL_SOURCES)
 patch_equivalence_job: SYNTH_DIR = $(PATCH_BUILD)/synth
 patch_equivalence_job:
 	$(call EQUIVALENCE,$(PATCH_RESULTS)/5_route.v)
+
+endif

@@ -158,53 +158,53 @@ files = ["build/offload_engine_patch/src/tb/offload_engine_tb.sv"]
 plusargs = ["+test=header_only", "+test=header_burst", "+test=header_flood"]
 
 # Layout frozen since release 1.1
-# The ECO starts from the routed release database, so only the patched cone, its nets and the
-# fill around them may differ from it.
+# The ECO starts from the routed release database, so only the patch's cells, the nets whose pins
+# it changes and the fill around the new cells may differ from it.
 [frozen]
 start = "build/offload_engine/def/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # Owed-drop registers: two new flops join the clock tree, and the wider count renumbers the bits
-  # of port 1
+  # Owed-drop registers: two new flops become sinks of the core clock leaf of the old ones
   "u_frame_merge.owed_drops*",
-  # Fill and decaps, removed for the new cells and placed again after them
-  "FILLER_*",
-  # Placeholder: the gates of the two-bit cone that the ECO sweeps as dead, by the names that
-  # the placement check prints on the first ECO layout, are not listed yet
+  # Gates of the two-bit count and of the discard-drop events that drive nothing once the patch
+  # is in, removed by the ECO's sweep (flow/functional_eco/compare_netlists.py lists them)
+  "u_frame_merge._2073_", "u_frame_merge._2406_", "u_frame_merge._2407_", "u_frame_merge._2408_",
+  "u_frame_merge._2665_", "u_statistics._2388_", "u_statistics._3243_", "u_statistics._3462_",
+  "u_statistics._3463_",
 ]
 reason = """The owed discard-drop count grows from two to three bits a port, so two new flops become \
-sinks of the core clock tree, and the flattened bits of port 1 take new indices. The gates of the \
-two-bit count that the new cone replaces are removed as dead. The fill is removed before the new \
-cells are placed and is placed again after them, so fill cells in the gaps that the new cells \
-take are removed or renamed."""
+sinks of the core clock tree, on the leaf that clocks the old bits. The gates of the two-bit \
+count and of the two discard-drop events that the new cone replaces drive nothing afterwards and \
+are removed."""
 
 # Size of the change
-# The patch changes one cone in frame_merge: the two-bit count had about 20 gates besides its
-# four flops in the release netlist, and the three-bit count needs 8 to 30 gates and two flops.
+# The netlist comparison finds 18 register inputs changed and mends them with 21 gates and two
+# flops (flow/functional_eco/compare_netlists.py); the repair inside the patch may add buffers on
+# the new scan connection and the new nets.
 
-# The new cone (at most 30 gates), six owed-drop flops under their new names, and about 24
-# buffers for repair on the new nets
+# 23 cells of the patch and at most 12 repair buffers on its nets
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 35
 
-# The old cone (about 20 gates) and the four owed-drop flops that the new names replace
+# The nine gates of the old cone that drive nothing, and a few more if another synthesis of
+# the patch leaves other dead gates
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 12
 
-# Drivers that take the new cone's loads, one for each of its input nets at most
+# The patch's repair sizes its own cells only, so no cell of the release changes size.
 [[goal]]
 figure = "cells_resized"
-max = 20
+max = 0
 
-# Only the owed-drop flops may move, which the frozen exceptions name
+# Every cell of the release is locked while the patch is placed and repaired.
 [[goal]]
 figure = "cells_moved"
-max = 6
+max = 0
 
-# Nets with a changed pin (the cone's own, its inputs, the clock leaf, scan enable and chain of the
-# new flops), about 60, and about as many again of neighbours that the router takes up around them
+# About 50 nets with a changed pin (the new cone, its inputs, the moved loads, the clock leaf,
+# scan enable and the two chain links), with room for the repair's buffers
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 90
