@@ -17,7 +17,6 @@ export TRUNK_LAYERS_TCL := $(TOOLS_DIR)/trunk_layers.tcl
 export ECO_REPAIR_TCL := $(TOOLS_DIR)/eco_repair.tcl
 export CLOCK_REPAIR_TCL := $(TOOLS_DIR)/clock_repair.tcl
 export CLOCK_ECO_TCL := $(TOOLS_DIR)/clock_eco.tcl
-export PATCH_REPAIR_TCL := $(TOOLS_DIR)/patch_repair.tcl
 
 # One DEF for each saved database
 WRITE_DEF = $(PNR_EXE) -exit $(TOOLS_DIR)/write_def.tcl
