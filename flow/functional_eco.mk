@@ -27,6 +27,9 @@ PATCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   WORK_HOME=$(PATCH_ORFS_WORK) FLOW_DIR=$(PROJECT_DIR)/flow NETLIST=$(PATCH_NETLIST) THREADS=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE) ICG*" $(ORFS_TOOL_VARS)
 
+# Router hook of the patch's repair
+export PATCH_REPAIR_TCL := $(TOOLS_DIR)/patch_repair.tcl
+
 # Called again with BUILD set to the ECO's folder (views, checks), the release's rules already
 # name these files, so the ECO's own rules stand only in the release's call.
 ifneq ($(abspath $(BUILD)),$(abspath $(PATCH_BUILD)))
