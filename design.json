@@ -87,7 +87,7 @@
       "+test=pages",
       "+test=backlog",
       "+test=credits",
-      "+test=registers",
+      "+test=registers,header_flood",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_ring",

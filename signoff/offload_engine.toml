@@ -151,4 +151,4 @@ reason = "reset assertion passes asynchronously through the synchronizers' clear
 [[extra_bench]]
 top = "offload_engine_tb"
 files = ["tb/offload_engine_tb.sv"]
-plusargs = ["+test=header_only", "+test=header_burst", "+test=header_flood"]
+plusargs = ["+test=header_only", "+test=header_burst"]

@@ -271,12 +271,22 @@ module offload_engine_tb;
     end
   end
 
+  // Each test of a run gets its own watchdog, counted from its start. The watchdog wakes at
+  // least every microsecond, so a shorter limit set by the next test still holds.
+  realtime test_start_time = 1.0;
+
   initial begin
+    realtime left;
     #(1ns);
-    #(watchdog_ns * 1ns);
-    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      left = test_start_time + watchdog_ns - $realtime;
+      if (left <= 0.0) begin
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      #((left < 1000.0 ? left : 1000.0) * 1ns);
+    end
   end
 
   // minimum assertion: 20 ns of core_clk, 5 host_clk cycles, one ring_clk cycle
@@ -1655,6 +1665,19 @@ module offload_engine_tb;
     end
   endtask
 
+  // every domain held in reset, with the checks off
+  task automatic hold_resets();
+    core_up = 1'b0;
+    host_up = 1'b0;
+    ring_up = 1'b0;
+    clear_transport();
+    @(posedge core_clk);
+    #(0.05ns);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  endtask
+
   task automatic reset_everything();
     core_up = 1'b0;
     host_up = 1'b0;
@@ -2532,16 +2555,8 @@ module offload_engine_tb;
   end
 
   task automatic test_mode_check();
-    core_up = 1'b0;
-    host_up = 1'b0;
-    ring_up = 1'b0;
     rx_junk_after_reset = 1'b0;
-    clear_transport();
-    @(posedge core_clk);
-    #(0.05ns);
-    core_rst_n = 1'b0;
-    host_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    hold_resets();
     repeat (4) @(posedge core_clk);
     test_mode = 1'b1;
     for (int p = 0; p < 2; p++) begin
@@ -2594,26 +2609,106 @@ module offload_engine_tb;
     fail($sformatf("no test named %s", test_name));
   endtask
 
-  // main sequence
-  initial begin
+  // several tests in one run
+
+  string test_names [$];
+
+  function automatic void split_tests(input string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // bench state back to its start values, for the next test of a run
+  task automatic bench_defaults();
+    watchdog_ns = 100000.0;
+    chaos = 1'b0;
+
+    frame_start.delete();
+    frame_bytes.delete();
+    case_fragments.delete();
+    case_rx_expects.delete();
+    case_tx_frames.delete();
+    case_tx_expects.delete();
+    case_counters.delete();
+    case_floods.delete();
+    counter_base.delete();
+
+    rx_junk_after_reset = 1'b0;
+    rx_bubble_percent = 0;
+    rx_mark_time = 0;
+    rx_mark_pending = 1'b0;
+    core_edge_times.delete();
+    rx_window_open = 1'b0;
+    rx_window_cycles = 0;
+    header_run_both = 0;
+    header_run_both_longest = 0;
     for (int p = 0; p < 2; p++) begin
-      rx_valid[p] = 1'b0;
-      rx_last[p] = 1'b0;
-      rx_data[p] = '0;
-      tx_credit_valid[p] = 1'b0;
-      tx_credit_ring[p] = '0;
+      rx_packet_ended[p] = 1'b1;
+      rx_window_started[p] = 1'b0;
+      rx_window_ended[p] = 1'b0;
+      rx_window_first[p] = 0;
+      rx_window_beats[p] = 0;
+      rx_credit_wait[p] = 0;
+      header_run[p] = 0;
+      header_run_longest[p] = 0;
     end
-    #(0.01ns);
-    load_case();
-    if (test_name == "reset_all") begin
-      watchdog_ns = 200000.0;
-      random_start(4000);
+
+    rx_mode.delete();
+    rx_status_expected.delete();
+    rx_delivered.delete();
+    rx_first_beat_time.delete();
+    rx_outstanding = 0;
+    rx_aborted_seen = 0;
+    rx_aborts_allowed = 1'b0;
+    rx_ready_percent = 100;
+    rx_ready_hold = 1'b0;
+
+    tx_pending.delete();
+    tx_current.delete();
+    tx_next_index.delete();
+    tx_frame_id.delete();
+    tx_expects.delete();
+    tx_outstanding = 0;
+    tx_initial_credits = 4;
+    tx_gap_watch = 1'b0;
+    tx_window_measure = 1'b0;
+    tx_window_cycles = 0;
+    tx_window_held = 0;
+    tx_window_fed = 0;
+    for (int p = 0; p < 2; p++) begin
+      tx_owed[p] = 0;
+      tx_beats_total[p] = 0;
+      tx_idle_run[p] = 0;
+      tx_longest_gap[p] = 0;
+      tx_watch_started[p] = 1'b0;
+      tx_group_beats[p] = 0;
+      tx_group_base[p] = 0;
+      tx_window_beats[p] = 0;
+      for (int r = 0; r < 16; r++) begin
+        tx_withheld[p][r] = 1'b0;
+      end
     end
-    if (test_name == "credits") begin
-      tx_withheld[0][3] = 1'b1;
-    end
-    reset_everything();
-    check_receive_credits();
+
+    host_queue.delete();
+    host_wait = 0;
+    host_valid_percent = 100;
+    host_first_check = 1'b0;
+    host_core_check = 1'b0;
+    host_core_check_time = 0;
+
+    victim_host = 0;
+    victim_receive = 0;
+    scan_watch = 1'b0;
+    scan_released = 1'b0;
+    scan_edges = 0;
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2632,7 +2727,45 @@ module offload_engine_tb;
       "header_flood", "frame_flood": test_header_flood();
       default: test_unknown();
     endcase
-    settle(200);
+  endtask
+
+  // main sequence: +test takes one test or a comma list, each after a full reset, with one
+  // verdict at the end
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      rx_valid[p] = 1'b0;
+      rx_last[p] = 1'b0;
+      rx_data[p] = '0;
+      tx_credit_valid[p] = 1'b0;
+      tx_credit_ring[p] = '0;
+    end
+    #(0.01ns);
+    split_tests(test_name);
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      // Nothing of the test before may reach the next one's expectations.
+      if (i > 0) begin
+        hold_resets();
+        bench_defaults();
+        void'($urandom(seed));
+        test_start_time = $realtime;
+      end
+      if (test_names.size() > 1) begin
+        note($sformatf("test %0d of %0d", i + 1, test_names.size()));
+      end
+      load_case();
+      if (test_name == "reset_all") begin
+        watchdog_ns = 200000.0;
+        random_start(4000);
+      end
+      if (test_name == "credits") begin
+        tx_withheld[0][3] = 1'b1;
+      end
+      reset_everything();
+      check_receive_credits();
+      run_test();
+      settle(200);
+    end
     $display("BENCH %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
   end
