@@ -216,6 +216,8 @@ module offload_engine_tb;
 
   // run control and reporting
   string test_name = "workload";
+  // folder of the case files, for a bench run on a patched copy of the sources
+  string case_folder = "tests/cases/";
   int    seed = 1;
   int    failures = 0;
   bit    trace = 1'b0;
@@ -238,6 +240,7 @@ module offload_engine_tb;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", core_period));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
@@ -425,7 +428,7 @@ module offload_engine_tb;
     int kind;
     logic [127:0] head;
     logic [127:0] second;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {case_folder, test_name, ".hex"};
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = 'x;
     end
