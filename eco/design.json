@@ -80,18 +80,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency",
-      "+test=errors",
-      "+test=timeout,frame_flood",
-      "+test=pages",
-      "+test=backlog",
-      "+test=credits",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_host",
-      "+test=reset_ring",
-      "+test=reset_all +seed=3"
+      "+test=workload +seed=1 +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=latency +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=errors +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=timeout,frame_flood +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=pages +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=backlog +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=credits +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=registers,header_flood +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=reset_core +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=reset_host +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=reset_ring +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=reset_all +seed=3 +cases=build/offload_engine_patch/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,8 +43,9 @@ $(PATCH_STAMPS)/patch_rtl.key: FORCE
 	@mkdir -p $(PATCH_STAMPS)
 	$(call write_key,$(PATCH_COPIED) $(PATCH_FILES),$(PATCH_FILES))
 
-$(PATCH_STAMPS)/patch_synth.key: $(PATCH_STAMPS)/patch_rtl.key FORCE
-	$(call write_key,$(PATCH_STAMPS)/patch_rtl.key $(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(UNITS) $(THREADS))
+# Synthesis follows the patched RTL's content, so a change of the bench alone leaves the layout.
+$(PATCH_STAMPS)/patch_synth.key: $(PATCH_SRC)/.applied FORCE
+	$(call write_key,$(PATCH_RTL_SOURCES) $(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(UNITS) $(THREADS))
 
 # Patched sources
 patch_rtl: $(PATCH_SRC)/.applied

@@ -155,7 +155,8 @@ reason = "reset assertion passes asynchronously through the synchronizers' clear
 [[extra_bench]]
 top = "offload_engine_tb"
 files = ["build/offload_engine_patch/src/tb/offload_engine_tb.sv"]
-plusargs = ["+test=header_only", "+test=header_burst", "+test=header_flood"]
+plusargs = ["+test=header_only +cases=build/offload_engine_patch/src/tests/cases/",
+  "+test=header_burst +cases=build/offload_engine_patch/src/tests/cases/"]
 
 # Layout frozen since release 1.1
 # The ECO starts from the routed release database, so only the patch's cells, the nets whose pins
