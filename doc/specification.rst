@@ -198,8 +198,10 @@ then dropped and counted as a header error, although it was sent within the cred
 bench run ``header_flood`` sends runs of 11, 12, 16 and 24 on both ports at once (and 40 on
 one port alone): the 12th of a run on both ports is the first header dropped, and none is
 dropped on one port alone (Top-level testbench, section Runs). A run sent as one frame of
-seven or more header-only fragments on one port overflows the merge's count of owed discard
-drops (bench run ``frame_flood``, which fails; Top-level testbench, section Known misses).
+seven or more header-only fragments on one port brings the merge's count of owed discard
+drops to 3 (section Reassembly). That is the assertion limit of release 1.1, where bench run
+``frame_flood`` fails (Top-level testbench, section Known misses), and release 1.2 widens
+the count (section Changes after release 1.1).
 
 Reassembly
 ~~~~~~~~~~
@@ -276,6 +278,39 @@ cycle, port 0's header goes first.
        ``rx_page_recoveries``. Oldest means the greatest age in ticks, and the choice among
        equal ages is free. The next recovery waits until the pages of the previous one
        are free.
+
+A fragment that finds its frame discarding at the write stage and a later fragment of the
+same port that ``frame_match`` drops can bring their discard drops in the same cycle, while
+``statistics`` takes one event of a kind a cycle. The merge keeps the surplus in a count
+for each port (``owed_drops``), which drains one a cycle. The count grows in a cycle that
+brings both drops, holds in a cycle with one and falls by one in a cycle with none. A
+header reaches the update stage, where its entry's state is read, two cycles after the port
+register, and its parser drop is counted two cycles later. An accepted header gives no
+parser drop. Its fragment is written four cycles after the update stage at the earliest
+(response registered, merge read, add, write), and the merge drop is counted in the next
+cycle. While the count stays above zero, each merge drop of a fragment whose header came in
+that time is offset by the parser drop that its own header did not give. The count can
+therefore reach only the number of accepted fragments of the port that had not reached the
+write stage when it left zero. With the merge taking the port every cycle, at most three
+fragments lie between the update and write stages, and a frame of seven or more header-only
+fragments on one port brings the count to 3.
+
+When the other port's fragments wait at the merge too, the merge takes the ports by turns
+and accepted fragments also wait among the parser's eight records. When the count leaves
+zero, the records of the port's last three headers are still held, because their fate is
+not known yet. Each of them is a discarded header, whose drop the count needs, or a header
+that gave no parser drop, which takes one off the count. A header that finds the records
+full takes one off as well. That leaves five records for accepted fragments, and when all
+five are used the next header finds the records full, so the records add at most four.
+With the two fragments in the merge's add and write stages, the count never exceeds 6. It
+reaches 6 when index 0 of a frame of header-only fragments, sent one a cycle, waits seven
+cycles for the merge behind earlier fragments of its port (three one-fragment frames, say,
+while the other port's fragments take every second merge cycle), and the merge then takes
+the port every cycle. Indices 1 to 6 are accepted behind index 0, and their six merge drops
+meet the parser drops of indices 7 to 12. The count has 3 bits, and the merge asserts that
+it stays below 7. A count of 7 would still be exact, but an eighth drop would wrap it and
+lose eight. Every record added to the parser raises the bound by one, so a ninth record
+would need a fourth bit.
 
 The timeout must retire every entry before its frame ID can come back. Frame IDs are 16
 bits for each ring, and the sender takes them from one counter per ring for both ports,
@@ -1186,3 +1221,24 @@ The layout is routed to GDS, and its routed netlist is proven equal to the RTL w
 scan enable held at 0. The first whole sign-off run and what it left open are in the
 record "First sign-off run". Every macro timing figure rests on a typical-only view and is an
 estimate.
+
+
+Changes after release 1.1
+-------------------------
+
+Release 1.2 is a functional ECO on the signed-off layout of release 1.1. The RTL and scripts
+of release 1.1 are kept as they are, so its database can still be rebuilt, and the change
+is applied to a copy of the sources.
+
+The merge's count of owed discard drops is widened from two to three bits a port, and its
+assertion limit moves from 3 to 7. In release 1.1 a frame of seven or more header-only
+fragments on one port brings the count to 3 and fires the assertion (bench run
+``frame_flood``). The case with the other port waiting at the merge takes it to 6, which
+would wrap two bits and lose four discard drops. Three bits hold the bound of 6 derived in
+section Reassembly.
+
+We widen the count rather than let ``statistics`` take two discard drops of one port in a
+cycle, because it is the smaller change to the routed netlist. The wider count adds two
+flops, one a port, and the few gates of their increment and compare. Two drops a cycle
+would widen the increment of both discard-drop accumulators to two events and change the
+event path from the merge to the statistics.
