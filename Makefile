@@ -275,16 +275,22 @@ image:
 # functional ECO on it with the views of its layout, the sign-off command on each, then the
 # project's own checks on each. Every part runs, and any failure fails the whole. The views are
 # written from the layout that is there, so a layout that failed is not built a second time.
+# The project's checks of both layouts run beside the two sign-off runs, which follow each other.
 signoff:
 	@failed=""; \
 	$(MAKE) final || failed="$$failed final"; \
 	$(MAKE) write_views || failed="$$failed views"; \
 	$(MAKE) patch_final || failed="$$failed patch_final"; \
 	$(MAKE) patch_views || failed="$$failed patch_views"; \
+	rm -f $(BUILD)/checks.status $(PATCH_BUILD)/checks.status; \
+	{ $(MAKE) checks > $(BUILD)/checks.log 2>&1; echo $$? > $(BUILD)/checks.status; \
+	  $(MAKE) patch_checks > $(PATCH_BUILD)/checks.log 2>&1; echo $$? > $(PATCH_BUILD)/checks.status; } & \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	signoff run signoff/$(DESIGN)_patch.toml || failed="$$failed signoff_patch"; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) patch_checks || failed="$$failed patch_checks"; \
+	wait; \
+	tail -3 $(BUILD)/checks.log $(PATCH_BUILD)/checks.log; \
+	test "$$(cat $(BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
+	test "$$(cat $(PATCH_BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed patch_checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
 
 include scripts/checks.mk
