@@ -2078,6 +2078,28 @@ module offload_engine_tb;
     check_counters(7);
     run_group(8);
     wait_done("the older port 0 frames completed", 20000);
+    recovery_between_ages();
+  endtask
+
+  // Groups 9 to 14 open one frame each, in this order, so that the older port 1 frame sits
+  // right after an older port 0 frame and the younger one right after a younger port 0
+  // frame. The waits put a tick between the two port 1 frames and between the younger one
+  // and the last port 0 frame. Recovery in group 15 must take the older port 1 frame.
+  task automatic recovery_between_ages();
+    string steps [6] = '{"first port 0 frame", "older port 1 frame", "spacer frame", "younger port 1 frame",
+                         "spacer frame completed", "last port 0 frame"};
+    for (int group = 9; group <= 14; group++) begin
+      run_group(group);
+      wait_done({"recovery between ages, ", steps[group - 9]}, 20000);
+      settle(group == 11 || group == 13 ? TIMEOUT_TICK + 100 : 100);
+    end
+    counters_baseline();
+    run_group(15);
+    wait_done("recovery of the older of two port 1 frames", 40000);
+    settle(500);
+    check_counters(15);
+    run_group(16);
+    wait_done("the port 0 frames around them completed", 20000);
   endtask
 
   task automatic test_backlog();
@@ -2135,6 +2157,33 @@ module offload_engine_tb;
     tx_credit_return[0][3] = tx_initial_credits;
     run_group(3);
     wait_done("ring 3 after its credits return", 20000);
+    credit_burst();
+  endtask
+
+  // Ring 0 of port 0 spends the credits it holds and then gets six in consecutive cycles
+  // while its fragments wait, so that credits arrive in cycles in which one is taken. Every
+  // credit must carry exactly one fragment, which the packet monitor and the count of
+  // credits left both check.
+  task automatic credit_burst();
+    int ring = 0;
+    longint start;
+    settle(100);
+    tx_withheld[0][ring] = 1'b1;
+    run_group(4);
+    start = core_cycle;
+    while (core_cycle - start < 4000 && !(host_queue.size() == 0 && !host_busy && tx_credit_given[0][ring] == 0)) begin
+      @(posedge core_clk);
+    end
+    settle(300);
+    tx_credit_return[0][ring] = 6;
+    settle(300);
+    if (tx_credit_given[0][ring] != 0) begin
+      fail($sformatf("group 4: ring %0d of port 0 holds %0d unused credits after a burst of 6, with fragments waiting",
+                     ring, tx_credit_given[0][ring]));
+    end
+    tx_withheld[0][ring] = 1'b0;
+    tx_credit_return[0][ring] = tx_initial_credits;
+    wait_done("transmit ring after a burst of credits", 20000);
   endtask
 
   task automatic test_registers();
@@ -2227,6 +2276,7 @@ module offload_engine_tb;
       fail($sformatf("rx_aborted counts %0d after a core reset that closed %0d frames as aborted", count,
                      rx_aborted_seen));
     end
+    cut_packet_dropped();
     forget_transmit();
     rx_aborts_allowed = 1'b0;
     wait_config_applied();
@@ -2280,6 +2330,27 @@ module offload_engine_tb;
     reset_entry_check();
 
     test_mode_check();
+  endtask
+
+  // Since the reset each port has carried only the packet that the reset cut, which ran on
+  // past the first credit pulse. None of its beats may be taken as a header, so no drop of
+  // any kind is counted.
+  task automatic cut_packet_dropped();
+    longint value;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        read_counter(PORT_DROP_EVENTS[p][i], value);
+        if (value != 0) begin
+          fail($sformatf("counter %0d is %0d after a core reset with only a cut packet on the ports", PORT_DROP_EVENTS[p][i],
+                         value));
+        end
+      end
+    end
+    read_counter(EVENT_RX_LENGTH_ERRORS, value);
+    if (value != 0) begin
+      fail($sformatf("counter %0d is %0d after a core reset with only a cut packet on the ports", EVENT_RX_LENGTH_ERRORS,
+                     value));
+    end
   endtask
 
   task automatic reset_entry_check();

@@ -857,6 +857,15 @@ def pages():
     for name in RECEIVE_COUNTERS:
         case.counter(6, name, receive.counters[name] - before[name])
 
+    def older_recovered(group, numbers, start, before):
+        """Recovery took the older of two frames on one port, and the younger completed."""
+        delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+        assert delivered == {numbers[1]}
+        case.expect(group, numbers[0], 0, NEVER)
+        expect_delivered(case, receive, group, start)
+        for name in ["rx_frames", "rx_page_recoveries"] + DROPS:
+            case.counter(group, name, receive.counters[name] - before[name])
+
     # group 7: as group 4 with the ports swapped, and older port 0 frames in every entry but
     # the two of port 1. The first port 1 frame waits long enough for a tick to pass after
     # the last of them.
@@ -879,12 +888,7 @@ def pages():
             gap = (1300 if position == 0 else 1100) if index == 0 else 0
             case.fragment(7, 1, number, header, m.frame_offset(header), 0, gap)
             receive.fragment(1, header.pack(), payload)
-    delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
-    assert delivered == {numbers[1]}
-    case.expect(7, numbers[0], 0, NEVER)
-    expect_delivered(case, receive, 7, start)
-    for name in ["rx_frames", "rx_page_recoveries"] + DROPS:
-        case.counter(7, name, receive.counters[name] - before[name])
+    older_recovered(7, numbers, start, before)
 
     # group 8: the last fragments of the older port 0 frames complete every one
     start = len(receive.delivered)
@@ -893,6 +897,46 @@ def pages():
         receive.fragment(0, header.pack(), payload)
     expect_delivered(case, receive, 8, start)
     assert len(receive.delivered) == start + len(held)
+
+    # groups 9 to 16: recovery on port 1 between two open port 1 frames a tick apart, the
+    # older one opened right after an older port 0 frame and the younger one right after a
+    # younger port 0 frame in entry order. Each group waits for the one before, so the
+    # frames open in this order: held_a, older, spacer, (a tick) younger, then the spacer
+    # completes and (a tick later) held_b takes its place.
+    def half(number, frame_id, index):
+        return m.cut_frame(case.frames[number], frame_id, 12, 32)[index]
+
+    def one(group, port, number, piece):
+        header, payload = piece
+        case.fragment(group, port, number, header, m.frame_offset(header))
+        receive.fragment(port, header.pack(), payload)
+
+    held_a = case.tagged(64, "udp4")
+    spacer = case.tagged(64, "tcp4")
+    held_b = case.tagged(64, "udp4")
+    numbers = [case.tagged(8192, kind) for kind in ("udp6", "tcp4")]
+    pieces = [m.cut_frame(case.frames[number], 0xC80 + position, 12, 128)
+              for position, number in enumerate(numbers)]
+    one(9, 0, held_a, half(held_a, 0xC90, 0))
+    one(10, 1, numbers[0], pieces[0][0])
+    one(11, 0, spacer, half(spacer, 0xC91, 0))
+    one(12, 1, numbers[1], pieces[1][0])
+    start = len(receive.delivered)
+    one(13, 0, spacer, half(spacer, 0xC91, 1))
+    expect_delivered(case, receive, 13, start)
+    assert len(receive.delivered) == start + 1
+    one(14, 0, held_b, half(held_b, 0xC92, 0))
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for index in range(1, 64):
+        for position, number in enumerate(numbers):
+            one(15, 1, number, pieces[position][index])
+    older_recovered(15, numbers, start, before)
+    start = len(receive.delivered)
+    one(16, 0, held_a, half(held_a, 0xC90, 1))
+    one(16, 0, held_b, half(held_b, 0xC92, 1))
+    expect_delivered(case, receive, 16, start)
+    assert len(receive.delivered) == start + 2
     return case
 
 
@@ -948,6 +992,12 @@ def credits():
     for position in range(4):
         number = case.tagged(1200, "tcp4")
         case.host_frame(3, number, 0, 3, True, 256, any_id=True)
+
+    # group 4: ring 0 of port 0, with its credits used up and then returned in consecutive
+    # cycles while its fragments wait (fifteen fragments in all)
+    for position in range(3):
+        number = case.tagged(1200, "udp6")
+        case.host_frame(4, number, 0, 0, True, 256, any_id=True)
     return case
 
 
