@@ -25,6 +25,26 @@ typical-only views with a 10% derate, so they are estimates. The same holds for 
 figure, since the macros' power comes from the same views.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO: the merge's count of owed discard drops is
+three bits a port instead of two, so ``rx0_discard_drops`` and ``rx1_discard_drops`` no
+longer lose counts on long runs of header-only fragments (specification, Reassembly). The
+change was made on the routed database of release 1.1 (``runs/functional_eco.rst``): 23 cells
+added in ``frame_merge`` and ``statistics``, 9 removed, three repair buffers on the new scan
+connections, no cell of the release moved or resized, 64 nets routed again. The views of
+release 1.2 come from that layout (``make patch_views``, into
+``build/offload_engine_patch/views``).
+
+For the parent nothing changes at the pins. The ports, pin shapes, pin order and outline are
+those of release 1.1 (sign-off's ``frozen`` check), and the LEF abstract is the same file
+byte for byte. The Liberty models agree with release 1.1's within 0.5 ps on every arc but
+those of ``core_rst_n``, which moved by up to 6.0 ps at SS, because the new owed-drop bits
+load the core reset tree. The clock tree keeps its insertion delays (``core_clk`` 372.6 ps at
+SS, skew 47.3 ps) with two more sinks, and every figure below still holds for release 1.2
+unless the ECO's run record names another.
+
 Outline and pins
 ----------------
 
@@ -974,13 +994,13 @@ items below stay open, each with its figure and the run that gave it.
        earliest receive bank is clocked 134.5 ps before the median. Sign-off's clock check,
        which judges the slew at the register clock pins, was not part of the sign-off run
        with ``--record`` on f6c0cfc.
-   * - Bench miss ``frame_flood``
-     - When a frame of seven or more header-only fragments arrives on one port, the merge's
-       count of discard drops that it still owes (``owed_drops``, two bits) can overflow, so
-       ``rx0_discard_drops`` or ``rx1_discard_drops`` can lose four drops. ``frame_flood``
-       sends such frames and fails on its first one, 40 fragments on port 0, where the
-       merge's assertion on that count fires (Top-level testbench, section Known misses).
-       The RTL is not fixed, and ``frame_flood`` stays out of sign-off as a failing run.
+   * - Bench miss ``frame_flood`` (release 1.1)
+     - On the layout of release 1.1, a frame of header-only fragments on both ports, behind
+       earlier frames on one of them, can wrap the merge's two-bit count of owed discard
+       drops, and ``rx0_discard_drops`` or ``rx1_discard_drops`` then lose four drops.
+       ``frame_flood`` fails there (on the merge's assertion in two-state simulation, and on
+       the counts of groups 7 and 8 in four-state simulation). Release 1.2 fixes it by the
+       functional ECO above, and ``frame_flood`` is among the sign-off runs of release 1.2.
    * - Testbench gaps
      - Under the project's four-state simulator seven bench runs fail while sign-off's
        two-state runs pass: six on the checksum bytes of the first transmit frame, from the
