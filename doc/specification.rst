@@ -1190,7 +1190,9 @@ The reference model and the self-checking testbench are written from this specif
 The testbench drives the engine at its ports only and compares every delivered frame and
 every transmit fragment with what the model expects. It has twelve runs: ``workload``,
 ``latency``, ``errors``, ``timeout``, ``pages``, ``backlog``, ``credits``, ``registers``,
-``reset_core``, ``reset_host``, ``reset_ring`` and ``reset_all``. The design review
+``reset_core``, ``reset_host``, ``reset_ring`` and ``reset_all``, with ``header_flood`` run
+after ``registers`` in the same run and, for release 1.2, ``frame_flood`` after ``timeout``
+(Top-level testbench, section Runs). The design review
 (Offload engine design review) lists the findings that each run covers. The ``workload``
 run prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats per port
 per core cycle in a steady-state window, the lower port, as a percentage), and the
