@@ -15,3 +15,19 @@ offload_engine,setup_slack_ns,0.010709
 offload_engine,synth_cells,103916
 offload_engine,timed_endpoints,103877
 offload_engine,wire_length_um,1.17317e+06
+offload_engine-patch,bench_rx_latency_cycles,11
+offload_engine-patch,bench_rx_throughput_pct,100
+offload_engine-patch,bench_tx_throughput_pct,100
+offload_engine-patch,cell_area_um2,18721.1
+offload_engine-patch,core_area_um2,58530
+offload_engine-patch,die_area_um2,59591.4
+offload_engine-patch,excepted_endpoints,19912
+offload_engine-patch,exceptions,22
+offload_engine-patch,hold_slack_ns,0.009942
+offload_engine-patch,max_delays_ns,8.55045
+offload_engine-patch,period_ns,0.78125
+offload_engine-patch,power_mw,184.805
+offload_engine-patch,setup_slack_ns,0.010711
+offload_engine-patch,synth_cells,103860
+offload_engine-patch,timed_endpoints,103885
+offload_engine-patch,wire_length_um,1.17376e+06
