@@ -43,15 +43,28 @@ report_checks -path_delay max -through [get_pins -of_objects $new_cells] -group_
 # Repair inside the patch: the release's cells and nets are held.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+# Fillers stay free, so that new buffers find room. Every other cell of the release is locked
+# in place as well as held, since the repair's legalization otherwise moved six of them next
+# to its new buffers (by up to 0.16 um, sign-off's frozen placement check).
 proc repair_patch {} {
-  global new_cells nets
-  set_dont_touch [get_cells *]
+  global new_cells nets block patch_new_cells
+  set new_names [dict create]
+  foreach name $patch_new_cells { dict set new_names $name 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match FILLER_* [$inst getName]]} continue
+    if {[dict exists $new_names [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_dont_touch [get_cells -filter "ref_name !~ FILLER* && ref_name !~ DECAP*" *]
   unset_dont_touch $new_cells
   set_dont_touch [get_nets *]
   if {[llength $nets]} { unset_dont_touch [get_nets $nets] }
   source $::env(PATCH_REPAIR_TCL)
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 repair_patch
 lassign [report_patch "func mode after repair"] setup hold
