@@ -288,7 +288,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	signoff run signoff/$(DESIGN)_patch.toml || failed="$$failed signoff_patch"; \
 	wait; \
-	tail -3 $(BUILD)/checks.log $(PATCH_BUILD)/checks.log; \
+	tail -n 3 $(BUILD)/checks.log $(PATCH_BUILD)/checks.log; \
 	test "$$(cat $(BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
 	test "$$(cat $(PATCH_BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed patch_checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
