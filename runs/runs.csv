@@ -42,3 +42,6 @@ port_reference_after_tree,final (trial),-7.4 (router),-7.4,+10.1 (router),not re
 clock_eco,final,+4.3 (router); +10.7 (sign-off SS --only),0.0,+7.0 (router); +9.9 (sign-off FF),not read,0 (router),64.0% utilization; core_clk 372.5 ps; skew 47.3 ps; no fillers left in the layout,5b20ebf
 clock_eco_fillers,final,+4.3 (router),0.0,+7.0 (router; +10.2 after the shift round),not read,0 (router),114738 fillers; core_clk 372.5 ps; skew 47.3 ps,f6c0cfc
 release_1_1,sign-off (release),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18718 um2 cells; SIGNOFF PASS,e8ab2c6 (clean checkout of f6c0cfc's flow)
+functional_eco_first,patch (before repair),-104.1 (router SS),,+10.2 (router),,0 (router),23 cells added; 9 removed; scan wire of owed_drops[5] 132 um at 417 ps slew,9e3ddf6
+functional_eco_moved,patch (final),+4.2 (router); +10.7 (sign-off SS --only),0.0,+10.2 (router); +9.9 (sign-off FF),not read,0 (router),26 added; 9 removed; 6 release cells moved by the repair (frozen FAIL in make signoff),7db4d89
+functional_eco,patch (final),+4.2 (router),0.0,+10.2 (router),not read,0 (router),26 added; 9 removed; 0 moved; 64 nets rerouted (frozen PASS --only),9b9e646
