@@ -39,9 +39,9 @@ release 1.2 come from that layout (``make patch_views``, into
 
 For the parent nothing changes at the pins. The ports, pin shapes, pin order and outline are
 those of release 1.1 (sign-off's ``frozen`` check), and the LEF abstract is the same file
-byte for byte. The Liberty models agree with release 1.1's within 0.5 ps on every arc but
-those of ``core_rst_n``, which moved by up to 6.0 ps at SS, because the new owed-drop bits
-load the core reset tree. The clock tree keeps its insertion delays (``core_clk`` 372.6 ps at
+byte for byte. The Liberty models agree with release 1.1's within 0.1 ps on every arc but
+those of ``core_rst_n``, which moved by up to 6.0 ps at SS (2.9 ps at FF), because the new
+owed-drop bits load the core reset tree, and the block's area grows by 2.6 um2. The clock tree keeps its insertion delays (``core_clk`` 372.5 ps at
 SS, skew 47.3 ps) with two more sinks, and every figure below still holds for release 1.2
 unless the ECO's run record names another.
 
