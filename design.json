@@ -86,7 +86,7 @@
       "+test=timeout",
       "+test=pages",
       "+test=backlog",
-      "+test=credits",
+      "+test=credits,staging",
       "+test=registers,header_flood",
       "+test=reset_core",
       "+test=reset_host",

@@ -2212,6 +2212,30 @@ module offload_engine_tb;
     wait_done("transmit ring after a burst of credits", 20000);
   endtask
 
+  // Port 0's eight frame slots are full, so frame A waits until the first frame of ring 5
+  // has gone and is admitted a fixed number of cycles after that frame's credit. The
+  // credits of rings 1 and 2 follow nine cycles later, so that both fragmenters start
+  // reading in the banks that frames A, B and C are written to. The staging write queue
+  // then holds four words when the next word comes, and every word must still arrive.
+  task automatic test_staging();
+    run_group(1);
+    settle(600);
+    tx_credit_return[0][5] = 1;
+    settle(9);
+    tx_credit_return[0][1] = 1;
+    tx_credit_return[1][2] = 2;
+    settle(400);
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 16; r++) begin
+        if (tx_withheld[p][r]) begin
+          tx_withheld[p][r] = 1'b0;
+          tx_credit_return[p][r] = tx_initial_credits;
+        end
+      end
+    end
+    wait_done("frames staged around a full staging write queue", 20000);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     bit error;
@@ -2791,6 +2815,7 @@ module offload_engine_tb;
       "pages": test_pages();
       "backlog": test_backlog();
       "credits": test_credits();
+      "staging": test_staging();
       "registers": test_registers();
       "reset_core": test_reset_core();
       "reset_host": test_reset_host();
@@ -2834,6 +2859,12 @@ module offload_engine_tb;
       end
       if (test_name == "credits") begin
         tx_withheld[0][3] = 1'b1;
+      end
+      if (test_name == "staging") begin
+        tx_withheld[0][1] = 1'b1;
+        tx_withheld[0][5] = 1'b1;
+        tx_withheld[1][2] = 1'b1;
+        tx_withheld[1][6] = 1'b1;
       end
       reset_everything();
       check_receive_credits();

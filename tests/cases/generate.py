@@ -1072,9 +1072,29 @@ def resets(name, seed):
     return case
 
 
+# staging write queue: four queued words and a fifth write
+
+def staging():
+    case = Case("staging")
+
+    # group 1, in page order from reset: the frames that both fragmenters start on, with
+    # port 0 filled to its eight frame slots by frames of ring 5, so that frame A waits
+    # for a slot. Frames A, B and C follow on pages 12, 13 and 2 once the first ring 5 frame
+    # (page 2) has gone.
+    layout = [(64, "udp4", 0, 1), (16, "raw", 1, 2), (16, "raw", 0, 5), (16, "raw", 1, 6),
+              (16, "raw", 0, 5), (64, "udp4", 1, 2)]
+    layout += [(16, "raw", 0, 5)] * 5
+    layout += [(16, "raw", 1, 6)]
+    layout += [(32, "raw", 0, 7), (16, "raw", 1, 8), (200, "udp4", 1, 8), (100, "udp4", 1, 8)]
+    for length, kind, port, ring in layout:
+        case.host_frame(1, case.tagged(length, kind), port, ring, True, 256)
+    return case
+
+
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
-             header_only(), header_burst(), header_flood("header_flood", 4), header_flood("frame_flood", 64)]
+             header_only(), header_burst(), header_flood("header_flood", 4), header_flood("frame_flood", 64),
+             staging()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
