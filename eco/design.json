@@ -86,7 +86,7 @@
       "+test=timeout,frame_flood +cases=build/offload_engine_patch/src/tests/cases/",
       "+test=pages +cases=build/offload_engine_patch/src/tests/cases/",
       "+test=backlog +cases=build/offload_engine_patch/src/tests/cases/",
-      "+test=credits +cases=build/offload_engine_patch/src/tests/cases/",
+      "+test=credits,staging +cases=build/offload_engine_patch/src/tests/cases/",
       "+test=registers,header_flood +cases=build/offload_engine_patch/src/tests/cases/",
       "+test=reset_core +cases=build/offload_engine_patch/src/tests/cases/",
       "+test=reset_host +cases=build/offload_engine_patch/src/tests/cases/",
