@@ -2128,6 +2128,44 @@ module offload_engine_tb;
     wait_done("the port 0 frames around them completed", 20000);
   endtask
 
+  // Caps of 8 pages leave a frame of ten 128-byte fragments unable to complete, so each such
+  // frame must end by a page recovery of its own port and the next frame on that port must
+  // then be delivered. The bound counts the nine packets that the port's credits allow, each
+  // recovery and the packets behind it (testbench README, Known misses).
+  localparam int OVER_CAP_SEND = 9 * 17;
+  localparam int OVER_CAP_RECOVERY = 16 + ENTRIES + 128 + 32;
+  localparam int OVER_CAP_TAIL = 16 + 2 * 17 + 11 + 16;
+
+  task automatic over_cap_group(input int group, input int recoveries, input string what);
+    longint start;
+    longint limit = OVER_CAP_SEND + recoveries * OVER_CAP_RECOVERY + OVER_CAP_TAIL;
+    counters_baseline();
+    run_group(group);
+    start = core_cycle;
+    wait_done($sformatf("group %0d: %s, within %0d cycles", group, what, limit), limit);
+
+    // past the bound, tell a late delivery from a stop
+    while (core_cycle - start < 20000 && !all_done()) begin
+      @(posedge core_clk);
+    end
+    note($sformatf("group %0d: %s after %0d cycles", group, all_done() ? "done" : "still not done",
+                   core_cycle - start));
+    settle(500);
+    check_counters(group);
+  endtask
+
+  task automatic test_caps_both();
+    configure(REG_RX_PAGE_CAP, 32'h0000_0808);
+    run_group(1);
+    wait_done("sixty frames on port 0 at a cap of 8", 20000);
+    settle(500);
+    over_cap_group(2, 1, "frame after ten fragments on port 0 alone");
+    run_group(3);
+    wait_done("sixty frames on each port at caps of 8", 20000);
+    settle(500);
+    over_cap_group(4, 2, "frames after ten fragments on both ports");
+  endtask
+
   task automatic test_backlog();
     bit done = 1'b0;
     counters_baseline();
@@ -2824,6 +2862,7 @@ module offload_engine_tb;
       "header_only": test_header_only();
       "header_burst": test_header_burst();
       "header_flood", "frame_flood": test_header_flood();
+      "caps_both": test_caps_both();
       default: test_unknown();
     endcase
   endtask

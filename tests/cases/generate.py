@@ -1091,10 +1091,64 @@ def staging():
     return case
 
 
+# receive page caps of 8 with frames of ten 128-byte fragments
+
+def caps_both():
+    case = Case("caps_both")
+    receive = receiver(page_caps=(8, 8))
+    frame_ids = [0x100 * ring for ring in range(16)]
+
+    def send(group, port, number, ring, barrier=0):
+        frame_ids[ring] += 1
+        send_frame(case, receive, group, port, number, frame_ids[ring], ring, 128, barrier=barrier)
+
+    def lead(group, ports):
+        start = len(receive.delivered)
+        for position in range(60):
+            for port in ports:
+                send(group, port, case.tagged(128, KINDS[position % 4]), 4 + port)
+        expect_delivered(case, receive, group, start)
+        assert len(receive.delivered) == start + 60 * len(ports)
+
+    # A port may hold 8 pages, so a frame of ten fragments can never be complete and each
+    # one ends by a page recovery of its own port, with its ninth and tenth fragments counted
+    # as discard drops. The frame after it on the same port must be delivered.
+    def over_cap(group, ports):
+        start = len(receive.delivered)
+        before = dict(receive.counters)
+        over = []
+        for port in ports:
+            number = case.tagged(1280, "tcp4")
+            send(group, port, number, port, barrier=int(len(ports) == 2))
+            over.append(number)
+        for port in ports:
+            send(group, port, case.tagged(128, "udp4"), 8 + port)
+        delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+        assert len(delivered) == len(ports) and not delivered & set(over)
+        for number in over:
+            case.expect(group, number, 0, NEVER)
+        expect_delivered(case, receive, group, start)
+        change = {name: receive.counters[name] - before[name] for name in RECEIVE_COUNTERS}
+        assert change["rx_page_recoveries"] == len(ports) and change["rx_timeouts"] == 0
+        for port in ports:
+            assert change["rx%d_discard_drops" % port] == 2 and change["rx%d_fragments" % port] == 11
+        for name in RECEIVE_COUNTERS:
+            case.counter(group, name, change[name])
+
+    # groups 1 and 2: port 0 alone
+    lead(1, [0])
+    over_cap(2, [0])
+
+    # groups 3 and 4: both ports, the ten-fragment frames starting in the same cycle
+    lead(3, [0, 1])
+    over_cap(4, [0, 1])
+    return case
+
+
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
              header_only(), header_burst(), header_flood("header_flood", 4), header_flood("frame_flood", 64),
-             staging()]
+             staging(), caps_both()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
