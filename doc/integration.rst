@@ -1001,6 +1001,15 @@ items below stay open, each with its figure and the run that gave it.
        ``frame_flood`` fails there (on the merge's assertion in two-state simulation, and on
        the counts of groups 7 and 8 in four-state simulation). Release 1.2 fixes it by the
        functional ECO above, and ``frame_flood`` is among the sign-off runs of release 1.2.
+   * - Both receive ports waiting for a page
+     - In releases 1.1 and 1.2, when each port has a fragment waiting for a page and no
+       frame is complete, neither page recovery starts, and both ports stop until a core
+       reset. The bench shows it with page caps of 8 on both ports (``caps_both``, a listed
+       miss). At the reset caps of 96 one 8 KB frame stays under its cap, and no sign-off run
+       reaches the stop, but frames interleaved on both ports that fill the pool would meet
+       it too, by reading the RTL. Caps below 64 let one frame on each port reach it, so
+       software should leave ``rx_page_cap0`` and ``rx_page_cap1`` at their reset values
+       until a later release fixes it. The fix needs an RTL change.
    * - Testbench gaps
      - Under the project's four-state simulator seven bench runs fail while sign-off's
        two-state runs pass: six on the checksum bytes of the first transmit frame, from the

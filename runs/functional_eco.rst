@@ -150,7 +150,8 @@ Before and after
 
 Release 1.1 from its release run and ``make checks``, release 1.2 (the ECO's layout) from the
 second ``make signoff`` on 9b9e646 (its sign-off run of the ECO's configuration and ``make
-patch_checks``).
+patch_checks``). ``make signoff`` on a clean checkout of afa254c gave every figure of the
+table again.
 
 .. list-table::
    :header-rows: 1

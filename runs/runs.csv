@@ -45,3 +45,4 @@ release_1_1,sign-off (release),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not re
 functional_eco_first,patch (before repair),-104.1 (router SS),,+10.2 (router),,0 (router),23 cells added; 9 removed; scan wire of owed_drops[5] 132 um at 417 ps slew,9e3ddf6
 functional_eco_moved,patch (final),+4.2 (router); +10.7 (sign-off SS --only),0.0,+10.2 (router); +9.9 (sign-off FF),not read,0 (router),26 added; 9 removed; 6 release cells moved by the repair (frozen FAIL in make signoff),7db4d89
 functional_eco,patch (final),+4.2 (router),0.0,+10.2 (router),not read,0 (router),26 added; 9 removed; 0 moved; 64 nets rerouted (frozen PASS --only),9b9e646
+release_1_2,sign-off (release; both configurations),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18721 um2 cells; SIGN-OFF PASS (make signoff) and SIGNOFF PASS --release on both configurations,afa254c (clean checkout)
