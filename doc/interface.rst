@@ -570,7 +570,8 @@ have a counter for each port.
      - open frame moved to discard by its age
    * - 9
      - ``rx_page_recoveries``
-     - open frame discarded by page recovery
+     - open frame discarded by page recovery (a frame whose age runs out during the
+       recovery's scan counts in ``rx_timeouts`` alone)
    * - 10
      - ``rx0_discard_drops``
      - fragment on port 0 dropped because its frame is discarding

@@ -277,7 +277,11 @@ cycle, port 0's header goes first.
        frame holding pages filled by that port moves to discard and counts
        ``rx_page_recoveries``. Oldest means the greatest age in ticks, and the choice among
        equal ages is free. The next recovery waits until the pages of the previous one
-       are free.
+       are free. A parser is between packets from the last beat of one packet to the
+       header of the next, even while the record of its own fragment waits for a page. A
+       frame that leaves the open state by another rule while the scan looks for the oldest
+       (its age runs out, or it completes) is not discarded by the recovery, and the scan
+       then counts nothing.
 
 A fragment that finds its frame discarding at the write stage and a later fragment of the
 same port that ``frame_match`` drops can bring their discard drops in the same cycle, while
