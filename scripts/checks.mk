@@ -158,12 +158,14 @@ check_xprop: $(CHECK_OUT)/xprop.f
 	@grep -qx 'XPROP PASS' $(CHECK_OUT)/xprop.log
 
 # One bench run on the RTL in the four-state simulator, outside sign-off, such as
-# make bench_four_state RUN="+test=errors"
+# make bench_four_state RUN="+test=errors"; an ECO's patched bench and RTL run with BENCH_TB and
+# RTL_SOURCES set to the patched tree's files
+BENCH_TB ?= tb/offload_engine_tb.sv
 FOUR_STATE_OUT ?= $(BUILD)/four_state
 .PHONY: bench_four_state
 bench_four_state:
 	@mkdir -p $(FOUR_STATE_OUT)
-	@printf '%s\n' $(CELL_MODELS) $(abspath $(MACRO_MODELS) $(RTL_SOURCES) tb/offload_engine_tb.sv) > $(FOUR_STATE_OUT)/bench.f
+	@printf '%s\n' $(CELL_MODELS) $(abspath $(MACRO_MODELS) $(RTL_SOURCES) $(BENCH_TB)) > $(FOUR_STATE_OUT)/bench.f
 	$(call simulate,$(FOUR_STATE_OUT)/bench.f,offload_engine_tb,$(RUN)) > $(FOUR_STATE_OUT)/bench.log 2>&1 \
 	  || { tail -30 $(FOUR_STATE_OUT)/bench.log; exit 1; }
 	@grep -E '^BENCH FAIL at' $(FOUR_STATE_OUT)/bench.log || true
@@ -177,7 +179,7 @@ TWO_STATE_JOBS ?= 4
 bench_two_state:
 	@mkdir -p $(TWO_STATE_OUT)
 	verilator --binary --timing -j $(TWO_STATE_JOBS) -Wno-fatal --top-module offload_engine_tb \
-	  --Mdir $(TWO_STATE_OUT)/obj -o bench $(MACRO_MODELS) $(RTL_SOURCES) tb/offload_engine_tb.sv \
+	  --Mdir $(TWO_STATE_OUT)/obj -o bench $(MACRO_MODELS) $(RTL_SOURCES) $(BENCH_TB) \
 	  $(addprefix -v ,$(filter %_AO_RVT_TT_201020.v %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))) > $(TWO_STATE_OUT)/build.log 2>&1 \
 	  || { tail -30 $(TWO_STATE_OUT)/build.log; exit 1; }
 	$(TWO_STATE_OUT)/obj/bench $(RUN) +period_ns=0.78125 > $(TWO_STATE_OUT)/bench.log 2>&1 || true

@@ -19,7 +19,19 @@ import re
 import sys
 from collections import defaultdict, deque
 
-WIDTH = 1024
+# A word holds a segment of even bits and, with --segments above 1, segments whose ones are rare
+# or common, so that a condition that needs many bits alike (a wide count at zero, say) is met
+# in some lanes. Beyond those five, each source takes its own density in each segment, so that a
+# condition that needs some sources mostly high and others mostly low is met as well. Even bits
+# alone missed release 1.3's change of the recovery condition, and the five fixed densities
+# passed a wrong rectification of it.
+SEGMENT = 1024
+BIASES = ((1, None), (4, "and"), (4, "or"), (2, "and"), (2, "or"))
+DENSITIES = ((4, "and"), (2, "and"), (1, None), (2, "or"), (4, "or"))
+MAX_SEGMENTS = 64
+ACTIVE_BIASES = BIASES[:1]
+MIXED_SEGMENTS = 0
+WIDTH = SEGMENT
 MASK = (1 << WIDTH) - 1
 
 
@@ -189,8 +201,32 @@ def read_verilog(path, library):
 CONSTANTS = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
 
 
+def set_segments(count):
+    global ACTIVE_BIASES, MIXED_SEGMENTS, WIDTH, MASK, CONSTANTS
+    ACTIVE_BIASES = BIASES[:count]
+    MIXED_SEGMENTS = max(0, count - len(BIASES))
+    WIDTH = SEGMENT * count
+    MASK = (1 << WIDTH) - 1
+    CONSTANTS = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
+
+
+def biased_segment(generator, count, combine):
+    segment = generator.getrandbits(SEGMENT)
+    for _ in range(count - 1):
+        other = generator.getrandbits(SEGMENT)
+        segment = segment & other if combine == "and" else segment | other
+    return segment
+
+
 def source_word(key):
-    return random.Random(key).getrandbits(WIDTH)
+    generator = random.Random(key)
+    word = 0
+    for index, (count, combine) in enumerate(ACTIVE_BIASES):
+        word |= biased_segment(generator, count, combine) << (index * SEGMENT)
+    for index in range(len(ACTIVE_BIASES), len(ACTIVE_BIASES) + MIXED_SEGMENTS):
+        count, combine = DENSITIES[generator.randrange(len(DENSITIES))]
+        word |= biased_segment(generator, count, combine) << (index * SEGMENT)
+    return word
 
 
 class Netlist:
@@ -393,7 +429,14 @@ def main():
     parser.add_argument("--scan-twin", action="append", default=[], help="FLOP=SCANFLOP master for new registers")
     parser.add_argument("--plan", required=True, help="plan for the database edit, as Tcl")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--whole-cone", action="append", default=[],
+                        help="registers (pattern with *) whose inputs count as changed and take the new netlist's "
+                             "whole cone, cut only at registers, macros and ports")
+    parser.add_argument("--segments", type=int, default=1, choices=range(1, MAX_SEGMENTS + 1), metavar="1..64",
+                        help="word segments of 1024 bits: 1 gives even bits alone, up to 5 add rare and common "
+                             "ones, and more give each source its own density")
     args = parser.parse_args()
+    set_segments(args.segments)
 
     library = read_liberty(args.liberty)
     for cell in library.values():
@@ -418,6 +461,11 @@ def main():
     routed_ends = routed.endpoints()
     new_ends = new.endpoints()
     ignored = lambda key: key[0] == "PORT" and any(re.fullmatch(pattern.replace("*", ".*"), key[1]) for pattern in args.ignore_port)
+    # A random word can miss a condition that needs many sources at once (a wait of the page
+    # allocator, say), and then pass a wrong cut or rectification. Registers named here are
+    # rebuilt from their sources, whatever the words say.
+    whole_cone = lambda key: key[0] != "PORT" and any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), key[0])
+                                                      for pattern in args.whole_cone)
     new_sources = sorted({key[0] for key in new_ends if key[0] != "PORT" and key[0] not in routed.instances
                           and key[0] not in release_registers})
     # Registers that the layout of the release had already taken out (unloaded ones), as it may
@@ -445,7 +493,7 @@ def main():
                 continue
             raise SystemExit(f"error: {key} is in the new netlist only")
         compared += 1
-        if routed.word(routed_net) != new.word(new_net):
+        if routed.word(routed_net) != new.word(new_net) or (whole_cone(key) and key[1] != "CLK"):
             changed.append(key)
 
     # Words that the routed netlist already has, and the net that carries each
@@ -461,11 +509,15 @@ def main():
         carriers[word].append(net)
 
     def anchor(key):
-        """Where an endpoint's patch will sit: its register, or the registers of its name."""
+        """Where an endpoint's patch will sit: its register, the registers of its name, or the
+        cells of its unit."""
         if key[0] in places:
             return places[key[0]]
         base = re.sub(r"\[\d+\](\$.*)?$", "", key[0])
         points = [place for name, place in places.items() if name.startswith(base + "[")]
+        if not points and "." in key[0]:
+            unit = key[0].split(".", 1)[0] + "."
+            points = [place for name, place in places.items() if name.startswith(unit)]
         if not points:
             return None
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -506,6 +558,16 @@ def main():
                 return name
             index += 1
 
+    def narrow(net):
+        sources = set()
+        for member in new.cone(net, set())[:NARROW_CONE]:
+            driver = new.driver.get(member)
+            if driver is None or driver[0] == "PORT" or (driver[0] != "ASSIGN" and new.is_source(driver[0])):
+                sources.add(member)
+                if len(sources) > NARROW_SOURCES:
+                    return False
+        return len(new.cone(net, set())) <= NARROW_CONE
+
     # Copy of a new-netlist net into the routed one: a routed net with its word, or new cells.
     def bring(net, key):
         if net in CONSTANTS:
@@ -514,10 +576,17 @@ def main():
         driver = new.driver.get(net)
         if driver and driver[0] not in ("PORT", "ASSIGN") and new.is_source(driver[0]) and driver[0] in new_sources:
             return {"register": driver[0], "pin": driver[1]}
-        if word in carriers:
+        source = driver is None or driver[0] == "PORT" or (driver[0] != "ASSIGN" and new.is_source(driver[0]))
+        if word in carriers and (source or not whole_cone(key)):
             return {"net": carrier(word, key)}
-        if word in (0, MASK):
+        # A rebuilt cone is cut only where the words decide: at a net of few sources (all their
+        # values are met among the lanes), which the words do not hold constant.
+        if whole_cone(key) and word in carriers and word not in (0, MASK) and narrow(net):
+            return {"net": carrier(word, key)}
+        if word in (0, MASK) and not whole_cone(key):
             return {"constant": "1'b1" if word else "1'b0"}
+        if driver and driver[0] == "PORT" and routed.driver.get(net, ("",))[0] == "PORT":
+            return {"net": net}
         if net in copied:
             return {"new": copied[net]}
         if driver is None or driver[0] == "PORT":
@@ -585,6 +654,10 @@ def main():
     solved = set()
     for key in remaining:
         if key in solved:
+            continue
+        if whole_cone(key):
+            plan["moves"].append({"pins": [list(key)], "net": bring(new_ends[key], key), "from": routed_ends[key]})
+            solved.add(key)
             continue
         routed_cone = routed.cone(routed_ends[key], set())[:CONE_LIMIT]
         new_cone = [net for net in new.cone(new_ends[key], set())[:CONE_LIMIT] if new.word(net) not in carriers]
@@ -745,6 +818,9 @@ def is_buffer(netlist, net):
 
 
 FANOUT_CAP = 3000
+# A net of at most this many sources (and cone nets) counts as decided by the words.
+NARROW_SOURCES = 8
+NARROW_CONE = 64
 CONE_LIMIT = 120
 
 

@@ -238,19 +238,26 @@ foreach head $heads {
 }
 puts $report "scan chains before: [lsort -dictionary -stride 2 $chain_length]"
 
-# New registers: the nearest leaf of their clock, and a place in the nearest of the shortest
-# chains that carry their clock, behind the chain's nearest flop
+# New registers: the nearest leaf of their clock, and a place behind the nearest flop of the
+# chains that carry their clock and are at most PATCH_CHAIN_SLACK flops longer than the shortest
+set chain_slack $::env(PATCH_CHAIN_SLACK)
 set index 0
 foreach entry $patch_registers {
   lassign $entry name master outputs siblings
   set inst [find_inst $name]
   set here [cell_center $inst]
+  # registers of its own unit first, whose leaves carry the unit's clock offset
+  set unit [lindex [split $name .] 0]
   set best {}
-  foreach sibling $siblings {
-    set other [$block findInst [db_name $sibling]]
-    if {$other eq "NULL" || [$other findITerm CLK] eq "NULL"} continue
-    set gap [manhattan $here [cell_center $other]]
-    if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other] }
+  foreach own_unit {1 0} {
+    foreach sibling $siblings {
+      if {$own_unit && [lindex [split $sibling .] 0] ne $unit} continue
+      set other [$block findInst [db_name $sibling]]
+      if {$other eq "NULL" || [$other findITerm CLK] eq "NULL"} continue
+      set gap [manhattan $here [cell_center $other]]
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other] }
+    }
+    if {$best ne ""} break
   }
   if {$best eq ""} { utl::error FLW 907 "no register of $name's clock in the database" }
   set sibling [lindex $best 1]
@@ -271,7 +278,7 @@ foreach entry $patch_registers {
   }
   set best {}
   dict for {flop chain} $chain_of {
-    if {![dict exists $chains $chain] || [dict get $chain_length $chain] != $shortest} continue
+    if {![dict exists $chains $chain] || [dict get $chain_length $chain] > $shortest + $chain_slack} continue
     if {![dict exists $successor $flop]} continue
     set gap [manhattan $here [cell_center $flop]]
     if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $flop] }
@@ -292,8 +299,9 @@ foreach entry $patch_registers {
   dict set successor $inst $next
   dict set chain_of $inst $chain
   dict incr chain_length $chain
-  puts $report [format "register %s: clock %s (leaf of %s, %.1f um away), chain %s behind %s (%.1f um away), before %s" \
-    $name [$clock_net getName] [$sibling getName] [expr {$clock_gap / double($dbu)}] $chain [$previous getName] \
+  puts $report [format "register %s: clock %s (leaf of %s, %.1f um away), chain %s of %d flops (shortest %d, slack %d) behind %s (%.1f um away), before %s" \
+    $name [$clock_net getName] [$sibling getName] [expr {$clock_gap / double($dbu)}] $chain \
+    [expr {[dict get $chain_length $chain] - 1}] $shortest $chain_slack [$previous getName] \
     [expr {[lindex $best 0] / double($dbu)}] [$next getName]]
 }
 puts $report "scan chains after: [lsort -dictionary -stride 2 $chain_length]"
