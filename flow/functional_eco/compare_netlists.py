@@ -558,15 +558,32 @@ def main():
                 return name
             index += 1
 
-    def narrow(net):
+    def support(netlist, net):
+        """Sources of a net's cone by name (register or macro pin, or port), or None when wide."""
+        cone = netlist.cone(net, set())
+        if len(cone) > NARROW_CONE:
+            return None
         sources = set()
-        for member in new.cone(net, set())[:NARROW_CONE]:
-            driver = new.driver.get(member)
-            if driver is None or driver[0] == "PORT" or (driver[0] != "ASSIGN" and new.is_source(driver[0])):
+        for member in cone:
+            driver = netlist.driver.get(member)
+            if driver is None or driver[0] == "PORT":
                 sources.add(member)
-                if len(sources) > NARROW_SOURCES:
-                    return False
-        return len(new.cone(net, set())) <= NARROW_CONE
+            elif driver[0] != "ASSIGN" and netlist.is_source(driver[0]):
+                sources.add(driver)
+            if len(sources) > NARROW_SOURCES:
+                return None
+        return sources
+
+    def narrow_carrier(net, word, key):
+        """A routed net with this word and the same few sources, whose values the lanes all
+        meet, so that the words decide."""
+        sources = support(new, net)
+        if sources is None:
+            return None
+        for candidate in sorted(carriers.get(word, []), key=lambda name: name != carrier(word, key)):
+            if support(routed, candidate) == sources:
+                return candidate
+        return None
 
     # Copy of a new-netlist net into the routed one: a routed net with its word, or new cells.
     def bring(net, key):
@@ -579,10 +596,13 @@ def main():
         source = driver is None or driver[0] == "PORT" or (driver[0] != "ASSIGN" and new.is_source(driver[0]))
         if word in carriers and (source or not whole_cone(key)):
             return {"net": carrier(word, key)}
-        # A rebuilt cone is cut only where the words decide: at a net of few sources (all their
-        # values are met among the lanes), which the words do not hold constant.
-        if whole_cone(key) and word in carriers and word not in (0, MASK) and narrow(net):
-            return {"net": carrier(word, key)}
+        # A rebuilt cone is cut only where the words decide: at a routed net of the same few
+        # sources (all their values are met among the lanes), which the words do not hold
+        # constant.
+        if whole_cone(key) and word in carriers and word not in (0, MASK):
+            narrow = narrow_carrier(net, word, key)
+            if narrow is not None:
+                return {"net": narrow}
         if word in (0, MASK) and not whole_cone(key):
             return {"constant": "1'b1" if word else "1'b0"}
         if driver and driver[0] == "PORT" and routed.driver.get(net, ("",))[0] == "PORT":
