@@ -42,7 +42,9 @@ $(eval $(call eco_files,RECOVERY,$(PROJECT_DIR)/build/$(DESIGN)_recovery,$(PATCH
 # Stages of one ECO: $(1) its variable prefix, $(2) its target prefix, $(3) the build folder of
 # the layout it starts from, $(4) that layout's last stage key, $(5) the word segments of the
 # netlist comparison, $(6) how many flops longer than the shortest of its clock a chain that
-# takes a new flop may be, $(7) registers that the comparison rebuilds from their sources
+# takes a new flop may be, $(7) registers that the comparison rebuilds from their sources, $(8)
+# the distance in um beyond which a release net feeds new cells through a tap buffer, with new
+# logic placed toward its loads (neither when empty)
 define eco_rules
 .PHONY: $(2)_rtl $(2)_synth $(2)_clean $(2)_cones $(2)_cells $(2)_route $(2)_timing $(2)_final $(2)_equivalence \
   $(2)_equivalence_job
@@ -78,7 +80,7 @@ $$($(1)_STAMPS)/$(2)_cones.key: $$($(1)_STAMPS)/$(2)_synth.key $(4) FORCE
 	$$(call write_key,$$($(1)_STAMPS)/$(2)_synth.key $(4) flow/functional_eco/compare_netlists.py,$$(CELL_LIBS) $$(MACRO_LIBS) $(5) $(7))
 
 $$($(1)_STAMPS)/$(2)_cells.key: $$($(1)_STAMPS)/$(2)_cones.key FORCE
-	$$(call write_key,$$($(1)_STAMPS)/$(2)_cones.key flow/functional_eco/patch_cells.tcl,$(6))
+	$$(call write_key,$$($(1)_STAMPS)/$(2)_cones.key flow/functional_eco/patch_cells.tcl,$(6) $(8) $(PATCH_TAP_BUFFER))
 
 $$($(1)_STAMPS)/$(2)_route.key: $$($(1)_STAMPS)/$(2)_cells.key FORCE
 	$$(call write_key,$$($(1)_STAMPS)/$(2)_cells.key,)
@@ -111,6 +113,7 @@ $$($(1)_DEF_DIR)/patch_cells.def: $$($(1)_STAMPS)/$(2)_cells.key | $$($(1)_CONES
 	cp $(3)/orfs/results/asap7/$$(DESIGN)/base/6_final.odb $$($(1)_RESULTS)/release.odb
 	cp $(3)/orfs/results/asap7/$$(DESIGN)/base/6_final.sdc $$($(1)_RESULTS)/release.sdc
 	PATCH_PLAN=$$($(1)_CONES)/plan.tcl PATCH_REPORT=$$($(1)_BUILD)/patch_cells.rpt PATCH_CHAIN_SLACK=$(6) \
+	  PATCH_TAP_BUFFERS=$(if $(8),1,0) PATCH_TAP_DISTANCE=$(or $(8),0) PATCH_TAP_BUFFER=$(PATCH_TAP_BUFFER) \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$$(PROJECT_DIR)/flow/functional_eco/patch_cells.tcl RUN_LOG_NAME_STEM=5_1_patch_cells
 	STAGE_ODB=$$($(1)_RESULTS)/5_1_grt.odb STAGE_DEF=$$@ $$(WRITE_DEF) > $$($(1)_DEF_DIR)/patch_cells.log 2>&1
 
@@ -161,9 +164,11 @@ ifeq ($(filter $(abspath $(BUILD)),$(abspath $(PATCH_BUILD) $(RECOVERY_BUILD))),
 # Release 1.2 keeps the comparison and chain choice that built it, so that it rebuilds exactly.
 # Release 1.3 compares on biased words as well, rebuilds the registers of the recovery rule and
 # count from their sources (random words never meet the rule's condition, which needs some 50
-# sources at once), and lets a new flop join a neighbouring chain one flop longer than the
-# shortest, rather than a far one.
+# sources at once), gathers new logic at the registers it feeds and feeds it through a tap
+# buffer beside a release net's driver more than 10 um away, and lets a new flop join a
+# neighbouring chain one flop longer than the shortest, rather than a far one.
 RECOVERY_WHOLE_CONES := u_page_allocator.stuck_cycles* u_page_allocator.event_page_recovery* u_frame_match.recover_found*
-$(eval $(call eco_rules,PATCH,patch,$(BUILD),$(STAMPS)/final.key,1,0,))
-$(eval $(call eco_rules,RECOVERY,recovery,$(PATCH_BUILD),$(PATCH_STAMPS)/patch_final.key,5,1,$(RECOVERY_WHOLE_CONES)))
+PATCH_TAP_BUFFER := BUFx2_ASAP7_75t_R
+$(eval $(call eco_rules,PATCH,patch,$(BUILD),$(STAMPS)/final.key,1,0,,))
+$(eval $(call eco_rules,RECOVERY,recovery,$(PATCH_BUILD),$(PATCH_STAMPS)/patch_final.key,5,1,$(RECOVERY_WHOLE_CONES),10))
 endif

@@ -159,13 +159,18 @@ foreach inst $new_cells {
   $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
   $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 6} {incr round} {
+# With PATCH_TAP_BUFFERS set, only the nets that a gate drives pull it, so that a rebuilt cone
+# gathers at its register and the tap buffers carry its far inputs. A new register still sits
+# among all its neighbours, near the leaves of its unit.
+set toward_loads $::env(PATCH_TAP_BUFFERS)
+for {set round 0} {$round < ($toward_loads ? 12 : 6)} {incr round} {
   foreach inst $new_logic {
     # each net pulls once, from the middle of its other placed pins
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [llength [$net getITerms]] > 24} continue
+      if {$toward_loads && ![[$inst getMaster] isSequential] && ![$iterm isOutputSignal]} continue
       set net_points {}
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
@@ -194,6 +199,56 @@ for {set round 0} {$round < 6} {incr round} {
 }
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] eq "NONE"} { utl::error FLW 906 "no place found for [$inst getName]" }
+}
+
+# Taps: with PATCH_TAP_BUFFERS set, a net of the release that feeds new cells more than
+# PATCH_TAP_DISTANCE um from its driver feeds them through one new buffer beside the driver, so
+# that the release's own paths keep the load and wire that release timed. Release 1.3's first
+# rebuilt cone loaded such a net with six far pins, and a path behind it broke the slew limit.
+set tap_count 0
+if {$::env(PATCH_TAP_BUFFERS)} {
+  set tap_master [$db findMaster $::env(PATCH_TAP_BUFFER)]
+  if {$tap_master eq "NULL"} { utl::error FLW 909 "no master $::env(PATCH_TAP_BUFFER)" }
+  set tap_distance [expr {round($::env(PATCH_TAP_DISTANCE) * $dbu)}]
+  set new_set [dict create]
+  foreach inst $new_cells { dict set new_set $inst 1 }
+  set tapped [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      dict set tapped [$net getName] $net
+    }
+  }
+  foreach name [lsort [dict keys $tapped]] {
+    set net [dict get $tapped $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $new_set [$driver getInst]]} continue
+    set here [cell_center [$driver getInst]]
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![dict exists $new_set [$iterm getInst]]} continue
+      lappend loads $iterm
+      if {[manhattan $here [cell_center [$iterm getInst]]] > $tap_distance} { set far 1 }
+    }
+    if {!$far} continue
+    set unit [lindex [split [string map {\\ {}} [[[lindex $loads 0] getInst] getName]] .] 0]
+    incr tap_count
+    set buffer [odb::dbInst_create $block $tap_master [db_name "${unit}.eco_tap_${tap_count}"]]
+    set tap_net [odb::dbNet_create $block [db_name "${unit}.eco_tap_${tap_count}_Y"]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tap_net
+    $buffer setLocation [lindex $here 0] [lindex $here 1]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    touch $net
+    touch $tap_net
+  }
 }
 
 # Scan chains: each scan flop's predecessor, through the buffers on its scan input
@@ -246,7 +301,8 @@ foreach entry $patch_registers {
   lassign $entry name master outputs siblings
   set inst [find_inst $name]
   set here [cell_center $inst]
-  # registers of its own unit first, whose leaves carry the unit's clock offset
+  # a register of its own unit within 10 um first, whose leaf carries the unit's clock offset,
+  # else the nearest register of its clock
   set unit [lindex [split $name .] 0]
   set best {}
   foreach own_unit {1 0} {
@@ -255,6 +311,7 @@ foreach entry $patch_registers {
       set other [$block findInst [db_name $sibling]]
       if {$other eq "NULL" || [$other findITerm CLK] eq "NULL"} continue
       set gap [manhattan $here [cell_center $other]]
+      if {$own_unit && $gap > 10 * $dbu} continue
       if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other] }
     }
     if {$best ne ""} break
@@ -355,6 +412,7 @@ foreach inst $new_cells {
 puts $report "cells removed: [llength $removed]"
 foreach name $removed { puts $report "  $name" }
 puts $report "pins moved: $moved"
+puts $report "tap buffers: $tap_count"
 puts $report "fillers taken out for room: $fillers_removed"
 puts $report "nets routed again: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] { puts $report "  $name" }
