@@ -44,7 +44,7 @@ $(eval $(call eco_files,RECOVERY,$(PROJECT_DIR)/build/$(DESIGN)_recovery,$(PATCH
 # netlist comparison, $(6) how many flops longer than the shortest of its clock a chain that
 # takes a new flop may be, $(7) registers that the comparison rebuilds from their sources, $(8)
 # the distance in um beyond which a release net feeds new cells through a tap buffer, with new
-# logic placed toward its loads (neither when empty)
+# logic placed toward its loads (neither when empty), $(9) release nets that take no new load
 define eco_rules
 .PHONY: $(2)_rtl $(2)_synth $(2)_clean $(2)_cones $(2)_cells $(2)_route $(2)_timing $(2)_final $(2)_equivalence \
   $(2)_equivalence_job
@@ -77,7 +77,7 @@ $$($(1)_NETLIST): $$($(1)_STAMPS)/$(2)_synth.key | $$($(1)_SRC)/.applied
 	@grep -E "FLOW-040" $$(dir $$@)synth.log
 
 $$($(1)_STAMPS)/$(2)_cones.key: $$($(1)_STAMPS)/$(2)_synth.key $(4) FORCE
-	$$(call write_key,$$($(1)_STAMPS)/$(2)_synth.key $(4) flow/functional_eco/compare_netlists.py,$$(CELL_LIBS) $$(MACRO_LIBS) $(5) $(7))
+	$$(call write_key,$$($(1)_STAMPS)/$(2)_synth.key $(4) flow/functional_eco/compare_netlists.py,$$(CELL_LIBS) $$(MACRO_LIBS) $(5) $(7) $(9))
 
 $$($(1)_STAMPS)/$(2)_cells.key: $$($(1)_STAMPS)/$(2)_cones.key FORCE
 	$$(call write_key,$$($(1)_STAMPS)/$(2)_cones.key flow/functional_eco/patch_cells.tcl,$(6) $(8) $(PATCH_TAP_BUFFER))
@@ -101,7 +101,7 @@ $$($(1)_CONES)/plan.tcl: $$($(1)_STAMPS)/$(2)_cones.key $(3)/def/final.def | $$(
 	  --new $$($(1)_NETLIST) $$(addprefix --liberty ,$$(CELL_LIBS) $$(MACRO_LIBS)) \
 	  $$(addprefix --macro ,$$(basename $$(notdir $$(MACRO_LIBS)))) $$(addprefix --hold ,$$(PATCH_HOLD)) \
 	  --ignore-port 'scan_out*' $$(addprefix --scan-twin ,$$(PATCH_SCAN_TWINS)) --segments $(5) \
-	  $$(foreach register,$(7),--whole-cone '$$(register)') \
+	  $$(foreach register,$(7),--whole-cone '$$(register)') $$(addprefix --keep-net ,$(9)) \
 	  --plan $$@ --report $$($(1)_CONES)/plan.rpt \
 	  > $$($(1)_CONES)/compare.log 2>&1 || { tail -20 $$($(1)_CONES)/compare.log; exit 1; }
 	@tail -1 $$($(1)_CONES)/compare.log
@@ -169,6 +169,9 @@ ifeq ($(filter $(abspath $(BUILD)),$(abspath $(PATCH_BUILD) $(RECOVERY_BUILD))),
 # neighbouring chain one flop longer than the shortest, rather than a far one.
 RECOVERY_WHOLE_CONES := u_page_allocator.stuck_cycles* u_page_allocator.event_page_recovery* u_frame_match.recover_found*
 PATCH_TAP_BUFFER := BUFx2_ASAP7_75t_R
-$(eval $(call eco_rules,PATCH,patch,$(BUILD),$(STAMPS)/final.key,1,0,,))
-$(eval $(call eco_rules,RECOVERY,recovery,$(PATCH_BUILD),$(PATCH_STAMPS)/patch_final.key,5,1,$(RECOVERY_WHOLE_CONES),10))
+# The inputs of u_rx_parser1._09521_, which drives load_slew49827/A at 319.5 ps of 320 in release
+# 1.2: a tap on net3728 alone took that pin to 320.9 ps (sign-off electrical).
+RECOVERY_KEEP_NETS := net3728 u_rx_parser1._01261_ u_rx_parser1._04482_
+$(eval $(call eco_rules,PATCH,patch,$(BUILD),$(STAMPS)/final.key,1,0,,,))
+$(eval $(call eco_rules,RECOVERY,recovery,$(PATCH_BUILD),$(PATCH_STAMPS)/patch_final.key,5,1,$(RECOVERY_WHOLE_CONES),10,$(RECOVERY_KEEP_NETS)))
 endif

@@ -432,6 +432,8 @@ def main():
     parser.add_argument("--whole-cone", action="append", default=[],
                         help="registers (pattern with *) whose inputs count as changed and take the new netlist's "
                              "whole cone, cut only at registers, macros and ports")
+    parser.add_argument("--keep-net", action="append", default=[],
+                        help="routed nets that take no new load (the inputs of a path at its slew limit)")
     parser.add_argument("--segments", type=int, default=1, choices=range(1, MAX_SEGMENTS + 1), metavar="1..64",
                         help="word segments of 1024 bits: 1 gives even bits alone, up to 5 add rare and common "
                              "ones, and more give each source its own density")
@@ -499,9 +501,10 @@ def main():
     # Words that the routed netlist already has, and the net that carries each
     places = read_places(args.def_file)
     carriers = defaultdict(list)
+    kept = set(args.keep_net)
     for net in list(routed.driver):
         driver = routed.driver[net]
-        if driver[0] in ("PORT", "ASSIGN"):
+        if driver[0] in ("PORT", "ASSIGN") or net in kept:
             continue
         word = routed.word(net)
         if word in (0, MASK):
