@@ -243,7 +243,8 @@ check_route: routed_timing
 	  --timing $(BUILD)/5_route_timing.rpt --pending signoff/pending
 
 # Every step runs, so one failure does not hide the others, and any failure fails the whole. The
-# functional ECO goes through its detailed routing and the equivalence of its routed netlist.
+# functional ECOs go through their detailed routing and the equivalence of their routed netlists
+# (the second ECO starts from the first one's final database).
 ci: tools
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
@@ -256,52 +257,62 @@ ci: tools
 	  --out $(PATCH_BUILD)/signoff_only; } || failed="$$failed signoff_patch"; \
 	$(MAKE) patch_route || failed="$$failed patch_route"; \
 	scripts/pending_gate.sh patch_equivalence $(MAKE) patch_equivalence || failed="$$failed patch_equivalence"; \
+	{ $(MAKE) recovery_rtl && signoff run signoff/$(DESIGN)_recovery.toml --only lock,design,bench \
+	  --out $(RECOVERY_BUILD)/signoff_only; } || failed="$$failed signoff_recovery"; \
+	$(MAKE) recovery_route || failed="$$failed recovery_route"; \
+	scripts/pending_gate.sh recovery_equivalence $(MAKE) recovery_equivalence || failed="$$failed recovery_equivalence"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Floorplan picture of the final layout, drawn from its DEF and committed in runs/ with the run
-# that made it. It reads the DEF that is there and never rebuilds it (IMAGE_DEF=... for another).
-IMAGE_DEF ?= $(FINAL_DEF)
+# Picture of the newest layout, its placed cells coloured by unit under the macros, regions and
+# pin groups, drawn from its final DEF and committed in runs/ with the run that made it. It reads
+# the DEF that is there and never rebuilds it (IMAGE_DEF=... for another).
+IMAGE_DEF ?= $(RECOVERY_FINAL_DEF)
 IMAGE_FILE ?= runs/layout.png
 IMAGE_LEFS := $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64,\
-  $(PLATFORM_DIR)/lef/$(memory).lef)
+  $(PLATFORM_DIR)/lef/$(memory).lef) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # A Python with the layout viewer module
 PYTHON_EXE ?= python3
 image:
-	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make final)"; exit 2; }
+	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make recovery_final)"; exit 2; }
 	$(PYTHON_EXE) scripts/layout_image.py --def $(IMAGE_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) --png $(IMAGE_FILE)
 	@ls -la $(IMAGE_FILE)
 
-# Whole sign-off from the committed files: the release layout to GDS with its views, the
-# functional ECO on it with the views of its layout, the sign-off command on each, then the
-# project's own checks on each. Every part runs, and any failure fails the whole. The views are
-# written from the layout that is there, so a layout that failed is not built a second time.
-# The project's checks of both layouts run beside the two sign-off runs, which follow each other.
+# Whole sign-off from the committed files: the release layout to GDS, the two functional ECOs
+# on it in turn, the views of the newest layout, the sign-off command on each configuration,
+# then the project's own checks on each layout. Every part runs, and any failure fails the
+# whole. The views are written from the layout that is there, so a layout that failed is not
+# built a second time. The project's checks of the three layouts run beside the sign-off runs,
+# which follow each other.
+SIGNOFF_CHECKS := $(BUILD)/checks $(PATCH_BUILD)/patch_checks $(RECOVERY_BUILD)/recovery_checks
 signoff:
 	@failed=""; \
 	$(MAKE) final || failed="$$failed final"; \
-	$(MAKE) write_views || failed="$$failed views"; \
 	$(MAKE) patch_final || failed="$$failed patch_final"; \
-	$(MAKE) patch_views || failed="$$failed patch_views"; \
-	rm -f $(BUILD)/checks.status $(PATCH_BUILD)/checks.status; \
-	{ $(MAKE) checks > $(BUILD)/checks.log 2>&1; echo $$? > $(BUILD)/checks.status; \
-	  $(MAKE) patch_checks > $(PATCH_BUILD)/checks.log 2>&1; echo $$? > $(PATCH_BUILD)/checks.status; } & \
+	$(MAKE) recovery_final || failed="$$failed recovery_final"; \
+	$(MAKE) recovery_views || failed="$$failed recovery_views"; \
+	for check in $(SIGNOFF_CHECKS); do rm -f $$check.status; done; \
+	{ for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$(basename $$check) > $$check.log 2>&1; echo $$? > $$check.status; \
+	  done; } & \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	signoff run signoff/$(DESIGN)_patch.toml || failed="$$failed signoff_patch"; \
+	signoff run signoff/$(DESIGN)_recovery.toml || failed="$$failed signoff_recovery"; \
 	wait; \
-	tail -n 3 $(BUILD)/checks.log $(PATCH_BUILD)/checks.log; \
-	test "$$(cat $(BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
-	test "$$(cat $(PATCH_BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed patch_checks"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  tail -n 3 $$check.log; \
+	  test "$$(cat $$check.status 2>/dev/null)" = 0 || failed="$$failed $$(basename $$check)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
 
 include scripts/checks.mk
 include scripts/views.mk
 include flow/functional_eco.mk
 
-# Views and checks of the ECO's layout
-# They run the release's targets with BUILD set to the ECO's folder, and only read its database.
-# The ECO starts from the routed release, so the release's placed design stands for its
+# Views and checks of the ECOs' layouts
+# They run the release's targets with BUILD set to an ECO's folder, and only read its database.
+# The ECOs start from the routed release, so the release's placed design stands for their
 # placement in the cell counts.
-.PHONY: patch_views patch_checks release_digest
+.PHONY: patch_views patch_checks recovery_views recovery_checks release_digest
 patch_views:
 	$(MAKE) --no-print-directory write_views BUILD=$(PATCH_BUILD)
 
@@ -309,9 +320,17 @@ patch_checks:
 	$(MAKE) --no-print-directory checks BUILD=$(PATCH_BUILD) RTL_SOURCES="$(PATCH_RTL_SOURCES)" \
 	  CHECK_PLACED=$(DEF_DIR)/3_place.def
 
-# Digests of the release's routed netlist and DEF, which a rebuild of release 1.1 must repeat
+recovery_views:
+	$(MAKE) --no-print-directory write_views BUILD=$(RECOVERY_BUILD)
+
+recovery_checks:
+	$(MAKE) --no-print-directory checks BUILD=$(RECOVERY_BUILD) RTL_SOURCES="$(RECOVERY_RTL_SOURCES)" \
+	  CHECK_PLACED=$(DEF_DIR)/3_place.def
+
+# Digests of the routed netlists and DEFs of releases 1.1 and 1.2, which a rebuild must repeat
 release_digest:
 	cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(RESULTS)/6_final.v $(FINAL_DEF))
+	cd $(PATCH_BUILD) && sha256sum $(patsubst $(PATCH_BUILD)/%,%,$(PATCH_RESULTS)/6_final.v $(PATCH_FINAL_DEF))
 
 clean:
 	rm -rf $(BUILD)
