@@ -1,23 +1,43 @@
 #!/usr/bin/env python3
-"""Floorplan picture of a placed or routed layout for the README, drawn from its DEF."""
+"""Picture of a placed or routed layout for the README, drawn from its DEF."""
 
 import argparse
+import array
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-from checks.layout import read_masters
+from checks.layout import CheckError, kind, read_masters
 
-# Macro groups by instance prefix, with their colours (fill, frame)
-MACRO_GROUPS = [
-    ("u_rx_buffer.", "receive banks", "#9ec5e8", "#1f4e79"),
-    ("u_staging_buffer.", "staging banks", "#a8d5a2", "#2e6b28"),
-    ("u_frame_merge.", "context\nregister files", "#f6c28b", "#9c5a0e"),
-    ("u_host_", "host\ncrossing\nregister\nfiles", "#cdb4e0", "#5b2c83"),
-    ("u_statistics.", "statistics\nRAM", "#eba6a6", "#8b1e1e"),
+# Standard cells by instance prefix, with their colours; the rest (clock tree, repair) is grey.
+UNIT_GROUPS = [
+    (("u_rx_parser",), "receive parsers", "#e377c2"),
+    (("u_frame_match.",), "frame match", "#d62728"),
+    (("u_frame_merge.",), "frame merge", "#ff7f0e"),
+    (("u_page_allocator.",), "page allocator", "#808000"),
+    (("u_rx_buffer.",), "receive buffer", "#1f77b4"),
+    (("u_rx_reader.",), "reader", "#17becf"),
+    (("u_host_",), "host crossings", "#9467bd"),
+    (("u_tx_ingest.",), "ingest", "#8c564b"),
+    (("u_staging_buffer.",), "staging logic", "#2ca02c"),
+    (("u_tx_fragmenter",), "fragmenters", "#f0b323"),
+    (("u_statistics.", "u_control_", "u_register_ring.", "u_clock_reset."), "statistics, control", "#393b79"),
 ]
+OTHER_CELLS = ("clock tree, repair", "#a0a0a0")
+DIE_COLOUR = "#f4f4f4"
+
+# Macro groups by instance prefix
+MACRO_GROUPS = [
+    ("u_rx_buffer.", "receive banks"),
+    ("u_staging_buffer.", "staging banks"),
+    ("u_frame_merge.", "context\nregister files"),
+    ("u_host_", "host\ncrossing\nregister\nfiles"),
+    ("u_statistics.", "statistics\nRAM"),
+]
+MACRO_FILL = "#b8b8b8"
+MACRO_FRAME = "#303030"
 
 # Unit regions by name, as the floorplan makes them
 REGION_LABELS = {
@@ -28,8 +48,7 @@ REGION_LABELS = {
     "ingest": "ingest",
     "fragmenters": "fragmenters",
 }
-REGION_FILL = "#fff1b8"
-REGION_FRAME = "#b89b2e"
+REGION_FRAME = "#000000"
 
 # Pin groups by name pattern; pins of one group that lie close together make one bar.
 PIN_GROUPS = [
@@ -51,6 +70,9 @@ PIN_TEXT = 6.0
 PIN_SPACING = 0.6
 BAR_WIDTH = 3.0
 MARGIN = 16.0
+HALO = 0.8
+LEGEND_TEXT = 6.0
+LEGEND_ROWS = 3
 
 
 def statements(lines):
@@ -65,10 +87,11 @@ def statements(lines):
             buffer = []
 
 
-def read_def(path, macro_sizes):
+def read_def(path, masters):
     die = None
     regions = {}
     macros = []
+    cells = []
     pins = []
     with open(path) as lines:
         for line in lines:
@@ -90,15 +113,26 @@ def read_def(path, macro_sizes):
             elif words[0] == "COMPONENTS":
                 for statement in statements(lines):
                     fields = statement.split()
-                    master = fields[2]
-                    if master not in macro_sizes:
+                    name = fields[1].replace("\\", "")
+                    master = masters.get(fields[2])
+                    if master is None:
+                        sys.exit(f"{name} is a {fields[2]}, which no given LEF defines "
+                                 "(the standard-cell LEFs are needed too)")
+                    sort = kind(master)
+                    if sort in ("tap", "fill"):
                         continue
                     place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+                    if place is None:
+                        sys.exit(f"{name} is not placed")
                     x, y = float(place.group(1)) / dbu, float(place.group(2)) / dbu
-                    width, height = macro_sizes[master]
+                    width, height = master["width"], master["height"]
                     if place.group(3) in ("E", "W", "FE", "FW"):
                         width, height = height, width
-                    macros.append((fields[1].replace("\\", ""), db.DBox(x, y, x + width, y + height)))
+                    box = db.DBox(x, y, x + width, y + height)
+                    if sort == "macro":
+                        macros.append((name, box))
+                    else:
+                        cells.append((name, box))
             elif words[0] == "PINS":
                 for statement in statements(lines):
                     if "+ USE POWER" in statement or "+ USE GROUND" in statement:
@@ -109,7 +143,71 @@ def read_def(path, macro_sizes):
                 break
     if die is None:
         sys.exit(f"no DIEAREA in {path}")
-    return die, regions, macros, pins
+    return die, regions, macros, cells, pins
+
+
+def unit_of(name):
+    """Index of the cell's unit group, or the number of groups for the clock tree and repair."""
+    for index, (prefixes, label, colour) in enumerate(UNIT_GROUPS):
+        if name.startswith(prefixes):
+            return index
+    return len(UNIT_GROUPS)
+
+
+def rgb(colour):
+    return [int(colour[index:index + 2], 16) for index in (1, 3, 5)]
+
+
+def placement_image(cells, die, view_box, width, height):
+    """The cells as a raster of one sample a pixel: each pixel mixes the colours of the units
+    in it by area and fades to the die colour with the share of its area that cells cover."""
+    pixel_width = view_box.width() / width
+    pixel_height = view_box.height() / height
+    colours = [rgb(colour) for _, _, colour in UNIT_GROUPS] + [rgb(OTHER_CELLS[1])]
+    covered = array.array("d", bytes(8 * width * height))
+    sums = [array.array("d", bytes(8 * width * height)) for _ in range(3)]
+
+    # Cell area and colour by pixel
+    for name, box in cells:
+        red, green, blue = colours[unit_of(name)]
+        left = (box.left - view_box.left) / pixel_width
+        right = (box.right - view_box.left) / pixel_width
+        bottom = (box.bottom - view_box.bottom) / pixel_height
+        top = (box.top - view_box.bottom) / pixel_height
+        for row in range(max(int(bottom), 0), min(int(top) + 1, height)):
+            rows = min(top, row + 1) - max(bottom, row)
+            if rows <= 0:
+                continue
+            for column in range(max(int(left), 0), min(int(right) + 1, width)):
+                share = rows * (min(right, column + 1) - max(left, column))
+                if share <= 0:
+                    continue
+                index = row * width + column
+                covered[index] += share
+                sums[0][index] += share * red
+                sums[1][index] += share * green
+                sums[2][index] += share * blue
+
+    # Pixels, white outside the die
+    background = rgb(DIE_COLOUR)
+    channels = [array.array("d", [255.0]) * (width * height) for _ in range(3)]
+    columns = range(max(int((die.left - view_box.left) / pixel_width), 0),
+                    min(int((die.right - view_box.left) / pixel_width) + 1, width))
+    for row in range(max(int((die.bottom - view_box.bottom) / pixel_height), 0),
+                     min(int((die.top - view_box.bottom) / pixel_height) + 1, height)):
+        for column in columns:
+            index = row * width + column
+            share = min(covered[index], 1.0)
+            for channel in range(3):
+                mixed = sums[channel][index] / covered[index] if covered[index] else 0.0
+                channels[channel][index] = background[channel] * (1.0 - share) + mixed * share
+    image = lay.Image(width, height, db.DCplxTrans(), list(channels[0]), list(channels[1]), list(channels[2]))
+    image.pixel_width = pixel_width
+    image.pixel_height = pixel_height
+    image.trans = db.DCplxTrans(view_box.left, view_box.bottom)
+    image.min_value = 0.0
+    image.max_value = 255.0
+    return image
 
 
 def edge_of(die, x, y):
@@ -224,32 +322,37 @@ def around(box, width, height, gap):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", action="append", required=True, help="LEF of the macros (repeat)")
+    parser.add_argument("--lef", action="append", required=True,
+                        help="LEF of the macros and of the standard cells (repeat)")
     parser.add_argument("--png", required=True)
-    parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
+    parser.add_argument("--width", type=int, default=720, help="picture width in pixels")
     args = parser.parse_args()
 
-    macro_sizes = {name: (master["width"], master["height"]) for name, master in read_masters(args.lef).items()
-                   if master["class"].startswith("BLOCK")}
-    die, regions, macros, pins = read_def(args.def_path, macro_sizes)
+    try:
+        masters = read_masters(args.lef)
+        die, regions, macros, cells, pins = read_def(args.def_path, masters)
+    except CheckError as error:
+        sys.exit(str(error))
     if not macros:
         sys.exit("no macro of the given LEFs in the DEF")
+    if not cells:
+        sys.exit("no standard cell placed in the DEF")
 
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("floorplan")
+    top = layout.create_cell("layout")
     styles = []
 
-    def layer(name, fill, frame, width=1):
+    def layer(name, fill, frame, width=1, pattern=0):
         index = layout.layer(len(styles) + 1, 0)
-        styles.append((index, name, fill, frame, width))
+        styles.append((index, name, fill, frame, width, pattern))
         return top.shapes(index)
 
-    # Die
-    layer("die", "#f4f4f4", "#000000", 2).insert(die)
+    # Die outline over the placement picture
+    layer("die", "#000000", "#000000", 2, 1).insert(die)
 
     # Unit regions
-    region_shapes = layer("regions", REGION_FILL, REGION_FRAME)
+    region_shapes = layer("regions", REGION_FRAME, REGION_FRAME, 2, 1)
     for boxes in regions.values():
         for box in boxes:
             region_shapes.insert(box)
@@ -257,16 +360,17 @@ def main():
     # Macros by group
     grouped = {}
     for name, box in macros:
-        for prefix, label, fill, frame in MACRO_GROUPS:
+        for prefix, label in MACRO_GROUPS:
             if name.startswith(prefix):
                 grouped.setdefault(label, []).append(box)
                 break
         else:
             sys.exit(f"macro {name} belongs to no macro group")
-    for prefix, label, fill, frame in MACRO_GROUPS:
-        shapes = layer(label, fill, frame, 2)
-        for box in grouped.get(label, []):
-            shapes.insert(box)
+    macro_shapes = layer("macros", "#ffffff", "#ffffff", 0)
+    hatch_shapes = layer("macro hatch", MACRO_FILL, MACRO_FRAME, 2, 5)
+    for name, box in macros:
+        macro_shapes.insert(box)
+        hatch_shapes.insert(box)
 
     # Pin bars outside the die edges
     bars = []
@@ -318,7 +422,7 @@ def main():
         labels.soft.extend(boxes)
 
     # Macro groups, inside their own row where the label fits, else beside it
-    for prefix, label, fill, frame in MACRO_GROUPS:
+    for prefix, label in MACRO_GROUPS:
         boxes = grouped.get(label)
         if not boxes:
             continue
@@ -330,9 +434,43 @@ def main():
         labels.place(label, MACRO_TEXT, around(group_box, shape.width(), shape.height(), gap))
         labels.taken.extend(boxes)
 
+    # Legend under the picture, in columns as wide as their longest entry
+    view_box = db.DBox(die)
+    for box in labels.taken:
+        view_box += box
+    entries = [(label, colour) for _, label, colour in UNIT_GROUPS] + [OTHER_CELLS]
+    swatch = LEGEND_TEXT * 0.8
+    step = LEGEND_TEXT * 1.5
+    x = view_box.left + 2.0
+    legend = []
+    for first in range(0, len(entries), LEGEND_ROWS):
+        right = x
+        for row, (label, colour) in enumerate(entries[first:first + LEGEND_ROWS]):
+            y = view_box.bottom - 2.0 - (row + 1) * step
+            layer(label, colour, colour, 1).insert(db.DBox(x, y, x + swatch, y + swatch))
+            shape = text_region(label, LEGEND_TEXT, layout.dbu)
+            corner = shape.bbox().to_dtype(layout.dbu).p1
+            shape.move(db.Vector(round((x + swatch * 1.6 - corner.x) / layout.dbu),
+                                 round((y - corner.y) / layout.dbu)))
+            legend.append(shape)
+            right = max(right, shape.bbox().to_dtype(layout.dbu).right)
+        x = right + LEGEND_TEXT * 2
+    for shape in legend:
+        view_box += shape.bbox().to_dtype(layout.dbu)
+
+    # Labels in black on a white halo, so that they read over the cells
+    halo_shapes = layer("label halo", "#ffffff", "#ffffff", 0)
     text_shapes = layer("labels", "#000000", "#000000", 0)
+    halo = round(HALO / layout.dbu)
     for shape in labels.placed:
+        halo_shapes.insert(shape.sized(halo))
         text_shapes.insert(shape)
+    for shape in legend:
+        text_shapes.insert(shape)
+
+    # The picture ends a little beyond the die, its pin bars, labels and legend.
+    view_box = view_box.enlarged(1.0, 1.0)
+    height = round(args.width * view_box.height() / view_box.width())
 
     # Picture
     view = lay.LayoutView()
@@ -341,23 +479,17 @@ def main():
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for index, name, fill, frame, width in styles:
+    for index, name, fill, frame, width, pattern in styles:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(index).layer}/0@1"
         properties.name = name
         properties.fill_color = int(fill[1:], 16)
         properties.frame_color = int(frame[1:], 16)
-        properties.dither_pattern = 0
+        properties.dither_pattern = pattern
         properties.width = width
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-
-    # The picture ends a little beyond the die, its pin bars and labels.
-    view_box = db.DBox(die)
-    for box in labels.taken:
-        view_box += box
-    view_box = view_box.enlarged(1.0, 1.0)
-    height = round(args.width * view_box.height() / view_box.width())
+    view.insert_image(placement_image(cells, die, view_box, args.width, height))
     view.save_image_with_options(args.png, args.width, height, 0, 3, 0, view_box, False)
 
 
