@@ -31,3 +31,19 @@ offload_engine-patch,setup_slack_ns,0.010711
 offload_engine-patch,synth_cells,103860
 offload_engine-patch,timed_endpoints,103885
 offload_engine-patch,wire_length_um,1.17376e+06
+offload_engine-recovery,bench_rx_latency_cycles,11
+offload_engine-recovery,bench_rx_throughput_pct,100
+offload_engine-recovery,bench_tx_throughput_pct,100
+offload_engine-recovery,cell_area_um2,18733.8
+offload_engine-recovery,core_area_um2,58530
+offload_engine-recovery,die_area_um2,59591.4
+offload_engine-recovery,excepted_endpoints,19916
+offload_engine-recovery,exceptions,22
+offload_engine-recovery,hold_slack_ns,0.009942
+offload_engine-recovery,max_delays_ns,8.55045
+offload_engine-recovery,period_ns,0.78125
+offload_engine-recovery,power_mw,184.82
+offload_engine-recovery,setup_slack_ns,0.010704
+offload_engine-recovery,synth_cells,104111
+offload_engine-recovery,timed_endpoints,103889
+offload_engine-recovery,wire_length_um,1.1791e+06
