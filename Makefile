@@ -283,7 +283,7 @@ image:
 # whole. The views are written from the layout that is there, so a layout that failed is not
 # built a second time. The project's checks of the three layouts run beside the sign-off runs,
 # which follow each other.
-SIGNOFF_CHECKS := $(BUILD)/checks $(PATCH_BUILD)/patch_checks $(RECOVERY_BUILD)/recovery_checks
+SIGNOFF_CHECKS = $(BUILD)/checks $(PATCH_BUILD)/patch_checks $(RECOVERY_BUILD)/recovery_checks
 signoff:
 	@failed=""; \
 	$(MAKE) final || failed="$$failed final"; \
