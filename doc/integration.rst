@@ -45,6 +45,35 @@ owed-drop bits load the core reset tree, and the block's area grows by 2.6 um2. 
 SS, skew 47.3 ps) with two more sinks, and every figure below still holds for release 1.2
 unless the ECO's run record names another.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a second functional ECO, made on the routed database of
+release 1.2 (``runs/page_recovery_eco.rst``). Page recovery now starts whenever a port's
+fragment waits for a page and the other port's parser is between packets, even while that
+parser holds the record of its own waiting fragment, so the two receive ports no longer stop
+when both wait for a page with no frame complete. ``rx_page_recoveries`` now counts only a
+recovery that discards a frame, so a frame whose age runs out during the recovery's scan
+counts in ``rx_timeouts`` alone, as the interface document says. The views of release 1.3
+come from that layout (``make recovery_views``, into ``build/offload_engine_recovery/views``).
+
+For the parent nothing changes at the pins: the ports, pin shapes, pin order and outline are
+those of release 1.2 (sign-off's ``frozen`` check). The LEF abstract is the same file as release
+1.2's, byte for byte. The Liberty models agree with release 1.2's within 2.4 ps on every arc
+but the hold requirement of ``usb1_rx_last``, which falls by up to 15.5 ps at SS (6.4 ps at
+FF), and the block's area grows by 12.7 um2 of cells (190 added, 36 removed, among them 110 tap
+buffers). The clock tree keeps its insertion delays (``core_clk`` 372.9 ps at SS, skew
+47.6 ps) with one more sink, and every figure below still holds for release 1.3 unless its
+ECO's run record names another.
+
+For software, the page caps (``rx_page_cap0``, ``rx_page_cap1``) may again take any value the
+interface document allows. A cap below 64 still leaves a port unable to complete an 8 KB frame
+of 128-byte fragments on its own, and such a frame then ends by page recovery (specification,
+section Reassembly), but both ports no longer stop when both wait. On releases 1.1 and 1.2
+software should keep the caps at their reset values and still meets the stop of both ports
+when partial frames on both fill the pool (``recovery_reset_caps``), which lasts until the
+age timeout ends the oldest open frame (32 ticks at reset, about 26 us).
+
 Outline and pins
 ----------------
 
@@ -1001,15 +1030,13 @@ items below stay open, each with its figure and the run that gave it.
        ``frame_flood`` fails there (on the merge's assertion in two-state simulation, and on
        the counts of groups 7 and 8 in four-state simulation). Release 1.2 fixes it by the
        functional ECO above, and ``frame_flood`` is among the sign-off runs of release 1.2.
-   * - Both receive ports waiting for a page
+   * - Both receive ports waiting for a page (releases 1.1 and 1.2)
      - In releases 1.1 and 1.2, when each port has a fragment waiting for a page and no
-       frame is complete, neither page recovery starts, and both ports stop until a core
-       reset. The bench shows it with page caps of 8 on both ports (``caps_both``, a listed
-       miss). At the reset caps of 96 one 8 KB frame stays under its cap, and no sign-off run
-       reaches the stop, but frames interleaved on both ports that fill the pool would meet
-       it too, by reading the RTL. Caps below 64 let one frame on each port reach it, so
-       software should leave ``rx_page_cap0`` and ``rx_page_cap1`` at their reset values
-       until a later release fixes it. The fix needs an RTL change.
+       frame is complete, neither page recovery starts. At page caps of 8 both ports stop for
+       good (``caps_both``), and at the reset caps partial frames on both ports that fill
+       the pool stop both until the age timeout ends the oldest open frame
+       (``recovery_reset_caps``). Both runs are listed misses on those releases and pass on
+       release 1.3, which fixes the cause.
    * - Testbench gaps
      - Under the project's four-state simulator seven bench runs fail while sign-off's
        two-state runs pass: six on the checksum bytes of the first transmit frame, from the

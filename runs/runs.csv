@@ -46,3 +46,7 @@ functional_eco_first,patch (before repair),-104.1 (router SS),,+10.2 (router),,0
 functional_eco_moved,patch (final),+4.2 (router); +10.7 (sign-off SS --only),0.0,+10.2 (router); +9.9 (sign-off FF),not read,0 (router),26 added; 9 removed; 6 release cells moved by the repair (frozen FAIL in make signoff),7db4d89
 functional_eco,patch (final),+4.2 (router),0.0,+10.2 (router),not read,0 (router),26 added; 9 removed; 0 moved; 64 nets rerouted (frozen PASS --only),9b9e646
 release_1_2,sign-off (release; both configurations),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18721 um2 cells; SIGN-OFF PASS (make signoff) and SIGNOFF PASS --release on both configurations,afa254c (clean checkout)
+recovery_rectified,recovery (before repair),-78.7 (router SS),,+10.2 (router),,0 (router),25 added; 5 removed; a tap on a release inverter 131 um away; equivalence INCONCLUSIVE after 939 s,91fe1c6 + working tree
+recovery_whole_cone,recovery (final),+4.1 (router),0.0,+10.2 (router),not read,0 (router),76 added; 36 removed; load_slew49827/A 323.5 ps of 320 (sign-off electrical --only); EQUIVALENT,39ae260
+recovery_taps_spread,recovery (after repair),-329.3 (router; every repair round taken back),,+10.2 (router),,0 (router),186 added with 110 tap buffers; cone placed among all neighbours,fa13e0c + working tree
+recovery,recovery (final),+4.3 (router),0.0,+10.2 (router),not read,0 (router),190 added; 36 removed; 0 moved; 436 nets rerouted; slew 320 limit kept (sign-off electrical --only); EQUIVALENT,9610c45
