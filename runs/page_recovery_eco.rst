@@ -139,7 +139,8 @@ equal to the RTL with both releases' patches (``make recovery_equivalence``, ``E
 Before and after, from the whole sign-off runs of both ECO configurations on the clean build
 of 395de1f (``runs/release_1_3.rst``; their timing equals the recorded runs of
 ``runs/signoff.csv``) and ``make patch_checks`` and ``make recovery_checks`` on the same
-build:
+build. The ``make signoff`` of a clean checkout of a297dcd rebuilt both layouts bit for bit and
+gave the same figures in every row:
 
 .. list-table::
    :header-rows: 1

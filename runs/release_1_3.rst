@@ -2,63 +2,70 @@ Release 1.3 runs
 ================
 
 Release 1.3 is the layout of release 1.2 with the functional ECO of
-``runs/page_recovery_eco.rst``. Its sign-off began with one ``make signoff`` from a clean
-checkout of 395de1f (``git clone`` of this repository, an empty ``build/``). In 107.7 minutes
-it built the release 1.1 layout from synthesis to GDS, both ECOs in turn and the views of the
-newest layout (VIEWS PASS), and ran the project's checks on all three layouts (CHECKS PASS on
-each). Releases 1.1 and 1.2 came out bit for bit as before (``make release_digest``:
-``6_final.v`` cba070b4...a4ee and ``final.def`` 92cd1751...21bd for release 1.1,
-``6_final.v`` c0cd47a2...668b and ``final.def`` 5a3dfb74...c9a5 for release 1.2). The
-sign-off run of the release configuration passed (``SIGNOFF PASS offload_engine: 29
-passed``). The runs of both ECO configurations were killed by the kernel for lack of memory
-(``Out of memory: Killed process ... (python3)``, 07:47 and 07:54), because a sign-off run with
-``--record`` of the new configuration ran beside them on the same build. So that ``make
-signoff`` ended with ``SIGN-OFF FAIL: signoff_patch signoff_recovery``, and it did not sign
-off release 1.3 as one command.
+``runs/page_recovery_eco.rst``. It is signed off by one ``make signoff`` from a clean checkout
+of a297dcd (``git clone`` of this repository, an empty ``build/``), run as one command with
+nothing else on the machine. In 143.8 minutes it built the release 1.1 layout from synthesis
+to GDS, both ECOs in turn and the views of the newest layout (VIEWS PASS), ran the whole
+sign-off command on the three configurations one after the other (each SIGNOFF PASS, below)
+and the project's checks on all three layouts beside them (CHECKS PASS on each), and its last
+line is ``SIGN-OFF PASS``. Releases 1.1 and 1.2 came out bit for bit as before (``make
+release_digest``: ``6_final.v`` cba070b4...a4ee and ``final.def`` 92cd1751...21bd for release
+1.1, ``6_final.v`` c0cd47a2...668b and ``final.def`` 5a3dfb74...c9a5 for release 1.2), and so
+did release 1.3 (``6_final.v`` a80eb142...9ab5 and ``final.def`` 9bb02b1a...ba92, the same as
+in the build of 395de1f below). Every figure that the three runs print is the same as in the
+runs of that earlier build, and the reports of ``make recovery_checks`` are byte-identical to
+its.
 
-The recorded figures of the new configuration (``runs/signoff.csv``, 72bcb60) come from that
-``--record`` run. Both ECO configurations were then run whole on the same build, one after
-the other and alone on the machine, from the checkout moved to f8e7c81 (records and the place
-of the checks' logs only; no input of a layout, bench or configuration changed), and then the
-release run of the new configuration. A whole ``make signoff`` as one command that passes
-every configuration is still owed for release 1.3.
+An earlier ``make signoff`` from a clean checkout of 395de1f (107.7 minutes) passed the
+release configuration and the checks of all three layouts, but the runs of both ECO
+configurations in it were killed by the kernel for lack of memory (``Out of memory: Killed
+process ... (python3)``), because a sign-off run with ``--record`` of the new configuration ran
+beside them on the same build; it ended with ``SIGN-OFF FAIL: signoff_patch
+signoff_recovery``. Both configurations passed when run whole on that build afterwards
+(``SIGNOFF PASS offload_engine-patch: 30 passed``, ``SIGNOFF PASS offload_engine-recovery: 30
+passed``), and the recorded figures of the new configuration (``runs/signoff.csv``, 72bcb60)
+come from that ``--record`` run. ``make signoff`` runs the configurations one after the
+other; the memory in use, sampled during the make signoff of a297dcd, reached 27 GB of the
+machine's 47 GB with one sign-off run and the checks, so no second sign-off run may run beside
+it.
+
 
 Release configuration (``signoff/offload_engine.toml``)
 -------------------------------------------------------
 
-The layout of release 1.1 with the bench of release 1.1. Summary of the run in ``make
-signoff``::
+The layout of release 1.1 with the bench of release 1.1. Summary of its run in ``make
+signoff`` of a297dcd::
 
-  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
-  PASS  placement    4 of 4 items passed, 44 s
-  PASS  size         2 of 2 items passed, 45 s
-  PASS  structure    7 of 7 items passed, 66 s
-  PASS  design       14 of 14 items passed, 66 s
-  PASS  grid         7 of 7 items passed, 68 s
-  PASS  bench        18 of 18 items passed, 157 s
-  PASS  crossings    9 of 9 items passed, 259 s
-  PASS  coverage     3 of 3 items passed, 261 s
-  PASS  equiv        6 of 6 items passed, 264 s
-  PASS  lvs          7 of 7 items passed, 543 s
-  PASS  electrical   13 of 13 items passed, 641 s
-  PASS  parasitics   3 of 3 items passed, 646 s
-  PASS  slack        42 of 42 items passed, 652 s
-  PASS  corners      11 of 11 items passed, 653 s
-  PASS  macros       15 of 15 items passed, 675 s
-  PASS  rtl          7 of 7 items passed, 1020 s
-  PASS  gatesim      24 of 24 items passed, 1214 s
-  PASS  drc          3 of 3 items passed, 1256 s
-  PASS  mutants      2 of 2 items passed, 1339 s
-  PASS  routing      5 of 5 items passed, 1363 s
-  PASS  power        6 of 6 items passed, 1367 s
-  PASS  ir           2 of 2 items passed, 1609 s
-  PASS  exceptions   3 of 3 items passed, 2499 s
-  PASS  constrained  19 of 19 items passed, 2500 s
-  PASS  clocks       16 of 16 items passed, 2501 s
-  PASS  sdc          23 of 23 items passed, 2501 s
+  PASS  placement    4 of 4 items passed, 54 s
+  PASS  size         2 of 2 items passed, 66 s
+  PASS  grid         7 of 7 items passed, 77 s
+  PASS  structure    7 of 7 items passed, 84 s
+  PASS  design       14 of 14 items passed, 93 s
+  PASS  crossings    9 of 9 items passed, 295 s
+  PASS  equiv        6 of 6 items passed, 314 s
+  PASS  bench        18 of 18 items passed, 315 s
+  PASS  coverage     3 of 3 items passed, 344 s
+  PASS  lvs          7 of 7 items passed, 566 s
+  PASS  macros       15 of 15 items passed, 691 s
+  PASS  electrical   13 of 13 items passed, 860 s
+  PASS  parasitics   3 of 3 items passed, 866 s
+  PASS  slack        42 of 42 items passed, 874 s
+  PASS  corners      11 of 11 items passed, 877 s
+  PASS  gatesim      24 of 24 items passed, 1105 s
+  PASS  power        6 of 6 items passed, 1133 s
+  PASS  rtl          7 of 7 items passed, 1144 s
+  PASS  drc          3 of 3 items passed, 1259 s
+  PASS  mutants      2 of 2 items passed, 1366 s
+  PASS  routing      5 of 5 items passed, 1387 s
+  PASS  ir           2 of 2 items passed, 1448 s
+  PASS  constrained  19 of 19 items passed, 2718 s
+  PASS  exceptions   3 of 3 items passed, 2718 s
+  PASS  clocks       16 of 16 items passed, 2718 s
+  PASS  sdc          23 of 23 items passed, 2719 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        5 of 5 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -68,38 +75,38 @@ signoff``::
 ECO configuration of release 1.2 (``signoff/offload_engine_patch.toml``)
 -------------------------------------------------------------------------
 
-The layout of release 1.2, run whole on its own after ``make signoff``::
+The layout of release 1.2. Summary of its run in ``make signoff`` of a297dcd::
 
-  PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  placement    4 of 4 items passed, 55 s
-  PASS  size         2 of 2 items passed, 79 s
-  PASS  grid         7 of 7 items passed, 82 s
-  PASS  structure    7 of 7 items passed, 116 s
-  PASS  design       14 of 14 items passed, 233 s
-  PASS  bench        18 of 18 items passed, 280 s
+  PASS  placement    4 of 4 items passed, 70 s
+  PASS  grid         7 of 7 items passed, 95 s
+  PASS  size         2 of 2 items passed, 107 s
+  PASS  structure    7 of 7 items passed, 133 s
+  PASS  design       14 of 14 items passed, 224 s
+  PASS  bench        18 of 18 items passed, 336 s
   PASS  equiv        6 of 6 items passed, 346 s
-  PASS  frozen       7 of 7 items passed, 415 s
-  PASS  parasitics   3 of 3 items passed, 425 s
-  PASS  electrical   13 of 13 items passed, 426 s
-  PASS  slack        42 of 42 items passed, 438 s
-  PASS  corners      11 of 11 items passed, 445 s
-  PASS  macros       15 of 15 items passed, 445 s
-  PASS  coverage     3 of 3 items passed, 451 s
-  PASS  crossings    9 of 9 items passed, 476 s
-  PASS  lvs          7 of 7 items passed, 643 s
-  PASS  power        6 of 6 items passed, 1018 s
-  PASS  gatesim      24 of 24 items passed, 1059 s
-  PASS  routing      5 of 5 items passed, 1149 s
-  PASS  rtl          7 of 7 items passed, 1195 s
-  PASS  drc          3 of 3 items passed, 1229 s
-  PASS  mutants      2 of 2 items passed, 1315 s
-  PASS  ir           2 of 2 items passed, 1324 s
-  PASS  clocks       16 of 16 items passed, 2118 s
-  PASS  constrained  19 of 19 items passed, 2118 s
-  PASS  exceptions   3 of 3 items passed, 2118 s
-  PASS  sdc          23 of 23 items passed, 2118 s
+  PASS  frozen       7 of 7 items passed, 413 s
+  PASS  electrical   13 of 13 items passed, 449 s
+  PASS  parasitics   3 of 3 items passed, 451 s
+  PASS  slack        42 of 42 items passed, 474 s
+  PASS  coverage     3 of 3 items passed, 488 s
+  PASS  corners      11 of 11 items passed, 488 s
+  PASS  macros       15 of 15 items passed, 494 s
+  PASS  crossings    9 of 9 items passed, 543 s
+  PASS  lvs          7 of 7 items passed, 705 s
+  PASS  gatesim      24 of 24 items passed, 1250 s
+  PASS  power        6 of 6 items passed, 1326 s
+  PASS  routing      5 of 5 items passed, 1385 s
+  PASS  rtl          7 of 7 items passed, 1486 s
+  PASS  drc          3 of 3 items passed, 1508 s
+  PASS  mutants      2 of 2 items passed, 1610 s
+  PASS  ir           2 of 2 items passed, 1662 s
+  PASS  exceptions   3 of 3 items passed, 2532 s
+  PASS  clocks       16 of 16 items passed, 2532 s
+  PASS  constrained  19 of 19 items passed, 2532 s
+  PASS  sdc          23 of 23 items passed, 2533 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        10 of 10 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -116,38 +123,38 @@ ECO configuration of release 1.3 (``signoff/offload_engine_recovery.toml``)
 
 The layout of release 1.3, with the bench of the patched copy: ``caps_both`` after ``pages``
 and ``recovery_reset_caps`` and ``recovery_timeout`` after ``backlog`` among the twelve runs.
-Run whole on its own after ``make signoff``::
+Summary of its run in ``make signoff`` of a297dcd::
 
-  PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  placement    4 of 4 items passed, 67 s
-  PASS  grid         7 of 7 items passed, 97 s
-  PASS  size         2 of 2 items passed, 101 s
-  PASS  structure    7 of 7 items passed, 133 s
-  PASS  design       14 of 14 items passed, 296 s
-  PASS  frozen       7 of 7 items passed, 423 s
-  PASS  equiv        6 of 6 items passed, 424 s
-  PASS  parasitics   3 of 3 items passed, 454 s
-  PASS  electrical   13 of 13 items passed, 454 s
-  PASS  coverage     3 of 3 items passed, 457 s
-  PASS  slack        42 of 42 items passed, 465 s
-  PASS  bench        18 of 18 items passed, 470 s
-  PASS  corners      11 of 11 items passed, 473 s
-  PASS  crossings    9 of 9 items passed, 571 s
-  PASS  lvs          7 of 7 items passed, 688 s
-  PASS  macros       15 of 15 items passed, 721 s
-  PASS  rtl          7 of 7 items passed, 1082 s
-  PASS  gatesim      24 of 24 items passed, 1154 s
-  PASS  routing      5 of 5 items passed, 1285 s
-  PASS  drc          3 of 3 items passed, 1361 s
-  PASS  power        6 of 6 items passed, 1443 s
-  PASS  mutants      2 of 2 items passed, 1454 s
-  PASS  ir           2 of 2 items passed, 1709 s
-  PASS  exceptions   3 of 3 items passed, 2178 s
-  PASS  constrained  19 of 19 items passed, 2179 s
-  PASS  clocks       16 of 16 items passed, 2179 s
-  PASS  sdc          23 of 23 items passed, 2179 s
+  PASS  placement    4 of 4 items passed, 78 s
+  PASS  size         2 of 2 items passed, 97 s
+  PASS  grid         7 of 7 items passed, 102 s
+  PASS  structure    7 of 7 items passed, 132 s
+  PASS  design       14 of 14 items passed, 263 s
+  PASS  frozen       7 of 7 items passed, 441 s
+  PASS  coverage     3 of 3 items passed, 455 s
+  PASS  bench        18 of 18 items passed, 478 s
+  PASS  parasitics   3 of 3 items passed, 478 s
+  PASS  equiv        6 of 6 items passed, 478 s
+  PASS  electrical   13 of 13 items passed, 479 s
+  PASS  slack        42 of 42 items passed, 488 s
+  PASS  corners      11 of 11 items passed, 494 s
+  PASS  crossings    9 of 9 items passed, 583 s
+  PASS  lvs          7 of 7 items passed, 710 s
+  PASS  macros       15 of 15 items passed, 1006 s
+  PASS  gatesim      24 of 24 items passed, 1048 s
+  PASS  rtl          7 of 7 items passed, 1050 s
+  PASS  power        6 of 6 items passed, 1223 s
+  PASS  routing      5 of 5 items passed, 1302 s
+  PASS  drc          3 of 3 items passed, 1385 s
+  PASS  mutants      2 of 2 items passed, 1483 s
+  PASS  ir           2 of 2 items passed, 1561 s
+  PASS  exceptions   3 of 3 items passed, 2221 s
+  PASS  clocks       16 of 16 items passed, 2221 s
+  PASS  constrained  19 of 19 items passed, 2221 s
+  PASS  sdc          23 of 23 items passed, 2222 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        10 of 10 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -177,46 +184,49 @@ reset. ``make checks`` and ``make patch_checks`` give the figures of releases 1.
 Release run
 -----------
 
-The release run of the new configuration ran on the same build and checkout (f8e7c81), alone
-on the machine, with its own ``--out`` folder. A release run counts the design's own twelve runs
-alone and allows nothing open. ``signoff run signoff/offload_engine_recovery.toml
---release``::
+The release run of the new configuration ran after that ``make signoff``, on the same build and
+checkout (a297dcd), alone on the machine, with its own ``--out`` folder, in 35.8 minutes. A
+release run counts the design's own twelve runs alone and allows nothing open. ``signoff run
+signoff/offload_engine_recovery.toml --release``::
 
-  PASS  lock         1 of 1 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  placement    4 of 4 items passed, 56 s
-  PASS  size         2 of 2 items passed, 79 s
-  PASS  grid         7 of 7 items passed, 80 s
-  PASS  structure    7 of 7 items passed, 116 s
-  PASS  bench        18 of 18 items passed, 221 s
-  PASS  design       14 of 14 items passed, 308 s
+  PASS  placement    4 of 4 items passed, 57 s
+  PASS  grid         7 of 7 items passed, 76 s
+  PASS  size         2 of 2 items passed, 88 s
+  PASS  structure    7 of 7 items passed, 113 s
+  PASS  design       14 of 14 items passed, 133 s
+  PASS  bench        18 of 18 items passed, 224 s
   PASS  equiv        6 of 6 items passed, 323 s
-  PASS  frozen       7 of 7 items passed, 393 s
-  PASS  parasitics   3 of 3 items passed, 416 s
-  PASS  electrical   13 of 13 items passed, 417 s
-  PASS  slack        42 of 42 items passed, 427 s
-  PASS  corners      11 of 11 items passed, 432 s
-  PASS  coverage     3 of 3 items passed, 444 s
-  PASS  macros       15 of 15 items passed, 487 s
-  PASS  crossings    9 of 9 items passed, 500 s
-  PASS  lvs          7 of 7 items passed, 621 s
-  PASS  gatesim      24 of 24 items passed, 1035 s
-  PASS  power        6 of 6 items passed, 1134 s
-  PASS  drc          3 of 3 items passed, 1275 s
-  PASS  routing      5 of 5 items passed, 1300 s
-  PASS  rtl          7 of 7 items passed, 1360 s
-  PASS  mutants      2 of 2 items passed, 1385 s
-  PASS  ir           2 of 2 items passed, 1449 s
-  PASS  exceptions   3 of 3 items passed, 2125 s
-  PASS  clocks       16 of 16 items passed, 2125 s
-  PASS  constrained  19 of 19 items passed, 2125 s
-  PASS  sdc          23 of 23 items passed, 2126 s
+  PASS  coverage     3 of 3 items passed, 397 s
+  PASS  frozen       7 of 7 items passed, 408 s
+  PASS  parasitics   3 of 3 items passed, 437 s
+  PASS  electrical   13 of 13 items passed, 438 s
+  PASS  slack        42 of 42 items passed, 447 s
+  PASS  corners      11 of 11 items passed, 456 s
+  PASS  crossings    9 of 9 items passed, 497 s
+  PASS  macros       15 of 15 items passed, 512 s
+  PASS  lvs          7 of 7 items passed, 668 s
+  PASS  gatesim      24 of 24 items passed, 1080 s
+  PASS  rtl          7 of 7 items passed, 1151 s
+  PASS  routing      5 of 5 items passed, 1286 s
+  PASS  power        6 of 6 items passed, 1313 s
+  PASS  drc          3 of 3 items passed, 1332 s
+  PASS  mutants      2 of 2 items passed, 1433 s
+  PASS  ir           2 of 2 items passed, 1554 s
+  PASS  exceptions   3 of 3 items passed, 2121 s
+  PASS  clocks       16 of 16 items passed, 2122 s
+  PASS  constrained  19 of 19 items passed, 2122 s
+  PASS  sdc          23 of 23 items passed, 2123 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        10 of 10 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS offload_engine-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+An earlier release run of this configuration on the build of 395de1f (checkout at f8e7c81)
+passed in the same way (``SIGNOFF PASS offload_engine-recovery: 30 passed``).
 
 The release configuration and release 1.2's configuration were not run with ``--release``
 again: none of their RTL, bench, cases, configuration or layout files changed (their layouts

@@ -50,3 +50,4 @@ recovery_rectified,recovery (before repair),-78.7 (router SS),,+10.2 (router),,0
 recovery_whole_cone,recovery (final),+4.1 (router),0.0,+10.2 (router),not read,0 (router),76 added; 36 removed; load_slew49827/A 323.5 ps of 320 (sign-off electrical --only); EQUIVALENT,39ae260
 recovery_taps_spread,recovery (after repair),-329.3 (router; every repair round taken back),,+10.2 (router),,0 (router),186 added with 110 tap buffers; cone placed among all neighbours,fa13e0c + working tree
 recovery,recovery (final),+4.3 (router),0.0,+10.2 (router),not read,0 (router),190 added; 36 removed; 0 moved; 436 nets rerouted; slew 320 limit kept (sign-off electrical --only); EQUIVALENT,9610c45
+release_1_3,sign-off (release; all three configurations),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18734 um2 cells; SIGN-OFF PASS (make signoff as one command) and SIGNOFF PASS --release on the recovery configuration,a297dcd (clean checkout)
