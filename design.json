@@ -83,9 +83,9 @@
       "+test=workload +seed=1",
       "+test=latency",
       "+test=errors",
-      "+test=timeout",
-      "+test=pages",
-      "+test=backlog",
+      "+test=timeout,frame_flood",
+      "+test=pages,caps_both",
+      "+test=backlog,recovery_reset_caps,recovery_timeout",
       "+test=credits,staging",
       "+test=registers,header_flood",
       "+test=reset_core",

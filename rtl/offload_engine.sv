@@ -118,6 +118,7 @@ module offload_engine (
   merge_descriptor_t [1:0] descriptor;
   logic [1:0]              descriptor_ready;
   logic [1:0]              parser_busy;
+  logic [1:0]              parser_in_packet;
   logic [1:0]              event_fragment;
   logic [1:0]              event_header_error;
   logic [1:0]              event_duplicate;
@@ -159,6 +160,7 @@ module offload_engine (
     .descriptor         (descriptor[0]),
     .descriptor_ready   (descriptor_ready[0]),
     .busy               (parser_busy[0]),
+    .in_packet          (parser_in_packet[0]),
     .event_fragment     (event_fragment[0]),
     .event_header_error (event_header_error[0]),
     .event_duplicate    (event_duplicate[0]),
@@ -190,6 +192,7 @@ module offload_engine (
     .descriptor         (descriptor[1]),
     .descriptor_ready   (descriptor_ready[1]),
     .busy               (parser_busy[1]),
+    .in_packet          (parser_in_packet[1]),
     .event_fragment     (event_fragment[1]),
     .event_header_error (event_header_error[1]),
     .event_duplicate    (event_duplicate[1]),
@@ -314,6 +317,7 @@ module offload_engine (
     .parser_free_valid   (parser_free_valid),
     .parser_free_page    (parser_free_page),
     .parser_busy         (parser_busy),
+    .parser_in_packet    (parser_in_packet),
     .tag_write_valid     (tag_write_valid),
     .tag_write_page      (tag_write_page),
     .tag_write_entry     (tag_write_entry),
@@ -338,6 +342,7 @@ module offload_engine (
     .recover_valid       (recover_valid),
     .recover_mask        (recover_mask),
     .recover_ack         (recover_ack),
+    .recover_found       (recover_found),
     .push_sequence       (push_sequence),
     .retire_sequence     (retire_sequence),
     .event_page_recovery (event_page_recovery)

@@ -33,6 +33,8 @@ module page_allocator
   input  logic [1:0]                          parser_free_valid,
   input  logic [1:0][PAGE_BITS-1:0]           parser_free_page,
   input  logic [1:0]                          parser_busy,
+  // read only by the assertion of the page recovery rule
+  input  logic [1:0]                          parser_in_packet,
 
   // frame_merge
   input  logic                                tag_write_valid,
@@ -63,6 +65,7 @@ module page_allocator
   output logic                                recover_valid,
   output logic [OPEN_FRAMES-1:0]              recover_mask,
   input  logic                                recover_ack,
+  input  logic                                recover_found,
 
   // write queue progress from rx_buffer
   input  logic [1:0][4:0]                     push_sequence,
@@ -651,7 +654,8 @@ module page_allocator
 
   // Page recovery, per port. When a port's fragment waits for a page and nothing else can
   // free one (merge empty, no frame complete, reader idle, no sweep or limbo pending, the
-  // other parser idle), the oldest open frame holding that port's pages is discarded.
+  // other parser between packets), the oldest open frame holding that port's pages is
+  // discarded.
   logic [1:0]      stuck;
   logic [1:0][4:0] stuck_cycles;
   logic [1:0]      recover_candidate;
@@ -680,7 +684,8 @@ module page_allocator
           stuck_cycles[p] <= stuck_cycles[p] + 5'd1;
         end
       end
-      event_page_recovery <= recover_valid && recover_ack;
+      // A scan whose frame timed out before its end discards nothing and is not counted.
+      event_page_recovery <= recover_valid && recover_ack && recover_found;
       if (recover_valid) begin
         if (recover_ack) begin
           recover_valid <= 1'b0;
@@ -693,6 +698,46 @@ module page_allocator
   end
 
   assign recover_mask = holds[recover_port] & entry_open;
+
+  // The page recovery rule (specification, Reassembly, rule Page recovery), in its own terms:
+  // when a port's queued fragment waits for a page, the merge is empty, no frame is complete,
+  // the reader is idle, the other port's parser is between packets and no freed page is still
+  // on its way back, all for 16 cycles in a row, and an open frame holds pages filled by that
+  // port, a recovery has started by the cycle after. The count runs beside the allocator's own
+  // and takes the other parser's state from the packet framing alone.
+  logic [1:0]      rule_holds;
+  logic [1:0][4:0] rule_cycles;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rule_holds[p] = waiting[p] && merge_idle && reader_idle && !parser_in_packet[1 - p]
+                      && !sweep_busy && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0
+                      && (holds[p] & entry_open) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rule_cycles <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (!rule_holds[p] || (recover_valid && recover_ack)) begin
+          rule_cycles[p] <= '0;
+        end else if (rule_cycles[p] != 5'(STUCK_CYCLES + 1)) begin
+          rule_cycles[p] <= rule_cycles[p] + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        assert (!(rule_cycles[p] == 5'(STUCK_CYCLES + 1) && !recover_valid))
+          else $error("page_allocator: port %0d met the page recovery rule for 16 cycles and no recovery started", p);
+      end
+    end
+  end
 
   // invariants
   always_ff @(posedge clk) begin

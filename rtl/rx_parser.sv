@@ -47,6 +47,7 @@ module rx_parser
   input  logic                 descriptor_ready,
 
   output logic                 busy,
+  output logic                 in_packet,
 
   // statistics
   output logic                 event_fragment,
@@ -878,7 +879,11 @@ module rx_parser
     page_free_page <= head.page;
   end
 
-  assign busy = in_payload || (record_valid != '0);
+  // Busy for page recovery only while a packet comes in: a record waiting for its page does
+  // not hold the other port's recovery back (specification, Reassembly, rule Page recovery).
+  assign busy = in_payload;
+  // Between packets, in the terms of the page recovery rule, for its assertion
+  assign in_packet = in_payload;
 
   // statistics
   always_ff @(posedge clk) begin

@@ -50,6 +50,7 @@ module offload_engine_tb;
   localparam int EVENT_RX_FRAMES = 2;
   localparam int EVENT_RX_LENGTH_ERRORS = 5;
   localparam int EVENT_RX_TIMEOUTS = 8;
+  localparam int EVENT_RX_PAGE_RECOVERIES = 9;
   localparam int EVENT_RX_ABORTED = 11;
   localparam int EVENT_RX0_DISCARD_DROPS = 10;
   localparam int EVENT_RX1_DISCARD_DROPS = 22;
@@ -402,6 +403,7 @@ module offload_engine_tb;
     int taken;
     int frames [2];
     int drops;
+    bit exact;
   } flood_t;
 
   int frame_start [int];
@@ -515,6 +517,7 @@ module offload_engine_tb;
           flood.frames[0] = int'(head[31:16]);
           flood.frames[1] = int'(head[47:32]);
           flood.drops = int'(head[63:48]);
+          flood.exact = head[96];
           case_floods.push_back(flood);
           position += 1;
         end
@@ -1962,6 +1965,14 @@ module offload_engine_tb;
         fail($sformatf("group %0d: %0d fragments of port %0d dropped, expected %0d to %0d", flood.group, dropped[p],
                        p, flood.run[p] - flood.frames[p], flood.run[p]));
       end
+      // Every frame of an exact case starts within the packets always taken, so its first
+      // packet is its length error and each later one a discard drop or a header error.
+      if (flood.exact && value[PORT_DROP_EVENTS[p][3]] != longint'(flood.run[p] - flood.frames[p]) - header_errors) begin
+        fail($sformatf("group %0d: %0d discard drops on port %0d, expected %0d (%0d packets, %0d frames, %0d header errors)",
+                       flood.group, value[PORT_DROP_EVENTS[p][3]], p,
+                       longint'(flood.run[p] - flood.frames[p]) - header_errors, flood.run[p], flood.frames[p],
+                       header_errors));
+      end
     end
     if (dropped[0] + dropped[1] + length_errors != longint'(flood.drops)) begin
       fail($sformatf("group %0d: %0d drops and %0d length errors, expected %0d together", flood.group,
@@ -2164,6 +2175,108 @@ module offload_engine_tb;
     wait_done("sixty frames on each port at caps of 8", 20000);
     settle(500);
     over_cap_group(4, 2, "frames after ten fragments on both ports");
+  endtask
+
+  // Both ports spend their 65 reset credits on partial frames, which fills the pool, and each
+  // 65th packet waits for a page with no frame complete. One page recovery must end the older
+  // frame, and the two younger ones complete behind it. The bound counts the 65 packets and the
+  // gap before the younger frames, one recovery as over_cap_group does, the 31 packets that port
+  // 0 still owes and the two 8 KB frames at the host, one beat a cycle.
+  localparam int RESET_CAPS_SEND = 65 * 17 + 700;
+  localparam int RESET_CAPS_TAIL = 16 + 31 * 17 + 11 + 16 + 2 * 512;
+
+  task automatic test_recovery_reset_caps();
+    longint start;
+    longint limit = RESET_CAPS_SEND + OVER_CAP_RECOVERY + RESET_CAPS_TAIL;
+    counters_baseline();
+    run_group(1);
+    start = core_cycle;
+    wait_done($sformatf("group 1: frames behind the pool filled by both ports, within %0d cycles", limit), limit);
+
+    // past the bound, tell a late delivery from a stop
+    while (core_cycle - start < 40000 && !all_done()) begin
+      @(posedge core_clk);
+    end
+    note($sformatf("group 1: %s after %0d cycles", all_done() ? "done" : "still not done", core_cycle - start));
+    settle(500);
+    check_counters(1);
+    counters_baseline();
+    run_group(2);
+    wait_done("last fragment of the recovered frame", 2000);
+    settle(500);
+    check_counters(2);
+  endtask
+
+  // Each round opens frame F on port 0's one page and then sends frame W on the queue credit
+  // OFFSET cycles before the tick boundary at which F's age reaches 1. W waits for F's page,
+  // so F goes by page recovery or by its age, and W by its age after the boundary. Every round
+  // loses two frames, each counted once. A round whose W was queued 24 or more cycles before the
+  // boundary (16 cycles of the rule and 8 for the packet to reach its write queue) and that
+  // counts F as a timeout had a recovery under way when F timed out. Below 12 cycles W opens
+  // after the boundary, and its own age then runs out in the next round.
+  localparam int TIMEOUT_ROUND_FIRST = 12;
+  localparam int TIMEOUT_ROUND_STEP = 4;
+  localparam int RULE_MET_OFFSET = 24;
+
+  task automatic test_recovery_timeout();
+    int rounds = 0;
+    int recovered = 0;
+    int reached = 0;
+    longint timeouts [2];
+    longint recoveries [2];
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group >= 10) begin
+        rounds++;
+      end
+    end
+    rounds /= 2;
+    counters_baseline();
+    configure(REG_RX_PAGE_CAP, 32'h0000_6001);
+    configure(REG_RX_TIMEOUT, 32'd1);
+    run_group(1);
+    wait_done("sixty-four frames on port 0 at a cap of 1", 20000);
+    settle(500);
+    check_counters(1);
+    read_counter(EVENT_RX_TIMEOUTS, timeouts[0]);
+    read_counter(EVENT_RX_PAGE_RECOVERIES, recoveries[0]);
+    for (int round = 0; round < rounds; round++) begin
+      int group = 10 + 2 * round;
+      int offset = TIMEOUT_ROUND_FIRST + TIMEOUT_ROUND_STEP * round;
+      longint boundary;
+      while ((core_edges - 3) % TIMEOUT_TICK != 200) begin
+        @(posedge core_clk);
+      end
+      boundary = core_cycle - 200 + TIMEOUT_TICK;
+      run_group(group);
+      while (core_cycle < boundary - offset) begin
+        @(posedge core_clk);
+      end
+      run_group(group + 1);
+      wait_done($sformatf("round %0d", round), 600);
+      while (core_cycle < boundary + 300) begin
+        @(posedge core_clk);
+      end
+      read_counter(EVENT_RX_TIMEOUTS, timeouts[1]);
+      read_counter(EVENT_RX_PAGE_RECOVERIES, recoveries[1]);
+      note($sformatf("round %0d, queued %0d cycles before the tick: %0d rx_timeouts, %0d rx_page_recoveries",
+                     round, offset, timeouts[1] - timeouts[0], recoveries[1] - recoveries[0]));
+      if (timeouts[1] - timeouts[0] + recoveries[1] - recoveries[0] != 2) begin
+        fail($sformatf("round %0d: %0d rx_timeouts and %0d rx_page_recoveries for 2 frames lost", round,
+                       timeouts[1] - timeouts[0], recoveries[1] - recoveries[0]));
+      end
+      if (timeouts[1] - timeouts[0] == 1 && recoveries[1] - recoveries[0] == 1) begin
+        recovered++;
+      end else if (timeouts[1] - timeouts[0] == 2 && recoveries[1] == recoveries[0] && offset >= RULE_MET_OFFSET) begin
+        reached++;
+      end
+      timeouts[0] = timeouts[1];
+      recoveries[0] = recoveries[1];
+    end
+    check_counters(9);
+    if (recovered == 0 || reached == 0) begin
+      fail($sformatf("%0d rounds ended by recovery and %0d by the age with the rule met, expected at least one of each",
+                     recovered, reached));
+    end
   endtask
 
   task automatic test_backlog();
@@ -2863,6 +2976,8 @@ module offload_engine_tb;
       "header_burst": test_header_burst();
       "header_flood", "frame_flood": test_header_flood();
       "caps_both": test_caps_both();
+      "recovery_reset_caps": test_recovery_reset_caps();
+      "recovery_timeout": test_recovery_timeout();
       default: test_unknown();
     endcase
   endtask

@@ -40,6 +40,10 @@ HOST_DROPS = 200
 # header-only run on both ports: runs, the packets each parser must take, the drops of the group
 FLOOD = 8
 
+# flood flag: every frame starts among the packets always taken, so the case fixes each fate of a
+# packet but the split between header errors and discard drops
+FLOOD_EXACT = 1
+
 # transmit expectation flag
 ANY_ID = 4
 
@@ -708,9 +712,12 @@ def header_burst():
 
 # runs of header-only packets on both ports at once, long enough to fill the parser records
 
-def header_flood(name, frame_size):
+def header_flood(name, frame_size, more=(), exact=False):
     """Runs of header-only fragments, cut into frames of frame_size fragments each. The first
-    fragment of a frame discards it as malformed, and the others end as discard drops."""
+    fragment of a frame discards it as malformed, and the others end as discard drops. The
+    groups in more give the runs of both ports and how many one-fragment frames open each.
+    With exact, the case gives every counter but the header errors and discard drops, which
+    the bench checks against each other."""
     case = Case(name)
     receive = receiver()
     frame_id = 0x800
@@ -718,16 +725,20 @@ def header_flood(name, frame_size):
                    "rx%d_discard_drops" % port] for port in (0, 1)]
     fates = port_drops[0] + port_drops[1] + ["rx_length_errors"]
 
-    def flood(group, runs, taken):
+    def flood(group, runs, taken, lead=(0, 0)):
         nonlocal frame_id
         before = dict(receive.counters)
         start = len(receive.delivered)
         frames = [0, 0]
         for port in (0, 1):
-            for first in range(0, runs[port], frame_size):
-                number = case.tagged(8 * min(frame_size, runs[port] - first), "raw")
+            sizes = [1] * lead[port] + [min(frame_size, runs[port] - first)
+                                        for first in range(lead[port], runs[port], frame_size)]
+            # A header error can only take a later packet, so each frame counts one length error.
+            assert not exact or sum(sizes[:-1]) < taken
+            for position, size in enumerate(sizes):
+                number = case.tagged(8 * size, "raw")
                 for header, payload in m.cut_frame(case.frames[number], frame_id, 12, 8):
-                    barrier = 1 if first == 0 and header.index == 0 and runs[1 - port] else 0
+                    barrier = 1 if position == 0 and header.index == 0 and runs[1 - port] else 0
                     case.fragment(group, port, number, header, m.frame_offset(header), 0, 0, 0, barrier)
                     receive.fragment(port, header.pack(), payload, True)
                 case.expect(group, number, 0, NEVER)
@@ -738,11 +749,19 @@ def header_flood(name, frame_size):
             send_frame(case, receive, group, port, good, frame_id, 12, 256, gap=32 if runs[port] else 64)
             frame_id += 1
         expect_delivered(case, receive, group, start)
+        if exact:
+            # A packet that the parser drops as a header error is one discard drop less.
+            for port in (0, 1):
+                discard_drops = "rx%d_discard_drops" % port
+                assert receive.counters[discard_drops] - before[discard_drops] == runs[port] - frames[port]
+            open_fates = [names[1] for names in port_drops] + [names[3] for names in port_drops]
+        else:
+            open_fates = fates
         for name in RECEIVE_COUNTERS:
-            if name not in fates:
+            if name not in open_fates:
                 case.counter(group, name, receive.counters[name] - before[name])
         drops = sum(receive.counters[name] - before[name] for name in fates)
-        case.words.append(word(FLOOD, group, a=runs[0], b=runs[1],
+        case.words.append(word(FLOOD, group, flags=FLOOD_EXACT if exact else 0, a=runs[0], b=runs[1],
                                c=taken | (frames[0] << 16) | (frames[1] << 32) | (drops << 48)))
 
     # group 1: port 0 alone, so the merge can take each of its fragments at once
@@ -752,8 +771,15 @@ def header_flood(name, frame_size):
     # always taken, and a longer run may lose later headers as header errors.
     for group, run in ((2, 11), (3, 12), (4, 16), (5, 24)):
         flood(group, (run, run), 11)
+    # then the caller's groups. One-fragment frames ahead of a long one hold its index 0 at
+    # the merge, so more of its fragments are accepted before the frame goes to discard.
+    group = 5
+    for runs, lead in more:
+        group += 1
+        flood(group, runs, 11, lead)
 
-    # group 6: every entry open at once, to show that no flood left an entry behind
+    # last group: every entry open at once, to show that no flood left an entry behind
+    group += 1
     before = dict(receive.counters)
     start = len(receive.delivered)
     numbers = [case.tagged(160, "raw") for _ in range(ENTRIES)]
@@ -761,12 +787,12 @@ def header_flood(name, frame_size):
     for index in (0, 1):
         for position, number in enumerate(numbers):
             header, payload = pieces[position][index]
-            case.fragment(6, position & 1, number, header, m.frame_offset(header))
+            case.fragment(group, position & 1, number, header, m.frame_offset(header))
             receive.fragment(position & 1, header.pack(), payload)
-    expect_delivered(case, receive, 6, start)
+    expect_delivered(case, receive, group, start)
     for name in RECEIVE_COUNTERS:
-        case.counter(6, name, receive.counters[name] - before[name])
-    case.words.append(word(FLOOD, 6))
+        case.counter(group, name, receive.counters[name] - before[name])
+    case.words.append(word(FLOOD, group))
     return case
 
 
@@ -1145,10 +1171,107 @@ def caps_both():
     return case
 
 
+# page recovery with both ports waiting at the reset caps, and a recovery that meets an age timeout
+
+def recovery_reset_caps():
+    case = Case("recovery_reset_caps")
+    receive = receiver()
+
+    # group 1: frame X takes 32 pages of port 0 and 31 of port 1, then Y0 and Y1, opened more
+    # than a tick after X, take the other 65 reset credits of each port. The pool is full, and
+    # each port's 65th packet, sent on its queue credit, waits for a page with no frame complete.
+    older = case.tagged(8192, "tcp4")
+    younger = [case.tagged(8192, kind) for kind in ("udp4", "tcp6")]
+    older_pieces = m.cut_frame(case.frames[older], 0x1A0, 1, 128)
+    younger_pieces = [m.cut_frame(case.frames[number], 0x1B0 + port, 2 + port, 128)
+                      for port, number in enumerate(younger)]
+    split = [list(range(0, 32)), list(range(32, 63))]
+    for port in (0, 1):
+        for position, index in enumerate(split[port]):
+            header, payload = older_pieces[index]
+            case.fragment(1, port, older, header, m.frame_offset(header), barrier=int(position == 0))
+    for port in (0, 1):
+        for index in range(64):
+            header, payload = younger_pieces[port][index]
+            case.fragment(1, port, younger[port], header, m.frame_offset(header), gap=700 if index == 0 else 0)
+
+    # the model in arrival order: X on both ports, then Y0 and Y1 up to the pool
+    for position in range(32):
+        for port in (0, 1):
+            if position < len(split[port]):
+                header, payload = older_pieces[split[port][position]]
+                receive.fragment(port, header.pack(), payload)
+    sent = [65 - len(split[0]), 65 - len(split[1])]
+    for index in range(max(sent)):
+        for port in (0, 1):
+            if index < sent[port]:
+                header, payload = younger_pieces[port][index]
+                receive.fragment(port, header.pack(), payload)
+    start = len(receive.delivered)
+    assert receive.recover(0) and receive.find(1, 0x1A0) is not None
+    for port in (0, 1):
+        for header, payload in younger_pieces[port][sent[port]:]:
+            receive.fragment(port, header.pack(), payload)
+    delivered = {case.number_of(d.data) for d in receive.delivered[start:]}
+    assert delivered == set(younger)
+    case.expect(1, older, 0, NEVER)
+    expect_delivered(case, receive, 1, start)
+    assert receive.counters["rx_page_recoveries"] == 1 and receive.counters["rx_timeouts"] == 0
+    case.counters(1, receive)
+
+    # group 2: the last fragment of X finds it discarding
+    before = dict(receive.counters)
+    header, payload = older_pieces[63]
+    case.fragment(2, 1, older, header, m.frame_offset(header))
+    receive.fragment(1, header.pack(), payload)
+    assert receive.find(1, 0x1A0) is None
+    for name in RECEIVE_COUNTERS:
+        case.counter(2, name, receive.counters[name] - before[name])
+    return case
+
+
+# rounds of recovery_timeout, one tick boundary each
+ROUNDS = 12
+
+
+def recovery_timeout():
+    case = Case("recovery_timeout")
+    receive = receiver(page_caps=(1, 96))
+
+    # group 1: port 0 spends its reset credits on one-fragment frames
+    start = len(receive.delivered)
+    for position in range(64):
+        number = case.tagged(32, "raw")
+        send_frame(case, receive, 1, 0, number, 0x1C0 + position, 5, 32)
+    expect_delivered(case, receive, 1, start)
+    assert len(receive.delivered) == start + 64
+    case.counters(1, receive)
+
+    # groups 10 and up, two a round: frame F takes port 0's one page, and frame W, sent on the
+    # queue credit, waits for it until F goes by recovery or by its age. The bench times both
+    # against the tick and checks the rx_timeouts and rx_page_recoveries of each round.
+    for round_number in range(ROUNDS):
+        for position in (0, 1):
+            group = 10 + 2 * round_number + position
+            number = case.tagged(16, "raw")
+            header, payload = m.cut_frame(case.frames[number], 0x1D00 + 2 * round_number + position, 7, 8)[0]
+            case.fragment(group, 0, number, header, m.frame_offset(header))
+            receive.fragment(0, header.pack(), payload)
+            case.expect(group, number, 0, NEVER)
+        receive.expire()
+    assert receive.counters["rx_timeouts"] + receive.counters["rx_page_recoveries"] == 2 * ROUNDS
+    for name in RECEIVE_COUNTERS:
+        if name not in ("rx_timeouts", "rx_page_recoveries"):
+            case.counter(9, name, receive.counters[name])
+    return case
+
+
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
-             header_only(), header_burst(), header_flood("header_flood", 4), header_flood("frame_flood", 64),
-             staging(), caps_both()]
+             header_only(), header_burst(), header_flood("header_flood", 4),
+             header_flood("frame_flood", 64, (((40, 40), (0, 0)), ((46, 40), (6, 0)), ((40, 46), (0, 6))),
+                          exact=True),
+             staging(), caps_both(), recovery_reset_caps(), recovery_timeout()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
