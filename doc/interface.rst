@@ -253,7 +253,8 @@ pulses can come in consecutive cycles. After a core reset each port receives 64 
 credits and one queue credit, 65 pulses, once the context clear of 16 entries is done.
 From then on the engine returns credits as pages are freed. A port collects page credits
 only while it holds fewer than 64 unused ones and while its pages and unused credits
-together are below its ``RX_PAGE_CAP`` field, so its unused credits never exceed 65, and
+together are below its ``RX_PAGE_CAP`` field. The queue credit is outside the cap, so an idle
+port holds min(64, cap) + 1 credits, its unused credits never exceed 65, and
 every packet sent within its credits is taken, whatever the cycle in which it starts. The
 exception is a long run of header-only packets, which are malformed. Each port takes at
 least 11 of them in a row, and a longer run while the other port's fragments also wait for
@@ -369,7 +370,9 @@ counts as 16 bytes.
 
 A frame longer than 8,192 bytes, or one whose ``tlast`` beat keeps no byte, is cut and
 dropped, and so is a frame that a core reset cuts. Each such frame counts once in
-``TX_HOST_DROPS``. A checksum request on a frame that carries no TCP or UDP segment as the
+``TX_HOST_DROPS``. Frames that are whole in the transmit crossing at a core reset are lost
+uncounted, and a frame whose ``tlast`` beat was taken before ``host_tx_tready`` fell may be
+either lost uncounted or counted. A checksum request on a frame that carries no TCP or UDP segment as the
 specification defines it (section Checksums) is sent unchanged and counts
 ``tx_bad_requests``. The segment may follow one 802.1Q tag (TPID 0x8100), with IPv4 or
 IPv6 behind it. ``host_tx_tready`` can stay low for as long as the frame at the head waits
@@ -413,7 +416,8 @@ beat that is neither, such as the tail of a packet cut by a ring reset.
      - byte address of the register
 
 The data beat carries the write data, or for a read any value, which the node replaces
-by the register's value (0 on an error). A write takes effect in the ring domain in the
+by the register's value (0 on an error). A write's data beat leaves unchanged, with or
+without ``error``. A write takes effect in the ring domain in the
 cycle in which the data beat leaves the node's input stage.
 
 Register map
@@ -463,8 +467,8 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RW
      - 8:0
      - 256
-     - bytes, the written value held to 128 to 256, rounded down to a multiple of 8 when
-       used
+     - bytes, reads back bits 8:0 of the write held to 128 to 256, and is rounded down to
+       a multiple of 8 only when used
    * - 0x14
      - ``TX_STAGE_SHARE``
      - RW
@@ -484,7 +488,8 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RO
      - 0 ``core_in_reset``, 1 ``host_in_reset``, 2 ``config_busy``, 3 ``counter_busy``
      - 0, 0, 1, 0
-     - levels seen in the ring domain
+     - levels seen in the ring domain. ``counter_busy`` is 1 from a ``COUNTER_SELECT``
+       write until ``ready`` or ``failed`` is set
    * - 0x20
      - ``COUNTER_SELECT``
      - RW
@@ -542,10 +547,12 @@ have a counter for each port.
      - Counts once for each
    * - 0
      - ``rx0_fragments``
-     - packet received on port 0, whatever its fate
+     - packet received on port 0, whatever its fate (beats dropped before the port's first
+       credit pulse are not counted)
    * - 1
      - ``rx1_fragments``
-     - packet received on port 1, whatever its fate
+     - packet received on port 1, whatever its fate (beats dropped before the port's first
+       credit pulse are not counted)
    * - 2
      - ``rx_frames``
      - frame written whole into the host crossing
@@ -578,7 +585,7 @@ have a counter for each port.
    * - 11
      - ``rx_aborted``
      - frame closed with the aborted flag after a core reset, counted once the core is
-       back
+       back. A close that a host reset follows before the core leaves reset is not counted
    * - 12
      - ``tx_frames``
      - frame staged and passed to its port

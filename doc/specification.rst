@@ -390,7 +390,8 @@ while it waits for a page. The allocator hands out pages by these rules, in this
    is granted again once its fragment has a page.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
-   and which holds fewer than 64 unused credits. When both ports qualify for one page, they
+   and which holds fewer than 64 unused credits. The queue credit is outside the cap, so an
+   idle port holds min(64, cap) + 1 credits. When both ports qualify for one page, they
    take it by turns in the same way.
 #. Otherwise it stays free.
 
@@ -406,6 +407,10 @@ idle port from holding more than half the pool, and
 the cap keeps a busy port from holding more than its cap, so with the reset caps of 96 the
 other port keeps at least 32 pages. A cap below 64 leaves a port unable to complete an
 8 KB frame of 128-byte fragments on its own, and such frames then end by page recovery.
+The same happens to an 8 KB frame of 128-byte fragments on a port with a cap of 64 or more
+while the other port holds its 64 unused credits and the pages of a partial frame. The frame
+needs 64 pages, which the pool cannot give, and page recovery ends it although the far end
+kept within its credits.
 
 Credits also need free entries while the reader holds some. The allocator counts the
 tagged pages of every entry, and an entry is in use while it is open or still holds a
@@ -426,7 +431,9 @@ Reader
 ~~~~~~
 
 ``rx_reader`` takes completed frames in completion order from a queue of completion
-records, one for each open frame (16). For each index it finds the
+records, one for each open frame (16). Each parser hands its fragments to the merge in
+arrival order, so frames whose fragments all came on one port leave in the order of their
+completing fragments. For each index it finds the
 page whose tag holds the entry and index, one page ahead of the reads, so neither a
 fragment nor a frame change costs a cycle. It issues up to two reads a cycle, the next two
 words of the page, which lie in different banks, and the realigner packs the bytes into
@@ -567,7 +574,9 @@ resets may overlap and be released in any order.
        ``tlast``, no byte kept and the aborted flag, counted as ``rx_aborted`` once the
        core is back. ``host_tx_tready`` falls within four ``host_clk`` edges, and the
        frame that the reset cut is dropped up to its ``tlast`` and counted in
-       ``TX_HOST_DROPS``. On the ring side ``STATUS.core_in_reset`` is set, a counter read
+       ``TX_HOST_DROPS``. Frames whole in the transmit crossing are lost uncounted, and a
+       frame whose ``tlast`` beat was taken before ``host_tx_tready`` fell may be either
+       lost uncounted or counted. On the ring side ``STATUS.core_in_reset`` is set, a counter read
        in progress ends with ``COUNTER_STATUS.failed`` and configuration writes are kept
        and sent after release.
    * - ``host_rst_n``
