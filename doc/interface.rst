@@ -529,6 +529,12 @@ When ``ready`` is 1, ``COUNTER_LOW`` and ``COUNTER_HIGH`` hold one 64-bit value 
 single core cycle, so a carry between the two reads cannot mix halves. When ``failed`` is
 1 a core reset cut the read, and it must be started again.
 
+``TX_HOST_DROPS`` takes the host count only when two ``ring_clk`` samples of it in a row
+agree, so after a host reset it reads the count before the reset or 0 and never a mix of
+the two. It shows a change of the count three to four ``ring_clk`` cycles after it (one
+more when a synchronizer stage resolves late). While frames are cut more often than once a
+``ring_clk`` cycle it can keep an older count until the rate falls.
+
 
 Statistics counters
 -------------------
@@ -707,7 +713,7 @@ Where requests meet
      - The host sees an open receive frame closed with ``aborted``, ``host_tx_tready``
        low within four ``host_clk`` edges and the cut transmit frame dropped. The USB4
        ports restart from no credits, and beats before each port's first credit pulse are
-       dropped as above. Minimum lengths (26 ``core_clk``, 5 ``host_clk`` and 1
+       dropped as above. Minimum lengths (29 ``core_clk``, 8 ``host_clk`` and 1
        ``ring_clk`` cycles) and the first transfer after release are in the
        specification, section Resets.
    * - Host reset alone

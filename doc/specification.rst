@@ -548,9 +548,17 @@ Resets
 ------
 
 A reset of one domain alone leaves the other domains consistent, and every side resumes
-at a frame boundary. Each crossing carries the peer's reset level through a synchronizer,
-and a crossing FIFO is held empty on both sides while either domain is in reset. The
-resets may overlap and be released in any order.
+at a frame boundary. Each crossing carries the peer's reset level through a two-stage
+synchronizer, and a crossing FIFO is held empty on both sides while either domain is in
+reset. The resets may overlap and be released in any order.
+
+A reset moves a Gray pointer or a handshake toggle to zero in one step, which is not a
+Gray step, and a peer that sampled the jump before the reset level would act on a mixed or
+stale value. Every pointer and toggle between domains therefore passes through three
+stages, one more than the reset level, so the peer sees the reset no later than the jump.
+The transmit drop count toward the ring is the one exception, because the ring domain can
+miss a short host reset altogether. Its ring side takes a code only when two samples in a
+row agree.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -591,9 +599,10 @@ resets may overlap and be released in any order.
        values.
      - The core keeps running. The reset configuration is sent to the core after release,
        so the core's configuration returns to reset values too. A counter read that the
-       reset cut is drained in the core. The toggle handshakes reload their tracking
-       flops from the synchronized peer toggle while the peer is in reset, so no false
-       request appears at release.
+       reset cut is drained in the core. The core's acknowledge flops follow the
+       synchronized ring toggles while either domain is in reset, and the ring holds its
+       toggles while it sees the core in reset, so no false request appears at release.
+       The ring starts a new request only when the acknowledge matches its toggle.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -605,9 +614,18 @@ minimum. A peer that must act on the reset (empty a crossing, reload its handsha
 flops, close or drop a frame) samples the level in one period for the asynchronous arrival
 and two synchronizer stages, and then acts at least once in one more period.
 
-The rule is therefore that a reset stays asserted for four periods of the slowest clock
-that must act on it, rounded up to whole cycles of the reset's own clock. The testbench
-applies exactly these lengths in its reset runs.
+Some of these actions must also come back before the reset ends. When the core sees a host
+reset it clears its write pointer of the receive crossing, and the host side must see that
+zero through its three pointer stages before it leaves reset at E3, or it would read a stale
+beat. In the same way a core reset reloads the core's acknowledge flops from the toggles,
+which the ring holds only once it sees the reset. The return takes one period for the
+arrival and three stages of the reset's own clock, and it must be complete by E2, which
+comes one period after the release at the earliest.
+
+The rule is therefore that a reset stays asserted for four periods of each clock that must
+act on it, plus three periods of its own clock where that action comes back, rounded up to
+whole cycles of the reset's own clock. The testbench applies exactly these lengths in its
+reset runs.
 
 .. list-table::
    :header-rows: 1
@@ -618,17 +636,17 @@ applies exactly these lengths in its reset runs.
      - Minimum assertion
    * - ``core_rst_n``
      - ``host_clk``, ``ring_clk``
-     - 4 x 5 ns = 20 ns, so 26 ``core_clk`` cycles (20.3 ns)
+     - 4 x 5 ns + 3 x 781.25 ps = 22.34 ns, so 29 ``core_clk`` cycles (22.66 ns)
    * - ``host_rst_n``
      - ``core_clk``
-     - 4 x 781.25 ps = 3.125 ns, so 5 ``host_clk`` cycles (3.85 ns)
+     - 4 x 781.25 ps + 3 x 769.2 ps = 5.43 ns, so 8 ``host_clk`` cycles (6.15 ns)
    * - ``ring_rst_n``
      - ``core_clk``
      - 4 x 781.25 ps = 3.125 ns, so 1 ``ring_clk`` cycle (5 ns)
 
 The ring domain takes no action on a host reset and only shows it in
-``STATUS.host_in_reset``. A host reset of the minimum length is shorter than one
-``ring_clk`` period, so that bit can miss it. Software must not rely on the bit to see a
+``STATUS.host_in_reset``. A host reset of the minimum length is shorter than two
+``ring_clk`` periods, so that bit can miss it. Software must not rely on the bit to see a
 short host reset.
 
 First transfer after release
@@ -869,11 +887,11 @@ the first beat. That leaves one cycle of margin.
 The ``latency`` run measures the figure from the ports and gives 11. It cannot see the
 crossing write, so it counts core edges from the one that takes the completing fragment's
 last beat to the last core edge before the ``host_clk`` edge that first samples the write
-pointer, which it finds three host edges before ``host_rx_tvalid`` rises (two synchronizer
+pointer, which it finds four host edges before ``host_rx_tvalid`` rises (three synchronizer
 stages, the read and the output register). Because the two clocks are asynchronous, that
 sampling edge can fall up to a cycle after the write, so the run's count can exceed the
 design's by one. The run's figure is the one held to 11. From the crossing write to
-``host_rx_tvalid`` the pointer takes 3 to 4 ``host_clk`` cycles (5 when a synchronizer
+``host_rx_tvalid`` the pointer takes 4 to 5 ``host_clk`` cycles (6 when a synchronizer
 stage resolves late), which neither figure counts.
 
 Context read and add

@@ -2,8 +2,9 @@
 // Two toggle handshakes start on the ring side: one copies the whole
 // configuration into the core, one asks statistics for a 64-bit counter and
 // brings the value back, and the data of each sits still in flops while its
-// toggle crosses. While the peer is in reset, each side's tracking flop follows
-// the synchronized peer toggle, so no false request appears at release.
+// toggle crosses. The core's acknowledge flops follow the synchronized ring toggles
+// while either domain is in reset, and the ring holds its toggles while the core is in
+// reset, so no false request appears at release.
 module control_crossing
   import offload_pkg::*;
 (
@@ -35,6 +36,10 @@ module control_crossing
   input  logic                      counter_done,
   input  logic [63:0]               counter_value
 );
+
+  // A reset moves a toggle in one step, so each toggle passes through one stage more
+  // than the peer's reset level and the peer sees the reset first.
+  localparam int TOGGLE_STAGES = 3;
 
   // reset levels
   logic core_rst_ring_n;
@@ -73,13 +78,13 @@ module control_crossing
   logic         config_in_flight;
   core_config_t config_hold;
 
-  synchronizer config_request_sync (
+  synchronizer #(.WIDTH(1), .STAGES(TOGGLE_STAGES)) config_request_sync (
     .clk (core_clk),
     .d   (config_request),
     .q   (config_request_core)
   );
 
-  synchronizer config_ack_sync (
+  synchronizer #(.WIDTH(1), .STAGES(TOGGLE_STAGES)) config_ack_sync (
     .clk (ring_clk),
     .d   (config_ack),
     .q   (config_ack_ring)
@@ -96,7 +101,6 @@ module control_crossing
       config_request <= 1'b0;
       config_dirty <= 1'b1;
     end else if (core_in_reset) begin
-      config_request <= config_ack_ring;
       config_dirty <= 1'b1;
     end else if (config_dirty && !config_in_flight) begin
       config_request <= !config_request;
@@ -115,7 +119,7 @@ module control_crossing
   // configuration, core side
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      config_ack <= 1'b0;
+      config_ack <= config_request_core;
       core_config <= CONFIG_RESET;
     end else if (ring_in_reset) begin
       config_ack <= config_request_core;
@@ -136,13 +140,13 @@ module control_crossing
   logic [6:0]  counter_index_hold;
   logic [63:0] counter_value_hold;
 
-  synchronizer counter_request_sync (
+  synchronizer #(.WIDTH(1), .STAGES(TOGGLE_STAGES)) counter_request_sync (
     .clk (core_clk),
     .d   (counter_toggle),
     .q   (counter_toggle_core)
   );
 
-  synchronizer counter_ack_sync (
+  synchronizer #(.WIDTH(1), .STAGES(TOGGLE_STAGES)) counter_ack_sync (
     .clk (ring_clk),
     .d   (counter_ack),
     .q   (counter_ack_ring)
@@ -150,6 +154,13 @@ module control_crossing
 
   assign counter_busy = counter_start || counter_outstanding;
   assign counter_arrived = counter_outstanding && counter_toggle == counter_ack_ring;
+
+  // A new toggle waits until the acknowledge matches the last one. After a reset the core's
+  // answer to a request cut by the reset can still be on its way, and it must not be taken
+  // for the answer to the new one.
+  logic counter_idle;
+
+  assign counter_idle = counter_toggle == counter_ack_ring;
 
   // A new select during a read waits for it and discards its value, so the
   // snapshot always belongs to the last select written.
@@ -162,7 +173,6 @@ module control_crossing
       counter_failed <= 1'b0;
       counter_snapshot <= '0;
     end else if (core_in_reset) begin
-      counter_toggle <= counter_ack_ring;
       counter_start <= 1'b0;
       counter_outstanding <= 1'b0;
       if (counter_busy || counter_select_write) begin
@@ -174,7 +184,7 @@ module control_crossing
         counter_start <= 1'b1;
         counter_ready <= 1'b0;
         counter_failed <= 1'b0;
-      end else if (counter_start && !counter_outstanding) begin
+      end else if (counter_start && !counter_outstanding && counter_idle) begin
         counter_start <= 1'b0;
         counter_outstanding <= 1'b1;
         counter_toggle <= !counter_toggle;
@@ -190,7 +200,7 @@ module control_crossing
   end
 
   always_ff @(posedge ring_clk) begin
-    if (counter_start && !counter_outstanding && !counter_select_write) begin
+    if (counter_start && !counter_outstanding && counter_idle && !counter_select_write && !core_in_reset) begin
       counter_index_hold <= counter_select;
     end
   end
@@ -208,7 +218,7 @@ module control_crossing
   // is drained before the next request so that values never get mixed up.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      counter_ack <= 1'b0;
+      counter_ack <= counter_toggle_core;
       counter_state <= COUNTER_IDLE;
       counter_request <= 1'b0;
     end else begin
@@ -253,6 +263,7 @@ module control_crossing
 
   // host count of dropped transmit frames
   logic [HOST_DROP_BITS-1:0] drops_gray;
+  logic [HOST_DROP_BITS-1:0] drops_gray_previous;
 
   synchronizer #(.WIDTH(HOST_DROP_BITS)) drops_sync (
     .clk (ring_clk),
@@ -260,9 +271,15 @@ module control_crossing
     .q   (drops_gray)
   );
 
+  // A host reset clears the Gray count in one step, so one ring sample can mix old and new
+  // bits. We convert a code only when two samples in a row agree, which passes the old
+  // count or zero but never the mix.
   always_ff @(posedge ring_clk) begin
-    for (int i = 0; i < HOST_DROP_BITS; i++) begin
-      host_tx_drops[i] <= ^(drops_gray >> i);
+    drops_gray_previous <= drops_gray;
+    if (drops_gray == drops_gray_previous) begin
+      for (int i = 0; i < HOST_DROP_BITS; i++) begin
+        host_tx_drops[i] <= ^(drops_gray >> i);
+      end
     end
   end
 

@@ -120,9 +120,9 @@ module control_registers
 
   // fragment size is held to 128..256 bytes
   always_comb begin
-    if (register_write_data > 32'd256) begin
+    if (register_write_data[8:0] > 9'd256) begin
       fragment_size = 9'd256;
-    end else if (register_write_data < 32'd128) begin
+    end else if (register_write_data[8:0] < 9'd128) begin
       fragment_size = 9'd128;
     end else begin
       fragment_size = register_write_data[8:0];

@@ -32,6 +32,11 @@ module host_rx_crossing
   localparam int DEPTH = 64;
   localparam int FRAMES = 16;
 
+  // A reset moves a pointer or the abort toggle to zero in one step, which is not a Gray
+  // step. They pass through three stages and the peer's reset level through two, so the
+  // other side sees the reset no later than the jump.
+  localparam int POINTER_STAGES = 3;
+
   // flop column and descriptor FIFO, written on core_clk, read on host_clk
   logic [3:0]  beat_size [DEPTH];
   logic        beat_last [DEPTH];
@@ -86,19 +91,19 @@ module host_rx_crossing
   logic [6:0] read_pointer_next;
   logic [4:0] frame_read_pointer_next;
 
-  synchronizer #(.WIDTH(7)) read_pointer_sync (
+  synchronizer #(.WIDTH(7), .STAGES(POINTER_STAGES)) read_pointer_sync (
     .clk (core_clk),
     .d   (read_gray),
     .q   (read_gray_core)
   );
 
-  synchronizer #(.WIDTH(5)) frame_read_pointer_sync (
+  synchronizer #(.WIDTH(5), .STAGES(POINTER_STAGES)) frame_read_pointer_sync (
     .clk (core_clk),
     .d   (frame_read_gray),
     .q   (frame_read_gray_core)
   );
 
-  synchronizer #(.WIDTH(7)) write_pointer_sync (
+  synchronizer #(.WIDTH(7), .STAGES(POINTER_STAGES)) write_pointer_sync (
     .clk (host_clk),
     .d   (write_gray),
     .q   (write_gray_host)
@@ -217,7 +222,7 @@ module host_rx_crossing
     end
   end
 
-  synchronizer abort_sync (
+  synchronizer #(.WIDTH(1), .STAGES(POINTER_STAGES)) abort_sync (
     .clk (core_clk),
     .d   (abort_toggle),
     .q   (abort_toggle_core)

@@ -109,7 +109,7 @@ from = ["u_control_crossing.config_ack", "u_control_crossing.config_request", "u
   "u_host_rx_crossing.read_gray", "u_host_rx_crossing.write_gray", "u_host_tx_crossing.descriptor_read_gray",
   "u_host_tx_crossing.descriptor_write_gray", "u_host_tx_crossing.read_pointer_gray",
   "u_host_tx_crossing.write_pointer_gray", "u_host_tx_stream.dropped_gray"]
-reason = "Gray pointers of the host crossings' FIFOs and toggle handshakes of the control crossing, two stages each"
+reason = "Gray pointers of the host crossings' FIFOs and toggle handshakes of the control crossing, three stages each so that the peer's two-stage reset level arrives first, and the host drop count in two stages, taken by the ring side only when two samples agree"
 
 [[crossing]]
 scheme = "reset"
