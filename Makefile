@@ -242,9 +242,7 @@ check_route: routed_timing
 	  $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log \
 	  --timing $(BUILD)/5_route_timing.rpt --pending signoff/pending
 
-# Every step runs, so one failure does not hide the others, and any failure fails the whole. The
-# functional ECOs go through their detailed routing and the equivalence of their routed netlists
-# (the second ECO starts from the first one's final database).
+# Every step runs, so one failure does not hide the others, and any failure fails the whole.
 ci: tools
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
@@ -253,84 +251,43 @@ ci: tools
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \
 	$(MAKE) check_route || failed="$$failed check_route"; \
 	scripts/pending_gate.sh equivalence $(MAKE) equivalence || failed="$$failed equivalence"; \
-	{ $(MAKE) patch_rtl && signoff run signoff/$(DESIGN)_patch.toml --only lock,design,bench \
-	  --out $(PATCH_BUILD)/signoff_only; } || failed="$$failed signoff_patch"; \
-	$(MAKE) patch_route || failed="$$failed patch_route"; \
-	scripts/pending_gate.sh patch_equivalence $(MAKE) patch_equivalence || failed="$$failed patch_equivalence"; \
-	{ $(MAKE) recovery_rtl && signoff run signoff/$(DESIGN)_recovery.toml --only lock,design,bench \
-	  --out $(RECOVERY_BUILD)/signoff_only; } || failed="$$failed signoff_recovery"; \
-	$(MAKE) recovery_route || failed="$$failed recovery_route"; \
-	scripts/pending_gate.sh recovery_equivalence $(MAKE) recovery_equivalence || failed="$$failed recovery_equivalence"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Picture of the newest layout, its placed cells coloured by unit under the macros, regions and
+# Picture of the layout, its placed cells coloured by unit under the macros, regions and
 # pin groups, drawn from its final DEF and committed in runs/ with the run that made it. It reads
 # the DEF that is there and never rebuilds it (IMAGE_DEF=... for another).
-IMAGE_DEF ?= $(RECOVERY_FINAL_DEF)
+IMAGE_DEF ?= $(FINAL_DEF)
 IMAGE_FILE ?= runs/layout.png
 IMAGE_LEFS := $(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64,\
   $(PLATFORM_DIR)/lef/$(memory).lef) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # A Python with the layout viewer module
 PYTHON_EXE ?= python3
 image:
-	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make recovery_final)"; exit 2; }
+	@test -f $(IMAGE_DEF) || { echo "no $(IMAGE_DEF): build the layout first (make final)"; exit 2; }
 	$(PYTHON_EXE) scripts/layout_image.py --def $(IMAGE_DEF) $(addprefix --lef ,$(IMAGE_LEFS)) --png $(IMAGE_FILE)
 	@ls -la $(IMAGE_FILE)
 
-# Whole sign-off from the committed files: the release layout to GDS, the two functional ECOs
-# on it in turn, the views of the newest layout, the sign-off command on each configuration,
-# then the project's own checks on each layout. Every part runs, and any failure fails the
-# whole. The views are written from the layout that is there, so a layout that failed is not
-# built a second time. The project's checks of the three layouts run beside the sign-off runs,
-# which follow each other.
-SIGNOFF_CHECKS = $(BUILD)/checks $(PATCH_BUILD)/patch_checks $(RECOVERY_BUILD)/recovery_checks
+# Whole sign-off from the committed files: the layout to GDS with its views, the sign-off
+# command, and the project's own checks beside it. Every part runs, and any failure fails the
+# whole.
 signoff:
 	@failed=""; \
-	$(MAKE) final || failed="$$failed final"; \
-	$(MAKE) patch_final || failed="$$failed patch_final"; \
-	$(MAKE) recovery_final || failed="$$failed recovery_final"; \
-	$(MAKE) recovery_views || failed="$$failed recovery_views"; \
-	for check in $(SIGNOFF_CHECKS); do rm -f $$check.status; done; \
-	{ for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$(basename $$check) > $$check.log 2>&1; echo $$? > $$check.status; \
-	  done; } & \
+	$(MAKE) views || failed="$$failed views"; \
+	rm -f $(BUILD)/checks.status; \
+	{ $(MAKE) checks > $(BUILD)/checks.log 2>&1; echo $$? > $(BUILD)/checks.status; } & \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
-	signoff run signoff/$(DESIGN)_patch.toml || failed="$$failed signoff_patch"; \
-	signoff run signoff/$(DESIGN)_recovery.toml || failed="$$failed signoff_recovery"; \
 	wait; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  tail -n 3 $$check.log; \
-	  test "$$(cat $$check.status 2>/dev/null)" = 0 || failed="$$failed $$(basename $$check)"; \
-	done; \
+	tail -n 3 $(BUILD)/checks.log; \
+	test "$$(cat $(BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
 
 include scripts/checks.mk
 include scripts/views.mk
-include flow/functional_eco.mk
 
-# Views and checks of the ECOs' layouts
-# They run the release's targets with BUILD set to an ECO's folder, and only read its database.
-# The ECOs start from the routed release, so the release's placed design stands for their
-# placement in the cell counts.
-.PHONY: patch_views patch_checks recovery_views recovery_checks release_digest
-patch_views:
-	$(MAKE) --no-print-directory write_views BUILD=$(PATCH_BUILD)
-
-patch_checks:
-	$(MAKE) --no-print-directory checks BUILD=$(PATCH_BUILD) RTL_SOURCES="$(PATCH_RTL_SOURCES)" \
-	  CHECK_PLACED=$(DEF_DIR)/3_place.def
-
-recovery_views:
-	$(MAKE) --no-print-directory write_views BUILD=$(RECOVERY_BUILD)
-
-recovery_checks:
-	$(MAKE) --no-print-directory checks BUILD=$(RECOVERY_BUILD) RTL_SOURCES="$(RECOVERY_RTL_SOURCES)" \
-	  CHECK_PLACED=$(DEF_DIR)/3_place.def
-
-# Digests of the routed netlists and DEFs of releases 1.1 and 1.2, which a rebuild must repeat
+# Digests of the routed netlist and DEF, which a rebuild must repeat
+.PHONY: release_digest
 release_digest:
 	cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(RESULTS)/6_final.v $(FINAL_DEF))
-	cd $(PATCH_BUILD) && sha256sum $(patsubst $(PATCH_BUILD)/%,%,$(PATCH_RESULTS)/6_final.v $(PATCH_FINAL_DEF))
 
 clean:
 	rm -rf $(BUILD)
