@@ -7,8 +7,8 @@ module host_rx_reset_order_tb;
   localparam int HOST_HALF = 385;
   // Minimum reset lengths of the specification (section Resets), which
   // +core_reset_cycles and +host_reset_cycles can override.
-  int core_reset_cycles = 26;
-  int host_reset_cycles = 5;
+  int core_reset_cycles = 29;
+  int host_reset_cycles = 8;
 
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));

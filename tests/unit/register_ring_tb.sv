@@ -124,7 +124,7 @@ module register_ring_tb;
   );
 
   int errors = 0;
-  int core_reset_cycles = 26;
+  int core_reset_cycles = 29;
   int reset_offset = 0;
 
   task automatic check(bit condition, string what);
