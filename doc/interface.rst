@@ -253,9 +253,12 @@ pulses can come in consecutive cycles. After a core reset each port receives 64 
 credits and one queue credit, 65 pulses, once the context clear of 16 entries is done.
 From then on the engine returns credits as pages are freed. A port collects page credits
 only while it holds fewer than 64 unused ones and while its pages and unused credits
-together are below its ``RX_PAGE_CAP`` field. The queue credit is outside the cap, so an idle
-port holds min(64, cap) + 1 credits, its unused credits never exceed 65, and
-every packet sent within its credits is taken, whatever the cycle in which it starts. The
+together are below its ``RX_PAGE_CAP`` field. The queue credit lies outside the cap. It is
+granted again once its packet has a page, while the port's pages and unused credits do not
+exceed the field, and a packet sent on it takes the next free page whatever the cap. An
+idle port therefore holds min(64, field) + 1 unused credits, never more than 65, and at a
+field of 0 it takes one packet at a time on its queue credit alone. Every packet sent
+within its credits is taken, whatever the cycle in which it starts. The
 exception is a long run of header-only packets, which are malformed. Each port takes at
 least 11 of them in a row, and a longer run while the other port's fragments also wait for
 the merge can drop a header as a header error (specification, section Header checks).
@@ -455,7 +458,8 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RW
      - 7:0 port 0, 15:8 port 1
      - 96, 96
-     - pages a port may hold (values above 128 act as 128)
+     - pages plus unused page credits a port may hold, with one more page for its queue
+       credit (values above 128 act as 128)
    * - 0x0C
      - ``RX_TIMEOUT``
      - RW

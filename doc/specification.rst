@@ -194,7 +194,10 @@ Header-only packets can come one a cycle. While the merge takes the port's fragm
 every cycle, the parser keeps up with any number of them. When the other port's fragments
 wait at the merge too, the merge takes the two ports by turns, and each parser then takes
 at least 11 header-only packets in a row. A longer run can fill it, and the next header is
-then dropped and counted as a header error, although it was sent within the credits. The
+then dropped and counted as a header error, although it was sent within the credits. Its
+credit comes back as a header-only packet's does, whether or not the packet had payload.
+A packet that arrives while the previous fragment waits for its page on the queue credit
+was sent without a credit, so it is dropped the same way and gives nothing back. The
 bench run ``header_flood`` sends runs of 11, 12, 16 and 24 on both ports at once (and 40 on
 one port alone): the 12th of a run on both ports is the first header dropped, and none is
 dropped on one port alone (Top-level testbench, section Runs). A run sent as one frame of
@@ -271,8 +274,8 @@ cycle, port 0's header goes first.
        it moves to discard instead, its pages are freed and the reader skips it. A reader
        start in the same cycle as the duplicate's update stage counts as begun.
    * - Page recovery
-     - When a port's queued fragment waits for a page, the merge is empty, no frame is
-       complete, the reader is idle, the other port's parser is between packets and no
+     - When a port's queued fragment waits for a page, or the port holds more pages than
+       its cap and no credit, the merge is empty, no frame is complete, the reader is idle, the other port's parser is between packets and no
        freed page is still on its way back, all for 16 cycles in a row, the oldest open
        frame holding pages filled by that port moves to discard and counts
        ``rx_page_recoveries``. Oldest means the greatest age in ticks, and the choice among
@@ -383,15 +386,15 @@ pulse on ``usbN_rx_credit`` reserves a page for the port's next packet, and each
 holds one extra credit for its write queue, which can keep a whole fragment (16 words)
 while it waits for a page. The allocator hands out pages by these rules, in this order:
 
-#. A freed page goes first to a fragment waiting in a write queue. When both ports wait
-   and only one page is free, the ports take it by turns. The turn passes only when one
-   port has lost a page to the other, because pages often free at a fixed even period, and
-   a turn that changed every cycle would hand each page to the same port. The queue credit
-   is granted again once its fragment has a page.
+#. A freed page goes first to a fragment waiting in a write queue, whatever the port's
+   cap. When both ports wait and only one page is free, the ports take it by turns. The
+   turn passes only when one port has lost a page to the other, because pages often free
+   at a fixed even period, and a turn that changed every cycle would hand each page to the
+   same port. The queue credit is granted again once its fragment has a page, while the
+   port's pages plus unused credits do not exceed its cap.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
-   and which holds fewer than 64 unused credits. The queue credit is outside the cap, so an
-   idle port holds min(64, cap) + 1 credits. When both ports qualify for one page, they
+   and which holds fewer than 64 unused credits. When both ports qualify for one page, they
    take it by turns in the same way.
 #. Otherwise it stays free.
 
@@ -403,14 +406,19 @@ of the page number. Until then the port and the entry count the page as held, wh
 delay a credit by up to two cycles. At most one credit pulse leaves each port per cycle, and after reset each port gets 64 page
 credits and then its queue credit, 65 pulses in the first 65 cycles of granting. A port
 collects page credits only while it holds fewer than 64 unused ones. That limit keeps an
-idle port from holding more than half the pool, and
-the cap keeps a busy port from holding more than its cap, so with the reset caps of 96 the
-other port keeps at least 32 pages. A cap below 64 leaves a port unable to complete an
-8 KB frame of 128-byte fragments on its own, and such frames then end by page recovery.
-The same happens to an 8 KB frame of 128-byte fragments on a port with a cap of 64 or more
-while the other port holds its 64 unused credits and the pages of a partial frame. The frame
-needs 64 pages, which the pool cannot give, and page recovery ends it although the far end
-kept within its credits.
+idle port from holding more than half the pool.
+
+The queue credit lies outside the cap. The cap bounds a port's pages plus unused page
+credits, and the fragment of the queue credit may take one page more, so a busy port holds
+at most its cap plus one page. With the reset caps of 96 the other port keeps at least 31
+pages. An idle port holds min(64, cap) + 1 unused credits. At cap 0 that is the queue
+credit alone, so the port takes one packet at a time, and each one is placed and delivered.
+A frame with more fragments than its port's cap plus one cannot complete on that port
+alone (an 8 KB frame of 128-byte fragments under a cap below 63, for example), and such
+frames end by page recovery. The same happens to an 8 KB frame of 128-byte fragments on a
+port with a larger cap while the other port holds its 64 unused credits and the pages of a
+partial frame. The frame needs 64 pages, which the pool cannot give, and page recovery ends
+it although the far end kept within its credits.
 
 Credits also need free entries while the reader holds some. The allocator counts the
 tagged pages of every entry, and an entry is in use while it is open or still holds a

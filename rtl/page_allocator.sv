@@ -231,8 +231,8 @@ module page_allocator
   logic [1:0] request_active;
   logic [1:0] immediate;
   logic [1:0] waiting;
-  logic [1:0] below_cap;
   logic [1:0] page_credit_room;
+  logic [1:0] queue_credit_room;
   logic [1:0] grant_waiter;
   logic [1:0] page_credit;
   logic [1:0] queue_credit_issue;
@@ -253,17 +253,18 @@ module page_allocator
       // in this cycle, else the queue credit.
       skip_page_credit[p] = page_skip[p] && credits[p] > 8'(immediate[p]);
       skip_queue_credit[p] = page_skip[p] && !skip_page_credit[p];
-      below_cap[p] = held[p] < caps[p];
       page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
+      // The queue credit lies outside the cap, so its fragment may take page cap + 1.
+      queue_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} <= {1'b0, caps[p]};
     end
 
-    // Waiters come first, and share a last page by turns. The turn moves only when one port
-    // lost a page to the other: pages often free at a fixed even period, which a turn that
-    // moved every cycle would hand to the same port each time.
+    // Waiters come first, whatever their cap, and share a last page by turns. The turn moves
+    // only when one port lost a page to the other: pages often free at a fixed even period,
+    // which a turn that moved every cycle would hand to the same port each time.
     grant_waiter = '0;
     waiter_contest = 1'b0;
-    if (waiting[0] && below_cap[0] && waiting[1] && below_cap[1]) begin
+    if (waiting[0] && waiting[1]) begin
       if (unreserved >= 8'd2) begin
         grant_waiter = 2'b11;
       end else if (unreserved == 8'd1) begin
@@ -272,7 +273,7 @@ module page_allocator
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
-        grant_waiter[p] = waiting[p] && below_cap[p] && unreserved != 8'd0;
+        grant_waiter[p] = waiting[p] && unreserved != 8'd0;
       end
     end
 
@@ -294,7 +295,7 @@ module page_allocator
     end
 
     for (int p = 0; p < 2; p++) begin
-      queue_credit_issue[p] = enabled && receive_enable && entry_room[p]
+      queue_credit_issue[p] = enabled && receive_enable && entry_room[p] && queue_credit_room[p]
                               && !queue_credit[p] && !waiting[p] && !page_credit[p];
       grant[p] = immediate[p] || grant_waiter[p];
     end
@@ -652,10 +653,11 @@ module page_allocator
     end
   end
 
-  // Page recovery, per port. When a port's fragment waits for a page and nothing else can
-  // free one (merge empty, no frame complete, reader idle, no sweep or limbo pending, the
-  // other parser between packets), the oldest open frame holding that port's pages is
-  // discarded.
+  // Page recovery, per port. When a port's fragment waits for a page, or the port holds more
+  // than its cap and no credit, and nothing else can free a page (merge empty, no frame
+  // complete, reader idle, no sweep or limbo pending, the other parser between packets), the
+  // oldest open frame holding that port's pages is discarded.
+  logic [1:0]      starved;
   logic [1:0]      stuck;
   logic [1:0][4:0] stuck_cycles;
   logic [1:0]      recover_candidate;
@@ -663,7 +665,9 @@ module page_allocator
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      stuck[p] = waiting[p] && merge_idle && reader_idle && !parser_busy[1 - p] && !sweep_busy
+      starved[p] = waiting[p]
+                   || (credits[p] == 8'd0 && !queue_credit[p] && !queue_credit_room[p]);
+      stuck[p] = starved[p] && merge_idle && reader_idle && !parser_busy[1 - p] && !sweep_busy
                  && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0;
       recover_candidate[p] = stuck_cycles[p] == 5'(STUCK_CYCLES)
                              && (holds[p] & entry_open) != '0;
@@ -700,17 +704,20 @@ module page_allocator
   assign recover_mask = holds[recover_port] & entry_open;
 
   // The page recovery rule (specification, Reassembly, rule Page recovery), in its own terms:
-  // when a port's queued fragment waits for a page, the merge is empty, no frame is complete,
-  // the reader is idle, the other port's parser is between packets and no freed page is still
-  // on its way back, all for 16 cycles in a row, and an open frame holds pages filled by that
-  // port, a recovery has started by the cycle after. The count runs beside the allocator's own
-  // and takes the other parser's state from the packet framing alone.
+  // when a port's queued fragment waits for a page or the port holds more pages than its cap
+  // and no credit, the merge is empty, no frame is complete, the reader is idle, the other
+  // port's parser is between packets and no freed page is still on its way back, all for 16
+  // cycles in a row, and an open frame holds pages filled by that port, a recovery has started
+  // by the cycle after. The count runs beside the allocator's own and takes the other parser's
+  // state from the packet framing alone.
   logic [1:0]      rule_holds;
   logic [1:0][4:0] rule_cycles;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rule_holds[p] = waiting[p] && merge_idle && reader_idle && !parser_in_packet[1 - p]
+      rule_holds[p] = (waiting[p]
+                       || (credits[p] == 8'd0 && !queue_credit[p] && held[p] > caps[p]))
+                      && merge_idle && reader_idle && !parser_in_packet[1 - p]
                       && !sweep_busy && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0
                       && (holds[p] & entry_open) != '0;
     end

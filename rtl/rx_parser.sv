@@ -165,13 +165,16 @@ module rx_parser
   assign header_beat = beat_taken && !in_payload;
   assign payload_beat = beat_taken && in_payload;
 
-  // A packet sent without a credit finds the previous fragment still waiting for its page, or
-  // the record queue full, as does a long run of header-only packets on both ports. We drop
-  // it without a record and count it as a header error.
+  // A packet sent without a credit finds the previous fragment still waiting for its page. A
+  // long run of header-only packets on both ports can find the record queue full. We drop
+  // either without a record and count it as a header error. Only the second came on a credit,
+  // so only it gives its credit back (page_skip), as a header-only packet with a record does.
   // page_allocator decides a request in its first cycle, so a header in that cycle (behind a
   // header-only fragment) is taken, and its page is requested after the earlier grant.
   logic header_overrun;
   logic header_tracked;
+  logic header_uncredited;
+  logic credit_unused;
   logic page_waiting;
 
   always_ff @(posedge clk) begin
@@ -246,9 +249,10 @@ module rx_parser
   logic [RECORD_BITS-1:0] record_tail;
   logic                   current_tracked;
 
-  assign header_overrun = header_beat
-                          && (record_valid[record_tail] || (page_waiting && !page_grant_valid));
+  assign header_uncredited = page_waiting && !page_grant_valid;
+  assign header_overrun = header_beat && (record_valid[record_tail] || header_uncredited);
   assign header_tracked = header_beat && !header_overrun;
+  assign credit_unused = (header_tracked && beat_last) || (header_overrun && !header_uncredited);
 
   // current fragment
   logic [RECORD_BITS-1:0] current_record;
@@ -341,6 +345,7 @@ module rx_parser
     logic [31:0] folded;
     logic        header_all_ones;
     logic        fits;
+    logic        long_enough;
     logic        udp_exempt;
     index0_kind = L4_NONE;
     if (ip_ok && protocol == 8'd6) begin
@@ -350,9 +355,11 @@ module rx_parser
     end
     fits = (ip_end <= {3'd0, current_frame_length})
            && ({3'd0, l4_start} + 10'd8 <= {1'b0, current_payload_length});
+    // a TCP segment holds at least its 20-byte header, a UDP datagram its 8 bytes
+    long_enough = (protocol == 8'd6) ? l4_length >= 16'd20 : l4_length >= 16'd8;
     // An IPv4 UDP datagram with a zero checksum field carries no checksum.
     udp_exempt = family_ipv4 && index0_kind == L4_UDP && udp_seen && udp_field == 16'd0;
-    if (!fits || udp_exempt) begin
+    if (!fits || !long_enough || udp_exempt) begin
       index0_kind = L4_NONE;
     end
     partial = ones_csa(~header_sum, ~header_carry, {8'd0, protocol});
@@ -822,7 +829,7 @@ module rx_parser
       order_tail <= '0;
     end else begin
       page_request <= page_wanted || order_tail != order_head_next;
-      page_skip <= header_tracked && beat_last;
+      page_skip <= credit_unused;
       page_waiting <= page_request && !page_grant_valid;
       order_head <= order_head_next;
       if (page_wanted) begin
