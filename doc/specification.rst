@@ -443,9 +443,12 @@ records, one for each open frame (16). Each parser hands its fragments to the me
 arrival order, so frames whose fragments all came on one port leave in the order of their
 completing fragments. For each index it finds the
 page whose tag holds the entry and index, one page ahead of the reads, so neither a
-fragment nor a frame change costs a cycle. It issues up to two reads a cycle, the next two
-words of the page, which lie in different banks, and the realigner packs the bytes into
-16-byte beats. A fragment's last words can still sit in a write queue when its frame
+fragment nor a frame change costs a cycle. A search goes out in every cycle in which a page
+record will be free for its answer, so pages of one or two words are found one a cycle.
+The page of index count - 1 is the frame's last, and its length is the frame length less
+the offset of that index, because the last fragment can be longer than the others. The
+reader issues up to two reads a cycle, the next two words of the page, which lie in
+different banks, and the realigner packs the bytes into 16-byte beats. A fragment's last words can still sit in a write queue when its frame
 completes, so the reads of a frame wait until both write queues have issued every word
 pushed before the reader took the frame, and a word is never read before it is written.
 The reader frees each page once read and reports the frame done, or skipped if the frame
@@ -454,15 +457,25 @@ read may end in that cycle, because both reports share one port. The reader's se
 is granted late in the cycle by the buffer's arbiter, so everything that it decides (page
 end, next word, reserved room) is formed for both answers first and the grant only picks.
 
+The realigner holds 128 bytes. The reader counts as reserved every byte that it has read
+and not yet sent, with the pad that rounds each frame up to a whole beat, and it issues
+reads only while the count is at most 81. One cycle adds at most two words and one pad
+(16 + 16 + 15 bytes), so the count and the realigner's fill never exceed 128, which their
+8-bit counters hold.
+
 The page search of a complete frame always finds its page, because every tag of the frame
 is written before the frame completes. The allocator therefore answers each search with
 its registered request and the page, and an assertion holds the rule in simulation.
 
 The trailer sum (section Checksums) is formed in two registered halves after the read mux,
 the eight 16-bit words of each read reduced to four and then to two, so the verdict is
-ready three cycles after the frame's last word enters the read mux register. The first beat
-never waits for it. The last beat waits only when the reader is not ahead of the crossing,
-as with a frame of one or two beats.
+ready three cycles after the frame's last word enters the read mux register. A frame
+without trailer bytes (not checked, a single fragment, or an IP end at or beyond the
+frame's end) does not wait for it, because its verdict follows from the frame sum alone and
+is set a cycle after the reader takes the frame. A frame with trailer bytes has a second
+fragment behind an index 0 that holds all its headers, so it spans at least three beats.
+Only its last beat can wait for the verdict, and only when the reader is not ahead of the
+crossing.
 
 Checksums
 ~~~~~~~~~
@@ -890,7 +903,15 @@ spends 10.
 
 An idle reader takes the completion record straight from the merge rather than from its
 queue, which saves a cycle. The reader's unit test holds it to 5 cycles from completion to
-the first beat. That leaves one cycle of margin.
+the first beat. That leaves one cycle of margin. A frame of one beat takes the same time,
+since its verdict is set from the frame sum before its word is read (section Reader).
+
+These figures hold when the first beat comes from one page, which is every frame whose
+fragments carry 16 bytes or more. A first beat gathered from k pages shorter than a beat
+needs k page searches, and the allocator answers one search a cycle, so it reaches the
+crossing k - 1 cycles later. Such frames miss the target. Measured as below, a first beat
+from fragments of 15 or 8 bytes gives 12, of 5 bytes 13, of 4 bytes 14, of 2 bytes 18 and
+of 1 byte 26.
 
 The ``latency`` run measures the figure from the ports and gives 11. It cannot see the
 crossing write, so it counts core edges from the one that takes the completing fragment's

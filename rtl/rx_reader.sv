@@ -59,7 +59,8 @@ module rx_reader
   localparam int FRAMES = 4;
   localparam int BEATS = 8;
   localparam int BYTES = 16 * BEATS;
-  // Two words and one end-of-frame pad always fit above this level.
+  // Two words and one end-of-frame pad (at most 16 + 16 + 15 bytes) fit above this level, so
+  // the reserved count reaches BYTES itself and needs a bit above 7.
   localparam int ISSUE_LEVEL = BYTES - 47;
   localparam int QUEUE_PRIORITY_WORDS = 8;
 
@@ -117,7 +118,9 @@ module rx_reader
     logic [3:0]            ring;
     logic [8:0]            fragment_length;
     logic [13:0]           frame_length;
+    logic [5:0]            last_index;
     logic                  check;
+    logic                  trailer_empty;
     logic [15:0]           frame_sum;
     logic [13:0]           trailer_start;
   } frame_record_t;
@@ -135,7 +138,10 @@ module rx_reader
     arrived.ring = completion.ring;
     arrived.fragment_length = completion.fragment_length;
     arrived.frame_length = completion.frame_length;
+    arrived.last_index = 6'(completion.count - 7'd1);
     arrived.check = completion.l4_kind != L4_NONE;
+    arrived.trailer_empty = !arrived.check || completion.count == 7'd1
+                            || completion.ip_end >= completion.frame_length;
     arrived.frame_sum = completion.frame_sum;
     if (!arrived.check || completion.count == 7'd1) begin
       arrived.trailer_start = completion.frame_length;
@@ -204,9 +210,11 @@ module rx_reader
   logic [1:0]            frame_tail;
   logic [1:0]            frame_trailer;
   logic [2:0]            frame_count;
+  logic [2:0]            trailer_count;
+  logic                  slot_free;
 
   // output side
-  logic [6:0]            reserved;
+  logic [7:0]            reserved;
   logic                  issue_room;
   logic                  emit;
   logic                  frame_done_out;
@@ -247,7 +255,7 @@ module rx_reader
   // skip waits whenever the last page may end in this cycle, whatever the second read's grant,
   // so that the grant stays off the take decision.
   assign take = (!fetch_valid || fetch_done) && source_valid
-                && (source_discard ? !done_possible : frame_count != 3'(FRAMES));
+                && (source_discard ? !done_possible : slot_free);
   assign load = take && !source_discard;
   assign skip = take && source_discard;
 
@@ -324,13 +332,11 @@ module rx_reader
   assign search_frame = search_next ? source : fetch_frame;
   assign search_number = search_next ? 7'd0 : fetch_index;
   assign search_offset = search_next ? 14'd0 : fetch_offset;
-  assign search_valid = page_room && (search_next ? load : !search_inflight);
+  assign search_valid = page_room && (!search_next || load);
   assign search_entry = search_frame.entry;
   assign search_index = search_number[5:0];
-  // Every fragment but the last carries the fragment length, so the last is the one that
-  // reaches the frame length.
-  assign search_last = {1'b0, search_offset} + {6'd0, search_frame.fragment_length}
-                       >= {1'b0, search_frame.frame_length};
+  // The last fragment may be longer than the others, so it is found by its index.
+  assign search_last = search_number[5:0] == search_frame.last_index;
 
   // Word count and last-word bytes are formed for both lengths, and search_last only picks.
   logic [4:0] full_words;
@@ -402,9 +408,6 @@ module rx_reader
   always_ff @(posedge clk) begin
     if (load) begin
       fetch_frame <= source;
-      fetch_index <= 7'd0;
-      fetch_searched <= 1'b0;
-      fetch_offset <= 14'd0;
       fetch_snapshot <= push_sequence;
       fetch_passed <= '0;
     end else begin
@@ -413,11 +416,22 @@ module rx_reader
           fetch_passed[q] <= 1'b1;
         end
       end
-      if (arriving) begin
-        fetch_searched <= search_record.last;
+    end
+
+    // The key moves on as each search is sent, so short pages are searched every cycle.
+    if (search_valid) begin
+      fetch_searched <= search_last;
+      if (search_next) begin
+        fetch_index <= 7'd1;
+        fetch_offset <= {5'd0, source.fragment_length};
+      end else begin
         fetch_index <= fetch_index + 7'd1;
         fetch_offset <= fetch_offset + {5'd0, fetch_frame.fragment_length};
       end
+    end else if (load) begin
+      fetch_searched <= 1'b0;
+      fetch_index <= 7'd0;
+      fetch_offset <= 14'd0;
     end
   end
 
@@ -436,7 +450,7 @@ module rx_reader
   logic         finished;
   logic [1:0][4:0] issue_bytes;
   logic [1:0]   issue_end;
-  logic [1:0][6:0] issue_cost;
+  logic [1:0][7:0] issue_cost;
 
   assign head = (page_count != 2'd0) ? pages[0] : arriving_record;
   assign head_valid = page_count != 2'd0 || arriving;
@@ -490,7 +504,7 @@ module rx_reader
       word = (k == 0) ? {1'b0, word_first} : {1'b0, word_second};
       issue_end[k] = head.last && word == head.words - 5'd1;
       issue_bytes[k] = (word == head.words - 5'd1) ? head.last_bytes : 5'd16;
-      issue_cost[k] = 7'(issue_bytes[k]) + (issue_end[k] ? 7'(head.pad) : 7'd0);
+      issue_cost[k] = 8'(issue_bytes[k]) + (issue_end[k] ? 8'(head.pad) : 8'd0);
     end
   end
 
@@ -653,7 +667,7 @@ module rx_reader
   // Bytes land at their frame offset modulo 16, so every word is rotated by the fill level.
   // A frame's end pads the fill up to a whole beat, so the next frame starts a new beat.
   logic [7:0] buffer [BYTES];
-  logic [6:0] fill;
+  logic [7:0] fill;
   logic [BEATS-1:0] beat_last;
   logic [4:0] beat_bytes [BEATS];
 
@@ -669,7 +683,7 @@ module rx_reader
   endfunction
 
   always_comb begin
-    append_first_start = {1'b0, fill};
+    append_first_start = fill;
     append_first_end = append_first_start + 8'(mux_bytes[0]);
     append_second_start = mux_end[0] ? round_up(append_first_end) : append_first_end;
     append_second_end = append_second_start + 8'(mux_bytes[1]);
@@ -678,7 +692,7 @@ module rx_reader
     end else if (mux_valid[0]) begin
       fill_appended = append_second_start;
     end else begin
-      fill_appended = {1'b0, fill};
+      fill_appended = fill;
     end
     for (int j = 0; j < 16; j++) begin
       rotated[0][j] = mux_data[0][8 * ((j - int'(append_first_start[3:0])) & 15) +: 8];
@@ -699,7 +713,7 @@ module rx_reader
   assign out_ring = frames[frame_head].ring;
   assign out_verdict_valid = frames[frame_head].verdict_valid;
   assign out_verdict = frames[frame_head].verdict;
-  assign beat_ready = fill >= 7'd16;
+  assign beat_ready = fill >= 8'd16;
   assign can_emit = beat_ready && (!beat_last[0] || out_verdict_valid);
   assign hold = host_reset && !dropping && !frame_open;
   assign out_valid = can_emit && !dropping && !hold;
@@ -763,17 +777,17 @@ module rx_reader
       dropping <= 1'b0;
       frame_open <= 1'b0;
     end else begin
-      logic [6:0] reserved_first;
-      logic [6:0] reserved_both;
-      fill <= 7'(fill_appended - (emit ? 8'd16 : 8'd0));
-      reserved_first = reserved + (issue_first ? issue_cost[0] : 7'd0) - (emit ? 7'd16 : 7'd0);
-      reserved_both = reserved_first + (read_valid[1] ? issue_cost[1] : 7'd0);
+      logic [7:0] reserved_first;
+      logic [7:0] reserved_both;
+      fill <= fill_appended - (emit ? 8'd16 : 8'd0);
+      reserved_first = reserved + (issue_first ? issue_cost[0] : 8'd0) - (emit ? 8'd16 : 8'd0);
+      reserved_both = reserved_first + (read_valid[1] ? issue_cost[1] : 8'd0);
       if (read_second_grant) begin
         reserved <= reserved_both;
-        issue_room <= reserved_both <= 7'(ISSUE_LEVEL);
+        issue_room <= reserved_both <= 8'(ISSUE_LEVEL);
       end else begin
         reserved <= reserved_first;
-        issue_room <= reserved_first <= 7'(ISSUE_LEVEL);
+        issue_room <= reserved_first <= 8'(ISSUE_LEVEL);
       end
       if (frame_done_out) begin
         dropping <= 1'b0;
@@ -868,13 +882,46 @@ module rx_reader
   end
 
   // frame info
+  // A frame with no trailer bytes gets its verdict from the frame sum a cycle after it is
+  // taken, so even a one-beat frame never waits for the trailer sum. Its last beat can then
+  // leave before the trailer pipeline ends the frame, so a slot is reused only once both
+  // are done with it.
+  logic                  early_valid;
+  logic [1:0]            early_slot;
+  logic [1:0]            early_verdict;
+
+  assign slot_free = frame_count != 3'(FRAMES) && trailer_count != 3'(FRAMES);
+
+  always_comb begin
+    logic [15:0] sum;
+    sum = frames[early_slot].frame_sum;
+    if (!frames[early_slot].check) begin
+      early_verdict = VERDICT_NOT_CHECKED;
+    end else if (sum == 16'h0000 || sum == 16'hFFFF) begin
+      early_verdict = VERDICT_GOOD;
+    end else begin
+      early_verdict = VERDICT_BAD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_slot <= frame_tail;
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= load && source.trailer_empty;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_head <= '0;
       frame_tail <= '0;
       frame_trailer <= '0;
       frame_count <= '0;
+      trailer_count <= '0;
     end else begin
+      trailer_count <= trailer_count + 3'(load) - 3'(final_valid);
       if (load) begin
         frame_tail <= frame_tail + 2'd1;
       end
@@ -894,6 +941,10 @@ module rx_reader
       frames[frame_tail].check <= source.check;
       frames[frame_tail].frame_sum <= source.frame_sum;
       frames[frame_tail].verdict_valid <= 1'b0;
+    end
+    if (early_valid) begin
+      frames[early_slot].verdict_valid <= 1'b1;
+      frames[early_slot].verdict <= early_verdict;
     end
     if (final_valid) begin
       frames[frame_trailer].verdict_valid <= 1'b1;
@@ -921,6 +972,10 @@ module rx_reader
         else $error("rx_reader: completion queue overflow");
       assert ({1'b0, fill_appended} <= 9'(BYTES))
         else $error("rx_reader: realigner overflow");
+      assert ({1'b0, reserved} <= 9'(BYTES))
+        else $error("rx_reader: reserved count above the realigner size");
+      assert (!(early_valid && final_valid && early_slot == frame_trailer))
+        else $error("rx_reader: early and trailer verdicts in one slot");
     end
   end
 
