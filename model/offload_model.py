@@ -343,7 +343,9 @@ class ReceiveModel:
             self.count("rx%d_header_errors" % port)
             return "header_error"
 
-        while self.port_pages[port] >= self.page_caps[port]:
+        # The fragment on the queue credit takes a page whatever the cap, so a port stops
+        # with its cap plus one page and no credit.
+        while self.port_pages[port] > self.page_caps[port]:
             if not self.recover(port):
                 return "stalled"
 

@@ -2139,13 +2139,14 @@ module offload_engine_tb;
     wait_done("the port 0 frames around them completed", 20000);
   endtask
 
-  // Caps of 8 pages leave a frame of ten 128-byte fragments unable to complete, so each such
-  // frame must end by a page recovery of its own port and the next frame on that port must
-  // then be delivered. The bound counts the nine packets that the port's credits allow, each
-  // recovery and the packets behind it (testbench README, Known misses).
+  // Caps of 8 pages, and one more for the queue credit, leave a frame of ten 128-byte
+  // fragments unable to complete. Each such frame must end by a page recovery of its own port,
+  // which then holds 9 pages and no credit, and the next frame on that port must be delivered.
+  // The bound counts the nine packets that the port's credits allow, each recovery and the
+  // packets behind it (testbench README, Both ports at their page caps).
   localparam int OVER_CAP_SEND = 9 * 17;
   localparam int OVER_CAP_RECOVERY = 16 + ENTRIES + 128 + 32;
-  localparam int OVER_CAP_TAIL = 16 + 2 * 17 + 11 + 16;
+  localparam int OVER_CAP_TAIL = 2 * 17 + 11 + 16;
 
   task automatic over_cap_group(input int group, input int recoveries, input string what);
     longint start;
@@ -2208,12 +2209,13 @@ module offload_engine_tb;
   endtask
 
   // Each round opens frame F on port 0's one page and then sends frame W on the queue credit
-  // OFFSET cycles before the tick boundary at which F's age reaches 1. W waits for F's page,
-  // so F goes by page recovery or by its age, and W by its age after the boundary. Every round
-  // loses two frames, each counted once. A round whose W was queued 24 or more cycles before the
-  // boundary (16 cycles of the rule and 8 for the packet to reach its write queue) and that
-  // counts F as a timeout had a recovery under way when F timed out. Below 12 cycles W opens
-  // after the boundary, and its own age then runs out in the next round.
+  // OFFSET cycles before the tick boundary at which the age of both reaches 1. W takes a page
+  // beyond the cap of 1, which leaves the port over its cap with no credit, so a page recovery
+  // takes F or W (equal ages) unless the boundary comes first, and what is left goes by its
+  // age there. Every round loses two frames, each counted once. A round whose W was queued 24
+  // or more cycles before the boundary (16 cycles of the rule and 8 for the packet to take its
+  // page) and that counts two timeouts had a recovery under way when both timed out. Below 12
+  // cycles W opens after the boundary, and its own age then runs out in the next round.
   localparam int TIMEOUT_ROUND_FIRST = 12;
   localparam int TIMEOUT_ROUND_STEP = 4;
   localparam int RULE_MET_OFFSET = 24;

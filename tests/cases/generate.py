@@ -1136,9 +1136,11 @@ def caps_both():
         expect_delivered(case, receive, group, start)
         assert len(receive.delivered) == start + 60 * len(ports)
 
-    # A port may hold 8 pages, so a frame of ten fragments can never be complete and each
-    # one ends by a page recovery of its own port, with its ninth and tenth fragments counted
-    # as discard drops. The frame after it on the same port must be delivered.
+    # A port may hold 8 pages and one more for its queue credit, so a frame of ten fragments
+    # can never be complete. Its ninth fragment takes the ninth page, the port is then over its
+    # cap with no credit, and the frame ends by a page recovery of its own port. The tenth
+    # fragment comes on the credits that return and counts as a discard drop. The frame after
+    # it on the same port must be delivered.
     def over_cap(group, ports):
         start = len(receive.delivered)
         before = dict(receive.counters)
@@ -1157,7 +1159,7 @@ def caps_both():
         change = {name: receive.counters[name] - before[name] for name in RECEIVE_COUNTERS}
         assert change["rx_page_recoveries"] == len(ports) and change["rx_timeouts"] == 0
         for port in ports:
-            assert change["rx%d_discard_drops" % port] == 2 and change["rx%d_fragments" % port] == 11
+            assert change["rx%d_discard_drops" % port] == 1 and change["rx%d_fragments" % port] == 11
         for name in RECEIVE_COUNTERS:
             case.counter(group, name, change[name])
 
@@ -1248,8 +1250,9 @@ def recovery_timeout():
     case.counters(1, receive)
 
     # groups 10 and up, two a round: frame F takes port 0's one page, and frame W, sent on the
-    # queue credit, waits for it until F goes by recovery or by its age. The bench times both
-    # against the tick and checks the rx_timeouts and rx_page_recoveries of each round.
+    # queue credit, takes a second one beyond the cap. One of them may go by recovery, and the
+    # rest go by their age. The bench times both against the tick and checks the rx_timeouts
+    # and rx_page_recoveries of each round.
     for round_number in range(ROUNDS):
         for position in (0, 1):
             group = 10 + 2 * round_number + position
