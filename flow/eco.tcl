@@ -59,7 +59,10 @@ proc late_clock_buffers {} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {![regexp {^BUF} $master]} break
-        if {$master ne $::env(CLOCK_ECO_BUFFER)} { dict set buffers [string map {\\ ""} [$inst getName]] 1 }
+        # The root delay chains (flow/pre_cts.tcl) are dont_touch and keep their size.
+        if {$master ne $::env(CLOCK_ECO_BUFFER) && ![$inst isDoNotTouch]} {
+          dict set buffers [string map {\\ ""} [$inst getName]] 1
+        }
         set iterm [$inst findITerm A]
       }
     }
