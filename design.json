@@ -86,8 +86,8 @@
       "+test=timeout,frame_flood",
       "+test=pages,caps_both",
       "+test=backlog,recovery_reset_caps,recovery_timeout",
-      "+test=credits,staging",
-      "+test=registers,header_flood",
+      "+test=credits,staging,cap_zero",
+      "+test=registers,header_flood,fragment_field",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_ring",

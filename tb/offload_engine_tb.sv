@@ -24,7 +24,7 @@ module offload_engine_tb;
   localparam int FLAG_EMPTY_LAST = 2;
   localparam int HOST_DROPS_COUNTER = 200;
 
-  localparam int CASE_WORDS = 1 << 15;
+  localparam int CASE_WORDS = 1 << 16;
 
   // register map
   localparam logic [7:0]  NODE_ID = 8'h01;
@@ -821,6 +821,10 @@ module offload_engine_tb;
     end
     if (number < 0) begin
       fail($sformatf("delivered frame of %0d bytes matches no frame sent", rx_bytes.size()));
+      return;
+    end
+    if (number >= 0 && number == repeated_number) begin
+      repeated_count(user);
       return;
     end
     if (!rx_mode.exists(number)) begin
@@ -1818,6 +1822,7 @@ module offload_engine_tb;
     if (rx_window_cycles < 2000) begin
       fail($sformatf("receive window only %0d cycles", rx_window_cycles));
     end
+    receive_pairs(4, rx_low);
     $display("FIGURE rx_throughput_pct %0.1f", rx_low);
     $display("FIGURE tx_throughput_pct %0.1f", tx_low);
     if (rx_low < 100.0) begin
@@ -1863,6 +1868,7 @@ module offload_engine_tb;
           end
           note($sformatf("frame %0d: crossing write %0d core cycles after the last beat, tvalid %0.2f cycles after it",
                          number, cycles, (rise - rx_mark_time) / core_period));
+          note($sformatf("latency of %s: %0d cycles", shape_of(group), cycles));
           if (cycles > worst) begin
             worst = cycles;
           end
@@ -2856,6 +2862,235 @@ module offload_engine_tb;
     return count;
   endfunction
 
+  // receive throughput of frame pairs that fill the pool
+
+  bit     pair_measure = 1'b0;
+  int     pair_first [2];
+  bit     pair_started [2];
+  bit     pair_ended;
+  longint pair_cycles;
+  longint pair_beats [2];
+
+  always @(posedge core_clk) begin
+    if (pair_measure) begin
+      for (int p = 0; p < 2; p++) begin
+        if (rx_busy[p] && rx_current[p].number == pair_first[p]) begin
+          pair_started[p] = 1'b1;
+        end
+      end
+      if (pair_started[0] && pair_started[1]) begin
+        for (int p = 0; p < 2; p++) begin
+          if (!rx_busy[p] && rx_queue[p].size() == 0) begin
+            pair_ended = 1'b1;
+          end
+        end
+      end
+      if (pair_started[0] && pair_started[1] && !pair_ended) begin
+        pair_cycles++;
+        for (int p = 0; p < 2; p++) begin
+          if (rx_valid_pin[p] === 1'b1) begin
+            pair_beats[p]++;
+          end
+        end
+      end
+    end
+  end
+
+  // Ten 8 KB frames of 128-byte fragments on each port, back to back. The window runs from
+  // the first beat of each port's third frame until either port has sent its last beat.
+  task automatic receive_pairs(input int group, inout real low);
+    int seen [2];
+    int previous [2] = '{-1, -1};
+    seen = '{0, 0};
+    pair_first = '{-1, -1};
+    foreach (case_fragments[i]) begin
+      automatic int p = case_fragments[i].port;
+      if (case_fragments[i].group == group && case_fragments[i].number != previous[p]) begin
+        previous[p] = case_fragments[i].number;
+        seen[p]++;
+        if (seen[p] == 3) begin
+          pair_first[p] = case_fragments[i].number;
+        end
+      end
+    end
+    if (pair_first[0] < 0 || pair_first[1] < 0) begin
+      fail($sformatf("group %0d holds fewer than three frames on a port", group));
+      return;
+    end
+    counters_baseline();
+    pair_started = '{1'b0, 1'b0};
+    pair_ended = 1'b0;
+    pair_cycles = 0;
+    pair_beats = '{0, 0};
+    pair_measure = 1'b1;
+    run_group(group);
+    wait_done("8 KB frame pairs of 128-byte fragments", 40000);
+    pair_measure = 1'b0;
+    settle(500);
+    check_counters(group);
+    for (int p = 0; p < 2; p++) begin
+      real share = pair_cycles > 0 ? 100.0 * real'(pair_beats[p]) / real'(pair_cycles) : 0.0;
+      note($sformatf("receive, 8 KB frame pairs, port %0d: %0d beats in %0d cycles, %0.2f%%", p, pair_beats[p],
+                     pair_cycles, share));
+      if (share < low) begin
+        low = share;
+      end
+    end
+    if (pair_cycles < 8000) begin
+      fail($sformatf("frame pair window only %0d cycles", pair_cycles));
+    end
+  endtask
+
+  // frame, fragment length and count of a latency group, for its line in the log
+  function automatic string shape_of(int group);
+    string plural;
+    int bytes = 0;
+    int length = 0;
+    int count = 0;
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group == group) begin
+        if (count == 0) begin
+          bytes = frame_bytes[case_fragments[i].number];
+          length = int'(case_fragments[i].header[41:33]);
+        end
+        count++;
+      end
+    end
+    plural = count == 1 ? "fragment" : "fragments";
+    return $sformatf("%0d bytes in %0d %s of %0d", bytes, count, plural, length);
+  endfunction
+
+  // Only bits 8:0 of TX_FRAGMENT_SIZE hold the size, so 0x280 is 128. The host frame of group
+  // 1 must leave port 0 in fragments of 128 bytes.
+  task automatic test_fragment_field();
+    logic [31:0] value;
+    logic [31:0] written [3] = '{32'hFFFF_FE90, 32'h0000_0380, 32'h0000_0280};
+    logic [31:0] expected [3] = '{32'd144, 32'd256, 32'd128};
+    counters_baseline();
+    foreach (written[i]) begin
+      configure(REG_TX_FRAGMENT_SIZE, written[i]);
+      register_read(REG_TX_FRAGMENT_SIZE, value);
+      if (value !== expected[i]) begin
+        fail($sformatf("TX_FRAGMENT_SIZE reads %0d after writing %08h, expected %0d", value, written[i], expected[i]));
+      end
+    end
+    run_group(1);
+    wait_done("3,000-byte host frame at a fragment size written as 0x280", 20000);
+    settle(500);
+    check_counters(1);
+  endtask
+
+  // RX_PAGE_CAP 0x6000 sets port 0's cap to 0 after the reset credits. The 64 page credits
+  // carry the first frames, and every later frame goes on the queue credit, which the cap
+  // does not hold back. An idle port holds min(64, cap) + 1 credits.
+  task automatic test_cap_zero();
+    int expected [2] = '{1, 65};
+    counters_baseline();
+    configure(REG_RX_PAGE_CAP, 32'h0000_6000);
+    run_group(1);
+    wait_done("70 frames on port 0 at a cap of 0", 8000);
+    settle(500);
+    check_counters(1);
+    for (int p = 0; p < 2; p++) begin
+      if (rx_credits[p] != expected[p]) begin
+        fail($sformatf("port %0d holds %0d receive credits when idle at a cap of %0d, expected %0d", p, rx_credits[p],
+                       p == 0 ? 0 : 96, expected[p]));
+      end
+    end
+  endtask
+
+  // one-byte frames repeated by the bench, counted rather than matched one by one
+  int repeated_number = -1;
+  int repeated_delivered = 0;
+  logic [7:0] repeated_status;
+
+  function automatic void repeated_count(input logic [7:0] user);
+    repeated_delivered++;
+    if (rx_bytes.size() != 1) begin
+      fail($sformatf("repeated frame delivered with %0d bytes", rx_bytes.size()));
+    end
+    if (user != repeated_status && repeated_delivered <= 4) begin
+      fail($sformatf("repeated frame %0d status %02h, expected %02h", repeated_delivered, user, repeated_status));
+    end
+  endfunction
+
+  // Ring 5 ID 0x1234 loses its index 1, and every other ID of ring 5 follows once as a
+  // one-byte frame, on alternating ports as fast as the credits allow. The old entry must be
+  // retired by then, so the whole frame with ID 0x1234 after them is delivered, and the lost
+  // frame counts one timeout and no discard drop.
+  localparam logic [15:0] RETURN_ID = 16'h1234;
+
+  task automatic test_id_return();
+    rx_fragment_t repeated;
+    bit found = 1'b0;
+    longint start;
+    watchdog_ns = 400000.0;
+    counters_baseline();
+    configure(REG_RX_TIMEOUT, 32'd128);
+    arm_receive(2);
+    run_group(1);
+    while (!rx_idle()) begin
+      @(posedge core_clk);
+    end
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group == 2) begin
+        repeated = case_fragments[i];
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail("case holds no one-byte frame in group 2");
+      return;
+    end
+    repeated_number = repeated.number;
+    foreach (case_rx_expects[i]) begin
+      if (case_rx_expects[i].group == 2) begin
+        repeated_status = case_rx_expects[i].status;
+      end
+    end
+    start = core_cycle;
+    for (int step = 1; step < 65536; step++) begin
+      rx_fragment_t fragment = repeated;
+      fragment.header[15:0] = RETURN_ID + 16'(step);
+      fragment.port = step & 1;
+      rx_queue[fragment.port].push_back(fragment);
+    end
+    arm_receive(3);
+    queue_receive(3);
+    while (!rx_idle()) begin
+      @(posedge core_clk);
+    end
+    note($sformatf("65,535 one-byte frames and the returning ID sent in %0d cycles (%0.1f us)", core_cycle - start,
+                   real'(core_cycle - start) * core_period / 1000.0));
+    settle(3000);
+    if (rx_outstanding != 0) begin
+      fail($sformatf("frame with the returning ID %04h not delivered", RETURN_ID));
+    end
+    // Credits held before frames began to wait for the host are kept, so some one-byte
+    // frames may meet no free entry. Each is then a no-entry drop and no frame.
+    begin
+      longint frames;
+      longint no_entry [2];
+      read_counter(EVENT_RX_FRAMES, frames);
+      read_counter(PORT_DROP_EVENTS[0][2], no_entry[0]);
+      read_counter(PORT_DROP_EVENTS[1][2], no_entry[1]);
+      frames -= counter_base[EVENT_RX_FRAMES];
+      no_entry[0] -= counter_base[PORT_DROP_EVENTS[0][2]];
+      no_entry[1] -= counter_base[PORT_DROP_EVENTS[1][2]];
+      note($sformatf("%0d one-byte frames delivered, %0d and %0d no-entry drops", repeated_delivered, no_entry[0],
+                     no_entry[1]));
+      if (longint'(repeated_delivered) + no_entry[0] + no_entry[1] != 65535) begin
+        fail($sformatf("%0d one-byte frames delivered and %0d no-entry drops, expected 65,535 together",
+                       repeated_delivered, no_entry[0] + no_entry[1]));
+      end
+      if (frames != longint'(repeated_delivered) + longint'(rx_delivered[case_rx_expects[case_rx_expects.size() - 1].number]))
+      begin
+        fail($sformatf("rx_frames counts %0d for %0d frames delivered", frames, repeated_delivered + 1));
+      end
+    end
+    check_counters(3);
+  endtask
+
   task automatic test_unknown();
     fail($sformatf("no test named %s", test_name));
   endtask
@@ -2952,6 +3187,10 @@ module offload_engine_tb;
     host_core_check = 1'b0;
     host_core_check_time = 0;
 
+    repeated_number = -1;
+    repeated_delivered = 0;
+    pair_measure = 1'b0;
+
     victim_host = 0;
     victim_receive = 0;
     scan_watch = 1'b0;
@@ -2980,6 +3219,9 @@ module offload_engine_tb;
       "caps_both": test_caps_both();
       "recovery_reset_caps": test_recovery_reset_caps();
       "recovery_timeout": test_recovery_timeout();
+      "fragment_field": test_fragment_field();
+      "cap_zero": test_cap_zero();
+      "id_return": test_id_return();
       default: test_unknown();
     endcase
   endtask

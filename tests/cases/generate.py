@@ -313,7 +313,33 @@ def workload():
         for name in ("tx_frames", "tx0_frames", "tx1_frames", "tx0_fragments", "tx1_fragments",
                      "tx_bad_requests", "tx_ring_timeouts"):
             case.counter(group, name, case.transmit.counters[name])
+
+    # group 4: ten 8 KB frames of 128-byte fragments on each port, back to back, so that every
+    # frame pair fills the pool
+    receive_pairs(case, receive, 4, next_id)
     return case
+
+
+def receive_pairs(case, receive, group, next_id):
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for pair in range(10):
+        cut = []
+        for port, kind in ((0, KINDS[pair % 4]), (1, KINDS[(pair + 1) % 4])):
+            number = case.tagged(8192, kind)
+            pieces = m.cut_frame(case.frames[number], next_id(10), 10, 128)
+            for index, (header, payload) in enumerate(pieces):
+                case.fragment(group, port, number, header, m.frame_offset(header),
+                              barrier=int(pair == 0 and index == 0))
+            cut.append((port, pieces))
+        for index in range(64):
+            for port, pieces in cut:
+                header, payload = pieces[index]
+                receive.fragment(port, header.pack(), payload)
+    expect_delivered(case, receive, group, start)
+    assert len(receive.delivered) == start + 20
+    for name in RECEIVE_COUNTERS:
+        case.counter(group, name, receive.counters[name] - before[name])
 
 
 # latency and merge distances
@@ -351,6 +377,14 @@ def latency():
         start = len(receive.delivered)
         number = case.tagged(96, "raw")
         send_frame(case, receive, group, 0, number, 0x200 + fragment_length, 3, fragment_length)
+        expect_delivered(case, receive, group, start)
+        group += 1
+
+    # one-beat frames and first beats gathered from several short fragments
+    for size, fragment_length, port in ((1, 1, 0), (16, 16, 1), (40, 8, 0), (65, 4, 1), (200, 15, 0)):
+        start = len(receive.delivered)
+        number = case.tagged(size, "raw")
+        send_frame(case, receive, group, port, number, 0x300 + group, 4, fragment_length, last_flags=MARK)
         expect_delivered(case, receive, group, start)
         group += 1
     case.counters(30, receive)
@@ -1269,12 +1303,94 @@ def recovery_timeout():
     return case
 
 
+# a fragment size written with bits above the field
+
+def fragment_field():
+    case = Case("fragment_field")
+    number = case.tagged(3000, "udp4")
+    case.host_frame(1, number, 0, 3, True, 128)
+    for name in ("tx_frames", "tx0_frames", "tx1_frames", "tx0_fragments", "tx1_fragments", "tx_bad_requests"):
+        case.counter(1, name, case.transmit.counters[name])
+    return case
+
+
+# a receive page cap of 0 on port 0
+
+def cap_zero():
+    """Port 0 sends 70 one-fragment frames after its cap is set to 0.
+
+    A cap holds back only the page credits, and the queue credit lies outside it, so every
+    packet sent within the credits is taken. No frame here depends on the cap, and the model
+    runs without one.
+    """
+    case = Case("cap_zero")
+    receive = receiver()
+    for position in range(70):
+        number = case.tagged(64, KINDS[position % 4] if position % 5 else "raw")
+        send_frame(case, receive, 1, 0, number, 0x1E00 + position, 6, 256)
+    expect_delivered(case, receive, 1)
+    assert len(receive.delivered) == 70
+    case.counters(1, receive)
+    return case
+
+
+# a frame ID that comes back while an old entry of its key may still live
+
+RETURN_RING = 5
+RETURN_ID = 0x1234
+
+
+def id_return():
+    """A frame that lost a fragment, every other ID of its ring once, then its ID again.
+
+    Only the first one-byte frame goes into the case file, and the bench repeats it with
+    each ID. The model takes the whole sequence, with the old entry expired and retired
+    before the ID returns.
+    """
+    case = Case("id_return")
+    receive = receiver()
+
+    # group 1: index 0 of two, on port 0
+    lost = case.tagged(128, "raw")
+    header, payload = m.cut_frame(case.frames[lost], RETURN_ID, RETURN_RING, 64)[0]
+    case.fragment(1, 0, lost, header, m.frame_offset(header))
+    receive.fragment(0, header.pack(), payload)
+    case.expect(1, lost, 0, NEVER)
+
+    # group 2: the one-byte frame that the bench sends with IDs 0x1235 to 0x1233
+    tiny = case.frame(bytes([0x5C]))
+    header, payload = m.cut_frame(case.frames[tiny], (RETURN_ID + 1) & 0xFFFF, RETURN_RING, 1)[0]
+    case.fragment(2, 1, tiny, header, m.frame_offset(header))
+    case.expect(2, tiny, m.rx_status(RETURN_RING, m.VERDICT_NOT_CHECKED), MAY)
+    # the model's delivery list is emptied as it goes, since its reader searches the list
+    delivered = 0
+    for step in range(1, 65536):
+        header.frame_id = (RETURN_ID + step) & 0xFFFF
+        receive.fragment(step & 1, header.pack(), payload)
+        delivered += len(receive.delivered)
+        receive.delivered.clear()
+    assert delivered == 65535
+    receive.expire()
+    receive.expire()
+
+    # group 3: the whole frame with the returning ID, on port 0
+    start = len(receive.delivered)
+    number = case.tagged(64, "raw")
+    send_frame(case, receive, 3, 0, number, RETURN_ID, RETURN_RING, 64)
+    expect_delivered(case, receive, 3, start)
+    assert len(receive.delivered) == start + 1
+    case.counters(3, receive, [name for name in RECEIVE_COUNTERS
+                               if name not in ("rx_frames", "rx0_no_entry", "rx1_no_entry")])
+    return case
+
+
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
              header_only(), header_burst(), header_flood("header_flood", 4),
              header_flood("frame_flood", 64, (((40, 40), (0, 0)), ((46, 40), (6, 0)), ((40, 46), (0, 6))),
                           exact=True),
-             staging(), caps_both(), recovery_reset_caps(), recovery_timeout()]
+             staging(), caps_both(), recovery_reset_caps(), recovery_timeout(),
+             fragment_field(), cap_zero(), id_return()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     for case in cases:
