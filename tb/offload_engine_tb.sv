@@ -293,9 +293,9 @@ module offload_engine_tb;
     end
   end
 
-  // minimum assertion: 20 ns of core_clk, 5 host_clk cycles, one ring_clk cycle
-  int core_reset_cycles = 26;
-  int host_reset_cycles = 5;
+  // minimum assertion: 29 core_clk, 8 host_clk and one ring_clk cycle
+  int core_reset_cycles = 29;
+  int host_reset_cycles = 8;
   int ring_reset_cycles = 1;
 
   // Edges since each reset port rose: E1 is 1. Outputs are judged once the domain is up.
@@ -1835,7 +1835,7 @@ module offload_engine_tb;
 
   // The figure counts core edges from the one that takes the completing fragment's last beat
   // to the crossing write. The write is the last core edge before the host edge that first
-  // samples the write pointer, and tvalid rises three host edges after that one (two
+  // samples the write pointer, and tvalid rises four host edges after that one (three
   // synchronizer stages, the read and the output register), so the bench finds the write
   // from the edge that raises host_rx_tvalid.
   function automatic int last_group(int limit);
@@ -1859,7 +1859,7 @@ module offload_engine_tb;
         if (case_rx_expects[i].group == group && rx_mark_time > 0 && rx_delivered[case_rx_expects[i].number]) begin
           int number = case_rx_expects[i].number;
           realtime rise = rx_first_beat_time[number] - host_period;
-          realtime first_sample = rise - 3.0 * host_period;
+          realtime first_sample = rise - 4.0 * host_period;
           int cycles = 0;
           foreach (core_edge_times[k]) begin
             if (core_edge_times[k] < first_sample) begin
