@@ -81,13 +81,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
-      "+test=errors",
+      "+test=latency,long_last",
+      "+test=errors,short_l4,length_contradiction",
       "+test=timeout,frame_flood",
-      "+test=pages,caps_both",
+      "+test=pages,caps_both,discard_complete",
       "+test=backlog,recovery_reset_caps,recovery_timeout",
-      "+test=credits,staging,cap_zero",
-      "+test=registers,header_flood,fragment_field",
+      "+test=credits,staging,cap_zero,realigner_stall",
+      "+test=registers,header_flood,flood_credits,fragment_field",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_ring",

@@ -3089,6 +3089,182 @@ module offload_engine_tb;
       end
     end
     check_counters(3);
+  // receive rules at the ports
+
+  // At idle each port holds its 64 page credits and its queue credit again.
+  task automatic check_idle_credits(input string what);
+    settle(ENTRIES + 200);
+    for (int p = 0; p < 2; p++) begin
+      if (rx_credits[p] != RX_CREDIT_LIMIT) begin
+        fail($sformatf("%s: port %0d holds %0d receive credits at idle, expected %0d", what, p, rx_credits[p],
+                       RX_CREDIT_LIMIT));
+      end
+    end
+  endtask
+
+  // a baseline of the group's own counters only, since each read takes several ring packets
+  task automatic group_baseline(input int group);
+    foreach (case_counters[i]) begin
+      if (case_counters[i].group == group) begin
+        read_counter(case_counters[i].event_number, counter_base[case_counters[i].event_number]);
+      end
+    end
+  endtask
+
+  task automatic counter_change(input int index, input longint start, output longint change);
+    longint value;
+    read_counter(index, value);
+    change = value - start;
+  endtask
+
+  task automatic test_long_last();
+    group_baseline(20);
+    for (int group = 1; group <= last_group(20); group++) begin
+      run_group(group);
+      wait_done($sformatf("last fragment longer than the others, group %0d", group), 4000);
+      settle(100);
+    end
+    check_counters(20);
+    check_idle_credits("last fragments longer than the others");
+  endtask
+
+  task automatic test_flood_credits();
+    configure(REG_RX_TIMEOUT, 32'd2);
+    foreach (case_floods[i]) begin
+      int group = case_floods[i].group;
+      counters_baseline();
+      header_run_longest = '{0, 0};
+      header_run_both_longest = 0;
+      run_group(group);
+      wait_done($sformatf("header-only frames on both ports, group %0d", group), 20000);
+      settle(3 * TIMEOUT_TICK);
+      check_idle_credits($sformatf("header-only frames on both ports, group %0d", group));
+      check_counters(group);
+      check_flood(case_floods[i]);
+    end
+  endtask
+
+  // A copy of a one-fragment frame meets its completion, then a frame completes about when
+  // page recovery decides. Either outcome of each is allowed, and the traffic after them must
+  // find every page freed once.
+  task automatic test_discard_complete();
+    int delivered = 0;
+    int rounds = 0;
+    longint frames;
+    longint recoveries;
+    longint drops;
+    group_baseline(90);
+    read_counter(EVENT_RX_FRAMES, frames);
+    read_counter(EVENT_RX0_DISCARD_DROPS, drops);
+    for (int group = 1; group <= last_group(90); group++) begin
+      run_group(group);
+      wait_done($sformatf("copy of a frame %0d cycles behind it", group - 1), 2000);
+      settle(200);
+      delivered += delivered_in_group(group);
+      rounds++;
+    end
+    check_counters(90);
+    counter_change(EVENT_RX_FRAMES, frames, frames);
+    counter_change(EVENT_RX0_DISCARD_DROPS, drops, drops);
+    note($sformatf("%0d of %0d frames delivered beside their copy, %0d rx0_discard_drops", delivered, rounds, drops));
+    // The original counts a discard drop only when the copy discards the frame before the
+    // original's merge.
+    if (frames != longint'(delivered) || drops > longint'(rounds - delivered)) begin
+      fail($sformatf("%0d of %0d frames delivered beside their copy: %0d rx_frames and %0d rx0_discard_drops",
+                     delivered, rounds, frames, drops));
+    end
+    check_idle_credits("copies of frames");
+
+    configure(REG_RX_PAGE_CAP, 32'h0000_6008);
+    run_group(100);
+    wait_done("sixty frames on port 0 at a cap of 8", 20000);
+    settle(500);
+    group_baseline(99);
+    read_counter(EVENT_RX_FRAMES, frames);
+    read_counter(EVENT_RX_PAGE_RECOVERIES, recoveries);
+    read_counter(EVENT_RX1_DISCARD_DROPS, drops);
+    delivered = 0;
+    rounds = 0;
+    for (int group = 101; group <= last_group(250); group++) begin
+      int outcome;
+      run_group(group);
+      wait_done($sformatf("frame completing against page recovery, group %0d", group), 8000);
+      settle(1000);
+      outcome = delivered_in_group(group);
+      note($sformatf("group %0d: frame G %s", group, outcome > 0 ? "delivered" : "recovered"));
+      delivered += outcome;
+      rounds++;
+    end
+    check_counters(99);
+    counter_change(EVENT_RX_FRAMES, frames, frames);
+    counter_change(EVENT_RX_PAGE_RECOVERIES, recoveries, recoveries);
+    counter_change(EVENT_RX1_DISCARD_DROPS, drops, drops);
+    note($sformatf("%0d of %0d frames delivered against page recovery", delivered, rounds));
+    if (frames != longint'(delivered) || recoveries != longint'(2 * rounds - delivered)
+        || drops > longint'(rounds - delivered)) begin
+      fail($sformatf("%0d of %0d frames delivered against page recovery: %0d rx_frames, %0d rx_page_recoveries and %0d rx1_discard_drops",
+                     delivered, rounds, frames, recoveries, drops));
+    end
+
+    configure(REG_RX_PAGE_CAP, 32'h0000_6060);
+    run_group(250);
+    wait_done("traffic after completions against discard", 40000);
+    check_idle_credits("traffic after completions against discard");
+  endtask
+
+  // host_rx_tready high in one host cycle of every n, n = 2 to 7 by the group's position. A
+  // group that fails ends the test, since the frames behind a lost one would each wait out
+  // their bound.
+  task automatic test_realigner_stall();
+    int failures_before = failures;
+    watchdog_ns = 150000.0;
+    for (int group = 1; group <= last_group(256) && failures == failures_before; group++) begin
+      int every = 2 + (group - 1) % 6;
+      bit done = 1'b0;
+      run_group(group);
+      fork
+        begin
+          int phase = 0;
+          while (!done) begin
+            @(negedge host_clk);
+            rx_ready_hold = phase != 0;
+            phase = (phase + 1) % every;
+          end
+          rx_ready_hold = 1'b0;
+        end
+        begin
+          wait_done($sformatf("one host beat in %0d, group %0d", every, group), 10000);
+          done = 1'b1;
+        end
+      join
+      settle(100);
+    end
+    check_idle_credits("frames under host back-pressure");
+  endtask
+
+  task automatic test_short_l4();
+    group_baseline(1);
+    run_group(1);
+    wait_done("short L4 segments", 20000);
+    settle(300);
+    check_counters(1);
+  endtask
+
+  task automatic test_length_contradiction();
+    configure(REG_RX_TIMEOUT, 32'd2);
+    for (int group = 1; group <= last_group(10); group++) begin
+      group_baseline(group);
+      run_group(group);
+      wait_done($sformatf("contradicting lengths, group %0d", group), 4000);
+      settle(3 * TIMEOUT_TICK);
+      check_counters(group);
+    end
+    group_baseline(10);
+    run_group(10);
+    wait_done("whole frame after contradicting lengths", 4000);
+    settle(300);
+    check_counters(10);
+    check_idle_credits("contradicting lengths");
   endtask
 
   task automatic test_unknown();
@@ -3222,6 +3398,12 @@ module offload_engine_tb;
       "fragment_field": test_fragment_field();
       "cap_zero": test_cap_zero();
       "id_return": test_id_return();
+      "long_last": test_long_last();
+      "flood_credits": test_flood_credits();
+      "discard_complete": test_discard_complete();
+      "realigner_stall": test_realigner_stall();
+      "short_l4": test_short_l4();
+      "length_contradiction": test_length_contradiction();
       default: test_unknown();
     endcase
   endtask

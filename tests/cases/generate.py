@@ -1384,6 +1384,276 @@ def id_return():
     return case
 
 
+# receive rules at the ports: long last fragments, header floods against credits,
+# completion against discard, host back-pressure, short L4 segments, contradicting lengths
+
+def cut_with_last(data, frame_id, ring, fragment_length, count):
+    """Receive fragments of a frame whose last fragment may be longer than the others."""
+    last_length = len(data) - fragment_length * (count - 1)
+    assert 1 <= last_length <= m.MAX_PAYLOAD
+    fragments = []
+    for index in range(count):
+        start = index * fragment_length
+        end = len(data) if index == count - 1 else start + fragment_length
+        header = m.FragmentHeader(frame_id, ring, index, count, end - start, len(data))
+        fragments.append((header, data[start:end]))
+    return fragments
+
+
+def put_pieces(case, receive, group, port, number, pieces, order=None):
+    for index in range(len(pieces)) if order is None else order:
+        header, payload = pieces[index]
+        case.fragment(group, port, number, header, m.frame_offset(header))
+        receive.fragment(port, header.pack(), payload)
+
+
+def group_counters(case, group, receive, before, names=RECEIVE_COUNTERS):
+    for name in names:
+        case.counter(group, name, receive.counters[name] - before[name])
+
+
+def long_last():
+    case = Case("long_last")
+    receive = receiver()
+    # frame length, common length, count, arrival order, port
+    shapes = [(250, 100, 2, None, 0), (512, 128, 3, None, 1), (264, 16, 5, None, 0), (257, 1, 2, None, 1),
+              (400, 72, 3, [2, 0, 1], 0), (1000, 150, 6, [5, 1, 0, 3, 2, 4], 1), (8100, 128, 63, None, 0)]
+    for group, (length, fragment_length, count, order, port) in enumerate(shapes, 1):
+        start = len(receive.delivered)
+        number = case.tagged(length, "tcp4" if group & 1 else "udp6")
+        pieces = cut_with_last(case.frames[number], group, 0, fragment_length, count)
+        assert pieces[-1][0].payload_length > fragment_length
+        put_pieces(case, receive, group, port, number, pieces, order)
+        expect_delivered(case, receive, group, start)
+        assert len(receive.delivered) == start + 1
+    case.counters(20, receive, ["rx_frames", "rx_length_errors", "rx_timeouts"] + DROPS)
+    return case
+
+
+def flood_credits():
+    """Header-only runs, each sent as one frame on both ports from the same cycle, with flood
+    records that the bench checks as in header_flood."""
+    case = Case("flood_credits")
+    receive = receiver()
+    port_drops = [["rx%d_duplicates" % port, "rx%d_header_errors" % port, "rx%d_no_entry" % port,
+                   "rx%d_discard_drops" % port] for port in (0, 1)]
+    fates = port_drops[0] + port_drops[1] + ["rx_length_errors"]
+    open_fates = [names[1] for names in port_drops] + [names[3] for names in port_drops]
+    frame_id = 0x2000
+    for group, run in enumerate((16, 24, 16), 1):
+        before = dict(receive.counters)
+        start = len(receive.delivered)
+        for port in (0, 1):
+            number = case.tagged(8 * run, "raw")
+            for header, payload in m.cut_frame(case.frames[number], frame_id, 12, 8):
+                case.fragment(group, port, number, header, m.frame_offset(header), 0, 0, 0, int(header.index == 0))
+                receive.fragment(port, header.pack(), payload, True)
+            case.expect(group, number, 0, NEVER)
+            good = case.tagged(400, "tcp6")
+            send_frame(case, receive, group, port, good, frame_id + 1, 12, 256, gap=32)
+            frame_id += 2
+        expect_delivered(case, receive, group, start)
+        assert len(receive.delivered) == start + 2
+        for port in (0, 1):
+            discard_drops = "rx%d_discard_drops" % port
+            assert receive.counters[discard_drops] - before[discard_drops] == run - 1
+        group_counters(case, group, receive, before, [name for name in RECEIVE_COUNTERS if name not in open_fates])
+        drops = sum(receive.counters[name] - before[name] for name in fates)
+        case.words.append(word(FLOOD, group, flags=FLOOD_EXACT, a=run, b=run,
+                               c=11 | (1 << 16) | (1 << 32) | (drops << 48)))
+    return case
+
+
+def discard_complete(delays=range(-2, 13)):
+    case = Case("discard_complete")
+
+    # groups 1 to 11, counted in group 90: a 40-byte one-fragment frame on port 0 and the same
+    # fragment on port 1, whose header comes 0 to 10 cycles after port 0's. The model holds the
+    # reader, so the copy meets a frame being read. The bench takes the frame as delivered or
+    # discarded.
+    receive = receiver(reader_holds=True)
+    before = dict(receive.counters)
+    for distance in range(11):
+        group = 1 + distance
+        number = case.tagged(40, "udp4")
+        header, payload = m.cut_frame(case.frames[number], 0x300 + distance, 3, 256)[0]
+        case.fragment(group, 0, number, header, 0, barrier=1)
+        case.fragment(group, 1, number, header, 0, gap=distance, barrier=1)
+        receive.fragment(0, header.pack(), payload)
+        receive.fragment(1, header.pack(), payload)
+        case.expect(group, number, m.rx_status(3, m.rx_verdict(case.frames[number], 40)), MAY)
+        receive.reader_finish()
+    assert receive.counters["rx1_duplicates"] - before["rx1_duplicates"] == 11
+    group_counters(case, 90, receive, before,
+                   [name for name in RECEIVE_COUNTERS if name not in ("rx_frames", "rx0_discard_drops")])
+
+    # group 100: port 0 spends its reset credits at a cap of 8 pages
+    receive = receiver(page_caps=(8, 96))
+    start = len(receive.delivered)
+    for position in range(60):
+        number = case.tagged(128, KINDS[position % 4])
+        send_frame(case, receive, 100, 0, number, 0x400 + position, 4, 128)
+    expect_delivered(case, receive, 100, start)
+    assert len(receive.delivered) == start + 60
+
+    # groups 101 and up, counted in group 99: frame G opens with its index 0 on port 0, then
+    # frame H of twenty fragments follows on port 0, whose ninth fragment takes the port over its
+    # cap with no credit left. G's index 1 comes on port 1 from 2 cycles before to 12 cycles
+    # after the last beat of that fragment, so that G completes about when page recovery decides. The model takes G by
+    # recovery, and the bench takes G as delivered or recovered.
+    before = dict(receive.counters)
+    for group, delay in enumerate(delays, 101):
+        drops = receive.counters["rx0_discard_drops"]
+        recoveries = receive.counters["rx_page_recoveries"]
+        frame_g = case.tagged(256, "tcp4")
+        frame_h = case.tagged(20 * 128, "udp4")
+        pieces_g = m.cut_frame(case.frames[frame_g], 0x500 + delay, 5, 128)
+        pieces_h = m.cut_frame(case.frames[frame_h], 0x600 + delay, 5, 128)
+        header, payload = pieces_g[0]
+        case.fragment(group, 0, frame_g, header, m.frame_offset(header))
+        receive.fragment(0, header.pack(), payload)
+        for index, (header, payload) in enumerate(pieces_h):
+            case.fragment(group, 0, frame_h, header, m.frame_offset(header), barrier=int(index == 8))
+            receive.fragment(0, header.pack(), payload)
+            if index == 8:
+                header, payload = pieces_g[1]
+                case.fragment(group, 1, frame_g, header, m.frame_offset(header), gap=16 + delay, barrier=1)
+                receive.fragment(1, header.pack(), payload)
+        case.expect(group, frame_g, m.rx_status(5, m.rx_verdict(case.frames[frame_g], 128)), MAY)
+        case.expect(group, frame_h, 0, NEVER)
+        assert receive.counters["rx0_discard_drops"] - drops == 11
+        assert receive.counters["rx_page_recoveries"] - recoveries == 2
+    group_counters(case, 99, receive, before,
+                   [name for name in RECEIVE_COUNTERS if name not in ("rx_frames", "rx_page_recoveries", "rx1_discard_drops")])
+
+    # group 250: at caps of 96 again, traffic that takes most pages on both ports
+    receive = receiver()
+    start = len(receive.delivered)
+    for position in range(12):
+        number = case.tagged([8192, 3000, 1500, 600][position % 4], KINDS[position % 4])
+        send_frame(case, receive, 250, position & 1, number, 0x700 + position, 6, [128, 256, 136][position % 3],
+                   barrier=int(position < 2))
+    expect_delivered(case, receive, 250, start)
+    assert len(receive.delivered) == start + 12
+    return case
+
+
+def realigner_stall():
+    """Frames of 32 fragments whose length is 1 mod 16, then a 300-byte frame, each pair with
+    host_rx_tready high in one host cycle of every n, n from 2 to 7 (the group's position)."""
+    case = Case("realigner_stall")
+    receive = receiver()
+    group = 0
+    for fragment_length in (239, 175, 207, 223, 255):
+        for every in range(2, 8):
+            group += 1
+            start = len(receive.delivered)
+            length = 31 * fragment_length + 192
+            assert length % 16 == 1
+            number = case.tagged(length, "tcp4")
+            pieces = cut_with_last(case.frames[number], 0x100 + 2 * group, 2, fragment_length, 32)
+            put_pieces(case, receive, group, 0, number, pieces)
+            after = case.tagged(300, "udp4")
+            send_frame(case, receive, group, 0, after, 0x101 + 2 * group, 2, 256)
+            expect_delivered(case, receive, group, start)
+            assert len(receive.delivered) == start + 2
+    return case
+
+
+def short_segment(tag, kind, segment_length, filler):
+    """An Ethernet II frame whose TCP or UDP segment is shorter than its header, padded."""
+    protocol = 6 if kind.startswith("tcp") else 17
+    segment = bytes(0x31 + 7 * i for i in range(segment_length))
+    if kind.endswith("4"):
+        l3 = m.ipv4_header(20 + segment_length, protocol, bytes([10, 0, 0, 1]), bytes([10, 0, 0, 2]), tag & 0xFFFF)
+        data = m.ethernet_header(tag, 0x0800) + l3 + segment
+        size = 60
+    else:
+        l3 = m.ipv6_header(segment_length, protocol, bytes([0xFD] + [0] * 14 + [1]), bytes([0xFD] + [0] * 14 + [2]))
+        data = m.ethernet_header(tag, 0x86DD) + l3 + segment
+        size = 80
+    return data + bytes([filler]) * (size - len(data))
+
+
+def short_l4():
+    case = Case("short_l4")
+    receive = receiver()
+    # the four kinds by turns, so that each shows among the first failures
+    shapes = [("tcp4", length) for length in range(2, 20)] + [("tcp6", length) for length in range(2, 20)]
+    shapes += [("udp4", length) for length in range(8)] + [("udp6", length) for length in range(8)]
+    shapes.sort(key=lambda shape: (shape[1] - (0 if shape[0].startswith("udp") else 2), shape[0]))
+    frames = []
+    for kind, segment_length in shapes:
+        data = short_segment(case.next_number, kind, segment_length, 0x5A + segment_length)
+        assert m.rx_verdict(data, len(data)) == m.VERDICT_NOT_CHECKED
+        frames.append(case.frame(data))
+
+    # the shortest segments that are checked, with a good and with a bad checksum
+    for kind in KINDS:
+        pad = 18 if kind.startswith("udp") else 6
+        for spoil in (False, True):
+            data = bytearray(m.build_frame(case.next_number, MINIMUM[kind] + pad, kind, payload_seed=7, pad=bytes(pad)))
+            info = m.parse_l4(bytes(data))
+            assert info.ip_end == MINIMUM[kind]
+            if spoil:
+                data[info.checksum_offset + 1] ^= 0x01
+            assert m.rx_verdict(bytes(data), len(data)) == (m.VERDICT_BAD if spoil else m.VERDICT_GOOD)
+            frames.append(case.frame(data))
+    for position, number in enumerate(frames):
+        send_frame(case, receive, 1, position & 1, number, 0x800 + position, 7, 256)
+    expect_delivered(case, receive, 1)
+    assert len(receive.delivered) == len(frames)
+    assert receive.counters["rx_checksum_bad"] == 4
+    case.counters(1, receive, ["rx_frames", "rx_checksum_bad", "rx_length_errors"] + DROPS)
+    return case
+
+
+def length_contradiction():
+    """Fragments whose lengths contradict their frame, each group on port 0 in the order given.
+    The frame must go to discard at the contradicting fragment and the later ones are discard
+    drops. Each tuple: frame length, count, then (index, payload length) in arrival order."""
+    case = Case("length_contradiction")
+    receive = receiver()
+    shapes = [
+        # the last fragment carries 103 bytes where 1,000 - 7 x 128 leaves 104
+        (1000, 8, [(0, 128), (1, 128), (7, 103), (2, 128), (3, 128), (4, 128), (5, 128), (6, 128)], 5),
+        # the last first with 98 bytes, which fits L = 101, then index 0 with 100
+        (300, 3, [(2, 98), (0, 100), (1, 100)], 1),
+        # 100 x 2 is not below 200, so no frame of count 3 and length 200 holds index 0
+        (200, 3, [(0, 100), (2, 50)], 1),
+        # the last first with 101 bytes, then index 0 with 50, which asks for a last of 200
+        (300, 3, [(2, 101), (0, 50)], 0),
+        # the last of count 2 as long as the frame
+        (200, 2, [(1, 200), (0, 100)], 1),
+        # the same with index 0 first
+        (200, 2, [(0, 100), (1, 200)], 0),
+    ]
+    for group, (length, count, arrivals, drops) in enumerate(shapes, 1):
+        before = dict(receive.counters)
+        number = case.tagged(max(length, 300), "raw")
+        data = case.frames[number]
+        for index, payload_length in arrivals:
+            header = m.FragmentHeader(0x900 + group, 8, index, count, payload_length, length)
+            offset = m.frame_offset(header)
+            case.fragment(group, 0, number, header, offset)
+            receive.fragment(0, header.pack(), data[offset:offset + payload_length])
+        case.expect(group, number, 0, NEVER)
+        receive.expire()
+        assert receive.counters["rx_length_errors"] - before["rx_length_errors"] == 1
+        assert receive.counters["rx0_discard_drops"] - before["rx0_discard_drops"] == drops, group
+        group_counters(case, group, receive, before, ["rx_length_errors", "rx0_discard_drops", "rx_timeouts", "rx_frames"])
+
+    # a whole frame after them
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    number = case.tagged(1000, "tcp4")
+    send_frame(case, receive, 10, 0, number, 0x9F0, 8, 128)
+    expect_delivered(case, receive, 10, start)
+    group_counters(case, 10, receive, before)
+    return case
+
+
+
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
              header_only(), header_burst(), header_flood("header_flood", 4),
@@ -1393,6 +1663,7 @@ def main():
              fragment_field(), cap_zero(), id_return()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
+    cases += [long_last(), flood_credits(), discard_complete(), realigner_stall(), short_l4(), length_contradiction()]
     for case in cases:
         path = case.write()
         print("%s: %d words" % (os.path.relpath(path, ROOT), len(case.words) + 1))
