@@ -465,7 +465,8 @@ to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config
      - RW
      - 7:0
      - 32
-     - receive age timeout in ticks, used as 1 to 128
+     - receive age timeout in ticks, used as 1 to 63 (0 acts as 1, values above 63 as
+       63)
    * - 0x10
      - ``TX_FRAGMENT_SIZE``
      - RW
@@ -672,8 +673,13 @@ Where requests meet
      - A first read in the same cycle as the duplicate's update counts as begun, so the
        frame is delivered whole and only the duplicate is dropped. Otherwise the frame is
        discarded and skipped.
+   * - Duplicate whose update falls in the cycle its frame completes
+     - A late duplicate, as above. The frame is delivered whole if the reader starts it
+       in that cycle, and otherwise it is discarded and skipped. Every page is freed once.
    * - Page recovery in the cycle a frame completes
-     - Order free. Only open frames are chosen, so at most one open frame is discarded.
+     - The frame completes and is delivered. Only open frames are chosen, and a chosen
+       frame that completes or times out before or in the cycle of the decision ends
+       that scan with nothing discarded and nothing counted.
    * - One freed page, both ports' queued fragments waiting
      - The ports take such pages by turns. The turn passes only when one port has lost a
        page to the other.

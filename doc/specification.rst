@@ -234,7 +234,15 @@ cycle, port 0's header goes first.
        fragment but the last carries the same payload length L, L x (count - 1) is below
        the frame length, and the last fragment carries the frame length minus
        L x (count - 1). A fragment that contradicts what its frame has merged so far is a
-       length error, found at that fragment. The frame goes to discard, and
+       length error, found at that fragment, whether the last fragment merges before or
+       after the others. A fragment is a length error by itself, even as the first of its
+       frame, when its count and frame length leave no room for it. A fragment that is not
+       last must leave the last 1 to 256 bytes, and the last must leave the others from
+       count - 1 to 256 x (count - 1) bytes in all (the last of count 2 as long as the
+       frame fails, and so does index 0 of count 3 with L 100 and frame length 200). A
+       last fragment whose remainder is not a multiple of count - 1 (101 bytes of 300 at
+       count 3) passes alone and is found at the first other fragment of its frame. The
+       frame goes to discard, and
        ``rx_length_errors`` counts it.
    * - Offsets
      - A fragment that is not last starts at index x L, and the last one at the frame
@@ -257,9 +265,10 @@ cycle, port 0's header goes first.
        the merge's write stage, frees its page there and is counted as a discard drop too.
    * - Age timeout
      - An entry's age counts ticks of 1,024 core cycles (0.8 us) from its allocation,
-       and again from zero when it enters discard. An open frame whose age reaches T
-       moves to discard and counts ``rx_timeouts``. A discarding entry retires when every
-       index has been seen or its age reaches T. T is ``rx_timeout`` held to 1 to 128.
+       and it keeps counting when the entry enters discard. An open frame whose age
+       reaches T moves to discard and counts ``rx_timeouts``. A discarding entry retires
+       when every index has been seen or its age reaches T. T is ``rx_timeout`` held to
+       1 to 63, a bound derived below.
        The sweep passes over an open frame that has a fragment in flight or a header in
        the update stage, and times it out at a later visit. An accepted fragment
        therefore always merges into an open frame, and the delay is bounded because a
@@ -272,7 +281,9 @@ cycle, port 0's header goes first.
      - A fragment of a complete frame whose reading has begun is dropped alone and
        counted as a duplicate for its port. If the frame is still queued for the reader,
        it moves to discard instead, its pages are freed and the reader skips it. A reader
-       start in the same cycle as the duplicate's update stage counts as begun.
+       start in the same cycle as the duplicate's update stage counts as begun. A
+       duplicate whose update stage falls in the cycle that the merge completes its frame
+       is a late duplicate too, since the reader can start the frame in that cycle.
    * - Page recovery
      - When a port's queued fragment waits for a page, or the port holds more pages than
        its cap and no credit, the merge is empty, no frame is complete, the reader is idle, the other port's parser is between packets and no
@@ -282,9 +293,9 @@ cycle, port 0's header goes first.
        equal ages is free. The next recovery waits until the pages of the previous one
        are free. A parser is between packets from the last beat of one packet to the
        header of the next, even while the record of its own fragment waits for a page. A
-       frame that leaves the open state by another rule while the scan looks for the oldest
-       (its age runs out, or it completes) is not discarded by the recovery, and the scan
-       then counts nothing.
+       frame that leaves the open state by another rule while the scan looks for the oldest,
+       up to and including the cycle of its decision (its age runs out, or it completes),
+       is not discarded by the recovery, and the scan then discards and counts nothing.
 
 A fragment that finds its frame discarding at the write stage and a later fragment of the
 same port that ``frame_match`` drops can bring their discard drops in the same cycle, while
@@ -321,12 +332,17 @@ would need a fourth bit.
 
 The timeout must retire every entry before its frame ID can come back. Frame IDs are 16
 bits for each ring, and the sender takes them from one counter per ring for both ports,
-as ``tx_ingest`` does. The shortest reuse has every frame on one ring as a single 64-byte
-fragment, which takes 9 beats, on both ports at once, so two frames leave every 9 core
-cycles and an ID returns after 65,536 x 4.5 x 0.78125 ns = 230.4 us. An entry lives at
-most T ticks open and T ticks discarding, plus the drain of its fragments in flight (well
-under 1 us). With T held to 128 that is 2 x 128 x 0.8 us = 204.8 us, 25.6 us below the
-reuse time, and with the reset value of 32 it is 51.2 us. Note that transmit frame IDs
+as ``tx_ingest`` does. A one-fragment frame of L bytes takes 1 + ceil(L / 8) beats, so with
+every frame of one ring on both ports at once an ID returns after
+65,536 x (1 + ceil(L / 8)) / 2 core cycles. The shortest return comes with frames of 1 to 8
+bytes, two beats each: 65,536 cycles, which is 64 ticks or 51.2 us (64-byte frames take
+230.4 us). An entry's age runs from its allocation whatever its state, so an entry lives
+at most T ticks, plus one round of the sweep pointer (16 cycles), the merge of its
+fragments still in flight and the page sweep of a discarded frame (together well under
+1 us). T is therefore held to 63 ticks, 50.4 us, which leaves 0.8 us to the first return.
+The reset value of 32 gives 25.6 us. The bound takes the fragments of a frame to arrive
+within its timeout, as the sender's fragmenter sends them. A fragment still arriving after
+T ticks defers its open frame's timeout until it has merged. Note that transmit frame IDs
 restart at 0 after a core reset, so a far end that still holds a partial frame with an
 early ID will discard the first frame of that ring, until its own timeout clears it.
 
@@ -953,7 +969,13 @@ about 120 ps before any scheduled skew. The adder is written out as a Kogge-Ston
 whose carry out re-enters every bit in one level, because synthesis built the plain form
 as two carry chains. The merged count and the length checks run beside the add, and none
 of them waits for an adder. The count check compares the stored merged count with the
-descriptor's count less one. The new total is the stored total plus the fragment's length,
+descriptor's count less one. Every descriptor carries the last length that its fragment
+implies (its own length for the last, the frame length less L x (count - 1) for the
+others) and a flag for a fragment that is a length error by itself (section Reassembly).
+The parser forms both from the header in the two cycles after its request to
+``frame_match``, with the multiplication alone in the first, so the merge only compares the
+implied last length with the one stored in the context, in 9 of the context's spare bits.
+The new total is the stored total plus the fragment's length,
 kept to 15 bits, so the length checks compare the stored total with the frame length less
 the fragment's length (the room), or with the room plus 2^15 where the sum would wrap. The
 room and the wrap limit come from the descriptor alone, so only the compares (log-depth

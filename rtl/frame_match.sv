@@ -287,14 +287,19 @@ module frame_match
   // this update stage can join it. In order on one port, the next fragment's update falls in
   // the cycle that the previous fragment's merge decides.
   logic [1:0]                         hit_erring;
+  logic [1:0]                         hit_completing;
   entry_mask_t                        merge_mask;
 
   assign merge_mask = decode(merge_entry);
 
+  // A frame that completes in this cycle can go to the reader in this same cycle, so a
+  // duplicate for it is taken as a late duplicate, never as one of an open frame.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       hit_erring[p] = merge_error
                       && ((update_hit[p] | forward_entry[p]) & merge_mask & open_q) != '0;
+      hit_completing[p] = merge_complete
+                          && ((update_hit[p] | forward_entry[p]) & merge_mask & open_q) != '0;
     end
   end
 
@@ -312,9 +317,11 @@ module frame_match
       logic is_complete;
       logic has_started;
       logic erring;
+      logic completing;
       logic [GEN_BITS-1:0] generation;
       if (p == 1 && update_cross) begin
         erring = hit_erring[0];
+        completing = hit_completing[0];
         is_open = hit_open[0];
         is_complete = hit_complete[0];
         has_started = hit_started[0];
@@ -322,6 +329,7 @@ module frame_match
         generation = found[0] ? hit_generation[0] : spare_generation[0];
       end else begin
         erring = hit_erring[p];
+        completing = hit_completing[p];
         is_open = hit_open[p];
         is_complete = hit_complete[p];
         has_started = hit_started[p];
@@ -340,7 +348,10 @@ module frame_match
       end else if (is_open && erring) begin
         action[p] = MATCH_DISCARDED;
       end else if (new_frame[p] || is_open) begin
-        if (seen[p]) begin
+        if (seen[p] && completing) begin
+          action[p] = MATCH_DUPLICATE;
+          drop_unless_starting[p] = 1'b1;
+        end else if (seen[p]) begin
           action[p] = MATCH_DUPLICATE;
           drop_frame[p] = 1'b1;
         end else begin
@@ -404,7 +415,7 @@ module frame_match
     end
   end
 
-  // age: ticks of TIMEOUT_TICK_CYCLES, timeout T held to 1 to 128
+  // age: ticks of TIMEOUT_TICK_CYCLES, timeout T held to 1 to 63
   logic [$clog2(TIMEOUT_TICK_CYCLES)-1:0] tick_count;
   logic [AGE_BITS-1:0]                now;
   logic [AGE_BITS-1:0]                timeout;
@@ -421,27 +432,26 @@ module frame_match
     end
   end
 
+  // An entry lives at most T ticks from its allocation, and 64 ticks is the shortest return
+  // of a frame ID (one-byte frames on both ports), so T stays below 64.
   always_ff @(posedge clk) begin
     if (core_config.rx_timeout == 8'd0) begin
       timeout <= 8'd1;
-    end else if (core_config.rx_timeout > 8'd128) begin
-      timeout <= 8'd128;
+    end else if (core_config.rx_timeout > 8'd63) begin
+      timeout <= 8'd63;
     end else begin
       timeout <= core_config.rx_timeout;
     end
   end
 
   // Sweep pointer. The age of the visited entry is taken in one cycle and acted on in the
-  // next. An entry takes its discard stamp one cycle after it enters discard, to keep the
-  // stamp off the update stage's path, so a visit is cancelled from entry into discard until
-  // the new stamp is in, and a free entry is not visited at all.
+  // next, and a free entry is not visited at all.
   logic [ENTRY_BITS-1:0]              pointer;
   entry_mask_t                        pointer_mask;
   logic [ENTRY_BITS-1:0]              visit_entry;
   logic [AGE_BITS-1:0]                visit_age;
   logic                               visit_valid;
   logic                               visit_expired;
-  entry_mask_t                        discard_stamp;
   entry_mask_t                        visit_mask;
 
   always_ff @(posedge clk) begin
@@ -452,7 +462,7 @@ module frame_match
     end else begin
       pointer <= (pointer == ENTRY_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
       pointer_mask <= {pointer_mask[ENTRIES-2:0], pointer_mask[ENTRIES-1]};
-      visit_valid <= live[pointer] && !discard_stamp[pointer];
+      visit_valid <= live[pointer];
     end
   end
 
@@ -473,11 +483,14 @@ module frame_match
   assign visit_mask = visit_valid ? decode(visit_entry) : '0;
 
   // Page recovery scans every entry once and moves the oldest open frame in the mask to
-  // discard. The next request is taken only after the acknowledge has gone out.
+  // discard. The next request is taken only after the acknowledge has gone out. Once a chosen
+  // frame leaves the open state, before the decision or in its cycle, the scan discards
+  // nothing, because its entry may already hold a new frame by then.
   logic                               scanning;
   logic [ENTRY_BITS:0]                scan_count;
   logic                               scan_decide;
   logic                               best_valid;
+  logic                               best_left;
   logic [ENTRY_BITS-1:0]              best_entry;
   logic [AGE_BITS-1:0]                best_age;
   entry_mask_t                        recover_now;
@@ -485,7 +498,8 @@ module frame_match
 
   assign candidate = scanning && (visit_mask & recover_mask & open_q) != '0
                      && (!best_valid || visit_age > best_age);
-  assign recover_now = (scan_decide && best_valid) ? decode(best_entry) & open_q : '0;
+  assign recover_now = (scan_decide && best_valid && !best_left)
+                       ? decode(best_entry) & open_q & ~complete_now & ~timeout_now : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,6 +508,7 @@ module frame_match
       recover_ack <= 1'b0;
       recover_found <= 1'b0;
       best_valid <= 1'b0;
+      best_left <= 1'b0;
       scan_count <= '0;
     end else begin
       scan_decide <= 1'b0;
@@ -503,10 +518,14 @@ module frame_match
         scanning <= 1'b1;
         scan_count <= '0;
         best_valid <= 1'b0;
+        best_left <= 1'b0;
       end else if (scanning) begin
         scan_count <= scan_count + 1'b1;
         if (candidate) begin
           best_valid <= 1'b1;
+        end
+        if (best_valid && !open_q[best_entry]) begin
+          best_left <= 1'b1;
         end
         if (scan_count == (ENTRY_BITS+1)'(ENTRIES)) begin
           scanning <= 1'b0;
@@ -592,7 +611,6 @@ module frame_match
       started_q <= '0;
       sweep_q <= '0;
       aged_q <= '0;
-      discard_stamp <= '0;
     end else begin
       open_q <= (open_q | allocated) & ~enter_discard & ~complete_now;
       complete_q <= (complete_q | complete_now) & ~enter_discard & ~retire;
@@ -600,9 +618,8 @@ module frame_match
       queued_q <= (queued_q | complete_now) & ~reader_done_mask & ~allocated;
       started_q <= (started_q | started_now) & ~reader_done_mask & ~allocated;
       sweep_q <= (sweep_q | enter_discard) & ~sweep_pick;
-      aged_q <= (aged_q | ((visit_expired ? visit_mask : '0) & discard_q & ~discard_stamp))
-                & ~enter_discard & ~allocated;
-      discard_stamp <= enter_discard;
+      aged_q <= (aged_q | timeout_now | ((visit_expired ? visit_mask : '0) & discard_q))
+                & ~allocated;
     end
   end
 
@@ -701,7 +718,7 @@ module frame_match
     end
 
     always_ff @(posedge clk) begin
-      if (allocated[e] || discard_stamp[e]) begin
+      if (allocated[e]) begin
         stamp <= now;
       end
     end

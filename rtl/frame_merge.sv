@@ -48,7 +48,8 @@ module frame_merge
 
   // A context of all zeros is an empty frame, so unset fields are held as 0.
   typedef struct packed {
-    logic [23:0]         unused;
+    logic [14:0]         unused;
+    logic [8:0]          last_length;
     logic [13:0]         ip_end;
     logic [1:0]          l4_kind;
     logic [15:0]         header_adjust;
@@ -273,6 +274,7 @@ module frame_merge
     logic               count_bad;
     logic               frame_length_bad;
     logic               fragment_length_bad;
+    logic               last_length_bad;
     logic               next_bad;
     logic [1:0]         against_limit;
     logic [1:0]         against_room;
@@ -300,6 +302,8 @@ module frame_merge
                        && base.frame_length != add_descriptor.frame_length;
     fragment_length_bad = !add_last && base.fragment_length != 9'd0
                           && base.fragment_length != length;
+    last_length_bad = base.last_length != 9'd0
+                      && base.last_length != add_descriptor.last_length;
 
     // completion and length checks
     against_limit = compare16({1'b0, base.total}, wrap_limit);
@@ -325,6 +329,7 @@ module frame_merge
     next_context.generation = add_descriptor.generation;
     next_context.count = add_descriptor.count;
     next_context.frame_length = add_descriptor.frame_length;
+    next_context.last_length = add_descriptor.last_length;
     if (base_valid) begin
       next_context.merged = base.merged + 7'd1;
       next_context.sum = merged_sum;
@@ -333,14 +338,14 @@ module frame_merge
       next_context.header_adjust = base.header_adjust;
       next_context.l4_kind = base.l4_kind;
       next_context.ip_end = base.ip_end;
-      next_bad = count_bad || frame_length_bad || fragment_length_bad
-                 || add_descriptor.malformed;
+      next_bad = count_bad || frame_length_bad || fragment_length_bad || last_length_bad
+                 || add_descriptor.length_bad || add_descriptor.malformed;
     end else begin
       next_context.merged = 7'd1;
       next_context.sum = add_part;
       next_context.fragment_length = add_last ? 9'd0 : length;
       next_context.total = 15'(length);
-      next_bad = add_descriptor.malformed;
+      next_bad = add_descriptor.length_bad || add_descriptor.malformed;
     end
     if (add_first) begin
       next_context.header_adjust = add_descriptor.header_adjust;

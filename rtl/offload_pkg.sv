@@ -91,6 +91,9 @@ package offload_pkg;
     logic                  odd_offset;
     logic                  has_page;
     logic [PAGE_BITS-1:0]  page;
+    // length agreement, formed from the header alone
+    logic                  length_bad;
+    logic [8:0]            last_length;
     // index 0 only
     logic [1:0]            l4_kind;
     logic [15:0]           header_adjust;

@@ -233,6 +233,8 @@ module rx_parser
     logic                  malformed;
     logic [15:0]           partial_sum;
     logic                  odd_offset;
+    logic                  length_bad;
+    logic [8:0]            last_length;
     logic [3:0]            ring;
     logic [5:0]            index;
     logic [6:0]            count;
@@ -446,6 +448,8 @@ module rx_parser
     descriptor.odd_offset = head.odd_offset;
     descriptor.page = head.page;
     descriptor.has_page = head.has_page;
+    descriptor.length_bad = head.length_bad;
+    descriptor.last_length = head.last_length;
     descriptor.l4_kind = head.l4_kind;
     descriptor.header_adjust = head.header_adjust;
     descriptor.ip_end = head.ip_end;
@@ -511,6 +515,12 @@ module rx_parser
     if (page_grant_valid) begin
       records[request_record].page_valid <= 1'b1;
       records[request_record].page <= page_grant_page;
+    end
+
+    // length agreement
+    if (response_slot1_valid) begin
+      records[response_slot1].length_bad <= length_bad;
+      records[response_slot1].last_length <= length_last_length;
     end
 
     // last beat
@@ -789,6 +799,44 @@ module rx_parser
     match_request.count = request_count;
     match_request.payload_length = request_payload_length;
     match_request.frame_length = request_frame_length;
+  end
+
+  // Length agreement from the header alone, in two steps behind the request registers. The
+  // product L x count takes the first cycle on its own, straight from the registers, and L is
+  // added back in the second. The record field is written with the first response slot, well
+  // before the descriptor can leave.
+  logic        length_last;
+  logic [5:0]  length_others;
+  logic [15:0] length_product;
+  logic [13:0] length_frame;
+  logic [8:0]  length_payload;
+  logic [13:0] length_rest;
+  logic        length_bad;
+  logic [8:0]  length_last_length;
+
+  always_ff @(posedge clk) begin
+    length_last <= {1'b0, request_index} == request_count - 7'd1;
+    length_others <= 6'(request_count - 7'd1);
+    length_product <= 16'(request_payload_length) * 16'(request_count);
+    length_frame <= request_frame_length;
+    length_payload <= request_payload_length;
+    length_rest <= request_frame_length - {5'd0, request_payload_length};
+  end
+
+  // A fragment is a length error by itself when its count and frame length leave the last
+  // fragment, or for the last one each of the others, outside 1 to 256 bytes. Every fragment
+  // also names the last length it implies, which the merge compares across the frame.
+  always_comb begin
+    logic [15:0] last_room;
+    last_room = {2'd0, length_frame} + {7'd0, length_payload} - length_product;
+    if (length_last) begin
+      length_bad = length_rest < {8'd0, length_others}
+                   || {2'd0, length_rest} > {2'd0, length_others, 8'd0};
+      length_last_length = length_payload;
+    end else begin
+      length_bad = last_room[15] || last_room == 16'd0 || last_room > 16'd256;
+      length_last_length = last_room[8:0];
+    end
   end
 
   // the record of the request travels with it, to meet the response two cycles later
