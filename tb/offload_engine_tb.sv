@@ -3089,6 +3089,8 @@ module offload_engine_tb;
       end
     end
     check_counters(3);
+  endtask
+
   // receive rules at the ports
 
   // At idle each port holds its 64 page credits and its queue credit again.
