@@ -681,11 +681,11 @@ Where requests meet
        frame that completes or times out before or in the cycle of the decision ends
        that scan with nothing discarded and nothing counted.
    * - One freed page, both ports' queued fragments waiting
-     - The fragment that has waited longer takes it. Two that began to wait in the same
-       cycle are ordered by a turn, which passes at every such tie.
-   * - One free page, both ports qualifying for a page credit
      - The ports take such pages by turns. The turn passes only when one port has lost a
-       page to the other. A port holding 64 unused credits does not qualify.
+       page to the other.
+   * - One free page, both ports qualifying for a page credit
+     - The ports take such pages by turns in the same way. A port holding 64 unused
+       credits does not qualify.
    * - Header for a new key with all 16 entries in use
      - The fragment is dropped, its page freed, and ``rx0_no_entry`` or ``rx1_no_entry``
        counts it. The entries in use are unchanged.

@@ -403,18 +403,15 @@ holds one extra credit for its write queue, which can keep a whole fragment (16 
 while it waits for a page. The allocator hands out pages by these rules, in this order:
 
 #. A freed page goes first to a fragment waiting in a write queue, whatever the port's
-   cap. When both ports wait and only one page is free, it goes to the fragment that has
-   waited longer, whose port needs its next credit first. Two fragments that began to wait
-   in the same cycle are ordered by a turn, which passes at every such tie. A page that the
-   reader frees while no page is unreserved goes to a waiting fragment in the cycle of the
-   free. The queue credit is granted again in the cycle its fragment gets a page, while the
-   port's pages, that one included, plus unused credits do not exceed its cap.
+   cap. When both ports wait and only one page is free, the ports take it by turns. The
+   turn passes only when one port has lost a page to the other, because pages often free
+   at a fixed even period, and a turn that changed every cycle would hand each page to the
+   same port. The queue credit is granted again once its fragment has a page, while the
+   port's pages plus unused credits do not exceed its cap.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
    and which holds fewer than 64 unused credits. When both ports qualify for one page, they
-   take it by turns. This turn passes only when one port has lost a page to the other,
-   because pages often free at a fixed even period, and a turn that changed every cycle
-   would hand each page to the same port.
+   take it by turns in the same way.
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
@@ -470,11 +467,8 @@ reader issues up to two reads a cycle, the next two words of the page, which lie
 different banks, and the realigner packs the bytes into 16-byte beats. A fragment's last words can still sit in a write queue when its frame
 completes, so the reads of a frame wait until both write queues have issued every word
 pushed before the reader took the frame, and a word is never read before it is written.
-The reader frees a page in the cycle that issues its last word when that is the cycle's
-first read, and otherwise a cycle later, because the second read's grant comes late. At
-most one page is freed a cycle, so a free that meets a delayed one also waits a cycle. The
-reader reports the frame done, or skipped if the frame went to discard before its first
-read. A skip waits while the last page of the frame being
+The reader frees each page once read and reports the frame done, or skipped if the frame
+went to discard before its first read. A skip waits while the last page of the frame being
 read may end in that cycle, because both reports share one port. The reader's second read
 is granted late in the cycle by the buffer's arbiter, so everything that it decides (page
 end, next word, reserved room) is formed for both answers first and the grant only picks.
@@ -787,33 +781,17 @@ conflict to the other fragmenter and still arrive in time.
 Page pool and staging
 ~~~~~~~~~~~~~~~~~~~~~
 
-An 8 KB frame of 128-byte fragments holds 64 pages. Take two such frames whose last beats
-arrive together in cycle 0, one on each port. Each port has used its 64 unused credits and
-sends its next fragment on its queue credit in cycles 1 to 17, so its next header is due
-in cycle 18 and needs a credit pulse by then. Both frames complete in cycle 5. The reader
-frees the first page of the first frame in cycle 12 and then one page every 8 cycles, the
-pace at which the crossing takes the bytes. Each freed page goes to a waiting fragment in
-the cycle of the free, and its queue credit leaves in the next cycle. The first page
-serves one port in cycle 13, in time, and the second serves the other port in cycle 21,
-which therefore waits 3 cycles.
-
-No page order can avoid that first wait. The second page would have to be freed by cycle
-17, but the reader runs at most its 128-byte realigner ahead of the crossing, which takes
-one beat a cycle, so its first two pages end near cycle 20. The wait is paid once, though. It
-leaves the waiting port 3 cycles behind the other, so at the next pair its frame completes
-3 cycles later, its header is due in cycle 21, and the second freed page reaches it in
-time. The fragment that has waited longer takes the first page, which keeps that order at
-every later pair. From then on each port gets a page every 16 cycles and uses one every
-17, so both run at full rate. The reader's pace varies by a cycle with bank conflicts
-against the write queues. A page whose last word goes out as a lone first read, which is
-what a delayed reader issues, is freed in that cycle, and this takes up most of the
-variation. A later pair that still frees its second page a cycle later than the first pair
-did costs the lagging port one more cycle, once. A far end that brings the two ports back
-into step at every pair pays up to 3 cycles at every pair.
-
-Had freed pages gone back only to the port that filled them, the second port would wait
-until the reader reached its frame, about 500 cycles, and without the queue credit each
-port would wait about 15 cycles after every such frame (1,088 / 1,103 = 98.6%).
+An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
+on the two ports, each port has used its 64 unused credits and sends its next fragment on
+its queue credit, which takes 17 cycles. The reader reads the first frame at one word a
+cycle from cycle 10, so it frees a page about every 8 cycles from about cycle 18. The
+first freed page goes to one port's waiting fragment, whose queue credit returns in time
+for its next packet, and the second, about 8 cycles later, to the other port, which
+therefore waits about 9 cycles once. From then on each port gets a page every 16 cycles and uses one every
+17, so both run at full rate. Had freed pages gone back only to the port that filled them,
+the second port would wait until the reader reached its frame, about 500 cycles, and
+without the queue credit each port would wait about 15 cycles after every such frame
+(1,088 / 1,103 = 98.6%).
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its

@@ -130,8 +130,6 @@ module page_allocator
   logic [1:0]             waiter_seen;
   logic                   enabled;
   logic                   waiter_turn;
-  logic                   waiter_elder;
-  logic                   elder_port;
   logic                   credit_turn;
 
   logic [PAGES-1:0]       limbo_collect;
@@ -204,8 +202,8 @@ module page_allocator
 
   // A page freed by the reader is looked up in the tags a cycle later, from a local copy of
   // its number, and leaves the counts of its entry and port a cycle after that. Its tag cannot
-  // change meanwhile. A waiter can be granted the page in the cycle of the free, but its
-  // fragment is merged and tagged many cycles after that.
+  // change meanwhile, because the page is granted again at the earliest in the cycle after the
+  // free and tagged many cycles after that.
   always_ff @(posedge clk) begin
     reader_freed_page <= reader_free_page;
     reader_freed_entry <= tag_entry[reader_freed_page];
@@ -235,7 +233,6 @@ module page_allocator
   logic [1:0] waiting;
   logic [1:0] page_credit_room;
   logic [1:0] queue_credit_room;
-  logic [1:0] page_credit_room_held;
   logic [1:0] grant_waiter;
   logic [1:0] page_credit;
   logic [1:0] queue_credit_issue;
@@ -243,12 +240,8 @@ module page_allocator
   logic [1:0] skip_page_credit;
   logic [1:0] skip_queue_credit;
   logic [1:0] grant;
-  logic [1:0] handover;
-  logic       handover_ready;
   logic       waiter_contest;
   logic       credit_contest;
-
-  assign waiter_elder = (waiter_seen == 2'b11) ? elder_port : waiter_seen[1];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -264,32 +257,25 @@ module page_allocator
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
       // The queue credit lies outside the cap, so its fragment may take page cap + 1.
       queue_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} <= {1'b0, caps[p]};
-      page_credit_room_held[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]};
     end
 
-    // Waiters come first, whatever their cap, and a last page goes to the port that has
-    // waited longer, whose next packet is due first. Of two waiters that begin in the same
-    // cycle without two pages, the turn names the elder and then passes.
-    // A page that the reader frees while no page is unreserved goes straight to a waiter,
-    // a cycle before it would reach the free set.
-    handover_ready = reader_free_valid && unreserved == 8'd0;
+    // Waiters come first, whatever their cap, and share a last page by turns. The turn moves
+    // only when one port lost a page to the other: pages often free at a fixed even period,
+    // which a turn that moved every cycle would hand to the same port each time.
     grant_waiter = '0;
     waiter_contest = 1'b0;
     if (waiting[0] && waiting[1]) begin
       if (unreserved >= 8'd2) begin
         grant_waiter = 2'b11;
-      end else begin
-        waiter_contest = waiter_seen == 2'b00;
-        if (unreserved == 8'd1 || handover_ready) begin
-          grant_waiter[waiter_contest ? waiter_turn : waiter_elder] = 1'b1;
-        end
+      end else if (unreserved == 8'd1) begin
+        grant_waiter[waiter_turn] = 1'b1;
+        waiter_contest = 1'b1;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
-        grant_waiter[p] = waiting[p] && (unreserved != 8'd0 || handover_ready);
+        grant_waiter[p] = waiting[p] && unreserved != 8'd0;
       end
     end
-    handover = handover_ready ? grant_waiter : 2'b00;
 
     page_credit = '0;
     credit_contest = 1'b0;
@@ -309,11 +295,8 @@ module page_allocator
     end
 
     for (int p = 0; p < 2; p++) begin
-      // The queue credit goes back in the cycle its waiting fragment is granted a page, which
-      // then counts among the port's pages.
-      queue_credit_issue[p] = enabled && receive_enable && entry_room[p] && !page_credit[p]
-                              && ((!waiting[p] && !queue_credit[p] && queue_credit_room[p])
-                                  || (grant_waiter[p] && page_credit_room_held[p]));
+      queue_credit_issue[p] = enabled && receive_enable && entry_room[p] && queue_credit_room[p]
+                              && !queue_credit[p] && !waiting[p] && !page_credit[p];
       grant[p] = immediate[p] || grant_waiter[p];
     end
   end
@@ -378,7 +361,7 @@ module page_allocator
         free_count_port[p] = free_count_port[p] + 3'd1;
       end
     end
-    if (reader_free_valid && handover == 2'b00) begin
+    if (reader_free_valid) begin
       direct_free[reader_free_page] = 1'b1;
     end
     if (reader_looked_up) begin
@@ -392,10 +375,10 @@ module page_allocator
       limbo_add = limbo_add | sweep_page;
       free_count_port[sweep_free_port] = free_count_port[sweep_free_port] + 3'd1;
     end
-    if (grant[0] && !handover[0]) begin
+    if (grant[0]) begin
       grant_mask[low_free] = 1'b1;
     end
-    if (grant[1] && !handover[1]) begin
+    if (grant[1]) begin
       grant_mask[high_free] = 1'b1;
     end
     direct_free_count = 2'(parser_free_valid[0]) + 2'(parser_free_valid[1])
@@ -424,7 +407,6 @@ module page_allocator
       queue_credit <= '0;
       waiter_seen <= '0;
       waiter_turn <= 1'b0;
-      elder_port <= 1'b0;
       credit_turn <= 1'b0;
       limbo_collect <= '0;
       limbo_collect_count <= '0;
@@ -454,14 +436,6 @@ module page_allocator
       end
       if (waiter_contest) begin
         waiter_turn <= !waiter_turn;
-      end
-      // A waiter that begins beside an older one is the younger.
-      if (waiter_contest) begin
-        elder_port <= waiter_turn;
-      end else if (waiting[0] && !waiter_seen[0] && waiter_seen[1]) begin
-        elder_port <= 1'b1;
-      end else if (waiting[1] && !waiter_seen[1] && waiter_seen[0]) begin
-        elder_port <= 1'b0;
       end
       if (credit_contest) begin
         credit_turn <= !credit_turn;
@@ -494,8 +468,8 @@ module page_allocator
   end
 
   always_ff @(posedge clk) begin
-    page_grant_page[0] <= handover[0] ? reader_free_page : low_free;
-    page_grant_page[1] <= handover[1] ? reader_free_page : high_free;
+    page_grant_page[0] <= low_free;
+    page_grant_page[1] <= high_free;
   end
 
   // page tags
@@ -777,7 +751,7 @@ module page_allocator
     if (rst_n) begin
       assert ((grant_mask & ~free_pages) == '0)
         else $error("page_allocator: grant of a page that is not free");
-      assert (!(grant == 2'b11 && handover == 2'b00 && low_free == high_free))
+      assert (!(grant == 2'b11 && low_free == high_free))
         else $error("page_allocator: both ports granted one page");
       assert ((direct_free & free_pages) == '0 && (limbo_add & free_pages) == '0)
         else $error("page_allocator: page freed twice");

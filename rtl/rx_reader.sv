@@ -565,29 +565,18 @@ module rx_reader
   assign reader_started_valid = load;
   assign reader_started_entry = source.entry;
 
-  // A page whose last word is the cycle's first read is freed in that cycle. A page that the
-  // second read ends is freed a cycle later, because its grant comes late, and so is one that
-  // ends in the cycle such a late free goes out.
-  logic                 free_early;
-  logic                 free_pending;
-  logic [PAGE_BITS-1:0] free_pending_page;
-
-  assign free_early = finished_one && !free_pending;
-  assign free_valid = free_early || free_pending;
-  assign free_page = free_pending ? free_pending_page : head.page;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_pending <= 1'b0;
+      free_valid <= 1'b0;
       reader_done_valid <= 1'b0;
     end else begin
-      free_pending <= finished && !free_early;
+      free_valid <= finished;
       reader_done_valid <= done_now || skip;
     end
   end
 
   always_ff @(posedge clk) begin
-    free_pending_page <= head.page;
+    free_page <= head.page;
     reader_done_entry <= done_now ? head.entry : source.entry;
   end
 
