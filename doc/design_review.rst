@@ -4,7 +4,10 @@ Offload engine design review
 The plan was reviewed before design work by readers who had no part in it and who had
 only the requirements and the plan. Findings R1 to R19 come from that review. R20 to R25
 come from a second reading of the plan, R26 to R29 were found while deriving the
-specification's margins, and R30 comes from the protocol models. Every fix below is in the
+specification's margins, and R30 comes from the protocol models. R31 to R38 come from a
+review of the rules that release 2.0 changed, by a reader who had no part in them and who
+had the requirements, the plan and the changed text only. Their last column gives the
+state on the RTL of release 2.0. Every fix below is in the
 specification (Offload engine specification) or the interface document (Offload engine
 interface).
 
@@ -157,7 +160,8 @@ been routed.
      - An open frame that lost a fragment never expires and holds its entry for good.
      - serious
      - The age timeout moves open frames to discard too, and an entry retires within
-       2 x 128 ticks (204.8 us), below the 230.4 us ID reuse time.
+       T ticks of its allocation, T held to 63 (50.4 us), below the 51.2 us in which
+       one-byte frames bring a frame ID back.
      - ``timeout`` (fails), pipeline model (passes)
    * - R21
      - A late duplicate of a complete frame that is being read frees its pages.
@@ -232,3 +236,62 @@ been routed.
        the case is stated in the specification and the interface document.
      - message model (found there, and the model then sends no copy after delivery).
        No bench test.
+   * - R31
+     - A far end stalls a frame halfway while its ring has no credit, for up to its own
+       ring timeout (64 ticks at reset). With ``RX_TIMEOUT`` at 50 the entry retires after
+       50 ticks, the late index 1 opens a new entry that lives another 50, and the frame ID
+       comes back while it is open, so the returning frame can merge with a stale fragment.
+     - serious
+     - The specification states the premise as a system rule: the far end's ring timeout
+       must be below the receiver's T. A bound on the sender's frame span would be a new
+       function and is not added.
+     - specification, Reassembly. No bench test.
+   * - R32
+     - A first beat gathered from fragments shorter than 16 bytes needs one page search a
+       page, so it reaches the crossing after 12 to 26 cycles against the 11 of
+       requirement 8.
+     - serious
+     - Not met. The reader searches a page every cycle (17 to 14 cycles for 4-byte
+       fragments), which is the allocator's one search a cycle. A second search port or
+       page numbers kept in the context were not built.
+     - ``latency`` (fails at 14), ``signoff/pending``
+   * - R33
+     - A duplicate in the cycle its frame completes is delivered "if the reader starts it
+       in that cycle", while reading was defined by the first read, two cycles later.
+     - minor
+     - Reading begins when the reader takes the completion record, which an idle reader
+       does in the completion cycle. Both documents say so.
+     - ``discard_complete`` (passes)
+   * - R34
+     - At a cap of 0 a frame whose index 0 came on that port and whose index 1 would come
+       on the other port 40 cycles later is ended by page recovery, since the port is over
+       its cap with no credit.
+     - minor
+     - Kept: a port over its cap with no credit cannot complete a frame of its own without
+       recovery. The specification states the case.
+     - ``caps_both`` (passes)
+   * - R35
+     - After a core reset credits are granted under the reset caps until the ring's
+       configuration copy arrives, so a cap of 0 in the ring does not hold at once.
+     - minor
+     - Stated in the specification (Pages and credits).
+     - none
+   * - R36
+     - A host reset of the minimum length (6.15 ns) is longer than one ring period, so
+       the ring cannot miss it altogether, as the text said.
+     - minor
+     - Reworded: the bit is 1 for only one or two ring cycles, and a poll can miss it.
+     - none
+   * - R37
+     - The beats taken before ``host_tx_tready`` falls at a core reset can close earlier
+       frames or form whole ones, so one reset can add more than one to ``TX_HOST_DROPS``,
+       and no bound is stated.
+     - minor
+     - Open. The interface states that such frames may be lost uncounted or counted.
+     - none
+   * - R38
+     - The interface does not say whether a packet that starts before a port's first credit
+       pulse and ends after it counts in ``rx0_fragments`` or ``rx1_fragments``.
+     - minor
+     - Open.
+     - none

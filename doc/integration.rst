@@ -764,8 +764,9 @@ and may be released in any order. A reset of one domain alone leaves the others 
 and every interface resumes at a frame boundary (specification, section Resets, which gives
 the effect of each reset on the other domains).
 
-A reset must stay asserted for four periods of the slowest clock that acts on it, and those
-clocks must run meanwhile.
+A reset must stay asserted for four periods of each clock that acts on it, plus three periods
+of its own clock where that action must come back before release, and those clocks must run
+meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -776,10 +777,10 @@ clocks must run meanwhile.
      - Minimum assertion
    * - ``core_rst_n``
      - ``host_clk``, ``ring_clk``
-     - 26 ``core_clk`` cycles (20.3 ns)
+     - 29 ``core_clk`` cycles (22.66 ns)
    * - ``host_rst_n``
      - ``core_clk``
-     - 5 ``host_clk`` cycles (3.85 ns)
+     - 8 ``host_clk`` cycles (6.15 ns)
    * - ``ring_rst_n``
      - ``core_clk``
      - 1 ``ring_clk`` cycle (5 ns)

@@ -669,13 +669,15 @@ Where requests meet
        it is in the update stage or a fragment of it is in flight, and times the frame out
        at a later visit if it is still open. A frame is never delivered in part, and no
        page is lost.
-   * - Late duplicate against the reader's first read of that frame
-     - A first read in the same cycle as the duplicate's update counts as begun, so the
-       frame is delivered whole and only the duplicate is dropped. Otherwise the frame is
-       discarded and skipped.
+   * - Late duplicate against the reader's take of that frame
+     - The reader begins a frame when it takes the frame's completion record. A take in the
+       same cycle as the duplicate's update counts as begun, so the frame is delivered
+       whole and only the duplicate is dropped. Otherwise the frame is discarded and
+       skipped.
    * - Duplicate whose update falls in the cycle its frame completes
-     - A late duplicate, as above. The frame is delivered whole if the reader starts it
-       in that cycle, and otherwise it is discarded and skipped. Every page is freed once.
+     - A late duplicate, as above. An idle reader takes the frame in that cycle, so it is
+       delivered whole, and a reader busy with earlier frames leaves it queued, so it is
+       discarded and skipped. Every page is freed once.
    * - Page recovery in the cycle a frame completes
      - The frame completes and is delivered. Only open frames are chosen, and a chosen
        frame that completes or times out before or in the cycle of the decision ends

@@ -280,10 +280,13 @@ cycle, port 0's header goes first.
    * - Late duplicate
      - A fragment of a complete frame whose reading has begun is dropped alone and
        counted as a duplicate for its port. If the frame is still queued for the reader,
-       it moves to discard instead, its pages are freed and the reader skips it. A reader
-       start in the same cycle as the duplicate's update stage counts as begun. A
-       duplicate whose update stage falls in the cycle that the merge completes its frame
-       is a late duplicate too, since the reader can start the frame in that cycle.
+       it moves to discard instead, its pages are freed and the reader skips it. Reading
+       begins when the reader takes the frame's completion record, which an idle reader
+       does in the cycle the merge completes the frame, and a take in the same cycle as
+       the duplicate's update stage counts as begun. A duplicate whose update stage falls
+       in the cycle that the merge completes its frame is therefore a late duplicate too:
+       the frame is delivered when the reader is idle, and discarded when it is queued
+       behind other frames.
    * - Page recovery
      - When a port's queued fragment waits for a page, or the port holds more pages than
        its cap and no credit, the merge is empty, no frame is complete, the reader is idle, the other port's parser is between packets and no
@@ -337,11 +340,15 @@ every frame of one ring on both ports at once an ID returns after
 65,536 x (1 + ceil(L / 8)) / 2 core cycles. The shortest return comes with frames of 1 to 8
 bytes, two beats each: 65,536 cycles, which is 64 ticks or 51.2 us (64-byte frames take
 230.4 us). An entry's age runs from its allocation whatever its state, so an entry lives
-at most T ticks, plus one round of the sweep pointer (16 cycles), the merge of its
-fragments still in flight and the page sweep of a discarded frame (together well under
-1 us). T is therefore held to 63 ticks, 50.4 us, which leaves 0.8 us to the first return.
+at most T ticks, plus up to two visits of the sweep pointer (32 cycles), the merge of its
+fragments still in flight and the page sweep of a discarded frame (together under 200
+cycles, within the 0.8 us left below). T is therefore held to 63 ticks, 50.4 us, which leaves 0.8 us to the first return.
 The reset value of 32 gives 25.6 us. The bound takes the fragments of a frame to arrive
-within its timeout, as the sender's fragmenter sends them. A fragment still arriving after
+within its timeout. The far end's fragmenter can stall a frame halfway while its ring has
+no credit, for up to its own ring timeout (``TX_RING_TIMEOUT``, 64 ticks at reset, or
+without end at 0), so the system must set that timeout below the receiver's T. A fragment
+that comes later than T ticks after its frame opened finds the entry retired, opens a new
+one that times out in turn, and can meet the frame's ID when it comes back. A fragment still arriving after
 T ticks defers its open frame's timeout until it has merged. Note that transmit frame IDs
 restart at 0 after a core reset, so a far end that still holds a partial frame with an
 early ID will discard the first frame of that ring, until its own timeout clears it.
@@ -429,6 +436,11 @@ credits, and the fragment of the queue credit may take one page more, so a busy 
 at most its cap plus one page. With the reset caps of 96 the other port keeps at least 31
 pages. An idle port holds min(64, cap) + 1 unused credits. At cap 0 that is the queue
 credit alone, so the port takes one packet at a time, and each one is placed and delivered.
+A port above its cap with no credit counts for page recovery, so at a cap below a frame's
+fragment count recovery can end a frame whose remaining fragments would have come on the
+other port, if that port stays between packets for 16 cycles. After a core reset the caps
+and ``rx_enable`` hold their reset values until the ring's configuration copy arrives
+(``STATUS.config_busy``), and credits granted until then follow those values.
 A frame with more fragments than its port's cap plus one cannot complete on that port
 alone (an 8 KB frame of 128-byte fragments under a cap below 63, for example), and such
 frames end by page recovery. The same happens to an 8 KB frame of 128-byte fragments on a
@@ -593,8 +605,8 @@ A reset moves a Gray pointer or a handshake toggle to zero in one step, which is
 Gray step, and a peer that sampled the jump before the reset level would act on a mixed or
 stale value. Every pointer and toggle between domains therefore passes through three
 stages, one more than the reset level, so the peer sees the reset no later than the jump.
-The transmit drop count toward the ring is the one exception, because the ring domain can
-miss a short host reset altogether. Its ring side takes a code only when two samples in a
+The transmit drop count toward the ring is the one exception, because a host reset of the
+minimum length is seen in the ring domain for only one or two ``ring_clk`` cycles. Its ring side takes a code only when two samples in a
 row agree.
 
 .. list-table:: Effect of each reset alone
@@ -683,7 +695,8 @@ reset runs.
 
 The ring domain takes no action on a host reset and only shows it in
 ``STATUS.host_in_reset``. A host reset of the minimum length is shorter than two
-``ring_clk`` periods, so that bit can miss it. Software must not rely on the bit to see a
+``ring_clk`` periods, so that bit is 1 for only one or two ``ring_clk`` cycles and a poll
+can miss it. Software must not rely on the bit to see a
 short host reset.
 
 First transfer after release
@@ -782,16 +795,22 @@ Page pool and staging
 ~~~~~~~~~~~~~~~~~~~~~
 
 An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
-on the two ports, each port has used its 64 unused credits and sends its next fragment on
-its queue credit, which takes 17 cycles. The reader reads the first frame at one word a
-cycle from cycle 10, so it frees a page about every 8 cycles from about cycle 18. The
-first freed page goes to one port's waiting fragment, whose queue credit returns in time
-for its next packet, and the second, about 8 cycles later, to the other port, which
-therefore waits about 9 cycles once. From then on each port gets a page every 16 cycles and uses one every
-17, so both run at full rate. Had freed pages gone back only to the port that filled them,
-the second port would wait until the reader reached its frame, about 500 cycles, and
-without the queue credit each port would wait about 15 cycles after every such frame
-(1,088 / 1,103 = 98.6%).
+on the two ports, the pool is full, and each port sends its next fragment on its queue
+credit, which takes 17 cycles. Counting from the cycle of both completing fragments' last
+beats (cycle 0), the frames complete in cycle 5, the reader frees its first page in cycle 12
+and then one page every 8 cycles, the pace at which the crossing takes the bytes, and a
+freed page reaches the link as a credit 3 cycles after its free. Both ports need their next
+credit by cycle 18. The first freed page goes to one port's waiting fragment, whose queue
+credit returns in time, and the second, freed in cycle 20, to the other port, which waits
+5 cycles. From then on each port gets a page every 16 cycles and uses one every 17, so both
+run at full rate until the next pair completes. With frames sent back to back the pool is
+full again at every pair, so the wait recurs at every pair, and the receive figure of ten
+such pairs on both ports is 99.7% (the ``workload`` run). Full rate would need the second
+page to reach the link 5 cycles after completion at the latest, and the reader, which runs
+at most its 128-byte realigner ahead of the crossing, frees it near cycle 20 whatever the
+allocator does. Had freed pages gone back only to the port that filled them, the second
+port would wait until the reader reached its frame, about 500 cycles, and without the queue
+credit each port would wait about 15 cycles after every such frame (1,088 / 1,103 = 98.6%).
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its
@@ -926,16 +945,18 @@ These figures hold when the first beat comes from one page, which is every frame
 fragments carry 16 bytes or more. A first beat gathered from k pages shorter than a beat
 needs k page searches, and the allocator answers one search a cycle, so it reaches the
 crossing k - 1 cycles later. Such frames miss the target. Measured as below, a first beat
-from fragments of 15 or 8 bytes gives 12, of 5 bytes 13, of 4 bytes 14, of 2 bytes 18 and
-of 1 byte 26.
+from two pages (fragments of 8 to 15 bytes) gives 12, a 15-byte frame of three 5-byte
+fragments 13, a first beat from four pages (fragments of 4 or 5 bytes) 14, from eight
+pages (2 bytes) 18 and from sixteen (1 byte) 26.
 
-The ``latency`` run measures the figure from the ports and gives 11. It cannot see the
+The ``latency`` run measures the figure from the ports. It gives 11 for first beats from
+one page and 12 to 14 for its frames of short fragments. It cannot see the
 crossing write, so it counts core edges from the one that takes the completing fragment's
 last beat to the last core edge before the ``host_clk`` edge that first samples the write
 pointer, which it finds four host edges before ``host_rx_tvalid`` rises (three synchronizer
 stages, the read and the output register). Because the two clocks are asynchronous, that
 sampling edge can fall up to a cycle after the write, so the run's count can exceed the
-design's by one. The run's figure is the one held to 11. From the crossing write to
+design's by one. The run's figure, the worst of its frames, is the one held to 11. From the crossing write to
 ``host_rx_tvalid`` the pointer takes 4 to 5 ``host_clk`` cycles (6 when a synchronizer
 stage resolves late), which neither figure counts.
 
