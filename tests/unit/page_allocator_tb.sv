@@ -18,6 +18,7 @@ module page_allocator_tb;
   logic [1:0]                   parser_free_valid = '0;
   logic [1:0][PAGE_BITS-1:0]    parser_free_page = '0;
   logic [1:0]                   parser_busy = '0;
+  logic [1:0]                   parser_in_packet;
   logic                         tag_write_valid = 1'b0;
   logic [PAGE_BITS-1:0]         tag_write_page = '0;
   logic [ENTRY_BITS-1:0]        tag_write_entry = '0;
@@ -42,10 +43,14 @@ module page_allocator_tb;
   logic                         recover_valid;
   logic [OPEN_FRAMES-1:0]       recover_mask;
   logic                         recover_ack = 1'b0;
+  logic                         recover_found = 1'b0;
   logic [1:0][4:0]              push_sequence = '0;
   logic [1:0][4:0]              retire_sequence = '0;
   logic                         event_page_recovery;
   logic                         scan_enable = 1'b0;
+
+  // both flags follow the parser's payload state
+  assign parser_in_packet = parser_busy;
 
   page_allocator dut (.*);
 
@@ -53,6 +58,7 @@ module page_allocator_tb;
   bit corrupt = 1'b0;
   int credits_seen [2] = '{0, 0};
   int recoveries = 0;
+  int recovery_events = 0;
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -70,6 +76,9 @@ module page_allocator_tb;
       end
       if (recover_valid) begin
         recoveries++;
+      end
+      if (event_page_recovery) begin
+        recovery_events++;
       end
     end
   end
@@ -188,8 +197,10 @@ module page_allocator_tb;
           $sformatf("recovery mask %h", recover_mask[7:0]));
     @(negedge clk);
     recover_ack = 1'b1;
+    recover_found = 1'b1;
     @(negedge clk);
     recover_ack = 1'b0;
+    recover_found = 1'b0;
     // frame_match discards the oldest frame in the mask, entry 1, and asks for its sweep
     entry_open[1] = 1'b0;
     sweep_valid = 1'b1;
@@ -200,6 +211,7 @@ module page_allocator_tb;
     check(page >= 0, "waiting fragment got no page after the recovery");
     check(recoveries > 0 && recoveries < 6, $sformatf("recovery requested for %0d cycles",
                                                        recoveries));
+    check(recovery_events == 1, $sformatf("%0d recoveries counted, expected 1", recovery_events));
 
     // a page search finds the tag of entry 2, index 0
     @(negedge clk);

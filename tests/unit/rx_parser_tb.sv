@@ -28,6 +28,7 @@ module rx_parser_tb;
   merge_descriptor_t    descriptor;
   logic                 descriptor_ready;
   logic                 busy;
+  logic                 in_packet;
   logic                 event_fragment;
   logic                 event_header_error;
   logic                 event_duplicate;
@@ -96,6 +97,7 @@ module rx_parser_tb;
   push_t pushes [$];
   int header_errors = 0;
   int duplicates = 0;
+  int packet_cycles = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -116,6 +118,9 @@ module rx_parser_tb;
       end
       if (event_duplicate) begin
         duplicates++;
+      end
+      if (in_packet) begin
+        packet_cycles++;
       end
     end
   end
@@ -367,6 +372,7 @@ module rx_parser_tb;
     idle(6);
     check(descriptors.size() == 0 && !busy && !match_request.valid,
           "beats before the first credit were taken");
+    check(packet_cycles == 0, "in a packet before the first credit");
 
     build_ipv4(frame, 5, 6, 146, 0, 1'b0);
     frame_case("TCP over IPv4, one fragment", frame, 256, L4_TCP, 1'b1);
@@ -467,6 +473,8 @@ module rx_parser_tb;
 
     idle(10);
     check(!busy, "parser idle at the end");
+    check(!in_packet && packet_cycles > 0,
+          $sformatf("in_packet %0d at the end, high in %0d cycles", in_packet, packet_cycles));
     if (errors == 0) begin
       $display("PASS rx_parser_tb");
     end else begin
