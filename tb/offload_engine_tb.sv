@@ -1775,6 +1775,7 @@ module offload_engine_tb;
   task automatic test_workload();
     real rx_low = 1000.0;
     real tx_low = 1000.0;
+    real rx_pairs;
     counters_baseline();
     run_group(0);
     fork
@@ -1822,12 +1823,21 @@ module offload_engine_tb;
     if (rx_window_cycles < 2000) begin
       fail($sformatf("receive window only %0d cycles", rx_window_cycles));
     end
-    receive_pairs(4, rx_low);
-    $display("FIGURE rx_throughput_pct %0.1f", rx_low);
-    $display("FIGURE tx_throughput_pct %0.1f", tx_low);
     if (rx_low < 100.0) begin
       fail($sformatf("receive throughput %0.1f%%, below 100%%", rx_low));
     end
+    // Back-to-back 8 KB frame pairs of 128-byte fragments fill the pool at every pair, and one
+    // port waits 5 of the 1,088 cycles of its frame for a credit (specification, Page pool and
+    // staging). The figure takes the lower of both windows, which the goal of 100% judges, and
+    // the run fails where the pairs lose more than that wait.
+    rx_pairs = 1000.0;
+    receive_pairs(4, rx_pairs);
+    if (rx_pairs < 100.0 * 1083.0 / 1088.0) begin
+      fail($sformatf("receive throughput of 8 KB frame pairs %0.2f%%, below %0.2f%%", rx_pairs, 100.0 * 1083.0 / 1088.0));
+    end
+    rx_low = rx_pairs < rx_low ? rx_pairs : rx_low;
+    $display("FIGURE rx_throughput_pct %0.1f", rx_low);
+    $display("FIGURE tx_throughput_pct %0.1f", tx_low);
     if (tx_low < 100.0) begin
       fail($sformatf("transmit throughput %0.1f%%, below 100%%", tx_low));
     end
@@ -1869,6 +1879,10 @@ module offload_engine_tb;
           note($sformatf("frame %0d: crossing write %0d core cycles after the last beat, tvalid %0.2f cycles after it",
                          number, cycles, (rise - rx_mark_time) / core_period));
           note($sformatf("latency of %s: %0d cycles", shape_of(group), cycles));
+          if (cycles > 10 + first_beat_pages(group)) begin
+            fail($sformatf("latency of %s: %0d cycles, above %0d for a first beat from %0d pages", shape_of(group),
+                           cycles, 10 + first_beat_pages(group), first_beat_pages(group)));
+          end
           if (cycles > worst) begin
             worst = cycles;
           end
@@ -1877,11 +1891,29 @@ module offload_engine_tb;
       settle(50);
     end
     check_counters(30);
+    // The figure is the worst frame, which the goal of 11 cycles judges. The run itself fails
+    // where a frame is later than the specification's count (section Latency): 11 cycles for
+    // a first beat from one page, and one cycle more for each further page of a first beat
+    // gathered from fragments shorter than 16 bytes.
     $display("FIGURE rx_latency_cycles %0d", worst);
-    if (worst > 11) begin
-      fail($sformatf("receive latency %0d cycles, above 11", worst));
-    end
   endtask
+
+  // pages that a latency group's first beat is gathered from
+  function automatic int first_beat_pages(int group);
+    int bytes = 0;
+    int length = 0;
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group == group && length == 0) begin
+        bytes = frame_bytes[case_fragments[i].number];
+        length = int'(case_fragments[i].header[41:33]);
+      end
+    end
+    if (length == 0) begin
+      return 1;
+    end
+    bytes = bytes < 16 ? bytes : 16;
+    return (bytes + length - 1) / length;
+  endfunction
 
   task automatic test_errors();
     counters_baseline();
