@@ -9,70 +9,75 @@ its constraints. What the block does at its ports is specified in the interface 
 (Offload engine interface), and the design behind it in the specification (Offload engine
 specification).
 
-Every figure below comes from the layout of commit f6c0cfc, the layout of release 1.1,
-built in a clean checkout, unless another run is named. Its flow is that of 5b20ebf with the
-fillers placed again after the routed clock ECO, and the commits after it change no input of
-the layout. Sign-off figures come from the sign-off run with ``--record`` on f6c0cfc
-(``signoff run --only bench,size,placement,routing,slack,power,exceptions,constrained,goals
---record``), which passes all nine checks that it runs. The clock, cell, scan and simulation
-figures come from ``make checks`` on the layout of f6c0cfc, which ends with ``CHECKS PASS``,
-and the view figures from ``make views`` on the same layout, which ends with ``VIEWS PASS``.
-The checks that only the whole sign-off runs (among them static drop, electrical, clocks,
-antennas, DRC and LVS) were not part of that run. The release run on this layout (on
-e8ab2c6) ends with ``SIGNOFF PASS``, 29 checks passing, and its figures are in the run record
-of release 1.1. Timing figures on paths that start or end at a macro rest on the macros'
-typical-only views with a 10% derate, so they are estimates. The same holds for the power
-figure, since the macros' power comes from the same views.
+Every figure below comes from the layout of release 2.0 unless another run is named. Its
+RTL, constraints and layout scripts are those of de567e7, and the commits after it change
+no input of the layout. The clock, cell, scan, path and simulation figures come from ``make
+checks`` on that layout, which ends with ``CHECKS PASS``, and the view figures from ``make
+views`` on the same layout, which ends with ``VIEWS PASS``. Sign-off figures come from a
+sign-off run with ``--only`` on the same layout, which ran the size, placement, bench,
+slack, power and routing checks. Size, placement, slack and routing pass there. The bench
+passes 16 of its 18 runs and fails the two missed targets (section Release 2.0), and the
+power check ends in an error, because its workload run fails on the final netlist in the
+same way, so that run gives no power figure. The release's whole sign-off run is recorded in
+the run record of release 2.0 (``runs/release_2_0.rst``), and the power, static drop,
+electrical slew, DRC and LVS figures below come from it. Timing figures on paths that start
+or end at a macro rest on the macros' typical-only views with a 10% derate, so they are
+estimates. The same holds for the power figure, since the macros' power comes from the same
+views.
 
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1 with one functional ECO: the merge's count of owed discard drops is
-three bits a port instead of two, so ``rx0_discard_drops`` and ``rx1_discard_drops`` no
-longer lose counts on long runs of header-only fragments (specification, Reassembly). The
-change was made on the routed database of release 1.1 (``runs/functional_eco.rst``): 23 cells
-added in ``frame_merge`` and ``statistics``, 9 removed, three repair buffers on the new scan
-connections, no cell of the release moved or resized, 64 nets routed again. The views of
-release 1.2 come from that layout (``make patch_views``, into
-``build/offload_engine_patch/views``).
+Release 2.0 is a new layout of the sources, not an ECO. The sources hold the RTL of release
+1.3, with the patches of both earlier ECOs, and a repair of fourteen defects of the receive
+path, the crossings and the registers. The table lists what changes for the parent.
 
-For the parent nothing changes at the pins. The ports, pin shapes, pin order and outline are
-those of release 1.1 (sign-off's ``frozen`` check), and the LEF abstract is the same file
-byte for byte. The Liberty models agree with release 1.1's within 0.1 ps on every arc but
-those of ``core_rst_n``, which moved by up to 6.0 ps at SS (2.9 ps at FF), because the new
-owed-drop bits load the core reset tree, and the block's area grows by 2.6 um2. The clock tree keeps its insertion delays (``core_clk`` 372.5 ps at
-SS, skew 47.3 ps) with two more sinks, and every figure below still holds for release 1.2
-unless the ECO's run record names another.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Release 1.3
------------
-
-Release 1.3 is release 1.2 with a second functional ECO, made on the routed database of
-release 1.2 (``runs/page_recovery_eco.rst``). Page recovery now starts whenever a port's
-fragment waits for a page and the other port's parser is between packets, even while that
-parser holds the record of its own waiting fragment, so the two receive ports no longer stop
-when both wait for a page with no frame complete. ``rx_page_recoveries`` now counts only a
-recovery that discards a frame, so a frame whose age runs out during the recovery's scan
-counts in ``rx_timeouts`` alone, as the interface document says. The views of release 1.3
-come from that layout (``make recovery_views``, into ``build/offload_engine_recovery/views``).
-
-For the parent nothing changes at the pins: the ports, pin shapes, pin order and outline are
-those of release 1.2 (sign-off's ``frozen`` check). The LEF abstract is the same file as release
-1.2's, byte for byte. The Liberty models agree with release 1.2's within 2.4 ps on every arc
-but the hold requirement of ``usb1_rx_last``, which falls by up to 15.5 ps at SS (6.4 ps at
-FF), and the block's area grows by 12.7 um2 of cells (190 added, 36 removed, among them 110 tap
-buffers). The clock tree keeps its insertion delays (``core_clk`` 372.9 ps at SS, skew
-47.6 ps) with one more sink, and every figure below still holds for release 1.3 unless its
-ECO's run record names another.
-
-For software, the page caps (``rx_page_cap0``, ``rx_page_cap1``) may again take any value the
-interface document allows. A cap below 64 still leaves a port unable to complete an 8 KB frame
-of 128-byte fragments on its own, and such a frame then ends by page recovery (specification,
-section Reassembly), but both ports no longer stop when both wait. On releases 1.1 and 1.2
-software should keep the caps at their reset values and still meets the stop of both ports
-when partial frames on both fill the pool (``recovery_reset_caps``), which lasts until the
-age timeout ends the oldest open frame (32 ticks at reset, about 26 us).
+   * - Item
+     - Change
+   * - Layout and pins
+     - The layout is new, so every view must be replaced. The outline (282.96 x 210.60 um),
+       the 701 signal pins and two supply pins, their names, layers, shapes and pitch, the
+       order within each group and the supply straps are as before, since the same
+       floorplan and pin scripts place them. The pin placer chooses each group's place
+       within its half of the edge, though, and ``usb0_rx``, ``usb1_rx``, ``usb1_tx``,
+       ``host_rx``, the clock and reset group and most scan pins moved. ``usb1_rx`` now lies
+       north of ``usb0_rx``, and the clock ports now run ``ring_clk``, ``core_clk``,
+       ``host_clk``, ``scan_clk`` from west to east. ``usb0_tx``, ``host_tx`` and the ring
+       pins kept their places. Section Outline and pins gives the new places.
+   * - Liberty models
+     - Both models are characterized again from this layout, with new clock tree paths
+       (section Clocks and insertion delay). The parent must time against the new models
+       and latency files.
+   * - Clock insertion delay
+     - ``core_clk`` reaches 368.9 ps at SS at its latest flop and ``host_clk`` 345.7 ps,
+       within the 380 ps cap. The host root delay chain is two stages shorter, which lowers
+       the host tree. The parent's clocks balance against the new figures.
+   * - Minimum reset lengths
+     - 29 ``core_clk`` cycles for ``core_rst_n`` and 8 ``host_clk`` cycles for
+       ``host_rst_n``, longer than before, because every pointer and toggle between domains
+       now passes three synchronizer stages (section Resets).
+   * - ``RX_TIMEOUT``
+     - Used as 1 to 63 ticks (0 acts as 1, values above 63 as 63), so an entry lives at most
+       63 ticks (50.4 us), less than one-byte frames take to bring its frame ID back.
+   * - Page caps
+     - The queue credit lies outside ``RX_PAGE_CAP``. A port holds at most its cap plus one
+       page, an idle port holds min(64, cap) + 1 unused credits, and at a cap of 0 a port
+       takes one packet at a time, each placed and delivered. A frame with more fragments
+       than its port's cap plus one (an 8 KB frame of 128-byte fragments under a cap below
+       63) cannot complete on that port alone and ends by page recovery (specification,
+       section Pages and credits).
+   * - Sign-off
+     - Two targets are missed, so the block is not signed off (README). A first beat
+       gathered from fragments shorter than 16 bytes reaches the host crossing in up to 14
+       core cycles against 11 (specification, section Latency), and back-to-back 8 KB frame
+       pairs of 128-byte fragments on both ports are received at 99.7% against 100%, since
+       one port waits 5 cycles for a credit at every pair (specification, section Page pool
+       and staging). Both are listed in ``signoff/pending``.
 
 Outline and pins
 ----------------
@@ -92,11 +97,12 @@ example. The ring pins run from west to east in the character order of their nam
 abstract is the reference for their places.
 
 The pin placer puts each USB4 and host group within its half of the edge, and the halves are
-taken from the die height, so the west-edge groups and ``host_rx`` moved when the core grew
-28 rows. In this layout ``usb0_tx`` lies north of ``usb1_tx``. The spans below are the pin centres read from
-the final DEF of f6c0cfc, and every group is on the layer given.
+taken from the die height, so a group can move between layouts of one outline. In this
+layout ``usb1_rx`` lies north of ``usb0_rx`` and ``usb0_tx`` north of ``usb1_tx``. The spans
+below are the pin centres read from the LEF abstract of release 2.0, and every group is on
+the layer given.
 
-.. list-table:: Signal pins of the layout of f6c0cfc (positions in um from the die's south-west corner)
+.. list-table:: Signal pins of release 2.0 (positions in um from the die's south-west corner)
    :header-rows: 1
    :widths: 10 32 8 8 20 22
 
@@ -107,16 +113,16 @@ the final DEF of f6c0cfc, and every group is on the layer given.
      - Span along the edge
      - Clock
    * - west
-     - ``usb0_rx_*``
-     - 67
-     - M4
-     - y 180.88 to 187.21
-     - ``core_clk``
-   * - west
      - ``usb1_rx_*``
      - 67
      - M4
-     - y 125.10 to 131.44
+     - y 200.17 to 206.51
+     - ``core_clk``
+   * - west
+     - ``usb0_rx_*``
+     - 67
+     - M4
+     - y 124.43 to 130.76
      - ``core_clk``
    * - west
      - ``usb0_tx_*``
@@ -128,13 +134,13 @@ the final DEF of f6c0cfc, and every group is on the layer given.
      - ``usb1_tx_*``
      - 75
      - M4
-     - y 10.76 to 17.87
+     - y 53.10 to 60.20
      - ``core_clk``
    * - east
      - ``host_rx_*``
      - 155
      - M4
-     - y 46.38 to 61.16
+     - y 55.50 to 70.28
      - ``host_clk``
    * - east
      - ``host_tx_*``
@@ -152,33 +158,35 @@ the final DEF of f6c0cfc, and every group is on the layer given.
      - clocks, resets, ``scan_en``, ``test_mode``
      - 9
      - M5
-     - x 208.14 to 219.95
+     - x 204.49 to 209.48
      -
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - M5
-     - x 1.74 to 267.04, by chain (below)
+     - x 1.74 to 281.20, by chain (below)
      - ``scan_clk`` in ``shift``
 
-That is 701 signal pins and the two supply pins. The clock ports lie at x 209.87
-(``ring_clk``), 210.83 (``scan_clk``), 210.92 (``host_clk``) and 211.02 um (``core_clk``).
+That is 701 signal pins and the two supply pins. The clock ports lie at x 208.62
+(``ring_clk``), 208.72 (``core_clk``), 208.81 (``host_clk``) and 208.91 um (``scan_clk``).
 Each clock port drives one buffer, which feeds the root mux of its domain (all three muxes for
 ``scan_clk``). The buffers and the muxes stand together about 30 um north of the pins.
 
 The scan pins of each chain sit on the south edge below the chain's two end flops, because
 every chain starts and ends at the south end of its stripe. Where the staging banks and the
 counter RAM line the edge (x 56.07 to 182.69 um with their pin channels), the pins move to the
-nearest free place beside them. The pins of chains 5 to 7 therefore sit at x 54.25 to
-56.03 um, and the pins of chain 8 and the inputs of chains 9 and 15 at x 182.70 to 183.28 um.
+nearest free place beside them. The pins of chains 5 to 7 therefore sit at x 55.26 to
+56.03 um, and the pins of chain 8 and the input of chain 9 at x 182.70 to 183.08 um.
 The flow gives each ``scan_in`` one buffer at its pin, which drives the wire to the chain.
 Placement and repair may move or replace that cell. In this layout each ``scan_in`` still
-drives one cell, within 5 um of the pin for eleven chains, about 24 um north (above the counter
-RAM) for chains 8, 9 and 15, and about 95 um north for chains 6 and 7, whose pins drive a
-repair inverter there. The chains take their domains in the order of the flow's chain plan
-(14 chains on ``core_clk``, then one on ``host_clk`` and one on ``ring_clk``).
+drives one cell, within 5 um of the pin for eleven chains and about 24 um north, just past the
+north-east corner of the counter RAM, for chains 8, 9 and 15. The pins of chains 6 and 7
+drive hold cells (``HB2xp67``, ``HB3xp67``) that repair put in place of their buffers about
+90 um north. Those of chains 0, 8 and 10 drive a hold buffer of the repair. The chains take
+their domains in the order of the flow's chain plan (14 chains on ``core_clk``, then one on
+``host_clk`` and one on ``ring_clk``).
 
-.. list-table:: Scan pins of the layout of f6c0cfc (x in um along the south edge)
+.. list-table:: Scan pins of release 2.0 (x in um along the south edge)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -188,26 +196,26 @@ repair inverter there. The chains take their domains in the order of the flow's 
      - Domain
    * - 0
      - 1.74
-     - 5.82
+     - 5.92
      - ``core_clk``
    * - 1
-     - 11.72
-     - 16.57
+     - 11.44
+     - 16.96
      - ``core_clk``
    * - 2
-     - 22.09
-     - 27.18
+     - 21.71
+     - 26.94
      - ``core_clk``
    * - 3
-     - 32.27
-     - 38.22
+     - 32.94
+     - 40.57
      - ``core_clk``
    * - 4
-     - 43.36
-     - 49.07
+     - 44.89
+     - 48.78
      - ``core_clk``
    * - 5
-     - 54.25
+     - 55.07
      - 56.03
      - ``core_clk``
    * - 6
@@ -224,33 +232,32 @@ repair inverter there. The chains take their domains in the order of the flow's 
      - ``core_clk``
    * - 9
      - 183.08
-     - 187.74
+     - 196.33
      - ``core_clk``
    * - 10
-     - 194.70
-     - 204.59
+     - 197.05
+     - 209.77
      - ``core_clk``
    * - 11
-     - 208.43
-     - 217.07
+     - 210.54
+     - 227.82
      - ``core_clk``
    * - 12
-     - 226.86
-     - 236.65
+     - 228.44
+     - 238.00
      - ``core_clk``
    * - 13
-     - 246.59
-     - 267.04
+     - 246.97
+     - 265.02
      - ``core_clk``
    * - 14
-     - 248.51
-     - 264.30
+     - 247.21
+     - 281.20
      - ``host_clk``
    * - 15
-     - 183.28
-     - 189.95
+     - 186.20
+     - 204.88
      - ``ring_clk``
-
 
 Power
 -----
@@ -308,20 +315,19 @@ We placed the M6 to M7 and M7 to M8 vias at a cut pitch of 0.078 um, because the
 generator's default via arrays on these layers break the DRC deck's 45 nm spacing between cuts. A parent
 grid on M8 and M9 will meet the same rule.
 
-The sign-off workload draws 184.8 mW at the typical corner (estimate, sign-off run with
-``--record`` on f6c0cfc). The block's static drop is measured with that power and 3 mW for
-each 256x128 macro and 1.5 mW for each smaller one, fed at its M8 pins with ideal supplies,
-against its own limit of 3% per rail. That run leaves the static drop check out, so this
-document gives no drop figure for the layout of f6c0cfc. The parent's drop adds to the
-block's, so the parent's grid must deliver the supply to the M8 pins within what the chip's
-budget leaves after the block's share.
+The sign-off workload draws @POWER@ at the typical corner (estimate, the release's whole
+sign-off run). The block's static drop is measured with that power and 3 mW for each 256x128
+macro and 1.5 mW for each smaller one, fed at its M8 pins with ideal supplies, against its own
+limit of 3% per rail. The same run gives @IR@ on the worst rail (estimate). The parent's drop
+adds to the block's, so the parent's grid must deliver the supply to the M8 pins within what
+the chip's budget leaves after the block's share.
 
 
 Cells
 -----
 
 The standard cells below leave out taps, fill and decaps, which are counted apart (``make
-checks`` on the layout of f6c0cfc).
+checks`` on the layout of release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -334,30 +340,30 @@ checks`` on the layout of f6c0cfc).
      - Taps
      - Fill and decaps
    * - synthesis
-     - 103,916
+     - 106,187
      -
      - 19
      - 0
      - 0
    * - placement
-     - 114,084
-     - +9.8%
+     - 117,484
+     - +10.6%
      - 19
      - 4,347
      - 0
    * - routing
-     - 125,160
-     - +20.4%
+     - 129,558
+     - +22.0%
      - 19
      - 4,347
-     - 114,733
+     - 111,613
 
 The routed clock ECO (section Clocks and insertion delay) takes the fillers out to route its
-change, and the flow places them again after it. The 8,710 hold buffers take 654.4 of the
-18,718.5 um2 of standard-cell area (3.50%, against a limit of under 7%). SLVT cells are
-15,155 of the 125,160 (12.1%, against 28%). Cells, taps and macros fill 64.0%
-of the core (58,530 um2), inside the outline check's tolerance of 60 to 66% around the 63%
-target. The core is 280.80 x 208.44 um, an aspect ratio of 1.347 (tolerance 1.3 to 1.5
+change, and the flow places them again after it. The 10,098 hold buffers take 775.1 of the
+19,248.6 um2 of standard-cell area (4.03%, against a limit of under 7%). SLVT cells are
+18,392 of the 129,558 (14.2%, against 28%). Cells, taps and macros fill 64.9% of the core
+(58,530 um2), inside the outline check's tolerance of 60 to 66% around the 63% target.
+The core is 280.80 x 208.44 um, an aspect ratio of 1.347 (tolerance 1.3 to 1.5
 around 1.4).
 
 
@@ -387,19 +393,20 @@ Clocks and insertion delay
 Each domain's root is a mux at the south edge that passes the functional clock in ``func``
 and ``scan_clk`` when ``test_mode`` is 1. A buffered trunk on M6 and M7 carries ``core_clk``
 and ``host_clk`` to the middle of their registers, with a balanced tree below. The host and
-ring roots carry a chain of delay buffers after their muxes (12 and 19 stages), so that in
+ring roots carry a chain of delay buffers after their muxes (10 and 19 stages), so that in
 ``shift`` their trees launch at about the time the core tree does.
 
 The tree is finished after routing. The routed ECO reads every register clock arrival of
 ``core_clk`` and ``host_clk`` on the extracted wires and sizes up to ``BUFx12f`` each buffer on
-the way to a register later than 378 ps, by the router's reading, which runs about 7 ps above
-the clock check's. The change is placed, routed and timed again, and it stays only if the
-latest arrival falls with no router violation and with setup and hold no worse than before or
-at least zero. On the layout of f6c0cfc it sized up 30 buffers on the way to the latest
-``core_clk`` registers in one kept round, and the router's latest arrival fell from 388.1 to
-379.7 ps. The clock check then reads 372.5 ps at SS for ``core_clk`` (table below). These
-registers are the receive buffer's write-queue rows, each behind one clock gate with its
-registers spread up to 160 um apart (run record "Taller outline and the routed clock ECO").
+the way to a register later than 378 ps, by the router's reading, which runs about 12 ps
+above the clock check's on this layout. The change is placed, routed and timed again, and it
+stays only if the latest arrival falls by more than 0.5 ps with no router violation and with
+setup and hold no worse than before or at least zero. On the layout of release 2.0 its first
+round sized up 2 buffers on the way to the latest ``core_clk`` registers and moved the
+router's latest arrival only from 381.0 to 380.9 ps, so the round was taken back and the tree
+is the one that the clock tree step built. The clock check reads 368.9 ps at SS for
+``core_clk`` (table below). The latest registers are the receive buffer's write-queue rows
+(``u_rx_buffer.queue[0].row[3]``).
 
 The transport layer and the host DMA balance their clocks to the block's insertion delay,
 which the specification caps at 380 ps at every flop and macro clock pin of ``core_clk`` and
@@ -411,10 +418,10 @@ Insertion delay at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is the late rising arrival in ps from the clock pin of the block, under the
-constraints' port driver and 5% late derate, on the layout of f6c0cfc with its extracted
-wires (the clock tree check of ``make checks`` on the layout of f6c0cfc, one session at SS and
-one at FF). The unscheduled flops are all flops outside the offset groups (section Clock offsets).
-The figure in parentheses counts the sinks.
+constraints' port driver and 5% late derate, on the layout of release 2.0 with its
+extracted wires (the clock tree check of ``make checks``, one session at SS and one at FF).
+The unscheduled flops are all flops outside the offset groups (section Clock offsets). The
+figure in parentheses counts the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -428,34 +435,35 @@ The figure in parentheses counts the sinks.
      - Median of unscheduled flops
    * - ``core_clk``
      - SS
-     - 216.6 to 372.5 (23,414)
-     - 325.2 to 372.5 (23,393)
-     - 338.5 to 367.2 (284)
-     - 351.1
+     - 265.0 to 368.9 (23,805)
+     - 318.3 to 368.9 (23,784)
+     - 335.5 to 354.9 (284)
+     - 345.6
    * - ``core_clk``
      - FF
-     - 138.6 to 243.0
-     - 205.9 to 243.0
-     - 210.4 to 231.0
-     - 219.4
+     - 166.3 to 233.8
+     - 199.5 to 233.8
+     - 209.9 to 224.2
+     - 216.1
    * - ``host_clk``
      - SS
-     - 292.4 to 359.5 (889)
-     - 351.9 to 359.5 (885)
-     - 351.9 to 359.5 (461)
-     - 358.0
+     - 291.0 to 345.7 (896)
+     - 338.7 to 345.7 (892)
+     - 338.7 to 345.7 (461)
+     - 343.9
    * - ``host_clk``
      - FF
-     - 174.1 to 219.0
-     - 212.4 to 219.0
-     - 212.4 to 219.0
-     - 217.5
+     - 174.3 to 211.7
+     - 206.3 to 211.7
+     - 206.3 to 211.7
+     - 209.7
 
 The least figures over every pin belong to the macro clocks that are scheduled early. The
-skew among unscheduled flops is 47.3 ps on ``core_clk`` and 7.6 ps on ``host_clk`` at SS
-(37.1 and 6.6 ps at FF), and among port registers 28.7 and 7.6 ps (20.6 and 6.6 ps at FF),
+skew among unscheduled flops is 50.6 ps on ``core_clk`` and 7.0 ps on ``host_clk`` at SS
+(34.4 and 5.4 ps at FF), and among port registers 19.4 and 7.0 ps (14.3 and 5.4 ps at FF),
 against 60 ps. The latest ``core_clk`` flops are write-queue registers of the receive buffer
-(``u_rx_buffer.queue[0].row[4]``), 7.5 ps inside the cap. The check does not read
+(``u_rx_buffer.queue[0].row[3]``), 11.1 ps inside the cap, and the latest ``host_clk`` flop
+is an input register of the host transmit stream. The check does not read
 ``ring_clk``, whose figures come from the views below.
 
 Clock tree paths in the Liberty models
@@ -467,8 +475,8 @@ rising arrival over every register and macro clock pin of the clock, read in the
 session without derate and without a port driver (the ``.latency`` files beside the models).
 The figures below are the rising entries at an ideal input edge. The tables also rise with
 the input transition (up to about 317 ps, where the latest ``core_clk`` path at SS reaches
-357.93 ps). The view check of ``make views`` on the layout of f6c0cfc found every entry equal
-to the layout's reading, against a limit of 5 ps.
+356.69 ps). The view check of ``make views`` on the layout of release 2.0 found every entry
+equal to the layout's reading, against a limit of 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -481,27 +489,27 @@ to the layout's reading, against a limit of 5 ps.
      - FF, min
      - FF, max
    * - ``core_clk``
-     - 23,414
-     - 181.38
-     - 339.86
-     - 124.67
-     - 235.90
+     - 23,805
+     - 228.07
+     - 338.76
+     - 148.02
+     - 229.07
    * - ``host_clk``
-     - 889
-     - 247.58
-     - 323.22
-     - 154.51
-     - 204.29
+     - 896
+     - 245.85
+     - 309.01
+     - 154.35
+     - 196.53
    * - ``ring_clk``
-     - 340
-     - 361.73
-     - 379.49
-     - 226.34
-     - 236.20
+     - 358
+     - 356.28
+     - 375.71
+     - 223.77
+     - 234.73
 
 The models carry no derate, so a parent applies its own 5% to these paths as to any cell,
 and its own driver takes the place of the port driver. That is why the latest ``core_clk``
-path of 339.86 ps at SS lies below the 372.5 ps of the table above. The ring's budget of
+path of 338.76 ps at SS lies below the 368.9 ps of the table above. The ring's budget of
 2.0 ns leaves room for the coarser balance of ``ring_clk``.
 
 
@@ -513,14 +521,14 @@ read clock hangs on a tap buffer that climbs its leaf's branch until the pin arr
 50 ps before the median of its domain at SS, by the tree step's estimate from placement. The
 routed offsets differ from that aim (table below). The read data then has that much more time to
 reach its registers, and the macros' hold time of 50 ps at their write, address and enable
-pins is met by the early capture edge instead of by hold buffers on the pin-channel wires
-(run record "Scan pins, macro clock offsets and the routed input margin", section Macro
+pins is to be met by the early capture edge instead of by hold buffers on the pin-channel
+wires (run record "Scan pins, macro clock offsets and the routed input margin", section Macro
 clocks). The flow lists every group with its reason, and the clock tree check fails on any
 sink further than 60 ps from the median that no group lists.
 
-The figures come from the clock tree check of ``make checks`` on the layout of f6c0cfc. The
-measured offset is the group's mean latency at SS less the median of the unscheduled flops
-of its clock (351.1 ps on ``core_clk``, 358.0 ps on ``host_clk``). Setup counts the paths
+The figures come from the clock tree check of ``make checks`` on the layout of release 2.0.
+The measured offset is the group's mean latency at SS less the median of the unscheduled
+flops of its clock (345.6 ps on ``core_clk``, 343.9 ps on ``host_clk``). Setup counts the paths
 that the group's clock pins launch and those that its macros capture, and hold the captured
 ones. Every slack here rests on the macros' typical-only views, so it is an estimate.
 
@@ -539,84 +547,90 @@ ones. Every slack here rests on the macros' typical-only views, so it is an esti
    * - ``receive_banks``
      - ``core_clk``
      - ``clk`` of the 8 receive banks
-     - -72.3 / -50
-     - 316.9
-     - 30.3
+     - -39.0 / -50
+     - 341.1
+     - 44.7
      - 23.0
      - read mux toward the host crossing, hold at the write pins without buffers
    * - ``staging_banks``
      - ``core_clk``
      - ``clk`` of the 4 staging banks
-     - -51.7 / -50
-     - 311.8
-     - 78.8
-     - 48.2
+     - -38.1 / -50
+     - 321.7
+     - 63.3
+     - 34.3
      - staging read into the fragmenters, hold at the write pins without buffers
    * - ``context_write``
      - ``core_clk``
      - ``wclk`` of both context register files
-     - -80.0 / -50
-     - 311.6
-     - 56.0
-     - 30.8
+     - -9.2 / -50
+     - 349.4
+     - 113.8
+     - 25.2
      - hold at the write-back pins of the context register files without buffers
    * - ``receive_crossing_write``
      - ``core_clk``
      - ``wclk`` of both receive crossing register files
-     - -64.6 / -50
-     - 288.2
-     - 273.0
-     - 24.1
+     - -39.9 / -50
+     - 307.3
+     - 323.5
+     - 14.3
      - hold at the write pins of the receive crossing without buffers
    * - ``transmit_crossing_read``
      - ``core_clk``
      - ``rclk`` of both transmit crossing register files
-     - -59.9 / -50
-     - 294.0
-     - 209.8
-     - 31.0
+     - -42.8 / -50
+     - 305.3
+     - 162.3
+     - 21.6
      - crossing read into the ingest registers
    * - ``statistics``
      - ``core_clk``
      - ``clk`` of the counter RAM
-     - -63.4 / -50
-     - 287.7
-     - 94.2
-     - 47.6
+     - -48.3 / -50
+     - 297.3
+     - 77.7
+     - 38.9
      - counter read ahead of the accumulate stage, hold at the write pins
    * - ``receive_crossing_read``
      - ``host_clk``
      - ``rclk`` of both receive crossing register files
-     - -54.4 / -50
-     - 304.9
-     - 133.0
-     - 62.3
+     - -51.3 / -50
+     - 294.3
+     - 265.8
+     - 37.3
      - crossing read into the host stream registers
    * - ``transmit_crossing_write``
      - ``host_clk``
      - ``wclk`` of both transmit crossing register files
-     - -63.2 / -50
-     - 297.0
-     - 306.2
-     - 36.6
+     - -49.4 / -50
+     - 296.9
+     - 312.7
+     - 32.0
      - hold at the write pins of the transmit crossing without buffers
 
-No group takes a pin over the 380 ps cap, and the highest pin of any group is at 316.9 ps.
-The measured offsets run from 51.7 to 80.0 ps early, against the 50 ps aimed at. Within the
-receive banks the clock pins spread from 216.6 to 316.9 ps, so the earliest bank is clocked
-134.5 ps before the median, and the two context write clocks arrive at 230.5 and 311.6 ps.
-Hold at FF passes in every group. One macro pin in the whole layout is driven by a hold
-buffer, ``wdata_in[0]`` of the receive crossing's upper register file
-(``u_host_rx_crossing.data_high``). We counted it as a macro input pin whose net is driven by
-a cell with the repair's ``holdN`` name, read from the final DEF of f6c0cfc.
+No group takes a pin over the 380 ps cap, and the highest pin of any group is at 349.4 ps.
+The measured offsets run from 9.2 to 51.3 ps early, against the 50 ps aimed at. Within the
+receive banks the clock pins spread from 265.0 to 341.1 ps, so the earliest bank is clocked
+80.6 ps before the median, and the two context write clocks arrive at 323.4 and 349.4 ps.
+Hold at FF passes in every group.
+
+Hold buffers drive 107 macro input pins on this layout, most of them in the groups whose
+clocks landed furthest behind their aim: 45 write pins of the lower context register file
+(``u_frame_merge.context_low``, its write enable and a write address bit among them), 41
+write data pins of the receive crossing's register files (31 on ``data_high``, 10 on
+``data_low``), 19 write, address and enable pins of the receive banks (18 of them on
+``bank[3]``) and 2 read address pins of the transmit crossing's upper register file. We counted a macro input pin whose net is driven by a cell with the repair's
+``holdN`` name, read from the final DEF of release 2.0. These buffers sit on the pin-channel
+wires that the early clocks were meant to keep free, and the hold and setup figures above
+include them.
 
 The context read clock is in no group and is not early, because its read address comes from
 the merge arbitration in the same cycle, and 50 ps early left that path 81 ps short at global
-route. On the layout of f6c0cfc it arrives at 359.8 ps at SS at the lower register file
-(``u_frame_merge.context_low``), 8.7 ps after the median, and at 365.6 ps at the upper one.
-We read these two arrivals at their pins in a timing session loaded as for the clock tree
-check. The merge loop's worst path starts at the lower one with 30.0 ps of setup slack (worst
-paths by class, ``make checks`` on the layout of f6c0cfc).
+route. Its arrival at the two register files is not among the figures that the checks of
+release 2.0 print, so it is not given here. The merge loop's worst path on this layout runs
+within ``frame_merge`` from ``add_descriptor[81]`` to ``write_error`` with 22.1 ps of setup
+slack at SS (worst paths by class, ``make checks``).
 
 
 Port budgets
@@ -672,12 +686,13 @@ token budget of 100 ps, so that every port is constrained. The resets are asynch
 each bounded to one period of its own domain from the pin to its synchronizer, with no hold
 check. ``test_mode`` and ``scan_en`` are static in both modes.
 
-The sign-off run with ``--record`` on f6c0cfc found the following worst slack over the whole
-block, port paths included (estimates, since some paths end at macros). The worst setup path
-in ``func`` at SS lies inside the block, from the receive buffer's head select
-(``u_rx_buffer.head_select[2]``) to a page register of the reader
-(``u_rx_reader.pages[0][56]``). At TT and FF it runs from ``host_rx_tready`` into the host
-receive stream's registers. The worst hold paths end at the scan input of a flop.
+The sign-off run with ``--only`` on the layout of release 2.0 found the following worst slack
+over the whole block, port paths included (estimates, since some paths end at macros). The
+worst setup path in ``func`` at SS lies inside the block, on the match search from the
+merge's entry register (``u_frame_merge.match_entry[1]``) to an in-flight count of the match
+array (``u_frame_match.entry[10].inflight[3]``). At TT and FF it runs from
+``host_rx_tready`` into the host receive stream's registers. The worst hold paths end at the
+scan input of a flop.
 
 .. list-table::
    :header-rows: 1
@@ -688,26 +703,26 @@ receive stream's registers. The worst hold paths end at the scan input of a flop
      - TT
      - FF
    * - setup, ``func``
-     - +10.7
-     - +156.4
-     - +197.5
+     - +5.7
+     - +157.4
+     - +197.7
    * - hold, ``func``
-     - +27.9
-     - +16.2
-     - +9.9
+     - +24.4
+     - +15.7
+     - +9.5
    * - setup, ``shift``
-     - +1,005.6
-     - +1,337.0
-     - +1,519.6
+     - +1,113.2
+     - +1,408.5
+     - +1,569.9
    * - hold, ``shift``
-     - +27.9
-     - +16.2
-     - +9.9
+     - +24.4
+     - +15.7
+     - +9.5
 
 The worst path of each interface, from the worst paths by class of ``make checks`` on the
-layout of f6c0cfc (``func``, setup at SS and hold at FF, in ps), shows the room that each
-budget leaves. The ``host_rx`` input (``host_rx_tready``), which missed setup at SS by 0.6 ps
-in the release run of c36b17e, reads +79.5 ps here.
+layout of release 2.0 (``func``, setup at SS and hold at FF, in ps), shows the room that each
+budget leaves. The ``host_rx`` input (``host_rx_tready``), whose setup depends most on the
+delay of the host tree, reads +82.8 ps here.
 
 .. list-table::
    :header-rows: 1
@@ -719,41 +734,40 @@ in the release run of c36b17e, reads +79.5 ps here.
      - Outputs, setup
      - Outputs, hold
    * - ``usb0_rx``
-     - +134.1
-     - +28.9
-     - +201.5
-     - +87.9
+     - +176.6
+     - +26.1
+     - +236.2
+     - +68.2
    * - ``usb1_rx``
-     - +171.0
-     - +27.9
-     - +243.7
-     - +70.0
+     - +156.5
+     - +29.1
+     - +215.6
+     - +86.0
    * - ``usb0_tx``
-     - +91.8
-     - +34.5
-     - +203.1
-     - +47.9
+     - +145.2
+     - +28.9
+     - +190.1
+     - +56.0
    * - ``usb1_tx``
-     - +135.7
-     - +36.8
-     - +188.2
-     - +79.6
-   * - ``host_rx``
-     - +79.5
-     - +25.3
-     - +157.2
-     - +56.2
-   * - ``host_tx``
-     - +55.3
-     - +18.3
-     - +210.0
-     - +54.8
-   * - ``ring_in``, ``ring_out``
-     - +1,909.8
+     - +201.2
+     - +29.7
+     - +160.0
      - +66.2
-     - +2,588.1
-     - +63.3
-
+   * - ``host_rx``
+     - +82.8
+     - +19.7
+     - +118.8
+     - +58.6
+   * - ``host_tx``
+     - +95.6
+     - +15.3
+     - +196.9
+     - +59.6
+   * - ``ring_in``, ``ring_out``
+     - +1,858.3
+     - +80.4
+     - +2,591.6
+     - +63.6
 
 Resets
 ------
@@ -856,7 +870,8 @@ enters, and a packet for another node passes unchanged.
 
 For example, a read of ``ID`` is sent as 0x00010000 with any data beat and comes back two
 cycles later as 0x40010000 with the data beat 0x4F450001. A write of 64 to ``RX_TIMEOUT`` is
-sent as 0x8001000C, 0x00000040 and comes back as 0xC001000C with the data unchanged. The
+sent as 0x8001000C, 0x00000040 and comes back as 0xC001000C with the data unchanged. The core
+uses ``RX_TIMEOUT`` as 1 to 63 ticks, so that write gives a timeout of 63 ticks (50.4 us). The
 register map and the counter read sequence are in the interface document (Offload engine
 interface, section Register ring).
 
@@ -878,7 +893,7 @@ stitched by location after placement. Chain n runs from ``scan_in[n]`` to ``scan
 inverting output, so a chain of an odd number of flops delivers the complement of what was
 shifted in. Reset synchronizers stay out of the chains.
 
-.. list-table:: Chains of the layout of f6c0cfc (``make checks`` on the layout of f6c0cfc, scan shift)
+.. list-table:: Chains of release 2.0 (``make checks``, scan shift)
    :header-rows: 1
    :widths: 22 18 22 38
 
@@ -886,24 +901,24 @@ shifted in. Reset synchronizers stay out of the chains.
      - Domain
      - Flops each
      - Output
-   * - 0, 4, 9
+   * - 0, 3, 7, 10
      - ``core_clk``
-     - 1,670
+     - 1,698
      - as shifted in
-   * - 1 to 3, 5 to 8, 10 to 13
+   * - 1, 2, 4 to 6, 8, 9, 11 to 13
      - ``core_clk``
-     - 1,671
+     - 1,699
      - inverted
    * - 14
      - ``host_clk``
-     - 883
-     - inverted
+     - 890
+     - as shifted in
    * - 15
      - ``ring_clk``
-     - 338
+     - 356
      - as shifted in
 
-That is 24,612 scan flops. A full load takes 1,671 ``scan_clk`` cycles, 16.7 us at 100 MHz.
+That is 25,028 scan flops. A full load takes 1,699 ``scan_clk`` cycles, 17.0 us at 100 MHz.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds the three resets
 inactive (high). ``test_mode`` switches every root mux to ``scan_clk`` and passes the reset
@@ -913,9 +928,9 @@ logic muxes, so ``test_mode`` should change only while the resets are asserted o
 are stopped, to avoid a short clock pulse. In ``func`` both ports are 0.
 
 Only shift is a timing mode. No capture mode is constrained, and no test patterns are made
-here. The shift simulation of ``make checks`` on the layout of f6c0cfc shifts random bits
-through all sixteen chains of the routed netlist and passes, with every scan flop of the
-netlist in a chain.
+here. The shift simulation of ``make checks`` on the layout of release 2.0 shifts random bits
+through all sixteen chains of the routed netlist and passes, with every flop of the netlist
+but the reset synchronizers' in a chain.
 
 
 Hand-off views
@@ -970,11 +985,12 @@ mode in another. ``make signoff`` runs it as part of the whole sign-off.
 
 The folder also keeps the log of each session (``views_slow.log``, ``views_fast.log``,
 ``views_func.log``, ``views_shift.log``), and the checks leave theirs in
-``build/offload_engine/views_check``. On the layout of f6c0cfc ``make views`` wrote every
-file in the table and ended with ``VIEWS PASS``. Its checks hold each model's clock tree paths to the layout's own arrivals
-within 5 ps, make sure that the hand-off constraints stand alone and time the netlist to the
-same worst setup and hold slack as the project's, within 1 ps, in both modes at SS and FF,
-and compare a few ports of every interface in a parent session against the flat block.
+``build/offload_engine/views_check``. On the layout of release 2.0 ``make views`` wrote every
+file in the table and ended with ``VIEWS PASS``. Its checks hold each model's clock tree
+paths to the layout's own arrivals within 5 ps, make sure that the hand-off constraints stand
+alone and time the netlist to the same worst setup and hold slack as the project's, within
+1 ps, in both modes at SS and FF, and compare a few ports of every interface in a parent
+session against the flat block.
 
 The timing models are written with the extracted wires and without port drivers, since the
 parent's own driver takes their place. They carry no on-chip variation derate on their delay
@@ -993,10 +1009,9 @@ merged under those cell names where the chip's GDS is assembled.
 Open items
 ----------
 
-``signoff/pending`` lists nothing on this layout. The two misses of release 1.0, setup of
--0.6 ps at ``host_rx_tready`` and a routed utilization of 66.5%, are closed by the taller
-outline and the routed clock ECO (run record "Taller outline and the routed clock ECO"). The
-items below stay open, each with its figure and the run that gave it.
+``signoff/pending`` lists the two missed targets of release 2.0 and the checks that fail
+with them (the gate-level runs of the same two tests and the mutant check). The items below
+stay open, each with its figure and the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -1005,47 +1020,43 @@ items below stay open, each with its figure and the run that gave it.
    * - Item
      - State
    * - Sign-off
-     - Closed. The release run on this layout (on e8ab2c6) passes every check (run record of
-       release 1.1). Two passes are not complete: the DRC deck ran on 128 of the die's 638
-       windows, and 16 of the registers' next states were compared with the RTL on random
-       runs, not proved (the project's own equivalence check proves the routed netlist).
+     - Open. Two targets are missed (rows below), so release 2.0 is not signed off
+       (README). The release's whole sign-off run is recorded in the run record of release
+       2.0. Its DRC check gives @DRC@, its LVS check @LVS@, and its electrical check a worst
+       slew of @SLEW@.
+   * - Receive latency of first beats from short fragments
+     - A first beat gathered from fragments shorter than 16 bytes needs one page search a
+       page, and the allocator answers one a cycle, so the ``latency`` run gives 14 core
+       cycles against 11 (12 for fragments of 8 to 15 bytes, 14 for 4 bytes, specification,
+       section Latency). Every first beat from one page takes 9 to 11. The bench of the
+       sign-off run with ``--only`` fails that run.
+   * - Receive throughput of back-to-back 8 KB frame pairs
+     - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is
+       full at every pair, and one port waits 5 cycles for a credit each time, so the
+       ``workload`` run gives 99.7% against 100% (specification, section Page pool and
+       staging). Transmit runs at 100%. The bench of the sign-off run with ``--only`` fails
+       that run, and its power check, which runs the same test on the final netlist, ends in
+       an error.
    * - Context write clock
-     - Declared 50 ps early but measured 80.0 ps early at SS (50.0 ps at FF), with its two
-       pins at 230.5 and 311.6 ps (``make checks`` on the layout of f6c0cfc). Hold into the
-       context register files passes at FF with 30.8 ps, and no hold buffer drives their
-       pins. The clock tree check does not hold a group's measured offset to its declared
-       one, so it passes a group that lands far from its aim on either side.
+     - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
+       pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files
+       passes at FF with 25.2 ps, with hold buffers on 45 pins of the lower one. The clock
+       tree check does not hold a group's measured offset to its declared one, so it passes
+       a group that lands far from its aim on either side.
    * - Clock-path slew
      - The constraints set no clock-path slew limit, so the project's clock slew check prints
-       the worst slew on the clock trees without judging it: 105.3 ps at SS on ``core_clk``
-       (``scan_clk`` in ``shift``), at the input of a macro's clock buffer, 55.4 ps on
-       ``host_clk`` and 44.8 ps on ``ring_clk`` (``make checks`` on the layout of f6c0cfc).
-       The taps that feed the early macro clocks are small buffers on long wires, and the
-       earliest receive bank is clocked 134.5 ps before the median. Sign-off's clock check,
-       which judges the slew at the register clock pins, was not part of the sign-off run
-       with ``--record`` on f6c0cfc.
-   * - Bench miss ``frame_flood`` (release 1.1)
-     - On the layout of release 1.1, a frame of header-only fragments on both ports, behind
-       earlier frames on one of them, can wrap the merge's two-bit count of owed discard
-       drops, and ``rx0_discard_drops`` or ``rx1_discard_drops`` then lose four drops.
-       ``frame_flood`` fails there (on the merge's assertion in two-state simulation, and on
-       the counts of groups 7 and 8 in four-state simulation). Release 1.2 fixes it by the
-       functional ECO above, and ``frame_flood`` is among the sign-off runs of release 1.2.
-   * - Both receive ports waiting for a page (releases 1.1 and 1.2)
-     - In releases 1.1 and 1.2, when each port has a fragment waiting for a page and no
-       frame is complete, neither page recovery starts. At page caps of 8 both ports stop for
-       good (``caps_both``), and at the reset caps partial frames on both ports that fill
-       the pool stop both until the age timeout ends the oldest open frame
-       (``recovery_reset_caps``). Both runs are listed misses on those releases and pass on
-       release 1.3, which fixes the cause.
+       the worst slew on the clock trees without judging it: 101.0 ps at SS on ``core_clk``
+       (the same on ``scan_clk`` in ``shift``), at the input of a leaf buffer below a clock
+       gate of the receive buffer, 61.9 ps on ``host_clk``, at a macro clock buffer, and
+       47.4 ps on ``ring_clk`` (``make checks``). Sign-off's clock check, which judges the
+       slew at the register clock pins, was not part of the sign-off run with ``--only``.
    * - Testbench gaps
-     - Under the project's four-state simulator seven bench runs fail while sign-off's
-       two-state runs pass: six on the checksum bytes of the first transmit frame, from the
-       simulator's pessimism in ``tx_ingest``, and ``reset_all``, whose random phase starts
-       before any reset. The mutant check of the sign-off command at 9c89f37, with
-       ``header_flood`` among the runs, catches 27 of the 30 mutants of the ``all`` draw and
-       16 of 20 control mutants, against bars of 26 and 14. The RTL of f6c0cfc is the same
-       as at 9c89f37, and the sign-off run with ``--record`` on f6c0cfc runs no mutants.
+     - Under the project's four-state simulator seven bench runs were seen to fail while
+       sign-off's two-state runs pass: six on the checksum bytes of the first transmit
+       frame, from the simulator's pessimism in ``tx_ingest``, and ``reset_all``, whose
+       random phase starts before any reset. No four-state run of the present RTL is
+       recorded. The mutant check needs every run to pass with no mutant on, so while the
+       ``latency`` and ``workload`` runs fail it judges no mutant of this RTL.
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
        figures that rest on them are estimates. LVS takes the macros as black boxes at their
