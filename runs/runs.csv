@@ -51,3 +51,8 @@ recovery_whole_cone,recovery (final),+4.1 (router),0.0,+10.2 (router),not read,0
 recovery_taps_spread,recovery (after repair),-329.3 (router; every repair round taken back),,+10.2 (router),,0 (router),186 added with 110 tap buffers; cone placed among all neighbours,fa13e0c + working tree
 recovery,recovery (final),+4.3 (router),0.0,+10.2 (router),not read,0 (router),190 added; 36 removed; 0 moved; 436 nets rerouted; slew 320 limit kept (sign-off electrical --only); EQUIVALENT,9610c45
 release_1_3,sign-off (release; all three configurations),+10.7 (sign-off SS),0.0,+9.9 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),18734 um2 cells; SIGN-OFF PASS (make signoff as one command) and SIGNOFF PASS --release on the recovery configuration,a297dcd (clean checkout)
+repair_sources_1_3,final (sources of release 1.3 laid out anew),+10.7 (sign-off SS --only),0.0,+9.9 (sign-off FF),not read,0 (router),104130 synthesized cells,9a58a0a + working tree
+repair_first,final (crossing; parser; reader mends),-54.0 (sign-off SS --only; host_rx_tready),,+9.6 (sign-off FF),not read,0 (router),host_clk insertion 384.6 ps (cap 380); ECO stopped once on a dont_touch delay buffer (ODB-0368),5657cb4 + working tree
+repair_host12,final (every mend; host root chain 12),-46.4 (sign-off SS --only; host_rx_tready),,+9.8 (sign-off FF),not read,0 (router),106206 synthesized cells; host_clk insertion 376.8 ps,e6e0bf8
+repair_host10,final (every mend; host root chain 10),+5.7 (sign-off SS --only),0.0,+9.5 (sign-off FF),not read,0 (router),106206 synthesized cells; core_clk 368.9 / host_clk 345.7 ps insertion,e6e0bf8 + working tree
+repair_full_pool,final (full-pool credit changes),+7.5 (router),,+3.5 (router),not read,0 (router),latest register 396.5 ps (router); bench workload under 100% and discard_complete one drop over; taken back,888c1ae
