@@ -254,7 +254,7 @@ been routed.
      - Not met. The reader searches a page every cycle (17 to 14 cycles for 4-byte
        fragments), which is the allocator's one search a cycle. A second search port or
        page numbers kept in the context were not built.
-     - ``latency`` (fails at 14), ``signoff/pending``
+     - ``latency`` (figure 14, which the sign-off goal fails), ``signoff/pending``
    * - R33
      - A duplicate in the cycle its frame completes is delivered "if the reader starts it
        in that cycle", while reading was defined by the first read, two cycles later.
