@@ -9,21 +9,14 @@ its constraints. What the block does at its ports is specified in the interface 
 (Offload engine interface), and the design behind it in the specification (Offload engine
 specification).
 
-Every figure below comes from the layout of release 2.0 unless another run is named. Its
-RTL, constraints and layout scripts are those of de567e7, and the commits after it change
-no input of the layout. The clock, cell, scan, path and simulation figures come from ``make
-checks`` on that layout, which ends with ``CHECKS PASS``, and the view figures from ``make
-views`` on the same layout, which ends with ``VIEWS PASS``. Sign-off figures come from a
-sign-off run with ``--only`` on the same layout, which ran the size, placement, bench,
-slack, power and routing checks. Size, placement, slack and routing pass there. The bench
-passes 16 of its 18 runs and fails the two missed targets (section Release 2.0), and the
-power check ends in an error, because its workload run fails on the final netlist in the
-same way, so that run gives no power figure. The release's whole sign-off run is recorded in
-the run record of release 2.0 (``runs/release_2_0.rst``), and the power, static drop,
-electrical slew, DRC and LVS figures below come from it. Timing figures on paths that start
-or end at a macro rest on the macros' typical-only views with a 10% derate, so they are
-estimates. The same holds for the power figure, since the macros' power comes from the same
-views.
+Every figure below comes from the layout of release 2.0 unless another run is named, built
+from a clean checkout of 8107ca2 (``runs/release_2_0.rst``); the commits after it change no
+input of the layout. The clock, cell, scan, path and simulation figures come from ``make
+checks`` on that layout, which ends with ``CHECKS PASS``, the view figures from ``make
+views``, which ends with ``VIEWS PASS``, and the sign-off figures from the whole sign-off run
+on the same build (``SIGNOFF OPEN``, 27 checks passing and the goals open on the two missed targets). Timing figures on paths that start or end at a macro rest on
+the macros' typical-only views with a 10% derate, so they are estimates. The same holds for
+the power figure, since the macros' power comes from the same views.
 
 
 Release 2.0
@@ -315,10 +308,10 @@ We placed the M6 to M7 and M7 to M8 vias at a cut pitch of 0.078 um, because the
 generator's default via arrays on these layers break the DRC deck's 45 nm spacing between cuts. A parent
 grid on M8 and M9 will meet the same rule.
 
-The sign-off workload draws @POWER@ at the typical corner (estimate, the release's whole
+The sign-off workload draws 186.2 mW at the typical corner (estimate, the release's whole
 sign-off run). The block's static drop is measured with that power and 3 mW for each 256x128
 macro and 1.5 mW for each smaller one, fed at its M8 pins with ideal supplies, against its own
-limit of 3% per rail. The same run gives @IR@ on the worst rail (estimate). The parent's drop
+limit of 3% per rail. The same run gives 1.83% (12.8 mV) on the worst rail (estimate). The parent's drop
 adds to the block's, so the parent's grid must deliver the supply to the M8 pins within what
 the chip's budget leaves after the block's share.
 
@@ -1022,21 +1015,20 @@ stay open, each with its figure and the run that gave it.
    * - Sign-off
      - Open. Two targets are missed (rows below), so release 2.0 is not signed off
        (README). The release's whole sign-off run is recorded in the run record of release
-       2.0. Its DRC check gives @DRC@, its LVS check @LVS@, and its electrical check a worst
-       slew of @SLEW@.
+       2.0. Its DRC check gives no violation (0 from the router, 0 from the deck on the 128 of 638 windows that the command samples), its LVS check a pass, and its electrical check a worst
+       slew of 311.1 ps at SS against 320 (``load_slew42232/A``).
    * - Receive latency of first beats from short fragments
      - A first beat gathered from fragments shorter than 16 bytes needs one page search a
        page, and the allocator answers one a cycle, so the ``latency`` run gives 14 core
        cycles against 11 (12 for fragments of 8 to 15 bytes, 14 for 4 bytes, specification,
-       section Latency). Every first beat from one page takes 9 to 11. The bench of the
-       sign-off run with ``--only`` fails that run.
+       section Latency). Every first beat from one page takes 9 to 11. The sign-off goal
+       on the figure fails, and ``signoff/pending`` lists it.
    * - Receive throughput of back-to-back 8 KB frame pairs
      - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is
        full at every pair, and one port waits 5 cycles for a credit each time, so the
        ``workload`` run gives 99.7% against 100% (specification, section Page pool and
-       staging). Transmit runs at 100%. The bench of the sign-off run with ``--only`` fails
-       that run, and its power check, which runs the same test on the final netlist, ends in
-       an error.
+       staging). Transmit runs at 100%. The sign-off goal on the figure fails, and
+       ``signoff/pending`` lists it.
    * - Context write clock
      - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
        pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files
@@ -1048,15 +1040,14 @@ stay open, each with its figure and the run that gave it.
        the worst slew on the clock trees without judging it: 101.0 ps at SS on ``core_clk``
        (the same on ``scan_clk`` in ``shift``), at the input of a leaf buffer below a clock
        gate of the receive buffer, 61.9 ps on ``host_clk``, at a macro clock buffer, and
-       47.4 ps on ``ring_clk`` (``make checks``). Sign-off's clock check, which judges the
-       slew at the register clock pins, was not part of the sign-off run with ``--only``.
+       47.4 ps on ``ring_clk`` (``make checks``). Sign-off's clock check judges the slew at
+       the register clock pins (35.0 ps at TT against 60, at ``u_rx_parser0.gather_low[33]``).
    * - Testbench gaps
      - Under the project's four-state simulator seven bench runs were seen to fail while
        sign-off's two-state runs pass: six on the checksum bytes of the first transmit
        frame, from the simulator's pessimism in ``tx_ingest``, and ``reset_all``, whose
        random phase starts before any reset. No four-state run of the present RTL is
-       recorded. The mutant check needs every run to pass with no mutant on, so while the
-       ``latency`` and ``workload`` runs fail it judges no mutant of this RTL.
+       recorded. Mutants of this RTL: 27 of 30 in the ``all`` draw and 19 of 20 in control logic, by the twelve runs alone (``tb/README.rst``).
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
        figures that rest on them are estimates. LVS takes the macros as black boxes at their
