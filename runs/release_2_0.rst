@@ -96,5 +96,5 @@ What failed or went unchecked
 The goals check fails on the two missed targets, ``bench_rx_latency_cycles`` (14 against 11)
 and ``bench_rx_throughput_pct`` (99.7 against 100), which ``signoff/pending`` lists with their
 attempts (``runs/receive_repair_layout.rst``). ``make signoff`` was not run as one command on
-this commit. The bench's runs take 45 s together in the sign-off command's bench check,
+this commit. The bench's runs take 50.3 s together in the sign-off command's bench check,
 against the 40 s it asks for. ``id_return`` (about 50 s) runs outside the sign-off list.
