@@ -428,7 +428,11 @@ Register map
 
 Bits not listed read 0 and are ignored on write. The fields sent to the core (``CONTROL``
 to ``TX_RING_TIMEOUT``) reach it together in one core cycle, and ``STATUS.config_busy`` is
-1 until they have. Ticks are 1,024 core cycles (0.8 us).
+1 until they have. With both domains out of reset, no transfer pending and the clocks at
+their nominal rates, a ``STATUS`` read whose data beat enters the node up to four
+``ring_clk`` cycles after a write's data beat reads ``config_busy`` 1, and one five or more
+cycles after it reads 0: the acknowledge comes back through three ``ring_clk`` stages. Ticks
+are 1,024 core cycles (0.8 us).
 
 .. list-table::
    :header-rows: 1

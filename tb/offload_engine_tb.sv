@@ -1471,6 +1471,41 @@ module offload_engine_tb;
     fail("STATUS.config_busy still set after 40 reads");
   endtask
 
+  // STATUS.config_busy after a write (interface, Register map): with no transfer pending, a
+  // STATUS read whose data beat enters the node up to four ring_clk cycles after a write's data
+  // beat reads config_busy 1, and one five or more cycles after it reads 0. Each distance is
+  // tried at the five phases of core_clk against ring_clk; 3 is the closest that the packet
+  // rule allows.
+  task automatic config_busy_time();
+    logic [31:0] status;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int n = 3; n <= 6; n++) begin
+        wait_config_applied();
+        repeat (2 + phase) @(posedge ring_clk);
+        ring_reply.delete();
+        for (int beat = 0; beat < n + 3; beat++) begin
+          @(posedge ring_clk);
+          #(0.2ns);
+          ring_in_valid = beat < 2 || beat == n || beat == n + 1;
+          ring_in_data = beat == 0 ? {1'b1, 7'b0, NODE_ID, REG_RX_TIMEOUT}
+                       : beat == 1 ? 32'd32
+                       : beat == n ? {1'b0, 7'b0, NODE_ID, REG_STATUS} : 32'($urandom);
+        end
+        repeat (6) @(posedge ring_clk);
+        if (ring_reply.size() != 4) begin
+          fail($sformatf("register ring: %0d reply beats to a write and a read %0d cycles apart",
+                         ring_reply.size(), n));
+          return;
+        end
+        status = ring_reply[3];
+        if (status[2] !== (n <= 4)) begin
+          fail($sformatf("STATUS.config_busy reads %0b %0d ring_clk cycles after a write (phase %0d)",
+                         status[2], n, phase));
+        end
+      end
+    end
+  endtask
+
   task automatic configure(input logic [15:0] address, input logic [31:0] value);
     register_write(address, value);
     wait_config_applied();
@@ -2463,6 +2498,7 @@ module offload_engine_tb;
     end
     register_write(REG_RX_TIMEOUT, 32'd32);
     wait_config_applied();
+    config_busy_time();
 
     // errors: unmapped address, write to a read-only register
     ring_access(1'b0, 16'h0034, 32'h0, value, error);
