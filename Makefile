@@ -269,17 +269,29 @@ image:
 
 # Whole sign-off from the committed files: the layout to GDS with its views, the sign-off
 # command, and the project's own checks beside it. Every part runs, and any failure fails the
-# whole.
+# whole. The sign-off command exits 0 when its only open items are rows of signoff/pending,
+# so its last verdict line decides: only SIGNOFF PASS gives SIGN-OFF PASS, SIGNOFF OPEN gives
+# SIGN-OFF OPEN (not signed off, exit 1), and a run with no verdict line fails.
 signoff:
 	@failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
-	rm -f $(BUILD)/checks.status; \
+	rm -f $(BUILD)/checks.status $(BUILD)/signoff.log; \
 	{ $(MAKE) checks > $(BUILD)/checks.log 2>&1; echo $$? > $(BUILD)/checks.status; } & \
-	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -n 1 || true); \
 	wait; \
 	tail -n 3 $(BUILD)/checks.log; \
 	test "$$(cat $(BUILD)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; echo "SIGN-OFF PASS"
+	case "$$verdict" in \
+	  "SIGNOFF PASS "*|"SIGNOFF OPEN "*) ;; \
+	  "") failed="$$failed signoff(no verdict line)" ;; \
+	  *) failed="$$failed signoff($$verdict)" ;; \
+	esac; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
+	case "$$verdict" in \
+	  "SIGNOFF PASS "*) echo "SIGN-OFF PASS" ;; \
+	  *) echo "SIGN-OFF OPEN (not signed off): $$verdict"; exit 1 ;; \
+	esac
 
 include scripts/checks.mk
 include scripts/views.mk
