@@ -11,10 +11,12 @@ specification).
 
 Every figure below comes from the layout of release 2.0 unless another run is named, built
 from a clean checkout of 8107ca2 (``runs/release_2_0.rst``); the commits after it change no
-input of the layout. The clock, cell, scan, path and simulation figures come from ``make
-checks`` on that layout, which ends with ``CHECKS PASS``, the view figures from ``make
-views``, which ends with ``VIEWS PASS``, and the sign-off figures from the whole sign-off run
-on the same build (``SIGNOFF OPEN``, 27 checks passing and the goals open on the two missed targets). Timing figures on paths that start or end at a macro rest on
+input of the layout, and ``make signoff`` from a clean checkout of 311e80b rebuilt it bit for
+bit and repeated every recorded figure. The clock, cell, scan, path and simulation figures
+come from ``make checks`` on that layout, which ends with ``CHECKS PASS``, the view figures
+from ``make views``, which ends with ``VIEWS PASS``, and the sign-off figures from the whole
+sign-off run on the same build (``SIGNOFF OPEN``, 27 checks passing and the goals open on the
+two missed targets; 28 passing at 311e80b, where the record check ran too). Timing figures on paths that start or end at a macro rest on
 the macros' typical-only views with a 10% derate, so they are estimates. The same holds for
 the power figure, since the macros' power comes from the same views.
 
@@ -1047,7 +1049,7 @@ stay open, each with its figure and the run that gave it.
        sign-off's two-state runs pass: six on the checksum bytes of the first transmit
        frame, from the simulator's pessimism in ``tx_ingest``, and ``reset_all``, whose
        random phase starts before any reset. No four-state run of the present RTL is
-       recorded. Mutants of this RTL: 27 of 30 in the ``all`` draw and 19 of 20 in control logic, by the twelve runs alone (``tb/README.rst``).
+       recorded. Mutants of this RTL: 28 of 30 in the ``all`` draw and 19 of 20 in control logic, by the twelve runs alone (``make signoff`` at 311e80b, ``tb/README.rst``).
    * - Macro models
      - Every macro is timed from a typical-only view with a 10% derate. Slack, power and drop
        figures that rest on them are estimates. LVS takes the macros as black boxes at their

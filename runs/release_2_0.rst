@@ -3,16 +3,46 @@ Release 2.0 runs
 
 Release 2.0 is the layout of ``runs/receive_repair_layout.rst``: the sources of release 1.3
 with the repair of fourteen receive-path, crossing and register defects, laid out anew. Its
-sign-off ran the steps of ``make signoff`` from a clean checkout of 8107ca2 (``git clone`` of
-this repository, an empty ``build/``), not the target as one command: ``make views`` built
-the layout from synthesis to GDS and wrote and checked the views (VIEWS PASS, 19.5 minutes),
-and then the whole sign-off command ran with ``--record``, since the repair moved its figures,
-with ``make checks`` beside it. The later commits change records and documents only. The
-layout came out bit for bit as the build of the trials (``make release_digest``:
-``6_final.v`` 4b09b672...cc11, ``final.def`` f31c5256...b0f2).
+sign-off is ``make signoff`` run as one command from a clean checkout of 311e80b (``git
+clone`` of this repository, an empty ``build/``), in 101.5 minutes: the layout from synthesis
+to GDS with its views and their checks (VIEWS PASS, about 20 minutes), then the whole
+sign-off command with ``make checks`` beside it. The first 42 minutes of the sign-off command
+shared the machine with a CI run of the same commit. Before it, the same steps ran one by one
+from a clean checkout of 8107ca2, with ``--record`` on the sign-off command, which wrote
+``runs/signoff.csv``. Both builds came out bit for bit as the build of the trials (``make
+release_digest``: ``6_final.v`` 4b09b672...cc11, ``final.def`` f31c5256...b0f2). 311e80b
+differs from 8107ca2 in the bench (a check of ``STATUS.config_busy`` in ``registers``) and in
+documents, no input of the layout.
 
-Sign-off run
-------------
+make signoff as one command
+---------------------------
+
+The sign-off command in ``make signoff`` at 311e80b (81 minutes) ends::
+
+  OPEN  goals        3 of 5 items passed, 0 s
+          fail bench_rx_throughput_pct: 99.7 (at least 100) [open: ...]
+          fail bench_rx_latency_cycles: 14 (at most 11) [open: ...]
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN offload_engine (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the goals passes, and the goals fail only on the two listed misses. The
+record check compared its figures with ``runs/signoff.csv`` of the run at 8107ca2, and all 18
+agree: setup, hold, power, drop, area and the bench figures are those below. The mutant
+check caught 28 of 30 in the ``all`` draw (two set aside) and 19 of 20 in control logic, by
+the twelve runs alone: mutant 20 is now caught by ``registers`` (``tb/README.rst``), and 0,
+24 and 95 survive. The bench runs took 53.7 s together (``rtl_simulation_s``; the machine ran
+CI beside it). ``make checks`` beside it ended ``CHECKS PASS`` with the figures of the
+project checks below.
+
+The recipe then printed ``SIGN-OFF PASS``, since it read only the command's exit status, which
+is 0 when the open items are rows of ``signoff/pending``. The recipe now takes the verdict
+line: ``SIGN-OFF PASS`` only after ``SIGNOFF PASS``, ``SIGN-OFF OPEN (not signed off)`` with
+exit 1 after ``SIGNOFF OPEN``, and ``SIGN-OFF FAIL`` where the command fails or prints no
+verdict. That was tried with a stand-in command on each kind of verdict, not by another whole
+run; on this release it gives ``SIGN-OFF OPEN``.
+
+Recorded sign-off run at 8107ca2
+--------------------------------
 
 The whole sign-off command (``signoff run signoff/offload_engine.toml --record``, 73 minutes
 with ``make checks`` beside it) ends ``SIGNOFF OPEN``: every check passes but the goals, whose
@@ -62,7 +92,7 @@ in ``shift``, hold +24.4 / +15.7 / +9.5 ps, worst slew 311.1 ps at SS (320) on
 at TT, 19,249 um2 of cells, 106,187 synthesized cells, clock slew 35.0 ps at TT at the
 register pins, port skew 18.9 ps on ``core_clk``, coverage 99.0% of lines and 97.7% of
 branches, mutants 27 of 30 and 19 of 20 by the twelve runs alone (survivors 0, 20, 24 and 95,
-``tb/README.rst``), 0 router and 0 deck DRC violations on the 128 of 638 windows that the
+``tb/README.rst``; 28 of 30 at 311e80b), 0 router and 0 deck DRC violations on the 128 of 638 windows that the
 command samples, LVS clean, the RTL check with 25,010 of 25,038 registers proved and the rest
 matched over 64 random runs, and the bench runs 50.3 s together (``rtl_simulation_s``). The
 bench gives ``rx_latency_cycles`` 14, ``rx_throughput_pct`` 99.7 and ``tx_throughput_pct``
@@ -95,6 +125,6 @@ What failed or went unchecked
 
 The goals check fails on the two missed targets, ``bench_rx_latency_cycles`` (14 against 11)
 and ``bench_rx_throughput_pct`` (99.7 against 100), which ``signoff/pending`` lists with their
-attempts (``runs/receive_repair_layout.rst``). ``make signoff`` was not run as one command on
-this commit. The bench's runs take 50.3 s together in the sign-off command's bench check,
-against the 40 s it asks for. ``id_return`` (about 50 s) runs outside the sign-off list.
+attempts (``runs/receive_repair_layout.rst``). The bench's runs take 50.3 s together in the sign-off
+command's bench check at 8107ca2 and 53.7 s at 311e80b (beside CI), against the 40 s it asks
+for. ``id_return`` (about 50 s) runs outside the sign-off list.

@@ -57,3 +57,4 @@ repair_host12,final (every mend; host root chain 12),-46.4 (sign-off SS --only; 
 repair_host10,final (every mend; host root chain 10),+5.7 (sign-off SS --only),0.0,+9.5 (sign-off FF),not read,0 (router),106206 synthesized cells; core_clk 368.9 / host_clk 345.7 ps insertion,e6e0bf8 + working tree
 repair_full_pool,final (full-pool credit changes),+7.5 (router),,+3.5 (router),not read,0 (router),latest register 396.5 ps (router); bench workload under 100% and discard_complete one drop over; taken back,888c1ae
 release_2_0,sign-off (whole; --record),+5.7 (sign-off SS),0.0,+9.5 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),19249 um2 cells; SIGNOFF OPEN (goals: latency 14; throughput 99.7); CHECKS PASS; VIEWS PASS,8107ca2 (clean checkout)
+release_2_0_make_signoff,sign-off (make signoff as one command),+5.7 (sign-off SS),0.0,+9.5 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),19249 um2 cells; SIGNOFF OPEN (goals: latency 14; throughput 99.7); record 18 of 18; mutants 28/30 and 19/20; CHECKS PASS; VIEWS PASS; 101.5 min,311e80b (clean checkout)
