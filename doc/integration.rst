@@ -68,7 +68,7 @@ path, the crossings and the registers. The table lists what changes for the pare
        section Pages and credits).
    * - Sign-off
      - Two targets are missed, so the block is not signed off (README). A first beat
-       gathered from fragments shorter than 16 bytes reaches the host crossing in up to 14
+       gathered from fragments shorter than 16 bytes reaches the host crossing in up to 26
        core cycles against 11 (specification, section Latency), and back-to-back 8 KB frame
        pairs of 128-byte fragments on both ports are received at 99.7% against 100%, since
        one port waits 5 cycles for a credit at every pair (specification, section Page pool
@@ -1021,9 +1021,10 @@ stay open, each with its figure and the run that gave it.
        slew of 311.1 ps at SS against 320 (``load_slew42232/A``).
    * - Receive latency of first beats from short fragments
      - A first beat gathered from fragments shorter than 16 bytes needs one page search a
-       page, and the allocator answers one a cycle, so the ``latency`` run gives 14 core
-       cycles against 11 (12 for fragments of 8 to 15 bytes, 14 for 4 bytes, specification,
-       section Latency). Every first beat from one page takes 9 to 11. The sign-off goal
+       page, and the allocator answers one a cycle, so it takes up to 26 core cycles against
+       11 (12 for fragments of 8 to 15 bytes, 14 for 4, 18 for 2 and 26 for 1, specification,
+       section Latency). 14 is the worst frame of the ``latency`` run, whose fragments are 4
+       bytes or longer. Every first beat from one page takes 9 to 11. The sign-off goal
        on the figure fails, and ``signoff/pending`` lists it.
    * - Receive throughput of back-to-back 8 KB frame pairs
      - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is

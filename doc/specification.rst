@@ -202,9 +202,8 @@ bench run ``header_flood`` sends runs of 11, 12, 16 and 24 on both ports at once
 one port alone): the 12th of a run on both ports is the first header dropped, and none is
 dropped on one port alone (Top-level testbench, section Runs). A run sent as one frame of
 seven or more header-only fragments on one port brings the merge's count of owed discard
-drops to 3 (section Reassembly). That is the assertion limit of release 1.1, where bench run
-``frame_flood`` fails (Top-level testbench, section Known misses), and release 1.2 widens
-the count (section Changes after release 1.1).
+drops to 3, which its 3-bit count holds with the assertion that it stays below 7 (section
+Reassembly).
 
 Reassembly
 ~~~~~~~~~~
@@ -1291,20 +1290,14 @@ Verification
 
 The reference model and the self-checking testbench are written from this specification.
 The testbench drives the engine at its ports only and compares every delivered frame and
-every transmit fragment with what the model expects. It has twelve runs: ``workload``,
-``latency``, ``errors``, ``timeout``, ``pages``, ``backlog``, ``credits``, ``registers``,
-``reset_core``, ``reset_host``, ``reset_ring`` and ``reset_all``, with ``header_flood`` run
-after ``registers`` in the same run and, for release 1.2, ``frame_flood`` after ``timeout``
-(Top-level testbench, section Runs). The design review
-(Offload engine design review) lists the findings that each run covers. The ``workload``
-run prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats per port
-per core cycle in a steady-state window, the lower port, as a percentage), and the
+every transmit fragment with what the model expects. The sign-off command takes twelve
+runs, most of which chain several tests (Top-level testbench, section Runs), and the design
+review (Offload engine design review) lists the findings that each test covers. The
+``workload`` run prints ``FIGURE rx_throughput_pct`` and ``FIGURE tx_throughput_pct`` (beats
+per port per core cycle in a steady-state window, the lower port, as a percentage), and the
 ``latency`` run prints ``FIGURE rx_latency_cycles``, counted as in section Latency. The
-specification's limits hold them at 100, 100 and 11.
-
-In the last bench run every one of the twelve passes, with receive and transmit throughput
-at 100.0% and a receive latency of 11 cycles. The sign-off command's coverage of the RTL's
-lines and branches by these runs passed its 90% bars.
+specification's limits hold them at 100, 100 and 11, and the README gives the figures of the
+last sign-off run with the commit they come from.
 
 Two Murphi models checked the reassembly protocol before the match and merge RTL was
 written. The message model covers the match array, the merge, the page allocator and the
@@ -1326,24 +1319,3 @@ The layout is routed to GDS, and its routed netlist is proven equal to the RTL w
 scan enable held at 0. The first whole sign-off run and what it left open are in the
 record "First sign-off run". Every macro timing figure rests on a typical-only view and is an
 estimate.
-
-
-Changes after release 1.1
--------------------------
-
-Release 1.2 is a functional ECO on the signed-off layout of release 1.1. The RTL and scripts
-of release 1.1 are kept as they are, so its database can still be rebuilt, and the change
-is applied to a copy of the sources.
-
-The merge's count of owed discard drops is widened from two to three bits a port, and its
-assertion limit moves from 3 to 7. In release 1.1 a frame of seven or more header-only
-fragments on one port brings the count to 3 and fires the assertion (bench run
-``frame_flood``). The case with the other port waiting at the merge takes it to 6, which
-would wrap two bits and lose four discard drops. Three bits hold the bound of 6 derived in
-section Reassembly.
-
-We widen the count rather than let ``statistics`` take two discard drops of one port in a
-cycle, because it is the smaller change to the routed netlist. The wider count adds two
-flops, one a port, and the few gates of their increment and compare. Two drops a cycle
-would widen the increment of both discard-drop accumulators to two events and change the
-event path from the merge to the statistics.
