@@ -15,6 +15,7 @@
     "rtl/frame_merge.sv",
     "rtl/page_allocator.sv",
     "rtl/rx_buffer.sv",
+    "rtl/frame_head.sv",
     "rtl/rx_reader.sv",
     "rtl/host_rx_crossing.sv",
     "rtl/host_rx_stream.sv",

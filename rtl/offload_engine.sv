@@ -114,6 +114,10 @@ module offload_engine (
   logic [1:0][3:0]         push_word;
   logic [1:0][PAGE_BITS-1:0] push_page;
   logic [1:0]              push_page_valid;
+  logic [1:0]              head_write_valid;
+  logic [1:0][ENTRY_BITS-1:0] head_write_entry;
+  logic [1:0][3:0]         head_write_start;
+  logic [1:0][4:0]         head_write_end;
   logic [1:0]              descriptor_valid;
   merge_descriptor_t [1:0] descriptor;
   logic [1:0]              descriptor_ready;
@@ -156,6 +160,10 @@ module offload_engine (
     .push_word          (push_word[0]),
     .push_page          (push_page[0]),
     .push_page_valid    (push_page_valid[0]),
+    .head_valid         (head_write_valid[0]),
+    .head_entry         (head_write_entry[0]),
+    .head_start         (head_write_start[0]),
+    .head_end           (head_write_end[0]),
     .descriptor_valid   (descriptor_valid[0]),
     .descriptor         (descriptor[0]),
     .descriptor_ready   (descriptor_ready[0]),
@@ -188,6 +196,10 @@ module offload_engine (
     .push_word          (push_word[1]),
     .push_page          (push_page[1]),
     .push_page_valid    (push_page_valid[1]),
+    .head_valid         (head_write_valid[1]),
+    .head_entry         (head_write_entry[1]),
+    .head_start         (head_write_start[1]),
+    .head_end           (head_write_end[1]),
     .descriptor_valid   (descriptor_valid[1]),
     .descriptor         (descriptor[1]),
     .descriptor_ready   (descriptor_ready[1]),
@@ -383,6 +395,29 @@ module offload_engine (
   logic         event_rx_checksum_bad;
   logic         event_reader_aborted;
 
+  logic         head_read_enable;
+  logic [ENTRY_BITS-1:0] head_read_entry;
+  logic [127:0] head_row;
+
+  frame_head u_frame_head (
+    .clk                  (core_root_clk),
+    .rst_n                (core_reset_n),
+    .write_valid          (head_write_valid),
+    .write_entry          (head_write_entry),
+    .write_start          (head_write_start),
+    .write_end            (head_write_end),
+    .write_data           (push_data),
+    .read_enable          (head_read_enable),
+    .read_entry           (head_read_entry),
+    .read_row             (head_row),
+    .completion_valid     (completion_valid),
+    .completion_entry     (completion.entry),
+    .reader_started_valid (reader_started_valid),
+    .reader_started_entry (reader_started_entry),
+    .reader_done_valid    (reader_done_valid),
+    .reader_done_entry    (reader_done_entry)
+  );
+
   rx_reader u_rx_reader (
     .clk                  (core_root_clk),
     .rst_n                (core_reset_n),
@@ -409,6 +444,9 @@ module offload_engine (
     .read_row             (read_row),
     .read_second_grant    (read_second_grant),
     .bank_read_data       (bank_read_data),
+    .head_read_enable     (head_read_enable),
+    .head_read_entry      (head_read_entry),
+    .head_row             (head_row),
     .out_valid            (reader_out_valid),
     .out_beat             (reader_out_beat),
     .out_ready            (reader_out_ready),

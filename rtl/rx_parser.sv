@@ -41,6 +41,12 @@ module rx_parser
   output logic [PAGE_BITS-1:0] push_page,
   output logic                 push_page_valid,
 
+  // frame_head, first word of a fragment (data as push_data)
+  output logic                 head_valid,
+  output logic [ENTRY_BITS-1:0] head_entry,
+  output logic [3:0]           head_start,
+  output logic [4:0]           head_end,
+
   // frame_merge
   output logic                 descriptor_valid,
   output merge_descriptor_t    descriptor,
@@ -219,6 +225,36 @@ module rx_parser
                              ? (header.frame_length[0] ^ header.payload_length[0])
                              : (header.index[0] & header.payload_length[0]);
 
+  // Frame head bytes: the part of the fragment below frame offset 16, by the same offset
+  // rule. An end of 0 writes nothing.
+  logic [3:0] header_head_start;
+  logic [4:0] header_head_end;
+
+  always_comb begin
+    logic [13:0] last_offset;
+    logic [7:0]  product;
+    logic        below;
+    logic [9:0]  reach;
+    last_offset = header.frame_length - {5'd0, header.payload_length};
+    product = header.index[3:0] * header.payload_length[3:0];
+    if ({1'b0, header.index} == header.count - 7'd1) begin
+      below = last_offset < 14'd16;
+      header_head_start = last_offset[3:0];
+    end else begin
+      below = header.index[5:4] == 2'd0 && product < 8'd16
+              && (header.index == 6'd0 || header.payload_length < 9'd16);
+      header_head_start = product[3:0];
+    end
+    reach = {6'd0, header_head_start} + {1'b0, header.payload_length};
+    if (!below) begin
+      header_head_end = 5'd0;
+    end else if (reach >= 10'd16) begin
+      header_head_end = 5'd16;
+    end else begin
+      header_head_end = reach[4:0];
+    end
+  end
+
   // record queue
   typedef struct packed {
     logic                  fate_known;
@@ -243,6 +279,8 @@ module rx_parser
     logic [1:0]            l4_kind;
     logic [15:0]           header_adjust;
     logic [13:0]           ip_end;
+    logic [3:0]            head_start;
+    logic [4:0]            head_end;
   } record_t;
 
   record_t                records [RECORDS];
@@ -421,8 +459,17 @@ module rx_parser
   assign push_page = records[gather_record].page;
   assign push_page_valid = records[gather_record].page_valid;
 
+  // The entry of a first word can come with the match response in the push cycle.
+  assign head_valid = push_valid && gather_word == 4'd0;
+  assign head_entry = (response_now && response_slot2 == gather_record)
+                      ? match_response.entry : records[gather_record].entry;
+  assign head_start = records[gather_record].head_start;
+  assign head_end = records[gather_record].head_end;
+
   // record head: descriptor or page free
+  /* verilator lint_off UNUSEDSIGNAL */
   record_t head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic    head_ready;
   logic    head_drop;
   logic    head_retire;
@@ -501,6 +548,8 @@ module rx_parser
       records[record_tail].l4_kind <= L4_NONE;
       records[record_tail].header_adjust <= 16'd0;
       records[record_tail].ip_end <= header.frame_length;
+      records[record_tail].head_start <= header_head_start;
+      records[record_tail].head_end <= header_head_end;
     end
 
     // match response

@@ -5,7 +5,9 @@
 // of the page a cycle. The words pass a registered 8-bank mux and a byte realigner that packs
 // them into 16-byte beats, while the bytes at or beyond the IP end offset (outside index 0)
 // are summed and removed from the frame sum, so the checksum verdict is ready for the last
-// beat. Each page is freed once read, and a frame found in discard state is skipped.
+// beat. Each page is freed once read, and a frame found in discard state is skipped. The first
+// beat of a frame is sent from its frame_head row, read as the frame is taken, and the
+// realigner's own copy of that beat is dropped.
 module rx_reader
   import offload_pkg::*;
 (
@@ -42,6 +44,11 @@ module rx_reader
   output logic [1:0][7:0]                   read_row,
   input  logic                              read_second_grant,
   input  logic [RX_BANKS-1:0][127:0]        bank_read_data,
+
+  // frame_head
+  output logic                              head_read_enable,
+  output logic [ENTRY_BITS-1:0]             head_read_entry,
+  input  logic [127:0]                      head_row,
 
   // host_rx_crossing
   output logic                              out_valid,
@@ -203,6 +210,7 @@ module rx_reader
     logic [15:0] frame_sum;
     logic        verdict_valid;
     logic [1:0]  verdict;
+    logic        row_head;
   } frame_info_t;
 
   frame_info_t           frames [FRAMES];
@@ -708,7 +716,48 @@ module rx_reader
   logic        can_emit;
   logic        dropping;
   logic        frame_open;
+  logic        realigner_open;
   logic        hold;
+  logic        realigner_valid;
+
+  // first beat from the head row
+  // One frame at a time holds the row register, from its take until its first beat is
+  // written. A frame taken while the register is held sends its first beat from the
+  // realigner instead.
+  logic        row_beat_pending;
+  logic [1:0]  row_beat_slot;
+  logic        row_beat_last;
+  logic [4:0]  row_beat_bytes;
+  logic [15:0] row_beat_keep;
+  logic        row_beat_out;
+  logic        row_beat_valid;
+  logic        row_beat_write;
+  logic        drop_first;
+  logic        drop_now;
+
+  assign head_read_enable = load && !row_beat_pending;
+  assign head_read_entry = source.entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_beat_pending <= 1'b0;
+    end else if (head_read_enable) begin
+      row_beat_pending <= 1'b1;
+    end else if (row_beat_write) begin
+      row_beat_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_read_enable) begin
+      row_beat_slot <= frame_tail;
+      row_beat_last <= source.frame_length <= 14'd16;
+      row_beat_bytes <= (source.frame_length < 14'd16) ? source.frame_length[4:0] : 5'd16;
+      for (int j = 0; j < 16; j++) begin
+        row_beat_keep[j] <= 14'(j) < source.frame_length;
+      end
+    end
+  end
 
   assign out_ring = frames[frame_head].ring;
   assign out_verdict_valid = frames[frame_head].verdict_valid;
@@ -716,17 +765,36 @@ module rx_reader
   assign beat_ready = fill >= 8'd16;
   assign can_emit = beat_ready && (!beat_last[0] || out_verdict_valid);
   assign hold = host_reset && !dropping && !frame_open;
-  assign out_valid = can_emit && !dropping && !hold;
-  assign emit = (out_valid && out_ready) || (can_emit && dropping);
+
+  // The head beat goes once every beat of earlier frames is written. The realigner's beat 0
+  // of such a frame is then dropped, in the same cycle at the earliest.
+  assign row_beat_out = row_beat_pending && row_beat_slot == frame_head;
+  assign row_beat_valid = row_beat_out && (!row_beat_last || out_verdict_valid) && !hold;
+  assign row_beat_write = row_beat_valid && out_ready;
+  assign drop_first = frames[frame_head].row_head && !realigner_open;
+  assign drop_now = beat_ready && drop_first && (!row_beat_out || row_beat_write);
+
+  assign realigner_valid = can_emit && !dropping && !hold && !drop_first;
+  assign out_valid = row_beat_valid || realigner_valid;
+  assign emit = (realigner_valid && out_ready) || (can_emit && dropping) || drop_now;
   assign frame_done_out = emit && beat_last[0];
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      out_beat.data[8*j +: 8] = buffer[j];
+    if (row_beat_out) begin
+      for (int j = 0; j < 16; j++) begin
+        out_beat.data[8*j +: 8] = row_beat_keep[j] ? head_row[8*j +: 8] : 8'd0;
+      end
+      out_beat.bytes = row_beat_bytes;
+      out_beat.last = row_beat_last;
+      out_beat.user = row_beat_last ? {out_ring, 1'b0, 1'b0, out_verdict} : 8'd0;
+    end else begin
+      for (int j = 0; j < 16; j++) begin
+        out_beat.data[8*j +: 8] = buffer[j];
+      end
+      out_beat.bytes = beat_last[0] ? beat_bytes[0] : 5'd16;
+      out_beat.last = beat_last[0];
+      out_beat.user = beat_last[0] ? {out_ring, 1'b0, 1'b0, out_verdict} : 8'd0;
     end
-    out_beat.bytes = beat_last[0] ? beat_bytes[0] : 5'd16;
-    out_beat.last = beat_last[0];
-    out_beat.user = beat_last[0] ? {out_ring, 1'b0, 1'b0, out_verdict} : 8'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -776,6 +844,7 @@ module rx_reader
       issue_room <= 1'b1;
       dropping <= 1'b0;
       frame_open <= 1'b0;
+      realigner_open <= 1'b0;
     end else begin
       logic [7:0] reserved_first;
       logic [7:0] reserved_both;
@@ -789,12 +858,17 @@ module rx_reader
         reserved <= reserved_first;
         issue_room <= reserved_first <= 8'(ISSUE_LEVEL);
       end
+      // A one-beat head leaves the frame closed, because nothing of it is left to drop.
       if (frame_done_out) begin
         dropping <= 1'b0;
         frame_open <= 1'b0;
+        realigner_open <= 1'b0;
       end else begin
-        if (emit) begin
+        if (emit || (row_beat_write && !row_beat_last)) begin
           frame_open <= 1'b1;
+        end
+        if (emit) begin
+          realigner_open <= 1'b1;
         end
         if (host_reset && frame_open) begin
           dropping <= 1'b1;
@@ -941,6 +1015,7 @@ module rx_reader
       frames[frame_tail].check <= source.check;
       frames[frame_tail].frame_sum <= source.frame_sum;
       frames[frame_tail].verdict_valid <= 1'b0;
+      frames[frame_tail].row_head <= !row_beat_pending;
     end
     if (early_valid) begin
       frames[early_slot].verdict_valid <= 1'b1;
@@ -965,6 +1040,38 @@ module rx_reader
     end
   end
 
+  // The head beat last written must equal the realigner beat that it replaces. The copy
+  // feeds only the check below.
+  logic [127:0] row_beat_sent;
+  logic [4:0]   row_beat_sent_bytes;
+  logic [127:0] row_beat_compared;
+  logic [4:0]   row_beat_compared_bytes;
+  logic         row_beat_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_beat_sent_bytes <= 5'd0;
+    end else if (drop_now) begin
+      row_beat_sent_bytes <= 5'd0;
+    end else if (row_beat_write) begin
+      row_beat_sent_bytes <= row_beat_bytes;
+    end
+    if (row_beat_write) begin
+      row_beat_sent <= out_beat.data;
+    end
+  end
+
+  always_comb begin
+    row_beat_compared = row_beat_write ? out_beat.data : row_beat_sent;
+    row_beat_compared_bytes = row_beat_write ? row_beat_bytes : row_beat_sent_bytes;
+    row_beat_match = 1'b1;
+    for (int j = 0; j < 16; j++) begin
+      if (5'(j) < row_beat_compared_bytes && buffer[j] != row_beat_compared[8*j +: 8]) begin
+        row_beat_match = 1'b0;
+      end
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -976,6 +1083,10 @@ module rx_reader
         else $error("rx_reader: reserved count above the realigner size");
       assert (!(early_valid && final_valid && early_slot == frame_trailer))
         else $error("rx_reader: early and trailer verdicts in one slot");
+      assert (!(drop_now && row_beat_compared_bytes == 5'd0))
+        else $error("rx_reader: realigner beat 0 dropped with no head beat written");
+      assert (!(drop_now && !row_beat_match))
+        else $error("rx_reader: head beat differs from the realigner's beat 0");
     end
   end
 
