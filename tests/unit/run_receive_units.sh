@@ -35,7 +35,8 @@ run page_allocator_tb rtl/offload_pkg.sv rtl/clock_gate.sv rtl/page_allocator.sv
 run rx_buffer_tb rtl/offload_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
   models/fakeram_256x128.sv rtl/rx_buffer.sv tests/unit/rx_buffer_tb.sv
 run rx_reader_tb rtl/offload_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
-  models/fakeram_256x128.sv rtl/rx_buffer.sv rtl/rx_reader.sv tests/unit/rx_reader_tb.sv
+  models/fakeram_256x128.sv rtl/rx_buffer.sv rtl/frame_head.sv rtl/rx_reader.sv \
+  tests/unit/rx_reader_tb.sv
 run frame_match_tb rtl/offload_pkg.sv rtl/clock_gate.sv rtl/frame_match.sv tests/unit/frame_match_tb.sv
 run frame_merge_tb rtl/offload_pkg.sv rtl/regfile_64x64.sv models/fakeregfile_64x64.sv rtl/frame_merge.sv \
   tests/unit/frame_merge_tb.sv

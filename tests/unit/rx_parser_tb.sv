@@ -24,6 +24,10 @@ module rx_parser_tb;
   logic [3:0]           push_word;
   logic [PAGE_BITS-1:0] push_page;
   logic                 push_page_valid;
+  logic                 head_valid;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [3:0]           head_start;
+  logic [4:0]           head_end;
   logic                 descriptor_valid;
   merge_descriptor_t    descriptor;
   logic                 descriptor_ready;
@@ -93,6 +97,10 @@ module rx_parser_tb;
     logic [3:0] word;
     logic [PAGE_BITS-1:0] page;
     logic paged;
+    logic head;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [3:0] start;
+    logic [4:0] last;
   } push_t;
   push_t pushes [$];
   int header_errors = 0;
@@ -111,7 +119,8 @@ module rx_parser_tb;
         skips++;
       end
       if (push_valid) begin
-        pushes.push_back('{push_data, push_word, push_page, push_page_valid});
+        pushes.push_back('{push_data, push_word, push_page, push_page_valid, head_valid,
+                           head_entry, head_start, head_end});
       end
       if (event_header_error) begin
         header_errors++;
@@ -342,6 +351,20 @@ module rx_parser_tb;
                   && pushes[seen].word == 4'(w),
                   $sformatf("%s: pushed byte %0d of index %0d", name, 16 * w + k, i));
           end
+          // the first word also writes the frame head bytes below offset 16
+          if (w == 0 && i * fragment_length < 16) begin
+            int reach;
+            reach = (i * fragment_length + length < 16) ? i * fragment_length + length : 16;
+            check(pushes[seen].head && pushes[seen].start == 4'(i * fragment_length)
+                  && int'(pushes[seen].last) == reach
+                  && pushes[seen].entry == descriptors[first_descriptor + i].entry,
+                  $sformatf("%s: head write of index %0d (%0d, %0d to %0d, entry %0d)", name,
+                            i, pushes[seen].head, pushes[seen].start, pushes[seen].last,
+                            pushes[seen].entry));
+          end else begin
+            check(!pushes[seen].head || pushes[seen].last == 5'd0,
+                  $sformatf("%s: head write from word %0d of index %0d", name, w, i));
+          end
           seen++;
         end
       end
@@ -408,6 +431,14 @@ module rx_parser_tb;
     foreach (frame[k]) frame[k] = byte'($urandom);
     put16(frame, 12, 16'h0806);
     frame_case("not IP", frame, 256, L4_NONE, 1'b1);
+
+    // first beats from several fragments, the last one shorter
+    frame = new[40];
+    foreach (frame[k]) frame[k] = byte'($urandom);
+    frame_case("not IP, 3-byte fragments", frame, 3, L4_NONE, 1'b1);
+    frame = new[14];
+    foreach (frame[k]) frame[k] = byte'($urandom);
+    frame_case("not IP, 14 bytes in 5-byte fragments", frame, 5, L4_NONE, 1'b1);
 
     // header errors: no request, page freed, and no page at all for the header-only one
     begin

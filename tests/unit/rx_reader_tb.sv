@@ -1,4 +1,5 @@
-// Unit test of rx_reader on the real rx_buffer: realigner, trailer-sum verdicts, throughput
+// Unit test of rx_reader on the real rx_buffer and frame_head: realigner, first beats from the
+// head rows, trailer-sum verdicts, throughput
 `timescale 1ps/1ps
 module rx_reader_tb;
   import offload_pkg::*;
@@ -48,10 +49,28 @@ module rx_reader_tb;
   logic                       event_aborted;
   logic                       scan_enable = 1'b0;
 
+  // frame head rows, written as the parsers would
+  logic [1:0]                 head_write_valid = '0;
+  logic [1:0][ENTRY_BITS-1:0] head_write_entry = '0;
+  logic [1:0][3:0]            head_write_start = '0;
+  logic [1:0][4:0]            head_write_end = '0;
+  logic [1:0][127:0]          head_flip = '0;
+  logic                       head_read_enable;
+  logic [ENTRY_BITS-1:0]      head_read_entry;
+  logic [127:0]               head_row;
+
   rx_buffer buffer (
     .clk, .rst_n, .scan_enable, .push_valid, .push_data, .push_word, .push_page,
     .push_page_valid, .page_grant_valid, .page_grant_page, .read_valid, .read_bank, .read_row,
     .read_second_grant, .bank_read_data, .push_sequence, .retire_sequence
+  );
+
+  frame_head rows (
+    .clk, .rst_n, .write_valid(head_write_valid), .write_entry(head_write_entry),
+    .write_start(head_write_start), .write_end(head_write_end), .write_data(push_data ^ head_flip),
+    .read_enable(head_read_enable), .read_entry(head_read_entry), .read_row(head_row),
+    .completion_valid, .completion_entry(completion.entry), .reader_started_valid,
+    .reader_started_entry, .reader_done_valid, .reader_done_entry
   );
 
   rx_reader dut (
@@ -59,12 +78,33 @@ module rx_reader_tb;
     .search_index, .search_hit, .search_page, .free_valid, .free_page, .reader_idle,
     .entry_discard, .reader_started_valid, .reader_started_entry, .reader_done_valid,
     .reader_done_entry, .push_sequence, .retire_sequence, .read_valid, .read_bank, .read_row,
-    .read_second_grant, .bank_read_data, .out_valid, .out_beat, .out_ready, .host_reset,
-    .event_frame, .event_checksum_bad, .event_aborted
+    .read_second_grant, .bank_read_data, .head_read_enable, .head_read_entry, .head_row,
+    .out_valid, .out_beat, .out_ready, .host_reset, .event_frame, .event_checksum_bad,
+    .event_aborted
+  );
+
+  // frame_head on its own: random writes from both ports, rows read back
+  logic [1:0]                 probe_valid = '0;
+  logic [1:0][ENTRY_BITS-1:0] probe_entry = '0;
+  logic [1:0][3:0]            probe_start = '0;
+  logic [1:0][4:0]            probe_end = '0;
+  logic [1:0][127:0]          probe_data = '0;
+  logic                       probe_read = 1'b0;
+  logic [ENTRY_BITS-1:0]      probe_read_entry = '0;
+  logic [127:0]               probe_row;
+
+  frame_head probe (
+    .clk, .rst_n, .write_valid(probe_valid), .write_entry(probe_entry),
+    .write_start(probe_start), .write_end(probe_end), .write_data(probe_data),
+    .read_enable(probe_read), .read_entry(probe_read_entry), .read_row(probe_row),
+    .completion_valid(1'b0), .completion_entry('0), .reader_started_valid(1'b0),
+    .reader_started_entry('0), .reader_done_valid(1'b0), .reader_done_entry('0)
   );
 
   int errors = 0;
   bit corrupt = 1'b0;
+  bit corrupt_head = 1'b0;
+  bit late_head = 1'b0;
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -202,20 +242,34 @@ module rx_reader_tb;
       port = f % 2;
       for (int w = 0; w < words; w++) begin
         logic [127:0] word;
+        int           start;
         word = '0;
         for (int b = 0; b < 16; b++) begin
           if (w * 16 + b < length) begin
             word[8*b +: 8] = frame.data[f * fragment_length + w * 16 + b];
           end
         end
+        // the first word of a fragment below offset 16 also goes to the head row
+        start = f * fragment_length;
         @(negedge clk);
         push_valid[port] = 1'b1;
         push_data[port] = word;
         push_word[port] = 4'(w);
         push_page[port] = PAGE_BITS'(page);
         push_page_valid[port] = 1'b1;
+        if (w == 0 && start < 16 && !late_head) begin
+          head_write_valid[port] = 1'b1;
+          head_write_entry[port] = ENTRY_BITS'(frame.entry);
+          head_write_start[port] = 4'(start);
+          head_write_end[port] = (start + length >= 16) ? 5'd16 : 5'(start + length);
+          if (corrupt_head && f == 0) begin
+            head_flip[port][7:0] = 8'hFF;
+          end
+        end
         @(negedge clk);
         push_valid[port] = 1'b0;
+        head_write_valid[port] = 1'b0;
+        head_flip[port] = '0;
       end
     end
   endtask
@@ -223,6 +277,13 @@ module rx_reader_tb;
   task automatic complete(input frame_t frame);
     @(negedge clk);
     completion_valid = 1'b1;
+    if (late_head) begin
+      // the head row written only in the completion cycle, which the row check must flag
+      head_write_valid[0] = 1'b1;
+      head_write_entry[0] = ENTRY_BITS'(frame.entry);
+      head_write_start[0] = 4'd0;
+      head_write_end[0] = 5'd16;
+    end
     completion.entry = ENTRY_BITS'(frame.entry);
     completion.ring = 4'(frame.ring);
     completion.count = 7'((frame.frame_length + frame.fragment_length - 1)
@@ -234,6 +295,7 @@ module rx_reader_tb;
     completion.ip_end = 14'(frame.ip_end);
     @(negedge clk);
     completion_valid = 1'b0;
+    head_write_valid[0] = 1'b0;
   endtask
 
   // output checker
@@ -357,32 +419,100 @@ module rx_reader_tb;
     if ($test$plusargs("corrupt")) begin
       corrupt = 1'b1;
     end
+    if ($test$plusargs("corrupt_head")) begin
+      corrupt_head = 1'b1;
+    end
+    if ($test$plusargs("late_head")) begin
+      late_head = 1'b1;
+    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // latency on an idle reader: completion to the first beat
+    // frame_head alone: both ports write random byte ranges, often of one row in one cycle
     begin
-      frame_t frame;
-      stage_frame(256, 300, int'(L4_TCP), 0, frame);
-      repeat (8) @(negedge clk);
-      expected.push_back(frame);
-      fork
-        complete(frame);
-      join_none
-      @(posedge clk);
-      while (!completion_valid) begin
-        @(posedge clk);
+      logic [127:0] model_rows [OPEN_FRAMES];
+      for (int r = 0; r < OPEN_FRAMES; r++) begin
+        model_rows[r] = '0;
+        @(negedge clk);
+        probe_valid = 2'b01;
+        probe_entry[0] = ENTRY_BITS'(r);
+        probe_start[0] = 4'd0;
+        probe_end[0] = 5'd16;
+        probe_data[0] = '0;
       end
-      started = 0;
-      while (!out_valid) begin
-        @(posedge clk);
-        started++;
+      repeat (400) begin
+        int split;
+        @(negedge clk);
+        split = $urandom_range(0, 16);
+        for (int p = 0; p < 2; p++) begin
+          int first;
+          int last;
+          first = (p == 0) ? $urandom_range(0, split) : split;
+          last = (p == 0) ? split : $urandom_range(split, 16);
+          probe_valid[p] = $urandom_range(0, 3) != 0;
+          probe_entry[p] = ENTRY_BITS'($urandom_range(0, OPEN_FRAMES - 1));
+          if (p == 1 && $urandom_range(0, 1) == 1) begin
+            probe_entry[1] = probe_entry[0];
+          end
+          probe_start[p] = 4'(first);
+          probe_end[p] = (first == 16) ? 5'd0 : 5'(last);
+          for (int w = 0; w < 4; w++) begin
+            probe_data[p][32*w +: 32] = $urandom();
+          end
+        end
+        // the same row from both ports only on disjoint bytes, as one frame's fragments are
+        for (int p = 0; p < 2; p++) begin
+          if (probe_valid[p]) begin
+            for (int j = int'(probe_start[p]); j < int'(probe_end[p]); j++) begin
+              model_rows[probe_entry[p]][8*j +: 8] =
+                probe_data[p][8 * (j - int'(probe_start[p])) +: 8];
+            end
+          end
+        end
       end
-      first_beat = started;
-      wait_drained(200);
-      $display("FIGURE reader_latency_cycles %0d", first_beat);
-      check(first_beat <= 5, $sformatf("completion to first beat took %0d cycles", first_beat));
+      @(negedge clk);
+      probe_valid = '0;
+      for (int r = 0; r < OPEN_FRAMES; r++) begin
+        probe_read = 1'b1;
+        probe_read_entry = ENTRY_BITS'(r);
+        @(negedge clk);
+        probe_read = 1'b0;
+        check(probe_row == model_rows[r], $sformatf("frame_head row %0d: %h, expected %h", r,
+                                                    probe_row, model_rows[r]));
+      end
+    end
+
+    // latency on an idle reader: completion to the first beat, first beats from 1 to 16 pages
+    begin
+      int shapes [8][3] = '{'{256, 300, 2}, '{1, 16, 0}, '{2, 32, 1}, '{4, 65, 2},
+                           '{8, 40, 0}, '{15, 200, 1}, '{5, 15, 0}, '{16, 16, 2}};
+      foreach (shapes[i]) begin
+        frame_t frame;
+        stage_frame(shapes[i][0], shapes[i][1], shapes[i][2], 0, frame);
+        repeat (8) @(negedge clk);
+        expected.push_back(frame);
+        fork
+          complete(frame);
+        join_none
+        @(posedge clk);
+        while (!completion_valid) begin
+          @(posedge clk);
+        end
+        started = 0;
+        while (!out_valid) begin
+          @(posedge clk);
+          started++;
+        end
+        first_beat = started;
+        wait_drained(400);
+        $display("FIGURE reader_latency_cycles_%0d_of_%0d %0d", shapes[i][1], shapes[i][0],
+                 first_beat);
+        // a one-beat frame waits a cycle more for its verdict
+        check(first_beat <= ((shapes[i][1] <= 16) ? 2 : 1),
+              $sformatf("completion to first beat took %0d cycles (%0d bytes in fragments of %0d)",
+                        first_beat, shapes[i][1], shapes[i][0]));
+      end
     end
 
     // realigner with 136-byte and 256-byte fragments, random ready, verdicts with padding
@@ -408,6 +538,30 @@ module rx_reader_tb;
     for (int round = 0; round < 4; round++) begin
       run_batch(10, 128 + 8 * $urandom_range(0, 16), 60, 3000, 1'b0);
       wait_drained(20000);
+    end
+
+    // short fragments, so first beats gather several pages, with random ready
+    for (int round = 0; round < 4; round++) begin
+      int length;
+      bit staged;
+      length = $urandom_range(1, 20);
+      staged = 1'b0;
+      fork
+        begin
+          run_batch(12, length, 1, 48 * length, round == 1);
+          staged = 1'b1;
+        end
+        begin
+          while (!staged) begin
+            @(negedge clk);
+            out_ready = $urandom_range(0, 2) != 0;
+          end
+          out_ready = 1'b1;
+        end
+      join
+      wait_drained(20000);
+      out_ready = 1'b1;
+      release_discarded();
     end
 
     // throughput with a backlog of completed frames and the host always ready
