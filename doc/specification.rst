@@ -32,7 +32,9 @@ After the last beat the parser passes a descriptor to ``frame_merge``, which rea
 frame's 128-bit context, adds the fragment and writes the context back. When the last
 missing fragment has been merged, the frame is complete and ``rx_reader`` reads its pages
 in index order, packs the bytes into 16-byte beats and writes them into
-``host_rx_crossing``. ``host_rx_stream`` puts them on the AXI4-Stream in ``host_clk``.
+``host_rx_crossing``. The first beat is sent from ``frame_head``, which the parsers fill
+with the first 16 bytes of every open frame. ``host_rx_stream`` puts the beats on the
+AXI4-Stream in ``host_clk``.
 
 On transmit, ``host_tx_stream`` registers the host's AXI4-Stream and counts each frame's
 bytes. The beats cross to ``core_clk`` in ``host_tx_crossing``, where a flop column beside
@@ -81,8 +83,13 @@ fragment and sends each fragment when its ring holds a credit.
    * - ``rx_reader``
      - core
      - completion queue, page search one page ahead, two 8-bank read muxes,
-       realigner, trailer sum and verdict
+       realigner, trailer sum and verdict, first beat from the head row
      - 7,000
+   * - ``frame_head``
+     - core
+     - first 16 bytes of each open frame in flops, written from both parsers, one
+       registered row read
+     - none planned
    * - ``host_rx_crossing``, ``host_tx_crossing``
      - core, host
      - dual-clock FIFOs on the register files, Gray pointers, per-beat flop column,
@@ -505,6 +512,44 @@ fragment behind an index 0 that holds all its headers, so it spans at least thre
 Only its last beat can wait for the verdict, and only when the reader is not ahead of the
 crossing.
 
+The first beat of every frame comes from ``frame_head``, which holds the first 16
+payload bytes of each open frame in a 128-bit row of flops, one row for each entry. When a
+parser pushes the first word of an accepted fragment whose frame offset is below 16, the
+bytes of that word below frame offset 16 are written into the entry's row at their frame
+offsets. The offset follows the rule of section Reassembly, so the fragments of one frame
+write disjoint bytes and both parsers can write one row in the same cycle. For example, a
+frame of 40 bytes in 8-byte fragments gets bytes 0 to 7 from index 0 and bytes 8 to 15
+from index 1, and its other fragments write nothing.
+
+When the reader takes a frame, it copies the frame's row into its row register, and it
+writes the first beat from that register as soon as every beat of earlier frames has been
+written. The beat carries the row's bytes up to the frame length and zeros above it, a byte
+count of min(16, frame length), and last and the status when the frame has 16 bytes or
+fewer, so a one-beat frame waits for its verdict. The realigner still packs beat 0 from the
+pages, so the reserved count, the page frees and the trailer sum work as above, but it drops
+that beat instead of writing it, in the cycle of the row beat at the earliest. The row
+register serves one frame at a time, from its take until its first beat is written. A frame
+taken while the register is held gets its first beat from the realigner instead. That
+happens only when an earlier frame has not yet sent its first beat, so the frame waits
+behind earlier beats anyway.
+
+The row must be whole when the reader copies it and must not change until then. A fragment
+pushes its first word no later than its last word, and the completing fragment's last word
+is pushed in cycle 3 of the table in section Latency, two cycles before the merge completes
+the frame. After completion every index of the frame is set in its arrival bitmap, so a
+later copy of a fragment is a duplicate, which is never pushed. An assertion in
+``frame_head`` flags a write to an entry from its completion cycle until the reader takes
+or skips the frame, and an assertion in the reader compares every row beat with the
+realigner beat that it replaces.
+
+One case is left open. A fragment whose header contradicts its frame's count (index 5 of
+count 8 with 2-byte payloads, sent to a frame of count 4) is a new index for the match, so
+it is accepted and writes its first word into the row before its merge finds the length
+error. If that merge comes after the frame completed, the fragment is dropped alone and the
+frame is delivered, and when its first word reached the row before the reader's copy, the
+first beat carries the stray bytes while the pages hold the right ones. Only a far end that
+breaks the header rules can cause this. The reader's assertion flags it in simulation.
+
 Checksums
 ~~~~~~~~~
 
@@ -913,7 +958,8 @@ Latency
 
 The target is 11 core cycles from the last beat of the completing fragment at the port to
 the frame's first beat written into ``host_rx_crossing``, without contention. The design
-spends 10.
+spends 6, or 7 for a frame of one beat, whatever the number of pages that its first beat
+comes from.
 
 .. list-table::
    :header-rows: 1
@@ -926,31 +972,29 @@ spends 10.
    * - 2
      - the parser folds its last partial sum. The write queue forms the last word.
    * - 3
-     - merge arbitration and context read
+     - merge arbitration and context read. The last word is pushed, and the first word
+       has reached ``frame_head`` by now.
    * - 4
      - forwarding, swap and add
    * - 5
-     - write-back and completion. The completion record reaches the reader.
-   * - 6 to 10
-     - the reader, five cycles from the completion to the first beat: page search for
-       index 0, read request, registered bank command, bank read and read mux register,
-       and the realigner writing the beat into the crossing
+     - write-back and completion. The completion record reaches the reader, which takes
+       the frame and copies its head row into the row register.
+   * - 6
+     - the reader writes the first beat from the row register into the crossing
+   * - 7
+     - for a one-beat frame only, the beat waits a cycle for the verdict that is set
+       from the frame sum a cycle after the take (section Reader)
 
 An idle reader takes the completion record straight from the merge rather than from its
-queue, which saves a cycle. The reader's unit test holds it to 5 cycles from completion to
-the first beat. That leaves one cycle of margin. A frame of one beat takes the same time,
-since its verdict is set from the frame sum before its word is read (section Reader).
+queue, which saves a cycle. The reader's unit test holds it to 1 cycle from the completion
+to the first beat, and 2 for a one-beat frame, for first beats from 1 to 16 pages. The
+page search, the bank reads and the realigner still take five cycles from the completion
+to beat 0 in the realigner, and beat 1 follows it, so the row beat does not make the
+frame leave faster, only start earlier.
 
-These figures hold when the first beat comes from one page, which is every frame whose
-fragments carry 16 bytes or more. A first beat gathered from k pages shorter than a beat
-needs k page searches, and the allocator answers one search a cycle, so it reaches the
-crossing k - 1 cycles later. Such frames miss the target. Measured as below, a first beat
-from two pages (fragments of 8 to 15 bytes) gives 12, a 15-byte frame of three 5-byte
-fragments 13, a first beat from four pages (fragments of 4 or 5 bytes) 14, from eight
-pages (2 bytes) 18 and from sixteen (1 byte) 26.
-
-The ``latency`` run measures the figure from the ports. It gives 11 for first beats from
-one page and 12 to 14 for its frames of short fragments. It cannot see the
+The ``latency`` run measures the figure from the ports. Run as ``+test=latency,long_last``
+on the two-state build, it gives 5 to 7 for its frames, with first beats from 1 to 17 pages,
+and 8 for a one-byte frame, whose single beat waits for its verdict. It cannot see the
 crossing write, so it counts core edges from the one that takes the completing fragment's
 last beat to the last core edge before the ``host_clk`` edge that first samples the write
 pointer, which it finds four host edges before ``host_rx_tvalid`` rises (three synchronizer
