@@ -1914,9 +1914,8 @@ module offload_engine_tb;
           note($sformatf("frame %0d: crossing write %0d core cycles after the last beat, tvalid %0.2f cycles after it",
                          number, cycles, (rise - rx_mark_time) / core_period));
           note($sformatf("latency of %s: %0d cycles", shape_of(group), cycles));
-          if (cycles > 10 + first_beat_pages(group)) begin
-            fail($sformatf("latency of %s: %0d cycles, above %0d for a first beat from %0d pages", shape_of(group),
-                           cycles, 10 + first_beat_pages(group), first_beat_pages(group)));
+          if (cycles > 11) begin
+            fail($sformatf("latency of %s: %0d cycles, above 11", shape_of(group), cycles));
           end
           if (cycles > worst) begin
             worst = cycles;
@@ -1926,29 +1925,8 @@ module offload_engine_tb;
       settle(50);
     end
     check_counters(30);
-    // The figure is the worst frame, which the goal of 11 cycles judges. The run itself fails
-    // where a frame is later than the specification's count (section Latency): 11 cycles for
-    // a first beat from one page, and one cycle more for each further page of a first beat
-    // gathered from fragments shorter than 16 bytes.
     $display("FIGURE rx_latency_cycles %0d", worst);
   endtask
-
-  // pages that a latency group's first beat is gathered from
-  function automatic int first_beat_pages(int group);
-    int bytes = 0;
-    int length = 0;
-    foreach (case_fragments[i]) begin
-      if (case_fragments[i].group == group && length == 0) begin
-        bytes = frame_bytes[case_fragments[i].number];
-        length = int'(case_fragments[i].header[41:33]);
-      end
-    end
-    if (length == 0) begin
-      return 1;
-    end
-    bytes = bytes < 16 ? bytes : 16;
-    return (bytes + length - 1) / length;
-  endfunction
 
   task automatic test_errors();
     counters_baseline();

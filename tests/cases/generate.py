@@ -381,7 +381,8 @@ def latency():
         group += 1
 
     # one-beat frames and first beats gathered from several short fragments
-    for size, fragment_length, port in ((1, 1, 0), (16, 16, 1), (40, 8, 0), (65, 4, 1), (200, 15, 0)):
+    shapes = [(1, 1, 0), (16, 16, 1), (40, 8, 0), (65, 4, 1), (200, 15, 0), (16, 1, 0), (32, 2, 0), (65, 4, 0)]
+    for size, fragment_length, port in shapes:
         start = len(receive.delivered)
         number = case.tagged(size, "raw")
         send_frame(case, receive, group, port, number, 0x300 + group, 4, fragment_length, last_flags=MARK)
