@@ -81,7 +81,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,long_last",
+      "+test=latency,long_last,frame_pairs",
       "+test=errors,short_l4,length_contradiction",
       "+test=timeout,frame_flood",
       "+test=pages,caps_both,discard_complete",

@@ -564,6 +564,17 @@ module offload_engine_tb;
   bit      rx_window_ended [2];
   longint  rx_window_first [2];
 
+  // Frame pair window of each port, from the last beat of its second frame to the first beat
+  // of its last frame. Beats and credit waits are counted in the cycle the bench decides them.
+  bit      burst_measure = 1'b0;
+  int      burst_second [2];
+  int      burst_last [2];
+  bit      burst_second_sent [2];
+  bit      burst_last_started [2];
+  longint  burst_beats [2];
+  longint  burst_waits [2];
+  longint  burst_cycles [2];
+
   function automatic logic [63:0] rx_beat_data(rx_fragment_t fragment, int beat);
     logic [63:0] data;
     int first;
@@ -579,6 +590,7 @@ module offload_engine_tb;
 
   always @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
+      automatic bit counted = burst_measure && burst_second_sent[p] && !burst_last_started[p];
       if (!core_rst_n) begin
         rx_credits[p] = 0;
         rx_chaos_left[p] = 0;
@@ -667,6 +679,9 @@ module offload_engine_tb;
         if (rx_window_open && rx_barrier_open[p] && rx_wait[p] == 0 && rx_credits[p] == 0) begin
           rx_credit_wait[p]++;
         end
+        if (counted && rx_barrier_open[p] && rx_wait[p] == 0 && rx_credits[p] == 0) begin
+          burst_waits[p]++;
+        end
         if (rx_barrier_open[p] && rx_wait[p] > 0) begin
           rx_wait[p]--;
         end else if (rx_barrier_open[p] && rx_credits[p] > 0) begin
@@ -676,6 +691,10 @@ module offload_engine_tb;
           rx_armed[p] = 1'b0;
           rx_beat[p] = 0;
           rx_beats[p] = 1 + (rx_current[p].sent + 7) / 8;
+          if (burst_measure && rx_current[p].number == burst_last[p]) begin
+            burst_last_started[p] = 1'b1;
+            counted = 1'b0;
+          end
           if ((rx_current[p].flags & FLAG_WINDOW) != 0 && !rx_window_started[p]) begin
             rx_window_started[p] = 1'b1;
             rx_window_first[p] = core_cycle;
@@ -691,12 +710,22 @@ module offload_engine_tb;
         rx_data[p] <= rx_beat_data(rx_current[p], rx_beat[p]);
         rx_last[p] <= rx_beat[p] == rx_beats[p] - 1;
         rx_beat[p]++;
+        if (counted) begin
+          burst_beats[p]++;
+        end
         if (rx_beat[p] == rx_beats[p]) begin
           rx_busy[p] = 1'b0;
           if ((rx_current[p].flags & FLAG_MARK) != 0) begin
             rx_mark_pending = 1'b1;
           end
+          if (burst_measure && rx_current[p].number == burst_second[p]
+              && int'(rx_current[p].header[25:20]) == int'(rx_current[p].header[32:26]) - 1) begin
+            burst_second_sent[p] = 1'b1;
+          end
         end
+      end
+      if (counted) begin
+        burst_cycles[p]++;
       end
     end
   end
@@ -2945,19 +2974,10 @@ module offload_engine_tb;
   // Ten 8 KB frames of 128-byte fragments on each port, back to back. The window runs from
   // the first beat of each port's third frame until either port has sent its last beat.
   task automatic receive_pairs(input int group, inout real low);
-    int seen [2];
-    int previous [2] = '{-1, -1};
-    seen = '{0, 0};
-    pair_first = '{-1, -1};
-    foreach (case_fragments[i]) begin
-      automatic int p = case_fragments[i].port;
-      if (case_fragments[i].group == group && case_fragments[i].number != previous[p]) begin
-        previous[p] = case_fragments[i].number;
-        seen[p]++;
-        if (seen[p] == 3) begin
-          pair_first[p] = case_fragments[i].number;
-        end
-      end
+    for (int p = 0; p < 2; p++) begin
+      int numbers [$];
+      port_frames(group, p, numbers);
+      pair_first[p] = numbers.size() >= 3 ? numbers[2] : -1;
     end
     if (pair_first[0] < 0 || pair_first[1] < 0) begin
       fail($sformatf("group %0d holds fewer than three frames on a port", group));
@@ -2985,6 +3005,80 @@ module offload_engine_tb;
     if (pair_cycles < 8000) begin
       fail($sformatf("frame pair window only %0d cycles", pair_cycles));
     end
+  endtask
+
+  // a group's frames on one port, in the order they are sent
+  function automatic void port_frames(input int group, input int port, output int numbers [$]);
+    numbers.delete();
+    foreach (case_fragments[i]) begin
+      if (case_fragments[i].group == group && case_fragments[i].port == port
+          && (numbers.size() == 0 || numbers[$] != case_fragments[i].number)) begin
+        numbers.push_back(case_fragments[i].number);
+      end
+    end
+  endfunction
+
+  // Ten 8 KB frames on each port, back to back at the reset caps, in fragments of 128, 129 and
+  // 130 bytes. Every frame pair fills the pool, and neither port may wait for a credit.
+  task automatic test_frame_pairs();
+    counters_baseline();
+    for (int group = 1; group <= 3; group++) begin
+      int length = 0;
+      longint expected [2];
+      foreach (case_fragments[i]) begin
+        if (case_fragments[i].group == group && length == 0) begin
+          length = int'(case_fragments[i].header[41:33]);
+        end
+      end
+
+      // window frames and their beats
+      for (int p = 0; p < 2; p++) begin
+        int numbers [$];
+        bit in_window [int];
+        port_frames(group, p, numbers);
+        if (numbers.size() != 10) begin
+          fail($sformatf("group %0d holds %0d frames on port %0d, expected 10", group, numbers.size(), p));
+          return;
+        end
+        burst_second[p] = numbers[1];
+        burst_last[p] = numbers[9];
+        for (int k = 2; k < 9; k++) begin
+          in_window[numbers[k]] = 1'b1;
+        end
+        expected[p] = 0;
+        foreach (case_fragments[i]) begin
+          if (case_fragments[i].group == group && case_fragments[i].port == p && in_window.exists(case_fragments[i].number)) begin
+            expected[p] += 1 + (case_fragments[i].sent + 7) / 8;
+          end
+        end
+      end
+
+      burst_second_sent = '{1'b0, 1'b0};
+      burst_last_started = '{1'b0, 1'b0};
+      burst_beats = '{0, 0};
+      burst_waits = '{0, 0};
+      burst_cycles = '{0, 0};
+      burst_measure = 1'b1;
+      run_group(group);
+      wait_done($sformatf("8 KB frame pairs of %0d-byte fragments", length), 20000);
+      burst_measure = 1'b0;
+
+      for (int p = 0; p < 2; p++) begin
+        longint total = burst_beats[p] + burst_waits[p];
+        real share = total > 0 ? 100.0 * real'(burst_beats[p]) / real'(total) : 0.0;
+        note($sformatf("%0d-byte fragments, port %0d: %0d cycles waiting for a credit against %0d beats, %0.2f%%",
+                       length, p, burst_waits[p], burst_beats[p], share));
+        if (burst_beats[p] != expected[p] || burst_cycles[p] != total) begin
+          fail($sformatf("%0d-byte fragments, port %0d: window of %0d cycles with %0d beats and %0d waits, expected %0d beats",
+                         length, p, burst_cycles[p], burst_beats[p], burst_waits[p], expected[p]));
+        end
+        if (burst_waits[p] > 0) begin
+          fail($sformatf("%0d-byte fragments, port %0d: beats in %0.2f%% of the window, below 100%%", length, p, share));
+        end
+      end
+    end
+    settle(500);
+    check_counters(30);
   endtask
 
   // frame, fragment length and count of a latency group, for its line in the log
@@ -3414,6 +3508,7 @@ module offload_engine_tb;
     repeated_number = -1;
     repeated_delivered = 0;
     pair_measure = 1'b0;
+    burst_measure = 1'b0;
 
     victim_host = 0;
     victim_receive = 0;
@@ -3452,6 +3547,7 @@ module offload_engine_tb;
       "realigner_stall": test_realigner_stall();
       "short_l4": test_short_l4();
       "length_contradiction": test_length_contradiction();
+      "frame_pairs": test_frame_pairs();
       default: test_unknown();
     endcase
   endtask

@@ -320,14 +320,15 @@ def workload():
     return case
 
 
-def receive_pairs(case, receive, group, next_id):
+def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True):
     start = len(receive.delivered)
     before = dict(receive.counters)
     for pair in range(10):
         cut = []
         for port, kind in ((0, KINDS[pair % 4]), (1, KINDS[(pair + 1) % 4])):
             number = case.tagged(8192, kind)
-            pieces = m.cut_frame(case.frames[number], next_id(10), 10, 128)
+            pieces = m.cut_frame(case.frames[number], next_id(10), 10, fragment_length)
+            assert len(pieces) == 64
             for index, (header, payload) in enumerate(pieces):
                 case.fragment(group, port, number, header, m.frame_offset(header),
                               barrier=int(pair == 0 and index == 0))
@@ -338,8 +339,21 @@ def receive_pairs(case, receive, group, next_id):
                 receive.fragment(port, header.pack(), payload)
     expect_delivered(case, receive, group, start)
     assert len(receive.delivered) == start + 20
-    for name in RECEIVE_COUNTERS:
-        case.counter(group, name, receive.counters[name] - before[name])
+    if counters:
+        group_counters(case, group, receive, before)
+
+
+# receive throughput when every frame pair fills the pool: 8 KB frames in 64 fragments of 128,
+# 129 and 130 bytes, one group for each length, and the counters of all three
+
+def frame_pairs():
+    case = Case("frame_pairs")
+    receive = receiver()
+    frame_ids = iter(range(1, 61))
+    for group, fragment_length in ((1, 128), (2, 129), (3, 130)):
+        receive_pairs(case, receive, group, lambda ring: next(frame_ids), fragment_length, counters=False)
+    case.counters(30, receive)
+    return case
 
 
 # latency and merge distances
@@ -1664,7 +1678,8 @@ def main():
              fragment_field(), cap_zero(), id_return()]
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
-    cases += [long_last(), flood_credits(), discard_complete(), realigner_stall(), short_l4(), length_contradiction()]
+    cases += [long_last(), flood_credits(), discard_complete(), realigner_stall(), short_l4(), length_contradiction(),
+              frame_pairs()]
     for case in cases:
         path = case.write()
         print("%s: %d words" % (os.path.relpath(path, ROOT), len(case.words) + 1))
