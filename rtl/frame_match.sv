@@ -227,6 +227,7 @@ module frame_match
   logic [1:0]                         hit_starting;
   logic [1:0][GEN_BITS-1:0]           hit_generation;
   logic [1:0][GEN_BITS-1:0]           spare_generation;
+  logic [1:0][6:0]                    hit_count;
 
   // A reader start in this cycle counts as begun for a late duplicate.
   assign started_now = reader_started_valid ? decode(reader_started_entry) : '0;
@@ -250,8 +251,10 @@ module frame_match
       hit_starting[p] = (known & started_now) != '0;
       hit_generation[p] = '0;
       spare_generation[p] = '0;
+      hit_count[p] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         hit_generation[p] = hit_generation[p] | (known[e] ? generation_q[e] : '0);
+        hit_count[p] = hit_count[p] | (known[e] ? count_q[e] : '0);
         spare_generation[p] = spare_generation[p] | (spare[p][e] ? generation_q[e] : '0);
       end
     end
@@ -310,6 +313,7 @@ module frame_match
   logic [1:0]                         drop_unless_starting;
   logic [1:0]                         starting_now;
   logic [1:0][GEN_BITS-1:0]           response_generation;
+  logic [1:0]                         count_agrees;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -327,6 +331,7 @@ module frame_match
         has_started = hit_started[0];
         starting_now[p] = hit_starting[0];
         generation = found[0] ? hit_generation[0] : spare_generation[0];
+        count_agrees[p] = (found[0] ? hit_count[0] : update_count[0]) == update_count[p];
       end else begin
         erring = hit_erring[p];
         completing = hit_completing[p];
@@ -337,6 +342,7 @@ module frame_match
         generation = found[p] ? hit_generation[p]
                                : ((p == 1 && allocate[0]) ? spare_generation[1]
                                                            : spare_generation[0]);
+        count_agrees[p] = !found[p] || hit_count[p] == update_count[p];
       end
       response_generation[p] = new_frame[p] ? generation + GEN_BITS'(1) : generation;
 
@@ -387,6 +393,7 @@ module frame_match
       match_response[p].action <= action[p];
       match_response[p].entry <= encode(select[p]);
       match_response[p].generation <= response_generation[p];
+      match_response[p].count_agrees <= count_agrees[p];
       last_entry[p] <= select[p];
     end
   end

@@ -416,6 +416,7 @@ module offload_engine (
   frame_head u_frame_head (
     .clk                  (core_root_clk),
     .rst_n                (core_reset_n),
+    .scan_enable          (scan_en),
     .write_valid          (head_write_valid),
     .write_entry          (head_write_entry),
     .write_start          (head_write_start),

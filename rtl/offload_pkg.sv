@@ -77,6 +77,7 @@ package offload_pkg;
     logic [1:0]            action;
     logic [ENTRY_BITS-1:0] entry;
     logic [GEN_BITS-1:0]   generation;
+    logic                  count_agrees;
   } match_response_t;
 
   // parser to frame_merge after a fragment's last beat, valid and ready

@@ -477,7 +477,8 @@ module rx_parser
   assign head_entry = (response_now && response_slot2 == gather_record)
                       ? match_response.entry : records[gather_record].entry;
   assign head_start = records[gather_record].head_start;
-  assign head_end = records[gather_record].head_end;
+  assign head_end = (response_now && response_slot2 == gather_record && !match_response.count_agrees)
+                    ? 5'd0 : records[gather_record].head_end;
 
   // record head: descriptor or page free
   /* verilator lint_off UNUSEDSIGNAL */
@@ -571,6 +572,11 @@ module rx_parser
       records[response_slot2].accept <= response_accept;
       records[response_slot2].entry <= match_response.entry;
       records[response_slot2].generation <= match_response.generation;
+      // A fragment whose count disagrees with its frame's can be merged after the frame
+      // completes, so it must not touch the head row that the reader may be sending.
+      if (!match_response.count_agrees) begin
+        records[response_slot2].head_end <= 5'd0;
+      end
     end
 
     // page

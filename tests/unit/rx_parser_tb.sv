@@ -56,6 +56,7 @@ module rx_parser_tb;
 
   // frame_match: every request answered two cycles later, by the planned action
   logic [1:0] planned_action = MATCH_ACCEPT;
+  logic       planned_agrees = 1'b1;
   match_response_t response_pipe [2];
   int entry_counter = 0;
 
@@ -64,6 +65,7 @@ module rx_parser_tb;
     response_pipe[0].action <= planned_action;
     response_pipe[0].entry <= ENTRY_BITS'(entry_counter);
     response_pipe[0].generation <= 4'd3;
+    response_pipe[0].count_agrees <= planned_agrees;
     response_pipe[1] <= response_pipe[0];
     if (match_request.valid) begin
       entry_counter <= entry_counter + 1;
@@ -356,7 +358,7 @@ module rx_parser_tb;
                   $sformatf("%s: pushed byte %0d of index %0d", name, 16 * w + k, i));
           end
           // the first word also writes the frame head bytes below offset 16
-          if (w == 0 && i * fragment_length < 16) begin
+          if (w == 0 && i * fragment_length < 16 && planned_agrees) begin
             int reach;
             reach = (i * fragment_length + length < 16) ? i * fragment_length + length : 16;
             check(pushes[seen].head && pushes[seen].start == 4'(i * fragment_length)
@@ -443,6 +445,13 @@ module rx_parser_tb;
     frame = new[14];
     foreach (frame[k]) frame[k] = byte'($urandom);
     frame_case("not IP, 14 bytes in 5-byte fragments", frame, 5, L4_NONE, 1'b1);
+
+    // a count that disagrees with the frame's keeps every word out of the head row
+    planned_agrees = 1'b0;
+    frame = new[40];
+    foreach (frame[k]) frame[k] = byte'($urandom);
+    frame_case("not IP, 3-byte fragments, counts disagreeing", frame, 3, L4_NONE, 1'b1);
+    planned_agrees = 1'b1;
 
     // header errors: no request, page freed, and no page at all for the header-only one
     begin

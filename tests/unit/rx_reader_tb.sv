@@ -69,7 +69,7 @@ module rx_reader_tb;
   );
 
   frame_head rows (
-    .clk, .rst_n, .write_valid(head_write_valid), .write_entry(head_write_entry),
+    .clk, .rst_n, .scan_enable, .write_valid(head_write_valid), .write_entry(head_write_entry),
     .write_start(head_write_start), .write_end(head_write_end), .write_data(push_data ^ head_flip),
     .read_enable(head_read_enable), .read_entry(head_read_entry), .read_row(head_row),
     .completion_valid, .completion_entry(completion.entry), .reader_started_valid,
@@ -98,7 +98,7 @@ module rx_reader_tb;
   logic [127:0]               probe_row;
 
   frame_head probe (
-    .clk, .rst_n, .write_valid(probe_valid), .write_entry(probe_entry),
+    .clk, .rst_n, .scan_enable, .write_valid(probe_valid), .write_entry(probe_entry),
     .write_start(probe_start), .write_end(probe_end), .write_data(probe_data),
     .read_enable(probe_read), .read_entry(probe_read_entry), .read_row(probe_row),
     .completion_valid(1'b0), .completion_entry('0), .reader_started_valid(1'b0),
@@ -433,7 +433,8 @@ module rx_reader_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // frame_head alone: both ports write random byte ranges, often of one row in one cycle
+    // frame_head alone: both ports write random byte ranges, often of one row in one cycle,
+    // at most every other cycle as a parser pushes first words
     begin
       logic [127:0] model_rows [OPEN_FRAMES];
       for (int r = 0; r < OPEN_FRAMES; r++) begin
@@ -474,6 +475,8 @@ module rx_reader_tb;
             end
           end
         end
+        @(negedge clk);
+        probe_valid = '0;
       end
       @(negedge clk);
       probe_valid = '0;
