@@ -87,8 +87,8 @@ fragment and sends each fragment when its ring holds a credit.
      - 7,000
    * - ``frame_head``
      - core
-     - first 16 bytes of each open frame in flops, written from both parsers, one
-       registered row read
+     - first 16 bytes of each open frame in flops with a clock gate a byte, one write
+       port for both parsers, one registered row read
      - none planned
    * - ``host_rx_crossing``, ``host_tx_crossing``
      - core, host
@@ -516,7 +516,10 @@ payload bytes of each open frame in a 128-bit row of flops, one row for each ent
 parser pushes the first word of an accepted fragment whose frame offset is below 16, the
 bytes of that word below frame offset 16 are written into the entry's row at their frame
 offsets. The offset follows the rule of section Reassembly, so the fragments of one frame
-write disjoint bytes and both parsers can write one row in the same cycle. For example, a
+write disjoint bytes. The rows have one write port. When both parsers push a first word in
+one cycle, port 1 waits a cycle in a pending register, which is always free then, because a
+parser pushes a first word at most every other cycle. Each byte of a row has its own clock
+gate. For example, a
 frame of 40 bytes in 8-byte fragments gets bytes 0 to 7 from index 0 and bytes 8 to 15
 from index 1, and its other fragments write nothing.
 
@@ -535,19 +538,20 @@ behind earlier beats anyway.
 The row must be whole when the reader copies it and must not change until then. A fragment
 pushes its first word no later than its last word, and the completing fragment's last word
 is pushed in cycle 3 of the table in section Latency, two cycles before the merge completes
-the frame. After completion every index of the frame is set in its arrival bitmap, so a
+the frame, so even a write that waited for port 0 lands a cycle before completion. After completion every index of the frame is set in its arrival bitmap, so a
 later copy of a fragment is a duplicate, which is never pushed. An assertion in
 ``frame_head`` flags a write to an entry from its completion cycle until the reader takes
 or skips the frame, and an assertion in the reader compares every row beat with the
 realigner beat that it replaces.
 
-One case is left open. A fragment whose header contradicts its frame's count (index 5 of
-count 8 with 2-byte payloads, sent to a frame of count 4) is a new index for the match, so
-it is accepted and writes its first word into the row before its merge finds the length
-error. If that merge comes after the frame completed, the fragment is dropped alone and the
-frame is delivered, and when its first word reached the row before the reader's copy, the
-first beat carries the stray bytes while the pages hold the right ones. Only a far end that
-breaks the header rules can cause this. The reader's assertion flags it in simulation.
+A fragment whose count differs from its frame's (index 5 of count 8, sent to a frame of
+count 4) is a new index for the match, so it is accepted, and its merge can come after the
+frame has completed, when the fragment is dropped alone and the frame is delivered.
+``frame_match`` therefore tells the parser with each response whether the header's count
+equals the frame's, and the parser writes no head bytes of a fragment whose count differs.
+A fragment whose count agrees and whose index the frame has not seen must merge before the
+frame can complete, so its bytes belong to the frame, or its merge finds a length error and
+the frame is discarded.
 
 Checksums
 ~~~~~~~~~
