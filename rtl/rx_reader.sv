@@ -210,7 +210,10 @@ module rx_reader
     logic [15:0] frame_sum;
     logic        verdict_valid;
     logic [1:0]  verdict;
-    logic        row_head;
+    logic [ENTRY_BITS-1:0] entry;
+    logic        head_last;
+    logic [4:0]  head_bytes;
+    logic        row_sent;
   } frame_info_t;
 
   frame_info_t           frames [FRAMES];
@@ -721,10 +724,15 @@ module rx_reader
   logic        realigner_valid;
 
   // first beat from the head row
-  // One frame at a time holds the row register, from its take until its first beat is
-  // written. A frame taken while the register is held sends its first beat from the
-  // realigner instead.
+  // The row register serves the frames in their output order, one at a time, from the read
+  // of its row until its first beat is written. An idle reader reads the row of a frame in
+  // the cycle it takes it, and a frame taken behind another has its row read as soon as the
+  // register is free, so its first beat never waits for its pages.
   logic        row_beat_pending;
+  logic [1:0]  row_next;
+  logic [2:0]  row_waiting;
+  logic        row_from_slot;
+  logic [4:0]  row_read_bytes;
   logic [1:0]  row_beat_slot;
   logic        row_beat_last;
   logic [4:0]  row_beat_bytes;
@@ -735,8 +743,11 @@ module rx_reader
   logic        drop_first;
   logic        drop_now;
 
-  assign head_read_enable = load && !row_beat_pending;
-  assign head_read_entry = source.entry;
+  assign row_from_slot = row_waiting != 3'd0;
+  assign head_read_enable = !row_beat_pending && (row_from_slot || load);
+  assign head_read_entry = row_from_slot ? frames[row_next].entry : source.entry;
+  assign row_read_bytes = row_from_slot ? frames[row_next].head_bytes
+                          : ((source.frame_length < 14'd16) ? source.frame_length[4:0] : 5'd16);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -749,12 +760,24 @@ module rx_reader
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_next <= '0;
+      row_waiting <= '0;
+    end else begin
+      if (head_read_enable) begin
+        row_next <= row_next + 2'd1;
+      end
+      row_waiting <= row_waiting + 3'(load) - 3'(head_read_enable);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (head_read_enable) begin
-      row_beat_slot <= frame_tail;
-      row_beat_last <= source.frame_length <= 14'd16;
-      row_beat_bytes <= (source.frame_length < 14'd16) ? source.frame_length[4:0] : 5'd16;
+      row_beat_slot <= row_next;
+      row_beat_last <= row_from_slot ? frames[row_next].head_last : source.frame_length <= 14'd16;
+      row_beat_bytes <= row_read_bytes;
       for (int j = 0; j < 16; j++) begin
-        row_beat_keep[j] <= 14'(j) < source.frame_length;
+        row_beat_keep[j] <= 5'(j) < row_read_bytes;
       end
     end
   end
@@ -767,12 +790,13 @@ module rx_reader
   assign hold = host_reset && !dropping && !frame_open;
 
   // The head beat goes once every beat of earlier frames is written. The realigner's beat 0
-  // of such a frame is then dropped, in the same cycle at the earliest.
+  // of the frame is then dropped, in the same cycle at the earliest.
   assign row_beat_out = row_beat_pending && row_beat_slot == frame_head;
   assign row_beat_valid = row_beat_out && (!row_beat_last || out_verdict_valid) && !hold;
   assign row_beat_write = row_beat_valid && out_ready;
-  assign drop_first = frames[frame_head].row_head && !realigner_open;
-  assign drop_now = beat_ready && drop_first && (!row_beat_out || row_beat_write);
+  assign drop_first = !realigner_open;
+  assign drop_now = beat_ready && drop_first
+                    && (frames[frame_head].row_sent || (row_beat_write && row_beat_slot == frame_head));
 
   assign realigner_valid = can_emit && !dropping && !hold && !drop_first;
   assign out_valid = row_beat_valid || realigner_valid;
@@ -1015,7 +1039,14 @@ module rx_reader
       frames[frame_tail].check <= source.check;
       frames[frame_tail].frame_sum <= source.frame_sum;
       frames[frame_tail].verdict_valid <= 1'b0;
-      frames[frame_tail].row_head <= !row_beat_pending;
+      frames[frame_tail].entry <= source.entry;
+      frames[frame_tail].head_last <= source.frame_length <= 14'd16;
+      frames[frame_tail].head_bytes <= (source.frame_length < 14'd16) ? source.frame_length[4:0]
+                                                                      : 5'd16;
+      frames[frame_tail].row_sent <= 1'b0;
+    end
+    if (row_beat_write) begin
+      frames[row_beat_slot].row_sent <= 1'b1;
     end
     if (early_valid) begin
       frames[early_slot].verdict_valid <= 1'b1;
