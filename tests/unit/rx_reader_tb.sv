@@ -14,6 +14,7 @@ module rx_reader_tb;
   logic [1:0][3:0]            push_word = '0;
   logic [1:0][PAGE_BITS-1:0]  push_page = '0;
   logic [1:0]                 push_page_valid = '0;
+  logic [1:0]                 push_second_waiter = '0;
   logic [1:0]                 page_grant_valid = '0;
   logic [1:0][PAGE_BITS-1:0]  page_grant_page = '0;
   logic [1:0]                 read_valid;
@@ -21,8 +22,9 @@ module rx_reader_tb;
   logic [1:0][7:0]            read_row;
   logic                       read_second_grant;
   logic [RX_BANKS-1:0][127:0] bank_read_data;
-  logic [1:0][4:0]            push_sequence;
-  logic [1:0][4:0]            retire_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
+  logic [1:0][4:0]            write_backlog;
 
   // reader side
   logic                       completion_valid = 1'b0;
@@ -61,8 +63,9 @@ module rx_reader_tb;
 
   rx_buffer buffer (
     .clk, .rst_n, .scan_enable, .push_valid, .push_data, .push_word, .push_page,
-    .push_page_valid, .page_grant_valid, .page_grant_page, .read_valid, .read_bank, .read_row,
-    .read_second_grant, .bank_read_data, .push_sequence, .retire_sequence
+    .push_page_valid, .push_second_waiter, .page_grant_valid, .page_grant_page, .read_valid,
+    .read_bank, .read_row, .read_second_grant, .bank_read_data, .push_sequence, .retire_sequence,
+    .write_backlog
   );
 
   frame_head rows (
@@ -77,7 +80,8 @@ module rx_reader_tb;
     .clk, .rst_n, .scan_enable, .completion_valid, .completion, .search_valid, .search_entry,
     .search_index, .search_hit, .search_page, .free_valid, .free_page, .reader_idle,
     .entry_discard, .reader_started_valid, .reader_started_entry, .reader_done_valid,
-    .reader_done_entry, .push_sequence, .retire_sequence, .read_valid, .read_bank, .read_row,
+    .reader_done_entry, .push_sequence, .retire_sequence, .write_backlog, .read_valid, .read_bank,
+    .read_row,
     .read_second_grant, .bank_read_data, .head_read_enable, .head_read_entry, .head_row,
     .out_valid, .out_beat, .out_ready, .host_reset, .event_frame, .event_checksum_bad,
     .event_aborted
