@@ -311,6 +311,7 @@ module offload_engine (
   logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
   logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
   logic [1:0][4:0]        write_backlog;
+  logic [1:0]             write_issue;
   logic                   event_page_recovery;
 
   page_allocator u_page_allocator (
@@ -386,7 +387,8 @@ module offload_engine (
     .bank_read_data    (bank_read_data),
     .push_sequence     (push_sequence),
     .retire_sequence   (retire_sequence),
-    .write_backlog     (write_backlog)
+    .write_backlog     (write_backlog),
+    .write_issue       (write_issue)
   );
 
   logic         reader_out_valid;
@@ -419,6 +421,7 @@ module offload_engine (
     .push_sequence        (push_sequence),
     .retire_sequence      (retire_sequence),
     .write_backlog        (write_backlog),
+    .write_issue          (write_issue),
     .read_valid           (read_valid),
     .read_bank            (read_bank),
     .read_row             (read_row),

@@ -34,7 +34,8 @@ module rx_buffer
   // queue progress, for the reader and the page allocator
   output logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence,
   output logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence,
-  output logic [1:0][4:0]                write_backlog
+  output logic [1:0][4:0]                write_backlog,
+  output logic [1:0]                     write_issue
 );
 
   localparam int DEPTH = RX_QUEUE_WORDS;
@@ -149,6 +150,10 @@ module rx_buffer
     pick[1] = first_queue ? pick_first[1] : pick_second[1];
     read_second_grant = read_valid[1] && (pick[0] & read1_hit[0]) == '0
                         && (pick[1] & read1_hit[1]) == '0;
+
+    // queues that write a word in this cycle
+    write_issue[0] = pick[0] != '0;
+    write_issue[1] = pick[1] != '0;
   end
 
   // bank commands, registered

@@ -24,6 +24,7 @@ module rx_buffer_tb;
   logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
   logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
   logic [1:0][4:0]            write_backlog;
+  logic [1:0]                 write_issue;
 
   rx_buffer dut (.*);
 
@@ -204,7 +205,14 @@ module rx_buffer_tb;
     page_grant_valid[1] = 1'b0;
     check(write_backlog[1] == 5'd16, $sformatf("%0d writable words after the second grant, expected 16",
                                                write_backlog[1]));
-    repeat (30) @(negedge clk);
+    begin
+      int issues = 0;
+      repeat (30) begin
+        issues += write_issue[1] ? 1 : 0;
+        @(negedge clk);
+      end
+      check(issues == 16, $sformatf("queue 1 flagged %0d issues for 16 words", issues));
+    end
     check(push_sequence == retire_sequence, "words left after both grants");
 
     foreach (stored[key]) begin
