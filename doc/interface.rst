@@ -702,8 +702,8 @@ Where requests meet
        cannot tell it from a frame that reuses the frame ID.
    * - Reader and write queues on one bank
      - Priority: the reader's first read, the two write queues in alternating order, the
-       reader's second read. While a write queue holds 8 or more words not yet written,
-       the reader issues no read. The loser waits a cycle, and a word is never read before it is
+       reader's second read. When a write queue holds 8 or more words with a page not yet
+       written and writes none in a cycle, the reader issues no read in the next cycle. The loser waits a cycle, and a word is never read before it is
        written.
    * - Two fragmenters and the ingest on one staging bank
      - The fragmenters go first, alternating, and the ingest write waits.

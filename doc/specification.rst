@@ -830,9 +830,17 @@ beat on each port in every cycle of their window (8,703 beats in 8,703 cycles). 
 single queue credit a port, the second page would reach port 1 as a credit in cycle 23, 5
 cycles after it needed one, at every pair.
 
-Fragments of 129 to 144 bytes fill 9 words and keep the second queue credit. Two 8 KB frames
-of fragments longer than 130 bytes hold fewer than 128 pages, so they never fill the pool
-alone. Had freed pages gone back only to the port that filled them, the second port
+Fragments of 129 and 130 bytes take 18 beats and fill 9 words, and an 8 KB frame of them is
+63 such fragments and a last one of 65 or 2 bytes, so it also holds 64 pages and a pair
+fills the pool. Both ports then run on queue credits for the rest of the burst. Every
+fragment waits, keeps the second queue credit and gets its page in one step, and its 9 words
+become writable together. The ports use a page every 9 cycles between them, and the reader,
+paced by the crossing at 129 or 130 bytes a page, frees one about every 8 cycles, as long as
+it is not stopped for the queues (section Bank conflicts and queue depth). The
+``frame_pairs`` run sends ten back-to-back pairs at 128, 129 and 130 bytes and counts no
+cycle in which a port waits for a credit (two-state simulator, RTL of 617b137). Two 8 KB
+frames of fragments longer than 130 bytes hold fewer than 128 pages, so they never fill the
+pool alone. Had freed pages gone back only to the port that filled them, the second port
 would wait until the reader reached its frame, about 500 cycles.
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
@@ -908,34 +916,37 @@ Bank conflicts and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Word w of receive page p lies in bank (p + w) mod 8 at row 2p + w/8, and word w of staging
-page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore
-change bank. In the receive buffer the reader's first read goes first, then the two write
-queues in alternating order, then the reader's second read, except that a write queue with
-8 or more words to write goes ahead of the reader (below). In the staging buffer the two
-fragmenters go first, alternating when they meet, then the ingest write queue. A queue
+page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore change
+bank. In the receive buffer the reader's first read goes first, then the two write queues in
+alternating order, then the reader's second read, except that a write queue that is 8 or
+more words behind and stalled goes ahead of the reader (below). In the staging buffer the
+two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
 Each write queue is a ring in push order, and its five oldest words form the window from
 which it issues. The words of fragments that wait for pages sit at the tail, and a page
 granted to the port goes to the words of the older waiting fragment only. A write queue is
-blocked by at most two other accesses, so it
-issues whenever the words in its window span three banks. Four words are not enough at a
-page change. For example, a receive fragment of eight words on page 0 ends in banks 6 and
-7, and when the next page is page 6 its first two words go to banks 6 and 7 again. Five
-consecutive words span three banks whenever every page holds at least three words, so both
-buffers' queues consider five words. Fragments of 32 bytes or less fill one or two words a
-page, and such pages can line up in one bank, which the reader's first read could then take
-every cycle. While either receive write queue holds 8 or more words that have a page and
-are not yet written, the reader therefore issues no read, and the queues have the banks.
-Words that wait for a page are not counted, because only the reader's frees can give them
-their page. The reader takes this from
-a register, so it stops and resumes a cycle after the queue's count crosses 8, and a queue
-can reach 9 words before the reads stop. A queue then issues at least every other cycle,
-which is at least its own input rate of one word every two cycles, so a queue never
-overflows. With fragments of 128 bytes or more a queue issues every cycle from five words on
-and stays below 8 words, except while a fragment that waited for a page drains. The paged
-words ahead of a waiting fragment leave at one a cycle while the port brings one word every
-two cycles, so they are gone before the fragment behind a waiting one fills the queue.
+blocked by at most two other accesses, so it issues whenever the words in its window span
+three banks. Four words are not enough at a page change. For example, a receive fragment of
+eight words on page 0 ends in banks 6 and 7, and when the next page is page 6 its first two
+words go to banks 6 and 7 again. Five consecutive words span three banks whenever every page
+holds at least three words, so both buffers' queues consider five words. Fragments of 32
+bytes or less fill one or two words a page, and such pages can line up in one bank, which
+the reader's first read could then take every cycle. When a receive write queue holds 8 or
+more words that have a page and are not yet written, and it writes none of them in a cycle,
+the reader therefore issues no read in the next cycle, and the queues have the banks. Words
+that wait for a page are not counted, because only the reader's frees can give them their
+page. A queue that writes a word is not counted either. A grant makes a waiting fragment of
+up to 9 words writable at once, and such a queue writes a word every cycle without help,
+while stopping the reads for it would slow the frees that both ports wait for. The reader
+takes the decision from a register, so a queue at 8 or more words writes at least every
+other cycle, which is at least its own input rate of one word every two cycles, and it never
+overflows. With fragments of 128 bytes or more only a frame's short last fragment gives a
+page of fewer than three words, so a queue issues every cycle from five words on except next
+to such a page, and it stays below 8 words except while a fragment that waited for a page
+drains. The paged words ahead of a waiting fragment leave at one a cycle while the port
+brings one word every two cycles, so they are gone before the fragment behind a waiting one
+fills the queue.
 
 Latency
 ~~~~~~~
