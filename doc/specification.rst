@@ -531,8 +531,8 @@ crossing.
 The first beat of every frame comes from ``frame_head``, which holds the first 16
 payload bytes of each open frame in a 128-bit row of flops, one row for each entry. When a
 parser pushes the first word of an accepted fragment whose frame offset is below 16, the
-bytes of that word below frame offset 16 are written into the entry's row at their frame
-offsets. The offset follows the rule of section Reassembly, so the fragments of one frame
+payload bytes of that word (those below the fragment's payload length) that fall below frame
+offset 16 are written into the entry's row at their frame offsets. The offset follows the rule of section Reassembly, so the fragments of one frame
 write disjoint bytes. The rows have one write port. When both parsers push a first word in
 one cycle, port 1 waits a cycle in a pending register, which is always free then, because a
 parser pushes a first word at most every other cycle. Each byte of a row has its own clock
@@ -540,17 +540,17 @@ gate. For example, a
 frame of 40 bytes in 8-byte fragments gets bytes 0 to 7 from index 0 and bytes 8 to 15
 from index 1, and its other fragments write nothing.
 
-When the reader takes a frame, it copies the frame's row into its row register, and it
-writes the first beat from that register as soon as every beat of earlier frames has been
-written. The beat carries the row's bytes up to the frame length and zeros above it, a byte
-count of min(16, frame length), and last and the status when the frame has 16 bytes or
+The row register serves the frames in their output order. An idle reader copies a frame's
+row in the cycle it takes the frame, and a frame taken behind another has its row copied as
+soon as the register is free, from the entry and length that its frame slot keeps. The
+reader writes the first beat from the register as soon as every beat of earlier frames has
+been written. The beat carries the row's bytes up to the frame length and zeros above it, a
+byte count of min(16, frame length), and last and the status when the frame has 16 bytes or
 fewer, so a one-beat frame waits for its verdict. The realigner still packs beat 0 from the
 pages, so the reserved count, the page frees and the trailer sum work as above, but it drops
-that beat instead of writing it, in the cycle of the row beat at the earliest. The row
-register serves one frame at a time, from its take until its first beat is written. A frame
-taken while the register is held gets its first beat from the realigner instead. That
-happens only when an earlier frame has not yet sent its first beat, so the frame waits
-behind earlier beats anyway.
+that beat instead of writing it, once the frame's row beat has been written. A frame's entry
+stays its own until the reader has finished the frame, so its row is still whole when the
+register copies it late.
 
 The row must be whole when the reader copies it and must not change until then. A fragment
 pushes its first word no later than its last word, and the completing fragment's last word
@@ -1001,8 +1001,8 @@ Latency
 
 The target is 11 core cycles from the last beat of the completing fragment at the port to
 the frame's first beat written into ``host_rx_crossing``, without contention. The design
-spends 6, or 7 for a frame of one beat, whatever the number of pages that its first beat
-comes from.
+spends 6 to 8 cycles, and at most 9 for a frame of one beat, whatever the number of pages
+that its first beat comes from.
 
 .. list-table::
    :header-rows: 1
@@ -1028,8 +1028,10 @@ comes from.
      - for a one-beat frame only, the beat waits a cycle for the verdict that is set
        from the frame sum a cycle after the take (section Reader)
 
-An idle reader takes the completion record straight from the merge rather than from its
-queue, which saves a cycle. The reader's unit test holds it to 1 cycle from the completion
+The table holds for a completing fragment of three or more payload beats. A shorter one
+reaches the merge up to two cycles later, because the merge takes a fragment no earlier than
+five cycles after its header (section Header checks). An idle reader takes the completion
+record straight from the merge rather than from its queue, which saves a cycle. The reader's unit test holds it to 1 cycle from the completion
 to the first beat, and 2 for a one-beat frame, for first beats from 1 to 16 pages. The
 page search, the bank reads and the realigner still take five cycles from the completion
 to beat 0 in the realigner, and beat 1 follows it, so the row beat does not make the
