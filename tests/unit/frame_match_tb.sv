@@ -129,6 +129,21 @@ module frame_match_tb;
     void'(responses[p].pop_front());
   endtask
 
+  // the count flag of the next response on a port, looked at before expect_response takes it
+  task automatic expect_agrees(input int p, input logic agrees, input string what);
+    int waited = 0;
+    while (responses[p].size() == 0 && waited < 10) begin
+      tick();
+      waited++;
+    end
+    if (responses[p].size() == 0) begin
+      fail($sformatf("no response on port %0d for %s", p, what));
+    end else if (responses[p][0].count_agrees != agrees) begin
+      fail($sformatf("%s: count flag %0d on port %0d, expected %0d", what,
+                     responses[p][0].count_agrees, p, agrees));
+    end
+  endtask
+
   task automatic pulse_merge(input int entry, input logic complete);
     merge_done = 1'b1;
     merge_complete = complete;
@@ -206,7 +221,9 @@ module frame_match_tb;
     set_header(1, 16'h0100, 1, 4);
     tick();
     clear_headers();
+    expect_agrees(0, 1'b1, "allocating header");
     expect_response(0, MATCH_ACCEPT, e0, g0);
+    expect_agrees(1, 1'b1, "header joining a same-cycle allocation");
     expect_response(1, MATCH_ACCEPT, e1, g1);
     if (e0 != e1 || g0 != g1) begin
       fail("same-cycle headers of one key in two entries");
@@ -237,10 +254,23 @@ module frame_match_tb;
     header(0, 16'h0300, 0, 4);
     header(1, 16'h0300, 1, 4);
     expect_response(0, MATCH_ACCEPT, e0, g0);
+    expect_agrees(1, 1'b1, "header joining the previous cycle's allocation");
     expect_response(1, MATCH_ACCEPT, e1, g1);
     if (e0 != e1) begin
       fail("consecutive headers of one key in two entries");
     end
+    pulse_merge(e0, 1'b0);
+    pulse_merge(e0, 1'b0);
+
+    // an index that the frame has not seen, under another count: accepted, count flag clear
+    header(0, 16'h0350, 0, 4);
+    tick();
+    tick();
+    header(1, 16'h0350, 5, 8);
+    expect_agrees(0, 1'b1, "first header of a frame");
+    expect_response(0, MATCH_ACCEPT, e0, g0);
+    expect_agrees(1, 1'b0, "index 5 of count 8 in a frame of count 4");
+    expect_response(1, MATCH_ACCEPT, e1, g1);
     pulse_merge(e0, 1'b0);
     pulse_merge(e0, 1'b0);
 
