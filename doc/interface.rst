@@ -255,9 +255,9 @@ From then on the engine returns credits as pages are freed. A port collects page
 only while it holds fewer than 64 unused ones and while its pages and unused credits
 together are below its ``RX_PAGE_CAP`` field. Queue credits lie outside the cap. A port
 gets a second queue credit while a packet of 144 payload bytes or less waits for its page,
-and a queue credit comes back once its packet has a page, while the port's pages and
-unused credits do not exceed the field. A packet sent on a queue credit takes a free page
-whatever the cap, the oldest waiting packet first. An idle port therefore holds
+and a queue credit comes back once its packet has a page, in both cases only while the
+port's pages and unused page credits do not exceed the field. A packet sent on a queue
+credit takes a free page whatever the cap, the oldest waiting packet first. An idle port therefore holds
 min(64, field) + 1 unused credits, never more than 65, and at a field of 0 it takes one
 packet at a time on its queue credit, or two while the waiting one is 144 bytes or less. Every packet sent
 within its credits is taken, whatever the cycle in which it starts. The
@@ -464,8 +464,8 @@ are 1,024 core cycles (0.8 us).
      - RW
      - 7:0 port 0, 15:8 port 1
      - 96, 96
-     - pages plus unused page credits a port may hold, with one more page for its queue
-       credit (values above 128 act as 128)
+     - pages plus unused page credits a port may hold, and the packets of its two queue
+       credits can take two pages more (values above 128 act as 128)
    * - 0x0C
      - ``RX_TIMEOUT``
      - RW

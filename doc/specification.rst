@@ -420,11 +420,22 @@ The allocator reserves queue room for every fragment without a page. A waiting f
 whose header is in reserves its own word count, which the parser sends with its page
 request, and a queue credit whose packet has not arrived or whose header is not parsed yet
 reserves 16 words. A port gets a further queue credit while the reserved room plus 16 is
-at most 25, and it holds at most two. A port with no fragment waiting therefore gets one
-queue credit, and a port whose waiting fragment has 9 words or less gets a second one as
-soon as that fragment's header is in, so it can send its next fragment without a gap.
+at most 25, and it holds at most two. Every queue credit, the second included, also needs
+the port's pages plus unused page credits at or below its cap and is subject to the entry
+rule at the end of this section. A port with no fragment waiting therefore gets one queue
+credit, and a port whose waiting fragment has 9 words or less gets a second one as soon as
+that fragment's header is in, so it can send its next fragment without a gap.
 The allocator decides from registered requests, so the second queue credit leaves 2 cycles
 after the header, well inside the 17 cycles of a 128-byte fragment.
+
+A page request takes one of the port's unused page credits whenever the port holds one,
+whichever credit its packet came on, and waits only when the port holds none. The
+allocator issues no page credit to either port while a fragment waits (rule 1 comes
+before rule 2), so a port never holds an unused page credit while one of its fragments
+waits. If a page becomes a page credit just before a fragment on a queue credit asks, that
+fragment takes the page, and the packet sent on the page credit waits in its place on the
+same queue slot. The parser asks for pages in packet order, one fragment at a time, so a
+fragment with a page never sits behind a waiting one in the write queue.
 
 The allocator hands out pages by these rules, in this order:
 
@@ -456,18 +467,22 @@ and the fragments of the two queue credits may take two pages more, so a busy po
 most its cap plus two pages. With the reset caps of 96 the other port keeps at least 30
 pages. An idle port holds min(64, cap) + 1 unused credits, because the second queue credit
 needs a waiting fragment. At cap 0 that is one queue credit, so the port takes one packet
-at a time, or two while the waiting one is 144 bytes or less, and each one is placed and
-delivered.
+at a time, or two while the waiting one is 144 bytes or less. Every one-fragment frame is
+placed and delivered.
 A port above its cap with no credit counts for page recovery, so at a cap below a frame's
 fragment count recovery can end a frame whose remaining fragments would have come on the
 other port, if that port stays between packets for 16 cycles. After a core reset the caps
 and ``rx_enable`` hold their reset values until the ring's configuration copy arrives
 (``STATUS.config_busy``), and credits granted until then follow those values.
-A frame with more fragments than its port's cap plus two cannot complete on that port
-alone, nor one with more than its cap plus one if its fragments are longer than 144 bytes
-(an 8 KB frame of 128-byte fragments under a cap below 62, for example), and such frames
-end by page recovery. The same happens to an 8 KB frame of 128-byte fragments on a
-port with a larger cap while the other port holds its 64 unused credits and the pages of a
+A port that reaches its cap while the pool has a free page holds at most its cap plus one
+pages, because the fragment on its queue credit takes that page at once and brings no
+second queue credit. A frame with more fragments than its port's cap plus one therefore
+completes on that port alone only if the fragment on the first queue credit is 144 bytes
+or less and finds the pool full, and a frame with more than its cap plus two never does (an
+8 KB frame of 128-byte fragments under a cap below 62, for example). Such frames end by
+page recovery. At cap 0 with a free page, for example, a frame of two fragments gets one
+page and is ended by page recovery. The same happens to an 8 KB frame of 128-byte
+fragments on a port with a larger cap while the other port holds its 64 unused credits and the pages of a
 partial frame. The frame needs 64 pages, which the pool cannot give, and page recovery ends
 it although the far end kept within its credits.
 
@@ -475,7 +490,7 @@ Credits also need free entries while the reader holds some. The allocator counts
 tagged pages of every entry, and an entry is in use while it is open or still holds a
 page. An entry that holds pages without being open belongs to a complete frame waiting for
 the reader, or to a discarded one whose sweep has not begun. While such an entry exists,
-a port gets a page credit (rule 2) or a queue credit (rule 1) only if it holds
+a port gets a page credit (rule 2) or any queue credit only if it holds
 fewer than 2 unused credits and if the unused credits of both ports, plus 2 for the grants
 of one cycle, plus the headers whose credit is spent but whose entry ``frame_match`` does
 not show yet, do not exceed the free entries. Every credit can open a new frame, so a host
@@ -966,8 +981,7 @@ Bank conflicts and queue depth
 Word w of receive page p lies in bank (p + w) mod 8 at row 2p + w/8, and word w of staging
 page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore change
 bank. In the receive buffer the reader's first read goes first, then the two write queues in
-alternating order, then the reader's second read, except that a write queue that is 8 or
-more words behind and stalled goes ahead of the reader (below). In the staging buffer the
+alternating order, then the reader's second read. In the staging buffer the
 two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
