@@ -877,7 +877,8 @@ Page pool and staging
 An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
 on the two ports, the pool is full, and each port sends its next fragment (A) on a queue
 credit, which takes 17 cycles. Counting from the cycle of both completing fragments' last
-beats (cycle 0), the frames complete in cycle 5, the reader frees its first page in cycle 12
+beats (cycle 0), port 0's frame completes in cycle 5 and port 1's in cycle 6, because the
+merge takes one fragment a cycle. The reader frees its first page in cycle 12
 and then one page every 8 cycles, the pace at which the crossing takes the bytes. The reader
 runs at most its 128-byte realigner ahead of the crossing, so it cannot free the second page
 before cycle 20.
@@ -895,16 +896,21 @@ cycles after it needed one, at every pair.
 
 Fragments of 129 and 130 bytes take 18 beats and fill 9 words, and an 8 KB frame of them is
 63 such fragments and a last one of 65 or 2 bytes, so it also holds 64 pages and a pair
-fills the pool. Both ports then run on queue credits for the rest of the burst. Every
-fragment waits, keeps the second queue credit and gets its page in one step, and its 9 words
-become writable together. The ports use a page every 9 cycles between them, and the reader,
-paced by the crossing at 129 or 130 bytes a page, frees one about every 8 cycles, as long as
-it is not stopped for the queues (section Bank conflicts and queue depth). The
-``frame_pairs`` run sends ten back-to-back pairs at 128, 129 and 130 bytes and counts no
-cycle in which a port waits for a credit (two-state simulator, RTL of 617b137). Two 8 KB
-frames of fragments longer than 130 bytes hold fewer than 128 pages, so they never fill the
-pool alone. Had freed pages gone back only to the port that filled them, the second port
-would wait until the reader reached its frame, about 500 cycles.
+fills the pool. The ports use a page every 9 cycles between them, and the reader, paced by
+the crossing at 129 or 130 bytes a page, frees one about every 8 cycles, as long as it is
+not stopped for the queues (section Bank conflicts and queue depth). The frees therefore
+catch up slowly. A waiting fragment keeps the second queue credit open, and a grant makes
+its 9 words writable together. In the ``frame_pairs`` run, the first 8 to 25 fragments of a
+frame after a pair each wait for a page, 13 to 16 cycles on port 0 and 8 to 14 on port 1
+(the first one up to 23). Then long and short waits alternate and shrink, and 520 to 880
+cycles after the pool filled, the frees run ahead of the ports and become page credits again
+for the rest of the frame. Between 23 and 42 of a frame's 64 fragments wait. The run sends
+ten back-to-back pairs at 128, 129 and 130 bytes and counts no cycle in which a port waits
+for a credit (two-state simulator, RTL of 3cdaaf9, the waits read from the allocator's
+grants by a temporary print). Two 8 KB frames of fragments longer than 130 bytes hold fewer
+than 128 pages, so they never fill the pool alone. Had freed pages gone back only to the
+port that filled them, the second port would wait until the reader reached its frame, about
+500 cycles.
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its
