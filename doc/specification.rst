@@ -877,8 +877,8 @@ Page pool and staging
 An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
 on the two ports, the pool is full, and each port sends its next fragment (A) on a queue
 credit, which takes 17 cycles. Counting from the cycle of both completing fragments' last
-beats (cycle 0), port 0's frame completes in cycle 5 and port 1's in cycle 6, because the
-merge takes one fragment a cycle. The reader frees its first page in cycle 12
+beats (cycle 0), one frame completes in cycle 5 and the other in cycle 6, because the merge
+takes one fragment a cycle and alternates between the ports. The reader frees its first page in cycle 12
 and then one page every 8 cycles, the pace at which the crossing takes the bytes. The reader
 runs at most its 128-byte realigner ahead of the crossing, so it cannot free the second page
 before cycle 20.
