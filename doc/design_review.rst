@@ -201,7 +201,7 @@ been routed.
        reader takes every cycle, so a receive queue can overflow.
      - serious
      - Both buffers' queues consider five words, and a receive queue with 8 or more words
-       to write goes ahead of the reader in the cycle after one in which it wrote none.
+       goes ahead of the reader.
      - ``workload`` (fails). No queue-depth assertion exists in the bench, so the queue
        bound itself is not covered.
    * - R27
