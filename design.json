@@ -82,7 +82,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,long_last,frame_pairs",
+      "+test=latency,long_last",
       "+test=errors,short_l4,length_contradiction",
       "+test=timeout,frame_flood",
       "+test=pages,caps_both,discard_complete",
@@ -90,8 +90,8 @@
       "+test=credits,staging,cap_zero,realigner_stall",
       "+test=registers,header_flood,flood_credits,fragment_field",
       "+test=reset_core",
-      "+test=reset_host",
-      "+test=reset_ring",
+      "+test=reset_host,reset_ring",
+      "+test=frame_pairs",
       "+test=reset_all +seed=3"
     ]
   },
