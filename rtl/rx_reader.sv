@@ -244,9 +244,13 @@ module rx_reader
   logic        done_now;
   logic        done_possible;
 
-  // The retire sequences come from the write queues' arbiter, so they are compared into a
-  // register and never reach the take or the read issue in the same cycle.
-  assign frame_passed = fetch_passed == 2'b11;
+  always_comb begin
+    logic [1:0] passed;
+    for (int q = 0; q < 2; q++) begin
+      passed[q] = fetch_passed[q] || sequence_passed(fetch_snapshot[q], retire_sequence[q]);
+    end
+    frame_passed = passed == 2'b11;
+  end
 
   // The frame source is the next-frame register, or the merge's completion itself when
   // nothing older waits, which saves a cycle on an idle reader. The queue only ever feeds the
@@ -416,9 +420,7 @@ module rx_reader
     if (load) begin
       fetch_frame <= source;
       fetch_snapshot <= push_sequence;
-      for (int q = 0; q < 2; q++) begin
-        fetch_passed[q] <= sequence_passed(push_sequence[q], retire_sequence[q]);
-      end
+      fetch_passed <= '0;
     end else begin
       for (int q = 0; q < 2; q++) begin
         if (sequence_passed(fetch_snapshot[q], retire_sequence[q])) begin
