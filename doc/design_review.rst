@@ -7,7 +7,8 @@ come from a second reading of the plan, R26 to R29 were found while deriving the
 specification's margins, and R30 comes from the protocol models. R31 to R38 come from a
 review of the rules that release 2.0 changed, by a reader who had no part in them and who
 had the requirements, the plan and the changed text only. Their last column gives the
-state on the RTL of release 2.0. Every fix below is in the
+state on the RTL of release 2.0. R39 to R45 come from a review of the frame head rows, by a
+reader who had no part in them and who had the requirements and the plan only. Every fix below is in the
 specification (Offload engine specification) or the interface document (Offload engine
 interface).
 
@@ -251,10 +252,9 @@ been routed.
        page, so it reaches the crossing after 12 to 26 cycles against the 11 of
        requirement 8.
      - serious
-     - Not met. The reader searches a page every cycle (17 to 14 cycles for 4-byte
-       fragments), which is the allocator's one search a cycle. A second search port or
-       page numbers kept in the context were not built.
-     - ``latency`` (figure 14, which the sign-off goal fails), ``signoff/pending``
+     - The first 16 bytes of every open frame are kept in ``frame_head``, and the first
+       beat is sent from its row whatever the number of pages behind it.
+     - ``latency`` (5 to 8 cycles, figure 8)
    * - R33
      - A duplicate in the cycle its frame completes is delivered "if the reader starts it
        in that cycle", while reading was defined by the first read, two cycles later.
@@ -295,3 +295,53 @@ been routed.
      - minor
      - Open.
      - none
+   * - R39
+     - The head write rule took every byte of a fragment's first word below frame offset
+       16, so index 0's bytes past its payload (a 40-byte frame in 8-byte fragments, index
+       1 arriving first) would overwrite index 1's.
+     - serious
+     - The text was wrong, the RTL was not: only the payload bytes of the word are
+       written. The specification says so.
+     - ``rx_parser_tb`` head write checks, ``latency`` short-fragment frames
+   * - R40
+     - The count check must compare with the allocating header's count when a header joins
+       an entry allocated in the same or the previous cycle, or a frame's second fragment
+       writes no head bytes.
+     - serious
+     - The RTL takes the allocating header's count in both cases. The specification
+       states the check.
+     - ``frame_match_tb`` (same-cycle and previous-cycle joins, and a count that differs)
+   * - R41
+     - One row register held by a one-beat frame sent the next frame's first beat through
+       the realigner, 26 cycles for 16 one-byte fragments one merge cycle later.
+     - serious
+     - The register now serves frames in output order and reads a later frame's row as
+       soon as it is free, from the entry and length that its frame slot keeps.
+     - ``rx_reader_tb`` short-fragment batches. No bench case of the two frames.
+   * - R42
+     - The plan did not say what a host reset does between a frame's take and its row
+       beat.
+     - serious
+     - The row beat is held while the host side is in reset and no frame is open, like the
+       realigner's beats, and once written it opens the frame, so a reset then drops the
+       rest of it. No stray or missing first beat results.
+     - ``reset_host`` (passes). No case at each cycle between take and row beat.
+   * - R43
+     - ``frame_head`` had no area in the plan, and the outline dates from before it.
+     - serious
+     - Open. Synthesis gives 112,520 cells against 106,206, and the layout is not closed
+       (record "Receive latency and frame pairs").
+     - ``make check_floorplan`` on the next placement
+   * - R44
+     - The latency table assumed the merge reads in cycle 3, which a completing fragment
+       of one or two payload beats reaches up to two cycles later.
+     - minor
+     - The specification gives 6 to 8 cycles, at most 9 for a one-beat frame.
+     - ``latency`` (1-byte and 16-byte frames)
+   * - R45
+     - A skipped frame must not load the row register, and the check of a row beat against
+       the realigner's beat 0 must skip bytes past the frame length.
+     - minor
+     - A skipped frame takes no frame slot, so its row is never read, and the check
+       compares bytes below the beat's byte count only.
+     - ``rx_reader_tb`` (+corrupt_head fails it)

@@ -1004,9 +1004,8 @@ merged under those cell names where the chip's GDS is assembled.
 Open items
 ----------
 
-``signoff/pending`` lists the two missed targets of release 2.0 and the checks that fail
-with them (the gate-level runs of the same two tests and the mutant check). The items below
-stay open, each with its figure and the run that gave it.
+``signoff/pending`` lists the misses of the present sources, which are not a release. The
+items below stay open for release 2.0, each with its figure and the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -1023,9 +1022,11 @@ stay open, each with its figure and the run that gave it.
      - A first beat gathered from fragments shorter than 16 bytes needs one page search a
        page, and the allocator answers one a cycle, so it takes up to 26 core cycles against
        11 (12 for fragments of 8 to 15 bytes, 14 for 4, 18 for 2 and 26 for 1, specification,
-       section Latency). 14 is the worst frame of the ``latency`` run, whose fragments are 4
-       bytes or longer. Every first beat from one page takes 9 to 11. The sign-off goal
-       on the figure fails, and ``signoff/pending`` lists it.
+       section Latency). 14 is the worst frame of the ``latency`` run of release 2.0, whose
+       fragments are 4 bytes or longer. Every first beat from one page takes 9 to 11. The
+       sources after release 2.0 send every first beat from head rows in at most 8 cycles
+       (``latency`` run), but their layout is not closed, so no view of them is handed
+       over yet.
    * - Receive throughput of back-to-back 8 KB frame pairs
      - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is
        full at every pair, and one port waits 5 cycles for a credit each time, so the

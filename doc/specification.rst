@@ -89,7 +89,7 @@ fragment and sends each fragment when its ring holds a credit.
      - core
      - first 16 bytes of each open frame in flops with a clock gate a byte, one write
        port for both parsers, one registered row read
-     - none planned
+     - none planned (with the parser and reader parts, 6,314 more cells in synthesis)
    * - ``host_rx_crossing``, ``host_tx_crossing``
      - core, host
      - dual-clock FIFOs on the register files, Gray pointers, per-beat flop column,
@@ -1111,8 +1111,10 @@ so 16 frames gives 95,000 to 109,000 placed cells, and every other value in the 
 further from the planned 80,000. We therefore set ``OPEN_FRAMES`` to 16, the bottom of the
 range. Reaching 80,000 placed cells would take about 69,000 synthesized, which no value of
 the parameter gives, because the receive buffer, the reader, the page allocator and the
-fragmenters synthesize at two to four times their plan estimates. The count stays within
-what sign-off handles in one level.
+fragmenters synthesize at two to four times their plan estimates. The repairs since then
+took the design to 106,206 synthesized cells in release 2.0 and the head rows to 112,520
+(synthesis of the sources at f49e63d), which is above the 110,000 or so that sign-off
+handles in one level on this machine.
 
 The open-frame count has consequences at the ports. Sixteen frames can be open or waiting
 for the reader at one time, so the reader keeps 16 completion records, and a far end that

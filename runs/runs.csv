@@ -58,3 +58,6 @@ repair_host10,final (every mend; host root chain 10),+5.7 (sign-off SS --only),0
 repair_full_pool,final (full-pool credit changes),+7.5 (router),,+3.5 (router),not read,0 (router),latest register 396.5 ps (router); bench workload under 100% and discard_complete one drop over; taken back,888c1ae
 release_2_0,sign-off (whole; --record),+5.7 (sign-off SS),0.0,+9.5 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),19249 um2 cells; SIGNOFF OPEN (goals: latency 14; throughput 99.7); CHECKS PASS; VIEWS PASS,8107ca2 (clean checkout)
 release_2_0_make_signoff,sign-off (make signoff as one command),+5.7 (sign-off SS),0.0,+9.5 (sign-off FF),not read,0 (router); 0 (deck; 128 of 638 windows),19249 um2 cells; SIGNOFF OPEN (goals: latency 14; throughput 99.7); record 18 of 18; mutants 28/30 and 19/20; CHECKS PASS; VIEWS PASS; 101.5 min,311e80b (clean checkout)
+head_rows_first,final (head rows),-177.0 (sign-off SS --only; retire_sequence to bank command),,,not read,0 (router),core_clk tree 339.0 to 401.4 ps; not closed,1a98da6
+head_rows_queue_credit,eco stopped (head rows and second queue credit),-196.6 (router),-63661.1 (router),-17.9 (router),6318 (incremental),not read,116865 synthesized cells; core_clk tree 362.6 to 445.6 ps; repair stopped after 35 min,f74dcdf
+head_rows_now,final (head rows),-44.6 (sign-off SS --only); -47.5 (router),-7173.7 (router),+10.1 (router),577 (global route),0 (router),112520 synthesized cells; core_clk tree 339.0 to 401.4 ps; host outputs -98.3 ps; not closed,f49e63d

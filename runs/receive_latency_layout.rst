@@ -1,0 +1,150 @@
+Receive latency and frame pairs: the repair and its first layouts
+=================================================================
+
+Two targets of release 2.0 were missed: a first beat gathered from fragments shorter than 16
+bytes reached the host crossing up to 26 core cycles after the completing fragment's last
+beat (11 allowed), and back-to-back 8 KB frame pairs of 128-byte fragments ran at 99.7%
+(100% required). This record covers the repair of both in the RTL, the bench tests that hold
+them, and the first layouts of the repaired sources. The latency repair is in the sources;
+the throughput repair worked in the bench but was taken out again after its trial layout,
+and no layout of the sources is closed yet.
+
+Latency
+-------
+
+A first beat gathered from k pages needed k page searches, one a cycle, and then the page
+reads. The sources now keep the first 16 payload bytes of every open frame in
+``frame_head``, written by the parsers with each fragment's first word, and the reader sends
+a frame's first beat from its row while the realigner drops its own beat 0 (specification,
+sections Reader and Latency). A fragment whose count differs from its frame's writes no
+head bytes, since its merge can come after the frame completes. The row register serves
+frames in output order, so a frame taken behind another still sends its first beat from its
+row.
+
+The ``latency`` run now holds every frame to 11 cycles and has the five shapes of first
+beats from short fragments. On the RTL of release 2.0 it fails ("latency of 16 bytes in 16
+fragments of 1: 26 cycles, above 11"); on the repaired RTL every frame takes 5 to 8 cycles::
+
+  latency of 16 bytes in 16 fragments of 1: 8 cycles
+  latency of 32 bytes in 16 fragments of 2: 7 cycles
+  latency of 65 bytes in 17 fragments of 4: 7 cycles
+  latency of 1 bytes in 1 fragment of 1: 8 cycles
+  FIGURE rx_latency_cycles 8
+
+(the sign-off command's bench check, ``--only lock,design,bench``, at f49e63d).
+
+A review of the head rows by a reader who had only the requirements and the specification
+found seven faults in the plan (design review, R39 to R45). One was a fault of the RTL too:
+a frame taken while the row register was held sent its first beat through the realigner, so
+the register now serves frames in output order. The others were mended in the text, and R43
+(the head rows' area) stays open.
+
+Frame pairs
+-----------
+
+The new run ``frame_pairs`` sends ten back-to-back 8 KB frames on each port at 128, 129 and
+130-byte fragments and fails on any credit wait from the end of a port's second frame to the
+start of its tenth. Each port's write queue was grown from 16 to 25 words, and a port got a
+second queue credit while its waiting fragment needed 9 words or fewer, so that a port whose
+fragment waits for a page can still send the next one. At 129 and 130 bytes that first made
+things worse (115 to 236 waits a port against 0 to 44 on release 2.0): every fragment then
+got its page in one grant, its 9 words became writable together, and the reader's rule for a
+queue 8 or more words behind stopped the reads that free pages for 2 cycles at every grant.
+With the rule limited to a queue that wrote nothing in the cycle before, ``frame_pairs`` had
+no wait at any of the three lengths and ``workload`` printed ``FIGURE rx_throughput_pct
+100.0`` (eebbfb9). A review of its credit rules found two cases of the cap and entry rules
+and of page credits racing a queue credit that the text did not cover; the RTL already held
+them, and unit cases and the text were added there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - 128 bytes (waits, port 0 / 1)
+     - 129 bytes
+     - 130 bytes
+   * - release 2.0
+     - 24 / 24
+     - 43 / 44
+     - 0 / 10
+   * - second queue credit, old reader rule
+     - 0 / 0
+     - 115 / 127
+     - 236 / 226
+   * - second queue credit, new reader rule (eebbfb9)
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - sources now (f49e63d)
+     - 24 / 24
+     - 37 / 33
+     - 12 / 23
+
+The layout of both changes did not close (below), so the second queue credit and the reader
+rule were taken out again (eb9ccea) and the miss stays listed in ``signoff/pending``.
+
+Layouts
+-------
+
+Each layout ran the whole flow from synthesis at eight threads, with the unchanged
+floorplan, clock tree and repair scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 22 18
+
+   * - Sources
+     - Clock tree, core_clk at SS (ps)
+     - Router setup / hold after the routed repair (ps)
+     - Sign-off setup at SS (``--only slack``)
+     - Outcome
+   * - head rows (1a98da6)
+     - not kept
+     - not kept
+     - -177.0, 841 endpoints
+     - not closed
+   * - head rows and second queue credit (f74dcdf)
+     - 362.6 to 445.6, slew 275 at a register
+     - -196.6 / -17.9
+     - not run
+     - repair stopped after 35 minutes
+   * - sources now, head rows (f49e63d)
+     - 339.0 to 401.4, slew 165 at a register
+     - -47.5 / +10.1
+     - -44.6, 274 endpoints; host outputs -98.3
+     - not closed
+
+The first layout's worst path at SS ran from the write queues' retire sequence through the
+reader's take and read issue to the buffer's bank commands, launched at 398 ps of clock
+insertion and captured at 299 ps::
+
+  u_rx_buffer.retire_sequence[2]$_SDFF_PP0_/CLK ... u_rx_buffer.command_address[58]$_DFF_P_/D
+  -0.1769 slack (VIOLATED)
+
+The tree builder reports core_clk from 339 to 401 ps with 448 clock gates (256 of them the
+head rows' byte gates), where release 2.0 held every pin at 368.9 ps or less, so the
+insertion cap of 380 ps and the skew the schedule assumed are both lost. With the second
+queue credit added, the 25-row queue windows put the write queues' issue path about 130 ps
+further out in synthesis, global routing left an overflow of 6,318 tracks after the
+repair's incremental routing, and the routed repair kept about -196 ps for more than 35
+minutes, so the run was stopped. A commit that registered the retire-sequence compare in
+the reader was taken back (f49e63d), because it cost a cycle at each frame start and frame
+pairs 36 waits a port instead of 24.
+
+Synthesis gives 112,520 cells for the sources now and gave 116,865 with both changes, against
+106,206 for release 2.0, so both are above the 110,000 or so that the sign-off command fits
+in one level on this machine, and the next layouts also need the cell count down.
+
+What failed or went unchecked
+-----------------------------
+
+- No layout of the repaired sources meets timing, and the whole sign-off command did not run
+  on any of them. Release 2.0 (311e80b) stays the latest layout with sign-off figures.
+- The sign-off command's mutant check fails before it draws a mutant: with no mutant on,
+  every run fails on the RTL as that step reads it (bytes at frame offsets 16k + 8 read as
+  ``ff``), while every run passes on the RTL. Bisection: the sources of release 2.0 with the
+  second queue credit pass that step; the head rows fail it, with and without their byte
+  clock gates. The cause is not found, and ``signoff/pending`` lists the check.
+- Gate-level simulation, equivalence of a synthesized netlist with the head rows, the
+  four-state and scan shift simulations and ``make checks`` were not run on these sources.
