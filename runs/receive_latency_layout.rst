@@ -145,6 +145,8 @@ What failed or went unchecked
   every run fails on the RTL as that step reads it (bytes at frame offsets 16k + 8 read as
   ``ff``), while every run passes on the RTL. Bisection: the sources of release 2.0 with the
   second queue credit pass that step; the head rows fail it, with and without their byte
-  clock gates. The cause is not found, and ``signoff/pending`` lists the check.
-- Gate-level simulation, equivalence of a synthesized netlist with the head rows, the
-  four-state and scan shift simulations and ``make checks`` were not run on these sources.
+  clock gates. The routed netlist of f49e63d is proven equal to the RTL (``make
+  equivalence``: "Verdict: EQUIVALENT"), so synthesis and the router read the RTL as the
+  simulator does. The cause is not found, and ``signoff/pending`` lists the check.
+- Gate-level simulation, the four-state and scan shift simulations and ``make checks`` were
+  not run on these sources.
