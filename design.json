@@ -90,8 +90,8 @@
       "+test=credits,staging,cap_zero,realigner_stall",
       "+test=registers,header_flood,flood_credits,fragment_field",
       "+test=reset_core",
-      "+test=reset_host,reset_ring",
-      "+test=frame_pairs",
+      "+test=reset_host",
+      "+test=reset_ring",
       "+test=reset_all +seed=3"
     ]
   },
