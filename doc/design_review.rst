@@ -202,7 +202,7 @@ been routed.
        reader takes every cycle, so a receive queue can overflow.
      - serious
      - Both buffers' queues consider five words, and a receive queue with 8 or more words
-       goes ahead of the reader.
+       to write goes ahead of the reader in the cycle after one in which it wrote none.
      - ``workload`` (fails). No queue-depth assertion exists in the bench, so the queue
        bound itself is not covered.
    * - R27

@@ -60,12 +60,12 @@ path, the crossings and the registers. The table lists what changes for the pare
      - Used as 1 to 63 ticks (0 acts as 1, values above 63 as 63), so an entry lives at most
        63 ticks (50.4 us), less than one-byte frames take to bring its frame ID back.
    * - Page caps
-     - The queue credit lies outside ``RX_PAGE_CAP``. A port holds at most its cap plus one
-       page, an idle port holds min(64, cap) + 1 unused credits, and at a cap of 0 a port
-       takes one packet at a time, each placed and delivered. A frame with more fragments
-       than its port's cap plus one (an 8 KB frame of 128-byte fragments under a cap below
-       63) cannot complete on that port alone and ends by page recovery (specification,
-       section Pages and credits).
+     - Queue credits lie outside ``RX_PAGE_CAP``. A port holds at most its cap plus two
+       pages, an idle port holds min(64, cap) + 1 unused credits, and at a cap of 0 a port
+       takes one packet at a time, or two of 144 bytes or less, each placed and delivered. A
+       frame with more fragments than its port's cap plus two (an 8 KB frame of 128-byte
+       fragments under a cap below 62) cannot complete on that port alone and ends by page
+       recovery (specification, section Pages and credits).
    * - Sign-off
      - Two targets are missed, so the block is not signed off (README). A first beat
        gathered from fragments shorter than 16 bytes reaches the host crossing in up to 26

@@ -253,11 +253,13 @@ pulses can come in consecutive cycles. After a core reset each port receives 64 
 credits and one queue credit, 65 pulses, once the context clear of 16 entries is done.
 From then on the engine returns credits as pages are freed. A port collects page credits
 only while it holds fewer than 64 unused ones and while its pages and unused credits
-together are below its ``RX_PAGE_CAP`` field. The queue credit lies outside the cap. It is
-granted again once its packet has a page, while the port's pages and unused credits do not
-exceed the field, and a packet sent on it takes the next free page whatever the cap. An
-idle port therefore holds min(64, field) + 1 unused credits, never more than 65, and at a
-field of 0 it takes one packet at a time on its queue credit alone. Every packet sent
+together are below its ``RX_PAGE_CAP`` field. Queue credits lie outside the cap. A port
+gets a second queue credit while a packet of 144 payload bytes or less waits for its page,
+and a queue credit comes back once its packet has a page, in both cases only while the
+port's pages and unused page credits do not exceed the field. A packet sent on a queue
+credit takes a free page whatever the cap, the oldest waiting packet first. An idle port therefore holds
+min(64, field) + 1 unused credits, never more than 65, and at a field of 0 it takes one
+packet at a time on its queue credit, or two while the waiting one is 144 bytes or less. Every packet sent
 within its credits is taken, whatever the cycle in which it starts. The
 exception is a long run of header-only packets, which are malformed. Each port takes at
 least 11 of them in a row, and a longer run while the other port's fragments also wait for
@@ -462,8 +464,8 @@ are 1,024 core cycles (0.8 us).
      - RW
      - 7:0 port 0, 15:8 port 1
      - 96, 96
-     - pages plus unused page credits a port may hold, with one more page for its queue
-       credit (values above 128 act as 128)
+     - pages plus unused page credits a port may hold, and the packets of its two queue
+       credits can take two pages more (values above 128 act as 128)
    * - 0x0C
      - ``RX_TIMEOUT``
      - RW
@@ -700,8 +702,8 @@ Where requests meet
        cannot tell it from a frame that reuses the frame ID.
    * - Reader and write queues on one bank
      - Priority: the reader's first read, the two write queues in alternating order, the
-       reader's second read. While a write queue holds 8 or more words not yet written,
-       the reader issues no read. The loser waits a cycle, and a word is never read before it is
+       reader's second read. When a write queue holds 8 or more words with a page not yet
+       written and writes none in a cycle, the reader issues no read in the next cycle. The loser waits a cycle, and a word is never read before it is
        written.
    * - Two fragmenters and the ingest on one staging bank
      - The fragmenters go first, alternating, and the ingest write waits.

@@ -78,7 +78,7 @@ fragment and sends each fragment when its ring holds a credit.
      - 8,000
    * - ``rx_buffer``
      - core
-     - per-port write queues of 16 words, bank arbiter, 8 banks
+     - per-port write queues of 25 words, bank arbiter, 8 banks
      - 8,000
    * - ``rx_reader``
      - core
@@ -188,8 +188,8 @@ fragment is discarded as a length error.
 
 A header-only packet (a header beat with ``last``) is always malformed, or fails the header
 checks, because the payload length is at least 1. It has nothing to write, so it takes no
-page. Its credit gives the page reserved behind it back to the pool, or gives the port its
-queue credit back if it came on that one. The fragment still goes through ``frame_match``
+page. Its credit gives the page reserved behind it back to the pool, or gives the port a
+queue credit back if it came on one. The fragment still goes through ``frame_match``
 and the merge like any other, so a header that passes the checks discards its frame.
 
 Each parser keeps up to eight fragments from the header until the merge takes them or they
@@ -203,8 +203,8 @@ wait at the merge too, the merge takes the two ports by turns, and each parser t
 at least 11 header-only packets in a row. A longer run can fill it, and the next header is
 then dropped and counted as a header error, although it was sent within the credits. Its
 credit comes back as a header-only packet's does, whether or not the packet had payload.
-A packet that arrives while the previous fragment waits for its page on the queue credit
-was sent without a credit, so it is dropped the same way and gives nothing back. The
+A packet that arrives while as many fragments wait for pages as the port holds queue
+credits was sent without a credit, so it is dropped the same way and gives nothing back. The
 bench run ``header_flood`` sends runs of 11, 12, 16 and 24 on both ports at once (and 40 on
 one port alone): the 12th of a run on both ports is the first header dropped, and none is
 dropped on one port alone (Top-level testbench, section Runs). A run sent as one frame of
@@ -410,17 +410,42 @@ Pages and credits
 
 The receive buffer holds 128 pages of 256 bytes (8 banks x 256 rows x 16 bytes = 32 KB),
 and every fragment with payload takes one page whatever its length (a header-only packet
-takes none, section Header checks). The pages form one pool. A credit
-pulse on ``usbN_rx_credit`` reserves a page for the port's next packet, and each port also
-holds one extra credit for its write queue, which can keep a whole fragment (16 words)
-while it waits for a page. The allocator hands out pages by these rules, in this order:
+takes none, section Header checks). The pages form one pool. A credit pulse on
+``usbN_rx_credit`` reserves either a page for the port's next packet or room in the port's
+write queue, where the fragment waits until a page frees (a queue credit). Each write queue
+holds 25 words, which is a waiting fragment of up to 9 words (144 bytes) with a whole
+fragment of 16 words behind it.
+
+The allocator reserves queue room for every fragment without a page. A waiting fragment
+whose header is in reserves its own word count, which the parser sends with its page
+request, and a queue credit whose packet has not arrived or whose header is not parsed yet
+reserves 16 words. A port gets a further queue credit while the reserved room plus 16 is
+at most 25, and it holds at most two. Every queue credit, the second included, also needs
+the port's pages plus unused page credits at or below its cap and is subject to the entry
+rule at the end of this section. A port with no fragment waiting therefore gets one queue
+credit, and a port whose waiting fragment has 9 words or less gets a second one as soon as
+that fragment's header is in, so it can send its next fragment without a gap.
+The allocator decides from registered requests, so the second queue credit leaves 2 cycles
+after the header, well inside the 17 cycles of a 128-byte fragment.
+
+A page request takes one of the port's unused page credits whenever the port holds one,
+whichever credit its packet came on, and waits only when the port holds none. The
+allocator issues no page credit to either port while a fragment waits (rule 1 comes
+before rule 2), so a port never holds an unused page credit while one of its fragments
+waits. If a page becomes a page credit just before a fragment on a queue credit asks, that
+fragment takes the page, and the packet sent on the page credit waits in its place on the
+same queue slot. The parser asks for pages in packet order, one fragment at a time, so a
+fragment with a page never sits behind a waiting one in the write queue.
+
+The allocator hands out pages by these rules, in this order:
 
 #. A freed page goes first to a fragment waiting in a write queue, whatever the port's
    cap. When both ports wait and only one page is free, the ports take it by turns. The
    turn passes only when one port has lost a page to the other, because pages often free
    at a fixed even period, and a turn that changed every cycle would hand each page to the
-   same port. The queue credit is granted again once its fragment has a page, while the
-   port's pages plus unused credits do not exceed its cap.
+   same port. Within a port the oldest waiting fragment comes first. A queue credit is
+   granted again once its fragment has a page, by the room rule above and while the port's
+   pages plus unused credits do not exceed its cap.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
    and which holds fewer than 64 unused credits. When both ports qualify for one page, they
@@ -433,24 +458,31 @@ freed by the reader is free at once, but it leaves the page count of its port an
 entry two cycles after the free, because the allocator looks its tag up from a local copy
 of the page number. Until then the port and the entry count the page as held, which can
 delay a credit by up to two cycles. At most one credit pulse leaves each port per cycle, and after reset each port gets 64 page
-credits and then its queue credit, 65 pulses in the first 65 cycles of granting. A port
+credits and then one queue credit, 65 pulses in the first 65 cycles of granting. A port
 collects page credits only while it holds fewer than 64 unused ones. That limit keeps an
 idle port from holding more than half the pool.
 
-The queue credit lies outside the cap. The cap bounds a port's pages plus unused page
-credits, and the fragment of the queue credit may take one page more, so a busy port holds
-at most its cap plus one page. With the reset caps of 96 the other port keeps at least 31
-pages. An idle port holds min(64, cap) + 1 unused credits. At cap 0 that is the queue
-credit alone, so the port takes one packet at a time, and each one is placed and delivered.
+Queue credits lie outside the cap. The cap bounds a port's pages plus unused page credits,
+and the fragments of the two queue credits may take two pages more, so a busy port holds at
+most its cap plus two pages. With the reset caps of 96 the other port keeps at least 30
+pages. An idle port holds min(64, cap) + 1 unused credits, because the second queue credit
+needs a waiting fragment. At cap 0 that is one queue credit, so the port takes one packet
+at a time, or two while the waiting one is 144 bytes or less. Every one-fragment frame is
+placed and delivered.
 A port above its cap with no credit counts for page recovery, so at a cap below a frame's
 fragment count recovery can end a frame whose remaining fragments would have come on the
 other port, if that port stays between packets for 16 cycles. After a core reset the caps
 and ``rx_enable`` hold their reset values until the ring's configuration copy arrives
 (``STATUS.config_busy``), and credits granted until then follow those values.
-A frame with more fragments than its port's cap plus one cannot complete on that port
-alone (an 8 KB frame of 128-byte fragments under a cap below 63, for example), and such
-frames end by page recovery. The same happens to an 8 KB frame of 128-byte fragments on a
-port with a larger cap while the other port holds its 64 unused credits and the pages of a
+A port that reaches its cap while the pool has a free page holds at most its cap plus one
+pages, because the fragment on its queue credit takes that page at once and brings no
+second queue credit. A frame with more fragments than its port's cap plus one therefore
+completes on that port alone only if the fragment on the first queue credit is 144 bytes
+or less and finds the pool full, and a frame with more than its cap plus two never does (an
+8 KB frame of 128-byte fragments under a cap below 62, for example). Such frames end by
+page recovery. At cap 0 with a free page, for example, a frame of two fragments gets one
+page and is ended by page recovery. The same happens to an 8 KB frame of 128-byte
+fragments on a port with a larger cap while the other port holds its 64 unused credits and the pages of a
 partial frame. The frame needs 64 pages, which the pool cannot give, and page recovery ends
 it although the far end kept within its credits.
 
@@ -458,7 +490,7 @@ Credits also need free entries while the reader holds some. The allocator counts
 tagged pages of every entry, and an entry is in use while it is open or still holds a
 page. An entry that holds pages without being open belongs to a complete frame waiting for
 the reader, or to a discarded one whose sweep has not begun. While such an entry exists,
-a port gets a page credit (rule 2) or its queue credit back (rule 1) only if it holds
+a port gets a page credit (rule 2) or any queue credit only if it holds
 fewer than 2 unused credits and if the unused credits of both ports, plus 2 for the grants
 of one cycle, plus the headers whose credit is spent but whose entry ``frame_match`` does
 not show yet, do not exceed the free entries. Every credit can open a new frame, so a host
@@ -843,22 +875,42 @@ Page pool and staging
 ~~~~~~~~~~~~~~~~~~~~~
 
 An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complete together
-on the two ports, the pool is full, and each port sends its next fragment on its queue
+on the two ports, the pool is full, and each port sends its next fragment (A) on a queue
 credit, which takes 17 cycles. Counting from the cycle of both completing fragments' last
-beats (cycle 0), the frames complete in cycle 5, the reader frees its first page in cycle 12
-and then one page every 8 cycles, the pace at which the crossing takes the bytes, and a
-freed page reaches the link as a credit 3 cycles after its free. Both ports need their next
-credit by cycle 18. The first freed page goes to one port's waiting fragment, whose queue
-credit returns in time, and the second, freed in cycle 20, to the other port, which waits
-5 cycles. From then on each port gets a page every 16 cycles and uses one every 17, so both
-run at full rate until the next pair completes. With frames sent back to back the pool is
-full again at every pair, so the wait recurs at every pair, and the receive figure of ten
-such pairs on both ports is 99.7% (the ``workload`` run). Full rate would need the second
-page to reach the link 5 cycles after completion at the latest, and the reader, which runs
-at most its 128-byte realigner ahead of the crossing, frees it near cycle 20 whatever the
-allocator does. Had freed pages gone back only to the port that filled them, the second
-port would wait until the reader reached its frame, about 500 cycles, and without the queue
-credit each port would wait about 15 cycles after every such frame (1,088 / 1,103 = 98.6%).
+beats (cycle 0), one frame completes in cycle 5 and the other in cycle 6, because the merge
+takes one fragment a cycle and alternates between the ports. The reader frees its first page in cycle 12
+and then one page every 8 cycles, the pace at which the crossing takes the bytes. The reader
+runs at most its 128-byte realigner ahead of the crossing, so it cannot free the second page
+before cycle 20.
+
+Fragment A fills 8 words, so its header gives the port a second queue credit about cycle 3,
+and the port sends its next fragment (B) in cycle 18 without waiting. The first freed page
+goes to port 0's A and the second, in cycle 20, to port 1's A. Once a port's A has its page
+and B's header is in, B is the waiting fragment and gives the port a queue credit again, so
+each port has the credit for the fragment after B (cycle 35) more than 10 cycles early.
+From then on each port gets a page every 16 cycles and uses one every 17, and both run at
+full rate until the next pair completes. The ``workload`` run's ten back-to-back pairs on both ports take a
+beat on each port in every cycle of their window (8,703 beats in 8,703 cycles). With a
+single queue credit a port, the second page would reach port 1 as a credit in cycle 23, 5
+cycles after it needed one, at every pair.
+
+Fragments of 129 and 130 bytes take 18 beats and fill 9 words, and an 8 KB frame of them is
+63 such fragments and a last one of 65 or 2 bytes, so it also holds 64 pages and a pair
+fills the pool. The ports use a page every 9 cycles between them, and the reader, paced by
+the crossing at 129 or 130 bytes a page, frees one about every 8 cycles, as long as it is
+not stopped for the queues (section Bank conflicts and queue depth). The frees therefore
+catch up slowly. A waiting fragment keeps the second queue credit open, and a grant makes
+its 9 words writable together. In the ``frame_pairs`` run, the first 8 to 25 fragments of a
+frame after a pair each wait for a page, 13 to 16 cycles on port 0 and 8 to 14 on port 1
+(the first one up to 23). Then long and short waits alternate and shrink, and 520 to 880
+cycles after the pool filled, the frees run ahead of the ports and become page credits again
+for the rest of the frame. Between 23 and 42 of a frame's 64 fragments wait. The run sends
+ten back-to-back pairs at 128, 129 and 130 bytes and counts no cycle in which a port waits
+for a credit (two-state simulator, RTL of 3cdaaf9, the waits read from the allocator's
+grants by a temporary print). Two 8 KB frames of fragments longer than 130 bytes hold fewer
+than 128 pages, so they never fill the pool alone. Had freed pages gone back only to the
+port that filled them, the second port would wait until the reader reached its frame, about
+500 cycles.
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its
@@ -933,28 +985,36 @@ Bank conflicts and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Word w of receive page p lies in bank (p + w) mod 8 at row 2p + w/8, and word w of staging
-page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore
-change bank. In the receive buffer the reader's first read goes first, then the two write
-queues in alternating order, then the reader's second read, except that a write queue 8 or
-more words behind goes ahead of the reader (below). In the staging buffer the two
-fragmenters go first, alternating when they meet, then the ingest write queue. A queue
+page p in bank (p + w) mod 4 at row 4p + w/4. Consecutive words of one page therefore change
+bank. In the receive buffer the reader's first read goes first, then the two write queues in
+alternating order, then the reader's second read. In the staging buffer the
+two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
-Each write queue is a ring of 16 words in push order, and its five oldest words form the
-window from which it issues. A write queue is blocked by at most two other accesses, so it
-issues whenever the words in its window span three banks. Four words are not enough at a
-page change. For example, a receive fragment of eight words on page 0 ends in banks 6 and
-7, and when the next page is page 6 its first two words go to banks 6 and 7 again. Five
-consecutive words span three banks whenever every page holds at least three words, so both
-buffers' queues consider five words. Fragments of 32 bytes or less fill one or two words a
-page, and such pages can line up in one bank, which the reader's first read could then take
-every cycle. While either receive write queue holds 8 or more words not yet written, the
-reader therefore issues no read, and the queues have the banks. The reader takes this from
-a register, so it stops and resumes a cycle after the queue's count crosses 8, and a queue
-can reach 9 words before the reads stop. A queue then issues at least every other cycle,
-which is at least its own input rate of one word every two cycles, so a queue never
-overflows. With fragments of 128 bytes or more a queue issues every cycle from five words on and stays below 8 words, except while a fragment that
-waited for a page drains.
+Each write queue is a ring in push order, and its five oldest words form the window from
+which it issues. The words of fragments that wait for pages sit at the tail, and a page
+granted to the port goes to the words of the older waiting fragment only. A write queue is
+blocked by at most two other accesses, so it issues whenever the words in its window span
+three banks. Four words are not enough at a page change. For example, a receive fragment of
+eight words on page 0 ends in banks 6 and 7, and when the next page is page 6 its first two
+words go to banks 6 and 7 again. Five consecutive words span three banks whenever every page
+holds at least three words, so both buffers' queues consider five words. Fragments of 32
+bytes or less fill one or two words a page, and such pages can line up in one bank, which
+the reader's first read could then take every cycle. When a receive write queue holds 8 or
+more words that have a page and are not yet written, and it writes none of them in a cycle,
+the reader therefore issues no read in the next cycle, and the queues have the banks. Words
+that wait for a page are not counted, because only the reader's frees can give them their
+page. A queue that writes a word is not counted either. A grant makes a waiting fragment of
+up to 9 words writable at once, and such a queue writes a word every cycle without help,
+while stopping the reads for it would slow the frees that both ports wait for. The reader
+takes the decision from a register, so a queue at 8 or more words writes at least every
+other cycle, which is at least its own input rate of one word every two cycles, and it never
+overflows. With fragments of 128 bytes or more only a frame's short last fragment gives a
+page of fewer than three words, so a queue issues every cycle from five words on except next
+to such a page, and it stays below 8 words except while a fragment that waited for a page
+drains. The paged words ahead of a waiting fragment leave at one a cycle while the port
+brings one word every two cycles, so they are gone before the fragment behind a waiting one
+fills the queue.
 
 Latency
 ~~~~~~~

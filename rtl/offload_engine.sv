@@ -104,6 +104,8 @@ module offload_engine (
   match_request_t [1:0]    match_request;
   match_response_t [1:0]   match_response;
   logic [1:0]              page_request;
+  logic [1:0][4:0]         page_request_words;
+  logic [1:0][1:0]         queue_slots;
   logic [1:0]              page_skip;
   logic [1:0]              page_grant_valid;
   logic [1:0][PAGE_BITS-1:0] page_grant_page;
@@ -118,6 +120,7 @@ module offload_engine (
   logic [1:0][ENTRY_BITS-1:0] head_write_entry;
   logic [1:0][3:0]         head_write_start;
   logic [1:0][4:0]         head_write_end;
+  logic [1:0]              push_second_waiter;
   logic [1:0]              descriptor_valid;
   merge_descriptor_t [1:0] descriptor;
   logic [1:0]              descriptor_ready;
@@ -150,6 +153,8 @@ module offload_engine (
     .match_request      (match_request[0]),
     .match_response     (match_response[0]),
     .page_request       (page_request[0]),
+    .page_request_words (page_request_words[0]),
+    .queue_slots        (queue_slots[0]),
     .page_skip          (page_skip[0]),
     .page_grant_valid   (page_grant_valid[0]),
     .page_grant_page    (page_grant_page[0]),
@@ -164,6 +169,7 @@ module offload_engine (
     .head_entry         (head_write_entry[0]),
     .head_start         (head_write_start[0]),
     .head_end           (head_write_end[0]),
+    .push_second_waiter (push_second_waiter[0]),
     .descriptor_valid   (descriptor_valid[0]),
     .descriptor         (descriptor[0]),
     .descriptor_ready   (descriptor_ready[0]),
@@ -186,6 +192,8 @@ module offload_engine (
     .match_request      (match_request[1]),
     .match_response     (match_response[1]),
     .page_request       (page_request[1]),
+    .page_request_words (page_request_words[1]),
+    .queue_slots        (queue_slots[1]),
     .page_skip          (page_skip[1]),
     .page_grant_valid   (page_grant_valid[1]),
     .page_grant_page    (page_grant_page[1]),
@@ -200,6 +208,7 @@ module offload_engine (
     .head_entry         (head_write_entry[1]),
     .head_start         (head_write_start[1]),
     .head_end           (head_write_end[1]),
+    .push_second_waiter (push_second_waiter[1]),
     .descriptor_valid   (descriptor_valid[1]),
     .descriptor         (descriptor[1]),
     .descriptor_ready   (descriptor_ready[1]),
@@ -311,8 +320,10 @@ module offload_engine (
   logic                   reader_free_valid;
   logic [PAGE_BITS-1:0]   reader_free_page;
   logic                   reader_idle;
-  logic [1:0][4:0]        push_sequence;
-  logic [1:0][4:0]        retire_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
+  logic [1:0][4:0]        write_backlog;
+  logic [1:0]             write_issue;
   logic                   event_page_recovery;
 
   page_allocator u_page_allocator (
@@ -323,6 +334,8 @@ module offload_engine (
     .contexts_cleared    (contexts_cleared),
     .credit              (usb_rx_credit),
     .page_request        (page_request),
+    .page_request_words  (page_request_words),
+    .queue_slots         (queue_slots),
     .page_skip           (page_skip),
     .page_grant_valid    (page_grant_valid),
     .page_grant_page     (page_grant_page),
@@ -376,6 +389,7 @@ module offload_engine (
     .push_word         (push_word),
     .push_page         (push_page),
     .push_page_valid   (push_page_valid),
+    .push_second_waiter (push_second_waiter),
     .page_grant_valid  (page_grant_valid),
     .page_grant_page   (page_grant_page),
     .read_valid        (read_valid),
@@ -384,7 +398,9 @@ module offload_engine (
     .read_second_grant (read_second_grant),
     .bank_read_data    (bank_read_data),
     .push_sequence     (push_sequence),
-    .retire_sequence   (retire_sequence)
+    .retire_sequence   (retire_sequence),
+    .write_backlog     (write_backlog),
+    .write_issue       (write_issue)
   );
 
   logic         reader_out_valid;
@@ -440,6 +456,8 @@ module offload_engine (
     .reader_done_entry    (reader_done_entry),
     .push_sequence        (push_sequence),
     .retire_sequence      (retire_sequence),
+    .write_backlog        (write_backlog),
+    .write_issue          (write_issue),
     .read_valid           (read_valid),
     .read_bank            (read_bank),
     .read_row             (read_row),

@@ -8,6 +8,9 @@ package offload_pkg;
   localparam int RX_PAGES = 128;
   localparam int PAGE_BITS = 7;
   localparam int RX_BANKS = 8;
+  // A waiting fragment of up to 9 words and a whole 16-word fragment behind it
+  localparam int RX_QUEUE_WORDS = 25;
+  localparam int RX_SEQUENCE_BITS = 6;
   localparam int TX_PAGES = 64;
   localparam int TX_PAGE_BITS = 6;
   localparam int TX_BANKS = 4;

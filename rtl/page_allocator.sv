@@ -1,9 +1,9 @@
 // Receive page allocator
 //
 // The allocator owns the free bitmap of the 128 receive pages and the credits of both
-// ports. Each packet credit is backed by a reserved page, except one credit per port that
-// is backed by room for a whole fragment in that port's write queue; a fragment arriving on
-// it waits there until a page frees. A header-only packet needs no page, so its credit
+// ports. Each packet credit is backed by a reserved page, except up to two queue credits per
+// port that are backed by room in that port's write queue; a fragment arriving on one waits
+// there until a page frees. A header-only packet needs no page, so its credit
 // returns its reservation to the pool. It also keeps a tag for every page of a merged fragment
 // (entry, index, port) for the reader's page search and for the discard sweep. Pages freed
 // by the merge or the sweep may still have words in a write queue, so they rest in a limbo
@@ -27,7 +27,9 @@ module page_allocator
 
   // parsers
   input  logic [1:0]                          page_request,
+  input  logic [1:0][4:0]                     page_request_words,
   input  logic [1:0]                          page_skip,
+  output logic [1:0][1:0]                     queue_slots,
   output logic [1:0]                          page_grant_valid,
   output logic [1:0][PAGE_BITS-1:0]           page_grant_page,
   input  logic [1:0]                          parser_free_valid,
@@ -68,8 +70,8 @@ module page_allocator
   input  logic                                recover_found,
 
   // write queue progress from rx_buffer
-  input  logic [1:0][4:0]                     push_sequence,
-  input  logic [1:0][4:0]                     retire_sequence,
+  input  logic [1:0][RX_SEQUENCE_BITS-1:0]    push_sequence,
+  input  logic [1:0][RX_SEQUENCE_BITS-1:0]    retire_sequence,
 
   output logic                                event_page_recovery
 );
@@ -80,6 +82,9 @@ module page_allocator
   localparam int UNUSED_CREDITS = 64;
   // unused credits a port may hold while the reader holds entries
   localparam int HELD_BACK_CREDITS = 2;
+  // A second queue credit needs room for a whole fragment behind the waiting one.
+  localparam int FRAGMENT_WORDS = 16;
+  localparam int SHARED_QUEUE_WORDS = RX_QUEUE_WORDS - FRAGMENT_WORDS;
 
   // Priority encoders as trees of pairs, lowest or highest set page first.
   function automatic logic [PAGE_BITS-1:0] first_page(input logic [PAGES-1:0] pages,
@@ -114,11 +119,12 @@ module page_allocator
   endfunction
 
   // Every word pushed before the snapshot has been issued once the retire pointer has moved
-  // past it. At most 16 words are queued, so a distance of 1 to 16 means not yet.
-  function automatic logic sequence_passed(input logic [4:0] snapshot, input logic [4:0] retire);
-    logic [4:0] distance;
+  // past it. At most 25 words are queued, so a distance of 1 to 25 means not yet.
+  function automatic logic sequence_passed(input logic [RX_SEQUENCE_BITS-1:0] snapshot,
+                                           input logic [RX_SEQUENCE_BITS-1:0] retire);
+    logic [RX_SEQUENCE_BITS-1:0] distance;
     distance = snapshot - retire;
-    return distance == 5'd0 || distance > 5'd16;
+    return distance == '0 || distance > RX_SEQUENCE_BITS'(RX_QUEUE_WORDS);
   endfunction
 
   // state
@@ -126,7 +132,7 @@ module page_allocator
   logic [7:0]             unreserved;
   logic [1:0][7:0]        credits;
   logic [1:0][7:0]        held;
-  logic [1:0]             queue_credit;
+  logic [1:0][1:0]        queue_unused;
   logic [1:0]             waiter_seen;
   logic                   enabled;
   logic                   waiter_turn;
@@ -136,7 +142,7 @@ module page_allocator
   logic [7:0]             limbo_collect_count;
   logic [PAGES-1:0]       limbo_wait;
   logic [7:0]             limbo_wait_count;
-  logic [1:0][4:0]        snapshot;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] snapshot;
   logic [1:0]             snapshot_passed;
 
   logic [PAGES-1:0]                  tag_valid;
@@ -216,23 +222,24 @@ module page_allocator
   // share the few credits left. The budget is formed a cycle ahead, to keep the sum off the
   // credit loop.
   always_comb begin
-    unused_low = 6'(credits[0][3:0]) + 6'(credits[1][3:0]) + 6'(queue_credit[0])
-                 + 6'(queue_credit[1]);
+    unused_low = 6'(credits[0][3:0]) + 6'(credits[1][3:0]) + 6'(queue_unused[0])
+                 + 6'(queue_unused[1]);
     for (int p = 0; p < 2; p++) begin
       entry_room[p] = !reader_holds
-                      || (9'(credits[p]) + 9'(queue_credit[p]) < 9'(HELD_BACK_CREDITS)
+                      || (9'(credits[p]) + 9'(queue_unused[p]) < 9'(HELD_BACK_CREDITS)
                           && credits[0][7:4] == 4'd0 && credits[1][7:4] == 4'd0
                           && entry_budget_valid && unused_low <= 6'(entry_budget));
     end
   end
 
   // page requests
-  // A request that finds no page credit outstanding came on the queue credit and waits.
+  // A request that finds no page credit outstanding came on a queue credit and waits.
   logic [1:0] request_active;
   logic [1:0] immediate;
   logic [1:0] waiting;
   logic [1:0] page_credit_room;
   logic [1:0] queue_credit_room;
+  logic [1:0] queue_word_room;
   logic [1:0] grant_waiter;
   logic [1:0] page_credit;
   logic [1:0] queue_credit_issue;
@@ -250,12 +257,12 @@ module page_allocator
       waiting[p] = request_active[p] && credits[p] == 8'd0;
       queue_credit_taken[p] = waiting[p] && !waiter_seen[p];
       // Credits are alike to the link, so a skip takes a page credit that no request takes
-      // in this cycle, else the queue credit.
+      // in this cycle, else a queue credit.
       skip_page_credit[p] = page_skip[p] && credits[p] > 8'(immediate[p]);
       skip_queue_credit[p] = page_skip[p] && !skip_page_credit[p];
       page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
-      // The queue credit lies outside the cap, so its fragment may take page cap + 1.
+      // The queue credits lie outside the cap, so their fragments may take page cap + 2.
       queue_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} <= {1'b0, caps[p]};
     end
 
@@ -295,8 +302,15 @@ module page_allocator
     end
 
     for (int p = 0; p < 2; p++) begin
+      // A second queue credit only behind a waiting fragment short enough to leave room for a
+      // whole fragment. Its word count comes registered with the request, and a waiting
+      // request with one slot taken is that fragment. A fragment granted in this cycle holds
+      // no room, and held does not count its page yet, so it gets no second credit.
+      queue_word_room[p] = queue_slots[p] == 2'd0
+                           || (queue_slots[p] == 2'd1 && waiting[p] && !grant_waiter[p]
+                               && page_request_words[p] <= 5'(SHARED_QUEUE_WORDS));
       queue_credit_issue[p] = enabled && receive_enable && entry_room[p] && queue_credit_room[p]
-                              && !queue_credit[p] && !waiting[p] && !page_credit[p];
+                              && queue_word_room[p] && !page_credit[p];
       grant[p] = immediate[p] || grant_waiter[p];
     end
   end
@@ -404,7 +418,8 @@ module page_allocator
       unreserved <= 8'(PAGES);
       credits <= '0;
       held <= '0;
-      queue_credit <= '0;
+      queue_unused <= '0;
+      queue_slots <= '0;
       waiter_seen <= '0;
       waiter_turn <= 1'b0;
       credit_turn <= 1'b0;
@@ -427,11 +442,11 @@ module page_allocator
         credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p])
                       - 8'(skip_page_credit[p]);
         held[p] <= held[p] + 8'(grant[p]) - 8'(free_count_port[p]);
-        if (queue_credit_issue[p]) begin
-          queue_credit[p] <= 1'b1;
-        end else if (queue_credit_taken[p] || skip_queue_credit[p]) begin
-          queue_credit[p] <= 1'b0;
-        end
+        // A slot stays taken from the credit until its fragment has a page.
+        queue_unused[p] <= queue_unused[p] + 2'(queue_credit_issue[p])
+                           - 2'(queue_credit_taken[p]) - 2'(skip_queue_credit[p]);
+        queue_slots[p] <= queue_slots[p] + 2'(queue_credit_issue[p])
+                          - 2'(grant_waiter[p]) - 2'(skip_queue_credit[p]);
         waiter_seen[p] <= waiting[p] && !grant_waiter[p];
       end
       if (waiter_contest) begin
@@ -666,7 +681,7 @@ module page_allocator
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       starved[p] = waiting[p]
-                   || (credits[p] == 8'd0 && !queue_credit[p] && !queue_credit_room[p]);
+                   || (credits[p] == 8'd0 && queue_unused[p] == 2'd0 && !queue_credit_room[p]);
       stuck[p] = starved[p] && merge_idle && reader_idle && !parser_busy[1 - p] && !sweep_busy
                  && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0;
       recover_candidate[p] = stuck_cycles[p] == 5'(STUCK_CYCLES)
@@ -716,7 +731,7 @@ module page_allocator
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       rule_holds[p] = (waiting[p]
-                       || (credits[p] == 8'd0 && !queue_credit[p] && held[p] > caps[p]))
+                       || (credits[p] == 8'd0 && queue_unused[p] == 2'd0 && held[p] > caps[p]))
                       && merge_idle && reader_idle && !parser_in_packet[1 - p]
                       && !sweep_busy && limbo_collect_count == 8'd0 && limbo_wait_count == 8'd0
                       && (holds[p] & entry_open) != '0;
@@ -758,6 +773,12 @@ module page_allocator
       assert (!(search_valid && search_match == '0 && !search_written))
         else $error("page_allocator: page search for entry %0d index %0d found no page",
                     search_entry, search_index);
+      for (int p = 0; p < 2; p++) begin
+        assert (!(grant_waiter[p] && queue_slots[p] == 2'd0)
+                && !((queue_credit_taken[p] || skip_queue_credit[p]) && queue_unused[p] == 2'd0)
+                && queue_unused[p] <= queue_slots[p] && queue_slots[p] <= 2'd2)
+          else $error("page_allocator: port %0d queue credits out of step", p);
+      end
       assert (!(reader_looked_up && !entry_has_pages[reader_freed_entry]))
         else $error("page_allocator: reader freed a page of entry %0d, which holds none",
                     reader_freed_entry);

@@ -1,8 +1,9 @@
 // Receive buffer: two write queues, the bank arbiter and eight banks
 //
 // Word w of page p lies in bank (p + w) mod 8, row 2p + w/8. Each port's write queue is a
-// 16-word ring in push order, and its five oldest positions form the window from which the
-// oldest word whose bank is free is issued. The reader's first read takes its bank, the two
+// 25-word ring in push order, and its five oldest positions form the window from which the
+// oldest word whose bank is free is issued. Up to two fragments of a port can wait for pages
+// at the tail, and a grant pages only the older one. The reader's first read takes its bank, the two
 // queues follow in alternating order and the reader's second read gets its bank only if it is
 // still free. The arbiter registers its bank commands, so the banks see them one cycle after
 // the requests and read data appears two cycles after a read request.
@@ -19,6 +20,7 @@ module rx_buffer
   input  logic [1:0][3:0]                push_word,
   input  logic [1:0][PAGE_BITS-1:0]      push_page,
   input  logic [1:0]                     push_page_valid,
+  input  logic [1:0]                     push_second_waiter,
   input  logic [1:0]                     page_grant_valid,
   input  logic [1:0][PAGE_BITS-1:0]      page_grant_page,
 
@@ -30,11 +32,13 @@ module rx_buffer
   output logic [RX_BANKS-1:0][127:0]     bank_read_data,
 
   // queue progress, for the reader and the page allocator
-  output logic [1:0][4:0]                push_sequence,
-  output logic [1:0][4:0]                retire_sequence
+  output logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence,
+  output logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence,
+  output logic [1:0][4:0]                write_backlog,
+  output logic [1:0]                     write_issue
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = RX_QUEUE_WORDS;
   // Four words span only two banks where a page ends in the bank that the next page begins
   // in, and a queue can be blocked by two other accesses, so it looks at five.
   localparam int WINDOW = 5;
@@ -46,17 +50,21 @@ module rx_buffer
   logic [1:0][DEPTH-1:0][2:0]        word_bank;
   logic [1:0][DEPTH-1:0]             word_paged;
   logic [1:0][DEPTH-1:0]             word_issued;
+  logic [1:0][DEPTH-1:0]             word_second;
   logic [1:0][4:0]                   head;
   logic [1:0][DEPTH-1:0]             head_select;
   logic [1:0][4:0]                   tail;
   logic [1:0][4:0]                   count;
+  logic [1:0][RX_SEQUENCE_BITS-1:0]  head_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0]  tail_sequence;
+  logic [1:0][4:0]                   waiting_first;
+  logic [1:0][4:0]                   waiting_second;
   logic                              first_queue;
 
-  assign push_sequence = tail;
+  assign push_sequence = tail_sequence;
 
   // window, oldest first
   // The head is also kept one-hot, so each window slot is an AND-OR of the ring rows.
-  logic [1:0][WINDOW-1:0][3:0] window_position;
   logic [1:0][WINDOW-1:0]      window_present;
   logic [1:0][WINDOW-1:0]      window_ready;
   logic [1:0][WINDOW-1:0]      window_issued;
@@ -71,7 +79,6 @@ module rx_buffer
         logic             paged;
         select = (head_select[q] << w) | (head_select[q] >> (DEPTH - w));
         window_select[q][w] = select;
-        window_position[q][w] = head[q][3:0] + 4'(w);
         window_present[q][w] = count[q] > 5'(w);
         paged = 1'b0;
         window_issued[q][w] = 1'b0;
@@ -143,6 +150,10 @@ module rx_buffer
     pick[1] = first_queue ? pick_first[1] : pick_second[1];
     read_second_grant = read_valid[1] && (pick[0] & read1_hit[0]) == '0
                         && (pick[1] & read1_hit[1]) == '0;
+
+    // queues that write a word in this cycle
+    write_issue[0] = pick[0] != '0;
+    write_issue[1] = pick[1] != '0;
   end
 
   // bank commands, registered
@@ -269,7 +280,7 @@ module rx_buffer
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (push_valid[q] && tail[q][3:0] == 4'(i)),
+        .enable      (push_valid[q] && tail[q] == 5'(i)),
         .test_enable (scan_enable),
         .gated_clk   (row_clk)
       );
@@ -283,22 +294,57 @@ module rx_buffer
   end
 
   // A word pushed without a page takes the page granted to its port, as does every word
-  // already queued without one.
+  // already queued without one, unless it belongs to the second waiting fragment. That one
+  // becomes the first, and the next grant is its own.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push_valid[q] && tail[q][3:0] == 4'(i)) begin
+        if (push_valid[q] && tail[q] == 5'(i)) begin
+          logic takes_grant;
+          takes_grant = page_grant_valid[q] && !push_second_waiter[q];
           word_index[q][i] <= push_word[q];
           word_page[q][i] <= push_page_valid[q] ? push_page[q] : page_grant_page[q];
           word_bank[q][i] <= (push_page_valid[q] ? push_page[q][2:0] : page_grant_page[q][2:0])
                              + push_word[q][2:0];
-          word_paged[q][i] <= push_page_valid[q] || page_grant_valid[q];
-        end else if (page_grant_valid[q] && !word_paged[q][i]) begin
-          word_page[q][i] <= page_grant_page[q];
-          word_bank[q][i] <= page_grant_page[q][2:0] + word_index[q][i][2:0];
-          word_paged[q][i] <= 1'b1;
+          word_paged[q][i] <= push_page_valid[q] || takes_grant;
+          word_second[q][i] <= push_second_waiter[q] && !push_page_valid[q]
+                               && !page_grant_valid[q];
+        end else if (page_grant_valid[q]) begin
+          if (!word_paged[q][i] && !word_second[q][i]) begin
+            word_page[q][i] <= page_grant_page[q];
+            word_bank[q][i] <= page_grant_page[q][2:0] + word_index[q][i][2:0];
+            word_paged[q][i] <= 1'b1;
+          end
+          word_second[q][i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // unpaged words of the two waiting fragments
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_first <= '0;
+      waiting_second <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        logic unpaged_push;
+        unpaged_push = push_valid[q] && !push_page_valid[q];
+        if (page_grant_valid[q]) begin
+          waiting_first[q] <= waiting_second[q] + 5'(unpaged_push && push_second_waiter[q]);
+          waiting_second[q] <= '0;
+        end else begin
+          waiting_first[q] <= waiting_first[q] + 5'(unpaged_push && !push_second_waiter[q]);
+          waiting_second[q] <= waiting_second[q] + 5'(unpaged_push && push_second_waiter[q]);
+        end
+      end
+    end
+  end
+
+  // Words that wait for a page cannot be written, so the reader counts only the rest.
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      write_backlog[q] = count[q] - waiting_first[q] - waiting_second[q];
     end
   end
 
@@ -326,14 +372,14 @@ module rx_buffer
   // Words of a fragment that still waits for a page sit behind every paged word and count
   // as issued: none of them can belong to a page that is being freed or read. The value is
   // a cycle old, which only makes the reader and the allocator wait a cycle longer.
-  logic [1:0][4:0] retire_now;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_now;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      if (window_present[q][0] && !word_paged[q][head[q][3:0]]) begin
-        retire_now[q] = tail[q];
+      if (window_present[q][0] && (word_paged[q] & head_select[q]) == '0) begin
+        retire_now[q] = tail_sequence[q];
       end else begin
-        retire_now[q] = head[q];
+        retire_now[q] = head_sequence[q];
       end
     end
   end
@@ -343,6 +389,8 @@ module rx_buffer
       head <= '0;
       head_select <= {2{DEPTH'(1)}};
       tail <= '0;
+      head_sequence <= '0;
+      tail_sequence <= '0;
       count <= '0;
       word_issued <= '0;
       first_queue <= 1'b0;
@@ -350,22 +398,26 @@ module rx_buffer
     end else begin
       first_queue <= !first_queue;
       for (int q = 0; q < 2; q++) begin
-        head[q] <= head[q] + 5'(advance[q]);
+        head[q] <= ring_step(head[q], 5'(advance[q]));
         head_select[q] <= (head_select[q] << advance[q]) | (head_select[q] >> (DEPTH - int'(advance[q])));
-        tail[q] <= tail[q] + 5'(push_valid[q]);
+        tail[q] <= ring_step(tail[q], 5'(push_valid[q]));
+        head_sequence[q] <= head_sequence[q] + RX_SEQUENCE_BITS'(advance[q]);
+        tail_sequence[q] <= tail_sequence[q] + RX_SEQUENCE_BITS'(push_valid[q]);
         count[q] <= count[q] + 5'(push_valid[q]) - 5'(advance[q]);
         retire_sequence[q] <= retire_now[q];
-        for (int w = 0; w < WINDOW; w++) begin
-          if (pick[q][w]) begin
-            word_issued[q][window_position[q][w]] <= 1'b1;
-          end
-        end
+        word_issued[q] <= word_issued[q] | rows_of(pick[q], window_select[q]);
         if (push_valid[q]) begin
-          word_issued[q][tail[q][3:0]] <= 1'b0;
+          word_issued[q][tail[q]] <= 1'b0;
         end
       end
     end
   end
+
+  function automatic logic [4:0] ring_step(input logic [4:0] position, input logic [4:0] step);
+    logic [5:0] sum;
+    sum = 6'(position) + 6'(step);
+    return (sum >= 6'(DEPTH)) ? 5'(sum - 6'(DEPTH)) : 5'(sum);
+  endfunction
 
   // invariants
   always_ff @(posedge clk) begin
@@ -373,6 +425,8 @@ module rx_buffer
       for (int q = 0; q < 2; q++) begin
         assert (!(push_valid[q] && count[q] == 5'(DEPTH)))
           else $error("rx_buffer: write queue %0d overflow", q);
+        assert (6'(waiting_first[q]) + 6'(waiting_second[q]) <= 6'(count[q]))
+          else $error("rx_buffer: write queue %0d counts more waiting words than it holds", q);
       end
       assert (!(read_valid[0] && read_valid[1] && read_bank[0] == read_bank[1]))
         else $error("rx_buffer: both reads in one bank");

@@ -28,7 +28,9 @@ module rx_parser
 
   // page_allocator
   output logic                 page_request,
+  output logic [4:0]           page_request_words,
   output logic                 page_skip,
+  input  logic [1:0]           queue_slots,
   input  logic                 page_grant_valid,
   input  logic [PAGE_BITS-1:0] page_grant_page,
   output logic                 page_free_valid,
@@ -40,6 +42,7 @@ module rx_parser
   output logic [3:0]           push_word,
   output logic [PAGE_BITS-1:0] push_page,
   output logic                 push_page_valid,
+  output logic                 push_second_waiter,
 
   // frame_head, first word of a fragment (data as push_data)
   output logic                 head_valid,
@@ -171,10 +174,11 @@ module rx_parser
   assign header_beat = beat_taken && !in_payload;
   assign payload_beat = beat_taken && in_payload;
 
-  // A packet sent without a credit finds the previous fragment still waiting for its page. A
-  // long run of header-only packets on both ports can find the record queue full. We drop
-  // either without a record and count it as a header error. Only the second came on a credit,
-  // so only it gives its credit back (page_skip), as a header-only packet with a record does.
+  // A packet sent without a credit finds as many fragments waiting for pages as the port has
+  // queue credits. A long run of header-only packets on both ports can find the record queue
+  // full. We drop either without a record and count it as a header error. Only the second
+  // came on a credit, so only it gives its credit back (page_skip), as a header-only packet
+  // with a record does.
   // page_allocator decides a request in its first cycle, so a header in that cycle (behind a
   // header-only fragment) is taken, and its page is requested after the earlier grant.
   logic header_overrun;
@@ -289,7 +293,6 @@ module rx_parser
   logic [RECORD_BITS-1:0] record_tail;
   logic                   current_tracked;
 
-  assign header_uncredited = page_waiting && !page_grant_valid;
   assign header_overrun = header_beat && (record_valid[record_tail] || header_uncredited);
   assign header_tracked = header_beat && !header_overrun;
   assign credit_unused = (header_tracked && beat_last) || (header_overrun && !header_uncredited);
@@ -428,12 +431,20 @@ module rx_parser
   // page request, one fragment at a time
   logic [RECORD_BITS-1:0] request_record;
   logic [RECORD_BITS-1:0] page_order [RECORDS];
+  logic [4:0]             page_order_words [RECORDS];
+  logic [4:0]             header_word_count;
   logic [RECORD_BITS:0]   order_head;
   logic [RECORD_BITS:0]   order_tail;
   logic                   page_wanted;
 
   assign page_wanted = header_tracked && !beat_last;
   assign request_record = page_order[order_head[RECORD_BITS-1:0]];
+
+  // While the oldest request waits, every fragment still without a page came on a queue
+  // credit, and the port has queue_slots of them at most.
+  assign header_uncredited = page_waiting && !page_grant_valid
+                             && order_tail - order_head >= (RECORD_BITS+1)'(queue_slots);
+  assign header_word_count = 5'((10'(header.payload_length) + 10'd15) >> 4);
 
   // gather register
   logic [63:0]            gather_low;
@@ -458,6 +469,8 @@ module rx_parser
   assign push_word = gather_word;
   assign push_page = records[gather_record].page;
   assign push_page_valid = records[gather_record].page_valid;
+  // A word without a page whose fragment is not the next to get one waits behind another.
+  assign push_second_waiter = gather_record != request_record;
 
   // The entry of a first word can come with the match response in the push cycle.
   assign head_valid = push_valid && gather_word == 4'd0;
@@ -926,12 +939,16 @@ module rx_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_request <= 1'b0;
+      page_request_words <= '0;
       page_skip <= 1'b0;
       page_waiting <= 1'b0;
       order_head <= '0;
       order_tail <= '0;
     end else begin
       page_request <= page_wanted || order_tail != order_head_next;
+      page_request_words <= (order_tail != order_head_next)
+                            ? page_order_words[order_head_next[RECORD_BITS-1:0]]
+                            : header_word_count;
       page_skip <= credit_unused;
       page_waiting <= page_request && !page_grant_valid;
       order_head <= order_head_next;
@@ -944,6 +961,7 @@ module rx_parser
   always_ff @(posedge clk) begin
     if (page_wanted) begin
       page_order[order_tail[RECORD_BITS-1:0]] <= record_tail;
+      page_order_words[order_tail[RECORD_BITS-1:0]] <= header_word_count;
     end
   end
 

@@ -37,8 +37,10 @@ module rx_reader
   output logic [ENTRY_BITS-1:0]             reader_done_entry,
 
   // rx_buffer
-  input  logic [1:0][4:0]                   push_sequence,
-  input  logic [1:0][4:0]                   retire_sequence,
+  input  logic [1:0][RX_SEQUENCE_BITS-1:0]  push_sequence,
+  input  logic [1:0][RX_SEQUENCE_BITS-1:0]  retire_sequence,
+  input  logic [1:0][4:0]                   write_backlog,
+  input  logic [1:0]                        write_issue,
   output logic [1:0]                        read_valid,
   output logic [1:0][2:0]                   read_bank,
   output logic [1:0][7:0]                   read_row,
@@ -113,10 +115,11 @@ module rx_reader
     return {sum_bits, carry_bits};
   endfunction
 
-  function automatic logic sequence_passed(input logic [4:0] snapshot, input logic [4:0] retire);
-    logic [4:0] distance;
+  function automatic logic sequence_passed(input logic [RX_SEQUENCE_BITS-1:0] snapshot,
+                                           input logic [RX_SEQUENCE_BITS-1:0] retire);
+    logic [RX_SEQUENCE_BITS-1:0] distance;
     distance = snapshot - retire;
-    return distance == 5'd0 || distance > 5'd16;
+    return distance == '0 || distance > RX_SEQUENCE_BITS'(RX_QUEUE_WORDS);
   endfunction
 
   // what the reader keeps of a completion
@@ -176,7 +179,7 @@ module rx_reader
   logic [6:0]            fetch_index;
   logic                  fetch_searched;
   logic [13:0]           fetch_offset;
-  logic [1:0][4:0]       fetch_snapshot;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] fetch_snapshot;
   logic [1:0]            fetch_passed;
   logic [1:0]            fetch_tag;
 
@@ -474,10 +477,13 @@ module rx_reader
   // frame was taken, because the frame's last words may still be queued.
   assign head_passed = head.frame_tag != fetch_tag || !fetch_valid || frame_passed;
 
-  // A write queue that has fallen 8 words behind goes ahead of us. Small pages can line up in
-  // one bank, and our first read would then take that bank every cycle.
+  // A write queue with 8 paged words not yet written that could not issue goes ahead of us.
+  // Small pages can line up in one bank, and our first read would then take that bank every
+  // cycle. Words still waiting for a page are not counted, because they would stop the reads
+  // that free their page. A queue that issued is not behind: a grant pages a waiting fragment
+  // of up to 9 words at once, and stopping the reads while those drain starves both ports.
   // The flag is registered and so follows the queues a cycle late. A queue gains at most one
-  // word in that cycle, which its 16 words leave room for.
+  // word in that cycle, which its 25 words leave room for.
   logic queue_behind;
 
   always_ff @(posedge clk) begin
@@ -486,7 +492,7 @@ module rx_reader
     end else begin
       queue_behind <= 1'b0;
       for (int q = 0; q < 2; q++) begin
-        if (5'(push_sequence[q] - retire_sequence[q]) >= 5'(QUEUE_PRIORITY_WORDS)) begin
+        if (write_backlog[q] >= 5'(QUEUE_PRIORITY_WORDS) && !write_issue[q]) begin
           queue_behind <= 1'b1;
         end
       end

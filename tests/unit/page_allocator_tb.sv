@@ -1,5 +1,6 @@
 // Unit test of page_allocator: credits after reset, grants, the per-port page recovery,
-// credits held back while the reader holds entries
+// credits held back while the reader holds entries, two fragments waiting on one port, the
+// cap and the entry rule on the second queue credit, a page credit taken by a queued fragment
 `timescale 1ps/1ps
 module page_allocator_tb;
   import offload_pkg::*;
@@ -12,6 +13,8 @@ module page_allocator_tb;
   logic                         contexts_cleared = 1'b0;
   logic [1:0]                   credit;
   logic [1:0]                   page_request = '0;
+  logic [1:0][4:0]              page_request_words = {5'd8, 5'd8};
+  logic [1:0][1:0]              queue_slots;
   logic [1:0]                   page_skip = '0;
   logic [1:0]                   page_grant_valid;
   logic [1:0][PAGE_BITS-1:0]    page_grant_page;
@@ -44,8 +47,8 @@ module page_allocator_tb;
   logic [OPEN_FRAMES-1:0]       recover_mask;
   logic                         recover_ack = 1'b0;
   logic                         recover_found = 1'b0;
-  logic [1:0][4:0]              push_sequence = '0;
-  logic [1:0][4:0]              retire_sequence = '0;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence = '0;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence = '0;
   logic                         event_page_recovery;
   logic                         scan_enable = 1'b0;
 
@@ -102,12 +105,37 @@ module page_allocator_tb;
     end
   endtask
 
+  // A fragment's request goes up and stays up.
+  task automatic ask_page(input int port, input int words);
+    @(negedge clk);
+    page_request_words[port] = 5'(words);
+    page_request[port] = 1'b1;
+  endtask
+
   task automatic free_read_page(input int page);
     @(negedge clk);
     reader_free_valid = 1'b1;
     reader_free_page = PAGE_BITS'(page);
     @(negedge clk);
     reader_free_valid = 1'b0;
+  endtask
+
+  task automatic wait_grant(input int port, output int page);
+    while (!page_grant_valid[port]) begin
+      @(posedge clk);
+      #1;
+    end
+    page = int'(page_grant_page[port]);
+  endtask
+
+  task automatic restart(input int cap0, input int cap1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    entry_open = '0;
+    core_config.rx_page_cap0 = 8'(cap0);
+    core_config.rx_page_cap1 = 8'(cap1);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   task automatic write_tag(input int page, input int entry, input int index, input int port);
@@ -230,13 +258,7 @@ module page_allocator_tb;
     begin
       int first_pages [10];
       int credits_before;
-      @(negedge clk);
-      rst_n = 1'b0;
-      entry_open = '0;
-      core_config.rx_page_cap0 = 8'd20;
-      core_config.rx_page_cap1 = 8'd0;
-      repeat (4) @(negedge clk);
-      rst_n = 1'b1;
+      restart(20, 0);
       repeat (60) @(negedge clk);
       credits_before = credits_seen[0];
       for (int e = 0; e < 10; e++) begin
@@ -279,6 +301,207 @@ module page_allocator_tb;
       repeat (40) @(negedge clk);
       check(dut.credits[0] == 8'd20,
             $sformatf("%0d unused credits after the reader has caught up", dut.credits[0]));
+    end
+
+    // Two waiting fragments on port 0 with the pool full. A waiting fragment of 16 words leaves
+    // no room for a second queue credit, one of 9 words does, and the fragment that arrives on
+    // that credit waits behind the first and takes the next page.
+    begin
+      int pages_held [64];
+      int credits_before;
+      int first_waiter;
+      int second_waiter;
+      page_request_words[0] = 5'd8;
+      restart(64, 64);
+      repeat (200) @(negedge clk);
+      entry_open[1] = 1'b1;
+      for (int f = 0; f < 64; f++) begin
+        take_page(0, pages_held[f], 4);
+        write_tag(pages_held[f], 1, f, 0);
+      end
+      repeat (4) @(negedge clk);
+      check(dut.unreserved == 8'd0 && queue_slots[0] == 2'd1,
+            $sformatf("pool not full before the waiting fragments (%0d free, %0d queue slots)",
+                      dut.unreserved, queue_slots[0]));
+
+      credits_before = credits_seen[0];
+      ask_page(0, 16);
+      repeat (30) @(negedge clk);
+      check(!page_grant_valid[0] && dut.waiting[0], "a fragment got a page from a full pool");
+      check(credits_seen[0] == credits_before,
+            "second queue credit behind a waiting fragment of 16 words");
+      free_read_page(pages_held[0]);
+      wait_grant(0, first_waiter);
+      @(negedge clk);
+      page_request[0] = 1'b0;
+      check(first_waiter == pages_held[0], "waiting fragment did not take the freed page");
+      repeat (6) @(negedge clk);
+      check(queue_slots[0] == 2'd1 && credits_seen[0] == credits_before + 1,
+            "queue credit not back after its fragment took the freed page");
+
+      // 9 words wait, so the port gets its second queue credit at once
+      credits_before = credits_seen[0];
+      ask_page(0, 9);
+      repeat (5) @(negedge clk);
+      check(credits_seen[0] == credits_before + 1 && queue_slots[0] == 2'd2,
+            $sformatf("%0d credits and %0d queue slots with one fragment of 9 words waiting",
+                      credits_seen[0] - credits_before, queue_slots[0]));
+
+      // The fragment of that credit arrives while the first still waits. The request stays up,
+      // and the next freed page goes to the older fragment.
+      repeat (20) @(negedge clk);
+      check(credits_seen[0] == credits_before + 1, "third queue credit");
+      free_read_page(pages_held[1]);
+      wait_grant(0, second_waiter);
+      check(second_waiter == pages_held[1], "first waiting fragment did not take the freed page");
+      page_request_words[0] = 5'd8;
+      repeat (6) @(negedge clk);
+      check(credits_seen[0] == credits_before + 2 && queue_slots[0] == 2'd2,
+            $sformatf("%0d credits and %0d queue slots once the second fragment leads",
+                      credits_seen[0] - credits_before, queue_slots[0]));
+      free_read_page(pages_held[2]);
+      wait_grant(0, page);
+      @(negedge clk);
+      page_request[0] = 1'b0;
+      repeat (20) @(negedge clk);
+      check(queue_slots[0] == 2'd1 && credits_seen[0] == credits_before + 2,
+            $sformatf("%0d queue slots and %0d credits with one fragment to come",
+                      queue_slots[0], credits_seen[0] - credits_before));
+      check(dut.held[0] <= core_config.rx_page_cap0 + 8'd2,
+            $sformatf("port 0 holds %0d pages at a cap of 64", dut.held[0]));
+    end
+
+    // Port 0 at its cap of 96 with the pool full, fragments of one word. The waiting fragment
+    // brings the second queue credit, and the pages that port 1 frees go to the two waiting
+    // fragments and then back to port 1, so port 0 stops at its cap plus two.
+    begin
+      int credits_before;
+      int port1_pages [32];
+      int grants;
+      restart(96, 32);
+      repeat (200) @(negedge clk);
+      for (int f = 0; f < 64; f++) begin
+        take_page(0, page, 4);
+      end
+      for (int f = 0; f < 32; f++) begin
+        take_page(1, port1_pages[f], 4);
+      end
+      repeat (100) @(negedge clk);
+      for (int f = 0; f < 32; f++) begin
+        take_page(0, page, 4);
+      end
+      repeat (10) @(negedge clk);
+      check(dut.unreserved == 8'd0 && dut.held[0] == 8'd96 && queue_slots[0] == 2'd1,
+            $sformatf("cap case starts with %0d free, %0d pages held, %0d queue slots",
+                      dut.unreserved, dut.held[0], queue_slots[0]));
+
+      credits_before = credits_seen[0];
+      grants = 0;
+      ask_page(0, 1);
+      for (int k = 0; k < 10; k++) begin
+        repeat (10) @(negedge clk);
+        parser_free_valid[1] = 1'b1;
+        parser_free_page[1] = PAGE_BITS'(port1_pages[k]);
+        @(negedge clk);
+        parser_free_valid[1] = 1'b0;
+        for (int c = 0; c < 6; c++) begin
+          @(posedge clk);
+          #1;
+          if (page_grant_valid[0]) begin
+            grants++;
+            // the next fragment asks only if the link had a credit for it
+            @(negedge clk);
+            page_request[0] = credits_seen[0] - credits_before + 1 > grants;
+            break;
+          end
+        end
+      end
+      repeat (20) @(negedge clk);
+      check(credits_seen[0] - credits_before == 1 && dut.held[0] == 8'd98,
+            $sformatf("at a cap of 96 port 0 got %0d credits and holds %0d pages, expected 1 and 98",
+                      credits_seen[0] - credits_before, dut.held[0]));
+      page_request[0] = 1'b0;
+    end
+
+    // The reader holds entries and two are free. The fragment on port 0's queue credit waits in
+    // a full pool and opens a frame, which leaves one entry, so no second queue credit leaves.
+    begin
+      int credits_before;
+      restart(64, 64);
+      repeat (200) @(negedge clk);
+      for (int f = 0; f < 64; f++) begin
+        take_page(0, page, 4);
+        take_page(1, page, 4);
+      end
+      write_tag(page, 0, 0, 1);
+      entry_open = '0;
+      for (int e = 1; e < OPEN_FRAMES - 2; e++) begin
+        entry_open[e] = 1'b1;
+      end
+      repeat (10) @(negedge clk);
+      check(dut.unreserved == 8'd0 && queue_slots[0] == 2'd1 && dut.reader_holds,
+            "entry case does not start with a full pool and the reader holding an entry");
+
+      credits_before = credits_seen[0];
+      ask_page(0, 1);
+      repeat (3) @(negedge clk);
+      entry_open[OPEN_FRAMES - 1] = 1'b1;
+      repeat (30) @(negedge clk);
+      check(credits_seen[0] == credits_before,
+            $sformatf("%0d queue credits with one free entry and the reader holding entries",
+                      credits_seen[0] - credits_before));
+      page_request[0] = 1'b0;
+      entry_open = '0;
+    end
+
+    // One of port 0's pages frees while the port holds only its queue credit, so the page
+    // becomes a page credit. The fragment that arrived on the queue credit asks a cycle later
+    // and takes that page, and the packet of the page credit waits on the queue slot.
+    begin
+      int credits_before;
+      int port0_pages [2];
+      restart(96, 64);
+      repeat (200) @(negedge clk);
+      for (int f = 0; f < 64; f++) begin
+        take_page(0, page, 4);
+        if (f < 2) begin
+          port0_pages[f] = page;
+        end
+      end
+      for (int f = 0; f < 64; f++) begin
+        take_page(1, page, 4);
+      end
+      repeat (10) @(negedge clk);
+      check(dut.unreserved == 8'd0 && dut.credits[0] == 8'd0 && queue_slots[0] == 2'd1,
+            "race case does not start with a full pool and one queue credit");
+
+      credits_before = credits_seen[0];
+      @(negedge clk);
+      parser_free_valid[0] = 1'b1;
+      parser_free_page[0] = PAGE_BITS'(port0_pages[0]);
+      @(negedge clk);
+      parser_free_valid[0] = 1'b0;
+      @(negedge clk);
+      check(dut.credits[0] == 8'd1, "freed page is not a page credit of port 0");
+      page_request_words[0] = 5'd16;
+      take_page(0, page, 4);
+      check(page == port0_pages[0], "fragment on the queue credit did not take the page credit");
+
+      page_request[0] = 1'b1;
+      repeat (20) @(negedge clk);
+      check(dut.waiting[0] && !page_grant_valid[0] && dut.credits[0] == 8'd0
+            && dut.queue_unused[0] == 2'd0 && queue_slots[0] == 2'd1
+            && credits_seen[0] == credits_before + 1,
+            $sformatf("packet of the page credit: waiting %0d, %0d page credits, %0d queue slots",
+                      dut.waiting[0], dut.credits[0], queue_slots[0]));
+      parser_free_valid[0] = 1'b1;
+      parser_free_page[0] = PAGE_BITS'(port0_pages[1]);
+      @(negedge clk);
+      parser_free_valid[0] = 1'b0;
+      wait_grant(0, page);
+      @(negedge clk);
+      page_request[0] = 1'b0;
+      check(page == port0_pages[1], "waiting packet did not take the next freed page");
     end
 
     if (errors == 0) begin

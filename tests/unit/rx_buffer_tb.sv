@@ -13,6 +13,7 @@ module rx_buffer_tb;
   logic [1:0][3:0]            push_word = '0;
   logic [1:0][PAGE_BITS-1:0]  push_page = '0;
   logic [1:0]                 push_page_valid = '0;
+  logic [1:0]                 push_second_waiter = '0;
   logic [1:0]                 page_grant_valid = '0;
   logic [1:0][PAGE_BITS-1:0]  page_grant_page = '0;
   logic [1:0]                 read_valid = '0;
@@ -20,8 +21,10 @@ module rx_buffer_tb;
   logic [1:0][7:0]            read_row = '0;
   logic                       read_second_grant;
   logic [RX_BANKS-1:0][127:0] bank_read_data;
-  logic [1:0][4:0]            push_sequence;
-  logic [1:0][4:0]            retire_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
+  logic [1:0][4:0]            write_backlog;
+  logic [1:0]                 write_issue;
 
   rx_buffer dut (.*);
 
@@ -38,17 +41,17 @@ module rx_buffer_tb;
     end
   endtask
 
-  // Queue depth: words pushed and not yet issued never exceed the 16 words a port's credits
+  // Queue depth: words pushed and not yet issued never exceed the 25 words a port's credits
   // allow, here with one word every two cycles on each port.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int q = 0; q < 2; q++) begin
         int depth;
-        depth = int'(5'(push_sequence[q] - retire_sequence[q]));
+        depth = int'(RX_SEQUENCE_BITS'(push_sequence[q] - retire_sequence[q]));
         if (depth > deepest) begin
           deepest = depth;
         end
-        assert (depth <= 16)
+        assert (depth <= RX_QUEUE_WORDS)
           else begin
             $error("rx_buffer_tb: queue %0d holds %0d words", q, depth);
             errors++;
@@ -156,11 +159,61 @@ module rx_buffer_tb;
     end
     repeat (4) @(negedge clk);
     check(retire_sequence[0] == push_sequence[0], "waiting words hold back the retire pointer");
+    check(write_backlog[0] == 5'd0, "waiting words counted as writable");
     page_grant_valid[0] = 1'b1;
     page_grant_page[0] = PAGE_BITS'(100);
     @(negedge clk);
     page_grant_valid[0] = 1'b0;
     repeat (30) @(negedge clk);
+
+    // Two fragments wait on port 1, 9 words and then 16, which fills the 25 words. The first
+    // grant comes while the second fragment's sixth word is pushed, and must page the first
+    // fragment alone.
+    for (int w = 0; w < 25; w++) begin
+      logic [127:0] word;
+      int           page;
+      int           index;
+      page = (w < 9) ? 101 : 110;
+      index = (w < 9) ? w : w - 9;
+      word = {$urandom(), $urandom(), $urandom(), $urandom()};
+      @(negedge clk);
+      push_valid[1] = 1'b1;
+      push_data[1] = word;
+      push_word[1] = 4'(index);
+      push_page_valid[1] = 1'b0;
+      push_second_waiter[1] = w >= 9 && w <= 14;
+      page_grant_valid[1] = w == 14;
+      page_grant_page[1] = PAGE_BITS'(101);
+      stored[address_key(page, index)] = word;
+      @(negedge clk);
+      push_valid[1] = 1'b0;
+      page_grant_valid[1] = 1'b0;
+      if (w == 13) begin
+        check(write_backlog[1] == 5'd0, "two waiting fragments counted as writable");
+      end
+      if (w == 16) begin
+        check(dut.waiting_first[1] == 5'd8, $sformatf("second fragment holds %0d waiting words, expected 8",
+                                                       dut.waiting_first[1]));
+      end
+    end
+    repeat (30) @(negedge clk);
+    check(retire_sequence[1] == push_sequence[1] && write_backlog[1] == 5'd0,
+          "first fragment not written after its grant");
+    page_grant_valid[1] = 1'b1;
+    page_grant_page[1] = PAGE_BITS'(110);
+    @(negedge clk);
+    page_grant_valid[1] = 1'b0;
+    check(write_backlog[1] == 5'd16, $sformatf("%0d writable words after the second grant, expected 16",
+                                               write_backlog[1]));
+    begin
+      int issues = 0;
+      repeat (30) begin
+        issues += write_issue[1] ? 1 : 0;
+        @(negedge clk);
+      end
+      check(issues == 16, $sformatf("queue 1 flagged %0d issues for 16 words", issues));
+    end
+    check(push_sequence == retire_sequence, "words left after both grants");
 
     foreach (stored[key]) begin
       logic [127:0] data;

@@ -14,6 +14,8 @@ module rx_parser_tb;
   match_request_t       match_request;
   match_response_t      match_response;
   logic                 page_request;
+  logic [4:0]           page_request_words;
+  logic [1:0]           queue_slots = 2'd1;
   logic                 page_skip;
   logic                 page_grant_valid;
   logic [PAGE_BITS-1:0] page_grant_page;
@@ -28,6 +30,7 @@ module rx_parser_tb;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [3:0]           head_start;
   logic [4:0]           head_end;
+  logic                 push_second_waiter;
   logic                 descriptor_valid;
   merge_descriptor_t    descriptor;
   logic                 descriptor_ready;
@@ -103,6 +106,7 @@ module rx_parser_tb;
     logic [ENTRY_BITS-1:0] entry;
     logic [3:0] start;
     logic [4:0] last;
+    logic second;
   } push_t;
   push_t pushes [$];
   int header_errors = 0;
@@ -122,7 +126,7 @@ module rx_parser_tb;
       end
       if (push_valid) begin
         pushes.push_back('{push_data, push_word, push_page, push_page_valid, head_valid,
-                           head_entry, head_start, head_end});
+                           head_entry, head_start, head_end, push_second_waiter});
       end
       if (event_header_error) begin
         header_errors++;
@@ -509,6 +513,47 @@ module rx_parser_tb;
       pages_available = 1'b1;
       idle(6);
       check(descriptors.size() == descriptors_before + 1, "descriptor after the page");
+    end
+
+    // Two fragments wait on the port's two queue credits. The second one's words are marked
+    // as waiting behind the first, and a third fragment without a credit is dropped.
+    begin
+      int descriptors_before;
+      int pushes_before;
+      int errors_before;
+      int words_seen;
+      descriptors_before = descriptors.size();
+      pushes_before = pushes.size();
+      errors_before = header_errors;
+      queue_slots = 2'd2;
+      pages_available = 1'b0;
+      fork
+        send_fragment(make_header(11, 0, 3, 48, 136), frame, 0, 48, 6);
+        begin
+          @(posedge page_request);
+          #1;
+          words_seen = int'(page_request_words);
+        end
+      join
+      send_fragment(make_header(11, 1, 3, 40, 136), frame, 0, 40, 5);
+      send_fragment(make_header(11, 2, 3, 48, 136), frame, 0, 48, 6);
+      idle(20);
+      check(words_seen == 3, $sformatf("first waiting fragment requested %0d words, expected 3",
+                                       words_seen));
+      check(header_errors - errors_before == 1, "fragment beyond the queue credits not dropped");
+      check(pushes.size() - pushes_before == 6, $sformatf("%0d words of two waiting fragments",
+                                                         pushes.size() - pushes_before));
+      for (int k = 0; k < 6 && pushes_before + k < pushes.size(); k++) begin
+        check(!pushes[pushes_before + k].paged
+              && pushes[pushes_before + k].second == (k >= 3),
+              $sformatf("waiting word %0d paged %0d second %0d", k, pushes[pushes_before + k].paged,
+                        pushes[pushes_before + k].second));
+      end
+      check(page_request_words == 5'd3, "request words of the first waiting fragment");
+      pages_available = 1'b1;
+      idle(10);
+      check(descriptors.size() == descriptors_before + 2, "both waiting fragments merged");
+      queue_slots = 2'd1;
     end
 
     idle(10);

@@ -14,6 +14,7 @@ module rx_reader_tb;
   logic [1:0][3:0]            push_word = '0;
   logic [1:0][PAGE_BITS-1:0]  push_page = '0;
   logic [1:0]                 push_page_valid = '0;
+  logic [1:0]                 push_second_waiter = '0;
   logic [1:0]                 page_grant_valid = '0;
   logic [1:0][PAGE_BITS-1:0]  page_grant_page = '0;
   logic [1:0]                 read_valid;
@@ -21,8 +22,10 @@ module rx_reader_tb;
   logic [1:0][7:0]            read_row;
   logic                       read_second_grant;
   logic [RX_BANKS-1:0][127:0] bank_read_data;
-  logic [1:0][4:0]            push_sequence;
-  logic [1:0][4:0]            retire_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] push_sequence;
+  logic [1:0][RX_SEQUENCE_BITS-1:0] retire_sequence;
+  logic [1:0][4:0]            write_backlog;
+  logic [1:0]                 write_issue;
 
   // reader side
   logic                       completion_valid = 1'b0;
@@ -61,8 +64,9 @@ module rx_reader_tb;
 
   rx_buffer buffer (
     .clk, .rst_n, .scan_enable, .push_valid, .push_data, .push_word, .push_page,
-    .push_page_valid, .page_grant_valid, .page_grant_page, .read_valid, .read_bank, .read_row,
-    .read_second_grant, .bank_read_data, .push_sequence, .retire_sequence
+    .push_page_valid, .push_second_waiter, .page_grant_valid, .page_grant_page, .read_valid,
+    .read_bank, .read_row, .read_second_grant, .bank_read_data, .push_sequence, .retire_sequence,
+    .write_backlog, .write_issue
   );
 
   frame_head rows (
@@ -77,7 +81,9 @@ module rx_reader_tb;
     .clk, .rst_n, .scan_enable, .completion_valid, .completion, .search_valid, .search_entry,
     .search_index, .search_hit, .search_page, .free_valid, .free_page, .reader_idle,
     .entry_discard, .reader_started_valid, .reader_started_entry, .reader_done_valid,
-    .reader_done_entry, .push_sequence, .retire_sequence, .read_valid, .read_bank, .read_row,
+    .reader_done_entry, .push_sequence, .retire_sequence, .write_backlog, .write_issue, .read_valid,
+    .read_bank,
+    .read_row,
     .read_second_grant, .bank_read_data, .head_read_enable, .head_read_entry, .head_row,
     .out_valid, .out_beat, .out_ready, .host_reset, .event_frame, .event_checksum_bad,
     .event_aborted
@@ -596,6 +602,45 @@ module rx_reader_tb;
       end
     end
     check(double_reads > 0, "the second read was never granted");
+
+    // A grant makes a waiting 9-word fragment writable at once. The queue drains it a word a
+    // cycle, so the reader must not stop for it.
+    begin
+      frame_t frame;
+      int page;
+      int stops;
+      stage_frame(256, 2000, int'(L4_NONE), 0, frame);
+      page = next_free_page();
+      page_used[page] = 1'b1;
+      for (int w = 0; w < 9; w++) begin
+        @(negedge clk);
+        push_valid[0] = 1'b1;
+        push_data[0] = {4{$urandom()}};
+        push_word[0] = 4'(w);
+        push_page_valid[0] = 1'b0;
+        @(negedge clk);
+        push_valid[0] = 1'b0;
+      end
+      expected.push_back(frame);
+      complete(frame);
+      repeat (20) @(negedge clk);
+      check(write_backlog[0] == 5'd0 && out_valid, "reader idle or waiting words counted");
+      page_grant_valid[0] = 1'b1;
+      page_grant_page[0] = PAGE_BITS'(page);
+      @(negedge clk);
+      page_grant_valid[0] = 1'b0;
+      stops = 0;
+      repeat (12) begin
+        @(negedge clk);
+        stops += dut.queue_behind ? 1 : 0;
+      end
+      check(stops == 0, $sformatf("reader stopped %0d cycles while a granted fragment drained",
+                                  stops));
+      check(write_backlog[0] == 5'd0, $sformatf("%0d granted words left unwritten",
+                                               write_backlog[0]));
+      wait_drained(2000);
+      page_used[page] = 1'b0;
+    end
 
     if (errors == 0) begin
       $display("PASS rx_reader_tb (%0d frames, %0d beats, %0d double reads)", frames_seen,
