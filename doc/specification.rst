@@ -509,14 +509,20 @@ records, one for each open frame (16). Each parser hands its fragments to the me
 arrival order, so frames whose fragments all came on one port leave in the order of their
 completing fragments. For each index it finds the
 page whose tag holds the entry and index, one page ahead of the reads, so neither a
-fragment nor a frame change costs a cycle. A search goes out in every cycle in which a page
-record will be free for its answer, so pages of one or two words are found one a cycle.
+fragment nor a frame change costs a cycle with pages of three words or more. The reader keeps two page
+records, and a search goes out in every cycle in which a record will be free for its answer.
+A page found in one cycle is read from its record in the next, so the search result never
+reaches the bank arbiter in the cycle it arrives. Pages of one word are therefore read two
+in three cycles, and the first read of a frame comes two cycles after its first search.
 The page of index count - 1 is the frame's last, and its length is the frame length less
 the offset of that index, because the last fragment can be longer than the others. The
 reader issues up to two reads a cycle, the next two words of the page, which lie in
 different banks, and the realigner packs the bytes into 16-byte beats. A fragment's last words can still sit in a write queue when its frame
 completes, so the reads of a frame wait until both write queues have issued every word
 pushed before the reader took the frame, and a word is never read before it is written.
+The comparison with the queues' retire sequences is registered. A frame whose words have all
+been written when it is taken may be read at once, and any other a cycle after its last word
+is written.
 The reader frees each page once read and reports the frame done, or skipped if the frame
 went to discard before its first read. A skip waits while the last page of the frame being
 read may end in that cycle, because both reports share one port. The reader's second read
@@ -991,14 +997,16 @@ alternating order, then the reader's second read. In the staging buffer the
 two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
-Each write queue is a ring in push order, and its five oldest words form the window from
-which it issues. The words of fragments that wait for pages sit at the tail, and a page
+Each write queue is a ring in push order, and its six oldest words form the window from
+which it issues. A written word leaves the window in the cycle after its write, so the
+window always holds the five oldest unwritten words, and the queue's retire sequence counts a
+word a cycle after its write. The words of fragments that wait for pages sit at the tail, and a page
 granted to the port goes to the words of the older waiting fragment only. A write queue is
 blocked by at most two other accesses, so it issues whenever the words in its window span
 three banks. Four words are not enough at a page change. For example, a receive fragment of
 eight words on page 0 ends in banks 6 and 7, and when the next page is page 6 its first two
 words go to banks 6 and 7 again. Five consecutive words span three banks whenever every page
-holds at least three words, so both buffers' queues consider five words. Fragments of 32
+holds at least three words, so both buffers' queues consider five unwritten words. Fragments of 32
 bytes or less fill one or two words a page, and such pages can line up in one bank, which
 the reader's first read could then take every cycle. When a receive write queue holds 8 or
 more words that have a page and are not yet written, and it writes none of them in a cycle,
@@ -1053,9 +1061,10 @@ reaches the merge up to two cycles later, because the merge takes a fragment no 
 five cycles after its header (section Header checks). An idle reader takes the completion
 record straight from the merge rather than from its queue, which saves a cycle. The reader's unit test holds it to 1 cycle from the completion
 to the first beat, and 2 for a one-beat frame, for first beats from 1 to 16 pages. The
-page search, the bank reads and the realigner still take five cycles from the completion
-to beat 0 in the realigner, and beat 1 follows it, so the row beat does not make the
-frame leave faster, only start earlier.
+page search, the bank reads and the realigner still take six cycles from the completion
+to beat 0 in the realigner, and one more when a write queue still holds words pushed before
+the take (section Reader). Beat 1 follows beat 0, so the row beat does not make the frame
+leave faster, only start earlier.
 
 The ``latency`` run measures the figure from the ports. Run as ``+test=latency,long_last``
 on the two-state build, it gives 5 to 7 for its frames, with first beats from 1 to 17 pages,

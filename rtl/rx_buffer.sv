@@ -1,7 +1,7 @@
 // Receive buffer: two write queues, the bank arbiter and eight banks
 //
 // Word w of page p lies in bank (p + w) mod 8, row 2p + w/8. Each port's write queue is a
-// 25-word ring in push order, and its five oldest positions form the window from which the
+// 25-word ring in push order, and its six oldest positions form the window from which the
 // oldest word whose bank is free is issued. Up to two fragments of a port can wait for pages
 // at the tail, and a grant pages only the older one. The reader's first read takes its bank, the two
 // queues follow in alternating order and the reader's second read gets its bank only if it is
@@ -40,8 +40,9 @@ module rx_buffer
 
   localparam int DEPTH = RX_QUEUE_WORDS;
   // Four words span only two banks where a page ends in the bank that the next page begins
-  // in, and a queue can be blocked by two other accesses, so it looks at five.
-  localparam int WINDOW = 5;
+  // in, and a queue can be blocked by two other accesses, so it needs five unwritten words. A
+  // written word stays in the window for one more cycle, so the window is six.
+  localparam int WINDOW = 6;
 
   // queue rings
   logic [127:0]                      word_data [2][DEPTH];
@@ -348,15 +349,15 @@ module rx_buffer
     end
   end
 
-  // The head moves over every leading word that is issued, so it always names the oldest
-  // word still queued.
+  // The head moves over every leading word that was issued in an earlier cycle. A word picked
+  // now leaves the window a cycle later, so the picks stay off the head and sequence registers.
   logic [1:0][2:0] advance;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
       logic [WINDOW-1:0] gone;
       for (int w = 0; w < WINDOW; w++) begin
-        gone[w] = window_present[q][w] && (window_issued[q][w] || pick[q][w]);
+        gone[w] = window_present[q][w] && window_issued[q][w];
       end
       advance[q] = 3'd0;
       for (int w = WINDOW - 1; w >= 0; w--) begin

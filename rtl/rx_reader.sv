@@ -247,13 +247,10 @@ module rx_reader
   logic        done_now;
   logic        done_possible;
 
-  always_comb begin
-    logic [1:0] passed;
-    for (int q = 0; q < 2; q++) begin
-      passed[q] = fetch_passed[q] || sequence_passed(fetch_snapshot[q], retire_sequence[q]);
-    end
-    frame_passed = passed == 2'b11;
-  end
+  // The queues' retire sequences arrive late from the buffer, so the compare is registered. A
+  // frame whose words were all written when it was taken passes at once, and any other passes
+  // one cycle after its last word is written.
+  assign frame_passed = fetch_passed == 2'b11;
 
   // The frame source is the next-frame register, or the merge's completion itself when
   // nothing older waits, which saves a cycle on an idle reader. The queue only ever feeds the
@@ -423,7 +420,9 @@ module rx_reader
     if (load) begin
       fetch_frame <= source;
       fetch_snapshot <= push_sequence;
-      fetch_passed <= '0;
+      for (int q = 0; q < 2; q++) begin
+        fetch_passed[q] <= push_sequence[q] == retire_sequence[q];
+      end
     end else begin
       for (int q = 0; q < 2; q++) begin
         if (sequence_passed(fetch_snapshot[q], retire_sequence[q])) begin
@@ -466,9 +465,11 @@ module rx_reader
   logic [1:0]   issue_end;
   logic [1:0][7:0] issue_cost;
 
-  assign head = (page_count != 2'd0) ? pages[0] : arriving_record;
-  assign head_valid = page_count != 2'd0 || arriving;
-  assign word_first = (page_count != 2'd0) ? head_word : 4'd0;
+  // Reads start from the page records only. A page found in this cycle is read from the next,
+  // so the page search result stays off the bank arbiter's inputs.
+  assign head = pages[0];
+  assign head_valid = page_count != 2'd0;
+  assign word_first = head_word;
   assign word_second = word_first + 4'd1;
   // widened, because word 15 has no second word and word_second wraps to 0 there
   assign has_second = {1'b0, word_first} + 5'd1 < head.words;
