@@ -246,8 +246,6 @@ check_route: routed_timing
 ci: tools
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_only || failed="$$failed signoff"; \
-	scripts/pending_gate.sh bench_frame_pairs $(MAKE) bench_two_state RUN="+test=frame_pairs" TWO_STATE_OUT=$(BUILD)/frame_pairs \
-	  OPT_SLOW=-O0 OPT_FAST=-O0 OPT_GLOBAL=-O0 || failed="$$failed frame_pairs"; \
 	$(MAKE) eco || failed="$$failed layout"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check_floorplan || failed="$$failed check_floorplan"; \

@@ -91,7 +91,7 @@
       "+test=registers,header_flood,flood_credits,fragment_field",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_ring",
+      "+test=reset_ring,frame_pairs",
       "+test=reset_all +seed=3"
     ]
   },
