@@ -16,9 +16,11 @@ export CLOCK_REGIONS = 1 1
 # 306 ps (core), 136 ps (host) and about 50 ps (ring). Fifteen stages then moved the host median
 # to 363 ps against the core's 332 ps, about 15 ps a stage, so the host took 12 and the ring 19.
 # On the first layout of release 2.0's sources twelve stages put the host median at 378 ps against the core's
-# 336 ps and its latest flop at 384.6 ps, over the 380 ps cap, so the host takes 10.
+# 336 ps and its latest flop at 384.6 ps, over the 380 ps cap, so the host took 10. With the head
+# rows and 25-word write queues the core tree grew, the host output registers launched about 50 ps
+# before the mean arrival in shift at FF, and the host takes 11.
 export CLOCK_DELAY_BUF = BUFx4f_ASAP7_75t_SL
-export CLOCK_ROOT_DELAY = host:10 ring:19
+export CLOCK_ROOT_DELAY = host:11 ring:19
 
 # Delay buffers ahead of the branches of regions that the tree reaches early, as region:stages
 # (column_row). None: a trial with 2_0:3 0_0:1 0_1:1 2_1:1 raised every region's latency by

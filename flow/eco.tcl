@@ -92,6 +92,15 @@ if {$::env(ECO_REPAIR)} {
   set_mode shift
   read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
   set_propagated_clock [all_clocks]
+  # The functional outputs get no hold buffers in this round. Their registers trail the mean
+  # arrival by less than their clock-to-output, and buffers there cost func setup at the host and
+  # USB4 outputs, which this mode does not see (two of them took 300 ps from host_rx_tdata at SS).
+  # Sign-off still checks their hold in shift.
+  set held_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} { lappend held_outputs $port }
+  }
+  set_false_path -hold -to $held_outputs
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts [format "shift mode hold slack before repair %.2f" [sta::worst_slack -min]]
   source $::env(ECO_REPAIR_TCL)
