@@ -231,7 +231,7 @@ equivalence: $(DEF_DIR)/5_route.def
 # Checks
 check_floorplan: $(DEF_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/floorplan.mk --config flow/place.mk \
-	  --lef-dir $(PLATFORM_DIR)/lef
+	  --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending
 
 early: $(DEF_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<

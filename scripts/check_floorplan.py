@@ -346,14 +346,29 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", action="append", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pending", help="signoff/pending; a miss listed as floorplan_NAME stays open")
     args = parser.parse_args()
 
+    pending = {}
+    if args.pending:
+        for line in open(args.pending):
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("floorplan_"):
+                pending[key] = reason.strip()
     failures = []
 
     def check(name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
+        key = "floorplan_" + name.replace(" ", "_")
+        if key in pending and passed:
+            pending.pop(key)
+            print(f"FAIL {name}: {detail} (passes, but signoff/pending still lists {key}: remove the row)")
             failures.append(name)
+        elif key in pending:
+            print(f"OPEN {name}: {detail}; pending: {pending.pop(key)}")
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+            if not passed:
+                failures.append(name)
 
     try:
         settings = read_settings(args.config)
@@ -493,6 +508,9 @@ def main():
     # Scan chains, traced from each scan input through repeaters to the next scan input
     scan_chains(design, masters, settings, check)
 
+    for key in pending:
+        print(f"FAIL {key}: signoff/pending lists it, but no such check ran")
+        failures.append(key)
     print(f"{'FAIL' if failures else 'PASS'} floorplan: {len(failures)} checks failed")
     return 1 if failures else 0
 
