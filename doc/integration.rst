@@ -72,7 +72,8 @@ path, the crossings and the registers. The table lists what changes for the pare
        core cycles against 11 (specification, section Latency), and back-to-back 8 KB frame
        pairs of 128-byte fragments on both ports are received at 99.7% against 100%, since
        one port waits 5 cycles for a credit at every pair (specification, section Page pool
-       and staging). Both are listed in ``signoff/pending``.
+       and staging). The sources after release 2.0 meet both in the bench, but their
+       layout is not closed (README).
 
 Outline and pins
 ----------------
@@ -1031,8 +1032,10 @@ items below stay open for release 2.0, each with its figure and the run that gav
      - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is
        full at every pair, and one port waits 5 cycles for a credit each time, so the
        ``workload`` run gives 99.7% against 100% (specification, section Page pool and
-       staging). Transmit runs at 100%. The sign-off goal on the figure fails, and
-       ``signoff/pending`` lists it.
+       staging). Transmit runs at 100%. The sources after release 2.0 give a port a second
+       queue credit while its waiting fragment needs 9 words or fewer, and ``frame_pairs``
+       counts no credit wait at 128, 129 and 130-byte fragments (sign-off bench check,
+       eec53ee), but their layout is not closed, so no view of them is handed over yet.
    * - Context write clock
      - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
        pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files

@@ -5,9 +5,8 @@ Two targets of release 2.0 were missed: a first beat gathered from fragments sho
 bytes reached the host crossing up to 26 core cycles after the completing fragment's last
 beat (11 allowed), and back-to-back 8 KB frame pairs of 128-byte fragments ran at 99.7%
 (100% required). This record covers the repair of both in the RTL, the bench tests that hold
-them, and the first layouts of the repaired sources. The latency repair is in the sources;
-the throughput repair worked in the bench but was taken out again after its trial layout,
-and no layout of the sources is closed yet.
+them, and the layouts of the repaired sources. Both repairs are in the sources and every
+bench target is met, but no layout of them is closed yet.
 
 Latency
 -------
@@ -81,8 +80,12 @@ them, and unit cases and the text were added there.
      - 37 / 33
      - 12 / 23
 
-The layout of both changes did not close (below), so the second queue credit and the reader
-rule were taken out again (eb9ccea) and the miss stays listed in ``signoff/pending``.
+The first layout of both changes did not close (below), so the second queue credit and the
+reader rule were taken out again (eb9ccea). They came back (307c933) with the pipeline
+changes of the next section, and ``frame_pairs`` now runs in the sign-off command's list
+(with ``reset_ring``): the bench check on eec53ee passes 18 of 18 items, with
+``FIGURE rx_throughput_pct 100.0``, ``tx_throughput_pct 100.0``, ``rx_latency_cycles 8``
+and no credit wait in ``frame_pairs`` at any of the three lengths.
 
 Layouts
 -------
@@ -135,6 +138,96 @@ pairs 36 waits a port instead of 24.
 Synthesis gives 112,520 cells for the sources now and gave 116,865 with both changes, against
 106,206 for release 2.0, so both are above the 110,000 or so that the sign-off command fits
 in one level on this machine, and the next layouts also need the cell count down.
+
+Both repairs together
+---------------------
+
+With the second queue credit back and the retire-sequence compare registered, the first
+tree of both repairs (run ``both_repairs_tree``, stopped after global routing) missed setup
+by 103 ps after its repair on paths that crossed from the reader and the allocator into the
+bank arbiter and the queues' ring heads::
+
+  u_rx_reader -> u_rx_buffer       -103.3 ps  183  rx_reader.page_count -> rx_buffer.command_address
+  u_page_allocator -> u_rx_reader  -102.1 ps  119  page_allocator.search_page -> rx_reader.pages
+  u_rx_reader -> u_rx_reader        -94.8 ps   38  rx_reader.search_record -> rx_reader.pages
+  u_rx_buffer -> u_rx_buffer        -91.1 ps  248  rx_buffer.word_bank -> rx_buffer.head_sequence
+
+and global routing then overflowed by 5,682 tracks during its repair, which was stopped.
+Three pipeline changes followed (eec53ee): the reader reads only from its two page records,
+so a page found in one cycle is read from the next; the frame-pass compare is registered
+and passes at once when the queues hold nothing from before the take; and a queue's head
+passes a written word a cycle late, with a window of six words so that it still holds the
+five oldest unwritten ones. The bench figures stayed as above.
+
+The second layout (run ``both_repairs_now``, RTL of eec53ee, flow of 5c0a9f8) routed with no
+DRC error. The flow change of 5c0a9f8 keeps hold buffers off the functional outputs in the
+routed repair's shift round and gives the host root chain 11 stages: on f49e63d that round
+had put two hold buffers (about 300 ps at SS) behind ``host_rx_tdata``, which sign-off then
+read 98.3 ps late in func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - head rows (f49e63d)
+     - both, first tree
+     - both, now (eec53ee)
+   * - synthesized cells / registers
+     - 112,520 / 27,663
+     - 117,331 / 30,459
+     - 117,331 / 30,459
+   * - placement utilization
+     - 66.0%
+     - 68.2%
+     - 68.0%
+   * - setup after the tree's repair (router)
+     - -147.3 ps
+     - -103.3 ps, 1,136 endpoints
+     - -97.2 ps, 476 endpoints
+   * - setup after global routing's repair (router)
+     - -78.5 ps
+     - -195 ps, stopped
+     - -84.8 ps, overflow 531
+   * - setup / hold after the routed repair (router)
+     - -47.5 / +10.1 ps
+     - not reached
+     - -76.0 / +2.4 ps, 0 DRC
+   * - sign-off setup, func, SS
+     - -44.6 ps, 274 endpoints
+     - not run
+     - -110.1 ps, 486 endpoints
+   * - sign-off host outputs
+     - -98.3 ps setup (func, SS)
+     - not run
+     - -9.3 ps hold (shift, FF), 9 outputs
+   * - core_clk insertion at SS (``make checks``)
+     - not run (tree builder 339.0 to 401.4)
+     - not run
+     - 317.6 to 447.7 ps, median 402.9, skew 74.0
+
+Sign-off (``--only slack,electrical,clocks``) on the second layout passes electrical (13 of
+13 items) and output setup, and misses setup at SS by 110.1 ps over 486 endpoints. Its
+failing endpoints, grouped by unit from a timing session on the same extracted parasitics::
+
+  u_clock_reset -> u_control_crossing  -110.1 ps    4  core_reset_sync.stage[1] -> core_config[29]
+  u_rx_buffer -> u_rx_buffer            -71.8 ps  169  queue[1].row[20].stored[47] -> bank[5] wd_in[47]
+  u_rx_reader -> u_rx_buffer            -71.5 ps   80  head_word[1] -> command_address[62]
+  u_rx_buffer -> u_rx_reader            -55.7 ps  132  head_select[33] -> pages[1][12]
+  u_host_rx_crossing (internal)         -69.1 ps    1  frame_read_gray[4] -> its synchronizer
+
+The first group runs through a hold buffer that the routed repair put on a 25 fF wire. The
+next three are the 25-row queues: the write data is a 25:1 selection of ring rows after the
+registered row select, then the per-bank source mux and the wires to the eight banks, which
+are clocked 36 to 50 ps early for their read paths; and the queue windows, the oldest picks
+of both queues and the second read's grant lie between the reader's registers and the bank
+commands. The routed repair could not shorten them (six rounds from -76.2 to -76.0 ps). The
+clock tree misses the cap at SS by 67.7 ps: the whole core tree is late (median 402.9 ps,
+against 372.9 ps at most in release 2.0), with the gated queue rows last. Wider leaf
+clusters and a looser leaf slew aim (``-sink_clustering_size 64``, ``-load_ratio 1.0``) and
+gate clones gave 426.7, 437.9 and 422.1 ps at the tree builder against 422.1, so none was
+kept. Placement utilization is 68.0% against the 59 to 67% of the floorplan check, on the
+outline that the locked die area fixes.
 
 What failed or went unchecked
 -----------------------------
