@@ -889,6 +889,11 @@ and then one page every 8 cycles, the pace at which the crossing takes the bytes
 runs at most its 128-byte realigner ahead of the crossing, so it cannot free the second page
 before cycle 20.
 
+These cycle numbers are those of the reader of release 2.0. The reader now reads a page from the
+cycle after its search and checks the write queues from a register (section Reader), which
+can delay each free by up to two cycles. The second queue credit below covers that, and
+``frame_pairs`` still counts no wait.
+
 Fragment A fills 8 words, so its header gives the port a second queue credit about cycle 3,
 and the port sends its next fragment (B) in cycle 18 without waiting. The first freed page
 goes to port 0's A and the second, in cycle 20, to port 1's A. Once a port's A has its page
