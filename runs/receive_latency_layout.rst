@@ -235,11 +235,19 @@ What failed or went unchecked
 - No layout of the repaired sources meets timing, and the whole sign-off command did not run
   on any of them. Release 2.0 (311e80b) stays the latest layout with sign-off figures.
 - The sign-off command's mutant check fails before it draws a mutant: with no mutant on,
-  every run fails on the RTL as that step reads it (bytes at frame offsets 16k + 8 read as
-  ``ff``), while every run passes on the RTL. Bisection: the sources of release 2.0 with the
-  second queue credit pass that step; the head rows fail it, with and without their byte
-  clock gates. The routed netlist of f49e63d is proven equal to the RTL (``make
-  equivalence``: "Verdict: EQUIVALENT"), so synthesis and the router read the RTL as the
-  simulator does. The cause is not found, and ``signoff/pending`` lists the check.
+  every run fails on the netlist that its mutation step writes (bytes at frame offsets
+  16k + 8 to 16k + 10 read as ones), while every run passes on the RTL. The cause is in the
+  simulator that the check builds with, not in the RTL. With each unit in turn taken from
+  that step's netlist into the reader's unit bench, only ``rx_reader`` fails ("entry 0 byte
+  25: ff, expected cb"). The realigner's bytes and the wires that read them are right, but
+  the 142-bit ``out_beat`` word built from them is not: the netlist keeps ``buffer`` as a
+  memory of bytes, and Verilator 5.046 writes the word as ``((buffer[7U] << 0x18) | ...) >>
+  0x14`` with no cast, so a byte of 0x80 or more shifts in ones (a four-line C++ test prints
+  ``fffff9d2`` for ``000009d2``). The same expression stands in the check's own generated
+  code. It matches Verilator's issue 3193 ("No IData cast when shift items of
+  array"). The head rows brought the mux that gives that packing. ``signoff/pending`` lists
+  the check as a fault of the tool, and no own check stands in for it. A bench on the
+  synthesized netlist with the kit's cell models was tried and failed early on transmit data
+  ("port 1 ring 4 frame 6 byte 70 is 2f, expected 75"), which was not diagnosed.
 - Gate-level simulation, the four-state and scan shift simulations and ``make checks`` were
   not run on these sources.
