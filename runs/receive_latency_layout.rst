@@ -232,8 +232,9 @@ outline that the locked die area fixes.
 What failed or went unchecked
 -----------------------------
 
-- No layout of the repaired sources meets timing, and the whole sign-off command did not run
-  on any of them. Release 2.0 (311e80b) stays the latest layout with sign-off figures.
+- No layout of the repaired sources meets timing, and neither the whole sign-off command nor
+  ``make signoff`` ran on any of them. Release 2.0 (311e80b) stays the latest layout with
+  sign-off figures.
 - The sign-off command's mutant check fails before it draws a mutant: with no mutant on,
   every run fails on the netlist that its mutation step writes (bytes at frame offsets
   16k + 8 to 16k + 10 read as ones), while every run passes on the RTL. The cause is in the
@@ -249,5 +250,12 @@ What failed or went unchecked
   the check as a fault of the tool, and no own check stands in for it. A bench on the
   synthesized netlist with the kit's cell models was tried and failed early on transmit data
   ("port 1 ring 4 frame 6 byte 70 is 2f, expected 75"), which was not diagnosed.
-- Gate-level simulation, the four-state and scan shift simulations and ``make checks`` were
+- ``make checks`` ran on the layout of both repairs (``both_repairs_now``) and ends ``CHECKS
+  FAIL: check_clock_tree check_outline``: core_clk insertion and skew at SS, as above, and
+  69.7% utilization after routing against 60 to 66%. The scan shift simulation (16 of 16
+  chains, 30,447 flops), the four-state check of control outputs after reset (0 unknown),
+  the SLVT share (15.1%) and the hold-buffer share (2.18%) pass. Gate-level simulation was
   not run on these sources.
+- CI (``.ci/run`` on a clean clone of fa2b697, empty home) passed in 46.1 minutes, with the
+  rows of ``signoff/pending`` open. Its layout came out with the same routed figures as
+  ``both_repairs_now``.
