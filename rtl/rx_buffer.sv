@@ -307,6 +307,7 @@ module rx_buffer
   // Everything here comes from registers and the push, never from the picks. A word enters
   // the lowest free slot, from the FIFO head or, while the FIFO is empty, from the port.
   logic [1:0]            fifo_empty;
+  logic [1:0][SLOTS-1:0] lowest_free;
   logic [1:0][SLOTS-1:0] entry;
   logic [1:0]            refill;
   logic [1:0]            bypass;
@@ -319,18 +320,17 @@ module rx_buffer
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      logic [SLOTS-1:0] lowest_free;
-      lowest_free = '0;
+      lowest_free[q] = '0;
       for (int s = SLOTS - 1; s >= 0; s--) begin
         if (!slot_valid[q][s]) begin
-          lowest_free = SLOTS'(1) << s;
+          lowest_free[q] = SLOTS'(1) << s;
         end
       end
       fifo_empty[q] = fifo_count[q] == 5'd0;
-      refill[q] = !fifo_empty[q] && lowest_free != '0;
-      bypass[q] = push_valid[q] && fifo_empty[q] && lowest_free != '0;
+      refill[q] = !fifo_empty[q] && lowest_free[q] != '0;
+      bypass[q] = push_valid[q] && fifo_empty[q] && lowest_free[q] != '0;
       fifo_push[q] = push_valid[q] && !bypass[q];
-      entry[q] = (refill[q] || bypass[q]) ? lowest_free : '0;
+      entry[q] = (refill[q] || bypass[q]) ? lowest_free[q] : '0;
     end
   end
 
@@ -411,10 +411,13 @@ module rx_buffer
   end
 
   // slot fields
+  // The lowest free slot loads the entering word's fields and age whether or not a word
+  // enters, which keeps the push off these enables. Only its valid flag and data gate wait
+  // for the push, and a free slot's fields are never read.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (entry[q][s]) begin
+        if (lowest_free[q][s]) begin
           slot_fields[q][s] <= entering[q];
           slot_sequence[q][s] <= entry_sequence[q];
         end else begin
@@ -424,7 +427,7 @@ module rx_buffer
 
       // An entering word is younger than every word already in a slot.
       for (int s = 0; s < SLOTS; s++) begin
-        if (entry[q][s]) begin
+        if (lowest_free[q][s]) begin
           for (int t = 0; t < SLOTS; t++) begin
             if (t < s) begin
               slot_order[q][pair_of(t, s)] <= 1'b1;
