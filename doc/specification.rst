@@ -1002,20 +1002,15 @@ alternating order, then the reader's second read. In the staging buffer the
 two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
-A receive write queue issues from six slots and keeps the rest of its 25 words behind them
-in a FIFO of 19 words, in push order. In each cycle the queue offers the oldest slot whose
-word has a page and whose bank is free. The picked slot is free in the next cycle, and the
-lowest free slot then takes the word at the FIFO head, one word a cycle. A word pushed while
-the FIFO is empty goes straight into a free slot, so an idle queue can write it in the
-cycle after the push. The FIFO therefore holds words only while at most one slot is free,
-which keeps the five oldest unwritten words in the slots at all times. The queue's retire
-sequence counts a word in the cycle after the bank writes it. The words of fragments that
-wait for pages are the youngest, and a page granted to the port goes to the words of the
-older waiting fragment only, in the slots and in the FIFO alike. A write queue is blocked by
-at most two other accesses, so it issues whenever the words in its slots span three banks.
-Four words are not enough at a page change. For example, a receive fragment of eight words
-on page 0 ends in banks 6 and 7, and when the next page is page 6 its first two words go to
-banks 6 and 7 again. Five consecutive words span three banks whenever every page
+Each write queue is a ring in push order, and its six oldest words form the window from
+which it issues. A written word leaves the window in the cycle after its write, so the
+window always holds the five oldest unwritten words, and the queue's retire sequence counts a
+word a cycle after its write. The words of fragments that wait for pages sit at the tail, and a page
+granted to the port goes to the words of the older waiting fragment only. A write queue is
+blocked by at most two other accesses, so it issues whenever the words in its window span
+three banks. Four words are not enough at a page change. For example, a receive fragment of
+eight words on page 0 ends in banks 6 and 7, and when the next page is page 6 its first two
+words go to banks 6 and 7 again. Five consecutive words span three banks whenever every page
 holds at least three words, so both buffers' queues consider five unwritten words. Fragments of 32
 bytes or less fill one or two words a page, and such pages can line up in one bank, which
 the reader's first read could then take every cycle. When a receive write queue holds 8 or
