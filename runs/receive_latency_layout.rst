@@ -229,6 +229,20 @@ gate clones gave 426.7, 437.9 and 422.1 ps at the tree builder against 422.1, so
 kept. Placement utilization is 68.0% against the 59 to 67% of the floorplan check, on the
 outline that the locked die area fixes.
 
+A third layout (run ``both_repairs_slots``, d074815) tried the write queues as six issue
+slots in front of a 19-word FIFO, so that the write data would be a 6:1 choice of slot
+registers and the window a set of registers. Synthesis promised much (the worst estimate
+into the bank commands went from -150 to -31 ps), and the tree stage came out at -8 ps but
+for one full-adder output on a 29 fF wire into ``rx_reader.queue_behind``. After routing,
+though, the router read -131.8 ps and sign-off -123.0 ps over 288 endpoints (total -19.55
+ns, against -12.52 ns for the ring), with the worst paths moved to the allocator's search
+and ``unreserved`` count::
+
+  u_rx_buffer.retire_sequence[8] -> u_page_allocator.unreserved[7]   -123.0 ps
+  u_rx_reader.fetch_valid -> page search                               -100 ps
+
+The slots were taken out again (8dd2c4b) and can be brought back by reverting that commit.
+
 What failed or went unchecked
 -----------------------------
 
