@@ -8,7 +8,11 @@ specification's margins, and R30 comes from the protocol models. R31 to R38 come
 review of the rules that release 2.0 changed, by a reader who had no part in them and who
 had the requirements, the plan and the changed text only. Their last column gives the
 state on the RTL of release 2.0. R39 to R45 come from a review of the frame head rows, by a
-reader who had no part in them and who had the requirements and the plan only. Every fix below is in the
+reader who had no part in them and who had the requirements and the plan only. R46 to R53
+come from a review of the second queue credit, the 25-word write queues and the reader's
+pipeline (page records, registered write check, six-word window), by a reader who had no
+part in them and who had the requirements, the plan and the changed sections only; their
+last column gives the state on the RTL of eec53ee. Every fix below is in the
 specification (Offload engine specification) or the interface document (Offload engine
 interface).
 
@@ -347,3 +351,62 @@ been routed.
      - A skipped frame takes no frame slot, so its row is never read, and the check
        compares bytes below the beat's byte count only.
      - ``rx_reader_tb`` (+corrupt_head fails it)
+   * - R46
+     - The reader's check waits for every word pushed before the take, which includes the
+       words of a fragment waiting for a page. With the pool full of two partial frames, a
+       one-fragment frame on a page credit completes and is taken while the other port's
+       fragment waits, and only that frame's read can free a page: no read, no free.
+     - serious
+     - The RTL already counts a waiting fragment's words as written (the retire sequence
+       jumps to the next push sequence when the oldest word left waits for a page). The
+       specification now states it.
+     - No bench case of the state worked.
+   * - R47
+     - The same wording in the rule for reusing a page freed by the merge or a sweep stops
+       page recovery: the waiting fragment's words would have to be written before the
+       pages they need are reused.
+     - serious
+     - As R46: the waiting words count as issued, in the RTL and now in the text.
+     - ``recovery_reset_caps`` (partial frames of both ports take the whole pool, both
+       ports wait, and one recovery ends a frame); no case of exactly this order.
+   * - R48
+     - A retire sequence that counts writes can pass a check while an older word is still
+       blocked in its bank, since a queue writes out of order.
+     - serious
+     - The RTL takes the push sequence of the oldest unwritten word. The specification now
+       says so.
+     - No bench case aims at a blocked oldest word.
+   * - R49
+     - A frame checked against a word that is still queued is read three cycles after that
+       word's issue at the earliest, not one.
+     - minor
+     - Text corrected (section Reader).
+     - none needed
+   * - R50
+     - A staging share of 33 a port lets one port hold 33 pages on a ring without credit, so
+       an 8 KB frame for the other port gets 31 of its 32 pages and the host queue stops
+       behind it.
+     - minor
+     - Open. The specification already states that a frame waiting at admission holds back
+       the other port's frames. The shares are not limited to 64 together.
+     - none
+   * - R51
+     - The latency text gave 6 to 8 cycles where the run gives 5 to 7, and said the run can
+       only exceed the design.
+     - minor
+     - The table counts the cycle of the last beat as cycle 1. The text now gives 5 to 7
+       cycles after the last beat arrives (8 for one beat), which the run measures.
+     - ``latency``
+   * - R52
+     - "First beats from 1 to 17 pages" cannot happen, since a 16-byte beat comes from at most
+       16 fragments.
+     - minor
+     - Text corrected.
+     - none needed
+   * - R53
+     - The first plan still gives write queues of 16 words, a fragment that never waits for a
+       page, and a latency of nine steps with a page search.
+     - minor
+     - The specification states the 25-word queues, the queue credits and the head rows,
+       and supersedes the first plan in these points.
+     - none needed

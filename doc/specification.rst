@@ -453,7 +453,9 @@ The allocator hands out pages by these rules, in this order:
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
-issued every word pushed before the free, because such a word may belong to it. A page
+issued every word pushed before the free, because such a word may belong to it. The words of
+a fragment that waits for a page count as issued here, because they can only belong to a page
+granted later (section Bank conflicts and queue depth). A page
 freed by the reader is free at once, but it leaves the page count of its port and of its
 entry two cycles after the free, because the allocator looks its tag up from a local copy
 of the page number. Until then the port and the entry count the page as held, which can
@@ -521,8 +523,9 @@ different banks, and the realigner packs the bytes into 16-byte beats. A fragmen
 completes, so the reads of a frame wait until both write queues have issued every word
 pushed before the reader took the frame, and a word is never read before it is written.
 The comparison with the queues' retire sequences is registered. A frame whose words have all
-been written when it is taken may be read at once, and any other a cycle after its last word
-is written.
+been written when it is taken may be read at once. Otherwise its first read comes three
+cycles after its queue issues the last of those words at the earliest: the queue's retire
+sequence counts the word a cycle after the issue, and the reader registers the comparison.
 The reader frees each page once read and reports the frame done, or skipped if the frame
 went to discard before its first read. A skip waits while the last page of the frame being
 read may end in that cycle, because both reports share one port. The reader's second read
@@ -1004,8 +1007,13 @@ issues any queued word whose bank is free.
 
 Each write queue is a ring in push order, and its six oldest words form the window from
 which it issues. A written word leaves the window in the cycle after its write, so the
-window always holds the five oldest unwritten words, and the queue's retire sequence counts a
-word a cycle after its write. The words of fragments that wait for pages sit at the tail, and a page
+window always holds the five oldest unwritten words. The queue's retire sequence is the push
+sequence of its oldest word not yet issued, taken a cycle after the issue, so every word
+pushed before it has been written whatever order the queue issued them in. While the oldest
+word left is one of a fragment that waits for a page, the retire sequence is the push
+sequence of the next word to be pushed: such words sit behind every paged word and belong to
+no page that is being freed or read, so they count as written for the reader's check and for
+the reuse of freed pages (section Pages and credits). The words of fragments that wait for pages sit at the tail, and a page
 granted to the port goes to the words of the older waiting fragment only. A write queue is
 blocked by at most two other accesses, so it issues whenever the words in its window span
 three banks. Four words are not enough at a page change. For example, a receive fragment of
@@ -1033,9 +1041,11 @@ Latency
 ~~~~~~~
 
 The target is 11 core cycles from the last beat of the completing fragment at the port to
-the frame's first beat written into ``host_rx_crossing``, without contention. The design
-spends 6 to 8 cycles, and at most 9 for a frame of one beat, whatever the number of pages
-that its first beat comes from.
+the frame's first beat written into ``host_rx_crossing``, without contention. The table
+below numbers the cycle in which the port register takes the last beat as cycle 1, and the
+first beat is written in cycle 6 to 8 (9 for a frame of one beat), so it comes 5 to 7 cycles
+after the last beat arrives (8 for a frame of one beat), whatever the number of pages that
+it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -1072,14 +1082,14 @@ the take (section Reader). Beat 1 follows beat 0, so the row beat does not make 
 leave faster, only start earlier.
 
 The ``latency`` run measures the figure from the ports. Run as ``+test=latency,long_last``
-on the two-state build, it gives 5 to 7 for its frames, with first beats from 1 to 17 pages,
+on the two-state build, it gives 5 to 7 for its frames, with first beats from 1 to 16 pages,
 and 8 for a one-byte frame, whose single beat waits for its verdict. It cannot see the
 crossing write, so it counts core edges from the one that takes the completing fragment's
 last beat to the last core edge before the ``host_clk`` edge that first samples the write
 pointer, which it finds four host edges before ``host_rx_tvalid`` rises (three synchronizer
 stages, the read and the output register). Because the two clocks are asynchronous, that
 sampling edge can fall up to a cycle after the write, so the run's count can exceed the
-design's by one. The run's figure, the worst of its frames, is the one held to 11. From the crossing write to
+cycles after arrival by one. The run's figure, the worst of its frames, is the one held to 11. From the crossing write to
 ``host_rx_tvalid`` the pointer takes 4 to 5 ``host_clk`` cycles (6 when a synchronizer
 stage resolves late), which neither figure counts.
 
