@@ -160,7 +160,16 @@ passes a written word a cycle late, with a window of six words so that it still 
 five oldest unwritten ones. The bench figures stayed as above.
 
 The second layout (run ``both_repairs_now``, RTL of eec53ee, flow of 5c0a9f8) routed with no
-DRC error. The flow change of 5c0a9f8 keeps hold buffers off the functional outputs in the
+DRC error. Its picture was drawn from its final DEF by ``make image
+IMAGE_FILE=runs/both_repairs_now.png``:
+
+.. image:: both_repairs_now.png
+   :width: 600
+
+The receive buffer's cells (blue) spread from the parsers to the reader, under the receive
+banks.
+
+The flow change of 5c0a9f8 keeps hold buffers off the functional outputs in the
 routed repair's shift round and gives the host root chain 11 stages: on f49e63d that round
 had put two hold buffers (about 300 ps at SS) behind ``host_rx_tdata``, which sign-off then
 read 98.3 ps late in func.
