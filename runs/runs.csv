@@ -64,3 +64,4 @@ head_rows_now,final (head rows),-44.6 (sign-off SS --only); -47.5 (router),-7173
 both_repairs_tree,grt stopped (both repairs; retire compare registered),-103.3 (router after the tree's repair),-33013.6 (router),+1.7 (router fast),5682 (incremental; 1253 before repair),not reached,117331 synthesized cells; placement utilization 68.2%,307c933 + registered compare
 both_repairs_now,final (both repairs; reader and queue pipeline; flow of 5c0a9f8),-110.1 (sign-off SS --only); -76.0 (router),-14112.1 (router),+2.4 (router); -9.3 at host outputs (sign-off shift FF),531 (global route),0 (router),117331 synthesized cells; utilization 68.0%; core_clk 317.6 to 447.7 ps; not closed,eec53ee
 both_repairs_slots,final (both repairs; write queues as six issue slots before a 19-word FIFO; taken out),-123.0 (sign-off SS --only); -131.8 (router),-21971.7 (router),+9.6 (router); -6.3 at host outputs (sign-off shift FF),775 (global route),0 (router),117868 synthesized cells; utilization 67.6%; not kept,d074815
+make_signoff_both_repairs,make signoff from a clean checkout (SIGN-OFF FAIL: views signoff checks),-110.1 (sign-off SS),-12520 (sign-off),-9.3 (sign-off shift FF),not read,0 (router); DRC and LVS pass,118320 synthesized cells (sign-off count); power 191.66 mW; 101.7 min,74fff77
