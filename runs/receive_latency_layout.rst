@@ -300,8 +300,8 @@ What failed or went unchecked
   memory of bytes, and Verilator 5.046 writes the word as ``((buffer[7U] << 0x18) | ...) >>
   0x14`` with no cast, so a byte of 0x80 or more shifts in ones (a four-line C++ test prints
   ``fffff9d2`` for ``000009d2``). The same expression stands in the check's own generated
-  code. It matches Verilator's issue 3193 ("No IData cast when shift items of
-  array"). The head rows brought the mux that gives that packing. ``signoff/pending`` lists
+  code. It matches the fault that Verilator's tracker reports as "No IData cast
+  when shift items of array". The head rows brought the mux that gives that packing. ``signoff/pending`` lists
   the check as a fault of the tool, and no own check stands in for it. A bench on the
   synthesized netlist with the kit's cell models was tried and failed early on transmit data
   ("port 1 ring 4 frame 6 byte 70 is 2f, expected 75"), which was not diagnosed.
