@@ -311,6 +311,6 @@ What failed or went unchecked
   chains, 30,447 flops), the four-state check of control outputs after reset (0 unknown),
   the SLVT share (15.1%) and the hold-buffer share (2.18%) pass. Gate-level simulation was
   not run on these sources.
-- CI (``.ci/run`` on a clean clone of fa2b697, empty home) passed in 46.1 minutes, with the
-  rows of ``signoff/pending`` open. Its layout came out with the same routed figures as
+- CI (``.ci/run`` on a clean clone, empty home) passed on fa2b697 in 46.1 minutes and on
+  c6ed3bb in 42.8 minutes, with the rows of ``signoff/pending`` open. Its layout came out with the same routed figures as
   ``both_repairs_now``.
