@@ -60,12 +60,11 @@ path, the crossings and the registers. The table lists what changes for the pare
      - Used as 1 to 63 ticks (0 acts as 1, values above 63 as 63), so an entry lives at most
        63 ticks (50.4 us), less than one-byte frames take to bring its frame ID back.
    * - Page caps
-     - Queue credits lie outside ``RX_PAGE_CAP``. A port holds at most its cap plus two
-       pages, an idle port holds min(64, cap) + 1 unused credits, and at a cap of 0 a port
-       takes one packet at a time, or two of 144 bytes or less, each placed and delivered. A
-       frame with more fragments than its port's cap plus two (an 8 KB frame of 128-byte
-       fragments under a cap below 62) cannot complete on that port alone and ends by page
-       recovery (specification, section Pages and credits).
+     - The queue credit lies outside ``RX_PAGE_CAP``. A port holds at most its cap plus one
+       page, an idle port holds min(64, cap) + 1 unused credits, and at a cap of 0 a port
+       takes one packet at a time, each placed and delivered. A frame with more fragments
+       than its port's cap plus one (an 8 KB frame of 128-byte fragments under a cap below
+       63) cannot complete on that port alone and ends by page recovery.
    * - Sign-off
      - Two targets are missed, so the block is not signed off (README). A first beat
        gathered from fragments shorter than 16 bytes reaches the host crossing in up to 26
@@ -1033,9 +1032,11 @@ items below stay open for release 2.0, each with its figure and the run that gav
        full at every pair, and one port waits 5 cycles for a credit each time, so the
        ``workload`` run gives 99.7% against 100% (specification, section Page pool and
        staging). Transmit runs at 100%. The sources after release 2.0 give a port a second
-       queue credit while its waiting fragment needs 9 words or fewer, and ``frame_pairs``
-       counts no credit wait at 128, 129 and 130-byte fragments (sign-off bench check,
-       eec53ee), but their layout is not closed, so no view of them is handed over yet.
+       queue credit while its waiting fragment needs 9 words or fewer, so a port can hold
+       its cap plus two pages (specification, section Pages and credits). ``frame_pairs``
+       counts no credit wait on them at 128, 129 and 130-byte fragments (sign-off bench
+       check, eec53ee), but their layout is not closed, so no view of them is handed over
+       yet.
    * - Context write clock
      - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
        pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files
