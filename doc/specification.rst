@@ -1195,10 +1195,9 @@ so 16 frames gives 95,000 to 109,000 placed cells, and every other value in the 
 further from the planned 80,000. We therefore set ``OPEN_FRAMES`` to 16, the bottom of the
 range. Reaching 80,000 placed cells would take about 69,000 synthesized, which no value of
 the parameter gives, because the receive buffer, the reader, the page allocator and the
-fragmenters synthesize at two to four times their plan estimates. The repairs since then
-took the design to 106,206 synthesized cells in release 2.0 and the head rows to 112,520
-(synthesis of the sources at f49e63d), which is above the 110,000 or so that sign-off
-handles in one level on this machine.
+fragmenters synthesize at two to four times their plan estimates. The present sources
+synthesize to 117,331 cells (run ``both_repairs_now`` of eec53ee, record "Receive latency
+and frame pairs").
 
 The open-frame count has consequences at the ports. Sixteen frames can be open or waiting
 for the reader at one time, so the reader keeps 16 completion records, and a far end that
