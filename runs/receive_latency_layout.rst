@@ -85,7 +85,8 @@ reader rule were taken out again (eb9ccea). They came back (307c933) with the pi
 changes of the next section, and ``frame_pairs`` now runs in the sign-off command's list
 (with ``reset_ring``): the bench check on eec53ee passes 18 of 18 items, with
 ``FIGURE rx_throughput_pct 100.0``, ``tx_throughput_pct 100.0``, ``rx_latency_cycles 8``
-and no credit wait in ``frame_pairs`` at any of the three lengths.
+and no credit wait in ``frame_pairs`` at any of the three lengths. The bench runs took 65 s together
+(``rtl_simulation_s``), against the 40 s that the command asks for.
 
 Layouts
 -------
@@ -307,7 +308,8 @@ What failed or went unchecked
   ("port 1 ring 4 frame 6 byte 70 is 2f, expected 75"), which was not diagnosed.
 - ``make checks`` ran on the layout of both repairs (``both_repairs_now``) and ends ``CHECKS
   FAIL: check_clock_tree check_outline``: core_clk insertion and skew at SS, as above, and
-  69.7% utilization after routing against 60 to 66%. The scan shift simulation (16 of 16
+  69.7% utilization after routing against 60 to 66%. host_clk reaches 268.4 to 346.4 ps at
+  SS, within the cap. The scan shift simulation (16 of 16
   chains, 30,447 flops), the four-state check of control outputs after reset (0 unknown),
   the SLVT share (15.1%) and the hold-buffer share (2.18%) pass. Gate-level simulation was
   not run on these sources.

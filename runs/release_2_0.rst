@@ -41,6 +41,10 @@ exit 1 after ``SIGNOFF OPEN``, and ``SIGN-OFF FAIL`` where the command fails or 
 verdict. That was tried with a stand-in command on each kind of verdict, not by another whole
 run; on this release it gives ``SIGN-OFF OPEN``.
 
+CI (``.ci/run`` on a clean clone with an empty home) passed on 311e80b in 41.8 minutes,
+beside that ``make signoff``, and on 4d6f8ea, after the recipe's change, in 31.2 minutes
+alone.
+
 Recorded sign-off run at 8107ca2
 --------------------------------
 
