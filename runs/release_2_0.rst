@@ -118,6 +118,11 @@ Project checks
   xprop_unknown_controls 0 limit 0 pass
   CHECKS PASS
 
+Its cell counts are 106,187 standard cells after synthesis, 117,484 after placement and
+129,558 after routing, and the shift simulation passes 25,028 flops in the sixteen chains
+(1,698 to 1,699 in each chain of core_clk). The core is 280.80 x 208.44 um, an aspect ratio
+of 1.347.
+
 The eight offset groups lie 9.2 to 51.3 ps before their domain's median at SS, the latest
 pin of a group at 349.4 ps. The context write group was declared 50 ps early and came out
 9.2 ps early, and hold buffers drive 107 macro pins, against one in release 1.1; the clock
