@@ -41,6 +41,10 @@ exit 1 after ``SIGNOFF OPEN``, and ``SIGN-OFF FAIL`` where the command fails or 
 verdict. That was tried with a stand-in command on each kind of verdict, not by another whole
 run; on this release it gives ``SIGN-OFF OPEN``.
 
+CI (``.ci/run`` on a clean clone with an empty home) passed on 311e80b in 41.8 minutes,
+beside that ``make signoff``, and on 4d6f8ea, after the recipe's change, in 31.2 minutes
+alone.
+
 Recorded sign-off run at 8107ca2
 --------------------------------
 
@@ -113,6 +117,11 @@ Project checks
   scan_chains_passing 16 limit 16 pass
   xprop_unknown_controls 0 limit 0 pass
   CHECKS PASS
+
+Its cell counts are 106,187 standard cells after synthesis, 117,484 after placement and
+129,558 after routing, and the shift simulation passes 25,028 flops in the sixteen chains
+(1,698 to 1,699 in each chain of core_clk). The core is 280.80 x 208.44 um, an aspect ratio
+of 1.347.
 
 The eight offset groups lie 9.2 to 51.3 ps before their domain's median at SS, the latest
 pin of a group at 349.4 ps. The context write group was declared 50 ps early and came out
