@@ -136,9 +136,10 @@ minutes, so the run was stopped. A commit that registered the retire-sequence co
 the reader was taken back (f49e63d), because it cost a cycle at each frame start and frame
 pairs 36 waits a port instead of 24.
 
-Synthesis gives 112,520 cells for the sources now and gave 116,865 with both changes, against
-106,206 for release 2.0, so both are above the 110,000 or so that the sign-off command fits
-in one level on this machine, and the next layouts also need the cell count down.
+Synthesis gave 112,520 cells for the sources of f49e63d and 116,865 with both changes,
+against 106,206 for release 2.0 and the plan's 80,000 or so. The whole sign-off of the
+later layout at 118,320 cells in the command's count ran to its end in ``make signoff``
+(section make signoff below).
 
 Both repairs together
 ---------------------
