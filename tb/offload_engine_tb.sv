@@ -574,6 +574,7 @@ module offload_engine_tb;
   longint  burst_beats [2];
   longint  burst_waits [2];
   longint  burst_cycles [2];
+  int      burst_waiters [2][$];
 
   function automatic logic [63:0] rx_beat_data(rx_fragment_t fragment, int beat);
     logic [63:0] data;
@@ -680,7 +681,11 @@ module offload_engine_tb;
           rx_credit_wait[p]++;
         end
         if (counted && rx_barrier_open[p] && rx_wait[p] == 0 && rx_credits[p] == 0) begin
+          automatic int waiter = rx_queue[p][0].number * 64 + int'(rx_queue[p][0].header[25:20]);
           burst_waits[p]++;
+          if (burst_waiters[p].size() == 0 || burst_waiters[p][$] != waiter) begin
+            burst_waiters[p].push_back(waiter);
+          end
         end
         if (rx_barrier_open[p] && rx_wait[p] > 0) begin
           rx_wait[p]--;
@@ -3018,32 +3023,66 @@ module offload_engine_tb;
     end
   endfunction
 
-  // Ten 8 KB frames on each port, back to back at the reset caps, in fragments of 128, 129 and
-  // 130 bytes. Every frame pair fills the pool, and neither port may wait for a credit.
+  // Frames of 64 fragments on each port, back to back at the reset caps, so that every frame
+  // pair fills the pool. Neither port may wait for a credit from the end of its second frame to
+  // the start of its last. Port 1 starts late by the gap of its first fragment.
   task automatic test_frame_pairs();
+    int groups [$];
     counters_baseline();
-    for (int group = 1; group <= 3; group++) begin
+    foreach (case_fragments[i]) begin
+      int group = case_fragments[i].group;
+      if (group < 30 && (groups.size() == 0 || groups[$] != group)) begin
+        groups.push_back(group);
+      end
+    end
+
+    foreach (groups[g]) begin
+      int group = groups[g];
       int length = 0;
+      int last = 0;
+      int delay = 0;
+      int count;
+      bit first_seen = 1'b0;
+      string shape;
       longint expected [2];
+      int frames [2][$];
+
+      // shape of the group
       foreach (case_fragments[i]) begin
-        if (case_fragments[i].group == group && length == 0) begin
-          length = int'(case_fragments[i].header[41:33]);
+        if (case_fragments[i].group == group) begin
+          if (length == 0) begin
+            length = int'(case_fragments[i].header[41:33]);
+          end
+          if (last == 0 && case_fragments[i].header[25:20] == case_fragments[i].header[32:26] - 1) begin
+            last = int'(case_fragments[i].header[41:33]);
+          end
+          if (case_fragments[i].port == 1 && !first_seen) begin
+            delay = case_fragments[i].gap;
+            first_seen = 1'b1;
+          end
         end
       end
+      shape = delay == 0 ? $sformatf("%0d-byte fragments", length)
+                         : $sformatf("%0d-byte fragments, last %0d, port 1 %0d cycles late", length, last, delay);
 
-      // window frames and their beats
+      // window frames and their beats, as many frames on port 1 as on port 0
+      port_frames(group, 0, frames[0]);
+      count = frames[0].size();
+      if (count < 3) begin
+        fail($sformatf("group %0d holds %0d frames on port 0, expected at least 3", group, count));
+        return;
+      end
+      port_frames(group, 1, frames[1]);
       for (int p = 0; p < 2; p++) begin
-        int numbers [$];
         bit in_window [int];
-        port_frames(group, p, numbers);
-        if (numbers.size() != 10) begin
-          fail($sformatf("group %0d holds %0d frames on port %0d, expected 10", group, numbers.size(), p));
+        if (frames[p].size() != count) begin
+          fail($sformatf("group %0d holds %0d frames on port %0d, expected %0d", group, frames[p].size(), p, count));
           return;
         end
-        burst_second[p] = numbers[1];
-        burst_last[p] = numbers[9];
-        for (int k = 2; k < 9; k++) begin
-          in_window[numbers[k]] = 1'b1;
+        burst_second[p] = frames[p][1];
+        burst_last[p] = frames[p][count - 1];
+        for (int k = 2; k < count - 1; k++) begin
+          in_window[frames[p][k]] = 1'b1;
         end
         expected[p] = 0;
         foreach (case_fragments[i]) begin
@@ -3058,22 +3097,35 @@ module offload_engine_tb;
       burst_beats = '{0, 0};
       burst_waits = '{0, 0};
       burst_cycles = '{0, 0};
+      burst_waiters[0].delete();
+      burst_waiters[1].delete();
       burst_measure = 1'b1;
       run_group(group);
-      wait_done($sformatf("8 KB frame pairs of %0d-byte fragments", length), 20000);
+      wait_done($sformatf("8 KB frame pairs of %s", shape), 20000);
       burst_measure = 1'b0;
 
       for (int p = 0; p < 2; p++) begin
         longint total = burst_beats[p] + burst_waits[p];
         real share = total > 0 ? 100.0 * real'(burst_beats[p]) / real'(total) : 0.0;
-        note($sformatf("%0d-byte fragments, port %0d: %0d cycles waiting for a credit against %0d beats, %0.2f%%",
-                       length, p, burst_waits[p], burst_beats[p], share));
+        note($sformatf("%s, port %0d: %0d cycles waiting for a credit against %0d beats, %0.2f%%",
+                       shape, p, burst_waits[p], burst_beats[p], share));
         if (burst_beats[p] != expected[p] || burst_cycles[p] != total) begin
-          fail($sformatf("%0d-byte fragments, port %0d: window of %0d cycles with %0d beats and %0d waits, expected %0d beats",
-                         length, p, burst_cycles[p], burst_beats[p], burst_waits[p], expected[p]));
+          fail($sformatf("%s, port %0d: window of %0d cycles with %0d beats and %0d waits, expected %0d beats",
+                         shape, p, burst_cycles[p], burst_beats[p], burst_waits[p], expected[p]));
         end
         if (burst_waits[p] > 0) begin
-          fail($sformatf("%0d-byte fragments, port %0d: beats in %0.2f%% of the window, below 100%%", length, p, share));
+          string places = "";
+          foreach (burst_waiters[p][k]) begin
+            int position = 0;
+            foreach (frames[p][f]) begin
+              if (frames[p][f] == burst_waiters[p][k] / 64) begin
+                position = f + 1;
+              end
+            end
+            places = {places, k == 0 ? "" : ", ", $sformatf("frame %0d index %0d", position, burst_waiters[p][k] % 64)};
+          end
+          fail($sformatf("%s, port %0d: beats in %0.2f%% of the window, below 100%%, waiting before %s",
+                         shape, p, share, places));
         end
       end
     end

@@ -320,25 +320,30 @@ def workload():
     return case
 
 
-def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True):
+def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True, frames=None, delay=0):
+    """Frame pairs back to back on both ports, ten 8 KB frames a port unless frames lists (frame
+    length, fragment length) for each pair. Port 1 starts delay cycles after port 0."""
+    if frames is None:
+        frames = [(8192, fragment_length)] * 10
     start = len(receive.delivered)
     before = dict(receive.counters)
-    for pair in range(10):
+    for pair, (frame_length, length) in enumerate(frames):
         cut = []
         for port, kind in ((0, KINDS[pair % 4]), (1, KINDS[(pair + 1) % 4])):
-            number = case.tagged(8192, kind)
-            pieces = m.cut_frame(case.frames[number], next_id(10), 10, fragment_length)
-            assert len(pieces) == 64
+            number = case.tagged(frame_length, kind)
+            pieces = m.cut_frame(case.frames[number], next_id(10), 10, length)
+            assert len(pieces) == 64 or frame_length <= length
             for index, (header, payload) in enumerate(pieces):
+                first = pair == 0 and index == 0
                 case.fragment(group, port, number, header, m.frame_offset(header),
-                              barrier=int(pair == 0 and index == 0))
+                              gap=delay if first and port == 1 else 0, barrier=int(first))
             cut.append((port, pieces))
-        for index in range(64):
+        for index in range(len(cut[0][1])):
             for port, pieces in cut:
                 header, payload = pieces[index]
                 receive.fragment(port, header.pack(), payload)
     expect_delivered(case, receive, group, start)
-    assert len(receive.delivered) == start + 20
+    assert len(receive.delivered) == start + 2 * len(frames)
     if counters:
         group_counters(case, group, receive, before)
 
