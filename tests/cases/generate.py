@@ -349,14 +349,25 @@ def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=T
 
 
 # receive throughput when every frame pair fills the pool: 8 KB frames in 64 fragments of 128,
-# 129 and 130 bytes, one group for each length, and the counters of all three
+# 129 and 130 bytes, one group for each length, then three groups in which port 1 starts late
+# and every frame ends in a short fragment, and the counters of all six
+
+# frame length, fragment length and the cycles by which port 1 starts late
+LATE_PAIRS = [(8135, 129, 9), (8080, 128, 15), (8192, 130, 27)]
+
 
 def frame_pairs():
     case = Case("frame_pairs")
     receive = receiver()
-    frame_ids = iter(range(1, 61))
+    frame_ids = iter(range(1, 100))
     for group, fragment_length in ((1, 128), (2, 129), (3, 130)):
         receive_pairs(case, receive, group, lambda ring: next(frame_ids), fragment_length, counters=False)
+
+    # Only the wait for index 0 of the fourth frame falls in the window, so that frame is one
+    # fragment long.
+    for group, (frame_length, fragment_length, delay) in enumerate(LATE_PAIRS, 4):
+        frames = [(frame_length, fragment_length)] * 3 + [(fragment_length, fragment_length)]
+        receive_pairs(case, receive, group, lambda ring: next(frame_ids), counters=False, frames=frames, delay=delay)
     case.counters(30, receive)
     return case
 
