@@ -320,38 +320,54 @@ def workload():
     return case
 
 
-def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True):
+def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True, frames=None, delay=0):
+    """Frame pairs back to back on both ports, ten 8 KB frames a port unless frames lists (frame
+    length, fragment length) for each pair. Port 1 starts delay cycles after port 0."""
+    if frames is None:
+        frames = [(8192, fragment_length)] * 10
     start = len(receive.delivered)
     before = dict(receive.counters)
-    for pair in range(10):
+    for pair, (frame_length, length) in enumerate(frames):
         cut = []
         for port, kind in ((0, KINDS[pair % 4]), (1, KINDS[(pair + 1) % 4])):
-            number = case.tagged(8192, kind)
-            pieces = m.cut_frame(case.frames[number], next_id(10), 10, fragment_length)
-            assert len(pieces) == 64
+            number = case.tagged(frame_length, kind)
+            pieces = m.cut_frame(case.frames[number], next_id(10), 10, length)
+            assert len(pieces) == 64 or frame_length <= length
             for index, (header, payload) in enumerate(pieces):
+                first = pair == 0 and index == 0
                 case.fragment(group, port, number, header, m.frame_offset(header),
-                              barrier=int(pair == 0 and index == 0))
+                              gap=delay if first and port == 1 else 0, barrier=int(first))
             cut.append((port, pieces))
-        for index in range(64):
+        for index in range(len(cut[0][1])):
             for port, pieces in cut:
                 header, payload = pieces[index]
                 receive.fragment(port, header.pack(), payload)
     expect_delivered(case, receive, group, start)
-    assert len(receive.delivered) == start + 20
+    assert len(receive.delivered) == start + 2 * len(frames)
     if counters:
         group_counters(case, group, receive, before)
 
 
 # receive throughput when every frame pair fills the pool: 8 KB frames in 64 fragments of 128,
-# 129 and 130 bytes, one group for each length, and the counters of all three
+# 129 and 130 bytes, one group for each length, then three groups in which port 1 starts late
+# and every frame ends in a short fragment, and the counters of all six
+
+# frame length, fragment length and the cycles by which port 1 starts late
+LATE_PAIRS = [(8135, 129, 9), (8080, 128, 15), (8192, 130, 27)]
+
 
 def frame_pairs():
     case = Case("frame_pairs")
     receive = receiver()
-    frame_ids = iter(range(1, 61))
+    frame_ids = iter(range(1, 100))
     for group, fragment_length in ((1, 128), (2, 129), (3, 130)):
         receive_pairs(case, receive, group, lambda ring: next(frame_ids), fragment_length, counters=False)
+
+    # Only the wait for index 0 of the fourth frame falls in the window, so that frame is one
+    # fragment long.
+    for group, (frame_length, fragment_length, delay) in enumerate(LATE_PAIRS, 4):
+        frames = [(frame_length, fragment_length)] * 3 + [(fragment_length, fragment_length)]
+        receive_pairs(case, receive, group, lambda ring: next(frame_ids), counters=False, frames=frames, delay=delay)
     case.counters(30, receive)
     return case
 
