@@ -273,21 +273,29 @@ module rx_buffer
   end
 
   // ring rows
-  // Each 128-bit row has its own clock gate, opened only by a push into that row.
+  // Each 32-bit slice of a row has its own clock gate, opened only by a push into that row. The
+  // write data is an AND-OR by bit, so the placer spreads a row's registers along the bit
+  // slices, and a gate for the whole row left a long subtree behind it that made these rows the
+  // latest registers of core_clk.
+  localparam int SLICE = 32;
+
   for (genvar q = 0; q < 2; q++) begin : queue
     for (genvar i = 0; i < DEPTH; i++) begin : row
-      logic         row_clk;
       logic [127:0] stored;
 
-      clock_gate gate (
-        .clk         (clk),
-        .enable      (push_valid[q] && tail[q] == 5'(i)),
-        .test_enable (scan_enable),
-        .gated_clk   (row_clk)
-      );
+      for (genvar s = 0; s < 128 / SLICE; s++) begin : slice
+        logic slice_clk;
 
-      always_ff @(posedge row_clk) begin
-        stored <= push_data[q];
+        clock_gate gate (
+          .clk         (clk),
+          .enable      (push_valid[q] && tail[q] == 5'(i)),
+          .test_enable (scan_enable),
+          .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+          stored[s*SLICE +: SLICE] <= push_data[q][s*SLICE +: SLICE];
+        end
       end
 
       assign word_data[q][i] = stored;
