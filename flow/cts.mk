@@ -30,7 +30,7 @@ export CLOCK_REGION_DELAY =
 # Macro clock pins clocked ahead of their registers, as pattern:ps before the median of their
 # domain's registers at SS (offset groups in flow/offsets.tcl). Each pin's buffer is fed from a
 # tap that climbs the tree until the pin arrives that early (flow/post_cts.tcl).
-export CLOCK_EARLY_PINS = u_rx_buffer.bank*:50 u_staging_buffer.g_bank*:50 u_frame_merge.context_*/wclk:50 \
+export CLOCK_EARLY_PINS = u_rx_buffer.bank*:25 u_staging_buffer.g_bank*:50 u_frame_merge.context_*/wclk:50 \
   u_host_rx_crossing.data_*:50 u_host_tx_crossing.data_*:50 u_statistics.counters.memory*:50
 
 # Skew bound for evening out the built trees (ps), empty for none

@@ -7,7 +7,10 @@
 # registers, and the 50 ps hold time of the macros' write, address and enable pins at FF is met
 # by the early capture edge instead of by hold buffers on the pin-channel wires. The writers are
 # registers next to each macro, so the write paths keep several hundred ps of setup.
-clock_offset receive_banks -clock core_clk -instances {u_rx_buffer.bank*} -offset -50 \
+# The receive banks are clocked only 25 ps early: their write data comes from the write queues
+# through a 25-row AND-OR and missed by 72 ps at 50 ps early, while their read data had 239 ps
+# to spare (both at SS on the layout of both receive repairs).
+clock_offset receive_banks -clock core_clk -instances {u_rx_buffer.bank*} -offset -25 \
   -reason "read mux toward the host crossing; hold at the write pins without buffers"
 
 clock_offset staging_banks -clock core_clk -instances {u_staging_buffer.g_bank*} -offset -50 \

@@ -117,8 +117,18 @@ module control_crossing
   end
 
   // configuration, core side
+  // The configuration words sit by their loads across the core, far from the reset
+  // synchronizer, and a hold buffer for shift on their inputs left the reset path 110 ps short
+  // at SS. A local copy of the reset, one cycle later, keeps that path short. The ring side
+  // holds its toggles for far longer than that cycle after a core reset.
+  logic config_reset;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    config_reset <= !core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (config_reset) begin
       config_ack <= config_request_core;
       core_config <= CONFIG_RESET;
     end else if (ring_in_reset) begin

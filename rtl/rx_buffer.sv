@@ -273,11 +273,11 @@ module rx_buffer
   end
 
   // ring rows
-  // Each 32-bit slice of a row has its own clock gate, opened only by a push into that row. The
+  // Each 16-bit slice of a row has its own clock gate, opened only by a push into that row. The
   // write data is an AND-OR by bit, so the placer spreads a row's registers along the bit
   // slices, and a gate for the whole row left a long subtree behind it that made these rows the
   // latest registers of core_clk.
-  localparam int SLICE = 32;
+  localparam int SLICE = 16;
 
   for (genvar q = 0; q < 2; q++) begin : queue
     for (genvar i = 0; i < DEPTH; i++) begin : row
