@@ -530,7 +530,9 @@ The reader frees each page once read and reports the frame done, or skipped if t
 went to discard before its first read. A skip waits while the last page of the frame being
 read may end in that cycle, because both reports share one port. The reader's second read
 is granted late in the cycle by the buffer's arbiter, so everything that it decides (page
-end, next word, reserved room) is formed for both answers first and the grant only picks.
+end, next word, the banks of the next reads, reserved room) is formed for both answers first
+and the grant only picks. The banks of both reads are registers beside the head word, so the
+arbiter compares them straight from flops.
 
 The realigner holds 128 bytes. The reader counts as reserved every byte that it has read
 and not yet sent, with the pad that rounds each frame up to a whole beat, and it issues

@@ -503,8 +503,6 @@ module rx_reader
   assign issue_first = head_valid && head_passed && issue_room && !queue_behind;
   assign read_valid[0] = issue_first;
   assign read_valid[1] = issue_first && has_second;
-  assign read_bank[0] = head.page[2:0] + word_first[2:0];
-  assign read_bank[1] = head.page[2:0] + word_second[2:0];
   assign read_row[0] = {head.page, word_first[3]};
   assign read_row[1] = {head.page, word_second[3]};
   assign granted_second = read_valid[1] && read_second_grant;
@@ -556,15 +554,43 @@ module rx_reader
     end
   end
 
+  // read banks
+  // Both banks are registered beside head_word and the head page, so the bank arbiter compares
+  // them straight from flops rather than behind an adder.
+  logic [1:0][3:0] word_next;
+  logic [1:0][2:0] bank_next;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      logic       done;
+      logic [2:0] page_bank;
+      done = (g == 1) ? finished_granted : finished_one;
+      if (arriving && !(page_count[0] ^ done)) begin
+        page_bank = search_page[2:0];
+      end else if (done) begin
+        page_bank = pages[1].page[2:0];
+      end else begin
+        page_bank = head.page[2:0];
+      end
+      if (!rst_n || done) begin
+        word_next[g] = 4'd0;
+      end else if (issue_first) begin
+        word_next[g] = (g == 1 && read_valid[1]) ? word_first + 4'd2 : word_first + 4'd1;
+      end else begin
+        word_next[g] = word_first;
+      end
+      bank_next[g] = page_bank + word_next[g][2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank[0] <= read_second_grant ? bank_next[1] : bank_next[0];
+    read_bank[1] <= read_second_grant ? bank_next[1] + 3'd1 : bank_next[0] + 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     logic slot;
-    if (!rst_n) begin
-      head_word <= 4'd0;
-    end else if (finished) begin
-      head_word <= 4'd0;
-    end else if (issue_first) begin
-      head_word <= (read_second_grant && read_valid[1]) ? word_first + 4'd2 : word_first + 4'd1;
-    end
+    head_word <= read_second_grant ? word_next[1] : word_next[0];
     if (finished) begin
       pages[0] <= pages[1];
     end
@@ -1119,6 +1145,9 @@ module rx_reader
         else $error("rx_reader: realigner overflow");
       assert ({1'b0, reserved} <= 9'(BYTES))
         else $error("rx_reader: reserved count above the realigner size");
+      assert (!head_valid || (read_bank[0] == head.page[2:0] + word_first[2:0]
+                              && read_bank[1] == head.page[2:0] + word_second[2:0]))
+        else $error("rx_reader: registered read banks differ from the head page and word");
       assert (!(early_valid && final_valid && early_slot == frame_trailer))
         else $error("rx_reader: early and trailer verdicts in one slot");
       assert (!(drop_now && row_beat_compared_bytes == 5'd0))
