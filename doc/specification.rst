@@ -1007,6 +1007,10 @@ alternating order, then the reader's second read. In the staging buffer the
 two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
+The receive arbiter starts from registers. The bank of each window slot and whether the slot
+can issue or was issued are formed a cycle ahead from the next head and the rows' next
+values.
+
 Each write queue is a ring in push order, and its six oldest words form the window from
 which it issues. A written word leaves the window in the cycle after its write, so the
 window always holds the five oldest unwritten words. The queue's retire sequence is the push

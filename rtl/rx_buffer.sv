@@ -67,9 +67,6 @@ module rx_buffer
   // window, oldest first
   // The head is also kept one-hot, so each window slot is an AND-OR of the ring rows.
   logic [1:0][WINDOW-1:0]      window_present;
-  logic [1:0][WINDOW-1:0]      window_ready;
-  logic [1:0][WINDOW-1:0]      window_issued;
-  logic [1:0][WINDOW-1:0][2:0] window_bank;
   logic [1:0][WINDOW-1:0][7:0] window_row;
   logic [1:0][WINDOW-1:0][DEPTH-1:0] window_select;
 
@@ -77,24 +74,107 @@ module rx_buffer
     for (int q = 0; q < 2; q++) begin
       for (int w = 0; w < WINDOW; w++) begin
         logic [DEPTH-1:0] select;
-        logic             paged;
         select = (head_select[q] << w) | (head_select[q] >> (DEPTH - w));
         window_select[q][w] = select;
         window_present[q][w] = count[q] > 5'(w);
-        paged = 1'b0;
-        window_issued[q][w] = 1'b0;
-        window_bank[q][w] = '0;
         window_row[q][w] = '0;
         for (int i = 0; i < DEPTH; i++) begin
           if (select[i]) begin
-            paged = paged | word_paged[q][i];
-            window_issued[q][w] = window_issued[q][w] | word_issued[q][i];
-            window_bank[q][w] = window_bank[q][w] | word_bank[q][i];
             window_row[q][w] = window_row[q][w] | {word_page[q][i], word_index[q][i][3]};
           end
         end
-        window_ready[q][w] = window_present[q][w] && paged && !window_issued[q][w];
       end
+    end
+  end
+
+  // registered window state
+  // Each slot's bank and its ready and issued flags are registers, formed a cycle ahead from
+  // the next head and the rows' next values, so the arbiter starts at flops rather than behind
+  // the 25-row AND-OR. The push and grant rules here must match the ring row updates below,
+  // and an invariant compares every slot with its row.
+  logic [1:0][WINDOW-1:0][2:0]   window_bank;
+  logic [1:0][WINDOW-1:0]        window_ready;
+  logic [1:0][WINDOW-1:0]        window_gone;
+  logic [1:0][DEPTH-1:0]         head_select_next;
+  logic [1:0][4:0]               count_next;
+  logic [1:0][WINDOW-1:0][2:0]   window_bank_next;
+  logic [1:0][WINDOW-1:0]        window_ready_next;
+  logic [1:0][WINDOW-1:0]        window_gone_next;
+  logic [1:0][2:0]               advance;
+  logic [1:0][WINDOW-1:0]        pick;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      logic [DEPTH-1:0][2:0] kept_bank;
+      logic [DEPTH-1:0]      kept_paged;
+      logic [2:0]            pushed_bank;
+      logic                  pushed_paged;
+
+      head_select_next[q] = (head_select[q] << advance[q])
+                            | (head_select[q] >> (DEPTH - int'(advance[q])));
+      count_next[q] = count[q] + 5'(push_valid[q]) - 5'(advance[q]);
+
+      // rows as they stand after a grant
+      for (int i = 0; i < DEPTH; i++) begin
+        logic granted;
+        granted = page_grant_valid[q] && !word_paged[q][i] && !word_second[q][i];
+        kept_bank[i] = granted ? page_grant_page[q][2:0] + word_index[q][i][2:0]
+                               : word_bank[q][i];
+        kept_paged[i] = word_paged[q][i] || granted;
+      end
+      pushed_bank = (push_page_valid[q] ? push_page[q][2:0] : page_grant_page[q][2:0])
+                    + push_word[q][2:0];
+      pushed_paged = push_page_valid[q] || (page_grant_valid[q] && !push_second_waiter[q]);
+
+      for (int w = 0; w < WINDOW; w++) begin
+        logic [DEPTH-1:0] select;
+        logic [2:0]       bank;
+        logic             paged;
+        logic             issued;
+        logic             picked;
+        logic             pushed;
+        select = (head_select_next[q] << w) | (head_select_next[q] >> (DEPTH - w));
+        bank = '0;
+        paged = 1'b0;
+        issued = 1'b0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (select[i]) begin
+            bank = bank | kept_bank[i];
+            paged = paged | kept_paged[i];
+            issued = issued | word_issued[q][i];
+          end
+        end
+        // the slot that moves into slot w
+        picked = 1'b0;
+        for (int v = w; v < WINDOW; v++) begin
+          if (int'(advance[q]) == v - w) begin
+            picked = pick[q][v];
+          end
+        end
+        // The tail row lies count places past the head, which holds below a full ring.
+        pushed = push_valid[q] && count[q] == 5'(w) + 5'(advance[q]);
+        if (pushed) begin
+          bank = pushed_bank;
+          paged = pushed_paged;
+          issued = 1'b0;
+        end else begin
+          issued = issued || picked;
+        end
+        window_bank_next[q][w] = bank;
+        window_ready_next[q][w] = count_next[q] > 5'(w) && paged && !issued;
+        window_gone_next[q][w] = count_next[q] > 5'(w) && issued;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_bank <= window_bank_next;
+    if (!rst_n) begin
+      window_ready <= '0;
+      window_gone <= '0;
+    end else begin
+      window_ready <= window_ready_next;
+      window_gone <= window_gone_next;
     end
   end
 
@@ -129,7 +209,6 @@ module rx_buffer
   logic [1:0][WINDOW-1:0] eligible;
   logic [1:0][WINDOW-1:0] pick_first;
   logic [1:0][WINDOW-1:0] pick_second;
-  logic [1:0][WINDOW-1:0] pick;
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -359,17 +438,11 @@ module rx_buffer
 
   // The head moves over every leading word that was issued in an earlier cycle. A word picked
   // now leaves the window a cycle later, so the picks stay off the head and sequence registers.
-  logic [1:0][2:0] advance;
-
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      logic [WINDOW-1:0] gone;
-      for (int w = 0; w < WINDOW; w++) begin
-        gone[w] = window_present[q][w] && window_issued[q][w];
-      end
       advance[q] = 3'd0;
       for (int w = WINDOW - 1; w >= 0; w--) begin
-        if (gone[w]) begin
+        if (window_gone[q][w]) begin
           advance[q] = advance[q] + 3'd1;
         end else begin
           advance[q] = 3'd0;
@@ -408,11 +481,11 @@ module rx_buffer
       first_queue <= !first_queue;
       for (int q = 0; q < 2; q++) begin
         head[q] <= ring_step(head[q], 5'(advance[q]));
-        head_select[q] <= (head_select[q] << advance[q]) | (head_select[q] >> (DEPTH - int'(advance[q])));
+        head_select[q] <= head_select_next[q];
         tail[q] <= ring_step(tail[q], 5'(push_valid[q]));
         head_sequence[q] <= head_sequence[q] + RX_SEQUENCE_BITS'(advance[q]);
         tail_sequence[q] <= tail_sequence[q] + RX_SEQUENCE_BITS'(push_valid[q]);
-        count[q] <= count[q] + 5'(push_valid[q]) - 5'(advance[q]);
+        count[q] <= count_next[q];
         retire_sequence[q] <= retire_now[q];
         word_issued[q] <= word_issued[q] | rows_of(pick[q], window_select[q]);
         if (push_valid[q]) begin
@@ -436,6 +509,25 @@ module rx_buffer
           else $error("rx_buffer: write queue %0d overflow", q);
         assert (6'(waiting_first[q]) + 6'(waiting_second[q]) <= 6'(count[q]))
           else $error("rx_buffer: write queue %0d counts more waiting words than it holds", q);
+        for (int w = 0; w < WINDOW; w++) begin
+          logic [2:0] ring_bank;
+          logic       ring_paged;
+          logic       ring_issued;
+          ring_bank = '0;
+          ring_paged = 1'b0;
+          ring_issued = 1'b0;
+          for (int i = 0; i < DEPTH; i++) begin
+            if (window_select[q][w][i]) begin
+              ring_bank = ring_bank | word_bank[q][i];
+              ring_paged = ring_paged | word_paged[q][i];
+              ring_issued = ring_issued | word_issued[q][i];
+            end
+          end
+          assert (window_gone[q][w] == (window_present[q][w] && ring_issued)
+                  && window_ready[q][w] == (window_present[q][w] && ring_paged && !ring_issued)
+                  && (!window_present[q][w] || window_bank[q][w] == ring_bank))
+            else $error("rx_buffer: write queue %0d window slot %0d differs from its ring row", q, w);
+        end
       end
       assert (!(read_valid[0] && read_valid[1] && read_bank[0] == read_bank[1]))
         else $error("rx_buffer: both reads in one bank");
