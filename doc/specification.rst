@@ -1009,7 +1009,8 @@ issues any queued word whose bank is free.
 
 The receive arbiter starts from registers. The bank of each window slot and whether the slot
 can issue or was issued are formed a cycle ahead from the next head and the rows' next
-values.
+values. The picked row is registered one-hot in four copies, one for each 32-bit slice of the
+write data, and each copy selects its slice of the row for the banks.
 
 Each write queue is a ring in push order, and its six oldest words form the window from
 which it issues. A written word leaves the window in the cycle after its write, so the

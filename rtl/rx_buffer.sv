@@ -43,6 +43,9 @@ module rx_buffer
   // in, and a queue can be blocked by two other accesses, so it needs five unwritten words. A
   // written word stays in the window for one more cycle, so the window is six.
   localparam int WINDOW = 6;
+  // ring rows and write data in slices of 32 bits
+  localparam int SLICE = 32;
+  localparam int SLICES = 128 / SLICE;
 
   // queue rings
   logic [127:0]                      word_data [2][DEPTH];
@@ -241,7 +244,7 @@ module rx_buffer
   logic [RX_BANKS-1:0]        command_write;
   logic [RX_BANKS-1:0][7:0]   command_address;
   logic [RX_BANKS-1:0]        command_source;
-  logic [1:0][DEPTH-1:0]      command_rows;
+  logic [1:0][SLICES-1:0][DEPTH-1:0] command_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,8 +294,12 @@ module rx_buffer
       end
       command_source[b] <= write_here[1];
     end
+    // One copy of the picked row for each 32-bit slice of the write data, because a single
+    // copy fanned out to all 128 bits took a long buffer tree.
     for (int q = 0; q < 2; q++) begin
-      command_rows[q] <= rows_of(pick[q], window_select[q]);
+      for (int s = 0; s < SLICES; s++) begin
+        command_rows[q][s] <= rows_of(pick[q], window_select[q]);
+      end
     end
   end
 
@@ -331,8 +338,13 @@ module rx_buffer
   always_comb begin
     for (int q = 0; q < 2; q++) begin
       issue_data[q] = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        issue_data[q] = issue_data[q] | (command_rows[q][i] ? word_data[q][i] : '0);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          if (command_rows[q][s][i]) begin
+            issue_data[q][s*SLICE +: SLICE] = issue_data[q][s*SLICE +: SLICE]
+                                              | word_data[q][i][s*SLICE +: SLICE];
+          end
+        end
       end
     end
     for (int b = 0; b < RX_BANKS; b++) begin
@@ -356,13 +368,11 @@ module rx_buffer
   // write data is an AND-OR by bit, so the placer spreads a row's registers along the bit
   // slices, and a gate for the whole row left a long subtree behind it that made these rows the
   // latest registers of core_clk.
-  localparam int SLICE = 32;
-
   for (genvar q = 0; q < 2; q++) begin : queue
     for (genvar i = 0; i < DEPTH; i++) begin : row
       logic [127:0] stored;
 
-      for (genvar s = 0; s < 128 / SLICE; s++) begin : slice
+      for (genvar s = 0; s < SLICES; s++) begin : slice
         logic slice_clk;
 
         clock_gate gate (
