@@ -1007,11 +1007,6 @@ alternating order, then the reader's second read. In the staging buffer the
 two fragmenters go first, alternating when they meet, then the ingest write queue. A queue
 issues any queued word whose bank is free.
 
-The receive arbiter starts from registers. The bank of each window slot and whether the slot
-can issue or was issued are formed a cycle ahead from the next head and the rows' next
-values. The picked row is registered one-hot in four copies, one for each 32-bit slice of the
-write data, and each copy selects its slice of the row for the banks.
-
 Each write queue is a ring in push order, and its six oldest words form the window from
 which it issues. A written word leaves the window in the cycle after its write, so the
 window always holds the five oldest unwritten words. The queue's retire sequence is the push
@@ -1043,6 +1038,11 @@ to such a page, and it stays below 8 words except while a fragment that waited f
 drains. The paged words ahead of a waiting fragment leave at one a cycle while the port
 brings one word every two cycles, so they are gone before the fragment behind a waiting one
 fills the queue.
+
+The receive arbiter starts from registers. The bank of each window slot and whether the slot
+can issue or was issued are formed a cycle ahead from the next head and the rows' next
+values. The picked row is registered one-hot in four copies, one for each 32-bit slice of the
+write data, and each copy selects its slice of the row for the banks.
 
 Latency
 ~~~~~~~
