@@ -692,7 +692,8 @@ Where requests meet
      - The ports take such pages by turns. The turn passes only when one port has lost a
        page to the other.
    * - One free page, both ports qualifying for a page credit
-     - The ports take such pages by turns in the same way. A port holding 64 unused
+     - The port whose pages plus unused page credits are fewer takes it. With equal counts
+       the ports take such pages by turns in the same way. A port holding 64 unused
        credits does not qualify.
    * - Header for a new key with all 16 entries in use
      - The fragment is dropped, its page freed, and ``rx0_no_entry`` or ``rx1_no_entry``

@@ -426,7 +426,9 @@ rule at the end of this section. A port with no fragment waiting therefore gets 
 credit, and a port whose waiting fragment has 9 words or less gets a second one as soon as
 that fragment's header is in, so it can send its next fragment without a gap.
 The allocator decides from registered requests, so the second queue credit leaves 2 cycles
-after the header, well inside the 17 cycles of a 128-byte fragment.
+after the header, well inside the 17 cycles of a 128-byte fragment. A last fragment of 16
+bytes or less takes only 2 or 3 cycles, so it must not go out on a port's last credit while
+that credit is a queue credit (section Page pool and staging).
 
 A page request takes one of the port's unused page credits whenever the port holds one,
 whichever credit its packet came on, and waits only when the port holds none. The
@@ -448,8 +450,9 @@ The allocator hands out pages by these rules, in this order:
    pages plus unused credits do not exceed its cap.
 #. Otherwise it becomes a credit for a port whose pages (reserved, written or waiting for
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
-   and which holds fewer than 64 unused credits. When both ports qualify for one page, they
-   take it by turns in the same way.
+   and which holds fewer than 64 unused credits. When both ports qualify for one page, the
+   port whose pages plus unused page credits are fewer takes it, and with equal counts
+   they take it by turns in the same way.
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
@@ -887,44 +890,58 @@ An 8 KB frame of 128-byte fragments holds 64 pages. When two such frames complet
 on the two ports, the pool is full, and each port sends its next fragment (A) on a queue
 credit, which takes 17 cycles. Counting from the cycle of both completing fragments' last
 beats (cycle 0), one frame completes in cycle 5 and the other in cycle 6, because the merge
-takes one fragment a cycle and alternates between the ports. The reader frees its first page in cycle 12
-and then one page every 8 cycles, the pace at which the crossing takes the bytes. The reader
-runs at most its 128-byte realigner ahead of the crossing, so it cannot free the second page
-before cycle 20.
-
-These cycle numbers are those of the reader of release 2.0. The reader now reads a page from the
-cycle after its search and checks the write queues from a register (section Reader), which
-can delay each free by up to two cycles. The second queue credit below covers that, and
-``frame_pairs`` still counts no wait.
+takes one fragment a cycle and alternates between the ports. The reader reads a page from
+the cycle after its search and checks the write queues from a register (section Reader), so
+it frees its first page in cycle 12 to 14 and then about one page every 8 cycles, the pace at
+which the crossing takes the bytes. It runs at most its 128-byte realigner ahead of the
+crossing, so the second page is freed in cycle 20 to 22.
 
 Fragment A fills 8 words, so its header gives the port a second queue credit about cycle 3,
 and the port sends its next fragment (B) in cycle 18 without waiting. The first freed page
-goes to port 0's A and the second, in cycle 20, to port 1's A. Once a port's A has its page
+goes to port 0's A and the second, by cycle 22, to port 1's A. Once a port's A has its page
 and B's header is in, B is the waiting fragment and gives the port a queue credit again, so
-each port has the credit for the fragment after B (cycle 35) more than 10 cycles early.
-From then on each port gets a page every 16 cycles and uses one every 17, and both run at
-full rate until the next pair completes. The ``workload`` run's ten back-to-back pairs on both ports take a
-beat on each port in every cycle of their window (8,703 beats in 8,703 cycles). With a
-single queue credit a port, the second page would reach port 1 as a credit in cycle 23, 5
-cycles after it needed one, at every pair.
+each port has the credit for the fragment after B (cycle 35) at least 8 cycles early. From
+then on each port gets a page every 16 cycles and uses one every 17, and both run at full
+rate until the next pair completes. With a single queue credit a port, the second page
+would reach port 1 as a credit in cycle 23 to 25, 5 to 7 cycles after it needed one, at
+every pair.
 
 Fragments of 129 and 130 bytes take 18 beats and fill 9 words, and an 8 KB frame of them is
 63 such fragments and a last one of 65 or 2 bytes, so it also holds 64 pages and a pair
 fills the pool. The ports use a page every 9 cycles between them, and the reader, paced by
 the crossing at 129 or 130 bytes a page, frees one about every 8 cycles, as long as it is
 not stopped for the queues (section Bank conflicts and queue depth). The frees therefore
-catch up slowly. A waiting fragment keeps the second queue credit open, and a grant makes
-its 9 words writable together. In the ``frame_pairs`` run, the first 8 to 25 fragments of a
-frame after a pair each wait for a page, 13 to 16 cycles on port 0 and 8 to 14 on port 1
-(the first one up to 23). Then long and short waits alternate and shrink, and 520 to 880
-cycles after the pool filled, the frees run ahead of the ports and become page credits again
-for the rest of the frame. Between 23 and 42 of a frame's 64 fragments wait. The run sends
-ten back-to-back pairs at 128, 129 and 130 bytes and counts no cycle in which a port waits
-for a credit (two-state simulator, RTL of 3cdaaf9, the waits read from the allocator's
-grants by a temporary print). Two 8 KB frames of fragments longer than 130 bytes hold fewer
-than 128 pages, so they never fill the pool alone. Had freed pages gone back only to the
-port that filled them, the second port would wait until the reader reached its frame, about
-500 cycles.
+catch up slowly. After a pair, many fragments of the next frames wait for a page, and a
+waiting fragment of 9 words keeps the second queue credit open, while a grant makes its 9
+words writable together. Once the frees run ahead of the ports, they become page credits
+again for the rest of the frame. Two 8 KB frames of fragments longer than 130 bytes hold
+fewer than 128 pages, so they never fill the pool alone. Had freed pages gone back only to
+the port that filled it, the second port would wait until the reader reached its frame,
+about 500 cycles.
+
+A short last fragment needs its successor's credit sooner than any credit can follow it.
+A fragment of 16 bytes or less takes 2 or 3 cycles at the port, while the second queue
+credit, or a page credit from a page freed after the fragment's header, leaves 2 cycles or
+more after that header. A short last fragment must therefore never go out on a port's last
+credit while that credit is a queue credit, and the pages are shared to avoid it. When the
+two frames of a pair fill the pool, the ports reach its last pages as page credits (rule 2
+of section Pages and credits), and the port holding fewer pages plus unused page credits
+takes each of them. The two ports then end with 64 pages each, which are the pages of their
+own frames whatever the phase between them, and the port that is ahead cannot take a page
+of the other port's frame for its next one. Each frame's last fragment, short or not, leaves
+on a page credit, and the fragment on the queue credit is index 0 of the next frame, whose
+second queue credit comes well inside its 17 cycles or more. For example, with port 1 nine
+cycles behind port 0 and 130-byte fragments, port 0 holds one page more than port 1 when
+the reader frees the last page of the pair before, so that page goes to port 1, and port 1
+sends its 2-byte last fragment on a page credit.
+
+The split is exact only while both ports qualify for each of these last pages. A page that
+only the port ahead qualifies for, because the other holds 2 unused credits under the entry
+rule, goes to it by rule 2, and a page freed while a fragment of the port ahead already
+waits goes to that fragment by rule 1. The port behind is then one page short, its short
+last fragment goes out on its queue credit, and the next fragment waits 1 or 2 cycles for
+its credit. A page freed by the reader also stays in its port's count for two cycles (section
+Pages and credits), so a count taken in those cycles can tie where the ports differ by one.
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its

@@ -247,6 +247,7 @@ module page_allocator
   logic [1:0] skip_page_credit;
   logic [1:0] skip_queue_credit;
   logic [1:0] grant;
+  logic [1:0][8:0] share;
   logic       waiter_contest;
   logic       credit_contest;
 
@@ -260,10 +261,11 @@ module page_allocator
       // in this cycle, else a queue credit.
       skip_page_credit[p] = page_skip[p] && credits[p] > 8'(immediate[p]);
       skip_queue_credit[p] = page_skip[p] && !skip_page_credit[p];
-      page_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} < {1'b0, caps[p]}
+      share[p] = {1'b0, held[p]} + {1'b0, credits[p]};
+      page_credit_room[p] = share[p] < {1'b0, caps[p]}
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
       // The queue credits lie outside the cap, so their fragments may take page cap + 2.
-      queue_credit_room[p] = {1'b0, held[p]} + {1'b0, credits[p]} <= {1'b0, caps[p]};
+      queue_credit_room[p] = share[p] <= {1'b0, caps[p]};
     end
 
     // Waiters come first, whatever their cap, and share a last page by turns. The turn moves
@@ -284,6 +286,10 @@ module page_allocator
       end
     end
 
+    // A last page goes to the port with fewer pages plus unused page credits, and ties go by
+    // turns. Two frames that fill the pool together then end with the pages each needs, so a
+    // short last fragment leaves on a page credit and the queue credit stays for the fragment
+    // after it, which a credit issued after the short fragment's header would reach too late.
     page_credit = '0;
     credit_contest = 1'b0;
     if (enabled && receive_enable && waiting == 2'b00) begin
@@ -291,8 +297,14 @@ module page_allocator
         if (unreserved >= 8'd2) begin
           page_credit = 2'b11;
         end else if (unreserved == 8'd1) begin
-          page_credit[credit_turn] = 1'b1;
-          credit_contest = 1'b1;
+          if (share[0] < share[1]) begin
+            page_credit[0] = 1'b1;
+          end else if (share[1] < share[0]) begin
+            page_credit[1] = 1'b1;
+          end else begin
+            page_credit[credit_turn] = 1'b1;
+            credit_contest = 1'b1;
+          end
         end
       end else begin
         for (int p = 0; p < 2; p++) begin
