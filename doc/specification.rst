@@ -1384,7 +1384,8 @@ integration notes (Offload engine integration notes, section Clocks and insertio
 
 Every macro clock pin but the context read clock is clocked early, by a tap buffer that
 climbs its leaf's branch until the pin arrives 50 ps before the median of its domain's
-registers at the slow corner. The macros ask 50 ps of hold on every input pin at every
+registers at the slow corner (25 ps for the receive banks, whose write data comes through the
+write queues' 25-row AND-OR). The macros ask 50 ps of hold on every input pin at every
 corner, and with the macros clocked with their writers the write, address and enable pins
 at FF were met only by hold buffers on the pin-channel wires, whose slow edges then took
 setup time. Clocked early, the macros meet that hold without buffers, and their read data

@@ -3,13 +3,14 @@
 # and fails on any sink further than the skew limit from that median that no group lists. The
 # tree takes the same offsets from CLOCK_EARLY_PINS in flow/cts.mk.
 
-# Every macro clock pin but the context read clock is clocked 50 ps early. Its read data then has 50 ps more to reach the capturing
-# registers, and the 50 ps hold time of the macros' write, address and enable pins at FF is met
-# by the early capture edge instead of by hold buffers on the pin-channel wires. The writers are
-# registers next to each macro, so the write paths keep several hundred ps of setup.
-# The receive banks are clocked only 25 ps early: their write data comes from the write queues
-# through a 25-row AND-OR and missed by 72 ps at 50 ps early, while their read data had 239 ps
-# to spare (both at SS on the layout of both receive repairs).
+# Every macro clock pin but the context read clock is clocked early, 50 ps for most. Its read
+# data then has that much more time to reach the capturing registers, and the 50 ps hold time
+# of the macros' write, address and enable pins at FF is met by the early capture edge instead
+# of by hold buffers on the pin-channel wires. The writers are registers next to each macro,
+# so most write paths keep several hundred ps of setup.
+# The receive banks are clocked only 25 ps early, because their write data comes from the write
+# queues through a 25-row AND-OR and missed by 72 ps at 50 ps early, while their read data had
+# 239 ps to spare (both at SS on the layout of both receive repairs).
 clock_offset receive_banks -clock core_clk -instances {u_rx_buffer.bank*} -offset -25 \
   -reason "read mux toward the host crossing; hold at the write pins without buffers"
 
