@@ -475,12 +475,8 @@ module rx_reader
   assign has_second = {1'b0, word_first} + 5'd1 < head.words;
 
   // Reads of a frame wait until both write queues have issued every word pushed before the
-  // frame was taken, because the frame's last words may still be queued. Whether the head page
-  // belongs to another frame than the one being fetched is kept in a register, so the tag
-  // compare stays off the read issue.
-  logic head_other_frame;
-
-  assign head_passed = head_other_frame || !fetch_valid || frame_passed;
+  // frame was taken, because the frame's last words may still be queued.
+  assign head_passed = head.frame_tag != fetch_tag || !fetch_valid || frame_passed;
 
   // A write queue with 8 paged words not yet written that could not issue goes ahead of us.
   // Small pages can line up in one bank, and our first read would then take that bank every
@@ -558,30 +554,23 @@ module rx_reader
     end
   end
 
-  // read banks and head frame flag
+  // read banks
   // Both banks are registered beside head_word and the head page, so the bank arbiter compares
-  // them straight from flops rather than behind an adder. The next head's bank and tag are
-  // formed for both answers of the second read's grant, and the tag compare for a frame load
-  // or none, so those late signals only pick.
+  // them straight from flops rather than behind an adder.
   logic [1:0][3:0] word_next;
   logic [1:0][2:0] bank_next;
-  logic [1:0][1:0] other_next;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       logic       done;
       logic [2:0] page_bank;
-      logic [1:0] tag;
       done = (g == 1) ? finished_granted : finished_one;
       if (arriving && !(page_count[0] ^ done)) begin
         page_bank = search_page[2:0];
-        tag = search_record.frame_tag;
       end else if (done) begin
         page_bank = pages[1].page[2:0];
-        tag = pages[1].frame_tag;
       end else begin
         page_bank = head.page[2:0];
-        tag = head.frame_tag;
       end
       if (!rst_n || done) begin
         word_next[g] = 4'd0;
@@ -591,18 +580,12 @@ module rx_reader
         word_next[g] = word_first;
       end
       bank_next[g] = page_bank + word_next[g][2:0];
-      other_next[g][0] = tag != fetch_tag;
-      other_next[g][1] = tag != fetch_tag + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     read_bank[0] <= read_second_grant ? bank_next[1] : bank_next[0];
     read_bank[1] <= read_second_grant ? bank_next[1] + 3'd1 : bank_next[0] + 3'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    head_other_frame <= other_next[read_second_grant][load];
   end
 
   always_ff @(posedge clk) begin
@@ -1165,8 +1148,6 @@ module rx_reader
       assert (!head_valid || (read_bank[0] == head.page[2:0] + word_first[2:0]
                               && read_bank[1] == head.page[2:0] + word_second[2:0]))
         else $error("rx_reader: registered read banks differ from the head page and word");
-      assert (!head_valid || head_other_frame == (head.frame_tag != fetch_tag))
-        else $error("rx_reader: registered head frame flag differs from the tags");
       assert (!(early_valid && final_valid && early_slot == frame_trailer))
         else $error("rx_reader: early and trailer verdicts in one slot");
       assert (!(drop_now && row_beat_compared_bytes == 5'd0))
