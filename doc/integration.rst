@@ -1034,9 +1034,10 @@ items below stay open for release 2.0, each with its figure and the run that gav
        staging). Transmit runs at 100%. The sources after release 2.0 give a port a second
        queue credit while its waiting fragment needs 9 words or fewer, so a port can hold
        its cap plus two pages (specification, section Pages and credits). ``frame_pairs``
-       counts no credit wait on them at 128, 129 and 130-byte fragments (sign-off bench
-       check, eec53ee), but their layout is not closed, so no view of them is handed over
-       yet.
+       counts no credit wait on them at 128, 129 and 130-byte fragments, and, with a
+       contested last page going to the port holding fewer pages, none with port 1 a few
+       cycles late after a short last fragment (two-state build of f913773). Their layout is
+       not closed, so no view of them is handed over yet.
    * - Context write clock
      - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
        pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files

@@ -65,3 +65,10 @@ both_repairs_tree,grt stopped (both repairs; retire compare registered),-103.3 (
 both_repairs_now,final (both repairs; reader and queue pipeline; flow of 5c0a9f8),-110.1 (sign-off SS --only); -76.0 (router),-14112.1 (router),+2.4 (router); -9.3 at host outputs (sign-off shift FF),531 (global route),0 (router),117331 synthesized cells; utilization 68.0%; core_clk 317.6 to 447.7 ps; not closed,eec53ee
 both_repairs_slots,final (both repairs; write queues as six issue slots before a 19-word FIFO; taken out),-123.0 (sign-off SS --only); -131.8 (router),-21971.7 (router),+9.6 (router); -6.3 at host outputs (sign-off shift FF),775 (global route),0 (router),117868 synthesized cells; utilization 67.6%; not kept,d074815
 make_signoff_both_repairs,make signoff from a clean checkout (SIGN-OFF FAIL: views signoff checks),-110.1 (sign-off SS),-12520 (sign-off),-9.3 (sign-off shift FF),not read,0 (router); DRC and LVS pass,118320 synthesized cells (sign-off count); power 191.66 mW; 101.7 min,74fff77
+multimode_eco,eco (shift mode beside the functional one in one routed repair; taken out),-116.0 (router),-19661.8 (router),+1.4 (router),531 (global route),0 (router),routed design of both_repairs_now; not kept,df7ee38 + working tree
+gates_32,final (a clock gate for each 32-bit slice of a queue row; receive banks 25 ps early),-94.4 (router),-20833.2 (router),+9.8 (router shift),448 (incremental),0 (router),117864 synthesized cells; core_clk 277.5 to 405.5 ps; skew 66.1 ps,3eb5c1f + working tree
+gates_16,final (16-bit row gates; local reset of the configuration block),-93.8 (sign-off SS --only); -113.2 (router),-16800 (sign-off),+8.8 (sign-off),448 (incremental),0 (router),118510 synthesized cells; not closed,07ba247
+retimed,final (registered read banks and window state; picked-row copies),-55.1 (sign-off SS --only); -64.3 (router),-6807 (sign-off),-6.1 at 36 host outputs (sign-off shift FF),797 (incremental),0 (router),118675 synthesized cells; core_clk to 430.0 ps; skew 84.7 ps; 2 slew pins over; not closed,e8fd2f2
+mended,final (page allocator's share rule),-71.7 (sign-off SS --only); -49.6 (router),-2329 (sign-off),+5.8 (sign-off),2046 (incremental),0 (router),118775 synthesized cells; core_clk to 389.8 ps; skew 48.5 ps; 20 slew pins over and host_rst_n without a buffer; not closed,f913773
+head_flag,final (registered head frame flag; test mode select buffers; port buffers held; taken out),-137.5 (router),-31557.4 (router),+10.0 (router),1035 (incremental),0 (router),118184 synthesized cells; not kept,27c06d5
+mended_buffers,final (sources of mended with the port buffers held and the test mode select buffers),-86.2 (sign-off SS --only); -28.2 (router),-749 (sign-off),+7.8 (sign-off),543 (incremental),0 (router),118775 synthesized cells; utilization 68.2%; not closed,3396dda
