@@ -114,14 +114,15 @@ The run ``both_repairs_now`` is where this record starts.
        (3396dda)
      - -86.2 ps, 50 ends
      - -28.2 ps
-     - CT_RUN6
+     - 399.0, 70.7 ps
 
 Sliced row gates. Each queue row had one clock gate for 128 registers, and synthesis and the
 placer spread a row along the write data's bit slices, so the gate's own subtree ran long
 wires and the rows were core_clk's latest registers (447.7 ps against 380). A gate for each
 16-bit slice of a row drives its registers without a subtree. The tree's median came down
-from 402.9 ps to about 360 ps with 32-bit slices, which also took the host outputs' shift
-hold at FF from -9.3 ps to a pass, because they are measured from the mean arrival.
+from 402.9 ps to about 360 ps with 32-bit slices. The host outputs' shift hold at FF, which
+is measured from the mean arrival, passed in ``gates_16``, ``mended`` and
+``mended_buffers`` and missed by 6.1 ps in ``retimed``.
 
 The configuration block's reset. The worst path of ``both_repairs_now`` ran from the core reset
 synchronizer into ``control_crossing.core_config`` through a hold buffer on a 25 fF wire that
@@ -133,7 +134,8 @@ head page, and the queues' window slots were AND-ORs of 25 ring rows behind ``he
 Both are now registers formed a cycle ahead, with the late grant only picking. The picked-row
 select drives the write data's AND-OR in four copies of 32 bits, and the receive banks are
 clocked 25 ps early instead of 50, since their read data had 239 ps to spare. The write data
-paths left the worst list; the rest fell from -71.5 and -55.7 ps to under -45 ps.
+paths left the worst list, and the arbiter's paths fell from -71.5 and -55.7 ps to -43.8 ps
+or better in every later round.
 
 What the rounds left. The worst ends change from run to run: the reader's tag compare
 (``fetch_tag`` to the page records, -55.1 ps in ``retimed``), the parser's record head into
@@ -150,6 +152,42 @@ nothing: host_rst_n lost its buffer to a later repair. The port buffers are now 
 port's one load. The inverted test mode net drives the three root muxes, which are held, and
 repair left that net alone; its pins reached 0.329 ns against 0.32. The root muxes and the
 reset bypass muxes now get buffers of their own on it.
+
+make signoff
+------------
+
+``make signoff`` ran as one command on a clean checkout of 7068b63 (run
+``make_signoff_timing_rounds``), whose layout sources are those of 3396dda. The layout came
+out as ``mended_buffers`` did, to the picosecond in the router's log (-28.300 ps after the
+third round). The command ended ``SIGN-OFF FAIL: checks`` after 90 minutes, and the sign-off command ``SIGNOFF OPEN offload_engine (not signed off): 26 passed; open: mutants, slack,
+record; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - setup at SS (func)
+     - -86.2 ps, 50 of 64,323 endpoints, 0.749 ns in all (open under its row)
+   * - hold, electrical, parasitics, corners, clocks, crossings, equivalence, goals
+     - pass; hold +7.8 ps, electrical 13 of 13, clocks 16 of 16, goals 5 of 5
+   * - record
+     - open under its row: 8 of 18 figures differ from release 2.0's in ``runs/signoff.csv``
+   * - DRC, LVS, IR drop, routing, power
+     - pass; the deck on 128 of 638 windows; power 193.9 mW at SS (an estimate)
+   * - bench, coverage, gate-level simulation
+     - pass; 18 of 18, lines 99.0% and branches 97.8%, 24 of 24; the bench runs took 110 s
+   * - mutants
+     - open under its 'tool:' row (the base run fails on the simulator's fault)
+   * - ``make checks``
+     - fails on the clock tree (core_clk 291.5 to 399.0 ps at SS against 380, skew 70.7 ps
+       against 60) and on the utilization after routing (69.3% against 60 to 66%); SLVT
+       15.3%, hold buffers 1.07% of cell area, 16 of 16 chains shift, no unknown control
+       output
+   * - views
+     - VIEWS PASS; the hand-off constraints read within 0.7 ps of the project's in both modes at
+       both corners
 
 Trials not kept
 ---------------
@@ -172,6 +210,13 @@ What failed or went unchecked
 - The mutant check still fails its base run on signoff 1.6d, with the fault of the simulator
   it builds with ("frame 2 byte 72 is ff, expected da"), so the row in ``signoff/pending``
   stays a 'tool:' row.
-- Gate-level and four-state simulation, equivalence and the clock tree check of the rounds
-  other than those in the table were not run; ``make signoff`` ran on the last sources as
-  section make signoff says.
+- Only slack and electrical were judged by the sign-off command on the rounds before
+  ``mended_buffers``; gate-level simulation, equivalence, DRC, LVS and the project's other
+  checks ran only in ``make signoff`` on the last sources. The clock tree figures of the
+  earlier rounds come from the project's clock tree check at SS alone.
+- The clock tree check fails on core_clk at SS (latest register 399.0 ps against 380, skew
+  70.7 ps against 60), and the utilization is over its target at placement (68.2%) and after
+  routing (69.3%).
+- The false path through the reset bypass mux's consensus term is not yet in the constraints,
+  and the page allocator's place far from the reader is not yet addressed by a unit region.
+- The four-state simulation of the bench was not run on the present RTL.

@@ -72,3 +72,4 @@ retimed,final (registered read banks and window state; picked-row copies),-55.1 
 mended,final (page allocator's share rule),-71.7 (sign-off SS --only); -49.6 (router),-2329 (sign-off),+5.8 (sign-off),2046 (incremental),0 (router),118775 synthesized cells; core_clk to 389.8 ps; skew 48.5 ps; 20 slew pins over and host_rst_n without a buffer; not closed,f913773
 head_flag,final (registered head frame flag; test mode select buffers; port buffers held; taken out),-137.5 (router),-31557.4 (router),+10.0 (router),1035 (incremental),0 (router),118184 synthesized cells; not kept,27c06d5
 mended_buffers,final (sources of mended with the port buffers held and the test mode select buffers),-86.2 (sign-off SS --only); -28.2 (router),-749 (sign-off),+7.8 (sign-off),543 (incremental),0 (router),118775 synthesized cells; utilization 68.2%; not closed,3396dda
+make_signoff_timing_rounds,make signoff from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants, slack, record),-86.2 (sign-off SS),-749 (sign-off),+7.8 (sign-off),not read,0 (router); DRC and LVS pass,cell area 21827 um2; power 193.9 mW; core_clk 291.5 to 399.0 ps; utilization 69.3% routed; VIEWS PASS; 90 min,7068b63 (clean checkout)
