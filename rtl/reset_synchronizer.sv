@@ -17,7 +17,19 @@ module reset_synchronizer (
     end
   end
 
-  // Test mode passes the port straight through so reset stays controllable
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // Test mode passes the port straight through so reset stays controllable. The select is
+  // one AND-OR cell, as at the clock roots: with test_mode held at 0 the port's term is off,
+  // so no timing arc runs from the port through the select to the reset's loads in func.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x2_ASAP7_75t_R bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (stage[1]),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
