@@ -299,7 +299,29 @@ module host_tx_crossing
   assign beats_waiting = write_gray_core != read_pointer_gray;
   assign request_ready = requests_held != 2'd0;
   assign read_enable = !core_hold && beats_waiting && !skid_valid && (!frame_start || request_ready);
-  assign read_last = column_last[read_pointer[5:0]];
+
+  // The last flag of the beat at the read pointer is looked up a cycle ahead, at the pointer
+  // that the next cycle will hold, so that the queue pop and the descriptor free start from a
+  // flop. A beat is read only once the synchronized write pointer shows it, three core edges
+  // after its host write, so the lookup one edge ahead of the read finds its flag written and
+  // stable; the host writes the slot again only after it sees the read.
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      read_last <= column_last[0];
+    end else if (read_enable) begin
+      read_last <= column_last[read_pointer_next[5:0]];
+    end else begin
+      read_last <= column_last[read_pointer[5:0]];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_enable) begin
+      assert (read_last == column_last[read_pointer[5:0]])
+        else $error("host_tx_crossing: last flag looked up ahead is %0d, slot %0d holds %0d",
+                    read_last, read_pointer[5:0], column_last[read_pointer[5:0]]);
+    end
+  end
   assign out_taken = out_valid && !skid_valid && beat_ready;
   assign skid_taken = skid_valid && beat_ready;
 
