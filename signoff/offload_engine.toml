@@ -142,11 +142,6 @@ from = ["u_host_tx_crossing.descriptor", "u_host_tx_crossing.descriptor_bytes", 
   "u_control_crossing.counter_value_hold", "u_control_crossing.counter_index_hold", "u_control_crossing.config_hold"]
 reason = "FIFO words and held values, read only once the synchronized pointer or toggle shows them written and stable"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "host_rst_n", "ring_rst_n"]
-reason = "reset assertion passes asynchronously through the synchronizers' clear to registers that are all being reset; release is synchronous"
-
 # The sign-off command takes twelve runs in design.json, so the others stand here
 [[extra_bench]]
 top = "offload_engine_tb"
