@@ -80,6 +80,53 @@ if {$::env(ECO_REPAIR) && $::env(CLOCK_ECO_LATEST) ne ""} {
   report_worst_slack -max
   report_worst_slack -min
 }
+# Registers at the latest ends on SLVT
+# The routed repair sizes and swaps the logic of a path, not its registers. On run read_ahead the
+# two ends that sign-off read short at SS (-0.8 and -0.7 ps) were RVT registers behind SLVT logic,
+# and a setup margin for the repair left them short (run eco_margin). A scan register whose data
+# input has less than ECO_REGISTER_VT_SLACK ps of setup slack goes to its SLVT twin, which has the
+# same footprint and pins, so no wire changes. It goes back where the hold slack at its input or
+# of the paths it launches falls below both HOLD_SLACK_MARGIN and what it was before.
+proc launch_hold_slack {cell} {
+  set paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+if {$::env(ECO_REPAIR) && $::env(ECO_REGISTER_VT_SLACK) ne ""} {
+  set db [ord::get_db]
+  set kept 0
+  set back 0
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_REGISTER_VT_SLACK)]
+  foreach path $ends {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![regexp {^(SDFH\w*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    set input_before [get_property $pin slack_min]
+    set launch_before [launch_hold_slack $cell]
+    $inst swapMaster $twin
+    set input_after [get_property $pin slack_min]
+    set launch_after [launch_hold_slack $cell]
+    if {$input_after < min($input_before, $margin) || $launch_after < min($launch_before, $margin)} {
+      $inst swapMaster $master
+      incr back
+    } else {
+      incr kept
+    }
+  }
+  puts [format "registers to SLVT: %d of %d ends under %s ps, %d kept, %d taken back" \
+    [expr {$kept + $back}] [llength $ends] $::env(ECO_REGISTER_VT_SLACK) $kept $back]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Hold in shift mode
