@@ -38,7 +38,10 @@ AXI4-Stream in ``host_clk``.
 
 On transmit, ``host_tx_stream`` registers the host's AXI4-Stream and counts each frame's
 bytes. The beats cross to ``core_clk`` in ``host_tx_crossing``, where a flop column beside
-the data carries each beat's last flag and byte count. Its core side backs the register
+the data carries each beat's last flag and byte count. The core side looks the last flag up
+a cycle ahead, at the pointer that its next read will use, so that the end of a frame reaches
+the request queue from a flop; a beat is read only once the synchronized write pointer shows
+it, so its flag is stable when it is looked up. The core side also backs the register
 file output with one skid entry and carries each frame's request beside its beats, so no
 read and no flop of the crossing waits for the ingest's ready in the same cycle, and that
 handshake is no longer a timing path through both units. ``tx_ingest`` gives the frame the
@@ -165,7 +168,9 @@ Clocks and modes
 There are two modes. In ``func`` the ports ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, a clock mux at each functional root (``clock_reset``) replaces the
 clock by ``scan_clk``, the reset synchronizers pass their port straight through so that
-reset stays controllable, and clock gates are held open by ``scan_en``. Each domain has
+reset stays controllable, and clock gates are held open by ``scan_en``. That bypass is one
+AND-OR cell, like the clock muxes, so that in ``func`` ``test_mode`` switches the port's
+term off and the port reaches nothing but its synchronizer. Each domain has
 its own active-low reset, asserted asynchronously at its synchronizer and released after
 two edges of its clock. Everything else uses synchronous reset, because no ASAP7 scan
 flop has an asynchronous reset.
