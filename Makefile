@@ -272,12 +272,15 @@ image:
 # whole. The sign-off command exits 0 when its only open items are rows of signoff/pending,
 # so its last verdict line decides: only SIGNOFF PASS gives SIGN-OFF PASS, SIGNOFF OPEN gives
 # SIGN-OFF OPEN (not signed off, exit 1), and a run with no verdict line fails.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record after a change that
+# moves the figures that runs/signoff.csv records.
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
 	rm -f $(BUILD)/checks.status $(BUILD)/signoff.log; \
 	{ $(MAKE) checks > $(BUILD)/checks.log 2>&1; echo $$? > $(BUILD)/checks.status; } & \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
 	verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -n 1 || true); \
 	wait; \
 	tail -n 3 $(BUILD)/checks.log; \
