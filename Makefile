@@ -196,7 +196,7 @@ write_views:
 	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl CORNERS=slow VIEWS_MODE=$$mode \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl CORNERS="slow fast" VIEWS_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
 	done
