@@ -3,8 +3,8 @@ Receive repairs: short last fragments and timing rounds
 
 This record follows "Receive latency and frame pairs: the repair and its first layouts". It
 covers the mend for a credit wait after a short last fragment, and the layout rounds that
-took the sources of both receive repairs from -110.1 ps of setup at SS towards closure. The
-layout is not closed.
+took the sources of both receive repairs from -110.1 ps of setup at SS to closure. Setup and
+hold close at sign-off on run ``register_vt``; utilization stays over its target.
 
 Short last fragments
 --------------------
@@ -115,6 +115,29 @@ The run ``both_repairs_now`` is where this record starts.
      - -86.2 ps, 50 ends
      - -28.2 ps
      - 399.0, 70.7 ps
+   * - read_ahead
+     - the reset bypass as one AND-OR cell; the transmit crossing's last flag looked up a cycle
+       ahead (2057119)
+     - -0.8 ps, 2 ends
+     - -9.0 ps
+     - 373.7, 42.7 ps
+   * - late_leaves
+     - ``read_ahead`` with tree buffers whose latest register trails the median by over 15 ps
+       one size up after the tree (not kept)
+     - -11.8 ps, 1 end
+     - +0.5 ps
+     - 370.7, 43.2 ps
+   * - eco_margin
+     - ``read_ahead`` with the routed repair aiming 10 ps above zero (not kept)
+     - -4.7 ps, 2 ends
+     - -12.8 ps
+     - not run
+   * - register_vt
+     - ``read_ahead`` with the registers of the latest ends on SLVT after the routed repair
+       (3e96ef3)
+     - +0.6 ps, none
+     - -4.6 ps
+     - 373.8, 42.7 ps
 
 Sliced row gates. Each queue row had one clock gate for 128 registers, and synthesis and the
 placer spread a row along the write data's bit slices, so the gate's own subtree ran long
@@ -153,6 +176,60 @@ port's one load. The inverted test mode net drives the three root muxes, which a
 repair left that net alone; its pins reached 0.329 ns against 0.32. The root muxes and the
 reset bypass muxes now get buffers of their own on it.
 
+Closing rounds
+--------------
+
+The reset bypass. The worst path of ``mended_buffers`` (-86.2 ps, and 12 of its 50 ends) ran
+from ``core_rst_n`` through the bypass select of the core reset synchronizer into the reset's
+loads. Synthesis had built the select as an OR-AND cell with a consensus term (port OR
+stage), which ``test_mode`` at 0 does not switch off, so the timer followed the port through
+it. The bypass is now one AND-OR cell, as the clock muxes at the roots are: the port's term has
+``test_mode`` as its other input, and case analysis in ``func`` disables the arc. The ports
+then reach only their synchronizers in ``func``, so the crossings entry that took them
+through the bypass to the reset's loads matched nothing and failed ("ring_rst_n: matches no
+crossing that an earlier entry has not taken"); without it the crossings check passes 8 of
+8, and equivalence 6 of 6 (``--only crossings,equiv`` on ``read_ahead``).
+
+The transmit crossing's last flag. The second worst path (-54.4 ps) ran from
+``host_tx_crossing``'s read pointer through the 64-way lookup of the flop column to the pop
+of the request queue. The flag is now looked up a cycle ahead, at the pointer that the next
+cycle holds, and registered. A beat is read only once the synchronized write pointer shows
+it, three core edges after the host's write, so the flag is stable a cycle before the read;
+the host writes the slot again only after it sees the read. An assertion in the RTL holds
+the registered flag equal to the slot's at every read. With the lookup at the present
+pointer instead of the next, the assertion stops four of the fourteen runs ("host_tx_crossing:
+last flag looked up ahead is 0, slot 63 holds 1", two-state build, runs ``workload``,
+``errors``, ``credits`` and ``registers``); with the right lookup all fourteen pass, with
+``rx_throughput_pct 100.0``, ``tx_throughput_pct 100.0`` and ``rx_latency_cycles 8``.
+
+``read_ahead`` took both changes (118,478 synthesized cells). The placement came out with the
+reader's and the staging buffer's tree branches shorter, and core_clk at SS ran from 272.1 to
+373.7 ps with 42.7 ps of skew among unscheduled flops, inside both limits for the first time
+in these rounds. Sign-off read -0.8 and -0.7 ps at two ends: ``rx_reader.fetch_tag`` into the
+page records and the context register file's read into ``frame_merge.write_context``. Both
+capture registers were RVT behind SLVT logic, which the routed repair does not touch.
+
+Late leaves (not kept). The latest registers of ``mended_buffers`` hung on leaves of the
+smallest tree buffer that drove 21 to 27 registers over long wires (40 to 48 ps a leaf,
+against about 28 ps for most). A step after the tree put each tree buffer whose latest
+register trailed the median by over 15 ps one size up (98, 94 and 6 buffers in three rounds).
+On ``read_ahead``'s placement it moved the latest register from 373.7 to 370.7 ps, which the
+tree no longer needed, and the shift-mode hold round then put buffers on a ``control_crossing``
+counter path that left it -11.8 ps short of its bound in ``func``. The step is not in the flow.
+
+A setup margin for the routed repair (not kept). Aiming 10 ps above zero, the repair ended at
+-12.8 ps in its own reading and left the same end at -4.7 ps in sign-off's.
+
+Registers on SLVT (``register_vt``, kept). After the routed repair, each scan register whose
+data input has less than 10 ps of setup slack in the router's reading goes to its SLVT twin,
+which has the same footprint and pins, so no wire changes; it goes back where hold at its
+input or on the paths it launches falls under the hold margin. 142 of the 154 ends under 10
+ps were such registers; 98 stayed on SLVT and 44 went back. The router's reading went from
+-9.0 to -4.6 ps, and sign-off reads +0.6 ps of setup at SS and +8.0 ps of hold, with
+electrical 13 of 13 and the clock tree at SS from 272.1 to 373.8 ps, skew 42.7 ps. The router's
+timer still reads up to 9 ps lower than sign-off's on these paths, so the routed gate keeps its
+row in ``signoff/pending``.
+
 make signoff
 ------------
 
@@ -189,6 +266,51 @@ record; not applicable: frozen, antenna, rebuilt, levels, faults``.
      - VIEWS PASS; the hand-off constraints read within 0.7 ps of the project's in both modes at
        both corners
 
+make signoff on register_vt
+---------------------------
+
+A first ``make signoff`` at 3e96ef3 rebuilt ``register_vt`` to the picosecond and then ended
+with ``VIEWS FAIL: check_views_sdc``: the hand-off constraints read the worst func setup at FF
+1.322 ps apart from the project's (limit 1 ps), because their reference registers were picked
+at SS alone. The sign-off command did not run in it, since its output folder held files of an
+aborted start ("holds files that signoff did not write"). c9f9df1 picks the reference
+registers with both corners loaded.
+
+``make signoff SIGNOFF_ARGS=--record`` then ran as one command on a clean checkout of c9f9df1
+(run ``make_signoff_register_vt``, 82 min). The layout came out as ``register_vt`` did
+(router -4.62 ps after the register step, 98 registers kept on SLVT). The command ended
+``SIGN-OFF FAIL: checks``, and the sign-off command ``SIGNOFF OPEN offload_engine (not signed
+off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. CI (``.ci/run`` on a clean checkout with an empty HOME) passed on c9f9df1 in 29 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - slack (both modes, SS and FF)
+     - pass, 42 of 42; setup +0.56 ps at SS in func, hold +8.0 ps
+   * - electrical, parasitics, corners, clocks, crossings, equivalence, rtl, sdc, goals
+     - pass; electrical 13 of 13, crossings 8 of 8, clocks 16 of 16, goals 5 of 5
+   * - DRC, LVS, IR drop, routing, power
+     - pass; no violation with the deck on 128 of 638 windows; IR drop 1.94% (VDD) and 2.12%
+       (VSS); power 193.4 mW at TT on the ``workload`` run (an estimate)
+   * - bench, coverage, gate-level simulation
+     - pass; 18 of 18 (rx_latency_cycles 8, throughput 100 and 100), lines 99.0% and
+       branches 97.8%, 24 of 24; the bench runs took 132 s
+   * - mutants
+     - open under its 'tool:' row (the base run fails on the simulator's fault)
+   * - record
+     - not applicable: the run wrote its 16 figures to ``runs/signoff.csv``
+   * - ``make checks``
+     - fails on the utilization after routing (69.7% against 60 to 66%); the clock tree
+       (core_clk 272.1 to 373.8 ps at SS, skew 42.7 ps; 31.9 ps at FF), SLVT 14.2%, hold
+       buffers 1.29% of cell area, 16 of 16 chains shift and no unknown control output pass
+   * - views
+     - VIEWS PASS; the hand-off constraints read within 0.363 ps of the project's in both
+       modes at both corners
+
 Trials not kept
 ---------------
 
@@ -206,17 +328,19 @@ Trials not kept
 What failed or went unchecked
 -----------------------------
 
-- Setup at SS is not closed in any round; see the table.
-- The mutant check still fails its base run on signoff 1.6d, with the fault of the simulator
-  it builds with ("frame 2 byte 72 is ff, expected da"), so the row in ``signoff/pending``
-  stays a 'tool:' row.
+- Setup at SS closes at sign-off by 0.6 ps on ``register_vt``; the router's own reading stays
+  -4.6 ps, so the routed gate keeps its row.
+- Utilization is over its targets at placement (68.3%) and after routing (69.7%).
+- The mutant check still fails its base run on signoff 1.6d ("frame 2 byte 72 is ff, expected
+  da", now reported as a run that "does not pass on the RTL as Yosys reads it"), so the row in
+  ``signoff/pending`` stays a 'tool:' row.
 - Only slack and electrical were judged by the sign-off command on the rounds before
-  ``mended_buffers``; gate-level simulation, equivalence, DRC, LVS and the project's other
-  checks ran only in ``make signoff`` on the last sources. The clock tree figures of the
-  earlier rounds come from the project's clock tree check at SS alone.
-- The clock tree check fails on core_clk at SS (latest register 399.0 ps against 380, skew
-  70.7 ps against 60), and the utilization is over its target at placement (68.2%) and after
-  routing (69.3%).
-- The false path through the reset bypass mux's consensus term is not yet in the constraints,
-  and the page allocator's place far from the reader is not yet addressed by a unit region.
-- The four-state simulation of the bench was not run on the present RTL.
+  ``register_vt``, and crossings and equivalence also on ``read_ahead``; the whole sign-off
+  ran only in the two ``make signoff`` runs. The clock tree figures of the rounds come from the
+  project's clock tree check at SS alone.
+- ``late_leaves`` and ``eco_margin`` were judged by sign-off's slack and electrical checks
+  and the clock tree check at SS alone.
+- The page allocator's place far from the reader is not addressed by a unit region.
+- The transmit crossing's early lookup was checked by its assertion in the two-state bench;
+  the flag's settling is argued, not simulated. The four-state simulation of the bench was
+  not run on the present RTL.

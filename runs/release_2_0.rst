@@ -100,7 +100,8 @@ branches, mutants 27 of 30 and 19 of 20 by the twelve runs alone (survivors 0, 2
 command samples, LVS clean, the RTL check with 25,010 of 25,038 registers proved and the rest
 matched over 64 random runs, and the bench runs 50.3 s together (``rtl_simulation_s``). The
 bench gives ``rx_latency_cycles`` 14, ``rx_throughput_pct`` 99.7 and ``tx_throughput_pct``
-100. ``runs/signoff.csv`` holds the recorded figures.
+100. These are the figures that ``runs/signoff.csv`` recorded at 311e80b; ``make signoff`` on
+the later layout ``register_vt`` renewed the file (``runs/receive_timing_rounds.rst``).
 
 Project checks
 --------------

@@ -72,4 +72,9 @@ retimed,final (registered read banks and window state; picked-row copies),-55.1 
 mended,final (page allocator's share rule),-71.7 (sign-off SS --only); -49.6 (router),-2329 (sign-off),+5.8 (sign-off),2046 (incremental),0 (router),118775 synthesized cells; core_clk to 389.8 ps; skew 48.5 ps; 20 slew pins over and host_rst_n without a buffer; not closed,f913773
 head_flag,final (registered head frame flag; test mode select buffers; port buffers held; taken out),-137.5 (router),-31557.4 (router),+10.0 (router),1035 (incremental),0 (router),118184 synthesized cells; not kept,27c06d5
 mended_buffers,final (sources of mended with the port buffers held and the test mode select buffers),-86.2 (sign-off SS --only); -28.2 (router),-749 (sign-off),+7.8 (sign-off),543 (incremental),0 (router),118775 synthesized cells; utilization 68.2%; not closed,3396dda
-make_signoff_timing_rounds,make signoff from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants, slack, record),-86.2 (sign-off SS),-749 (sign-off),+7.8 (sign-off),not read,0 (router); DRC and LVS pass,cell area 21827 um2; power 193.9 mW; core_clk 291.5 to 399.0 ps; utilization 69.3% routed; VIEWS PASS; 90 min,7068b63 (clean checkout)
+make_signoff_timing_rounds,make signoff from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants; slack; record),-86.2 (sign-off SS),-749 (sign-off),+7.8 (sign-off),not read,0 (router); DRC and LVS pass,cell area 21827 um2; power 193.9 mW; core_clk 291.5 to 399.0 ps; utilization 69.3% routed; VIEWS PASS; 90 min,7068b63 (clean checkout)
+read_ahead,final (reset bypass as one AND-OR cell; transmit last flag looked up a cycle ahead),-0.8 (sign-off SS --only); -9.0 (router),-1.5 (sign-off); -35.2 (router),+7.9 (sign-off),0 (router),0 (router),118478 synthesized cells; core_clk 272.1 to 373.7 ps; skew 42.7 ps; utilization 69.7% routed,2057119
+late_leaves,final (read_ahead with late tree buffers one size up after the tree; not kept),-11.8 (sign-off SS --only); +0.5 (router),-11.8 (sign-off),+8.5 (sign-off),0 (router),0 (router),core_clk 270.8 to 370.7 ps; skew 43.2 ps; not kept,2057119 + working tree
+eco_margin,final (read_ahead with the routed repair aiming at +10 ps; not kept),-4.7 (sign-off SS --only); -12.8 (router),-8.1 (sign-off); -77.5 (router),+8.1 (sign-off),0 (router),0 (router),core_clk 272.1 to 373.7 ps; not kept,2057119 + working tree
+register_vt,final (read_ahead with the latest ends' registers on SLVT after the routed repair),+0.6 (sign-off SS --only); -4.6 (router),0 (sign-off); -15.3 (router),+8.0 (sign-off),0 (router),0 (router),core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 68.3% placed and 69.7% routed,3e96ef3
+make_signoff_register_vt,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants),+0.56 (sign-off SS),0 (sign-off),+8.0 (sign-off),0 (router),0 (router); DRC and LVS pass,cell area 22034 um2; power 193.4 mW (TT); IR drop 2.12%; core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 69.7% routed; VIEWS PASS; 82 min,c9f9df1 (clean checkout)
