@@ -334,8 +334,8 @@ been routed.
      - ``frame_head`` had no area in the plan, and the outline dates from before it.
      - serious
      - Open. With the second queue credit's 25-word write queues and the timing rounds'
-       registers as well, synthesis gives 118,775 cells against 106,206, and the placement
-       fills 68.2% of the core against 59 to 67% on the outline that the locked die area
+       registers as well, synthesis gives 118,497 cells against 106,206, and the placement
+       fills 68.3% of the core against 59 to 67% on the outline that the locked die area
        fixes (record "Receive repairs: short last fragments and timing rounds").
      - ``make check_floorplan`` (open under its row in ``signoff/pending``)
    * - R44
