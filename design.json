@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency,long_last",
-      "+test=errors,short_l4,length_contradiction",
+      "+test=errors,short_l4,length_contradiction,zero_udp_tail",
       "+test=timeout,frame_flood",
       "+test=pages,caps_both,discard_complete",
       "+test=backlog,recovery_reset_caps,recovery_timeout",

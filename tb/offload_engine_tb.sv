@@ -3461,6 +3461,17 @@ module offload_engine_tb;
     check_idle_credits("contradicting lengths");
   endtask
 
+  task automatic test_zero_udp_tail();
+    group_baseline(20);
+    for (int group = 1; group <= last_group(20); group++) begin
+      run_group(group);
+      wait_done($sformatf("zero UDP checksum in the last beat of index 0, group %0d", group), 4000);
+      settle(100);
+    end
+    check_counters(20);
+    check_idle_credits("zero UDP checksums");
+  endtask
+
   task automatic test_unknown();
     fail($sformatf("no test named %s", test_name));
   endtask
@@ -3599,6 +3610,7 @@ module offload_engine_tb;
       "realigner_stall": test_realigner_stall();
       "short_l4": test_short_l4();
       "length_contradiction": test_length_contradiction();
+      "zero_udp_tail": test_zero_udp_tail();
       "frame_pairs": test_frame_pairs();
       default: test_unknown();
     endcase

@@ -1684,6 +1684,87 @@ def length_contradiction():
     return case
 
 
+def zero_udp_tail():
+    """IPv4 UDP datagrams whose checksum field of 0 lies in the last beat of index 0, the first
+    beat at or past the L4 start, with good and bad fields of the same shapes as controls."""
+    case = Case("zero_udp_tail")
+    receive = receiver()
+    ring = 7
+    gap = 64
+    frame_ids = iter(range(0xA00, 0x1000))
+
+    # index 0 lengths whose last beat holds the field: L4 at 34 untagged, at 38 with one tag
+    shapes = [(length, None) for length in range(42, 49)] + [(length, 100) for length in range(46, 49)]
+    verdicts = {"zero": m.VERDICT_NOT_CHECKED, "good": m.VERDICT_GOOD, "bad": m.VERDICT_BAD}
+
+    def udp_frame(frame_length, index0_length, vlan, field):
+        def set_field(data):
+            offset = m.parse_l4(bytes(data)).checksum_offset
+            if field == "zero":
+                data[offset:offset + 2] = bytes(2)
+            elif field == "bad":
+                data[offset] ^= 0x01
+
+        options = {} if vlan is None else {"vlan": vlan}
+        number = case.tagged(frame_length, "udp4", edit=set_field, **options)
+        data = case.frames[number]
+        info = m.parse_l4(data)
+        last_beat = (index0_length - 1) // 8
+        assert info.checksum_offset // 8 == last_beat
+        assert 8 * (last_beat - 1) < info.l4_start <= 8 * last_beat
+        assert m.rx_verdict(data, index0_length) == verdicts[field]
+        # A checked verdict of a zero field would be bad, so any verdict but not checked shows.
+        if field == "zero":
+            assert m.fold(m.ones_sum(data, info.l4_start, info.ip_end) + info.pseudo_sum) != 0xFFFF
+        return number
+
+    def send(group, port, number, fragment_length, wait=0, barrier=0):
+        send_frame(case, receive, group, port, number, next(frame_ids), ring, fragment_length, gap=wait,
+                   barrier=barrier)
+
+    def close(group, start, before, frames, bad=0):
+        expect_delivered(case, receive, group, start)
+        assert len(receive.delivered) == start + frames
+        assert receive.counters["rx_checksum_bad"] - before["rx_checksum_bad"] == bad
+
+    # groups 1 to 4: one-fragment frames alone on each port, then back to back
+    for group, (port, wait) in enumerate([(0, gap), (1, gap), (0, 0), (1, 0)], 1):
+        start = len(receive.delivered)
+        before = dict(receive.counters)
+        for length, vlan in shapes:
+            send(group, port, udp_frame(length, length, vlan, "zero"), 256, wait)
+        close(group, start, before, len(shapes))
+
+    # group 5: back to back on both ports from the same cycle
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for port in (0, 1):
+        for position, (length, vlan) in enumerate(shapes):
+            send(5, port, udp_frame(length, length, vlan, "zero"), 256, barrier=int(position == 0))
+    close(5, start, before, 2 * len(shapes))
+
+    # groups 6 and 7: index 0 of a 300-byte frame, cut at the index 0 length
+    for group, port in ((6, 0), (7, 1)):
+        start = len(receive.delivered)
+        before = dict(receive.counters)
+        for length, vlan in shapes:
+            send(group, port, udp_frame(300, length, vlan, "zero"), length, gap)
+        close(group, start, before, len(shapes))
+
+    # group 8: good and bad fields of the same shapes
+    start = len(receive.delivered)
+    before = dict(receive.counters)
+    for position, (length, vlan) in enumerate(shapes):
+        for field in ("good", "bad"):
+            send(8, position & 1, udp_frame(length, length, vlan, field), 256)
+            send(8, position & 1, udp_frame(300, length, vlan, field), length)
+    close(8, start, before, 4 * len(shapes), 2 * len(shapes))
+
+    # Counters are read once for the whole test, because each read takes several ring packets.
+    assert receive.counters["rx_frames"] == 12 * len(shapes)
+    case.counters(20, receive, ["rx_frames", "rx_checksum_bad"] + DROPS)
+    return case
+
 
 def main():
     cases = [workload(), latency(), errors(), timeout(), pages(), backlog(), credits(), registers(),
@@ -1695,7 +1776,7 @@ def main():
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     cases += [long_last(), flood_credits(), discard_complete(), realigner_stall(), short_l4(), length_contradiction(),
-              frame_pairs()]
+              frame_pairs(), zero_udp_tail()]
     for case in cases:
         path = case.write()
         print("%s: %d words" % (os.path.relpath(path, ROOT), len(case.words) + 1))
