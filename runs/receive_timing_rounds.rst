@@ -311,6 +311,15 @@ record``. CI (``.ci/run`` on a clean checkout with an empty HOME) passed on c9f9
      - VIEWS PASS; the hand-off constraints read within 0.363 ps of the project's in both
        modes at both corners
 
+The same command on a clean checkout of 45ea641 (run ``make_signoff_zero_udp_tail``, 71 min
+on a fresh machine beside a CI run), which adds the bench test ``zero_udp_tail`` to the
+``errors`` run and changes no design file, rebuilt the same layout and gave the same verdicts
+and figures: slack 42 of 42 (setup +0.56 ps, hold +8.0 ps), IR drop 2.12%, power 193.4 mW,
+bench 18 of 18, gate-level simulation 24 of 24, coverage 99.0% and 97.8%, ``runs/signoff.csv``
+unchanged, ``VIEWS PASS`` and ``make checks`` failing only on the utilization after routing
+(69.7%). The bench runs took 110 s. The mutant check failed its base run as before ("frame 2
+byte 72 is ff, expected da").
+
 Trials not kept
 ---------------
 

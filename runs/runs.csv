@@ -78,3 +78,4 @@ late_leaves,final (read_ahead with late tree buffers one size up after the tree;
 eco_margin,final (read_ahead with the routed repair aiming at +10 ps; not kept),-4.7 (sign-off SS --only); -12.8 (router),-8.1 (sign-off); -77.5 (router),+8.1 (sign-off),0 (router),0 (router),core_clk 272.1 to 373.7 ps; not kept,2057119 + working tree
 register_vt,final (read_ahead with the latest ends' registers on SLVT after the routed repair),+0.6 (sign-off SS --only); -4.6 (router),0 (sign-off); -15.3 (router),+8.0 (sign-off),0 (router),0 (router),core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 68.3% placed and 69.7% routed,3e96ef3
 make_signoff_register_vt,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants),+0.56 (sign-off SS),0 (sign-off),+8.0 (sign-off),0 (router),0 (router); DRC and LVS pass,cell area 22034 um2; power 193.4 mW (TT); IR drop 2.12%; core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 69.7% routed; VIEWS PASS; 82 min,c9f9df1 (clean checkout)
+make_signoff_zero_udp_tail,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants),+0.56 (sign-off SS),0 (sign-off),+8.0 (sign-off),0 (router),0 (router); DRC and LVS pass,cell area 22034 um2; power 193.4 mW (TT); IR drop 2.12%; core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 69.7% routed; VIEWS PASS; bench runs 110 s; 71 min,45ea641 (clean checkout)
