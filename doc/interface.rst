@@ -265,9 +265,10 @@ exception is a long run of header-only packets, which are malformed. Each port t
 least 11 of them in a row, and a longer run while the other port's fragments also wait for
 the merge can drop a header as a header error (specification, section Header checks).
 While complete frames wait for the host, a port also gets a credit only while it holds
-fewer than 2 unused ones and while the unused credits of both ports, plus 2, do not exceed
-the free entries (specification, section Pages and credits). A host that holds
-``host_rx_tready`` low therefore stops both ports through their credits.
+fewer than 2 unused ones and while its own unused credits, plus those of the other port
+counted up to 2, plus 2, do not exceed the free entries (specification, section Pages and
+credits). A host that holds ``host_rx_tready`` low therefore stops both ports through their
+credits.
 
 After a core reset, beats that arrive before the port's first credit pulse are dropped,
 and a packet that began before it is dropped up to its ``last``. A beat in the cycle of the
@@ -278,8 +279,10 @@ At most 16 frames can be open or waiting for the host at one time, over both por
 rings. A fragment that would open a 17th frame is dropped and counted as a no-entry drop,
 so a far end should not interleave frames on more than 16 keys. Frames waiting for the
 host do not cause such drops on their own, because credits are held back while they wait.
-Credits that a port held before they began to wait are kept, though, and a far end that
-spends them on more new frames than there are free entries still meets no-entry drops.
+Credits that a port held before they began to wait are kept, though, and the other port can
+open frames meanwhile until about 3 entries are left. A far end that spends such held
+credits on new frames while the host does not read can meet no-entry drops for all but
+about 3 of them.
 
 
 USB4 transmit

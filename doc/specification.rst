@@ -457,7 +457,8 @@ The allocator hands out pages by these rules, in this order:
    the reader) plus unused credits are below its cap (``rx_page_cap0``, ``rx_page_cap1``)
    and which holds fewer than 64 unused credits. When both ports qualify for one page, the
    port whose pages plus unused page credits are fewer takes it, and with equal counts
-   they take it by turns in the same way.
+   they take it by turns in the same way. A port whose count leads by 1 or 2 leaves the
+   last 2 or 3 pages to the other (section Page pool and staging).
 #. Otherwise it stays free.
 
 A page freed by the merge or a discard sweep is reused only once both write queues have
@@ -500,16 +501,24 @@ Credits also need free entries while the reader holds some. The allocator counts
 tagged pages of every entry, and an entry is in use while it is open or still holds a
 page. An entry that holds pages without being open belongs to a complete frame waiting for
 the reader, or to a discarded one whose sweep has not begun. While such an entry exists,
-a port gets a page credit (rule 2) or any queue credit only if it holds
-fewer than 2 unused credits and if the unused credits of both ports, plus 2 for the grants
-of one cycle, plus the headers whose credit is spent but whose entry ``frame_match`` does
-not show yet, do not exceed the free entries. Every credit can open a new frame, so a host
-that stops reading stops the link through its credits rather than through no-entry
-drops. For example, with 10 complete frames waiting, 2 open and no header in transit, 4
-entries are free, and each port may hold up to 2 unused credits. Credits that a
-port held before the frames began to wait are not taken back, so a far end that spends
-them on more new frames than there are free entries still meets no-entry drops. A
-discarding entry counts as free once its sweep has begun, although it retires later.
+a port gets a page credit (rule 2) or any queue credit only if it holds fewer than 2 unused
+credits, and if its own unused credits plus those of the other port, counted up to 2, fit in
+the free entries less 2 for the grants of one cycle and less the headers whose credit is
+spent but whose entry ``frame_match`` does not show yet. For example, with 10 complete
+frames waiting, 2 open and no header in transit, 4 entries are free. A port without an
+unused credit then gets one whatever the other port holds, and a port with one unused
+credit gets a second only while the other holds one at most.
+
+A host that stops reading therefore stops the link through the credits. The other port's
+credits count only up to 2, because at full rate a complete frame waits for the host almost
+all the time, and a port with longer fragments spends its credits more slowly and holds
+many that it was given while no frame waited. Counted in full, they would keep the port
+with the shorter fragments from any credit until the reader had emptied every complete
+frame. Credits that a port held before the frames began to wait are not taken back, and
+the other port may open frames meanwhile until about 3 entries are left. A far end that
+spends such held credits on new frames can therefore meet no-entry drops for all but about
+3 of them. A discarding entry counts as free once its sweep has begun, although it retires
+later.
 
 Reader
 ~~~~~~
@@ -932,23 +941,34 @@ credit, or a page credit from a page freed after the fragment's header, leaves 2
 more after that header. A short last fragment must therefore never go out on a port's last
 credit while that credit is a queue credit, and the pages are shared to avoid it. When the
 two frames of a pair fill the pool, the ports reach its last pages as page credits (rule 2
-of section Pages and credits), and the port holding fewer pages plus unused page credits
-takes each of them. The two ports then end with 64 pages each, which are the pages of their
-own frames whatever the phase between them, and the port that is ahead cannot take a page
-of the other port's frame for its next one. Each frame's last fragment, short or not, leaves
-on a page credit, and the fragment on the queue credit is index 0 of the next frame, whose
-second queue credit comes well inside its 17 cycles or more. For example, with port 1 nine
-cycles behind port 0 and 130-byte fragments, port 0 holds one page more than port 1 when
-the reader frees the last page of the pair before, so that page goes to port 1, and port 1
-sends its 2-byte last fragment on a page credit.
+of section Pages and credits), and these go so that both ports end with equal counts of
+pages plus unused page credits. A port whose count leads the other's by 1 gets no page
+credit while 2 pages or fewer are unreserved, and a port that leads by 2 none while 3 or
+fewer are, so the last pages go to the other port until the counts are equal. The port
+ahead gives way while the other port qualifies for a credit, or is kept from one by the
+entry rule alone (it holds 2 unused credits while frames wait for the reader). In that case
+the page stays unreserved until the other port has spent a credit. With equal counts a
+single last page goes by turns. A lead of 3 or more is no pair of frames, and a single
+last page then goes to the port with the smaller count. A page freed by the reader leaves
+its port's count two cycles after the free, so rule 2 offers it only from the second cycle,
+in which its port is known and that port's count is taken one lower. A waiting fragment
+takes it at once.
 
-The split is exact only while both ports qualify for each of these last pages. A page that
-only the port ahead qualifies for, because the other holds 2 unused credits under the entry
-rule, goes to it by rule 2, and a page freed while a fragment of the port ahead already
-waits goes to that fragment by rule 1. The port behind is then one page short, its short
-last fragment goes out on its queue credit, and the next fragment waits 1 or 2 cycles for
-its credit. A page freed by the reader also stays in its port's count for two cycles (section
-Pages and credits), so a count taken in those cycles can tie where the ports differ by one.
+The two ports then end with 64 pages each, which are the pages of their own frames whatever
+the phase between them, and the port that is ahead cannot take a page of the other port's
+frame for its next one. Each frame's last fragment, short or not, leaves on a page credit,
+and the fragment on the queue credit is index 0 of the next frame, whose second queue credit
+comes well inside its 17 cycles or more. For example, with port 1 nineteen cycles behind
+port 0 and 130-byte fragments with a 1-byte last one, port 0 counts 64 pages and port 1
+62 when 2 pages are left, and both go to port 1. Had each port taken one, port 1 would have
+sent its last fragment on its queue credit and waited a cycle before the next frame.
+
+A page freed while a fragment of the port ahead waits still goes to that fragment (rule 1),
+because a waiting fragment holds its port's queue and the counts include the pages of older
+frames that the reader has not freed yet. A waiting fragment that gave its page way could
+leave its port with two waiting fragments and no credit while the reader frees the other
+port's older pages. A port ahead that spends every credit while it gives way can therefore
+still take a page that the other port's frame needs. No bench case has shown it.
 
 The staging buffer holds 64 pages (4 banks x 256 rows x 16 bytes = 16 KB), and an 8 KB
 frame takes 32 of them. A frame is sent only once its last word is staged, because its

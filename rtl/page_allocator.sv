@@ -185,7 +185,7 @@ module page_allocator
   logic [1:0][3:0]              credit_taken;
   logic [ENTRY_BITS:0]          entry_budget;
   logic                         entry_budget_valid;
-  logic [5:0]                   unused_low;
+  logic [1:0][1:0]              unused_held;
   logic [1:0]                   entry_room;
 
   always_comb begin
@@ -217,18 +217,20 @@ module page_allocator
   end
 
   // Every unused credit can open a new frame. While the reader holds entries, a port gets a
-  // credit only if the unused credits of both ports, after two more grants, still fit in
-  // entry_budget, and if it holds fewer than HELD_BACK_CREDITS itself, so that the ports
-  // share the few credits left. The budget is formed a cycle ahead, to keep the sum off the
-  // credit loop.
+  // credit only if it holds fewer than HELD_BACK_CREDITS unused ones and if its own unused
+  // credits, plus the other port's up to HELD_BACK_CREDITS, still fit in entry_budget after two
+  // more grants. Credits that the other port was given before the entries began to wait count
+  // only up to that limit, so a port with long fragments and many such credits cannot stop
+  // the other. The budget is formed a cycle ahead, to keep the sum off the credit loop.
   always_comb begin
-    unused_low = 6'(credits[0][3:0]) + 6'(credits[1][3:0]) + 6'(queue_unused[0])
-                 + 6'(queue_unused[1]);
+    for (int p = 0; p < 2; p++) begin
+      unused_held[p] = 9'(credits[p]) + 9'(queue_unused[p]) >= 9'(HELD_BACK_CREDITS) ? 2'd2
+                       : credits[p][1:0] + queue_unused[p];
+    end
     for (int p = 0; p < 2; p++) begin
       entry_room[p] = !reader_holds
-                      || (9'(credits[p]) + 9'(queue_unused[p]) < 9'(HELD_BACK_CREDITS)
-                          && credits[0][7:4] == 4'd0 && credits[1][7:4] == 4'd0
-                          && entry_budget_valid && unused_low <= 6'(entry_budget));
+                      || (unused_held[p] < 2'(HELD_BACK_CREDITS) && entry_budget_valid
+                          && (ENTRY_BITS+1)'(unused_held[0]) + (ENTRY_BITS+1)'(unused_held[1]) <= entry_budget);
     end
   end
 
@@ -250,6 +252,15 @@ module page_allocator
   logic [1:0][8:0] share;
   logic       waiter_contest;
   logic       credit_contest;
+  logic [8:0] lead;
+  logic [8:0] lead_now;
+  logic       offered_none;
+  logic       offered_one;
+  logic       offered_two;
+  logic       offered_three;
+  logic [1:0] entry_held;
+  logic [1:0] gives_way;
+  logic [1:0] credit_room;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -266,6 +277,34 @@ module page_allocator
                             && credits[p] < 8'(UNUSED_CREDITS) && entry_room[p];
       // The queue credits lie outside the cap, so their fragments may take page cap + 2.
       queue_credit_room[p] = share[p] <= {1'b0, caps[p]};
+    end
+
+    // Last pages
+    // The lead is port 0's pages plus unused page credits less port 1's, kept as a register of
+    // its own to keep two sums off the credit loop. A page freed by the reader leaves its
+    // port's count two cycles after the free, so rule 2 offers it from the cycle in which that
+    // port is known, and the lead is corrected for the cycle. Waiters need no count and take
+    // it at once. A port that leads by 1 or 2 leaves the last pages to the other, so that two
+    // frames that fill the pool together end with equal counts, whatever the phase between
+    // them. It gives way while the other port qualifies for a credit or is held back by the
+    // entry rule alone. A larger lead is no pair of frames, and its port takes pages as before.
+    lead_now = lead - 9'(reader_looked_up && reader_freed_port == 1'b0)
+                    + 9'(reader_looked_up && reader_freed_port == 1'b1);
+    offered_none = unreserved == 8'(reader_freed);
+    offered_one = unreserved == 8'd1 + 8'(reader_freed);
+    offered_two = unreserved == 8'd2 + 8'(reader_freed);
+    offered_three = unreserved == 8'd3 + 8'(reader_freed);
+    for (int p = 0; p < 2; p++) begin
+      entry_held[p] = share[p] < {1'b0, caps[p]} && credits[p] < 8'(UNUSED_CREDITS)
+                      && !entry_room[p];
+    end
+    gives_way[0] = (lead_now == 9'd1 && (offered_one || offered_two))
+                   || (lead_now == 9'd2 && (offered_one || offered_two || offered_three));
+    gives_way[1] = (lead_now == -9'sd1 && (offered_one || offered_two))
+                   || (lead_now == -9'sd2 && (offered_one || offered_two || offered_three));
+    for (int p = 0; p < 2; p++) begin
+      credit_room[p] = page_credit_room[p]
+                       && !(gives_way[p] && (page_credit_room[1 - p] || entry_held[1 - p]));
     end
 
     // Waiters come first, whatever their cap, and share a last page by turns. The turn moves
@@ -287,19 +326,19 @@ module page_allocator
     end
 
     // A last page goes to the port with fewer pages plus unused page credits, and ties go by
-    // turns. Two frames that fill the pool together then end with the pages each needs, so a
-    // short last fragment leaves on a page credit and the queue credit stays for the fragment
-    // after it, which a credit issued after the short fragment's header would reach too late.
+    // turns. A short last fragment then leaves on a page credit and the queue credit stays for
+    // the fragment after it, which a credit issued after the short fragment's header would
+    // reach too late.
     page_credit = '0;
     credit_contest = 1'b0;
     if (enabled && receive_enable && waiting == 2'b00) begin
-      if (page_credit_room == 2'b11) begin
-        if (unreserved >= 8'd2) begin
+      if (credit_room == 2'b11) begin
+        if (!offered_none && !offered_one) begin
           page_credit = 2'b11;
-        end else if (unreserved == 8'd1) begin
-          if (share[0] < share[1]) begin
+        end else if (offered_one) begin
+          if (lead_now[8]) begin
             page_credit[0] = 1'b1;
-          end else if (share[1] < share[0]) begin
+          end else if (lead_now != 9'd0) begin
             page_credit[1] = 1'b1;
           end else begin
             page_credit[credit_turn] = 1'b1;
@@ -308,7 +347,7 @@ module page_allocator
         end
       end else begin
         for (int p = 0; p < 2; p++) begin
-          page_credit[p] = page_credit_room[p] && unreserved != 8'd0;
+          page_credit[p] = credit_room[p] && !offered_none;
         end
       end
     end
@@ -430,6 +469,7 @@ module page_allocator
       unreserved <= 8'(PAGES);
       credits <= '0;
       held <= '0;
+      lead <= '0;
       queue_unused <= '0;
       queue_slots <= '0;
       waiter_seen <= '0;
@@ -450,6 +490,10 @@ module page_allocator
                     - 8'(page_credit[0]) - 8'(page_credit[1])
                     - 8'(grant_waiter[0]) - 8'(grant_waiter[1]);
 
+      // each port's count moves by its page credits and waiter grants less its skips and frees
+      lead <= lead + 9'(page_credit[0]) + 9'(grant_waiter[0]) + 9'(free_count_port[1])
+              + 9'(skip_page_credit[1]) - 9'(page_credit[1]) - 9'(grant_waiter[1])
+              - 9'(free_count_port[0]) - 9'(skip_page_credit[0]);
       for (int p = 0; p < 2; p++) begin
         credits[p] <= credits[p] + 8'(page_credit[p]) - 8'(immediate[p])
                       - 8'(skip_page_credit[p]);
@@ -791,6 +835,9 @@ module page_allocator
                 && queue_unused[p] <= queue_slots[p] && queue_slots[p] <= 2'd2)
           else $error("page_allocator: port %0d queue credits out of step", p);
       end
+      assert (lead == share[0] - share[1])
+        else $error("page_allocator: lead %0d is not the difference of the counts %0d and %0d",
+                    lead, share[0], share[1]);
       assert (!(reader_looked_up && !entry_has_pages[reader_freed_entry]))
         else $error("page_allocator: reader freed a page of entry %0d, which holds none",
                     reader_freed_entry);
