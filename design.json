@@ -89,8 +89,8 @@
       "+test=backlog,recovery_reset_caps,recovery_timeout",
       "+test=credits,staging,cap_zero,realigner_stall",
       "+test=registers,header_flood,flood_credits,fragment_field",
-      "+test=reset_core",
-      "+test=reset_host",
+      "+test=reset_core,mixed_pairs",
+      "+test=reset_host,short_last_phases",
       "+test=reset_ring,frame_pairs",
       "+test=reset_all +seed=3"
     ]

@@ -24,7 +24,7 @@ module offload_engine_tb;
   localparam int FLAG_EMPTY_LAST = 2;
   localparam int HOST_DROPS_COUNTER = 200;
 
-  localparam int CASE_WORDS = 1 << 16;
+  localparam int CASE_WORDS = 1 << 17;
 
   // register map
   localparam logic [7:0]  NODE_ID = 8'h01;
@@ -74,6 +74,10 @@ module offload_engine_tb;
   real host_period = 0.7692;
   real ring_period = 5.0;
   real scan_period = 10.0;
+
+  // phase of host_clk against core_clk at the start of each group of mixed_pairs and
+  // short_last_phases, as the delay from a host edge to the next core edge
+  real pair_phase_ns = 0.0;
 
   // The bench's copies of the pins: inputs are driven and outputs sampled at the falling
   // edge, half a cycle from the design's rising edges and the clock roots behind them.
@@ -243,6 +247,7 @@ module offload_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("pair_phase_ns=%f", pair_phase_ns));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
   end
@@ -3023,10 +3028,51 @@ module offload_engine_tb;
     end
   endfunction
 
-  // Frames of 64 fragments on each port, back to back at the reset caps, so that every frame
-  // pair fills the pool. Neither port may wait for a credit from the end of its second frame to
+  realtime host_rise_time = 0;
+
+  always @(posedge host_clk) begin
+    host_rise_time = $realtime;
+  end
+
+  // The core edge that comes pair_phase_ns to pair_phase_ns plus one cycle's drift after a
+  // host edge. The two clocks drift by 12 ps a cycle, so one such edge comes every 64 cycles.
+  task automatic align_host_phase();
+    real drift = core_period > host_period ? core_period - host_period : host_period - core_period;
+    real after = 0.0;
+    if (drift < 0.001) begin
+      return;
+    end
+    for (int k = 0; k < 1000; k++) begin
+      @(posedge core_clk);
+      after = $realtime - host_rise_time;
+      if (after >= pair_phase_ns && after < pair_phase_ns + drift) begin
+        return;
+      end
+    end
+    fail($sformatf("no core edge %0.3f ns after a host edge within 1000 cycles", pair_phase_ns));
+  endtask
+
+  // Frames of up to 64 fragments on each port, back to back at the reset caps, so that frame
+  // pairs fill most of the pool. Neither port may wait for a credit from the end of its second frame to
   // the start of its last. Port 1 starts late by the gap of its first fragment.
   task automatic test_frame_pairs();
+    frame_pair_groups(1'b0);
+  endtask
+
+  task automatic test_mixed_pairs();
+    frame_pair_groups(1'b1);
+  endtask
+
+  task automatic test_short_last_phases();
+    watchdog_ns = 150000.0;
+    frame_pair_groups(1'b1);
+  endtask
+
+  // With credits_home set, each group starts only once both ports hold all their receive
+  // credits, and at the same phase of host_clk, so that the groups differ in their shape alone.
+  // The reader frees pages at the pace of the host side, and whether a port waits can turn on
+  // that phase.
+  task automatic frame_pair_groups(input bit credits_home);
     int groups [$];
     counters_baseline();
     foreach (case_fragments[i]) begin
@@ -3042,6 +3088,10 @@ module offload_engine_tb;
       int last = 0;
       int delay = 0;
       int count;
+      int lengths [2] = '{0, 0};
+      bit drawn = 1'b0;
+      int shortest = 256;
+      int longest = 0;
       bit first_seen = 1'b0;
       string shape;
       longint expected [2];
@@ -3050,20 +3100,41 @@ module offload_engine_tb;
       // shape of the group
       foreach (case_fragments[i]) begin
         if (case_fragments[i].group == group) begin
+          int port = case_fragments[i].port;
+          int size = int'(case_fragments[i].header[41:33]);
+          bit is_last = case_fragments[i].header[25:20] == case_fragments[i].header[32:26] - 1;
           if (length == 0) begin
-            length = int'(case_fragments[i].header[41:33]);
+            length = size;
           end
-          if (last == 0 && case_fragments[i].header[25:20] == case_fragments[i].header[32:26] - 1) begin
-            last = int'(case_fragments[i].header[41:33]);
+          if (lengths[port] == 0) begin
+            lengths[port] = size;
           end
-          if (case_fragments[i].port == 1 && !first_seen) begin
+          if (!is_last) begin
+            drawn |= size != lengths[port];
+            shortest = size < shortest ? size : shortest;
+            longest = size > longest ? size : longest;
+          end
+          if (last == 0 && is_last) begin
+            last = size;
+          end
+          if (port == 1 && !first_seen) begin
             delay = case_fragments[i].gap;
             first_seen = 1'b1;
           end
         end
       end
-      shape = delay == 0 ? $sformatf("%0d-byte fragments", length)
-                         : $sformatf("%0d-byte fragments, last %0d, port 1 %0d cycles late", length, last, delay);
+      if (drawn) begin
+        shape = $sformatf("fragments of %0d to %0d bytes drawn per frame", shortest, longest);
+      end else if (lengths[0] != lengths[1]) begin
+        shape = $sformatf("%0d-byte fragments on port 0, %0d-byte on port 1", lengths[0], lengths[1]);
+      end else if (delay == 0) begin
+        shape = $sformatf("%0d-byte fragments", length);
+      end else begin
+        shape = $sformatf("%0d-byte fragments, last %0d, port 1 %0d cycles late", length, last, delay);
+      end
+      if (delay != 0 && (drawn || lengths[0] != lengths[1])) begin
+        shape = {shape, $sformatf(", port 1 %0d cycles late", delay)};
+      end
 
       // window frames and their beats, as many frames on port 1 as on port 0
       port_frames(group, 0, frames[0]);
@@ -3090,6 +3161,18 @@ module offload_engine_tb;
             expected[p] += 1 + (case_fragments[i].sent + 7) / 8;
           end
         end
+      end
+
+      if (credits_home) begin
+        longint start = core_cycle;
+        while (core_cycle - start < 2000 && (rx_credits[0] != RX_CREDIT_LIMIT || rx_credits[1] != RX_CREDIT_LIMIT)) begin
+          @(posedge core_clk);
+        end
+        if (rx_credits[0] != RX_CREDIT_LIMIT || rx_credits[1] != RX_CREDIT_LIMIT) begin
+          fail($sformatf("group %0d: ports hold %0d and %0d receive credits before the group, expected %0d each", group,
+                         rx_credits[0], rx_credits[1], RX_CREDIT_LIMIT));
+        end
+        align_host_phase();
       end
 
       burst_second_sent = '{1'b0, 1'b0};
@@ -3612,6 +3695,8 @@ module offload_engine_tb;
       "length_contradiction": test_length_contradiction();
       "zero_udp_tail": test_zero_udp_tail();
       "frame_pairs": test_frame_pairs();
+      "mixed_pairs": test_mixed_pairs();
+      "short_last_phases": test_short_last_phases();
       default: test_unknown();
     endcase
   endtask

@@ -320,28 +320,35 @@ def workload():
     return case
 
 
-def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True, frames=None, delay=0):
-    """Frame pairs back to back on both ports, ten 8 KB frames a port unless frames lists (frame
-    length, fragment length) for each pair. Port 1 starts delay cycles after port 0."""
+def receive_pairs(case, receive, group, next_id, fragment_length=128, counters=True, frames=None, delay=0,
+                  rings=(10, 10)):
+    """Frame pairs back to back on both ports, ten 8 KB frames a port unless frames lists each pair's
+    shape. A shape is (frame length, fragment length) for both ports, or one such tuple for each
+    port. Port 1 starts delay cycles after port 0."""
     if frames is None:
         frames = [(8192, fragment_length)] * 10
     start = len(receive.delivered)
     before = dict(receive.counters)
-    for pair, (frame_length, length) in enumerate(frames):
+    for pair, shape in enumerate(frames):
+        per_port = isinstance(shape[0], tuple)
+        shapes = shape if per_port else (shape, shape)
         cut = []
         for port, kind in ((0, KINDS[pair % 4]), (1, KINDS[(pair + 1) % 4])):
+            frame_length, length = shapes[port]
             number = case.tagged(frame_length, kind)
-            pieces = m.cut_frame(case.frames[number], next_id(10), 10, length)
-            assert len(pieces) == 64 or frame_length <= length
+            ring = rings[port]
+            pieces = m.cut_frame(case.frames[number], next_id(ring), ring, length)
+            assert len(pieces) == 64 or frame_length <= length or per_port and len(pieces) <= 64
             for index, (header, payload) in enumerate(pieces):
                 first = pair == 0 and index == 0
                 case.fragment(group, port, number, header, m.frame_offset(header),
                               gap=delay if first and port == 1 else 0, barrier=int(first))
             cut.append((port, pieces))
-        for index in range(len(cut[0][1])):
+        for index in range(max(len(pieces) for _, pieces in cut)):
             for port, pieces in cut:
-                header, payload = pieces[index]
-                receive.fragment(port, header.pack(), payload)
+                if index < len(pieces):
+                    header, payload = pieces[index]
+                    receive.fragment(port, header.pack(), payload)
     expect_delivered(case, receive, group, start)
     assert len(receive.delivered) == start + 2 * len(frames)
     if counters:
@@ -368,6 +375,45 @@ def frame_pairs():
     for group, (frame_length, fragment_length, delay) in enumerate(LATE_PAIRS, 4):
         frames = [(frame_length, fragment_length)] * 3 + [(fragment_length, fragment_length)]
         receive_pairs(case, receive, group, lambda ring: next(frame_ids), counters=False, frames=frames, delay=delay)
+    case.counters(30, receive)
+    return case
+
+
+# Frame pairs whose ports cut their frames at different lengths: ten 8 KB frames a port, one
+# group for each pair of lengths, then ten frames of 4 to 8 KB a port, each with its own length
+MIXED_LENGTHS = [(128, 256), (256, 128), (136, 249), (155, 252)]
+
+
+def mixed_pairs():
+    case = Case("mixed_pairs")
+    receive = receiver()
+    frame_ids = iter(range(1, 200))
+    for group, lengths in enumerate(MIXED_LENGTHS, 1):
+        frames = [tuple((8192, length) for length in lengths)] * 10
+        receive_pairs(case, receive, group, lambda ring: next(frame_ids), counters=False, frames=frames,
+                      rings=(10, 11))
+
+    # frame and fragment length drawn for each frame of each port
+    rng = random.Random(2)
+    frames = [tuple((rng.randint(4097, 8192), rng.randint(128, 256)) for port in range(2)) for pair in range(10)]
+    receive_pairs(case, receive, len(MIXED_LENGTHS) + 1, lambda ring: next(frame_ids), counters=False,
+                  frames=frames, rings=(10, 11))
+    case.counters(30, receive)
+    return case
+
+
+# 8,191-byte frames of 63 fragments of 130 bytes and a last of 1, with port 1 late by 16 to 24
+# cycles, one group for each delay
+SHORT_LAST_DELAYS = range(16, 25)
+
+
+def short_last_phases():
+    case = Case("short_last_phases")
+    receive = receiver()
+    frame_ids = iter(range(1, 200))
+    for group, delay in enumerate(SHORT_LAST_DELAYS, 1):
+        receive_pairs(case, receive, group, lambda ring: next(frame_ids), counters=False,
+                      frames=[(8191, 130)] * 10, delay=delay)
     case.counters(30, receive)
     return case
 
@@ -1776,7 +1822,7 @@ def main():
     for name, seed in (("reset_core", 11), ("reset_host", 12), ("reset_ring", 13), ("reset_all", 14)):
         cases.append(resets(name, seed))
     cases += [long_last(), flood_credits(), discard_complete(), realigner_stall(), short_l4(), length_contradiction(),
-              frame_pairs(), zero_udp_tail()]
+              frame_pairs(), zero_udp_tail(), mixed_pairs(), short_last_phases()]
     for case in cases:
         path = case.write()
         print("%s: %d words" % (os.path.relpath(path, ROOT), len(case.words) + 1))

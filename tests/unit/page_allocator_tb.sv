@@ -1,6 +1,7 @@
 // Unit test of page_allocator: credits after reset, grants, the per-port page recovery,
-// credits held back while the reader holds entries, two fragments waiting on one port, the
-// cap and the entry rule on the second queue credit, a page credit taken by a queued fragment
+// credits held back while the reader holds entries, the entry rule against the other port's
+// unused credits, two fragments waiting on one port, the cap and the entry rule on the second
+// queue credit, a page credit taken by a queued fragment
 `timescale 1ps/1ps
 module page_allocator_tb;
   import offload_pkg::*;
@@ -301,6 +302,47 @@ module page_allocator_tb;
       repeat (40) @(negedge clk);
       check(dut.credits[0] == 8'd20,
             $sformatf("%0d unused credits after the reader has caught up", dut.credits[0]));
+    end
+
+    // Entry rule against the other port's credits. Port 1 keeps the 65 credits it got at reset,
+    // and port 0 holds only its queue credit, with one page below its cap of 8 and the reader
+    // holding the frames of its other 7 pages. Port 1 counts as 2 of its credits, so port 0
+    // needs free entries for its own credit, port 1's 2 and the 2 grants of one cycle.
+    begin
+      int frame_pages [8];
+      int credits_before [2];
+      restart(8, 64);
+      repeat (200) @(negedge clk);
+      for (int e = 0; e < 8; e++) begin
+        take_page(0, frame_pages[e], 4);
+        write_tag(frame_pages[e], e, 0, 0);
+      end
+      for (int e = 8; e < OPEN_FRAMES - 1; e++) begin
+        entry_open[e] = 1'b1;
+      end
+      repeat (10) @(negedge clk);
+      check(dut.credits[1] == 8'd64 && dut.queue_unused[1] == 2'd1 && dut.credits[0] == 8'd0
+            && dut.queue_unused[0] == 2'd1 && dut.reader_holds,
+            $sformatf("entry rule case starts with %0d page credits on port 1 and %0d on port 0",
+                      dut.credits[1], dut.credits[0]));
+
+      // 2 to 4 free entries leave no room
+      credits_before = credits_seen;
+      free_read_page(frame_pages[0]);
+      for (int e = OPEN_FRAMES - 2; e >= OPEN_FRAMES - 4; e--) begin
+        repeat (20) @(negedge clk);
+        check(credits_seen[0] == credits_before[0],
+              $sformatf("port 0 got a credit with %0d free entries and 65 credits unused on port 1",
+                        OPEN_FRAMES - e));
+        entry_open[e] = 1'b0;
+      end
+
+      // 5 free entries give exactly one credit, which leaves port 0 with 2 unused
+      repeat (20) @(negedge clk);
+      check(credits_seen[0] == credits_before[0] + 1 && credits_seen[1] == credits_before[1],
+            $sformatf("%0d credits on port 0 with 5 free entries and 65 credits unused on port 1, expected 1",
+                      credits_seen[0] - credits_before[0]));
+      entry_open = '0;
     end
 
     // Two waiting fragments on port 0 with the pool full. A waiting fragment of 16 words leaves
