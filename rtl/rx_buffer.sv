@@ -243,7 +243,7 @@ module rx_buffer
   logic [RX_BANKS-1:0]        command_enable;
   logic [RX_BANKS-1:0]        command_write;
   logic [RX_BANKS-1:0][7:0]   command_address;
-  logic [RX_BANKS-1:0]        command_source;
+  logic [RX_BANKS-1:0][SLICES-1:0] command_source;
   logic [1:0][SLICES-1:0][DEPTH-1:0] command_rows;
 
   always_ff @(posedge clk) begin
@@ -292,10 +292,10 @@ module rx_buffer
       end else begin
         command_address[b] <= read_row[1];
       end
-      command_source[b] <= write_here[1];
+      command_source[b] <= {SLICES{write_here[1]}};
     end
-    // One copy of the picked row for each 32-bit slice of the write data, because a single
-    // copy fanned out to all 128 bits took a long buffer tree.
+    // One copy of the picked row and of each bank's source for every 32-bit slice of the write
+    // data, because a single copy fanned out to all 128 bits took a long buffer chain.
     for (int q = 0; q < 2; q++) begin
       for (int s = 0; s < SLICES; s++) begin
         command_rows[q][s] <= rows_of(pick[q], window_select[q]);
@@ -348,7 +348,10 @@ module rx_buffer
       end
     end
     for (int b = 0; b < RX_BANKS; b++) begin
-      bank_write_data[b] = command_source[b] ? issue_data[1] : issue_data[0];
+      for (int s = 0; s < SLICES; s++) begin
+        bank_write_data[b][s*SLICE +: SLICE] = command_source[b][s] ? issue_data[1][s*SLICE +: SLICE]
+                                                                    : issue_data[0][s*SLICE +: SLICE];
+      end
     end
   end
 
