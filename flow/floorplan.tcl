@@ -46,13 +46,13 @@ region match north 0.55 0 84 72 $height u_frame_match
 region staging south 0.55 56 84 150 112 u_staging_buffer
 
 # Merge right below its context register files, whose row follows the core's height
-region merge north 0.55 156 40 186 [expr {$height - 116.88}] u_frame_merge
+region merge north 0.55 [expr {$width - 124.8}] 40 [expr {$width - 94.8}] [expr {$height - 116.88}] u_frame_merge
 
 # Read muxes and realigner below the east end of the receive row
-region reader north 0.60 186 40 242 [expr {$height - 84.3}] u_rx_reader
+region reader north 0.60 [expr {$width - 94.8}] 40 [expr {$width - 38.8}] [expr {$height - 84.3}] u_rx_reader
 
 # Ingest beside the host crossing register files
-region ingest south 0.60 186 0 242 40 u_tx_ingest
+region ingest south 0.60 [expr {$width - 94.8}] 0 [expr {$width - 38.8}] 40 u_tx_ingest
 
 # Fragmenters in the south-west corner, beside the USB4 transmit pins
 region fragmenters south 0.50 0 0 56 96 {u_tx_fragmenter0 u_tx_fragmenter1}

@@ -89,7 +89,7 @@ set staging_end [expr {$staging_x + [llength $staging] * $pitch}]
 # Context register files, side by side in the band under the receive row, east of the staging row.
 # The merge region sits right below them.
 set context [macros_under u_frame_merge fakeregfile_64x64]
-set context_x 150.0
+set context_x [expr {$core_width - 130.8}]
 set context_y [expr {$receive_y - $row_height - $file_height}]
 set index 0
 foreach name $context {

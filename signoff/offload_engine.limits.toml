@@ -118,8 +118,9 @@ min = 100
 figure = "bench_rx_latency_cycles"
 max = 11
 
-# Outline at 63% utilization of the frozen design (cells, taps and macros over the core, 1.4:1)
+# Outline at 63% utilization (cells, taps and macros over the core, 1.4:1), within 3 points;
+# the outline grows with the cell area
 [[goal]]
-figure = "die_area_um2"
-min = 56000
-max = 59700
+figure = "utilisation_pct"
+min = 60
+max = 66
