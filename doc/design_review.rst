@@ -333,11 +333,11 @@ been routed.
    * - R43
      - ``frame_head`` had no area in the plan, and the outline dates from before it.
      - serious
-     - Open. With the second queue credit's 25-word write queues and the timing rounds'
-       registers as well, synthesis gives 118,497 cells against 106,206, and the placement
-       fills 68.3% of the core against 59 to 67% on the outline that the locked die area
-       fixes (record "Receive repairs: short last fragments and timing rounds").
-     - ``make check_floorplan`` (open under its row in ``signoff/pending``)
+     - Closed. With the second queue credit's 25-word write queues and the timing rounds'
+       registers as well, the placement filled 68.3% of the old core. The outline now
+       follows the cell area: the core is 301.644 x 215.46 um, 62.0% full at placement and
+       63.4% once routed (record "Receive credit rules and the 63% outline").
+     - ``make check_floorplan`` and the outline check of ``make checks`` (pass)
    * - R44
      - The latency table assumed the merge reads in cycle 3, which a completing fragment
        of one or two payload beats reaches up to two cycles later.

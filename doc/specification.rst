@@ -1293,27 +1293,22 @@ the core.
 
 The first outline came from the first synthesis at 16 open frames: 12,840 um2 of cells, 16%
 more after scan, the tree and repair, the taps and 18,620 um2 of macros at 63% gave a core of
-275.0 x 196.6 um. Its first placement reached 62.6%, but with every wide unit in a region of
-its own the free area outside the regions was over-full (record "Unit regions and the first
-global route"). The core was then set at 280.8 x 200.88 um. The parser fix for
-``header_burst`` later added about 1,000 flops, and that core came out 66.5% full once routed
-(``make checks`` on the release 1.0 layout of c36b17e), over the tolerance of 60 to 66%
-around the 63% target. We kept the width and made the core 28 rows (7.56 um) taller. It is now
-280.80 x 208.44 um (58,530 um2, on the site and row grid), with 1.08 um to the die edge on
-every side, so the die is 282.96 x 210.60 um (59,591 um2), just inside the die-area target of
-56,000 to 59,700 um2. The aspect ratio is 1.35:1, inside the tolerance of 1.3 to 1.5 around
-1.4:1. The extra height goes to the band between the receive and staging rows, where the
-logic sits. Cells, taps and macros fill 62.1% of the core after placement and 64.0% once
-routed (the project's outline check, run on the placed DEF of 5b20ebf and in ``make checks``
-on its final DEF).
+275.0 x 196.6 um. The outline grows with the cell area. The receive repairs (head rows,
+25-word write queues, sliced row clock gates and retimed registers) brought cells and taps
+to about 22,600 um2 after routing, so 63% of the core now needs about 64,800 um2. The core is
+301.644 x 215.46 um (5,586 sites by 798 rows, 64,992 um2), an aspect ratio of 1.40:1, with
+1.08 um to the die edge on every side, so the die is 303.804 x 217.62 um (66,113 um2). Cells,
+taps and macros fill 62.0% of the core after placement and 63.4% once routed (the project's
+outline check on run ``outline_63``), inside the tolerance of 60 to 66% around 63%.
 
 The data flow sets the plan. The receive path runs west to east along the north half and
 the transmit path east to west along the south half. The wide units sit in placement
 regions beside the macros that they serve, so that the placer cannot split one across a
 macro row. Positions in the table are in um from the core's south-west corner (1.08 um in
-from the die's), as placed in the final DEF of 5b20ebf. The receive row, the context
-register files and the regions ``match``, ``merge`` and ``reader`` are set from the core's
-height, so they moved up with the taller core.
+from the die's), as placed in the final DEF of run ``outline_63``. The receive row, the
+context register files and the regions ``match``, ``merge`` and ``reader`` are set from the
+core's height, and the receive row, the context register files, the host crossings and the
+regions ``merge``, ``reader`` and ``ingest`` from its width, counted from the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -1323,22 +1318,22 @@ height, so they moved up with the taller core.
      - Contents
    * - west edge, upper half
      - ``usb*_rx_*`` pins, both parsers
-   * - west strip, x 0 to 72 um, y 163.0 to 208.4 um, from the north edge down (region
+   * - west strip, x 0 to 72 um, y 169.0 to 215.5 um, from the north edge down (region
        ``match``)
      - ``frame_match``, beside the parsers that search it
-   * - north edge, x 83.0 to 280.8 um, y 124.2 to 208.2 um
+   * - north edge, x 103.9 to 301.6 um, y 131.2 to 215.2 um
      - the 8 receive banks in one row, pins facing west, an 8 um channel at each pin
        edge, 8 x (16.72 + 8) = 197.76 um in all
-   * - band under the receive row, x 158.0 to 182.7 um, y 95.9 to 123.9 um
+   * - band under the receive row, x 178.8 to 203.6 um, y 102.9 to 130.9 um
      - the two context register files, with ``frame_merge`` right below them (region
-       ``merge``, x 156 to 186 um, y 74.0 to 91.6 um)
-   * - under the east end of the receive row, x 186 to 242 um, y 53.5 to 124.1 um (region
-       ``reader``)
+       ``merge``, x 176.8 to 206.8 um, y 80.3 to 98.6 um)
+   * - under the east end of the receive row, x 206.8 to 262.8 um, y 57.1 to 131.2 um
+       (region ``reader``)
      - read muxes and realigner
    * - east edge, lower half
-     - ``host_*`` pins, the four crossing register files in two columns (x 256 to
-       281 um, y 12 to 74 um), host-side logic
-   * - south edge, x 186 to 242 um (region ``ingest``)
+     - ``host_*`` pins, the four crossing register files in two columns (x 276.9 to
+       301.6 um, y 12 to 74 um), host-side logic
+   * - south edge, x 206.8 to 262.8 um (region ``ingest``)
      - ``tx_ingest``, beside the host crossing
    * - south edge, x 56 to 154.9 um, y 0 to 84 um
      - the 4 staging banks in one row, pins facing west, 4 x 24.72 = 98.88 um in all, with
@@ -1346,8 +1341,8 @@ height, so they moved up with the taller core.
    * - south-west corner, x 0 to 56 um (region ``fragmenters``)
      - both fragmenters, ``usb*_tx_*`` pins on the west edge, lower half
    * - south edge, east of staging
-     - ``statistics`` and its RAM (x 164 um), and from x 197 um the ring, clock and reset
-       pins, ``scan_en`` and ``test_mode``
+     - ``statistics`` and its RAM (x 164 um), and in the east 30% of the edge the ring,
+       clock and reset pins, ``scan_en`` and ``test_mode``
    * - south edge, below each scan chain's ends
      - ``scan_in[n]`` and ``scan_out[n]``, placed once the chains are stitched, below the
        chain's first and last flops or beside the macros that line the edge
