@@ -1394,8 +1394,9 @@ to that figure.
 
 The clock muxes sit at the south edge, and a buffered trunk on M6 and M7, in stages of about
 90 um, carries ``core_clk`` and ``host_clk`` each to the middle of its registers. The tree
-builder balances one tree below each trunk, and the trees are evened out below 40 ps of skew
-before timing repair. Clock gates sit directly above the register groups that they gate.
+builder balances one tree below each trunk from BUFx12f and BUFx4f cells, and the trees are
+evened out below 40 ps of skew before timing repair. BUFx8 is left out, since one at a branch
+of the first level slowed half the core tree by about 8 ps. Clock gates sit directly above the register groups that they gate.
 The tree's buffers join the unit region of their loads, so the leaves of fenced units stand
 beside their registers. A trunk that branched to six regions was tried first, and the tree
 builder then put seven levels of delay at the trunk's end to match the branches, which took

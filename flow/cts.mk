@@ -1,7 +1,9 @@
 # Clock tree
 
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# No BUFx8: on the 63% outline the tree builder put one at a first-level branch, which left half
+# the core tree about 8 ps late and the context read clock at 383.4 ps at SS against 380.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 
