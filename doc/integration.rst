@@ -71,8 +71,12 @@ path, the crossings and the registers. The table lists what changes for the pare
        core cycles against 11 (specification, section Latency), and back-to-back 8 KB frame
        pairs of 128-byte fragments on both ports are received at 99.7% against 100%, since
        one port waits 5 cycles for a credit at every pair (specification, section Page pool
-       and staging). The sources after release 2.0 meet both in the bench, but their
-       layout is not closed (README).
+       and staging). The sources after release 2.0 meet both in the bench, and their
+       layout closes setup and hold in both modes at SS and FF and the clock tree limits
+       (run ``cts_no_bufx8`` of 256329b, on a die of 303.804 x 217.62 um set for 63%
+       utilization). It is no release, and no view of it is handed over: the block is not
+       signed off while the sign-off command's mutant check is open on a fault of the tool
+       (README).
 
 Outline and pins
 ----------------
@@ -1025,19 +1029,26 @@ items below stay open for release 2.0, each with its figure and the run that gav
        section Latency). 14 is the worst frame of the ``latency`` run of release 2.0, whose
        fragments are 4 bytes or longer. Every first beat from one page takes 9 to 11. The
        sources after release 2.0 send every first beat from head rows in at most 8 cycles
-       (``latency`` run), but their layout is not closed, so no view of them is handed
-       over yet.
+       (``latency`` run). Their layout closes (run ``cts_no_bufx8`` of 256329b), but no view
+       of it is handed over (section Release 2.0, row Sign-off).
    * - Receive throughput of back-to-back 8 KB frame pairs
      - With 8 KB frames of 128-byte fragments sent back to back on both ports, the pool is
        full at every pair, and one port waits 5 cycles for a credit each time, so the
        ``workload`` run gives 99.7% against 100% (specification, section Page pool and
        staging). Transmit runs at 100%. The sources after release 2.0 give a port a second
-       queue credit while its waiting fragment needs 9 words or fewer, so a port can hold
-       its cap plus two pages (specification, section Pages and credits). ``frame_pairs``
-       counts no credit wait on them at 128, 129 and 130-byte fragments, and, with a
-       contested last page going to the port holding fewer pages, none with port 1 a few
-       cycles late after a short last fragment (two-state build of f913773). Their layout is
-       not closed, so no view of them is handed over yet.
+       queue credit while its waiting fragment needs 9 words or fewer, so a port can hold its
+       cap plus two pages, and the entry rule counts the other port's unused credits only up
+       to 2 (specification, section Pages and credits). When a pair of frames fills the pool,
+       a port whose count of pages plus unused page credits leads the other's by 1 gets no
+       page credit while 2 pages or fewer are unreserved, and a port that leads by 2 none
+       while 3 or fewer are, so the last pages go to the other port until the counts are
+       equal (specification, section Page pool and staging). ``frame_pairs`` counts no credit
+       wait at 128, 129 and 130-byte fragments, ``mixed_pairs`` none with other fragment
+       lengths on the two ports, and ``short_last_phases`` none with port 1 16 to 24 cycles
+       late after a 1-byte last fragment (sign-off bench check of run
+       ``make_signoff_outline_63``, on the RTL of the present sources). Their layout closes
+       (run ``cts_no_bufx8`` of 256329b), but no view of it is handed over (section Release
+       2.0, row Sign-off).
    * - Context write clock
      - Declared 50 ps early but measured 9.2 ps early at SS (4.2 ps at FF), with its two
        pins at 323.4 and 349.4 ps (``make checks``). Hold into the context register files

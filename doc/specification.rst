@@ -1245,8 +1245,8 @@ further from the planned 80,000. We therefore set ``OPEN_FRAMES`` to 16, the bot
 range. Reaching 80,000 placed cells would take about 69,000 synthesized, which no value of
 the parameter gives, because the receive buffer, the reader, the page allocator and the
 fragmenters synthesize at two to four times their plan estimates. The present sources
-synthesize to 118,497 cells, 19 of them macros (run ``register_vt`` of 3e96ef3, record
-"Receive repairs: short last fragments and timing rounds").
+synthesize to 118,795 cells, 19 of them macros (run ``cts_no_bufx8`` of 256329b, record
+"Receive credit rules and the 63% outline").
 
 The open-frame count has consequences at the ports. Sixteen frames can be open or waiting
 for the reader at one time, so the reader keeps 16 completion records, and a far end that

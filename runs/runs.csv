@@ -79,3 +79,11 @@ eco_margin,final (read_ahead with the routed repair aiming at +10 ps; not kept),
 register_vt,final (read_ahead with the latest ends' registers on SLVT after the routed repair),+0.6 (sign-off SS --only); -4.6 (router),0 (sign-off); -15.3 (router),+8.0 (sign-off),0 (router),0 (router),core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 68.3% placed and 69.7% routed,3e96ef3
 make_signoff_register_vt,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants),+0.56 (sign-off SS),0 (sign-off),+8.0 (sign-off),0 (router),0 (router); DRC and LVS pass,cell area 22034 um2; power 193.4 mW (TT); IR drop 2.12%; core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 69.7% routed; VIEWS PASS; 82 min,c9f9df1 (clean checkout)
 make_signoff_zero_udp_tail,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF FAIL: checks; SIGNOFF OPEN: mutants),+0.56 (sign-off SS),0 (sign-off),+8.0 (sign-off),0 (router),0 (router); DRC and LVS pass,cell area 22034 um2; power 193.4 mW (TT); IR drop 2.12%; core_clk 272.1 to 373.8 ps; skew 42.7 ps; utilization 69.7% routed; VIEWS PASS; bench runs 110 s; 71 min,45ea641 (clean checkout)
+outline_first,final (entry rule only on the 63% outline),-32.7 (sign-off SS --only); +1.4 (router),-222 (sign-off; 31 endpoints),+9.7 (sign-off),0 (router),0 (router); electrical 1 slew pin at 0.340 ns,utilization 63.0% at global route (router),61a9008 + working tree
+allocator_sums,eco (both allocator mends with the lead formed from the counts and the write source copies; -369.2 ps after the tree; not judged further),-136.1 (router),,+1.4 (router),,,,61a9008 + working tree
+allocator_sums_alone,cts (as allocator_sums without the write source copies; stopped),-297.1 after the tree (router),,,,,,61a9008 + working tree
+lead_register,final (both allocator mends with the lead as a register; no write source copies),-34.5 (sign-off SS --only); +0.7 (router),-34.5 (sign-off; 1 endpoint),+9.7 (sign-off),0 (router),0 (router); electrical 13 of 13,,61a9008 + working tree
+entry_rule_copies,final (entry rule only with the write source copies),+3.9 (sign-off SS --only); +0.4 (router),0 (sign-off),+9.5 (sign-off),0 (router),0 (router); electrical 13 of 13,,61a9008 + working tree
+outline_63,final (present sources on the 63% outline),+2.3 (sign-off SS --only); +1.4 (router),0 (sign-off),+9.8 (sign-off); +10.1 (router),0 (router),0 (router); electrical 13 of 13,utilization 62.0% placed and 63.4% routed,9b9a0c8 (built from its working tree before the commit)
+make_signoff_outline_63,make signoff SIGNOFF_ARGS=--record from a clean checkout (stopped once make checks had failed on the clock tree; VIEWS PASS; 17 sign-off checks had passed),+2.3 (sign-off SS),0 (sign-off),+9.8 (sign-off),0 (router),0 (router); LVS pass,core_clk 294.1 to 383.4 ps at SS (over 380); bench 18 of 18; coverage 99.0% and 97.8%,9b9a0c8 (clean checkout)
+cts_no_bufx8,final (outline_63's placement with the tree built from BUFx12f and BUFx4f),+6.0 (sign-off SS --only); +3.2 (router),0 (sign-off),+9.5 (sign-off); +10.2 (router),0 (router),0 (router); electrical 13 of 13,core_clk 252.0 to 363.3 ps at SS; skew 48.8 ps; utilization 62.0% placed and 63.4% routed,256329b (built from its working tree before the commit)
