@@ -74,8 +74,10 @@ path, the crossings and the registers. The table lists what changes for the pare
        and staging). The sources after release 2.0 meet both in the bench, and their
        layout closes setup and hold in both modes at SS and FF and the clock tree limits
        (run ``cts_no_bufx8`` of 256329b, on a die of 303.804 x 217.62 um set for 63%
-       utilization). It is no release, and no view of it is handed over: the block is not
-       signed off while the sign-off command's mutant check is open on a fault of the tool
+       utilization). ``make signoff`` on a clean checkout of 84b26e4 rebuilt it (run
+       ``make_signoff_cts_no_bufx8``): ``VIEWS PASS``, ``CHECKS PASS``, and ``SIGNOFF OPEN``
+       with 27 checks passing and only the mutant check open, on a fault of the tool. It is
+       no release, and no view of it is handed over, since the block is not signed off
        (README).
 
 Outline and pins

@@ -174,11 +174,50 @@ The router's reading after the routed repair and the SLVT step on ``cts_no_bufx8
    worst slack min 10.17
    shift mode hold slack before repair -97.97
 
+Sign-off of the present sources
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of 84b26e4, whose layout
+inputs are those of 256329b (run ``make_signoff_cts_no_bufx8``, 105 minutes at 8 threads).
+It laid the sources out to GDS again, and ``make image`` on its build drew
+``runs/cts_no_bufx8.png`` bit for bit. The views ended ``VIEWS PASS`` and the project's
+checks ``CHECKS PASS``. The sign-off command ended::
+
+   SIGNOFF OPEN offload_engine (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+so ``make signoff`` ended ``SIGN-OFF OPEN (not signed off)``. The record check had nothing
+to compare, since the run wrote its 16 figures to ``runs/signoff.csv``. Excerpts of its
+report:
+
+   * slack 42 of 42: setup +6.013 ps at SS (``u_frame_merge.context_low.memory/rdata_out[58]``
+     to ``u_frame_merge.write_context[71]``), hold +9.499 ps at FF in both modes
+     (``u_frame_match.entry[11].key[6]`` to ``entry[9].key[6]``, the scan input)
+   * electrical 13 of 13: worst slew 316.1 ps at SS against 320 (``load_slew39765/A``)
+   * drc: 0 violations by the deck on 137 of the die's 682 windows; lvs 7 of 7 (metal and
+     vias traced to the cells' pins, no devices extracted, macros as black boxes)
+   * ir: drop 1.61% on VDD and 1.59% on VSS; power 193.4 mW at TT on the ``workload`` run
+   * bench 18 of 18 (the 12 runs took 83 s), coverage 99.0% of lines and 97.8% of branches,
+     gatesim 24 of 24, equiv 6 of 6, crossings 8 of 8
+   * goals 5 of 5: ``bench_rx_latency_cycles`` 8, both throughputs 100,
+     ``utilisation_pct`` 63.449
+   * mutants open: with no mutant on, ``test=workload,seed=1`` fails on the netlist that the
+     check simulates ("frame 2 byte 72 is ff, expected da"), the fault of the tool that
+     ``signoff/pending`` lists, on signoff 1.6d as before
+
+``make checks`` gave core_clk 252.0 to 363.3 ps at SS (worst
+``u_frame_merge.context_low.memory/rclk``) and 164.3 to 239.9 ps at FF, host_clk 278.4 to
+352.3 ps and 170.0 to 221.1 ps, skew among unscheduled flops 48.8 and 11.8 ps at SS, 13.8%
+SLVT cells, hold buffers 2.16% of cell area, utilization 63.4% routed at an aspect ratio of
+1.400, 16 scan chains passing the shift simulation and no unknown control output after
+reset. ``make check_floorplan`` on the same build gave 62.0% at placement.
+
 What failed or went unchecked
 -----------------------------
 
 - A page freed while a fragment of the port ahead waits still goes to that fragment, and no
   test aims at that case.
+- The sign-off command's mutant check stays open on its fault of the tool, so the block is
+  not signed off.
 - Setup closes by 6.0 ps at sign-off, a thin margin, and the trial layouts above show how
   far the worst end moves with each netlist change.
 - The trial layouts were judged by slack and electrical alone, and ``allocator_sums`` and

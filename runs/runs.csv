@@ -87,3 +87,4 @@ entry_rule_copies,final (entry rule only with the write source copies),+3.9 (sig
 outline_63,final (present sources on the 63% outline),+2.3 (sign-off SS --only); +1.4 (router),0 (sign-off),+9.8 (sign-off); +10.1 (router),0 (router),0 (router); electrical 13 of 13,utilization 62.0% placed and 63.4% routed,9b9a0c8 (built from its working tree before the commit)
 make_signoff_outline_63,make signoff SIGNOFF_ARGS=--record from a clean checkout (stopped once make checks had failed on the clock tree; VIEWS PASS; 17 sign-off checks had passed),+2.3 (sign-off SS),0 (sign-off),+9.8 (sign-off),0 (router),0 (router); LVS pass,core_clk 294.1 to 383.4 ps at SS (over 380); bench 18 of 18; coverage 99.0% and 97.8%,9b9a0c8 (clean checkout)
 cts_no_bufx8,final (outline_63's placement with the tree built from BUFx12f and BUFx4f),+6.0 (sign-off SS --only); +3.2 (router),0 (sign-off),+9.5 (sign-off); +10.2 (router),0 (router),0 (router); electrical 13 of 13,core_clk 252.0 to 363.3 ps at SS; skew 48.8 ps; utilization 62.0% placed and 63.4% routed,256329b (built from its working tree before the commit)
+make_signoff_cts_no_bufx8,make signoff SIGNOFF_ARGS=--record from a clean checkout (SIGN-OFF OPEN (not signed off): SIGNOFF OPEN with 27 checks passing and mutants open on its tool row; CHECKS PASS; VIEWS PASS),+6.0 (sign-off SS),0 (sign-off),+9.5 (sign-off FF),0 (router),0 (router); DRC and LVS pass,cell area 22475 um2; power 193.4 mW (TT); IR drop 1.61%; core_clk 252.0 to 363.3 ps; skew 48.8 ps; utilization 62.0% placed and 63.4% routed; SLVT 13.8%; hold buffers 2.16%; bench runs 83 s; picture bit for bit as cts_no_bufx8; 105 min,84b26e4 (clean checkout)

@@ -2,19 +2,19 @@ name,figure,value
 offload_engine,bench_rx_latency_cycles,8
 offload_engine,bench_rx_throughput_pct,100
 offload_engine,bench_tx_throughput_pct,100
-offload_engine,cell_area_um2,22034
-offload_engine,core_area_um2,58530
-offload_engine,die_area_um2,59591.4
-offload_engine,excepted_endpoints,10340
+offload_engine,cell_area_um2,22474.6
+offload_engine,core_area_um2,64992.2
+offload_engine,die_area_um2,66113.8
+offload_engine,excepted_endpoints,10358
 offload_engine,exceptions,22
-offload_engine,hold_slack_ns,0.008006
+offload_engine,hold_slack_ns,0.009499
 offload_engine,max_delays_ns,8.55045
 offload_engine,period_ns,0.78125
-offload_engine,power_mw,193.355
-offload_engine,setup_slack_ns,0.00056
-offload_engine,synth_cells,118478
-offload_engine,timed_endpoints,129351
-offload_engine,wire_length_um,1.33288e+06
+offload_engine,power_mw,193.356
+offload_engine,setup_slack_ns,0.006013
+offload_engine,synth_cells,118776
+offload_engine,timed_endpoints,129483
+offload_engine,wire_length_um,1.3098e+06
 offload_engine-patch,bench_rx_latency_cycles,11
 offload_engine-patch,bench_rx_throughput_pct,100
 offload_engine-patch,bench_tx_throughput_pct,100
